@@ -173,10 +173,11 @@ X4        in_clk      core_clk      activity of in_clk, and so of   toggle synch
 X5        rx_clk[p]   core_clk      receive clock activity, x8      toggle synchronizer
 X6        core_clk    tx_clk        transmit frame words, x8        asynchronous FIFO, 512 x 36, Gray pointers
 X7        core_clk    tx_clk        frame abort and FIFO reset, x8  request and acknowledge handshake, both ways
-X8        rx_clk[p]   up_clk        received frames, x8             asynchronous FIFO, 1,024 x 36, Gray pointers
-X9        rx_clk[p]   core_clk      receive overflow counts, x8     handshake of a stable snapshot
-X10       up_clk      core_clk      uplink counters                 handshake of a stable snapshot
-X11       core_clk    up_clk        configuration                   handshake, data held stable until acknowledged
+X8        rx_clk[p]   up_clk        received frames, x8             asynchronous FIFO, 1,024 x 36, Gray pointers,
+                                                                    write pointer published per whole frame
+X9        rx_clk[p]   core_clk      receive event counts, x8        4-bit Gray counts, two-flop synchronizers
+X10       up_clk      core_clk      forwarded and reset counts, x8  4-bit Gray counts, two-flop synchronizers
+X11       up_clk      rx_clk[p]     up_clk domain in reset, x8      two-flop synchronizer of a level
 X12       core_clk    in_clk        configuration                   handshake, data held stable until acknowledged
 X13       pins        core_clk      pps_in, spi_sck, spi_cs_n,      two-flop synchronizer of a level
                                     spi_mosi, mdio

@@ -109,7 +109,8 @@ Address    Name             Access  Reset         Fields
                                                   [6:4] KEY_SHIFT (0 to 5)
 0x0002     STATUS           RO      0x00000000    [0] link up, [1] PPS locked, [2] synchronized,
                                                   [3] holdover, [4] PLL A locked, [5] PLL B
-                                                  locked, [15:8] receive clock present per port
+                                                  locked, [6] configuration error, [15:8]
+                                                  receive clock present per port
 0x0003     PPS_POSITION     RW      0x00000000    [18:0] position of a pulse within a 10 ms
                                                   frame in Ts (0 to 307,199)
 0x0004     FRAME_LOAD       RW      0x00000000    [7:0] frame number, [8] arm, cleared by the
@@ -127,6 +128,9 @@ Address    Name             Access  Reset         Fields
                                                   [30] read, [29:25] PHY address, [24:20]
                                                   register, [15:0] write data
 0x000A     MDIO_DATA        RO      0x00000000    [15:0] data of the last read
+0x000B     CONFIG_ERROR     RO      0x00000000    [8] a flow was out of range in the last
+                                                  rewrite pass, [7:0] the lowest such global
+                                                  flow
 =========  ===============  ======  ============  ===============================================
 
 Global counters
@@ -149,7 +153,26 @@ Address            Counter
 0x0028 + p         uncorrectable errors of port p
 =================  =========================================================
 
-Addresses 0x0040 to 0x007F are kept for the uplink counters.
+Receive and uplink counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counter kind k of port p is at 0x0040 + 8k + p. All are read-only, 32 bits wide,
+cleared by power-on reset only, and wrap. Kinds 0 to 6 count frames, and each
+received frame falls in exactly one of them once it has been sent or dropped.
+
+====  ================  =============================================================
+Kind  Name              Counts
+====  ================  =============================================================
+0     forwarded         frames sent whole on the uplink
+1     error             frames with RX_ER, or with no SFD after the preamble
+2     runt              frames shorter than 64 bytes
+3     giant             frames longer than 1,518 bytes
+4     bad_fcs           frames whose FCS check fails
+5     overflow          frames that the receive FIFO could not hold whole
+6     reset             frames cut or refused by a reset of the port's rx_clk
+                        domain or of the up_clk domain
+7     clock_loss        changes of the receive clock from present to absent
+====  ================  =============================================================
 
 Flow configuration
 ~~~~~~~~~~~~~~~~~~
@@ -172,8 +195,10 @@ Field  Name          Access  Reset    Fields
 6, 7   reserved      RO      0
 =====  ============  ======  =======  ==================================================
 
-Values outside the limits of the specification (O, C and H) give undefined
-windows for that flow and nothing else.
+O and C outside the limits of the specification are caught at every rewrite of
+the flow's entries: the flow's frames are then dropped as late, never sent, and
+STATUS bit 6 and CONFIG_ERROR show it (the specification, Configuration out of
+range). Every value of H is in range.
 
 Classifier table
 ~~~~~~~~~~~~~~~~
@@ -219,5 +244,9 @@ half-subframe boundary
 ECC_INJECT written while a word is written      Applies to the next word written after the
                                                 register write cycle.
 Read of CREDIT_NOW or QUEUE while it changes    Returns the value before or after (order free).
+Receive counter read while an event of it is    Returns the value before or after the update
+being applied                                   (order free). The event is never lost.
+Host write of O or C out of range while the     The rewrite uses the old or the new value
+rollover engine reads the flow                  (order free). The check applies to what it uses.
 SPI access during power-on reset                Ignored. MISO stays high impedance.
 ==============================================  ===============================================

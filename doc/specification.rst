@@ -622,21 +622,171 @@ gone on being measured, so relock needs no new pulse. A frame whose window opene
 before the resume boundary finds no valid entry for its symbol and is later dropped
 as late. No frame is ever sent outside its window.
 
-Uplink merge
-------------
+Receive ports and uplink merge
+------------------------------
 
-The uplink is not built yet. Its rules are fixed here so that it can be verified
-when it is.
+Each radio unit's return traffic enters on its port's RGMII receive pins. The
+port's receive MAC checks every frame in the PHY's own clock and writes the good
+ones into the port's 4 KB receive FIFO. Only whole frames become visible to the
+uplink side. The uplink merge (up_clk, 150 MHz) takes one whole frame at a time
+from the eight FIFOs, round robin, and sends it on the uplink in the LVDS link
+format above, with training blocks between frames.
 
-* Each port's receive MAC strips preamble and SFD and checks the frame. A frame
-  with a bad FCS, shorter than 64 or longer than 1,518 bytes, or ended by RX_ER is
-  dropped and counted per port.
-* Good frames go whole into the port's 4 KB receive FIFO. A frame that does not
-  fit in the free space is dropped and counted per port as an overflow.
-* The merge takes one whole frame at a time from the ports round robin and sends it
-  on the uplink in the link format above, with training blocks as the transmitter
-  rules require, and counts each port's forwarded frames.
-* Until the merge exists, the uplink sends back-to-back training blocks.
+Receive MAC
+~~~~~~~~~~~
+
+The MAC takes one byte per rx_clk cycle from the IDDRX1F pair of each lane (low
+nibble on the rising edge), with RX_DV on the rising edge of RX_CTL and RX_ER as
+RX_DV xor the falling edge. A frame begins when RX_DV rises and ends when it
+falls. Its first bytes must be zero to seven bytes 0x55 followed by the SFD 0xD5.
+The frame is every byte after the SFD, destination address through FCS, and L is
+their number. The MAC decides at the end of the frame, in this order:
+
+1. Error: RX_ER was seen with RX_DV, or the first byte that is not 0x55 is not
+   0xD5 (the frame then has no SFD).
+2. Runt: L < 64.
+3. Giant: L > 1,518. Bytes after the 1,518th are not stored.
+4. Bad FCS: the CRC-32 over the frame, FCS included, does not leave the residue
+   0xC704DD7B.
+5. Overflow: the FIFO could not hold the frame whole (see below).
+6. Otherwise the frame is good and becomes visible to the merge.
+
+Each dropped frame is counted once, in the first kind that applies. RX_ER with
+RX_DV low (carrier extension, false carrier) is ignored.
+
+Receive FIFO
+~~~~~~~~~~~~
+
+Each port's FIFO holds 1,024 words of 32 data bits in two blocks, 4,096 bytes.
+A frame of L bytes takes ceil(L/4) words, byte 0 of the frame in bits 7:0 of its
+first word. Each word also carries a last-word flag and, in the last word, the
+number of valid bytes. The MAC writes a frame's words as they arrive but moves
+the published write pointer only at the end of a good frame, so the uplink side
+never sees part of a frame. A dropped frame's words are given back by returning
+the write pointer to the end of the last good frame.
+
+A frame overflows when one of its words finds the FIFO full, meaning that the
+write pointer would reach the read pointer as last seen in rx_clk. The rest of
+the frame is then discarded and the frame is counted as an overflow at its end.
+The read pointer crosses through a two-flop synchronizer, so the space seen is
+up to four rx_clk cycles behind, never ahead.
+
+Merge and uplink framing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The uplink carries four byte times per up_clk cycle, one 32-bit word, byte 0 of
+the word in bit time 0. Every frame starts at a word boundary. The flag is high
+for the frame's bytes, and the rest of its last word is gap (flag low, data 0x00).
+A frame whose length is a multiple of four is followed by one gap word, so a frame
+of L bytes occupies ceil((L + 1)/4) words of the uplink. A 64-byte frame takes 17
+and a 1,518-byte frame 380.
+
+A training block is four words, bit times 0 to 15 of the pattern P. The merge
+decides what to send whenever the previous frame or block has ended:
+
+1. In the first 30,000 up_clk cycles (200 us) after up_clk leaves reset, a
+   training block.
+2. A training block, when 2,048 byte times (512 words) or more have passed since
+   the start of the last one.
+3. Otherwise the next frame, from the first port after the last port served, in
+   the order 0 to 7 and back to 0, whose FIFO holds a whole frame. After reset
+   the search starts at port 0.
+4. Otherwise (no frame waiting) a training block.
+
+So the blocks obey the transmitter rules of the link format: back to back while
+idle, and one at the latest right after the frame in progress once 2,048 byte
+times have passed. The testbench may shorten the 30,000 cycles of rule 1 through
+a top-level parameter, as it does the PPS period. A receiver built like the
+card's ingress link trains on the uplink.
+
+Round robin by frame gives every port one frame in each round, whatever the
+others send. A port whose frame has become whole therefore waits at most for the
+frame or block in progress, seven frames of the other ports, and the blocks
+among them. With maximum frames that is 4 + 7 x 380 + 6 x 4 = 2,688 words, or
+17.9 us.
+
+Uplink sizing
+~~~~~~~~~~~~~
+
+The uplink carries 600 MB/s. An RGMII port at full rate delivers a 1,518-byte
+frame every 1,538 byte times (preamble, SFD and the 12-byte gap included), which
+is 12.30 us, and the frame takes 380 words (2.53 us) of the uplink.
+
+Aligned maximum frames on all eight ports. Eight radio units finish 1,518-byte
+frames in the same cycle. The last port in the round waits 17.9 us before its
+frame starts. In that time its next frame (380 words) has become whole, 12.3 us
+after the first, and the one after it has put (17.9 - 12.3) us / 32 ns = 175
+more words into the FIFO. The FIFO then holds 380 + 380 + 175 = 935 of its 1,024
+words, and from then on the merge reads a word every 6.7 ns while the MAC writes
+one every 32 ns. So a single aligned burst of maximum frames on all eight ports
+loses nothing. A 2 KB FIFO (512 words) would have overflowed already on three
+ports (design review, R6).
+
+Three ports at full rate (R6). Three ports offer 3 x 1,518 bytes every 12.30 us,
+2.96 Gb/s of frames, while the merge serves them in 3 x 2.53 us = 7.6 us. The
+uplink runs at 62% load and no frame is dropped.
+
+Eight ports at full rate. Sustained 1,518-byte frames on all eight ports offer
+8 / 12.30 us = 650,200 frames/s. The uplink sends one frame per 380 words plus a
+block per 512 words, 383 words on average, which is 391,600 frames/s. Round robin
+shares this equally, so each port forwards 48,950 frames/s and drops 32,320 as
+overflows, 40% of what it receives. Once every FIFO is full, a port's FIFO has
+room for a new frame only after its frame in the round has been read, so drops
+come in whole frames and each port alternates in a fixed pattern set by the phase
+of its PHY clock.
+
+Short frames. A 64-byte frame takes 84 byte times on the port and 17 words (68
+byte times) on the uplink, so eight ports of 64-byte frames offer 11.9 million
+frames/s against 8.7 million that the uplink carries, and about 26% are dropped.
+
+Resets of the receive path
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO pointers are cleared by power-on reset only, so a reset of one side never
+puts them out of step with the other.
+
+* rx_clk reset (RESET_CTRL bit 16 + p, or the receive clock absent): the MAC stops.
+  A frame being received is discarded and counted as a reset drop when the
+  domain leaves reset. Whole frames already in the FIFO are still sent.
+* up_clk reset (RESET_CTRL bit 1): the uplink stops. A frame being sent is cut on
+  the link (its flag falls mid-frame). When the domain leaves reset the rest of
+  that frame is skipped in the FIFO and the frame is counted as a reset drop.
+  While up_clk is in reset, as seen in rx_clk through a two-flop synchronizer,
+  the write side accepts no frame. A frame that starts then, or is being received
+  when the reset begins, is discarded and counted as a reset drop. Whole frames already
+  in the FIFO are kept and sent after the reset and its 200 us of training.
+
+A receive clock counts as absent after 64 core cycles without a toggle of
+rx_clk / 8 and as present after four toggles. Each change from present to absent
+is counted as a receive clock loss of the port. The other ports are not affected.
+
+Receive counters
+~~~~~~~~~~~~~~~~
+
+Each port has eight 32-bit counters, which wrap and are cleared by power-on reset
+only: frames forwarded on the uplink, errors, runts, giants, bad FCS, overflows,
+reset drops and receive clock losses. A frame counts under exactly one of the
+first seven once it has been sent or dropped, so for every port the frames
+received equal the sum of those seven plus the whole frames waiting in its FIFO.
+Events reach core_clk as Gray-coded counts through two-flop synchronizers, and
+the counters are kept in one memory that is updated one counter a cycle, so a
+counter shows its event at most 70 core cycles after it happens in its own clock
+domain. Addresses are in the interface document.
+
+Configuration out of range
+--------------------------
+
+A flow's O and C are checked against the limits of the current numerology
+(Windows) each time the rollover engine rewrites one of its entries. When O >=
+O_max(μ), C <= O or C > C_max(μ), the engine writes the entry with its tag and
+with close equal to open, so no frame of that flow can fit and every head frame
+of the flow is dropped as late when it reaches the head. No register content can
+therefore send a frame outside a window. The STATUS register shows a
+configuration error, and CONFIG_ERROR names the lowest flow found out of range in
+the last rewrite pass. The check repeats at every boundary, so the flag clears at
+the first pass after the host has corrected the values. Every value of the 6-bit
+holding horizon H is in range, since A + H is at most 78 symbols, well inside
+the 128 that an 8-bit tag difference resolves.
 
 Resets
 ------
@@ -661,12 +811,34 @@ tx_clk (port)  The port's MAC stops and the TX FIFO resets as a unit. The queue
                counted as an uncorrectable abort, and the shaper sets the port's
                wire_free to the current cycle. The shaper grants nothing to the port
                while it is in reset.
-rx_clk (port)  The receive MAC stops, and the uplink read side discards the port's
-               partial frame. Also held while the PHY's receive clock is absent.
-up_clk         The uplink stops and all receive FIFOs reset as units.
+rx_clk (port)  The receive MAC stops and the frame being received is discarded and
+               counted. Frames whole in the FIFO are still sent. Also held while the
+               PHY's receive clock is absent (see Resets of the receive path).
+up_clk         The uplink stops, a frame being sent is cut and counted, and no
+               receive FIFO accepts a frame. Whole frames are kept and sent after
+               the reset.
 =============  ===================================================================
 
-An access in the first cycle after a reset ends is served normally.
+An access offered in the first cycle after a reset ends is served normally. The
+first cycle is the first rising edge of the domain's clock at which its reset
+synchronizer output is low:
+
+==============  ================================================================
+Domain          Access in the first cycle, and how it is served
+==============  ================================================================
+core_clk        An SPI transaction with spi_cs_n low and its first SCK rising
+                edge seen (after the synchronizers) in the first core cycle. It
+                is served in full, write or read.
+in_clk          Training blocks from the first in_clk cycle. The link trains as
+                after power-on, and the first frame after link-up is admitted by
+                the usual rules.
+tx_clk (port)   A grant in the first core cycle in which the shaper sees the
+                port out of reset. The frame is sent in full.
+rx_clk (port)   RX_DV rising in the first rx_clk cycle. The frame is received,
+                checked and forwarded like any other.
+up_clk          Whole frames waiting in the receive FIFOs. They are sent after
+                the 200 us of training, in round-robin order from port 0.
+==============  ================================================================
 
 Limits and known departures from the plan
 -----------------------------------------

@@ -24,6 +24,10 @@ secded_decoder              rtl/queue/secded_decoder.sv             inside queue
 port_shaper                 rtl/shaper/port_shaper.sv               g_port[p].u_shaper
 tx_port                     rtl/tx/tx_port.sv                       g_port[p].u_tx
 rx_port                     rtl/rx/rx_port.sv                       g_port[p].u_rx
+rx_mac                      rtl/rx/rx_mac.sv                        inside rx_port
+rx_frame_fifo               rtl/rx/rx_frame_fifo.sv                 inside rx_port
+uplink_merge                rtl/uplink/uplink_merge.sv              u_merge
+uplink_counters             rtl/uplink/uplink_counters.sv           u_uplink_counters
 timebase                    rtl/timebase/timebase.sv                u_timebase
 rollover_engine             rtl/timebase/rollover_engine.sv         u_rollover
 host_spi                    rtl/host/host_spi.sv                    u_host
@@ -210,3 +214,76 @@ trace_decision_result   3      0 admitted, 1 late, 2 early (horizon), 3 flush, 4
                                unclassified
 trace_decision_symbol   19     the current symbol s used
 ======================  =====  ======================================================
+
+Receive port to uplink merge
+----------------------------
+
+Each rx_port holds its receive MAC and receive FIFO. Its read side runs in up_clk
+and shows whole frames only, first word falling through: while up_word_valid is
+high the word is on up_data, and up_read takes it. The merge may take a word every
+cycle for the whole frame.
+
+=================  =====  ==========  ===============================================
+Signal             Width  Clock       Meaning
+=================  =====  ==========  ===============================================
+up_clk, up_rst     1      up_clk      uplink clock and its domain reset
+up_frame_ready     1      up_clk      at least one whole frame is waiting, or the
+                                      frame being read has words left
+up_word_valid      1      up_clk      up_data holds the next word of the frame
+up_data            32     up_clk      frame bytes, the earliest in bits 7:0
+up_last            1      up_clk      the word is the frame's last
+up_bytes           2      up_clk      valid bytes in the last word, 0 meaning 4
+up_read            1      up_clk      from the merge: word taken
+=================  =====  ==========  ===============================================
+
+The merge starts a frame only when up_frame_ready is high and up_word_valid is
+high, and then reads the frame to its last word without a gap, so the port must
+keep up_word_valid high from the first word to the last.
+
+Uplink merge to serializers
+---------------------------
+
+=================  =====  ==========  ===============================================
+Signal             Width  Clock       Meaning
+=================  =====  ==========  ===============================================
+lane_data          32     up_clk      four bytes, byte j sent in bit time j
+lane_flag          4      up_clk      frame lane bit of each byte
+=================  =====  ==========  ===============================================
+
+uplink_tx takes lane_data and lane_flag into its ODDRX2F (bit time 0 on D0) and
+keeps its edge clock start-up. The merge has the parameter TRAINING_CYCLES
+(30,000, the 200 us after reset), which fh_top passes down from a top-level
+parameter of the same name that the testbench shortens.
+
+Receive counters
+----------------
+
+Each rx_port counts its frame outcomes as 4-bit Gray-coded counts, cleared only by
+power-on reset (the reset synchronized into their clock), so a domain reset never
+moves a count backwards. uplink_counters synchronizes them into core_clk and keeps
+the 64 counters of the interface document at 0x0040 to 0x007F.
+
+=====================  =====  ==========  ===========================================
+Signal                 Width  Clock       Meaning
+=====================  =====  ==========  ===========================================
+count_gray[4i+3:4i]    4      see below   Gray count of event i of the port
+rx_clock_present       1      core_clk    the receive clock is present (watchdog)
+=====================  =====  ==========  ===========================================
+
+======  ==========  ==========================================================
+Event   Clock       Counted as kind
+======  ==========  ==========================================================
+0       up_clk      0 forwarded: last word of a frame taken by the merge
+1       rx_clk      1 error
+2       rx_clk      2 runt
+3       rx_clk      3 giant
+4       rx_clk      4 bad_fcs
+5       rx_clk      5 overflow
+6       rx_clk      6 reset: frame cut by the rx_clk reset or refused during an
+                    up_clk reset
+7       up_clk      6 reset: frame cut on the uplink by an up_clk reset
+======  ==========  ==========================================================
+
+Kind 7 (clock_loss) counts each falling edge of rx_clock_present. The counters
+answer the configuration read bus like every other unit.
+
