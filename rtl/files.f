@@ -25,6 +25,8 @@ rtl/host/host_spi.sv
 rtl/host/statistics.sv
 rtl/tx/tx_mac.sv
 rtl/tx/tx_port.sv
+rtl/rx/rx_mac.sv
+rtl/rx/rx_frame_fifo.sv
 rtl/rx/rx_port.sv
 rtl/uplink/uplink_tx.sv
 rtl/top/clock_reset.sv

@@ -1,21 +1,29 @@
-// RGMII receive port: input delays and DDR cells on the PHY's own clock, a front
-// end that rebuilds bytes and counts frames, and the clock watchdog. The frame
-// count crosses to core_clk as a Gray-coded counter and leaves as increments.
-// The rx_clk domain is held in reset while its clock is absent or its soft reset
-// is set.
+// RGMII receive port: input delays and DDR cells on the PHY's own clock, the
+// receive MAC and the receive FIFO, whose read side runs in up_clk, and the clock
+// watchdog. The rx_clk domain is held in reset while its clock is absent or its
+// soft reset is set. Frame outcomes leave as 4-bit Gray counts in their own clocks.
 module rx_port #(
   parameter int DELAY_TAPS = 59
 ) (
-  input  logic       core_clk,
-  input  logic       core_rst,
-  input  logic       rx_soft_reset,
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        rx_soft_reset,
 
-  input  logic       rgmii_rxc,
-  input  logic       rgmii_rx_ctl,
-  input  logic [3:0] rgmii_rxd,
+  input  logic        rgmii_rxc,
+  input  logic        rgmii_rx_ctl,
+  input  logic [3:0]  rgmii_rxd,
 
-  output logic [3:0] rx_frames,
-  output logic       rx_clock_present
+  input  logic        up_clk,
+  input  logic        up_rst,
+  output logic        up_frame_ready,
+  output logic        up_word_valid,
+  output logic [31:0] up_data,
+  output logic        up_last,
+  output logic [1:0]  up_bytes,
+  input  logic        up_read,
+
+  output logic [31:0] count_gray,
+  output logic        rx_clock_present
 );
 
   logic rx_clk;
@@ -53,7 +61,8 @@ module rx_port #(
     );
   end
 
-  // base reset of the watchdog divider and frame counter, power-on only
+  // base reset of the watchdog divider, the FIFO write side and the counts,
+  // power-on only
   logic base_run;
   logic base_rst;
 
@@ -122,66 +131,109 @@ module rx_port #(
   logic [7:0] rx_byte;
   logic       rx_dv;
   logic       rx_er;
-  logic       in_preamble;
-  logic       frame_seen;
 
   assign rx_byte = {falling_bits[3:0], rising_bits[3:0]};
   assign rx_dv   = rising_bits[4];
   assign rx_er   = rising_bits[4] ^ falling_bits[4];
 
-  always_ff @(posedge rx_clk or posedge rx_rst) begin
-    if (rx_rst) begin
-      in_preamble <= 1'b0;
-      frame_seen  <= 1'b0;
-    end else begin
-      frame_seen <= 1'b0;
-      if (!rx_dv) begin
-        in_preamble <= 1'b1;
-      end else if (in_preamble && rx_byte != 8'h55) begin
-        in_preamble <= 1'b0;
-        frame_seen  <= rx_byte == 8'hD5 && !rx_er;
+  // receive MAC
+  logic        mac_running;
+  logic        frame_start;
+  logic        word_valid;
+  logic [31:0] word_data;
+  logic        word_last;
+  logic [1:0]  word_bytes;
+  logic        frame_pass;
+  logic        frame_drop;
+  logic [7:0]  events;
+
+  rx_mac u_mac (
+    .clk           (rx_clk),
+    .rst           (rx_rst),
+    .base_rst      (base_rst),
+    .rx_byte       (rx_byte),
+    .rx_dv         (rx_dv),
+    .rx_er         (rx_er),
+    .running       (mac_running),
+    .frame_start   (frame_start),
+    .word_valid    (word_valid),
+    .word_data     (word_data),
+    .word_last     (word_last),
+    .word_bytes    (word_bytes),
+    .frame_pass    (frame_pass),
+    .frame_drop    (frame_drop),
+    .count_error   (events[1]),
+    .count_runt    (events[2]),
+    .count_giant   (events[3]),
+    .count_bad_fcs (events[4])
+  );
+
+  // power-on reset in up_clk
+  logic up_base_run;
+  logic up_base_rst;
+
+  sync_bit u_up_base_release (.clk(up_clk), .rst(core_rst), .d(1'b1), .q(up_base_run));
+
+  assign up_base_rst = !up_base_run;
+
+  // receive FIFO
+  rx_frame_fifo u_fifo (
+    .wr_clk          (rx_clk),
+    .wr_base_rst     (base_rst),
+    .wr_running      (mac_running),
+    .frame_start     (frame_start),
+    .word_valid      (word_valid),
+    .word_data       (word_data),
+    .word_last       (word_last),
+    .word_bytes      (word_bytes),
+    .frame_pass      (frame_pass),
+    .frame_drop      (frame_drop),
+    .count_overflow  (events[5]),
+    .count_reset     (events[6]),
+    .rd_clk          (up_clk),
+    .rd_base_rst     (up_base_rst),
+    .rd_domain_rst   (up_rst),
+    .up_frame_ready  (up_frame_ready),
+    .up_word_valid   (up_word_valid),
+    .up_data         (up_data),
+    .up_last         (up_last),
+    .up_bytes        (up_bytes),
+    .up_read         (up_read),
+    .count_forwarded (events[0]),
+    .count_cut       (events[7])
+  );
+
+  // Gray counts
+  // Events 0 and 7 are counted in up_clk, the others in rx_clk. Every count has
+  // the power-on reset of its clock, so a domain reset never moves it backwards.
+  for (genvar event_index = 0; event_index < 8; event_index++) begin : g_count
+    logic [3:0] count;
+    logic [3:0] count_next;
+    logic [3:0] gray;
+
+    assign count_next = count + 1'b1;
+    assign count_gray[4*event_index +: 4] = gray;
+
+    if (event_index == 0 || event_index == 7) begin : g_up
+      always_ff @(posedge up_clk or posedge up_base_rst) begin
+        if (up_base_rst) begin
+          count <= '0;
+          gray  <= '0;
+        end else if (events[event_index]) begin
+          count <= count_next;
+          gray  <= count_next ^ (count_next >> 1);
+        end
       end
-    end
-  end
-
-  // The counter has the base reset, so a reset of the rx_clk domain alone never
-  // moves it backwards under the core side.
-  logic [3:0] frame_count;
-  logic [3:0] frame_gray;
-  logic [3:0] frame_next;
-
-  assign frame_next = frame_count + 1'b1;
-
-  always_ff @(posedge rx_clk or posedge base_rst) begin
-    if (base_rst) begin
-      frame_count <= '0;
-      frame_gray  <= '0;
-    end else if (frame_seen) begin
-      frame_count <= frame_next;
-      frame_gray  <= frame_next ^ (frame_next >> 1);
-    end
-  end
-
-  // count into core_clk
-  logic [3:0] gray_sync;
-  logic [3:0] count_sync;
-  logic [3:0] count_last;
-
-  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_gray
-    sync_bit u_sync (.clk(core_clk), .rst(core_rst), .d(frame_gray[bit_index]), .q(gray_sync[bit_index]));
-  end
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) count_sync[i] = ^(gray_sync >> i);
-  end
-
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      count_last <= '0;
-      rx_frames  <= '0;
-    end else begin
-      count_last <= count_sync;
-      rx_frames  <= count_sync - count_last;
+    end else begin : g_rx
+      always_ff @(posedge rx_clk or posedge base_rst) begin
+        if (base_rst) begin
+          count <= '0;
+          gray  <= '0;
+        end else if (events[event_index]) begin
+          count <= count_next;
+          gray  <= count_next ^ (count_next >> 1);
+        end
+      end
     end
   end
 

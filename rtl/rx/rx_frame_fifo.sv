@@ -1,0 +1,332 @@
+// Receive FIFO of one port, 1,024 words of 36 bits in two block RAMs. The write
+// side in rx_clk writes a frame's words at a working pointer and publishes them by
+// moving the published pointer at the end of a frame that passed the MAC, unless
+// it overflowed or up_clk was in reset; otherwise it returns to the published
+// pointer. The read side in up_clk prefetches words of published frames into a
+// four-entry queue, so the merge can take one every cycle from first to last.
+module rx_frame_fifo (
+  // write side, rx_clk
+  input  logic        wr_clk,
+  input  logic        wr_base_rst,
+  input  logic        wr_running,
+  input  logic        frame_start,
+  input  logic        word_valid,
+  input  logic [31:0] word_data,
+  input  logic        word_last,
+  input  logic [1:0]  word_bytes,
+  input  logic        frame_pass,
+  input  logic        frame_drop,
+  output logic        count_overflow,
+  output logic        count_reset,
+
+  // read side, up_clk
+  input  logic        rd_clk,
+  input  logic        rd_base_rst,
+  input  logic        rd_domain_rst,
+  output logic        up_frame_ready,
+  output logic        up_word_valid,
+  output logic [31:0] up_data,
+  output logic        up_last,
+  output logic [1:0]  up_bytes,
+  input  logic        up_read,
+  output logic        count_forwarded,
+  output logic        count_cut
+);
+
+  localparam int ADDR_BITS = 10;
+  localparam int DEPTH     = 1 << ADDR_BITS;
+
+  typedef logic [ADDR_BITS:0] pointer_t;
+
+  function automatic pointer_t to_gray(input pointer_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic pointer_t from_gray(input pointer_t gray);
+    pointer_t value;
+    value[ADDR_BITS] = gray[ADDR_BITS];
+    for (int i = ADDR_BITS - 1; i >= 0; i--) value[i] = value[i + 1] ^ gray[i];
+    return value;
+  endfunction
+
+  // Storage
+  // Bit 35 of the blocks is left unused. A word is never read in the cycle it is written, because the read side only
+  // reads published words, so yosys needs no read-during-write bypass.
+  (* no_rw_check *) logic [34:0] memory [0:DEPTH-1];
+
+  // Write side
+
+  // resets seen in rx_clk
+  // The MAC's running flag stands for the rx_clk domain reset here. It is a flop
+  // cleared by that reset, so it can be synchronized like any other level.
+  logic domain_running;
+  logic domain_reset_seen;
+  logic uplink_reset_seen;
+
+  sync_bit u_domain_reset (.clk(wr_clk), .rst(wr_base_rst), .d(wr_running), .q(domain_running));
+
+  assign domain_reset_seen = !domain_running;
+
+  logic rd_running;
+  logic uplink_running_wr;
+
+  sync_bit u_uplink_reset (.clk(wr_clk), .rst(wr_base_rst), .d(rd_running), .q(uplink_running_wr));
+
+  assign uplink_reset_seen = !uplink_running_wr;
+
+  // read pointer into rx_clk
+  pointer_t read_gray;
+  pointer_t read_gray_meta;
+  pointer_t read_gray_wr;
+  pointer_t read_ptr_wr;
+
+  always_ff @(posedge wr_clk or posedge wr_base_rst) begin
+    if (wr_base_rst) begin
+      read_gray_meta <= '0;
+      read_gray_wr   <= '0;
+      read_ptr_wr    <= '0;
+    end else begin
+      read_gray_meta <= read_gray;
+      read_gray_wr   <= read_gray_meta;
+      read_ptr_wr    <= from_gray(read_gray_wr);
+    end
+  end
+
+  // frame state
+  pointer_t write_ptr;
+  pointer_t publish_ptr;
+  pointer_t publish_gray;
+  logic     frame_open;
+  logic     refused;
+  logic     overflowed;
+  logic     cut_due;
+  logic     full;
+  logic     write_word;
+  logic     keep_frame;
+  logic     reject_frame;
+  logic     refuse_now;
+
+  assign full         = write_ptr[ADDR_BITS] != read_ptr_wr[ADDR_BITS]
+                        && write_ptr[ADDR_BITS-1:0] == read_ptr_wr[ADDR_BITS-1:0];
+  assign refuse_now   = refused || uplink_reset_seen;
+  assign write_word   = word_valid && !refuse_now && !overflowed && !full && !domain_reset_seen;
+  assign keep_frame   = frame_pass && !refuse_now && !overflowed && !(word_valid && full);
+  assign reject_frame = frame_drop || (frame_pass && !keep_frame);
+
+  always_ff @(posedge wr_clk or posedge wr_base_rst) begin
+    if (wr_base_rst) begin
+      write_ptr    <= '0;
+      publish_ptr  <= '0;
+      publish_gray <= '0;
+    end else begin
+      if (domain_reset_seen || reject_frame) write_ptr <= publish_ptr;
+      else if (write_word)                   write_ptr <= write_ptr + 1'b1;
+
+      if (keep_frame) begin
+        publish_ptr  <= write_word ? write_ptr + 1'b1 : write_ptr;
+        publish_gray <= to_gray(write_word ? write_ptr + 1'b1 : write_ptr);
+      end
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (write_word) memory[write_ptr[ADDR_BITS-1:0]] <= {word_bytes, word_last, word_data};
+  end
+
+  // A frame cut by the domain reset is counted once the domain has left reset.
+  // A start seen while the synchronized reset is still high belongs to a new
+  // frame, because the MAC was already running.
+  logic refuse_end;
+
+  assign refuse_end = frame_pass && refuse_now;
+
+  always_ff @(posedge wr_clk or posedge wr_base_rst) begin
+    if (wr_base_rst) begin
+      frame_open     <= 1'b0;
+      refused        <= 1'b0;
+      overflowed     <= 1'b0;
+      cut_due        <= 1'b0;
+      count_overflow <= 1'b0;
+      count_reset    <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        frame_open <= 1'b1;
+        refused    <= uplink_reset_seen;
+        overflowed <= 1'b0;
+      end else begin
+        if (frame_pass || frame_drop) frame_open <= 1'b0;
+        else if (domain_reset_seen)   frame_open <= 1'b0;
+        if (uplink_reset_seen && frame_open) refused <= 1'b1;
+        if (word_valid && full && !refuse_now) overflowed <= 1'b1;
+      end
+
+      if (domain_reset_seen && frame_open && !frame_start) cut_due <= 1'b1;
+      else if (!domain_reset_seen && !refuse_end)          cut_due <= 1'b0;
+
+      count_overflow <= frame_pass && !refuse_now && !keep_frame;
+      count_reset    <= refuse_end || (cut_due && !domain_reset_seen);
+    end
+  end
+
+  // Read side
+
+  // published pointer into up_clk
+  // The published pointer moves by a whole frame at once, so several of its Gray
+  // bits can change together and one sample may mix old and new bits. It moves at
+  // most once every 66 rx_clk cycles (a published frame has an SFD and at least
+  // 64 bytes), so we take a value only when two successive samples agree.
+  pointer_t publish_gray_meta;
+  pointer_t publish_gray_rd;
+  pointer_t publish_gray_last;
+  pointer_t published;
+
+  always_ff @(posedge rd_clk or posedge rd_base_rst) begin
+    if (rd_base_rst) begin
+      publish_gray_meta <= '0;
+      publish_gray_rd   <= '0;
+      publish_gray_last <= '0;
+      published         <= '0;
+    end else begin
+      publish_gray_meta <= publish_gray;
+      publish_gray_rd   <= publish_gray_meta;
+      publish_gray_last <= publish_gray_rd;
+      if (publish_gray_rd == publish_gray_last) published <= from_gray(publish_gray_last);
+    end
+  end
+
+  // up_clk domain reset
+  // rd_running is cleared by the domain reset and gates the outputs. The skip
+  // after a reset uses it through a synchronizer, like the write side does.
+  logic uplink_running_rd;
+  logic uplink_reset_rd;
+
+  always_ff @(posedge rd_clk or posedge rd_domain_rst) begin
+    if (rd_domain_rst) rd_running <= 1'b0;
+    else               rd_running <= 1'b1;
+  end
+
+  sync_bit u_uplink_reset_rd (.clk(rd_clk), .rst(rd_base_rst), .d(rd_running), .q(uplink_running_rd));
+
+  assign uplink_reset_rd = !uplink_running_rd;
+
+  // prefetch
+  // Reads are decided from registered counts only, because the block RAM output
+  // has no time left for logic at this clock. Credits count the words in the
+  // queue, the one in flight and the one taken in the cycle before, so four
+  // credits keep a word ready every cycle.
+  localparam int QUEUE_WORDS = 4;
+
+  pointer_t    fetch_ptr;
+  pointer_t    deliver_ptr;
+  logic [2:0]  credits;
+  logic        fetch;
+  logic        fetched;
+  logic [34:0] fetch_word;
+  logic [34:0] queue [QUEUE_WORDS];
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic [2:0]  queue_count;
+
+  assign fetch = fetch_ptr != published && credits != 3'(QUEUE_WORDS);
+
+  always_ff @(posedge rd_clk) begin
+    if (fetch) fetch_word <= memory[fetch_ptr[ADDR_BITS-1:0]];
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (fetched) queue[queue_write] <= fetch_word;
+  end
+
+  // Taking a word
+  // up_read comes from logic on the asynchronous up_clk reset, and so does
+  // rd_running, so either can change just before an edge as that reset asserts.
+  // A take is therefore first caught in the single flop took, and the queue and
+  // pointers move a cycle later. Until then the outputs already show the word
+  // after the one taken.
+  logic        took;
+  logic        took_last;
+  logic        took_by_merge;
+  logic [1:0]  view_read;
+  logic [2:0]  view_count;
+  logic [34:0] head;
+  logic        merge_take;
+  logic        skip_take;
+  logic        skipping;
+  logic        skip_counted;
+  logic        reading;
+
+  assign view_read  = queue_read + 2'(took);
+  assign view_count = queue_count - 3'(took);
+  assign head       = queue[view_read];
+  assign merge_take = up_read && up_word_valid;
+  assign skip_take  = skipping && !uplink_reset_rd && view_count != 3'd0 && !(took && took_last);
+
+  always_ff @(posedge rd_clk or posedge rd_base_rst) begin
+    if (rd_base_rst) begin
+      fetch_ptr     <= '0;
+      read_gray     <= '0;
+      deliver_ptr   <= '0;
+      credits       <= '0;
+      fetched       <= 1'b0;
+      queue_write   <= '0;
+      queue_read    <= '0;
+      queue_count   <= '0;
+      took          <= 1'b0;
+      took_last     <= 1'b0;
+      took_by_merge <= 1'b0;
+    end else begin
+      fetched <= fetch;
+      if (fetch) begin
+        fetch_ptr <= fetch_ptr + 1'b1;
+        read_gray <= to_gray(fetch_ptr + 1'b1);
+      end
+      credits <= credits + 3'(fetch) - 3'(took);
+
+      if (fetched) queue_write <= queue_write + 1'b1;
+      if (took) begin
+        queue_read  <= queue_read + 1'b1;
+        deliver_ptr <= deliver_ptr + 1'b1;
+      end
+      queue_count <= queue_count + 3'(fetched) - 3'(took);
+
+      took          <= merge_take || skip_take;
+      took_last     <= head[32];
+      took_by_merge <= merge_take;
+    end
+  end
+
+  // An up_clk reset in mid-frame leaves the rest of the frame in the queue and
+  // the RAM. It is skipped once the domain has left reset.
+  always_ff @(posedge rd_clk or posedge rd_base_rst) begin
+    if (rd_base_rst) begin
+      reading         <= 1'b0;
+      skipping        <= 1'b0;
+      skip_counted    <= 1'b0;
+      count_forwarded <= 1'b0;
+      count_cut       <= 1'b0;
+    end else begin
+      if (took_by_merge) reading <= !took_last;
+
+      if (uplink_reset_rd && reading) skipping <= 1'b1;
+      if (skipping && !uplink_reset_rd) skip_counted <= 1'b1;
+      if (skipping && took && took_last) begin
+        skipping     <= 1'b0;
+        skip_counted <= 1'b0;
+        reading      <= 1'b0;
+      end
+
+      count_forwarded <= took_by_merge && took_last;
+      count_cut       <= skipping && !uplink_reset_rd && !skip_counted;
+    end
+  end
+
+  logic [ADDR_BITS:0] deliver_view;
+
+  assign deliver_view   = deliver_ptr + pointer_t'(took);
+  assign up_word_valid  = view_count != 3'd0 && !skipping && rd_running;
+  assign up_frame_ready = deliver_view != published && !skipping && rd_running;
+  assign up_data        = head[31:0];
+  assign up_last        = head[32];
+  assign up_bytes       = head[34:33];
+
+endmodule

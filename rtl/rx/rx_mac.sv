@@ -1,0 +1,177 @@
+// RGMII receive MAC. It finds the preamble and SFD after RX_DV rises, packs the
+// frame bytes four to a word, runs the CRC-32 a byte a cycle and decides the frame
+// when RX_DV falls: error, runt, giant, bad FCS, or passed on to the FIFO, which
+// still decides overflow. The receive state is cleared by the rx_clk domain reset,
+// while every output is a flop on power-on reset only (see the note at the outputs).
+module rx_mac (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        base_rst,
+
+  input  logic [7:0]  rx_byte,
+  input  logic        rx_dv,
+  input  logic        rx_er,
+
+  output logic        running,
+  output logic        frame_start,
+  output logic        word_valid,
+  output logic [31:0] word_data,
+  output logic        word_last,
+  output logic [1:0]  word_bytes,
+  output logic        frame_pass,
+  output logic        frame_drop,
+
+  output logic        count_error,
+  output logic        count_runt,
+  output logic        count_giant,
+  output logic        count_bad_fcs
+);
+
+  localparam int MIN_BYTES = 64;
+  localparam int MAX_BYTES = 1518;
+
+  localparam logic [7:0] PREAMBLE = 8'h55;
+  localparam logic [7:0] SFD      = 8'hD5;
+
+  // CRC-32, reflected, one byte a cycle
+  localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
+  localparam logic [31:0] RESIDUE    = 32'hDEBB20E3;
+
+  function automatic logic [31:0] crc_advance(input logic [31:0] state, input logic [7:0] data);
+    logic [31:0] next;
+    next = state;
+    for (int i = 0; i < 8; i++) next = (next >> 1) ^ ((next[0] ^ data[i]) ? POLYNOMIAL : 32'd0);
+    return next;
+  endfunction
+
+  // RX_DV of the cycle before, kept through the domain reset so that a frame
+  // whose RX_DV rises in the first cycle after the reset is still seen to begin
+  logic dv_last;
+
+  always_ff @(posedge clk or posedge base_rst) begin
+    if (base_rst) dv_last <= 1'b1;
+    else          dv_last <= rx_dv;
+  end
+
+  // receive state
+  typedef enum logic [1:0] {
+    IDLE,
+    PREAMBLE_BYTES,
+    FRAME_BYTES,
+    BAD
+  } state_t;
+
+  state_t      state;
+  logic        error_seen;
+  logic [10:0] length;
+  logic [31:0] crc;
+  logic [31:0] word;
+  logic [2:0]  word_fill;
+
+  logic begin_frame;
+  logic end_frame;
+  logic take_byte;
+  logic store_byte;
+
+  assign begin_frame = state == IDLE && rx_dv && !dv_last;
+  assign end_frame   = state != IDLE && !rx_dv;
+  assign take_byte   = state == FRAME_BYTES && rx_dv;
+  assign store_byte  = take_byte && length < 11'(MAX_BYTES);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      running    <= 1'b0;
+      state      <= IDLE;
+      error_seen <= 1'b0;
+      length     <= '0;
+      crc        <= '1;
+      word       <= '0;
+      word_fill  <= '0;
+    end else begin
+      running <= 1'b1;
+
+      if (begin_frame) begin
+        error_seen <= rx_er;
+        length     <= '0;
+        crc        <= '1;
+        word_fill  <= '0;
+        if (rx_byte == SFD)           state <= FRAME_BYTES;
+        else if (rx_byte == PREAMBLE) state <= PREAMBLE_BYTES;
+        else                          state <= BAD;
+      end else if (end_frame) begin
+        state <= IDLE;
+      end else if (state != IDLE) begin
+        if (rx_er) error_seen <= 1'b1;
+        if (state == PREAMBLE_BYTES && rx_byte == SFD)           state <= FRAME_BYTES;
+        else if (state == PREAMBLE_BYTES && rx_byte != PREAMBLE) state <= BAD;
+      end
+
+      // frame bytes
+      if (take_byte) begin
+        crc <= crc_advance(crc, rx_byte);
+        if (length != 11'(MAX_BYTES + 1)) length <= length + 1'b1;
+      end
+      if (store_byte) begin
+        if (word_fill == 3'd4) begin
+          word      <= {24'd0, rx_byte};
+          word_fill <= 3'd1;
+        end else begin
+          word[8*word_fill[1:0] +: 8] <= rx_byte;
+          word_fill                   <= word_fill + 1'b1;
+        end
+      end
+    end
+  end
+
+  // decision at the end of the frame
+  logic error_end;
+  logic runt_end;
+  logic giant_end;
+  logic bad_fcs_end;
+  logic pass_end;
+
+  assign error_end   = end_frame && (state != FRAME_BYTES || error_seen);
+  assign runt_end    = end_frame && !error_end && length < 11'(MIN_BYTES);
+  assign giant_end   = end_frame && !error_end && length > 11'(MAX_BYTES);
+  assign bad_fcs_end = end_frame && !error_end && !runt_end && !giant_end && crc != RESIDUE;
+  assign pass_end    = end_frame && !error_end && !runt_end && !giant_end && !bad_fcs_end;
+
+  // Outputs
+  // The domain reset is asserted asynchronously, so the receive state can clear
+  // just before a clock edge. Each strobe is therefore a single flop on power-on
+  // reset, gated by the flop running that the domain reset clears: at that edge it
+  // either fires or does not, and the FIFO pointers and the Gray counts behind it never see a partial
+  // update. A frame whose end strobe is lost that way is counted as cut by the reset.
+  logic word_full;
+
+  assign word_full = word_fill == 3'd4;
+
+  always_ff @(posedge clk or posedge base_rst) begin
+    if (base_rst) begin
+      frame_start   <= 1'b0;
+      word_valid    <= 1'b0;
+      frame_pass    <= 1'b0;
+      frame_drop    <= 1'b0;
+      count_error   <= 1'b0;
+      count_runt    <= 1'b0;
+      count_giant   <= 1'b0;
+      count_bad_fcs <= 1'b0;
+    end else begin
+      frame_start   <= running && begin_frame;
+      word_valid    <= running && ((store_byte && word_full) || (pass_end && word_fill != 3'd0));
+      frame_pass    <= running && pass_end;
+      frame_drop    <= running && end_frame && !pass_end;
+      count_error   <= running && error_end;
+      count_runt    <= running && runt_end;
+      count_giant   <= running && giant_end;
+      count_bad_fcs <= running && bad_fcs_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_data  <= word;
+    word_last  <= end_frame;
+    word_bytes <= word_fill[1:0];
+  end
+
+endmodule
