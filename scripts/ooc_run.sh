@@ -15,9 +15,20 @@ dir=$build/ooc/$unit
 mkdir -p "$dir"
 
 # Synthesis of the unit alone
+# A unit whose I/O cells nextpnr cannot pack without pads has fabric stand-ins in
+# scripts/ooc_io_<unit>.sv, read ahead of the RTL. slang is told to let them replace
+# the library cells of the same name.
+file_list=rtl/files.f
+slang_options=
+stubs=scripts/ooc_io_$unit.sv
+if [[ -f $stubs ]]; then
+    file_list=$dir/files.f
+    slang_options=-Wno-duplicate-definition
+    { echo "$stubs"; cat rtl/files.f; } > "$file_list"
+fi
 python3 scripts/stage.py run --name "ooc-synth-$unit" --stamp "$dir/synth.stamp" --in-list rtl/files.f \
-    --in scripts/synth.tcl --tool yosys --out "$dir/$unit.json" -- \
-    "TOP=$unit OUT=$dir yosys -q -l $dir/yosys.log -c scripts/synth.tcl \
+    $( [[ -f $stubs ]] && echo "--in $stubs" ) --in scripts/synth.tcl --tool yosys --out "$dir/$unit.json" -- \
+    "TOP=$unit OUT=$dir FILE_LIST=$file_list SLANG_OPTIONS=$slang_options yosys -q -l $dir/yosys.log -c scripts/synth.tcl \
      || { grep -iE 'error' $dir/yosys.log | head -20; exit 1; }"
 
 # Clock constraints

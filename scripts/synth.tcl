@@ -9,7 +9,10 @@ set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
 # Read and elaborate
 # The vendor cell library is read as a library file so that slang sees the
 # primitive parameters, and read_slang flattens the design while elaborating.
-read_slang -v $cells -f $file_list --top $top
+# SLANG_OPTIONS is set by out-of-context runs whose file list puts fabric stand-ins
+# for I/O cells ahead of the library.
+set slang_options [expr {[info exists ::env(SLANG_OPTIONS)] ? $::env(SLANG_OPTIONS) : ""}]
+read_slang {*}$slang_options -v $cells -f $file_list --top $top
 hierarchy -check -top $top
 
 # Kept replicas

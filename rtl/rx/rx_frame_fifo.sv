@@ -3,7 +3,7 @@
 // moving the published pointer at the end of a frame that passed the MAC, unless
 // it overflowed or up_clk was in reset; otherwise it returns to the published
 // pointer. The read side in up_clk prefetches words of published frames into a
-// four-entry queue, so the merge can take one every cycle from first to last.
+// short queue, so the merge can take one every cycle from first to last.
 module rx_frame_fifo (
   // write side, rx_clk
   input  logic        wr_clk,
@@ -210,11 +210,12 @@ module rx_frame_fifo (
   assign uplink_reset_rd = !uplink_running_rd;
 
   // prefetch
-  // Reads are decided from registered counts only, because the block RAM output
-  // has no time left for logic at this clock. Credits count the words in the
-  // queue, the one in flight and the one taken in the cycle before, so four
+  // Reads are decided from registered counts only, and each word read passes a
+  // plain flop on its way into the queue, because the block RAM output has no time
+  // left for logic or a LUT RAM write at this clock. Credits count the words in
+  // the queue, the two in flight and the one taken in the cycle before, so six
   // credits keep a word ready every cycle.
-  localparam int QUEUE_WORDS = 4;
+  localparam int CREDITS = 6;
 
   pointer_t    fetch_ptr;
   pointer_t    deliver_ptr;
@@ -222,19 +223,22 @@ module rx_frame_fifo (
   logic        fetch;
   logic        fetched;
   logic [34:0] fetch_word;
-  logic [34:0] queue [QUEUE_WORDS];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
+  logic        held;
+  logic [34:0] held_word;
+  logic [34:0] queue [8];
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
   logic [2:0]  queue_count;
 
-  assign fetch = fetch_ptr != published && credits != 3'(QUEUE_WORDS);
+  assign fetch = fetch_ptr != published && credits != 3'(CREDITS);
 
   always_ff @(posedge rd_clk) begin
     if (fetch) fetch_word <= memory[fetch_ptr[ADDR_BITS-1:0]];
   end
 
   always_ff @(posedge rd_clk) begin
-    if (fetched) queue[queue_write] <= fetch_word;
+    held_word <= fetch_word;
+    if (held) queue[queue_write] <= held_word;
   end
 
   // Taking a word
@@ -246,7 +250,7 @@ module rx_frame_fifo (
   logic        took;
   logic        took_last;
   logic        took_by_merge;
-  logic [1:0]  view_read;
+  logic [2:0]  view_read;
   logic [2:0]  view_count;
   logic [34:0] head;
   logic        merge_take;
@@ -255,7 +259,7 @@ module rx_frame_fifo (
   logic        skip_counted;
   logic        reading;
 
-  assign view_read  = queue_read + 2'(took);
+  assign view_read  = queue_read + 3'(took);
   assign view_count = queue_count - 3'(took);
   assign head       = queue[view_read];
   assign merge_take = up_read && up_word_valid;
@@ -268,6 +272,7 @@ module rx_frame_fifo (
       deliver_ptr   <= '0;
       credits       <= '0;
       fetched       <= 1'b0;
+      held          <= 1'b0;
       queue_write   <= '0;
       queue_read    <= '0;
       queue_count   <= '0;
@@ -276,18 +281,19 @@ module rx_frame_fifo (
       took_by_merge <= 1'b0;
     end else begin
       fetched <= fetch;
+      held    <= fetched;
       if (fetch) begin
         fetch_ptr <= fetch_ptr + 1'b1;
         read_gray <= to_gray(fetch_ptr + 1'b1);
       end
       credits <= credits + 3'(fetch) - 3'(took);
 
-      if (fetched) queue_write <= queue_write + 1'b1;
+      if (held) queue_write <= queue_write + 1'b1;
       if (took) begin
         queue_read  <= queue_read + 1'b1;
         deliver_ptr <= deliver_ptr + 1'b1;
       end
-      queue_count <= queue_count + 3'(fetched) - 3'(took);
+      queue_count <= queue_count + 3'(held) - 3'(took);
 
       took          <= merge_take || skip_take;
       took_last     <= head[32];
