@@ -27,6 +27,7 @@ rtl/tx/tx_mac.sv
 rtl/tx/tx_port.sv
 rtl/rx/rx_port.sv
 rtl/uplink/uplink_merge.sv
+rtl/uplink/uplink_counters.sv
 rtl/uplink/uplink_tx.sv
 rtl/top/clock_reset.sv
 rtl/top/fh_top.sv
