@@ -1,23 +1,24 @@
 // Uplink LVDS transmitter. PLL B's 300 MHz output drives the edge clocks of banks
 // 2 and 3 through ECLKBRIDGECS and one ECLKSYNCB, and CLKDIVF makes up_clk from it.
 // The edge clock is started with its divider and serializers released while it is
-// stopped, so all ten ODDRX2F begin on the same edge. Until the merge exists, every
-// lane but the clock carries back-to-back training blocks.
+// stopped, so all ten ODDRX2F begin on the same edge. The lanes carry the words of
+// the uplink merge, bit time 0 on D0.
 module uplink_tx (
-  input  logic       core_clk,
-  input  logic       core_rst,
-  input  logic       up_eclk,
-  input  logic       up_rst,
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        up_eclk,
+  input  logic        up_rst,
 
-  output logic       up_clk,
-  output logic       up_clock_ready,
+  input  logic [31:0] lane_data,
+  input  logic [3:0]  lane_flag,
 
-  output logic       lvds_out_clk,
-  output logic       lvds_out_frame,
-  output logic [7:0] lvds_out_data
+  output logic        up_clk,
+  output logic        up_clock_ready,
+
+  output logic        lvds_out_clk,
+  output logic        lvds_out_frame,
+  output logic [7:0]  lvds_out_data
 );
-
-  localparam logic [15:0] TRAINING_PATTERN = 16'h530F;
 
   // edge clock
   logic bridge_clk;
@@ -132,17 +133,17 @@ module uplink_tx (
     end
   end
 
-  // training blocks, four bit times a cycle, bit time 0 first
-  logic [1:0] phase;
-  logic [3:0] lane_bits;
+  // lane words, one register next to the serializers
+  logic [31:0] data_word;
+  logic [3:0]  flag_word;
 
   always_ff @(posedge up_clk or posedge up_rst) begin
     if (up_rst) begin
-      phase     <= '0;
-      lane_bits <= '0;
+      data_word <= '0;
+      flag_word <= '0;
     end else begin
-      phase     <= phase + 1'b1;
-      lane_bits <= TRAINING_PATTERN[4*phase +: 4];
+      data_word <= lane_data;
+      flag_word <= lane_flag;
     end
   end
 
@@ -152,7 +153,13 @@ module uplink_tx (
   for (genvar lane = 0; lane < 10; lane++) begin : g_lane
     logic [3:0] word;
 
-    assign word = (lane == 9) ? 4'b0101 : lane_bits;
+    if (lane == 9) begin : g_clock
+      assign word = 4'b0101;
+    end else if (lane == 8) begin : g_frame
+      assign word = flag_word;
+    end else begin : g_data
+      assign word = {data_word[24 + lane], data_word[16 + lane], data_word[8 + lane], data_word[lane]};
+    end
 
     ODDRX2F u_serializer (
       .SCLK (up_clk),
