@@ -60,15 +60,13 @@ module host_spi
   input  logic [3:0]  count_pps_glitch,
   input  logic [3:0]  count_holdover,
   input  logic [8*4-1:0] count_corrected,
-  input  logic [8*4-1:0] count_uncorrectable,
-  input  logic [8*4-1:0] rx_frames
+  input  logic [8*4-1:0] count_uncorrectable
 );
 
   localparam logic [7:0] COMMAND_WRITE = 8'h02;
   localparam logic [7:0] COMMAND_READ  = 8'h03;
   localparam logic [15:0] ADDR_CORRECTED     = 16'h0020;
   localparam logic [15:0] ADDR_UNCORRECTABLE = 16'h0028;
-  localparam logic [15:0] ADDR_RX_FRAMES     = 16'h0040;
 
   // pin synchronizers
   // These flops are not reset, so that chip select is already known in the first
@@ -105,7 +103,6 @@ module host_spi
       ADDR_GLOBAL_COUNT[15:3]:  return {3'b100, register[2:0]};
       ADDR_CORRECTED[15:3]:     return {3'b101, register[2:0]};
       ADDR_UNCORRECTABLE[15:3]: return {3'b110, register[2:0]};
-      ADDR_RX_FRAMES[15:3]:     return {3'b111, register[2:0]};
       default:                  return 6'd0;
     endcase
   endfunction
@@ -328,7 +325,9 @@ module host_spi
   logic [32*4-1:0] increments;
   logic [31:0]     count_value;
 
-  assign increments = {rx_frames, count_uncorrectable, count_corrected, count_holdover,
+  // The receive counters at 0x0040 are kept by uplink_counters, so the last eight
+  // counters here are unused.
+  assign increments = {32'd0, count_uncorrectable, count_corrected, count_holdover,
                        count_pps_glitch, count_link_loss, count_bad_block, count_unclassified,
                        count_overflow, count_giant, count_runt};
 

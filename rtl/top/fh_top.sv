@@ -2,7 +2,8 @@
 module fh_top
   import fh_pkg::*;
 #(
-  parameter int PPS_PERIOD_TS = 30_720_000
+  parameter int PPS_PERIOD_TS   = 30_720_000,
+  parameter int TRAINING_CYCLES = 30_000
 ) (
   input  logic        ref_clk_25,
   input  logic        pps_in,
@@ -348,7 +349,13 @@ module fh_top
   logic [8*4-1:0]  count_uncorrectable;
   logic [8*32-1:0] queue_read_data;
   logic [8*32-1:0] shaper_read_data;
-  logic [8*4-1:0]  rx_frames;
+  logic [7:0]      rx_frame_ready;
+  logic [7:0]      rx_word_valid;
+  logic [8*32-1:0] rx_word_data;
+  logic [7:0]      rx_word_last;
+  logic [8*2-1:0]  rx_word_bytes;
+  logic [7:0]      merge_read;
+  logic [8*32-1:0] rx_count_gray;
   logic [7:0]      rx_clock_present;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
@@ -508,17 +515,45 @@ module fh_top
       .rgmii_rxc        (rgmii_rxc[p]),
       .rgmii_rx_ctl     (rgmii_rx_ctl[p]),
       .rgmii_rxd        (rgmii_rxd[4*p +: 4]),
-      .rx_frames        (rx_frames[4*p +: 4]),
+      .up_clk           (up_clk),
+      .up_rst           (up_rst),
+      .up_frame_ready   (rx_frame_ready[p]),
+      .up_word_valid    (rx_word_valid[p]),
+      .up_data          (rx_word_data[32*p +: 32]),
+      .up_last          (rx_word_last[p]),
+      .up_bytes         (rx_word_bytes[2*p +: 2]),
+      .up_read          (merge_read[p]),
+      .count_gray       (rx_count_gray[32*p +: 32]),
       .rx_clock_present (rx_clock_present[p])
     );
   end
 
-  // uplink
+  // uplink merge and transmitter
+  logic [31:0] lane_data;
+  logic [3:0]  lane_flag;
+
+  uplink_merge #(
+    .TRAINING_CYCLES (TRAINING_CYCLES)
+  ) u_merge (
+    .up_clk         (up_clk),
+    .up_rst         (up_rst),
+    .up_frame_ready (rx_frame_ready),
+    .up_word_valid  (rx_word_valid),
+    .up_data        (rx_word_data),
+    .up_last        (rx_word_last),
+    .up_bytes       (rx_word_bytes),
+    .up_read        (merge_read),
+    .lane_data      (lane_data),
+    .lane_flag      (lane_flag)
+  );
+
   uplink_tx u_uplink (
     .core_clk       (core_clk),
     .core_rst       (core_rst),
     .up_eclk        (up_eclk),
     .up_rst         (up_rst),
+    .lane_data      (lane_data),
+    .lane_flag      (lane_flag),
     .up_clk         (up_clk),
     .up_clock_ready (up_clock_ready),
     .lvds_out_clk   (lvds_out_clk),
@@ -526,12 +561,28 @@ module fh_top
     .lvds_out_data  (lvds_out_data)
   );
 
+  // receive and uplink counters
+  logic [31:0] rx_counters_read_data;
+
+  uplink_counters u_uplink_counters (
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .count_gray       (rx_count_gray),
+    .rx_clock_present (rx_clock_present),
+    .cfg_write        (cfg_write),
+    .cfg_read         (cfg_read),
+    .cfg_address      (cfg_address),
+    .cfg_data         (cfg_data),
+    .read_data        (rx_counters_read_data)
+  );
+
   // host registers
   assign spi_miso = spi_miso_enable ? spi_miso_out : 1'bz;
   assign mdio     = mdio_enable ? mdio_out : 1'bz;
 
   always_comb begin
-    unit_read_data = parser_read_data | timebase_read_data | rollover_read_data | stats_read_data;
+    unit_read_data = parser_read_data | timebase_read_data | rollover_read_data | stats_read_data
+                   | rx_counters_read_data;
     for (int p = 0; p < NUM_PORTS; p++)
       unit_read_data |= queue_read_data[32*p +: 32] | shaper_read_data[32*p +: 32];
   end
@@ -580,8 +631,7 @@ module fh_top
     .count_pps_glitch    (count_pps_glitch),
     .count_holdover      (count_holdover),
     .count_corrected     (count_corrected),
-    .count_uncorrectable (count_uncorrectable),
-    .rx_frames           (rx_frames)
+    .count_uncorrectable (count_uncorrectable)
   );
 
   // flow counters

@@ -95,8 +95,7 @@ module tb_host_spi;
     .count_corrected    ({corrected[7], corrected[6], corrected[5], corrected[4],
                           corrected[3], corrected[2], corrected[1], corrected[0]}),
     .count_uncorrectable({uncorrectable[7], uncorrectable[6], uncorrectable[5], uncorrectable[4],
-                          uncorrectable[3], uncorrectable[2], uncorrectable[1], uncorrectable[0]}),
-    .rx_frames          (32'd0)
+                          uncorrectable[3], uncorrectable[2], uncorrectable[1], uncorrectable[0]})
   );
 
   int    errors = 0;
