@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import glob
 import os
 import re
 import shutil
@@ -20,7 +21,8 @@ class ListError(Exception):
 
 
 def read_list(path, rtl_list, default_timeout):
-    """[(name, top, [files], timeout)] from the unit list, every file checked against the RTL list.
+    """[(name, top, [files], timeout)] from the unit list, every file checked against the RTL list
+    or the primitive models.
 
     A line is a name, a top module and RTL files, and may end with timeout=<seconds>
     for a bench that needs longer than the default.
@@ -29,7 +31,8 @@ def read_list(path, rtl_list, default_timeout):
         raise ListError(f"unit list {path} does not exist")
     if not os.path.isfile(rtl_list):
         raise ListError(f"RTL file list {rtl_list} does not exist")
-    known = set()
+    # The behavioural models of the ECP5 primitives may be named too.
+    known = {os.path.normpath(model) for model in glob.glob(os.path.join("sim", "ecp5", "*.sv"))}
     for raw in open(rtl_list, encoding="utf-8"):
         line = raw.split("//")[0].split("#")[0].strip()
         if line and not line.startswith("+"):
