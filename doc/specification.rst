@@ -693,6 +693,14 @@ decides what to send whenever the previous frame or block has ended:
    the search starts at port 0.
 4. Otherwise (no frame waiting) a training block.
 
+The decision is taken in the cycle of the last word, so the next item follows
+without an idle word. A port counts for rule 3 when it showed a whole frame two
+up_clk cycles before that cycle. The port whose frame is ending does not count,
+because until its last word is taken it cannot show whether a second frame waits
+behind it. When no other port has a frame, a block is sent and that port is
+served after the block. For example, with frames waiting only on port 2, the
+uplink carries frame, block, frame, block.
+
 So the blocks obey the transmitter rules of the link format: back to back while
 idle, and one at the latest right after the frame in progress once 2,048 byte
 times have passed. The testbench may shorten the 30,000 cycles of rule 1 through

@@ -238,7 +238,11 @@ up_read            1      up_clk      from the merge: word taken
 
 The merge starts a frame only when up_frame_ready is high and up_word_valid is
 high, and then reads the frame to its last word without a gap, so the port must
-keep up_word_valid high from the first word to the last.
+keep up_word_valid high from the first word to the last. The merge decides on a
+port's up_frame_ready and up_word_valid of two cycles before, so both must show
+the state after a read from the cycle after it. up_last and up_bytes of the port
+being read go through about three LUT levels into the merge's state in the same
+cycle, so they should come straight from flops.
 
 Uplink merge to serializers
 ---------------------------
@@ -286,4 +290,13 @@ Event   Clock       Counted as kind
 
 Kind 7 (clock_loss) counts each falling edge of rx_clock_present. The counters
 answer the configuration read bus like every other unit.
+
+A memory entry holds a counter's total and the counts it has already taken, and a
+sweep visits one entry a cycle. A host read returns the total plus what the counts
+gained since the last visit, so it shows an event within the synchronizer delay
+and needs no write. The 4-bit counts allow fewer than 16 events between two
+visits. At most 65 cycles pass between visits (64 entries and one host read, as
+SPI reads are over 200 cycles apart), and the fastest sources give 7 events in
+that time (a forwarded 64-byte frame every 17 up_clk cycles) and 5 (a runt every
+16 core cycles).
 
