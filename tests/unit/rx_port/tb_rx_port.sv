@@ -418,6 +418,10 @@ module tb_rx_port;
     for (int i = 0; i < 20; i++) good_frame(64);
     settle("minimum frames");
 
+    // Not covered here: RX_DV rising in the very first rx_clk cycle after a reset
+    // ends. The port shows no signal for that cycle, so it is left to the top-level
+    // testbench.
+
     $display("rx_port: %0d frames forwarded, %0d words read, counts %p", forwarded, words_read, expected_count);
     if (errors == 0) begin
       $display("TEST unit_rx_port PASS");
