@@ -73,3 +73,66 @@ The model computes its own timebase, admission decisions and flow queues. Where
 the rule depends on the exact cycle of a decision, the model takes that cycle from
 the design's trace and recomputes the decision itself, so the decision is checked
 and not copied.
+
+Hold and clock crossings
+------------------------
+
+Setup is judged from nextpnr's own report, but hold and the clock crossings are
+judged from the routed SDF by scripts/sdf_timing.py. Every full-size run passes
+``--sdf`` to nextpnr and runs the check on each seed, and the run summary lists
+both verdicts.
+
+We do not take hold from nextpnr alone. Its source (the timing analyser in
+common/kernel/timing.cc) does run a min-delay analysis after routing, with the
+routed delay of each clock pin included, and prints ``N Hold/min time
+violations`` only when N is above zero. The analysis has three gaps on the
+ECP5, which the test in tests/hold shows:
+
+* Two clocks that come from one net through logic are related by the cell
+  delays between them only, and the difference is applied with the wrong sign. A
+  flop pair whose capture clock passes six LUTs (2.6 ns of hold violation) is
+  passed, and the same pair with the launch clock delayed is flagged, although it
+  is safe.
+* Outputs of one PLL are not related at all, so no hold check is made between
+  them. The card has no synchronous path between PLL outputs, because every such
+  crossing is an asynchronous FIFO or a handshake.
+* Every routed delay enters the analysis as one value, the slowest of the speed
+  grade's figures.
+
+The SDF check traces each clock pin back to its source, which is an input pad, a
+PLL output, a CLKDIVF output or a flop used as a clock, through every buffer, LUT
+and edge clock cell on the way. Two flops belong to one clock when their pins
+reach the same source, and the whole traced delay of each side counts. For
+every endpoint in one clock it takes the earliest data arrival (launch clock,
+clock-to-out, routing and logic) and requires it to come after the capture clock
+arrival plus the flop's hold figure from the SDF's SETUPHOLD entry. The check is
+made in each of the three columns of the SDF triples, with launch and capture in
+the same column. The shared part of a global clock network cannot be told apart
+in the SDF, so no on-chip variation is applied between launch and capture. A path
+from the falling edge to the rising edge of one clock is checked as if both were
+the rising edge, which can only add pessimism.
+
+For a crossing, the check takes the largest delay from the launching flop's clock
+pin to the first destination flop (clock-to-out, routing and logic, slowest
+column) over every endpoint of the crossing. scripts/crossings.txt assigns each
+endpoint to a crossing of the clock and reset plan by its launch clock, capture
+clock and instance name, with the bound from the clock and reset plan (Routed
+delay bounds). An endpoint that no row matches, and a bounded crossing with no
+path in the routed design, fail the check.
+
+============================  ===================================================
+Case (tests/hold/run.sh)      Expected result
+============================  ===================================================
+Clean pair                    SDF check passes, nextpnr reports no hold violation
+Capture clock through 6 LUTs  SDF check fails, nextpnr reports nothing
+Launch clock through 6 LUTs   SDF check passes, nextpnr reports a violation
+Crossing, 10 ns bound         passes
+Crossing, 0.1 ns bound        fails
+Crossing not in the table     fails as unlisted
+Garbled or missing SDF        check stops with an error (exit 2)
+============================  ===================================================
+
+The nextpnr rows pin down the tool's present behaviour. If a later nextpnr
+changes it, the test fails and the gaps above must be established again. The
+test takes about 25 s and is run by hand (``bash tests/hold/run.sh <folder>``),
+not in CI.

@@ -30,15 +30,26 @@ for seed in "${seeds[@]}"; do
     dir=$build/full/seed$seed
     mkdir -p "$dir"
     python3 scripts/stage.py run --name "pnr-seed$seed" --stamp "$dir/pnr.stamp" --in "$netlist" --in "$lpf" \
-        --tool nextpnr-ecp5 --out "$dir/status.txt" --out "$dir/$top.config" -- \
-        "rm -f $dir/status.txt $dir/$top.config; start=\$(date +%s); \
+        --tool nextpnr-ecp5 --out "$dir/status.txt" --out "$dir/$top.config" --out "$dir/routed.sdf" -- \
+        "rm -f $dir/status.txt $dir/$top.config $dir/routed.sdf; start=\$(date +%s); \
          timeout $limit nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $netlist --lpf $lpf \
              --placer $placer --seed $seed --report $dir/report.json --placed-svg $dir/placed.svg --write $dir/routed.json \
-             --textcfg $dir/$top.config --log $dir/nextpnr.log -q; code=\$?; \
+             --sdf $dir/routed.sdf --textcfg $dir/$top.config --log $dir/nextpnr.log -q; code=\$?; \
          echo exit=\$code seconds=\$(( \$(date +%s) - start )) > $dir/status.txt; exit \$code" \
         > "$dir/stage.out" 2>&1 &
 done
 wait || true
+
+# Hold and crossing check
+# nextpnr 0.11.1 gets the sign of the delay between clocks related through logic
+# wrong and does not relate PLL outputs at all, so every seed's routed SDF is also
+# checked on its own (see the verification plan, Hold and clock crossings).
+for seed in "${seeds[@]}"; do
+    dir=$build/full/seed$seed
+    rm -f "$dir/hold_check.txt"
+    python3 scripts/sdf_timing.py --sdf "$dir/routed.sdf" --json "$dir/routed.json" --crossings scripts/crossings.txt \
+        --out "$dir/hold_check.txt" > /dev/null 2> "$dir/hold_check.err" || true
+done
 
 # Bitstream of the committed seed
 committed=$build/full/seed${seeds[0]}
@@ -55,6 +66,11 @@ python3 scripts/report_util.py full --dir "$build/full" --placer "$placer" --out
     || summary_status=1
 grep -hE 'Max frequency for clock|Max delay' "$committed/nextpnr.log" | tail -n 20 \
     > "$record/timing_excerpt.txt" || true
+for seed in "${seeds[@]}"; do
+    if [ -f "$build/full/seed$seed/hold_check.txt" ]; then
+        cp "$build/full/seed$seed/hold_check.txt" "$record/hold_seed$seed.txt"
+    fi
+done
 
 # Placement picture
 if ! command -v rsvg-convert > /dev/null; then

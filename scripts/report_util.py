@@ -17,6 +17,19 @@ FMAX_LINE = re.compile(
     r"^(?:Info|Warning|ERROR): Max frequency for clock +'(?P<clock>[^']+)': (?P<achieved>[0-9.]+) MHz "
     r"\((?P<verdict>PASS|FAIL) at (?P<target>[0-9.]+) MHz\)$")
 
+# Hold lines of nextpnr's timing report, printed only when violations exist
+HOLD_COUNT_LINE = re.compile(r"^Info: (\d+) Hold/min time violations \(showing 10 worst paths\):$")
+HOLD_PATH_LINE = re.compile(
+    r"^(?:Info|Warning|ERROR): Hold/min time violation for "
+    r"(?:clock '(?P<clock>[^']+)'|path '(?P<launch>[^']+)' -> '(?P<capture>[^']+)'):$")
+ROUTED_LINE = re.compile(r"^Info: (Routing complete\.|Router2 time [0-9.]+s)$")
+TIMING_REPORT_LINE = re.compile(r"^(?:Info|Warning|ERROR): (Max frequency for clock|Critical path report for|"
+                                r"No Fmax available)")
+
+# Lines of sdf_timing.py's report
+SDF_HOLD_LINE = re.compile(r"^hold (?P<clock>\S+): (?P<count>\d+) violations, worst slack (?P<worst>-?[0-9.]+ ns|none)$")
+CROSSING_ROW = re.compile(r"^X[0-9A-Z]*\s.*(PASS|FAIL|no bound|no path found)$")
+
 
 class ReportError(Exception):
     pass
@@ -155,13 +168,101 @@ def path_ends(path):
     return f"{first.get('cell', '?')}.{first.get('port', '?')}", f"{last.get('cell', '?')}.{last.get('port', '?')}"
 
 
+def nextpnr_hold(log_path):
+    """nextpnr's own hold result: (analysed, count, listed clocks). The count line is
+    printed only when violations exist, so a log counts as analysed only when a timing
+    report follows the end of routing."""
+    if not os.path.isfile(log_path):
+        raise ReportError(f"nextpnr log {log_path} does not exist")
+    routed = analysed = False
+    count = 0
+    listed = {}
+    with open(log_path, encoding="utf-8", errors="replace") as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            if ROUTED_LINE.match(line):
+                routed, analysed, count, listed = True, False, 0, {}
+            elif routed and TIMING_REPORT_LINE.match(line):
+                analysed = True
+            if "Hold/min time violation" not in line:
+                continue
+            match = HOLD_COUNT_LINE.match(line)
+            if match:
+                count = int(match.group(1))
+                continue
+            match = HOLD_PATH_LINE.match(line)
+            if not match:
+                raise ReportError(f"{log_path}: unparsed line: {line}")
+            clock = match.group("clock") or f"{match.group('launch')} -> {match.group('capture')}"
+            listed[clock] = listed.get(clock, 0) + 1
+    return analysed, count, listed
+
+
+def sdf_hold(directory):
+    """Per-clock hold results and crossing rows written by sdf_timing.py, or None with
+    the reason when the check did not run."""
+    path = os.path.join(directory, "hold_check.txt")
+    if not os.path.isfile(path):
+        reason = "no hold_check.txt"
+        error_path = os.path.join(directory, "hold_check.err")
+        if os.path.isfile(error_path):
+            text = open(error_path, encoding="utf-8", errors="replace").read().strip()
+            reason = text.splitlines()[-1] if text else reason
+        return None, reason
+    clocks = {}
+    crossings = []
+    result = None
+    for line in open(path, encoding="utf-8", errors="replace"):
+        line = line.rstrip("\n")
+        if line.startswith("hold "):
+            match = SDF_HOLD_LINE.match(line)
+            if not match:
+                raise ReportError(f"{path}: unparsed line: {line}")
+            clocks[match.group("clock")] = (int(match.group("count")), match.group("worst"))
+        elif line.startswith("Result:"):
+            if line not in ("Result: PASS", "Result: FAIL"):
+                raise ReportError(f"{path}: unparsed line: {line}")
+            result = line.split()[1]
+        elif CROSSING_ROW.match(line) or line.startswith("unlisted crossing"):
+            crossings.append(line)
+    if not clocks or result is None:
+        raise ReportError(f"{path} has no hold lines or no result")
+    return (clocks, crossings, result), None
+
+
+def hold_summary(log_path, directory):
+    lines = []
+    analysed, count, listed = nextpnr_hold(log_path)
+    met = True
+    if not analysed:
+        lines.append("  hold (nextpnr): no timing report after routing, so hold was not analysed")
+        met = False
+    else:
+        shown = ", ".join(f"{clock} {number}" for clock, number in sorted(listed.items()))
+        lines.append(f"  hold (nextpnr): {count} violations{f' (listed: {shown})' if shown else ''}")
+        met = met and count == 0
+    checked, reason = sdf_hold(directory)
+    if checked is None:
+        lines.append(f"  hold (routed SDF): not checked, {reason}")
+        return lines, False, False
+    clocks, crossings, result = checked
+    for clock, (number, worst) in sorted(clocks.items()):
+        lines.append(f"  hold (routed SDF) {clock:<28}{number:>6} violations, worst slack {worst}")
+        met = met and number == 0
+    lines += [f"  crossing {line.strip()}" for line in crossings]
+    crossings_met = bool(crossings) and not any(line.startswith("unlisted") or line.endswith(("FAIL", "no path found"))
+                                                for line in crossings)
+    lines.append(f"  crossings {'met' if crossings_met else 'NOT met'}")
+    return lines, met, crossings_met
+
+
 def seed_summary(seed, directory):
     """Summary lines of one place-and-route run and whether it met timing."""
     report_path = os.path.join(directory, "report.json")
     log_path = os.path.join(directory, "nextpnr.log")
     status_path = os.path.join(directory, "status.txt")
     if not os.path.isfile(status_path):
-        return [f"Seed {seed}: no exit status, the run was interrupted"], False
+        return [f"Seed {seed}: no exit status, the run was interrupted"], False, False
     clocks = fmax_lines(log_path)
     status = dict(line.split("=", 1) for line in open(status_path, encoding="utf-8").read().split() if "=" in line)
     if "exit" not in status or "seconds" not in status:
@@ -169,7 +270,7 @@ def seed_summary(seed, directory):
     lines = [f"Seed {seed}: nextpnr exit {status['exit']}, {int(float(status['seconds']))} s"]
     if not clocks:
         stopped = " (stopped by the time limit)" if status["exit"] == "124" else ""
-        return lines + [f"  no clock report, placement or routing did not finish{stopped}"], False
+        return lines + [f"  no clock report, placement or routing did not finish{stopped}"], False, False
     met = status["exit"] == "0"
     if os.path.isfile(report_path):
         report = load_json(report_path, "nextpnr report")
@@ -202,29 +303,29 @@ def seed_summary(seed, directory):
         start, end = path_ends(path)
         lines.append(f"  failing path {path.get('from')} -> {path.get('to')}: {path_total(path):.2f} ns, "
                      f"{start} -> {end}")
-    hold = [line.strip() for line in open(log_path, encoding="utf-8", errors="replace")
-            if re.search(r"\bhold\b", line, re.IGNORECASE)]
-    if hold:
-        lines += [f"  {line}" for line in hold[-5:]]
-    else:
-        lines.append("  hold: the log has no hold analysis, so hold is unchecked")
+    hold_lines, hold_met, crossings_met = hold_summary(log_path, directory)
+    lines += hold_lines
+    met = met and hold_met
     lines.append(f"  timing {'met' if met else 'NOT met'}")
-    return lines, met
+    return lines, met, crossings_met
 
 
 def full_summary(arguments):
     lines = [f"Place and route of fh_top on the {DEVICE}, {arguments.placer} placer", ""]
     results = {}
+    crossings = {}
     for seed in arguments.seeds:
         directory = os.path.join(arguments.dir, f"seed{seed}")
-        seed_lines, met = seed_summary(seed, directory)
+        seed_lines, met, crossings_met = seed_summary(seed, directory)
         results[seed] = met
+        crossings[seed] = crossings_met
         lines += seed_lines + [""]
     committed = arguments.seeds[0]
     others = [seed for seed in arguments.seeds[1:] if results[seed]]
-    verdict = results[committed] and bool(others)
+    verdict = results[committed] and bool(others) and crossings[committed]
     lines.append(f"Committed seed {committed}: {'met' if results[committed] else 'NOT met'}; "
                  f"other seeds meeting timing: {', '.join(others) if others else 'none'}")
+    lines.append(f"Crossing bounds on the committed seed: {'met' if crossings[committed] else 'NOT met'}")
     lines.append(f"Result: {'PASS' if verdict else 'FAIL'}")
     write_text(arguments.out, lines)
     print("\n".join(lines))
@@ -308,9 +409,33 @@ def selftest(_arguments):
             handle.write("ERROR: Max frequency for clock 'tx_clk': 78.35 MHz (FAIL at 125.00 MHz)\n")
         if fmax_lines(log) != {"core_clk": (95.10, 93.75, "PASS"), "tx_clk": (78.35, 125.0, "FAIL")}:
             failures.append("good frequency lines")
+
+        with open(log, "w", encoding="utf-8") as handle:
+            handle.write("Info: Routing complete.\n")
+            handle.write("Info: Max frequency for clock 'core_clk': 95.10 MHz (PASS at 93.75 MHz)\n")
+            handle.write("Info: 2 Hold/min time violations (showing 10 worst paths):\n")
+            handle.write("ERROR: Hold/min time violation for clock 'core_clk':\n")
+            handle.write("ERROR: Hold/min time violation for path 'a' -> 'b':\n")
+        if nextpnr_hold(log) != (True, 2, {"core_clk": 1, "a -> b": 1}):
+            failures.append("nextpnr hold lines")
+        with open(log, "a", encoding="utf-8") as handle:
+            handle.write("ERROR: Hold/min time violation for clk 'core_clk'\n")
+        expect_error("garbled hold line", lambda: nextpnr_hold(log))
+
+        with open(log, "w", encoding="utf-8") as handle:
+            handle.write("Info: Max frequency for clock 'core_clk': 95.10 MHz (PASS at 93.75 MHz)\n")
+        if nextpnr_hold(log)[0]:
+            failures.append("log without routing taken as hold analysed")
+
+        with open(os.path.join(folder, "hold_check.txt"), "w", encoding="utf-8") as handle:
+            handle.write("Hold and clock crossing check\nResult: PASS\n")
+        expect_error("SDF check without hold lines", lambda: sdf_hold(folder))
+        os.remove(os.path.join(folder, "hold_check.txt"))
+        if sdf_hold(folder)[0] is not None:
+            failures.append("missing SDF check taken as checked")
     for name in failures:
         print(f"report_util selftest: {name} was not caught")
-    print(f"report_util selftest: {6 - len(failures)} of 6 cases behaved")
+    print(f"report_util selftest: {11 - len(failures)} of 11 cases behaved")
     return 1 if failures else 0
 
 
