@@ -150,8 +150,8 @@ class Timing:
     # Clock arrival
 
     def clock_arrival(self, pin, memo, trail=()):
-        """Clock root and per-corner (early, late) arrival at a pin, or None for a
-        branch that is not a clock (a constant or a register output)."""
+        """Clock root, per-corner (early, late) arrival at a pin and whether the root is a
+        register, or None for a branch that carries no clock (a constant)."""
         if pin in memo:
             return memo[pin]
         if pin in trail:
@@ -166,18 +166,25 @@ class Timing:
             return None
         cell_type = self.cell_type.get(cell, "")
         inputs = [arc for arc in self.arcs.get(cell, []) if arc[1] == port]
+        registered = False
         if cell_type in CLOCK_GENERATORS or not inputs:
             root, arrival = source, ((0.0, 0.0),) * 3
         elif any(self.is_clock_port(cell, arc[0]) for arc in inputs):
             # A register output used as a clock: a generated clock of its own
-            root, arrival = source, ((0.0, 0.0),) * 3
+            root, arrival, registered = source, ((0.0, 0.0),) * 3, True
         else:
             branches = []
             for from_port, _, delay in inputs:
                 upstream = self.clock_arrival((cell, from_port), memo, trail)
                 if upstream is not None:
                     branches.append((upstream[0], tuple((upstream[1][k][0] + delay[k][0],
-                                                         upstream[1][k][1] + delay[k][1]) for k in range(3))))
+                                                         upstream[1][k][1] + delay[k][1]) for k in range(3)),
+                                     upstream[2]))
+            # A register feeding a clock cell beside a real clock is a control input
+            # (the STOP of an ECLKSYNCB, for example), not a second source.
+            if any(not branch[2] for branch in branches):
+                branches = [branch for branch in branches if not branch[2]]
+            registered = any(branch[2] for branch in branches)
             roots = {branch[0] for branch in branches}
             if not roots:
                 memo[pin] = None
@@ -188,7 +195,7 @@ class Timing:
             root = roots.pop()
             arrival = tuple((min(branch[1][k][0] for branch in branches),
                              max(branch[1][k][1] for branch in branches)) for k in range(3))
-        result = (root, tuple((arrival[k][0] + wire[k][0], arrival[k][1] + wire[k][1]) for k in range(3)))
+        result = (root, tuple((arrival[k][0] + wire[k][0], arrival[k][1] + wire[k][1]) for k in range(3)), registered)
         memo[pin] = result
         return result
 
@@ -204,7 +211,7 @@ class Timing:
                 if self.is_clock_port(cell, from_port):
                     clock = self.clock_arrival((cell, from_port), memo)
                     if clock is not None:
-                        launches.append(((cell, to_port), clock, delay, (cell, from_port)))
+                        launches.append(((cell, to_port), clock[:2], delay, (cell, from_port)))
                 else:
                     combinational[(cell, from_port)].append(((cell, to_port), delay))
 
@@ -243,6 +250,7 @@ class Timing:
         return memo, early, late, origin, predecessor
 
     def topological_order(self, combinational, starts):
+        starts = list(dict.fromkeys(starts))
         indegree = defaultdict(int)
         reachable = set(starts)
         stack = list(starts)
@@ -335,7 +343,7 @@ def check(arguments):
     for pin, (clock_pin, _edge, _setup, hold) in timing.checks.items():
         clock = timing.clock_arrival(clock_pin, memo)
         if clock is not None:
-            endpoints.append((pin, clock_pin, clock, hold))
+            endpoints.append((pin, clock_pin, clock[:2], hold))
     roots = {clock[0] for _, _, clock, _ in endpoints}
     roots |= {key[0] for values in early.values() for key in values}
     names = clock_names(arguments.json, roots)
