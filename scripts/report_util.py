@@ -249,7 +249,7 @@ def hold_summary(log_path, directory):
     for clock, (number, worst) in sorted(clocks.items()):
         lines.append(f"  hold (routed SDF) {clock:<28}{number:>6} violations, worst slack {worst}")
         met = met and number == 0
-    lines += [f"  crossing {line.strip()}" for line in crossings]
+    lines += [f"  crossing {line.strip()}" for line in crossings if not line.endswith("no bound")]
     crossings_met = bool(crossings) and not any(line.startswith("unlisted") or line.endswith(("FAIL", "no path found"))
                                                 for line in crossings)
     lines.append(f"  crossings {'met' if crossings_met else 'NOT met'}")

@@ -354,6 +354,7 @@ def check(arguments):
     crossing_max = {}
     unlisted = defaultdict(int)
     crossing_paths = {}
+    classified = []
     for pin, clock_pin, (capture_root, capture_clock), hold in endpoints:
         capture_name = names[capture_root]
         stats = hold_stats.setdefault(capture_name, {"endpoints": 0, "violations": 0, "worst": None})
@@ -380,11 +381,14 @@ def check(arguments):
             crossing_paths[(launch_name, capture_name, endpoint)] = delay
             match = next((row for row in crossings if row[1].fullmatch(launch_name)
                           and row[2].fullmatch(capture_name) and row[3].search(endpoint)), None)
+            if arguments.endpoints:
+                classified.append(f"{match[0] if match else 'unlisted'} {launch_name} -> {capture_name} "
+                                  f"{endpoint} {delay:.3f}")
             if match is None:
                 unlisted[(launch_name, capture_name)] += 1
                 continue
-            entry = crossing_max.setdefault(match[0], {"paths": 0, "max": float("-inf"), "pin": None,
-                                                        "launch": launch_name, "capture": capture_name})
+            entry = crossing_max.setdefault((match[0], launch_name, capture_name),
+                                            {"paths": 0, "max": float("-inf"), "pin": None})
             entry["paths"] += 1
             if delay > entry["max"]:
                 entry["max"], entry["pin"] = delay, endpoint
@@ -422,25 +426,31 @@ def check(arguments):
             lines.append(f"{launch} -> {capture}: {count} endpoints, routed max {delay:.3f} ns")
     else:
         lines += ["", "Clock crossings, routed maximum from launching flop to first destination flop (max corner)", ""]
-        lines.append(f"{'Crossing':<10}{'From':<24}{'To':<24}{'Paths':>7}{'Routed max':>12}{'Bound':>8}  Result")
+        lines.append(f"{'Crossing':<10}{'From':<30}{'To':<30}{'Paths':>7}{'Routed max':>12}{'Bound':>8}  Result")
+        bounds = {}
         for name, _, _, _, bound in crossings:
-            entry = crossing_max.get(name)
-            if entry is None:
-                lines.append(f"{name:<10}{'':<24}{'':<24}{0:>7}{'-':>12}{bound_text(bound):>8}  no path found")
+            bounds.setdefault(name, bound)
+        for name, bound in bounds.items():
+            entries = sorted((key[1:], entry) for key, entry in crossing_max.items() if key[0] == name)
+            if not entries:
+                lines.append(f"{name:<10}{'':<30}{'':<30}{0:>7}{'-':>12}{bound_text(bound):>8}  no path found")
                 crossing_failed |= bound is not None
                 continue
-            if bound is None:
-                verdict = "no bound"
-            else:
-                verdict = "PASS" if entry["max"] <= bound else "FAIL"
-                crossing_failed |= verdict == "FAIL"
-            lines.append(f"{name:<10}{entry['launch']:<24}{entry['capture']:<24}{entry['paths']:>7}"
-                         f"{entry['max']:>12.3f}{bound_text(bound):>8}  {verdict}")
+            for (launch, capture), entry in entries:
+                if bound is None:
+                    verdict = "no bound"
+                else:
+                    verdict = "PASS" if entry["max"] <= bound else "FAIL"
+                    crossing_failed |= verdict == "FAIL"
+                lines.append(f"{name:<10}{launch:<30}{capture:<30}{entry['paths']:>7}"
+                             f"{entry['max']:>12.3f}{bound_text(bound):>8}  {verdict}")
         for (launch, capture), count in sorted(unlisted.items()):
             lines.append(f"unlisted crossing {launch} -> {capture}: {count} endpoints")
             crossing_failed = True
     if not hold_stats:
         raise CheckError("no clocked endpoint was found")
+    if arguments.endpoints:
+        lines += ["", "Crossing endpoints", ""] + sorted(classified)
     verdict = not hold_failed and not crossing_failed
     lines += ["", f"Result: {'PASS' if verdict else 'FAIL'}"]
     text = "\n".join(lines) + "\n"
@@ -474,6 +484,7 @@ def main():
     parser.add_argument("--sdf", required=True)
     parser.add_argument("--json", help="routed netlist, used to name the clocks")
     parser.add_argument("--crossings", help="crossing table with bounds")
+    parser.add_argument("--endpoints", action="store_true", help="list every crossing endpoint and its crossing")
     parser.add_argument("--out")
     arguments = parser.parse_args()
     try:
