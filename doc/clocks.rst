@@ -198,23 +198,42 @@ reset.
 Routed delay bounds
 -------------------
 
-The full-size runs will fill in the routed delay of each crossing. None has been
-measured yet. The bound is the largest delay from the launching flop to the first
-destination flop over all bits of the crossing. For Gray pointers and for the data
-of a handshake it is one period of the faster clock of the pair, so that a bit can
+The bound is the largest delay from the launching flop to the first destination
+flop over all bits of the crossing. For Gray pointers and for the data of a
+handshake it is one period of the faster clock of the pair, so that a bit can
 never arrive a cycle later than its neighbours. Level and toggle synchronizers
 need no bound.
 
-========  ===============  ===============
-Crossing  Bound            Routed maximum
-========  ===============  ===============
-X1        6.67 ns          not measured
-X2        6.67 ns          not measured
-X6        8.00 ns          not measured
-X7        8.00 ns          not measured
-X8        6.67 ns          not measured
-X9        8.00 ns          not measured
-X10       6.67 ns          not measured
-X11       6.67 ns          not measured
-X12       6.67 ns          not measured
-========  ===============  ===============
+Every full-size run measures these delays on the routed SDF of each seed with
+scripts/sdf_timing.py. The delay is counted from the launching flop's clock pin
+(clock-to-out, routing and logic) to the destination flop's data pin, in the
+slowest column of the SDF, without the clock arrival of either side. Each
+cross-clock endpoint is assigned to a crossing by scripts/crossings.txt, and the
+figure below is the larger of the two directions where a structure has pointers
+or acknowledges going back. The same check also finds hold in every clock (see
+the verification plan, Hold and clock crossings).
+
+The figures are from seed 1 of the design at commit 7171fbf, heap placer, routed
+with ``--sdf``. That run missed core_clk (89.10 MHz), and the crossing figures
+do not depend on it.
+
+========  =======  ==============  ====================================================
+Crossing  Bound    Routed maximum  Note
+========  =======  ==============  ====================================================
+X1        6.67 ns  1.733 ns        write and read pointers, both directions
+X2        6.67 ns  1.336 ns        32-bit snapshot and request, 0.994 ns acknowledge
+X6        8.00 ns  1.663 ns        pointers of all eight ports, both directions
+X7        8.00 ns  1.168 ns        finished_meta, no core_clk to tx_clk endpoint outside X6
+X8        6.67 ns  no path         no endpoint from rx_clk into up_clk
+X9        8.00 ns  1.158 ns        Gray counters of all eight ports
+X10       6.67 ns  no path         only the activity toggle, see below
+X11       6.67 ns  no path         only resets reach up_clk from core_clk
+X12       6.67 ns  no path         only X1, X2 and resets reach in_clk
+========  =======  ==============  ====================================================
+
+The check also found one crossing that the table in Clock crossings does not
+list: the toggle synchronizer of up_clk activity into core_clk
+(u_uplink.u_toggle, 0.764 ns). Like X4 it needs no bound, but until it has a row
+the check reports it as unlisted and fails. A bounded crossing without a path
+fails too, so X8, X10, X11 and X12 keep the check failing until their paths exist
+in the routed design.
