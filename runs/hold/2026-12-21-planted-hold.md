@@ -64,6 +64,29 @@ writes the routed SDF and runs the SDF check on each seed, and the summary shows
 both. The routed data delays in nextpnr's hold analysis are also the slowest
 figure of the speed grade, where the SDF check uses each column.
 
+## Full-size run
+
+The design at commit 7171fbf was synthesized again and routed on seed 1 with the
+full-run command line (heap placer) plus `--sdf`, 2,783 s. nextpnr missed
+core_clk (89.10 MHz against 93.76 MHz) and printed no hold line after a complete
+timing report, which is 0 hold violations in its own analysis. The SDF check took
+63 s and 1.8 GB and found no hold violation in any clock
+(full_seed1_hold_check.txt):
+
+    hold core_clk: 0 violations, worst slack 0.317 ns
+    hold tx_clk: 0 violations, worst slack 0.394 ns
+    hold u_ingress.in_clk: 0 violations, worst slack 0.394 ns
+    hold up_clk: 0 violations, worst slack 0.398 ns
+    hold rgmii_rxc[1]$TRELLIS_IO_IN: 0 violations, worst slack 0.398 ns
+
+The worst core_clk path ends on a block RAM address pin
+(g_port[2].u_queue.buffer.0.6/ADB4), with the flop's clock-to-out and a short
+route against the block RAM's hold figure. Every bounded crossing that has a
+path is at or under 1.733 ns against bounds of 6.67 ns and 8.00 ns (the clock and
+reset plan, Routed delay bounds). The check still fails, because X8, X10, X11
+and X12 have no path in the routed design and the up_clk activity toggle into
+core_clk is not in the crossing table.
+
 ## Not checked
 
 On-chip variation between launch and capture, which the SDF cannot separate on a
