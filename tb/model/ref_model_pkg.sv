@@ -23,6 +23,7 @@ package ref_model_pkg;
     int     tag;
     longint open_time;
     longint close_time;
+    longint target;
   } entry_version_t;
 
   typedef struct {
@@ -77,6 +78,7 @@ package ref_model_pkg;
     longint start;
     longint open_time;
     longint close_time;
+    longint window_target;
     bit     optional;
     bit     latency_check;
 
@@ -496,6 +498,7 @@ package ref_model_pkg;
         version.tag        = tag;
         version.open_time  = strobe + open_offset[g];
         version.close_time = strobe + close_offset[g];
+        version.target     = target;
         entries[g][tag % 2].push_back(version);
         if (entries[g][tag % 2].size() > 4) void'(entries[g][tag % 2].pop_front());
       end
@@ -561,7 +564,7 @@ package ref_model_pkg;
         for (int parity = 0; parity < 2; parity++) begin
           while (entries[g][parity].size() > 0 && entries[g][parity][$].since > cycle)
             void'(entries[g][parity].pop_back());
-          entries[g][parity].push_back('{cycle, 0, 0, 0, 0});
+          entries[g][parity].push_back('{cycle, 0, 0, 0, 0, -1});
         end
 
       settle_commits(cycle);
@@ -633,7 +636,7 @@ package ref_model_pkg;
     // windows and credit lookups
 
     function entry_version_t entry_at(int g, int parity, longint cycle);
-      entry_version_t none = '{0, 0, 0, 0, 0};
+      entry_version_t none = '{0, 0, 0, 0, 0, -1};
       for (int n = entries[g][parity].size() - 1; n >= 0; n--)
         if (entries[g][parity][n].since <= cycle) return entries[g][parity][n];
       return none;
@@ -1388,6 +1391,7 @@ package ref_model_pkg;
         frame.start = expected_start;
         frame.open_time = entry.open_time;
         frame.close_time = entry.close_time;
+        frame.window_target = entry.target;
         set_wire_free(port, expected_start + wire_cycles(frame.length) + GAP_CYCLES, grant_cycle);
         granted[port].push_back(frame);
         return;
@@ -1431,6 +1435,7 @@ package ref_model_pkg;
       frame.start = expected_start;
       frame.open_time = entry.open_time;
       frame.close_time = entry.close_time;
+      frame.window_target = entry.target;
       frame.latency_check = frame.single_pulse && frame.alone && eligible != 0 &&
                             entry.open_time <= longint'($floor(frame.last_byte_cycle)) &&
                             credit_at(g, ceil_cycle(frame.last_byte_cycle)) >= frame.length &&
@@ -1582,6 +1587,12 @@ package ref_model_pkg;
       if (end_cycle > real'(frame.close_time))
         report_error(longint'(end_cycle),
                      $sformatf("port %0d frame ends at %0.2f after close %0d", port, end_cycle, frame.close_time));
+
+      // The entry matches on the 8-bit tag only, so the full symbol is compared here.
+      if (frame.window_target != longint'(frame.target))
+        report_error(longint'(first_preamble_cycle),
+                     $sformatf("port %0d frame for symbol %0d sent in the window of symbol %0d", port,
+                               frame.target, frame.window_target));
       if (first_preamble_cycle > real'(frame.start))
         report_error(longint'(first_preamble_cycle),
                      $sformatf("port %0d preamble at %0.2f after predicted start %0d (mask cycle %0d)",
