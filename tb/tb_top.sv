@@ -545,6 +545,11 @@ module tb_top;
   `include "tests/s2_stored_length.sv"
   `include "tests/s3_frame_lane_skew.sv"
   `include "tests/latency.sv"
+  `include "tests/t1_late_heads.sv"
+  `include "tests/t2_late_latency.sv"
+  `include "tests/t3_credit_write.sv"
+  `include "tests/t4_reset_grant.sv"
+  `include "tests/t5_window_flow31.sv"
 
   // One initial block per test, so that each test's code is its own
   // coroutine and the generated C++ compiles in parallel.
@@ -580,7 +585,12 @@ module tb_top;
                         "scoreboard_selfcheck",
                         "s2_stored_length",
                         "s3_frame_lane_skew",
-                        "latency"};
+                        "latency",
+                        "t1_late_heads",
+                        "t2_late_latency",
+                        "t3_credit_write",
+                        "t4_reset_grant",
+                        "t5_window_flow31"};
     foreach (names[i]) if (names[i] == name) return 1;
     return 0;
   endfunction
@@ -610,6 +620,11 @@ module tb_top;
   initial if (selected("s2_stored_length")) begin test_s2_stored_length(); test_done = 1; end
   initial if (selected("s3_frame_lane_skew")) begin test_s3_frame_lane_skew(); test_done = 1; end
   initial if (selected("latency")) begin test_latency(); test_done = 1; end
+  initial if (selected("t1_late_heads")) begin test_t1_late_heads(); test_done = 1; end
+  initial if (selected("t2_late_latency")) begin test_t2_late_latency(); test_done = 1; end
+  initial if (selected("t3_credit_write")) begin test_t3_credit_write(); test_done = 1; end
+  initial if (selected("t4_reset_grant")) begin test_t4_reset_grant(); test_done = 1; end
+  initial if (selected("t5_window_flow31")) begin test_t5_window_flow31(); test_done = 1; end
 
   // Every classified frame of a flow is counted exactly once, as sent or as
   // one of the seven drop kinds.
