@@ -174,11 +174,12 @@ X5        rx_clk[p]   core_clk      receive clock activity, x8      toggle synch
 X6        core_clk    tx_clk        transmit frame words, x8        asynchronous FIFO, 512 x 36, Gray pointers
 X7        core_clk    tx_clk        frame abort and FIFO reset, x8  request and acknowledge handshake, both ways
 X8        rx_clk[p]   up_clk        received frames, x8             asynchronous FIFO, 1,024 x 36, Gray pointers,
-                                                                    write pointer published per whole frame
+                                                                    write pointer published per whole frame and
+                                                                    taken when two samples agree
 X9        rx_clk[p]   core_clk      receive event counts, x8        4-bit Gray counts, two-flop synchronizers
 X10       up_clk      core_clk      forwarded and reset counts, x8  4-bit Gray counts, two-flop synchronizers
 X11       up_clk      rx_clk[p]     up_clk domain in reset, x8      two-flop synchronizer of a level
-X12       core_clk    in_clk        configuration                   handshake, data held stable until acknowledged
+X12       up_clk      core_clk      activity of up_clk              toggle synchronizer
 X13       pins        core_clk      pps_in, spi_sck, spi_cs_n,      two-flop synchronizer of a level
                                     spi_mosi, mdio
 X14       PLL LOCK    core_clk      lock of PLL A and PLL B         asynchronous assertion, two-flop release
@@ -191,6 +192,13 @@ The SPI pins and pps_in are not clock domains. At 12.5 MHz an SCK level lasts
 ECLKSYNCB STOP and CLKDIVF RST of both links are core_clk registers, because the
 divided clock does not run while they change, and the domain behind them stays in
 reset until its clock has been seen running.
+
+The receive FIFO (X8) publishes its write pointer once per whole frame, so the
+Gray code can change in several bits at once. The read side takes a new value
+only when two successive synchronized samples agree. Publishes are at least 66
+rx_clk cycles apart (SFD and 64 bytes), so every change is seen whole within three
+up_clk cycles and a torn value is never used. The read pointer goes back one word
+at a time in plain Gray code.
 
 Each FIFO resets as one unit. A reset on either side reaches the other side
 through its handshake, and neither side accepts a transfer until both have left
