@@ -200,9 +200,12 @@ rx_clk cycles apart (SFD and 64 bytes), so every change is seen whole within thr
 up_clk cycles and a torn value is never used. The read pointer goes back one word
 at a time in plain Gray code.
 
-Each FIFO resets as one unit. A reset on either side reaches the other side
-through its handshake, and neither side accepts a transfer until both have left
-reset.
+The ingress and transmit FIFOs reset as one unit. A reset on either side reaches
+the other side through its handshake, and neither side accepts a transfer until
+both have left reset. The receive FIFOs keep their pointers through a reset of
+either side and are cleared by power-on reset only, so their pointers never get
+out of step. Their write side refuses frames while up_clk is in reset (X11), and
+their read side skips the rest of a frame cut by an up_clk reset.
 
 Routed delay bounds
 -------------------
