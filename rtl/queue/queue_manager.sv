@@ -1373,11 +1373,15 @@ module queue_manager
   end
 
   // host reads
-  logic       read_pending;
-  logic       read_share;
-  logic       read_queue;
-  logic [4:0] read_flow;
-  logic [24:0] host_queue;
+  // The tables are read in the strobe cycle and the answer is picked in the next,
+  // so the flow address and the table outputs stay in separate cycles.
+  logic        read_pending;
+  logic        read_share;
+  logic        read_queue;
+  logic        read_share_set;
+  logic        read_queue_set;
+  logic [15:0] read_share_value;
+  logic [24:0] read_queue_value;
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
@@ -1388,22 +1392,23 @@ module queue_manager
 
   always_ff @(posedge core_clk) begin
     if (cfg_read) begin
-      read_share <= config_hit && config_field == FIELD_SHARE;
-      read_queue <= config_hit && config_field == FIELD_QUEUE;
-      read_flow  <= config_flow;
+      read_share       <= config_hit && config_field == FIELD_SHARE;
+      read_queue       <= config_hit && config_field == FIELD_QUEUE;
+      read_share_set   <= share_set[config_flow];
+      read_queue_set   <= flow_set[config_flow];
+      read_share_value <= share_host_table[config_flow];
+      read_queue_value <= queue_host_table[config_flow];
     end
   end
-
-  assign host_queue = flow_set[read_flow] ? queue_host_table[read_flow] : 25'd0;
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
       read_data <= '0;
     else if (read_pending) begin
-      if (read_share)
-        read_data <= {16'd0, share_set[read_flow] ? share_host_table[read_flow] : 16'd0};
-      else if (read_queue)
-        read_data <= {1'b0, host_queue[24:10], 6'd0, host_queue[9:0]};
+      if (read_share && read_share_set)
+        read_data <= {16'd0, read_share_value};
+      else if (read_queue && read_queue_set)
+        read_data <= {1'b0, read_queue_value[24:10], 6'd0, read_queue_value[9:0]};
       else
         read_data <= '0;
     end
