@@ -59,11 +59,18 @@ Data                       32          written on MOSI, or read on MISO
 
 A transaction may carry several data words, and the address increments by one
 after each. A write takes effect in the core cycle after its last data bit is
-sampled. A write word cut short by spi_cs_n rising is discarded, and the words
-before it stand. Each further read word is fetched as its predecessor's last bit
-is sent, so it has a full word time. Any other command byte is ignored until
-spi_cs_n rises. The read value is taken in the cycle after the last address bit is
-sampled, so the turnaround byte gives the card eight bit times to fetch it.
+sampled, and one cycle later in the flow registers of the ports, which take the
+bus through a register of their own. A write word cut short by spi_cs_n rising is
+discarded, and the words before it stand. Any other command byte is ignored until
+spi_cs_n rises.
+
+A read is started in the core cycle after the last address bit is sampled, and its
+value is in the card's shift register four core cycles later, well inside the
+eight bit times of the turnaround byte. Each further read word is started as its
+predecessor's last bit is sent and is also ready four cycles later. At the shortest
+SCK period (80 ns, 7.5 core cycles) the next rising edge is seen at least seven
+cycles after the one that started the read, so the word is in place two cycles
+before it is needed.
 
 SPI timing
 ~~~~~~~~~~

@@ -380,13 +380,15 @@ target symbol whose window opens in the period just started:
 
     S = B + A (mod N_μ),  open = t_B + O,  close = t_B + C
 
-It writes one flow per cycle in each of the eight shapers at once, flow 0 first,
-so flow f's entry is written in cycle f + 1 after the boundary strobe and all 256
-entries within 32 cycles. The entry it overwrites belongs to target S - 2, whose
-window opened at boundary B - 2 and closed by boundary B. An entry is written in
-one cycle with its own tag, so a shaper never pairs a frame with the bounds of
-another symbol. A frame whose entry has not been written yet waits. A window can
-thus open up to 32 cycles late, never early.
+It writes one flow per cycle in each of the eight shapers at once, flow 0 first.
+Each port takes the boundary strobe through a register of its own, and the walk
+reads the flow's A, O and C one cycle ahead, so flow f's entry is written in cycle
+f + 2 after the boundary strobe and all 256 entries within 33 cycles. The entry it
+overwrites belongs to target S - 2, whose window opened at boundary B - 2 and
+closed by boundary B. An entry is written in one cycle with its own tag, so a
+shaper never pairs a frame with the bounds of another symbol. A frame whose entry
+has not been written yet waits. A window can thus open up to 33 cycles late, never
+early.
 
 Host writes of A, O and C take effect at the next rewrite of the flow's entry.
 The entry already written keeps its old bounds.
@@ -424,9 +426,10 @@ cycles fall at m = 8 + 8k, counted in core cycles from the release of core_rst.
 The scan for m runs in cycles m - 8 to m - 1 and sees the state as written by the
 end of cycle m - 10: window entries, heads, credits, masks, wire_free, hold and
 tx_port_reset. A write counts in the cycle of its input strobe (entry_write,
-entry_clear, head_valid, cfg_write), a refill of flow f in cycle b + f + 1 after
-the boundary strobe in cycle b, and the shaper's own grants and drops in their
-trace cycle. Each check uses now = m.
+entry_clear, head_valid, and cfg_write, which reaches the port one cycle after
+host_spi raises it), a refill of flow f in cycle b + f + 2 after the boundary
+strobe in cycle b, and the shaper's own grants and drops in their trace cycle.
+Each check uses now = m.
 
 With wire_free the first cycle in which the port's wire is free, G the grant
 latency and W(L) the wire time, flow f is eligible in cycle m when all of these
@@ -526,14 +529,14 @@ Step                                       Core cycles
 Lane alignment, packing, CDC FIFO          15
 CRC result and queue commit                10
 Head descriptor to the shaper              11
-Window entry written after the boundary    32 (worst case)
+Window entry written after the boundary    33 (worst case)
 Scan lag and mask-stage grid               18 (worst case)
 Mask stage to first preamble byte (G)      24
 Preamble and SFD                           6
-Total                                      116
+Total                                      117
 =========================================  ===============
 
-which leaves 71 cycles of margin. The testbench measures the latency on every
+which leaves 70 cycles of margin. The testbench measures the latency on every
 frame that meets the conditions and fails above 187.
 
 Port buffer and queues
@@ -611,7 +614,7 @@ Event                                              Symbols after relock
 =================================================  ==========================
 Relock (link up with PPS locked, or first valid    0
 pulse with the link up)
-First boundary, entries rewritten within 32        at most 1
+First boundary, entries rewritten within 33        at most 1
 cycles, admission resumes
 First frame admitted for the new period can be     at most 2
 sent

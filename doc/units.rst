@@ -47,7 +47,12 @@ now               16     low 16 bits of the core-cycle counter. Every unit that 
 Configuration and read bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-host_spi broadcasts every register write and read to every unit.
+host_spi broadcasts every register write and read to every unit. Each port
+takes the bus through a register of its own in fh_top (port_write, port_read,
+port_address, port_data, kept through synthesis), which feeds the port's queue
+manager, its shaper and its window memories in the rollover engine. The parser,
+timebase, statistics and the rollover engine's host copy take the bus directly.
+A port therefore sees every strobe one cycle after host_spi raises it.
 
 =============  =====  ================================================================
 Signal         Width  Meaning
@@ -56,11 +61,15 @@ cfg_write      1      strobe, write cfg_address with cfg_data
 cfg_read       1      strobe, read cfg_address
 cfg_address    16     register word address of the interface document
 cfg_data       32     write data
-read_data      32     from each unit, the value of the address of the last cfg_read,
-                      exactly two cycles after the strobe and held until the next
-                      strobe. Zero when the address is not the unit's. host_spi ORs
-                      all of them
+read_data      32     from each unit, the value of the address of the last cfg_read
+                      that the unit saw, exactly two cycles after that strobe and held
+                      until the next one. Zero when the address is not the unit's.
+                      host_spi ORs all of them
 =============  =====  ================================================================
+
+host_spi takes the OR three cycles after its own cfg_read. By then the ports have
+answered, two cycles after their registered strobe, and the units on the direct
+bus answered a cycle earlier and still hold their value.
 
 Counter events
 ~~~~~~~~~~~~~~
@@ -164,10 +173,17 @@ tx_port_reset      1      to queue    the port's tx_clk domain is in reset: disc
 Timebase, rollover engine and shapers
 -------------------------------------
 
+The shapers and the rollover engine take the boundary strobe through a register
+of each port (port_boundary, kept through synthesis), one cycle after the timebase
+raises it. The rollover engine keeps its walk, its copy of s and t_B and its entry
+registers per port.
+
 =================  =====  ===========================================================
 Signal             Width  Meaning
 =================  =====  ===========================================================
 boundary           1      strobe at each symbol boundary
+port_boundary      8      per port, boundary one cycle later, to the shaper and the
+                          port's walk in the rollover engine
 symbol             19     current symbol number s, valid from the boundary cycle
 boundary_time      16     t_B, equal to now in the boundary cycle
 hold               1      holdover: no grants, entries invalid, queues flushed

@@ -3,8 +3,8 @@
 // The SPI pins are sampled in core_clk, and every rising edge of SCK steps a small
 // machine through the command, address, turnaround and data fields. Each complete
 // write word goes out as a cfg_write strobe, and each read word is fetched with a
-// cfg_read strobe whose answer (the OR of every unit and our own registers) comes
-// back two cycles later and is shifted out on MISO.
+// cfg_read strobe whose answer (the OR of every unit and our own registers) is
+// taken three cycles later and shifted out on MISO.
 module host_spi
   import fh_pkg::*;
 (
@@ -125,7 +125,7 @@ module host_spi
   logic [15:0] address;
   logic [31:0] read_shift;
   logic        miso_drive;
-  logic [1:0]  read_pending;
+  logic [2:0]  read_pending;
   logic [31:0] own_read_data;
   logic        count_read;
   logic [4:0]  count_index;
@@ -153,7 +153,7 @@ module host_spi
       cfg_read     <= 1'b0;
       count_read   <= 1'b0;
       miso_drive   <= !deselected && phase != PHASE_IGNORE;
-      read_pending <= {read_pending[0], cfg_read};
+      read_pending <= {read_pending[1:0], cfg_read};
 
       if (deselected) begin
         phase        <= PHASE_COMMAND;
@@ -222,8 +222,10 @@ module host_spi
         endcase
       end
 
-      // An SCK period of at least 80 ns keeps this capture clear of the shifts.
-      if (read_pending[1]) read_shift <= unit_read_data | own_read_data;
+      // The port units see cfg_read through a register of their own, so their
+      // answer comes a cycle after the others'. An SCK period of at least 80 ns
+      // keeps this capture clear of the shifts.
+      if (read_pending[2]) read_shift <= unit_read_data | own_read_data;
     end
   end
 

@@ -1,9 +1,10 @@
 // Window rollover: rewrites one window entry of every flow after each boundary.
 //
-// At a boundary the engine walks flows 0 to 31 on all eight ports at once and
-// writes flow f in cycle f + 1 after the strobe, with tag = s + A, open = t_B + O
-// and close = t_B + C. Each port keeps A, O and C in its own small LUT memory that
-// is read one flow ahead, and a block RAM copy of all 256 flows answers host reads.
+// Each port has its own copy of the walk, started by that port's registered copy
+// of the boundary strobe, so flow f is written in cycle f + 2 after the timebase's
+// strobe with tag = s + A, open = t_B + O and close = t_B + C. A port keeps A, O and
+// C in its own small LUT memory, written from its own copy of the configuration bus
+// and read one flow ahead, and a block RAM copy of all 256 flows answers host reads.
 module rollover_engine
   import fh_pkg::*;
 (
@@ -16,7 +17,11 @@ module rollover_engine
   input  logic [31:0]      cfg_data,
   output logic [31:0]      read_data,
 
-  input  logic             boundary,
+  input  logic [7:0]       port_cfg_write,
+  input  logic [8*16-1:0]  port_cfg_address,
+  input  logic [8*32-1:0]  port_cfg_data,
+
+  input  logic [7:0]       port_boundary,
   input  logic [18:0]      symbol,
   input  logic [15:0]      boundary_time,
   input  logic             hold,
@@ -40,58 +45,60 @@ module rollover_engine
   assign timing_write = cfg_write && flow_config && cfg_address[2:0] == FIELD_TIMING;
   assign window_write = cfg_write && flow_config && cfg_address[2:0] == FIELD_WINDOW;
 
-  // walk over the flows
-  logic       active;
-  logic [4:0] walk_flow;
-  logic [4:0] compute_flow;
-  logic [4:0] read_flow;
-  logic       compute;
-  logic [7:0] tag_base;
-  logic [15:0] time_base;
-  logic [7:0] current_tag;
-  logic [15:0] current_time;
-
-  assign compute      = (boundary || active) && !hold;
-  assign compute_flow = boundary ? 5'd0 : walk_flow;
-  assign current_tag  = boundary ? symbol[7:0] : tag_base;
-  assign current_time = boundary ? boundary_time : time_base;
-  assign read_flow    = compute && compute_flow != 5'd31 ? compute_flow + 5'd1 : 5'd0;
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      active    <= 1'b0;
-      walk_flow <= '0;
-      tag_base  <= '0;
-      time_base <= '0;
-    end else begin
-      if (compute) begin
-        active    <= compute_flow != 5'd31;
-        walk_flow <= compute_flow + 5'd1;
-      end else begin
-        active    <= 1'b0;
-      end
-      if (boundary) begin
-        tag_base  <= symbol[7:0];
-        time_base <= boundary_time;
-      end
-    end
-  end
-
-  // per-port configuration and entry outputs
-  logic write_pending;
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst) write_pending <= 1'b0;
-    else          write_pending <= compute;
-  end
-
   generate
     for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
+      logic [15:0] address;
+      logic        selected;
+      logic        advance_write;
+      logic        offset_write;
+
+      assign address       = port_cfg_address[16*port +: 16];
+      assign selected      = address[15:11] == ADDR_FLOW_CONFIG[15:11] && address[10:8] == 3'(port);
+      assign advance_write = port_cfg_write[port] && selected && address[2:0] == FIELD_TIMING;
+      assign offset_write  = port_cfg_write[port] && selected && address[2:0] == FIELD_WINDOW;
+
+      // walk over the flows
+      // The walk does not look at hold, so it always runs all 32 flows and comes
+      // back to flow 0. Hold only gates the writes, and it cannot fall during a
+      // walk because it falls in a boundary cycle.
+      logic        active;
+      logic        walking;
+      logic [4:0]  walk_flow;
+      logic [4:0]  read_flow;
+      logic [7:0]  symbol_base;
+      logic [15:0] time_base;
+      logic        write_pending;
+
+      assign walking   = port_boundary[port] || active;
+      assign read_flow = walk_flow + 5'(walking);
+
+      always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+          active        <= 1'b0;
+          walk_flow     <= '0;
+          write_pending <= 1'b0;
+        end else begin
+          active        <= walking && walk_flow != 5'd31;
+          write_pending <= walking;
+          if (walking) walk_flow <= walk_flow + 5'd1;
+        end
+      end
+
+      // Symbol and boundary time are copied here while the port is idle and then
+      // held through the walk, since they are stable from the boundary cycle on.
+      always_ff @(posedge core_clk) begin
+        if (!walking) begin
+          symbol_base <= symbol[7:0];
+          time_base   <= boundary_time;
+        end
+      end
+
+      // configuration memories
       logic [3:0]  advance_memory [0:FLOWS_PER_PORT-1];
       logic [31:0] window_memory [0:FLOWS_PER_PORT-1];
+      logic [31:0] data;
       logic [3:0]  advance;
       logic [31:0] window;
-      logic        port_selected;
 
       // Configuration loads zeros, which is the power-on value of the registers.
       initial begin
@@ -101,14 +108,14 @@ module rollover_engine
         end
       end
 
-      assign port_selected = global_flow[7:5] == 3'(port);
+      assign data = port_cfg_data[32*port +: 32];
 
       always_ff @(posedge core_clk) begin
-        if (timing_write && port_selected) advance_memory[global_flow[4:0]] <= cfg_data[3:0];
+        if (advance_write) advance_memory[address[7:3]] <= data[3:0];
       end
 
       always_ff @(posedge core_clk) begin
-        if (window_write && port_selected) window_memory[global_flow[4:0]] <= cfg_data;
+        if (offset_write) window_memory[address[7:3]] <= data;
       end
 
       always_ff @(posedge core_clk) begin
@@ -116,11 +123,12 @@ module rollover_engine
         window  <= window_memory[read_flow];
       end
 
+      // entry outputs
       always_ff @(posedge core_clk) begin
-        entry_flow[port*5 +: 5]    <= compute_flow;
-        entry_tag[port*8 +: 8]     <= current_tag + 8'(advance);
-        entry_open[port*16 +: 16]  <= current_time + window[15:0];
-        entry_close[port*16 +: 16] <= current_time + window[31:16];
+        entry_flow[port*5 +: 5]    <= walk_flow;
+        entry_tag[port*8 +: 8]     <= symbol_base + 8'(advance);
+        entry_open[port*16 +: 16]  <= time_base + window[15:0];
+        entry_close[port*16 +: 16] <= time_base + window[31:16];
       end
 
       // A write still in flight when hold rises is dropped, so that no entry

@@ -172,6 +172,10 @@ module fh_top
   /* verilator lint_on PINCONNECTEMPTY */
 
   // rollover engine
+  logic [7:0]      port_cfg_write;
+  logic [8*16-1:0] port_cfg_address;
+  logic [8*32-1:0] port_cfg_data;
+  logic [7:0]      port_boundary;
   logic [7:0]      entry_write;
   logic [8*5-1:0]  entry_flow;
   logic [8*8-1:0]  entry_tag;
@@ -180,23 +184,26 @@ module fh_top
   logic [31:0]     rollover_read_data;
 
   rollover_engine u_rollover (
-    .core_clk      (core_clk),
-    .core_rst      (core_rst),
-    .cfg_write     (cfg_write),
-    .cfg_read      (cfg_read),
-    .cfg_address   (cfg_address),
-    .cfg_data      (cfg_data),
-    .read_data     (rollover_read_data),
-    .boundary      (boundary),
-    .symbol        (symbol),
-    .boundary_time (boundary_time),
-    .hold          (hold),
-    .numerology    (numerology),
-    .entry_write   (entry_write),
-    .entry_flow    (entry_flow),
-    .entry_tag     (entry_tag),
-    .entry_open    (entry_open),
-    .entry_close   (entry_close)
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .cfg_write        (cfg_write),
+    .cfg_read         (cfg_read),
+    .cfg_address      (cfg_address),
+    .cfg_data         (cfg_data),
+    .read_data        (rollover_read_data),
+    .port_cfg_write   (port_cfg_write),
+    .port_cfg_address (port_cfg_address),
+    .port_cfg_data    (port_cfg_data),
+    .port_boundary    (port_boundary),
+    .symbol           (symbol),
+    .boundary_time    (boundary_time),
+    .hold             (hold),
+    .numerology       (numerology),
+    .entry_write      (entry_write),
+    .entry_flow       (entry_flow),
+    .entry_tag        (entry_tag),
+    .entry_open       (entry_open),
+    .entry_close      (entry_close)
   );
 
   // parser
@@ -382,6 +389,38 @@ module fh_top
       else          queue_hold <= hold;
     end
 
+    // Each port takes the configuration bus and the boundary strobe through
+    // registers of its own, so that no one flop drives the decode of all eight
+    // ports or all eight window walks across the die. The port's units see every
+    // strobe one cycle after the host and timebase raise it.
+    (* keep *) logic        port_write;
+    (* keep *) logic        port_read;
+    (* keep *) logic [15:0] port_address;
+    (* keep *) logic [31:0] port_data;
+    (* keep *) logic        port_boundary_copy;
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) begin
+        port_write         <= 1'b0;
+        port_read          <= 1'b0;
+        port_boundary_copy <= 1'b0;
+      end else begin
+        port_write         <= cfg_write;
+        port_read          <= cfg_read;
+        port_boundary_copy <= boundary;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      port_address <= cfg_address;
+      port_data    <= cfg_data;
+    end
+
+    assign port_cfg_write[p]            = port_write;
+    assign port_cfg_address[16*p +: 16] = port_address;
+    assign port_cfg_data[32*p +: 32]    = port_data;
+    assign port_boundary[p]             = port_boundary_copy;
+
     queue_manager #(
       .PORT (p)
     ) u_queue (
@@ -416,10 +455,10 @@ module fh_top
       .hold                (queue_hold),
       .ecc_inject_single   (ecc_inject_single[p]),
       .ecc_inject_double   (ecc_inject_double[p]),
-      .cfg_write           (cfg_write),
-      .cfg_read            (cfg_read),
-      .cfg_address         (cfg_address),
-      .cfg_data            (cfg_data),
+      .cfg_write           (port_write),
+      .cfg_read            (port_read),
+      .cfg_address         (port_address),
+      .cfg_data            (port_data),
       .read_data           (queue_read_data[32*p +: 32]),
       .ev_valid            (queue_ev_valid[p]),
       .ev_ready            (queue_ev_ready[p]),
@@ -436,12 +475,12 @@ module fh_top
     ) u_shaper (
       .core_clk               (core_clk),
       .core_rst               (core_rst),
-      .cfg_write              (cfg_write),
-      .cfg_read               (cfg_read),
-      .cfg_address            (cfg_address),
-      .cfg_data               (cfg_data),
+      .cfg_write              (port_write),
+      .cfg_read               (port_read),
+      .cfg_address            (port_address),
+      .cfg_data               (port_data),
       .read_data              (shaper_read_data[32*p +: 32]),
-      .boundary               (boundary),
+      .boundary               (port_boundary_copy),
       .hold                   (hold),
       .entry_write            (entry_write[p]),
       .entry_flow             (entry_flow[5*p +: 5]),

@@ -134,7 +134,8 @@ package ref_model_pkg;
     // Cycle conventions that the pins cannot show. Each holds the reading we took,
     // so another reading is a one-line change.
     localparam longint BOUNDARY_LAG  = 0;  // strobe in the cycle whose add reaches M
-    localparam longint ENTRY_WRITE   = 1;  // entry and refill of flow f written in B + f + 1
+    localparam longint ENTRY_WRITE   = 2;  // entry and refill of flow f written in B + f + 2
+    localparam longint PORT_WRITE    = 1;  // a port's flow registers take cfg_write a cycle late
     localparam longint PRELOCK_SLACK = 4;  // boundaries before the first step, reset phase unknown
 
     // Delays the pins do not show, used only as bounds. A prediction that depends on
@@ -733,11 +734,11 @@ package ref_model_pkg;
           close_offset[g] = longint'(data[31:16]);
         end
         2: begin
-          apply_refills(g, cycle - 1);
+          apply_refills(g, cycle + PORT_WRITE - 1);
           rate[g] = longint'(data[15:0]);
           burst[g] = longint'(data[31:16]);
           credit[g] = burst[g];
-          set_credit(g, cycle);
+          set_credit(g, cycle + PORT_WRITE);
         end
         3: share[g] = longint'(data[15:0]);
         default: ;

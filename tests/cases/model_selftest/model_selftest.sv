@@ -259,12 +259,12 @@ module model_selftest;
     end
 
     // Port 3 flows for the scan lag. Flow x's entry is written in the cycle after the
-    // state that the scan for m5 reads, and flow y's window opens exactly at m5. Flow w
-    // has the window of flow x, so it loses the tie.
+    // state that the scan for m5 reads (b6 + x + 2 against m5 - 10), and flow y's
+    // window opens exactly at m5. Flow w has the window of flow x, so it loses the tie.
     b6 = boundary_cycle(0, 6);
-    x_flow = int'((8 - (b6 + 10) % 8) % 8);
+    x_flow = int'((8 - (b6 + 11) % 8) % 8);
     if (x_flow < 2) x_flow += 8;
-    m5 = b6 + longint'(x_flow) + 10;
+    m5 = b6 + longint'(x_flow) + 11;
     if (variant == 29) x_flow--;
     y_flow = 0;
     z_flow = 16;

@@ -30,7 +30,7 @@ module tb_host_spi;
   logic        cfg_write, cfg_read;
   logic [15:0] cfg_address;
   logic [31:0] cfg_data;
-  logic [31:0] unit_read_data = '0;
+  logic [31:0] unit_read_data;
   logic        admit_enable;
   logic [1:0]  numerology;
   logic [2:0]  key_shift;
@@ -110,10 +110,16 @@ module tb_host_spi;
     errors++;
   endfunction
 
-  // The other units answer reads of their pages two cycles after cfg_read
+  // The other units answer reads of their pages two cycles after the strobe they
+  // see and hold the value until their next strobe. The ports' flow registers
+  // (CREDIT to QUEUE) see the bus through a register, so they answer a cycle later.
   function automatic bit unit_owns(input logic [15:0] address);
     return address == ADDR_PPS_POSITION || address == ADDR_FRAME_LOAD || address == ADDR_TIMEBASE
            || address >= 16'h1000;
+  endfunction
+
+  function automatic bit port_owns(input logic [15:0] address);
+    return address >= 16'h1000 && address < 16'h1800 && address[2:0] >= 3'd2 && address[2:0] <= 3'd5;
   endfunction
 
   function automatic logic [31:0] unit_value(input logic [15:0] address);
@@ -122,13 +128,29 @@ module tb_host_spi;
 
   logic        read_stage = 1'b0;
   logic [15:0] read_stage_address;
+  logic        port_read = 1'b0;
+  logic        port_stage = 1'b0;
+  logic [15:0] port_address;
+  logic [15:0] port_stage_address;
+  logic [31:0] other_data = '0;
+  logic [31:0] port_data = '0;
 
   always @(posedge core_clk) begin
     read_stage <= cfg_read;
     read_stage_address <= cfg_address;
     if (read_stage)
-      unit_read_data <= unit_owns(read_stage_address) ? unit_value(read_stage_address) : 32'd0;
+      other_data <= unit_owns(read_stage_address) && !port_owns(read_stage_address)
+                    ? unit_value(read_stage_address) : 32'd0;
+
+    port_read <= cfg_read;
+    port_address <= cfg_address;
+    port_stage <= port_read;
+    port_stage_address <= port_address;
+    if (port_stage)
+      port_data <= port_owns(port_stage_address) ? unit_value(port_stage_address) : 32'd0;
   end
+
+  assign unit_read_data = other_data | port_data;
 
   // configuration strobes seen
   logic [15:0] write_address [$];
@@ -449,6 +471,8 @@ module tb_host_spi;
     expect_read(ADDR_PPS_POSITION, unit_value(ADDR_PPS_POSITION), "PPS_POSITION from its unit");
     expect_read(ADDR_FRAME_LOAD, unit_value(ADDR_FRAME_LOAD), "FRAME_LOAD from its unit");
     expect_read(ADDR_TIMEBASE, unit_value(ADDR_TIMEBASE), "TIMEBASE from its unit");
+    expect_read(16'h1000 + 16'(8 * 105 + 5), unit_value(16'h1000 + 16'(8 * 105 + 5)), "QUEUE from its port");
+    expect_read(16'h1000 + 16'(8 * 105 + 1), unit_value(16'h1000 + 16'(8 * 105 + 1)), "WINDOW after QUEUE");
     expect_read(16'h000B, 32'd0, "unmapped");
     expect_read(16'h0018, 32'd0, "unmapped");
     expect_read(16'h0030, 32'd0, "unmapped");
