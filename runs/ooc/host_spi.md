@@ -1,52 +1,47 @@
 # Out-of-context timing: host_spi
 
 host_spi, with its MDIO master and global counter block, was placed and routed alone
-at 125 MHz on core_clk at commit 36c8ff5, three seeds side by side:
+at 125 MHz on core_clk, before and after it took read data a cycle later, three
+seeds side by side with the heap placer:
 
-    yosys -q -p "read_slang rtl/fh_pkg.sv rtl/common/sync_bit.sv rtl/host/mdio_master.sv rtl/host/global_counters.sv rtl/host/host_spi.sv --top host_spi; synth_ecp5 -nowidelut -top host_spi -json host_spi.json"
-    echo 'ctx.addClock("core_clk", 125)' > clk.py
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json host_spi.json --out-of-context \
-        --placer static --seed N --pre-pack clk.py --report reportN.json
+    make ooc UNIT=host_spi FREQ=125
 
 ## Result
 
-| Figure | Value |
-|---|---|
-| LUT4 (nextpnr total) | 1,378 (820 logic, 426 carry, 88 RAM, 44 RAMW) |
-| TRELLIS_COMB | 1,544 |
-| TRELLIS_RAMW | 22 |
-| Flip-flops | 802 |
-| Block RAM | none |
-| Seed 1 | 174.76 MHz |
-| Seed 2 | 180.57 MHz |
-| Seed 3 | 170.68 MHz |
+| Figure | Before (7171fbf) | After (e8d337e) |
+|---|---|---|
+| LUT4 | 820 | 856 |
+| CCU2C | 213 | 213 |
+| TRELLIS_DPR16X4 | 22 | 22 |
+| Flip-flops | 802 | 803 |
+| Block RAM | none | none |
+| Seed 1 | 180.31 MHz | 177.53 MHz |
+| Seed 2 | 175.87 MHz | 184.03 MHz |
+| Seed 3 | 180.73 MHz | 180.41 MHz |
 
-The worst path of seeds 1 and 3 runs from the partial count taken by the sweep
-through the 32-bit fold adder into the write data of the totals LUT RAM (5.7 to 5.9
-ns). Seed 2 ends at the same place from the other side: the counter read strobe
-selects the sweep or the host index, which drives the 32-way multiplexer of the
-partial counts (5.5 ns, mostly routing).
+The only change is one more stage of read_pending, because the ports now answer
+a cycle later through their own register of the configuration bus. The 36 more
+LUT4 come from a different mapping of the same logic by yosys, not from new logic.
+The worst paths are the same before and after and lie in the global counters: the
+partial count through the 32-bit fold adder into the write data of the totals LUT
+RAM (seeds 2 and 3), and the counter read strobe or access index into the 32-way
+multiplexer of the partial counts (seed 1):
 
-    Info: Max frequency for clock 'core_clk': 170.68 MHz (PASS at 125.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source u_counters.fold_partial_TRELLIS_FF_Q_9.Q
+    Info:      setup  0.00  5.43 Source u_counters.totals.0.20$DPRAM_COMB1.WD
+    Info: 2.40 ns logic, 3.04 ns routing
 
-## What changed
+## Earlier runs
 
-The first version passed at about 171 MHz but kept the 32 global counters as 32-bit
-flop counters. Their adders took 1,082 carry LUTs and the 32-way read multiplexer of
-32-bit words most of the 1,267 logic LUTs. We now keep a free-running 10-bit partial
-count per counter in flops and its 32-bit total in LUT RAM. A sweep visits one
-counter a cycle and adds what the partial count gained since its last visit, and a
-host read uses the same two stages in place of the sweep. The partial count gains at
-most 15 a cycle for at most 35 cycles between the pair it is compared with, so 10
-bits are enough.
-
-| Run | Commit | Global counters | LUT4 | FF | Seeds 1, 2, 3 (MHz) |
-|---|---|---|---|---|---|
-| 1 | 309da7c | 32 x 32-bit flop counters | 2,349 | 1,440 | 171.97, 172.44, 170.71 |
-| 2 | 36c8ff5 | 10-bit partial counts, totals in LUT RAM | 1,378 | 802 | 174.76, 180.57, 170.68 |
+The first version (309da7c) kept the 32 global counters as 32-bit flop counters,
+with 2,349 LUT4 and 1,440 flip-flops at about 171 MHz. Since 36c8ff5 each counter
+keeps a free-running 10-bit partial count in flops and its 32-bit total in LUT RAM,
+folded in by a sweep that a host read borrows. The partial count gains at most 15 a
+cycle for at most 35 cycles between visits, so 10 bits are enough.
 
 ## Not checked here
 
 The path from spi_cs_n to spi_miso_enable is combinational on purpose and has no
-clock, so this run does not time it. The pin and output buffer delays are not in an
+clock, so this run does not time it. The pin and output buffer delays, and the OR
+of the units' read data across the die into read_shift, are not in an
 out-of-context run either.

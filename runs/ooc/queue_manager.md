@@ -1,93 +1,61 @@
 # queue_manager out of context
 
-One port's queue manager, with its SECDED decoder, was placed and routed alone at
-commit 3a77b6c against core_clk at 125 MHz, a third above 93.75 MHz. With the
-static placer of the team recipe it has no result: none of the 16 seeds run on
-this commit got through static placement (see below). With nextpnr's default heap
-placer the same netlist passes on all four seeds, at 125.28 to 134.81 MHz, two of
-them with less than 1 MHz to spare.
+One port's queue manager, with its SECDED decoder, was placed and routed alone
+against core_clk at 125 MHz, a third above 93.75 MHz, before and after its host
+reads were split over two cycles. Three seeds ran side by side with the heap
+placer:
 
-| Resource | Count |
-|---|---|
-| LUT4 | 1,637 |
-| CCU2C | 100 |
-| TRELLIS_DPR16X4 | 77 (flow state, flow limits, host copies, event FIFO) |
-| TRELLIS_FF | 1,316 |
-| DP16KD | 14 (12 for the 3,072 x 72 buffer, 2 for the 1,024 x 29 link table) |
+    make ooc UNIT=queue_manager FREQ=125
 
-nextpnr packs this into 2,377 TRELLIS_COMB, 1,316 TRELLIS_FF and 77 TRELLIS_RAMW.
-The buffer maps as twelve 1,024 x 18 blocks, three deep and four wide, and the
-link table as two 1,024 x 18 blocks side by side.
+## Result
 
-Commands, run in the build folder:
-
-    yosys -q -p "read_slang rtl/fh_pkg.sv rtl/queue/secded_decoder.sv rtl/queue/queue_manager.sv \
-        --top queue_manager; synth_ecp5 -nowidelut -top queue_manager -json queue_manager.json"
-    echo 'ctx.addClock("core_clk", 125)' > clk.py
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json queue_manager.json --out-of-context \
-        --placer static --seed N --pre-pack clk.py --report report.json > log.txt 2>&1
-
-The heap runs differ only in `--placer heap`.
-
-## Results at 3a77b6c
-
-| Placer | Seed | core_clk (MHz) |
+| Figure | Before (7171fbf) | After (e8d337e) |
 |---|---|---|
-| static | 1 to 16 | no result, static placement did not converge |
-| heap | 1 | 134.81 |
-| heap | 2 | 125.82 |
-| heap | 3 | 125.28 |
-| heap | 4 | 133.00 |
+| LUT4 | 1,633 | 1,658 |
+| CCU2C | 100 | 100 |
+| TRELLIS_DPR16X4 | 77 | 77 |
+| TRELLIS_FF | 1,317 | 1,350 |
+| DP16KD | 14 | 14 |
+| TRELLIS_COMB after packing | 2,373 | 2,398 |
+| Seed 1 | 136.56 MHz | 136.80 MHz |
+| Seed 2 | 136.91 MHz | 135.54 MHz |
+| Seed 3 | 140.27 MHz | 138.39 MHz |
 
-The worst path of heap seed 2 is the engine's share check at issue, from the
-registered choice of the next operation's flow through the flow state table to
-the compare, mostly routing:
-
-    Info:   clk-to-q  0.40  0.40 Source other_flow_TRELLIS_FF_Q_2.Q
-    Info:      setup  0.00  7.95 Source apply_share_ok_TRELLIS_FF_Q.DI
-    Info: 1.84 ns logic, 6.11 ns routing
-
-## Static placement
-
-In every run the static placer either converges in 466 to 520 iterations or keeps
-going with the block RAM overlap stuck at 28.6%, which is 4 of the 14 blocks:
-
-    Info: overlap: COMB=1.5%, FF=0.0%, RAM=28.6%, MUL=0.0%
-
-We stopped such seeds after 1,200 iterations (earlier runs were stopped by hand
-after 1,600 to 5,000 iterations, none of which had converged). Over all runs on
-this unit, 9 of 56 seeds converged, and none of 16 on the final commit. A seed that
-does not converge gives no frequency at all, so it counts as failed here. The
-heap placer converges every time on the same netlist.
+The buffer maps as twelve 1,024 x 18 blocks and the link table as two. The
+distributed RAM holds the flow state, the flow limits, the host copies and the
+event FIFO.
 
 ## What changed
 
-Each run fixed the worst path of the run before it. The figures are the seeds
-whose static placement converged; the others gave nothing.
+In the full design the eight queue managers decoded the same cfg_address, and
+yosys kept one read_flow register for all of them, so one port's register drove
+the host read of the others across the die (g_port[7].u_queue.read_flow to
+g_port[4].u_queue.read_data, 11.0 ns, and to its own read_data, 11.6 ns, in
+runs/full/2026-12-21-heap-hold). Each port now takes the configuration bus
+through a register of its own in fh_top. Inside the unit the host copies of the
+queue and share tables are read into registers in the strobe cycle, and the
+answer is picked in the next, so read_data still comes two cycles after the
+strobe. That adds 33 flip-flops.
 
-| Run | Commit | Worst path | Fix | Converged seeds (MHz) | LUT4 | FF |
-|---|---|---|---|---|---|---|
-| 1 | 3930e24 | command arbitration, flow mux, state table read and share compare in one cycle | share compare moved to the update stage | 3: 88.20 | 1,706 | 1,437 |
-| 2 | ab57010 | 32:1 mux of the per-flow written bits before the budget compare at the frame end | flow limits read into registers while the frame streams in | 4: 107.52 | 1,753 | 1,464 |
-| 3 | efeaa0f | link table output (4.26 ns clock-to-out) through a read-first bypass yosys had added, then the refresh length compares | `no_rw_check` on both arrays, refresh compares on registered data | 2: 97.13 | 1,744 | 1,524 |
-| 4 | 38aeaf0 | command arbitration before the flow address of the state tables | address chosen before arbitration, turns alternate between commands and other ops | 2: 100.69 | 1,602 | 1,296 |
-| 5 | 0006769 | written-bit gating in front of two chained adders into the table write data | gating at issue, merged byte count with one adder | 1: 124.89, 3: 123.12 | 1,628 | 1,296 |
-| 6 | a267276 | share compare in the update stage driving the table write enables | compare at issue on the raw table output | 1: 118.60 | 1,605 | 1,307 |
-| 7 | 34eebf5 | refresh "fits in two cells" compare before the link read grant and address | the refresh always reads the second cell | 8: 109.85 | 1,590 | 1,308 |
-| 8 | 06b3031 | other-op priority mux and the written-bit mux on the issue path | other op and its flow picked a cycle ahead | 4: 112.25 | 1,573 | 1,308 |
-| 9 | 3a77b6c | issue-stage share check (heap seed 2) | | static: none of 16; heap: 134.81, 125.82, 125.28, 133.00 | 1,637 | 1,316 |
+Out of context the read path was never the worst one, since the unit is small
+and its decode was never shared here, so the figures above differ only by
+placement. The worst paths of both runs are inside the update engine: the link
+table write data after the engine's hand-off and refresh flags (before seed 2,
+after all seeds), the buffer's 4.26 ns clock-to-out into the decoder register
+(before seed 1) and the issue-stage share check (before seed 3):
 
-Run 7 was placed from the working tree one edit before commit 34eebf5, which only
-changed comments; the two netlists have the same cells with the same parameters.
-The spread between runs 5 to 8 is mostly placement. In each of them the worst
-path carried 5 to 6 ns of routing.
+    Info:   clk-to-q  0.40  0.40 Source refresh_busy_TRELLIS_FF_Q.Q
+    Info:      setup  0.18  7.38 Source links.0.0.DIA9
+    Info: 1.83 ns logic, 5.54 ns routing
 
-Removing the read-first emulation after run 3 also took out 228 flip-flops and 142
-LUT4s of address compares and bypass muxes. No word or link is ever read in the
-cycle it is written, which is what makes `no_rw_check` safe here.
+Earlier runs (3930e24 to 3a77b6c) moved the share compare, the flow limits, the
+read-first bypass of the RAMs and the engine's operation pick out of the issue
+path, taking the unit from 88 to above 125 MHz. The static placer did not
+converge on this unit (none of 16 seeds at 3a77b6c), so it is placed with the heap
+placer, as are the full-size runs.
 
 ## Not checked
 
-No static seed has given a figure for the final commit, so the unit has no passing
-result under the recipe, and the heap figures leave almost no margin on two seeds. Hold time, and the placement of the twelve buffer blocks
-against the distribution tree's port registers, are only seen in the full design.
+Hold time, and the placement of the twelve buffer blocks against the distribution
+tree's port registers, are only seen in the full design. Whether the shared decode
+path is gone from the routed card is only known after the next full-size run.
