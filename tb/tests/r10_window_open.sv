@@ -32,13 +32,13 @@
       expect_sent(3, wide, $sformatf("round %0d wide-window frame", open_offset));
       expect_sent(3, narrow, $sformatf("round %0d narrow-window frame", open_offset));
 
-      // Flow 1's entry is written in cycle 2 after the boundary, and a scan
+      // Flow 1's entry is written in cycle 3 after the boundary, and a scan
       // sees the state ten cycles before its mask-stage cycle, so any mask
-      // stage from cycle 12 and the opening on must pick flow 1.
+      // stage from cycle 13 and the opening on must pick flow 1.
       begin
         int wide_grant = -1;
         int narrow_grant = -1;
-        int opened = (open_offset > 12) ? open_offset : 12;
+        int opened = (open_offset > 13) ? open_offset : 13;
         foreach (grant_log[i]) begin
           if (grant_log[i].port != 3 || grant_log[i].cycle <= boundary_cycle) continue;
           if (grant_log[i].flow == 0 && wide_grant < 0) wide_grant = i;
