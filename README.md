@@ -81,8 +81,11 @@ of a clean-clone run of .ci/run at commit 692706a.
   rollover engine, eight RGMII transmit ports, host SPI registers with the MDIO
   master, flow and global counters, and the uplink edge clock sending the link's
   training pattern. Each clock domain has its own reset.
-- Synthesis of the whole design at 57f985d: 51,209 LUTs (61%), 29,226 flip-flops
-  (35%), 133 block RAMs (64%), no multipliers.
+- Synthesis of the whole design at e8d337e: 51,962 LUTs (62%), 30,602 flip-flops
+  (37%), 133 block RAMs (64%), no multipliers. The ports' copies of the
+  configuration bus and the boundary strobe, the rollover engine's per-port walks
+  and the queue managers' read registers added 388 LUTs and 1,072 flip-flops
+  against 7171fbf (51,574 and 29,530).
 - Full-size place and route with the LPF and no allow-fail or allow-unconstrained
   option, heap placer, four seeds side by side. core_clk in MHz against 93.75:
 
@@ -129,7 +132,8 @@ of a clean-clone run of .ci/run at commit 692706a.
   and the uplink sends training blocks. Review finding R6 is in the test plan only.
 - The strict-priority class for control-plane messages is not built.
 - core_clk is not met on three seeds of the latest run. The fix, a registered copy
-  of the configuration bus and of the boundary strobe for each port, is not done.
+  of the configuration bus and of the boundary strobe for each port, is in since
+  e8d337e but has not been placed and routed at full size.
 - Hold timing is unchecked: nextpnr-ecp5 0.11.1 prints no hold analysis.
 - Routed delay bounds of the clock crossings are not measured or checked, and the
   300 MHz edge clocks are not listed by nextpnr.
@@ -153,7 +157,7 @@ of a clean-clone run of .ci/run at commit 692706a.
 | Issue | Reason |
 |---|---|
 | Test resets_in_clk fails | After an in_clk reset in mid-traffic the design counts three flush drops on flow 0 where the specification gives four (the cut frame, two queued frames, and a frame still being committed when the link fell). Which one the design leaves out is not yet found. Listed in tests/known_misses.txt. |
-| core_clk misses on some seeds | The configuration read decode is shared by yosys between the eight queue managers, so one port's decode drives another's read register across the die (11.0 to 12.4 ns), and the boundary strobe fans out to the rollover engine's eight window memories (11.9 ns). |
+| core_clk misses on some seeds | In the last full-size run the configuration read decode was shared by yosys between the eight queue managers, so one port's decode drove another's read register across the die (11.0 to 12.4 ns), and the boundary strobe fanned out to the rollover engine's eight window memories (11.9 ns). Each port now has its own kept copy of both, which no full-size run has checked yet. |
 | Short frames take longer through ingress | A 64-byte frame is held in the clock-crossing FIFO until it reaches 64 bytes, so it reaches the core about 19 core cycles after its last byte, against 15 in the latency budget. The measured end-to-end latency is still 78.6 cycles at most. |
 | Ingress out-of-context margin | in_clk reaches 197.5 MHz on one of four seeds against the 200 MHz target. |
 | Units over their estimates | About 2,400 logic cells a queue manager after packing against 1,400 estimated, and 3,460 a port shaper against 2,300. The card as a whole is below the 54,600 of the estimate. |
