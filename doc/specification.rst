@@ -794,7 +794,8 @@ with close equal to open, so no frame of that flow can fit and every head frame
 of the flow is dropped as late when it reaches the head. No register content can
 therefore send a frame outside a window. The STATUS register shows a
 configuration error, and CONFIG_ERROR names the lowest flow found out of range in
-the last rewrite pass. The check repeats at every boundary, so the flag clears at
+the last rewrite pass. A flow whose WINDOW register is zero, its power-on value,
+has no window and is treated the same way, but it is not reported. The check repeats at every boundary, so the flag clears at
 the first pass after the host has corrected the values. Every value of the 6-bit
 holding horizon H is in range, since A + H is at most 78 symbols, well inside
 the 128 that an 8-bit tag difference resolves.

@@ -47,6 +47,7 @@ package fh_pkg;
   localparam logic [15:0] ADDR_PHY_CONTROL  = 16'h0008;
   localparam logic [15:0] ADDR_MDIO_COMMAND = 16'h0009;
   localparam logic [15:0] ADDR_MDIO_DATA    = 16'h000A;
+  localparam logic [15:0] ADDR_CONFIG_ERROR = 16'h000B;
   localparam logic [15:0] ADDR_GLOBAL_COUNT = 16'h0010;
   localparam logic [15:0] ADDR_FLOW_CONFIG  = 16'h1000;
   localparam logic [15:0] ADDR_CLASSIFIER   = 16'h2000;

@@ -48,6 +48,7 @@ module host_spi
   input  logic        hold,
   input  logic        pll_a_locked,
   input  logic        pll_b_locked,
+  input  logic        config_error,
   input  logic [7:0]  rx_clock_present,
   input  logic [18:0] symbol,
 
@@ -355,7 +356,7 @@ module host_spi
       case (cfg_address)
         ADDR_ID:           register_value <= CARD_ID;
         ADDR_CONTROL:      register_value <= {25'd0, key_shift, 1'b0, numerology, admit_enable};
-        ADDR_STATUS:       register_value <= {16'd0, rx_clock_present, 2'b00, pll_b_locked,
+        ADDR_STATUS:       register_value <= {16'd0, rx_clock_present, 1'b0, config_error, pll_b_locked,
                                               pll_a_locked, hold, synchronized, pps_locked,
                                               link_up};
         ADDR_RESET_CTRL:   register_value <= {8'd0, rx_soft_reset, tx_soft_reset, 6'd0,

@@ -31,8 +31,23 @@ module rollover_engine
   output logic [8*5-1:0]   entry_flow,
   output logic [8*8-1:0]   entry_tag,
   output logic [8*16-1:0]  entry_open,
-  output logic [8*16-1:0]  entry_close
+  output logic [8*16-1:0]  entry_close,
+
+  output logic             config_error
 );
+
+  // window limits of each numerology
+  logic [15:0] open_limit;
+  logic [15:0] close_limit;
+
+  always_ff @(posedge core_clk) begin
+    case (numerology)
+      2'd0:    begin open_limit <= 16'd6687; close_limit <= 16'd13375; end
+      2'd1:    begin open_limit <= 16'd3343; close_limit <= 16'd6687;  end
+      2'd2:    begin open_limit <= 16'd1671; close_limit <= 16'd3343;  end
+      default: begin open_limit <= 16'd835;  close_limit <= 16'd1671;  end
+    endcase
+  end
 
   // host access decode
   logic       flow_config;
@@ -44,6 +59,9 @@ module rollover_engine
   assign global_flow  = cfg_address[10:3];
   assign timing_write = cfg_write && flow_config && cfg_address[2:0] == FIELD_TIMING;
   assign window_write = cfg_write && flow_config && cfg_address[2:0] == FIELD_WINDOW;
+
+  logic [7:0]   pass_bad;
+  logic [4:0]   pass_first [0:NUM_PORTS-1];
 
   generate
     for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
@@ -123,12 +141,48 @@ module rollover_engine
         window  <= window_memory[read_flow];
       end
 
+      // range check
+      // A window outside the limits gets close equal to open, so every frame of
+      // the flow is dropped late and none can leave outside a window.
+      logic       out_of_range;
+      logic       seen_bad;
+      logic [4:0] first_bad;
+
+      assign out_of_range = window[15:0] >= open_limit || window[31:16] <= window[15:0] ||
+                            window[31:16] > close_limit;
+
+      // The power-on value O = C = 0 means no window and is not reported.
+      logic reported;
+
+      assign reported = out_of_range && window != '0;
+
+      always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+          seen_bad             <= 1'b0;
+          first_bad            <= '0;
+          pass_bad[port]       <= 1'b0;
+          pass_first[port]     <= '0;
+        end else if (walking) begin
+          if (walk_flow == 5'd0) begin
+            seen_bad  <= reported;
+            first_bad <= '0;
+          end else if (reported && !seen_bad) begin
+            seen_bad  <= 1'b1;
+            first_bad <= walk_flow;
+          end
+          if (walk_flow == 5'd31) begin
+            pass_bad[port]   <= seen_bad || reported;
+            pass_first[port] <= seen_bad ? first_bad : 5'd31;
+          end
+        end
+      end
+
       // entry outputs
       always_ff @(posedge core_clk) begin
         entry_flow[port*5 +: 5]    <= walk_flow;
         entry_tag[port*8 +: 8]     <= symbol_base + 8'(advance);
         entry_open[port*16 +: 16]  <= time_base + window[15:0];
-        entry_close[port*16 +: 16] <= time_base + window[31:16];
+        entry_close[port*16 +: 16] <= out_of_range ? time_base + window[15:0] : time_base + window[31:16];
       end
 
       // A write still in flight when hold rises is dropped, so that no entry
@@ -137,12 +191,29 @@ module rollover_engine
     end
   endgenerate
 
+  // lowest flow out of range in the last pass
+  logic [8:0] error_value;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      error_value <= '0;
+    end else begin
+      error_value <= '0;
+      for (int port = NUM_PORTS - 1; port >= 0; port--) begin
+        if (pass_bad[port]) error_value <= {1'b1, 3'(port), pass_first[port]};
+      end
+    end
+  end
+
+  assign config_error = error_value[8];
+
   // host reads from a copy of all flows, TIMING at 0 to 255 and WINDOW at 256 to 511
   logic [31:0] shadow_memory [0:511];
   logic [31:0] shadow;
   logic [8:0]  shadow_index;
   logic        read_pending;
   logic        read_hit;
+  logic        error_read;
 
   initial begin
     for (int index = 0; index < 512; index++) shadow_memory[index] = '0;
@@ -163,16 +234,20 @@ module rollover_engine
     if (core_rst) begin
       read_pending <= 1'b0;
       read_hit     <= 1'b0;
+      error_read   <= 1'b0;
       read_data    <= '0;
     end else begin
       read_pending <= cfg_read;
-      if (cfg_read) read_hit <= flow_config && cfg_address[2:1] == 2'b00;
-      if (read_pending) read_data <= read_hit ? shadow : '0;
+      if (cfg_read) begin
+        read_hit   <= flow_config && cfg_address[2:1] == 2'b00;
+        error_read <= cfg_address == ADDR_CONFIG_ERROR;
+      end
+      if (read_pending) read_data <= read_hit ? shadow : error_read ? {23'd0, error_value} : '0;
     end
   end
 
   // The tag needs no wrap at N_mu because N_mu is a multiple of 256.
   logic unused_bits;
-  assign unused_bits = ^{numerology, symbol[18:8]};
+  assign unused_bits = ^symbol[18:8];
 
 endmodule

@@ -183,6 +183,7 @@ module fh_top
   logic [8*16-1:0] entry_open;
   logic [8*16-1:0] entry_close;
   logic [31:0]     rollover_read_data;
+  logic            config_error;
 
   rollover_engine u_rollover (
     .core_clk         (core_clk),
@@ -204,7 +205,8 @@ module fh_top
     .entry_flow       (entry_flow),
     .entry_tag        (entry_tag),
     .entry_open       (entry_open),
-    .entry_close      (entry_close)
+    .entry_close      (entry_close),
+    .config_error     (config_error)
   );
 
   // parser
@@ -659,6 +661,7 @@ module fh_top
     .hold                (hold),
     .pll_a_locked        (pll_a_locked),
     .pll_b_locked        (pll_b_locked),
+    .config_error        (config_error),
     .rx_clock_present    (rx_clock_present),
     .symbol              (symbol),
     .count_runt          (count_runt),

@@ -479,6 +479,14 @@ package ref_model_pkg;
       boundary_actions(strobe, s);
     endfunction
 
+    // Configuration out of range: O and C against the limits of numerology mu
+    static function bit window_in_range(longint open_offset, longint close_offset, int numerology);
+      longint open_limit[4]  = '{6687, 3343, 1671, 835};
+      longint close_limit[4] = '{13375, 6687, 3343, 1671};
+      return open_offset < open_limit[numerology] && close_offset > open_offset &&
+             close_offset <= close_limit[numerology];
+    endfunction
+
     function void boundary_actions(longint strobe, int s);
       for (int g = 0; g < NUM_FLOWS; g++) begin
         apply_refills(g, strobe - 1);
@@ -498,7 +506,8 @@ package ref_model_pkg;
         version.valid      = 1;
         version.tag        = tag;
         version.open_time  = strobe + open_offset[g];
-        version.close_time = strobe + close_offset[g];
+        version.close_time = window_in_range(open_offset[g], close_offset[g], mu) ?
+                             strobe + close_offset[g] : strobe + open_offset[g];
         version.target     = target;
         entries[g][tag % 2].push_back(version);
         if (entries[g][tag % 2].size() > 4) void'(entries[g][tag % 2].pop_front());

@@ -43,6 +43,7 @@ module tb_host_spi;
   logic        hold = 1'b1;
   logic        pll_a_locked = 1'b1;
   logic        pll_b_locked = 1'b0;
+  logic        config_error = 1'b0;
   logic [7:0]  rx_clock_present = 8'hA5;
   logic [18:0] symbol = 19'h5A5A5;
   logic [3:0]  increments [8];
@@ -82,6 +83,7 @@ module tb_host_spi;
     .hold               (hold),
     .pll_a_locked       (pll_a_locked),
     .pll_b_locked       (pll_b_locked),
+    .config_error       (config_error),
     .rx_clock_present   (rx_clock_present),
     .symbol             (symbol),
     .count_runt         (increments[0]),
