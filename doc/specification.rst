@@ -655,7 +655,9 @@ core_clk       Power-on reset of the whole card. Every other domain is held in
                reset with it.
 in_clk         The ingress link retrains and the link is down, so the card enters
                holdover. The clock-crossing FIFO resets as a unit. A frame that the
-               parser was reading is closed as a counted drop (flush).
+               parser was reading is closed and counted once. If the parser had
+               admitted it, it is a flush drop of its flow, otherwise it keeps the
+               count of its admission decision.
 tx_clk (port)  The port's MAC stops and the TX FIFO resets as a unit. The queue
                manager reads out and returns the rest of the frame in progress,
                counted as an uncorrectable abort, and the shaper sets the port's

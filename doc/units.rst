@@ -86,7 +86,8 @@ Ingress to parser
 -----------------
 
 ingress_link delivers frames in 64-bit words with no backpressure. It closes a
-frame that was cut by an in_clk reset with an aborted last word.
+frame that was cut by an in_clk reset with an empty last word that carries rx_abort
+and rx_cut.
 
 =================  =====  ===========================================================
 Signal             Width  Meaning
@@ -97,6 +98,7 @@ rx_sop, rx_eop     1      first and last word of a frame
 rx_bytes           3      valid bytes in the last word, 0 meaning 8
 rx_crc_ok          1      with rx_eop, the FCS residue is right
 rx_abort           1      with rx_eop, the frame is a giant or was cut
+rx_cut             1      with rx_eop, the frame was cut by an in_clk reset
 link_up            1      level
 count_runt ...     4      increments of the runt, giant, overflow, bad block and
                           link loss counters, in core_clk
@@ -119,7 +121,7 @@ wr_data            72     encoded word
 wr_sop, wr_eop     1      first and last word
 wr_bytes           3      valid bytes in the last word, 0 meaning 8
 wr_good            1      with wr_eop, FCS good and not aborted
-wr_abort           1      with wr_eop, giant or cut frame (drop, not counted)
+wr_abort           1      with wr_eop, giant or cut frame (drop, not counted here)
 wr_flow            5      flow within the port
 wr_tag             8      low eight bits of the target symbol
 =================  =====  ===========================================================

@@ -1,4 +1,4 @@
-// Core side of the ingress FIFO: one word a cycle, and a cut frame closed as aborted
+// Core side of the ingress FIFO: one word a cycle, and a cut frame closed as aborted and cut
 module frame_reader (
   input  logic        clk,
   input  logic        rst,
@@ -12,7 +12,8 @@ module frame_reader (
   output logic        rx_eop,
   output logic [2:0]  rx_bytes,
   output logic        rx_crc_ok,
-  output logic        rx_abort
+  output logic        rx_abort,
+  output logic        rx_cut
 );
 
   logic read_pending;
@@ -43,6 +44,7 @@ module frame_reader (
       rx_bytes  <= fifo_data[68:66];
       rx_crc_ok <= fifo_data[69];
       rx_abort  <= fifo_data[70];
+      rx_cut    <= 1'b0;
     end else begin
       rx_data   <= '0;
       rx_sop    <= 1'b0;
@@ -50,6 +52,7 @@ module frame_reader (
       rx_bytes  <= 3'd0;
       rx_crc_ok <= 1'b0;
       rx_abort  <= 1'b1;
+      rx_cut    <= 1'b1;
     end
   end
 

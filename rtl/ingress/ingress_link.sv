@@ -15,6 +15,7 @@ module ingress_link (
   output logic [2:0]  rx_bytes,
   output logic        rx_crc_ok,
   output logic        rx_abort,
+  output logic        rx_cut,
   output logic        link_up,
 
   output logic [3:0]  count_runt,
@@ -105,6 +106,7 @@ module ingress_link (
     .rx_bytes        (rx_bytes),
     .rx_crc_ok       (rx_crc_ok),
     .rx_abort        (rx_abort),
+    .rx_cut          (rx_cut),
     .link_up         (link_up),
     .count_runt      (count_runt),
     .count_giant     (count_giant),

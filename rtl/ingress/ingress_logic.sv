@@ -19,6 +19,7 @@ module ingress_logic (
   output logic [2:0]  rx_bytes,
   output logic        rx_crc_ok,
   output logic        rx_abort,
+  output logic        rx_cut,
   output logic        link_up,
 
   output logic [3:0]  count_runt,
@@ -249,7 +250,8 @@ module ingress_logic (
     .rx_eop     (rx_eop),
     .rx_bytes   (rx_bytes),
     .rx_crc_ok  (rx_crc_ok),
-    .rx_abort   (rx_abort)
+    .rx_abort   (rx_abort),
+    .rx_cut     (rx_cut)
   );
 
   // drop counters into core_clk

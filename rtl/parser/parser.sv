@@ -19,6 +19,7 @@ module parser
   input  logic [2:0]  rx_bytes,
   input  logic        rx_crc_ok,
   input  logic        rx_abort,
+  input  logic        rx_cut,
 
   input  logic [2:0]  key_shift,
   input  logic [1:0]  numerology,
@@ -70,6 +71,7 @@ module parser
   logic [2:0]  in_bytes;
   logic        in_crc_ok;
   logic        in_abort;
+  logic        in_cut;
   logic [2:0]  in_index;
   logic [2:0]  next_index;
   logic [2:0]  rx_index;
@@ -94,6 +96,7 @@ module parser
     in_bytes  <= rx_bytes;
     in_crc_ok <= rx_crc_ok;
     in_abort  <= rx_abort;
+    in_cut    <= rx_cut;
     in_index  <= rx_index;
   end
 
@@ -493,10 +496,29 @@ module parser
   end
 
   // The statistics unit serves the parser first, so four places are never used
-  // up. An event that finds them full is lost.
-  assign event_push = d_valid && !silent && d_classified && result != RESULT_ADMITTED
-                   && event_count != 3'd4;
-  assign event_pop  = ev_valid && ev_ready;
+  // up. A decision event that finds them full is lost.
+  logic       decision_event;
+  logic       cut_pending;
+  logic [7:0] cut_flow;
+  logic       cut_event;
+
+  assign decision_event = d_valid && !silent && d_classified && result != RESULT_ADMITTED;
+  assign event_push     = (decision_event || cut_pending) && event_count != 3'd4;
+  assign event_pop      = ev_valid && ev_ready;
+
+  // An admitted frame cut by an in_clk reset is a flush drop. The queue manager
+  // returns it without a count, as it does a giant, so we count it here when its
+  // closing word leaves. It waits a cycle if a decision event comes at once.
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      cut_pending <= 1'b0;
+    else
+      cut_pending <= (cut_pending && !(event_push && !decision_event)) || cut_event;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (cut_event) cut_flow <= {out_port, out_flow};
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -511,7 +533,8 @@ module parser
   end
 
   always_ff @(posedge core_clk) begin
-    if (event_push) event_memory[event_write] <= {event_kind, d_flow};
+    if (event_push)
+      event_memory[event_write] <= decision_event ? {event_kind, d_flow} : {KIND_FLUSH, cut_flow};
   end
 
   assign ev_valid  = event_count != 3'd0;
@@ -522,32 +545,35 @@ module parser
   // word FIFO
   localparam int WORD_DEPTH = 16;
 
-  logic [70:0] word_memory [0:WORD_DEPTH-1];
-  logic [70:0] head;
+  logic [71:0] word_memory [0:WORD_DEPTH-1];
+  logic [71:0] head;
   logic [3:0]  word_write;
   logic [3:0]  word_read;
   logic [4:0]  word_count;
   logic        word_pop;
   logic        head_sop;
   logic        head_eop;
+  logic        head_cut;
   logic        in_frame;
   logic        frame_admitted;
   logic        emit;
 
   always_ff @(posedge core_clk) begin
     if (in_valid) begin
-      word_memory[word_write] <= {in_data, in_sop, in_eop, in_bytes, in_crc_ok, in_abort};
+      word_memory[word_write] <= {in_cut, in_data, in_sop, in_eop, in_bytes, in_crc_ok, in_abort};
     end
   end
 
   assign head     = word_memory[word_read];
   assign head_sop = head[6];
   assign head_eop = head[5];
+  assign head_cut = head[71];
 
   assign word_pop     = word_count != 5'd0 && (!head_sop || decision_count != 3'd0);
   assign decision_pop = word_pop && head_sop;
   assign emit         = word_pop && (head_sop ? decision_admit[decision_read]
                                               : in_frame && frame_admitted);
+  assign cut_event    = word_pop && !head_sop && head_eop && head_cut && in_frame && frame_admitted;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin

@@ -94,6 +94,7 @@ module fh_top
   logic [2:0]  ingress_bytes;
   logic        ingress_crc_ok;
   logic        ingress_abort;
+  logic        ingress_cut;
   logic        link_up;
   logic [3:0]  count_runt;
   logic [3:0]  count_giant;
@@ -116,6 +117,7 @@ module fh_top
     .rx_bytes        (ingress_bytes),
     .rx_crc_ok       (ingress_crc_ok),
     .rx_abort        (ingress_abort),
+    .rx_cut          (ingress_cut),
     .link_up         (link_up),
     .count_runt      (count_runt),
     .count_giant     (count_giant),
@@ -229,6 +231,7 @@ module fh_top
     .rx_bytes              (ingress_bytes),
     .rx_crc_ok             (ingress_crc_ok),
     .rx_abort              (ingress_abort),
+    .rx_cut                (ingress_cut),
     .key_shift             (key_shift),
     .numerology            (numerology),
     .symbol                (symbol),

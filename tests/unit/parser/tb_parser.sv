@@ -34,6 +34,7 @@ module tb_parser;
   logic [2:0]  rx_bytes = '0;
   logic        rx_crc_ok = 1'b0;
   logic        rx_abort = 1'b0;
+  logic        rx_cut = 1'b0;
   logic [2:0]  key_shift = '0;
   logic [1:0]  numerology = '0;
   logic [18:0] symbol = '0;
@@ -70,6 +71,7 @@ module tb_parser;
     .rx_bytes             (rx_bytes),
     .rx_crc_ok            (rx_crc_ok),
     .rx_abort             (rx_abort),
+    .rx_cut               (rx_cut),
     .key_shift            (key_shift),
     .numerology           (numerology),
     .symbol               (symbol),
@@ -127,6 +129,7 @@ module tb_parser;
   int          frame_length [MAX_FRAMES];
   bit          frame_crc_ok [MAX_FRAMES];
   bit          frame_abort [MAX_FRAMES];
+  int          frame_cut_words [MAX_FRAMES];
 
   function automatic logic [7:0] filler(input int id, input int index);
     logic [31:0] mix;
@@ -152,6 +155,8 @@ module tb_parser;
 
   function automatic logic [63:0] word_of(input int id, input int index);
     logic [63:0] word;
+    if (frame_cut_words[id] != 0 && index >= frame_cut_words[id])
+      return '0;
     for (int lane = 0; lane < 8; lane++)
       word[8 * lane +: 8] = (8 * index + lane < frame_length[id]) ? byte_of(id, 8 * index + lane) : 8'h00;
     return word;
@@ -173,6 +178,7 @@ module tb_parser;
     frame_length[id]   = length;
     frame_crc_ok[id]   = $urandom_range(99) >= 10;
     frame_abort[id]    = 1'b0;
+    frame_cut_words[id] = 0;
     return id;
   endfunction
 
@@ -236,6 +242,7 @@ module tb_parser;
   longint unclassified_expected = 0;
   longint unclassified_seen = 0;
   int     results [5];
+  int     cut_admitted = 0;
   longint fourth_word [MAX_FRAMES];
   longint latency_low = 1 << 30;
   longint latency_high = 0;
@@ -262,7 +269,15 @@ module tb_parser;
             fail($sformatf("frame %0d traced for flow %0d, table gives %0d", id, trace_decision_flow, flow));
         end
         case (result)
-          ADMITTED:     forward.push_back(id);
+          ADMITTED: begin
+            forward.push_back(id);
+            // a cut frame is counted as a flush drop when its closing word leaves
+            if (frame_cut_words[id] != 0) begin
+              event_kind.push_back(KIND_FLUSH);
+              event_flow.push_back(flow);
+              cut_admitted++;
+            end
+          end
           UNCLASSIFIED: unclassified_expected++;
           default: begin
             event_kind.push_back(result == LATE ? KIND_LATE : result == EARLY ? KIND_EARLY_HORIZON : KIND_FLUSH);
@@ -388,6 +403,7 @@ module tb_parser;
       rx_bytes  = rx_eop ? 3'(frame_length[id] % 8) : 3'd0;
       rx_crc_ok = rx_eop && frame_crc_ok[id];
       rx_abort  = rx_eop && frame_abort[id];
+      rx_cut    = rx_eop && frame_cut_words[id] != 0;
       if (index == 0)
         pending.push_back(id);
       if (index == 3)
@@ -396,6 +412,7 @@ module tb_parser;
       rx_valid = 1'b0;
       rx_sop   = 1'b0;
       rx_eop   = 1'b0;
+      rx_cut   = 1'b0;
     end
     repeat ($urandom_range(99) < 40 ? 0 : $urandom_range(6)) next_cycle();
   endtask
@@ -462,6 +479,13 @@ module tb_parser;
     else if (spoil < 17) begin
       frame_length[id] = MAX_FRAME_BYTES;
       frame_abort[id]  = 1'b1;
+    end else if (spoil < 21) begin
+      // Cut by an in_clk reset: at least eight words, then an empty closing word
+      // with abort and cut. The ingress FIFO holds back anything shorter.
+      frame_cut_words[id] = $urandom_range((length + 7) / 8 - 1 > 8 ? (length + 7) / 8 - 1 : 8, 8);
+      frame_length[id]    = 8 * (frame_cut_words[id] + 1);
+      frame_crc_ok[id]    = 1'b0;
+      frame_abort[id]     = 1'b1;
     end
     return id;
   endfunction
@@ -560,6 +584,9 @@ module tb_parser;
     for (int result = 0; result < 5; result++)
       if (results[result] < 20)
         fail($sformatf("only %0d frames with result %0d", results[result], result));
+    $display("parser: %0d admitted frames cut", cut_admitted);
+    if (cut_admitted < 5)
+      fail($sformatf("only %0d admitted frames were cut", cut_admitted));
 
     if (errors == 0) begin
       $display("TEST unit_parser PASS");

@@ -152,7 +152,6 @@ of a clean-clone run of .ci/run at commit 692706a.
 
 | Issue | Reason |
 |---|---|
-| Test resets_in_clk fails | After an in_clk reset in mid-traffic the design counts three flush drops on flow 0 where the specification gives four (the cut frame, two queued frames, and a frame still being committed when the link fell). Which one the design leaves out is not yet found. Listed in tests/known_misses.txt. |
 | core_clk misses on some seeds | The configuration read decode is shared by yosys between the eight queue managers, so one port's decode drives another's read register across the die (11.0 to 12.4 ns), and the boundary strobe fans out to the rollover engine's eight window memories (11.9 ns). |
 | Short frames take longer through ingress | A 64-byte frame is held in the clock-crossing FIFO until it reaches 64 bytes, so it reaches the core about 19 core cycles after its last byte, against 15 in the latency budget. The measured end-to-end latency is still 78.6 cycles at most. |
 | Ingress out-of-context margin | in_clk reaches 197.5 MHz on one of four seeds against the 200 MHz target. |
