@@ -146,7 +146,7 @@ Address            Counter
 0x0016             PPS glitches
 0x0017             holdover entries
 0x0020 + p         corrected single errors of port p
-0x0028 + p         uncorrectable errors of port p
+0x0028 + p         uncorrectable frames of port p, each counted once
 =================  =========================================================
 
 Addresses 0x0040 to 0x007F are kept for the uplink counters.

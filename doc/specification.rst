@@ -584,6 +584,11 @@ is read out.
   frame's cells are still read and returned. The flow's credit stays debited and
   the shaper keeps its predicted wire time.
 
+The uncorrectable-error counter counts frames. A frame adds one at its first
+uncorrectable word, however many of its words have double errors, and a tx_clk
+reset that later cuts it on the wire adds nothing more. Its flow still counts it
+as sent, because the sent counter counts grants.
+
 The host can inject a single or double error into the next word written to a
 chosen port (the error-injection register), to test this on the card.
 
@@ -660,7 +665,8 @@ in_clk         The ingress link retrains and the link is down, so the card enter
                count of its admission decision.
 tx_clk (port)  The port's MAC stops and the TX FIFO resets as a unit. The queue
                manager reads out and returns the rest of the frame in progress,
-               counted as an uncorrectable abort, and the shaper sets the port's
+               counted as an uncorrectable abort unless it was already counted for a
+               double error (see `SECDED`_), and the shaper sets the port's
                wire_free to the current cycle. The shaper grants nothing to the port
                while it is in reset.
 rx_clk (port)  The receive MAC stops, and the uplink read side discards the port's

@@ -536,6 +536,7 @@ module tb_top;
   `include "tests/r10_window_open.sv"
   `include "tests/r11_buffer_full.sv"
   `include "tests/resets.sv"
+  `include "tests/resets_tx_after_ecc.sv"
   `include "tests/link_loss_relock.sv"
   `include "tests/pps_loss_relock.sv"
   `include "tests/drift.sv"
@@ -572,6 +573,7 @@ module tb_top;
                         "resets_tx",
                         "resets_rx",
                         "resets_up",
+                        "resets_tx_after_ecc",
                         "link_loss_relock",
                         "pps_loss_relock",
                         "drift",
@@ -601,6 +603,7 @@ module tb_top;
   initial if (selected("resets_tx")) begin test_resets_tx(); test_done = 1; end
   initial if (selected("resets_rx")) begin test_resets_rx(); test_done = 1; end
   initial if (selected("resets_up")) begin test_resets_up(); test_done = 1; end
+  initial if (selected("resets_tx_after_ecc")) begin test_resets_tx_after_ecc(); test_done = 1; end
   initial if (selected("link_loss_relock")) begin test_link_loss_relock(); test_done = 1; end
   initial if (selected("pps_loss_relock")) begin test_pps_loss_relock(); test_done = 1; end
   initial if (selected("drift")) begin test_drift(); test_done = 1; end

@@ -1361,14 +1361,26 @@ module queue_manager
   assign ev_amount = event_fifo[event_read][9:0];
 
   // error counts
+  // A frame is counted as uncorrectable once, at its first uncorrectable word.
+  logic frame_errored;
+  logic first_error;
+
+  assign first_error = tx_valid && tx_ready && tx_error && (tx_sop || !frame_errored);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      frame_errored <= 1'b0;
+    else if (tx_valid && tx_ready)
+      frame_errored <= tx_error || (frame_errored && !tx_sop);
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       count_corrected     <= '0;
       count_uncorrectable <= '0;
     end else begin
       count_corrected     <= {3'd0, tx_valid && tx_ready && word_corrected};
-      count_uncorrectable <= 4'(tx_valid && tx_ready && tx_error) + 4'(send_discard && !send_handed)
-                             + 4'(discard_post);
+      count_uncorrectable <= 4'(first_error) + 4'(send_discard && !send_handed) + 4'(discard_post);
     end
   end
 

@@ -5,6 +5,8 @@
 // tx_port_reset stays high until both sides are out of it. Every frame whose first
 // word we took and that the MAC had not finished when a reset came is counted in
 // count_cut, because the queue manager only counts the frame it is still reading.
+// A frame whose uncorrectable word we already took is left out, since the queue
+// manager counted it then.
 module tx_port (
   input  logic        core_clk,
   input  logic        core_rst,
@@ -166,6 +168,14 @@ module tx_port (
   logic [3:0]  frames_taken;
   logic        ready_before;
 
+  // errored frames between the last one finished and the last one taken
+  logic [15:0] frame_errored;
+  logic [3:0]  finished_tracked;
+  logic [3:0]  errored_open;
+  logic [3:0]  errored_open_now;
+  logic        errored_take;
+  logic        errored_done;
+
   assign finished_next = finished_count + 4'd1;
 
   always_ff @(posedge tx_clk or posedge tx_rst) begin
@@ -185,6 +195,11 @@ module tx_port (
   assign finished_late = {finished_seen[15], finished_seen[15] ^ finished_seen[14],
                           ^finished_seen[15:13], ^finished_seen[15:12]};
 
+  // The finished count moves one frame at a time, so one flag is looked up a cycle.
+  assign errored_take     = take && keep_word && tx_error;
+  assign errored_done     = finished_late != finished_tracked && frame_errored[finished_tracked];
+  assign errored_open_now = errored_open - 4'(errored_done);
+
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       finished_meta <= '0;
@@ -192,18 +207,33 @@ module tx_port (
       frames_taken  <= '0;
       ready_before  <= 1'b0;
       count_cut     <= '0;
+      finished_tracked <= '0;
+      errored_open     <= '0;
     end else begin
-      finished_meta <= finished_gray;
-      finished_seen <= {finished_seen[11:0], finished_meta};
-      ready_before  <= fifo_ready;
+      finished_meta    <= finished_gray;
+      finished_seen    <= {finished_seen[11:0], finished_meta};
+      ready_before     <= fifo_ready;
+      finished_tracked <= finished_late;
 
       if (!fifo_ready)
         frames_taken <= '0;
       else if (take && keep_word && tx_sop)
         frames_taken <= frames_taken + 4'd1;
 
-      count_cut <= (ready_before && !fifo_ready) ? frames_taken - finished_late : 4'd0;
+      if (!fifo_ready)
+        errored_open <= '0;
+      else
+        errored_open <= errored_open_now + 4'(errored_take);
+
+      count_cut <= (ready_before && !fifo_ready) ? frames_taken - finished_late - errored_open_now : 4'd0;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (take && keep_word && tx_sop)
+      frame_errored[frames_taken] <= tx_error;
+    else if (errored_take)
+      frame_errored[frames_taken - 4'd1] <= 1'b1;
   end
 
   // output cells

@@ -1559,12 +1559,13 @@ package ref_model_pkg;
       frames_checked++;
       frame.release_hi = ceil_cycle(end_cycle) + CELLS_RETURN;
 
-      // the queue manager returns the rest of a cut frame as an uncorrectable abort
+      // The rest of a cut frame is returned as an uncorrectable abort. A frame with a
+      // double error was counted at its grant and is not counted again.
       if (cut) begin
         note_ambiguous(longint'(first_preamble_cycle),
                        $sformatf("port %0d frame cut by the tx_clk reset after %0d of %0d bytes",
                                  port, bytes.size(), frame.bytes.size()));
-        count_global(ADDR_UNCORRECTED + port);
+        if (!frame.ecc_double) count_global(ADDR_UNCORRECTED + port);
         return;
       end
 

@@ -7,8 +7,9 @@ module model_selftest;
   localparam longint STEP        = FIRST_PULSE + PERIOD;
   localparam int     LOAD_FRAME  = 5;
   localparam int     LAST_HALF   = 10;
-  localparam int     VARIANTS    = 41;
+  localparam int     VARIANTS    = 43;
   localparam int     RESET_CLEAN = 37;
+  localparam int     RESET_ECC   = 41;
 
   typedef struct {
     longint cycle;
@@ -200,6 +201,7 @@ module model_selftest;
       38:      return "admission result 6, model 0";
       39:      return "sent a frame that was never granted";
       40:      return "counter 0x0028 is 0, model 1";
+      42:      return "counter 0x0028 is 2, model 1";
       default: return "";
     endcase
   endfunction
@@ -524,9 +526,14 @@ module model_selftest;
     at(STEP);
     model.pps_seen(STEP);
 
-    // tx_clk reset of port 0 cuts a 1,000-byte frame after 660 bytes
+    // tx_clk reset of port 0 cuts a 1,000-byte frame after 660 bytes, from variant
+    // 41 on with a double error that the port took before the reset
     b1 = boundary_cycle(0, 1);
     b2 = boundary_cycle(0, 2);
+    if (variant >= RESET_ECC) begin
+      at(b1 + 30);
+      model.host_write('h0006, 32'h201, b1 + 30);
+    end
     at(b1 + 40);
     s = symbol_at(b1 + 40);
     fd = build_frame(1000, 0, 6, s + 2, 0, 0);
@@ -575,7 +582,7 @@ module model_selftest;
     model.read_counter('h4000 + 3, 0);
     model.read_counter('h4600 + 3, 2);
     model.read_counter('h0017, 1);
-    model.read_counter('h0028, (variant == 40) ? 0 : 1);
+    model.read_counter('h0028, (variant == 40) ? 0 : (variant == 42) ? 2 : 1);
     model.check_counters();
   endtask
 
@@ -601,11 +608,11 @@ module model_selftest;
       $display("SELFTEST variant %0d", variant);
       if (variant >= RESET_CLEAN) run_reset_scenario();
       else run_scenario();
-      if (variant == RESET_CLEAN && (model.errors != 0 || model.boundaries_checked < 5)) begin
-        $display("SELFTEST FAIL: clean reset run with %0d errors, %0d boundaries",
-                 model.errors, model.boundaries_checked);
+      if ((variant == RESET_CLEAN || variant == RESET_ECC) && (model.errors != 0 || model.boundaries_checked < 5)) begin
+        $display("SELFTEST FAIL: clean reset run %0d with %0d errors, %0d boundaries",
+                 variant, model.errors, model.boundaries_checked);
         failures++;
-      end else if (variant == RESET_CLEAN) begin
+      end else if (variant == RESET_CLEAN || variant == RESET_ECC) begin
         $display("SELFTEST variant %0d: 0 errors, %0d ambiguous", variant, model.ambiguous);
       end else if (variant == 0 && (model.errors != 0 || model.ambiguous != 0 || model.boundaries_checked < 100)) begin
         $display("SELFTEST FAIL: clean run with %0d errors, %0d ambiguous, %0d boundaries",
