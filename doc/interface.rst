@@ -206,6 +206,8 @@ of it in the same cycle                         the new one from the next. Each 
                                                 in one cycle, tag and bounds together.
 Commit and send (or drop) on one flow in one    Applied in one update: the count, head, tail and
 cycle                                           queued bytes all reflect both.
+Send (or drop) of a flow's head issued before   The command is applied first, and the flush
+holdover, and the holdover flush                counts only the frames left after it.
 Two counter updates in one cycle, on the same   Both are applied, each exactly once, in a free
 counter or on different ones                    order.
 Counter read in the cycle of its update         Returns the value before or after the update

@@ -602,7 +602,8 @@ it is in holdover:
 * every window entry is invalidated;
 * the shapers finish the frame on the wire and grant nothing else;
 * every queue is flushed, its frames counted as flush drops of their flows (a
-  frame being stored is returned too);
+  frame being stored is returned too). A frame that the shaper granted or dropped
+  as late before holdover began is taken off its queue first and keeps that count;
 * admission drops every frame, counted as a flush drop of its flow or as
   unclassified.
 

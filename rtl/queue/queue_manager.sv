@@ -670,12 +670,14 @@ module queue_manager
   // next frame end. The other op and its flow are picked a cycle ahead and
   // go ahead only if both still hold. A send waits while the previous frame
   // is still being read. A send that arrives while the transmit port is in
-  // reset is completed as a discard.
+  // reset is completed as a discard. The holdover flush waits for a command
+  // already issued, because the shaper counted its frame as sent or late, and a
+  // flush of it would count the frame again.
   assign engine_free  = !apply_valid;
   assign commit_ok    = commit_pending && !commit_release_valid && !commit_event_valid;
   assign refresh_ok   = refresh_busy && refresh_step == STEP_DONE;
-  assign flush_ok     = flush_active && !refresh_busy && !refresh_queued && !engine_release_valid
-                        && !engine_event_valid && event_count < 5'd12;
+  assign flush_ok     = flush_active && !cmd_valid && !refresh_busy && !refresh_queued
+                        && !engine_release_valid && !engine_event_valid && event_count < 5'd12;
   assign other_ready  = commit_ok || refresh_ok || flush_ok;
   assign command_turn = cmd_valid && !other_turn;
 

@@ -588,6 +588,7 @@ module tb_queue_manager;
   endtask
 
   initial begin
+    int waiting;
     int seed;
     int id;
     int flow;
@@ -719,6 +720,40 @@ module tb_queue_manager;
     for (int index = 0; index < 6; index++)
       write_frame(new_frame(index, index, 64 + 50 * index), 1);
     settle("traffic after hold");
+    drain();
+
+    // A send that waits for the read of the previous frame when holdover starts
+    // is applied before the flush, because the shaper has already counted it
+    write_frame(new_frame(20, 4, 1500), 1);
+    write_frame(new_frame(21, 5, 200), 1);
+    write_frame(new_frame(22, 6, 100), 1);
+    write_frame(new_frame(22, 7, 300), 1);
+    repeat (50) next_cycle();
+    ready_percent = 5;
+    command(20, 1'b1);
+    while (tx_id < 0)
+      next_cycle();
+    waiting = accepted;
+    directed_flow = 21;
+    directed_send = 1'b1;
+    directed      = 1'b1;
+    while (!cmd_valid)
+      next_cycle();
+    repeat (3) next_cycle();
+    if (accepted != waiting)
+      fail("send of flow 21 taken before holdover, so the case is not exercised");
+    hold = 1'b1;
+    for (int index = 0; index < FLOWS; index++) begin
+      automatic int kept = (index == 21) ? 1 : 0;
+      expect_count[KIND_FLUSH][index] += queue[index].size() - kept;
+      while (queue[index].size() > kept)
+        void'(queue[index].pop_back());
+    end
+    repeat (6000) next_cycle();
+    hold = 1'b0;
+    ready_percent = 80;
+    repeat (20) next_cycle();
+    settle("send waiting at holdover");
     drain();
 
     // Every cell free again

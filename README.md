@@ -158,5 +158,6 @@ of a clean-clone run of .ci/run at commit 692706a.
 | Units over their estimates | About 2,400 logic cells a queue manager after packing against 1,400 estimated, and 3,460 a port shaper against 2,300. The card as a whole is below the 54,600 of the estimate. |
 | Block RAMs | 133 used: the parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Transmit reset count | A frame that ends without an error in the few cycles before a tx_clk reset takes effect is counted as cut. |
+| Frame lost in the ingress FIFO | A frame whose first words became visible to the core side of the clock-crossing FIFO only about three core cycles before an in_clk reset, and which the parser has not started to read, is discarded with the FIFO and counted nowhere. Found by reading the FIFO and the frame reader, not simulated. |
 | Timebase unit test is long | At the real one-second PPS period it runs for 7 to 10 minutes. |
 | CI time | A clean-clone run of .ci/run took 16 minutes at commit 692706a (44 checks passed, one known miss) and up to 21 minutes on a machine loaded by other work. all_ports alone simulates 5 ms. |
