@@ -256,7 +256,7 @@ Kind   Name            Counts
 
 The global counters (32 bits, wrapping) are: runts, giants, ingress overflows,
 unclassified frames, bad training blocks, link losses, PPS glitches, holdover
-entries, and per port corrected single errors and uncorrectable errors.
+entries, and per port corrected single errors and uncorrectable frames.
 
 Symbol timebase
 ---------------
