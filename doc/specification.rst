@@ -256,7 +256,7 @@ Kind   Name            Counts
 
 The global counters (32 bits, wrapping) are: runts, giants, ingress overflows,
 unclassified frames, bad training blocks, link losses, PPS glitches, holdover
-entries, and per port corrected single errors and uncorrectable errors.
+entries, and per port corrected single errors and uncorrectable frames.
 
 Symbol timebase
 ---------------
@@ -587,6 +587,11 @@ is read out.
   frame's cells are still read and returned. The flow's credit stays debited and
   the shaper keeps its predicted wire time.
 
+The uncorrectable-error counter counts frames. A frame adds one at its first
+uncorrectable word, however many of its words have double errors, and a tx_clk
+reset that later cuts it on the wire adds nothing more. Its flow still counts it
+as sent, because the sent counter counts grants.
+
 The host can inject a single or double error into the next word written to a
 chosen port (the error-injection register), to test this on the card.
 
@@ -600,7 +605,8 @@ it is in holdover:
 * every window entry is invalidated;
 * the shapers finish the frame on the wire and grant nothing else;
 * every queue is flushed, its frames counted as flush drops of their flows (a
-  frame being stored is returned too);
+  frame being stored is returned too). A frame that the shaper granted or dropped
+  as late before holdover began is taken off its queue first and keeps that count;
 * admission drops every frame, counted as a flush drop of its flow or as
   unclassified.
 
@@ -817,10 +823,13 @@ core_clk       Power-on reset of the whole card. Every other domain is held in
                reset with it.
 in_clk         The ingress link retrains and the link is down, so the card enters
                holdover. The clock-crossing FIFO resets as a unit. A frame that the
-               parser was reading is closed as a counted drop (flush).
+               parser was reading is closed and counted once. If the parser had
+               admitted it, it is a flush drop of its flow, otherwise it keeps the
+               count of its admission decision.
 tx_clk (port)  The port's MAC stops and the TX FIFO resets as a unit. The queue
                manager reads out and returns the rest of the frame in progress,
-               counted as an uncorrectable abort, and the shaper sets the port's
+               counted as an uncorrectable abort unless it was already counted for a
+               double error (see `SECDED`_), and the shaper sets the port's
                wire_free to the current cycle. The shaper grants nothing to the port
                while it is in reset.
 rx_clk (port)  The receive MAC stops and the frame being received is discarded and

@@ -156,12 +156,12 @@ of a clean-clone run of .ci/run at commit 692706a.
 
 | Issue | Reason |
 |---|---|
-| Test resets_in_clk fails | After an in_clk reset in mid-traffic the design counts three flush drops on flow 0 where the specification gives four (the cut frame, two queued frames, and a frame still being committed when the link fell). Which one the design leaves out is not yet found. Listed in tests/known_misses.txt. |
 | core_clk misses on some seeds | In the last full-size run the configuration read decode was shared by yosys between the eight queue managers, so one port's decode drove another's read register across the die (11.0 to 12.4 ns), and the boundary strobe fanned out to the rollover engine's eight window memories (11.9 ns). Each port now has its own kept copy of both, which no full-size run has checked yet. |
 | Short frames take longer through ingress | A 64-byte frame is held in the clock-crossing FIFO until it reaches 64 bytes, so it reaches the core about 19 core cycles after its last byte, against 15 in the latency budget. The measured end-to-end latency is still 78.6 cycles at most. |
 | Ingress out-of-context margin | in_clk reaches 197.5 MHz on one of four seeds against the 200 MHz target. |
 | Units over their estimates | About 2,400 logic cells a queue manager after packing against 1,400 estimated, and 3,460 a port shaper against 2,300. The card as a whole is below the 54,600 of the estimate. |
 | Block RAMs | 133 used: the parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
-| Transmit reset count | A frame that ends in the few cycles before a tx_clk reset takes effect is counted as cut, and a reset right after a double-bit error counts that frame twice. |
+| Transmit reset count | A frame that ends without an error in the few cycles before a tx_clk reset takes effect is counted as cut. |
+| Frame lost in the ingress FIFO | A frame whose first words became visible to the core side of the clock-crossing FIFO only about three core cycles before an in_clk reset, and which the parser has not started to read, is discarded with the FIFO and counted nowhere. Found by reading the FIFO and the frame reader, not simulated. |
 | Timebase unit test is long | At the real one-second PPS period it runs for 7 to 10 minutes. |
 | CI time | A clean-clone run of .ci/run took 16 minutes at commit 692706a (44 checks passed, one known miss) and up to 21 minutes on a machine loaded by other work. all_ports alone simulates 5 ms. |
