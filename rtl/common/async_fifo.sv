@@ -126,8 +126,22 @@ module async_fifo #(
     end
   end
 
+  // The memory write is registered once, so the writer's logic and the block RAM
+  // can sit apart on the die. The word is still in the memory by the edge at which
+  // the visible pointer first covers it, because that pointer moves only in the
+  // cycle after the commit.
+  logic                 memory_write;
+  logic [ADDR_BITS-1:0] memory_address;
+  logic [WIDTH-1:0]     memory_data;
+
   always_ff @(posedge wr_clk) begin
-    if (write_enable) memory[write_ptr[ADDR_BITS-1:0]] <= wr_data;
+    memory_write   <= write_enable;
+    memory_address <= write_ptr[ADDR_BITS-1:0];
+    memory_data    <= wr_data;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (memory_write) memory[memory_address] <= memory_data;
   end
 
   // read side handshake
