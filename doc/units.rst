@@ -123,8 +123,8 @@ Parser to encoder, tree and queue managers
 The parser forwards only admitted frames, with their port, flow and tag on every
 word. The encoder adds one cycle and turns the 64 data bits into a 72-bit
 codeword (bits 63:0 data, 70:64 Hamming check bits, 71 overall parity). The tree
-adds three cycles (root, region, port) and drives each port's wr_valid only for
-its own frames.
+adds four cycles (root, region, port, and a copy at the buffer) and drives each
+port's wr_valid only for its own frames.
 
 =================  =====  ===========================================================
 Signal             Width  Meaning

@@ -1,4 +1,4 @@
-// Three-level register tree that carries encoded words to the eight port buffers
+// Four-level register tree that carries encoded words to the eight port buffers
 module distribution_tree (
   input  logic           core_clk,
   input  logic           core_rst,
@@ -147,15 +147,48 @@ module distribution_tree (
       end
     end
 
-    assign wr_valid[p]          = valid;
-    assign wr_data[72*p +: 72]  = data;
-    assign wr_sop[p]            = sop;
-    assign wr_eop[p]            = eop;
-    assign wr_bytes[3*p +: 3]   = bytes;
-    assign wr_good[p]           = good;
-    assign wr_abort[p]          = abort;
-    assign wr_flow[5*p +: 5]    = flow;
-    assign wr_tag[8*p +: 8]     = tag;
+    // A last copy at the buffer itself, because the port register sits between
+    // its region and the buffer, and the queue manager's store path behind it is
+    // several LUT levels deep.
+    (* keep *) logic        near_valid;
+    (* keep *) logic [71:0] near_data;
+    (* keep *) logic        near_sop;
+    (* keep *) logic        near_eop;
+    (* keep *) logic [2:0]  near_bytes;
+    (* keep *) logic        near_good;
+    (* keep *) logic        near_abort;
+    (* keep *) logic [4:0]  near_flow;
+    (* keep *) logic [7:0]  near_tag;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst)
+        near_valid <= 1'b0;
+      else
+        near_valid <= valid;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (valid) begin
+        near_data  <= data;
+        near_sop   <= sop;
+        near_eop   <= eop;
+        near_bytes <= bytes;
+        near_good  <= good;
+        near_abort <= abort;
+        near_flow  <= flow;
+        near_tag   <= tag;
+      end
+    end
+
+    assign wr_valid[p]          = near_valid;
+    assign wr_data[72*p +: 72]  = near_data;
+    assign wr_sop[p]            = near_sop;
+    assign wr_eop[p]            = near_eop;
+    assign wr_bytes[3*p +: 3]   = near_bytes;
+    assign wr_good[p]           = near_good;
+    assign wr_abort[p]          = near_abort;
+    assign wr_flow[5*p +: 5]    = near_flow;
+    assign wr_tag[8*p +: 8]     = near_tag;
   end
 
 endmodule
