@@ -1,7 +1,8 @@
-// RGMII receive port: input delays and DDR cells on the PHY's own clock, the
-// receive MAC and the receive FIFO, whose read side runs in up_clk, and the clock
-// watchdog. The rx_clk domain is held in reset while its clock is absent or its
-// soft reset is set. Frame outcomes leave as 4-bit Gray counts in their own clocks.
+// RGMII receive port: input delays and DDR cells on the PHY's own clock, two flop
+// stages, the receive MAC and the receive FIFO, whose read side runs in up_clk,
+// and the clock watchdog. The rx_clk domain is held in reset while its clock is
+// absent or its soft reset is set. Frame outcomes leave as 4-bit Gray counts in
+// their own clocks.
 module rx_port #(
   parameter int DELAY_TAPS = 59
 ) (
@@ -127,14 +128,31 @@ module rx_port #(
 
   assign rx_rst = !rx_run;
 
+  // input pipeline
+  // The MAC tends to be placed far from the pads, near the uplink merge, so the
+  // sampled bits cross that distance through two plain flops. The MAC sees the
+  // pins two cycles later, and its RX_DV history is kept through the domain reset,
+  // so a frame that begins in the first cycle after the reset is still received.
+  logic [4:0] rising_near;
+  logic [4:0] falling_near;
+  logic [4:0] rising_far;
+  logic [4:0] falling_far;
+
+  always_ff @(posedge rx_clk) begin
+    rising_near  <= rising_bits;
+    falling_near <= falling_bits;
+    rising_far   <= rising_near;
+    falling_far  <= falling_near;
+  end
+
   // front end: RX_DV on the rising edge, RX_DV xor RX_ER on the falling edge
   logic [7:0] rx_byte;
   logic       rx_dv;
   logic       rx_er;
 
-  assign rx_byte = {falling_bits[3:0], rising_bits[3:0]};
-  assign rx_dv   = rising_bits[4];
-  assign rx_er   = rising_bits[4] ^ falling_bits[4];
+  assign rx_byte = {falling_far[3:0], rising_far[3:0]};
+  assign rx_dv   = rising_far[4];
+  assign rx_er   = rising_far[4] ^ falling_far[4];
 
   // receive MAC
   logic        mac_running;
