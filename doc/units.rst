@@ -236,10 +236,15 @@ trace_decision_symbol   19     the current symbol s used
 Receive port to uplink merge
 ----------------------------
 
-Each rx_port holds its receive MAC and receive FIFO. Its read side runs in up_clk
-and shows whole frames only, first word falling through: while up_word_valid is
-high the word is on up_data, and up_read takes it. The merge may take a word every
-cycle for the whole frame.
+Each rx_port holds its receive MAC and receive FIFO. The bits sampled by the
+IDDRX1F cells pass two plain flops in rx_clk before the MAC, because the MAC is
+often placed far from the pads, near the merge. The MAC sees the pins two cycles
+late, and since its RX_DV history runs through the domain reset, a frame whose
+RX_DV rises in the first cycle after that reset is still received.
+
+The FIFO's read side runs in up_clk and shows whole frames only, first word
+falling through: while up_word_valid is high the word is on up_data, and up_read
+takes it. The merge may take a word every cycle for the whole frame.
 
 =================  =====  ==========  ===============================================
 Signal             Width  Clock       Meaning
@@ -260,7 +265,16 @@ keep up_word_valid high from the first word to the last. The merge decides on a
 port's up_frame_ready and up_word_valid of two cycles before, so both must show
 the state after a read from the cycle after it. up_last and up_bytes of the port
 being read go through about three LUT levels into the merge's state in the same
-cycle, so they should come straight from flops.
+cycle, and the merge's up_read goes back into the port's next word.
+
+Every output of the port's read side therefore comes straight from a flop. The
+output register is loaded every cycle with the word after the shown one when
+up_read takes a word and with the shown word otherwise, both read from the
+port's eight-word queue at addresses held in flops, so up_read passes a LUT
+level or two before it reaches the register. up_frame_ready compares against the
+published pointer of two cycles before, so a newly published frame shows two
+up_clk cycles later than the pointer moves. A word is still shown in the cycle
+after it is written into the queue.
 
 Uplink merge to serializers
 ---------------------------

@@ -225,7 +225,8 @@ module rx_frame_fifo (
   logic [34:0] fetch_word;
   logic        held;
   logic [34:0] held_word;
-  logic [34:0] queue [8];
+  logic [34:0] queue_stay [8];
+  logic [34:0] queue_next [8];
   logic [2:0]  queue_write;
   logic [2:0]  queue_read;
   logic [2:0]  queue_count;
@@ -238,32 +239,27 @@ module rx_frame_fifo (
 
   always_ff @(posedge rd_clk) begin
     held_word <= fetch_word;
-    if (held) queue[queue_write] <= held_word;
+    if (held) begin
+      queue_stay[queue_write] <= held_word;
+      queue_next[queue_write] <= held_word;
+    end
   end
 
   // Taking a word
   // up_read comes from logic on the asynchronous up_clk reset, and so does
   // rd_running, so either can change just before an edge as that reset asserts.
-  // A take is therefore first caught in the single flop took, and the queue and
-  // pointers move a cycle later. Until then the outputs already show the word
-  // after the one taken.
-  logic        took;
-  logic        took_last;
-  logic        took_by_merge;
-  logic [2:0]  view_read;
-  logic [2:0]  view_count;
-  logic [34:0] head;
-  logic        merge_take;
-  logic        skip_take;
-  logic        skipping;
-  logic        skip_counted;
-  logic        reading;
-
-  assign view_read  = queue_read + 3'(took);
-  assign view_count = queue_count - 3'(took);
-  assign head       = queue[view_read];
-  assign merge_take = up_read && up_word_valid;
-  assign skip_take  = skipping && !uplink_reset_rd && view_count != 3'd0 && !(took && took_last);
+  // The queue pointers, the counts and the skip logic therefore move on the single
+  // flop took, a cycle after the take.
+  logic       took;
+  logic       took_last;
+  logic       took_by_merge;
+  logic       merge_take;
+  logic       skip_take;
+  logic       take;
+  logic       skipping;
+  logic       skipping_next;
+  logic       skip_counted;
+  logic       reading;
 
   always_ff @(posedge rd_clk or posedge rd_base_rst) begin
     if (rd_base_rst) begin
@@ -295,11 +291,86 @@ module rx_frame_fifo (
       end
       queue_count <= queue_count + 3'(held) - 3'(took);
 
-      took          <= merge_take || skip_take;
-      took_last     <= head[32];
+      took          <= take;
+      took_last     <= up_last;
       took_by_merge <= merge_take;
     end
   end
+
+  // Output register
+  // Every output that the merge uses comes straight from a flop. The register
+  // shows the word after the taken one from the cycle after a take, as if the
+  // queue had already moved, so it is loaded with take selecting between the
+  // words at two flop addresses. Those addresses and the flags are recomputed
+  // every cycle from the pointers and took, so whatever a take caught at a reset
+  // edge leaves in them is gone two cycles later, while up_word_valid is still
+  // held low by the reset.
+  logic [2:0]         view_read;
+  logic [2:0]         view_next;
+  logic [2:0]         view_base;
+  logic [2:0]         count_base;
+  pointer_t           backlog;
+  logic [34:0]        stay_word;
+  logic [34:0]        next_word;
+  logic               have_word;
+  logic               have_stay;
+  logic               have_next;
+  logic               ready_stay;
+  logic               ready_next;
+  logic [34:0]        shown;
+
+  // The queue is kept twice, one copy for each read address. With a single
+  // array yosys merges the two reads into one port behind an address mux, which
+  // puts take ahead of the LUT RAM. A word written at this edge is read from its
+  // write data.
+  assign stay_word = held && queue_write == view_read ? held_word : queue_stay[view_read];
+  assign next_word = held && queue_write == view_next ? held_word : queue_next[view_next];
+
+  assign view_base    = queue_read + 3'(took);
+  assign count_base   = queue_count + 3'(held) - 3'(took);
+  assign have_stay    = count_base != 3'd0;
+  assign have_next    = count_base > 3'd1;
+  assign ready_stay   = took ? backlog != pointer_t'(1) : backlog != pointer_t'(0);
+  assign ready_next   = took ? backlog != pointer_t'(2) : backlog != pointer_t'(1);
+
+  assign merge_take    = up_read && up_word_valid;
+  assign skip_take     = skipping && !uplink_reset_rd && have_word && !(took && took_last);
+  assign take          = merge_take || skip_take;
+  assign skipping_next = (skipping || (uplink_reset_rd && reading)) && !(skipping && took && took_last);
+
+  always_ff @(posedge rd_clk or posedge rd_base_rst) begin
+    if (rd_base_rst) begin
+      view_read <= '0;
+      view_next <= 3'd1;
+      have_word <= 1'b0;
+      shown     <= '0;
+      backlog   <= '0;
+    end else begin
+      backlog   <= published - deliver_ptr - pointer_t'(took);
+      view_read <= take ? view_base + 1'b1 : view_base;
+      view_next <= take ? view_base + 3'd2 : view_base + 1'b1;
+      have_word <= take ? have_next : have_stay;
+      shown     <= take ? next_word : stay_word;
+    end
+  end
+
+  // The valid flags are cleared by the domain reset, as rd_running is. The
+  // frame flag compares against the published pointer of two cycles before,
+  // through backlog, so a new frame shows two cycles later than the pointer moves.
+  // That is safe because the words delivered never pass that older pointer.
+  always_ff @(posedge rd_clk or posedge rd_domain_rst) begin
+    if (rd_domain_rst) begin
+      up_word_valid  <= 1'b0;
+      up_frame_ready <= 1'b0;
+    end else begin
+      up_word_valid  <= (take ? have_next : have_stay) && !skipping_next;
+      up_frame_ready <= (take ? ready_next : ready_stay) && !skipping_next;
+    end
+  end
+
+  assign up_data  = shown[31:0];
+  assign up_last  = shown[32];
+  assign up_bytes = shown[34:33];
 
   // An up_clk reset in mid-frame leaves the rest of the frame in the queue and
   // the RAM. It is skipped once the domain has left reset.
@@ -312,11 +383,9 @@ module rx_frame_fifo (
       count_cut       <= 1'b0;
     end else begin
       if (took_by_merge) reading <= !took_last;
-
-      if (uplink_reset_rd && reading) skipping <= 1'b1;
+      skipping <= skipping_next;
       if (skipping && !uplink_reset_rd) skip_counted <= 1'b1;
       if (skipping && took && took_last) begin
-        skipping     <= 1'b0;
         skip_counted <= 1'b0;
         reading      <= 1'b0;
       end
@@ -325,14 +394,5 @@ module rx_frame_fifo (
       count_cut       <= skipping && !uplink_reset_rd && !skip_counted;
     end
   end
-
-  logic [ADDR_BITS:0] deliver_view;
-
-  assign deliver_view   = deliver_ptr + pointer_t'(took);
-  assign up_word_valid  = view_count != 3'd0 && !skipping && rd_running;
-  assign up_frame_ready = deliver_view != published && !skipping && rd_running;
-  assign up_data        = head[31:0];
-  assign up_last        = head[32];
-  assign up_bytes       = head[34:33];
 
 endmodule
