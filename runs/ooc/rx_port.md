@@ -1,10 +1,11 @@
 # rx_port out of context
 
 One receive port, with its MAC, its 4 KB receive FIFO and its eight Gray counts,
-was placed and routed alone at commit 937bed2 with rgmii_rxc (rx_clk) at
-166.7 MHz, up_clk at 200 MHz and core_clk at 125 MHz, a third above 125, 150 and
-93.75 MHz. rx_clk and core_clk pass on all three seeds. up_clk fails on all three,
-at 170 to 191 MHz, because of the block RAM read port.
+is placed and routed alone with rgmii_rxc (rx_clk) at 166.7 MHz, up_clk at
+200 MHz and core_clk at 125 MHz, a third above 125, 150 and 93.75 MHz. After the
+two timing changes below, rx_clk and core_clk pass on all three seeds. up_clk
+fails on all three, at 174.00 to 191.28 MHz, because of the block RAM read port, as it
+did before the changes.
 
 nextpnr packs a DELAYG or an IDDRX1F only next to a top-level pad ("DELAYG
 'g_lane[4].u_delay' must be connected directly to top level input or output"), so
@@ -12,44 +13,41 @@ these runs read scripts/ooc_io_rx_port.sv ahead of the RTL. It replaces the five
 DELAYG by wires and the five IDDRX1F by one flop per output. The paths behind the
 cells are timed that way, and the cells themselves only in the full design.
 
-| Resource | Count |
-|---|---|
-| LUT4 | 387 |
-| CCU2C | 43 |
-| TRELLIS_FF | 426 |
-| TRELLIS_DPR16X4 | 9 (the eight-word read queue, 35 bits) |
-| DP16KD | 2 (the 1,024 x 35 FIFO as two 1,024 x 18 blocks side by side) |
-| DELAYG, IDDRX1F | 5 each in the real design, stand-ins here |
+| Resource | 937bed2 | ae0e10c |
+|---|---|---|
+| LUT4 | 387 | 527 |
+| CCU2C | 43 | 43 |
+| TRELLIS_FF | 426 | 501 |
+| TRELLIS_DPR16X4 | 9 | 18 (two copies of the eight-word read queue, 35 bits) |
+| DP16KD | 2 | 2 (the 1,024 x 35 FIFO as two 1,024 x 18 blocks side by side) |
+| DELAYG, IDDRX1F | 5 each | 5 each in the real design, stand-ins here |
 
-nextpnr packs this into 565 TRELLIS_COMB, 426 TRELLIS_FF and 9 TRELLIS_RAMW. The
-yosys figure of 509 LUTs in runs/ooc/rx_port.txt counts the LUTs of the CCU2C too.
-Eight ports take 16 block RAMs, the two per port of the estimate.
+At ae0e10c nextpnr packs this into 759 TRELLIS_COMB, 501 TRELLIS_FF and 18
+TRELLIS_RAMW. Eight ports take 16 block RAMs, the two per port of the estimate.
 
 Command, from the worktree:
 
     make ooc UNIT=rx_port CLOCKS="rgmii_rxc=166.7 up_clk=200 core_clk=125"
 
-## Results at 937bed2
+## Results at ae0e10c
 
 | Seed | rgmii_rxc (MHz) | up_clk (MHz) | core_clk (MHz) |
 |---|---|---|---|
-| 1 | 188.18 | 191.09 | 345.78 |
-| 2 | 192.57 | 170.15 | 330.91 |
-| 3 | 198.06 | 180.51 | 368.60 |
+| 1 | 200.52 | 175.75 | 330.47 |
+| 2 | 205.55 | 174.00 | 353.73 |
+| 3 | 195.50 | 191.28 | 354.23 |
 
-On every seed the worst up_clk path is the block RAM read port into the first
-flop behind it, with no logic between them:
+On every seed the worst up_clk path is still the block RAM read port into the
+first flop behind it (held_word), with 0.96 to 1.48 ns of routing:
 
-    Info:   clk-to-q  4.26  4.26 Source u_fifo.memory.0.1.DOB7
-    Info:    routing  0.97  5.23 Net u_fifo.fetch_word[25] (46,22) -> (46,17)
-    Info: 4.26 ns logic, 0.97 ns routing
+    Info:   clk-to-q  4.26  4.26 Source u_fifo.memory.0.1.DOB3
+    Info:    routing  0.96  5.23 Net u_fifo.fetch_word[21] (28,22) -> (28,14)
+    Info: 4.26 ns logic, 0.96 ns routing
 
-At 200 MHz that leaves 0.74 ns of routing, which no seed found (0.97, 1.61 and
-1.28 ns). The worst rx_clk path runs from the write pointer and the synchronized
-read pointer through the full test into the write and publish pointers, 5.0 to
-5.3 ns.
+The worst rx_clk path is again in the FIFO's write side, from the write pointer
+through the full test into the block RAM address, 5.1 ns on seed 3.
 
-## What changed
+## Flop before the read queue
 
 In the first version the read queue was written straight from the RAM output. The
 queue maps to LUT RAM, and its write port added a slice of routing to the RAM's
@@ -66,6 +64,53 @@ four, and the merge still gets one word every cycle from the first to the last.
 |---|---|---|---|
 | queue written from the RAM (4d20e79), seed 1 | 213.58 | 166.75 | 355.24 |
 | flop before the queue (937bed2), seeds 1 to 3 | 188.18 to 198.06 | 170.15 to 191.09 | 330.91 to 368.60 |
+
+## Registered receive path and read side
+
+A one-seed routing of the whole card missed rx_clk on four ports (116.6 to
+121.9 MHz against 125) and up_clk (144.2 against 150 MHz). On rx_clk the
+IDDRX1F output of port 4's RX_CTL at the left edge went straight to the MAC,
+which the placer had pulled towards the uplink merge on the right, ahead of four
+LUT levels:
+
+    Info:   clk-to-q  0.50  0.50 Source rgmii_rx_ctl[4]$tr_io$IOL.RXDATA0
+    Info:    routing  5.43  5.93 Net g_port[4].u_rx.rising_bits[4] (0,47) -> (96,76)
+    Info: 1.22 ns logic, 7.36 ns routing
+
+The ten IDDRX1F outputs now pass two plain flops in rx_clk before the MAC
+(26f7282), so that distance is crossed flop to flop. The receive latency grows by
+two rx_clk cycles. The watchdog and the reset release are untouched. The MAC's
+RX_DV history runs on the power-on reset only, so a frame whose RX_DV rises in
+the first cycle after an rx_clk reset still shows a rising edge to the MAC two
+cycles later.
+
+On up_clk the FIFO showed its queue head through an address adder (queue_read
+plus took), and the merge combined up_last and up_bytes of all eight ports into
+its decision, which went back into every port's take logic:
+
+    Info:   clk-to-q  0.40  0.40 Source g_port[5].u_rx.u_fifo.took_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  6.94 Source g_port[4].u_rx.u_fifo.queue.0.8_DO_TRELLIS_FF_Q.DI
+    Info: 2.02 ns logic, 4.92 ns routing
+
+In ae0e10c every read-side output comes from a flop. The word register is
+loaded with the word after the shown one when the merge takes and with the shown
+word otherwise, each read from its own copy of the queue at a flop address. A
+first version read both words from one array, and yosys merged the two reads into
+one LUT RAM port behind an address mux, which put take ahead of the LUT RAM
+(seed 2, 168.04 MHz, took to up_data through the queue in 5.95 ns). The second
+copy doubles the queue's LUT RAM. up_frame_ready now follows the published
+pointer two cycles late, because its compare was also on the worst path of that
+version (took through two carry chains into up_frame_ready, 6.01 ns on seed 1).
+
+| Run | rgmii_rxc (MHz) | up_clk (MHz) | core_clk (MHz) |
+|---|---|---|---|
+| before (937bed2, the same rx RTL as 56ba24a), seeds 1 to 3 | 188.18 to 198.06 | 170.15 to 191.09 | 330.91 to 368.60 |
+| single queue array, seeds 1 and 2 | 197.51 to 207.38 | 167.03 to 168.04 | 313.19 to 362.98 |
+| ae0e10c, seeds 1 to 3 | 195.50 to 205.55 | 174.00 to 191.28 | 330.47 to 354.23 |
+
+The out-of-context run cannot show the two full-size paths themselves, since it
+has no pads far away and no merge. Whether rx_clk and up_clk now meet 125 and
+150 MHz on the whole card is left to the next full-size routing.
 
 ## Open
 
