@@ -1,12 +1,13 @@
 // Port shaper, one per RGMII port
 //
 // We scan the 32 flows in eight cycles, one row of four flows a cycle with one
-// flow from each memory bank, and keep a running earliest deadline and lowest
-// late flow. A scan starts every eight cycles at m-8 and decides for mask cycle
-// m: it sees entries, heads, credits, masks, wire_free, hold and tx_port_reset
-// as written by the end of cycle m-10, and the grant or late drop is made in
-// cycle m+2. A scan that might have read a row newer than that is dropped, and
-// so is the scan in flight behind a grant or a drop.
+// flow from each memory bank, and keep a running earliest deadline and the next
+// late flow in round-robin order. A scan starts every eight cycles at m-8 and
+// decides for mask cycle m: it sees entries, heads, credits, masks, wire_free,
+// hold and tx_port_reset as written by the end of cycle m-10, and the grant or
+// late drop is made in cycle m+2. A scan that might have read a row newer than
+// that is dropped, and so is the scan in flight behind a grant or a drop. Each
+// head the queue manager reports is also tested at once and dropped if late.
 module port_shaper
   import fh_pkg::*;
 #(
@@ -71,6 +72,12 @@ module port_shaper
   localparam logic [15:0] GRANT_AHEAD     = 16'(SCAN_LEAD + 1 + GRANT_LATENCY);
   localparam logic [15:0] LOOKAHEAD_AHEAD = 16'(SCAN_LEAD + 1 + GRANT_LATENCY + DECISION_INTERVAL);
   localparam logic [15:0] GAP             = 16'(GAP_CYCLES);
+
+  // A frame that is not late is at most 63 + 15 + 2 symbols ahead of its
+  // entry (horizon, advance, entry not yet rewritten). A larger tag difference
+  // only comes from a frame that waited past half the tag range, which must
+  // not be taken for an early one.
+  localparam logic [7:0]  TAG_AHEAD_LIMIT = 8'd80;
 
   logic [15:0] now;
 
@@ -222,8 +229,15 @@ module port_shaper
 
   logic       grant_commit;
   logic       late_commit;
+  logic       head_drop_commit;
+  logic       drop_commit;
   logic [4:0] grant_flow;
   logic [4:0] late_flow;
+  logic [4:0] head_drop_flow;
+  logic [4:0] dropped_flow;
+
+  assign drop_commit  = late_commit || head_drop_commit;
+  assign dropped_flow = late_commit ? late_flow : head_drop_flow;
 
   assign ready = present & ~masked;
 
@@ -236,7 +250,7 @@ module port_shaper
         if (new_head_valid && new_head_flow == 5'(f)) begin
           present[f] <= new_head_present;
         end
-        if ((grant_commit && grant_flow == 5'(f)) || (late_commit && late_flow == 5'(f))) begin
+        if ((grant_commit && grant_flow == 5'(f)) || (drop_commit && dropped_flow == 5'(f))) begin
           masked[f] <= 1'b1;
         end else if (new_head_valid && new_head_flow == 5'(f)) begin
           masked[f] <= 1'b0;
@@ -556,7 +570,7 @@ module port_shaper
 
   always_comb begin
     late_landing   = (new_entry_write && entry_position > step) || (refill_landing && refill_position > step);
-    scan_spoiled   = late_landing || (new_entry_clear && !scan_last) || host_write || grant_commit || late_commit;
+    scan_spoiled   = late_landing || (new_entry_clear && !scan_last) || host_write || grant_commit || drop_commit;
   end
 
   always_ff @(posedge core_clk) begin
@@ -649,7 +663,7 @@ module port_shaper
     always_ff @(posedge core_clk) begin
       lane_fit_ready[b]   <= head_ready && match && $signed(scan_mask - open) >= 0 && scan_credit[b] >= {5'd0, length};
       lane_late_ready[b]  <= head_ready && match;
-      lane_older_ready[b] <= head_ready && valid && tag_step[7];
+      lane_older_ready[b] <= head_ready && valid && (tag_step[7] || tag_step > TAG_AHEAD_LIMIT);
       lane_latest[b]    <= read_close[b] - {4'd0, wire_time};
       lane_close[b]     <= read_close[b];
       lane_length[b]    <= length;
@@ -703,6 +717,14 @@ module port_shaper
   logic [11:0] pick_wire;
   logic [1:0]  late_lane;
 
+  // late drops go round robin from the flow after the last one dropped
+  logic [4:0]       drop_next;
+  logic [BANKS-1:0] late_onward;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_onward
+    assign late_onward[b] = late[b] && {lane_row, 2'(b)} >= drop_next;
+  end
+
   always_comb begin
     pick_close  = '0;
     pick_lane   = '0;
@@ -722,6 +744,13 @@ module port_shaper
         late_lane = 2'(b);
       end
     end
+    if (late_onward != '0) begin
+      for (int b = BANKS - 1; b >= 0; b--) begin
+        if (late_onward[b]) begin
+          late_lane = 2'(b);
+        end
+      end
+    end
   end
 
   logic        row_valid;
@@ -733,6 +762,7 @@ module port_shaper
   logic        row_first;
   logic        row_late;
   logic [1:0]  row_late_lane;
+  logic [4:0]  row_late_key;
 
   always_ff @(posedge core_clk) begin
     row_valid     <= wins != '0;
@@ -744,10 +774,11 @@ module port_shaper
     row_first     <= lane_first;
     row_late      <= late != '0;
     row_late_lane <= late_lane;
+    row_late_key  <= {lane_row, late_lane} - drop_next;
   end
 
   // ---------------------------------------------------------------------------
-  // Running earliest deadline and lowest late flow
+  // Running earliest deadline and next late flow
 
   logic        best_valid;
   logic [15:0] best_close;
@@ -758,6 +789,7 @@ module port_shaper
   logic        drop_valid;
   logic [2:0]  drop_row;
   logic [1:0]  drop_lane;
+  logic [4:0]  drop_key;
   logic        row_better;
 
   // rows come in rotated order, so a tie goes to the lower row
@@ -788,9 +820,18 @@ module port_shaper
       best_length <= row_length;
       best_wire   <= row_wire;
     end
-    if (row_late && (row_first || !drop_valid || row_index < drop_row)) begin
+    if (row_late && (row_first || !drop_valid || row_late_key < drop_key)) begin
       drop_row  <= row_index;
       drop_lane <= row_late_lane;
+      drop_key  <= row_late_key;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      drop_next <= '0;
+    end else if (late_commit) begin
+      drop_next <= late_flow + 5'd1;
     end
   end
 
@@ -799,7 +840,10 @@ module port_shaper
   //
   // The scan's own values are copied once its last row is in, because the
   // next scan reloads them. The readiness of the command port and the event
-  // queue and hold and tx_port_reset in cycle m are folded in one cycle ahead.
+  // queue, hold in cycle m and a host credit write in m or m+1 are folded in
+  // one cycle ahead. A late drop needs none of the grant's own terms: the wire,
+  // and tx_port_reset and a credit write, which must stop a grant up to its own
+  // cycle m+2 and so enter it unregistered.
 
   logic [15:0] decision_mask;
   logic [15:0] decision_start;
@@ -808,7 +852,9 @@ module port_shaper
   logic        decision_hold;
   logic        decision_reset;
   logic        decision_cancel;
-  logic        decision_ready;
+  logic        decision_open;
+  logic        grant_open;
+  logic        host_write_delayed;
   logic        cmd_idle;
   logic        event_room;
 
@@ -826,15 +872,20 @@ module port_shaper
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      decision_ready <= 1'b0;
+      decision_open      <= 1'b0;
+      grant_open         <= 1'b0;
+      host_write_delayed <= 1'b0;
     end else begin
-      decision_ready <= step == 3'd1 && !decision_cancel && decision_gate && !decision_hold && !decision_reset
-                        && !hold_delayed && !reset_delayed && cmd_idle && event_room;
+      decision_open      <= step == 3'd1 && !decision_cancel && !decision_hold && !hold_delayed
+                            && !host_write && !host_write_delayed && cmd_idle && event_room;
+      grant_open         <= decision_gate && !decision_reset && !reset_delayed;
+      host_write_delayed <= host_write;
     end
   end
 
-  assign grant_commit = decision_ready && best_valid;
-  assign late_commit  = decision_ready && drop_valid;
+  assign grant_commit = decision_open && grant_open && best_valid && !hold_delayed && !reset_delayed
+                        && !tx_port_reset && !host_write;
+  assign late_commit  = decision_open && drop_valid;
   assign grant_flow   = {best_row, best_lane};
   assign grant_length = best_length;
   assign late_flow    = {drop_row, drop_lane};
@@ -854,6 +905,84 @@ module port_shaper
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Late test on the head path
+  //
+  // A head frame is tested for lateness as soon as the queue manager reports
+  // it, and a late one is dropped from here without waiting for a scan, so a
+  // run of late frames in one flow costs only the queue manager's turn-around
+  // for each. The entries read are up to two cycles old, which is safe because
+  // a newer entry only makes a frame later. These drops keep out of steps 0
+  // to 2, where the decision for m can still name the same flow, and each one
+  // cancels the scan it falls in, like any decision.
+
+  logic [23:0] probe_entry_mem [2*FLOWS];
+  logic [23:0] probe_entry;
+  logic        probe_entry_valid;
+  logic [7:0]  probe_step;
+
+  always_ff @(posedge core_clk) begin
+    if (new_entry_write) begin
+      probe_entry_mem[{new_entry_flow, new_entry_tag[0]}] <= {new_entry_tag, new_entry_close};
+    end
+  end
+
+  assign probe_entry       = probe_entry_mem[{new_head_flow, new_head_tag[0]}];
+  assign probe_entry_valid = entry_valid[{new_head_flow, new_head_tag[0]}];
+  assign probe_step        = new_head_tag - probe_entry[23:16];
+
+  logic        probe_valid;
+  logic [4:0]  probe_flow;
+  logic        probe_older;
+  logic        probe_match;
+  logic [15:0] probe_latest;
+  logic [15:0] grant_now;
+  logic        probe_late;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      probe_valid <= 1'b0;
+      grant_now   <= 16'(GRANT_LATENCY);
+    end else begin
+      probe_valid <= new_head_valid && new_head_present;
+      grant_now   <= now + 16'(GRANT_LATENCY + 1);
+    end
+    probe_flow   <= new_head_flow;
+    probe_older  <= probe_entry_valid && (probe_step[7] || probe_step > TAG_AHEAD_LIMIT);
+    probe_match  <= probe_entry_valid && probe_step == 8'd0;
+    probe_latest <= probe_entry[15:0] - {4'd0, new_head_wire};
+  end
+
+  // late with now = h+1 for a head that arrived in h
+  assign probe_late = probe_valid && (probe_older || (probe_match && $signed(probe_latest - grant_now) < 0));
+
+  logic [FLOWS-1:0] head_late;
+
+  always_ff @(posedge core_clk) begin
+    for (int f = 0; f < FLOWS; f++) begin
+      if (core_rst || new_entry_clear) begin
+        head_late[f] <= 1'b0;
+      end else if ((new_head_valid && new_head_flow == 5'(f)) || (grant_commit && grant_flow == 5'(f))
+                   || (drop_commit && dropped_flow == 5'(f))) begin
+        head_late[f] <= 1'b0;
+      end else if (probe_late && probe_flow == 5'(f)) begin
+        head_late[f] <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    head_drop_flow = '0;
+    for (int f = FLOWS - 1; f >= 0; f--) begin
+      if (head_late[f]) begin
+        head_drop_flow = 5'(f);
+      end
+    end
+  end
+
+  assign head_drop_commit = head_late != '0 && step >= 3'd3 && cmd_idle && event_room && !hold_delayed
+                            && !new_entry_clear;
+
   // command port, the drop waits behind the grant of the same scan
   logic       cmd_spare;
   logic [4:0] cmd_spare_flow;
@@ -867,10 +996,10 @@ module port_shaper
       cmd_flow       <= '0;
       cmd_spare      <= 1'b0;
       cmd_spare_flow <= '0;
-    end else if (grant_commit || late_commit) begin
+    end else if (grant_commit || drop_commit) begin
       cmd_valid      <= 1'b1;
       cmd_send       <= grant_commit;
-      cmd_flow       <= grant_commit ? grant_flow : late_flow;
+      cmd_flow       <= grant_commit ? grant_flow : dropped_flow;
       cmd_spare      <= grant_commit && late_commit;
       cmd_spare_flow <= late_flow;
     end else if (cmd_valid && cmd_ready) begin
@@ -893,8 +1022,8 @@ module port_shaper
 
   assign event_room  = event_count <= 4'd6;
   assign event_pop   = ev_valid && ev_ready;
-  assign event_push  = {1'b0, grant_commit} + {1'b0, late_commit};
-  assign event_first = grant_commit ? {1'b0, grant_flow} : {1'b1, late_flow};
+  assign event_push  = {1'b0, grant_commit} + {1'b0, drop_commit};
+  assign event_first = grant_commit ? {1'b0, grant_flow} : {1'b1, dropped_flow};
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -902,7 +1031,7 @@ module port_shaper
       event_write <= '0;
       event_count <= '0;
     end else begin
-      if (grant_commit || late_commit) begin
+      if (grant_commit || drop_commit) begin
         event_entry[event_write] <= event_first;
       end
       if (grant_commit && late_commit) begin
@@ -926,9 +1055,11 @@ module port_shaper
   assign trace_grant_mask_cycle = decision_mask;
   assign trace_grant_start      = decision_start;
   assign trace_grant_length     = best_length;
-  assign trace_late             = late_commit;
-  assign trace_late_flow        = late_flow;
-  assign trace_late_mask_cycle  = decision_mask;
+  // a drop from the head path carries the cycle before its own, by which its
+  // head was already found late
+  assign trace_late             = drop_commit;
+  assign trace_late_flow        = dropped_flow;
+  assign trace_late_mask_cycle  = late_commit ? decision_mask : now - 16'd1;
 
   // ---------------------------------------------------------------------------
   // Host read data

@@ -164,17 +164,23 @@ module lvds_source (
     int position = 0;
     realtime last_time;
     busy = 1;
+    // Each pulse goes to the model after its own gap, because the card can
+    // decide on a frame before the rest of the burst has been sent.
     foreach (burst.lengths[pulse]) begin
+      byte unsigned pulse_bytes[$];
+      int           pulse_length[$];
       for (int i = 0; i < burst.lengths[pulse]; i++) begin
         last_time = next_byte_time();
         drive_byte(1'b1, burst.bytes[position]);
+        pulse_bytes.push_back(burst.bytes[position]);
         position++;
       end
       for (int i = 0; i < (burst.gap_bytes < 1 ? 1 : burst.gap_bytes); i++)
         drive_byte(1'b0, 8'h00);
+      pulse_length.push_back(burst.lengths[pulse]);
+      if (model != null && cycle_zero_known)
+        model.ingress_frame(pulse_bytes, pulse_length, to_cycle(last_time), burst.lengths.size() == 1);
     end
-    if (model != null && cycle_zero_known)
-      model.ingress_frame(burst.bytes, burst.lengths, to_cycle(last_time));
     busy = 0;
   endtask
 

@@ -23,6 +23,7 @@ package ref_model_pkg;
     int     tag;
     longint open_time;
     longint close_time;
+    longint target;
   } entry_version_t;
 
   typedef struct {
@@ -123,6 +124,8 @@ package ref_model_pkg;
     localparam longint MASK_GRID         = 8;
     localparam longint MASK_FIRST        = 8;
     localparam longint DECISION_SPACING  = 16;
+    localparam longint HEAD_TEST_LAG     = 3;   // entries seen by the head-path test, before its now
+    localparam int     TAG_AHEAD_LIMIT   = 80;  // a larger tag lead over the entry is a wrapped late frame
     localparam longint LATENCY_LIMIT     = 187;
 
     // timebase
@@ -234,6 +237,8 @@ package ref_model_pkg;
     longint last_decision[NUM_PORTS];
     longint last_grant_mask[NUM_PORTS];
     longint last_late_mask[NUM_PORTS];
+    int     next_late_flow[NUM_PORTS];
+    longint last_credit_write[NUM_FLOWS];
     frame_record flushed_head[NUM_FLOWS];
     longint flushed_at[NUM_FLOWS];
     int     ecc_pending[NUM_PORTS];
@@ -280,12 +285,14 @@ package ref_model_pkg;
       for (int g = 0; g < NUM_FLOWS; g++) begin
         credit_log[g].push_back('{0, 0});
         last_command[g] = -NEVER;
+        last_credit_write[g] = -NEVER;
         flushed_at[g] = -NEVER;
       end
       for (int p = 0; p < NUM_PORTS; p++) begin
         last_decision[p] = -NEVER;
         last_grant_mask[p] = -NEVER;
         last_late_mask[p] = -NEVER;
+        next_late_flow[p] = 0;
         wire_log[p].push_back('{0, 0});
         tx_reset_log[p].push_back('{0, 0});
         ecc_pending[p] = 0;
@@ -496,6 +503,7 @@ package ref_model_pkg;
         version.tag        = tag;
         version.open_time  = strobe + open_offset[g];
         version.close_time = strobe + close_offset[g];
+        version.target     = target;
         entries[g][tag % 2].push_back(version);
         if (entries[g][tag % 2].size() > 4) void'(entries[g][tag % 2].pop_front());
       end
@@ -561,7 +569,7 @@ package ref_model_pkg;
         for (int parity = 0; parity < 2; parity++) begin
           while (entries[g][parity].size() > 0 && entries[g][parity][$].since > cycle)
             void'(entries[g][parity].pop_back());
-          entries[g][parity].push_back('{cycle, 0, 0, 0, 0});
+          entries[g][parity].push_back('{cycle, 0, 0, 0, 0, 0});
         end
 
       settle_commits(cycle);
@@ -633,7 +641,7 @@ package ref_model_pkg;
     // windows and credit lookups
 
     function entry_version_t entry_at(int g, int parity, longint cycle);
-      entry_version_t none = '{0, 0, 0, 0, 0};
+      entry_version_t none = '{0, 0, 0, 0, 0, 0};
       for (int n = entries[g][parity].size() - 1; n >= 0; n--)
         if (entries[g][parity][n].since <= cycle) return entries[g][parity][n];
       return none;
@@ -738,6 +746,7 @@ package ref_model_pkg;
           burst[g] = longint'(data[31:16]);
           credit[g] = burst[g];
           set_credit(g, cycle);
+          last_credit_write[g] = cycle;
         end
         3: share[g] = longint'(data[15:0]);
         default: ;
@@ -936,7 +945,9 @@ package ref_model_pkg;
     // ------------------------------------------------------------------
     // ingress and admission
 
-    function void ingress_frame(model_bytes_t bytes, model_lengths_t flag_lengths, real last_byte_cycle);
+    // single is clear for a pulse that the source sent within a burst of several
+    function void ingress_frame(model_bytes_t bytes, model_lengths_t flag_lengths, real last_byte_cycle,
+                                bit single = 1);
       int lengths[$];
       int first = 0;
       int total = 0;
@@ -969,7 +980,7 @@ package ref_model_pkg;
           if (frame.giant) count_global(ADDR_GIANTS);
           else frame.crc_good = crc_good(bytes, first, kept);
           frame.last_byte_cycle = last_byte_cycle;
-          frame.single_pulse = lengths.size() == 1;
+          frame.single_pulse = single && lengths.size() == 1;
           frame.cells = (kept_long + longint'(CELL_BYTES) - 1) / longint'(CELL_BYTES);
           parser_frames.push_back(frame);
         end
@@ -1289,9 +1300,10 @@ package ref_model_pkg;
       return (visible == 2 && hold == 0 && reset == 0 && !unsure) ? 2 : 1;
     endfunction
 
-    // same scale as eligibility, for the late rule at the head
-    function int lateness(int g, longint m, output string why);
-      longint state = m - SCAN_LAG;
+    // same scale as eligibility, for the late rule at the head, judged with now = m
+    // on the entries written by the end of state
+    function int lateness(int g, longint m, output string why, input longint state_given = -NEVER);
+      longint state = (state_given == -NEVER) ? m - SCAN_LAG : state_given;
       frame_record head;
       entry_version_t entry;
       int visible;
@@ -1309,6 +1321,7 @@ package ref_model_pkg;
 
       entry = entry_at(g, head.tag % 2, state);
       if (entry.valid && tag_difference(head.tag, entry.tag) < 0) return visible;
+      if (entry.valid && tag_difference(head.tag, entry.tag) > TAG_AHEAD_LIMIT) return visible;
       if (entry.valid && head.tag == entry.tag &&
           m + GRANT_LATENCY + wire_cycles(head.length) > entry.close_time)
         return visible;
@@ -1340,7 +1353,7 @@ package ref_model_pkg;
         report_error(m, $sformatf("port %0d %s %0d cycles after the decision at %0d",
                                   port, kind, m - last_decision[port], last_decision[port]));
 
-      if (!gate_open(port, m))
+      if (grant && !gate_open(port, m))
         report_error(m, $sformatf("port %0d %s with the wire busy until %0d", port, kind,
                                   wire_free_at(port, m - SCAN_LAG)));
 
@@ -1424,9 +1437,30 @@ package ref_model_pkg;
       if (((start - expected_start) & 65535) != 0)
         report_error(m, $sformatf("grant start %0d, model %0d", start & 65535, expected_start & 65535));
 
+      // holdover up to m + 1 and a port reset up to the grant cycle stop a grant
+      for (longint cycle = m; cycle <= grant_cycle; cycle++) begin
+        if (cycle < grant_cycle && level_state(hold_log, cycle, HOLD_SLACK) == 2)
+          report_error(m, $sformatf("grant to port %0d flow %0d with holdover in cycle %0d", port, flow, cycle));
+        if (level_state(tx_reset_log[port], cycle, TX_RESET_SLACK) == 2)
+          report_error(m, $sformatf("grant to port %0d flow %0d with the port in reset in cycle %0d",
+                                    port, flow, cycle));
+      end
+
+      // A credit write up to the grant cycle must have cancelled the grant, so the
+      // credit in that cycle still covers the frame.
+      if (credit_at(g, grant_cycle) < flow_queue[g][0].length)
+        report_error(m, $sformatf("grant to port %0d flow %0d of %0d bytes with its credit at %0d in the grant cycle",
+                                  port, flow, flow_queue[g][0].length, credit_at(g, grant_cycle)));
+
       // record the grant and update the port
       frame = flow_queue[g][0];
       entry = entry_at(g, frame.tag % 2, state);
+
+      // the tag is only the low eight bits, so a frame kept past half its range
+      // could pair with the window of a symbol 256 later
+      if (entry.valid && entry.target != longint'(frame.target))
+        report_error(m, $sformatf("grant to port %0d flow %0d in the window of symbol %0d, its frame targets %0d",
+                                  port, flow, entry.target, frame.target));
       frame.mask_cycle = m;
       frame.start = expected_start;
       frame.open_time = entry.open_time;
@@ -1436,9 +1470,12 @@ package ref_model_pkg;
                             credit_at(g, ceil_cycle(frame.last_byte_cycle)) >= frame.length &&
                             !hold_at(ceil_cycle(frame.last_byte_cycle));
 
+      // a credit write after the grant cycle replaces the credit after the debit
       apply_refills(g, grant_cycle);
-      credit[g] -= frame.length;
-      set_credit(g, grant_cycle);
+      if (last_credit_write[g] <= grant_cycle) begin
+        credit[g] -= frame.length;
+        set_credit(g, grant_cycle);
+      end
 
       take_head(g, grant_cycle, grant_cycle, grant_cycle + COMMAND_TAKEN);
       frame.release_lo = grant_cycle;
@@ -1446,20 +1483,31 @@ package ref_model_pkg;
       flow_counter[KIND_SENT][g]++;
       if (frame.ecc_single) count_global(ADDR_CORRECTED + port);
       if (frame.ecc_double) count_global(ADDR_UNCORRECTED + port);
+
+      // A reset written before the grant can rise after it and cut the frame.
+      if (tx_reset[port]) begin
+        frame.optional = 1;
+        counter_unknown[ADDR_UNCORRECTED + port] = 1;
+        note_ambiguous(m, $sformatf("port %0d granted with its tx_clk reset written: the frame may be cut", port));
+      end
       granted[port].push_back(frame);
     endfunction
 
+    // A drop traced two cycles after its mask-stage cycle comes from a scan, and one
+    // traced a cycle after the now it carries comes from the head-path test.
     function void late_seen(int port, int flow, longint mask_cycle, longint trace_cycle = -1);
       longint m = unwrap16(mask_cycle, ((trace_cycle >= 0) ? trace_cycle : now) - MASK_TO_GRANT);
       longint drop_cycle = m + MASK_TO_GRANT;
       int g = port * FLOWS_PER_PORT + flow;
+      bit head_path = trace_cycle >= 0 && trace_cycle == m + 1;
       frame_record head;
       string why;
       int late;
 
+      if (head_path) drop_cycle = trace_cycle;
       advance_to((trace_cycle > drop_cycle) ? trace_cycle : drop_cycle);
       settle_started(m);
-      check_decision_cycle(port, m, trace_cycle, 0);
+      if (!head_path) check_decision_cycle(port, m, trace_cycle, 0);
 
       if (decided_on_flushed(g, m, KIND_LATE)) return;
       if (flow_queue[g].size() == 0) begin
@@ -1467,19 +1515,27 @@ package ref_model_pkg;
         return;
       end
 
-      late = lateness(g, m, why);
+      late = head_path ? lateness(g, m, why, m - HEAD_TEST_LAG) : lateness(g, m, why);
       if (late == 0)
         report_error(m, $sformatf("late drop on port %0d flow %0d not late: %s", port, flow, why));
 
-      // one drop a mask-stage cycle, the lowest late flow
-      for (int other = 0; other < flow; other++) begin
-        string other_why;
-        int other_late = lateness(port * FLOWS_PER_PORT + other, m, other_why);
-        if (other_late == 2)
-          report_error(m, $sformatf("port %0d dropped flow %0d while lower flow %0d was late", port, flow, other));
-        else if (other_late == 1)
-          note_ambiguous(m, $sformatf("port %0d drop order depends on when flow %0d's head was reported",
-                                      port, other));
+      // A scan drops one late flow a mask-stage cycle, the first in round-robin
+      // order from the flow after its last scan drop.
+      if (!head_path) begin
+        for (int step = 0; step < FLOWS_PER_PORT; step++) begin
+          int other = (next_late_flow[port] + step) % FLOWS_PER_PORT;
+          string other_why;
+          int other_late;
+          if (other == flow) break;
+          other_late = lateness(port * FLOWS_PER_PORT + other, m, other_why);
+          if (other_late == 2)
+            report_error(m, $sformatf("port %0d dropped flow %0d while flow %0d was late and came first from flow %0d",
+                                      port, flow, other, next_late_flow[port]));
+          else if (other_late == 1)
+            note_ambiguous(m, $sformatf("port %0d drop order depends on when flow %0d's head was reported",
+                                        port, other));
+        end
+        next_late_flow[port] = (flow + 1) % FLOWS_PER_PORT;
       end
 
       head = flow_queue[g][0];

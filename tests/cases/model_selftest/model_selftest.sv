@@ -7,7 +7,8 @@ module model_selftest;
   localparam longint STEP        = FIRST_PULSE + PERIOD;
   localparam int     LOAD_FRAME  = 5;
   localparam int     LAST_HALF   = 10;
-  localparam int     VARIANTS    = 41;
+  localparam int     VARIANTS    = 42;
+  localparam int     RESET_LAST  = 40;
   localparam int     RESET_CLEAN = 37;
 
   typedef struct {
@@ -190,9 +191,9 @@ module model_selftest;
       26:      return "off the grid";
       27:      return "8 cycles after the decision";
       28:      return "not eligible: entry tag";
-      30:      return "while lower flow 3 was late";
+      30:      return "while flow 3 was late";
       31:      return "second late drop";
-      32:      return "late drop with the wire busy";
+      32:      return "flow 16 not late";
       33:      return "without its trace cycle";
       34:      return "grant with the wire busy";
       35:      return "granted flow 20";
@@ -200,6 +201,7 @@ module model_selftest;
       38:      return "admission result 6, model 0";
       39:      return "sent a frame that was never granted";
       40:      return "counter 0x0028 is 0, model 1";
+      41:      return "with its credit at 64 in the grant cycle";
       default: return "";
     endcase
   endfunction
@@ -316,6 +318,7 @@ module model_selftest;
     // earliest deadline first: flow 5 closes at B3 + 600, flow 3 at B3 + 800
     m1 = grid_after(b3 + 100) - ((variant == 5) ? 8 : 0);
     if (variant == 26) m1 += 4;
+    if (variant == 41) model.host_write('h1000 + 8 * 5 + 2, {16'd64, 16'd10}, m1 + 2);
     grant(0, (variant == 4) ? 3 : 5, m1, m1 + 24 + ((variant == 6) ? 1 : 0), (variant == 24) ? 3 : 2);
     if (variant == 12) model.bad_input(BAD_EGRESS_BYTE);
     if (variant == 7) f2[40] ^= 8'h80;
@@ -351,13 +354,14 @@ module model_selftest;
       late(0, 5, m4);
       late(0, 3, m4 + 16);
     end else begin
-      late(0, 3, m4, (variant == 25) ? 1 : 2);
+      late(0, 3, m4, (variant == 25) ? 3 : 2);
       late(0, 5, (variant == 31) ? m4 : m4 + 16);
     end
 
     // Scan lag on port 3: at m5 flow x is eligible from the state of m5 - 9 only, so
-    // flow y goes first although it closes later. Flow z is late from m5 + 16 but
-    // must wait for the wire, and flow w ties with flow x.
+    // flow y goes first although it closes later. Flow z is late from m5 + 16 and
+    // is dropped then although the wire is busy, and flow w ties with flow x. The
+    // planted head-path drop of z comes before z's entry is written.
     b5 = boundary_cycle(0, 5);
     at(b5 + 290);
     s = symbol_at(b5 + 290);
@@ -369,15 +373,15 @@ module model_selftest;
     send(fz, real'(b5) + 360.2, b5 + 365, 96 + z_flow, DECISION_ADMITTED);
     fw = build_frame(64, 0, 'h60 + w_flow, s + 2, 0, 0);
     send(fw, real'(b5) + 390.2, b5 + 395, 96 + w_flow, DECISION_ADMITTED);
+    if (variant == 32) late(3, z_flow, b6 + 10, 1);
     grant(3, (variant == 28) ? x_flow : y_flow, m5, m5 + 24);
-    if (variant == 32) late(3, z_flow, m5 + 16);
+    late(3, z_flow, m5 + 16);
     grant(3, (variant == 28) ? y_flow : (variant == 35) ? w_flow : x_flow, m5 + 56, m5 + 87);
     grant(3, (variant == 35) ? x_flow : w_flow, m5 + 120, m5 + 150);
     egress(3, (variant == 28) ? fx : fy, real'(m5) + 20.25, real'(m5) + 26.25, real'(m5) + 74.25);
     egress(3, (variant == 28) ? fy : (variant == 35) ? fw : fx, real'(m5) + 84.5, real'(m5) + 90.5,
            real'(m5) + 138.5);
     egress(3, (variant == 35) ? fx : fw, real'(m5) + 147.5, real'(m5) + 153.5, real'(m5) + 201.5);
-    if (variant != 32) late(3, z_flow, m5 + 184);
 
     // numerology 2, 1 and 0 in the next half subframes
     for (int half = 1; half <= 3; half++) begin
@@ -599,7 +603,7 @@ module model_selftest;
 
     for (variant = 0; variant < VARIANTS; variant++) begin
       $display("SELFTEST variant %0d", variant);
-      if (variant >= RESET_CLEAN) run_reset_scenario();
+      if (variant >= RESET_CLEAN && variant <= RESET_LAST) run_reset_scenario();
       else run_scenario();
       if (variant == RESET_CLEAN && (model.errors != 0 || model.boundaries_checked < 5)) begin
         $display("SELFTEST FAIL: clean reset run with %0d errors, %0d boundaries",
