@@ -4,8 +4,8 @@ Design review table
 The plan was reviewed before design work by working concrete cases through it:
 rates, buffer depths, clock crossings, resources and pins. Each finding below was
 shown by a failing case, and the plan and the specification were fixed for it. A
-second reading of the plan against the requirements added the cases S1 to S3. The
-last column names the test (tests/sim_tests.txt, run by ``make sim``) or run
+second reading of the plan against the requirements added the cases S1 to S3, and
+a review of the scanning shaper the cases T1 to T5. The last column names the test (tests/sim_tests.txt, run by ``make sim``) or run
 (runs/) that covers the finding.
 
 =====  ==============================================  ========  ===============================================  =============================
@@ -63,6 +63,32 @@ S3     The frame lane is high for frames and low       serious   The training bl
        when idle, so it cannot be trained. One bit               frame lane too, as pulses shorter than a legal
        late, every frame loses its first byte and                frame that the receiver removes without
        fails its FCS.                                            counting them.
+T1     Late heads dropped only when the lookahead      serious   Late drops no longer wait for the gate. The      test t1_late_heads
+       gate opens, once per grant. Port 0 at μ = 3,              head path drops a head that is late when it is
+       flow 0 keeps the wire busy, 120 late control              reported, and each mask-stage cycle drops one
+       frames of flows 1 to 30 sit ahead of flow 31's            late flow in round-robin order. A tag more
+       F, which waits past 128 symbols until its tag             than 80 ahead of its entry's counts as late.
+       reads as on time and is sent in the window of
+       S + 256. H2 behind a late H1 misses its window.
+T2     Every late frame in a flow costs about 32       serious   The head path tests each newly reported head     test t2_late_latency
+       cycles. An on-time F behind six late 64-byte              and drops a late one 4 cycles later, so late
+       frames, one every 10 cycles, leaves 208 to 215            frames arriving at the link rate are gone
+       cycles after its last byte, against 187.                  before the next commits. The latency section
+                                                                 gives the cost of a queued run of late frames.
+T3     A CREDIT write in m to m + 2 does not cancel    minor     A CREDIT write to the port in m - 16 to m + 2    test t3_credit_write
+       the decision of m. B_max written from 1,518               cancels the grant of m, the last cycle read
+       to 256 in m + 1, and a 1,200-byte frame is                unregistered. A write always leaves the credit
+       granted in m + 2. Model gives a credit of                 at the new B_max, in the specification, the
+       -944, the RTL 0.                                          model and the RTL.
+T4     Hold and tx_port_reset are read at m - 10 in    minor     A grant needs no holdover in m - 10, m or m +    test t4_reset_grant
+       the specification and at m in the RTL. A reset            1 and no port reset in m - 10 or m to m + 2,
+       rising in m + 1 or m + 2 lets a grant through,            the last cycle read unregistered. A frame
+       counted as sent and as uncorrectable.                     granted before a reset rose and cut by it
+                                                                 counts once in each of sent and uncorrectable.
+T5     "A window can open up to 32 cycles late" is up  minor     The bound is stated as flow number plus 18       test t5_window_flow31
+       to 49 for flow 31. Flow 31 with O = 0, C = 120            cycles, and the specification gives the host
+       and 64-byte frames sends in one boundary phase            the smallest usable window, C >= max(O, f +
+       of eight, flow 0 in all.                                  18) + G + W(L). The design is not changed.
 =====  ==============================================  ========  ===============================================  =============================
 
 Figures the review recomputed and found to hold: the PLL settings, the exact 3 to

@@ -197,8 +197,11 @@ Case                                            Outcome
 Host write to a flow's TIMING or WINDOW while   The rollover engine uses the new value from its
 the rollover engine reads it                    next read after the write cycle. An entry already
                                                 written keeps its bounds until its next rewrite.
-Host write to CREDIT in the same cycle as a     The credit becomes the new B_max, then the refill
-refill or debit of that flow                    (capped) and the debit of that cycle apply.
+Host write to CREDIT in the same cycle as a     The credit becomes the new B_max, and a refill of
+refill or debit of that flow                    that cycle adds nothing above it. A debit of an
+                                                earlier grant is void.
+Host write to CREDIT in cycles m - 16 to m + 2  The port makes no grant from m. No grant uses a
+of a mask-stage cycle m                         credit or burst limit that the write replaced.
 Credit refill and debit of one flow in one      Refill and cap first, then the debit.
 cycle
 Rollover write of an entry and a shaper read    The shaper sees the old entry in that cycle and

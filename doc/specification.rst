@@ -385,8 +385,25 @@ so flow f's entry is written in cycle f + 1 after the boundary strobe and all 25
 entries within 32 cycles. The entry it overwrites belongs to target S - 2, whose
 window opened at boundary B - 2 and closed by boundary B. An entry is written in
 one cycle with its own tag, so a shaper never pairs a frame with the bounds of
-another symbol. A frame whose entry has not been written yet waits. A window can
-thus open up to 32 cycles late, never early.
+another symbol. A frame whose entry has not been written yet waits, so a window
+never opens early, but it can open late for the shaper, and by how much depends on
+the flow number.
+
+The entry of flow f is written in cycle b + f + 1 after the boundary strobe in
+cycle b. A scan sees it from the mask-stage cycle m = b + f + 11 on (see
+`Eligibility`_), and the next cycle of the decision grid is at most seven cycles
+later. So the first mask-stage cycle that can grant a frame of flow f from the new
+entry lies at most f + 18 cycles after the boundary strobe, 18 for flow 0 and 49
+for flow 31. A frame of L bytes on an idle port is therefore sent whatever the
+phase of the boundary on the grid only if
+
+    C >= max(O, f + 18) + G + W(L)
+
+with G and W(L) as in `Eligibility`_. For a window that must carry 64-byte frames
+on any flow, that is C >= max(O, 49) + 78. For example, flow 31 with O = 0 and C =
+120 sends its frame in only one boundary phase out of eight, while flow 0 with the
+same window always does. The host must keep to this rule, since the design gives
+the flows no common delay.
 
 Host writes of A, O and C take effect at the next rewrite of the flow's entry.
 The entry already written keeps its old bounds.
@@ -410,6 +427,14 @@ stage. When a refill and a debit of the same flow fall in the same cycle, the
 refill and cap are applied first and then the debit. A flow is within credit when
 credit >= L for its head frame, so the credit never goes below zero. Credits reset
 to B_max at power-on and when the burst limit is written.
+
+A host write of CREDIT sets the credit to the new B_max whatever was granted
+before it. A CREDIT write to the port that falls in cycles m - 16 to m + 2 cancels
+the grant of the mask-stage cycle m (see `Earliest deadline and tie-break`_), so no
+grant is ever made on a credit or burst limit that a write has replaced. For
+example, with B_max = 1,518, a full credit and a 1,200-byte head frame, a write of
+B_max = 256 in any cycle up to m + 2 stops the grant of m. A write in m + 3 finds
+the frame granted. Either way the credit reads 256 afterwards.
 
 Eligibility
 ~~~~~~~~~~~
@@ -438,7 +463,9 @@ hold:
 * now >= open;
 * max(now + G, wire_free) + W(L) <= close;
 * credit >= L;
-* the card is not in holdover and the port's tx_clk domain is not in reset.
+* the card is not in holdover in cycle m - 10, m or m + 1, and the port's tx_clk
+  domain (tx_port_reset) is not in reset in cycle m - 10 or in any cycle from m to
+  the grant cycle m + 2.
 
 with
 
@@ -449,10 +476,16 @@ with
   later than the predicted start below, and the testbench checks it on every
   frame.
 
-A mask-stage cycle only makes a decision when the wire frees within the grant
+The last rule is read later than the others because a reset or holdover that
+starts after m - 10 must still stop the grant. A reset that rises after the grant
+cycle finds the frame granted, and it is cut like any frame in progress (see
+`Resets`_).
+
+A mask-stage cycle only makes a grant when the wire frees within the grant
 latency plus one decision interval, wire_free <= now + G + D with D = 8. A grant
 made earlier would commit the port to a frame before a frame with an earlier
 deadline could become eligible (the X, Y, Z case of the design review table).
+Late drops do not wait for this gate.
 
 The lag of ten cycles is safe. A head appears only after a commit to an empty flow
 or after the shaper's own command, an entry is only overwritten after its window
@@ -476,23 +509,50 @@ queue manager reports its next head frame (or that the queue is empty).
 
 After a mask-stage cycle that made a grant or a drop, the next one that can decide
 is m + 16. A mask-stage cycle can also pass without a decision when the command
-port to the queue manager is busy, the counter event queue is nearly full, or a
-host CREDIT write falls in its scan or the one before. These only delay a
-decision.
+port to the queue manager is busy in cycle m + 1, the counter event queue is nearly
+full, a host CREDIT write to the port falls in cycles m - 16 to m + 1 (in m + 2
+it stops only the grant), or a drop from the head path (see below) falls in cycles
+m - 8 to m - 1. These only delay a decision.
 
 Late drops at the head
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A head frame is dropped as late, and counted, when in a mask-stage cycle m that
-passes the lookahead gate
+A head frame is late at a cycle now when the entry for its parity is valid and
 
-* the entry for its parity is valid and its tag is older than the entry's tag
-  (tag difference below zero as a signed 8-bit value), or
-* the tag matches and m + G + W(L) > close, so it can no longer fit.
+* its tag is older than the entry's tag (tag difference below zero as a signed
+  8-bit value),
+* its tag is more than 80 ahead of the entry's tag, or
+* the tag matches and now + G + W(L) > close, so it can no longer fit.
 
-One late flow, the lowest numbered, is dropped per mask-stage cycle, in cycle m +
-2. A late drop masks the flow until the next head is reported, like a grant, but
-uses no credit and no wire time.
+The second rule catches a frame that has waited for more than half the tag range.
+A frame that is not late is at most H + A + 2 <= 80 symbols ahead of its entry
+(holding horizon, advance, and an entry not yet rewritten), so a larger difference
+means a frame whose target lies more than 128 symbols back. Without the rule it
+would wait for the window of symbol S + 256 and be sent there.
+
+A late frame is dropped, counted, and its flow masked until the next head is
+reported, like a grant, but it uses no credit and no wire time. Drops are made on
+two paths, whatever the state of the wire and also while the port is in reset, but
+not in holdover.
+
+* Head path. When the queue manager reports a head frame in cycle x (head_valid),
+  the shaper judges it with now = x + 2 on the entries written up to cycle x - 1.
+  A late head is dropped in cycle x + 3 or later, in the first cycle in which the
+  command port is free, the card is not in holdover and the cycle is not a
+  mask-stage cycle m or one of m + 1 and m + 2. So a frame that is already late
+  when it reaches the head costs only the queue manager's turn-around.
+* Scan. A mask-stage cycle m, judged on the state of m - 10 like eligibility,
+  drops one late flow in cycle m + 2: the first late flow in round-robin order
+  that starts from the flow after the last one a scan dropped (flow 0 after
+  reset). A grant and a drop can come from the same mask-stage cycle. This path
+  catches the heads that became late while they waited.
+
+Later state only makes a frame later, so a drop made on older entries or after
+the cycle it was judged in is never wrong. A head that becomes late waits for at
+most 31 scan drops of other flows of its port, each taking a mask-stage cycle of
+its own, so it never comes near the 128 symbols at which its tag would wrap.
+
+The cost of these drops for the frames behind them is given under `Latency`_.
 
 Invariants
 ~~~~~~~~~~
@@ -503,10 +563,12 @@ on every frame:
 1. Window: the first preamble byte appears on TXD at or after the open time, and
    the last FCS byte has left TXD by the close time, of the entry that the grant
    used.
-2. Credit: the flow's credit before the debit was at least L, and it never exceeds
-   B_max.
+2. Credit: the flow's credit in the grant cycle, after any host write in it, was
+   at least L, and it never exceeds B_max.
 3. Order: no flow that was eligible in the grant's mask-stage cycle had a smaller
    deadline, or an equal deadline and a lower flow number.
+4. Target: the entry that the grant used is that of the frame's own target symbol
+   S, not one whose low eight bits only are equal.
 
 The MAC starts a frame as soon as its data is in the TX FIFO and the gap after the
 previous frame has passed. Its actual start is therefore never later than the
@@ -518,23 +580,55 @@ Latency
 
 The card adds no more than 2 us, 187 core cycles, from the last byte of a frame on
 the ingress LVDS pins to the first byte of its destination address on TXD, when
-its window is open, its port idle and it is the only eligible frame. The budget:
+its window is open, its port idle and it is the only eligible frame. The budget
+gives each step's worst case, with what the latency test measured on 64 and
+65-byte frames, the slowest lengths, on ports 1 and 6:
 
-=========================================  ===============
-Step                                       Core cycles
-=========================================  ===============
-Lane alignment, packing, CDC FIFO          15
-CRC result and queue commit                10
-Head descriptor to the shaper              11
-Window entry written after the boundary    32 (worst case)
-Scan lag and mask-stage grid               18 (worst case)
-Mask stage to first preamble byte (G)      24
-Preamble and SFD                           6
-Total                                      116
-=========================================  ===============
+==================================================  ==========  ==============
+Step                                                Worst case  Measured
+==================================================  ==========  ==============
+Lane alignment, packing and CDC FIFO, to the last   21          18.5 to 20.4
+word read in core_clk
+Parser, SECDED encoder and distribution tree, to    16          16
+the last word at the queue manager
+Queue commit and head report (head_valid)           6           6
+Scan lag and mask-stage grid, to the mask-stage     17          11 to 17
+cycle m
+Mask stage to first preamble byte (G)               24          14.0 to 14.5
+Preamble and SFD                                    6           6
+Total                                               90          72.3 to 78.6
+==================================================  ==========  ==============
 
-which leaves 71 cycles of margin. The testbench measures the latency on every
+which leaves 97 cycles of margin. The testbench measures the latency on every
 frame that meets the conditions and fails above 187.
+
+The first step is longest for the shortest frames. A frame's first eight words are
+held back in the FIFO until it has reached 64 bytes, so a frame of 64 to 71 bytes
+becomes visible to the core almost at once, about 12 cycles after its last byte,
+and its words are then read one a cycle. A 512 or 1,518-byte frame's last word is
+read 12 to 13 cycles after its last byte, and its head is reported after 26 to 28
+cycles rather than 41 to 43. The scan sees a head ten cycles after its report, and
+the grid adds at most seven more. G is the bound that the shaper plans with, and
+the MAC starts earlier whenever the TX FIFO fills sooner.
+
+The window entry adds no step. When the window is open at the frame's last byte,
+its boundary came before that byte, and the entry is written at most 32 cycles
+after the boundary, which is before a short frame's head is reported. For a long
+frame the entry of flow 31 can come up to six cycles after the head, but still 11
+cycles before the 43 that the first three steps allow.
+
+Late frames ahead of the frame in its own flow are removed by the head path (see
+`Late drops at the head`_). Late frames that arrive back to back, one every 10
+cycles at the link's rate, each reach an empty flow and are dropped before the
+next one commits, so they add nothing. Behind six late 64-byte frames the test
+t2_late_latency measured 71.5 to 72.5 cycles, with each late frame dropped 3 to 5
+cycles after its head report. Late frames that are already queued behind each
+other when the first reaches the head are removed one every 16 to 18 cycles (the
+queue manager reports a queued next head 13 cycles after the command, as measured
+after grants in t1_late_heads, and the head path drops it 3 to 5 cycles later), so
+each adds up to 18 cycles. The margin covers five of them. Such a run can only form behind a head that waited without
+being eligible, and the latency limit is not met behind six or more (see `Limits
+and known departures from the plan`_).
 
 Port buffer and queues
 ----------------------
@@ -660,7 +754,10 @@ tx_clk (port)  The port's MAC stops and the TX FIFO resets as a unit. The queue
                manager reads out and returns the rest of the frame in progress,
                counted as an uncorrectable abort, and the shaper sets the port's
                wire_free to the current cycle. The shaper grants nothing to the port
-               while it is in reset.
+               while it is in reset, and no grant is made in the cycle the reset
+               rises (see Eligibility). A frame granted before the reset rose and
+               cut by it counts as sent, since it was granted, and once as an
+               uncorrectable abort. Late drops go on during the reset.
 rx_clk (port)  The receive MAC stops, and the uplink read side discards the port's
                partial frame. Also held while the PHY's receive clock is absent.
 up_clk         The uplink stops and all receive FIFOs reset as units.
@@ -679,6 +776,10 @@ Limits and known departures from the plan
   port, not one, because each frame needs its length, tag and last cell.
 * C_max at numerology 3 is 1,671 cycles rather than 1,672, because two periods can
   be up to 244 ppm short under PPS discipline.
+* Late frames queued behind each other in one flow are removed one every 16 to 18
+  cycles, so a frame behind six or more of them can miss the 2 us latency limit.
+  Such a run forms only behind a head that waited without being eligible, while
+  late frames arriving at the link's rate cost nothing (see `Latency`_).
 * The shaper scans its flows four a cycle instead of testing all 32 in one mask
   stage and picking the earliest deadline with a 31-node compare tree. Built that
   way, one port shaper took about 9,100 logic cells after packing, and the eight of

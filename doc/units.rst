@@ -195,7 +195,9 @@ trace_grant_start       16     predicted start of the first preamble byte
 trace_grant_length      11
 trace_late              1      strobe when a head frame is dropped late
 trace_late_flow         5
-trace_late_mask_cycle   16
+trace_late_mask_cycle   16     now of the mask-stage cycle of a scan drop (traced
+                               two cycles later), or the cycle before a drop from
+                               the head path (traced one cycle later)
 ======================  =====  ======================================================
 
 Parser trace outputs
