@@ -540,7 +540,9 @@ not in holdover.
   A late head is dropped in cycle x + 3 or later, in the first cycle in which the
   command port is free, the card is not in holdover and the cycle is not a
   mask-stage cycle m or one of m + 1 and m + 2. So a frame that is already late
-  when it reaches the head costs only the queue manager's turn-around.
+  when it reaches the head costs only the queue manager's turn-around. One late
+  head waits for this drop at a time, and another found late meanwhile is left
+  to the scan.
 * Scan. A mask-stage cycle m, judged on the state of m - 10 like eligibility,
   drops one late flow in cycle m + 2: the first late flow in round-robin order
   that starts from the flow after the last one a scan dropped (flow 0 after

@@ -762,7 +762,6 @@ module port_shaper
   logic        row_first;
   logic        row_late;
   logic [1:0]  row_late_lane;
-  logic [4:0]  row_late_key;
 
   always_ff @(posedge core_clk) begin
     row_valid     <= wins != '0;
@@ -774,7 +773,6 @@ module port_shaper
     row_first     <= lane_first;
     row_late      <= late != '0;
     row_late_lane <= late_lane;
-    row_late_key  <= {lane_row, late_lane} - drop_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -790,7 +788,10 @@ module port_shaper
   logic [2:0]  drop_row;
   logic [1:0]  drop_lane;
   logic [4:0]  drop_key;
+  logic [4:0]  row_late_key;
   logic        row_better;
+
+  assign row_late_key = {row_index, row_late_lane} - drop_next;
 
   // rows come in rotated order, so a tie goes to the lower row
   assign row_better = row_valid && (row_first || !best_valid || $signed(row_close - best_close) < 0
@@ -916,6 +917,9 @@ module port_shaper
   // to 2, where the decision for m can still name the same flow, and each one
   // cancels the scan it falls in, like any decision.
 
+  // Kept in LUT RAM. Left alone, yosys takes the head registers in as the read
+  // address of a block RAM, whose clock-to-output delay the test cannot afford.
+  (* ram_style = "distributed" *)
   logic [23:0] probe_entry_mem [2*FLOWS];
   logic [23:0] probe_entry;
   logic        probe_entry_valid;
@@ -956,31 +960,31 @@ module port_shaper
   // late with now = h+1 for a head that arrived in h
   assign probe_late = probe_valid && (probe_older || (probe_match && $signed(probe_latest - grant_now) < 0));
 
-  logic [FLOWS-1:0] head_late;
+  // One late head waits here for its drop. A second one found meanwhile is
+  // left to the scan, which keeps the flow pick off the drop path.
+  logic head_drop_valid;
+  logic head_drop_leaving;
+  logic head_drop_taking;
+
+  assign head_drop_leaving = head_drop_commit || (new_head_valid && new_head_flow == head_drop_flow)
+                             || (grant_commit && grant_flow == head_drop_flow)
+                             || (late_commit && late_flow == head_drop_flow);
+  assign head_drop_taking  = probe_late && (!head_drop_valid || head_drop_leaving);
 
   always_ff @(posedge core_clk) begin
-    for (int f = 0; f < FLOWS; f++) begin
-      if (core_rst || new_entry_clear) begin
-        head_late[f] <= 1'b0;
-      end else if ((new_head_valid && new_head_flow == 5'(f)) || (grant_commit && grant_flow == 5'(f))
-                   || (drop_commit && dropped_flow == 5'(f))) begin
-        head_late[f] <= 1'b0;
-      end else if (probe_late && probe_flow == 5'(f)) begin
-        head_late[f] <= 1'b1;
-      end
+    if (core_rst || new_entry_clear) begin
+      head_drop_valid <= 1'b0;
+    end else if (head_drop_taking) begin
+      head_drop_valid <= 1'b1;
+    end else if (head_drop_leaving) begin
+      head_drop_valid <= 1'b0;
+    end
+    if (head_drop_taking) begin
+      head_drop_flow <= probe_flow;
     end
   end
 
-  always_comb begin
-    head_drop_flow = '0;
-    for (int f = FLOWS - 1; f >= 0; f--) begin
-      if (head_late[f]) begin
-        head_drop_flow = 5'(f);
-      end
-    end
-  end
-
-  assign head_drop_commit = head_late != '0 && step >= 3'd3 && cmd_idle && event_room && !hold_delayed
+  assign head_drop_commit = head_drop_valid && step >= 3'd3 && cmd_idle && event_room && !hold_delayed
                             && !new_entry_clear;
 
   // command port, the drop waits behind the grant of the same scan
