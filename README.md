@@ -154,9 +154,9 @@ of a clean-clone run of .ci/run at commit 692706a.
 |---|---|
 | Test resets_in_clk fails | After an in_clk reset in mid-traffic the design counts three flush drops on flow 0 where the specification gives four (the cut frame, two queued frames, and a frame still being committed when the link fell). Which one the design leaves out is not yet found. Listed in tests/known_misses.txt. |
 | core_clk misses on some seeds | The configuration read decode is shared by yosys between the eight queue managers, so one port's decode drives another's read register across the die (11.0 to 12.4 ns), and the boundary strobe fans out to the rollover engine's eight window memories (11.9 ns). |
-| Short frames take longer through ingress | A 64-byte frame is held in the clock-crossing FIFO until it reaches 64 bytes, so it reaches the core about 19 core cycles after its last byte, against 15 in the latency budget. The measured end-to-end latency is still 78.6 cycles at most. |
+| Late frames queued in one flow | Late frames that are already queued behind each other are removed one every 16 to 18 core cycles, so a frame behind six or more of them can miss the 187-cycle latency limit. Late frames arriving at the link's rate cost nothing (the specification, Latency). |
 | Ingress out-of-context margin | in_clk reaches 197.5 MHz on one of four seeds against the 200 MHz target. |
-| Units over their estimates | About 2,400 logic cells a queue manager after packing against 1,400 estimated, and 3,460 a port shaper against 2,300. The card as a whole is below the 54,600 of the estimate. |
+| Units over their estimates | About 2,400 logic cells a queue manager after packing against 1,400 estimated, and 3,854 a port shaper against 2,300. The card as a whole is below the 54,600 of the estimate. |
 | Block RAMs | 133 used: the parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Transmit reset count | A frame that ends in the few cycles before a tx_clk reset takes effect is counted as cut, and a reset right after a double-bit error counts that frame twice. |
 | Timebase unit test is long | At the real one-second PPS period it runs for 7 to 10 minutes. |

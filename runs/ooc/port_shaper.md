@@ -1,22 +1,25 @@
 # port_shaper out of context
 
-The scanning port shaper was placed and routed alone at commit 505061f with
-core_clk at 125 MHz, a third above its 93.75 MHz. All four seeds pass.
+The scanning port shaper with the head-path late drops is placed and routed
+alone with core_clk at 125 MHz, a third above its 93.75 MHz. All three seeds
+pass (see Late drops on the head path, below). The first part of this record
+covers the scan itself, at commit 505061f.
 
 | Resource | Count |
 |---|---|
-| LUT4 | 1,606 |
-| CCU2C | 372 |
-| TRELLIS_DPR16X4 | 152 (608 LUTs of distributed RAM) |
-| TRELLIS_FF | 1,199 |
+| LUT4 | 1,720 |
+| CCU2C | 420 |
+| TRELLIS_DPR16X4 | 176 (704 LUTs of distributed RAM) |
+| TRELLIS_FF | 1,257 |
 | Block RAM | none |
 
-Counted as LUT4 plus twice the CCU2C plus the LUT RAM, a port takes 2,958 LUTs,
+Counted as LUT4 plus twice the CCU2C plus the LUT RAM, a port takes 3,264 LUTs,
 against 8,108 for the parallel design it replaces and 2,300 estimated for a port
-shaper in the card architecture. After packing, nextpnr reports 3,460
-TRELLIS_COMB and 152 TRELLIS_RAMW. The distributed RAM holds the window entries
-(40 cells), the heads (32), three read copies of the credits (48) and two of the
-rate and burst limits (32).
+shaper in the card architecture. After packing, nextpnr reports 3,854
+TRELLIS_COMB and 176 TRELLIS_RAMW. The distributed RAM holds the window entries
+(40 cells), the heads (32), three read copies of the credits (48), two of the
+rate and burst limits (32) and the head path's copy of each entry's tag and close
+time (24).
 
 Commands, run in the build folder:
 
@@ -83,3 +86,47 @@ small functional fixes besides the change named.
 Not checked here: hold time, which these logs do not report, the paths through the
 unit's ports, and the unit inside the full design. The size is still about 650
 LUTs a port above the architecture's estimate.
+
+## Late drops on the head path
+
+The shaper now tests each head that the queue manager reports and drops a late
+one without waiting for a scan, the scan drops a late flow in round-robin order
+whatever the wire, and a grant is also stopped by tx_port_reset and a CREDIT write
+in its own cycle. Both runs below use scripts/ooc_run.sh as it stands (heap
+placer, seeds 1 to 3, `make ooc UNIT=port_shaper FREQ=125`), the first on the
+design before the change (commit 7171fbf).
+
+The first version missed: 113.42 and 105.63 MHz on seeds 1 and 2. The late heads
+were kept in a 32-bit vector, and yosys built the pick of the lowest set flow as
+a chain of 16 LUTs in front of the drop, the masks and the command port:
+
+    Info:   clk-to-q  0.40  0.40 Source head_late_TRELLIS_FF_Q_16.Q
+    Info:      setup  0.29  8.82 Source head_late_TRELLIS_FF_Q_23.LSR
+    Info: 3.02 ns logic, 5.80 ns routing
+
+The vector is now a single waiting drop, and a second late head found meanwhile is
+left to the scan. Synthesis had also made the head path's entry copy a block RAM,
+taking the head registers in as its read address. A ram_style attribute keeps it
+in LUT RAM. That version met 125 MHz on all three seeds (136.20, 130.36, 132.38),
+but two of them ended in the round-robin key, a subtraction placed after the
+window-fit carry chain in the row stage. The key is now worked out in the next
+stage, and the worst paths are those of the design before the change, from
+sample_start through the window fit to row_length, and from the refill into
+debit_valid:
+
+    Info:   clk-to-q  0.40  0.40 Source refill_configured_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  7.31 Source debit_valid_TRELLIS_FF_Q.CE
+    Info: 1.48 ns logic, 5.83 ns routing
+
+| Run | core_clk by seed (MHz) | LUT4 | CCU2C | DPR16X4 | FF | TRELLIS_COMB |
+|---|---|---|---|---|---|---|
+| Before, commit 7171fbf | 140.98, 137.63, 152.04 | 1,586 | 372 | 152 | 1,199 | 3,440 |
+| Late-head vector, entry copy in block RAM | 113.42, 105.63 (seeds 1, 2) | 1,756 | 420 | 152 and 1 DP16KD | 1,313 | not kept |
+| One waiting drop, entry copy in LUT RAM | 136.20, 130.36, 132.38 | 1,684 | 420 | 176 | 1,262 | 3,818 |
+| Round-robin key moved a stage on | 138.99, 141.84, 136.82 | 1,720 | 420 | 176 | 1,257 | 3,854 |
+
+The last row is the committed design. It takes 326 LUTs (11%) more than before,
+counted as above, and 414 more TRELLIS_COMB after packing. The slowest seed
+leaves 9.5% over the 125 MHz target, against 10.1% before. As before, hold time,
+the paths through the unit's ports and the unit inside the full design are not
+checked here.
