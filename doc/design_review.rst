@@ -71,8 +71,8 @@ T1     Late heads dropped only when the lookahead      serious   Late drops no l
        reads as on time and is sent in the window of
        S + 256. H2 behind a late H1 misses its window.
 T2     Every late frame in a flow costs about 32       serious   The head path tests each newly reported head     test t2_late_latency
-       cycles. An on-time F behind six late 64-byte              and drops a late one 4 cycles later, so late
-       frames, one every 10 cycles, leaves 208 to 215            frames arriving at the link rate are gone
+       cycles. An on-time F behind six late 64-byte              and drops a late one 3 to 5 cycles later, so
+       frames, one every 10 cycles, leaves 208 to 215            late frames arriving at the link rate are gone
        cycles after its last byte, against 187.                  before the next commits. The latency section
                                                                  gives the cost of a queued run of late frames.
 T3     A CREDIT write in m to m + 2 does not cancel    minor     A CREDIT write to the port in m - 16 to m + 2    test t3_credit_write
