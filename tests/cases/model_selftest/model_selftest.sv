@@ -7,7 +7,7 @@ module model_selftest;
   localparam longint STEP        = FIRST_PULSE + PERIOD;
   localparam int     LOAD_FRAME  = 5;
   localparam int     LAST_HALF   = 10;
-  localparam int     VARIANTS    = 42;
+  localparam int     VARIANTS    = 43;
   localparam int     RESET_LAST  = 40;
   localparam int     RESET_CLEAN = 37;
 
@@ -202,6 +202,7 @@ module model_selftest;
       39:      return "sent a frame that was never granted";
       40:      return "counter 0x0028 is 0, model 1";
       41:      return "with its credit at 64 in the grant cycle";
+      42:      return "with the port in reset in cycle";
       default: return "";
     endcase
   endfunction
@@ -319,6 +320,7 @@ module model_selftest;
     m1 = grid_after(b3 + 100) - ((variant == 5) ? 8 : 0);
     if (variant == 26) m1 += 4;
     if (variant == 41) model.host_write('h1000 + 8 * 5 + 2, {16'd64, 16'd10}, m1 + 2);
+    if (variant == 42) model.host_write('h0005, 32'h100, m1 - 100);
     grant(0, (variant == 4) ? 3 : 5, m1, m1 + 24 + ((variant == 6) ? 1 : 0), (variant == 24) ? 3 : 2);
     if (variant == 12) model.bad_input(BAD_EGRESS_BYTE);
     if (variant == 7) f2[40] ^= 8'h80;
