@@ -158,8 +158,9 @@ of a clean-clone run of .ci/run at commit 692706a.
 |---|---|
 | core_clk misses on some seeds | In the last full-size run the configuration read decode was shared by yosys between the eight queue managers, so one port's decode drove another's read register across the die (11.0 to 12.4 ns), and the boundary strobe fanned out to the rollover engine's eight window memories (11.9 ns). Each port now has its own kept copy of both, which no full-size run has checked yet. |
 | Short frames take longer through ingress | A 64-byte frame is held in the clock-crossing FIFO until it reaches 64 bytes, so it reaches the core about 19 core cycles after its last byte, against 15 in the latency budget. The measured end-to-end latency is still 78.6 cycles at most. |
+| Late frames queued in one flow | Late frames that are already queued behind each other are removed one every 16 to 18 core cycles, so a frame behind six or more of them can miss the 187-cycle latency limit. Late frames arriving at the link's rate cost nothing (the specification, Latency). |
 | Ingress out-of-context margin | in_clk reaches 197.5 MHz on one of four seeds against the 200 MHz target. |
-| Units over their estimates | About 2,400 logic cells a queue manager after packing against 1,400 estimated, and 3,460 a port shaper against 2,300. The card as a whole is below the 54,600 of the estimate. |
+| Units over their estimates | About 2,400 logic cells a queue manager after packing against 1,400 estimated, and 3,854 a port shaper against 2,300. The card as a whole is below the 54,600 of the estimate. |
 | Block RAMs | 133 used: the parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Transmit reset count | A frame that ends without an error in the few cycles before a tx_clk reset takes effect is counted as cut. |
 | Frame lost in the ingress FIFO | A frame whose first words became visible to the core side of the clock-crossing FIFO only about three core cycles before an in_clk reset, and which the parser has not started to read, is discarded with the FIFO and counted nowhere. Found by reading the FIFO and the frame reader, not simulated. |
