@@ -321,7 +321,7 @@ module model_selftest;
     // earliest deadline first: flow 5 closes at B3 + 600, flow 3 at B3 + 800
     m1 = grid_after(b3 + 100) - ((variant == 5) ? 8 : 0);
     if (variant == 26) m1 += 4;
-    if (variant == 43) model.host_write('h1000 + 8 * 5 + 2, {16'd64, 16'd10}, m1 + 2);
+    if (variant == 43) model.host_write('h1000 + 8 * 5 + 2, {16'd64, 16'd10}, m1 + 1);
     if (variant == 44) model.host_write('h0005, 32'h100, m1 - 100);
     grant(0, (variant == 4) ? 3 : 5, m1, m1 + 24 + ((variant == 6) ? 1 : 0), (variant == 24) ? 3 : 2);
     if (variant == 12) model.bad_input(BAD_EGRESS_BYTE);
