@@ -37,9 +37,13 @@ RGMII_BANK = [0, 0, 1, 1, 6, 6, 2, 3]
 RGMII_PER_PORT = {"rgmii_txc": 1, "rgmii_tx_ctl": 1, "rgmii_txd": 4,
                   "rgmii_rxc": 1, "rgmii_rx_ctl": 1, "rgmii_rxd": 4}
 
-# clock constraints
-FREQUENCIES = {"ref_clk_25": 25.0, "lvds_in_clk": 300.0}
-FREQUENCIES.update({"rgmii_rxc[%d]" % p: 125.0 for p in range(8)})
+# clock plan and flow scripts
+CLOCKS_PATH = ROOT / "doc" / "clocks.rst"
+FLOW_PATHS = [ROOT / "Makefile", ROOT / "scripts" / "full_run.sh", ROOT / "scripts" / "ooc_run.sh",
+              ROOT / "scripts" / "synth.tcl"]
+FLOW_BAD_CASES = ROOT / "tests" / "cases" / "flow_bad"
+DEVICE_OPTIONS = ["--85k", "--package CABGA381", "--speed 8"]
+FORBIDDEN_OPTIONS = ["--timing-allow-fail", "--lpf-allow-unconstrained", "--force"]
 
 INTERFACE_NAMES = {"ref_clk_25": "reference", "pps_in": "1PPS", "phy_reset_n": "PHY reset",
                    "mdc": "MDIO", "mdio": "MDIO", "lvds_in": "ingress LVDS",
@@ -309,10 +313,11 @@ def port_bits(ports):
 # checks
 
 class Context:
-    def __init__(self, lpf, device, bits):
+    def __init__(self, lpf, device, bits, clocks_path=CLOCKS_PATH):
         self.lpf = lpf
         self.device = device
         self.bits = bits
+        self.clocks_path = clocks_path
 
     def placed(self):
         """Port bits with exactly one LOCATE on a ball of the package."""
@@ -477,17 +482,136 @@ def check_banks(ctx):
     return problems
 
 
+def rst_table(lines, start):
+    """Rows of the simple table that begins at or after line start, as lists of cells.
+
+    A row whose first cell is empty continues the row above it.
+    """
+    while start < len(lines) and not re.fullmatch(r"=+( +=+)+", lines[start].strip()):
+        start += 1
+    if start >= len(lines):
+        raise CheckError("no table found")
+    spans = [match.span() for match in re.finditer(r"=+", lines[start])]
+    rows = []
+    rules = 1
+    for line in lines[start + 1:]:
+        if re.fullmatch(r"=+( +=+)+", line.strip()):
+            rules += 1
+            if rules == 3:
+                return rows
+            continue
+        if not line.strip():
+            continue
+        cells = [line[begin:(spans[i + 1][0] if i + 1 < len(spans) else len(line))].strip()
+                 for i, (begin, _) in enumerate(spans)]
+        if cells[0] or not rows:
+            rows.append(cells)
+        else:
+            rows[-1] = [(old + " " + new).strip() for old, new in zip(rows[-1], cells)]
+    raise CheckError("table starting at line %d is not closed" % (start + 1))
+
+
+def planned_frequencies(clocks_path, bits):
+    """{port bit: MHz} for every clock of the clock plan that enters on a pin."""
+    try:
+        lines = pathlib.Path(clocks_path).read_text().splitlines()
+    except OSError as error:
+        raise CheckError("cannot read %s: %s" % (clocks_path, error))
+    try:
+        heading = lines.index("Clocks")
+    except ValueError:
+        raise CheckError("%s has no Clocks section" % shown(clocks_path))
+    rows = rst_table(lines, heading)
+    if not rows or rows[0][:3] != ["Clock", "Source", "MHz"]:
+        raise CheckError("%s: the Clocks table does not start with Clock, Source, MHz" % shown(clocks_path))
+    frequencies = {}
+    for cells in rows[1:]:
+        clock, source, value = cells[0], cells[1], cells[2]
+        try:
+            mhz = float(value)
+        except ValueError:
+            raise CheckError("%s: clock %s has no frequency in MHz ('%s')" % (shown(clocks_path), clock, value))
+        words = source.split()
+        for name in [clock] + words[:1]:
+            ports = [name.replace("[p]", "[%d]" % p) for p in range(8)] if "[p]" in name else [name]
+            for port in ports:
+                if port in bits and bits[port] == "input":
+                    frequencies[port] = mhz
+    if not frequencies:
+        raise CheckError("%s: no clock of the Clocks table enters on a port of fh_top" % shown(clocks_path))
+    return frequencies
+
+
 def check_frequencies(ctx):
     problems = []
-    for port, value in FREQUENCIES.items():
+    planned = planned_frequencies(ctx.clocks_path, ctx.bits)
+    for port, value in sorted(planned.items()):
         entries = ctx.lpf.frequencies.get(port, [])
         if len(entries) != 1:
             problems.append("%s has %d FREQUENCY statements, expected one of %g MHz" % (port, len(entries), value))
         elif abs(entries[0][0] - value) > 1e-6:
-            problems.append("%s constrained to %g MHz, expected %g MHz" % (port, entries[0][0], value))
+            problems.append("%s constrained to %g MHz, the clock plan gives %g MHz" % (port, entries[0][0], value))
     for port in ctx.lpf.frequencies:
-        if port not in FREQUENCIES:
-            problems.append("FREQUENCY on %s, which is no planned clock input" % port)
+        if port not in planned:
+            problems.append("FREQUENCY on %s, which is no clock input of the clock plan" % port)
+    return problems
+
+
+def commands(path, tool):
+    """(line, command) for every call of tool in a script, continuation lines joined."""
+    text = pathlib.Path(path).read_text()
+    found = []
+    joined = ""
+    first = 0
+    for number, line in enumerate(text.splitlines(), 1):
+        if not joined:
+            first = number
+        stripped = line.rstrip()
+        if stripped.endswith("\\"):
+            joined += stripped[:-1] + " "
+            continue
+        joined += stripped
+        code = re.split(r"(?:^|\s)#", joined, maxsplit=1)[0].replace('"', " ")
+        for match in re.finditer(r"(?:^|[\s;&|(])%s\s" % re.escape(tool), code + " "):
+            if re.search(r"--tool\s+$", code[:match.start() + 1]):
+                continue
+            rest = code[match.end() - 1:]
+            found.append((first, " ".join(re.split(r";|&&|\|\||\||\s\d?>", rest)[0].split())))
+        joined = ""
+    return found
+
+
+def check_flow(flow_paths):
+    """Device and constraint options of nextpnr, and the synthesis settings, in the flow scripts."""
+    problems = []
+    nextpnr_calls = 0
+    synth_calls = 0
+    for path in flow_paths:
+        try:
+            calls = commands(path, "nextpnr-ecp5")
+            synths = commands(path, "synth_ecp5")
+        except OSError as error:
+            problems.append("cannot read %s: %s" % (path, error))
+            continue
+        for line, command in calls:
+            nextpnr_calls += 1
+            options = " %s " % command
+            for option in DEVICE_OPTIONS:
+                if " %s " % option not in options:
+                    problems.append("%s line %d: nextpnr-ecp5 without %s" % (shown(path), line, option))
+            for option in FORBIDDEN_OPTIONS:
+                if " %s " % option in options:
+                    problems.append("%s line %d: nextpnr-ecp5 with %s" % (shown(path), line, option))
+            if "--out-of-context" not in options and " --lpf " not in options:
+                problems.append("%s line %d: nextpnr-ecp5 on the card without --lpf" % (shown(path), line))
+        for line, command in synths:
+            synth_calls += 1
+            if " -nowidelut " not in " %s " % command:
+                problems.append("%s line %d: synth_ecp5 without -nowidelut" % (shown(path), line))
+    if nextpnr_calls == 0:
+        problems.append("no nextpnr-ecp5 call found in %s" % ", ".join(shown(path) for path in flow_paths))
+    if synth_calls == 0:
+        problems.append("no synth_ecp5 call found in %s" % ", ".join(shown(path) for path in flow_paths))
     return problems
 
 
@@ -504,7 +628,7 @@ CHECKS = [
     ("in_clock", "lvds_in_clk on a PCLK pair", check_in_clock),
     ("ref_clock", "ref_clk_25 on a GPLL input", check_ref_clock),
     ("banks", "every port bit in its planned bank", check_banks),
-    ("frequency", "clock input constraints", check_frequencies),
+    ("frequency", "clock inputs constrained as in the clock plan", check_frequencies),
 ]
 
 
@@ -597,7 +721,8 @@ def write_table(ctx, doc_path):
 
 # driver
 
-def run_checks(lpf_path, db_path, doc_path=None, quiet=False, top_path=None, port_file=None):
+def run_checks(lpf_path, db_path, doc_path=None, quiet=False, top_path=None, port_file=None,
+               clocks_path=CLOCKS_PATH, flow_paths=None):
     """Runs every check, prints one line each, returns {key: passed}."""
     results = {}
     def report(key, title, problems):
@@ -639,10 +764,13 @@ def run_checks(lpf_path, db_path, doc_path=None, quiet=False, top_path=None, por
             report(key, title, ["not run, inputs missing"])
             continue
         try:
-            problems = function(Context(lpf, device, bits))
+            problems = function(Context(lpf, device, bits, clocks_path))
         except (CheckError, OSError, KeyError, ValueError) as error:
             problems = ["could not run: %s" % error]
         report(key, title, problems)
+    if flow_paths is not None:
+        report("flow", "nextpnr on the LFE5U-85F-8BG381 with the LPF and no allow option, "
+               "synth_ecp5 -nowidelut", check_flow(flow_paths))
     if not quiet:
         print("overall: %s" % ("PASS" if all(results.values()) else "FAIL"))
     return results
@@ -651,7 +779,7 @@ def run_checks(lpf_path, db_path, doc_path=None, quiet=False, top_path=None, por
 def selftest(db_path):
     failures = 0
     print("== good plan %s" % LPF_PATH.relative_to(ROOT))
-    results = run_checks(LPF_PATH, db_path, DOC_PATH)
+    results = run_checks(LPF_PATH, db_path, DOC_PATH, flow_paths=FLOW_PATHS)
     if not all(results.values()):
         print("selftest: the committed plan must pass")
         failures += 1
@@ -676,6 +804,37 @@ def selftest(db_path):
         else:
             verdict = "caught"
         print("%-10s %-28s expect %-10s failed: %s" % (verdict, case.name, expect, ", ".join(failed)))
+    for case in sorted(FLOW_BAD_CASES.glob("*")):
+        match = re.search(r"^#\s*expect:\s*(.+)$", case.read_text(), re.MULTILINE)
+        if not match:
+            print("BAD CASE   flow %s has no '# expect:' line" % case.name)
+            failures += 1
+            continue
+        found = [problem for problem in check_flow([case]) if match.group(1).strip() in problem]
+        if not found:
+            print("NOT CAUGHT flow %-23s expect '%s'" % (case.name, match.group(1).strip()))
+            failures += 1
+        else:
+            print("caught     flow %-23s %s" % (case.name, found[0]))
+    if not any(FLOW_BAD_CASES.glob("*")):
+        print("selftest: no bad flow scripts in %s" % FLOW_BAD_CASES)
+        failures += 1
+    try:
+        bits = port_bits(load_ports()[0])
+        frequencies = planned_frequencies(CLOCKS_PATH, bits)
+        if frequencies.get("ref_clk_25") != 25.0 or frequencies.get("rgmii_rxc[7]") != 125.0:
+            print("selftest: clock plan read as %s" % frequencies)
+            failures += 1
+        for case in sorted(BAD_CASES.glob("*.rst")):
+            try:
+                planned_frequencies(case, bits)
+                print("NOT CAUGHT clocks %s" % case.name)
+                failures += 1
+            except CheckError as error:
+                print("caught     clocks %-21s %s" % (case.name, error))
+    except CheckError as error:
+        print("selftest: %s" % error)
+        failures += 1
     print("selftest: %s" % ("PASS" if failures == 0 else "FAIL (%d)" % failures))
     return 1 if failures else 0
 
@@ -687,6 +846,9 @@ def main():
     parser.add_argument("--ports", help="port list file, default constraints/top_ports.txt")
     parser.add_argument("--doc", default=str(DOC_PATH), help="pin plan holding the generated tables")
     parser.add_argument("--no-doc", action="store_true", help="skip the generated-table check")
+    parser.add_argument("--clocks", default=str(CLOCKS_PATH), help="clock plan holding the Clocks table")
+    parser.add_argument("--flow", action="append", default=[],
+                        help="flow script to check (repeatable), default the Makefile and scripts")
     parser.add_argument("--write-table", action="store_true", help="regenerate the tables in --doc")
     parser.add_argument("--selftest", action="store_true", help="good plan must pass, every bad case must fail")
     args = parser.parse_args()
@@ -705,7 +867,8 @@ def main():
         print("wrote the pin tables into %s" % shown(args.doc))
         return 0
     results = run_checks(args.lpf, db_path, None if args.no_doc else args.doc,
-                         top_path=args.top, port_file=args.ports)
+                         top_path=args.top, port_file=args.ports, clocks_path=args.clocks,
+                         flow_paths=[pathlib.Path(path) for path in args.flow] if args.flow else FLOW_PATHS)
     return 0 if all(results.values()) else 1
 
 
