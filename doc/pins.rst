@@ -125,8 +125,14 @@ rxc         each ``rgmii_rxc`` on a PCLKT or GR_PCLK pin of its bank
 in_clock    ``lvds_in_clk`` on a PCLKT pin
 ref_clock   ``ref_clk_25`` on a GPLL input (true side)
 banks       every port bit in the bank this plan gives it
-frequency   exactly the three clock-input constraints above
+frequency   a FREQUENCY on exactly the clock inputs of the Clocks table of the clock
+            and reset plan, each at the frequency given there
 table       the generated tables below match the LPF
+flow        every nextpnr-ecp5 call in the Makefile, ``scripts/full_run.sh`` and
+            ``scripts/ooc_run.sh`` gives ``--85k --package CABGA381 --speed 8`` and
+            none of ``--timing-allow-fail``, ``--lpf-allow-unconstrained`` and
+            ``--force``, each call on the whole card gives ``--lpf``, and
+            ``synth_ecp5`` in ``scripts/synth.tcl`` runs with ``-nowidelut``
 ==========  ==========================================================================
 
 The complement side of a PCLK pair (PCLKC) is not accepted for RXC, because a
@@ -136,6 +142,9 @@ single-ended clock has its dedicated path only from the true side.
 pass, and every LPF in ``tests/cases/pins_bad``, each of which must fail the rule
 named on its ``# expect:`` line. There is one bad case for every rule but
 ``table``, which fails whenever the LPF changes without regenerating the tables.
+The clock plans in the same folder (``*.rst``) must each be refused, and every
+script in ``tests/cases/flow_bad`` must give the problem named on its
+``# expect:`` line.
 
 How the plan was checked
 ------------------------
