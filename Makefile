@@ -63,21 +63,28 @@ lint: | $(BUILD)
 # and logged but do not stop the run. C++ files over 2 MB are compiled at -O0. They
 # hold the long test sequencing coroutine, which g++ takes over 20 minutes to
 # optimize and which costs little run time.
+# make sim fails when the line coverage of the RTL over the test list is below
+# COVERAGE_MIN percent, or when a listed test left no coverage data.
+
+SIM_EXIT := tb/sim_exit.cpp
+SIM_BUILD_JOBS ?= $(shell nproc)
+COVERAGE_MIN ?= 90
 
 sim: | $(BUILD)
 	$(call need,$(RTL_LIST) $(TB_LIST) $(TEST_LIST))
 	$(STAGE) merge $(BUILD)/sim/files.f $(PRIM_MODELS) $(RTL_LIST) $(TB_LIST)
 	$(STAGE) run --name sim-build --stamp $(BUILD)/sim/build.stamp --in-list $(BUILD)/sim/files.f \
-	    --tool verilator --out $(BUILD)/sim/obj/Vtb_top -- \
+	    --in $(SIM_EXIT) --tool verilator --out $(BUILD)/sim/obj/Vtb_top -- \
 	    "verilator --cc --exe --main --timing --coverage-line -O3 -Wno-fatal --top-module tb_top \
-	         -Mdir $(BUILD)/sim/obj -o Vtb_top -f $(BUILD)/sim/files.f > $(BUILD)/sim/verilator.log 2>&1 \
+	         -Mdir $(BUILD)/sim/obj -o Vtb_top -f $(BUILD)/sim/files.f $(CURDIR)/$(SIM_EXIT) \
+	         > $(BUILD)/sim/verilator.log 2>&1 \
 	     || { tail -40 $(BUILD)/sim/verilator.log; exit 1; }; \
 	     echo \"sim: \$$(grep -c '^%Warning' $(BUILD)/sim/verilator.log) Verilator warnings, see $(BUILD)/sim/verilator.log\"; \
 	     for source in \$$(find $(BUILD)/sim/obj -maxdepth 1 -name '*.cpp' ! -name '*Slow*' -size +2M); do \
 	         object=\$$(basename \$$source .cpp).o; \
 	         printf '%s: OPT_FAST := -O0\n%s: VK_PCH_I_FAST := -include Vtb_top__pch.h\n' \$$object \$$object; \
 	     done > $(BUILD)/sim/obj/large_files.mk; \
-	     make -C $(BUILD)/sim/obj -f Vtb_top.mk -f large_files.mk -j \$$(nproc) > $(BUILD)/sim/compile.log 2>&1 \
+	     make -C $(BUILD)/sim/obj -f Vtb_top.mk -f large_files.mk -j $(SIM_BUILD_JOBS) > $(BUILD)/sim/compile.log 2>&1 \
 	     || { tail -40 $(BUILD)/sim/compile.log; exit 1; }"
 	$(STAGE) run --name sim-run --stamp $(BUILD)/sim/run.stamp --in $(BUILD)/sim/obj/Vtb_top \
 	    --in $(TEST_LIST) --in scripts/run_tests.py --in scripts/coverage.py --in-list $(RTL_LIST) \
@@ -86,7 +93,8 @@ sim: | $(BUILD)
 	    "python3 scripts/run_tests.py sim --binary $(BUILD)/sim/obj/Vtb_top --list $(TEST_LIST) \
 	         --out $(BUILD)/sim --jobs $(JOBS) --timeout $(TEST_TIMEOUT); status=\$$?; \
 	     python3 scripts/coverage.py report --data $(BUILD)/sim/coverage --work $(BUILD)/sim \
-	         --rtl-list $(RTL_LIST) --out $(BUILD)/sim/coverage.txt || status=1; exit \$$status"
+	         --rtl-list $(RTL_LIST) --test-list $(TEST_LIST) --minimum $(COVERAGE_MIN) \
+	         --out $(BUILD)/sim/coverage.txt || status=1; exit \$$status"
 
 # Unit testbenches
 

@@ -86,10 +86,38 @@ def verilator_coverage(arguments):
         raise CoverageError(f"verilator_coverage {' '.join(arguments)} failed:\n{result.stdout}{result.stderr}")
 
 
+def listed_tests(path):
+    """Run labels of a test list, as run_tests.py names their coverage files."""
+    if not os.path.isfile(path):
+        raise CoverageError(f"test list {path} does not exist")
+    labels = []
+    seen = {}
+    for raw in open(path, encoding="utf-8"):
+        words = raw.split("#")[0].split()
+        if not words:
+            continue
+        seen[words[0]] = seen.get(words[0], 0) + 1
+        labels.append(words[0] if seen[words[0]] == 1 else f"{words[0]}.{seen[words[0]]}")
+    return labels
+
+
+def gate(total, minimum, missing):
+    """The verdict line of the report, and whether the gate passed."""
+    passed = total >= minimum and not missing
+    text = f"Gate: {total:.1f}% of RTL lines against the required {minimum:.1f}%"
+    if missing:
+        text += f", no coverage data from {', '.join(missing)}"
+    return f"{text}: {'PASS' if passed else 'FAIL'}", passed
+
+
 def report(arguments):
     data = sorted(glob.glob(os.path.join(arguments.data, "*.dat")))
     if not data:
         raise CoverageError(f"no coverage data in {arguments.data}")
+    missing = []
+    if arguments.test_list:
+        present = {os.path.basename(name)[:-len(".dat")] for name in data}
+        missing = [label for label in listed_tests(arguments.test_list) if label not in present]
     merged = os.path.join(arguments.work, "coverage.dat")
     info = os.path.join(arguments.work, "coverage.info")
     annotated = os.path.join(arguments.work, "annotated")
@@ -97,14 +125,13 @@ def report(arguments):
     verilator_coverage(["-write-info", info, merged])
     verilator_coverage(["--annotate", annotated, "--annotate-min", "1", merged])
     lines, total = summarize(parse_info(info), rtl_sources(arguments.rtl_list), os.getcwd())
+    verdict, passed = gate(total, arguments.minimum, missing)
     text = [f"Line coverage of the RTL over {len(data)} test runs (annotated sources in {annotated})", ""] + lines
+    text += ["", verdict]
     with open(arguments.out, "w", encoding="utf-8") as handle:
         handle.write("\n".join(text) + "\n")
     print("\n".join(text))
-    if total < arguments.minimum:
-        print(f"coverage: {total:.1f}% is below the required {arguments.minimum:.1f}%")
-        return 1
-    return 0
+    return 0 if passed else 1
 
 
 def selftest(_arguments):
@@ -130,9 +157,22 @@ def selftest(_arguments):
         _, total = summarize(parse_info(info), ["rtl/a.sv"], folder)
         if abs(total - 200.0 / 3) > 0.01:
             failures.append(f"two of three lines gave {total:.2f}%")
+
+        # gate
+        if gate(total, 90.0, [])[1]:
+            failures.append(f"{total:.1f}% passed a 90% gate")
+        if not gate(90.0, 90.0, [])[1]:
+            failures.append("exactly 90% failed a 90% gate")
+        if gate(95.0, 90.0, ["smoke"])[1]:
+            failures.append("a test without coverage data passed the gate")
+        listing = os.path.join(folder, "tests.txt")
+        with open(listing, "w", encoding="utf-8") as handle:
+            handle.write("# list\nsmoke\ndrift +LVDS_PPM=-90\nsmoke +PHY_PPM=10\n")
+        if listed_tests(listing) != ["smoke", "drift", "smoke.2"]:
+            failures.append(f"test list read as {listed_tests(listing)}")
     for name in failures:
         print(f"coverage selftest: {name} was not handled")
-    print(f"coverage selftest: {3 - len(failures)} of 3 cases behaved")
+    print(f"coverage selftest: {7 - len(failures)} of 7 cases behaved")
     return 1 if failures else 0
 
 
@@ -143,6 +183,7 @@ def main():
     run.add_argument("--data", required=True, help="folder of per-test .dat files")
     run.add_argument("--work", required=True)
     run.add_argument("--rtl-list", default="rtl/files.f")
+    run.add_argument("--test-list", help="every test of this list must have left coverage data")
     run.add_argument("--out", required=True)
     run.add_argument("--minimum", type=float, default=0.0)
     run.set_defaults(function=report)

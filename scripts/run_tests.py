@@ -233,17 +233,22 @@ def run_suite(arguments):
         log = os.path.join(arguments.log_dir, "sim.log")
         output, code, timed_out, seconds = run_command(make + ["sim"], log, arguments.sim_timeout)
 
-        # make sim fails when any test fails. The stage itself passes when the tests
-        # ran to a fresh result and coverage report, and every failing test is a
-        # listed known miss, since each test is counted on its own below.
+        # make sim fails when any test fails or coverage is short. The stage itself
+        # passes when the tests ran to a fresh result and coverage report, the
+        # coverage gate passed, and every failing test is a listed known miss, since
+        # each test is counted on its own below.
         fresh = all(os.path.isfile(path) and os.path.getmtime(path) >= start for path in (results, coverage))
         failing = []
+        gate = ""
         if fresh:
             for line in open(results, encoding="utf-8"):
                 verdict, _, rest = line.strip().partition(" ")
                 if verdict != "PASS":
                     failing.append(f"sim:{rest.partition(' ')[0]}")
-        only_known = fresh and all(name in suite.known_misses for name in failing)
+            gate = next((line.strip() for line in open(coverage, encoding="utf-8") if line.startswith("Gate:")), "")
+        gate_passed = gate.endswith(": PASS")
+        suite.record("sim:coverage", gate_passed, gate or "no coverage gate verdict")
+        only_known = fresh and gate_passed and all(name in suite.known_misses for name in failing)
         passed = not timed_out and (code == 0 or only_known)
         detail = f"({seconds:.0f} s)"
         if not passed:

@@ -21,7 +21,7 @@ module tb_top;
   localparam int STATUS_SYNCHRONIZED = 2;
   localparam int STATUS_HOLDOVER     = 3;
 
-  import "DPI-C" function void exit(int code);
+  import "DPI-C" function void exit_with_coverage(int code);
 
   // pins
   logic        ref_clk_25;
@@ -637,7 +637,7 @@ module tb_top;
   endtask
 
   final begin
-    if (test_failed) exit(1);
+    if (test_failed) exit_with_coverage(1);
   end
 
   initial begin
