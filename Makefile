@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
-.PHONY: test lint sim unit synth pack full ooc ooc-all release prim-verilator prim-icarus clean
+.PHONY: test lint sim unit faults synth pack full ooc ooc-all release prim-verilator prim-icarus clean
 
 BUILD := build
 TOP := fh_top
@@ -103,6 +103,20 @@ unit: | $(BUILD)
 	$(STAGE) run --name unit --stamp $(BUILD)/unit/unit.stamp --in-list $(RTL_LIST) --in-dir tests/unit \
 	    --in scripts/run_unit_tests.py --tool verilator --out $(BUILD)/unit/results.txt -- \
 	    "python3 scripts/run_unit_tests.py --list tests/unit/list.txt --rtl-list $(RTL_LIST) --out $(BUILD)/unit"
+
+# Planted faults
+# Each row of the fault table is applied to a copy of the repository and must
+# fail its check. Without FAULT_OPTIONS=--no-reference every check also runs once
+# on the design without faults, and must pass there.
+
+FAULT_TABLE := tests/faults/table.csv
+FAULT_JOBS ?= 3
+FAULT_OPTIONS ?=
+
+faults: | $(BUILD)
+	$(call need,$(FAULT_TABLE) scripts/plant_faults.py)
+	python3 scripts/plant_faults.py --table $(FAULT_TABLE) run --work $(BUILD)/faults --jobs $(FAULT_JOBS) \
+	    $(FAULT_OPTIONS)
 
 # Primitive models
 

@@ -140,7 +140,11 @@ def find_anchor(row, text):
     if row["module"]:
         same = [entry for entry in same if entry[2] == row["module"]]
     if len(same) > 1:
+        numbers = ", ".join(str(entry[0]) for entry in same)
         same = [entry for entry in same if entry[3] == row["block"]]
+        if not same:
+            raise FaultError(f"{row['id']}: '{row['line']}' is on lines {numbers} of {row['file']}, "
+                             "none of them in the row's block")
     if not same:
         raise FaultError(f"{row['id']}: anchor not found in {row['file']}: '{row['line']}'"
                          f"{' in module ' + row['module'] if row['module'] else ''}. If the line was renamed, "
@@ -199,9 +203,23 @@ def paren_end(code, start):
 
 
 def assignment_at(code):
-    """Index of the nonblocking or blocking assignment of a statement line, or -1."""
-    match = re.match(r"(?:assign\s+)?[A-Za-z_][\w$]*(?:\[[^\[\]]*\])*(?:\.[A-Za-z_]\w*)?\s*(<=|=)(?!=)", code)
-    return match.start(1) if match else -1
+    """Index of the assignment operator of a statement line, or -1.
+
+    That is the first = or <= outside parentheses and brackets, so a case label
+    or an if in front of the statement is passed over.
+    """
+    depth = 0
+    for index, character in enumerate(code):
+        if character in "([{":
+            depth += 1
+        elif character in ")]}":
+            depth -= 1
+        elif depth == 0 and character == "=" and code[index - 1:index] not in ("=", "!", "<", ">") \
+                and code[index + 1:index + 2] != "=":
+            return index
+        elif depth == 0 and code.startswith("<=", index) and code[index - 1:index] != "<":
+            return index
+    return -1
 
 
 def comparisons(code):
@@ -468,7 +486,14 @@ def test_line(root, test):
     raise FaultError(f"test {test} is not in {TEST_LIST}")
 
 
+def clean_environment():
+    """The environment without the variables of a calling make, which would reach the checks' own make."""
+    return {name: value for name, value in os.environ.items()
+            if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+
+
 def run_logged(command, cwd, log, timeout, environment=None):
+    environment = environment or clean_environment()
     start = time.monotonic()
     with open(log, "w", encoding="utf-8") as handle:
         try:
@@ -677,6 +702,9 @@ def run(arguments):
     work = pathlib.Path(arguments.work).resolve()
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
+    # The copies go to a temporary folder outside the checkout, and only the logs
+    # are kept in the work folder.
+    scratch = pathlib.Path(tempfile.mkdtemp(prefix="fh_faults_"))
     lock = threading.Lock()
 
     def say(text):
@@ -684,20 +712,26 @@ def run(arguments):
             print(text, flush=True)
 
     def reference(check):
-        folder = work / ("reference-" + check.replace(":", "-"))
+        name = "reference-" + check.replace(":", "-")
+        folder = scratch / name
         copy = folder / "repo"
+        log = work / f"{name}.log"
         copy_repository(copy)
         try:
-            failed, detail, seconds = run_check(check, copy, str(folder / "build"), str(folder / "check.log"), misses)
+            failed, detail, seconds = run_check(check, copy, str(folder / "build"), str(log), misses)
         except FaultError as error:
             return check, False, str(error)
+        finally:
+            if not arguments.keep:
+                shutil.rmtree(folder, ignore_errors=True)
         passed = not failed
         say(f"{'PASS' if passed else 'FAIL'} reference {check} ({seconds:.0f} s) {detail}")
         return check, passed, detail
 
     def one(row):
-        folder = work / row["id"]
+        folder = scratch / row["id"]
         copy = folder / "repo"
+        log = work / f"{row['id']}.log"
         start = time.monotonic()
         try:
             copy_repository(copy)
@@ -716,21 +750,32 @@ def run(arguments):
                     error = builds(copy, row["file"], mutated, str(folder / "builds"))
                     if error:
                         raise FaultError(f"{row['id']}: the mutant does not build, so the row leaves the table:\n{error}")
-                failed, detail, _ = run_check(row["check"], copy, str(folder / "build"), str(folder / "check.log"),
-                                              misses)
+                failed, detail, _ = run_check(row["check"], copy, str(folder / "build"), str(log), misses)
                 verdict = "CAUGHT" if failed else "MISSED"
                 detail = f"line {number}, {detail}"
         except FaultError as error:
             verdict, detail = "ERROR", str(error)
+        finally:
+            if not arguments.keep:
+                shutil.rmtree(folder, ignore_errors=True)
         seconds = time.monotonic() - start
         say(f"{verdict} {row['id']} {row['file']} {row['operator']} by {row['check']} ({seconds:.0f} s) {detail}")
         return row, verdict, detail, seconds
 
-    checks = sorted({row["check"] for row in rows if row["status"] == "active"})
-    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        references = [pool.submit(reference, check) for check in checks] if arguments.reference else []
-        results = list(pool.map(one, rows))
-        reference_results = [future.result() for future in references]
+    # Slow checks start first, so that the cheap ones fill the gaps.
+    cost = {"sim": 0, "unit": 1, "lint": 2, "pins": 3}
+    order = sorted(rows, key=lambda row: cost.get(row["check"].split(":")[0], 0))
+    checks = sorted({row["check"] for row in rows if row["status"] == "active"},
+                    key=lambda check: cost.get(check.split(":")[0], 0))
+    try:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            references = [pool.submit(reference, check) for check in checks] if arguments.reference else []
+            finished = {row["id"]: result for row, result in zip(order, pool.map(one, order))}
+            reference_results = [future.result() for future in references]
+    finally:
+        if not arguments.keep:
+            shutil.rmtree(scratch, ignore_errors=True)
+    results = [finished[row["id"]] for row in rows]
 
     bad_references = {check: detail for check, passed, detail in reference_results if not passed}
     lines = []
@@ -752,6 +797,52 @@ def run(arguments):
     return 1 if failures else 0
 
 
+def selftest(_arguments):
+    """Operators and anchors on small inputs, among them inputs that must be refused."""
+    failures = []
+    rng = random.Random(1)
+    expected = {
+        "if (a && b) begin": ("inverted_condition", ("if (a && b)", "if (!(a && b))")),
+        "count <= count - 4'd3;": ("swapped_operands", ("count - 4'd3", "4'd3 - count")),
+        "assign full = level >= LIMIT;": ("changed_comparison", (">=", ">")),
+        "out_valid <= in_valid;": ("stuck_enable", None),
+    }
+    for code, (operator, site) in expected.items():
+        found = rtl_sites(code, rng).get(operator, [])
+        if not found or (site and site not in found):
+            failures.append(f"{operator} on '{code}' gave {found}")
+    for code in ("x <= a + b - c;", "if (value >= 1 << size)", "logic [3:0] count;", "end"):
+        for operator, found in rtl_sites(code, rng).items():
+            if operator in ("swapped_operands", "changed_comparison") and code != "if (value >= 1 << size)" \
+                    or operator == "off_by_one" and code.startswith("logic"):
+                failures.append(f"{operator} applied to '{code}': {found}")
+    if any(before == "1 << size" or before.startswith("value >= 1")
+           for before, _ in rtl_sites("if (value >= 1 << size)", rng).get("swapped_operands", [])):
+        failures.append("swapped operands across a shift")
+
+    text = ("module m;\n  always_ff @(posedge clk) begin\n    if (go) begin\n      x <= 1'b0; // clear\n"
+            "    end\n    if (stop) begin\n      x <= 1'b0;\n    end\n  end\nendmodule\n")
+    row = {"id": "T1", "file": "m.sv", "module": "m", "line": "x <= 1'b0;", "before": "1'b0", "after": "'1",
+           "block": "always_ff @(posedge clk) begin / if (go) begin"}
+    try:
+        mutated, number = mutate_text(row, text)
+        if number != 4 or "x <= '1; // clear" not in mutated or mutated.count("'1") != 1:
+            failures.append(f"anchor with a block found line {number}:\n{mutated}")
+    except FaultError as error:
+        failures.append(f"anchor with a block: {error}")
+    for label, change in (("missing line", {"line": "y <= 1'b0;"}), ("ambiguous line", {"block": ""}),
+                          ("other module", {"module": "n"}), ("before not in line", {"before": "2'b0"})):
+        try:
+            mutate_text({**row, **change}, text)
+            failures.append(f"{label} was accepted")
+        except FaultError:
+            pass
+    for failure in failures:
+        print(f"plant_faults selftest: {failure}")
+    print(f"plant_faults selftest: {'PASS' if not failures else 'FAIL (%d)' % len(failures)}")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--table", default=str(ROOT / TABLE))
@@ -764,12 +855,16 @@ def main():
     drawing.set_defaults(function=draw)
 
     running = commands.add_parser("run", help="apply each row to a copy and run its check")
-    running.add_argument("--work", default="build/faults", help="scratch folder, one copy a row")
+    running.add_argument("--work", default="build/faults", help="folder for the logs and results.txt")
+    running.add_argument("--keep", action="store_true", help="keep the copies in the temporary folder")
     running.add_argument("--jobs", type=int, default=3)
     running.add_argument("--only", action="append", default=[], help="run this row only (repeatable)")
     running.add_argument("--no-reference", dest="reference", action="store_false",
                          help="do not run each check on the design without faults first")
     running.set_defaults(function=run)
+
+    testing = commands.add_parser("selftest", help="operators and anchors on small inputs")
+    testing.set_defaults(function=selftest)
 
     arguments = parser.parse_args()
     try:

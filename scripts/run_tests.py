@@ -200,6 +200,7 @@ def run_suite(arguments):
         suite.stage("report-selftest", ["python3", "scripts/report_util.py", "selftest"])
         suite.stage("coverage-selftest", ["python3", "scripts/coverage.py", "selftest"])
         suite.stage("runner-selftest", ["python3", "scripts/run_tests.py", "selftest"])
+        suite.stage("faults-selftest", ["python3", "scripts/plant_faults.py", "selftest"])
         suite.stage("lint", make + ["lint"])
         if os.path.isfile("scripts/check_pins.py"):
             suite.stage("pins", ["python3", "scripts/check_pins.py"])
@@ -276,7 +277,23 @@ def run_suite(arguments):
         suite.stage("synth", make + ["synth"])
         suite.stage("pack", make + ["pack"], needs=("synth",))
 
-    threads = [threading.Thread(target=task) for task in (quick, simulation, implementation)]
+    # The clean design's checks are the suite's own stages, so the fault stage
+    # skips its reference runs.
+    def faults():
+        if not os.path.isfile("scripts/plant_faults.py"):
+            suite.record("faults", False, "scripts/plant_faults.py does not exist")
+            return
+        suite.stage("faults", make + ["faults", "FAULT_OPTIONS=--no-reference", f"FAULT_JOBS={arguments.fault_jobs}"],
+                    timeout=arguments.sim_timeout)
+        results = os.path.join(arguments.build, "faults", "results.txt")
+        if os.path.isfile(results):
+            for line in open(results, encoding="utf-8"):
+                verdict, _, rest = line.strip().partition(" ")
+                if verdict in ("CAUGHT", "MISSED", "ERROR"):
+                    label, _, detail = rest.partition(" ")
+                    suite.record(f"faults:{label}", verdict == "CAUGHT", detail)
+
+    threads = [threading.Thread(target=task) for task in (quick, simulation, implementation, faults)]
     for thread in threads:
         thread.start()
     for thread in threads:
@@ -334,6 +351,7 @@ def main():
     suite.add_argument("--test-list", default="tests/sim_tests.txt")
     suite.add_argument("--sim-timeout", type=float, default=5400)
     suite.add_argument("--known-misses", default="tests/known_misses.txt")
+    suite.add_argument("--fault-jobs", type=int, default=2, help="planted faults checked at once")
     suite.set_defaults(function=run_suite)
 
     test = commands.add_parser("selftest")
