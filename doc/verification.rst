@@ -73,3 +73,93 @@ The model computes its own timebase, admission decisions and flow queues. Where
 the rule depends on the exact cycle of a decision, the model takes that cycle from
 the design's trace and recomputes the decision itself, so the decision is checked
 and not copied.
+
+Line coverage gate
+------------------
+
+Every test runs with Verilator line coverage, and ``make sim`` merges the files of
+all tests of the test list. It fails when fewer than 90% of the lines of the RTL
+of rtl/files.f are hit (the make variable COVERAGE_MIN), or when a test of the
+list left no coverage file. The report ends in a line such as
+``Gate: 95.5% of RTL lines against the required 90.0%: PASS``, which the CI suite
+counts as the check sim:coverage.
+
+A failing test writes its coverage as well. The main loop that Verilator generates
+writes the file only after the final blocks and then always returns 0, so the
+harness's final block calls ``exit_with_coverage`` (tb/sim_exit.cpp), which writes
+the file named by ``+verilator+coverage+file+`` and exits with status 1. A test
+that crashes or is stopped at its time-out leaves no file, and the gate names it.
+
+Planted faults
+--------------
+
+CI plants faults in copies of the design and of its flow, and fails unless the
+check named for each one fails on it. The faults are the rows of
+tests/faults/table.csv:
+
+==========  ==================================================================
+Column      Content
+==========  ==================================================================
+id          F001, F002 and so on, never reused
+seed        the seed of the draw that added the row
+file        the file that holds the line
+module      the enclosing module of an RTL line
+block       the enclosing always, if, for, case and begin lines, innermost last
+line        the line's code, comment removed and white space collapsed
+operator    one of the operators below
+before      text of the line that the fault replaces, found exactly once in it
+after       the text put in its place
+check       the check that must fail on the fault
+status      active, or equivalent when the fault was shown to change nothing
+note        the reason for an equivalent fault
+==========  ==================================================================
+
+``python3 scripts/plant_faults.py draw --seed S --rtl N --flow M`` appends N rows
+drawn from the RTL and M from the LPF, scripts/synth.tcl and the nextpnr call of
+scripts/full_run.sh. It picks lines at random among those that an operator applies
+to, and for each line one of its operators:
+
+======================  ============================================================
+Operator                Fault
+======================  ============================================================
+inverted_condition      ``if (c)`` becomes ``if (!(c))``
+off_by_one              a constant outside a bit range goes one up or down
+swapped_operands        the operands of ``-``, ``<``, ``<=``, ``>``, ``>=`` or the two
+                        arms of ``?:`` change places
+stuck_enable            a strobe, valid or enable is tied to ``'0`` or ``'1`` where it
+                        is assigned or connected
+changed_comparison      ``<`` and ``<=`` swap, and so do ``>`` and ``>=``
+changed_frequency       a FREQUENCY constraint is scaled by 0.8 or 1.25
+changed_io_standard     LVCMOS25 becomes LVCMOS33, LVDS becomes LVCMOS25
+moved_pin               a LOCATE moves to an unused ball of the same bank
+changed_device          ``--85k``, ``--package CABGA381`` or ``--speed 8`` of nextpnr
+                        is changed
+dropped_option          ``-nowidelut``, ``hierarchy -check`` or nextpnr's ``--lpf``
+                        is removed
+======================  ============================================================
+
+A line of a file that has a unit testbench is drawn three times as often as any
+other RTL line, because its fault is checked by a unit build rather than a build
+of the whole top level. A fault that Verilator cannot elaborate is not added. Each
+row gets the cheapest check expected to catch it: the unit testbench that lists
+its file (unit:<name>), otherwise one short top-level test (sim:smoke, or
+sim:resets_rx and sim:resets_up for the receive ports and the uplink), and the pin
+check (pins) for constraints and flow settings.
+
+A row finds its line again by the line's code within its module, and by the
+enclosing blocks only when that code occurs more than once, so edits elsewhere in
+the file do not move it. A row whose line is no longer found exactly once fails
+the run. When its line is renamed, moved or rewritten, the row's line, before and
+after are changed so that the same fault follows it. A row leaves the table only
+when its fault no longer builds or its logic is deleted, and later draws only add
+rows. A fault shown to be equivalent stays, with status equivalent and the reason,
+and another row is drawn in its place.
+
+``make faults`` applies each row to a copy of the repository in a temporary
+folder and runs the row's check there. It fails when an active row's check
+passes, when a row's line is not found, when a fault no longer builds, or when a
+row's check is a known miss. Each check also runs once on an unchanged copy and
+must pass there. In ``make test`` these reference runs are left out, because the
+suite's own stages run the same checks on the same design, and each row is
+counted as a check of its own (faults:F001 and so on). The logs are in
+build/faults.

@@ -46,15 +46,27 @@ It runs, in parallel where it can: the flow's self-tests, lint (Verilator -Wall
 and Icarus on all RTL), the pin check and its bad cases, the primitive models'
 testbench, the reference model's unit checks, the unit testbenches, the top-level
 testbench (every test of tests/sim_tests.txt, with line coverage), synthesis of
-the whole design (read_slang, synth_ecp5 -nowidelut) and packing for the device.
+the whole design (read_slang, synth_ecp5 -nowidelut), packing for the device, and
+the planted faults.
 It ends with a line `N passed, N failed`, and fails when any check fails that is
 not listed in tests/known_misses.txt.
+
+make sim fails when the top-level tests hit fewer than 90% of the RTL's lines
+(the make variable COVERAGE_MIN), or when a test left no coverage data. A failing
+test still writes its coverage before it exits.
+
+The test also plants each fault of tests/faults/table.csv in a copy of the
+repository and fails unless the check named for that fault fails on it. The
+faults are drawn at random by scripts/plant_faults.py from the RTL, the LPF and the
+flow settings, and the verification document (Planted faults) gives the rules of
+the table.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | make lint, sim, unit, synth, pack | one stage of the test |
+| make faults | the planted faults, each check also run once on the design without faults |
 | make ooc UNIT=module FREQ=MHz | one unit placed and routed alone |
 | make full RUN=name | place and route of the card on the four seeds of constraints/seeds.txt, side by side, with the record in runs/name |
 | make release | test, every out-of-context unit and full, from a clean checkout |
