@@ -552,8 +552,10 @@ def run_check(check, copy, build, log, misses):
         return code != 0, f"exit {code}", seconds
     if check.startswith("unit:"):
         name = check[len("unit:"):]
+        # The bench's own build limit is meant for an idle machine, and a mutant
+        # build runs beside the rest of the suite.
         code, seconds = run_logged([sys.executable, "scripts/run_unit_tests.py", "--out", os.path.join(build, "unit"),
-                                    "--only", name, "--jobs", "1"], copy, log, 3600)
+                                    "--only", name, "--jobs", "1", "--build-timeout", "2400"], copy, log, 5400)
         results = os.path.join(build, "unit", "results.txt")
         if not os.path.isfile(results):
             raise FaultError(f"{check} left no results (exit {code}), see {log}")
