@@ -545,6 +545,7 @@ module tb_top;
   `include "tests/s2_stored_length.sv"
   `include "tests/s3_frame_lane_skew.sv"
   `include "tests/latency.sv"
+  `include "tests/credit_debit.sv"
 
   // One initial block per test, so that each test's code is its own
   // coroutine and the generated C++ compiles in parallel.
@@ -580,7 +581,8 @@ module tb_top;
                         "scoreboard_selfcheck",
                         "s2_stored_length",
                         "s3_frame_lane_skew",
-                        "latency"};
+                        "latency",
+                        "credit_debit"};
     foreach (names[i]) if (names[i] == name) return 1;
     return 0;
   endfunction
@@ -610,6 +612,7 @@ module tb_top;
   initial if (selected("s2_stored_length")) begin test_s2_stored_length(); test_done = 1; end
   initial if (selected("s3_frame_lane_skew")) begin test_s3_frame_lane_skew(); test_done = 1; end
   initial if (selected("latency")) begin test_latency(); test_done = 1; end
+  initial if (selected("credit_debit")) begin test_credit_debit(); test_done = 1; end
 
   // Every classified frame of a flow is counted exactly once, as sent or as
   // one of the seven drop kinds.
