@@ -153,7 +153,10 @@ the run. When its line is renamed, moved or rewritten, the row's line, before an
 after are changed so that the same fault follows it. A row leaves the table only
 when its fault no longer builds or its logic is deleted, and later draws only add
 rows. A fault shown to be equivalent stays, with status equivalent and the reason,
-and another row is drawn in its place.
+and another row is drawn in its place. A fault that survives its check and is not
+equivalent shows a hole in the checks. A test that catches it is then written from
+the specification and named in the row's check, with the reason in its note. F005
+is such a row: smoke let a wrong credit debit through, and credit_debit catches it.
 
 ``make faults`` applies each row to a copy of the repository in a temporary
 folder and runs the row's check there. It fails when an active row's check

@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import csv
+import functools
 import os
 import pathlib
 import random
@@ -119,18 +120,17 @@ def scan_rtl(text):
     return lines
 
 
-def scan_flow(text, path):
-    comment = "#"
+def scan_flow(text):
     lines = []
     for number, raw in enumerate(text.splitlines(), 1):
-        code = code_of(raw, comment)
+        code = code_of(raw, "#")
         if code:
             lines.append((number, code, "", ""))
     return lines
 
 
 def scan(path, text):
-    return scan_rtl(text) if path.endswith((".sv", ".v")) else scan_flow(text, path)
+    return scan_rtl(text) if path.endswith((".sv", ".v")) else scan_flow(text)
 
 
 def find_anchor(row, text):
@@ -391,10 +391,15 @@ def rtl_sites(code, rng):
     return {name: found for name, found in sites.items() if found}
 
 
-def unused_balls_in_bank(ball, used):
+@functools.lru_cache(maxsize=None)
+def package_pins():
     sys.path.insert(0, str(ROOT / "scripts"))
     import check_pins
-    device = check_pins.Device(os.environ.get("TRELLIS_DB", TRELLIS_DB))
+    return check_pins.Device(os.environ.get("TRELLIS_DB", TRELLIS_DB))
+
+
+def unused_balls_in_bank(ball, used):
+    device = package_pins()
     if ball not in device.pins:
         return []
     bank = device.pins[ball].bank

@@ -4,7 +4,9 @@ The table was drawn once and committed (85c97c0) before any fault was run:
 
     python3 scripts/plant_faults.py draw --seed 20261221 --rtl 6 --flow 3
 
-The draw skipped two lines whose fault did not elaborate (a case label and a
+The draw gives these rows again only with scripts/plant_faults.py as of that
+commit, since later fixes to the operators change which lines qualify. It skipped
+two lines whose fault did not elaborate (a case label and a
 statement after an if, where the comparison operator was the assignment) and added
 nine rows, six in the RTL and three in the LPF. It drew nothing from
 scripts/synth.tcl or scripts/full_run.sh, which have three candidate lines against
