@@ -184,7 +184,8 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[], help="passed to every bench run")
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--timeout", type=float, default=120, help="default run time-out of a bench, seconds")
-    parser.add_argument("--build-timeout", type=float, default=600)
+    parser.add_argument("--build-timeout", type=float, default=1800,
+                        help="build limit of a bench, seconds; the queue manager bench took 920 s on a loaded machine")
     arguments = parser.parse_args()
 
     try:
