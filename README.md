@@ -114,9 +114,10 @@ of a clean-clone run of .ci/run at commit 692706a.
   143, rollover engine 148 to 156, parser 151 to 157, statistics 162 to 165, host
   SPI 171 to 181, all against 125 MHz; transmit port 190 to 192 against 167 MHz;
   ingress link in_clk 198 to 208 against 200 MHz.
-- Top-level testbench under Verilator with the reference model: 24 of 25 tests
-  pass, among them the directed tests of review findings R1 to R5 and R9 to R11
-  and of cases S2 and S3, every drop kind, all eight ports with 32 flows each,
+- Top-level testbench under Verilator with the reference model: 25 of 26 tests
+  pass (make test at ff7f1fb), among them the directed tests of review findings R1
+  to R5 and R9 to R11 and of cases S2 and S3, every drop kind, a burst of one flow
+  within its credit, all eight ports with 32 flows each,
   numerologies 0 and 3, link loss and PPS loss with relock, resets of the tx_clk,
   rx_clk and up_clk domains in mid-traffic, drifting clocks, ECC injection and the
   register map. The scoreboard is seen to fail on a corrupted expectation
@@ -130,8 +131,12 @@ of a clean-clone run of .ci/run at commit 692706a.
   frames f, f+100, f+200, f+44 and relock after an outage, every boundary at
   numerologies 0 to 3), the parser, the clock-crossing FIFO and the SPI host
   interface. All six pass, and each caught faults planted in a copy of its unit.
-- Line coverage of the RTL by the top-level tests: 95.5% (2,694 of 2,820 lines) in
-  the clean-clone run at commit 692706a (a failing test writes no coverage data).
+- Line coverage of the RTL by the top-level tests: 95.8% (2,701 of 2,820 lines) in
+  make test at commit ff7f1fb, the failing test resets_in_clk included. make sim
+  fails below 90%, and a failing test writes its coverage data too.
+- Planted faults: nine rows drawn with seed 20261221, six in the RTL and three in
+  the LPF, are each caught by their check (runs/faults/2026-12-21.md). One of them,
+  a wrong credit debit that smoke let through, led to the test credit_debit.
 - Lint: Verilator -Wall and Icarus Verilog 13 on all RTL.
 
 ### Open
@@ -152,11 +157,13 @@ of a clean-clone run of .ci/run at commit 692706a.
   cycle after a reset ends (over SPI the first access lands about 2 us later; the
   first frame after the reset is exact), and every one of the 4,096 classifier
   entries and 2,048 flow registers (samples and bursts only).
-- make sim reports line coverage but does not fail below 90%.
 - No smoke test on the synthesized netlist, no four-state Icarus run of the top
   level in the flow, and no release run from a clean checkout.
-- CI does not yet plant faults in copies of the design to show that its checks
-  catch them.
+- The planted-fault table has no row in scripts/synth.tcl or scripts/full_run.sh
+  yet. The draw took its three flow rows from the LPF, which holds nearly all the
+  candidate lines.
+- Nothing checks `hierarchy -check` in scripts/synth.tcl. With every module
+  present, dropping it changes nothing.
 - The static placer never legalizes the block RAMs of this design
   (runs/full/2026-12-21-scan-static.md), so full runs use the heap placer.
 
@@ -172,4 +179,5 @@ of a clean-clone run of .ci/run at commit 692706a.
 | Block RAMs | 133 used: the parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Transmit reset count | A frame that ends in the few cycles before a tx_clk reset takes effect is counted as cut, and a reset right after a double-bit error counts that frame twice. |
 | Timebase unit test is long | At the real one-second PPS period it runs for 7 to 10 minutes. |
-| CI time | A clean-clone run of .ci/run took 16 minutes at commit 692706a (44 checks passed, one known miss) and up to 21 minutes on a machine loaded by other work. all_ports alone simulates 5 ms. |
+| CI time | A clean-clone run of .ci/run took 16 minutes at commit 692706a (44 checks passed, one known miss) and up to 21 minutes on a machine loaded by other work. all_ports alone simulates 5 ms. make test at ff7f1fb, with the planted faults, JOBS=4 and SIM_BUILD_JOBS=4 on a machine at a load of 15 to 28 from other work, took 60 minutes: simulation 60, planted faults 40 (two at a time), unit tests 19, synthesis 28. It has not been timed on an idle machine. |
+| Queue manager bench build time-out | In that run the queue manager unit bench hit the 600 s build limit, the one unlisted failure. The limit is now 1,800 s (0d9d750), and make test has not been run again since. |

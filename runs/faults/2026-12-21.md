@@ -85,6 +85,24 @@ change), left active with the check pins, and an RTL row whose line does not exi
 
 Both exited with status 1 (make with 2). The scratch table was not committed.
 
+## In make test
+
+`make test BUILD=<build> JOBS=4 SIM_BUILD_JOBS=4` at ff7f1fb ran the table as
+the stage faults, two rows at a time and without reference runs. All nine rows
+were caught, and the stage passed after 2,411 s on the same loaded machine:
+
+| Row | Check | Seconds | Failure of the check |
+|---|---|---|---|
+| F001 | unit:queue_manager | 1,518 | frame 4 word 0 on tx is 0000000000000000 |
+| F002 | unit:host_spi | 145 | burst word 2 (1000) reads 00000000 |
+| F003 | unit:host_spi | 122 | PHY_CONTROL (0008) reads 00000003, expected 00000001 |
+| F004 | unit:queue_manager | 748 | bench time-out at cycle 5,000,000 |
+| F005 | sim:credit_debit | 1,579 | port 3 sent 2 frames, expected 8 |
+| F006 | unit:async_fifo | 36 | word 0000000000 read, expected 0000000001 |
+| F007 | pins | 0 | exit 1 |
+| F008 | pins | 0 | exit 1 |
+| F009 | pins | 0 | exit 1 |
+
 ## Not run or not checked
 
 - No fault was drawn in scripts/synth.tcl or scripts/full_run.sh. The pin check's
