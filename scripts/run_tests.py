@@ -200,6 +200,7 @@ def run_suite(arguments):
         suite.stage("report-selftest", ["python3", "scripts/report_util.py", "selftest"])
         suite.stage("coverage-selftest", ["python3", "scripts/coverage.py", "selftest"])
         suite.stage("runner-selftest", ["python3", "scripts/run_tests.py", "selftest"])
+        suite.stage("faults-selftest", ["python3", "scripts/plant_faults.py", "selftest"])
         suite.stage("lint", make + ["lint"])
         if os.path.isfile("scripts/check_pins.py"):
             suite.stage("pins", ["python3", "scripts/check_pins.py"])
@@ -233,17 +234,22 @@ def run_suite(arguments):
         log = os.path.join(arguments.log_dir, "sim.log")
         output, code, timed_out, seconds = run_command(make + ["sim"], log, arguments.sim_timeout)
 
-        # make sim fails when any test fails. The stage itself passes when the tests
-        # ran to a fresh result and coverage report, and every failing test is a
-        # listed known miss, since each test is counted on its own below.
+        # make sim fails when any test fails or coverage is short. The stage itself
+        # passes when the tests ran to a fresh result and coverage report, the
+        # coverage gate passed, and every failing test is a listed known miss, since
+        # each test is counted on its own below.
         fresh = all(os.path.isfile(path) and os.path.getmtime(path) >= start for path in (results, coverage))
         failing = []
+        gate = ""
         if fresh:
             for line in open(results, encoding="utf-8"):
                 verdict, _, rest = line.strip().partition(" ")
                 if verdict != "PASS":
                     failing.append(f"sim:{rest.partition(' ')[0]}")
-        only_known = fresh and all(name in suite.known_misses for name in failing)
+            gate = next((line.strip() for line in open(coverage, encoding="utf-8") if line.startswith("Gate:")), "")
+        gate_passed = gate.endswith(": PASS")
+        suite.record("sim:coverage", gate_passed, gate or "no coverage gate verdict")
+        only_known = fresh and gate_passed and all(name in suite.known_misses for name in failing)
         passed = not timed_out and (code == 0 or only_known)
         detail = f"({seconds:.0f} s)"
         if not passed:
@@ -271,7 +277,23 @@ def run_suite(arguments):
         suite.stage("synth", make + ["synth"])
         suite.stage("pack", make + ["pack"], needs=("synth",))
 
-    threads = [threading.Thread(target=task) for task in (quick, simulation, implementation)]
+    # The clean design's checks are the suite's own stages, so the fault stage
+    # skips its reference runs.
+    def faults():
+        if not os.path.isfile("scripts/plant_faults.py"):
+            suite.record("faults", False, "scripts/plant_faults.py does not exist")
+            return
+        suite.stage("faults", make + ["faults", "FAULT_OPTIONS=--no-reference", f"FAULT_JOBS={arguments.fault_jobs}"],
+                    timeout=arguments.sim_timeout)
+        results = os.path.join(arguments.build, "faults", "results.txt")
+        if os.path.isfile(results):
+            for line in open(results, encoding="utf-8"):
+                verdict, _, rest = line.strip().partition(" ")
+                if verdict in ("CAUGHT", "MISSED", "ERROR"):
+                    label, _, detail = rest.partition(" ")
+                    suite.record(f"faults:{label}", verdict == "CAUGHT", detail)
+
+    threads = [threading.Thread(target=task) for task in (quick, simulation, implementation, faults)]
     for thread in threads:
         thread.start()
     for thread in threads:
@@ -329,6 +351,7 @@ def main():
     suite.add_argument("--test-list", default="tests/sim_tests.txt")
     suite.add_argument("--sim-timeout", type=float, default=5400)
     suite.add_argument("--known-misses", default="tests/known_misses.txt")
+    suite.add_argument("--fault-jobs", type=int, default=2, help="planted faults checked at once")
     suite.set_defaults(function=run_suite)
 
     test = commands.add_parser("selftest")

@@ -21,7 +21,7 @@ module tb_top;
   localparam int STATUS_SYNCHRONIZED = 2;
   localparam int STATUS_HOLDOVER     = 3;
 
-  import "DPI-C" function void exit(int code);
+  import "DPI-C" function void exit_with_coverage(int code);
 
   // pins
   logic        ref_clk_25;
@@ -551,6 +551,7 @@ module tb_top;
   `include "tests/t3_credit_write.sv"
   `include "tests/t4_reset_grant.sv"
   `include "tests/t5_window_flow31.sv"
+  `include "tests/credit_debit.sv"
 
   // One initial block per test, so that each test's code is its own
   // coroutine and the generated C++ compiles in parallel.
@@ -592,7 +593,8 @@ module tb_top;
                         "t2_late_latency",
                         "t3_credit_write",
                         "t4_reset_grant",
-                        "t5_window_flow31"};
+                        "t5_window_flow31",
+                        "credit_debit"};
     foreach (names[i]) if (names[i] == name) return 1;
     return 0;
   endfunction
@@ -628,6 +630,7 @@ module tb_top;
   initial if (selected("t3_credit_write")) begin test_t3_credit_write(); test_done = 1; end
   initial if (selected("t4_reset_grant")) begin test_t4_reset_grant(); test_done = 1; end
   initial if (selected("t5_window_flow31")) begin test_t5_window_flow31(); test_done = 1; end
+  initial if (selected("credit_debit")) begin test_credit_debit(); test_done = 1; end
 
   // Every classified frame of a flow is counted exactly once, as sent or as
   // one of the seven drop kinds.
@@ -655,7 +658,7 @@ module tb_top;
   endtask
 
   final begin
-    if (test_failed) exit(1);
+    if (test_failed) exit_with_coverage(1);
   end
 
   initial begin

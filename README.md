@@ -46,15 +46,27 @@ It runs, in parallel where it can: the flow's self-tests, lint (Verilator -Wall
 and Icarus on all RTL), the pin check and its bad cases, the primitive models'
 testbench, the reference model's unit checks, the unit testbenches, the top-level
 testbench (every test of tests/sim_tests.txt, with line coverage), synthesis of
-the whole design (read_slang, synth_ecp5 -nowidelut) and packing for the device.
+the whole design (read_slang, synth_ecp5 -nowidelut), packing for the device, and
+the planted faults.
 It ends with a line `N passed, N failed`, and fails when any check fails that is
 not listed in tests/known_misses.txt.
+
+make sim fails when the top-level tests hit fewer than 90% of the RTL's lines
+(the make variable COVERAGE_MIN), or when a test left no coverage data. A failing
+test still writes its coverage before it exits.
+
+The test also plants each fault of tests/faults/table.csv in a copy of the
+repository and fails unless the check named for that fault fails on it. The
+faults are drawn at random by scripts/plant_faults.py from the RTL, the LPF and the
+flow settings, and the verification document (Planted faults) gives the rules of
+the table.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | make lint, sim, unit, synth, pack | one stage of the test |
+| make faults | the planted faults, each check also run once on the design without faults |
 | make ooc UNIT=module FREQ=MHz | one unit placed and routed alone |
 | make full RUN=name | place and route of the card on the four seeds of constraints/seeds.txt, side by side, with the record in runs/name |
 | make release | test, every out-of-context unit and full, from a clean checkout |
@@ -105,9 +117,10 @@ of a clean-clone run of .ci/run at commit 692706a.
   143, rollover engine 148 to 156, parser 151 to 157, statistics 162 to 165, host
   SPI 171 to 181, all against 125 MHz; transmit port 190 to 192 against 167 MHz;
   ingress link in_clk 198 to 208 against 200 MHz.
-- Top-level testbench under Verilator with the reference model: 24 of 25 tests
-  pass, among them the directed tests of review findings R1 to R5 and R9 to R11
-  and of cases S2 and S3, every drop kind, all eight ports with 32 flows each,
+- Top-level testbench under Verilator with the reference model: 25 of 26 tests
+  pass (make test at ff7f1fb), among them the directed tests of review findings R1
+  to R5 and R9 to R11 and of cases S2 and S3, every drop kind, a burst of one flow
+  within its credit, all eight ports with 32 flows each,
   numerologies 0 and 3, link loss and PPS loss with relock, resets of the tx_clk,
   rx_clk and up_clk domains in mid-traffic, drifting clocks, ECC injection and the
   register map. The scoreboard is seen to fail on a corrupted expectation
@@ -121,8 +134,12 @@ of a clean-clone run of .ci/run at commit 692706a.
   frames f, f+100, f+200, f+44 and relock after an outage, every boundary at
   numerologies 0 to 3), the parser, the clock-crossing FIFO and the SPI host
   interface. All six pass, and each caught faults planted in a copy of its unit.
-- Line coverage of the RTL by the top-level tests: 95.5% (2,694 of 2,820 lines) in
-  the clean-clone run at commit 692706a (a failing test writes no coverage data).
+- Line coverage of the RTL by the top-level tests: 95.8% (2,701 of 2,820 lines) in
+  make test at commit ff7f1fb, the failing test resets_in_clk included. make sim
+  fails below 90%, and a failing test writes its coverage data too.
+- Planted faults: nine rows drawn with seed 20261221, six in the RTL and three in
+  the LPF, are each caught by their check (runs/faults/2026-12-21.md). One of them,
+  a wrong credit debit that smoke let through, led to the test credit_debit.
 - Lint: Verilator -Wall and Icarus Verilog 13 on all RTL.
 
 ### Open
@@ -144,11 +161,13 @@ of a clean-clone run of .ci/run at commit 692706a.
   cycle after a reset ends (over SPI the first access lands about 2 us later; the
   first frame after the reset is exact), and every one of the 4,096 classifier
   entries and 2,048 flow registers (samples and bursts only).
-- make sim reports line coverage but does not fail below 90%.
 - No smoke test on the synthesized netlist, no four-state Icarus run of the top
   level in the flow, and no release run from a clean checkout.
-- CI does not yet plant faults in copies of the design to show that its checks
-  catch them.
+- The planted-fault table has no row in scripts/synth.tcl or scripts/full_run.sh
+  yet. The draw took its three flow rows from the LPF, which holds nearly all the
+  candidate lines.
+- Nothing checks `hierarchy -check` in scripts/synth.tcl. With every module
+  present, dropping it changes nothing.
 - The static placer never legalizes the block RAMs of this design
   (runs/full/2026-12-21-scan-static.md), so full runs use the heap placer.
 
@@ -165,4 +184,5 @@ of a clean-clone run of .ci/run at commit 692706a.
 | Transmit reset count | A frame that ends without an error in the few cycles before a tx_clk reset takes effect is counted as cut. |
 | Frame lost in the ingress FIFO | A frame whose first words became visible to the core side of the clock-crossing FIFO only about three core cycles before an in_clk reset, and which the parser has not started to read, is discarded with the FIFO and counted nowhere. Found by reading the FIFO and the frame reader, not simulated. |
 | Timebase unit test is long | At the real one-second PPS period it runs for 7 to 10 minutes. |
-| CI time | A clean-clone run of .ci/run took 16 minutes at commit 692706a (44 checks passed, one known miss) and up to 21 minutes on a machine loaded by other work. all_ports alone simulates 5 ms. |
+| CI time | A clean-clone run of .ci/run took 16 minutes at commit 692706a (44 checks passed, one known miss) and up to 21 minutes on a machine loaded by other work. all_ports alone simulates 5 ms. make test at ff7f1fb, with the planted faults, JOBS=4 and SIM_BUILD_JOBS=4 on a machine at a load of 15 to 28 from other work, took 60 minutes: simulation 60, planted faults 40 (two at a time), unit tests 19, synthesis 28. It has not been timed on an idle machine. |
+| Queue manager bench build time-out | In that run the queue manager unit bench hit the 600 s build limit, the one unlisted failure. The limit is now 1,800 s (0d9d750), and make test has not been run again since. |
