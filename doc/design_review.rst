@@ -29,13 +29,13 @@ R4     Flow with one frame F1 granted at 1,000, pop    serious   The queue manag
 R5     Control message for symbol n+1 queued ahead     serious   The message type is part of the flow key.        test r5_planes
        of user-plane frames for symbol n of the same
        eAxC ID blocks them until they are late.
-R6     Three ports finish 1,518-byte frames together.  serious   4 KB receive FIFOs (two blocks each).            not built yet: uplink merge
-       The third waits 5.06 us while its 2 KB FIFO                                                               (test plan: aligned maximum
-       fills in 4.4 us, losing one frame in six at                                                               frames on three, then eight
-       62% uplink load.                                                                                          ports)
+R6     Three ports finish 1,518-byte frames together.  serious   4 KB receive FIFOs (two blocks each), and the    tests r6_three_ports,
+       The third waits 5.06 us while its 2 KB FIFO               uplink sizing derived in the specification       r6_eight_ports
+       fills in 4.4 us, losing one frame in six at               (Uplink sizing).
+       62% uplink load.
 R7     A tx_clk reset clears only the read pointer     serious   Each crossing FIFO resets as one unit, and the   tests resets_in_clk,
        (write 700, read 650), so the MAC resends                 side that stays up aborts its partial frame.     resets_tx, resets_rx,
-       stale frames outside any window check.                                                                    resets_up
+       stale frames outside any window check.                                                                     resets_up
 R8     Link lost at 10.20 s and retrained at 10.30 s   serious   PPS keeps being measured while only the link     test link_loss_relock
        with PPS healthy. Waiting for a pulse resumes             is down, so relock needs no pulse.
        at 11.00 s, 78,000 symbols late.
@@ -69,7 +69,7 @@ T1     Late heads dropped only when the lookahead      serious   Late drops no l
        frames of flows 1 to 30 sit ahead of flow 31's            late flow in round-robin order. A tag more
        F, which waits past 128 symbols until its tag             than 80 ahead of its entry's counts as late.
        reads as on time and is sent in the window of
-       S + 256. H2 behind a late H1 misses its window.
+       S + 256. H2 behind late H1 misses its window.
 T2     Every late frame in a flow costs about 32       serious   The head path tests each newly reported head     test t2_late_latency
        cycles. An on-time F behind six late 64-byte              and drops a late one 3 to 5 cycles later, so
        frames, one every 10 cycles, leaves 208 to 215            late frames arriving at the link rate are gone
@@ -85,10 +85,12 @@ T4     Hold and tx_port_reset are read at m - 10 in    minor     A grant needs n
        rising in m + 1 or m + 2 lets a grant through,            the last cycle read unregistered. A frame
        counted as sent and as uncorrectable.                     granted before a reset rose and cut by it
                                                                  counts once in each of sent and uncorrectable.
-T5     "A window can open up to 32 cycles late" is up  minor     The bound is stated as flow number plus 18       test t5_window_flow31
-       to 49 for flow 31. Flow 31 with O = 0, C = 120            cycles, and the specification gives the host
-       and 64-byte frames sends in one boundary phase            the smallest usable window, C >= max(O, f +
-       of eight, flow 0 in all.                                  18) + G + W(L). The design is not changed.
+T5     "A window can open up to 32 cycles late" is up  minor     The bound is stated as flow number plus 19       test t5_window_flow31
+       to 49 for flow 31. Flow 31 with O = 0, C = 120            cycles (the entries now land a cycle later
+       and 64-byte frames sends in one boundary phase            behind each port's copy of the boundary
+       of eight, flow 0 in all.                                  strobe), and the specification gives the host
+                                                                 the smallest usable window, C >= max(O, f +
+                                                                 19) + G + W(L). The design is not changed.
 =====  ==============================================  ========  ===============================================  =============================
 
 Figures the review recomputed and found to hold: the PLL settings, the exact 3 to
@@ -97,5 +99,6 @@ frames in 10.3 cycles), the latency path against 187 cycles, the selector's
 decision rate against the 63 cycles a minimum frame takes on a port, the bank pin
 counts, the A/B pairs of banks 2 and 3, a PCLK pin for every RXC, and the resource
 totals of the estimate. Not worked through: per-unit resource estimates, SPI MISO
-timing at 12.5 MHz (since worked out in the interface document) and uplink FIFO
-sizing under bursts aligned across all eight radio units.
+timing at 12.5 MHz and the uplink FIFO sizing under bursts aligned across all
+eight radio units (both since worked out, in the interface document and in the
+specification's Uplink sizing).
