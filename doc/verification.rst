@@ -14,7 +14,7 @@ Part                        File                     What it does
 ==========================  =======================  ===========================================
 Harness                     tb/tb_top.sv             fh_top, the 25 MHz reference, the models
                                                      below, the test selected by +TEST=<name>
-ECP5 primitives             sim/ecp5/*.sv            behavioural PLL, edge clock, DDR and delay
+ECP5 primitives             sim/ecp5/\*.sv           behavioural PLL, edge clock, DDR and delay
                                                      cells, with an eye window on IDDRX2F
 Baseband LVDS source        tb/bfm/lvds_source.sv    training blocks, frames, per-lane skew,
                                                      forwarded clock with a ppm offset
@@ -25,9 +25,9 @@ SPI host                    tb/bfm/spi_host.sv       register writes and reads a
 PPS source                  tb/bfm/pps_source.sv     pulses with a ppm offset, gaps on request
 Frame builder               tb/tb_frames.sv          Ethernet and eCPRI headers, FCS, bad FCS,
                                                      runts, giants, fragments
-Reference model             tb/model/*.sv            timebase, admission, queues, shaper rules,
+Reference model             tb/model/\*.sv           timebase, admission, queues, shaper rules,
                                                      counters, invariant checks
-Tests                       tb/tests/*.sv            one task per test
+Tests                       tb/tests/\*.sv           one task per test
 ==========================  =======================  ===========================================
 
 Time base of the checks
