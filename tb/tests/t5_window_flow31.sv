@@ -60,9 +60,9 @@
           continue;
         end
 
-        // Eligibility: flow f's entry is written in cycle B + f + 1, a scan sees
-        // it from mask-stage cycle B + f + 11, and m + G + W(L) <= close.
-        first_mask = next_mask_cycle(boundary_cycle + entry.flow + 11);
+        // Eligibility: flow f's entry is written in cycle B + f + 2, a scan sees
+        // it from mask-stage cycle B + f + 12, and m + G + W(L) <= close.
+        first_mask = next_mask_cycle(boundary_cycle + entry.flow + 12);
         if (first_mask < next_mask_cycle(boundary_cycle + OPEN)) first_mask = next_mask_cycle(boundary_cycle + OPEN);
         fits = first_mask + 24 + 54 <= boundary_cycle + CLOSE;
         was_sent = find_egress(entry.port, entry.bytes) >= 0;
