@@ -4,9 +4,17 @@
   localparam realtime SPI_LAST_EDGE_PS = 4440.0e3;
 
   longint host_strobe_cycle[int];
+  longint port_strobe_cycle[int];
 
+  // A port's flow registers see the write through the port's own copy of the
+  // bus, one cycle after host_spi's strobe, and that copy is what the shaper's
+  // rules count.
   always @(posedge core_clk)
-    if (cycle_zero_known && dut.cfg_write) host_strobe_cycle[int'(dut.cfg_address)] = now_cycle();
+    if (cycle_zero_known) begin
+      if (dut.cfg_write) host_strobe_cycle[int'(dut.cfg_address)] = now_cycle();
+      for (int p = 0; p < 8; p++)
+        if (dut.port_cfg_write[p]) port_strobe_cycle[int'(dut.port_cfg_address[16*p +: 16])] = now_cycle();
+    end
 
   function automatic longint next_mask_cycle(longint cycle);
     return ((cycle + 7) / 8) * 8;
@@ -17,7 +25,9 @@
   // The strobe is watched, and the cycle it came in is returned (-1 if none).
   task automatic write_register_at(int address, logic [31:0] value, longint effect, output longint landed);
     logic [31:0] data[$];
-    realtime start = cycle_zero_time + (real'(effect) - 3.5) * CORE_PERIOD_PS - SPI_LAST_EDGE_PS;
+    bit      port_register = address >= 'h1000 && address < 'h2000;
+    longint  host_effect = port_register ? effect - 1 : effect;
+    realtime start = cycle_zero_time + (real'(host_effect) - 3.5) * CORE_PERIOD_PS - SPI_LAST_EDGE_PS;
 
     landed = -1;
     data.push_back(value);
@@ -31,8 +41,10 @@
       return;
     end
     host_strobe_cycle.delete(address);
+    port_strobe_cycle.delete(address);
     u_spi.write_burst(16'(address), data);
-    if (host_strobe_cycle.exists(address)) landed = host_strobe_cycle[address];
+    if (port_register && port_strobe_cycle.exists(address)) landed = port_strobe_cycle[address];
+    else if (!port_register && host_strobe_cycle.exists(address)) landed = host_strobe_cycle[address];
     else fail($sformatf("write to 0x%04h for cycle %0d gave no strobe", address, effect));
   endtask
 
