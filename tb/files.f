@@ -1,5 +1,6 @@
 +incdir+tb
 tb/model/ref_model_pkg.sv
+tb/model/uplink_model_pkg.sv
 tb/bfm/tb_env_pkg.sv
 tb/tb_frames.sv
 tb/bfm/lvds_source.sv

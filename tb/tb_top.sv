@@ -7,6 +7,7 @@ module tb_top;
   import tb_frames::*;
 
   localparam int PPS_PERIOD_TS = 15360;
+  localparam int TRAINING_CYCLES = 1500;
 
   // parser decision codes on trace_decision_result
   localparam int PARSER_ADMITTED      = 0;
@@ -49,7 +50,8 @@ module tb_top;
   pullup (mdio);
 
   fh_top #(
-    .PPS_PERIOD_TS(PPS_PERIOD_TS)
+    .PPS_PERIOD_TS  (PPS_PERIOD_TS),
+    .TRAINING_CYCLES(TRAINING_CYCLES)
   ) dut (
     .ref_clk_25    (ref_clk_25),
     .pps_in        (pps_in),
@@ -87,7 +89,9 @@ module tb_top;
     .data_out (lvds_in_data)
   );
 
-  lvds_sink u_lvds_sink (
+  lvds_sink #(
+    .TRAINING_CYCLES(TRAINING_CYCLES)
+  ) u_lvds_sink (
     .clk_in  (lvds_out_clk),
     .frame_in(lvds_out_frame),
     .data_in (lvds_out_data)
@@ -519,6 +523,8 @@ module tb_top;
         end
       end
     end
+
+    read_receive_counters();
   endtask
 
   // tests
@@ -545,6 +551,14 @@ module tb_top;
   `include "tests/s2_stored_length.sv"
   `include "tests/s3_frame_lane_skew.sv"
   `include "tests/latency.sv"
+  `include "tests/rx_common.sv"
+  `include "tests/rx_uplink_basic.sv"
+  `include "tests/rx_errors.sv"
+  `include "tests/rx_clock_stop.sv"
+  `include "tests/r6_three_ports.sv"
+  `include "tests/r6_eight_ports.sv"
+  `include "tests/rx_uplink_resets.sv"
+  `include "tests/drift_rx.sv"
 
   // One initial block per test, so that each test's code is its own
   // coroutine and the generated C++ compiles in parallel.
@@ -580,7 +594,14 @@ module tb_top;
                         "scoreboard_selfcheck",
                         "s2_stored_length",
                         "s3_frame_lane_skew",
-                        "latency"};
+                        "latency",
+                        "rx_uplink_basic",
+                        "rx_errors",
+                        "rx_clock_stop",
+                        "r6_three_ports",
+                        "r6_eight_ports",
+                        "rx_uplink_resets",
+                        "drift_rx"};
     foreach (names[i]) if (names[i] == name) return 1;
     return 0;
   endfunction
@@ -610,6 +631,13 @@ module tb_top;
   initial if (selected("s2_stored_length")) begin test_s2_stored_length(); test_done = 1; end
   initial if (selected("s3_frame_lane_skew")) begin test_s3_frame_lane_skew(); test_done = 1; end
   initial if (selected("latency")) begin test_latency(); test_done = 1; end
+  initial if (selected("rx_uplink_basic")) begin test_rx_uplink_basic(); test_done = 1; end
+  initial if (selected("rx_errors")) begin test_rx_errors(); test_done = 1; end
+  initial if (selected("rx_clock_stop")) begin test_rx_clock_stop(); test_done = 1; end
+  initial if (selected("r6_three_ports")) begin test_r6_three_ports(); test_done = 1; end
+  initial if (selected("r6_eight_ports")) begin test_r6_eight_ports(); test_done = 1; end
+  initial if (selected("rx_uplink_resets")) begin test_rx_uplink_resets(); test_done = 1; end
+  initial if (selected("drift_rx")) begin test_drift_rx(); test_done = 1; end
 
   // Every classified frame of a flow is counted exactly once, as sent or as
   // one of the seven drop kinds.

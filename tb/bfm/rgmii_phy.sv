@@ -11,22 +11,108 @@ module rgmii_phy #(
   output logic [3:0] rxd
 );
   import tb_env_pkg::*;
+  import uplink_model_pkg::*;
 
   // The PHY delays TXC by 2 ns internally, so both nibbles are sampled in the
   // middle of their half period.
   localparam realtime SAMPLE_DELAY_PS = 2000.0;
   localparam realtime BYTE_PS         = 8000.0;
+  localparam realtime CLOCK_DELAY_PS  = 2000.0;
 
   real     rx_ppm;
   bit      verbose;
   int      min_gap_bytes;
 
-  // receive side: clock only, idle lines
+  // receive side
+  realtime rx_half_period;
+  realtime rx_anchor;
+  longint  rx_edge;
+  rx_job   rx_jobs[$];
+  bit      rx_busy;
+  int      rx_frames_sent;
+  bit      rx_clock_running = 1;
+
+  function automatic void send(rx_job job);
+    rx_jobs.push_back(job);
+  endfunction
+
+  task automatic wait_idle();
+    while (rx_jobs.size() != 0 || rx_busy) #(100000);
+  endtask
+
+  function automatic realtime rx_edge_time(longint index);
+    return rx_anchor + real'(index) * rx_half_period;
+  endfunction
+
+  function automatic realtime next_byte_time();
+    return rx_edge_time(rx_edge + 1);
+  endfunction
+
+  // With its 2 ns clock delay the PHY changes RXD and RX_CTL 2 ns ahead of each
+  // RXC edge, half way between two edges.
+  task automatic drive_byte(bit valid, bit error, logic [7:0] value, output realtime rise);
+    realtime fall;
+    rise = rx_edge_time(rx_edge + 1);
+    fall = rx_edge_time(rx_edge + 2);
+    #(rise - CLOCK_DELAY_PS - $realtime);
+    rx_ctl = valid;
+    rxd = value[3:0];
+    #(rise - $realtime);
+    rxc = 1;
+    #(fall - CLOCK_DELAY_PS - $realtime);
+    rx_ctl = valid ^ error;
+    rxd = value[7:4];
+    #(fall - $realtime);
+    rxc = 0;
+    rx_edge += 2;
+  endtask
+
+  task automatic receive_frame(rx_job job);
+    rx_line      line = new();
+    byte unsigned bytes[$];
+    realtime     rise;
+
+    if (job.false_carrier > 0) begin
+      for (int i = 0; i < job.false_carrier; i++) drive_byte(0, 1, 8'h0E, rise);
+      return;
+    end
+
+    for (int i = 0; i < job.preamble; i++) bytes.push_back(8'h55);
+    if (job.sfd) bytes.push_back(8'hD5);
+    foreach (job.frame[i]) bytes.push_back(job.frame[i]);
+
+    line.port = PORT;
+    line.number = rx_frames_sent++;
+    foreach (bytes[i]) begin
+      bit error = (i == job.error_at);
+      if (i == job.stop_after) begin
+        // RX_DV stays high while the clock is stopped, and the frame ends
+        // when it runs again.
+        realtime stop_time = $realtime;
+        line.clock_stopped = 1;
+        rx_clock_running = 0;
+        #(job.stop_ps);
+        rx_clock_running = 1;
+        rx_anchor += job.stop_ps;
+        line.restart_time = $realtime;
+        if (receive_model != null) receive_model.clock_stop(PORT, stop_time, line.restart_time);
+        break;
+      end
+      drive_byte(1, error, bytes[i], rise);
+      line.bytes.push_back(bytes[i]);
+      line.rx_error.push_back(error);
+      line.byte_time.push_back(rise);
+      line.end_time = rise + 2.0 * rx_half_period;
+    end
+    if (verbose)
+      note($sformatf("port %0d: frame %0d of %0d line bytes on RXD%s", PORT, line.number, line.bytes.size(),
+                     line.clock_stopped ? ", clock stopped" : ""));
+    if (receive_model != null) receive_model.rx_frame(line);
+  endtask
+
   initial begin
-    realtime half_period;
-    realtime start;
-    real     spread;
-    longint  edge_index;
+    real    spread;
+    int     idle_bytes;
 
     verbose = $test$plusargs("PHY_VERBOSE");
     min_gap_bytes = 12;
@@ -36,18 +122,25 @@ module rgmii_phy #(
     spread = 0.0;
     if ($value$plusargs("PHY_PPM_SPREAD=%f", spread)) ;
     rx_ppm = rx_ppm + spread * real'(PORT);
-    half_period = 4000.0 / (1.0 + rx_ppm * 1.0e-6);
+    rx_half_period = 4000.0 / (1.0 + rx_ppm * 1.0e-6);
 
     rxc = 0;
     rx_ctl = 0;
     rxd = '0;
-    start = 1000.0 + 1000.0 * real'(PORT);
-    #(start);
-    edge_index = 0;
+    rx_anchor = 1000.0 + 1000.0 * real'(PORT);
+    rx_edge = 0;
+    idle_bytes = 0;
     forever begin
-      edge_index++;
-      #(start + real'(edge_index) * half_period - $realtime);
-      rxc = ~rxc;
+      if (rx_jobs.size() > 0 && idle_bytes >= rx_jobs[0].gap && next_byte_time() >= rx_jobs[0].start_time) begin
+        rx_busy = 1;
+        receive_frame(rx_jobs.pop_front());
+        rx_busy = 0;
+        idle_bytes = 0;
+      end else begin
+        realtime rise;
+        drive_byte(0, 0, 8'h00, rise);
+        idle_bytes++;
+      end
     end
   end
 

@@ -66,6 +66,9 @@ module spi_host (
       if (model != null && cycle_zero_known)
         model.host_write(32'(address + 16'(word)), data[word],
                          longint'($ceil(to_cycle(rise_time))) + WRITE_EFFECT_CYCLES);
+      if (receive_model != null)
+        receive_model.host_write(32'(address + 16'(word)), data[word],
+                                 rise_time + real'(WRITE_EFFECT_CYCLES + 1) * CORE_PERIOD_PS);
     end
     release_bus();
   endtask
@@ -82,6 +85,9 @@ module spi_host (
       if (word < data.size() - 1 && model != null && cycle_zero_known)
         model.host_write(32'(address + 16'(word)), data[word],
                          longint'($ceil(to_cycle(rise_time))) + WRITE_EFFECT_CYCLES);
+      if (word < data.size() - 1 && receive_model != null)
+        receive_model.host_write(32'(address + 16'(word)), data[word],
+                                 rise_time + real'(WRITE_EFFECT_CYCLES + 1) * CORE_PERIOD_PS);
     end
     release_bus();
   endtask

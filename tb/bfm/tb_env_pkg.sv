@@ -2,10 +2,12 @@
 `timescale 1ps/1ps
 package tb_env_pkg;
   import ref_model_pkg::*;
+  import uplink_model_pkg::*;
 
   localparam realtime CORE_PERIOD_PS = 1.0e6 / 93.75;
 
-  ref_model model;
+  ref_model    model;
+  uplink_model receive_model;
 
   // core-cycle time
   realtime cycle_zero_time;
@@ -45,6 +47,20 @@ package tb_env_pkg;
       foreach (pulse[i]) bytes.push_back(pulse[i]);
       lengths.push_back(pulse.size());
     endfunction
+  endclass
+
+  // One frame for a PHY to send on its receive pins. The line is the preamble,
+  // the SFD and the frame, and the faults are placed by line byte.
+  class rx_job;
+    byte unsigned frame[$];
+    int           preamble = 7;
+    bit           sfd = 1;
+    int           error_at = -1;
+    int           stop_after = -1;
+    realtime      stop_ps = 3.0e6;
+    int           gap = 12;
+    realtime      start_time = -1;
+    int           false_carrier;
   endclass
 
   // one SPI transaction, queued for the host model
