@@ -19,14 +19,17 @@ ECP5 primitives             sim/ecp5/*.sv            behavioural PLL, edge clock
 Baseband LVDS source        tb/bfm/lvds_source.sv    training blocks, frames, per-lane skew,
                                                      forwarded clock with a ppm offset
 RGMII PHYs (x8)             tb/bfm/rgmii_phy.sv      capture of every transmitted frame with its
-                                                     pin times, receive clock with a ppm offset
-Uplink monitor              tb/bfm/lvds_sink.sv      checks the uplink training pattern
+                                                     pin times, receive frames on a clock with a
+                                                     ppm offset, with their faults
+Uplink monitor              tb/bfm/lvds_sink.sv      decodes frames and training blocks from the
+                                                     uplink pins and checks the link format
 SPI host                    tb/bfm/spi_host.sv       register writes and reads at 12.5 MHz
 PPS source                  tb/bfm/pps_source.sv     pulses with a ppm offset, gaps on request
 Frame builder               tb/tb_frames.sv          Ethernet and eCPRI headers, FCS, bad FCS,
                                                      runts, giants, fragments
 Reference model             tb/model/*.sv            timebase, admission, queues, shaper rules,
-                                                     counters, invariant checks
+                                                     counters, invariant checks; receive MACs,
+                                                     receive FIFOs, merge and receive counters
 Tests                       tb/tests/*.sv            one task per test
 ==========================  =======================  ===========================================
 
@@ -73,6 +76,122 @@ The model computes its own timebase, admission decisions and flow queues. Where
 the rule depends on the exact cycle of a decision, the model takes that cycle from
 the design's trace and recomputes the decision itself, so the decision is checked
 and not copied.
+
+Receive path and uplink
+-----------------------
+
+Each PHY model sends its queue of receive frames on RXC, RX_CTL and RXD, with
+the data changed 2 ns ahead of each RXC edge, as a PHY with its own clock delay
+does. A queued frame gives its bytes from the destination address to the FCS and
+the faults to apply: the preamble length, no SFD, RX_ER on one line byte, RXC
+stopped after a given byte, and RX_ER with RX_DV low (false carrier). The PHY
+reports what it put on the pins, byte by byte with its time, to the receive model
+(tb/model/uplink_model_pkg.sv). The uplink monitor samples both edges of the
+forwarded clock, finds the word boundary from the first whole training block, and
+then decodes every word as part of a block or a frame. It fails a test on any
+break of the link format it can see:
+
+* a word that starts neither a frame nor a block, a bad block, or a frame whose
+  last word is not frame bytes followed by gap bytes (flag low, 0x00);
+* a frame longer than 1,518 bytes;
+* a frame that starts more than 512 words after the start of the last block;
+* a frame inside the first TRAINING_CYCLES up_clk cycles after the up_clk reset
+  ends (the harness watches u_clock_reset.up_rst, and the testbench sets
+  TRAINING_CYCLES to 1,500).
+
+A frame that stops when the up_clk reset begins is reported as cut.
+
+At the end of every test the harness waits until the PHYs have sent everything
+and the uplink has carried no frame for 30 us. The model then decides every
+receive frame, and the harness reads the 64 receive counters (0x0040 to 0x007F)
+in one SPI burst and compares each with the model's count. A test with no receive
+traffic expects them all at zero. The model works in this order:
+
+1. The MAC rules of the specification give each frame its kind (error, runt,
+   giant, bad FCS or good) from the bytes on the pins.
+2. A frame being received when its port's rx_clk reset or the up_clk reset
+   begins, or started during an up_clk reset, is a reset drop. A frame sent
+   entirely while its port's rx_clk domain is held is seen by no MAC and counted
+   nowhere. A frame cut by its stopped RXC is a reset drop, and each stop of more
+   than 1 us is one clock loss.
+3. Each uplink frame is matched by its bytes to the earliest unmatched good frame
+   of one port, so frames leave each port in order. An uplink frame that matches
+   none, or repeats one, is an error.
+4. The receive FIFO of each port is rebuilt from the receive pin times and the
+   uplink word times, and each good frame either fits or overflows.
+5. Every frame predicted to be forwarded must have been matched whole, and no
+   other frame may be. The frame in progress on the uplink when the up_clk
+   reset begins must be cut, and only that one.
+6. At each decision of the merge after training, the uplink must hold the frame
+   of the first port after the last one served whose frame was surely whole,
+   or a block when none was. Decisions within the timing bounds below are left
+   open and counted.
+
+The model's timing bounds cover what the pins do not show. A prediction that
+depends on where inside a bound an event fell is an error that asks for more
+margin in the stimulus, never a pass.
+
+===================================================  ======================
+Bound                                                Range
+===================================================  ======================
+Uplink word read as the MAC sees it, against the     -100 to +300 ns
+last byte of the word written on the receive pins
+Words the read side holds ahead of the merge         0 to 8
+FIFO size at which a word finds it full              1,023 or 1,024 words
+Last frame byte on the pins to frame whole at the    20 to 400 ns
+merge
+Merge decision to the first word on the pins         0 to 150 ns
+Reset register write to the rx_clk reset, at either  -50 to +150 ns
+edge; up_rst to the receive side's view of it
+Receive clock stop counted as a loss                 over 1 us, none under
+                                                     0.5 us
+Frame start after a released reset                   200 ns of margin
+===================================================  ======================
+
+The eight-word read-ahead comes from the read side showing the first word of a
+waiting frame at once. The specification does not give its depth.
+
+``+UPLINK_BAD_INPUT=byte`` flips a byte of the first good frame before the
+uplink frames are matched, and ``+UPLINK_BAD_INPUT=count`` adds one to the
+predicted forwarded count of port 0. Either must make every receive test fail.
+``+UPLINK_MODEL_VERBOSE`` prints each FIFO decision with the room left at read
+delays from -100 to +400 ns.
+
+Receive tests
+~~~~~~~~~~~~~
+
+================  ================================================================
+Test              Stimulus and checks
+================  ================================================================
+rx_uplink_basic   twelve good frames of 64 to 1,518 bytes on each port, with short
+                  preambles on some, the ports from -80 to +81 ppm at 30% of line
+                  rate; all forwarded
+rx_errors         bad FCS, runts, giants, RX_ER in the preamble, in mid-frame and
+                  on the last byte, no SFD, a broken preamble, precedence between
+                  the kinds, and false carrier; each counted as its kind, none
+                  forwarded, the good frames between them forwarded
+rx_clock_stop     port 3's RXC stopped for 10 us, 700 bytes into a maximum frame,
+                  while the other ports send; STATUS shows the clock absent and
+                  present again, one clock loss and one reset drop, and the port's
+                  later frames forwarded
+r6_three_ports    ten aligned maximum frames back to back on ports 0, 3 and 6;
+                  none lost, uplink load 62%
+r6_eight_ports    three aligned maximum frames on every port, none lost, then
+                  fourteen at 96% of line rate, each drop predicted
+rx_uplink_resets  an rx_clk reset of port 2 while its next frame arrives and a
+                  whole frame waits, with a frame sent while it is held; an
+                  up_clk reset while the merge sends and every port receives, and
+                  short frames started during it; what is forwarded, cut, refused
+                  and counted, and the order after training
+drift_rx          fifty frames of 64 to 1,000 bytes on each port with the PHYs at
+                  +60 to -59 ppm, together with the ingress traffic of drift
+================  ================================================================
+
+Not covered: a frame whose RX_DV rises in the first rx_clk cycle after a reset
+ends (the receive frames keep 200 ns from every reset edge), a preamble longer
+than seven bytes, a frame that is not good around an up_clk reset (the MAC rules
+do not order a refusal against the kinds), and overflows at the full line rate
+of all eight ports, whose decisions drift across the read delay.
 
 Hold and clock crossings
 ------------------------

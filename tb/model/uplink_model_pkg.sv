@@ -81,6 +81,9 @@ package uplink_model_pkg;
     // cycles, the specification) and the merge and serializer pipeline.
     localparam realtime READ_SEEN_EARLY = -100.0e3;
     localparam realtime READ_SEEN_LATE  = 300.0e3;
+    // The read side shows the first word of a waiting frame at once, so it reads
+    // ahead of the merge. We allow it up to eight words.
+    localparam int READ_AHEAD_WORDS     = 8;
     // from the last frame byte on the receive pins to the frame shown whole to the
     // merge, and from the merge's decision to its first word on the uplink pins
     localparam realtime WHOLE_EARLY     = 20.0e3;
@@ -288,7 +291,7 @@ package uplink_model_pkg;
           return RX_UNSEEN;
         end
       end
-      why = $sformatf("starts or ends spanned the timing uncertainty of the %s (%0.3f to %0.3f us)",
+      why = $sformatf("starts or ends within the timing uncertainty of the %s (%0.3f to %0.3f us)",
                       window.what, window.assert_early / 1.0e6, window.release_late / 1.0e6);
       return RX_UNDECIDED;
     endfunction
@@ -426,6 +429,7 @@ package uplink_model_pkg;
         int words;
         bit full_sure = 0;
         bit full_maybe = 0;
+        int deepest = -100000;
         real slack = 1.0e9;
         if (line.port != port || line.kind != RX_GOOD) continue;
 
@@ -438,15 +442,14 @@ package uplink_model_pkg;
         for (int w = 0; w < words; w++) begin
           int last_byte = line.first + ((4 * w + 3 < line.length) ? 4 * w + 3 : line.length - 1);
           realtime t = line.byte_time[last_byte];
-          int low = words_in_use(kept, w, t + READ_SEEN_LATE);
+          int low = words_in_use(kept, w, t + READ_SEEN_LATE) - READ_AHEAD_WORDS;
           int high = words_in_use(kept, w, t + READ_SEEN_EARLY);
-          if (low >= FIFO_WORDS_HIGH) begin
-            full_sure = 1;
-            break;
-          end
+          if (low - FIFO_WORDS_HIGH > deepest) deepest = low - FIFO_WORDS_HIGH;
           if (high >= FIFO_WORDS_LOW) full_maybe = 1;
-          if (real'(FIFO_WORDS_LOW - high) < slack) slack = real'(FIFO_WORDS_LOW - high);
+          if (real'(FIFO_WORDS_LOW - 1 - high) < slack) slack = real'(FIFO_WORDS_LOW - 1 - high);
         end
+        full_sure = (deepest >= 0);
+        if (full_sure) slack = real'(deepest);
 
         if (verbose) begin
           string reads = "";
@@ -470,19 +473,24 @@ package uplink_model_pkg;
                                             line_name(line), line.byte_time[0] / 1.0e6, line.end_time / 1.0e6,
                                             full_sure, full_maybe, slack, room, reads));
         end
+        // An undecided frame is an error. The FIFO then goes on as the uplink
+        // shows it, so that the frames after it are still predicted.
         if (full_sure) begin
           line.kind = RX_OVERFLOW;
           line.why = "the FIFO was full";
         end else if (full_maybe) begin
           line.kind = RX_UNDECIDED;
-          line.why = "the FIFO came spanned the read delay of full";
-          report_error(line.byte_time[0], {line_name(line), " found the FIFO full or nearly full spanned the ",
+          line.why = "the FIFO came within the read delay of full";
+          report_error(line.byte_time[0], {line_name(line), " found the FIFO full or nearly full within the ",
                                            "timing uncertainty of the read pointer, so the stimulus needs more margin"});
+          if (line.sent != null) kept.push_back(line);
         end else begin
           line.kind = RX_FORWARDED;
+          kept.push_back(line);
+        end
+        if (!full_maybe || full_sure) begin
           line.margin_words = slack;
           if (slack < smallest_margin) smallest_margin = slack;
-          kept.push_back(line);
         end
       end
     endfunction
@@ -536,7 +544,7 @@ package uplink_model_pkg;
         else if (!item.cut && spanned)
           report_error(first, $sformatf("uplink frame %0d went on through an up_clk reset", k));
         else if (!item.cut && near_edge)
-          report_error(first, $sformatf("uplink frame %0d ends spanned the timing uncertainty of an up_clk reset, so the stimulus needs more margin", k));
+          report_error(first, $sformatf("uplink frame %0d ends within the timing uncertainty of an up_clk reset, so the stimulus needs more margin", k));
       end
     endfunction
 
@@ -730,7 +738,7 @@ package uplink_model_pkg;
     function void summary();
       int kinds[11];
       foreach (lines[i]) kinds[lines[i].kind]++;
-      $display("UPLINK MODEL SUMMARY: %0d frames received, %0d forwarded, %0d error, %0d runt, %0d giant, %0d bad FCS, %0d overflow, %0d reset, %0d unseen, %0d undecided; %0d uplink items, %0d frames matched, %0d order checks, %0d open, smallest FIFO margin %0.0f words, %0d errors",
+      $display("UPLINK MODEL SUMMARY: %0d frames received, %0d forwarded, %0d error, %0d runt, %0d giant, %0d bad FCS, %0d overflow, %0d reset, %0d unseen, %0d undecided; %0d uplink items, %0d frames matched, %0d order checks, %0d open, smallest FIFO decision margin %0.0f words, %0d errors",
                lines.size(), kinds[RX_FORWARDED], kinds[RX_ERROR], kinds[RX_RUNT], kinds[RX_GIANT],
                kinds[RX_BAD_FCS], kinds[RX_OVERFLOW], kinds[RX_RESET], kinds[RX_UNSEEN], kinds[RX_UNDECIDED],
                items.size(), frames_matched, order_checks, ambiguous, smallest_margin, errors);

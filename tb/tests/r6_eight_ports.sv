@@ -4,6 +4,7 @@
   task automatic test_r6_eight_ports();
     localparam int BURST = 3;
     localparam int SUSTAINED = 14;
+    localparam int GAP = 66;
     realtime start_time;
     int      first[NUM_PORTS];
     int      dropped = 0;
@@ -17,9 +18,17 @@
     for (int p = 0; p < NUM_PORTS; p++) void'(rx_train(p, BURST, 1518, start_time));
     wait_receive_drained();
 
-    // Sustained, each port forwards one frame a round and drops the rest.
+    // Sustained at 96% of the line rate. With 66-byte gaps each port sends eight
+    // frames in the time of five rounds of the merge (eight frames and four
+    // blocks each), so every port forwards five of them and drops three. The
+    // arrivals then keep their place in the round, and each frame fits or
+    // overflows by tens of words. At the full line rate the place drifts, and
+    // some frames come within the read delay of full.
     start_time = $realtime + 2.0e6;
-    for (int p = 0; p < NUM_PORTS; p++) first[p] = rx_train(p, SUSTAINED, 1518, start_time);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      first[p] = rx_send(p, rx_good(p, 1518, 12, start_time));
+      for (int i = 1; i < SUSTAINED; i++) void'(rx_send(p, rx_good(p, 1518, GAP)));
+    end
 
     receive_finish();
     for (int p = 0; p < NUM_PORTS; p++) begin

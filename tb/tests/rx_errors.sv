@@ -62,6 +62,7 @@
     bad.push_back(rx_send(4, job)); bad_port.push_back(4); bad_kind.push_back(RX_ERROR);
     job = rx_good(4, 200);
     job.preamble = 3;
+    job.sfd = 0;
     job.frame.push_front(8'hD5);
     job.frame.push_front(8'h54);
     bad.push_back(rx_send(4, job)); bad_port.push_back(4); bad_kind.push_back(RX_ERROR);
