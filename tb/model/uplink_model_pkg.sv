@@ -380,12 +380,13 @@ package uplink_model_pkg;
                                                       k, line_name(lines[i])));
             found = 1;
           end
-        if (!found)
-          report_error(item.word_time[0],
-                       $sformatf("uplink frame %0d of %0d bytes%s (%02h %02h %02h %02h ...) matches no frame received",
-                                 k, item.bytes.size(), item.cut ? ", cut" : "",
-                                 item.bytes.size() > 0 ? item.bytes[0] : 0, item.bytes.size() > 1 ? item.bytes[1] : 0,
-                                 item.bytes.size() > 2 ? item.bytes[2] : 0, item.bytes.size() > 3 ? item.bytes[3] : 0));
+        if (!found) begin
+          string start = "";
+          for (int i = 0; i < 4 && i < item.bytes.size(); i++) start = {start, $sformatf(" %02h", item.bytes[i])};
+          report_error(item.word_time[0], $sformatf("uplink frame %0d of %0d bytes%s (%s ...) matches no frame received",
+                                                    k, item.bytes.size(), item.cut ? string'(", cut") : string'(""),
+                                                    start.substr(1, start.len() - 1)));
+        end
       end
     endfunction
 
