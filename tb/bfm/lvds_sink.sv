@@ -22,7 +22,6 @@ module lvds_sink #(
   int      good_blocks;
   int      lock_count;
   int      frames_seen;
-  int      cut_frames;
   realtime last_edge_time;
 
   // up_clk domain reset, from the harness
@@ -68,7 +67,6 @@ module lvds_sink #(
   function automatic void report_frame(bit cut);
     item.cut = cut;
     frames_seen++;
-    if (cut) cut_frames++;
     if (receive_model != null) receive_model.uplink_seen(item);
     item = null;
   endfunction

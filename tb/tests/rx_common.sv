@@ -2,7 +2,6 @@
 
   localparam int      RX_COUNTERS   = 64;
   localparam realtime RX_BYTE_PS    = 8000.0;
-  localparam realtime UP_CYCLE_PS   = 1.0e6 / 150.0;
   localparam realtime RX_QUIET_PS   = 30.0e6;
 
   localparam int RX_FORWARDED  = uplink_model_pkg::RX_FORWARDED;
