@@ -260,5 +260,9 @@ Receive counter read while an event of it is    Returns the value before or afte
 being applied                                   (order free). The event is never lost.
 Host write of O or C out of range while the     The rewrite uses the old or the new value
 rollover engine reads the flow                  (order free). The check applies to what it uses.
-SPI access during power-on reset                Ignored. MISO stays high impedance.
+SPI access during power-on reset                A transaction with a bit sampled during the
+                                                reset is ignored whole, and MISO stays high
+                                                impedance. One whose first bit is sampled in
+                                                the first core cycle after the reset is served,
+                                                even if spi_cs_n fell during the reset.
 ==============================================  ===============================================

@@ -71,7 +71,7 @@ module host_spi
 
   // pin synchronizers
   // These flops are not reset, so that chip select is already known in the first
-  // cycle after core_rst and a transaction begun during reset is ignored whole.
+  // cycle after core_rst.
   logic sck_sync;
   logic cs_n_sync;
   logic mosi_sync;
@@ -96,6 +96,18 @@ module host_spi
     bit_strobe <= sck_sync && !sck_last && !cs_n_sync;
     bit_value  <= mosi_last;
     deselected <= cs_n_sync;
+  end
+
+  // A transaction with a bit seen during reset is ignored whole. One whose first
+  // bit comes in the first cycle after reset is served, even if chip select fell
+  // during reset.
+  logic reset_bit;
+
+  initial reset_bit = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (deselected)                 reset_bit <= 1'b0;
+    else if (core_rst && bit_strobe) reset_bit <= 1'b1;
   end
 
   // global counter addresses, as {hit, index}
@@ -132,7 +144,7 @@ module host_spi
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      phase        <= PHASE_IGNORE;
+      phase        <= PHASE_COMMAND;
       bits_left    <= 5'd7;
       shift_in     <= '0;
       address      <= '0;
@@ -157,6 +169,8 @@ module host_spi
         phase        <= PHASE_COMMAND;
         bits_left    <= 5'd7;
         spi_miso_out <= 1'b0;
+      end else if (reset_bit) begin
+        phase        <= PHASE_IGNORE;
       end else if (bit_strobe) begin
         shift_in  <= word_in[30:0];
         bits_left <= bits_left - 5'd1;
