@@ -496,9 +496,22 @@ package ref_model_pkg;
         version.tag        = tag;
         version.open_time  = strobe + open_offset[g];
         version.close_time = strobe + close_offset[g];
+        // out of range: closed as it opens
+        if (open_offset[g] >= open_limit(mu) || close_offset[g] <= open_offset[g] ||
+            close_offset[g] > close_limit(mu))
+          version.close_time = version.open_time;
         entries[g][tag % 2].push_back(version);
         if (entries[g][tag % 2].size() > 4) void'(entries[g][tag % 2].pop_front());
       end
+    endfunction
+
+    // O_max and C_max of the specification, Windows
+    static function longint open_limit(int numerology);
+      return (longint'(2192 >> numerology) * 3125 * 4095) / (1024 * 4096);
+    endfunction
+
+    static function longint close_limit(int numerology);
+      return (longint'(4384 >> numerology) * 3125 * 4095) / (1024 * 4096);
     endfunction
 
     function void align_to_boundary(longint cycle, int symbol);
