@@ -523,6 +523,7 @@ module tb_top;
 
   // tests
   `include "tests/common_setup.sv"
+  `include "tests/reset_helpers.sv"
   `include "tests/smoke.sv"
   `include "tests/all_ports.sv"
   `include "tests/numerology0.sv"

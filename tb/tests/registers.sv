@@ -14,7 +14,7 @@
     logic [31:0] words[$];
     logic [31:0] expected[$];
     logic [31:0] masks[$];
-    int unmapped[$] = '{16'h000B, 16'h000F, 16'h0018, 16'h0030, 16'h0040, 16'h007F, 16'h0100,
+    int unmapped[$] = '{16'h000C, 16'h000F, 16'h0018, 16'h0030, 16'h0080, 16'h0100,
                         16'h1800, 16'h1FFF, 16'h3000, 16'h4800, 16'h8000, 16'hFFFF};
     int flows[3] = '{0, 37, 255};
 
@@ -88,6 +88,22 @@
     expect_register(ADDR_GLOBAL_COUNT, 0);
     write_register(ADDR_FLOW_COUNT + 256 * KIND_SENT + 3, 32'h0000_0005);
     expect_register(ADDR_FLOW_COUNT + 256 * KIND_SENT + 3, 0);
+
+    // receive counters and CONFIG_ERROR: zero after reset, writes ignored
+    expect_register(ADDR_CONFIG_ERROR, 0);
+    write_register(ADDR_CONFIG_ERROR, 32'hFFFF_FFFF);
+    expect_register(ADDR_CONFIG_ERROR, 0);
+    expected.delete();
+    masks.delete();
+    words.delete();
+    for (int i = 0; i < 64; i++) begin
+      expected.push_back((corrupt_expectation() && i == 63) ? 1 : 0);
+      masks.push_back(32'hFFFF_FFFF);
+      words.push_back(32'hA5A5_0000 + i);
+    end
+    expect_words(ADDR_RX_COUNT, expected, masks, "receive counters after reset");
+    spi_write_burst(ADDR_RX_COUNT, words);
+    expect_words(ADDR_RX_COUNT, expected, masks, "receive counters after a write");
 
     // flow configuration, one burst of all eight fields per flow
     foreach (flows[i]) begin
