@@ -546,6 +546,9 @@ module tb_top;
   `include "tests/s2_stored_length.sv"
   `include "tests/s3_frame_lane_skew.sv"
   `include "tests/latency.sv"
+  `include "tests/reset_core.sv"
+  `include "tests/first_access.sv"
+  `include "tests/config_range.sv"
 
   // One initial block per test, so that each test's code is its own
   // coroutine and the generated C++ compiles in parallel.
@@ -581,7 +584,15 @@ module tb_top;
                         "scoreboard_selfcheck",
                         "s2_stored_length",
                         "s3_frame_lane_skew",
-                        "latency"};
+                        "latency",
+                        "reset_core",
+                        "first_access_core",
+                        "first_access_rx",
+                        "first_access_tx",
+                        "first_access_up",
+                        "first_access_in",
+                        "config_range_mu3",
+                        "config_range_mu2"};
     foreach (names[i]) if (names[i] == name) return 1;
     return 0;
   endfunction
@@ -611,6 +622,14 @@ module tb_top;
   initial if (selected("s2_stored_length")) begin test_s2_stored_length(); test_done = 1; end
   initial if (selected("s3_frame_lane_skew")) begin test_s3_frame_lane_skew(); test_done = 1; end
   initial if (selected("latency")) begin test_latency(); test_done = 1; end
+  initial if (selected("reset_core")) begin test_reset_core(); test_done = 1; end
+  initial if (selected("first_access_core")) begin test_first_access_core(); test_done = 1; end
+  initial if (selected("first_access_rx")) begin test_first_access_rx(); test_done = 1; end
+  initial if (selected("first_access_tx")) begin test_first_access_tx(); test_done = 1; end
+  initial if (selected("first_access_up")) begin test_first_access_up(); test_done = 1; end
+  initial if (selected("first_access_in")) begin test_first_access_in(); test_done = 1; end
+  initial if (selected("config_range_mu3")) begin test_config_range(3); test_done = 1; end
+  initial if (selected("config_range_mu2")) begin test_config_range(2); test_done = 1; end
 
   // Every classified frame of a flow is counted exactly once, as sent or as
   // one of the seven drop kinds.
