@@ -73,3 +73,52 @@ The model computes its own timebase, admission decisions and flow queues. Where
 the rule depends on the exact cycle of a decision, the model takes that cycle from
 the design's trace and recomputes the decision itself, so the decision is checked
 and not copied.
+
+Reset tests
+-----------
+
+A reset of core_clk is the card's power-on reset, so the testbench makes it the
+way the board would: it forces LOCK of PLL A or PLL B low for a few microseconds
+while the PLL model keeps its clocks running. The cycle counter restarts with the
+reset, so the harness stops feeding the model while core_rst is held, then finds
+cycle zero again and starts a fresh model. Nothing the model knew before the reset
+can be true afterwards, and the old model must have no error at that point.
+
+The first-access tests take each release cycle from the design and aim the access
+at it, then check that it landed there. A miss fails the test.
+
+==================  ==============================================  ===============================================
+Test                Release taken from                              Landed when
+==================  ==============================================  ===============================================
+first_access_core   u_clock_reset.por_count, 16 cycles ahead, and   exactly three core_clk edges lie between the
+                    the fall of core_rst                            first SCK rise at the pin and the fall of
+                                                                    core_rst, and the SPI slave shows the bit in
+                                                                    the next cycle
+first_access_rx     the soft reset bit of the port, one core cycle  RX_DV at the MAC is low at the last edge with
+                    before rx_request falls, and rx_rst             rx_rst high and high at the first edge with it
+                                                                    low
+first_access_tx     tx_port_reset of the port, the shaper's input   the first grant carries the first mask-stage
+                                                                    cycle at or after ten cycles past the first
+                                                                    cycle with tx_port_reset low
+first_access_up     up_rst                                          the frames ended on the RX pins at least 2 us
+                                                                    before the up_clk reset was set
+first_access_in     in_rst of the ingress logic                     the LVDS source is still sending training
+                                                                    blocks 1 us after the first in_clk cycle
+==================  ==============================================  ===============================================
+
+The plusarg +AIM_SHIFT=1 moves each aim by one cycle (one RXC period for a
+receive port, one core cycle for SPI, training stopped before the in_clk release,
+frames sent after the up_clk reset has begun), and +CORRUPT_EXPECTATION spoils
+one expected value in the other tests. Each test fails with either.
+
+Receive frames are driven on the RX_CTL and RXD lines of one port's PHY model, in
+step with its RXC and 2 ns ahead of each edge. A force on the pins of tb_top did
+not take hold under Verilator, so the lines are written through the model's
+hierarchy, which leaves them idle otherwise. Uplink frames are taken from
+the pins as every flag run longer than four bit times, sampled like the uplink
+monitor does. Both stay in tb/tests/reset_helpers.sv until the pin models can
+drive and parse receive traffic themselves.
+
+The model writes an entry whose O and C are out of range (the specification,
+Configuration out of range) with its close equal to its open, so it predicts a late
+drop for every frame of such a flow.
