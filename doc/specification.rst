@@ -28,7 +28,7 @@ A frame passes these units in order:
    into 64-bit words and writes them into the clock-crossing FIFO.
 2. The parser (core_clk) reads the first four words of each frame, looks up the
    flow, and decides admission before the first word moves on.
-3. The words are SECDED encoded once, pass the three-level distribution tree and
+3. The words are SECDED encoded once, pass the four-level distribution tree and
    are written into the buffer of the frame's port.
 4. The port's queue manager stores the frame in 32-byte cells, counts its bytes,
    and at the end of the frame either commits it to its flow's queue or returns
@@ -256,7 +256,7 @@ Kind   Name            Counts
 
 The global counters (32 bits, wrapping) are: runts, giants, ingress overflows,
 unclassified frames, bad training blocks, link losses, PPS glitches, holdover
-entries, and per port corrected single errors and uncorrectable errors.
+entries, and per port corrected single errors and uncorrectable frames.
 
 Symbol timebase
 ---------------
@@ -380,13 +380,15 @@ target symbol whose window opens in the period just started:
 
     S = B + A (mod N_μ),  open = t_B + O,  close = t_B + C
 
-It writes one flow per cycle in each of the eight shapers at once, flow 0 first,
-so flow f's entry is written in cycle f + 1 after the boundary strobe and all 256
-entries within 32 cycles. The entry it overwrites belongs to target S - 2, whose
-window opened at boundary B - 2 and closed by boundary B. An entry is written in
-one cycle with its own tag, so a shaper never pairs a frame with the bounds of
-another symbol. A frame whose entry has not been written yet waits. A window can
-thus open up to 32 cycles late, never early.
+It writes one flow per cycle in each of the eight shapers at once, flow 0 first.
+Each port takes the boundary strobe through a register of its own, and the walk
+reads the flow's A, O and C one cycle ahead, so flow f's entry is written in cycle
+f + 2 after the boundary strobe and all 256 entries within 33 cycles. The entry it
+overwrites belongs to target S - 2, whose window opened at boundary B - 2 and
+closed by boundary B. An entry is written in one cycle with its own tag, so a
+shaper never pairs a frame with the bounds of another symbol. A frame whose entry
+has not been written yet waits. A window can thus open up to 33 cycles late, never
+early.
 
 Host writes of A, O and C take effect at the next rewrite of the flow's entry.
 The entry already written keeps its old bounds.
@@ -424,9 +426,10 @@ cycles fall at m = 8 + 8k, counted in core cycles from the release of core_rst.
 The scan for m runs in cycles m - 8 to m - 1 and sees the state as written by the
 end of cycle m - 10: window entries, heads, credits, masks, wire_free, hold and
 tx_port_reset. A write counts in the cycle of its input strobe (entry_write,
-entry_clear, head_valid, cfg_write), a refill of flow f in cycle b + f + 1 after
-the boundary strobe in cycle b, and the shaper's own grants and drops in their
-trace cycle. Each check uses now = m.
+entry_clear, head_valid, and cfg_write, which reaches the port one cycle after
+host_spi raises it), a refill of flow f in cycle b + f + 2 after the boundary
+strobe in cycle b, and the shaper's own grants and drops in their trace cycle.
+Each check uses now = m.
 
 With wire_free the first cycle in which the port's wire is free, G the grant
 latency and W(L) the wire time, flow f is eligible in cycle m when all of these
@@ -526,14 +529,14 @@ Step                                       Core cycles
 Lane alignment, packing, CDC FIFO          15
 CRC result and queue commit                10
 Head descriptor to the shaper              11
-Window entry written after the boundary    32 (worst case)
+Window entry written after the boundary    33 (worst case)
 Scan lag and mask-stage grid               18 (worst case)
 Mask stage to first preamble byte (G)      24
 Preamble and SFD                           6
-Total                                      116
+Total                                      117
 =========================================  ===============
 
-which leaves 71 cycles of margin. The testbench measures the latency on every
+which leaves 70 cycles of margin. The testbench measures the latency on every
 frame that meets the conditions and fails above 187.
 
 Port buffer and queues
@@ -584,6 +587,11 @@ is read out.
   frame's cells are still read and returned. The flow's credit stays debited and
   the shaper keeps its predicted wire time.
 
+The uncorrectable-error counter counts frames. A frame adds one at its first
+uncorrectable word, however many of its words have double errors, and a tx_clk
+reset that later cuts it on the wire adds nothing more. Its flow still counts it
+as sent, because the sent counter counts grants.
+
 The host can inject a single or double error into the next word written to a
 chosen port (the error-injection register), to test this on the card.
 
@@ -597,7 +605,8 @@ it is in holdover:
 * every window entry is invalidated;
 * the shapers finish the frame on the wire and grant nothing else;
 * every queue is flushed, its frames counted as flush drops of their flows (a
-  frame being stored is returned too);
+  frame being stored is returned too). A frame that the shaper granted or dropped
+  as late before holdover began is taken off its queue first and keeps that count;
 * admission drops every frame, counted as a flush drop of its flow or as
   unclassified.
 
@@ -611,7 +620,7 @@ Event                                              Symbols after relock
 =================================================  ==========================
 Relock (link up with PPS locked, or first valid    0
 pulse with the link up)
-First boundary, entries rewritten within 32        at most 1
+First boundary, entries rewritten within 33        at most 1
 cycles, admission resumes
 First frame admitted for the new period can be     at most 2
 sent
@@ -791,7 +800,8 @@ with close equal to open, so no frame of that flow can fit and every head frame
 of the flow is dropped as late when it reaches the head. No register content can
 therefore send a frame outside a window. The STATUS register shows a
 configuration error, and CONFIG_ERROR names the lowest flow found out of range in
-the last rewrite pass. The check repeats at every boundary, so the flag clears at
+the last rewrite pass. A flow whose WINDOW register is zero, its power-on value,
+has no window and is treated the same way, but it is not reported. The check repeats at every boundary, so the flag clears at
 the first pass after the host has corrected the values. Every value of the 6-bit
 holding horizon H is in range, since A + H is at most 78 symbols, well inside
 the 128 that an 8-bit tag difference resolves.
@@ -813,10 +823,13 @@ core_clk       Power-on reset of the whole card. Every other domain is held in
                reset with it.
 in_clk         The ingress link retrains and the link is down, so the card enters
                holdover. The clock-crossing FIFO resets as a unit. A frame that the
-               parser was reading is closed as a counted drop (flush).
+               parser was reading is closed and counted once. If the parser had
+               admitted it, it is a flush drop of its flow, otherwise it keeps the
+               count of its admission decision.
 tx_clk (port)  The port's MAC stops and the TX FIFO resets as a unit. The queue
                manager reads out and returns the rest of the frame in progress,
-               counted as an uncorrectable abort, and the shaper sets the port's
+               counted as an uncorrectable abort unless it was already counted for a
+               double error (see `SECDED`_), and the shaper sets the port's
                wire_free to the current cycle. The shaper grants nothing to the port
                while it is in reset.
 rx_clk (port)  The receive MAC stops and the frame being received is discarded and

@@ -537,6 +537,7 @@ module tb_top;
   `include "tests/r10_window_open.sv"
   `include "tests/r11_buffer_full.sv"
   `include "tests/resets.sv"
+  `include "tests/resets_tx_after_ecc.sv"
   `include "tests/link_loss_relock.sv"
   `include "tests/pps_loss_relock.sv"
   `include "tests/drift.sv"
@@ -546,6 +547,11 @@ module tb_top;
   `include "tests/s2_stored_length.sv"
   `include "tests/s3_frame_lane_skew.sv"
   `include "tests/latency.sv"
+  `include "tests/t1_late_heads.sv"
+  `include "tests/t2_late_latency.sv"
+  `include "tests/t3_credit_write.sv"
+  `include "tests/t4_reset_grant.sv"
+  `include "tests/t5_window_flow31.sv"
   `include "tests/reset_core.sv"
   `include "tests/first_access.sv"
   `include "tests/config_range.sv"
@@ -576,6 +582,7 @@ module tb_top;
                         "resets_tx",
                         "resets_rx",
                         "resets_up",
+                        "resets_tx_after_ecc",
                         "link_loss_relock",
                         "pps_loss_relock",
                         "drift",
@@ -585,6 +592,11 @@ module tb_top;
                         "s2_stored_length",
                         "s3_frame_lane_skew",
                         "latency",
+                        "t1_late_heads",
+                        "t2_late_latency",
+                        "t3_credit_write",
+                        "t4_reset_grant",
+                        "t5_window_flow31",
                         "reset_core",
                         "first_access_core",
                         "first_access_rx",
@@ -613,6 +625,7 @@ module tb_top;
   initial if (selected("resets_tx")) begin test_resets_tx(); test_done = 1; end
   initial if (selected("resets_rx")) begin test_resets_rx(); test_done = 1; end
   initial if (selected("resets_up")) begin test_resets_up(); test_done = 1; end
+  initial if (selected("resets_tx_after_ecc")) begin test_resets_tx_after_ecc(); test_done = 1; end
   initial if (selected("link_loss_relock")) begin test_link_loss_relock(); test_done = 1; end
   initial if (selected("pps_loss_relock")) begin test_pps_loss_relock(); test_done = 1; end
   initial if (selected("drift")) begin test_drift(); test_done = 1; end
@@ -622,6 +635,11 @@ module tb_top;
   initial if (selected("s2_stored_length")) begin test_s2_stored_length(); test_done = 1; end
   initial if (selected("s3_frame_lane_skew")) begin test_s3_frame_lane_skew(); test_done = 1; end
   initial if (selected("latency")) begin test_latency(); test_done = 1; end
+  initial if (selected("t1_late_heads")) begin test_t1_late_heads(); test_done = 1; end
+  initial if (selected("t2_late_latency")) begin test_t2_late_latency(); test_done = 1; end
+  initial if (selected("t3_credit_write")) begin test_t3_credit_write(); test_done = 1; end
+  initial if (selected("t4_reset_grant")) begin test_t4_reset_grant(); test_done = 1; end
+  initial if (selected("t5_window_flow31")) begin test_t5_window_flow31(); test_done = 1; end
   initial if (selected("reset_core")) begin test_reset_core(); test_done = 1; end
   initial if (selected("first_access_core")) begin test_first_access_core(); test_done = 1; end
   initial if (selected("first_access_rx")) begin test_first_access_rx(); test_done = 1; end

@@ -670,12 +670,14 @@ module queue_manager
   // next frame end. The other op and its flow are picked a cycle ahead and
   // go ahead only if both still hold. A send waits while the previous frame
   // is still being read. A send that arrives while the transmit port is in
-  // reset is completed as a discard.
+  // reset is completed as a discard. The holdover flush waits for a command
+  // already issued, because the shaper counted its frame as sent or late, and a
+  // flush of it would count the frame again.
   assign engine_free  = !apply_valid;
   assign commit_ok    = commit_pending && !commit_release_valid && !commit_event_valid;
   assign refresh_ok   = refresh_busy && refresh_step == STEP_DONE;
-  assign flush_ok     = flush_active && !refresh_busy && !refresh_queued && !engine_release_valid
-                        && !engine_event_valid && event_count < 5'd12;
+  assign flush_ok     = flush_active && !cmd_valid && !refresh_busy && !refresh_queued
+                        && !engine_release_valid && !engine_event_valid && event_count < 5'd12;
   assign other_ready  = commit_ok || refresh_ok || flush_ok;
   assign command_turn = cmd_valid && !other_turn;
 
@@ -1361,23 +1363,39 @@ module queue_manager
   assign ev_amount = event_fifo[event_read][9:0];
 
   // error counts
+  // A frame is counted as uncorrectable once, at its first uncorrectable word.
+  logic frame_errored;
+  logic first_error;
+
+  assign first_error = tx_valid && tx_ready && tx_error && (tx_sop || !frame_errored);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      frame_errored <= 1'b0;
+    else if (tx_valid && tx_ready)
+      frame_errored <= tx_error || (frame_errored && !tx_sop);
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       count_corrected     <= '0;
       count_uncorrectable <= '0;
     end else begin
       count_corrected     <= {3'd0, tx_valid && tx_ready && word_corrected};
-      count_uncorrectable <= 4'(tx_valid && tx_ready && tx_error) + 4'(send_discard && !send_handed)
-                             + 4'(discard_post);
+      count_uncorrectable <= 4'(first_error) + 4'(send_discard && !send_handed) + 4'(discard_post);
     end
   end
 
   // host reads
-  logic       read_pending;
-  logic       read_share;
-  logic       read_queue;
-  logic [4:0] read_flow;
-  logic [24:0] host_queue;
+  // The tables are read in the strobe cycle and the answer is picked in the next,
+  // so the flow address and the table outputs stay in separate cycles.
+  logic        read_pending;
+  logic        read_share;
+  logic        read_queue;
+  logic        read_share_set;
+  logic        read_queue_set;
+  logic [15:0] read_share_value;
+  logic [24:0] read_queue_value;
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
@@ -1388,22 +1406,23 @@ module queue_manager
 
   always_ff @(posedge core_clk) begin
     if (cfg_read) begin
-      read_share <= config_hit && config_field == FIELD_SHARE;
-      read_queue <= config_hit && config_field == FIELD_QUEUE;
-      read_flow  <= config_flow;
+      read_share       <= config_hit && config_field == FIELD_SHARE;
+      read_queue       <= config_hit && config_field == FIELD_QUEUE;
+      read_share_set   <= share_set[config_flow];
+      read_queue_set   <= flow_set[config_flow];
+      read_share_value <= share_host_table[config_flow];
+      read_queue_value <= queue_host_table[config_flow];
     end
   end
-
-  assign host_queue = flow_set[read_flow] ? queue_host_table[read_flow] : 25'd0;
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
       read_data <= '0;
     else if (read_pending) begin
-      if (read_share)
-        read_data <= {16'd0, share_set[read_flow] ? share_host_table[read_flow] : 16'd0};
-      else if (read_queue)
-        read_data <= {1'b0, host_queue[24:10], 6'd0, host_queue[9:0]};
+      if (read_share && read_share_set)
+        read_data <= {16'd0, read_share_value};
+      else if (read_queue && read_queue_set)
+        read_data <= {1'b0, read_queue_value[24:10], 6'd0, read_queue_value[9:0]};
       else
         read_data <= '0;
     end

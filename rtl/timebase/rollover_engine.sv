@@ -1,9 +1,10 @@
 // Window rollover: rewrites one window entry of every flow after each boundary.
 //
-// At a boundary the engine walks flows 0 to 31 on all eight ports at once and
-// writes flow f in cycle f + 1 after the strobe, with tag = s + A, open = t_B + O
-// and close = t_B + C. Each port keeps A, O and C in its own small LUT memory that
-// is read one flow ahead, and a block RAM copy of all 256 flows answers host reads.
+// Each port has its own copy of the walk, started by that port's registered copy
+// of the boundary strobe, so flow f is written in cycle f + 2 after the timebase's
+// strobe with tag = s + A, open = t_B + O and close = t_B + C. A port keeps A, O and
+// C in its own small LUT memory, written from its own copy of the configuration bus
+// and read one flow ahead, and a block RAM copy of all 256 flows answers host reads.
 module rollover_engine
   import fh_pkg::*;
 (
@@ -16,7 +17,11 @@ module rollover_engine
   input  logic [31:0]      cfg_data,
   output logic [31:0]      read_data,
 
-  input  logic             boundary,
+  input  logic [7:0]       port_cfg_write,
+  input  logic [8*16-1:0]  port_cfg_address,
+  input  logic [8*32-1:0]  port_cfg_data,
+
+  input  logic [7:0]       port_boundary,
   input  logic [18:0]      symbol,
   input  logic [15:0]      boundary_time,
   input  logic             hold,
@@ -26,8 +31,23 @@ module rollover_engine
   output logic [8*5-1:0]   entry_flow,
   output logic [8*8-1:0]   entry_tag,
   output logic [8*16-1:0]  entry_open,
-  output logic [8*16-1:0]  entry_close
+  output logic [8*16-1:0]  entry_close,
+
+  output logic             config_error
 );
+
+  // window limits of each numerology
+  logic [15:0] open_limit;
+  logic [15:0] close_limit;
+
+  always_ff @(posedge core_clk) begin
+    case (numerology)
+      2'd0:    begin open_limit <= 16'd6687; close_limit <= 16'd13375; end
+      2'd1:    begin open_limit <= 16'd3343; close_limit <= 16'd6687;  end
+      2'd2:    begin open_limit <= 16'd1671; close_limit <= 16'd3343;  end
+      default: begin open_limit <= 16'd835;  close_limit <= 16'd1671;  end
+    endcase
+  end
 
   // host access decode
   logic       flow_config;
@@ -40,58 +60,63 @@ module rollover_engine
   assign timing_write = cfg_write && flow_config && cfg_address[2:0] == FIELD_TIMING;
   assign window_write = cfg_write && flow_config && cfg_address[2:0] == FIELD_WINDOW;
 
-  // walk over the flows
-  logic       active;
-  logic [4:0] walk_flow;
-  logic [4:0] compute_flow;
-  logic [4:0] read_flow;
-  logic       compute;
-  logic [7:0] tag_base;
-  logic [15:0] time_base;
-  logic [7:0] current_tag;
-  logic [15:0] current_time;
-
-  assign compute      = (boundary || active) && !hold;
-  assign compute_flow = boundary ? 5'd0 : walk_flow;
-  assign current_tag  = boundary ? symbol[7:0] : tag_base;
-  assign current_time = boundary ? boundary_time : time_base;
-  assign read_flow    = compute && compute_flow != 5'd31 ? compute_flow + 5'd1 : 5'd0;
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      active    <= 1'b0;
-      walk_flow <= '0;
-      tag_base  <= '0;
-      time_base <= '0;
-    end else begin
-      if (compute) begin
-        active    <= compute_flow != 5'd31;
-        walk_flow <= compute_flow + 5'd1;
-      end else begin
-        active    <= 1'b0;
-      end
-      if (boundary) begin
-        tag_base  <= symbol[7:0];
-        time_base <= boundary_time;
-      end
-    end
-  end
-
-  // per-port configuration and entry outputs
-  logic write_pending;
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst) write_pending <= 1'b0;
-    else          write_pending <= compute;
-  end
+  logic [7:0]   pass_bad;
+  logic [4:0]   pass_first [0:NUM_PORTS-1];
 
   generate
     for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
+      logic [15:0] address;
+      logic        selected;
+      logic        advance_write;
+      logic        offset_write;
+
+      assign address       = port_cfg_address[16*port +: 16];
+      assign selected      = address[15:11] == ADDR_FLOW_CONFIG[15:11] && address[10:8] == 3'(port);
+      assign advance_write = port_cfg_write[port] && selected && address[2:0] == FIELD_TIMING;
+      assign offset_write  = port_cfg_write[port] && selected && address[2:0] == FIELD_WINDOW;
+
+      // walk over the flows
+      // The walk does not look at hold, so it always runs all 32 flows and comes
+      // back to flow 0. Hold only gates the writes, and it cannot fall during a
+      // walk because it falls in a boundary cycle.
+      logic        active;
+      logic        walking;
+      logic [4:0]  walk_flow;
+      logic [4:0]  read_flow;
+      logic [7:0]  symbol_base;
+      logic [15:0] time_base;
+      logic        write_pending;
+
+      assign walking   = port_boundary[port] || active;
+      assign read_flow = walk_flow + 5'(walking);
+
+      always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+          active        <= 1'b0;
+          walk_flow     <= '0;
+          write_pending <= 1'b0;
+        end else begin
+          active        <= walking && walk_flow != 5'd31;
+          write_pending <= walking;
+          if (walking) walk_flow <= walk_flow + 5'd1;
+        end
+      end
+
+      // Symbol and boundary time are copied here while the port is idle and then
+      // held through the walk, since they are stable from the boundary cycle on.
+      always_ff @(posedge core_clk) begin
+        if (!walking) begin
+          symbol_base <= symbol[7:0];
+          time_base   <= boundary_time;
+        end
+      end
+
+      // configuration memories
       logic [3:0]  advance_memory [0:FLOWS_PER_PORT-1];
       logic [31:0] window_memory [0:FLOWS_PER_PORT-1];
+      logic [31:0] data;
       logic [3:0]  advance;
       logic [31:0] window;
-      logic        port_selected;
 
       // Configuration loads zeros, which is the power-on value of the registers.
       initial begin
@@ -101,14 +126,14 @@ module rollover_engine
         end
       end
 
-      assign port_selected = global_flow[7:5] == 3'(port);
+      assign data = port_cfg_data[32*port +: 32];
 
       always_ff @(posedge core_clk) begin
-        if (timing_write && port_selected) advance_memory[global_flow[4:0]] <= cfg_data[3:0];
+        if (advance_write) advance_memory[address[7:3]] <= data[3:0];
       end
 
       always_ff @(posedge core_clk) begin
-        if (window_write && port_selected) window_memory[global_flow[4:0]] <= cfg_data;
+        if (offset_write) window_memory[address[7:3]] <= data;
       end
 
       always_ff @(posedge core_clk) begin
@@ -116,11 +141,48 @@ module rollover_engine
         window  <= window_memory[read_flow];
       end
 
+      // range check
+      // A window outside the limits gets close equal to open, so every frame of
+      // the flow is dropped late and none can leave outside a window.
+      logic       out_of_range;
+      logic       seen_bad;
+      logic [4:0] first_bad;
+
+      assign out_of_range = window[15:0] >= open_limit || window[31:16] <= window[15:0] ||
+                            window[31:16] > close_limit;
+
+      // The power-on value O = C = 0 means no window and is not reported.
+      logic reported;
+
+      assign reported = out_of_range && window != '0;
+
       always_ff @(posedge core_clk) begin
-        entry_flow[port*5 +: 5]    <= compute_flow;
-        entry_tag[port*8 +: 8]     <= current_tag + 8'(advance);
-        entry_open[port*16 +: 16]  <= current_time + window[15:0];
-        entry_close[port*16 +: 16] <= current_time + window[31:16];
+        if (core_rst) begin
+          seen_bad             <= 1'b0;
+          first_bad            <= '0;
+          pass_bad[port]       <= 1'b0;
+          pass_first[port]     <= '0;
+        end else if (walking) begin
+          if (walk_flow == 5'd0) begin
+            seen_bad  <= reported;
+            first_bad <= '0;
+          end else if (reported && !seen_bad) begin
+            seen_bad  <= 1'b1;
+            first_bad <= walk_flow;
+          end
+          if (walk_flow == 5'd31) begin
+            pass_bad[port]   <= seen_bad || reported;
+            pass_first[port] <= seen_bad ? first_bad : 5'd31;
+          end
+        end
+      end
+
+      // entry outputs
+      always_ff @(posedge core_clk) begin
+        entry_flow[port*5 +: 5]    <= walk_flow;
+        entry_tag[port*8 +: 8]     <= symbol_base + 8'(advance);
+        entry_open[port*16 +: 16]  <= time_base + window[15:0];
+        entry_close[port*16 +: 16] <= out_of_range ? time_base + window[15:0] : time_base + window[31:16];
       end
 
       // A write still in flight when hold rises is dropped, so that no entry
@@ -129,12 +191,29 @@ module rollover_engine
     end
   endgenerate
 
+  // lowest flow out of range in the last pass
+  logic [8:0] error_value;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      error_value <= '0;
+    end else begin
+      error_value <= '0;
+      for (int port = NUM_PORTS - 1; port >= 0; port--) begin
+        if (pass_bad[port]) error_value <= {1'b1, 3'(port), pass_first[port]};
+      end
+    end
+  end
+
+  assign config_error = error_value[8];
+
   // host reads from a copy of all flows, TIMING at 0 to 255 and WINDOW at 256 to 511
   logic [31:0] shadow_memory [0:511];
   logic [31:0] shadow;
   logic [8:0]  shadow_index;
   logic        read_pending;
   logic        read_hit;
+  logic        error_read;
 
   initial begin
     for (int index = 0; index < 512; index++) shadow_memory[index] = '0;
@@ -155,16 +234,20 @@ module rollover_engine
     if (core_rst) begin
       read_pending <= 1'b0;
       read_hit     <= 1'b0;
+      error_read   <= 1'b0;
       read_data    <= '0;
     end else begin
       read_pending <= cfg_read;
-      if (cfg_read) read_hit <= flow_config && cfg_address[2:1] == 2'b00;
-      if (read_pending) read_data <= read_hit ? shadow : '0;
+      if (cfg_read) begin
+        read_hit   <= flow_config && cfg_address[2:1] == 2'b00;
+        error_read <= cfg_address == ADDR_CONFIG_ERROR;
+      end
+      if (read_pending) read_data <= read_hit ? shadow : error_read ? {23'd0, error_value} : '0;
     end
   end
 
   // The tag needs no wrap at N_mu because N_mu is a multiple of 256.
   logic unused_bits;
-  assign unused_bits = ^{numerology, symbol[18:8]};
+  assign unused_bits = ^symbol[18:8];
 
 endmodule

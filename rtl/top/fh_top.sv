@@ -95,6 +95,7 @@ module fh_top
   logic [2:0]  ingress_bytes;
   logic        ingress_crc_ok;
   logic        ingress_abort;
+  logic        ingress_cut;
   logic        link_up;
   logic [3:0]  count_runt;
   logic [3:0]  count_giant;
@@ -117,6 +118,7 @@ module fh_top
     .rx_bytes        (ingress_bytes),
     .rx_crc_ok       (ingress_crc_ok),
     .rx_abort        (ingress_abort),
+    .rx_cut          (ingress_cut),
     .link_up         (link_up),
     .count_runt      (count_runt),
     .count_giant     (count_giant),
@@ -173,31 +175,40 @@ module fh_top
   /* verilator lint_on PINCONNECTEMPTY */
 
   // rollover engine
+  logic [7:0]      port_cfg_write;
+  logic [8*16-1:0] port_cfg_address;
+  logic [8*32-1:0] port_cfg_data;
+  logic [7:0]      port_boundary;
   logic [7:0]      entry_write;
   logic [8*5-1:0]  entry_flow;
   logic [8*8-1:0]  entry_tag;
   logic [8*16-1:0] entry_open;
   logic [8*16-1:0] entry_close;
   logic [31:0]     rollover_read_data;
+  logic            config_error;
 
   rollover_engine u_rollover (
-    .core_clk      (core_clk),
-    .core_rst      (core_rst),
-    .cfg_write     (cfg_write),
-    .cfg_read      (cfg_read),
-    .cfg_address   (cfg_address),
-    .cfg_data      (cfg_data),
-    .read_data     (rollover_read_data),
-    .boundary      (boundary),
-    .symbol        (symbol),
-    .boundary_time (boundary_time),
-    .hold          (hold),
-    .numerology    (numerology),
-    .entry_write   (entry_write),
-    .entry_flow    (entry_flow),
-    .entry_tag     (entry_tag),
-    .entry_open    (entry_open),
-    .entry_close   (entry_close)
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .cfg_write        (cfg_write),
+    .cfg_read         (cfg_read),
+    .cfg_address      (cfg_address),
+    .cfg_data         (cfg_data),
+    .read_data        (rollover_read_data),
+    .port_cfg_write   (port_cfg_write),
+    .port_cfg_address (port_cfg_address),
+    .port_cfg_data    (port_cfg_data),
+    .port_boundary    (port_boundary),
+    .symbol           (symbol),
+    .boundary_time    (boundary_time),
+    .hold             (hold),
+    .numerology       (numerology),
+    .entry_write      (entry_write),
+    .entry_flow       (entry_flow),
+    .entry_tag        (entry_tag),
+    .entry_open       (entry_open),
+    .entry_close      (entry_close),
+    .config_error     (config_error)
   );
 
   // parser
@@ -230,6 +241,7 @@ module fh_top
     .rx_bytes              (ingress_bytes),
     .rx_crc_ok             (ingress_crc_ok),
     .rx_abort              (ingress_abort),
+    .rx_cut                (ingress_cut),
     .key_shift             (key_shift),
     .numerology            (numerology),
     .symbol                (symbol),
@@ -389,6 +401,38 @@ module fh_top
       else          queue_hold <= hold;
     end
 
+    // Each port takes the configuration bus and the boundary strobe through
+    // registers of its own, so that no one flop drives the decode of all eight
+    // ports or all eight window walks across the die. The port's units see every
+    // strobe one cycle after the host and timebase raise it.
+    (* keep *) logic        port_write;
+    (* keep *) logic        port_read;
+    (* keep *) logic [15:0] port_address;
+    (* keep *) logic [31:0] port_data;
+    (* keep *) logic        port_boundary_copy;
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) begin
+        port_write         <= 1'b0;
+        port_read          <= 1'b0;
+        port_boundary_copy <= 1'b0;
+      end else begin
+        port_write         <= cfg_write;
+        port_read          <= cfg_read;
+        port_boundary_copy <= boundary;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      port_address <= cfg_address;
+      port_data    <= cfg_data;
+    end
+
+    assign port_cfg_write[p]            = port_write;
+    assign port_cfg_address[16*p +: 16] = port_address;
+    assign port_cfg_data[32*p +: 32]    = port_data;
+    assign port_boundary[p]             = port_boundary_copy;
+
     queue_manager #(
       .PORT (p)
     ) u_queue (
@@ -423,10 +467,10 @@ module fh_top
       .hold                (queue_hold),
       .ecc_inject_single   (ecc_inject_single[p]),
       .ecc_inject_double   (ecc_inject_double[p]),
-      .cfg_write           (cfg_write),
-      .cfg_read            (cfg_read),
-      .cfg_address         (cfg_address),
-      .cfg_data            (cfg_data),
+      .cfg_write           (port_write),
+      .cfg_read            (port_read),
+      .cfg_address         (port_address),
+      .cfg_data            (port_data),
       .read_data           (queue_read_data[32*p +: 32]),
       .ev_valid            (queue_ev_valid[p]),
       .ev_ready            (queue_ev_ready[p]),
@@ -443,12 +487,12 @@ module fh_top
     ) u_shaper (
       .core_clk               (core_clk),
       .core_rst               (core_rst),
-      .cfg_write              (cfg_write),
-      .cfg_read               (cfg_read),
-      .cfg_address            (cfg_address),
-      .cfg_data               (cfg_data),
+      .cfg_write              (port_write),
+      .cfg_read               (port_read),
+      .cfg_address            (port_address),
+      .cfg_data               (port_data),
       .read_data              (shaper_read_data[32*p +: 32]),
-      .boundary               (boundary),
+      .boundary               (port_boundary_copy),
       .hold                   (hold),
       .entry_write            (entry_write[p]),
       .entry_flow             (entry_flow[5*p +: 5]),
@@ -620,6 +664,7 @@ module fh_top
     .hold                (hold),
     .pll_a_locked        (pll_a_locked),
     .pll_b_locked        (pll_b_locked),
+    .config_error        (config_error),
     .rx_clock_present    (rx_clock_present),
     .symbol              (symbol),
     .count_runt          (count_runt),

@@ -23,6 +23,7 @@ package ref_model_pkg;
     int     tag;
     longint open_time;
     longint close_time;
+    longint target;
   } entry_version_t;
 
   typedef struct {
@@ -77,6 +78,7 @@ package ref_model_pkg;
     longint start;
     longint open_time;
     longint close_time;
+    longint window_target;
     bit     optional;
     bit     latency_check;
 
@@ -134,7 +136,8 @@ package ref_model_pkg;
     // Cycle conventions that the pins cannot show. Each holds the reading we took,
     // so another reading is a one-line change.
     localparam longint BOUNDARY_LAG  = 0;  // strobe in the cycle whose add reaches M
-    localparam longint ENTRY_WRITE   = 1;  // entry and refill of flow f written in B + f + 1
+    localparam longint ENTRY_WRITE   = 2;  // entry and refill of flow f written in B + f + 2
+    localparam longint PORT_WRITE    = 1;  // a port's flow registers take cfg_write a cycle late
     localparam longint PRELOCK_SLACK = 4;  // boundaries before the first step, reset phase unknown
 
     // Delays the pins do not show, used only as bounds. A prediction that depends on
@@ -476,6 +479,14 @@ package ref_model_pkg;
       boundary_actions(strobe, s);
     endfunction
 
+    // Configuration out of range: O and C against the limits of numerology mu
+    static function bit window_in_range(longint open_offset, longint close_offset, int numerology);
+      longint open_limit[4]  = '{6687, 3343, 1671, 835};
+      longint close_limit[4] = '{13375, 6687, 3343, 1671};
+      return open_offset < open_limit[numerology] && close_offset > open_offset &&
+             close_offset <= close_limit[numerology];
+    endfunction
+
     function void boundary_actions(longint strobe, int s);
       for (int g = 0; g < NUM_FLOWS; g++) begin
         apply_refills(g, strobe - 1);
@@ -495,23 +506,12 @@ package ref_model_pkg;
         version.valid      = 1;
         version.tag        = tag;
         version.open_time  = strobe + open_offset[g];
-        version.close_time = strobe + close_offset[g];
-        // out of range: closed as it opens
-        if (open_offset[g] >= open_limit(mu) || close_offset[g] <= open_offset[g] ||
-            close_offset[g] > close_limit(mu))
-          version.close_time = version.open_time;
+        version.close_time = window_in_range(open_offset[g], close_offset[g], mu) ?
+                             strobe + close_offset[g] : strobe + open_offset[g];
+        version.target     = target;
         entries[g][tag % 2].push_back(version);
         if (entries[g][tag % 2].size() > 4) void'(entries[g][tag % 2].pop_front());
       end
-    endfunction
-
-    // O_max and C_max of the specification, Windows
-    static function longint open_limit(int numerology);
-      return (longint'(2192 >> numerology) * 3125 * 4095) / (1024 * 4096);
-    endfunction
-
-    static function longint close_limit(int numerology);
-      return (longint'(4384 >> numerology) * 3125 * 4095) / (1024 * 4096);
     endfunction
 
     function void align_to_boundary(longint cycle, int symbol);
@@ -574,7 +574,7 @@ package ref_model_pkg;
         for (int parity = 0; parity < 2; parity++) begin
           while (entries[g][parity].size() > 0 && entries[g][parity][$].since > cycle)
             void'(entries[g][parity].pop_back());
-          entries[g][parity].push_back('{cycle, 0, 0, 0, 0});
+          entries[g][parity].push_back('{cycle, 0, 0, 0, 0, -1});
         end
 
       settle_commits(cycle);
@@ -646,7 +646,7 @@ package ref_model_pkg;
     // windows and credit lookups
 
     function entry_version_t entry_at(int g, int parity, longint cycle);
-      entry_version_t none = '{0, 0, 0, 0, 0};
+      entry_version_t none = '{0, 0, 0, 0, 0, -1};
       for (int n = entries[g][parity].size() - 1; n >= 0; n--)
         if (entries[g][parity][n].since <= cycle) return entries[g][parity][n];
       return none;
@@ -746,11 +746,11 @@ package ref_model_pkg;
           close_offset[g] = longint'(data[31:16]);
         end
         2: begin
-          apply_refills(g, cycle - 1);
+          apply_refills(g, cycle + PORT_WRITE - 1);
           rate[g] = longint'(data[15:0]);
           burst[g] = longint'(data[31:16]);
           credit[g] = burst[g];
-          set_credit(g, cycle);
+          set_credit(g, cycle + PORT_WRITE);
         end
         3: share[g] = longint'(data[15:0]);
         default: ;
@@ -1401,6 +1401,7 @@ package ref_model_pkg;
         frame.start = expected_start;
         frame.open_time = entry.open_time;
         frame.close_time = entry.close_time;
+        frame.window_target = entry.target;
         set_wire_free(port, expected_start + wire_cycles(frame.length) + GAP_CYCLES, grant_cycle);
         granted[port].push_back(frame);
         return;
@@ -1444,6 +1445,7 @@ package ref_model_pkg;
       frame.start = expected_start;
       frame.open_time = entry.open_time;
       frame.close_time = entry.close_time;
+      frame.window_target = entry.target;
       frame.latency_check = frame.single_pulse && frame.alone && eligible != 0 &&
                             entry.open_time <= longint'($floor(frame.last_byte_cycle)) &&
                             credit_at(g, ceil_cycle(frame.last_byte_cycle)) >= frame.length &&
@@ -1572,12 +1574,13 @@ package ref_model_pkg;
       frames_checked++;
       frame.release_hi = ceil_cycle(end_cycle) + CELLS_RETURN;
 
-      // the queue manager returns the rest of a cut frame as an uncorrectable abort
+      // The rest of a cut frame is returned as an uncorrectable abort. A frame with a
+      // double error was counted at its grant and is not counted again.
       if (cut) begin
         note_ambiguous(longint'(first_preamble_cycle),
                        $sformatf("port %0d frame cut by the tx_clk reset after %0d of %0d bytes",
                                  port, bytes.size(), frame.bytes.size()));
-        count_global(ADDR_UNCORRECTED + port);
+        if (!frame.ecc_double) count_global(ADDR_UNCORRECTED + port);
         return;
       end
 
@@ -1595,6 +1598,12 @@ package ref_model_pkg;
       if (end_cycle > real'(frame.close_time))
         report_error(longint'(end_cycle),
                      $sformatf("port %0d frame ends at %0.2f after close %0d", port, end_cycle, frame.close_time));
+
+      // The entry matches on the 8-bit tag only, so the full symbol is compared here.
+      if (frame.window_target != longint'(frame.target))
+        report_error(longint'(first_preamble_cycle),
+                     $sformatf("port %0d frame for symbol %0d sent in the window of symbol %0d", port,
+                               frame.target, frame.window_target));
       if (first_preamble_cycle > real'(frame.start))
         report_error(longint'(first_preamble_cycle),
                      $sformatf("port %0d preamble at %0.2f after predicted start %0d (mask cycle %0d)",
