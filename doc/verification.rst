@@ -180,4 +180,5 @@ not take hold under Verilator, so the lines are written through the model's
 hierarchy, which leaves them idle otherwise. Uplink frames are taken from
 the pins as every flag run longer than four bit times, sampled like the uplink
 monitor does. Both stay in tb/tests/reset_helpers.sv until the pin models can
-drive and parse receive traffic themselves.
+drive and parse receive traffic themselves. The uplink monitor knows only training
+blocks, so the tests that put frames on the uplink turn its strict check off.
