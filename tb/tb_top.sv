@@ -529,6 +529,7 @@ module tb_top;
 
   // tests
   `include "tests/common_setup.sv"
+  `include "tests/reset_helpers.sv"
   `include "tests/smoke.sv"
   `include "tests/all_ports.sv"
   `include "tests/numerology0.sv"
@@ -566,6 +567,9 @@ module tb_top;
   `include "tests/r6_eight_ports.sv"
   `include "tests/rx_uplink_resets.sv"
   `include "tests/drift_rx.sv"
+  `include "tests/reset_core.sv"
+  `include "tests/first_access.sv"
+  `include "tests/config_range.sv"
 
   // One initial block per test, so that each test's code is its own
   // coroutine and the generated C++ compiles in parallel.
@@ -615,7 +619,15 @@ module tb_top;
                         "r6_three_ports",
                         "r6_eight_ports",
                         "rx_uplink_resets",
-                        "drift_rx"};
+                        "drift_rx",
+                        "reset_core",
+                        "first_access_core",
+                        "first_access_rx",
+                        "first_access_tx",
+                        "first_access_up",
+                        "first_access_in",
+                        "config_range_mu3",
+                        "config_range_mu2"};
     foreach (names[i]) if (names[i] == name) return 1;
     return 0;
   endfunction
@@ -659,6 +671,14 @@ module tb_top;
   initial if (selected("r6_eight_ports")) begin test_r6_eight_ports(); test_done = 1; end
   initial if (selected("rx_uplink_resets")) begin test_rx_uplink_resets(); test_done = 1; end
   initial if (selected("drift_rx")) begin test_drift_rx(); test_done = 1; end
+  initial if (selected("reset_core")) begin test_reset_core(); test_done = 1; end
+  initial if (selected("first_access_core")) begin test_first_access_core(); test_done = 1; end
+  initial if (selected("first_access_rx")) begin test_first_access_rx(); test_done = 1; end
+  initial if (selected("first_access_tx")) begin test_first_access_tx(); test_done = 1; end
+  initial if (selected("first_access_up")) begin test_first_access_up(); test_done = 1; end
+  initial if (selected("first_access_in")) begin test_first_access_in(); test_done = 1; end
+  initial if (selected("config_range_mu3")) begin test_config_range(3); test_done = 1; end
+  initial if (selected("config_range_mu2")) begin test_config_range(2); test_done = 1; end
 
   // Every classified frame of a flow is counted exactly once, as sent or as
   // one of the seven drop kinds.
