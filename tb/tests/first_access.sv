@@ -217,7 +217,7 @@
     foreach (ports[i]) begin
       realtime end_time;
       frames[i] = ecpri_frame(16'h0200 + ports[i], PLANE_USER, 0, 64 + 4 * i, 600 + i);
-      rx_send(ports[i], frames[i], end_time);
+      rx_drive(ports[i], frames[i], end_time);
       if (end_time > last_end) last_end = end_time;
     end
     if (aim_shift() == 0) begin

@@ -5,9 +5,6 @@
   localparam int ADDR_RX_COUNT     = 16'h0040;
   localparam int STATUS_CONFIG_ERROR = 6;
 
-  localparam int RX_FORWARDED = 0;
-  localparam int RX_RESET     = 6;
-
   // planted faults for the first-access and reset tests
   function automatic int aim_shift();
     int shift = 0;
@@ -128,7 +125,7 @@
     return rise;
   endfunction
 
-  task automatic rx_send(int port, byte_queue_t frame, output realtime end_time);
+  task automatic rx_drive(int port, byte_queue_t frame, output realtime end_time);
     @(posedge rgmii_rxc[port]);
     rx_drive_from(port, rx_line_bytes(frame), $realtime + 8000.0, end_time);
   endtask
