@@ -178,19 +178,27 @@ module rx_frame_fifo (
   pointer_t publish_gray_meta;
   pointer_t publish_gray_rd;
   pointer_t publish_gray_last;
+  pointer_t publish_value;
+  logic     publish_stable;
   pointer_t published;
 
+  // The compare and the Gray decode get a register stage of their own, because
+  // together they made the longest up_clk path of the card.
   always_ff @(posedge rd_clk or posedge rd_base_rst) begin
     if (rd_base_rst) begin
       publish_gray_meta <= '0;
       publish_gray_rd   <= '0;
       publish_gray_last <= '0;
+      publish_value     <= '0;
+      publish_stable    <= 1'b0;
       published         <= '0;
     end else begin
       publish_gray_meta <= publish_gray;
       publish_gray_rd   <= publish_gray_meta;
       publish_gray_last <= publish_gray_rd;
-      if (publish_gray_rd == publish_gray_last) published <= from_gray(publish_gray_last);
+      publish_stable    <= publish_gray_rd == publish_gray_last;
+      publish_value     <= from_gray(publish_gray_last);
+      if (publish_stable) published <= publish_value;
     end
   end
 

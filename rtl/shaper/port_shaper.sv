@@ -16,10 +16,10 @@ module port_shaper
   input  logic        core_clk,
   input  logic        core_rst,
 
-  input  logic        cfg_write,
   input  logic        cfg_read,
   input  logic [15:0] cfg_address,
   input  logic [31:0] cfg_data,
+  input  logic        cfg_credit_write,
   output logic [31:0] read_data,
 
   input  logic        boundary,
@@ -183,7 +183,7 @@ module port_shaper
   assign config_hit   = cfg_address[15:11] == ADDR_FLOW_CONFIG[15:11] && cfg_address[10:8] == 3'(PORT);
   assign config_flow  = cfg_address[7:3];
   assign config_field = cfg_address[2:0];
-  assign host_write   = !core_rst && cfg_write && config_hit && config_field == FIELD_CREDIT;
+  assign host_write   = !core_rst && cfg_credit_write;
 
   // rate in 15:0, burst limit in 31:16
   logic [31:0]      limit_mem [FLOWS];
