@@ -75,6 +75,10 @@ host_spi takes the OR three cycles after its own cfg_read. By then the ports hav
 answered, two cycles after their registered strobe, and the units on the direct
 bus answered a cycle earlier and still hold their value.
 
+The shaper takes no cfg_write. Its one write, a flow's CREDIT register, comes as
+cfg_credit_write, decoded from the host's bus into the same per-port register
+stage, so it has the timing of port_write without a decode in front of the grant.
+
 Counter events
 ~~~~~~~~~~~~~~
 

@@ -4,7 +4,7 @@ FPGA image of an eight-port eCPRI fronthaul shaper on a Lattice LFE5U-85F-8BG381
 The card takes frames from the baseband device on a 4.8 Gb/s source-synchronous
 LVDS link, holds them in per-port buffers, and sends each on its gigabit RGMII port
 only inside its flow's window, within its byte credit and burst limit, earliest
-deadline first. The radio units' return traffic is to be merged onto a 4.8 Gb/s
+deadline first. The radio units' return traffic is merged onto a 4.8 Gb/s
 LVDS uplink. A host configures the card over SPI, and 1PPS disciplines the symbol
 timebase. All RTL is SystemVerilog and is built with open tools only.
 
