@@ -130,7 +130,7 @@
                      dv_before, dv_first));
 
     // forwarded once the uplink has trained
-    wait_us(220.0);
+    wait_us(20.0 + real'(TRAINING_CYCLES) / 150.0);
     if (find_uplink(frame) < 0) begin
       fail($sformatf("port %0d frame received in the first cycle not on the uplink", PORT));
       list_uplink_frames();
@@ -206,6 +206,7 @@
     realtime last_end = 0;
     realtime reset_set;
     realtime released;
+    realtime training;
     int expected[int];
 
     wait_core_ready();
@@ -237,7 +238,8 @@
                      last_end, reset_set));
 
     // held through the training, then sent from port 0 on
-    wait_us(190.0);
+    training = real'(TRAINING_CYCLES) * 1.0e6 / 150.0;
+    #(released + training - 1.0e6 - $realtime);
     foreach (frames[i])
       if (find_uplink(frames[i]) >= 0) fail($sformatf("port %0d frame sent during the training", ports[i]));
     wait_us(30.0);
@@ -247,7 +249,7 @@
       foreach (order[k]) begin
         int index = find_uplink(frames[order[k]]);
         if (index < 0) fail($sformatf("port %0d frame not sent after the up_clk reset", ports[order[k]]));
-        else if (uplink_frames[index].start_time < released + 199.0e6)
+        else if (uplink_frames[index].start_time < released + training - 1.0e6)
           fail($sformatf("port %0d frame sent %0.1f us after the release, inside the training",
                          ports[order[k]], (uplink_frames[index].start_time - released) / 1.0e6));
         else if (index < previous) fail($sformatf("port %0d frame out of round-robin order", ports[order[k]]));
