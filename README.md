@@ -79,7 +79,7 @@ result and may be a link to a folder elsewhere.
 The full-size figures come from two runs of the complete card, at commits 6f65ffc
 (runs/full/2026-12-21-complete) and 497c746 (runs/full/2026-12-21-complete-2), as
 each run record says. Later commits changed no RTL. The test results are those of
-a clean-clone run of .ci/run at commit @CI_COMMIT@.
+a clean-clone run of .ci/run at commit 4fde4b6 (78 checks passed, three listed known misses).
 
 ### Met
 
@@ -112,7 +112,7 @@ a clean-clone run of .ci/run at commit @CI_COMMIT@.
   against 167 MHz; uplink merge 234 to 243 against 200 MHz; receive port rx_clk 196
   to 206 against 167 MHz and core_clk 330 and more against 125.
 - Top-level testbench under Verilator with the reference model and the receive
-  model: @SIM_PASSED@ of @SIM_TOTAL@ tests pass, among them the directed tests of
+  model: 44 of 47 tests pass, among them the directed tests of
   review findings R1 to R6 and R9 to R11, of cases S2 and S3 and of the scanning
   shaper's cases T1 to T5, every drop kind, all eight ports with 32 flows each,
   receive traffic on all eight ports at their own ppm offsets with every uplink
@@ -137,7 +137,7 @@ a clean-clone run of .ci/run at commit @CI_COMMIT@.
   the timebase at the real one-second PPS period, the parser, the clock-crossing
   FIFO, the SPI host interface, the receive port and the uplink merge, each bench
   by an engineer who did not write the unit. All eight pass.
-- Line coverage of the RTL by the top-level tests: @COVERAGE@ in the clean-clone
+- Line coverage of the RTL by the top-level tests: 96.5% in the clean-clone
   run. make sim fails below 90% and was seen to fail on a run cut short (76.3%),
   and a failing test writes its coverage data too.
 - Planted faults: nine rows drawn with seed 20261221, six in the RTL and three in
@@ -151,7 +151,13 @@ Place and route with the LPF and no allow-fail or allow-unconstrained option, he
 placer, four seeds side by side, each from a fresh checkout of its commit with an
 empty build folder. Clock figures in MHz:
 
-@FULL_TABLE@
+| Run, seed | core_clk (93.75) | up_clk (150) | tx_clk (125) | in_clk (150) | rx_clk worst port (125) | Hold |
+|---|---|---|---|---|---|---|
+| complete (6f65ffc), 1 committed | 91.95 | 147.08 | 127.13 | 164.47 | 148.43 | met |
+| complete (6f65ffc), 2 | 86.61 | 149.84 | 130.60 | 168.80 | 148.77 | met |
+| complete (6f65ffc), 3 | 82.22 | 154.77 | 128.22 | 158.58 | 145.10 | met |
+| complete (6f65ffc), 4 | 90.03 | 143.37 | 129.10 | 154.92 | 149.08 | met |
+@RUN2_ROWS@
 
 No seed meets every clock. The failing paths and their causes are in each record.
 At 85% of the logic cells the placer spreads single units across the die, so the
@@ -178,4 +184,19 @@ same logic fails on one seed and passes on another.
 
 | Issue | Reason |
 |---|---|
-@KNOWN@
+| core_clk misses | In the first complete run the failing paths were the shaper's CREDIT write decoded from port 5's address copy into the grant (10.88 ns, seed 1) and port 2's queue manager store path, seven LUT levels from its tree register to its link memory with the logic spread over 50 columns (12.16 ns, seed 3). The first got its fix in 497c746. The second has none yet; it needs the cell allocation registered ahead of the link write, or region constraints. |
+| up_clk misses | Port 1's receive FIFO decoded its published Gray pointer and compared it in one up_clk cycle, nine LUT levels (6.80 ns, seed 1). Registered in 497c746. |
+| tx_clk has little margin | 127.1 and 128.2 MHz against 125 in the first complete run: the TX FIFO's block RAM has a 4.26 ns clock-to-out, and its word may run 3.5 ns to the MAC. The block RAM's output register is not used, because yosys does not infer it. |
+| Receive port out-of-context margin | up_clk reaches 174 to 191 MHz alone against the 200 MHz target, on the same 4.26 ns block RAM clock-to-out. Two changes were made (a plain flop behind the RAM, a flop-driven read side); the RAM's output register would be the third and is not done. |
+| Ingress out-of-context margin | in_clk reaches 197.5 MHz on one of four seeds against the 200 MHz target. |
+| Test reset_core fails | After a power-on reset from a loss of PLL lock, the flows' TIMING and WINDOW fields and the classifier table keep their old contents, where the specification clears every register and table at power-on reset. They are memories, loaded with zeros only at configuration, and nothing clears them at a later reset. Listed in tests/known_misses.txt. |
+| Tests first_access_rx and first_access_up fail | They write their receive frames into the PHY model's lines through its hierarchy, which the receive PHY model now drives itself, so the frames never reach the MACs. Whether a frame whose RX_DV rises in the first rx_clk cycle, or one waiting when up_clk leaves reset, is served as the specification says is therefore not shown at the top level (the rx_port unit bench leaves the first case out too). Listed in tests/known_misses.txt. |
+| Eight ports at full line rate | r6_eight_ports runs its sustained part at 96% of the line rate (66-byte gaps). At the full rate about 4 of 112 overflow decisions fall inside the receive model's timing bounds, so the model cannot predict them exactly. |
+| Late frames queued in one flow | Late frames that are already queued behind each other are removed one every 16 to 18 core cycles, so a frame behind six or more of them can miss the 187-cycle latency limit. Late frames arriving at the link's rate cost nothing (the specification, Latency). |
+| Units over their estimates | About 2,400 logic cells a queue manager after packing against 1,400 estimated, and 3,854 a port shaper against 2,300. The card takes 62,508 LUTs against the 54,600 of the estimate, and 149 block RAMs against 144. |
+| Block RAMs | The parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
+| Transmit reset count | A frame that ends without an error in the few cycles before a tx_clk reset takes effect is counted as cut. |
+| Frame lost in the ingress FIFO | A frame whose first words became visible to the core side of the clock-crossing FIFO only about three core cycles before an in_clk reset, and which the parser has not started to read, is discarded with the FIFO and counted nowhere. Found by reading the FIFO and the frame reader, not simulated. |
+| Receive cases not simulated | Preambles longer than seven bytes and bad frames around an up_clk reset. The receive tests keep 200 ns of margin around every reset edge, and tests that put frames on the uplink outside the receive model turn the uplink monitor's strict check off. |
+| Timebase unit test is long | At the real one-second PPS period it runs for 7 to 10 minutes. |
+| CI time | A clean-clone run of .ci/run at 4fde4b6 took 30 minutes on a machine loaded by two full-size runs (load 20 to 30): simulation 30 minutes (build and 47 tests, JOBS=12), planted faults 19, synthesis 14, unit testbenches 11, all in parallel. It has not been timed on an idle machine, so whether it keeps to the twenty-minute aim is not shown. |
