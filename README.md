@@ -104,7 +104,7 @@ a clean-clone run of .ci/run at commit 4fde4b6 (78 checks passed, three listed k
   logic (tests/hold shows both of its errors, and the check catching a planted
   violation that nextpnr passes). No hold violation in any clock on any seed
   checked, worst slack 0.314 ns (core_clk). Every bounded clock crossing is at most
-  1.8 ns against bounds of 6.67 and 8.00 ns.
+  2.0 ns against bounds of 6.67 and 8.00 ns.
 - Out-of-context timing of each unit with a third of margin (runs/ooc): port
   shaper 137 to 142 MHz, queue manager 136 to 138, rollover engine 180 to 183,
   timebase 130 to 136, parser 151 to 153, statistics 162 to 165, host SPI 178 to
@@ -135,8 +135,8 @@ a clean-clone run of .ci/run at commit 4fde4b6 (78 checks passed, three listed k
   from the measured steps, 91 cycles at worst.
 - Unit testbenches written from the specification for the queue manager, SECDED,
   the timebase at the real one-second PPS period, the parser, the clock-crossing
-  FIFO, the SPI host interface, the receive port and the uplink merge, each bench
-  by an engineer who did not write the unit. All eight pass.
+  FIFO, the SPI host interface, the receive port and the uplink merge. All eight
+  pass.
 - Line coverage of the RTL by the top-level tests: 96.5% in the clean-clone
   run. make sim fails below 90% and was seen to fail on a run cut short (76.3%),
   and a failing test writes its coverage data too.
