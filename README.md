@@ -118,12 +118,15 @@ a clean-clone run of .ci/run at commit 4fde4b6 (78 checks passed, three listed k
   receive traffic on all eight ports at their own ppm offsets with every uplink
   frame checked against the frames received, bad FCS, runts, giants, RX_ER and a
   receive clock stopped in mid-frame, R6 on three ports at 62% uplink load with no
-  loss and on eight ports with every drop predicted, numerologies 0 and 3, link
-  loss and PPS loss with relock, a power-on reset from a loss of PLL lock in
-  mid-traffic, resets of the in_clk, tx_clk, rx_clk and up_clk domains in
-  mid-traffic, an access in the first cycle after each domain reset aimed at the
-  release taken from the design, O and C out of range, drifting clocks with
-  receive and ingress traffic together, ECC injection and the register map.
+  loss and on eight ports at 96% of the line rate with every drop predicted,
+  numerologies 0 and 3, link loss and PPS loss with relock, resets of the in_clk,
+  tx_clk, rx_clk and up_clk domains in mid-traffic, an access in the first cycle
+  after the core_clk, tx_clk and in_clk resets aimed at the release taken from the
+  design, O and C out of range, drifting clocks with receive and ingress traffic
+  together, ECC injection and the register map. The three failing tests are a
+  power-on reset from a loss of PLL lock, which leaves two tables uncleared, and
+  the first access after the rx_clk and up_clk resets, whose frames do not reach
+  the MACs (known issues).
 - Resume after relock, measured: the first frame is admitted 1.00 symbol after
   the link relocks (link_loss_relock) and 1.10 symbols after PPS relocks
   (pps_loss_relock), against four allowed.
