@@ -160,16 +160,24 @@ empty build folder. Clock figures in MHz:
 | complete (6f65ffc), 2 | 86.61 | 149.84 | 130.60 | 168.80 | 148.77 | met |
 | complete (6f65ffc), 3 | 82.22 | 154.77 | 128.22 | 158.58 | 145.10 | met |
 | complete (6f65ffc), 4 | 90.03 | 143.37 | 129.10 | 154.92 | 149.08 | met |
-@RUN2_ROWS@
+| complete-2 (497c746), 1 committed | stopped at 5,400 s | | | | | |
+| complete-2 (497c746), 2 | stopped at 5,400 s | | | | | |
+| complete-2 (497c746), 3 | 89.72 | 166.47 | 119.83 | 166.53 | 158.30 | met |
+| complete-2 (497c746), 4 | 85.48 | 131.18 | 128.63 | 152.72 | 139.88 | met |
 
-No seed meets every clock. The failing paths and their causes are in each record.
-At 85% of the logic cells the placer spreads single units across the die, so the
-same logic fails on one seed and passes on another.
+No seed meets every clock, so the aim of the committed seed and one other is
+missed. The second run removed the two paths it was made for, and its committed
+seed and seed 2 did not finish routing within the limit. The failing paths and
+their causes are in each record. At 85% of the logic cells the placer spreads
+single units across the die, so the same logic fails on one seed and passes on
+another.
 
 ### Open
 
-- core_clk and up_clk are not met on the committed seed or any other (see the
-  table above and the known issues).
+- core_clk, up_clk and on one seed tx_clk are not met on the committed seed or any
+  other (see the table above and the known issues). The fixes are known: a
+  pipelined link memory port in the queue manager, the block RAM output register
+  in the three FIFOs, and region constraints.
 - The strict-priority class for control-plane messages is not built.
 - No region constraints: the placement picture of each run shows where each port
   lands (review finding R12).
@@ -187,9 +195,9 @@ same logic fails on one seed and passes on another.
 
 | Issue | Reason |
 |---|---|
-| core_clk misses | In the first complete run the failing paths were the shaper's CREDIT write decoded from port 5's address copy into the grant (10.88 ns, seed 1) and port 2's queue manager store path, seven LUT levels from its tree register to its link memory with the logic spread over 50 columns (12.16 ns, seed 3). The first got its fix in 497c746. The second has none yet; it needs the cell allocation registered ahead of the link write, or region constraints. |
-| up_clk misses | Port 1's receive FIFO decoded its published Gray pointer and compared it in one up_clk cycle, nine LUT levels (6.80 ns, seed 1). Registered in 497c746. |
-| tx_clk has little margin | 127.1 and 128.2 MHz against 125 in the first complete run: the TX FIFO's block RAM has a 4.26 ns clock-to-out, and its word may run 3.5 ns to the MAC. The block RAM's output register is not used, because yosys does not infer it. |
+| core_clk misses | Best 91.95 MHz against 93.75 (first complete run, committed seed). The failing paths are all in the queue manager's link memory port: the store path, seven LUT levels from the buffer-side tree register to the link write address with the logic spread over 50 columns (11.1 to 12.2 ns), and the choice of the read address among store, walk, send and refresh requests, about ten LUT levels (11.2 to 11.7 ns). Neither is pipelined yet. A third path, the shaper's CREDIT write decode into its grant (10.88 ns), was fixed in 497c746 and did not return. |
+| up_clk misses | Best 166.47 MHz against 150 on one seed of the second run, but 131 to 149 MHz on others: a receive FIFO's block RAM (4.26 ns clock-to-out) feeds a word register up to 3.4 ns away. The block RAM's output register is not used, because yosys does not infer it. The published-pointer decode (6.80 ns) was registered in 497c746. |
+| tx_clk misses on one seed | 119.8 MHz on seed 3 of the second run, 127 to 131 MHz elsewhere: the TX FIFO's block RAM clock-to-out of 4.26 ns and up to 4.1 ns of wire to the MAC, the same cause as up_clk. |
 | Receive port out-of-context margin | up_clk reaches 174 to 191 MHz alone against the 200 MHz target, on the same 4.26 ns block RAM clock-to-out. Two changes were made (a plain flop behind the RAM, a flop-driven read side); the RAM's output register would be the third and is not done. |
 | Ingress out-of-context margin | in_clk reaches 197.5 MHz on one of four seeds against the 200 MHz target. |
 | Test reset_core fails | After a power-on reset from a loss of PLL lock, the flows' TIMING and WINDOW fields and the classifier table keep their old contents, where the specification clears every register and table at power-on reset. They are memories, loaded with zeros only at configuration, and nothing clears them at a later reset. Listed in tests/known_misses.txt. |
