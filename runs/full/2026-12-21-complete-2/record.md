@@ -16,8 +16,10 @@ the run ends in time:
 | 4 | 85.48 | 131.18 | 128.63 | 152.72 | 139.88 | 4,693 |
 
 Seeds 1 and 2 still had about 180,000 and 220,000 overused wires after 2,500 s
-of routing and were stopped at the limit, so the committed seed has no figures, no
-bitstream and no placement picture in this run. Every clock on seeds 3 and 4 is
+of routing and were stopped at the limit (exit 124), so the committed seed has no
+figures and no bitstream in this run. The flow's fallback picture of its unrouted
+placement shows no units and is not kept; the first run's picture stands.
+timing_excerpt_seed3.txt holds seed 3's clock lines. Every clock on seeds 3 and 4 is
 in the table; summary.txt has the rest.
 
 ## Failing paths
