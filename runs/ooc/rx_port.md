@@ -25,7 +25,7 @@ cells are timed that way, and the cells themselves only in the full design.
 At ae0e10c nextpnr packs this into 759 TRELLIS_COMB, 501 TRELLIS_FF and 18
 TRELLIS_RAMW. Eight ports take 16 block RAMs, the two per port of the estimate.
 
-Command, from the worktree:
+Command, from the top of the repository:
 
     make ooc UNIT=rx_port CLOCKS="rgmii_rxc=166.7 up_clk=200 core_clk=125"
 
