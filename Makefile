@@ -136,6 +136,47 @@ prim-icarus: | $(BUILD)
 	         $(PRIM_MODELS) tests/prim/tb_prim.sv && \
 	     python3 scripts/run_tests.py check --name prim --log $(BUILD)/prim/icarus.log -- vvp -n $(BUILD)/prim/tb_prim.vvp"
 
+# Four-state run
+# Icarus runs the top level from power-on with every value starting unknown, and
+# fails on the first unknown output pin or domain reset after release. Icarus notes
+# constant part-selects as in lint, and any other warning stops the build. Each
+# planted fault of FOURSTATE_FAULTS (name:text) must make the run fail with the text
+# in its reason.
+
+.PHONY: fourstate fourstate-build fourstate-faults
+
+FOURSTATE_TB := tests/fourstate/tb_fourstate.sv
+FOURSTATE_TIMEOUT ?= 1500
+FOURSTATE_FAULTS := tx_enable:rgmii_tx_ctl[3] rx_reset:g_port[5].u_rx.rx_rst uplink_lane:lvds_out_data
+
+fourstate-build: | $(BUILD)
+	$(call need,$(RTL_LIST) $(FOURSTATE_TB))
+	$(STAGE) merge $(BUILD)/fourstate/files.f $(PRIM_MODELS) $(RTL_LIST) $(FOURSTATE_TB)
+	$(STAGE) run --name fourstate-build --stamp $(BUILD)/fourstate/build.stamp --in-list $(BUILD)/fourstate/files.f \
+	    --tool iverilog --out $(BUILD)/fourstate/tb_fourstate.vvp -- \
+	    "iverilog -g2012 -s tb_fourstate -o $(BUILD)/fourstate/tb_fourstate.vvp -c $(BUILD)/fourstate/files.f \
+	         > $(BUILD)/fourstate/iverilog.log 2>&1 || { cat $(BUILD)/fourstate/iverilog.log; exit 1; }; \
+	     if grep -iE 'warning|sorry' $(BUILD)/fourstate/iverilog.log | grep -vq 'constant selects in always_\* processes are not fully supported'; \
+	     then cat $(BUILD)/fourstate/iverilog.log; echo 'fourstate: iverilog is not clean'; \
+	         rm -f $(BUILD)/fourstate/tb_fourstate.vvp; exit 1; fi"
+
+fourstate: fourstate-build
+	$(STAGE) run --name fourstate --stamp $(BUILD)/fourstate/run.stamp --in $(BUILD)/fourstate/tb_fourstate.vvp \
+	    --in scripts/run_tests.py --tool iverilog --out $(BUILD)/fourstate/run.log -- \
+	    "python3 scripts/run_tests.py check --name fourstate --log $(BUILD)/fourstate/run.log \
+	         --timeout $(FOURSTATE_TIMEOUT) -- vvp -n $(BUILD)/fourstate/tb_fourstate.vvp"
+
+fourstate-faults: fourstate-build
+	status=0; for entry in $(FOURSTATE_FAULTS); do \
+	    fault=$${entry%%:*}; text=$${entry#*:}; \
+	    $(STAGE) run --name fourstate-$$fault --stamp $(BUILD)/fourstate/$$fault.stamp \
+	        --in $(BUILD)/fourstate/tb_fourstate.vvp --in scripts/run_tests.py --tool iverilog \
+	        --out $(BUILD)/fourstate/$$fault.log -- \
+	        "python3 scripts/run_tests.py check --name fourstate --log $(BUILD)/fourstate/$$fault.log \
+	             --timeout $(FOURSTATE_TIMEOUT) --expect-fail '$$text' -- \
+	             vvp -n $(BUILD)/fourstate/tb_fourstate.vvp +FAULT=$$fault | tail -n 3" || status=1; \
+	done; exit $$status
+
 # Synthesis and packing
 
 synth: | $(BUILD)
@@ -188,6 +229,7 @@ release: | $(BUILD)
 	@if [ -n "$$(git status --porcelain --untracked-files=normal -- . ':!build')" ]; then \
 	    echo "release: the checkout has uncommitted changes"; git status --short; exit 1; fi
 	$(MAKE) --no-print-directory test
+	$(MAKE) --no-print-directory fourstate fourstate-faults
 	$(MAKE) --no-print-directory ooc-all
 	$(MAKE) --no-print-directory full
 

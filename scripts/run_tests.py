@@ -112,11 +112,27 @@ def run_simulation(arguments):
     return 1 if failed else 0
 
 
+def judge_planted(name, output, exit_code, timed_out, expected):
+    """(passed, reason) for a run on a planted fault: it must fail, for the expected reason."""
+    passed, reason = judge(name, output, exit_code, timed_out)
+    if passed:
+        return False, "passed on a planted fault"
+    if not any(match and match.group("name") == name and match.group("verdict") == "FAIL"
+               for match in (VERDICT.match(line.strip()) for line in output.splitlines())):
+        return False, f"did not fail by its own verdict ({reason})"
+    if expected not in reason:
+        return False, f"failed for another reason: {reason}"
+    return True, f"failed as planted: {reason}"
+
+
 def run_check(arguments):
     command = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
     os.makedirs(os.path.dirname(arguments.log) or ".", exist_ok=True)
     output, code, timed_out, seconds = run_command(command, arguments.log, arguments.timeout)
-    passed, reason = judge(arguments.name, output, code, timed_out)
+    if arguments.expect_fail is None:
+        passed, reason = judge(arguments.name, output, code, timed_out)
+    else:
+        passed, reason = judge_planted(arguments.name, output, code, timed_out, arguments.expect_fail)
     print(output, end="")
     print(f"{'PASS' if passed else 'FAIL'} {arguments.name} ({seconds:.0f} s){' ' + reason if reason else ''}")
     return 0 if passed else 1
@@ -273,6 +289,11 @@ def run_suite(arguments):
             for label, _, _ in tests:
                 suite.record(f"sim:{label}", False, "could not run")
 
+    # The four-state run takes a few minutes of one core, so it has a thread of its own.
+    def four_state():
+        suite.stage("fourstate", make + ["fourstate"])
+        suite.stage("fourstate-faults", make + ["fourstate-faults"])
+
     def implementation():
         suite.stage("synth", make + ["synth"])
         suite.stage("pack", make + ["pack"], needs=("synth",))
@@ -293,7 +314,7 @@ def run_suite(arguments):
                     label, _, detail = rest.partition(" ")
                     suite.record(f"faults:{label}", verdict == "CAUGHT", detail)
 
-    threads = [threading.Thread(target=task) for task in (quick, simulation, implementation, faults)]
+    threads = [threading.Thread(target=task) for task in (quick, simulation, four_state, implementation, faults)]
     for thread in threads:
         thread.start()
     for thread in threads:
@@ -320,9 +341,22 @@ def selftest(_arguments):
     ]
     wrong = [label for label, output, code, timed_out, expected in cases
              if judge("smoke", output, code, timed_out)[0] != expected]
+
+    # runs on a planted fault that must fail naming "tx_ctl"
+    planted = [
+        ("planted caught", "TEST smoke FAIL tx_ctl is x\n", 0, False, True),
+        ("planted missed", "TEST smoke PASS\n", 0, False, False),
+        ("planted other reason", "TEST smoke FAIL mdc is x\n", 0, False, False),
+        ("planted crash", "segmentation fault\n", 139, False, False),
+        ("planted time-out", "TEST smoke FAIL tx_ctl is x\n", 0, True, False),
+        ("planted other name", "TEST other FAIL tx_ctl is x\n", 0, False, False),
+    ]
+    wrong += [label for label, output, code, timed_out, expected in planted
+              if judge_planted("smoke", output, code, timed_out, "tx_ctl")[0] != expected]
+    total = len(cases) + len(planted)
     for label in wrong:
         print(f"run_tests selftest: case '{label}' judged wrongly")
-    print(f"run_tests selftest: {len(cases) - len(wrong)} of {len(cases)} cases judged right")
+    print(f"run_tests selftest: {total - len(wrong)} of {total} cases judged right")
     return 1 if wrong else 0
 
 
@@ -342,6 +376,8 @@ def main():
     check.add_argument("--name", required=True)
     check.add_argument("--log", required=True)
     check.add_argument("--timeout", type=float, default=900)
+    check.add_argument("--expect-fail", metavar="TEXT",
+                       help="the bench runs on a planted fault and must fail with TEXT in its reason")
     check.add_argument("command", nargs=argparse.REMAINDER)
     check.set_defaults(function=run_check)
 
