@@ -272,6 +272,135 @@ harness's final block calls ``exit_with_coverage`` (tb/sim_exit.cpp), which writ
 the file named by ``+verilator+coverage+file+`` and exits with status 1. A test
 that crashes or is stopped at its time-out leaves no file, and the gate names it.
 
+Four-state run
+--------------
+
+Verilator has two states, so a flop that no reset reaches starts at zero there and
+the top-level tests cannot tell it from a reset one. ``make fourstate`` therefore
+runs the top level once in Icarus Verilog 13 (``-g2012``), where every variable
+starts unknown, with a small testbench of its own (tests/fourstate/tb_fourstate.sv)
+and the primitive models of sim/ecp5. It shows that no output pin and no domain
+reset is unknown after power-on reset.
+
+Stimulus
+~~~~~~~~
+
+The testbench drives the 25 MHz reference and holds pps_in, spi_sck and spi_mosi
+low and spi_cs_n high. The eight RGMII receive clocks run at 125 MHz, each at its
+own phase, with RX_CTL and RXD low, so that the receive domains leave reset. The
+LVDS source sends training blocks from time zero on a forwarded clock of exactly
+300 MHz, with the data edge-aligned. The PLL models lock after 4 us and the
+power-on count runs its 4,096 core cycles. Once the ingress link is up, the source
+sends one 64-byte eCPRI frame, which the card counts as unclassified because the
+classifier table is empty after power-on. The testbench then reads ID and the
+unclassified frame counter over SPI and expects 0x46480100 and 1. The PPS period
+and the uplink training time are shortened as in the Verilator testbench (15,360 Ts
+and 1,500 up_clk cycles).
+
+Checks
+~~~~~~
+
+A domain counts as released at the first rising edge of its clock at which the
+design's own reset signal of that domain is low. From that edge to the end of the
+run, every output pin of the domain is sampled after every edge of its clock and
+must be 0 or 1. The first unknown value ends the run with a line that names the
+pin, its value, the time and the time since the release, for example
+``TEST fourstate FAIL rgmii_tx_ctl[3] is x at 47781.000 ns, 1.000 ns after the
+tx_clk port 3 reset was released``.
+
+==========  ===============================  ======================  ==========================================
+Domain      Pins                             Sampled                 Values checked as well
+==========  ===============================  ======================  ==========================================
+core_clk    mdc, mdio, phy_reset_n,          2 ns after each         phy_reset_n low, since PHY_CONTROL resets
+            spi_miso                         rising edge             to 1. spi_miso may be Z while spi_cs_n is
+                                                                     high and for four core cycles after it
+                                                                     falls (the chip select synchronizer),
+                                                                     never X
+tx_clk,     rgmii_txc, rgmii_tx_ctl,         1 ns after each edge,   TX_CTL low in both halves, since nothing
+each port   rgmii_txd                        both halves of the      is queued, and TXC equal to tx_clk
+                                             DDR output
+up_clk      lvds_out_clk, lvds_out_frame,    0.8 ns after each edge  every data lane equal to the frame lane,
+            lvds_out_data                    of the uplink edge      the frame lane repeating P from 1 us after
+                                             clock, once a bit time  the release, and the forwarded clock
+                                                                     changing at every bit time
+==========  ===============================  ======================  ==========================================
+
+mdio is checked with the board's pull-up in place, so a released line reads 1. The
+specification gives no value of TXD while TX_EN is low, so TXD is only required to
+be 0 or 1. The uplink values follow from the merge rules: with no frame in any
+receive FIFO the merge sends nothing but training blocks.
+
+These resets are sampled at every rising edge of the reference from the first one,
+and 1 ns after every rising edge of their own clock, through the whole run, in
+reset or not: core_rst, tx_rst of each port, up_rst, in_rst of the ingress logic,
+rx_rst, base_rst and up_base_rst of each receive port, and divider_reset of the
+ingress and uplink edge clocks. Each must be 0 or 1.
+
+The run also fails when a domain was never released, when a domain was sampled on
+fewer than 90% of its edges since its release, when MISO was sampled fewer than 64
+times with chip select low, and at 400 us of simulated time (``+LIMIT_US``). Every
+domain is checked for at least 20 us after its release (``+CHECK_US``), and in
+practice for longer, because the SPI reads end the run.
+
+Results
+~~~~~~~
+
+The run passes on the design as it stands:
+
+=================================  ==========================================
+Figure                             Value
+=================================  ==========================================
+core_clk reset released            47.756 us
+tx_clk port 0 released             47.780 us
+rx_clk port 0 released             47.949 us
+in_clk released                    48.157 us
+up_clk released                    48.177 us
+Ingress link up                    67.404 us
+End of the run                     83.333 us
+Checked after release              about 35 us of every domain: 3,336 core
+                                   cycles, 8,889 tx_clk half cycles of each
+                                   port, 21,094 uplink bit times, 978 MISO
+                                   samples with chip select low
+Run time                           101 s on one core
+=================================  ==========================================
+
+``make fourstate-faults`` runs the same testbench on three planted faults,
+selected by ``+FAULT``, and each run must fail with the expected name in its FAIL
+line (``scripts/run_tests.py check --expect-fail``). Together they take about
+two minutes. ``make test`` runs both targets in a thread of its own and counts them
+as the checks fourstate and fourstate-faults, and ``make release`` runs them too.
+
+===========  ===========================================  ===========================================
+Fault        Planted                                      FAIL line
+===========  ===========================================  ===========================================
+tx_enable    line_enable of port 3's transmit MAC         rgmii_tx_ctl[3] is x at 47781.000 ns,
+             forced to X until tx_rst[3] falls, then      1.000 ns after the tx_clk port 3 reset was
+             released, as a flop without reset would be   released
+rx_reset     rx_rst of port 5 forced to X 1 us after its  reset g_port[5].u_rx.rx_rst is x at
+             release                                      48938.500 ns
+uplink_lane  lvds_out_data[6] held low 1 us after the     lvds_out_data is 10111111 with
+             up_clk release                               lvds_out_frame at 1 at 49177.467 ns, which
+                                                          no training block gives
+===========  ===========================================  ===========================================
+
+Not covered
+~~~~~~~~~~~
+
+* Only power-on reset is run. No soft reset, loss of PLL lock, loss of the
+  ingress clock or receive clock stop is exercised.
+* No frame leaves an RGMII port and none arrives on the receive pins, so TX_CTL
+  and TXD are seen idle only and the uplink carries training blocks only. A flop
+  without reset that only a frame loads, and that a frame would then put on a
+  pin, is not seen.
+* No MDIO transaction is started, so mdc and mdio are seen idle only.
+* pps_in stays low, so the timebase never locks and the card stays in holdover.
+* Internal signals other than the resets are not checked. An unknown value that
+  stays inside the card is not reported.
+* Pins are sampled once after each clock edge, so an unknown value shorter than
+  that interval is missed.
+* The primitive models start their outputs and internal state at zero, as the
+  device's global set/reset does, so an unknown value cannot start inside one.
+
 Planted faults
 --------------
 
