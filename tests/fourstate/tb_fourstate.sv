@@ -1,10 +1,4 @@
 // Four-state run of the card from power-on, for Icarus Verilog
-//
-// We bring the card out of power-on reset with idle inputs, train the ingress link
-// and send it one frame, and read two registers over SPI. From the release of each
-// domain's reset to the end of the run, every output pin of that domain is sampled
-// on each edge of its clock and must be 0 or 1, and every domain reset is sampled
-// likewise. The first unknown value ends the run with a FAIL line naming it.
 `timescale 1ps/1ps
 module tb_fourstate;
 
