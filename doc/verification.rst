@@ -290,8 +290,10 @@ low and spi_cs_n high. The eight RGMII receive clocks run at 125 MHz, each at it
 own phase, with RX_CTL and RXD low, so that the receive domains leave reset. The
 LVDS source sends training blocks from time zero on a forwarded clock of exactly
 300 MHz, with the data edge-aligned. The PLL models lock after 4 us and the
-power-on count runs its 4,096 core cycles. Once the ingress link is up, the source
-sends one 64-byte eCPRI frame, which the card counts as unclassified because the
+power-on count runs its 4,096 core cycles. One microsecond after core_clk leaves
+reset, the testbench clears PHY_CONTROL over SPI and starts an MDIO write (PHY 1,
+register 0, data 0x1140). Once the ingress link is up, the source sends one 64-byte
+eCPRI frame, which the card counts as unclassified because the
 classifier table is empty after power-on. The testbench then reads ID and the
 unclassified frame counter over SPI and expects 0x46480100 and 1. The PPS period
 and the uplink training time are shortened as in the Verilator testbench (15,360 Ts
@@ -311,11 +313,14 @@ tx_clk port 3 reset was released``.
 ==========  ===============================  ======================  ==========================================
 Domain      Pins                             Sampled                 Values checked as well
 ==========  ===============================  ======================  ==========================================
-core_clk    mdc, mdio, phy_reset_n,          2 ns after each         phy_reset_n low, since PHY_CONTROL resets
-            spi_miso                         rising edge             to 1. spi_miso may be Z while spi_cs_n is
-                                                                     high and for four core cycles after it
-                                                                     falls (the chip select synchronizer),
-                                                                     never X
+core_clk    mdc, mdio, phy_reset_n,          2 ns after each         phy_reset_n low until the write to
+            spi_miso                         rising edge             PHY_CONTROL starts and high from 1 us
+                                                                     after it. The MDIO write frame after its
+                                                                     preamble, taken at the rising edges of
+                                                                     mdc, within 40 us of the command.
+                                                                     spi_miso may be Z while spi_cs_n is high
+                                                                     and for four core cycles after it falls
+                                                                     (the chip select synchronizer), never X
 tx_clk,     rgmii_txc, rgmii_tx_ctl,         1 ns after each edge,   TX_CTL low in both halves, since nothing
 each port   rgmii_txd                        both halves of the      is queued, and TXC equal to tx_clk
                                              DDR output
@@ -340,7 +345,8 @@ The run also fails when a domain was never released, when a domain was sampled o
 fewer than 90% of its edges since its release, when MISO was sampled fewer than 64
 times with chip select low, and at 400 us of simulated time (``+LIMIT_US``). Every
 domain is checked for at least 20 us after its release (``+CHECK_US``), and in
-practice for longer, because the SPI reads end the run.
+practice for longer, because the run ends only after the SPI reads and the MDIO
+frame.
 
 Results
 ~~~~~~~
@@ -356,12 +362,13 @@ rx_clk port 0 released             47.949 us
 in_clk released                    48.157 us
 up_clk released                    48.177 us
 Ingress link up                    67.404 us
-End of the run                     83.333 us
-Checked after release              about 35 us of every domain: 3,336 core
-                                   cycles, 8,889 tx_clk half cycles of each
-                                   port, 21,094 uplink bit times, 978 MISO
+MDIO write frame complete          85.292 us
+End of the run                     85.292 us
+Checked after release              about 37 us of every domain: 3,519 core
+                                   cycles, 9,378 tx_clk half cycles of each
+                                   port, 22,269 uplink bit times, 1,836 MISO
                                    samples with chip select low
-Run time                           101 s on one core
+Run time                           85 to 103 s on one core
 =================================  ==========================================
 
 ``make fourstate-faults`` runs the same testbench on three planted faults,
@@ -392,7 +399,7 @@ Not covered
   and TXD are seen idle only and the uplink carries training blocks only. A flop
   without reset that only a frame loads, and that a frame would then put on a
   pin, is not seen.
-* No MDIO transaction is started, so mdc and mdio are seen idle only.
+* No MDIO read is run, so mdio is never driven by a PHY.
 * pps_in stays low, so the timebase never locks and the card stays in holdover.
 * Internal signals other than the resets are not checked. An unknown value that
   stays inside the card is not reported.

@@ -93,6 +93,10 @@ module tb_fourstate;
     return $sformatf("%0.3f ns", value / 1000.0);
   endfunction
 
+  // times of the PHY_CONTROL write
+  realtime phy_write_start = -1.0;
+  realtime phy_write_end   = -1.0;
+
   // samples taken, so that a check that never ran cannot pass
   int core_samples;
   int miso_samples;
@@ -234,6 +238,23 @@ module tb_fourstate;
     #200000;
   endtask
 
+  task automatic spi_write(input logic [15:0] address, input logic [31:0] value);
+    logic [55:0] bits;
+
+    bits = {8'h02, address, value};
+    spi_cs_n = 1'b0;
+    cs_fall_time = $realtime;
+    #100000;
+    for (int i = 55; i >= 0; i--) begin
+      spi_mosi = bits[i];
+      #40000 spi_sck = 1'b1;
+      #40000 spi_sck = 1'b0;
+    end
+    spi_mosi = 1'b0;
+    #40000 spi_cs_n = 1'b1;
+    #200000;
+  endtask
+
   // domain clocks and resets
   wire       core_clk    = dut.u_clock_reset.core_clk;
   wire       tx_clk      = dut.u_clock_reset.tx_clk;
@@ -333,15 +354,18 @@ module tb_fourstate;
   // core_clk pins
   // MISO may float while chip select is high and for the first four core cycles
   // after it falls, which is the delay of the design's chip select synchronizer.
-  // PHY_CONTROL resets to 1, so phy_reset_n must be low.
+  // PHY_CONTROL resets to 1, so phy_reset_n must be low until the host clears it,
+  // and high from 1 us after that write.
   always @(posedge core_clk) begin
     #2000;
     if (core_released >= 0) begin
       check_level("mdc", mdc, "core_clk", core_released);
       check_level("mdio", mdio, "core_clk", core_released);
       check_level("phy_reset_n", phy_reset_n, "core_clk", core_released);
-      if (phy_reset_n !== 1'b0)
+      if (phy_write_start < 0 && phy_reset_n !== 1'b0)
         fail($sformatf("phy_reset_n is high at %s with PHY_CONTROL at its reset value", ns($realtime)));
+      if (phy_write_end >= 0 && $realtime - phy_write_end > 1.0e6 && phy_reset_n !== 1'b1)
+        fail($sformatf("phy_reset_n is low at %s with PHY_CONTROL cleared", ns($realtime)));
       if (spi_miso === 1'bx)
         fail($sformatf("spi_miso is x at %s, %s after the core_clk reset was released", ns($realtime),
                        ns($realtime - core_released)));
@@ -426,6 +450,22 @@ module tb_fourstate;
     end
   end
 
+  // MDIO frame
+  // The bits are taken at the rising edge of MDC. Everything after the preamble is
+  // compared, since the preamble looks like the idle line.
+  localparam logic [4:0]  MDIO_PHY      = 5'd1;
+  localparam logic [4:0]  MDIO_REGISTER = 5'd0;
+  localparam logic [15:0] MDIO_DATA     = 16'h1140;
+  localparam logic [31:0] MDIO_FRAME    = {2'b01, 2'b01, MDIO_PHY, MDIO_REGISTER, 2'b10, MDIO_DATA};
+
+  logic [31:0] mdio_history;
+  bit          mdio_frame_seen;
+
+  always @(posedge mdc) begin
+    mdio_history = {mdio_history[30:0], mdio};
+    if (mdio_history === MDIO_FRAME) mdio_frame_seen = 1'b1;
+  end
+
   // Planted faults
   // Each one must make the run fail. tx_enable leaves the TX_EN flop of port 3
   // unknown through reset, as if it had no reset. rx_reset makes the rx_clk reset of
@@ -459,8 +499,9 @@ module tb_fourstate;
   endfunction
 
   // Test sequence
-  // Once the link is up, one frame is sent. The ID register and the count of
-  // unclassified frames are then read, which drives MISO.
+  // The PHYs are taken out of reset and one MDIO write is started. Once the link is
+  // up, one frame is sent. The ID register and the count of unclassified frames are
+  // then read, which drives MISO.
   logic [31:0] read_value;
 
   initial begin
@@ -468,6 +509,20 @@ module tb_fourstate;
 
     wait (core_released >= 0);
     $display("tb_fourstate: core_clk reset released at %s", ns(core_released));
+    #1000000;
+    phy_write_start = $realtime;
+    spi_write(16'h0008, 32'd0);
+    phy_write_end = $realtime;
+    spi_write(16'h0009, {1'b1, 1'b0, MDIO_PHY, MDIO_REGISTER, 4'd0, MDIO_DATA});
+    fork
+      begin
+        #40000000;
+        if (!mdio_frame_seen)
+          fail($sformatf("the MDIO write frame did not appear on mdc and mdio within 40 us, by %s",
+                         ns($realtime)));
+      end
+    join_none
+
     wait (dut.link_up === 1'b1);
     $display("tb_fourstate: ingress link up at %s", ns($realtime));
     frame_request = 1'b1;
@@ -481,6 +536,8 @@ module tb_fourstate;
     if (read_value !== 32'd1)
       fail($sformatf("unclassified frame counter reads %h, expected 00000001", read_value));
 
+    wait (mdio_frame_seen);
+    $display("tb_fourstate: MDIO write frame seen by %s", ns($realtime));
     wait (up_released >= 0 && in_released >= 0);
     for (int p = 0; p < 8; p++) wait (tx_released[p] >= 0 && rx_released[p] >= 0);
     last_release = core_released;
@@ -522,6 +579,7 @@ module tb_fourstate;
     else if (dut.link_up !== 1)  fail("the ingress link never came up");
     else if (up_released < 0)    fail("the up_clk reset was never released");
     else if (in_released < 0)    fail("the in_clk reset was never released");
+    else if (!mdio_frame_seen)   fail("the MDIO write frame never appeared on mdc and mdio");
     else                         fail($sformatf("time limit of %s reached", ns(time_limit)));
   end
 
