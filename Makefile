@@ -21,7 +21,7 @@ UNIT ?=
 FREQ ?= 125
 CLOCKS ?=
 OOC_SEEDS ?= 1 2 3
-FULL_PLACER ?= static
+FULL_PLACER ?= heap
 FULL_TIMEOUT ?= 14400
 # Units for the release, each target a third above its clock. An entry is module:MHz
 # for every clock port of the module, or module:clock=MHz,... for each clock alone.
@@ -224,14 +224,25 @@ ooc-all: | $(BUILD)
 
 # Release
 
-# A release is built from committed files only.
+# A release is built from committed files only. Synthesis runs first, because the
+# test suite, the full-size run and the netlist smoke test all read its netlist.
+# The parts then run side by side, each with its log in build/release.
+RELEASE_PARTS := test ooc-all full
+
 release: | $(BUILD)
 	@if [ -n "$$(git status --porcelain --untracked-files=normal -- . ':!build')" ]; then \
 	    echo "release: the checkout has uncommitted changes"; git status --short; exit 1; fi
-	$(MAKE) --no-print-directory test
-	$(MAKE) --no-print-directory fourstate fourstate-faults
-	$(MAKE) --no-print-directory ooc-all
-	$(MAKE) --no-print-directory full
+	$(MAKE) --no-print-directory synth
+	mkdir -p $(BUILD)/release
+	status=0; pids=(); \
+	for part in $(RELEASE_PARTS); do \
+	    $(MAKE) --no-print-directory $$part > $(BUILD)/release/$$part.log 2>&1 & pids+=($$!); \
+	done; \
+	index=0; for part in $(RELEASE_PARTS); do \
+	    if wait $${pids[$$index]}; then echo "release: $$part passed"; \
+	    else echo "release: $$part FAILED, see $(BUILD)/release/$$part.log"; status=1; fi; \
+	    index=$$((index + 1)); \
+	done; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -20,12 +20,12 @@ fi
 
 # Place and route
 # Every seed gets its own stage, so a rerun only redoes the seeds whose inputs changed
-# or whose last run failed. The exit code and run time are kept beside the log. The
-# static placer can circle without converging, so each seed is stopped after
-# FULL_TIMEOUT seconds and then counts as failed (exit 124). FULL_PLACER=heap
-# selects nextpnr's default placer instead.
+# or whose last run failed. The exit code and run time are kept beside the log. A
+# seed that has not finished after FULL_TIMEOUT seconds is stopped and counts as
+# failed (exit 124). The heap placer is the default, because the static placer
+# never legalizes this design's block RAMs.
 limit=${FULL_TIMEOUT:-14400}
-placer=${FULL_PLACER:-static}
+placer=${FULL_PLACER:-heap}
 for seed in "${seeds[@]}"; do
     dir=$build/full/seed$seed
     mkdir -p "$dir"
