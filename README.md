@@ -45,9 +45,10 @@ The test command is:
 It runs, in parallel where it can: the flow's self-tests, lint (Verilator -Wall
 and Icarus on all RTL), the pin check and its bad cases, the primitive models'
 testbench, the reference model's unit checks, the unit testbenches, the top-level
-testbench (every test of tests/sim_tests.txt, with line coverage), synthesis of
-the whole design (read_slang, synth_ecp5 -nowidelut), packing for the device, and
-the planted faults.
+testbench (every test of tests/sim_tests.txt, with line coverage), a four-state
+run of the top level in Icarus and its three planted faults, synthesis of the
+whole design (read_slang, synth_ecp5 -nowidelut), packing for the device, and the
+planted faults.
 It ends with a line `N passed, N failed`, and fails when any check fails that is
 not listed in tests/known_misses.txt.
 
@@ -67,9 +68,11 @@ Other targets:
 |---|---|
 | make lint, sim, unit, synth, pack | one stage of the test |
 | make faults | the planted faults, each check also run once on the design without faults |
+| make fourstate | four-state run of the top level in Icarus: no unknown output pin or domain reset after power-on reset |
+| make fourstate-faults | the same run on three planted faults, each of which must fail it |
 | make ooc UNIT=module FREQ=MHz | one unit placed and routed alone |
 | make full RUN=name | place and route of the card on the four seeds of constraints/seeds.txt, side by side, with the record in runs/name |
-| make release | test, every out-of-context unit and full, from a clean checkout |
+| make release | from a clean checkout, synthesis, then test, every out-of-context unit and full side by side, each logged in build/release |
 
 Stages are redone when the content of their inputs changes. `build/` holds every
 result and may be a link to a folder elsewhere.
