@@ -11,6 +11,8 @@ module parser
 (
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        memory_clear,
+  input  logic [11:0] memory_clear_address,
 
   input  logic        rx_valid,
   input  logic [63:0] rx_data,
@@ -142,13 +144,28 @@ module parser
   assign timing   = vlan_tagged ? {in_data[32 +: 8], in_data[40 +: 8]}
                               : {in_data[0 +: 8], in_data[8 +: 8]};
 
-  // classifier table, host on one port and lookup on the other
-  logic [8:0] class_table [0:4095];
-  logic [8:0] class_entry;
-  logic [8:0] class_host;
-  logic       class_write;
+  // power-on clear of both tables
+  // The sweep takes over the host port, one entry a cycle, while core_rst holds
+  // the host off and cfg_data at zero. Block RAM keeps its contents through a
+  // reset, so without these writes a power-on reset after a loss of PLL lock would
+  // leave the old entries. The sweep is registered here to keep the port's address
+  // mux one LUT deep, and the data needs no mux.
+  logic        clearing;
+  logic [11:0] clear_address;
 
-  // Configuration loads zeros, which is the power-on clear of the table.
+  always_ff @(posedge core_clk) begin
+    clearing      <= memory_clear;
+    clear_address <= memory_clear_address;
+  end
+
+  // classifier table, host on one port and lookup on the other
+  logic [8:0]  class_table [0:4095];
+  logic [8:0]  class_entry;
+  logic [8:0]  class_host;
+  logic        class_write;
+  logic [11:0] class_address;
+
+  // zeros at configuration
   initial begin
     for (int index = 0; index < 2048; index++) begin
       class_table[2*index]     = '0;
@@ -156,11 +173,12 @@ module parser
     end
   end
 
-  assign class_write = cfg_write && cfg_address[15:12] == ADDR_CLASSIFIER[15:12];
+  assign class_write   = clearing || (cfg_write && cfg_address[15:12] == ADDR_CLASSIFIER[15:12]);
+  assign class_address = clearing ? clear_address : cfg_address[11:0];
 
   always_ff @(posedge core_clk) begin
-    if (class_write) class_table[cfg_address[11:0]] <= cfg_data[8:0];
-    class_host <= class_table[cfg_address[11:0]];
+    if (class_write) class_table[class_address] <= cfg_data[8:0];
+    class_host <= class_table[class_address];
   end
 
   always_ff @(posedge core_clk) begin
@@ -172,17 +190,19 @@ module parser
   logic [9:0] timing_entry;
   logic [9:0] timing_host;
   logic       timing_write;
+  logic [7:0] timing_address;
 
   initial begin
     for (int flow = 0; flow < NUM_FLOWS; flow++) timing_table[flow] = '0;
   end
 
-  assign timing_write = cfg_write && cfg_address[15:11] == ADDR_FLOW_CONFIG[15:11]
-                     && cfg_address[2:0] == FIELD_TIMING;
+  assign timing_write   = clearing || (cfg_write && cfg_address[15:11] == ADDR_FLOW_CONFIG[15:11]
+                                       && cfg_address[2:0] == FIELD_TIMING);
+  assign timing_address = clearing ? clear_address[7:0] : cfg_address[10:3];
 
   always_ff @(posedge core_clk) begin
-    if (timing_write) timing_table[cfg_address[10:3]] <= {cfg_data[13:8], cfg_data[3:0]};
-    timing_host <= timing_table[cfg_address[10:3]];
+    if (timing_write) timing_table[timing_address] <= {cfg_data[13:8], cfg_data[3:0]};
+    timing_host <= timing_table[timing_address];
   end
 
   // host reads

@@ -10,6 +10,8 @@ module rollover_engine
 (
   input  logic             core_clk,
   input  logic             core_rst,
+  input  logic             memory_clear,
+  input  logic [11:0]      memory_clear_address,
 
   input  logic             cfg_write,
   input  logic             cfg_read,
@@ -112,13 +114,26 @@ module rollover_engine
       end
 
       // configuration memories
+      // Each port registers the power-on sweep on its own, so that no one flop
+      // drives the write ports of all eight ports across the die. The port's copy
+      // of the write data is zero while core_rst is asserted, so the sweep needs
+      // only the address mux.
+      (* keep *) logic       clearing;
+      (* keep *) logic [4:0] clear_flow;
+
+      always_ff @(posedge core_clk) begin
+        clearing   <= memory_clear;
+        clear_flow <= memory_clear_address[4:0];
+      end
+
       logic [3:0]  advance_memory [0:FLOWS_PER_PORT-1];
       logic [31:0] window_memory [0:FLOWS_PER_PORT-1];
       logic [31:0] data;
+      logic [4:0]  write_flow;
       logic [3:0]  advance;
       logic [31:0] window;
 
-      // Configuration loads zeros, which is the power-on value of the registers.
+      // zeros at configuration
       initial begin
         for (int flow = 0; flow < FLOWS_PER_PORT; flow++) begin
           advance_memory[flow] = '0;
@@ -126,14 +141,15 @@ module rollover_engine
         end
       end
 
-      assign data = port_cfg_data[32*port +: 32];
+      assign data       = port_cfg_data[32*port +: 32];
+      assign write_flow = clearing ? clear_flow : address[7:3];
 
       always_ff @(posedge core_clk) begin
-        if (advance_write) advance_memory[address[7:3]] <= data[3:0];
+        if (advance_write || clearing) advance_memory[write_flow] <= data[3:0];
       end
 
       always_ff @(posedge core_clk) begin
-        if (offset_write) window_memory[address[7:3]] <= data;
+        if (offset_write || clearing) window_memory[write_flow] <= data;
       end
 
       always_ff @(posedge core_clk) begin
@@ -208,22 +224,31 @@ module rollover_engine
   assign config_error = error_value[8];
 
   // host reads from a copy of all flows, TIMING at 0 to 255 and WINDOW at 256 to 511
+  // The power-on sweep takes over the copy's one port while core_rst holds the
+  // host off and cfg_data at zero, as in each port's memories.
   logic [31:0] shadow_memory [0:511];
   logic [31:0] shadow;
   logic [8:0]  shadow_index;
   logic        read_pending;
   logic        read_hit;
   logic        error_read;
+  logic        shadow_clearing;
+  logic [8:0]  shadow_clear_index;
+
+  always_ff @(posedge core_clk) begin
+    shadow_clearing    <= memory_clear;
+    shadow_clear_index <= memory_clear_address[8:0];
+  end
 
   initial begin
     for (int index = 0; index < 512; index++) shadow_memory[index] = '0;
   end
 
-  assign shadow_index = {cfg_address[0], global_flow};
+  assign shadow_index = shadow_clearing ? shadow_clear_index : {cfg_address[0], global_flow};
 
   always_ff @(posedge core_clk) begin
-    if (timing_write)      shadow_memory[shadow_index] <= {28'd0, cfg_data[3:0]};
-    else if (window_write) shadow_memory[shadow_index] <= cfg_data;
+    if (timing_write)                         shadow_memory[shadow_index] <= {28'd0, cfg_data[3:0]};
+    else if (window_write || shadow_clearing) shadow_memory[shadow_index] <= cfg_data;
   end
 
   always_ff @(posedge core_clk) begin
@@ -248,6 +273,6 @@ module rollover_engine
 
   // The tag needs no wrap at N_mu because N_mu is a multiple of 256.
   logic unused_bits;
-  assign unused_bits = ^symbol[18:8];
+  assign unused_bits = ^{symbol[18:8], memory_clear_address[11:9]};
 
 endmodule

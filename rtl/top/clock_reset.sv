@@ -1,24 +1,28 @@
 // PLLs, power-on reset and the resets of the core, transmit and uplink domains.
 // Power-on reset holds until both PLLs report lock, then for 4,096 more core
-// cycles. Every domain reset is asserted asynchronously from a core_clk register
-// and released through a two-flop synchronizer in its own clock.
+// cycles, in which the count is also handed out as an address so that every unit
+// can write zeros through the memories that hold configuration. Every domain
+// reset is asserted asynchronously from a core_clk register and released through
+// a two-flop synchronizer in its own clock.
 module clock_reset (
-  input  logic       ref_clk_25,
+  input  logic        ref_clk_25,
 
-  input  logic [7:0] tx_soft_reset,
-  input  logic       up_soft_reset,
-  input  logic       up_clk,
-  input  logic       up_clock_ready,
+  input  logic [7:0]  tx_soft_reset,
+  input  logic        up_soft_reset,
+  input  logic        up_clk,
+  input  logic        up_clock_ready,
 
-  output logic       core_clk,
-  output logic       tx_clk,
-  output logic       up_eclk,
+  output logic        core_clk,
+  output logic        tx_clk,
+  output logic        up_eclk,
 
-  output logic       core_rst,
-  output logic [7:0] tx_rst,
-  output logic       up_rst,
-  output logic       pll_a_locked,
-  output logic       pll_b_locked
+  output logic        core_rst,
+  output logic        memory_clear,
+  output logic [11:0] memory_clear_address,
+  output logic [7:0]  tx_rst,
+  output logic        up_rst,
+  output logic        pll_a_locked,
+  output logic        pll_b_locked
 );
 
   localparam int POR_CYCLES = 4096;
@@ -129,6 +133,13 @@ module clock_reset (
   sync_bit u_core_release (.clk(core_clk), .rst(!por_done), .d(1'b1), .q(core_run));
 
   assign core_rst = !core_run;
+
+  // memory clear
+  // Each value of the count is held for exactly one cycle, and the last one two
+  // cycles before core_rst falls, so a unit may register both signals once and
+  // still finish its writes inside the reset.
+  assign memory_clear         = locks_seen && !por_done;
+  assign memory_clear_address = por_count[11:0];
 
   // lock status
   sync_bit u_lock_a (.clk(core_clk), .rst(core_rst), .d(pll_a_lock), .q(pll_a_locked));

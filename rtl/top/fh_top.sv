@@ -55,36 +55,40 @@ module fh_top
   logic        mdio_enable;
 
   // clocks and resets
-  logic       core_clk;
-  logic       tx_clk;
-  logic       up_eclk;
-  logic       up_clk;
-  logic       up_clock_ready;
+  logic        core_clk;
+  logic        tx_clk;
+  logic        up_eclk;
+  logic        up_clk;
+  logic        up_clock_ready;
 
   // core_rst is released in step with core_clk, so a unit may use it either as
   // an asynchronous or as a synchronous reset.
   /* verilator lint_off SYNCASYNCNET */
-  logic       core_rst;
+  logic        core_rst;
   /* verilator lint_on SYNCASYNCNET */
-  logic [7:0] tx_rst;
-  logic       up_rst;
-  logic       pll_a_locked;
-  logic       pll_b_locked;
+  logic        memory_clear;
+  logic [11:0] memory_clear_address;
+  logic [7:0]  tx_rst;
+  logic        up_rst;
+  logic        pll_a_locked;
+  logic        pll_b_locked;
 
   clock_reset u_clock_reset (
-    .ref_clk_25     (ref_clk_25),
-    .tx_soft_reset  (tx_soft_reset),
-    .up_soft_reset  (up_soft_reset),
-    .up_clk         (up_clk),
-    .up_clock_ready (up_clock_ready),
-    .core_clk       (core_clk),
-    .tx_clk         (tx_clk),
-    .up_eclk        (up_eclk),
-    .core_rst       (core_rst),
-    .tx_rst         (tx_rst),
-    .up_rst         (up_rst),
-    .pll_a_locked   (pll_a_locked),
-    .pll_b_locked   (pll_b_locked)
+    .ref_clk_25           (ref_clk_25),
+    .tx_soft_reset        (tx_soft_reset),
+    .up_soft_reset        (up_soft_reset),
+    .up_clk               (up_clk),
+    .up_clock_ready       (up_clock_ready),
+    .core_clk             (core_clk),
+    .tx_clk               (tx_clk),
+    .up_eclk              (up_eclk),
+    .core_rst             (core_rst),
+    .memory_clear         (memory_clear),
+    .memory_clear_address (memory_clear_address),
+    .tx_rst               (tx_rst),
+    .up_rst               (up_rst),
+    .pll_a_locked         (pll_a_locked),
+    .pll_b_locked         (pll_b_locked)
   );
 
   // ingress link
@@ -188,27 +192,29 @@ module fh_top
   logic            config_error;
 
   rollover_engine u_rollover (
-    .core_clk         (core_clk),
-    .core_rst         (core_rst),
-    .cfg_write        (cfg_write),
-    .cfg_read         (cfg_read),
-    .cfg_address      (cfg_address),
-    .cfg_data         (cfg_data),
-    .read_data        (rollover_read_data),
-    .port_cfg_write   (port_cfg_write),
-    .port_cfg_address (port_cfg_address),
-    .port_cfg_data    (port_cfg_data),
-    .port_boundary    (port_boundary),
-    .symbol           (symbol),
-    .boundary_time    (boundary_time),
-    .hold             (hold),
-    .numerology       (numerology),
-    .entry_write      (entry_write),
-    .entry_flow       (entry_flow),
-    .entry_tag        (entry_tag),
-    .entry_open       (entry_open),
-    .entry_close      (entry_close),
-    .config_error     (config_error)
+    .core_clk             (core_clk),
+    .core_rst             (core_rst),
+    .memory_clear         (memory_clear),
+    .memory_clear_address (memory_clear_address),
+    .cfg_write            (cfg_write),
+    .cfg_read             (cfg_read),
+    .cfg_address          (cfg_address),
+    .cfg_data             (cfg_data),
+    .read_data            (rollover_read_data),
+    .port_cfg_write       (port_cfg_write),
+    .port_cfg_address     (port_cfg_address),
+    .port_cfg_data        (port_cfg_data),
+    .port_boundary        (port_boundary),
+    .symbol               (symbol),
+    .boundary_time        (boundary_time),
+    .hold                 (hold),
+    .numerology           (numerology),
+    .entry_write          (entry_write),
+    .entry_flow           (entry_flow),
+    .entry_tag            (entry_tag),
+    .entry_open           (entry_open),
+    .entry_close          (entry_close),
+    .config_error         (config_error)
   );
 
   // parser
@@ -234,6 +240,8 @@ module fh_top
   parser u_parser (
     .core_clk              (core_clk),
     .core_rst              (core_rst),
+    .memory_clear          (memory_clear),
+    .memory_clear_address  (memory_clear_address),
     .rx_valid              (ingress_valid),
     .rx_data               (ingress_data),
     .rx_sop                (ingress_sop),
@@ -429,9 +437,12 @@ module fh_top
       end
     end
 
+    // port_data is held at zero in reset, so the power-on memory clear writes
+    // zeros into the port's window memories without a mux on their data.
     always_ff @(posedge core_clk) begin
       port_address <= cfg_address;
-      port_data    <= cfg_data;
+      if (core_rst) port_data <= '0;
+      else          port_data <= cfg_data;
     end
 
     assign port_cfg_write[p]            = port_write;

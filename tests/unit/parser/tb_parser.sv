@@ -39,6 +39,8 @@ module tb_parser;
   logic [1:0]  numerology = '0;
   logic [18:0] symbol = '0;
   logic        admit = 1'b1;
+  logic        memory_clear = 1'b0;
+  logic [11:0] memory_clear_address = '0;
   logic        cfg_write = 1'b0;
   logic        cfg_read = 1'b0;
   logic [15:0] cfg_address = '0;
@@ -64,6 +66,8 @@ module tb_parser;
   parser u_parser (
     .core_clk             (core_clk),
     .core_rst             (core_rst),
+    .memory_clear         (memory_clear),
+    .memory_clear_address (memory_clear_address),
     .rx_valid             (rx_valid),
     .rx_data              (rx_data),
     .rx_sop               (rx_sop),
@@ -576,6 +580,44 @@ module tb_parser;
       send_frame(id);
     end
     drain("symbol wrap");
+
+    // Power-on reset after configuration: the sweep of the reset clears both
+    // tables, which read zero afterwards, and nothing classifies. The host unit
+    // holds cfg_data at zero in reset.
+    core_rst = 1'b1;
+    cfg_data = '0;
+    next_cycle();
+    for (int index = 0; index < 4096; index++) begin
+      memory_clear         = 1'b1;
+      memory_clear_address = 12'(index);
+      next_cycle();
+    end
+    memory_clear = 1'b0;
+    quiet(2);
+    core_rst = 1'b0;
+    for (int key = 0; key < 4096; key++)
+      class_table[key] = '0;
+    for (int flow = 0; flow < NUM_FLOWS; flow++) begin
+      advance[flow] = 0;
+      horizon[flow] = 0;
+    end
+    quiet(5);
+    for (int key = 0; key < 4096; key++) begin
+      host_read(ADDR_CLASSIFIER + 16'(key), value);
+      if (value !== 0)
+        fail($sformatf("classifier entry %0d reads %h after the power-on clear", key, value));
+    end
+    for (int flow = 0; flow < NUM_FLOWS; flow++) begin
+      host_read(ADDR_FLOW_CONFIG + 16'(8 * flow) + 16'(FIELD_TIMING), value);
+      if (value !== 0)
+        fail($sformatf("TIMING of flow %0d reads %h after the power-on clear", flow, value));
+    end
+    // new entries without TIMING, so that an A or H left over would change the decisions
+    for (int index = 0; index < 300; index++)
+      set_entry($urandom_range(4095), 1'b1, $urandom_range(NUM_FLOWS - 1));
+    for (int index = 0; index < 200; index++)
+      send_frame(random_frame());
+    drain("after the power-on clear");
 
     $display("parser: %0d frames, %0d admitted, %0d late, %0d early, %0d flush, %0d unclassified, %0d forwarded",
              frame_count, results[ADMITTED], results[LATE], results[EARLY], results[FLUSH], results[UNCLASSIFIED],
