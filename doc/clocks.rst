@@ -125,6 +125,17 @@ it is held for 4,096 more core_clk cycles (43.7 us) and then released through a
 two-flop synchronizer in core_clk. Lock is only waited for here. Afterwards its
 state is visible in the STATUS register.
 
+The count of those 4,096 cycles (por_count) is also the address of a memory clear.
+While it runs, clock_reset raises memory_clear and gives the count's low 12 bits as
+memory_clear_address, and the parser and the rollover engine write zeros at that
+address through the host port of each memory that holds configuration. The
+classifier table has 4,096 entries, so it takes every cycle of the count, and the
+smaller memories are written several times over. Each unit registers the two
+signals once, which puts its last write one cycle before core_rst falls. Block RAM
+and LUT RAM have no reset, and without this clear a power-on reset after a loss of
+lock would leave the previous configuration in them. If lock is lost again during
+the count, the count and the clear start over.
+
 Every domain has its own reset, asserted asynchronously and released through a
 two-flop synchronizer in its own clock. Each is also asserted by power-on reset.
 

@@ -938,6 +938,18 @@ up_clk         The uplink stops, a frame being sent is cut and counted, and no
                the reset.
 =============  ===================================================================
 
+Power-on reset is held while either PLL is unlocked and for 4,096 core cycles
+(43.7 us) after both have locked. In those cycles the memories that hold
+configuration are written with zeros, one entry a cycle: the classifier table
+(4,096 entries, the longest, which sets the length of the reset), the copies of A,
+H, O and C that the parser and the rollover engine keep, and the host's copy of
+TIMING and WINDOW. A power-on reset after a loss of lock in mid-traffic therefore
+leaves the same state as the first one. Every register, table and counter of the
+interface reads its reset value once the reset has ended, and no flow has a
+classifier entry, a window or a credit until the host writes them again. The flow
+counters are written with zeros in the 2,048 cycles that follow the reset, and
+they read zero meanwhile.
+
 An access offered in the first cycle after a reset ends is served normally. The
 first cycle is the first rising edge of the domain's clock at which its reset
 synchronizer output is low:

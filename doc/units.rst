@@ -38,15 +38,20 @@ uplink_tx                   rtl/uplink/uplink_tx.sv                 u_uplink
 Common signals
 --------------
 
-================  =====  =============================================================
-Signal            Width  Meaning
-================  =====  =============================================================
-core_clk          1      93.75 MHz
-core_rst          1      power-on reset, synchronous release, active high
-now               16     low 16 bits of the core-cycle counter. Every unit that needs
-                         it keeps its own 16-bit counter, cleared by core_rst and
-                         incremented every cycle, so all copies agree
-================  =====  =============================================================
+====================  =====  =============================================================
+Signal                Width  Meaning
+====================  =====  =============================================================
+core_clk              1      93.75 MHz
+core_rst              1      power-on reset, synchronous release, active high
+memory_clear          1      from clock_reset to the parser and the rollover engine, high
+                             for the 4,096 cycles of the power-on count, which end two
+                             cycles before core_rst falls
+memory_clear_address  12     with memory_clear, the entry to write with zeros, 0 to 4,095,
+                             one a cycle
+now                   16     low 16 bits of the core-cycle counter. Every unit that needs
+                             it keeps its own 16-bit counter, cleared by core_rst and
+                             incremented every cycle, so all copies agree
+====================  =====  =============================================================
 
 Configuration and read bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -56,7 +61,8 @@ takes the bus through a register of its own in fh_top (port_write, port_read,
 port_address, port_data, kept through synthesis), which feeds the port's queue
 manager, its shaper and its window memories in the rollover engine. The parser,
 timebase, statistics and the rollover engine's host copy take the bus directly.
-A port therefore sees every strobe one cycle after host_spi raises it.
+A port therefore sees every strobe one cycle after host_spi raises it. Like
+cfg_data, port_data is held at zero in reset.
 
 =============  =====  ================================================================
 Signal         Width  Meaning
@@ -64,7 +70,8 @@ Signal         Width  Meaning
 cfg_write      1      strobe, write cfg_address with cfg_data
 cfg_read       1      strobe, read cfg_address
 cfg_address    16     register word address of the interface document
-cfg_data       32     write data
+cfg_data       32     write data, zero while core_rst is asserted (the power-on
+                      memory clear relies on it)
 read_data      32     from each unit, the value of the address of the last cfg_read
                       that the unit saw, exactly two cycles after that strobe and held
                       until the next one. Zero when the address is not the unit's.
@@ -338,3 +345,47 @@ SPI reads are over 200 cycles apart), and the fastest sources give 7 events in
 that time (a forwarded 64-byte frame every 17 up_clk cycles) and 5 (a runt every
 16 core cycles).
 
+Memories at power-on reset
+--------------------------
+
+Block RAM and LUT RAM have no reset. They hold zeros after configuration, but a
+power-on reset after a loss of PLL lock finds them as the traffic left them. Every
+memory whose contents can be seen at the registers, or can steer a frame, is
+therefore either written with zeros by the memory_clear sweep, or hidden behind
+flags that core_rst clears, or written before it is first read. The sweep takes
+the host port of its memory, registered once at the unit, and the host is held off
+by core_rst meanwhile.
+
+=========================  ==================  ==========  ===================================================
+Memory                     Unit                Entries     How it is returned to its reset state
+=========================  ==================  ==========  ===================================================
+classifier table           parser              4,096 x 9   memory_clear sweep
+A and H of each flow       parser              256 x 10    memory_clear sweep (address bits 7:0)
+A, O and C of each flow    rollover_engine     32 x 36     memory_clear sweep (bits 4:0), registered again in
+                                               per port    each port
+TIMING and WINDOW copy     rollover_engine     512 x 32    memory_clear sweep (bits 8:0)
+flow counters              statistics          2,048 x 32  written with zeros in the 2,048 cycles after the
+                                                           reset, events refused and reads answered with zero
+                                                           meanwhile
+R and B_max                port_shaper         32 x 32     a configured flag per flow, cleared by core_rst.
+                                                           Reads give zero and the refill skips the flow
+                                                           until CREDIT is written
+credits                    port_shaper         32 x 16     written with zeros in the 8 cycles after the reset
+window entries and their   port_shaper         64 x 40,    entry_valid flags, cleared by core_rst
+probe copy                                     64 x 24
+head frames                port_shaper         32 x 31     present flags, cleared by core_rst
+B_max and share            queue_manager       32 x 16,    a set flag per flow and table, cleared by core_rst.
+                                               three       Reads and checks give zero until written
+queue and head state       queue_manager       32 x 35,    a set flag per flow, cleared by core_rst
+                                               32 x 31,
+                                               32 x 25
+buffer and cell links      queue_manager       per port    cells are handed out from a counter after the
+                                                           reset, so no link or word is read before it is
+                                                           written
+global counter totals      global_counters     32 x 42     the first sweep pass after the reset reads every
+                           (in host_spi)                   entry as zero
+receive counter entries    uplink_counters     64 x 40     an entry not yet visited by the sweep since the
+                                                           reset reads as zero
+FIFO words                 FIFOs and event     any         pointers cleared by reset, so no word is read
+                           queues                          before it is written
+=========================  ==================  ==========  ===================================================
