@@ -36,3 +36,42 @@ port. Yosys gives such a true dual-port memory twice the blocks of a simple
 dual-port one of the same size: in small trials 256 x 10 took two DP16KD as true
 dual port and one as simple dual port, and 4,096 x 9 took four and two. The unit
 table of the architecture counts four blocks for the parser.
+
+## Power-on clear of the tables
+
+The classifier table and the table of A and H are now written with zeros during
+power-on reset, one entry a cycle from the memory_clear sweep of clock_reset. The
+parser registers the sweep (13 flip-flops) and muxes it into the address of each
+table's host port, which serves both the host write and the host read, so the
+tables keep their true dual-port form and their six blocks. The write data is not
+muxed, because cfg_data is zero while core_rst is asserted. Both runs used the
+out-of-context target with the heap placer, at commits 9cb4758 (before) and
+1d27687 (after):
+
+    make ooc UNIT=parser FREQ=125
+
+| Figure | Before (9cb4758) | After (1d27687) |
+|---|---|---|
+| LUTs (yosys) | 921 | 948 |
+| TRELLIS_COMB (nextpnr) | 1,057 | 1,084 |
+| Flip-flops | 666 | 687 |
+| Block RAM | 6 DP16KD | 6 DP16KD |
+| Seed 1 | 137.08 MHz | 139.96 MHz |
+| Seed 2 | 143.27 MHz | 140.94 MHz |
+| Seed 3 | 146.13 MHz | 138.68 MHz |
+
+Every seed passes 125 MHz before and after, and the worst paths are the same two
+as in the first run: the classifier table's host output into read_data, and the
+decision cycle into the event FIFO. Seed 3 lost 7 MHz on the first of them with
+the same logic and 0.37 ns more routing (6.84 ns before, 7.21 ns after):
+
+    Info:   clk-to-q  4.26  4.26 Source class_table.0.0.DOB8
+    Info:      setup  0.00  7.21 Source read_data_TRELLIS_FF_Q_8.DI
+    Info: 4.80 ns logic, 2.41 ns routing
+
+The figures of the first run (151 to 157 MHz) came from the static placer on four
+seeds and are not comparable with these.
+
+The address mux adds one LUT between host_spi's cfg_address and the tables'
+host ports. cfg_address is an input of the unit here, so that path is only timed
+in a full-size run, which was not made with this change.

@@ -54,3 +54,44 @@ The per-port copies exist to shorten the routes across the die, which an
 out-of-context run cannot show. Whether the boundary path is gone from the full
 design is only known after the next full-size run. The path from hold through the
 entry_write gate into each shaper is not timed here either.
+
+## Power-on clear of the memories
+
+The per-port LUT memories of A, O and C and the block RAM copy of TIMING and
+WINDOW are now written with zeros during power-on reset, one entry a cycle from
+the memory_clear sweep of clock_reset. Each port registers the sweep on its own
+(six kept flip-flops) and puts a 5-bit mux on the write address of its memories.
+The host copy registers nine bits of the sweep and muxes its one port address. The
+write data is not muxed, because cfg_data and the ports' copies of it are zero
+while core_rst is asserted. Both runs used the out-of-context target with the heap
+placer, at commits 9cb4758 (before) and 1d27687 (after):
+
+    make ooc UNIT=rollover_engine FREQ=125
+
+| Figure | Before (9cb4758) | After (1d27687) |
+|---|---|---|
+| LUTs (yosys, LUT RAM counted as LUTs) | 2,378 | 2,429 |
+| TRELLIS_COMB (nextpnr) | 2,924 | 2,975 |
+| Flip-flops | 1,119 | 1,171 |
+| Block RAM | 1 DP16KD | 1 DP16KD |
+| Seed 1 | 159.62 MHz | 169.29 MHz |
+| Seed 2 | 166.11 MHz | 165.95 MHz |
+| Seed 3 | 161.03 MHz | 164.61 MHz |
+
+Every seed passes 125 MHz before and after. No worst path of either run goes
+through the clear. Before, they were the range check of a far port (window to
+first_bad, 6.26 ns), the close limit into entry_close (6.02 ns) and the host copy's
+clock-to-output into read_data (6.21 ns). After, two seeds end on the host copy
+again and one on the close limit:
+
+    Info:   clk-to-q  4.10  4.10 Source shadow_memory.0.0.DOA5
+    Info:      setup  0.00  6.07 Source read_data_TRELLIS_FF_Q_5.DI
+    Info: 4.46 ns logic, 1.62 ns routing
+
+A first version also muxed zeros into the write data of every memory. It took
+3,231 TRELLIS_COMB cells, 256 more than the version kept, which relies on the
+bus data being zero in reset instead.
+
+The full design was not placed and routed with this change. In it, the address
+mux sits between the ports' registered copies of the bus and their LUT memories,
+and between host_spi's cfg_address and the host copy, one LUT in each case.
