@@ -64,6 +64,7 @@ package uplink_model_pkg;
     realtime assert_late;
     realtime release_early;
     realtime release_late;
+    realtime first_cycle = -1.0;
   endclass
 
   class uplink_model;
@@ -94,6 +95,7 @@ package uplink_model_pkg;
     localparam realtime RESET_EARLY     = -50.0e3;
     localparam realtime RESET_LATE      = 150.0e3;
     localparam realtime FRAME_SETTLE    = 200.0e3;
+    localparam realtime EDGE_TOLERANCE  = 1.0e3;
     // receive clock watchdog, 64 core cycles without a toggle of rx_clk / 8
     localparam realtime LOSS_SURE       = 1.0e6;
     localparam realtime LOSS_NEVER      = 500.0e3;
@@ -198,6 +200,21 @@ package uplink_model_pkg;
       rx_reset_held = data[23:16];
     endfunction
 
+    // The first rx_clk cycle after an rx_clk reset, as the harness finds it in the
+    // design. It must lie inside the window that the register write gave.
+    function void rx_release_seen(int port, realtime first_cycle);
+      for (int i = resets.size() - 1; i >= 0; i--) begin
+        if (resets[i].port != port || resets[i].what != "rx_clk reset") continue;
+        if (first_cycle < resets[i].release_early || first_cycle > resets[i].release_late)
+          report_error(first_cycle, $sformatf("port %0d: first rx_clk cycle at %0.3f us, outside the release window %0.3f to %0.3f us",
+                                              port, first_cycle / 1.0e6, resets[i].release_early / 1.0e6,
+                                              resets[i].release_late / 1.0e6));
+        resets[i].first_cycle = first_cycle;
+        return;
+      end
+      report_error(first_cycle, $sformatf("port %0d: first rx_clk cycle given with no rx_clk reset", port));
+    endfunction
+
     // the up_clk domain reset as the harness sees it in the design
     function void up_reset_seen(bit in_reset, realtime t);
       if (in_reset == up_in_reset) return;
@@ -277,6 +294,8 @@ package uplink_model_pkg;
       if (window.port >= 0 && window.port != line.port) return RX_GOOD;
       if (end_time + FRAME_SETTLE < window.assert_early) return RX_GOOD;
       if (start_time > window.release_late + FRAME_SETTLE) return RX_GOOD;
+      // RX_DV first sampled in or after the first cycle, which the harness gave
+      if (window.first_cycle >= 0.0 && start_time > window.first_cycle - EDGE_TOLERANCE) return RX_GOOD;
       if (start_time < window.assert_early && end_time > window.assert_late) begin
         why = $sformatf("being received when the %s began", window.what);
         return RX_RESET;
