@@ -151,6 +151,13 @@ Frame start after a released reset                   200 ns of margin
 The eight-word read-ahead comes from the read side showing the first word of a
 waiting frame at once. The specification does not give its depth.
 
+A test can hand the model the first rx_clk cycle after an rx_clk reset as it
+finds it in the design (``receive_model.rx_release_seen(port, time)``). The edge
+must fall inside the release window of the register write. A frame whose first
+RX_DV is sampled at that edge or later then needs no margin from the reset, while
+one sampled in the last cycles of the reset stays undecided. Only
+first_access_rx does this.
+
 ``+UPLINK_BAD_INPUT=byte`` flips a byte of the first good frame before the
 uplink frames are matched, and ``+UPLINK_BAD_INPUT=count`` adds one to the
 predicted forwarded count of port 0. Either must make every receive test fail.
@@ -187,11 +194,20 @@ drift_rx          fifty frames of 64 to 1,000 bytes on each port with the PHYs a
                   +60 to -59 ppm, together with the ingress traffic of drift
 ================  ================================================================
 
-Not covered: a frame whose RX_DV rises in the first rx_clk cycle after a reset
-ends (the receive frames keep 200 ns from every reset edge), a preamble longer
-than seven bytes, a frame that is not good around an up_clk reset (the MAC rules
-do not order a refusal against the kinds), and overflows at the full line rate
-of all eight ports, whose decisions drift across the read delay.
+The receive tests keep their frames 200 ns from every reset edge. A frame whose
+RX_DV rises in the first rx_clk cycle after a reset is covered by first_access_rx
+(Reset tests).
+
+Not covered: a frame whose first RX_DV is sampled on the pins in the last cycles
+of an rx_clk reset, a preamble longer than seven bytes, a frame that is not good
+around an up_clk reset (the MAC rules do not order a refusal against the kinds),
+and overflows at the full line rate of all eight ports, whose decisions drift
+across the read delay. The specification does not say whether a frame that starts
+on the pins during an rx_clk reset and is still running when the reset ends is
+received. Because the MAC sees the pins through the IDDRX1F and two flops, one
+whose RX_DV is first sampled at the last edge with rx_rst high reaches the MAC
+after the release, and the design forwards it (first_access_rx with
++AIM_SHIFT=-1). The model leaves such a frame undecided.
 
 Hold and clock crossings
 ------------------------
@@ -369,28 +385,46 @@ first_access_core   u_clock_reset.por_count, 16 cycles ahead, and   exactly thre
                     the fall of core_rst                            first SCK rise at the pin and the fall of
                                                                     core_rst, and the SPI slave shows the bit in
                                                                     the next cycle
-first_access_rx     the soft reset bit of the port, one core cycle  RX_DV at the MAC is low at the last edge with
-                    before rx_request falls, and rx_rst             rx_rst high and high at the first edge with it
-                                                                    low
+first_access_rx     the first stage of u_rx_release going high,     RX_DV on the pins, as the IDDRX1F sampled it,
+                    plus the synchronizer's depth in RXC periods,   is low at the last edge with rx_rst high and
+                    and rx_rst                                      high at the first edge with it low
 first_access_tx     tx_port_reset of the port, the shaper's input   the first grant carries the first mask-stage
                                                                     cycle at or after ten cycles past the first
                                                                     cycle with tx_port_reset low
-first_access_up     up_rst                                          the frames ended on the RX pins at least 2 us
-                                                                    before the up_clk reset was set
+first_access_up     up_rst                                          the frames ended on the RX pins at least 1 us
+                                                                    before the second up_clk reset began, that
+                                                                    reset began inside the training after the
+                                                                    first, and the three ports show whole frames
+                                                                    to the merge after the first up_clk cycle
 first_access_in     in_rst of the ingress logic                     the LVDS source is still sending training
                                                                     blocks 1 us after the first in_clk cycle
 ==================  ==============================================  ===============================================
 
+Once the access has landed, each test checks what the specification promises
+for it:
+
+==================  ============================================================
+Test                Served when
+==================  ============================================================
+first_access_rx     the 64-byte frame that starts in the first rx_clk cycle and a
+                    200-byte frame behind it are both forwarded in the receive
+                    model, matched whole and in order on the uplink, and the
+                    receive counters read two forwarded frames on port 5 and
+                    nothing else
+first_access_up     the frames of ports 6, 2 and 4 are forwarded, the first of
+                    them starts on the uplink 0 to 0.5 us after the training that
+                    follows the first up_clk cycle, they are the first frames
+                    after the release and follow each other as uplink items in
+                    the order 2, 4, 6, and the receive counters read one
+                    forwarded frame on each of these ports and nothing else
+==================  ============================================================
+
 The plusarg +AIM_SHIFT=1 moves each aim by one cycle (one RXC period for a
 receive port, one core cycle for SPI, training stopped before the in_clk release,
 frames sent after the up_clk reset has begun), and +CORRUPT_EXPECTATION spoils
-one expected value in the other tests. Each test fails with either.
+one expected value in the other tests. Each test fails with either. For
+first_access_rx, +AIM_SHIFT=-1 puts the frame's first RX_DV in the last cycle of
+the reset, which also fails.
 
-Receive frames are driven on the RX_CTL and RXD lines of one port's PHY model, in
-step with its RXC and 2 ns ahead of each edge. A force on the pins of tb_top did
-not take hold under Verilator, so the lines are written through the model's
-hierarchy, which leaves them idle otherwise. Uplink frames are taken from
-the pins as every flag run longer than four bit times, sampled like the uplink
-monitor does. Both stay in tb/tests/reset_helpers.sv until the pin models can
-drive and parse receive traffic themselves. The uplink monitor knows only training
-blocks, so the tests that put frames on the uplink turn its strict check off.
+first_access_rx and first_access_up queue their frames on the PHY models like the
+receive tests do, so the receive model and the uplink monitor check them as well.

@@ -80,62 +80,80 @@
     expect_register(ADDR_STATUS, 32'h30, 32'h30);
   endtask
 
+  // the uplink item that carried a receive frame, once the model has finished
+  function automatic uplink_model_pkg::uplink_item rx_uplink_item(int port, int number);
+    foreach (receive_model.lines[i])
+      if (receive_model.lines[i].port == port && receive_model.lines[i].number == number)
+        return receive_model.lines[i].sent;
+    return null;
+  endfunction
+
   // RX_DV rising in the first rx_clk cycle
-  // The MAC sees RX_DV two RXC edges after the pin (IDDRX1F). The first cycle is
-  // the edge after the one at which rx_rst falls, so the pin must carry RX_DV at
-  // the first RXC edge after rx_request falls. rx_request follows the soft reset
-  // bit one core cycle later.
+  // The release crosses the flops of u_rx_release. Its first stage goes high at
+  // an RXC edge, rx_rst falls as the last stage follows, and the edge after that
+  // is the first cycle. The frame is queued on the PHY when the first stage is
+  // seen, with its first byte due at that edge. The landing is read at the
+  // falling edges, where rx_rst and the IDDRX1F's rising sample are settled.
   task automatic test_first_access_rx();
     localparam int PORT = 5;
-    byte_queue_t frame = ecpri_frame(16'h0123, PLANE_USER, 0, 64, 77);
-    realtime request_fall;
-    realtime first_rise;
-    realtime end_time;
+    int      depth = $bits(dut.g_port[PORT].u_rx.u_rx_release.stages);
+    int      first;
+    int      second;
+    realtime period;
+    realtime stage_time;
+    realtime aim;
+    realtime first_cycle;
     bit      dv_before;
     bit      dv_first;
     int      expected[int];
+    uplink_model_pkg::uplink_item first_item;
+    uplink_model_pkg::uplink_item second_item;
 
     wait_core_ready();
-    u_lvds_sink.strict = 0;
+    wait_uplink_ready();
     write_register(ADDR_RESET_CTRL, 32'(1 << (16 + PORT)));
     wait_us(2.0);
 
     fork
       write_register(ADDR_RESET_CTRL, 0);
       begin
-        @(negedge dut.rx_soft_reset[PORT]);
-        request_fall = $realtime + CORE_PERIOD_PS;
-        first_rise = rx_rise_after(PORT, request_fall) + 8000.0 * real'(aim_shift());
-        if (first_rise - request_fall < 200.0)
-          fail("RXC edge within 200 ps of the rx_clk reset request, the aim is not defined");
-        rx_drive_from(PORT, rx_line_bytes(frame), first_rise, end_time);
+        wait (dut.g_port[PORT].u_rx.u_rx_release.stages[0] === 1'b1);
+        stage_time = $realtime;
+        period = 2.0 * g_phy[PORT].u_phy.rx_half_period;
+        aim = stage_time + real'(depth + aim_shift()) * period;
+        first = rx_send(PORT, rx_good(PORT, 64, 12, aim - period / 4.0));
+        second = rx_send(PORT, rx_good(PORT, 200));
       end
       begin
-        // RX_DV at the MAC at the first edge with rx_rst low, and at the edge before
         bit in_reset = 0;
-        bit dv_previous = 1;
         forever begin
-          @(posedge rgmii_rxc[PORT]);
+          @(negedge rgmii_rxc[PORT]);
           if (dut.g_port[PORT].u_rx.rx_rst === 1'b1) in_reset = 1;
           else if (in_reset) break;
-          dv_previous = dut.g_port[PORT].u_rx.rx_dv;
         end
-        dv_first = dut.g_port[PORT].u_rx.rx_dv;
-        dv_before = dv_previous;
+        dv_before = dut.g_port[PORT].u_rx.g_lane[4].u_sample.rising_bit;
+        @(posedge rgmii_rxc[PORT]);
+        first_cycle = $realtime;
+        @(negedge rgmii_rxc[PORT]);
+        dv_first = dut.g_port[PORT].u_rx.g_lane[4].u_sample.rising_bit;
       end
     join
 
     if (!(dv_first && !dv_before))
-      fail($sformatf("RX_DV at the MAC is %0d in the last reset cycle and %0d in the first cycle, not a rise",
-                     dv_before, dv_first));
+      fail($sformatf("RX_DV on the pins is %0d at the last edge with rx_rst high and %0d at the first cycle (%0.1f ps), not a rise",
+                     dv_before, dv_first, first_cycle));
+    else
+      note($sformatf("port %0d: rx_clk reset released, RX_DV rises at the first cycle, %0.1f ps", PORT, first_cycle));
+    receive_model.rx_release_seen(PORT, first_cycle);
 
-    // forwarded once the uplink has trained
-    wait_us(20.0 + real'(TRAINING_CYCLES) / 150.0);
-    if (find_uplink(frame) < 0) begin
-      fail($sformatf("port %0d frame received in the first cycle not on the uplink", PORT));
-      list_uplink_frames();
-    end
-    expected[8 * RX_FORWARDED + PORT] = corrupt_expectation() ? 2 : 1;
+    receive_finish();
+    expect_rx_outcome(PORT, first, RX_FORWARDED, "frame whose RX_DV rose in the first rx_clk cycle");
+    expect_rx_outcome(PORT, second, RX_FORWARDED, "frame behind it");
+    first_item = rx_uplink_item(PORT, first);
+    second_item = rx_uplink_item(PORT, second);
+    if (first_item != null && second_item != null && first_item.number > second_item.number)
+      fail("the first-cycle frame left on the uplink after the frame behind it");
+    expected[8 * RX_FORWARDED + PORT] = corrupt_expectation() ? 3 : 2;
     expect_rx_counters(expected, "after the first-cycle frame");
   endtask
 
@@ -197,69 +215,112 @@
   endtask
 
   // Whole frames waiting in the receive FIFOs when up_clk leaves reset
-  // They are received during the 200 us of training after power-on, so the merge
-  // holds them, then up_clk is reset. With AIM_SHIFT they arrive after the reset
+  // A first up_clk reset restarts the training, and three frames arrive during it,
+  // so the merge holds them. A second reset begins before that training ends, and
+  // the frames wait through it. With AIM_SHIFT they come once the second reset
   // has begun and are refused.
   task automatic test_first_access_up();
-    int ports[3] = '{6, 2, 4};
-    byte_queue_t frames[3];
-    realtime last_end = 0;
-    realtime reset_set;
+    localparam realtime DECISION_PS = 0.5e6;
+    int      ports[3] = '{6, 2, 4};
+    int      order[3] = '{1, 2, 0};
+    int      numbers[3];
+    realtime training = real'(TRAINING_CYCLES) * 1.0e6 / 150.0;
+    realtime first_release;
+    realtime second_set;
+    realtime frames_end = 0;
     realtime released;
-    realtime training;
-    int expected[int];
+    realtime first_cycle;
+    logic [NUM_PORTS-1:0] ready_first;
+    logic [NUM_PORTS-1:0] ready_expected = '0;
+    int      expected[int];
+    uplink_model_pkg::uplink_item items[3];
 
     wait_core_ready();
-    u_lvds_sink.strict = 0;
-    if (aim_shift() != 0) begin
+    wait_uplink_ready();
+
+    // training restarted
+    write_register(ADDR_RESET_CTRL, 32'(1 << RESET_UP_CLK));
+    wait_us(2.0);
+    fork
+      write_register(ADDR_RESET_CTRL, 0);
+      begin
+        wait (dut.up_rst === 1'b0);
+        first_release = $realtime;
+      end
+    join
+
+    // frames during that training, then the second reset
+    if (aim_shift() == 0) send_waiting_frames(ports, first_release + 1.0e6, numbers, frames_end);
+    fork
       write_register(ADDR_RESET_CTRL, 32'(1 << RESET_UP_CLK));
-      reset_set = $realtime;
-    end
-    foreach (ports[i]) begin
-      realtime end_time;
-      frames[i] = ecpri_frame(16'h0200 + ports[i], PLANE_USER, 0, 64 + 4 * i, 600 + i);
-      rx_drive(ports[i], frames[i], end_time);
-      if (end_time > last_end) last_end = end_time;
-    end
-    if (aim_shift() == 0) begin
-      write_register(ADDR_RESET_CTRL, 32'(1 << RESET_UP_CLK));
-      reset_set = $realtime;
-    end
+      begin
+        wait (dut.up_rst === 1'b1);
+        second_set = $realtime;
+      end
+    join
+    if (aim_shift() != 0) send_waiting_frames(ports, second_set + 1.0e6, numbers, frames_end);
+    if (aim_shift() == 0 && frames_end + 1.0e6 > second_set)
+      fail($sformatf("receive frames ended at %0.0f ps, not whole before the up_clk reset at %0.0f ps",
+                     frames_end, second_set));
+    if (second_set > first_release + training)
+      fail($sformatf("second up_clk reset at %0.0f ps, after the training that ended at %0.0f ps",
+                     second_set, first_release + training));
     wait_us(3.0);
+
+    // the ports' frame flags as the merge sees them from the first cycle
     fork
       write_register(ADDR_RESET_CTRL, 0);
       begin
         wait (dut.up_rst === 1'b0);
         released = $realtime;
+        @(posedge dut.up_clk);
+        first_cycle = $realtime;
+        @(negedge dut.up_clk);
+        ready_first = dut.rx_frame_ready;
       end
     join
-    if (last_end + 2.0e6 > reset_set)
-      fail($sformatf("receive frames ended at %0.0f ps, not whole before the up_clk reset at %0.0f ps",
-                     last_end, reset_set));
+    foreach (ports[i]) ready_expected[ports[i]] = 1'b1;
+    if (ready_first !== ready_expected)
+      fail($sformatf("receive FIFOs show whole frames on ports %08b after the first up_clk cycle, expected %08b",
+                     ready_first, ready_expected));
+    note($sformatf("up_clk reset released, first cycle at %0.1f ps", first_cycle));
 
-    // held through the training, then sent from port 0 on
-    training = real'(TRAINING_CYCLES) * 1.0e6 / 150.0;
-    #(released + training - 1.0e6 - $realtime);
-    foreach (frames[i])
-      if (find_uplink(frames[i]) >= 0) fail($sformatf("port %0d frame sent during the training", ports[i]));
-    wait_us(30.0);
-    begin
-      int order[3] = '{1, 2, 0};
-      int previous = -1;
-      foreach (order[k]) begin
-        int index = find_uplink(frames[order[k]]);
-        if (index < 0) fail($sformatf("port %0d frame not sent after the up_clk reset", ports[order[k]]));
-        else if (uplink_frames[index].start_time < released + training - 1.0e6)
-          fail($sformatf("port %0d frame sent %0.1f us after the release, inside the training",
-                         ports[order[k]], (uplink_frames[index].start_time - released) / 1.0e6));
-        else if (index < previous) fail($sformatf("port %0d frame out of round-robin order", ports[order[k]]));
-        previous = index;
-      end
+    // after the training, from port 0 on, one after the other
+    receive_finish();
+    foreach (order[k]) begin
+      int i = order[k];
+      expect_rx_outcome(ports[i], numbers[i], RX_FORWARDED, "frame waiting at the up_clk release");
+      items[k] = rx_uplink_item(ports[i], numbers[i]);
     end
-    if (check_errors != 0) list_uplink_frames();
+    if (items[0] != null) begin
+      realtime start = items[0].word_time[0];
+      if (start < first_cycle + training || start > first_cycle + training + DECISION_PS)
+        fail($sformatf("first waiting frame on the uplink %0.3f us after the first up_clk cycle, expected %0.3f to %0.3f",
+                       (start - first_cycle) / 1.0e6, training / 1.0e6, (training + DECISION_PS) / 1.0e6));
+      else
+        note($sformatf("first waiting frame on the uplink %0.3f us after the first up_clk cycle", (start - first_cycle) / 1.0e6));
+      foreach (receive_model.items[n])
+        if (!receive_model.items[n].block && receive_model.items[n].word_time[0] > released &&
+            receive_model.items[n].number < items[0].number)
+          fail($sformatf("uplink frame %0d sent after the up_clk release ahead of the waiting frames", n));
+    end
+    for (int k = 1; k < 3; k++)
+      if (items[k - 1] != null && items[k] != null && items[k].number != items[k - 1].number + 1)
+        fail($sformatf("port %0d frame is uplink item %0d, not the item right after port %0d's frame (%0d)",
+                       ports[order[k]], items[k].number, ports[order[k - 1]], items[k - 1].number));
+
     foreach (ports[i]) expected[8 * RX_FORWARDED + ports[i]] = 1;
     if (corrupt_expectation()) expected[8 * RX_RESET + ports[0]] = 1;
     expect_rx_counters(expected, "after the up_clk reset");
+  endtask
+
+  task automatic send_waiting_frames(int ports[3], realtime start_time, output int numbers[3],
+                                     inout realtime frames_end);
+    foreach (ports[i]) begin
+      int length = 64 + 4 * i;
+      numbers[i] = rx_send(ports[i], rx_good(ports[i], length, 12, start_time));
+      if (start_time + rx_line_time(length) > frames_end) frames_end = start_time + rx_line_time(length);
+    end
   endtask
 
   // Training from the first in_clk cycle, then the first frame after link-up
