@@ -38,6 +38,72 @@ module clock_check #(
 
 endmodule
 
+// DP16KD with its pins as buses: DIA is data[17:0] and DIB data[35:18], DOA and DOB likewise
+module ram_pins #(
+    parameter integer WIDTH = 36,
+    parameter REGMODE = "NOREG",
+    parameter CSDECODE_A = "0b000",
+    parameter CSDECODE_B = "0b000"
+) (
+    input  logic        write_clock,
+    input  logic        write_enable,
+    input  logic [2:0]  write_select,
+    input  logic [13:0] write_address,
+    input  logic [35:0] write_data,
+    input  logic        read_clock,
+    input  logic        read_enable,
+    input  logic        output_enable,
+    input  logic        reset,
+    input  logic [2:0]  read_select,
+    input  logic [13:0] read_address,
+    output logic [35:0] read_data
+);
+
+    logic [17:0] data_a;
+    logic [17:0] data_b;
+    logic [13:0] pins_a;
+    logic [13:0] pins_b;
+
+    assign data_a = write_data[17:0];
+    assign data_b = WIDTH == 36 ? write_data[35:18] : 18'd0;
+    assign pins_a = write_address;
+    assign pins_b = read_address;
+
+    DP16KD #(
+        .DATA_WIDTH_A(WIDTH), .DATA_WIDTH_B(WIDTH),
+        .REGMODE_A(WIDTH == 36 ? REGMODE : "NOREG"), .REGMODE_B(REGMODE),
+        .CSDECODE_A(CSDECODE_A), .CSDECODE_B(CSDECODE_B)
+    ) ram (
+        .CLKA(write_clock), .CEA(write_enable), .WEA(write_enable), .OCEA(1'b1), .RSTA(1'b0),
+        .CSA2(write_select[2]), .CSA1(write_select[1]), .CSA0(write_select[0]),
+        .ADA13(pins_a[13]), .ADA12(pins_a[12]), .ADA11(pins_a[11]), .ADA10(pins_a[10]), .ADA9(pins_a[9]),
+        .ADA8(pins_a[8]), .ADA7(pins_a[7]), .ADA6(pins_a[6]), .ADA5(pins_a[5]), .ADA4(pins_a[4]),
+        .ADA3(pins_a[3]), .ADA2(pins_a[2]), .ADA1(pins_a[1]), .ADA0(pins_a[0]),
+        .DIA17(data_a[17]), .DIA16(data_a[16]), .DIA15(data_a[15]), .DIA14(data_a[14]), .DIA13(data_a[13]),
+        .DIA12(data_a[12]), .DIA11(data_a[11]), .DIA10(data_a[10]), .DIA9(data_a[9]), .DIA8(data_a[8]),
+        .DIA7(data_a[7]), .DIA6(data_a[6]), .DIA5(data_a[5]), .DIA4(data_a[4]), .DIA3(data_a[3]),
+        .DIA2(data_a[2]), .DIA1(data_a[1]), .DIA0(data_a[0]),
+        .DOA17(read_data[17]), .DOA16(read_data[16]), .DOA15(read_data[15]), .DOA14(read_data[14]),
+        .DOA13(read_data[13]), .DOA12(read_data[12]), .DOA11(read_data[11]), .DOA10(read_data[10]),
+        .DOA9(read_data[9]), .DOA8(read_data[8]), .DOA7(read_data[7]), .DOA6(read_data[6]), .DOA5(read_data[5]),
+        .DOA4(read_data[4]), .DOA3(read_data[3]), .DOA2(read_data[2]), .DOA1(read_data[1]), .DOA0(read_data[0]),
+        .CLKB(read_clock), .CEB(read_enable), .WEB(1'b0), .OCEB(output_enable), .RSTB(reset),
+        .CSB2(read_select[2]), .CSB1(read_select[1]), .CSB0(read_select[0]),
+        .ADB13(pins_b[13]), .ADB12(pins_b[12]), .ADB11(pins_b[11]), .ADB10(pins_b[10]), .ADB9(pins_b[9]),
+        .ADB8(pins_b[8]), .ADB7(pins_b[7]), .ADB6(pins_b[6]), .ADB5(pins_b[5]), .ADB4(pins_b[4]),
+        .ADB3(pins_b[3]), .ADB2(pins_b[2]), .ADB1(pins_b[1]), .ADB0(pins_b[0]),
+        .DIB17(data_b[17]), .DIB16(data_b[16]), .DIB15(data_b[15]), .DIB14(data_b[14]), .DIB13(data_b[13]),
+        .DIB12(data_b[12]), .DIB11(data_b[11]), .DIB10(data_b[10]), .DIB9(data_b[9]), .DIB8(data_b[8]),
+        .DIB7(data_b[7]), .DIB6(data_b[6]), .DIB5(data_b[5]), .DIB4(data_b[4]), .DIB3(data_b[3]),
+        .DIB2(data_b[2]), .DIB1(data_b[1]), .DIB0(data_b[0]),
+        .DOB17(read_data[35]), .DOB16(read_data[34]), .DOB15(read_data[33]), .DOB14(read_data[32]),
+        .DOB13(read_data[31]), .DOB12(read_data[30]), .DOB11(read_data[29]), .DOB10(read_data[28]),
+        .DOB9(read_data[27]), .DOB8(read_data[26]), .DOB7(read_data[25]), .DOB6(read_data[24]),
+        .DOB5(read_data[23]), .DOB4(read_data[22]), .DOB3(read_data[21]), .DOB2(read_data[20]),
+        .DOB1(read_data[19]), .DOB0(read_data[18]));
+
+endmodule
+
 module tb_prim;
 
     integer checks = 0;
@@ -639,9 +705,176 @@ module tb_prim;
         direct_done = 1'b1;
     end
 
+    // Block RAM
+    // Three DP16KD share the pins: 512 x 36 with and without the output register,
+    // and 1,024 x 18 with it and with chip selects. In 36-bit mode the address is
+    // AD13:AD5 with byte enables on ADA3:ADA0, in 18-bit mode AD13:AD4 with byte
+    // enables on ADA1:ADA0, so a row r written at {r, 5'b01111} is row 2r of the
+    // narrow block. The narrow block reads on port B, so its data is on DOB.
+    logic        ram_write_clock = 1'b0;
+    logic        ram_read_clock = 1'b0;
+    logic        ram_write = 1'b0;
+    logic [2:0]  narrow_write_select = 3'b101;
+    logic [13:0] ram_write_address = '0;
+    logic [35:0] ram_write_data = '0;
+    logic        ram_read = 1'b0;
+    logic        ram_output_enable = 1'b1;
+    logic        ram_reset = 1'b0;
+    logic [2:0]  narrow_read_select = 3'b010;
+    logic [13:0] ram_read_address = '0;
+    logic [35:0] wide_registered;
+    logic [35:0] wide_direct;
+    logic [35:0] narrow_registered;
+    logic        ram_done = 1'b0;
+
+    initial forever #4000 ram_write_clock = ~ram_write_clock;
+    initial forever #3000 ram_read_clock = ~ram_read_clock;
+
+    ram_pins #(.WIDTH(36), .REGMODE("OUTREG")) wide_reg_ram (
+        .write_clock(ram_write_clock), .write_enable(ram_write), .write_select(3'b000),
+        .write_address(ram_write_address), .write_data(ram_write_data),
+        .read_clock(ram_read_clock), .read_enable(ram_read), .output_enable(ram_output_enable),
+        .reset(ram_reset), .read_select(3'b000), .read_address(ram_read_address), .read_data(wide_registered));
+    ram_pins #(.WIDTH(36), .REGMODE("NOREG")) wide_direct_ram (
+        .write_clock(ram_write_clock), .write_enable(ram_write), .write_select(3'b000),
+        .write_address(ram_write_address), .write_data(ram_write_data),
+        .read_clock(ram_read_clock), .read_enable(ram_read), .output_enable(ram_output_enable),
+        .reset(ram_reset), .read_select(3'b000), .read_address(ram_read_address), .read_data(wide_direct));
+    ram_pins #(.WIDTH(18), .REGMODE("OUTREG"), .CSDECODE_A("0b101"), .CSDECODE_B("0b010")) narrow_ram (
+        .write_clock(ram_write_clock), .write_enable(ram_write), .write_select(narrow_write_select),
+        .write_address(ram_write_address), .write_data(ram_write_data),
+        .read_clock(ram_read_clock), .read_enable(ram_read), .output_enable(ram_output_enable),
+        .reset(ram_reset), .read_select(narrow_read_select), .read_address(ram_read_address),
+        .read_data(narrow_registered));
+
+    function automatic logic [35:0] ram_word(input integer row);
+        return {4'(row), PATTERN[31:0] ^ (32'(row) * 32'h0100_0193)};
+    endfunction
+
+    function automatic logic [17:0] ram_half(input integer row);
+        logic [35:0] word;
+        word = ram_word(row);
+        return word[17:0];
+    endfunction
+
+    task automatic ram_write_row(input integer row, input logic [3:0] enables, input logic [35:0] data);
+        @(posedge ram_write_clock) #1000;
+        ram_write = 1'b1;
+        ram_write_address = {9'(row), 1'b0, enables};
+        ram_write_data = data;
+        @(posedge ram_write_clock) #1000;
+        ram_write = 1'b0;
+    endtask
+
+    // Outputs seen after each read-clock edge
+    logic [35:0] seen_registered [8];
+    logic [35:0] seen_direct [8];
+    logic [17:0] seen_narrow [8];
+
+    task automatic ram_read_edge(input integer index, input integer row, input logic enable,
+                                 input logic output_enable, input logic reset);
+        ram_read_address = {9'(row), 5'b00000};
+        ram_read = enable;
+        ram_output_enable = output_enable;
+        ram_reset = reset;
+        @(posedge ram_read_clock) #1000;
+        seen_registered[index] = wide_registered;
+        seen_direct[index] = wide_direct;
+        seen_narrow[index] = narrow_registered[35:18];
+    endtask
+
+    initial begin
+        integer      row;
+        integer      errors;
+        logic [35:0] expected;
+        logic [35:0] held_registered;
+        logic [35:0] held_direct;
+
+        // Sixteen rows, then bytes 0 and 2 of row 3, then row 20 with the narrow
+        // block's chip selects wrong
+        for (row = 0; row < 16; row = row + 1)
+            ram_write_row(row, 4'b1111, ram_word(row));
+        ram_write_row(3, 4'b0101, ~ram_word(3));
+        narrow_write_select = 3'b000;
+        ram_write_row(20, 4'b1111, ram_word(20));
+        narrow_write_select = 3'b101;
+
+        // Reads on eight edges in a row: direct data after the edge of its address,
+        // registered data one edge later
+        @(posedge ram_read_clock) #1000;
+        errors = 0;
+        for (row = 0; row < 8; row = row + 1)
+            ram_read_edge(row, row + 4, 1'b1, 1'b1, 1'b0);
+        for (row = 0; row < 8; row = row + 1) begin
+            if (seen_direct[row] !== ram_word(row + 4))
+                errors = errors + 1;
+            if (row > 0 && (seen_registered[row] !== ram_word(row + 3)
+                            || seen_narrow[row] !== ram_half(row + 3)))
+                errors = errors + 1;
+        end
+        report("dp16kd_noreg_latency", seen_direct[0] === ram_word(4) && errors == 0,
+               $sformatf("%0d of 15 words wrong or late", errors));
+        report("dp16kd_outreg_latency", seen_registered[0] === 36'd0 && seen_registered[1] === ram_word(4)
+               && seen_narrow[0] === 18'd0 && seen_narrow[1] === ram_half(4) && errors == 0,
+               $sformatf("after the edge of row 4: %h, one edge later %h", seen_registered[0], seen_registered[1]));
+
+        // Byte enables: row 3 holds bytes 0 and 2 of the second write
+        expected = ram_word(3);
+        expected = {expected[35:27], ~expected[26:18], expected[17:9], ~expected[8:0]};
+        ram_read_edge(0, 3, 1'b1, 1'b1, 1'b0);
+        ram_read_edge(1, 3, 1'b0, 1'b1, 1'b0);
+        report("dp16kd_byte_enable", seen_direct[0] === expected && seen_registered[1] === expected
+               && seen_narrow[1] === expected[17:0],
+               $sformatf("row 3 reads %h, expected %h", seen_direct[0], expected));
+
+        // Chip selects: row 20 was not written in the narrow block, and a read
+        // with the wrong selects leaves its output alone
+        ram_read_edge(0, 20, 1'b1, 1'b1, 1'b0);
+        ram_read_edge(1, 20, 1'b0, 1'b1, 1'b0);
+        narrow_read_select = 3'b000;
+        ram_read_edge(2, 5, 1'b1, 1'b1, 1'b0);
+        ram_read_edge(3, 5, 1'b0, 1'b1, 1'b0);
+        narrow_read_select = 3'b010;
+        report("dp16kd_chip_select", seen_registered[1] === ram_word(20) && seen_narrow[1] === 18'd0
+               && seen_registered[3] === ram_word(5) && seen_narrow[3] === 18'd0,
+               $sformatf("narrow row 40 reads %h after a write and a read with wrong selects", seen_narrow[3]));
+
+        // CE low: the addresses move, the outputs stay
+        ram_read_edge(0, 6, 1'b1, 1'b1, 1'b0);
+        ram_read_edge(1, 6, 1'b1, 1'b1, 1'b0);
+        for (row = 2; row < 5; row = row + 1)
+            ram_read_edge(row, row + 8, 1'b0, 1'b1, 1'b0);
+        report("dp16kd_clock_enable", seen_direct[4] === ram_word(6) && seen_registered[4] === ram_word(6)
+               && seen_narrow[4] === ram_half(6),
+               $sformatf("after three edges with CE low: %h and %h", seen_direct[4], seen_registered[4]));
+
+        // OCE low: the latch moves on, the output register holds
+        ram_read_edge(0, 7, 1'b1, 1'b0, 1'b0);
+        ram_read_edge(1, 7, 1'b0, 1'b0, 1'b0);
+        held_registered = seen_registered[1];
+        ram_read_edge(2, 7, 1'b0, 1'b1, 1'b0);
+        report("dp16kd_output_enable", seen_direct[0] === ram_word(7) && held_registered === ram_word(6)
+               && seen_registered[2] === ram_word(7),
+               $sformatf("register %h with OCE low, %h one edge after OCE", held_registered, seen_registered[2]));
+
+        // RST clears the latch and the output register at the edge, whatever CE is
+        ram_read_edge(0, 8, 1'b1, 1'b1, 1'b0);
+        ram_read_edge(1, 8, 1'b0, 1'b1, 1'b0);
+        held_direct = seen_direct[1];
+        held_registered = seen_registered[1];
+        ram_read_edge(2, 9, 1'b0, 1'b1, 1'b1);
+        ram_read_edge(3, 9, 1'b0, 1'b1, 1'b0);
+        report("dp16kd_reset", held_direct === ram_word(8) && held_registered === ram_word(8)
+               && seen_direct[2] === 36'd0 && seen_registered[2] === 36'd0 && seen_narrow[2] === 18'd0
+               && seen_registered[3] === 36'd0,
+               $sformatf("outputs %h and %h after RST", seen_direct[2], seen_registered[2]));
+
+        ram_done = 1'b1;
+    end
+
     // Verdict
     initial begin
-        wait (loop_done && direct_done);
+        wait (loop_done && direct_done && ram_done);
         if (failures == 0) begin
             $display("TEST prim PASS");
             $finish;
