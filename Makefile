@@ -141,6 +141,7 @@ prim-icarus: | $(BUILD)
 synth: | $(BUILD)
 	$(call need,$(RTL_LIST))
 	$(STAGE) run --name synth --stamp $(BUILD)/synth/synth.stamp --in-list $(RTL_LIST) --in scripts/synth.tcl \
+	    --in sim/ecp5/DP16KD.sv \
 	    --tool yosys --out $(BUILD)/synth/$(TOP).json --out $(BUILD)/synth/stat.json -- \
 	    "mkdir -p $(BUILD)/synth && TOP=$(TOP) OUT=$(BUILD)/synth FILE_LIST=$(RTL_LIST) \
 	         yosys -q -l $(BUILD)/synth/yosys.log -c scripts/synth.tcl \

@@ -27,7 +27,8 @@ if [[ -f $stubs ]]; then
     { echo "$stubs"; cat rtl/files.f; } > "$file_list"
 fi
 python3 scripts/stage.py run --name "ooc-synth-$unit" --stamp "$dir/synth.stamp" --in-list rtl/files.f \
-    $( [[ -f $stubs ]] && echo "--in $stubs" ) --in scripts/synth.tcl --tool yosys --out "$dir/$unit.json" -- \
+    $( [[ -f $stubs ]] && echo "--in $stubs" ) --in scripts/synth.tcl --in sim/ecp5/DP16KD.sv \
+    --tool yosys --out "$dir/$unit.json" -- \
     "TOP=$unit OUT=$dir FILE_LIST=$file_list SLANG_OPTIONS=$slang_options yosys -q -l $dir/yosys.log -c scripts/synth.tcl \
      || { grep -iE 'error' $dir/yosys.log | head -20; exit 1; }"
 

@@ -12,7 +12,12 @@ set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
 # SLANG_OPTIONS is set by out-of-context runs whose file list puts fabric stand-ins
 # for I/O cells ahead of the library.
 set slang_options [expr {[info exists ::env(SLANG_OPTIONS)] ? $::env(SLANG_OPTIONS) : ""}]
-read_slang {*}$slang_options -v $cells -f $file_list --top $top
+
+# The cell library has no DP16KD, so slang takes its ports and parameters from the
+# simulation model and keeps every instance as a black box. The model's body is
+# never elaborated, and synth_ecp5 puts yosys's own DP16KD cell in its place.
+set ram_model sim/ecp5/DP16KD.sv
+read_slang {*}$slang_options -v $cells -v $ram_model --blackboxed-module DP16KD -f $file_list --top $top
 hierarchy -check -top $top
 
 # Kept replicas

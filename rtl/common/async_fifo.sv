@@ -5,9 +5,13 @@
 // the commit, so its Gray code never changes by more than one bit. wr_free is
 // registered and does not yet count a word written in the cycle before. A reset on
 // either side holds both sides, and neither side moves until the other has seen it.
+// The words are kept in 512 x 36 block RAMs. With REGMODE "OUTREG" the RAM's own
+// output register is used, and rd_data then follows rd_en by two read cycles
+// instead of one. Either way rd_data holds until the next read's word arrives.
 module async_fifo #(
   parameter int WIDTH     = 72,
-  parameter int ADDR_BITS = 9
+  parameter int ADDR_BITS = 9,
+  parameter     REGMODE   = "NOREG"
 ) (
   input  logic                 wr_clk,
   input  logic                 wr_rst,
@@ -26,7 +30,8 @@ module async_fifo #(
   output logic                 rd_hold
 );
 
-  localparam int DEPTH = 1 << ADDR_BITS;
+  localparam int DEPTH  = 1 << ADDR_BITS;
+  localparam int BLOCKS = (WIDTH + 35) / 36;
 
   typedef logic [ADDR_BITS:0] pointer_t;
 
@@ -40,8 +45,6 @@ module async_fifo #(
     for (int i = ADDR_BITS - 1; i >= 0; i--) value[i] = value[i + 1] ^ gray[i];
     return value;
   endfunction
-
-  logic [WIDTH-1:0] memory [DEPTH];
 
   // handshake flags crossing each way
   logic write_request;
@@ -140,10 +143,6 @@ module async_fifo #(
     memory_data    <= wr_data;
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (memory_write) memory[memory_address] <= memory_data;
-  end
-
   // read side handshake
   typedef enum logic [1:0] {
     READ_ACTIVE,
@@ -211,8 +210,80 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (rd_en) rd_data <= memory[read_ptr[ADDR_BITS-1:0]];
+  // Block RAMs
+  // Each block is written on port A and read on port B, 36 bits wide (the
+  // PDPW16KD mode). The output register loads at every edge while the read port
+  // only moves with rd_en, so a word read stays on rd_data until the next one.
+  logic [8:0]           write_row;
+  logic [8:0]           read_row;
+  logic [36*BLOCKS-1:0] write_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [36*BLOCKS-1:0] read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign write_row  = 9'(memory_address);
+  assign read_row   = 9'(read_ptr[ADDR_BITS-1:0]);
+  assign write_word = (36*BLOCKS)'(memory_data);
+  assign rd_data    = read_word[WIDTH-1:0];
+
+  for (genvar block = 0; block < BLOCKS; block++) begin : g_block
+    logic [35:0] data_in;
+    logic [35:0] data_out;
+
+    assign data_in = write_word[36*block +: 36];
+    assign read_word[36*block +: 36] = data_out;
+
+    DP16KD #(
+      .DATA_WIDTH_A (36),
+      .DATA_WIDTH_B (36),
+      .REGMODE_A    (REGMODE),
+      .REGMODE_B    (REGMODE),
+      .WRITEMODE_A  ("NORMAL"),
+      .WRITEMODE_B  ("NORMAL"),
+      .GSR          ("DISABLED")
+    ) u_ram (
+      .CLKA (wr_clk),
+      .CEA  (memory_write),
+      .WEA  (memory_write),
+      .OCEA (1'b1),
+      .RSTA (1'b0),
+      .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+      .ADA13 (write_row[8]), .ADA12 (write_row[7]), .ADA11 (write_row[6]), .ADA10 (write_row[5]),
+      .ADA9  (write_row[4]), .ADA8  (write_row[3]), .ADA7  (write_row[2]), .ADA6  (write_row[1]),
+      .ADA5  (write_row[0]), .ADA4  (1'b0),
+      .ADA3  (1'b1), .ADA2 (1'b1), .ADA1 (1'b1), .ADA0 (1'b1),
+      .DIA17 (data_in[17]), .DIA16 (data_in[16]), .DIA15 (data_in[15]), .DIA14 (data_in[14]),
+      .DIA13 (data_in[13]), .DIA12 (data_in[12]), .DIA11 (data_in[11]), .DIA10 (data_in[10]),
+      .DIA9  (data_in[9]),  .DIA8  (data_in[8]),  .DIA7  (data_in[7]),  .DIA6  (data_in[6]),
+      .DIA5  (data_in[5]),  .DIA4  (data_in[4]),  .DIA3  (data_in[3]),  .DIA2  (data_in[2]),
+      .DIA1  (data_in[1]),  .DIA0  (data_in[0]),
+      .DIB17 (data_in[35]), .DIB16 (data_in[34]), .DIB15 (data_in[33]), .DIB14 (data_in[32]),
+      .DIB13 (data_in[31]), .DIB12 (data_in[30]), .DIB11 (data_in[29]), .DIB10 (data_in[28]),
+      .DIB9  (data_in[27]), .DIB8  (data_in[26]), .DIB7  (data_in[25]), .DIB6  (data_in[24]),
+      .DIB5  (data_in[23]), .DIB4  (data_in[22]), .DIB3  (data_in[21]), .DIB2  (data_in[20]),
+      .DIB1  (data_in[19]), .DIB0  (data_in[18]),
+
+      .CLKB (rd_clk),
+      .CEB  (rd_en),
+      .WEB  (1'b0),
+      .OCEB (1'b1),
+      .RSTB (1'b0),
+      .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+      .ADB13 (read_row[8]), .ADB12 (read_row[7]), .ADB11 (read_row[6]), .ADB10 (read_row[5]),
+      .ADB9  (read_row[4]), .ADB8  (read_row[3]), .ADB7  (read_row[2]), .ADB6  (read_row[1]),
+      .ADB5  (read_row[0]), .ADB4  (1'b0),
+      .ADB3  (1'b0), .ADB2 (1'b0), .ADB1 (1'b0), .ADB0 (1'b0),
+      .DOA17 (data_out[17]), .DOA16 (data_out[16]), .DOA15 (data_out[15]), .DOA14 (data_out[14]),
+      .DOA13 (data_out[13]), .DOA12 (data_out[12]), .DOA11 (data_out[11]), .DOA10 (data_out[10]),
+      .DOA9  (data_out[9]),  .DOA8  (data_out[8]),  .DOA7  (data_out[7]),  .DOA6  (data_out[6]),
+      .DOA5  (data_out[5]),  .DOA4  (data_out[4]),  .DOA3  (data_out[3]),  .DOA2  (data_out[2]),
+      .DOA1  (data_out[1]),  .DOA0  (data_out[0]),
+      .DOB17 (data_out[35]), .DOB16 (data_out[34]), .DOB15 (data_out[33]), .DOB14 (data_out[32]),
+      .DOB13 (data_out[31]), .DOB12 (data_out[30]), .DOB11 (data_out[29]), .DOB10 (data_out[28]),
+      .DOB9  (data_out[27]), .DOB8  (data_out[26]), .DOB7  (data_out[25]), .DOB6  (data_out[24]),
+      .DOB5  (data_out[23]), .DOB4  (data_out[22]), .DOB3  (data_out[21]), .DOB2  (data_out[20]),
+      .DOB1  (data_out[19]), .DOB0  (data_out[18])
+    );
   end
 
 endmodule

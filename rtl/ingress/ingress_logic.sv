@@ -220,7 +220,10 @@ module ingress_logic (
     .overflow_event (overflow_event)
   );
 
-  async_fifo #(.WIDTH(71), .ADDR_BITS(9)) u_fifo (
+  // The read side keeps the block RAMs without their output register. core_clk
+  // has room for the RAM's clock-to-out, and the register would add a core cycle
+  // to every frame's latency.
+  async_fifo #(.WIDTH(71), .ADDR_BITS(9), .REGMODE("NOREG")) u_fifo (
     .wr_clk    (in_clk),
     .wr_rst    (in_rst),
     .wr_en     (fifo_write),

@@ -34,7 +34,6 @@ module rx_frame_fifo (
 );
 
   localparam int ADDR_BITS = 10;
-  localparam int DEPTH     = 1 << ADDR_BITS;
 
   typedef logic [ADDR_BITS:0] pointer_t;
 
@@ -48,11 +47,6 @@ module rx_frame_fifo (
     for (int i = ADDR_BITS - 1; i >= 0; i--) value[i] = value[i + 1] ^ gray[i];
     return value;
   endfunction
-
-  // Storage
-  // Bit 35 of the blocks is left unused. A word is never read in the cycle it is written, because the read side only
-  // reads published words, so yosys needs no read-during-write bypass.
-  (* no_rw_check *) logic [34:0] memory [0:DEPTH-1];
 
   // Write side
 
@@ -129,9 +123,6 @@ module rx_frame_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (write_word) memory[write_ptr[ADDR_BITS-1:0]] <= {word_bytes, word_last, word_data};
-  end
 
   // A frame cut by the domain reset is counted once the domain has left reset.
   // A start seen while the synchronized reset is still high belongs to a new
@@ -218,11 +209,10 @@ module rx_frame_fifo (
   assign uplink_reset_rd = !uplink_running_rd;
 
   // prefetch
-  // Reads are decided from registered counts only, and each word read passes a
-  // plain flop on its way into the queue, because the block RAM output has no time
-  // left for logic or a LUT RAM write at this clock. Credits count the words in
-  // the queue, the two in flight and the one taken in the cycle before, so six
-  // credits keep a word ready every cycle.
+  // Reads are decided from registered counts only, and each word read comes out
+  // of the block RAM's output register two cycles after its fetch. Credits count
+  // the words in the queue, the two in flight and the one taken in the cycle
+  // before, so six credits keep a word ready every cycle.
   localparam int CREDITS = 6;
 
   pointer_t    fetch_ptr;
@@ -230,7 +220,6 @@ module rx_frame_fifo (
   logic [2:0]  credits;
   logic        fetch;
   logic        fetched;
-  logic [34:0] fetch_word;
   logic        held;
   logic [34:0] held_word;
   logic [34:0] queue_stay [8];
@@ -241,12 +230,80 @@ module rx_frame_fifo (
 
   assign fetch = fetch_ptr != published && credits != 3'(CREDITS);
 
-  always_ff @(posedge rd_clk) begin
-    if (fetch) fetch_word <= memory[fetch_ptr[ADDR_BITS-1:0]];
+  // Storage
+  // Two 1,024 x 18 blocks side by side, bit 35 unused. A word is never read in
+  // the cycle it is written, because the read side only reads published words.
+  // The output register loads at every edge and the read port only moves with
+  // fetch, so held_word carries each fetched word in the cycle in which held is
+  // high, as the plain flop behind the RAM did before.
+  logic [9:0]  write_row;
+  logic [35:0] stored_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign write_row   = write_ptr[ADDR_BITS-1:0];
+  assign stored_word = {1'b0, word_bytes, word_last, word_data};
+  assign held_word   = read_word[34:0];
+
+  for (genvar block = 0; block < 2; block++) begin : g_block
+    logic [17:0] data_in;
+    logic [17:0] data_out;
+
+    assign data_in = stored_word[18*block +: 18];
+    assign read_word[18*block +: 18] = data_out;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    DP16KD #(
+      .DATA_WIDTH_A (18),
+      .DATA_WIDTH_B (18),
+      .REGMODE_A    ("NOREG"),
+      .REGMODE_B    ("OUTREG"),
+      .WRITEMODE_A  ("NORMAL"),
+      .WRITEMODE_B  ("NORMAL"),
+      .GSR          ("DISABLED")
+    ) u_ram (
+      .CLKA (wr_clk),
+      .CEA  (write_word),
+      .WEA  (write_word),
+      .OCEA (1'b1),
+      .RSTA (1'b0),
+      .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+      .ADA13 (write_row[9]), .ADA12 (write_row[8]), .ADA11 (write_row[7]), .ADA10 (write_row[6]),
+      .ADA9  (write_row[5]), .ADA8  (write_row[4]), .ADA7  (write_row[3]), .ADA6  (write_row[2]),
+      .ADA5  (write_row[1]), .ADA4  (write_row[0]),
+      .ADA3  (1'b0), .ADA2 (1'b0), .ADA1 (1'b1), .ADA0 (1'b1),
+      .DIA17 (data_in[17]), .DIA16 (data_in[16]), .DIA15 (data_in[15]), .DIA14 (data_in[14]),
+      .DIA13 (data_in[13]), .DIA12 (data_in[12]), .DIA11 (data_in[11]), .DIA10 (data_in[10]),
+      .DIA9  (data_in[9]),  .DIA8  (data_in[8]),  .DIA7  (data_in[7]),  .DIA6  (data_in[6]),
+      .DIA5  (data_in[5]),  .DIA4  (data_in[4]),  .DIA3  (data_in[3]),  .DIA2  (data_in[2]),
+      .DIA1  (data_in[1]),  .DIA0  (data_in[0]),
+      .DOA17 (), .DOA16 (), .DOA15 (), .DOA14 (), .DOA13 (), .DOA12 (), .DOA11 (), .DOA10 (), .DOA9 (),
+      .DOA8  (), .DOA7  (), .DOA6  (), .DOA5  (), .DOA4  (), .DOA3  (), .DOA2  (), .DOA1  (), .DOA0 (),
+
+      .CLKB (rd_clk),
+      .CEB  (fetch),
+      .WEB  (1'b0),
+      .OCEB (1'b1),
+      .RSTB (1'b0),
+      .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+      .ADB13 (fetch_ptr[9]), .ADB12 (fetch_ptr[8]), .ADB11 (fetch_ptr[7]), .ADB10 (fetch_ptr[6]),
+      .ADB9  (fetch_ptr[5]), .ADB8  (fetch_ptr[4]), .ADB7  (fetch_ptr[3]), .ADB6  (fetch_ptr[2]),
+      .ADB5  (fetch_ptr[1]), .ADB4  (fetch_ptr[0]),
+      .ADB3  (1'b0), .ADB2 (1'b0), .ADB1 (1'b0), .ADB0 (1'b0),
+      .DIB17 (1'b0), .DIB16 (1'b0), .DIB15 (1'b0), .DIB14 (1'b0), .DIB13 (1'b0), .DIB12 (1'b0),
+      .DIB11 (1'b0), .DIB10 (1'b0), .DIB9  (1'b0), .DIB8  (1'b0), .DIB7  (1'b0), .DIB6  (1'b0),
+      .DIB5  (1'b0), .DIB4  (1'b0), .DIB3  (1'b0), .DIB2  (1'b0), .DIB1  (1'b0), .DIB0  (1'b0),
+      .DOB17 (data_out[17]), .DOB16 (data_out[16]), .DOB15 (data_out[15]), .DOB14 (data_out[14]),
+      .DOB13 (data_out[13]), .DOB12 (data_out[12]), .DOB11 (data_out[11]), .DOB10 (data_out[10]),
+      .DOB9  (data_out[9]),  .DOB8  (data_out[8]),  .DOB7  (data_out[7]),  .DOB6  (data_out[6]),
+      .DOB5  (data_out[5]),  .DOB4  (data_out[4]),  .DOB3  (data_out[3]),  .DOB2  (data_out[2]),
+      .DOB1  (data_out[1]),  .DOB0  (data_out[0])
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
   end
 
   always_ff @(posedge rd_clk) begin
-    held_word <= fetch_word;
     if (held) begin
       queue_stay[queue_write] <= held_word;
       queue_next[queue_write] <= held_word;

@@ -18,14 +18,16 @@ module tx_mac (
 
   localparam int GAP_BYTES = 12;
 
-  // The block RAM output has no register and a 4 ns clock-to-out, so it only
-  // feeds a plain flop, and nothing that decides a read looks at the word.
+  // The FIFO's block RAM output register is the fetched word. A word read shows
+  // two cycles after fifo_read and stays until the next read, which waits until
+  // the word is taken. Nothing that decides a read looks at the word.
   logic        reading;
   logic        fetched_valid;
   logic [35:0] fetched_word;
   logic        fetched_take;
 
-  assign fifo_read = !fifo_empty && !fetched_valid && !reading;
+  assign fifo_read    = !fifo_empty && !fetched_valid && !reading;
+  assign fetched_word = fifo_word;
 
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
@@ -36,10 +38,6 @@ module tx_mac (
       if (reading)           fetched_valid <= 1'b1;
       else if (fetched_take) fetched_valid <= 1'b0;
     end
-  end
-
-  always_ff @(posedge tx_clk) begin
-    if (reading) fetched_word <= fifo_word;
   end
 
   // sequencer

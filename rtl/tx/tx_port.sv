@@ -119,7 +119,8 @@ module tx_port (
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(
     .WIDTH     (36),
-    .ADDR_BITS (9)
+    .ADDR_BITS (9),
+    .REGMODE   ("OUTREG")
   ) u_fifo (
     .wr_clk    (core_clk),
     .wr_rst    (core_rst),

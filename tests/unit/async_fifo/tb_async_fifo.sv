@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
-// Unit testbench of async_fifo: order across unrelated clocks and resets of one side
+// Unit testbench of async_fifo: order across unrelated clocks and resets of one side,
+// with a copy on the block RAMs' output registers checked against it cycle by cycle
 
 // verilator coverage_off
 module tb_async_fifo;
@@ -58,6 +59,31 @@ module tb_async_fifo;
     .rd_hold  (rd_hold)
   );
 
+  // Copy with the output register. Its flags must equal those of the first FIFO,
+  // and its rd_data must be the first FIFO's rd_data one read cycle later.
+  logic                 wr_ready_outreg;
+  logic [ADDR_BITS:0]   wr_free_outreg;
+  logic [WIDTH-1:0]     rd_data_outreg;
+  logic                 rd_empty_outreg;
+  logic                 rd_hold_outreg;
+
+  async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS), .REGMODE("OUTREG")) u_fifo_outreg (
+    .wr_clk   (wr_clk),
+    .wr_rst   (wr_rst),
+    .wr_en    (wr_en),
+    .wr_data  (wr_data),
+    .wr_commit(wr_commit),
+    .wr_rewind(wr_rewind),
+    .wr_ready (wr_ready_outreg),
+    .wr_free  (wr_free_outreg),
+    .rd_clk   (rd_clk),
+    .rd_rst   (rd_rst),
+    .rd_en    (rd_en),
+    .rd_data  (rd_data_outreg),
+    .rd_empty (rd_empty_outreg),
+    .rd_hold  (rd_hold_outreg)
+  );
+
   int    errors = 0;
   string first_failure = "";
 
@@ -93,6 +119,33 @@ module tb_async_fifo;
   function automatic logic [WIDTH-1:0] word(input int serial);
     return {8'(epoch), 32'(serial)};
   endfunction
+
+  // Both FIFOs
+  // rd_data of the first may only change after a cycle with rd_en, since the
+  // MAC and the receive FIFO rely on a word staying until the next read.
+  logic [WIDTH-1:0] data_seen = '0;
+  bit               read_seen = 1'b0;
+  int               outreg_cycles = 0;
+
+  always @(posedge wr_clk) begin
+    if (wr_ready_outreg !== wr_ready || wr_free_outreg !== wr_free)
+      fail($sformatf("write flags differ: ready %b and %b, free %0d and %0d", wr_ready, wr_ready_outreg,
+                     wr_free, wr_free_outreg));
+  end
+
+  always @(posedge rd_clk) begin
+    if (rd_empty_outreg !== rd_empty || rd_hold_outreg !== rd_hold)
+      fail($sformatf("read flags differ: empty %b and %b, hold %b and %b", rd_empty, rd_empty_outreg,
+                     rd_hold, rd_hold_outreg));
+    if (!read_seen && rd_data !== data_seen)
+      fail($sformatf("rd_data changed from %h to %h without a read", data_seen, rd_data));
+    if (rd_data_outreg !== data_seen)
+      fail($sformatf("output register shows %h, expected %h", rd_data_outreg, data_seen));
+    else
+      outreg_cycles++;
+    data_seen = rd_data;
+    read_seen = rd_en;
+  end
 
   // write side
   always @(posedge wr_clk) begin
@@ -412,6 +465,7 @@ module tb_async_fifo;
 
     $display("async_fifo: %0d words taken, %0d delivered in order, %0d dropped by resets, waits after reset %p",
              taken, delivered, lost_old, ready_waits);
+    $display("async_fifo: output register copy matched in %0d read cycles", outreg_cycles);
     if (errors == 0) begin
       $display("TEST unit_async_fifo PASS");
       $finish;
