@@ -180,6 +180,40 @@ tx_port_reset      1      to queue    the port's tx_clk domain is in reset: disc
                                       the frame in progress and take no new one
 =================  =====  ==========  ===============================================
 
+Block RAMs of the clock-crossing FIFOs
+--------------------------------------
+
+The three kinds of clock-crossing FIFO instantiate their DP16KD blocks in the
+RTL, because yosys never turns on the block RAM's output register when it infers
+a memory. async_fifo takes ceil(WIDTH/36) blocks of 512 x 36, written on port A
+and read on port B, and its parameter REGMODE sets the read port's register.
+
+========  =============  ===================  =====  ===============  =======  ============
+FIFO      Module         Clocks               Width  Blocks           REGMODE  Read latency
+========  =============  ===================  =====  ===============  =======  ============
+Ingress   async_fifo     in_clk to core_clk   71     2 of 512 x 36    NOREG    1 cycle
+TX        async_fifo     core_clk to tx_clk   36     1 of 512 x 36    OUTREG   2 cycles
+Receive   rx_frame_fifo  rx_clk to up_clk     35     2 of 1,024 x 18  OUTREG   2 cycles
+========  =============  ===================  =====  ===============  =======  ============
+
+The read latency is the number of read-clock cycles from the cycle with rd_en
+high to the first cycle with its word on rd_data.
+
+The read port moves only in a cycle with rd_en (its CE), and the output register
+loads at every edge, so a word read stays on rd_data until the next read's word
+arrives. In the timing data of speed grade 8 the RAM's clock-to-out is 0.68 to
+0.74 ns with OUTREG and 4.07 to 4.26 ns without it.
+
+The TX MAC reads a word only after it has taken the previous one, so the output
+register is its fetched word. After a take in cycle T the read goes out in T + 1
+and the word shows in T + 3, one cycle before the MAC needs it for the next four
+bytes, so a frame leaves at the full line rate without a gap. The receive FIFO's
+prefetch writes each word into its queue straight from the output register, two
+cycles after the fetch. Both read sides had a plain flop in that place before,
+so neither latency changed. The ingress FIFO keeps NOREG, since core_clk leaves
+room for the array's clock-to-out, and the register would add a core cycle to
+every frame's latency.
+
 Timebase, rollover engine and shapers
 -------------------------------------
 

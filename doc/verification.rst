@@ -14,8 +14,9 @@ Part                        File                     What it does
 ==========================  =======================  ===========================================
 Harness                     tb/tb_top.sv             fh_top, the 25 MHz reference, the models
                                                      below, the test selected by +TEST=<name>
-ECP5 primitives             sim/ecp5/\*.sv           behavioural PLL, edge clock, DDR and delay
-                                                     cells, with an eye window on IDDRX2F
+ECP5 primitives             sim/ecp5/\*.sv           behavioural PLL, edge clock, DDR, delay and
+                                                     block RAM cells, with an eye window on
+                                                     IDDRX2F
 Baseband LVDS source        tb/bfm/lvds_source.sv    training blocks, frames, per-lane skew,
                                                      forwarded clock with a ppm offset
 RGMII PHYs (x8)             tb/bfm/rgmii_phy.sv      capture of every transmitted frame with its
