@@ -46,6 +46,35 @@ Info:    logic  0.18  3.40 Source u_fifo.wr_en_LUT4_Z.F
 Info:    setup  0.20  5.06 Source u_fifo.memory.0.1.ADA2
 ```
 
+## Block RAMs instantiated
+
+The clock-crossing FIFO now instantiates its two 512 x 36 DP16KD blocks instead
+of leaving the memory to yosys, because the transmit port's copy of async_fifo
+needs the RAM's output register. The ingress copy keeps REGMODE NOREG, so its
+read latency and the frame reader are unchanged. Both runs below are
+`make ooc UNIT=ingress_logic CLOCKS="in_clk=200 core_clk=125"` (heap placer),
+before at 9cb4758 and after with the change:
+
+| Run | in_clk, seeds 1 to 3 (MHz) | core_clk, seeds 1 to 3 (MHz) | LUT4 | FF | DP16KD |
+|---|---|---|---|---|---|
+| before (9cb4758) | 200.40, 202.43, 194.51 | 184.88, 163.53, 166.28 | 2,579 | 2,208 | 2 |
+| after | 196.93, 200.28, 191.20 | 162.63, 165.37, 166.67 | 2,583 | 2,208 | 2 |
+
+core_clk is limited by the RAM's read port in both runs, 4.26 ns of clock-to-out
+and about 1.8 ns of wire into the frame reader's output flops (6.0 to 6.2 ns after,
+5.4 to 6.1 ns before), well inside the 10.67 ns of the real core_clk:
+
+    Info:   clk-to-q  4.26  4.26 Source u_fifo.g_block[0].u_ram.DOB12
+    Info:      setup  0.00  6.00 Source u_reader.rx_data_TRELLIS_FF_Q_32.M
+
+in_clk misses 200 MHz on two seeds after and one before. Its worst paths are in
+the framer, packer and lane trainer, or the writer's enable into the FIFO, as in
+the runs below, and they move with the placement. The three seeds after are
+each 2 to 3 MHz below the same seed before, which we put down to placement,
+since the write port's logic is the same flops and nets as before. Adding the
+output register here would take the 4.26 ns out of core_clk at the cost of a
+core cycle on every frame's latency. We left it out because core_clk has room.
+
 ## What changed between runs
 
 The first version ran at 90 to 94 MHz. Its worst path was the CRC data term, which
