@@ -70,8 +70,9 @@ and about 1.8 ns of wire into the frame reader's output flops (6.0 to 6.2 ns aft
 in_clk misses 200 MHz on two seeds after and one before. Its worst paths are in
 the framer, packer and lane trainer, or the writer's enable into the FIFO, as in
 the runs below, and they move with the placement. The three seeds after are
-each 2 to 3 MHz below the same seed before, which we put down to placement,
-since the write port's logic is the same flops and nets as before. Adding the
+each 2 to 3 MHz below the same seed before. None of their worst in_clk paths
+passes through the FIFO (framer to packer on seeds 1 and 2, lane trainer on
+seed 3), so we put the difference down to placement. Adding the
 output register here would take the 4.26 ns out of core_clk at the cost of a
 core cycle on every frame's latency. We left it out because core_clk has room.
 
