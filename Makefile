@@ -71,8 +71,8 @@ SIM_EXIT := tb/sim_exit.cpp
 SIM_BUILD_JOBS ?= $(shell nproc)
 COVERAGE_MIN ?= 90
 
-sim: | $(BUILD)
-	$(call need,$(RTL_LIST) $(TB_LIST) $(TEST_LIST))
+sim-build: | $(BUILD)
+	$(call need,$(RTL_LIST) $(TB_LIST))
 	$(STAGE) merge $(BUILD)/sim/files.f $(PRIM_MODELS) $(RTL_LIST) $(TB_LIST)
 	$(STAGE) run --name sim-build --stamp $(BUILD)/sim/build.stamp --in-list $(BUILD)/sim/files.f \
 	    --in $(SIM_EXIT) --tool verilator --out $(BUILD)/sim/obj/Vtb_top -- \
@@ -87,6 +87,9 @@ sim: | $(BUILD)
 	     done > $(BUILD)/sim/obj/large_files.mk; \
 	     make -C $(BUILD)/sim/obj -f Vtb_top.mk -f large_files.mk -j $(SIM_BUILD_JOBS) > $(BUILD)/sim/compile.log 2>&1 \
 	     || { tail -40 $(BUILD)/sim/compile.log; exit 1; }"
+
+sim: sim-build
+	$(call need,$(TEST_LIST))
 	$(STAGE) run --name sim-run --stamp $(BUILD)/sim/run.stamp --in $(BUILD)/sim/obj/Vtb_top \
 	    --in $(TEST_LIST) --in scripts/run_tests.py --in scripts/coverage.py --in-list $(RTL_LIST) \
 	    $(addprefix --in-dir ,$(wildcard tests/cases)) \
@@ -96,6 +99,23 @@ sim: | $(BUILD)
 	     python3 scripts/coverage.py report --data $(BUILD)/sim/coverage --work $(BUILD)/sim \
 	         --rtl-list $(RTL_LIST) --test-list $(TEST_LIST) --minimum $(COVERAGE_MIN) \
 	         --out $(BUILD)/sim/coverage.txt || status=1; exit \$$status"
+
+# Rate runs
+# Long top-level runs at the stated rates, on the binary of make sim. Their
+# results and measured figures go to build/rates, apart from the coverage gate
+# of make sim.
+
+.PHONY: rates sim-build
+RATE_TEST_LIST := tests/rate_tests.txt
+RATE_JOBS ?= 3
+RATE_TIMEOUT ?= 7200
+
+rates: sim-build
+	$(call need,$(RATE_TEST_LIST) scripts/rate_figures.py)
+	python3 scripts/run_tests.py sim --binary $(BUILD)/sim/obj/Vtb_top --list $(RATE_TEST_LIST) \
+	    --out $(BUILD)/rates --jobs $(RATE_JOBS) --timeout $(RATE_TIMEOUT); \
+	python3 scripts/rate_figures.py --list $(RATE_TEST_LIST) --results $(BUILD)/rates/results.txt \
+	    --logs $(BUILD)/rates/logs --known-misses tests/known_misses.txt --out $(BUILD)/rates/figures.txt
 
 # Unit testbenches
 
@@ -188,6 +208,7 @@ release: | $(BUILD)
 	@if [ -n "$$(git status --porcelain --untracked-files=normal -- . ':!build')" ]; then \
 	    echo "release: the checkout has uncommitted changes"; git status --short; exit 1; fi
 	$(MAKE) --no-print-directory test
+	$(MAKE) --no-print-directory rates
 	$(MAKE) --no-print-directory ooc-all
 	$(MAKE) --no-print-directory full
 

@@ -570,6 +570,10 @@ module tb_top;
   `include "tests/reset_core.sv"
   `include "tests/first_access.sv"
   `include "tests/config_range.sv"
+  `include "tests/rates_common.sv"
+  `include "tests/rates_ingress.sv"
+  `include "tests/rates_tx.sv"
+  `include "tests/rates_uplink.sv"
 
   // One initial block per test, so that each test's code is its own
   // coroutine and the generated C++ compiles in parallel.
@@ -627,7 +631,10 @@ module tb_top;
                         "first_access_up",
                         "first_access_in",
                         "config_range_mu3",
-                        "config_range_mu2"};
+                        "config_range_mu2",
+                        "rates_ingress",
+                        "rates_tx",
+                        "rates_uplink"};
     foreach (names[i]) if (names[i] == name) return 1;
     return 0;
   endfunction
@@ -679,6 +686,9 @@ module tb_top;
   initial if (selected("first_access_in")) begin test_first_access_in(); test_done = 1; end
   initial if (selected("config_range_mu3")) begin test_config_range(3); test_done = 1; end
   initial if (selected("config_range_mu2")) begin test_config_range(2); test_done = 1; end
+  initial if (selected("rates_ingress")) begin test_rates_ingress(); test_done = 1; end
+  initial if (selected("rates_tx")) begin test_rates_tx(); test_done = 1; end
+  initial if (selected("rates_uplink")) begin test_rates_uplink(); test_done = 1; end
 
   // Every classified frame of a flow is counted exactly once, as sent or as
   // one of the seven drop kinds.
@@ -738,6 +748,7 @@ module tb_top;
     read_all_counters();
     model.check_counters();
     check_frame_totals();
+    rates_report();
 
     if (expect_model_error) begin
       if (model.errors == 0) finish(0, "the scoreboard reported no error on a bad expectation");
