@@ -197,6 +197,7 @@ module tb_top;
     if (cycle_zero_known) begin
       longint cycle;
       cycle = now_cycle();
+      model.timebase_limit = cycle;
 
       if (dut.u_timebase.trace_pps) begin
         model.pps_seen(cycle);

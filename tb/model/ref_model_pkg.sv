@@ -693,9 +693,15 @@ package ref_model_pkg;
     // ------------------------------------------------------------------
     // model time
 
+    // The pin models round a byte's end up to the next cycle, so they can name a
+    // cycle whose edge has not come yet. The timebase stops at the last edge the
+    // harness has seen, because a PPS pulse reported at that edge must find it
+    // there.
+    longint timebase_limit = NEVER;
+
     function void advance_to(longint cycle);
       if (cycle > now) now = cycle;
-      run_timebase(now);
+      run_timebase((now < timebase_limit) ? now : timebase_limit);
       settle_commits(now);
       if (boundary_trace)
         while (expected_boundaries.size() > 0 &&

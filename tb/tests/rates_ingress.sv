@@ -50,6 +50,7 @@
     int      frames_mixed = scaled(9000);
     int      gap_bytes = 1;
     int      ports = NUM_PORTS;
+    int      late_frames = 0;
     longint  offered_frames = 0;
     longint  offered_bytes = 0;
     longint  admitted = 0;
@@ -64,6 +65,9 @@
     // +RATE_PORTS deals the frames to fewer ports, which cannot drain the link
     if ($value$plusargs("RATE_PORTS=%d", ports)) ;
     if (ports < 1 || ports > NUM_PORTS) fail($sformatf("RATE_PORTS=%0d is not a port count", ports));
+    // +RATE_LATE_FRAMES sends the first frames for a symbol already gone, which
+    // the model drops as late and the loss checks must refuse
+    if ($value$plusargs("RATE_LATE_FRAMES=%d", late_frames)) ;
     rate_overload = ports < NUM_PORTS;
     wait_core_ready();
     set_control(0, 3);
@@ -76,7 +80,8 @@
     ingress_watch = 1;
     for (int i = 0; i < frames_65 + frames_mixed; i++) begin
       int length = (i < frames_65) ? 65 : 64 + int'($urandom_range(0, 1));
-      rates_offer(rates_flow(i % ports, (i / ports) % 4), length, current_symbol() + ADVANCE, i,
+      rates_offer(rates_flow(i % ports, (i / ports) % 4), length,
+                  current_symbol() + ADVANCE - ((i < late_frames) ? 4 : 0), i,
                   gap_bytes);
       offered_frames++;
       offered_bytes += length;

@@ -14,8 +14,8 @@
 
   // Frames numbered first to first + count - 1 on every port form one phase.
   // Only uplink frames that start from window_start to window_end count for the
-  // uplink rate, and the bytes of the last one are left out, since the span ends
-  // where it begins.
+  // uplink rate, and the bytes of the first one are left out, since the span
+  // starts where it begins.
   function automatic rates_phase_t rates_uplink_phase(int first[NUM_PORTS], int count, realtime window_start,
                                                        realtime window_end);
     rates_phase_t phase;
