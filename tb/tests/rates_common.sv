@@ -13,6 +13,7 @@
 
   // +RATE_SCALE shortens or lengthens the stimulus, and +RATE_EXPECT raises every
   // required rate by a factor. Both are there to show that the checks can fail.
+  // A test takes its frame counts only after this has run.
   task automatic rate_settings();
     rate_test = 1;
     if ($value$plusargs("RATE_SCALE=%f", rate_scale)) ;

@@ -46,8 +46,8 @@
 
   task automatic test_rates_ingress();
     localparam int ADVANCE = 1;
-    int      frames_65 = scaled(9000);
-    int      frames_mixed = scaled(9000);
+    int      frames_65;
+    int      frames_mixed;
     int      gap_bytes = 1;
     int      ports = NUM_PORTS;
     int      late_frames = 0;
@@ -60,6 +60,8 @@
     real     required;
 
     rate_settings();
+    frames_65 = scaled(9000);
+    frames_mixed = scaled(9000);
     // +RATE_GAP_BYTES widens the gap between frames, to show the rate check failing
     if ($value$plusargs("RATE_GAP_BYTES=%d", gap_bytes)) ;
     // +RATE_PORTS deals the frames to fewer ports, which cannot drain the link

@@ -7,13 +7,14 @@
     localparam int PER_SYMBOL = 108;
     localparam int BATCH = PER_SYMBOL * NUM_PORTS;
     localparam int LENGTH = 64;
-    int     batches = scaled(12);
+    int     batches;
     int     prefill = BATCH * 13 / 4;
     int     boundary_mark;
     longint offered = 0;
     longint egress_total = 0;
 
     rate_settings();
+    batches = scaled(12);
     wait_core_ready();
     set_control(0, 0);
     rates_configure(0, 20, 13375, 16000);

@@ -103,8 +103,8 @@
     // 96% of the line rate, the rate at which r6_eight_ports keeps each overflow
     // decision tens of words from full
     localparam int GAP_ABOVE = 66;
-    int      below_count = scaled(44);
-    int      above_count = scaled(80);
+    int      below_count;
+    int      above_count;
     int      first_below[NUM_PORTS];
     int      first_above[NUM_PORTS];
     realtime below_start;
@@ -114,6 +114,8 @@
     rates_phase_t above;
 
     rate_settings();
+    below_count = scaled(44);
+    above_count = scaled(80);
     wait_core_ready();
     wait_uplink_ready();
 
