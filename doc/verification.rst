@@ -77,6 +77,14 @@ the rule depends on the exact cycle of a decision, the model takes that cycle fr
 the design's trace and recomputes the decision itself, so the decision is checked
 and not copied.
 
+The pin models round the end of a byte up to the next core cycle, so a call can
+name a cycle whose clock edge has not come yet. The model's timebase therefore
+runs only up to the last edge that the harness has reported (timebase_limit).
+Without that limit, a PPS pulse traced at that edge found the model one cycle
+past it and put the model's boundaries a cycle behind the design's for the rest
+of the test. Short tests seldom end a frame on the pins next to a pulse, but at the
+full ingress rate it happened within the first millisecond of rates_ingress.
+
 Receive path and uplink
 -----------------------
 
@@ -192,6 +200,189 @@ ends (the receive frames keep 200 ns from every reset edge), a preamble longer
 than seven bytes, a frame that is not good around an up_clk reset (the MAC rules
 do not order a refusal against the kinds), and overflows at the full line rate
 of all eight ports, whose decisions drift across the read delay.
+
+Rate runs
+---------
+
+The tests of the CI list carry short traffic. Three long tests show the rates of
+the specification instead, each at its limit for a millisecond or more of
+simulated time. They are listed in tests/rate_tests.txt, outside the CI list, and
+``make rates`` runs them on the binary of ``make sim``. Every frame goes through
+the reference model and the receive model as in the other tests, so a rate test
+fails on any frame that the model does not predict, as well as on a short rate.
+
+Each test prints one line per figure:
+
+    RATE <test> <figure> <value> <unit> [min|max <limit> PASS|FAIL]
+
+A figure with a limit is a check, and the test fails when it is missed.
+scripts/rate_figures.py collects the lines of every log into
+build/rates/figures.txt, counts each test as ``rates:<test>``, and fails a test
+that printed no checked figure or a line it cannot read, even if the test itself
+passed. A failing test that is listed in tests/known_misses.txt under that name
+does not fail ``make rates``.
+
+Stimulus
+~~~~~~~~
+
+rates_ingress
+    The link at its full rate for 2 ms: 9,000 frames of 65 bytes, then 9,000 of
+    64 or 65 bytes at random, each followed by the one gap byte that the link
+    format requires, with training blocks only where the format demands them.
+    The frames are dealt to the eight ports in turn, over four flows a port,
+    at numerology 3 with a window of 0 to 1,671 cycles and credits and shares
+    that never bind.
+
+rates_tx
+    All eight ports sending 64-byte frames back to back for 0.9 ms at numerology
+    0. The frames come in batches of 108 a port, one batch for each symbol, and
+    each batch waits for its own window. The link first fills every port with
+    3.25 batches (702 of 768 cells) and then goes on at its full rate.
+
+rates_uplink
+    All eight receive PHYs sending 1,518-byte frames from a common start, first
+    44 frames each with a 1,311-byte gap (90% of what the uplink carries), then
+    80 frames each with a 66-byte gap (96% of the line rate, 160% of what the
+    uplink carries). The PHY clocks run at their nominal rate, so the overflows
+    keep their place in the merge's round, as in r6_eight_ports.
+
+What the specification predicts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame of L bytes takes L + 1 byte times on the link with its gap byte, and the
+training blocks take at most 0.8% of it. A 65-byte frame therefore comes every
+66 byte times (110 ns, 10.3 core cycles) and brings nine words, which is the
+tightest case for the parser. A 64-byte frame comes every 10.2 cycles with eight
+words. The link carries 9.2 million 64-byte frames a second.
+
+On a port a 64-byte frame takes 84 byte times with its preamble and the 12-byte
+gap (672 ns), and the shaper plans W(64) + 9 = 63 cycles for it, which is the
+same time. A 65-byte frame takes 85 byte times and the shaper plans 64 cycles
+(682.7 ns), so back-to-back 65-byte frames leave the port at 99.6% of its line
+rate. Eight ports take 11.9 million 64-byte frames a second, 29% more than the
+link can bring, so with the frames spread evenly every port runs at 77% and the
+specification drops nothing. Only when the link's frames go to fewer ports
+(``+RATE_PORTS=n`` with n of six or less) do the ports fall behind, and the
+frames then wait until they are late at the head or find no cells. The test
+then leaves those drops to the model and requires each loaded port to keep its
+line rate, but this variant has not been run yet and is not in the list.
+
+Eight ports can never all be fed at their line rate from the link, since the
+link brings 0.78 of what they need with 64-byte frames and 0.61 with 1,518-byte
+frames. rates_tx therefore drains a backlog. A port sends 1.49 million frames a
+second and the link brings each port 1.15 million, so a backlog of 351 frames
+lasts about 1 ms. A batch of 108 frames takes 6,804 cycles of wire, more than
+the longest symbol at numerology 0 (6,738.28 cycles), so the next batch's
+window has always opened when a port reaches it, and the lag of 115 cycles a
+symbol stays far inside the window of 13,375 cycles.
+
+The uplink sends a 1,518-byte frame in 380 words and a block of four words at
+least every 512, which the specification rounds to 383 words, 391,600 frames or
+4.76 Gb/s of frames a second. Under a load above that, the test requires the
+uplink to carry at least 150 million / (380 x (1 + 4/512)) = 391,677 frames a
+second while the ports keep it busy. The model decides each overflow from the
+pin times, as in the receive tests.
+
+Checks
+~~~~~~
+
+================  ===============================================================
+Test              Fails when
+================  ===============================================================
+rates_ingress     the frame bytes on the link pins come short of
+                  4.8 Gb/s x 0.992 x L / (L + 1) for the frames sent; a frame is
+                  not admitted or not sent; any flow drop counter or the runt,
+                  giant, ingress overflow or unclassified counter is above zero.
+                  With +RATE_PORTS below eight, the late, no-cells and share drops
+                  are left to the model, and each loaded port must meet the line
+                  rate below.
+rates_tx          a port's line rate (preamble, frame and 12-byte gap) over its
+                  first 1,188 frames is short of the shaper's plan of W(L) + 9
+                  cycles a frame, exactly 1 Gb/s for 64 bytes; a frame is not
+                  sent; any drop counter is above zero.
+rates_uplink      below: the uplink's payload rate is under 98% of the rate offered
+                  on the receive pins, or any frame overflows. Above: the uplink's
+                  frame rate or payload rate from 15 us after the start to the end
+                  of the receive traffic is short of the figure above. In both, a
+                  frame is neither forwarded nor an overflow.
+================  ===============================================================
+
+Each rate test also prints the minimum and maximum gap on every port it
+measures, and the number of gaps longer than 12 bytes.
+
+Results
+~~~~~~~
+
+Measured by ``make rates`` at commit 1397977, where all three tests passed:
+
+======================================================  ==================  ==================
+Figure                                                  Measured            Required
+======================================================  ==================  ==================
+rates_ingress: frame bytes on the link pins             4.6907 Gb/s         4.6892 Gb/s
+rates_ingress: frames on the link pins                  9.055 M/s
+rates_ingress: frames offered, admitted, sent           18,000 each         all
+rates_ingress: drops of any kind, ingress overflows     0                   0
+rates_tx: line rate of each port over 1,188 frames      1.000 Gb/s          1 Gb/s
+rates_tx: frame bytes a second on each port             0.7619 Gb/s
+rates_tx: gaps on each port, shortest and longest       12 and 12 bytes
+rates_tx: frames sent of 10,368, drops                  10,368, 0           all, 0
+rates_uplink below: offered on the receive pins         4.326 Gb/s
+rates_uplink below: uplink frame payload                4.289 Gb/s          4.239 Gb/s
+rates_uplink below: overflows                           0 of 352            0
+rates_uplink above: offered on the receive pins         7.632 Gb/s
+rates_uplink above: uplink frames                       392.675 k/s         391.677 k/s
+rates_uplink above: uplink frame payload                4.7687 Gb/s         4.7565 Gb/s
+rates_uplink above: overflows                           230 of 640 (35.9%)  each predicted
+======================================================  ==================  ==================
+
+The link carries frames at 99.23% of its byte times, which is the share left by
+one gap byte a frame and a block every 2,048 byte times, so the margin over the
+required rate is only the 0.03% between that and the 0.8% the link format
+allows. The ports send 64-byte frames exactly as the shaper plans them, 84 byte
+times a frame with no longer gap, for 798 us on all eight at once. The uplink
+sends two maximum frames and a block in every 764 words, one frame per 382 words
+against the 383 of the specification. The overflows (35.9%) come in below the
+37.7% that the uplink's capacity implies for the offered rate, because the
+frames that still wait in the FIFOs when the ports stop, about two a port, are
+forwarded after them. The smallest margin of an overflow decision from full was
+15 words, and no overflow was left undecided. Of the 8,696 round-robin checks of the merge, 1,338 fell within the
+timing bounds and were left open, as in the other receive tests.
+
+``make rates`` took 22 minutes with the three tests in parallel on a machine at
+a load of 25 to 30: rates_ingress 1,310 s for about 4 ms of simulated time,
+rates_tx 1,253 s for 4 ms and rates_uplink 929 s for 2 ms. The reference model
+checked 18,000 and 10,368 frames on the ports and 279 counters in each of the
+first two, with no error.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+The switch ``+RATE_EXPECT=f`` multiplies every required rate by f, and
+``+RATE_SCALE=f`` scales the number of frames. rates_ingress also takes
+``+RATE_GAP_BYTES=n``, which slows the link by widening every gap, and
+``+RATE_LATE_FRAMES=n``, which sends its first n frames for a symbol four
+periods back, so that the parser drops them as late. Each check was run once on
+such an input:
+
+============================================  ============================================
+Run                                           Result
+============================================  ============================================
+rates_ingress +RATE_GAP_BYTES=2               link byte rate 4.6207 Gb/s against 4.6892:
+                                              FAIL
+rates_ingress +RATE_LATE_FRAMES=5             not admitted 5 and not sent 5 against 0:
+                                              FAIL
+rates_tx +RATE_EXPECT=1.01                    BAD_TX
+rates_uplink +RATE_EXPECT=1.01                uplink frame rate 392.675 k/s against
+                                              395.594: FAIL
+rate_figures.py on a log with a figure line   that test fails as unreadable and with no
+cut short, and with no results file           figures; with no results file the script
+                                              stops with an error (exit 1)
+============================================  ============================================
+
+These runs used the build of the results above, which read +RATE_SCALE too late
+(fixed since). They therefore ran at full length despite the 0.05 and 0.25
+given, and the two rates_ingress runs reached their 3,000 us time-out after
+printing the failing figures. No scaled run has been made since the fix.
 
 Hold and clock crossings
 ------------------------
