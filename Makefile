@@ -112,6 +112,7 @@ RATE_TIMEOUT ?= 7200
 
 rates: sim-build
 	$(call need,$(RATE_TEST_LIST) scripts/rate_figures.py)
+	rm -rf $(BUILD)/rates/results.txt $(BUILD)/rates/logs
 	python3 scripts/run_tests.py sim --binary $(BUILD)/sim/obj/Vtb_top --list $(RATE_TEST_LIST) \
 	    --out $(BUILD)/rates --jobs $(RATE_JOBS) --timeout $(RATE_TIMEOUT); \
 	python3 scripts/rate_figures.py --list $(RATE_TEST_LIST) --results $(BUILD)/rates/results.txt \
