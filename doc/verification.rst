@@ -371,7 +371,8 @@ rates_ingress +RATE_GAP_BYTES=2               link byte rate 4.6207 Gb/s against
                                               FAIL
 rates_ingress +RATE_LATE_FRAMES=5             not admitted 5 and not sent 5 against 0:
                                               FAIL
-rates_tx +RATE_EXPECT=1.01                    BAD_TX
+rates_tx +RATE_EXPECT=1.01                    line rate 1.000 Gb/s against 1.010 on each
+                                              of the eight ports: FAIL
 rates_uplink +RATE_EXPECT=1.01                uplink frame rate 392.675 k/s against
                                               395.594: FAIL
 rate_figures.py on a log with a figure line   that test fails as unreadable and with no
