@@ -267,6 +267,17 @@ module tb_top;
         end
       end
     end
+
+    // Link port collision in the queue manager: a read whose link is used
+    // must not sample the address whose write lands in the same cycle.
+    always @(posedge core_clk) begin
+      if (!dut.g_port[p].u_queue.core_rst && dut.g_port[p].u_queue.link_write
+          && dut.g_port[p].u_queue.link_write_address == dut.g_port[p].u_queue.link_read_address
+          && (dut.g_port[p].u_queue.walk_accept || dut.g_port[p].u_queue.refresh_issued
+              || dut.g_port[p].u_queue.link_issued))
+        fail($sformatf("port %0d: link %0d read in the cycle its write lands", p,
+                       dut.g_port[p].u_queue.link_read_address));
+    end
   end
 
   // test state

@@ -90,8 +90,9 @@ module queue_manager
   localparam logic [1:0] STEP_DONE       = 2'd3;
 
   // storage
-  // No word or link is read in the cycle it is written, so both arrays skip
-  // the read-during-write bypass that yosys would otherwise add.
+  // No word or link is read in the cycle it is written, except a walker read
+  // that is then dropped, so both arrays skip the read-during-write bypass
+  // that yosys would otherwise add. The testbenches check this on the links.
   (* no_rw_check *) logic [71:0] buffer [0:BUFFER_WORDS-1];
   logic        buffer_write;
   logic [11:0] buffer_write_address;
@@ -110,6 +111,9 @@ module queue_manager
       buffer_read_data <= buffer[buffer_read_address];
   end
 
+  // Both link ports are driven from registers, so a write lands a cycle after
+  // it is chosen and a read takes its address a cycle after its grant. As
+  // both are delayed alike, a read granted after a write was chosen sees it.
   (* no_rw_check *) logic [LINK_WIDTH-1:0] links [0:1023];
   logic                  link_write;
   logic [9:0]            link_write_address;
@@ -143,14 +147,18 @@ module queue_manager
   logic            chain_valid;
   logic [9:0]      chain_head;
   logic [9:0]      chain_tail;
+  logic [9:0]      chain_tail_seen;
+  logic            chain_single;
+  logic            chain_settled;
+  logic            walk_issued;
+  logic            walk_accept;
   logic            walk_pending;
 
   logic            allocate;
   logic            refill;
   logic [9:0]      refill_cell;
   logic            refill_room;
-  logic            chain_ready;
-  logic            chain_single;
+  logic            walk_idle;
   logic            walk_take_last;
   logic            walk_wants;
   logic            walk_grant;
@@ -167,15 +175,25 @@ module queue_manager
   assign spare_available = spare_count != 3'd0;
   assign next_spare      = spare_cells[spare_read];
   assign refill_room     = spare_count != 3'd4;
-  assign chain_single    = chain_head == chain_tail;
 
-  // The walker waits for a pending link patch because a flushed chain can
-  // run through the patched cell.
-  assign chain_ready    = !fresh_left && refill_room && chain_valid && !walk_pending && !link_patch_valid;
-  assign walk_take_last = chain_ready && chain_single && !append_request;
-  assign walk_wants     = chain_ready && !chain_single;
+  // The walker reads the head's link without knowing whether the head is
+  // the tail, and decides in the next cycle, against the tail of the read's
+  // own cycle, whether to keep it. A kept read moves the head to the spare
+  // queue. The link then goes straight back to the read port for the next
+  // head, so the walker keeps its pace of one cell every two cycles. A head
+  // that was the tail gives a link not yet written, or one written in that
+  // very cycle, so its read is dropped. chain_single compares the head and
+  // tail of the previous cycle and is trusted only when neither has moved
+  // since. The walker waits for a pending link patch because a flushed chain
+  // can run through the patched cell.
+  assign walk_idle      = chain_valid && !fresh_left && refill_room && !link_patch_valid
+                          && !walk_issued && !walk_pending;
+  assign walk_take_last = walk_idle && chain_settled && chain_single && !append_request;
+  assign walk_wants     = (walk_idle && !(chain_settled && chain_single))
+                          || (walk_pending && refill_room && !link_patch_valid);
+  assign walk_accept    = walk_issued && refill_room && chain_head != chain_tail_seen;
 
-  assign refill      = (fresh_left && refill_room) || walk_take_last || walk_grant;
+  assign refill      = (fresh_left && refill_room) || walk_take_last || walk_accept;
   assign refill_cell = fresh_left ? fresh_cell : chain_head;
 
   always_ff @(posedge core_clk) begin
@@ -206,9 +224,11 @@ module queue_manager
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       chain_valid  <= 1'b0;
+      walk_issued  <= 1'b0;
       walk_pending <= 1'b0;
     end else begin
-      walk_pending <= walk_grant;
+      walk_issued  <= walk_grant;
+      walk_pending <= walk_accept;
       if (walk_take_last)
         chain_valid <= 1'b0;
       else if (append && !chain_valid)
@@ -223,6 +243,9 @@ module queue_manager
       chain_head <= append_first;
     if (append)
       chain_tail <= append_last;
+    chain_tail_seen <= chain_tail;
+    chain_single    <= chain_head == chain_tail;
+    chain_settled   <= !walk_pending && !append;
   end
 
   // store side
@@ -639,6 +662,7 @@ module queue_manager
   logic        refresh_busy;
   logic [4:0]  refresh_flow;
   logic [1:0]  refresh_step;
+  logic        refresh_issued;
   logic        refresh_waiting;
   logic [9:0]  refresh_address;
   logic [9:0]  refresh_first;
@@ -998,6 +1022,7 @@ module queue_manager
     if (core_rst) begin
       refresh_queued  <= 1'b0;
       refresh_busy    <= 1'b0;
+      refresh_issued  <= 1'b0;
       refresh_waiting <= 1'b0;
     end else begin
       if (refresh_post)
@@ -1010,7 +1035,8 @@ module queue_manager
       else if (apply_valid && apply_op == OP_REFRESH)
         refresh_busy <= 1'b0;
 
-      refresh_waiting <= refresh_grant;
+      refresh_issued  <= refresh_grant;
+      refresh_waiting <= refresh_issued;
     end
   end
 
@@ -1053,9 +1079,15 @@ module queue_manager
   // The read of the old head's last link waits for a pending patch, which
   // may be writing that very link. The second cell is read even for a frame
   // of up to 64 bytes, whose last cell it is, to keep the length compare off
-  // the read port.
-  assign refresh_wants = refresh_busy && refresh_step != STEP_DONE && !refresh_waiting
-                         && !link_patch_valid;
+  // the read port. The first read is asked for while the refresh is still
+  // queued, and each later one as the link before it arrives, with the
+  // address taken from that link. A read that loses the port is asked for
+  // again from refresh_address.
+  assign refresh_wants = !link_patch_valid
+                         && ((refresh_queued && !refresh_busy)
+                             || (refresh_waiting && refresh_step != STEP_LAST)
+                             || (refresh_busy && refresh_step != STEP_DONE && !refresh_issued
+                                 && !refresh_waiting));
 
   // send
   logic        send_confirm;
@@ -1067,6 +1099,7 @@ module queue_manager
   logic [9:0]  next_cell;
   logic        next_valid;
   logic        link_needed;
+  logic        link_issued;
   logic        link_waiting;
   logic        last_word;
   logic        cell_end;
@@ -1096,6 +1129,7 @@ module queue_manager
     if (core_rst) begin
       send_active        <= 1'b0;
       send_release_valid <= 1'b0;
+      link_issued        <= 1'b0;
       link_waiting       <= 1'b0;
     end else begin
       if (start_now)
@@ -1108,7 +1142,10 @@ module queue_manager
       else if (send_release_take)
         send_release_valid <= 1'b0;
 
-      link_waiting <= send_grant;
+      // A link still in flight from a discarded send must not be taken as
+      // the first link of the next one.
+      link_issued  <= send_grant;
+      link_waiting <= link_issued && !start_now;
     end
   end
 
@@ -1223,9 +1260,12 @@ module queue_manager
   );
 
   // link table ports
-  logic first_entry;
-  logic second_entry;
-  logic port_taken;
+  logic                  first_entry;
+  logic                  second_entry;
+  logic                  port_taken;
+  logic                  next_link_write;
+  logic [9:0]            next_link_write_address;
+  logic [LINK_WIDTH-1:0] next_link_write_data;
 
   assign first_entry  = finish_valid && finish_candidate;
   assign second_entry = done_valid && done_commit && done_length > 11'd64;
@@ -1237,42 +1277,58 @@ module queue_manager
   // entries of one frame and the first link of the next cannot meet because
   // every frame has at least eight words.
   always_comb begin
-    link_write         = 1'b1;
-    link_write_address = chain_tail;
-    link_write_data    = {19'd0, append_first};
+    next_link_write         = 1'b1;
+    next_link_write_address = chain_tail;
+    next_link_write_data    = {19'd0, append_first};
     if (store_link) begin
-      link_write_address = store_cell;
-      link_write_data    = {19'd0, next_spare};
+      next_link_write_address = store_cell;
+      next_link_write_data    = {19'd0, next_spare};
     end else if (first_entry) begin
-      link_write_address = finish_first;
-      link_write_data    = {finish_tag, finish_length, finish_second};
+      next_link_write_address = finish_first;
+      next_link_write_data    = {finish_tag, finish_length, finish_second};
     end else if (second_entry) begin
-      link_write_address = done_second;
-      link_write_data    = {8'd0, 1'b0, done_last, done_third};
+      next_link_write_address = done_second;
+      next_link_write_data    = {8'd0, 1'b0, done_last, done_third};
     end else if (link_patch_valid) begin
-      link_write_address = link_patch_cell;
-      link_write_data    = {19'd0, link_patch_next};
+      next_link_write_address = link_patch_cell;
+      next_link_write_data    = {19'd0, link_patch_next};
     end else begin
-      link_write = append && chain_valid;
+      next_link_write = append && chain_valid;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      link_write <= 1'b0;
+    else
+      link_write <= next_link_write;
+  end
+
+  always_ff @(posedge core_clk) begin
+    link_write_address <= next_link_write_address;
+    link_write_data    <= next_link_write_data;
   end
 
   // Reads: the walker first when the spare queue runs low, then the head
   // refresh, then the send, then the walker.
   logic walk_urgent;
+  logic read_follows;
 
   assign walk_urgent   = spare_count < 3'd2;
   assign walk_grant    = walk_wants && (walk_urgent || (!refresh_wants && !send_wants));
   assign refresh_grant = refresh_wants && !(walk_wants && walk_urgent);
   assign send_grant    = send_wants && !refresh_wants && !(walk_wants && walk_urgent);
+  assign read_follows  = (walk_grant && walk_pending) || (refresh_grant && refresh_waiting);
 
-  always_comb begin
-    if (walk_grant)
-      link_read_address = chain_head;
+  always_ff @(posedge core_clk) begin
+    if (read_follows)
+      link_read_address <= link_read_data[9:0];
+    else if (walk_grant)
+      link_read_address <= chain_head;
     else if (refresh_grant)
-      link_read_address = refresh_address;
+      link_read_address <= refresh_busy ? refresh_address : refresh_queued_last;
     else
-      link_read_address = send_cell;
+      link_read_address <= send_cell;
   end
 
   // Returns to the free chain, one per cycle. A dropped or sent head frame
