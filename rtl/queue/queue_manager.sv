@@ -176,16 +176,14 @@ module queue_manager
   assign next_spare      = spare_cells[spare_read];
   assign refill_room     = spare_count != 3'd4;
 
-  // The walker reads the head's link without knowing whether the head is
-  // the tail, and decides in the next cycle, against the tail of the read's
-  // own cycle, whether to keep it. A kept read moves the head to the spare
-  // queue. The link then goes straight back to the read port for the next
-  // head, so the walker keeps its pace of one cell every two cycles. A head
-  // that was the tail gives a link not yet written, or one written in that
-  // very cycle, so its read is dropped. chain_single compares the head and
-  // tail of the previous cycle and is trusted only when neither has moved
-  // since. The walker waits for a pending link patch because a flushed chain
-  // can run through the patched cell.
+  // The walker reads the head's link before it knows whether the head is the
+  // tail, and in the next cycle keeps the read only if the head differed from
+  // the tail of the read's own cycle, because the tail's link is not written
+  // yet or is being written in that cycle. A kept read moves the head to the
+  // spare queue, and its link goes straight back to the read port for the
+  // next head. chain_single is a cycle old and is trusted only while the head
+  // and tail stay put. The walker waits for a pending link patch because a
+  // flushed chain can run through the patched cell.
   assign walk_idle      = chain_valid && !fresh_left && refill_room && !link_patch_valid
                           && !walk_issued && !walk_pending;
   assign walk_take_last = walk_idle && chain_settled && chain_single && !append_request;
