@@ -665,6 +665,22 @@ to send or drop the head frame. A commit and a send or drop on the same flow in
 the same cycle are applied in one update, so neither is lost. The share check uses
 the queued bytes of frames committed and not yet sent or dropped.
 
+Returned cells are chained in the link table, and a walker moves them one at a
+time into a four-entry spare queue, from which the store side takes its cells. The
+walker follows the chain at one cell every two cycles and has the link table's read
+port ahead of the head refresh and the send whenever the queue holds fewer than two
+cells. The store needs at most three cells in 10.3 cycles, for 65-byte frames at the
+link's rate (66 byte times each), which is 0.29 cells a cycle against the walker's
+0.5.
+
+The link table's write and read ports are both driven from registers, so every
+link write lands one cycle after it is chosen and every read takes its address one
+cycle after its grant. Because both are delayed alike, a read granted in a later
+cycle than a write always sees that write. A read granted in the same cycle as a
+write to the same link would see the old link. Only the walker makes such a read,
+when the cell it reads is the chain's tail, and it drops that read. The testbenches
+check on every cycle that no other read meets a write this way.
+
 SECDED
 ------
 

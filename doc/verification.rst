@@ -77,6 +77,25 @@ the rule depends on the exact cycle of a decision, the model takes that cycle fr
 the design's trace and recomputes the decision itself, so the decision is checked
 and not copied.
 
+Link port check
+~~~~~~~~~~~~~~~
+
+The queue manager's link table has registered write and read ports, and a read
+that takes the address of a write in the cycle that write lands would see the old
+link (see the specification, Port buffer and queues). tb_top, for every port, and
+the queue manager's unit testbench fail on any cycle in which the write register
+holds a write and the read address register holds the same address for a refresh
+read, a send read or a walker read that is kept (walk_accept). Walker reads that
+are dropped are not checked.
+
+The walker meets a write only when it reaches the tail of the returned cells, which
+needs a nearly full buffer. The unit testbench therefore holds the buffer within
+three cells of full while it stores and sends 1,200 frames of 64 to 96 bytes, and
+it fails when no dropped walker read met a write there, or when it saw no link
+read at all. With the walker's check made against the current tail instead of the
+tail of the read's own cycle, the unit testbench fails on this check first and on
+corrupted frames after it.
+
 Receive path and uplink
 -----------------------
 
