@@ -157,6 +157,29 @@ module tb_queue_manager;
     errors++;
   endfunction
 
+  // Link port collision
+  // A write lands at the end of the cycle in which its register holds it, so
+  // a read sampled in that cycle at the same address would see the old link.
+  // Only a walker read that is then dropped may do so.
+  int link_reads = 0;
+  int link_dropped = 0;
+  int link_met = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst) begin
+      if (u_queue.walk_accept || u_queue.refresh_issued || u_queue.link_issued) begin
+        link_reads++;
+        if (u_queue.link_write && u_queue.link_write_address == u_queue.link_read_address)
+          fail($sformatf("link %0d read in the cycle its write lands", u_queue.link_read_address));
+      end
+      if (u_queue.walk_issued && !u_queue.walk_accept) begin
+        link_dropped++;
+        if (u_queue.link_write && u_queue.link_write_address == u_queue.link_read_address)
+          link_met++;
+      end
+    end
+  end
+
   // frames
   int     frame_count = 0;
   int     frame_flow [MAX_FRAMES];
@@ -317,6 +340,13 @@ module tb_queue_manager;
   bit directed_send = 1'b1;
   int accepted = 0;
 
+  // head report after a command on a flow with more frames
+  longint refresh_from [FLOWS];
+  int     refresh_count = 0;
+  longint refresh_fastest = 0;
+  longint refresh_slowest = 0;
+  int     refresh_histogram [64];
+
   always @(posedge core_clk) begin
     int id;
     int flow;
@@ -336,6 +366,15 @@ module tb_queue_manager;
         fail($sformatf("head update for flow %0d shows no frame, reference head is frame %0d ended at cycle %0d",
                        flow, queue[flow][0], frame_end[queue[flow][0]]));
       end
+      if (refresh_from[flow] >= 0) begin
+        if (refresh_count == 0 || cycle - refresh_from[flow] < refresh_fastest)
+          refresh_fastest = cycle - refresh_from[flow];
+        if (cycle - refresh_from[flow] > refresh_slowest)
+          refresh_slowest = cycle - refresh_from[flow];
+        refresh_count++;
+        refresh_histogram[cycle - refresh_from[flow] < 63 ? cycle - refresh_from[flow] : 63]++;
+        refresh_from[flow] = -1;
+      end
       view_present[flow] = head_present;
       view_length[flow]  = head_length;
       view_tag[flow]     = head_tag;
@@ -348,6 +387,7 @@ module tb_queue_manager;
       if (queue[flow].size() == 0) begin
         fail($sformatf("command on flow %0d taken with an empty reference queue", flow));
       end else begin
+        refresh_from[flow] = (queue[flow].size() > 1 && !hold) ? cycle : -1;
         id = queue[flow].pop_front();
         if (frame_length[id] != view_length[flow] || frame_tag[id] != view_tag[flow])
           fail($sformatf("command on flow %0d: shaper saw length %0d tag %0d, reference head is frame %0d",
@@ -605,6 +645,7 @@ module tb_queue_manager;
         seen_count[kind][index]   = 0;
       end
     for (int index = 0; index < FLOWS; index++) begin
+      refresh_from[index] = -1;
       view_present[index] = 1'b0;
       busy[index]         = 1'b0;
       budget[index]       = 0;
@@ -689,6 +730,29 @@ module tb_queue_manager;
     drain();
     settle("random traffic");
 
+    // Buffer held within three cells of full while short frames are stored
+    // and sent, so the walker keeps reaching the tail of the returned cells
+    // and now and then reads its link in the cycle an append writes it
+    for (int index = 0; index < FLOWS; index++)
+      set_limits(index, MAX_FRAME_BYTES, 16'hFFFF);
+    for (int index = 0; cells_in_use() + 3 <= CELLS - 3; index++)
+      write_frame(new_frame(index % FLOWS, index, $urandom_range(96, 64)), 0);
+    ready_percent = 100;
+    shaper_auto   = 1'b1;
+    send_percent  = 100;
+    for (int index = 0; index < 1200; index++) begin
+      length = $urandom_range(99) < 50 ? 64 : $urandom_range(96, 65);
+      id = new_frame(index % FLOWS, index, length);
+      while (cells_in_use() + cells_of(length) > CELLS - 3)
+        next_cycle();
+      write_frame(id, $urandom_range(1));
+    end
+    drain();
+    ready_percent = 80;
+    settle("buffer held near full");
+    if (link_met == 0)
+      fail("no walker read met the write of its link, so that case is not exercised");
+
     // Flush under hold, with a send in progress and a frame being stored
     for (int index = 0; index < FLOWS; index++)
       set_limits(index, MAX_FRAME_BYTES, 16'hFFFF);
@@ -762,7 +826,15 @@ module tb_queue_manager;
     cells_exact = 1'b0;
     settle("end");
 
-    $display("queue_manager: %0d events taken", events_seen);
+    $display("queue_manager: %0d events taken, %0d link reads used, %0d walker reads dropped, %0d of them on a link being written",
+             events_seen, link_reads, link_dropped, link_met);
+    $display("queue_manager: head reported %0d to %0d cycles after %0d commands on flows with more frames",
+             refresh_fastest, refresh_slowest, refresh_count);
+    for (int delay = 0; delay < 64; delay++)
+      if (refresh_histogram[delay] != 0)
+        $display("queue_manager: head reported %0d cycles after %0d commands", delay, refresh_histogram[delay]);
+    if (link_reads == 0)
+      fail("no link read seen, so the collision check did not run");
     if (errors == 0) begin
       $display("TEST unit_queue_manager PASS");
       $finish;
