@@ -139,9 +139,12 @@ module rx_mac (
   // Outputs
   // The domain reset is asserted asynchronously, so the receive state can clear
   // just before a clock edge. Each strobe is therefore a single flop on power-on
-  // reset, gated by the flop running that the domain reset clears: at that edge it
-  // either fires or does not, and the FIFO pointers and the Gray counts behind it never see a partial
-  // update. A frame whose end strobe is lost that way is counted as cut by the reset.
+  // reset, gated by the domain reset itself: at that edge it either fires or does
+  // not, and the FIFO pointers and the Gray counts behind it never see a partial
+  // update. A frame whose end strobe is lost that way is counted as cut by the
+  // reset. The gate is the reset and not the flop running, because running is
+  // still low in the first cycle after the release, where the receive state
+  // already takes a frame that begins there.
   logic word_full;
 
   assign word_full = word_fill == 3'd4;
@@ -157,14 +160,14 @@ module rx_mac (
       count_giant   <= 1'b0;
       count_bad_fcs <= 1'b0;
     end else begin
-      frame_start   <= running && begin_frame;
-      word_valid    <= running && ((store_byte && word_full) || (pass_end && word_fill != 3'd0));
-      frame_pass    <= running && pass_end;
-      frame_drop    <= running && end_frame && !pass_end;
-      count_error   <= running && error_end;
-      count_runt    <= running && runt_end;
-      count_giant   <= running && giant_end;
-      count_bad_fcs <= running && bad_fcs_end;
+      frame_start   <= !rst && begin_frame;
+      word_valid    <= !rst && ((store_byte && word_full) || (pass_end && word_fill != 3'd0));
+      frame_pass    <= !rst && pass_end;
+      frame_drop    <= !rst && end_frame && !pass_end;
+      count_error   <= !rst && error_end;
+      count_runt    <= !rst && runt_end;
+      count_giant   <= !rst && giant_end;
+      count_bad_fcs <= !rst && bad_fcs_end;
     end
   end
 
