@@ -234,9 +234,12 @@ module tb_rx_port;
     for (int e = 0; e < 8; e++) begin
       logic [3:0] seen;
       seen = gray_to_binary(count_gray[4*e +: 4]);
-      if (seen != 4'(expected_count[e]))
+      if (seen != 4'(expected_count[e])) begin
         fail($sformatf("%s: event %0d (%s) count %0d, expected %0d (mod 16)", where, e, event_names[e], seen,
                        expected_count[e] % 16));
+        // follow the design from here, so that the next check reports only its own miss
+        expected_count[e] += longint'(4'(seen - 4'(expected_count[e])));
+      end
     end
   endtask
 
@@ -256,6 +259,106 @@ module tb_rx_port;
     frame = make_frame(length);
     queue_frame(frame, preamble);
     expected.push_back(frame);
+  endtask
+
+  // rx_clk reset held from a core_clk falling edge until rx_rst is seen high.
+  // Returns whether RX_DV was high at the MAC then, so a frame was being received.
+  task automatic set_rx_reset(output bit cut_in_frame);
+    @(negedge core_clk);
+    rx_soft_reset = 1'b1;
+    for (int i = 0; i < 100 && !u_port.rx_rst; i++) @(posedge rgmii_rxc or posedge core_clk);
+    if (!u_port.rx_rst) fail("rx_rst not seen high after rx_soft_reset");
+    cut_in_frame = u_port.rx_dv && line.size() > 0;
+  endtask
+
+  // rx_clk reset released into a frame
+  // The release goes through rx_request, which falls at the next core_clk rising
+  // edge, and u_rx_release: its first stage rises at the first RXC edge after that
+  // (Ea), rx_rst falls at Ea + 1, and Ea + 2 is the first cycle. The MAC takes
+  // RX_DV PIN_TO_MAC edges after the IDDRX1F samples it (IDDRX1F, two flops, then
+  // the MAC's own flops), so the frame goes on the pins for edge Ea + 2 -
+  // PIN_TO_MAC + shift. The edges are predicted from the measured clock periods,
+  // and where the release and the frame landed is then read back from the design.
+  localparam int PIN_TO_MAC = 4;
+
+  task automatic release_rx_reset_into(input bytes_t frame, input int shift, input string where);
+    realtime core_rise;
+    realtime core_period;
+    realtime rx_rise;
+    realtime rx_period;
+    realtime request_fall;
+    realtime to_stage;
+    longint  now_edge;
+    longint  stage_edge;
+    longint  pin_edge;
+    longint  stage_seen = -1;
+    longint  pin_seen = -1;
+    longint  release_edge = -1;
+    longint  mac_rise_edge = -1;
+    bit      running_at_rise = 1'b0;
+    int      lead = 0;
+
+    if (line.size() != 0) fail($sformatf("%s: pins not idle before the release", where));
+
+    // clock phases
+    @(posedge core_clk);
+    core_rise = $realtime;
+    @(posedge core_clk);
+    core_period = $realtime - core_rise;
+    core_rise = $realtime;
+    @(posedge rgmii_rxc);
+    rx_rise = $realtime;
+    @(posedge rgmii_rxc);
+    rx_period = $realtime - rx_rise;
+    rx_rise = $realtime;
+    #0.5;
+    now_edge = rx_cycles;
+
+    // Pick the first core_clk edge for rx_request that leaves the pins enough lead
+    // and lies at least 1 ns from every RXC edge.
+    do begin
+      lead++;
+      request_fall = core_rise + lead * core_period;
+      stage_edge   = now_edge + longint'($ceil((request_fall - rx_rise) / rx_period));
+      to_stage     = rx_rise + (stage_edge - now_edge) * rx_period - request_fall;
+      pin_edge     = stage_edge + 2 - longint'(PIN_TO_MAC) + longint'(shift);
+    end while (request_fall - core_period / 2.0 < $realtime + 1.0 || pin_edge <= now_edge + 1
+               || to_stage < 1.0 || to_stage > rx_period - 1.0);
+
+    repeat (int'(pin_edge - now_edge - 1)) line.push_back('{dv: 1'b0, er: 1'b0, data: 8'h00});
+    queue_frame(frame);
+
+    fork
+      begin
+        while ($realtime < request_fall - core_period / 2.0 - 0.1) @(negedge core_clk);
+        rx_soft_reset = 1'b0;
+      end
+      begin
+        logic dv_before = 1'b1;
+        for (int i = 0; i < 200 && (mac_rise_edge < 0 || release_edge < 0); i++) begin
+          @(negedge rgmii_rxc);
+          if (stage_seen < 0 && u_port.u_rx_release.stages[0]) stage_seen = rx_cycles;
+          if (pin_seen < 0 && u_port.g_lane[4].u_sample.rising_bit) pin_seen = rx_cycles;
+          if (release_edge < 0 && !u_port.rx_rst) release_edge = rx_cycles;
+          if (u_port.rx_dv && !dv_before) begin
+            mac_rise_edge   = rx_cycles + 1;
+            running_at_rise = u_port.mac_running;
+          end
+          dv_before = u_port.rx_dv;
+        end
+      end
+    join
+
+    // landing
+    $display("%s: rx_request low at %0.3f ns, stage edge %0d (aimed %0d), rx_rst low after edge %0d, RX_DV sampled on the pins from edge %0d (aimed %0d), first taken by the MAC at edge %0d",
+             where, request_fall, stage_seen, stage_edge, release_edge, pin_seen, pin_edge, mac_rise_edge);
+    if (stage_seen != stage_edge || release_edge != stage_edge + 1 || pin_seen != pin_edge)
+      fail($sformatf("%s: release or frame not where aimed", where));
+    if (mac_rise_edge != release_edge + 1 + longint'(shift))
+      fail($sformatf("%s: RX_DV rose at the MAC at edge %0d, not %0d", where, mac_rise_edge,
+                     release_edge + 1 + longint'(shift)));
+    if (shift == 0 && running_at_rise)
+      fail($sformatf("%s: MAC already running in the cycle before the first cycle", where));
   endtask
 
   // stimulus
@@ -418,9 +521,111 @@ module tb_rx_port;
     for (int i = 0; i < 20; i++) good_frame(64);
     settle("minimum frames");
 
-    // Not covered here: RX_DV rising in the very first rx_clk cycle after a reset
-    // ends. The port shows no signal for that cycle, so it is left to the top-level
-    // testbench.
+    // rx_clk reset cutting a frame that overflows the stalled FIFO. The next frame
+    // begins at the MAC in the first cycle after the release and must not inherit
+    // the overflow. The cut frame is one reset drop, and the two whole frames and
+    // the new one are forwarded once the merge side reads again.
+    begin
+      bit cut;
+      reader_stalled = 1'b1;
+      good_frame(1518);
+      good_frame(1518);
+      queue_frame(make_frame(1518));
+      for (int i = 0; i < 6000 && !u_port.u_fifo.overflowed; i++) @(posedge rgmii_rxc);
+      repeat (8) @(posedge rgmii_rxc);
+      if (!u_port.u_fifo.overflowed) fail("overflow then reset: third maximum frame did not overflow");
+      set_rx_reset(cut);
+      if (!cut || !u_port.u_fifo.overflowed)
+        fail($sformatf("overflow then reset: reset did not cut an overflowing frame (in frame %0d, overflowed %0d)",
+                       cut, u_port.u_fifo.overflowed));
+      line = {};
+      expected_count[6]++;
+      repeat (30) @(posedge core_clk);
+      frame = make_frame(100);
+      expected.push_back(frame);
+      release_rx_reset_into(frame, 0, "overflow then reset");
+      wait_line_empty();
+      repeat (40) @(posedge up_clk);
+      if (!up_frame_ready) fail("overflow then reset: stalled FIFO shows no whole frame");
+      check_counts("overflow then reset, merge side stalled");
+      reader_stalled = 1'b0;
+      settle("overflow then reset");
+    end
+
+    // The same with the cut frame refused because up_clk was in reset while it
+    // arrived. The up_clk reset is over before the rx_clk reset cuts the frame.
+    begin
+      bit cut;
+      frame = make_frame(1000);
+      queue_frame(frame);
+      while (line.size() > 800) @(posedge rgmii_rxc);
+      @(negedge up_clk);
+      up_rst = 1'b1;
+      for (int i = 0; i < 100 && !u_port.u_fifo.refused; i++) @(posedge rgmii_rxc);
+      repeat (20) @(posedge up_clk);
+      @(negedge up_clk);
+      up_rst = 1'b0;
+      for (int i = 0; i < 100 && u_port.u_fifo.uplink_reset_seen; i++) @(posedge rgmii_rxc);
+      repeat (4) @(posedge rgmii_rxc);
+      set_rx_reset(cut);
+      if (!cut || !u_port.u_fifo.refused || u_port.u_fifo.uplink_reset_seen)
+        fail($sformatf("refusal then reset: reset did not cut a refused frame after the up_clk reset (in frame %0d, refused %0d)",
+                       cut, u_port.u_fifo.refused));
+      line = {};
+      expected_count[6]++;
+      repeat (30) @(posedge core_clk);
+      frame = make_frame(120);
+      expected.push_back(frame);
+      release_rx_reset_into(frame, 0, "refusal then reset");
+      good_frame(70);
+      settle("refusal then reset");
+    end
+
+    // A frame whose RX_DV rise reaches the MAC at the last edge of the reset is
+    // ignored whole and counted nowhere. The frame after it is received.
+    begin
+      bit cut;
+      set_rx_reset(cut);
+      repeat (30) @(posedge core_clk);
+      release_rx_reset_into(make_frame(100), -1, "start in the last reset cycle");
+      good_frame(66);
+      settle("start in the last reset cycle");
+    end
+
+    // rx_clk reset with no frame in progress, and a frame beginning at the MAC in
+    // the first cycle. It is forwarded and counted once.
+    begin
+      bit cut;
+      set_rx_reset(cut);
+      if (cut) fail("idle reset: a frame was in progress");
+      repeat (30) @(posedge core_clk);
+      frame = make_frame(64);
+      expected.push_back(frame);
+      release_rx_reset_into(frame, 0, "idle reset");
+      good_frame(64);
+      settle("idle reset, first-cycle frame");
+    end
+
+    // An up_clk reset that begins and ends inside a frame that began at the MAC
+    // in the first cycle. The frame is refused and counted as a reset drop, and the
+    // frame after it is forwarded.
+    begin
+      bit cut;
+      set_rx_reset(cut);
+      repeat (30) @(posedge core_clk);
+      frame = make_frame(1000);
+      release_rx_reset_into(frame, 0, "up_clk reset in a first-cycle frame");
+      expected_count[6]++;
+      while (line.size() > 700) @(posedge rgmii_rxc);
+      @(negedge up_clk);
+      up_rst = 1'b1;
+      repeat (20) @(posedge up_clk);
+      @(negedge up_clk);
+      up_rst = 1'b0;
+      if (line.size() < 200) fail("up_clk reset in a first-cycle frame: frame ended before the reset did");
+      good_frame(90);
+      settle("up_clk reset in a first-cycle frame");
+    end
 
     $display("rx_port: %0d frames forwarded, %0d words read, counts %p", forwarded, words_read, expected_count);
     if (errors == 0) begin
