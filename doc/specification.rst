@@ -884,6 +884,16 @@ puts them out of step with the other.
   when the reset begins, is discarded and counted as a reset drop. Whole frames already
   in the FIFO are kept and sent after the reset and its 200 us of training.
 
+The MAC takes RX_DV four rx_clk edges after the IDDRX1F samples it on the pins,
+and a frame is judged by the edge at which its RX_DV rise reaches the MAC. A frame
+whose rise reaches the MAC in the first cycle after an rx_clk reset or later is
+received like any other, and the flags of a frame that the reset cut do not carry
+over to it. A frame whose rise reaches the MAC while the domain is still in reset
+is ignored whole. It is not received and no counter counts it, and the MAC waits
+for the next rise of RX_DV. For example, a frame whose first RX_DV is sampled on
+the pins at one of the last four rx_clk edges at which the reset synchronizer
+output is still high is received, and one sampled at an earlier edge is ignored.
+
 A receive clock counts as absent after 64 core cycles without a toggle of
 rx_clk / 8 and as present after four toggles. Each change from present to absent
 is counted as a receive clock loss of the port. The other ports are not affected.

@@ -223,19 +223,82 @@ drift_rx          fifty frames of 64 to 1,000 bytes on each port with the PHYs a
 ================  ================================================================
 
 The receive tests keep their frames 200 ns from every reset edge. A frame whose
-RX_DV rises in the first rx_clk cycle after a reset is covered by first_access_rx
-(Reset tests).
+RX_DV rises on the pins in the first rx_clk cycle after a reset is covered by
+first_access_rx (Reset tests). Its rise reaches the MAC four edges later, when the
+MAC has already run for three cycles. A frame whose rise reaches the MAC itself in
+the first cycle, and one whose rise reaches it at the last edge of the reset, are
+covered by the receive port's unit testbench (below).
 
-Not covered: a frame whose first RX_DV is sampled on the pins in the last cycles
-of an rx_clk reset, a preamble longer than seven bytes, a frame that is not good
-around an up_clk reset (the MAC rules do not order a refusal against the kinds),
-and overflows at the full line rate of all eight ports, whose decisions drift
-across the read delay. The specification does not say whether a frame that starts
-on the pins during an rx_clk reset and is still running when the reset ends is
-received. Because the MAC sees the pins through the IDDRX1F and two flops, one
-whose RX_DV is first sampled at the last edge with rx_rst high reaches the MAC
-after the release, and the design forwards it (first_access_rx with
-+AIM_SHIFT=-1). The model leaves such a frame undecided.
+Not covered: a preamble longer than seven bytes, a frame that is not good around
+an up_clk reset (the MAC rules do not order a refusal against the kinds), and
+overflows at the full line rate of all eight ports, whose decisions drift across
+the read delay. The receive model leaves a frame whose first RX_DV is sampled on
+the pins in the last cycles of an rx_clk reset undecided, so the top-level tests
+do not check the rule of the specification for it (Resets of the receive path).
+first_access_rx with +AIM_SHIFT=-1 puts its frame's first RX_DV at the last edge
+with rx_rst high, and the design forwards it, as that rule says.
+
+Receive port at a reset release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive port's unit testbench (tests/unit/rx_port) aims frames at the release
+of an rx_clk reset. It predicts the release from the core_clk edge at which
+rx_request falls and the two flops of u_rx_release, and it puts the frame's first
+RX_DV on the pins four RXC edges ahead of the MAC edge it aims at. The landing is
+then read back from the design: the edge at which the first stage of u_rx_release
+rose, the edge after which rx_rst was low, the IDDRX1F's first sample of RX_DV and
+the edge at which the MAC first took RX_DV high. A landing one edge off fails the
+case. Every forwarded frame is compared byte for byte, and the eight event counts
+are checked exactly.
+
+=====================  ==================================  ===========================  =========================
+Case                   Stimulus                            Expected                     Result
+=====================  ==================================  ===========================  =========================
+overflow then reset    two maximum frames wait with the    one reset drop, no           pass
+                       merge side stalled, and the rx_clk  overflow, and all three
+                       reset cuts a third while it         frames forwarded once the
+                       overflows; a 100-byte frame starts  merge side reads
+                       at the MAC in the first cycle
+refusal then reset     a 1,000-byte frame is refused by    one reset drop, and the      pass
+                       an up_clk reset, which ends, and    120-byte frame and a frame
+                       the rx_clk reset then cuts it; a    behind it forwarded
+                       120-byte frame in the first cycle
+start in the last      RX_DV rise at the MAC at the last   the frame ignored and        pass
+reset cycle            edge with rx_rst high               counted nowhere, the frame
+                                                           behind it forwarded
+idle reset             rx_clk reset with no frame, and a   the frame and the one        fail: one reset drop too
+                       64-byte frame in the first cycle    behind it forwarded, no      many
+                                                           other count
+up_clk reset in a      a 1,000-byte frame in the first     the frame refused and        fail: the frame forwarded
+first-cycle frame      cycle, and an up_clk reset of 20    counted as a reset drop,     with 984 of its bytes
+                       cycles about 300 bytes into it      the frame behind forwarded
+=====================  ==================================  ===========================  =========================
+
+Both failures come from one cause in the receive FIFO. It sees the domain reset
+through a synchronizer on the MAC's running flop, so it still sees the reset for
+two cycles after the frame_start of a first-cycle frame. In the second of them it
+takes the open frame for one that the reset cut. It sets cut_due, which later adds
+the reset drop, and it clears frame_open, so an up_clk reset inside the frame no
+longer refuses it. The rx_port bench therefore fails on the design as it stands.
+
+With the MAC as it was before its strobes were gated by the domain reset (gated
+by running instead), the first two cases failed as follows, while the idle reset
+passed and the up_clk case failed as above:
+
+.. code-block:: text
+
+   ERROR 319244739: overflow then reset, merge side stalled: event 5 (overflow) count 2, expected 1 (mod 16)
+   ERROR 346182045: overflow then reset: 1 expected frames not forwarded
+   ERROR 350498280: frame 63 forwarded as 70 bytes, expected 120 bytes (first bytes 0054 against 0053)
+   ERROR 377325597: refusal then reset: event 6 (reset (rx_clk)) count 7, expected 6 (mod 16)
+
+The landing check was seen to fail with the pin-to-MAC depth of the bench set to
+three. Every case then reported its frame one edge late at the MAC, for example
+``overflow then reset: RX_DV rose at the MAC at edge 39398, not 39397``.
+
+Not covered here: a second rx_clk reset that cuts a first-cycle frame. By reading
+the FIFO, that cut is not counted, because frame_open is already clear, but the
+reset drop added in error at the start of the frame hides the miss in the counts.
 
 Rate runs
 ---------
