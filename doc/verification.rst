@@ -224,8 +224,8 @@ drift_rx          fifty frames of 64 to 1,000 bytes on each port with the PHYs a
 
 The receive tests keep their frames 200 ns from every reset edge. A frame whose
 RX_DV rises on the pins in the first rx_clk cycle after a reset is covered by
-first_access_rx (Reset tests). Its rise reaches the MAC four edges later, when the
-MAC has already run for three cycles. A frame whose rise reaches the MAC itself in
+first_access_rx (Reset tests). Its rise reaches the MAC four edges later, in the
+fifth cycle after the release. A frame whose rise reaches the MAC itself in
 the first cycle, and one whose rise reaches it at the last edge of the reset, are
 covered by the receive port's unit testbench (below).
 
