@@ -887,8 +887,8 @@ puts them out of step with the other.
 The MAC takes RX_DV four rx_clk edges after the IDDRX1F samples it on the pins,
 and a frame is judged by the edge at which its RX_DV rise reaches the MAC. A frame
 whose rise reaches the MAC in the first cycle after an rx_clk reset or later is
-received like any other, and the flags of a frame that the reset cut do not carry
-over to it. A frame whose rise reaches the MAC while the domain is still in reset
+received like any other. It is judged on its own, even when the reset cut a frame
+that was overflowing or refused. A frame whose rise reaches the MAC while the domain is still in reset
 is ignored whole. It is not received and no counter counts it, and the MAC waits
 for the next rise of RX_DV. For example, a frame whose first RX_DV is sampled on
 the pins at one of the last four rx_clk edges at which the reset synchronizer
