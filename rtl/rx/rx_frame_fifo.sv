@@ -125,34 +125,42 @@ module rx_frame_fifo (
 
 
   // A frame cut by the domain reset is counted once the domain has left reset.
-  // A start seen while the synchronized reset is still high belongs to a new
-  // frame, because the MAC was already running.
+  // The synchronized reset still shows for two cycles after the MAC is released,
+  // and a frame can start in that time. Such a frame is marked as started after
+  // the release, so that the reset seen behind it neither closes nor cuts it.
   logic refuse_end;
+  logic started_after_release;
+  logic reset_cut;
 
   assign refuse_end = frame_pass && refuse_now;
+  assign reset_cut  = domain_reset_seen && !frame_start && !started_after_release;
 
   always_ff @(posedge wr_clk or posedge wr_base_rst) begin
     if (wr_base_rst) begin
-      frame_open     <= 1'b0;
-      refused        <= 1'b0;
-      overflowed     <= 1'b0;
-      cut_due        <= 1'b0;
-      count_overflow <= 1'b0;
-      count_reset    <= 1'b0;
+      frame_open            <= 1'b0;
+      refused               <= 1'b0;
+      overflowed            <= 1'b0;
+      cut_due               <= 1'b0;
+      started_after_release <= 1'b0;
+      count_overflow        <= 1'b0;
+      count_reset           <= 1'b0;
     end else begin
+      if (frame_start)             started_after_release <= domain_reset_seen;
+      else if (!domain_reset_seen) started_after_release <= 1'b0;
+
       if (frame_start) begin
         frame_open <= 1'b1;
         refused    <= uplink_reset_seen;
         overflowed <= 1'b0;
       end else begin
         if (frame_pass || frame_drop) frame_open <= 1'b0;
-        else if (domain_reset_seen)   frame_open <= 1'b0;
+        else if (reset_cut)           frame_open <= 1'b0;
         if (uplink_reset_seen && frame_open) refused <= 1'b1;
         if (word_valid && full && !refuse_now) overflowed <= 1'b1;
       end
 
-      if (domain_reset_seen && frame_open && !frame_start) cut_due <= 1'b1;
-      else if (!domain_reset_seen && !refuse_end)          cut_due <= 1'b0;
+      if (reset_cut && frame_open)                cut_due <= 1'b1;
+      else if (!domain_reset_seen && !refuse_end) cut_due <= 1'b0;
 
       count_overflow <= frame_pass && !refuse_now && !keep_frame;
       count_reset    <= refuse_end || (cut_due && !domain_reset_seen);
