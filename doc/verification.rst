@@ -266,20 +266,23 @@ refusal then reset     a 1,000-byte frame is refused by    one reset drop, and t
 start in the last      RX_DV rise at the MAC at the last   the frame ignored and        pass
 reset cycle            edge with rx_rst high               counted nowhere, the frame
                                                            behind it forwarded
-idle reset             rx_clk reset with no frame, and a   the frame and the one        fail: one reset drop too
-                       64-byte frame in the first cycle    behind it forwarded, no      many
+idle reset             rx_clk reset with no frame, and a   the frame and the one        pass
+                       64-byte frame in the first cycle    behind it forwarded, no
                                                            other count
-up_clk reset in a      a 1,000-byte frame in the first     the frame refused and        fail: the frame forwarded
-first-cycle frame      cycle, and an up_clk reset of 20    counted as a reset drop,     with 984 of its bytes
+up_clk reset in a      a 1,000-byte frame in the first     the frame refused and        pass
+first-cycle frame      cycle, and an up_clk reset of 20    counted as a reset drop,
                        cycles about 300 bytes into it      the frame behind forwarded
 =====================  ==================================  ===========================  =========================
 
-Both failures come from one cause in the receive FIFO. It sees the domain reset
-through a synchronizer on the MAC's running flop, so it still sees the reset for
-two cycles after the frame_start of a first-cycle frame. In the second of them it
-takes the open frame for one that the reset cut. It sets cut_due, which later adds
-the reset drop, and it clears frame_open, so an up_clk reset inside the frame no
-longer refuses it. The rx_port bench therefore fails on the design as it stands.
+The last two cases first failed, the idle reset with one reset drop too many and
+the up_clk case with the frame forwarded with 984 of its bytes. Both came from one
+cause in the receive FIFO. It sees the domain reset through a synchronizer on the
+MAC's running flop, so it still saw the reset for two cycles after the frame_start
+of a first-cycle frame, took the open frame for one that the reset cut, set
+cut_due and cleared frame_open, so an up_clk reset inside the frame no longer
+refused it. The FIFO now marks a frame that starts while it still sees the reset
+(started_after_release), and that reset neither closes nor cuts it. All five
+cases pass since.
 
 With the MAC as it was before its strobes were gated by the domain reset (gated
 by running instead), the first two cases failed as follows, while the idle reset
@@ -297,8 +300,8 @@ three. Every case then reported its frame one edge late at the MAC, for example
 ``overflow then reset: RX_DV rose at the MAC at edge 39398, not 39397``.
 
 Not covered here: a second rx_clk reset that cuts a first-cycle frame. By reading
-the FIFO, that cut is not counted, because frame_open is already clear, but the
-reset drop added in error at the start of the frame hides the miss in the counts.
+the FIFO, it is counted like any other cut frame, because the mark is cleared as
+soon as the FIFO no longer sees the first reset, but no case shows it.
 
 Rate runs
 ---------
