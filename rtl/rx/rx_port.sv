@@ -114,10 +114,10 @@ module rx_port #(
     end
   end
 
-  // rx_clk domain reset
+  // rx_clk domain reset, also the gate of the MAC's output strobes
   logic rx_request;
   logic rx_run;
-  logic rx_rst;
+  /* verilator lint_off SYNCASYNCNET */ logic rx_rst; /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) rx_request <= 1'b1;
