@@ -63,7 +63,10 @@ lint: | $(BUILD)
 # The RTL is held to -Wall in lint, so warnings in the testbench build are counted
 # and logged but do not stop the run. C++ files over 2 MB are compiled at -O0. They
 # hold the long test sequencing coroutine, which g++ takes over 20 minutes to
-# optimize and which costs little run time.
+# optimize and which costs little run time. The other files are compiled at -O2
+# rather than Verilator's default -Os, because the smoke test then took 120 s of
+# CPU against 154 s. The -O0 lines use override, since OPT_FAST is given on the
+# command line.
 # make sim fails when the line coverage of the RTL over the test list is below
 # COVERAGE_MIN percent, or when a listed test left no coverage data.
 
@@ -83,9 +86,10 @@ sim-build: | $(BUILD)
 	     echo \"sim: \$$(grep -c '^%Warning' $(BUILD)/sim/verilator.log) Verilator warnings, see $(BUILD)/sim/verilator.log\"; \
 	     for source in \$$(find $(BUILD)/sim/obj -maxdepth 1 -name '*.cpp' ! -name '*Slow*' -size +2M); do \
 	         object=\$$(basename \$$source .cpp).o; \
-	         printf '%s: OPT_FAST := -O0\n%s: VK_PCH_I_FAST := -include Vtb_top__pch.h\n' \$$object \$$object; \
+	         printf '%s: override OPT_FAST := -O0\n%s: VK_PCH_I_FAST := -include Vtb_top__pch.h\n' \$$object \$$object; \
 	     done > $(BUILD)/sim/obj/large_files.mk; \
-	     make -C $(BUILD)/sim/obj -f Vtb_top.mk -f large_files.mk -j $(SIM_BUILD_JOBS) > $(BUILD)/sim/compile.log 2>&1 \
+	     make -C $(BUILD)/sim/obj -f Vtb_top.mk -f large_files.mk -j $(SIM_BUILD_JOBS) OPT_FAST=-O2 \
+	         > $(BUILD)/sim/compile.log 2>&1 \
 	     || { tail -40 $(BUILD)/sim/compile.log; exit 1; }"
 
 sim: sim-build

@@ -227,7 +227,6 @@ def run_suite(arguments):
         suite.stage("model-selftest", ["sh", "-c", f"MODEL_BUILD={arguments.build}/model sh tests/cases/model_selftest/run.sh"])
         suite.stage("prim-verilator", make + ["prim-verilator"])
         suite.stage("prim-icarus", make + ["prim-icarus"])
-        units()
 
     def count_results(prefix, results):
         for line in open(results, encoding="utf-8"):
@@ -314,7 +313,7 @@ def run_suite(arguments):
                     label, _, detail = rest.partition(" ")
                     suite.record(f"faults:{label}", verdict == "CAUGHT", detail)
 
-    threads = [threading.Thread(target=task) for task in (quick, simulation, four_state, implementation, faults)]
+    threads = [threading.Thread(target=task) for task in (quick, units, simulation, four_state, implementation, faults)]
     for thread in threads:
         thread.start()
     for thread in threads:
