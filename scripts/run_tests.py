@@ -227,6 +227,7 @@ def run_suite(arguments):
         suite.stage("model-selftest", ["sh", "-c", f"MODEL_BUILD={arguments.build}/model sh tests/cases/model_selftest/run.sh"])
         suite.stage("prim-verilator", make + ["prim-verilator"])
         suite.stage("prim-icarus", make + ["prim-icarus"])
+        suite.stage("hold", ["bash", "tests/hold/run.sh", os.path.join(arguments.build, "hold")])
 
     def count_results(prefix, results):
         for line in open(results, encoding="utf-8"):
