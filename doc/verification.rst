@@ -547,8 +547,8 @@ Garbled or missing SDF        check stops with an error (exit 2)
 
 The nextpnr rows pin down the tool's present behaviour. If a later nextpnr
 changes it, the test fails and the gaps above must be established again. The
-test takes about 25 s and is run by hand (``bash tests/hold/run.sh <folder>``),
-not in CI.
+test takes 12 to 25 s and runs in CI as the suite's stage hold
+(``bash tests/hold/run.sh <folder>``).
 
 Line coverage gate
 ------------------
