@@ -27,7 +27,7 @@ FULL_TIMEOUT ?= 14400
 # for every clock port of the module, or module:clock=MHz,... for each clock alone.
 OOC_UNITS ?= port_shaper:125 queue_manager:125 timebase:125 rollover_engine:125 parser:125 \
     statistics:125 host_spi:125 distribution_tree:125 ingress_logic:in_clk=200,core_clk=125 \
-    tx_port:core_clk=125,tx_clk=166.7 uplink_tx:core_clk=125,up_eclk=400 \
+    tx_port:core_clk=125,tx_clk=166.7 uplink_tx:core_clk=125,up_eclk=200 \
     rx_port:rgmii_rxc=166.7,up_clk=200,core_clk=125 uplink_merge:up_clk=200 uplink_counters:125
 
 # Missing inputs stop a target with a message
