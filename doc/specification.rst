@@ -758,7 +758,8 @@ Receive MAC
 The MAC takes one byte per rx_clk cycle from the IDDRX1F pair of each lane (low
 nibble on the rising edge), with RX_DV on the rising edge of RX_CTL and RX_ER as
 RX_DV xor the falling edge. A frame begins when RX_DV rises and ends when it
-falls. Its first bytes must be zero to seven bytes 0x55 followed by the SFD 0xD5.
+falls. Its first bytes are bytes of 0x55, seven from a standard PHY but any number
+including none, followed by the SFD 0xD5.
 The frame is every byte after the SFD, destination address through FCS, and L is
 their number. The MAC decides at the end of the frame, in this order:
 
@@ -883,6 +884,11 @@ puts them out of step with the other.
   the write side accepts no frame. A frame that starts then, or is being received
   when the reset begins, is discarded and counted as a reset drop. Whole frames already
   in the FIFO are kept and sent after the reset and its 200 us of training.
+
+A frame that the write side refuses is still judged by the MAC at its end. When
+one of the kinds 1 to 4 of the MAC's list applies, it is counted under that kind.
+Otherwise it is counted as a reset drop, which takes the place of the overflow
+kind, even when the frame had already overflowed before it was refused.
 
 The MAC takes RX_DV four rx_clk edges after the IDDRX1F samples it on the pins,
 and a frame is judged by the edge at which its RX_DV rise reaches the MAC. A frame
