@@ -639,9 +639,201 @@ module tb_prim;
         direct_done = 1'b1;
     end
 
+    // Block RAM
+    // Port A is 18 bits wide in NORMAL mode and port B 9 bits wide in WRITETHROUGH
+    // mode on one clock. Row 0 starts with an INITVAL value and row 1 holds 18'h1_2345.
+    logic        ram_clock = 1'b0;
+    logic [17:0] ram_data_a = '0, ram_data_b = '0;
+    logic [13:0] ram_address_a = '0, ram_address_b = '0;
+    logic        ram_enable_a = 1'b0, ram_enable_b = 1'b0;
+    logic        ram_write_a = 1'b0, ram_write_b = 1'b0;
+    logic        ram_reset_a = 1'b0;
+    logic [17:0] ram_out_a, ram_out_b;
+    logic [17:0] old_out;
+    logic [3:0]  narrow_out;
+    logic [3:0]  narrow_data = '0;
+    logic [13:0] narrow_address = '0;
+    logic        narrow_write = 1'b0;
+    logic        ram_done = 1'b0;
+
+    always #4000 ram_clock = ~ram_clock;
+
+    DP16KD #(
+        .DATA_WIDTH_A(18), .DATA_WIDTH_B(9), .WRITEMODE_A("NORMAL"), .WRITEMODE_B("WRITETHROUGH"),
+        .INITVAL_00({280'd0, 2'b00, 18'h1_2345, 2'b00, 18'h2_A5C3})
+    ) ram_mixed (
+        .DIA17(ram_data_a[17]), .DIA16(ram_data_a[16]), .DIA15(ram_data_a[15]), .DIA14(ram_data_a[14]),
+        .DIA13(ram_data_a[13]), .DIA12(ram_data_a[12]), .DIA11(ram_data_a[11]), .DIA10(ram_data_a[10]),
+        .DIA9(ram_data_a[9]), .DIA8(ram_data_a[8]), .DIA7(ram_data_a[7]), .DIA6(ram_data_a[6]),
+        .DIA5(ram_data_a[5]), .DIA4(ram_data_a[4]), .DIA3(ram_data_a[3]), .DIA2(ram_data_a[2]),
+        .DIA1(ram_data_a[1]), .DIA0(ram_data_a[0]),
+        .ADA13(ram_address_a[13]), .ADA12(ram_address_a[12]), .ADA11(ram_address_a[11]),
+        .ADA10(ram_address_a[10]), .ADA9(ram_address_a[9]), .ADA8(ram_address_a[8]),
+        .ADA7(ram_address_a[7]), .ADA6(ram_address_a[6]), .ADA5(ram_address_a[5]), .ADA4(ram_address_a[4]),
+        .ADA3(ram_address_a[3]), .ADA2(ram_address_a[2]), .ADA1(ram_address_a[1]), .ADA0(ram_address_a[0]),
+        .CEA(ram_enable_a), .OCEA(1'b1), .CLKA(ram_clock), .WEA(ram_write_a), .RSTA(ram_reset_a),
+        .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+        .DOA17(ram_out_a[17]), .DOA16(ram_out_a[16]), .DOA15(ram_out_a[15]), .DOA14(ram_out_a[14]),
+        .DOA13(ram_out_a[13]), .DOA12(ram_out_a[12]), .DOA11(ram_out_a[11]), .DOA10(ram_out_a[10]),
+        .DOA9(ram_out_a[9]), .DOA8(ram_out_a[8]), .DOA7(ram_out_a[7]), .DOA6(ram_out_a[6]),
+        .DOA5(ram_out_a[5]), .DOA4(ram_out_a[4]), .DOA3(ram_out_a[3]), .DOA2(ram_out_a[2]),
+        .DOA1(ram_out_a[1]), .DOA0(ram_out_a[0]),
+        .DIB17(ram_data_b[17]), .DIB16(ram_data_b[16]), .DIB15(ram_data_b[15]), .DIB14(ram_data_b[14]),
+        .DIB13(ram_data_b[13]), .DIB12(ram_data_b[12]), .DIB11(ram_data_b[11]), .DIB10(ram_data_b[10]),
+        .DIB9(ram_data_b[9]), .DIB8(ram_data_b[8]), .DIB7(ram_data_b[7]), .DIB6(ram_data_b[6]),
+        .DIB5(ram_data_b[5]), .DIB4(ram_data_b[4]), .DIB3(ram_data_b[3]), .DIB2(ram_data_b[2]),
+        .DIB1(ram_data_b[1]), .DIB0(ram_data_b[0]),
+        .ADB13(ram_address_b[13]), .ADB12(ram_address_b[12]), .ADB11(ram_address_b[11]),
+        .ADB10(ram_address_b[10]), .ADB9(ram_address_b[9]), .ADB8(ram_address_b[8]),
+        .ADB7(ram_address_b[7]), .ADB6(ram_address_b[6]), .ADB5(ram_address_b[5]), .ADB4(ram_address_b[4]),
+        .ADB3(ram_address_b[3]), .ADB2(ram_address_b[2]), .ADB1(ram_address_b[1]), .ADB0(ram_address_b[0]),
+        .CEB(ram_enable_b), .OCEB(1'b1), .CLKB(ram_clock), .WEB(ram_write_b), .RSTB(1'b0),
+        .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+        .DOB17(ram_out_b[17]), .DOB16(ram_out_b[16]), .DOB15(ram_out_b[15]), .DOB14(ram_out_b[14]),
+        .DOB13(ram_out_b[13]), .DOB12(ram_out_b[12]), .DOB11(ram_out_b[11]), .DOB10(ram_out_b[10]),
+        .DOB9(ram_out_b[9]), .DOB8(ram_out_b[8]), .DOB7(ram_out_b[7]), .DOB6(ram_out_b[6]),
+        .DOB5(ram_out_b[5]), .DOB4(ram_out_b[4]), .DOB3(ram_out_b[3]), .DOB2(ram_out_b[2]),
+        .DOB1(ram_out_b[1]), .DOB0(ram_out_b[0])
+    );
+
+    // 4-bit words on both ports, port A in READBEFOREWRITE mode
+    DP16KD #(
+        .DATA_WIDTH_A(4), .DATA_WIDTH_B(4), .WRITEMODE_A("READBEFOREWRITE")
+    ) ram_narrow (
+        .DIA17(1'b0), .DIA16(1'b0), .DIA15(1'b0), .DIA14(1'b0), .DIA13(1'b0), .DIA12(1'b0),
+        .DIA11(1'b0), .DIA10(1'b0), .DIA9(1'b0), .DIA8(1'b0), .DIA7(1'b0), .DIA6(1'b0), .DIA5(1'b0),
+        .DIA4(1'b0), .DIA3(narrow_data[3]), .DIA2(narrow_data[2]), .DIA1(narrow_data[1]), .DIA0(narrow_data[0]),
+        .ADA13(narrow_address[13]), .ADA12(narrow_address[12]), .ADA11(narrow_address[11]),
+        .ADA10(narrow_address[10]), .ADA9(narrow_address[9]), .ADA8(narrow_address[8]),
+        .ADA7(narrow_address[7]), .ADA6(narrow_address[6]), .ADA5(narrow_address[5]),
+        .ADA4(narrow_address[4]), .ADA3(narrow_address[3]), .ADA2(narrow_address[2]),
+        .ADA1(narrow_address[1]), .ADA0(narrow_address[0]),
+        .CEA(1'b1), .OCEA(1'b1), .CLKA(ram_clock), .WEA(narrow_write), .RSTA(1'b0),
+        .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+        .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
+        .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(narrow_out[3]), .DOA2(narrow_out[2]),
+        .DOA1(narrow_out[1]), .DOA0(narrow_out[0]),
+        .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+        .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0), .DIB5(1'b0),
+        .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+        .ADB13(1'b0), .ADB12(1'b0), .ADB11(1'b0), .ADB10(1'b0), .ADB9(1'b0), .ADB8(1'b0), .ADB7(1'b0),
+        .ADB6(1'b0), .ADB5(1'b0), .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+        .CEB(1'b0), .OCEB(1'b0), .CLKB(ram_clock), .WEB(1'b0), .RSTB(1'b0),
+        .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+        .DOB17(), .DOB16(), .DOB15(), .DOB14(), .DOB13(), .DOB12(), .DOB11(), .DOB10(), .DOB9(),
+        .DOB8(), .DOB7(), .DOB6(), .DOB5(), .DOB4(), .DOB3(), .DOB2(), .DOB1(), .DOB0()
+    );
+
+    // Inputs change 1 ns after a falling edge and outputs are read 1 ns after the
+    // rising edge that follows.
+    task automatic ram_cycle;
+        @(posedge ram_clock) #1000;
+    endtask
+
+    task automatic ram_setup;
+        @(negedge ram_clock) #1000;
+    endtask
+
+    initial begin
+        bit ok;
+
+        // INITVAL rows, read as an 18-bit row and as its two 9-bit halves
+        ram_setup();
+        ram_enable_a = 1'b1;
+        ram_enable_b = 1'b1;
+        ram_address_a = 14'd1 << 4;
+        ram_address_b = 14'd1 << 3;
+        ram_cycle();
+        ok = ram_out_a == 18'h1_2345 && ram_out_b == {9'd0, 9'h152};
+        ram_setup();
+        ram_address_b = 14'd0;
+        ram_cycle();
+        ok = ok && ram_out_b == {9'd0, 9'h1C3};
+        report("dp16kd_initval", ok, $sformatf("row 1 %h, half 0 %h", ram_out_a, ram_out_b));
+
+        // Byte enables of an 18-bit write, and NORMAL mode keeps the output
+        ram_setup();
+        old_out = ram_out_a;
+        ram_address_a = (14'd5 << 4) | 14'b01;
+        ram_data_a = 18'h3_FFFF;
+        ram_write_a = 1'b1;
+        ram_cycle();
+        ok = ram_out_a == old_out;
+        ram_setup();
+        ram_write_a = 1'b0;
+        ram_address_b = 14'd11 << 3;
+        ram_cycle();
+        ok = ok && ram_out_a == 18'h0_01FF && ram_out_b == 18'd0;
+        report("dp16kd_byte_enable", ok, $sformatf("row 5 %h, upper half %h", ram_out_a, ram_out_b));
+
+        // WRITETHROUGH shows the new word, and a read of it on the other port in
+        // the same edge gets the old one
+        ram_setup();
+        ram_address_a = 14'd5 << 4;
+        ram_address_b = 14'd11 << 3;
+        ram_data_b = 18'h0_00AB;
+        ram_write_b = 1'b1;
+        ram_cycle();
+        ok = ram_out_b == 18'h0_00AB && ram_out_a == 18'h0_01FF;
+        ram_setup();
+        ram_write_b = 1'b0;
+        ram_cycle();
+        ok = ok && ram_out_a == 18'h1_57FF;
+        report("dp16kd_write_through", ok, $sformatf("port B %h, row 5 after %h", ram_out_b, ram_out_a));
+
+        // Clock enable low holds the output and blocks the write
+        ram_setup();
+        ram_enable_a = 1'b0;
+        ram_address_a = 14'd1 << 4 | 14'b11;
+        ram_data_a = 18'd0;
+        ram_write_a = 1'b1;
+        ram_cycle();
+        ok = ram_out_a == 18'h1_57FF;
+        ram_setup();
+        ram_enable_a = 1'b1;
+        ram_write_a = 1'b0;
+        ram_cycle();
+        ok = ok && ram_out_a == 18'h1_2345;
+        report("dp16kd_clock_enable", ok, $sformatf("row 1 %h", ram_out_a));
+
+        // Synchronous reset clears the output and blocks the write
+        ram_setup();
+        ram_reset_a = 1'b1;
+        ram_write_a = 1'b1;
+        ram_cycle();
+        ok = ram_out_a == 18'd0;
+        ram_setup();
+        ram_reset_a = 1'b0;
+        ram_write_a = 1'b0;
+        ram_cycle();
+        ok = ok && ram_out_a == 18'h1_2345;
+        report("dp16kd_reset", ok, $sformatf("row 1 %h after a write under reset", ram_out_a));
+
+        // 4-bit words, each write showing the word it replaced
+        ok = 1'b1;
+        for (int word = 0; word < 8; word++) begin
+            ram_setup();
+            narrow_address = 14'(word) << 2;
+            narrow_data = 4'(word + 3);
+            narrow_write = 1'b1;
+            ram_cycle();
+            ok = ok && narrow_out == 4'd0;
+        end
+        for (int word = 0; word < 8; word++) begin
+            ram_setup();
+            narrow_address = 14'(word) << 2;
+            narrow_write = 1'b0;
+            ram_cycle();
+            ok = ok && narrow_out == 4'(word + 3);
+        end
+        report("dp16kd_narrow", ok, "eight 4-bit words in READBEFOREWRITE mode");
+
+        ram_done = 1'b1;
+    end
+
     // Verdict
     initial begin
-        wait (loop_done && direct_done);
+        wait (loop_done && direct_done && ram_done);
         if (failures == 0) begin
             $display("TEST prim PASS");
             $finish;
