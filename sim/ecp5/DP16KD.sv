@@ -6,8 +6,11 @@
 // holds 16 rows of 20 bits, the top two of each unused). A 9-bit word is one half
 // of a row, and words of 1, 2 and 4 bits take the low eight bits of each half in
 // order, so the ninth bit is not reachable in those modes. In 18-bit mode AD1 and
-// AD0 enable the upper and lower half of a write. Only what synthesis places is
-// modelled, so the output register and mixed narrow widths stop the simulation
+// AD0 enable the upper and lower half of a write. A width of 36 on both ports is the
+// pseudo dual-port mode that yosys places for 36-bit memories: port A writes
+// {DIB, DIA} with AD3 to AD0 as the four byte enables, and port B reads onto
+// {DOB, DOA}, a word taking two neighbouring rows. Only what synthesis places is
+// modelled, so the output register and other width pairs stop the simulation
 // instead of giving wrong data.
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
@@ -169,7 +172,8 @@ module DP16KD #(
 
     // Settings check
     initial begin
-        if (!width_supported(DATA_WIDTH_A) || !width_supported(DATA_WIDTH_B))
+        if (!(DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) &&
+            (!width_supported(DATA_WIDTH_A) || !width_supported(DATA_WIDTH_B)))
             $fatal(1, "%m: DP16KD data width %0d/%0d is not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
         if (DATA_WIDTH_A != DATA_WIDTH_B && (DATA_WIDTH_A < 9 || DATA_WIDTH_B < 9))
             $fatal(1, "%m: DP16KD mixed widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
@@ -254,11 +258,22 @@ module DP16KD #(
 
     initial data_out_b = '0;
 
+    // Read data of the 36-bit mode
+    logic [35:0] data_out_wide;
+
+    initial data_out_wide = '0;
+
     // The halves are written with nonblocking assignments, so a read by the other
     // port in the same time step gets the old data, as a collision does on the
     // device. A synchronous reset clears the output and blocks the port's write.
     always @(posedge clock_a or posedge reset_a) begin
-        if (reset_a || RSTA) begin
+        if (DATA_WIDTH_A == 36) begin
+            if (!reset_a && !RSTA && CEA && select_a && WEA)
+                for (int group = 0; group < 4; group++)
+                    if (address_a[group])
+                        halves[4 * int'(address_a[13:5]) + group] <=
+                            (group < 2) ? data_in_a[9 * group +: 9] : data_in_b[9 * (group - 2) +: 9];
+        end else if (reset_a || RSTA) begin
             data_out_a <= '0;
         end else if (CEA && select_a) begin
             logic [17:0] old_word;
@@ -289,7 +304,15 @@ module DP16KD #(
     end
 
     always @(posedge clock_b or posedge reset_b) begin
-        if (reset_b || RSTB) begin
+        if (DATA_WIDTH_B == 36) begin
+            if (reset_b || RSTB) begin
+                data_out_wide <= '0;
+            end else if (CEB && select_b) begin
+                if (WEB) $fatal(1, "%m: DP16KD write on the read port of the 36-bit mode");
+                data_out_wide <= {halves[4 * int'(address_b[13:5]) + 3], halves[4 * int'(address_b[13:5]) + 2],
+                                  halves[4 * int'(address_b[13:5]) + 1], halves[4 * int'(address_b[13:5])]};
+            end
+        end else if (reset_b || RSTB) begin
             data_out_b <= '0;
         end else if (CEB && select_b) begin
             logic [17:0] old_word;
@@ -320,9 +343,11 @@ module DP16KD #(
     end
 
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = data_out_a;
+            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} =
+        (DATA_WIDTH_B == 36) ? data_out_wide[17:0] : data_out_a;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = data_out_b;
+            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} =
+        (DATA_WIDTH_B == 36) ? data_out_wide[35:18] : data_out_b;
     /* verilator lint_on UNUSEDSIGNAL */
     /* verilator lint_on WIDTHEXPAND */
 

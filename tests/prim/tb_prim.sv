@@ -724,6 +724,49 @@ module tb_prim;
         .DOB8(), .DOB7(), .DOB6(), .DOB5(), .DOB4(), .DOB3(), .DOB2(), .DOB1(), .DOB0()
     );
 
+    // 36-bit words, written on port A and read on port B
+    logic [35:0] wide_data = '0, wide_out;
+    logic [13:0] wide_write_address = '0, wide_read_address = '0;
+    logic [3:0]  wide_enables = '0;
+
+    DP16KD #(
+        .DATA_WIDTH_A(36), .DATA_WIDTH_B(36)
+    ) ram_wide (
+        .DIA17(wide_data[17]), .DIA16(wide_data[16]), .DIA15(wide_data[15]), .DIA14(wide_data[14]),
+        .DIA13(wide_data[13]), .DIA12(wide_data[12]), .DIA11(wide_data[11]), .DIA10(wide_data[10]),
+        .DIA9(wide_data[9]), .DIA8(wide_data[8]), .DIA7(wide_data[7]), .DIA6(wide_data[6]),
+        .DIA5(wide_data[5]), .DIA4(wide_data[4]), .DIA3(wide_data[3]), .DIA2(wide_data[2]),
+        .DIA1(wide_data[1]), .DIA0(wide_data[0]),
+        .ADA13(wide_write_address[13]), .ADA12(wide_write_address[12]), .ADA11(wide_write_address[11]),
+        .ADA10(wide_write_address[10]), .ADA9(wide_write_address[9]), .ADA8(wide_write_address[8]),
+        .ADA7(wide_write_address[7]), .ADA6(wide_write_address[6]), .ADA5(wide_write_address[5]),
+        .ADA4(1'b0), .ADA3(wide_enables[3]), .ADA2(wide_enables[2]), .ADA1(wide_enables[1]),
+        .ADA0(wide_enables[0]),
+        .CEA(1'b1), .OCEA(1'b0), .CLKA(ram_clock), .WEA(1'b1), .RSTA(1'b0),
+        .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+        .DOA17(wide_out[17]), .DOA16(wide_out[16]), .DOA15(wide_out[15]), .DOA14(wide_out[14]),
+        .DOA13(wide_out[13]), .DOA12(wide_out[12]), .DOA11(wide_out[11]), .DOA10(wide_out[10]),
+        .DOA9(wide_out[9]), .DOA8(wide_out[8]), .DOA7(wide_out[7]), .DOA6(wide_out[6]),
+        .DOA5(wide_out[5]), .DOA4(wide_out[4]), .DOA3(wide_out[3]), .DOA2(wide_out[2]),
+        .DOA1(wide_out[1]), .DOA0(wide_out[0]),
+        .DIB17(wide_data[35]), .DIB16(wide_data[34]), .DIB15(wide_data[33]), .DIB14(wide_data[32]),
+        .DIB13(wide_data[31]), .DIB12(wide_data[30]), .DIB11(wide_data[29]), .DIB10(wide_data[28]),
+        .DIB9(wide_data[27]), .DIB8(wide_data[26]), .DIB7(wide_data[25]), .DIB6(wide_data[24]),
+        .DIB5(wide_data[23]), .DIB4(wide_data[22]), .DIB3(wide_data[21]), .DIB2(wide_data[20]),
+        .DIB1(wide_data[19]), .DIB0(wide_data[18]),
+        .ADB13(wide_read_address[13]), .ADB12(wide_read_address[12]), .ADB11(wide_read_address[11]),
+        .ADB10(wide_read_address[10]), .ADB9(wide_read_address[9]), .ADB8(wide_read_address[8]),
+        .ADB7(wide_read_address[7]), .ADB6(wide_read_address[6]), .ADB5(wide_read_address[5]),
+        .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+        .CEB(1'b1), .OCEB(1'b1), .CLKB(ram_clock), .WEB(1'b0), .RSTB(1'b0),
+        .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+        .DOB17(wide_out[35]), .DOB16(wide_out[34]), .DOB15(wide_out[33]), .DOB14(wide_out[32]),
+        .DOB13(wide_out[31]), .DOB12(wide_out[30]), .DOB11(wide_out[29]), .DOB10(wide_out[28]),
+        .DOB9(wide_out[27]), .DOB8(wide_out[26]), .DOB7(wide_out[25]), .DOB6(wide_out[24]),
+        .DOB5(wide_out[23]), .DOB4(wide_out[22]), .DOB3(wide_out[21]), .DOB2(wide_out[20]),
+        .DOB1(wide_out[19]), .DOB0(wide_out[18])
+    );
+
     // Inputs change 1 ns after a falling edge and outputs are read 1 ns after the
     // rising edge that follows.
     task automatic ram_cycle;
@@ -827,6 +870,26 @@ module tb_prim;
             ok = ok && narrow_out == 4'(word + 3);
         end
         report("dp16kd_narrow", ok, "eight 4-bit words in READBEFOREWRITE mode");
+
+        // 36-bit words with byte enables, and a read of the word being written
+        // returning the old word
+        ram_setup();
+        wide_write_address = 14'd3 << 5;
+        wide_read_address = 14'd3 << 5;
+        wide_data = 36'h9_8765_4321;
+        wide_enables = 4'b1111;
+        ram_cycle();
+        ok = wide_out == 36'd0;
+        ram_setup();
+        wide_data = 36'h0_0000_0000;
+        wide_enables = 4'b0101;
+        ram_cycle();
+        ok = ok && wide_out == 36'h9_8765_4321;
+        ram_setup();
+        wide_enables = 4'b0000;
+        ram_cycle();
+        ok = ok && wide_out == {9'h130, 9'h000, 9'h0A1, 9'h000};
+        report("dp16kd_36_bit", ok, $sformatf("word 3 %h", wide_out));
 
         ram_done = 1'b1;
     end
