@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
-.PHONY: test lint sim unit faults synth pack full ooc ooc-all release prim-verilator prim-icarus clean
+.PHONY: test lint sim unit faults synth pack netlist-smoke full ooc ooc-all release prim-verilator prim-icarus clean
 
 BUILD := build
 TOP := fh_top
@@ -160,6 +160,60 @@ pack: synth
 	python3 scripts/report_util.py pack --report $(BUILD)/pack/report.json --out $(BUILD)/pack/utilization.txt
 	@cat $(BUILD)/pack/utilization.txt
 
+# Netlist smoke test
+# The smoke test runs on the synthesized netlist, with yosys's models of the logic
+# cells and the project's models of the block RAM, I/O and clock cells. The
+# netlist is synthesized by scripts/synth.tcl with the testbench's PPS period and
+# training time, taken from tb/tb_top.sv, because at the card's one-second PPS
+# period the timebase would need over two seconds of simulated time to lock.
+# NETLIST_FAULT=lut or output plants a fault in a netlist of its own, on which
+# the run must fail. The netlist leaves the unused CE and M pins of many flops open,
+# so Verilator's missing-pin warning is turned off for this build. Its C++ is
+# compiled at -O1, because g++ takes about eight minutes a file at -O3 on the
+# netlist's evaluation code, and the test coroutine at -O0 as in make sim.
+
+NETLIST := $(BUILD)/netlist
+NETLIST_FAULT ?=
+NETLIST_WORK := $(NETLIST)$(if $(NETLIST_FAULT),-fault-$(NETLIST_FAULT))
+NETLIST_TIMEOUT ?= 10800
+NETLIST_PARAMETERS := $(shell sed -nE 's/^\s*localparam int (PPS_PERIOD_TS|TRAINING_CYCLES) *= *([0-9]+);.*/-G \1=\2/p' tb/tb_top.sv)
+YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)
+YOSYS_CELLS := $(YOSYS_SHARE)/ecp5
+NETLIST_CELLS := $(YOSYS_CELLS)/common_sim.vh $(YOSYS_CELLS)/ccu2c_sim.vh $(YOSYS_SHARE)/simcells.v
+
+netlist-smoke: | $(BUILD)
+	$(call need,$(RTL_LIST) $(TB_LIST) $(NETLIST_CELLS) $(YOSYS_CELLS)/cells_ff.vh $(YOSYS_CELLS)/cells_io.vh)
+	@test "$(words $(NETLIST_PARAMETERS))" = 4 || { echo "$@: PPS_PERIOD_TS and TRAINING_CYCLES not found in tb/tb_top.sv"; exit 1; }
+	$(STAGE) run --name netlist-synth --stamp $(NETLIST)/synth.stamp --in-list $(RTL_LIST) --in scripts/synth.tcl \
+	    --tool yosys --out $(NETLIST)/$(TOP).json -- \
+	    "mkdir -p $(NETLIST) && TOP=$(TOP) OUT=$(NETLIST) FILE_LIST=$(RTL_LIST) SLANG_OPTIONS='$(NETLIST_PARAMETERS)' \
+	         yosys -q -l $(NETLIST)/yosys.log -c scripts/synth.tcl \
+	     || { grep -iE 'error' $(NETLIST)/yosys.log | head -20; exit 1; }"
+	$(STAGE) run --name netlist-write --stamp $(NETLIST_WORK)/write.stamp --in $(NETLIST)/$(TOP).json \
+	    --in scripts/write_netlist.tcl --tool yosys --out $(NETLIST_WORK)/$(TOP)_netlist.v -- \
+	    "mkdir -p $(NETLIST_WORK) && IN=$(NETLIST)/$(TOP).json OUT=$(NETLIST_WORK)/$(TOP)_netlist.v FAULT=$(NETLIST_FAULT) \
+	         yosys -q -l $(NETLIST_WORK)/write.log -c scripts/write_netlist.tcl"
+	$(STAGE) merge $(NETLIST_WORK)/files.f $(PRIM_MODELS) $(NETLIST_CELLS) $(RTL_LIST) $(NETLIST_WORK)/$(TOP)_netlist.v $(TB_LIST)
+	$(STAGE) run --name netlist-build --stamp $(NETLIST_WORK)/build.stamp --in-list $(NETLIST_WORK)/files.f \
+	    --in $(YOSYS_CELLS)/cells_ff.vh --in $(YOSYS_CELLS)/cells_io.vh --in $(SIM_EXIT) --tool verilator \
+	    --out $(NETLIST_WORK)/obj/Vtb_top -- \
+	    "verilator --cc --exe --main --timing -O3 -Wno-fatal -Wno-PINMISSING -DNETLIST --top-module tb_top \
+	         +incdir+$(YOSYS_CELLS) \
+	         -Mdir $(NETLIST_WORK)/obj -o Vtb_top -f $(NETLIST_WORK)/files.f $(CURDIR)/$(SIM_EXIT) \
+	         > $(NETLIST_WORK)/verilator.log 2>&1 \
+	     || { tail -40 $(NETLIST_WORK)/verilator.log; exit 1; }; \
+	     { echo 'OPT_FAST := -O1'; \
+	       for source in \$$(find $(NETLIST_WORK)/obj -maxdepth 1 -name '*.cpp' ! -name '*Slow*' -size +2M); do \
+	           object=\$$(basename \$$source .cpp).o; \
+	           printf '%s: OPT_FAST := -O0\n%s: VK_PCH_I_FAST := -include Vtb_top__pch.h\n' \$$object \$$object; \
+	       done; } > $(NETLIST_WORK)/obj/options.mk; \
+	     make -C $(NETLIST_WORK)/obj -f Vtb_top.mk -f options.mk -j $(SIM_BUILD_JOBS) > $(NETLIST_WORK)/compile.log 2>&1 \
+	     || { tail -40 $(NETLIST_WORK)/compile.log; exit 1; }"
+	$(STAGE) run --name netlist-run --stamp $(NETLIST_WORK)/run.stamp --in $(NETLIST_WORK)/obj/Vtb_top \
+	    --in scripts/run_tests.py --out $(NETLIST_WORK)/smoke.log -- \
+	    "python3 scripts/run_tests.py check --name smoke --log $(NETLIST_WORK)/smoke.log --timeout $(NETLIST_TIMEOUT) \
+	         -- $(NETLIST_WORK)/obj/Vtb_top +TEST=smoke | tail -20"
+
 # Place and route
 
 full: synth
@@ -188,6 +242,7 @@ release: | $(BUILD)
 	@if [ -n "$$(git status --porcelain --untracked-files=normal -- . ':!build')" ]; then \
 	    echo "release: the checkout has uncommitted changes"; git status --short; exit 1; fi
 	$(MAKE) --no-print-directory test
+	$(MAKE) --no-print-directory netlist-smoke
 	$(MAKE) --no-print-directory ooc-all
 	$(MAKE) --no-print-directory full
 

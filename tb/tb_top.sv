@@ -49,6 +49,7 @@ module tb_top;
 
   pullup (mdio);
 
+`ifndef NETLIST
   fh_top #(
     .PPS_PERIOD_TS  (PPS_PERIOD_TS),
     .TRAINING_CYCLES(TRAINING_CYCLES)
@@ -75,6 +76,97 @@ module tb_top;
     .spi_mosi      (spi_mosi),
     .spi_miso      (spi_miso)
   );
+
+`else
+  // The synthesized netlist drives the pins. It has lost the design's hierarchy,
+  // so a copy of the RTL on the same inputs stands in as dut for the traces, and
+  // every output pin of the netlist must equal the copy's.
+  fh_top_netlist netlist (
+    .ref_clk_25    (ref_clk_25),
+    .pps_in        (pps_in),
+    .lvds_in_clk   (lvds_in_clk),
+    .lvds_in_frame (lvds_in_frame),
+    .lvds_in_data  (lvds_in_data),
+    .lvds_out_clk  (lvds_out_clk),
+    .lvds_out_frame(lvds_out_frame),
+    .lvds_out_data (lvds_out_data),
+    .rgmii_txc     (rgmii_txc),
+    .rgmii_tx_ctl  (rgmii_tx_ctl),
+    .rgmii_txd     (rgmii_txd),
+    .rgmii_rxc     (rgmii_rxc),
+    .rgmii_rx_ctl  (rgmii_rx_ctl),
+    .rgmii_rxd     (rgmii_rxd),
+    .mdc           (mdc),
+    .mdio          (mdio),
+    .phy_reset_n   (phy_reset_n),
+    .spi_sck       (spi_sck),
+    .spi_cs_n      (spi_cs_n),
+    .spi_mosi      (spi_mosi),
+    .spi_miso      (spi_miso)
+  );
+
+  logic        rtl_lvds_out_clk;
+  logic        rtl_lvds_out_frame;
+  logic [7:0]  rtl_lvds_out_data;
+  logic [7:0]  rtl_rgmii_txc;
+  logic [7:0]  rtl_rgmii_tx_ctl;
+  logic [31:0] rtl_rgmii_txd;
+  logic        rtl_mdc;
+  wire         rtl_mdio;
+  logic        rtl_phy_reset_n;
+  wire         rtl_spi_miso;
+
+  pullup (rtl_mdio);
+
+  fh_top #(
+    .PPS_PERIOD_TS  (PPS_PERIOD_TS),
+    .TRAINING_CYCLES(TRAINING_CYCLES)
+  ) dut (
+    .ref_clk_25    (ref_clk_25),
+    .pps_in        (pps_in),
+    .lvds_in_clk   (lvds_in_clk),
+    .lvds_in_frame (lvds_in_frame),
+    .lvds_in_data  (lvds_in_data),
+    .lvds_out_clk  (rtl_lvds_out_clk),
+    .lvds_out_frame(rtl_lvds_out_frame),
+    .lvds_out_data (rtl_lvds_out_data),
+    .rgmii_txc     (rtl_rgmii_txc),
+    .rgmii_tx_ctl  (rtl_rgmii_tx_ctl),
+    .rgmii_txd     (rtl_rgmii_txd),
+    .rgmii_rxc     (rgmii_rxc),
+    .rgmii_rx_ctl  (rgmii_rx_ctl),
+    .rgmii_rxd     (rgmii_rxd),
+    .mdc           (rtl_mdc),
+    .mdio          (rtl_mdio),
+    .phy_reset_n   (rtl_phy_reset_n),
+    .spi_sck       (spi_sck),
+    .spi_cs_n      (spi_cs_n),
+    .spi_mosi      (spi_mosi),
+    .spi_miso      (rtl_spi_miso)
+  );
+
+  // pin comparison
+  wire [61:0] netlist_pins = {lvds_out_clk, lvds_out_frame, lvds_out_data, rgmii_txc, rgmii_tx_ctl,
+                              rgmii_txd, mdc, mdio, phy_reset_n, spi_cs_n ? 1'b0 : spi_miso};
+  wire [61:0] rtl_pins = {rtl_lvds_out_clk, rtl_lvds_out_frame, rtl_lvds_out_data, rtl_rgmii_txc,
+                          rtl_rgmii_tx_ctl, rtl_rgmii_txd, rtl_mdc, rtl_mdio, rtl_phy_reset_n,
+                          spi_cs_n ? 1'b0 : rtl_spi_miso};
+  int  pin_mismatches;
+  bit  pins_compared;
+
+  // Compare 1 ps after each change, so that the two sides may settle in
+  // different delta cycles of one time step.
+  always @(netlist_pins or rtl_pins) begin
+    #1;
+    pins_compared = 1;
+    if (netlist_pins !== rtl_pins) begin
+      pin_mismatches = pin_mismatches + 1;
+      if (pin_mismatches <= 10)
+        $display("PIN MISMATCH at %0t ps: netlist %h, RTL %h, differing bits %h", $time, netlist_pins,
+                 rtl_pins, netlist_pins ^ rtl_pins);
+    end
+  end
+`endif
 
   // board reference, exactly 25 MHz
   initial begin
@@ -738,6 +830,12 @@ module tb_top;
     read_all_counters();
     model.check_counters();
     check_frame_totals();
+`ifdef NETLIST
+    if (!pins_compared) fail("netlist: no output pin changed");
+    else if (pin_mismatches != 0)
+      fail($sformatf("netlist: output pins differ from the RTL's %0d times", pin_mismatches));
+    else note("netlist: every output pin change matched the RTL");
+`endif
 
     if (expect_model_error) begin
       if (model.errors == 0) finish(0, "the scoreboard reported no error on a bad expectation");
