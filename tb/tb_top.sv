@@ -155,8 +155,10 @@ module tb_top;
   bit  pins_compared;
 
   // Compare 1 ps after each change, so that the two sides may settle in
-  // different delta cycles of one time step.
-  always @(netlist_pins or rtl_pins) begin
+  // different delta cycles of one time step. The comparison starts at core cycle
+  // zero, because before power-on reset has run the netlist's flops hold their
+  // reset values, as on the device, while the RTL's hold zero.
+  always @(netlist_pins or rtl_pins) if (cycle_zero_known) begin
     #1;
     pins_compared = 1;
     if (netlist_pins !== rtl_pins) begin
