@@ -15,7 +15,8 @@ Part                        File                     What it does
 Harness                     tb/tb_top.sv             fh_top, the 25 MHz reference, the models
                                                      below, the test selected by +TEST=<name>
 ECP5 primitives             sim/ecp5/\*.sv           behavioural PLL, edge clock, DDR and delay
-                                                     cells, with an eye window on IDDRX2F
+                                                     cells, with an eye window on IDDRX2F, and
+                                                     the DP16KD block RAM of the netlist run
 Baseband LVDS source        tb/bfm/lvds_source.sv    training blocks, frames, per-lane skew,
                                                      forwarded clock with a ppm offset
 RGMII PHYs (x8)             tb/bfm/rgmii_phy.sv      capture of every transmitted frame with its
@@ -271,6 +272,170 @@ writes the file only after the final blocks and then always returns 0, so the
 harness's final block calls ``exit_with_coverage`` (tb/sim_exit.cpp), which writes
 the file named by ``+verilator+coverage+file+`` and exits with status 1. A test
 that crashes or is stopped at its time-out leaves no file, and the gate names it.
+
+Netlist smoke test
+------------------
+
+``make netlist-smoke`` runs the test smoke on the synthesized netlist of the whole
+card, in the same harness and against the same reference model as on the RTL. It
+passes only on the test's own PASS line and a zero exit, as every top-level test
+does. It is part of ``make release`` and not of ``make test``, because it takes far
+more than five minutes on top of synthesis (see Run time below).
+
+The netlist
+~~~~~~~~~~~
+
+The card's own netlist has the one-second PPS period, and its timebase would need
+over two seconds of simulated time to lock. The stage netlist-synth therefore runs
+scripts/synth.tcl again, unchanged, with the testbench's two top-level parameters
+(PPS_PERIOD_TS 15,360 and TRAINING_CYCLES 1,500, read from tb/tb_top.sv) given
+to read_slang. Only the logic sized by those two numbers changes:
+
+================  ==================  ==================
+Cell              Card (make synth)   Netlist smoke
+================  ==================  ==================
+LUT4              40,729              40,746
+CCU2C             6,033               6,008
+TRELLIS_DPR16X4   2,399               2,399
+TRELLIS_FF        36,989              36,926
+DP16KD            149                 149
+I/O and clock     as listed below     the same
+================  ==================  ==================
+
+scripts/write_netlist.tcl reads the JSON netlist, renames its top to
+fh_top_netlist and writes it with ``write_verilog -noattr``. Synthesis, writing,
+the Verilator build and the run are stages of their own, each redone only when
+its inputs change.
+
+Cell models
+~~~~~~~~~~~
+
+The logic cells are simulated with the models of the installed yosys, read from
+``yosys-config --datdir`` where they lie. Where yosys has no model that can be
+simulated, the project's own model in sim/ecp5 is used:
+
+===========================================  ===============================================
+Cells                                        Model
+===========================================  ===============================================
+LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4     yosys, ecp5/common_sim.vh and ecp5/ccu2c_sim.vh
+$_TBUF_ (drivers of mdio and spi_miso)       yosys, simcells.v
+DP16KD (149)                                 sim/ecp5/DP16KD.sv
+EHXPLLL, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF,   sim/ecp5, the models of the RTL run
+DELAYF, DELAYG, IDDRX1F, IDDRX2F, ODDRX1F,
+ODDRX2F
+===========================================  ===============================================
+
+The yosys cell library declares DP16KD in ecp5/cells_sim.v as a black box with
+parameters and no behaviour, so its outputs would never be driven, and the I/O and
+clock cells exist only as black boxes in ecp5/cells_bb.v. The harness therefore
+reads common_sim.vh and ccu2c_sim.vh, which cells_sim.v includes, rather than
+cells_sim.v itself, whose DP16KD would clash with ours. Verilator ignores the
+specify blocks of the yosys models, so the netlist runs with zero cell delay, like
+the RTL.
+
+sim/ecp5/DP16KD.sv covers what yosys places: no output register, widths of 1 to
+18 bits with byte enables at 18, the 36-bit pseudo dual-port mode (written on port
+A, read on port B, used by 11 of the 149 blocks), the NORMAL, WRITETHROUGH and
+READBEFOREWRITE write modes, synchronous and asynchronous output reset, chip
+select and INITVAL. Any other setting, and two different widths below nine bits,
+stop the simulation. The first netlist run stopped that way on the 36-bit blocks,
+which the model did not cover yet. A read on one port of a word that the other
+port writes at the same edge returns the old word. The dp16kd checks of the
+primitive testbench (tests/prim) cover the INITVAL layout, byte enables, write
+modes, the 36-bit mode, clock enable and reset, and were seen to fail on a model
+whose WRITETHROUGH port returned the old word and on one with the INITVAL rows 18
+bits apart instead of 20.
+
+Hierarchy the netlist has lost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The harness reads these signals inside the design. The netlist keeps none of them
+under that name, and synthesis removes the trace outputs, since nothing on the
+card reads them:
+
+=============================================  ================================================
+Signal                                         Used for
+=============================================  ================================================
+u_clock_reset.core_clk                         the clock of every trace
+u_timebase.cycle_count                         cycle zero of every check
+u_timebase.trace_pps, boundary, symbol         model.pps_seen and model.boundary_seen, and the
+                                               target symbol of each smoke frame
+u_parser.trace_decision and its fields         model.decision_seen
+u_ingress.link_up, trace_lane_tap              model.link_seen, and the log
+g_port[p].u_shaper.trace_grant, trace_late     model.grant_seen and model.late_seen
+and their fields
+u_clock_reset.up_rst                           the uplink monitor's training window after an
+                                               up_clk reset, and the receive model
+=============================================  ================================================
+
+The watchers that other tests add to the harness (t1_late_heads, t3_credit_write,
+t4_reset_grant, reset_core) read more of the design, but take no part in smoke.
+
+Built with the define NETLIST (Verilator's ``-DNETLIST``), tb_top puts the netlist
+on the pins and a copy of the RTL, fed from the same input pins, in place of dut.
+The signals above come from the copy. Every pin model, the LVDS source and sink,
+the PHYs, the SPI host and the PPS source, works on the netlist's pins. From core
+cycle zero on, each of the netlist's 62 output bits (spi_miso only while spi_cs_n
+is low) is compared with the copy's 1 ps after every change of either side, and
+one difference fails the test. The 1 ps lets the two sides settle in different
+delta cycles of one time step. Before cycle zero the netlist's flops hold their
+reset values, as on the device, while the RTL's hold zero until their reset
+reaches them, so the outputs during power-on reset are not compared.
+
+So the netlist run makes these checks of the RTL smoke run on the netlist itself:
+every frame's bytes, order, TX_ER, window, start time and latency against the
+model (the PHY models capture the netlist's TXD), every counter that the model
+predicts (read over the netlist's SPI), and the training blocks on its uplink. It
+does not check the admission decisions, grants, late drops, boundaries and PPS
+pulses of the netlist directly. The model checks them on the copy's traces, and
+the netlist is held to them through its pins, which must match the copy's at
+every change. A difference inside the netlist that never reaches a pin during the
+test is not seen, as in any simulation.
+
+Planted netlist faults
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make netlist-smoke NETLIST_FAULT=lut`` inverts the truth table of the first LUT,
+by name, that feeds the line byte register of port 0's transmit MAC, and
+``NETLIST_FAULT=output`` ties rgmii_txd[0] low. Each builds in a folder of its own
+(build/netlist-fault-lut and so on) and must make the run fail.
+
+=====================  ==========================================================
+Netlist                Result of make netlist-smoke
+=====================  ==========================================================
+as synthesized         PASS. The model checked 10 frames, 10 grants, 10
+                       decisions, 61 boundaries and 31 counters with no error,
+                       and every output pin change matched the RTL copy.
+NETLIST_FAULT=lut      not yet seen to fail: the netlist is written (INIT
+                       16'b1111111110101000 of the LUT becomes
+                       16'b0000000001010111) and built, and its run has not
+                       finished
+NETLIST_FAULT=output   written and checked in the netlist text (rgmii_txd[0]
+                       tied to 1'h0), not built or run
+=====================  ==========================================================
+
+Run time
+~~~~~~~~
+
+Icarus Verilog 13 was tried first on a bench that held the netlist alone with
+free-running input clocks. Its elaboration of the netlist had not finished after
+35 minutes and was stopped, so the run uses Verilator. The Verilator build holds
+the netlist and the RTL copy, and its C++ is compiled at -O1, because at -O3 g++
+took about eight minutes for each of the hundred or so 1 MB files of netlist
+evaluation code on the loaded machine.
+
+==========================================  =====================================
+Step                                        Time on the shared machine (load 30)
+==========================================  =====================================
+netlist-synth (scripts/synth.tcl)           about 11 minutes, as make synth
+netlist-write                               10 s
+netlist-build, Verilator                    about 8 minutes
+netlist-build, g++ at -O1                   about 14 minutes with 8 jobs
+netlist-run                                 589 s for 1.04 ms of simulated time
+==========================================  =====================================
+
+Together this is far above the five minutes that make test could take on top of
+synthesis, so the run stays in make release.
 
 Planted faults
 --------------
