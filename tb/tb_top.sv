@@ -77,6 +77,10 @@ module tb_top;
     .spi_miso      (spi_miso)
   );
 
+  function automatic string netlist_failure();
+    return "";
+  endfunction
+
 `else
   // The synthesized netlist drives the pins. It has lost the design's hierarchy,
   // so a copy of the RTL on the same inputs stands in as dut for the traces, and
@@ -151,8 +155,40 @@ module tb_top;
   wire [61:0] rtl_pins = {rtl_lvds_out_clk, rtl_lvds_out_frame, rtl_lvds_out_data, rtl_rgmii_txc,
                           rtl_rgmii_tx_ctl, rtl_rgmii_txd, rtl_mdc, rtl_mdio, rtl_phy_reset_n,
                           spi_cs_n ? 1'b0 : rtl_spi_miso};
-  int  pin_mismatches;
-  bit  pins_compared;
+  int    pin_mismatches;
+  bit    pins_compared;
+  string first_mismatch;
+
+  function automatic string pin_name(int bit_index);
+    if (bit_index == 61) return "lvds_out_clk";
+    if (bit_index == 60) return "lvds_out_frame";
+    if (bit_index >= 52) return $sformatf("lvds_out_data[%0d]", bit_index - 52);
+    if (bit_index >= 44) return $sformatf("rgmii_txc[%0d]", bit_index - 44);
+    if (bit_index >= 36) return $sformatf("rgmii_tx_ctl[%0d]", bit_index - 36);
+    if (bit_index >= 4) return $sformatf("rgmii_txd[%0d]", bit_index - 4);
+    if (bit_index == 3) return "mdc";
+    if (bit_index == 2) return "mdio";
+    if (bit_index == 1) return "phy_reset_n";
+    return "spi_miso";
+  endfunction
+
+  function automatic string pin_difference(logic [61:0] netlist_value, logic [61:0] rtl_value);
+    string text = "";
+    for (int bit_index = 61; bit_index >= 0; bit_index--)
+      if (netlist_value[bit_index] !== rtl_value[bit_index])
+        text = {text, text == "" ? "" : ", ", $sformatf("%s netlist %b RTL %b", pin_name(bit_index),
+                                                        netlist_value[bit_index], rtl_value[bit_index])};
+    return text;
+  endfunction
+
+  // A pin difference leads the verdict, ahead of the model's errors, because it
+  // names the netlist's own fault where the model only sees its effect on frames.
+  function automatic string netlist_failure();
+    if (!pins_compared) return "netlist: no output pin changed";
+    if (pin_mismatches == 0) return "";
+    return $sformatf("netlist: output pins differ from the RTL's %0d times, first %s", pin_mismatches,
+                     first_mismatch);
+  endfunction
 
   // Compare 1 ps after each change, so that the two sides may settle in
   // different delta cycles of one time step. The comparison starts at core cycle
@@ -163,9 +199,10 @@ module tb_top;
     pins_compared = 1;
     if (netlist_pins !== rtl_pins) begin
       pin_mismatches = pin_mismatches + 1;
+      if (pin_mismatches == 1)
+        first_mismatch = $sformatf("at %0t ps: %s", $time, pin_difference(netlist_pins, rtl_pins));
       if (pin_mismatches <= 10)
-        $display("PIN MISMATCH at %0t ps: netlist %h, RTL %h, differing bits %h", $time, netlist_pins,
-                 rtl_pins, netlist_pins ^ rtl_pins);
+        $display("PIN MISMATCH at %0t ps: %s", $time, pin_difference(netlist_pins, rtl_pins));
     end
   end
 `endif
@@ -833,7 +870,10 @@ module tb_top;
     fork
       begin
         #(timeout_us * 1.0e6);
-        finish(0, $sformatf("timeout after %0.0f us of simulated time", timeout_us));
+        if (netlist_failure() != "")
+          finish(0, $sformatf("timeout after %0.0f us of simulated time, %s", timeout_us, netlist_failure()));
+        else
+          finish(0, $sformatf("timeout after %0.0f us of simulated time", timeout_us));
       end
     join_none
   end
@@ -856,16 +896,15 @@ module tb_top;
     check_frame_totals();
     rates_report();
 `ifdef NETLIST
-    if (!pins_compared) fail("netlist: no output pin changed");
-    else if (pin_mismatches != 0)
-      fail($sformatf("netlist: output pins differ from the RTL's %0d times", pin_mismatches));
-    else note("netlist: every output pin change matched the RTL");
+    if (netlist_failure() == "") note("netlist: every output pin change matched the RTL");
 `endif
 
     if (expect_model_error) begin
       if (model.errors == 0) finish(0, "the scoreboard reported no error on a bad expectation");
       else if (check_errors != 0) finish(0, first_error);
       else finish(1, "");
+    end else if (netlist_failure() != "") begin
+      finish(0, netlist_failure());
     end else if (model.errors != 0) begin
       finish(0, $sformatf("model: %s (%0d errors)",
                           model.error_texts.size() > 0 ? model.error_texts[0] : "no text", model.errors));
