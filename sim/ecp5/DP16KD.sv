@@ -5,14 +5,14 @@
 // The array is 1,024 rows of 18 bits, laid out as in the INITVAL strings (16 rows of
 // 20 bits each, the top two unused). A port of 18 bits reads a row and uses AD1:AD0
 // as byte enables, a port of 9 bits reads one half of a row (AD3 picks it), and a
-// port of 1, 2 or 4 bits reads the low eight bits of each half in order. With
-// DATA_WIDTH_A = 36 the block is the pseudo dual-port of yosys's PDPW16KD and of the
-// FIFOs: port A writes {DIB, DIA} to two neighbouring rows with ADA3:ADA0 as byte
-// enables, and port B reads either the same 36 bits onto {DOB, DOA} or a narrower
-// word onto DOB. With REGMODE OUTREG a port's output register takes its latch at
-// every edge with OCE high, so read data appears one edge later. RST clears the
-// latch and the output register and blocks the port's write. Settings that the card
-// does not use stop the simulation rather than give wrong data.
+// port of 1, 2 or 4 bits reads the low eight bits of each half in order. With both
+// widths 36 the block is the pseudo dual-port of the FIFOs and of yosys's PDPW16KD:
+// port A writes {DIB, DIA} to two neighbouring rows with ADA3:ADA0 as byte enables,
+// and port B reads them onto {DOB, DOA}. With REGMODE OUTREG a port's output
+// register takes its latch at every edge with OCE high, so read data appears one
+// edge later. RST clears the latch and the output register and blocks the port's
+// write. Other settings, such as an inverted clock or a write on port B in 36-bit
+// mode, stop the simulation rather than give wrong data.
 /* verilator lint_off UNUSEDPARAM */
 module DP16KD #(
     parameter integer DATA_WIDTH_A = 18,
@@ -126,8 +126,6 @@ module DP16KD #(
     logic       async_reset;
     logic [1:0] mode_a;
     logic [1:0] mode_b;
-    logic       invert_a;
-    logic       invert_b;
 
     assign wide        = DATA_WIDTH_A == 36;
     assign select_a    = chip_select(CSDECODE_A);
@@ -137,8 +135,6 @@ module DP16KD #(
     assign async_reset = RESETMODE == "ASYNC";
     assign mode_a      = write_mode(WRITEMODE_A);
     assign mode_b      = write_mode(WRITEMODE_B);
-    assign invert_a    = CLKAMUX == "INV";
-    assign invert_b    = CLKBMUX == "INV";
 
     // Settings outside the model
     function automatic bit width_known(input int width);
@@ -152,8 +148,8 @@ module DP16KD #(
     initial begin
         if (!width_known(DATA_WIDTH_A) || !width_known(DATA_WIDTH_B))
             $fatal(1, "DP16KD model: width %0d or %0d is not a DP16KD width", DATA_WIDTH_A, DATA_WIDTH_B);
-        if (DATA_WIDTH_B == 36 && DATA_WIDTH_A != 36)
-            $fatal(1, "DP16KD model: a 36-bit port B needs a 36-bit port A");
+        if ((DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36))
+            $fatal(1, "DP16KD model: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
         if ((DATA_WIDTH_A < 9 || DATA_WIDTH_B < 9) && DATA_WIDTH_A != DATA_WIDTH_B)
             $fatal(1, "DP16KD model: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
         if (DATA_WIDTH_A == 36 && REGMODE_A != REGMODE_B)
@@ -164,7 +160,7 @@ module DP16KD #(
             $fatal(1, "DP16KD model: WRITEMODE %s or %s is not modelled", WRITEMODE_A, WRITEMODE_B);
         if (RESETMODE != "SYNC" && RESETMODE != "ASYNC")
             $fatal(1, "DP16KD model: RESETMODE %s is not modelled", RESETMODE);
-        if ((CLKAMUX != "CLKA" && CLKAMUX != "INV") || (CLKBMUX != "CLKB" && CLKBMUX != "INV"))
+        if (CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
             $fatal(1, "DP16KD model: clock mux %s or %s is not modelled", CLKAMUX, CLKBMUX);
         if (INIT_DATA != "STATIC")
             $fatal(1, "DP16KD model: INIT_DATA %s is not modelled", INIT_DATA);
@@ -227,14 +223,10 @@ module DP16KD #(
         return (row & ~mask) | (18'(data << word_offset(width, address)) & mask);
     endfunction
 
-    // Clocks and resets
-    logic clock_a;
-    logic clock_b;
+    // Asynchronous resets
     logic reset_now_a;
     logic reset_now_b;
 
-    assign clock_a     = CLKA ^ invert_a;
-    assign clock_b     = CLKB ^ invert_b;
     assign reset_now_a = async_reset && RSTA;
     assign reset_now_b = async_reset && RSTB;
 
@@ -259,7 +251,7 @@ module DP16KD #(
     end
 
     /* verilator lint_off MULTIDRIVEN */
-    always @(posedge clock_a or posedge reset_now_a) begin
+    always @(posedge CLKA or posedge reset_now_a) begin
         if (RSTA) begin
             latch_a  <= '0;
             output_a <= '0;
@@ -308,7 +300,7 @@ module DP16KD #(
         output_b = '0;
     end
 
-    always @(posedge clock_b or posedge reset_now_b) begin
+    always @(posedge CLKB or posedge reset_now_b) begin
         if (RSTB) begin
             latch_b  <= '0;
             output_b <= '0;
@@ -323,7 +315,7 @@ module DP16KD #(
                     latch_b <= 36'(read_field(DATA_WIDTH_B, address_b[3:0], merged_b));
                 else if (mode_b == 2'd2)
                     latch_b <= 36'(read_field(DATA_WIDTH_B, address_b[3:0], old_b));
-            end else if (enable_b && DATA_WIDTH_B == 36) begin
+            end else if (enable_b && wide) begin
                 latch_b <= {memory[{address_b[13:5], 1'b1}], memory[{address_b[13:5], 1'b0}]};
             end else if (enable_b) begin
                 latch_b <= 36'(read_field(DATA_WIDTH_B, address_b[3:0], old_b));
@@ -335,16 +327,15 @@ module DP16KD #(
     /* verilator lint_on WIDTHEXPAND */
 
     // Outputs
-    // A 36-bit read puts its low half on DOA. With a narrower port B in 36-bit
-    // mode DOA is not used and reads zero.
+    // A 36-bit read puts its low half on DOA.
     logic [17:0] out_a;
     logic [17:0] out_b;
     logic [35:0] shown_b;
 
     assign shown_b = register_b ? output_b : latch_b;
 
-    assign out_a = DATA_WIDTH_B == 36 ? shown_b[17:0] : wide ? 18'd0 : register_a ? output_a : latch_a;
-    assign out_b = DATA_WIDTH_B == 36 ? shown_b[35:18] : shown_b[17:0];
+    assign out_a = wide ? shown_b[17:0] : register_a ? output_a : latch_a;
+    assign out_b = wide ? shown_b[35:18] : shown_b[17:0];
 
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
             DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
