@@ -43,7 +43,10 @@ module ram_pins #(
     parameter integer WIDTH = 36,
     parameter REGMODE = "NOREG",
     parameter CSDECODE_A = "0b000",
-    parameter CSDECODE_B = "0b000"
+    parameter CSDECODE_B = "0b000",
+    parameter WRITEMODE_A = "NORMAL",
+    parameter WRITEMODE_B = "NORMAL",
+    parameter RESETMODE = "SYNC"
 ) (
     input  logic        write_clock,
     input  logic        write_enable,
@@ -72,7 +75,8 @@ module ram_pins #(
     DP16KD #(
         .DATA_WIDTH_A(WIDTH), .DATA_WIDTH_B(WIDTH),
         .REGMODE_A(WIDTH == 36 ? REGMODE : "NOREG"), .REGMODE_B(REGMODE),
-        .CSDECODE_A(CSDECODE_A), .CSDECODE_B(CSDECODE_B)
+        .CSDECODE_A(CSDECODE_A), .CSDECODE_B(CSDECODE_B),
+        .WRITEMODE_A(WRITEMODE_A), .WRITEMODE_B(WRITEMODE_B), .RESETMODE(RESETMODE)
     ) ram (
         .CLKA(write_clock), .CEA(write_enable), .WEA(write_enable), .OCEA(1'b1), .RSTA(1'b0),
         .CSA2(write_select[2]), .CSA1(write_select[1]), .CSA0(write_select[0]),
@@ -1127,9 +1131,152 @@ module tb_prim;
         mixed_done = 1'b1;
     end
 
+    // Settings of the inferred blocks
+    // The netlist's inferred blocks are 18 and 9 bits wide in READBEFOREWRITE mode
+    // and 36 bits wide in NORMAL mode, all with RESETMODE ASYNC. They share one clock
+    // here, so that a write and a read of one row can meet at an edge. A WRITETHROUGH
+    // block shows port A's other write mode. Port A's output is on read_data[17:0].
+    logic        setting_clock = 1'b0;
+    logic        setting_write = 1'b0;
+    logic [9:0]  setting_write_row = '0;
+    logic        setting_write_half = 1'b0;
+    logic [3:0]  setting_enables = 4'b1111;
+    logic [35:0] setting_data = '0;
+    logic        setting_read = 1'b0;
+    logic        setting_reset = 1'b0;
+    logic [9:0]  setting_read_row = '0;
+    logic        setting_read_half = 1'b0;
+    logic [35:0] before_write_out;
+    logic [35:0] half_out;
+    logic [35:0] through_out;
+    logic [35:0] pair_out;
+    logic        setting_done = 1'b0;
+
+    initial forever #4000 setting_clock = ~setting_clock;
+
+    ram_pins #(.WIDTH(18), .WRITEMODE_A("READBEFOREWRITE"), .WRITEMODE_B("READBEFOREWRITE"),
+               .RESETMODE("ASYNC")) before_write_ram (
+        .write_clock(setting_clock), .write_enable(setting_write), .write_select(3'b000),
+        .write_address({setting_write_row, 2'b00, setting_enables[1:0]}), .write_data(setting_data),
+        .read_clock(setting_clock), .read_enable(setting_read), .output_enable(1'b1),
+        .reset(setting_reset), .read_select(3'b000), .read_address({setting_read_row, 4'b0000}),
+        .read_data(before_write_out));
+    ram_pins #(.WIDTH(9), .WRITEMODE_A("READBEFOREWRITE"), .WRITEMODE_B("READBEFOREWRITE"),
+               .RESETMODE("ASYNC")) half_ram (
+        .write_clock(setting_clock), .write_enable(setting_write), .write_select(3'b000),
+        .write_address({setting_write_row, setting_write_half, 3'b000}), .write_data(setting_data),
+        .read_clock(setting_clock), .read_enable(setting_read), .output_enable(1'b1),
+        .reset(setting_reset), .read_select(3'b000), .read_address({setting_read_row, setting_read_half, 3'b000}),
+        .read_data(half_out));
+    ram_pins #(.WIDTH(18), .WRITEMODE_A("WRITETHROUGH")) through_ram (
+        .write_clock(setting_clock), .write_enable(setting_write), .write_select(3'b000),
+        .write_address({setting_write_row, 2'b00, setting_enables[1:0]}), .write_data(setting_data),
+        .read_clock(setting_clock), .read_enable(setting_read), .output_enable(1'b1),
+        .reset(1'b0), .read_select(3'b000), .read_address({setting_read_row, 4'b0000}),
+        .read_data(through_out));
+    ram_pins #(.WIDTH(36), .RESETMODE("ASYNC")) pair_ram (
+        .write_clock(setting_clock), .write_enable(setting_write), .write_select(3'b000),
+        .write_address({setting_write_row[8:0], 1'b0, setting_enables}), .write_data(setting_data),
+        .read_clock(setting_clock), .read_enable(setting_read), .output_enable(1'b1),
+        .reset(setting_reset), .read_select(3'b000), .read_address({setting_read_row[8:0], 5'b00000}),
+        .read_data(pair_out));
+
+    task automatic setting_edge;
+        @(posedge setting_clock) #1000;
+    endtask
+
+    task automatic setting_inputs;
+        @(negedge setting_clock) #1000;
+    endtask
+
+    initial begin
+        bit ok;
+        logic [17:0] first_before;
+        logic [17:0] second_before;
+        logic [17:0] first_through;
+        logic [8:0]  first_half;
+        logic [8:0]  second_half;
+
+        // Two writes of row 2, each showing on port A the word it replaced, or in
+        // WRITETHROUGH mode the word it wrote
+        setting_inputs();
+        setting_write = 1'b1;
+        setting_write_row = 10'd2;
+        setting_write_half = 1'b1;
+        setting_data = 36'h5_1234_4321;
+        setting_edge();
+        first_before = before_write_out[17:0];
+        first_half = half_out[8:0];
+        first_through = through_out[17:0];
+        setting_inputs();
+        setting_data = 36'h6_5678_8765;
+        setting_edge();
+        second_before = before_write_out[17:0];
+        second_half = half_out[8:0];
+        ok = first_before === 18'd0 && second_before === 18'h0_4321 && first_half === 9'd0
+             && second_half === 9'h121 && first_through === 18'h0_4321 && through_out[17:0] === 18'h0_8765;
+        report("dp16kd_read_before_write", ok,
+               $sformatf("port A %h then %h, 9-bit %h then %h, WRITETHROUGH %h then %h", first_before,
+                         second_before, first_half, second_half, first_through, through_out[17:0]));
+
+        // A write and a read of row 2 at one edge: the read gets the old word, the
+        // next read the new one
+        setting_inputs();
+        setting_data = 36'h7_9ABC_CBA9;
+        setting_read = 1'b1;
+        setting_read_row = 10'd2;
+        setting_read_half = 1'b1;
+        setting_edge();
+        ok = before_write_out[35:18] === 18'h0_8765 && half_out[26:18] === 9'h165
+             && pair_out === 36'h6_5678_8765;
+        setting_inputs();
+        setting_write = 1'b0;
+        setting_edge();
+        ok = ok && before_write_out[35:18] === 18'h0_CBA9 && half_out[26:18] === 9'h1A9
+             && pair_out === 36'h7_9ABC_CBA9;
+        report("dp16kd_read_before_write_collision", ok,
+               $sformatf("18-bit %h, 9-bit %h, 36-bit %h after the write", before_write_out[35:18],
+                         half_out[26:18], pair_out));
+
+        // Byte enables in READBEFOREWRITE mode: port A shows the whole old row
+        setting_inputs();
+        setting_write = 1'b1;
+        setting_enables = 4'b0001;
+        setting_data = 36'h0_0000_0000;
+        setting_edge();
+        ok = before_write_out[17:0] === 18'h0_CBA9;
+        setting_inputs();
+        setting_write = 1'b0;
+        setting_enables = 4'b1111;
+        setting_edge();
+        ok = ok && before_write_out[35:18] === 18'h0_CA00 && pair_out === 36'h7_9ABC_CA00;
+        report("dp16kd_read_before_write_enables", ok,
+               $sformatf("row 2 %h, 36-bit %h after a write of byte 0", before_write_out[35:18], pair_out));
+
+        // RESETMODE ASYNC clears port B's output as RST rises, between edges, and
+        // holds it clear over an edge with CE high
+        setting_inputs();
+        setting_reset = 1'b1;
+        #1;
+        first_before = before_write_out[35:18];
+        ok = before_write_out[35:18] === 18'd0 && half_out[26:18] === 9'd0 && pair_out === 36'd0;
+        setting_edge();
+        second_before = before_write_out[35:18];
+        ok = ok && before_write_out[35:18] === 18'd0 && half_out[26:18] === 9'd0 && pair_out === 36'd0;
+        setting_inputs();
+        setting_reset = 1'b0;
+        setting_edge();
+        ok = ok && before_write_out[35:18] === 18'h0_CA00 && pair_out === 36'h7_9ABC_CA00;
+        report("dp16kd_async_reset", ok,
+               $sformatf("18-bit %h as RST rose, %h at the edge, %h after it fell", first_before,
+                         second_before, before_write_out[35:18]));
+
+        setting_done = 1'b1;
+    end
+
     // Verdict
     initial begin
-        wait (loop_done && direct_done && ram_done && mixed_done);
+        wait (loop_done && direct_done && ram_done && mixed_done && setting_done);
         if (failures == 0) begin
             $display("TEST prim PASS");
             $finish;
