@@ -228,12 +228,17 @@ pack: synth
 # cells and the project's models of the block RAM, I/O and clock cells. The
 # netlist is synthesized by scripts/synth.tcl with the testbench's PPS period and
 # training time, taken from tb/tb_top.sv, because at the card's one-second PPS
-# period the timebase would need over two seconds of simulated time to lock.
+# period the timebase would need over two seconds of simulated time to lock. Its
+# stages write only in folders of their own, so the target can run beside make
+# synth and make sim.
 # NETLIST_FAULT=lut or output plants a fault in a netlist of its own, on which
-# the run must fail. The netlist leaves the unused CE and M pins of many flops open,
+# the run must fail. Such runs share the synthesis stage, and a lock lets only one
+# of them run it. The netlist leaves the unused CE and M pins of many flops open,
 # so Verilator's missing-pin warning is turned off for this build. Its C++ is
-# compiled at -O1, because g++ takes about eight minutes a file at -O3 on the
-# netlist's evaluation code, and the test coroutine at -O0 as in make sim.
+# compiled at -O1 instead of the default -Os of make sim, because g++ took 215 s
+# at -Os against 35 s at -O1 for one 1 MB file of the netlist's evaluation code,
+# and there are about 60 such files. Files over 2 MB are compiled at -O0 as in
+# make sim.
 
 NETLIST := $(BUILD)/netlist
 NETLIST_FAULT ?=
@@ -247,7 +252,7 @@ NETLIST_CELLS := $(YOSYS_CELLS)/common_sim.vh $(YOSYS_CELLS)/ccu2c_sim.vh $(YOSY
 netlist-smoke: | $(BUILD)
 	$(call need,$(RTL_LIST) $(TB_LIST) $(NETLIST_CELLS) $(YOSYS_CELLS)/cells_ff.vh $(YOSYS_CELLS)/cells_io.vh)
 	@test "$(words $(NETLIST_PARAMETERS))" = 4 || { echo "$@: PPS_PERIOD_TS and TRAINING_CYCLES not found in tb/tb_top.sv"; exit 1; }
-	$(STAGE) run --name netlist-synth --stamp $(NETLIST)/synth.stamp --in-list $(RTL_LIST) --in scripts/synth.tcl \
+	flock $(NETLIST).lock $(STAGE) run --name netlist-synth --stamp $(NETLIST)/synth.stamp --in-list $(RTL_LIST) --in scripts/synth.tcl \
 	    --in sim/ecp5/DP16KD.sv --tool yosys --out $(NETLIST)/$(TOP).json -- \
 	    "mkdir -p $(NETLIST) && TOP=$(TOP) OUT=$(NETLIST) FILE_LIST=$(RTL_LIST) SLANG_OPTIONS='$(NETLIST_PARAMETERS)' \
 	         yosys -q -l $(NETLIST)/yosys.log -c scripts/synth.tcl \
