@@ -708,8 +708,10 @@ Netlist smoke test
 ``make netlist-smoke`` runs the test smoke on the synthesized netlist of the whole
 card, in the same harness and against the same reference model as on the RTL. It
 passes only on the test's own PASS line and a zero exit, as every top-level test
-does. It is part of ``make release`` and not of ``make test``, because it takes far
-more than five minutes on top of synthesis (see Run time below).
+does. It is one of the parts of ``make release`` and not of ``make test``, because
+it takes over half an hour (see Run time below). Its stages write only in
+build/netlist and its fault folders, so it runs beside the release's other parts,
+which share build/synth and build/sim.
 
 The netlist
 ~~~~~~~~~~~
@@ -718,18 +720,21 @@ The card's own netlist has the one-second PPS period, and its timebase would nee
 over two seconds of simulated time to lock. The stage netlist-synth therefore runs
 scripts/synth.tcl again, unchanged, with the testbench's two top-level parameters
 (PPS_PERIOD_TS 15,360 and TRAINING_CYCLES 1,500, read from tb/tb_top.sv) given
-to read_slang. Only the logic sized by those two numbers changes:
+to read_slang. Only the logic sized by those two numbers differs from the card's
+netlist. The smoke netlist of the run below holds:
 
-================  ==================  ==================
-Cell              Card (make synth)   Netlist smoke
-================  ==================  ==================
-LUT4              40,729              40,746
-CCU2C             6,033               6,008
-TRELLIS_DPR16X4   2,399               2,399
-TRELLIS_FF        36,989              36,926
-DP16KD            149                 149
-I/O and clock     as listed below     the same
-================  ==================  ==================
+================  ==========  ==================  ==========
+Cell              Count       Cell                Count
+================  ==========  ==================  ==========
+LUT4              40,943      ODDRX1F             48
+TRELLIS_FF        36,976      DELAYG              40
+CCU2C             6,008       IDDRX1F             40
+TRELLIS_DPR16X4   2,399       ODDRX2F             10
+DP16KD            149         DELAYF, IDDRX2F     9 each
+$_TBUF_           2           EHXPLLL, CLKDIVF,   2 each
+                              ECLKSYNCB
+ECLKBRIDGECS      1
+================  ==========  ==================  ==========
 
 scripts/write_netlist.tcl reads the JSON netlist, renames its top to
 fh_top_netlist and writes it with ``write_verilog -noattr``. Synthesis, writing,
@@ -762,18 +767,69 @@ cells_sim.v itself, whose DP16KD would clash with ours. Verilator ignores the
 specify blocks of the yosys models, so the netlist runs with zero cell delay, like
 the RTL.
 
-sim/ecp5/DP16KD.sv covers what yosys places: no output register, widths of 1 to
-18 bits with byte enables at 18, the 36-bit pseudo dual-port mode (written on port
-A, read on port B, used by 11 of the 149 blocks), the NORMAL, WRITETHROUGH and
-READBEFOREWRITE write modes, synchronous and asynchronous output reset, chip
-select and INITVAL. Any other setting, and two different widths below nine bits,
-stop the simulation. The first netlist run stopped that way on the 36-bit blocks,
-which the model did not cover yet. A read on one port of a word that the other
-port writes at the same edge returns the old word. The dp16kd checks of the
-primitive testbench (tests/prim) cover the INITVAL layout, byte enables, write
-modes, the 36-bit mode, clock enable and reset, and were seen to fail on a model
-whose WRITETHROUGH port returned the old word and on one with the INITVAL rows 18
-bits apart instead of 20.
+sim/ecp5/DP16KD.sv is the one block RAM model of the project. The RTL runs use it
+for the FIFOs, which instantiate DP16KD themselves, and the netlist run for every
+block, including those that yosys infers. The 149 blocks of the smoke netlist come
+in six settings:
+
+==========================================  ======  ======  ===============  ==========  ======
+Memories                                    Blocks  Widths  Write mode       REGMODE     Reset
+==========================================  ======  ======  ===============  ==========  ======
+queue buffers and links, parser timing      114     18      READBEFOREWRITE  NOREG       ASYNC
+table (inferred)
+parser class table, statistics counters     8       9       READBEFOREWRITE  NOREG       ASYNC
+(inferred)
+rollover shadow memory (inferred)           1       36      NORMAL           NOREG       ASYNC
+receive FIFOs                               16      18      NORMAL           B only      SYNC
+transmit FIFOs                              8       36      NORMAL           OUTREG      SYNC
+ingress FIFO                                2       36      NORMAL           NOREG       SYNC
+==========================================  ======  ======  ===============  ==========  ======
+
+In every block port A writes and port B reads (WEB is tied low), the chip selects
+are tied low and INITVAL is zero. The inferred blocks tie RST low, so their ASYNC
+reset mode never acts in the card. Beyond these settings the model also
+covers INITVAL contents, widths of 1, 2 and 4 bits, an 18-bit port beside a 9-bit
+one, WRITETHROUGH and chip select codes, which yosys can place as the design
+changes. It stops the simulation with a message on anything else: an inverted
+clock (CLKAMUX or CLKBMUX), a 36-bit port beside a narrower one, two different
+widths when one is below nine bits, REGMODE_A unequal to REGMODE_B at 36 bits,
+INIT_DATA other than STATIC, and a write on port B at 36 bits. A read on one port
+of a word that the other port writes at the same edge returns the old word. The
+model uses no localparam, because synthesis reads it for the ports and parameters
+of DP16KD and would pass a localparam on to every FIFO's cell.
+
+The primitive testbench (tests/prim, run by make prim-verilator and make
+prim-icarus) holds 18 dp16kd checks in three groups. The FIFO group covers both
+FIFO layouts with and without the output register, byte enables, chip selects,
+CE, OCE and RST. The second group covers INITVAL, an 18-bit port beside a 9-bit
+one, WRITETHROUGH on port B, 4-bit words and a 36-bit write colliding with a read.
+The third uses the netlist's own settings: READBEFOREWRITE at 18 and 9 bits, a
+write and a read of one row at one edge, byte enables, RST clearing port B between
+edges in ASYNC mode, and WRITETHROUGH on port A. Each group was seen to fail, in
+both simulators, on a broken copy of the model:
+
+========================================  =================================================
+Broken model                              dp16kd checks that failed
+========================================  =================================================
+output register bypassed                  noreg_latency, outreg_latency, chip_select,
+                                          clock_enable, output_enable, reset
+36-bit byte lanes 2 and 3 swapped         36_bit_collision, noreg_latency, outreg_latency,
+                                          byte_enable, chip_select, clock_enable,
+                                          output_enable, reset, read_before_write_collision,
+                                          read_before_write_enables, async_reset
+INITVAL rows 18 bits apart instead of 20  initval, write_blocked, reset_write
+WRITETHROUGH on port B returns the old    write_through
+word
+WRITETHROUGH on port A returns the old    read_before_write
+word
+READBEFOREWRITE returns the new word      read_before_write, read_before_write_enables,
+                                          narrow
+ASYNC reset taken only at a clock edge    async_reset
+========================================  =================================================
+
+These copies were made by hand and are not part of CI. Before the third group was
+written, a model whose WRITETHROUGH port A returned the old word passed every
+check.
 
 Hierarchy the netlist has lost
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -812,36 +868,59 @@ reset values, as on the device, while the RTL's hold zero until their reset
 reaches them, so the outputs during power-on reset are not compared.
 
 So the netlist run makes these checks of the RTL smoke run on the netlist itself:
-every frame's bytes, order, TX_ER, window, start time and latency against the
-model (the PHY models capture the netlist's TXD), every counter that the model
-predicts (read over the netlist's SPI), and the training blocks on its uplink. It
-does not check the admission decisions, grants, late drops, boundaries and PPS
-pulses of the netlist directly. The model checks them on the copy's traces, and
-the netlist is held to them through its pins, which must match the copy's at
-every change. A difference inside the netlist that never reaches a pin during the
-test is not seen, as in any simulation.
+every frame's bytes, order, TX_ER, window and start time against the model (the
+PHY models capture the netlist's TXD), every counter that the model predicts (read
+over the netlist's SPI), and the training blocks on its uplink. It does not check
+the admission decisions, grants, late drops, boundaries and PPS pulses of the
+netlist directly. The model checks them on the copy's traces, and the netlist is
+held to them through its pins, which must match the copy's at every change.
+
+Smoke is a short test, and the netlist run is only as wide as smoke:
+
+* Ten 64-byte frames go to one flow of port 0. Ports 1 to 7 send nothing, so
+  their transmit paths are seen idle only.
+* No frame arrives on the receive pins, so the 16 blocks of the receive FIFOs
+  and the uplink merge carry no data (the uplink model reports 0 frames
+  received), and the uplink shows training blocks only.
+* Smoke measures no latency (0 latencies in the model's summary).
+* A difference inside the netlist that never reaches a pin during the test is
+  not seen, as in any simulation.
 
 Planted netlist faults
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make netlist-smoke NETLIST_FAULT=lut`` inverts the truth table of the first LUT,
-by name, that feeds the line byte register of port 0's transmit MAC, and
-``NETLIST_FAULT=output`` ties rgmii_txd[0] low. Each builds in a folder of its own
-(build/netlist-fault-lut and so on) and must make the run fail.
+by name, that drives the D input of a flop of the line byte register of port 0's
+transmit MAC, and ``NETLIST_FAULT=output`` ties rgmii_txd[0] low and leaves its
+ODDRX1F driving an unused net. Each writes and builds its netlist in a folder of
+its own (build/netlist-fault-lut and so on), shares the synthesis of the plain
+run, and must make the run fail. In the run below the LUT was
+g_port[0].u_tx.u_mac.word_last_LUT4_B_Z_LUT4_D, whose INIT 16'b1111111110101000
+became 16'b0000000001010111. The three runs were made on one commit.
 
 =====================  ==========================================================
-Netlist                Result of make netlist-smoke
+Netlist                Verdict of make netlist-smoke
 =====================  ==========================================================
-as synthesized         PASS. The model checked 10 frames, 10 grants, 10
-                       decisions, 61 boundaries and 31 counters with no error,
-                       and every output pin change matched the RTL copy.
-NETLIST_FAULT=lut      not yet seen to fail: the netlist is written (INIT
-                       16'b1111111110101000 of the LUT becomes
-                       16'b0000000001010111) and built, and its run has not
-                       finished
-NETLIST_FAULT=output   written and checked in the netlist text (rgmii_txd[0]
-                       tied to 1'h0), not built or run
+as synthesized         ``TEST smoke PASS``. The model checked 10 frames, 10
+                       grants, 10 decisions, 61 boundaries and 31 counters with
+                       no error, and every output pin change matched the RTL
+                       copy.
+NETLIST_FAULT=lut      ``FAIL netlist: output pins differ from the RTL's 397864
+                       times, first at 47944001 ps: rgmii_txd[3] netlist 1 RTL
+                       0``. TXD[3] of port 0 is high from the release of its
+                       tx_clk reset on, and the model also reports every frame
+                       wrong (10 errors, the first ``port 0 frame differs: 71
+                       bytes, model 64``).
+NETLIST_FAULT=output   ``FAIL netlist: output pins differ from the RTL's 2119
+                       times, first at 606412001 ps: rgmii_txd[0] netlist 0 RTL
+                       1``. The first difference is in the preamble of the first
+                       frame, and the model reports every frame wrong (10
+                       errors, the first ``port 0 frame differs: byte 2 is 4e,
+                       model 5e``).
 =====================  ==========================================================
+
+A pin difference leads the verdict, ahead of the model's errors and of a
+time-out, because it names the fault's effect where the model only sees frames.
 
 Run time
 ~~~~~~~~
@@ -849,21 +928,29 @@ Run time
 Icarus Verilog 13 was tried first on a bench that held the netlist alone with
 free-running input clocks. Its elaboration of the netlist had not finished after
 35 minutes and was stopped, so the run uses Verilator. The Verilator build holds
-the netlist and the RTL copy, and its C++ is compiled at -O1, because at -O3 g++
-took about eight minutes for each of the hundred or so 1 MB files of netlist
-evaluation code on the loaded machine.
+the netlist and the RTL copy (256 C++ files, 230 MB). Its C++ is compiled at -O1,
+where make sim keeps Verilator's default of -Os, because g++ took 215 s at -Os and
+35 s at -O1 for one 1 MB file of the netlist's evaluation code, and the build has
+about 60 files of that size. Files over 2 MB are compiled at -O0, as in make sim.
 
-==========================================  =====================================
-Step                                        Time on the shared machine (load 30)
-==========================================  =====================================
-netlist-synth (scripts/synth.tcl)           about 11 minutes, as make synth
-netlist-write                               10 s
-netlist-build, Verilator                    about 8 minutes
-netlist-build, g++ at -O1                   about 14 minutes with 8 jobs
-netlist-run                                 589 s for 1.04 ms of simulated time
-==========================================  =====================================
+The plain run was made with ``make netlist-smoke SIM_BUILD_JOBS=4`` in one
+invocation from an empty build folder, on the shared machine at a load of 34 to 37
+on 15 cores (a release run was going on beside it). The two fault runs followed
+with the synthesis stage up to date:
 
-Together this is far above the five minutes that make test could take on top of
+==========================================  ==========  ==========  ==========
+Stage                                       Plain       lut         output
+==========================================  ==========  ==========  ==========
+netlist-synth (scripts/synth.tcl)           509 s       shared      shared
+netlist-write                               9 s         11 s        7 s
+netlist-build, Verilator                    465 s       443 s       440 s
+netlist-build, g++ at -O1, 4 jobs           484 s       431 s       366 s
+netlist-run                                 492 s       474 s       383 s
+Whole target                                1,960 s     1,362 s     1,199 s
+==========================================  ==========  ==========  ==========
+
+The plain run simulated 1.04 ms on one thread, about 2.1 us a second. Together this is
+over half an hour, far above the five minutes that make test could take on top of
 synthesis, so the run stays in make release.
 
 Planted faults
