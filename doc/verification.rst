@@ -907,10 +907,10 @@ as synthesized         ``TEST smoke PASS``. The model checked 10 frames, 10
                        copy.
 NETLIST_FAULT=lut      ``FAIL netlist: output pins differ from the RTL's 397864
                        times, first at 47944001 ps: rgmii_txd[3] netlist 1 RTL
-                       0``. TXD[3] of port 0 is high from the release of its
-                       tx_clk reset on, and the model also reports every frame
-                       wrong (10 errors, the first ``port 0 frame differs: 71
-                       bytes, model 64``).
+                       0``. TXD[3] of port 0 differs from the copy's in every
+                       tx_clk cycle from 47.9 us on, before any frame, and the
+                       model also reports every frame wrong (10 errors, the
+                       first ``port 0 frame differs: 71 bytes, model 64``).
 NETLIST_FAULT=output   ``FAIL netlist: output pins differ from the RTL's 2119
                        times, first at 606412001 ps: rgmii_txd[0] netlist 0 RTL
                        1``. The first difference is in the preamble of the first
@@ -935,8 +935,8 @@ about 60 files of that size. Files over 2 MB are compiled at -O0, as in make sim
 
 The plain run was made with ``make netlist-smoke SIM_BUILD_JOBS=4`` in one
 invocation from an empty build folder, on the shared machine at a load of 34 to 37
-on 15 cores (a release run was going on beside it). The two fault runs followed
-with the synthesis stage up to date:
+on 15 cores. The two fault runs started once its synthesis was done, found that
+stage up to date and ran beside it:
 
 ==========================================  ==========  ==========  ==========
 Stage                                       Plain       lut         output
@@ -949,9 +949,9 @@ netlist-run                                 492 s       474 s       383 s
 Whole target                                1,960 s     1,362 s     1,199 s
 ==========================================  ==========  ==========  ==========
 
-The plain run simulated 1.04 ms on one thread, about 2.1 us a second. Together this is
-over half an hour, far above the five minutes that make test could take on top of
-synthesis, so the run stays in make release.
+The plain run simulated 1.04 ms on one thread, about 2.1 us a second. Together
+this is over half an hour, far above the five minutes that make test could take on
+top of synthesis, so the run stays in make release.
 
 Planted faults
 --------------
