@@ -702,6 +702,257 @@ Not covered
 * The primitive models start their outputs and internal state at zero, as the
   device's global set/reset does, so an unknown value cannot start inside one.
 
+Netlist smoke test
+------------------
+
+``make netlist-smoke`` runs the test smoke on the synthesized netlist of the whole
+card, in the same harness and against the same reference model as on the RTL. It
+passes only on the test's own PASS line and a zero exit, as every top-level test
+does. It is one of the parts of ``make release`` and not of ``make test``, because
+it takes over half an hour (see Run time below). Its stages write only in
+build/netlist and its fault folders, so it runs beside the release's other parts,
+which share build/synth and build/sim.
+
+The netlist
+~~~~~~~~~~~
+
+The card's own netlist has the one-second PPS period, and its timebase would need
+over two seconds of simulated time to lock. The stage netlist-synth therefore runs
+scripts/synth.tcl again, unchanged, with the testbench's two top-level parameters
+(PPS_PERIOD_TS 15,360 and TRAINING_CYCLES 1,500, read from tb/tb_top.sv) given
+to read_slang. Only the logic sized by those two numbers differs from the card's
+netlist. The smoke netlist of the run below holds:
+
+================  ==========  ==================  ==========
+Cell              Count       Cell                Count
+================  ==========  ==================  ==========
+LUT4              40,943      ODDRX1F             48
+TRELLIS_FF        36,976      DELAYG              40
+CCU2C             6,008       IDDRX1F             40
+TRELLIS_DPR16X4   2,399       ODDRX2F             10
+DP16KD            149         DELAYF, IDDRX2F     9 each
+$_TBUF_           2           EHXPLLL, CLKDIVF,   2 each
+                              ECLKSYNCB
+ECLKBRIDGECS      1
+================  ==========  ==================  ==========
+
+scripts/write_netlist.tcl reads the JSON netlist, renames its top to
+fh_top_netlist and writes it with ``write_verilog -noattr``. Synthesis, writing,
+the Verilator build and the run are stages of their own, each redone only when
+its inputs change.
+
+Cell models
+~~~~~~~~~~~
+
+The logic cells are simulated with the models of the installed yosys, read from
+``yosys-config --datdir`` where they lie. Where yosys has no model that can be
+simulated, the project's own model in sim/ecp5 is used:
+
+===========================================  ===============================================
+Cells                                        Model
+===========================================  ===============================================
+LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4     yosys, ecp5/common_sim.vh and ecp5/ccu2c_sim.vh
+$_TBUF_ (drivers of mdio and spi_miso)       yosys, simcells.v
+DP16KD (149)                                 sim/ecp5/DP16KD.sv
+EHXPLLL, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF,   sim/ecp5, the models of the RTL run
+DELAYF, DELAYG, IDDRX1F, IDDRX2F, ODDRX1F,
+ODDRX2F
+===========================================  ===============================================
+
+The yosys cell library declares DP16KD in ecp5/cells_sim.v as a black box with
+parameters and no behaviour, so its outputs would never be driven, and the I/O and
+clock cells exist only as black boxes in ecp5/cells_bb.v. The harness therefore
+reads common_sim.vh and ccu2c_sim.vh, which cells_sim.v includes, rather than
+cells_sim.v itself, whose DP16KD would clash with ours. Verilator ignores the
+specify blocks of the yosys models, so the netlist runs with zero cell delay, like
+the RTL.
+
+sim/ecp5/DP16KD.sv is the one block RAM model of the project. The RTL runs use it
+for the FIFOs, which instantiate DP16KD themselves, and the netlist run for every
+block, including those that yosys infers. The 149 blocks of the smoke netlist come
+in six settings:
+
+==========================================  ======  ======  ===============  ==========  ======
+Memories                                    Blocks  Widths  Write mode       REGMODE     Reset
+==========================================  ======  ======  ===============  ==========  ======
+queue buffers and links, parser timing      114     18      READBEFOREWRITE  NOREG       ASYNC
+table (inferred)
+parser class table, statistics counters     8       9       READBEFOREWRITE  NOREG       ASYNC
+(inferred)
+rollover shadow memory (inferred)           1       36      NORMAL           NOREG       ASYNC
+receive FIFOs                               16      18      NORMAL           B only      SYNC
+transmit FIFOs                              8       36      NORMAL           OUTREG      SYNC
+ingress FIFO                                2       36      NORMAL           NOREG       SYNC
+==========================================  ======  ======  ===============  ==========  ======
+
+In every block port A writes and port B reads (WEB is tied low), the chip selects
+are tied low and INITVAL is zero. The inferred blocks tie RST low, so their ASYNC
+reset mode never acts in the card. Beyond these settings the model also
+covers INITVAL contents, widths of 1, 2 and 4 bits, an 18-bit port beside a 9-bit
+one, WRITETHROUGH and chip select codes, which yosys can place as the design
+changes. It stops the simulation with a message on anything else: an inverted
+clock (CLKAMUX or CLKBMUX), a 36-bit port beside a narrower one, two different
+widths when one is below nine bits, REGMODE_A unequal to REGMODE_B at 36 bits,
+INIT_DATA other than STATIC, and a write on port B at 36 bits. A read on one port
+of a word that the other port writes at the same edge returns the old word. The
+model uses no localparam, because synthesis reads it for the ports and parameters
+of DP16KD and would pass a localparam on to every FIFO's cell.
+
+The primitive testbench (tests/prim, run by make prim-verilator and make
+prim-icarus) holds 18 dp16kd checks in three groups. The FIFO group covers both
+FIFO layouts with and without the output register, byte enables, chip selects,
+CE, OCE and RST. The second group covers INITVAL, an 18-bit port beside a 9-bit
+one, WRITETHROUGH on port B, 4-bit words and a 36-bit write colliding with a read.
+The third uses the netlist's own settings: READBEFOREWRITE at 18 and 9 bits, a
+write and a read of one row at one edge, byte enables, RST clearing port B between
+edges in ASYNC mode, and WRITETHROUGH on port A. Each group was seen to fail, in
+both simulators, on a broken copy of the model:
+
+========================================  =================================================
+Broken model                              dp16kd checks that failed
+========================================  =================================================
+output register bypassed                  noreg_latency, outreg_latency, chip_select,
+                                          clock_enable, output_enable, reset
+36-bit byte lanes 2 and 3 swapped         36_bit_collision, noreg_latency, outreg_latency,
+                                          byte_enable, chip_select, clock_enable,
+                                          output_enable, reset, read_before_write_collision,
+                                          read_before_write_enables, async_reset
+INITVAL rows 18 bits apart instead of 20  initval, write_blocked, reset_write
+WRITETHROUGH on port B returns the old    write_through
+word
+WRITETHROUGH on port A returns the old    read_before_write
+word
+READBEFOREWRITE returns the new word      read_before_write, read_before_write_enables,
+                                          narrow
+ASYNC reset taken only at a clock edge    async_reset
+========================================  =================================================
+
+These copies were made by hand and are not part of CI. Before the third group was
+written, a model whose WRITETHROUGH port A returned the old word passed every
+check.
+
+Hierarchy the netlist has lost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The harness reads these signals inside the design. The netlist keeps none of them
+under that name, and synthesis removes the trace outputs, since nothing on the
+card reads them:
+
+=============================================  ================================================
+Signal                                         Used for
+=============================================  ================================================
+u_clock_reset.core_clk                         the clock of every trace
+u_timebase.cycle_count                         cycle zero of every check
+u_timebase.trace_pps, boundary, symbol         model.pps_seen and model.boundary_seen, and the
+                                               target symbol of each smoke frame
+u_parser.trace_decision and its fields         model.decision_seen
+u_ingress.link_up, trace_lane_tap              model.link_seen, and the log
+g_port[p].u_shaper.trace_grant, trace_late     model.grant_seen and model.late_seen
+and their fields
+u_clock_reset.up_rst                           the uplink monitor's training window after an
+                                               up_clk reset, and the receive model
+=============================================  ================================================
+
+The watchers that other tests add to the harness (t1_late_heads, t3_credit_write,
+t4_reset_grant, reset_core) read more of the design, but take no part in smoke.
+
+Built with the define NETLIST (Verilator's ``-DNETLIST``), tb_top puts the netlist
+on the pins and a copy of the RTL, fed from the same input pins, in place of dut.
+The signals above come from the copy. Every pin model, the LVDS source and sink,
+the PHYs, the SPI host and the PPS source, works on the netlist's pins. From core
+cycle zero on, each of the netlist's 62 output bits (spi_miso only while spi_cs_n
+is low) is compared with the copy's 1 ps after every change of either side, and
+one difference fails the test. The 1 ps lets the two sides settle in different
+delta cycles of one time step. Before cycle zero the netlist's flops hold their
+reset values, as on the device, while the RTL's hold zero until their reset
+reaches them, so the outputs during power-on reset are not compared.
+
+So the netlist run makes these checks of the RTL smoke run on the netlist itself:
+every frame's bytes, order, TX_ER, window and start time against the model (the
+PHY models capture the netlist's TXD), every counter that the model predicts (read
+over the netlist's SPI), and the training blocks on its uplink. It does not check
+the admission decisions, grants, late drops, boundaries and PPS pulses of the
+netlist directly. The model checks them on the copy's traces, and the netlist is
+held to them through its pins, which must match the copy's at every change.
+
+Smoke is a short test, and the netlist run is only as wide as smoke:
+
+* Ten 64-byte frames go to one flow of port 0. Ports 1 to 7 send nothing, so
+  their transmit paths are seen idle only.
+* No frame arrives on the receive pins, so the 16 blocks of the receive FIFOs
+  and the uplink merge carry no data (the uplink model reports 0 frames
+  received), and the uplink shows training blocks only.
+* Smoke measures no latency (0 latencies in the model's summary).
+* A difference inside the netlist that never reaches a pin during the test is
+  not seen, as in any simulation.
+
+Planted netlist faults
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make netlist-smoke NETLIST_FAULT=lut`` inverts the truth table of the first LUT,
+by name, that drives the D input of a flop of the line byte register of port 0's
+transmit MAC, and ``NETLIST_FAULT=output`` ties rgmii_txd[0] low and leaves its
+ODDRX1F driving an unused net. Each writes and builds its netlist in a folder of
+its own (build/netlist-fault-lut and so on), shares the synthesis of the plain
+run, and must make the run fail. In the run below the LUT was
+g_port[0].u_tx.u_mac.word_last_LUT4_B_Z_LUT4_D, whose INIT 16'b1111111110101000
+became 16'b0000000001010111. The three runs were made on one commit.
+
+=====================  ==========================================================
+Netlist                Verdict of make netlist-smoke
+=====================  ==========================================================
+as synthesized         ``TEST smoke PASS``. The model checked 10 frames, 10
+                       grants, 10 decisions, 61 boundaries and 31 counters with
+                       no error, and every output pin change matched the RTL
+                       copy.
+NETLIST_FAULT=lut      ``FAIL netlist: output pins differ from the RTL's 397864
+                       times, first at 47944001 ps: rgmii_txd[3] netlist 1 RTL
+                       0``. TXD[3] of port 0 differs from the copy's in every
+                       tx_clk cycle from 47.9 us on, before any frame, and the
+                       model also reports every frame wrong (10 errors, the
+                       first ``port 0 frame differs: 71 bytes, model 64``).
+NETLIST_FAULT=output   ``FAIL netlist: output pins differ from the RTL's 2119
+                       times, first at 606412001 ps: rgmii_txd[0] netlist 0 RTL
+                       1``. The first difference is in the preamble of the first
+                       frame, and the model reports every frame wrong (10
+                       errors, the first ``port 0 frame differs: byte 2 is 4e,
+                       model 5e``).
+=====================  ==========================================================
+
+A pin difference leads the verdict, ahead of the model's errors and of a
+time-out, because it names the fault's effect where the model only sees frames.
+
+Run time
+~~~~~~~~
+
+Icarus Verilog 13 was tried first on a bench that held the netlist alone with
+free-running input clocks. Its elaboration of the netlist had not finished after
+35 minutes and was stopped, so the run uses Verilator. The Verilator build holds
+the netlist and the RTL copy (256 C++ files, 230 MB). Its C++ is compiled at -O1,
+where make sim keeps Verilator's default of -Os, because g++ took 215 s at -Os and
+35 s at -O1 for one 1 MB file of the netlist's evaluation code, and the build has
+about 60 files of that size. Files over 2 MB are compiled at -O0, as in make sim.
+
+The plain run was made with ``make netlist-smoke SIM_BUILD_JOBS=4`` in one
+invocation from an empty build folder, on the shared machine at a load of 34 to 37
+on 15 cores. The two fault runs started once its synthesis was done, found that
+stage up to date and ran beside it:
+
+==========================================  ==========  ==========  ==========
+Stage                                       Plain       lut         output
+==========================================  ==========  ==========  ==========
+netlist-synth (scripts/synth.tcl)           509 s       shared      shared
+netlist-write                               9 s         11 s        7 s
+netlist-build, Verilator                    465 s       443 s       440 s
+netlist-build, g++ at -O1, 4 jobs           484 s       431 s       366 s
+netlist-run                                 492 s       474 s       383 s
+Whole target                                1,960 s     1,362 s     1,199 s
+==========================================  ==========  ==========  ==========
+
+The plain run simulated 1.04 ms on one thread, about 2.1 us a second. Together
+this is over half an hour, far above the five minutes that make test could take on
+top of synthesis, so the run stays in make release.
+
 Planted faults
 --------------
 
