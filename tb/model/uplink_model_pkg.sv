@@ -17,6 +17,7 @@ package uplink_model_pkg;
   localparam int RX_GOOD      = 8;   // passed the MAC checks, FIFO not yet decided
   localparam int RX_UNSEEN    = 9;   // sent while the port's rx_clk domain was held in reset
   localparam int RX_UNDECIDED = 10;  // too close to a reset or a full FIFO to predict
+  localparam int RX_EITHER    = 11;  // forwarded or a reset drop, as the uplink shows
 
   localparam int ADDR_RX_COUNT = 'h40;
 
@@ -41,6 +42,13 @@ package uplink_model_pkg;
     real          margin_words;
     uplink_item   sent;
     bit           cut_seen;
+
+    // set by an up_clk reset: the frame was being received when it began, or
+    // its timing fell within the reset's uncertainty
+    realtime      refused_at = -1.0;
+    bit           either;
+    // earliest word that surely found the FIFO full, -1 when none did
+    realtime      first_full = -1.0;
   endclass
 
   // one training block or frame as the sink decoded it from the uplink pins
@@ -96,6 +104,9 @@ package uplink_model_pkg;
     localparam realtime RESET_LATE      = 150.0e3;
     localparam realtime FRAME_SETTLE    = 200.0e3;
     localparam realtime EDGE_TOLERANCE  = 1.0e3;
+    // RX_DV reaches the MAC four rx_clk edges after the pins
+    localparam int      MAC_DEPTH       = 4;
+    localparam realtime RX_PERIOD       = 8.0e3;
     // receive clock watchdog, 64 core cycles without a toggle of rx_clk / 8
     localparam realtime LOSS_SURE       = 1.0e6;
     localparam realtime LOSS_NEVER      = 500.0e3;
@@ -128,6 +139,7 @@ package uplink_model_pkg;
     real   smallest_margin = 1.0e9;
     bit    corrupt_byte;
     bit    corrupt_count;
+    bit    corrupt_either;
     bit    verbose;
 
     function new(int training = 30000);
@@ -137,6 +149,7 @@ package uplink_model_pkg;
       if ($value$plusargs("UPLINK_BAD_INPUT=%s", bad)) begin
         if (bad == "byte") corrupt_byte = 1;
         else if (bad == "count") corrupt_count = 1;
+        else if (bad == "either") corrupt_either = 1;
         else report_error(0, {"unknown UPLINK_BAD_INPUT ", bad});
       end
     endfunction
@@ -287,6 +300,9 @@ package uplink_model_pkg;
 
     // What a reset window does to a frame: nothing, a reset drop, unseen or
     // undecided. An rx_clk window hides the frames that fall inside it from the MAC.
+    // Once the harness has given the first cycle after an rx_clk reset, a frame
+    // whose first RX_DV is sampled at one of the last four edges of the reset or
+    // later is received, and one sampled earlier in the reset is ignored whole.
     function int reset_effect(rx_line line, reset_window window, output string why);
       realtime start_time = line.byte_time[0];
       realtime end_time = line.end_time;
@@ -294,8 +310,15 @@ package uplink_model_pkg;
       if (window.port >= 0 && window.port != line.port) return RX_GOOD;
       if (end_time + FRAME_SETTLE < window.assert_early) return RX_GOOD;
       if (start_time > window.release_late + FRAME_SETTLE) return RX_GOOD;
-      // RX_DV first sampled in or after the first cycle, which the harness gave
-      if (window.first_cycle >= 0.0 && start_time > window.first_cycle - EDGE_TOLERANCE) return RX_GOOD;
+      if (window.first_cycle >= 0.0) begin
+        realtime received_from = window.first_cycle - real'(MAC_DEPTH) * RX_PERIOD - EDGE_TOLERANCE;
+        if (start_time > received_from) return RX_GOOD;
+        if (start_time > window.assert_late) begin
+          why = $sformatf("RX_DV first sampled at %0.3f us, more than %0d edges before the first cycle after the %s",
+                          start_time / 1.0e6, MAC_DEPTH, window.what);
+          return RX_UNSEEN;
+        end
+      end
       if (start_time < window.assert_early && end_time > window.assert_late) begin
         why = $sformatf("being received when the %s began", window.what);
         return RX_RESET;
@@ -315,6 +338,12 @@ package uplink_model_pkg;
       return RX_UNDECIDED;
     endfunction
 
+    // The rx_clk domain resets come first, because the MAC stops and never judges
+    // a frame that they cut. An up_clk reset only makes the write side refuse the
+    // frame, which the MAC still judges at its end: a kind 1 to 4 counts as
+    // itself, and a good frame is a reset drop. A good frame within the
+    // uncertainty of an up_clk reset edge may go either way, and the uplink
+    // decides which (see resolve_either).
     function void classify(rx_line line);
       mac_rules(line);
       line.kind = line.mac_kind;
@@ -332,18 +361,52 @@ package uplink_model_pkg;
       end
       foreach (resets[i]) begin
         string why;
-        int effect = reset_effect(line, resets[i], why);
+        int effect;
+        if (resets[i].port < 0) continue;
+        effect = reset_effect(line, resets[i], why);
         if (effect == RX_GOOD) continue;
-        // only good frames are sent around an up_clk reset, whose refusal the MAC
-        // rules do not order
-        if (effect == RX_RESET && resets[i].port < 0 && line.mac_kind != RX_GOOD &&
-            line.byte_time[0] > resets[i].assert_late)
-          effect = RX_UNDECIDED;
         line.kind = effect;
         line.why = why;
         if (effect == RX_UNDECIDED)
           report_error(line.byte_time[0], {line_name(line), " ", why, ", so the stimulus needs more margin"});
         return;
+      end
+      foreach (resets[i]) begin
+        string why;
+        int effect;
+        if (resets[i].port >= 0) continue;
+        effect = reset_effect(line, resets[i], why);
+        if (effect == RX_GOOD) continue;
+        if (line.byte_time[0] < resets[i].assert_early) line.refused_at = resets[i].assert_early;
+        if (effect == RX_UNDECIDED) line.either = 1;
+        if (line.mac_kind != RX_GOOD) begin
+          line.why = {why, ", and the MAC's own kind comes first"};
+        end else if (effect == RX_UNDECIDED) begin
+          line.kind = RX_EITHER;
+          line.why = why;
+        end else begin
+          line.kind = RX_RESET;
+          line.why = why;
+        end
+        return;
+      end
+    endfunction
+
+    // A good frame within the uncertainty of an up_clk reset edge is forwarded
+    // when the uplink carried it and a reset drop otherwise. The counters must
+    // then agree with that exactly, so the frame moved exactly one of the two.
+    function void resolve_either();
+      foreach (lines[i]) begin
+        rx_line line = lines[i];
+        if (line.kind != RX_EITHER) continue;
+        if ((line.sent != null) != corrupt_either) begin
+          line.kind = RX_GOOD;
+          line.why = {line.why, ", and the uplink carried it"};
+        end else begin
+          line.kind = RX_RESET;
+          line.why = {line.why, ", and the uplink did not carry it"};
+        end
+        if (verbose) note(line.byte_time[0], {line_name(line), " ", line.why});
       end
     endfunction
 
@@ -451,12 +514,28 @@ package uplink_model_pkg;
         bit full_maybe = 0;
         int deepest = -100000;
         real slack = 1.0e9;
-        if (line.port != port || line.kind != RX_GOOD) continue;
+        if (line.port != port) continue;
 
         // frames read out completely before this one starts no longer matter
         while (kept.size() > 0 && kept[0].sent != null && !kept[0].cut_seen &&
                kept[0].sent.word_time[kept[0].sent.word_time.size() - 1] + READ_SEEN_LATE < line.byte_time[0])
           void'(kept.pop_front());
+
+        // A frame that an up_clk reset refused while it was being received is a
+        // reset drop or its MAC kind whatever the FIFO did. We only note when it
+        // found the FIFO full, so a test can show that it overflowed first.
+        if (line.kind != RX_GOOD) begin
+          if (line.refused_at >= 0.0 && line.first < line.bytes.size()) begin
+            words = (((line.length < MAX_FRAME) ? line.length : MAX_FRAME) + 3) / 4;
+            for (int w = 0; w < words && line.first_full < 0.0; w++) begin
+              int last_byte = line.first + 4 * w + 3;
+              if (last_byte >= line.bytes.size()) last_byte = line.bytes.size() - 1;
+              if (words_in_use(kept, w, line.byte_time[last_byte] + READ_SEEN_LATE) - READ_AHEAD_WORDS >= FIFO_WORDS_HIGH)
+                line.first_full = line.byte_time[last_byte];
+            end
+          end
+          continue;
+        end
 
         words = (line.length + 3) / 4;
         for (int w = 0; w < words; w++) begin
@@ -465,6 +544,7 @@ package uplink_model_pkg;
           int low = words_in_use(kept, w, t + READ_SEEN_LATE) - READ_AHEAD_WORDS;
           int high = words_in_use(kept, w, t + READ_SEEN_EARLY);
           if (low - FIFO_WORDS_HIGH > deepest) deepest = low - FIFO_WORDS_HIGH;
+          if (low >= FIFO_WORDS_HIGH && line.first_full < 0.0) line.first_full = t;
           if (high >= FIFO_WORDS_LOW) full_maybe = 1;
           if (real'(FIFO_WORDS_LOW - 1 - high) < slack) slack = real'(FIFO_WORDS_LOW - 1 - high);
         end
@@ -489,9 +569,9 @@ package uplink_model_pkg;
             end
             room = {room, $sformatf(" %0d", least)};
           end
-          note(line.byte_time[0], $sformatf("%s from %0.3f to %0.3f us: full %0d, maybe %0d, slack %0.0f, room%s, kept%s",
+          note(line.byte_time[0], $sformatf("%s from %0.3f to %0.3f us: full %0d from %0.3f us, maybe %0d, slack %0.0f, room%s, kept%s",
                                             line_name(line), line.byte_time[0] / 1.0e6, line.end_time / 1.0e6,
-                                            full_sure, full_maybe, slack, room, reads));
+                                            full_sure, line.first_full / 1.0e6, full_maybe, slack, room, reads));
         end
         // An undecided frame is an error. The FIFO then goes on as the uplink
         // shows it, so that the frames after it are still predicted.
@@ -709,6 +789,7 @@ package uplink_model_pkg;
         RX_RESET:     return "a reset drop";
         RX_GOOD:      return "good";
         RX_UNSEEN:    return "unseen by the MAC";
+        RX_EITHER:    return "forwarded or a reset drop";
         default:      return "undecided";
       endcase
     endfunction
@@ -726,6 +807,7 @@ package uplink_model_pkg;
           end
       end
       match_uplink();
+      resolve_either();
       for (int p = 0; p < RX_PORTS; p++) fifo_port(p);
       judge();
       check_order();
@@ -756,11 +838,15 @@ package uplink_model_pkg;
     endfunction
 
     function void summary();
-      int kinds[11];
-      foreach (lines[i]) kinds[lines[i].kind]++;
-      $display("UPLINK MODEL SUMMARY: %0d frames received, %0d forwarded, %0d error, %0d runt, %0d giant, %0d bad FCS, %0d overflow, %0d reset, %0d unseen, %0d undecided; %0d uplink items, %0d frames matched, %0d order checks, %0d open, smallest FIFO decision margin %0.0f words, %0d errors",
+      int kinds[12];
+      int either = 0;
+      foreach (lines[i]) begin
+        kinds[lines[i].kind]++;
+        if (lines[i].either) either++;
+      end
+      $display("UPLINK MODEL SUMMARY: %0d frames received, %0d forwarded, %0d error, %0d runt, %0d giant, %0d bad FCS, %0d overflow, %0d reset, %0d unseen, %0d undecided, %0d at an up_clk reset edge; %0d uplink items, %0d frames matched, %0d order checks, %0d open, smallest FIFO decision margin %0.0f words, %0d errors",
                lines.size(), kinds[RX_FORWARDED], kinds[RX_ERROR], kinds[RX_RUNT], kinds[RX_GIANT],
-               kinds[RX_BAD_FCS], kinds[RX_OVERFLOW], kinds[RX_RESET], kinds[RX_UNSEEN], kinds[RX_UNDECIDED],
+               kinds[RX_BAD_FCS], kinds[RX_OVERFLOW], kinds[RX_RESET], kinds[RX_UNSEEN], kinds[RX_UNDECIDED], either,
                items.size(), frames_matched, order_checks, ambiguous, smallest_margin, errors);
     endfunction
   endclass
