@@ -581,6 +581,9 @@ module tb_top;
   `include "tests/drift_rx.sv"
   `include "tests/reset_core.sv"
   `include "tests/first_access.sv"
+  `include "tests/rx_preambles.sv"
+  `include "tests/rx_second_reset.sv"
+  `include "tests/rx_up_reset_kinds.sv"
   `include "tests/config_range.sv"
   `include "tests/rates_common.sv"
   `include "tests/rates_ingress.sv"
@@ -642,6 +645,9 @@ module tb_top;
                         "first_access_tx",
                         "first_access_up",
                         "first_access_in",
+                        "rx_preambles",
+                        "rx_second_reset",
+                        "rx_up_reset_kinds",
                         "config_range_mu3",
                         "config_range_mu2",
                         "rates_ingress",
@@ -696,6 +702,9 @@ module tb_top;
   initial if (selected("first_access_tx")) begin test_first_access_tx(); test_done = 1; end
   initial if (selected("first_access_up")) begin test_first_access_up(); test_done = 1; end
   initial if (selected("first_access_in")) begin test_first_access_in(); test_done = 1; end
+  initial if (selected("rx_preambles")) begin test_rx_preambles(); test_done = 1; end
+  initial if (selected("rx_second_reset")) begin test_rx_second_reset(); test_done = 1; end
+  initial if (selected("rx_up_reset_kinds")) begin test_rx_up_reset_kinds(); test_done = 1; end
   initial if (selected("config_range_mu3")) begin test_config_range(3); test_done = 1; end
   initial if (selected("config_range_mu2")) begin test_config_range(2); test_done = 1; end
   initial if (selected("rates_ingress")) begin test_rates_ingress(); test_done = 1; end

@@ -48,6 +48,14 @@ module rgmii_phy #(
     return rx_edge_time(rx_edge + 1);
   endfunction
 
+  // first rising edge of RXC after t, while the clock keeps running
+  function automatic realtime rise_after(realtime t);
+    longint index = longint'($floor((t - rx_anchor) / rx_half_period)) + 1;
+    if (index % 2 == 0) index++;
+    while (rx_edge_time(index) <= t) index += 2;
+    return rx_edge_time(index);
+  endfunction
+
   // With its 2 ns clock delay the PHY changes RXD and RX_CTL 2 ns ahead of each
   // RXC edge, half way between two edges.
   task automatic drive_byte(bit valid, bit error, logic [7:0] value, output realtime rise);
