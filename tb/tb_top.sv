@@ -652,7 +652,8 @@ module tb_top;
                         "config_range_mu2",
                         "rates_ingress",
                         "rates_tx",
-                        "rates_uplink"};
+                        "rates_uplink",
+                        "rates_uplink_short"};
     foreach (names[i]) if (names[i] == name) return 1;
     return 0;
   endfunction
@@ -710,6 +711,7 @@ module tb_top;
   initial if (selected("rates_ingress")) begin test_rates_ingress(); test_done = 1; end
   initial if (selected("rates_tx")) begin test_rates_tx(); test_done = 1; end
   initial if (selected("rates_uplink")) begin test_rates_uplink(); test_done = 1; end
+  initial if (selected("rates_uplink_short")) begin test_rates_uplink_short(); test_done = 1; end
 
   // Every classified frame of a flow is counted exactly once, as sent or as
   // one of the seven drop kinds.

@@ -64,6 +64,14 @@ package uplink_model_pkg;
     rx_line       source;
   endclass
 
+  // The words that a port's MAC offered to its FIFO, each with the read pointer
+  // as the write side saw it then, counted up from power-on without wrapping.
+  class read_trace;
+    realtime times[$];
+    longint  pointers[$];
+    int      last_raw;
+  endclass
+
   // a domain reset as seen by the receive side, each edge with its uncertainty
   class reset_window;
     int      port;
@@ -128,6 +136,13 @@ package uplink_model_pkg;
 
     longint counter[8][RX_PORTS];
     bit     counter_known[8][RX_PORTS];
+
+    // FIFO decisions from the traced read pointer instead of the read delay bounds
+    bit        trace_reads;
+    read_trace traces[RX_PORTS];
+    int        capacity_seen[RX_PORTS];
+    int        trace_checks;
+    realtime   read_times[$];
     bit     finished;
 
     int    errors;
@@ -140,6 +155,7 @@ package uplink_model_pkg;
     bit    corrupt_byte;
     bit    corrupt_count;
     bit    corrupt_either;
+    bit    corrupt_trace;
     bit    verbose;
 
     function new(int training = 30000);
@@ -150,6 +166,7 @@ package uplink_model_pkg;
         if (bad == "byte") corrupt_byte = 1;
         else if (bad == "count") corrupt_count = 1;
         else if (bad == "either") corrupt_either = 1;
+        else if (bad == "trace") corrupt_trace = 1;
         else report_error(0, {"unknown UPLINK_BAD_INPUT ", bad});
       end
     endfunction
@@ -186,6 +203,23 @@ package uplink_model_pkg;
         window.release_late = restart_time + LOSS_RELEASE;
         resets.push_back(window);
       end
+    endfunction
+
+    // A word offered by the MAC of a port at time t, with the read pointer (11
+    // bits) that the write side compared it against.
+    function void word_offered(int port, realtime t, int read_pointer);
+      read_trace trace = traces[port];
+      longint unwrapped;
+      if (trace == null) begin
+        trace = new();
+        traces[port] = trace;
+        unwrapped = read_pointer;
+      end else begin
+        unwrapped = trace.pointers[trace.pointers.size() - 1] + longint'((read_pointer - trace.last_raw) & 2047);
+      end
+      trace.last_raw = read_pointer;
+      trace.times.push_back(t);
+      trace.pointers.push_back(unwrapped);
     endfunction
 
     function void uplink_seen(uplink_item item);
@@ -501,11 +535,143 @@ package uplink_model_pkg;
       return count;
     endfunction
 
+    // With the read pointer traced, each word of a good frame is compared against
+    // the pointer that the write side saw when the MAC offered it. The model keeps
+    // its own write pointer, the words of the frames it has kept, so the decision
+    // is its own. The specification leaves the FIFO at 1,023 or 1,024 words, so
+    // the port is decided at both sizes and the design must follow one of them
+    // for the whole test. Every traced pointer must also lie within the read delay
+    // bounds of the reads on the uplink.
+    function void fifo_port_traced(int port);
+      rx_line      good[$];
+      int          first_event[$];
+      read_trace   trace = traces[port];
+      int          outcome[2][$];
+      real         slack[2][$];
+      int          mismatches[2];
+      int          chosen;
+      int          next_event = 0;
+      // a bad input shows the write side every read 32 words late
+      longint      lag = corrupt_trace ? 32 : 0;
+
+      // every word read out of this port's FIFO, in order, with its uplink time
+      read_times.delete();
+      foreach (items[k]) begin
+        uplink_item item = items[k];
+        int words;
+        if (item.block || item.source == null || item.source.port != port) continue;
+        words = (item.source.length + 3) / 4;
+        for (int w = 0; w < words; w++) begin
+          if (w < item.word_time.size()) begin
+            read_times.push_back(item.word_time[w]);
+          end else begin
+            realtime skipped = 1.0e30;
+            foreach (up_fall[r]) if (up_fall[r] > item.word_time[0] && up_fall[r] < skipped) skipped = up_fall[r];
+            read_times.push_back(skipped + DECISION_LATE);
+          end
+        end
+      end
+
+      // the events of each good frame lie between its first data byte and 100 ns
+      // after its end
+      foreach (lines[i]) begin
+        rx_line line = lines[i];
+        int words;
+        int found = 0;
+        if (line.port != port || line.kind != RX_GOOD) continue;
+        words = (line.length + 3) / 4;
+        while (trace != null && next_event < trace.times.size() &&
+               trace.times[next_event] < line.byte_time[line.first]) next_event++;
+        if (trace != null)
+          while (next_event + found < trace.times.size() &&
+                 trace.times[next_event + found] < line.end_time + 100.0e3) found++;
+        if (found != words) begin
+          report_error(line.byte_time[0], $sformatf("%s: %0d words offered to the FIFO in the trace, %0d expected",
+                                                    line_name(line), found, words));
+          line.kind = RX_UNDECIDED;
+          line.why = "its words do not match the read pointer trace";
+          continue;
+        end
+        good.push_back(line);
+        first_event.push_back(next_event);
+        next_event += found;
+
+        // the traced pointer against the reads on the uplink
+        for (int w = 0; w < words; w++) begin
+          int last_byte = line.first + ((4 * w + 3 < line.length) ? 4 * w + 3 : line.length - 1);
+          realtime t = line.byte_time[last_byte];
+          longint pointer = trace.pointers[first_event[first_event.size() - 1] + w] - lag;
+          int read_low = reads_up_to(t + READ_SEEN_EARLY);
+          int read_high = reads_up_to(t + READ_SEEN_LATE) + READ_AHEAD_WORDS;
+          trace_checks++;
+          if (pointer < read_low || pointer > read_high)
+            report_error(t, $sformatf("%s word %0d: read pointer %0d seen by the write side, while the uplink had read %0d to %0d words within the read delay",
+                                      line_name(line), w, pointer, read_low, read_high));
+        end
+      end
+
+      // both sizes, each with its own kept words
+      for (int h = 0; h < 2; h++) begin
+        int     size = FIFO_WORDS_LOW + h;
+        longint written = 0;
+        mismatches[h] = 0;
+        foreach (good[i]) begin
+          rx_line line = good[i];
+          int     words = (line.length + 3) / 4;
+          int     full_at = -1;
+          real    least = 1.0e9;
+          for (int w = 0; w < words && full_at < 0; w++) begin
+            longint used = written + w - (trace.pointers[first_event[i] + w] - lag);
+            if (used >= size) full_at = w;
+            else if (real'(size - 1 - used) < least) least = real'(size - 1 - used);
+          end
+          if (full_at < 0) begin
+            written += words;
+            outcome[h].push_back(RX_FORWARDED);
+            slack[h].push_back(least);
+          end else begin
+            outcome[h].push_back(RX_OVERFLOW);
+            slack[h].push_back(0.0);
+          end
+          if ((outcome[h][i] == RX_FORWARDED) != (line.sent != null)) mismatches[h]++;
+        end
+      end
+
+      chosen = (mismatches[1] <= mismatches[0]) ? 1 : 0;
+      capacity_seen[port] = (mismatches[0] == 0 && mismatches[1] == 0) ? 0 : FIFO_WORDS_LOW + chosen;
+      if (verbose || mismatches[chosen] != 0)
+        note(0, $sformatf("port %0d FIFO from the traced read pointer: %0d good frames, %0d and %0d outcomes against the uplink at 1,023 and 1,024 words",
+                          port, good.size(), mismatches[0], mismatches[1]));
+      foreach (good[i]) begin
+        good[i].kind = outcome[chosen][i];
+        good[i].why = (outcome[chosen][i] == RX_OVERFLOW) ? "a word found the FIFO full" : "";
+        good[i].margin_words = slack[chosen][i];
+        if (outcome[chosen][i] == RX_FORWARDED && slack[chosen][i] < smallest_margin) smallest_margin = slack[chosen][i];
+      end
+    endfunction
+
+    // words of the port in hand read on the uplink by time t
+    function int reads_up_to(realtime t);
+      int low = 0;
+      int high = read_times.size();
+      while (low < high) begin
+        int middle = (low + high) / 2;
+        if (read_times[middle] <= t) low = middle + 1;
+        else high = middle;
+      end
+      return low;
+    endfunction
+
     // Each good frame either fits or overflows. A frame overflows when one of its
     // words finds the FIFO full; the decision must hold over the whole span of
     // the read delay and for a FIFO of 1,023 or 1,024 words.
     function void fifo_port(int port);
       rx_line kept[$];
+
+      if (trace_reads) begin
+        fifo_port_traced(port);
+        return;
+      end
 
       foreach (lines[i]) begin
         rx_line line = lines[i];
@@ -843,6 +1009,13 @@ package uplink_model_pkg;
       foreach (lines[i]) begin
         kinds[lines[i].kind]++;
         if (lines[i].either) either++;
+      end
+      if (trace_reads) begin
+        string sizes = "";
+        for (int p = 0; p < RX_PORTS; p++)
+          sizes = {sizes, $sformatf(" %0s", capacity_seen[p] == 0 ? "either" : $sformatf("%0d", capacity_seen[p]))};
+        $display("UPLINK MODEL READ TRACE: %0d traced pointers checked against the uplink, FIFO size that the outcomes follow on ports 0 to 7:%s",
+                 trace_checks, sizes);
       end
       $display("UPLINK MODEL SUMMARY: %0d frames received, %0d forwarded, %0d error, %0d runt, %0d giant, %0d bad FCS, %0d overflow, %0d reset, %0d unseen, %0d undecided, %0d at an up_clk reset edge; %0d uplink items, %0d frames matched, %0d order checks, %0d open, smallest FIFO decision margin %0.0f words, %0d errors",
                lines.size(), kinds[RX_FORWARDED], kinds[RX_ERROR], kinds[RX_RUNT], kinds[RX_GIANT],

@@ -56,7 +56,10 @@
     return words * (1.0 + 4.0 / 512.0);
   endfunction
 
-  task automatic rates_uplink_report(string name, rates_phase_t phase, int length, bit saturated);
+  // A saturated phase must reach the specification's capacity, or schedule_fps
+  // when it is given.
+  task automatic rates_uplink_report(string name, rates_phase_t phase, int length, bit saturated,
+                                     real schedule_fps = 0.0);
     real rx_seconds = (phase.rx_last - phase.rx_first) * 1.0e-12;
     real up_seconds = (phase.uplink_last - phase.uplink_first) * 1.0e-12;
     real offered_gbps = real'(phase.offered_bytes) * 8.0 / rx_seconds / 1.0e9;
@@ -85,6 +88,7 @@
     rate_figure({name, "_uplink_span"}, up_seconds * 1.0e6, "us");
     if (saturated) begin
       // the specification's one frame per 380 words and a block per 512 words
+      if (schedule_fps > 0.0) capacity_fps = schedule_fps;
       rate_at_least({name, "_uplink_frame_rate"}, uplink_fps / 1.0e3, "kframes/s",
                     capacity_fps / 1.0e3 * rate_expect);
       rate_at_least({name, "_uplink_payload_rate"}, uplink_gbps, "Gb/s",
@@ -141,4 +145,47 @@
     above = rates_uplink_phase(first_above, above_count, above_start + 15.0e6, above_end);
     rates_uplink_report("below", below, LENGTH, 0);
     rates_uplink_report("above", above, LENGTH, 1);
+  endtask
+
+  // 64-byte frames back to back on all eight receive ports, 11.9 million a
+  // second against the 8.76 million that the uplink carries
+  task automatic test_rates_uplink_short();
+    localparam int LENGTH = 64;
+    int      count;
+    int      first[NUM_PORTS];
+    realtime start_time;
+    realtime end_time;
+    real     schedule_fps = 0.0;
+    rates_phase_t phase;
+
+    rate_settings();
+    count = scaled(1800);
+    wait_core_ready();
+    wait_uplink_ready();
+
+    // The decisions drift across the read delay at this rate, so the model
+    // takes the read pointer that the write side saw from the design.
+    receive_model.trace_reads = 1;
+    start_time = $realtime + 2.0e6;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      first[p] = rx_send(p, rx_good(p, LENGTH, 12, start_time));
+      for (int i = 1; i < count; i++) void'(rx_send(p, rx_good(p, LENGTH)));
+    end
+    wait_rx_idle();
+    end_time = $realtime;
+    receive_finish();
+
+    // Every port has a frame waiting from the first frame on, so the merge sends
+    // a frame of 17 words after each frame and a block after every 30 (the first
+    // at which 512 words have passed since the last block). Between the first
+    // and the last frame of the window that allows 17 words an interval and four
+    // more for each block, ceil((n - 1) / 30) of them at the window's worst phase.
+    phase = rates_uplink_phase(first, count, start_time + 5.0e6, end_time);
+    if (phase.uplink_frames >= 2) begin
+      longint intervals = phase.uplink_frames - 1;
+      real    schedule_words = real'(17 * intervals + 4 * ((intervals + 29) / 30));
+      schedule_fps = real'(intervals) / schedule_words * UPLINK_WORDS_PER_S;
+    end
+    rates_uplink_report("short", phase, LENGTH, 1, schedule_fps);
+    rate_count("read_pointers_checked", receive_model.trace_checks, "words");
   endtask

@@ -23,6 +23,15 @@
     u_lvds_sink.reset_seen(value);
   end
 
+  // Words offered by each MAC with the read pointer that the FIFO's write side
+  // compares them against, for a test that sets receive_model.trace_reads. Both
+  // are taken at the falling edge before the rising edge that writes the word.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_read_trace
+    always @(negedge rgmii_rxc[p])
+      if (receive_model != null && receive_model.trace_reads && dut.g_port[p].u_rx.word_valid === 1'b1)
+        receive_model.word_offered(p, $realtime, int'(dut.g_port[p].u_rx.u_fifo.read_ptr_wr));
+  end
+
   // frames of each port in the order the PHY sends them
   int rx_numbers[NUM_PORTS];
 
