@@ -137,20 +137,26 @@ traffic expects them all at zero. The model works in this order:
 
 1. The MAC rules of the specification give each frame its kind (error, runt,
    giant, bad FCS or good) from the bytes on the pins.
-2. A frame being received when its port's rx_clk reset or the up_clk reset
-   begins, or started during an up_clk reset, is a reset drop. A frame sent
+2. A frame being received when its port's rx_clk reset begins is a reset drop,
+   whatever its kind, because the MAC never reaches its end. A frame sent
    entirely while its port's rx_clk domain is held is seen by no MAC and counted
    nowhere. A frame cut by its stopped RXC is a reset drop, and each stop of more
    than 1 us is one clock loss.
-3. Each uplink frame is matched by its bytes to the earliest unmatched good frame
+3. A frame being received when the up_clk reset begins, or started while it is
+   held, keeps its kind when it is an error, runt, giant or bad FCS, and is a
+   reset drop when it is good, also when it had overflowed first. A good frame
+   within the timing bounds of either up_clk reset edge may go either way. It is
+   forwarded when the uplink carried it and a reset drop otherwise, and the
+   counters must agree exactly, so the frame moved exactly one of the two.
+4. Each uplink frame is matched by its bytes to the earliest unmatched good frame
    of one port, so frames leave each port in order. An uplink frame that matches
    none, or repeats one, is an error.
-4. The receive FIFO of each port is rebuilt from the receive pin times and the
+5. The receive FIFO of each port is rebuilt from the receive pin times and the
    uplink word times, and each good frame either fits or overflows.
-5. Every frame predicted to be forwarded must have been matched whole, and no
+6. Every frame predicted to be forwarded must have been matched whole, and no
    other frame may be. The frame in progress on the uplink when the up_clk
    reset begins must be cut, and only that one.
-6. At each decision of the merge after training, the uplink must hold the frame
+7. At each decision of the merge after training, the uplink must hold the frame
    of the first port after the last one served whose frame was surely whole,
    or a block when none was. Decisions within the timing bounds below are left
    open and counted.
@@ -181,62 +187,140 @@ waiting frame at once. The specification does not give its depth.
 
 A test can hand the model the first rx_clk cycle after an rx_clk reset as it
 finds it in the design (``receive_model.rx_release_seen(port, time)``). The edge
-must fall inside the release window of the register write. A frame whose first
-RX_DV is sampled at that edge or later then needs no margin from the reset, while
-one sampled in the last cycles of the reset stays undecided. Only
-first_access_rx does this.
+must fall inside the release window of the register write. The model then
+applies the rule of the specification without margin: a frame whose first RX_DV
+is sampled on the pins at one of the last four edges of the reset or later is
+received, and one sampled at an earlier edge of the reset is ignored whole.
+first_access_rx and rx_second_reset do this.
+
+A test can also have the FIFO decided from the design's own view of the read
+pointer (``receive_model.trace_reads``). The harness then records, for every word
+that a MAC offers to its FIFO, the read pointer as the write side saw it
+(u_fifo.read_ptr_wr, sampled at the falling edge of RXC before the word is
+written). The model keeps its own write pointer, the words of the frames that it
+has kept, and compares each word against the traced pointer. Every traced
+pointer must lie within the read delay and read-ahead bounds of the reads on the
+uplink, so the trace is checked as well. Because the specification leaves the
+FIFO at 1,023 or 1,024 words, each port is decided at both sizes, and the design
+must follow one of them for the whole test. Only rates_uplink_short does this,
+and its outcomes follow 1,024 words on every port.
 
 ``+UPLINK_BAD_INPUT=byte`` flips a byte of the first good frame before the
 uplink frames are matched, and ``+UPLINK_BAD_INPUT=count`` adds one to the
 predicted forwarded count of port 0. Either must make every receive test fail.
-``+UPLINK_MODEL_VERBOSE`` prints each FIFO decision with the room left at read
-delays from -100 to +400 ns.
+``+UPLINK_BAD_INPUT=either`` gives each good frame at an up_clk reset edge the
+outcome the uplink did not show, and ``+UPLINK_BAD_INPUT=trace`` shows the model
+every traced read 32 words late. ``+UPLINK_MODEL_VERBOSE`` prints each FIFO
+decision with the room left at read delays from -100 to +400 ns.
 
 Receive tests
 ~~~~~~~~~~~~~
 
-================  ================================================================
-Test              Stimulus and checks
-================  ================================================================
-rx_uplink_basic   twelve good frames of 64 to 1,518 bytes on each port, with short
-                  preambles on some, the ports from -80 to +81 ppm at 30% of line
-                  rate; all forwarded
-rx_errors         bad FCS, runts, giants, RX_ER in the preamble, in mid-frame and
-                  on the last byte, no SFD, a broken preamble, precedence between
-                  the kinds, and false carrier; each counted as its kind, none
-                  forwarded, the good frames between them forwarded
-rx_clock_stop     port 3's RXC stopped for 10 us, 700 bytes into a maximum frame,
-                  while the other ports send; STATUS shows the clock absent and
-                  present again, one clock loss and one reset drop, and the port's
-                  later frames forwarded
-r6_three_ports    ten aligned maximum frames back to back on ports 0, 3 and 6;
-                  none lost, uplink load 62%
-r6_eight_ports    three aligned maximum frames on every port, none lost, then
-                  fourteen at 96% of line rate, each drop predicted
-rx_uplink_resets  an rx_clk reset of port 2 while its next frame arrives and a
-                  whole frame waits, with a frame sent while it is held; an
-                  up_clk reset while the merge sends and every port receives, and
-                  short frames started during it; what is forwarded, cut, refused
-                  and counted, and the order after training
-drift_rx          fifty frames of 64 to 1,000 bytes on each port with the PHYs at
-                  +60 to -59 ppm, together with the ingress traffic of drift
-================  ================================================================
+=================  ================================================================
+Test               Stimulus and checks
+=================  ================================================================
+rx_uplink_basic    twelve good frames of 64 to 1,518 bytes on each port, with short
+                   preambles on some, the ports from -80 to +81 ppm at 30% of line
+                   rate; all forwarded
+rx_errors          bad FCS, runts, giants, RX_ER in the preamble, in mid-frame and
+                   on the last byte, no SFD, a broken preamble, precedence between
+                   the kinds, and false carrier; each counted as its kind, none
+                   forwarded, the good frames between them forwarded
+rx_clock_stop      port 3's RXC stopped for 10 us, 700 bytes into a maximum frame,
+                   while the other ports send; STATUS shows the clock absent and
+                   present again, one clock loss and one reset drop, and the port's
+                   later frames forwarded
+r6_three_ports     ten aligned maximum frames back to back on ports 0, 3 and 6;
+                   none lost, uplink load 62%
+r6_eight_ports     three aligned maximum frames on every port, none lost, then
+                   fourteen at 96% of line rate, each drop predicted
+rx_uplink_resets   an rx_clk reset of port 2 while its next frame arrives and a
+                   whole frame waits, with a frame sent while it is held; an
+                   up_clk reset while the merge sends and every port receives, and
+                   short frames started during it; what is forwarded, cut, refused
+                   and counted, and the order after training
+drift_rx           fifty frames of 64 to 1,000 bytes on each port with the PHYs at
+                   +60 to -59 ppm, together with the ingress traffic of drift
+rx_preambles       eight or nine frames of 64 to 1,518 bytes on each port at 30% of
+                   line rate, three of them on every port with a preamble of 0, 1,
+                   8, 9, 15 or 23 bytes, and a 64 and a 1,518-byte frame with none;
+                   all forwarded
+rx_up_reset_kinds  six ports at 96% of line rate with maximum frames, so that their
+                   FIFOs overflow, and an up_clk reset 11 us into their sixth frame.
+                   Being received then: three good frames (two of which had found
+                   the FIFO full), a bad FCS frame that had found it full, RX_ER and
+                   a giant. Started while it is held: a runt, RX_ER, no SFD, bad FCS,
+                   a giant and good frames. Frames aimed at the predicted reset edges
+                   on ports 6 and 7: a runt spanning the start, a good frame ending
+                   50 ns after it and one starting 100 ns after the release, within
+                   the uncertainty, and frames well clear of both edges
+rx_second_reset    ports 2 and 5 held in rx_clk reset and released by one write;
+                   port 5's frame rises on the pins in the first cycle and port 2's
+                   four edges earlier, so that it reaches the MAC in the first cycle.
+                   A second reset cuts both, port 2 sends a frame while it is held,
+                   and both send a frame after it. Each cut frame is one reset drop
+                   and never on the uplink, the held frame is counted nowhere, and
+                   the later frames are forwarded
+=================  ================================================================
 
-The receive tests keep their frames 200 ns from every reset edge. A frame whose
-RX_DV rises on the pins in the first rx_clk cycle after a reset is covered by
-first_access_rx (Reset tests). Its rise reaches the MAC four edges later, in the
-fifth cycle after the release. A frame whose rise reaches the MAC itself in
-the first cycle, and one whose rise reaches it at the last edge of the reset, are
-covered by the receive port's unit testbench (below).
+Apart from the frames that rx_up_reset_kinds aims at the up_clk reset edges, the
+receive tests keep their frames 200 ns from every reset edge. A frame whose RX_DV
+rises on the pins in the first rx_clk cycle after a reset is covered by
+first_access_rx (Reset tests) and rx_second_reset. Its rise reaches the MAC four
+edges later, in the fifth cycle after the release. A frame whose rise reaches the
+MAC itself in the first cycle is covered by rx_second_reset and by the receive
+port's unit testbench (below), and one whose rise reaches it at the last edge of
+the reset by the unit testbench.
 
-Not covered: a preamble longer than seven bytes, a frame that is not good around
-an up_clk reset (the MAC rules do not order a refusal against the kinds), and
-overflows at the full line rate of all eight ports, whose decisions drift across
-the read delay. The receive model leaves a frame whose first RX_DV is sampled on
-the pins in the last cycles of an rx_clk reset undecided, so the top-level tests
-do not check the rule of the specification for it (Resets of the receive path).
-first_access_rx with +AIM_SHIFT=-1 puts its frame's first RX_DV at the last edge
-with rx_rst high, and the design forwards it, as that rule says.
+rx_up_reset_kinds and rx_second_reset aim at reset edges that they predict from
+the last SCK rise of the register write: rx_request and up_request fall or rise
+at the fifth core edge after the first core edge that follows it, u_rx_release
+takes two RXC edges more and up_rst is released at the second up_clk edge. Both
+tests read the landing back from the design and fail when it is off.
+
+Preambles of any length, every kind of frame around an up_clk reset, a second
+rx_clk reset after a first-cycle frame and overflows at the full line rate of all
+eight ports (rates_uplink_short, Rate runs) are now covered, and so is the rule
+for a frame whose first RX_DV is sampled in the last cycles of an rx_clk reset.
+rx_second_reset with +AIM_SHIFT=-1 puts port 2's frame five edges before the
+first cycle, and the model and the design both ignore it, while port 5's frame at
+the last edge is received. first_access_rx with +AIM_SHIFT=-1 puts its frame at
+the last edge too, and the model and the design both forward it. Both runs fail
+on their landing check, as they must.
+
+Each check of the three new receive tests was run once on a bad input:
+
+==================================  ===================================================
+Run                                 Result
+==================================  ===================================================
+rx_preambles                        uplink frame 376 matches no frame received, and
++UPLINK_BAD_INPUT=byte              frame 0 of port 0 never reached the uplink: FAIL
+rx_preambles                        counter 0x0040 reads 9 against the model's 10, and
++UPLINK_BAD_INPUT=count             the model counts 10 against the test's 9: FAIL
+rx_up_reset_kinds +AIM_SHIFT=-4     the reset 4 us earlier, before any frame found its
+                                    FIFO full, and every aimed frame 4 us off its
+                                    edge: no overflowed frame refused, four outcomes
+                                    and the runt's span wrong: FAIL
+rx_up_reset_kinds                   the two frames at the edges take the other
++UPLINK_BAD_INPUT=either            outcome, and four counters of ports 6 and 7
+                                    differ from the model: FAIL
+rx_second_reset +AIM_SHIFT=1        both landings one edge late: FAIL
+rx_second_reset +AIM_SHIFT=-1       both landings one edge early, and port 2's frame,
+                                    now five edges before the first cycle, is
+                                    ignored by the model and the design alike, so it
+                                    is not the expected reset drop: FAIL
+rx_second_reset                     port 2's reset drops read 1 against 2: FAIL
++CORRUPT_EXPECTATION
+==================================  ===================================================
+
+Not covered: a frame that starts or ends within the timing bounds of an rx_clk
+reset edge without a first cycle given, and a good frame within those of an
+up_clk reset edge, whose outcome the model takes from the uplink rather than
+predicting it. An up_clk reset that begins inside a frame's last cycles, an RXC
+stop inside a frame that an up_clk reset refused, and a second rx_clk reset
+fewer than three cycles after a first-cycle frame started (below the SPI's reach)
+are not run. Outside rates_uplink_short the FIFO is decided from the read delay
+bounds, at 1,023 or 1,024 words.
 
 Receive port at a reset release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,16 +383,18 @@ The landing check was seen to fail with the pin-to-MAC depth of the bench set to
 three. Every case then reported its frame one edge late at the MAC, for example
 ``overflow then reset: RX_DV rose at the MAC at edge 39398, not 39397``.
 
-Not covered here: a second rx_clk reset that cuts a first-cycle frame. By reading
-the FIFO, it is counted like any other cut frame, because the mark is cleared as
-soon as the FIFO no longer sees the first reset, but no case shows it.
+Not covered here: a second rx_clk reset that cuts a first-cycle frame. The
+top-level test rx_second_reset shows it, with the frame reaching the MAC in the
+first cycle and the second reset about 4.6 us later. It is counted once as a
+reset drop.
 
 Rate runs
 ---------
 
-The tests of the CI list carry short traffic. Three long tests show the rates of
+The tests of the CI list carry short traffic. Four long tests show the rates of
 the specification instead, each at its limit for a millisecond or more of
-simulated time. They are listed in tests/rate_tests.txt, outside the CI list, and
+simulated time, rates_ingress three times with the link's frames on eight, six
+and four ports. They are listed in tests/rate_tests.txt, outside the CI list, and
 ``make rates`` runs them on the binary of ``make sim``. Every frame goes through
 the reference model and the receive model as in the other tests, so a rate test
 fails on any frame that the model does not predict, as well as on a short rate.
@@ -348,6 +434,16 @@ rates_uplink
     uplink carries). The PHY clocks run at their nominal rate, so the overflows
     keep their place in the merge's round, as in r6_eight_ports.
 
+rates_ingress +RATE_PORTS=6 and +RATE_PORTS=4
+    The stimulus of rates_ingress with the frames dealt to the first six or four
+    ports only, which then cannot send them as fast as the link brings them.
+
+rates_uplink_short
+    All eight receive PHYs sending 1,800 frames of 64 bytes back to back from a
+    common start, with the 12-byte gap, the PHYs at +40 to -37 ppm. The model
+    takes the read pointer that each FIFO's write side saw from the design (see
+    Receive path and uplink).
+
 What the specification predicts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -367,7 +463,11 @@ specification drops nothing. Only when the link's frames go to fewer ports
 (``+RATE_PORTS=n`` with n of six or less) do the ports fall behind, and the
 frames then wait until they are late at the head or find no cells. The test
 then leaves those drops to the model and requires each loaded port to keep its
-line rate, but this variant has not been run yet and is not in the list.
+line rate. That is more than the specification gives, because a late drop takes
+a decision of the shaper (after a scan drop the next decision is m + 16, and a
+head-path drop in m - 8 to m - 1 lets m pass without one), so a grant that could
+have started as the wire frees comes a mask-stage cycle later. Both variants
+fail on that check alone and are listed as known misses (Results).
 
 Eight ports can never all be fed at their line rate from the link, since the
 link brings 0.78 of what they need with 64-byte frames and 0.61 with 1,518-byte
@@ -385,29 +485,44 @@ uplink to carry at least 150 million / (380 x (1 + 4/512)) = 391,677 frames a
 second while the ports keep it busy. The model decides each overflow from the
 pin times, as in the receive tests.
 
+A 64-byte frame takes 17 words of the uplink. While every port has a frame
+waiting, the merge sends one frame after another and a block after every 30 of
+them, the first at which 512 words have passed since the last block. That is 30
+frames in 514 words, 8.755 million frames or 4.48 Gb/s of frames a second, and
+eight ports offer 11.9 million, so once the FIFOs are full about 26% of the frames
+overflow. At this rate a frame's decision can fall anywhere within the read delay
+bounds, and without the traced read pointer most overflows would be left
+undecided.
+
 Checks
 ~~~~~~
 
-================  ===============================================================
-Test              Fails when
-================  ===============================================================
-rates_ingress     the frame bytes on the link pins come short of
-                  4.8 Gb/s x 0.992 x L / (L + 1) for the frames sent; a frame is
-                  not admitted or not sent; any flow drop counter or the runt,
-                  giant, ingress overflow or unclassified counter is above zero.
-                  With +RATE_PORTS below eight, the late, no-cells and share drops
-                  are left to the model, and each loaded port must meet the line
-                  rate below.
-rates_tx          a port's line rate (preamble, frame and 12-byte gap) over its
-                  first 1,188 frames is short of the shaper's plan of W(L) + 9
-                  cycles a frame, exactly 1 Gb/s for 64 bytes; a frame is not
-                  sent; any drop counter is above zero.
-rates_uplink      below: the uplink's payload rate is under 98% of the rate offered
-                  on the receive pins, or any frame overflows. Above: the uplink's
-                  frame rate or payload rate from 15 us after the start to the end
-                  of the receive traffic is short of the figure above. In both, a
-                  frame is neither forwarded nor an overflow.
-================  ===============================================================
+==================  ===============================================================
+Test                Fails when
+==================  ===============================================================
+rates_ingress       the frame bytes on the link pins come short of
+                    4.8 Gb/s x 0.992 x L / (L + 1) for the frames sent; a frame is
+                    not admitted or not sent; any flow drop counter or the runt,
+                    giant, ingress overflow or unclassified counter is above zero.
+                    With +RATE_PORTS below eight, the late, no-cells and share drops
+                    are left to the model, and each loaded port must meet the line
+                    rate below.
+rates_tx            a port's line rate (preamble, frame and 12-byte gap) over its
+                    first 1,188 frames is short of the shaper's plan of W(L) + 9
+                    cycles a frame, exactly 1 Gb/s for 64 bytes; a frame is not
+                    sent; any drop counter is above zero.
+rates_uplink        below: the uplink's payload rate is under 98% of the rate offered
+                    on the receive pins, or any frame overflows. Above: the uplink's
+                    frame rate or payload rate from 15 us after the start to the end
+                    of the receive traffic is short of the figure above. In both, a
+                    frame is neither forwarded nor an overflow.
+rates_uplink_short  from 5 us after the start to the end of the receive traffic, the
+                    uplink's frames need more than 17 words an interval and four for
+                    each block, ceil((n - 1) / 30) of them for n frames, which is the
+                    schedule above at its worst phase; a frame is neither forwarded
+                    nor an overflow; any overflow is not predicted, or a traced read
+                    pointer lies outside the read delay bounds.
+==================  ===============================================================
 
 Each rate test also prints the minimum and maximum gap on every port it
 measures, and the number of gaps longer than 12 bytes.
@@ -415,7 +530,7 @@ measures, and the number of gaps longer than 12 bytes.
 Results
 ~~~~~~~
 
-Measured by ``make rates`` at commit 1397977, where all three tests passed:
+Measured by ``make rates`` at commit 1397977, where all three tests of the list then passed:
 
 ======================================================  ==================  ==================
 Figure                                                  Measured            Required
@@ -456,6 +571,52 @@ rates_tx 1,253 s for 4 ms and rates_uplink 929 s for 2 ms. The reference model
 checked 18,000 and 10,368 frames on the ports and 279 counters in each of the
 first two, with no error.
 
+``make rates`` at commit e42b13c ran the six entries of the list, three at a time
+on a machine at a load of about 27, in 17 minutes: rates_ingress 385 s,
++RATE_PORTS=6 380 s, +RATE_PORTS=4 371 s, rates_tx 330 s, rates_uplink 244 s and
+rates_uplink_short 223 s. The three runs above passed with the same figures to
+the last digit printed. The new ones gave:
+
+======================================================  ===================  ===================
+Figure                                                  Measured             Required
+======================================================  ===================  ===================
+rates_ingress, six ports: sent, late drops              17,585, 415          each predicted
+rates_ingress, six ports: line rate of the loaded       0.99684 to 0.99701   0.99701 to 0.99707
+ports                                                   Gb/s                 Gb/s: FAIL
+rates_ingress, four ports: sent, late drops             11,690, 6,310        each predicted
+rates_ingress, four ports: line rate of the loaded      0.99288 to 0.99320   0.99704 to 0.99708
+ports                                                   Gb/s                 Gb/s: FAIL
+rates_uplink_short: offered on the receive pins         6.095 Gb/s,
+                                                        11.905 M/s
+rates_uplink_short: uplink frames                       8,754.89 k/s         8,754.70 k/s
+rates_uplink_short: uplink frame payload                4.4825 Gb/s          4.4824 Gb/s
+rates_uplink_short: overflows                           3,356 of 14,400      each predicted
+                                                        (23.3%)
+rates_uplink_short: traced read pointers checked        230,400              all within bounds
+======================================================  ===================  ===================
+
+The reference model found no error in either overload run, and the line rate is
+their only failing check. With six ports, on port 0 the scan drop of mask-stage
+cycle 147608 cancels the decision of 147616, in which the wire frees within G + D
+and a flow is eligible, and the grant of 147624 starts 3 cycles after wire_free.
+With four ports, 494 of the 749 cycles that port 0's grants start late follow
+scans that a head-path drop fell in, for example the scans of 58912 and 58920 with
+the wire free from 58944 and the grant of 58928 starting in 58952. The rest follow
+scan drops. Both are rules of the specification, which says nothing of a port's
+line rate while it drops late frames, so the check asks for more than the
+specification gives. Both runs are listed in tests/known_misses.txt.
+
+In rates_uplink_short the uplink keeps the schedule exactly: 10,535 frames in
+the window, each 17 words after the one before or 21 with a block, one block in
+every 30. Every port's outcomes follow a FIFO of 1,024 words, the 1,023-word
+reading of the specification giving other outcomes on each. The overflows
+(23.3%) come in below the 26.5% of the capacity because each FIFO first takes 64
+frames and the frames waiting at the end are forwarded after the ports stop.
+The first version of the model's bound on the head report, 12 cycles after a
+grant, made the four-port run fail with 184 model errors on scan drops, in which
+the design rightly did not see a head reported 14 cycles after its grant (13
+after the command, as the specification measures it). The bound is 14 since.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -480,12 +641,17 @@ rates_uplink +RATE_EXPECT=1.01                uplink frame rate 392.675 k/s agai
 rate_figures.py on a log with a figure line   that test fails as unreadable and with no
 cut short, and with no results file           figures; with no results file the script
                                               stops with an error (exit 1)
+rates_uplink_short +RATE_SCALE=0.5            uplink frame rate 8,755.12 k/s against
++RATE_EXPECT=1.01                             8,842.28: FAIL
+rates_uplink_short +RATE_SCALE=0.25           every traced pointer outside the read delay
++UPLINK_BAD_INPUT=trace                       bounds (57,632 errors): FAIL
 ============================================  ============================================
 
-These runs used the build of the results above, which read +RATE_SCALE too late
-(fixed since). They therefore ran at full length despite the 0.05 and 0.25
-given, and the two rates_ingress runs reached their 3,000 us time-out after
-printing the failing figures. No scaled run has been made since the fix.
+The first four runs used the build of the first results above, which read
++RATE_SCALE too late (fixed since). They therefore ran at full length despite the
+0.05 and 0.25 given, and the two rates_ingress runs reached their 3,000 us
+time-out after printing the failing figures. The two rates_uplink_short runs were
+scaled as given.
 
 Hold and clock crossings
 ------------------------
