@@ -288,6 +288,12 @@ the last edge is received. first_access_rx with +AIM_SHIFT=-1 puts its frame at
 the last edge too, and the model and the design both forward it. Both runs fail
 on their landing check, as they must.
 
+In ``make sim`` with four jobs at commit 8c52328, on a machine at a load of
+about 27, rx_preambles took 52 s for 496 us of simulated time, rx_second_reset
+57 s for 536 us and rx_up_reset_kinds 40 s for 455 us. About 200 us of each is
+the SPI reads of the counters at the end. All 50 tests of the list passed, in
+25.7 minutes, with 96.6% of the RTL lines covered.
+
 Each check of the three new receive tests was run once on a bad input:
 
 ==================================  ===================================================
