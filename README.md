@@ -233,6 +233,7 @@ took the committed seed to 97.79.
 | Block RAMs | The parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Transmit reset count | A frame that ends without an error in the few cycles before a tx_clk reset takes effect is counted as cut. |
 | Frame lost in the ingress FIFO | A frame whose first words became visible to the core side of the clock-crossing FIFO only about three core cycles before an in_clk reset, and which the parser has not started to read, is discarded with the FIFO and counted nowhere. Found by reading the FIFO and the frame reader, not simulated. |
-| Receive cases not simulated | Preambles longer than seven bytes, bad frames around an up_clk reset, and a second rx_clk reset cutting a frame that began in the first cycle after a reset. At the top level the receive model leaves a frame undecided when it starts in the last reset cycles, so the receive tests keep 200 ns of margin around every reset edge except first_access_rx, which hands the model the release edge. |
-| Rate runs | The overload variant of rates_tx (+RATE_PORTS) and 64-byte receive frames above the uplink's capacity are not run. The ingress rate check has 0.03% of margin, which is the specification's 0.8% allowance for training blocks and not a property of the design. |
+| Receive cases not simulated | A good frame within the timing bounds of an up_clk reset edge, and a frame that starts or ends within those of an rx_clk reset edge without the release cycle given, are not predicted: the receive model takes the first outcome from the uplink and checks only that exactly one counter moved. An up_clk reset that begins in a frame's last cycles, a receive clock stop inside a frame that an up_clk reset refused, and a second rx_clk reset fewer than three cycles after a first-cycle frame started (below what SPI can reach) are not run. |
+| Rate runs under overload | The two overload variants of rates_ingress (the link's frames on six and on four ports) send every frame inside its window and the model finds no error, but the loaded ports run 0.005% to 0.021% and about 0.4% below the shaper's plan, because late drops take decisions (a scan drop moves the next decision to m + 16, and a head-path drop in cycles m - 8 to m - 1 lets m pass). The specification does not promise a port's line rate while it drops late frames. Listed in tests/known_misses.txt; they are release runs, not part of make test. The ingress rate check has 0.03% of margin, which is the specification's 0.8% allowance for training blocks and not a property of the design. |
+| Missed grants not checked | The reference model checks that every grant is allowed and in deadline order, but not that a mask-stage cycle with the gate open and a flow eligible makes a grant. A shaper that skips grants is caught only by the line-rate checks of the rate runs and by frames dropped late. |
 | Timebase unit test is long | At the real one-second PPS period it runs for 6 to 10 minutes. |
