@@ -181,10 +181,9 @@ difference in the synthesized netlist), and run records.
   the LPF, are each caught by their check in CI (runs/faults/2026-12-21.md). One of
   them, a wrong credit debit that smoke let through, led to the test credit_debit.
 - Lint: Verilator -Wall and Icarus Verilog 13 on all RTL.
-- CI: a clean-clone run of .ci/run at fb261f4 with an empty HOME passed all 85
-  checks in 19.5 minutes (simulation 1,169 s, planted faults 1,035 s, synthesis
-  879 s, unit testbenches 586 s, side by side), run at the lowest priority beside
-  the four full-size seeds of the release run, against the twenty-minute aim.
+- CI: a clean-clone run of .ci/run at 3d59def with an empty HOME passed all 88
+  checks in 10.2 minutes on an otherwise idle machine, against the twenty-minute
+  aim. An earlier run at fb261f4 beside four full-size seeds took 19.5 minutes.
 
 ### Full-size runs
 
@@ -210,7 +209,13 @@ took the committed seed to 97.79.
 ### Open
 
 - The strict-priority class for control-plane messages, which the requirements
-  place after the first release, is not built on main.
+  place after the first release, is built and tested on the branch priority (a
+  CLASS register per flow, 3.5% more LUTs per shaper, three new top-level tests,
+  91 checks passing) but is not on main, because its image is not closed: core_clk
+  reaches 88.78 to 97.84 MHz and no seed meets every clock
+  (runs/full/2026-12-22-priority). Two seeds fail on one shaper input flop that
+  synthesis shares among all eight ports; the fix (a keep attribute) is not yet
+  made or routed.
 - No region constraints: the placement picture of each run shows where each port
   lands (review finding R12).
 - The planted-fault table has no row in scripts/synth.tcl or scripts/full_run.sh
