@@ -209,13 +209,13 @@ took the committed seed to 97.79.
 ### Open
 
 - The strict-priority class for control-plane messages, which the requirements
-  place after the first release, is built and tested on the branch priority (a
-  CLASS register per flow, 3.5% more LUTs per shaper, three new top-level tests,
-  91 checks passing) but is not on main, because its image is not closed: core_clk
-  reaches 88.78 to 97.84 MHz and no seed meets every clock
-  (runs/full/2026-12-22-priority). Two seeds fail on one shaper input flop that
-  synthesis shares among all eight ports; the fix (a keep attribute) is not yet
-  made or routed.
+  place after the first release, is not on main. A first build of it (a CLASS
+  register per flow, 3.5% more LUTs per shaper) passed the test suite but did not
+  close: core_clk reached 88.78 to 97.84 MHz and no seed met every clock
+  (runs/full/2026-12-22-priority). Two seeds failed on one shaper input flop that
+  synthesis shared among all eight ports. That build is not in the repository; the
+  class is being built again with the fix (a keep attribute on the shaper's
+  registered broadcast inputs).
 - No region constraints: the placement picture of each run shows where each port
   lands (review finding R12).
 - The planted-fault table has no row in scripts/synth.tcl or scripts/full_run.sh
