@@ -199,7 +199,9 @@ Field  Name          Access  Reset    Fields
 3      SHARE         RW      0        [15:0] share in bytes
 4      CREDIT_NOW    RO      0        [15:0] current credit in bytes
 5      QUEUE         RO      0        [9:0] frames queued, [30:16] bytes queued
-6, 7   reserved      RO      0
+6      CLASS         RW      0        [0] class, 1 for control-plane messages, which
+                                      go ahead of class 0 in the port's selection
+7      reserved      RO      0
 =====  ============  ======  =======  ==================================================
 
 O and C outside the limits of the specification are caught at every rewrite of
@@ -232,8 +234,9 @@ the rollover engine reads it                    next read after the write cycle.
 Host write to CREDIT in the same cycle as a     The credit becomes the new B_max, and a refill of
 refill or debit of that flow                    that cycle adds nothing above it. A debit of an
                                                 earlier grant is void.
-Host write to CREDIT in cycles m - 16 to m + 2  The port makes no grant from m. No grant uses a
-of a mask-stage cycle m                         credit or burst limit that the write replaced.
+Host write to CREDIT or CLASS in cycles m - 16  The port makes no grant from m. No grant uses a
+to m + 2 of a mask-stage cycle m                credit, burst limit or class that the write
+                                                replaced.
 Credit refill and debit of one flow in one      Refill and cap first, then the debit.
 cycle
 Rollover write of an entry and a shaper read    The shaper sees the old entry in that cycle and

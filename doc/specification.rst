@@ -4,7 +4,8 @@ Fronthaul shaper card: specification
 The card takes eCPRI frames from the baseband device on a 4.8 Gb/s LVDS link,
 sorts them by flow into eight port buffers, and sends each frame on its gigabit
 RGMII port only inside its flow's window, within the flow's byte credit and burst
-limit, earliest deadline first. The return traffic of the eight radio units is
+limit, control-plane flows ahead of user-plane ones and earliest deadline first
+within each. The return traffic of the eight radio units is
 merged onto a 4.8 Gb/s LVDS uplink. A host configures the card and reads its
 counters over SPI, and a 1PPS pulse disciplines the symbol timebase. The device is
 an LFE5U-85F-8BG381.
@@ -499,7 +500,8 @@ Earliest deadline and tie-break
 
 The deadline of an eligible flow is its entry's close time. Deadlines are compared
 as signed 16-bit differences of close times, which is exact because every eligible
-close lies within C_max of m. The scan keeps the smallest deadline, and on equal
+close lies within C_max of m. The scan keeps the eligible flow of the highest class
+(see `Priority class`_), within that class the smallest deadline, and on equal
 deadlines the flow scanned first, which is the lowest flow number. The grant comes
 in cycle m + 2 and carries m. It sets
 
@@ -512,9 +514,45 @@ queue manager reports its next head frame (or that the queue is empty).
 After a mask-stage cycle that made a grant or a drop, the next one that can decide
 is m + 16. A mask-stage cycle can also pass without a decision when the command
 port to the queue manager is busy in cycle m + 1, the counter event queue is nearly
-full, a host CREDIT write to the port falls in cycles m - 16 to m + 1 (in m + 2
-it stops only the grant), or a drop from the head path (see below) falls in cycles
+full, a host write of CREDIT or CLASS to the port falls in cycles m - 16 to m + 1 (in
+m + 2 it stops only the grant), or a drop from the head path (see below) falls in cycles
 m - 8 to m - 1. These only delay a decision.
+
+Priority class
+~~~~~~~~~~~~~~
+
+Each flow has a class, 0 for user-plane traffic and 1 for control-plane messages,
+held in its CLASS register and 0 after power-on reset. An eligible flow of class 1
+always goes before an eligible flow of class 0. Within a class the earliest
+deadline goes first, and on equal deadlines the lowest flow number. The class
+changes nothing else: eligibility, window, credit, burst limit and late drops are
+the same for both classes, so a control-plane flow takes the wire only inside its
+own window and within its own credit, and its credit bounds what it can take from
+the user-plane flows of its port. The classifier already gives control messages
+flows of their own, because the message type is part of the flow key.
+
+A host write of CLASS acts on the scan exactly like a write of CREDIT. A write to
+the port in cycles m - 16 to m + 1 takes the decision of the mask-stage cycle m,
+and one in cycle m + 2 stops its grant, so no grant is made on a class that a write
+has replaced. It leaves the credit and the burst limit alone.
+
+A class-1 frame waits at most for the frame already on the wire. Take a class-1
+head reported in cycle x, with its window open for long enough, its credit
+sufficient and no other class-1 flow of its port eligible. The last mask-stage
+cycle that cannot see it is x + 9. That cycle can grant a 1,518-byte frame that
+starts as late as x + 9 + G + D and holds the wire, with its gap, until
+
+    wire_free = x + 9 + 32 + 1,145 + 9 = x + 1,195
+
+The class-1 frame is granted in the first grid cycle m with wire_free <= m + G + D
+and starts at wire_free. So its first preamble byte appears on TXD at most 1,195
+cycles (12.7 us) after its head report, and each decision that a drop or a host
+write takes in the last 16 cycles before m adds 8 cycles. A class-0 frame has no
+such bound, since every frame with an earlier deadline or a higher class goes first.
+
+The rollover engine writes flow 0's entry first and flow 31's last (see `Window
+entries and the rollover engine`_), so control-plane flows are best given the
+lowest flow numbers of their port, where a window opens for the shaper soonest.
 
 Late drops at the head
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -569,8 +607,9 @@ on every frame:
    used.
 2. Credit: the flow's credit in the grant cycle, after any host write in it, was
    at least L, and it never exceeds B_max.
-3. Order: no flow that was eligible in the grant's mask-stage cycle had a smaller
-   deadline, or an equal deadline and a lower flow number.
+3. Order: no flow that was eligible in the grant's mask-stage cycle had a higher
+   class, or the same class and a smaller deadline, or the same class, an equal
+   deadline and a lower flow number.
 4. Target: the entry that the grant used is that of the frame's own target symbol
    S, not one whose low eight bits only are equal.
 

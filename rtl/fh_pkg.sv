@@ -61,6 +61,7 @@ package fh_pkg;
   localparam logic [2:0] FIELD_SHARE      = 3'd3;
   localparam logic [2:0] FIELD_CREDIT_NOW = 3'd4;
   localparam logic [2:0] FIELD_QUEUE      = 3'd5;
+  localparam logic [2:0] FIELD_CLASS      = 3'd6;
 
   // Wire time of preamble, SFD and frame: 0.75 core cycles a byte, rounded up
   function automatic logic [11:0] wire_cycles(input logic [10:0] length);

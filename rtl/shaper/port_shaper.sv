@@ -1,8 +1,8 @@
 // Port shaper, one per RGMII port
 //
 // We scan the 32 flows in eight cycles, one row of four flows a cycle with one
-// flow from each memory bank, and keep a running earliest deadline and the next
-// late flow in round-robin order. A scan starts every eight cycles at m-8 and
+// flow from each memory bank, and keep a running pick (class 1 first, then the
+// earliest deadline) and the next late flow in round-robin order. A scan starts every eight cycles at m-8 and
 // decides for mask cycle m: it sees entries, heads, credits, masks, wire_free,
 // hold and tx_port_reset as written by the end of cycle m-10, and the grant or
 // late drop is made in cycle m+2. A scan that might have read a row newer than
@@ -19,7 +19,7 @@ module port_shaper
   input  logic        cfg_read,
   input  logic [15:0] cfg_address,
   input  logic [31:0] cfg_data,
-  input  logic        cfg_credit_write,
+  input  logic        cfg_shaper_write,
   output logic [31:0] read_data,
 
   input  logic        boundary,
@@ -126,7 +126,11 @@ module port_shaper
   logic [7:0]  new_entry_tag;
   logic [15:0] new_entry_open;
   logic [15:0] new_entry_close;
-  logic        new_entry_clear;
+
+  // The clear and hold inputs are the same in every port. Kept, so that
+  // synthesis does not merge the eight ports' copies into one flop driving
+  // all of them across the die.
+  (* keep *) logic new_entry_clear;
 
   always_ff @(posedge core_clk) begin
     new_entry_write <= !core_rst && entry_write;
@@ -153,8 +157,8 @@ module port_shaper
     new_head_wire    <= wire_cycles(head_length);
   end
 
-  logic hold_delayed;
-  logic hold_sampled;
+  (* keep *) logic hold_delayed;
+  (* keep *) logic hold_sampled;
   logic reset_delayed;
   logic reset_sampled;
 
@@ -179,18 +183,23 @@ module port_shaper
   logic [4:0] config_flow;
   logic [2:0] config_field;
   logic       host_write;
+  logic       credit_write;
+  logic       class_write;
 
+  // host_write is a CREDIT or a CLASS write, and either cancels the scans
   assign config_hit   = cfg_address[15:11] == ADDR_FLOW_CONFIG[15:11] && cfg_address[10:8] == 3'(PORT);
   assign config_flow  = cfg_address[7:3];
   assign config_field = cfg_address[2:0];
-  assign host_write   = !core_rst && cfg_credit_write;
+  assign host_write   = !core_rst && cfg_shaper_write;
+  assign credit_write = host_write && config_field == FIELD_CREDIT;
+  assign class_write  = host_write && config_field == FIELD_CLASS;
 
   // rate in 15:0, burst limit in 31:16
   logic [31:0]      limit_mem [FLOWS];
   logic [FLOWS-1:0] configured;
 
   always_ff @(posedge core_clk) begin
-    if (host_write) begin
+    if (credit_write) begin
       limit_mem[config_flow] <= cfg_data;
     end
   end
@@ -198,8 +207,18 @@ module port_shaper
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       configured <= '0;
-    end else if (host_write) begin
+    end else if (credit_write) begin
       configured[config_flow] <= 1'b1;
+    end
+  end
+
+  logic [FLOWS-1:0] flow_class;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      flow_class <= '0;
+    end else if (class_write) begin
+      flow_class[config_flow] <= cfg_data[0];
     end
   end
 
@@ -207,14 +226,17 @@ module port_shaper
   logic        read_pending;
   logic        read_hit;
   logic        read_rates;
+  logic        read_class_field;
   logic [4:0]  read_flow;
   logic [31:0] read_limit;
   logic [15:0] read_credit;
 
   always_ff @(posedge core_clk) begin
     read_pending <= !core_rst && cfg_read;
-    read_hit     <= config_hit && (config_field == FIELD_CREDIT || config_field == FIELD_CREDIT_NOW);
+    read_hit     <= config_hit && (config_field == FIELD_CREDIT || config_field == FIELD_CREDIT_NOW
+                                   || config_field == FIELD_CLASS);
     read_rates   <= config_field == FIELD_CREDIT;
+    read_class_field <= config_field == FIELD_CLASS;
     read_flow    <= config_flow;
   end
 
@@ -355,14 +377,14 @@ module port_shaper
   logic [10:0] grant_length;
 
   // a host write replaces the credit, so an older debit of that flow is void
-  assign debit_dropped = host_write && debit_valid && debit_flow == config_flow;
+  assign debit_dropped = credit_write && debit_valid && debit_flow == config_flow;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       host_valid  <= 1'b0;
       debit_valid <= 1'b0;
     end else begin
-      if (host_write) begin
+      if (credit_write) begin
         host_valid <= 1'b1;
       end else if (host_taken) begin
         host_valid <= 1'b0;
@@ -373,7 +395,7 @@ module port_shaper
         debit_valid <= 1'b0;
       end
     end
-    if (host_write) begin
+    if (credit_write) begin
       host_flow  <= config_flow;
       host_burst <= cfg_data[31:16];
     end
@@ -397,7 +419,7 @@ module port_shaper
   assign debit_merged      = refill_go && debit_valid && debit_flow == refill_flow;
 
   always_ff @(posedge core_clk) begin
-    refill_killed <= host_write && refill_go && refill_flow == config_flow;
+    refill_killed <= credit_write && refill_go && refill_flow == config_flow;
   end
 
   // rows written at the end of this cycle
@@ -598,10 +620,12 @@ module port_shaper
   logic [BANKS-1:0][15:0] lane_close;
   logic [BANKS-1:0][10:0] lane_length;
   logic [BANKS-1:0][11:0] lane_wire;
+  logic [BANKS-1:0]       lane_class;
   logic [2:0]             lane_row;
   logic                   lane_first;
 
   logic [BANKS-1:0][15:0] read_close;
+  logic [BANKS-1:0]       read_class;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_lane
     logic [39:0] entry_mem [2*ROWS];
@@ -630,6 +654,11 @@ module port_shaper
       end else begin
         parity <= head_parity[{scan_row_coming, 2'(b)}];
       end
+    end
+
+    // a class write cancels every scan that could see it change
+    always_ff @(posedge core_clk) begin
+      read_class[b] <= flow_class[{scan_row_coming, 2'(b)}];
     end
 
     logic [39:0] entry;
@@ -668,19 +697,29 @@ module port_shaper
       lane_close[b]     <= read_close[b];
       lane_length[b]    <= length;
       lane_wire[b]      <= wire_time;
+      lane_class[b]     <= read_class[b];
     end
   end
 
-  // close order of each pair of lanes, true when the lower lane is not later
+  // order of each pair of lanes, true when the lower lane goes first: a higher
+  // class, or the same class and a close that is not later
+  function automatic logic goes_first(input logic lower_class, input logic upper_class,
+                                      input logic [15:0] lower_close, input logic [15:0] upper_close);
+    if (lower_class != upper_class) begin
+      return lower_class;
+    end
+    return $signed(upper_close - lower_close) >= 0;
+  endfunction
+
   logic [5:0] close_order;
 
   always_ff @(posedge core_clk) begin
-    close_order[0] <= $signed(read_close[1] - read_close[0]) >= 0;
-    close_order[1] <= $signed(read_close[2] - read_close[0]) >= 0;
-    close_order[2] <= $signed(read_close[3] - read_close[0]) >= 0;
-    close_order[3] <= $signed(read_close[2] - read_close[1]) >= 0;
-    close_order[4] <= $signed(read_close[3] - read_close[1]) >= 0;
-    close_order[5] <= $signed(read_close[3] - read_close[2]) >= 0;
+    close_order[0] <= goes_first(read_class[0], read_class[1], read_close[0], read_close[1]);
+    close_order[1] <= goes_first(read_class[0], read_class[2], read_close[0], read_close[2]);
+    close_order[2] <= goes_first(read_class[0], read_class[3], read_close[0], read_close[3]);
+    close_order[3] <= goes_first(read_class[1], read_class[2], read_close[1], read_close[2]);
+    close_order[4] <= goes_first(read_class[1], read_class[3], read_close[1], read_close[3]);
+    close_order[5] <= goes_first(read_class[2], read_class[3], read_close[2], read_close[3]);
     lane_row       <= scan_row;
     lane_first     <= scan_first;
   end
@@ -712,6 +751,7 @@ module port_shaper
                    && (!eligible[2] || !close_order[5]);
 
   logic [15:0] pick_close;
+  logic        pick_class;
   logic [1:0]  pick_lane;
   logic [10:0] pick_length;
   logic [11:0] pick_wire;
@@ -727,12 +767,14 @@ module port_shaper
 
   always_comb begin
     pick_close  = '0;
+    pick_class  = 1'b0;
     pick_lane   = '0;
     pick_length = '0;
     pick_wire   = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (wins[b]) begin
         pick_close  = pick_close | lane_close[b];
+        pick_class  = pick_class | lane_class[b];
         pick_lane   = pick_lane | 2'(b);
         pick_length = pick_length | lane_length[b];
         pick_wire   = pick_wire | lane_wire[b];
@@ -755,6 +797,7 @@ module port_shaper
 
   logic        row_valid;
   logic [15:0] row_close;
+  logic        row_class;
   logic [1:0]  row_lane;
   logic [10:0] row_length;
   logic [11:0] row_wire;
@@ -766,6 +809,7 @@ module port_shaper
   always_ff @(posedge core_clk) begin
     row_valid     <= wins != '0;
     row_close     <= pick_close;
+    row_class     <= pick_class;
     row_lane      <= pick_lane;
     row_length    <= pick_length;
     row_wire      <= pick_wire;
@@ -780,6 +824,7 @@ module port_shaper
 
   logic        best_valid;
   logic [15:0] best_close;
+  logic        best_class;
   logic [2:0]  best_row;
   logic [1:0]  best_lane;
   logic [10:0] best_length;
@@ -794,8 +839,10 @@ module port_shaper
   assign row_late_key = {row_index, row_late_lane} - drop_next;
 
   // rows come in rotated order, so a tie goes to the lower row
-  assign row_better = row_valid && (row_first || !best_valid || $signed(row_close - best_close) < 0
-                                    || (row_close == best_close && row_index < best_row));
+  assign row_better = row_valid && (row_first || !best_valid || (row_class && !best_class)
+                                    || (row_class == best_class
+                                        && ($signed(row_close - best_close) < 0
+                                            || (row_close == best_close && row_index < best_row))));
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -816,6 +863,7 @@ module port_shaper
 
     if (row_better) begin
       best_close  <= row_close;
+      best_class  <= row_class;
       best_row    <= row_index;
       best_lane   <= row_lane;
       best_length <= row_length;
@@ -1075,7 +1123,8 @@ module port_shaper
     if (core_rst) begin
       read_data <= '0;
     end else if (read_pending) begin
-      read_data <= !read_hit ? 32'd0 : read_rates ? read_limit : {16'd0, read_credit};
+      read_data <= !read_hit ? 32'd0 : read_rates ? read_limit : read_class_field ? {31'd0, flow_class[read_flow]}
+                 : {16'd0, read_credit};
     end
   end
 

@@ -418,22 +418,23 @@ module fh_top
     (* keep *) logic [15:0] port_address;
     (* keep *) logic [31:0] port_data;
     (* keep *) logic        port_boundary_copy;
-    (* keep *) logic        port_credit_write;
+    (* keep *) logic        port_shaper_write;
 
-    // The shaper's CREDIT write reaches its grant in the same cycle, so it comes
-    // decoded from here rather than through the decode of the port's copy.
+    // The shaper's CREDIT and CLASS writes reach its grant in the same cycle, so
+    // they come decoded from here rather than through the decode of the port's
+    // copy. The two fields differ only in address bit 2.
     always_ff @(posedge core_clk or posedge core_rst) begin
       if (core_rst) begin
         port_write         <= 1'b0;
         port_read          <= 1'b0;
         port_boundary_copy <= 1'b0;
-        port_credit_write  <= 1'b0;
+        port_shaper_write  <= 1'b0;
       end else begin
         port_write         <= cfg_write;
         port_read          <= cfg_read;
         port_boundary_copy <= boundary;
-        port_credit_write  <= cfg_write && cfg_address[15:11] == ADDR_FLOW_CONFIG[15:11]
-                              && cfg_address[10:8] == 3'(p) && cfg_address[2:0] == FIELD_CREDIT;
+        port_shaper_write  <= cfg_write && cfg_address[15:11] == ADDR_FLOW_CONFIG[15:11]
+                              && cfg_address[10:8] == 3'(p) && cfg_address[1:0] == FIELD_CREDIT[1:0];
       end
     end
 
@@ -507,7 +508,7 @@ module fh_top
       .cfg_read               (port_read),
       .cfg_address            (port_address),
       .cfg_data               (port_data),
-      .cfg_credit_write       (port_credit_write),
+      .cfg_shaper_write       (port_shaper_write),
       .read_data              (shaper_read_data[32*p +: 32]),
       .boundary               (port_boundary_copy),
       .hold                   (hold),
