@@ -626,15 +626,30 @@ module fh_top
   // receive and uplink counters
   logic [31:0] rx_counters_read_data;
 
+  // The counters sit across the die from the host interface, so they take the
+  // read through a register of their own and answer in the same cycle as the
+  // ports, which take it through their copies of the configuration bus.
+  (* keep *) logic        rx_counters_read;
+  (* keep *) logic [15:0] rx_counters_address;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) rx_counters_read <= 1'b0;
+    else          rx_counters_read <= cfg_read;
+  end
+
+  always_ff @(posedge core_clk) begin
+    rx_counters_address <= cfg_address;
+  end
+
   uplink_counters u_uplink_counters (
     .core_clk         (core_clk),
     .core_rst         (core_rst),
     .count_gray       (rx_count_gray),
     .rx_clock_present (rx_clock_present),
-    .cfg_write        (cfg_write),
-    .cfg_read         (cfg_read),
-    .cfg_address      (cfg_address),
-    .cfg_data         (cfg_data),
+    .cfg_write        (1'b0),
+    .cfg_read         (rx_counters_read),
+    .cfg_address      (rx_counters_address),
+    .cfg_data         ('0),
     .read_data        (rx_counters_read_data)
   );
 
