@@ -234,8 +234,10 @@ the rollover engine reads it                    next read after the write cycle.
 Host write to CREDIT in the same cycle as a     The credit becomes the new B_max, and a refill of
 refill or debit of that flow                    that cycle adds nothing above it. A debit of an
                                                 earlier grant is void.
-Host write to CREDIT or CLASS in cycles m - 16  The port makes no grant from m. No grant uses a
-to m + 2 of a mask-stage cycle m                credit, burst limit or class that the write
+Host write to CREDIT or CLASS reaching the      In m - 16 to m + 1 the port makes no grant and no
+port in cycles m - 16 to m + 2 of a mask-stage  scan drop from m. In m + 2 it makes no grant
+cycle m                                         from m, and the drop stands. No grant uses a
+                                                credit, burst limit or class that the write
                                                 replaced.
 Credit refill and debit of one flow in one      Refill and cap first, then the debit.
 cycle

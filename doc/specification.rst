@@ -4,8 +4,8 @@ Fronthaul shaper card: specification
 The card takes eCPRI frames from the baseband device on a 4.8 Gb/s LVDS link,
 sorts them by flow into eight port buffers, and sends each frame on its gigabit
 RGMII port only inside its flow's window, within the flow's byte credit and burst
-limit, control-plane flows ahead of user-plane ones and earliest deadline first
-within each. The return traffic of the eight radio units is
+limit, earliest deadline first, with the flows that the host marks as control
+plane ahead of the others. The return traffic of the eight radio units is
 merged onto a 4.8 Gb/s LVDS uplink. A host configures the card and reads its
 counters over SPI, and a 1PPS pulse disciplines the symbol timebase. The device is
 an LFE5U-85F-8BG381.
@@ -513,8 +513,8 @@ queue manager reports its next head frame (or that the queue is empty).
 
 After a mask-stage cycle that made a grant or a drop, the next one that can decide
 is m + 16. A mask-stage cycle can also pass without a decision when the command
-port to the queue manager is busy in cycle m + 1, the counter event queue is nearly
-full, a host write of CREDIT or CLASS to the port falls in cycles m - 16 to m + 1 (in
+port to the queue manager is busy in cycle m + 1, the counter event queue holds
+more than six of its eight events in cycle m + 1, a host write of CREDIT or CLASS to the port falls in cycles m - 16 to m + 1 (in
 m + 2 it stops only the grant), or a drop from the head path (see below) falls in cycles
 m - 8 to m - 1. These only delay a decision.
 
@@ -531,24 +531,50 @@ own window and within its own credit, and its credit bounds what it can take fro
 the user-plane flows of its port. The classifier already gives control messages
 flows of their own, because the message type is part of the flow key.
 
-A host write of CLASS acts on the scan exactly like a write of CREDIT. A write to
-the port in cycles m - 16 to m + 1 takes the decision of the mask-stage cycle m,
-and one in cycle m + 2 stops its grant, so no grant is made on a class that a write
-has replaced. It leaves the credit and the burst limit alone.
+A host write of CLASS acts on the scan exactly like a write of CREDIT. A write that
+reaches the port in cycles m - 16 to m + 1 (one cycle after host_spi raises
+cfg_write) takes the decision of the mask-stage cycle m, grant and scan drop, and
+one in cycle m + 2 stops its grant while its drop stands. So no grant is made on a
+class that a write has replaced. A CLASS write leaves the credit and the burst
+limit alone.
 
-A class-1 frame waits at most for the frame already on the wire. Take a class-1
-head reported in cycle x, with its window open for long enough, its credit
-sufficient and no other class-1 flow of its port eligible. The last mask-stage
-cycle that cannot see it is x + 9. That cycle can grant a 1,518-byte frame that
-starts as late as x + 9 + G + D and holds the wire, with its gap, until
+A class-1 frame waits for the frame on the wire and at most one more, granted
+before the scan could see it. Take a class-1 head of flow f, with a window long
+enough, its credit sufficient, no other class-1 flow of its port eligible, and the
+port neither in reset nor in holdover. Its wait counts from cycle x, the latest of
+its head report, the write of its entry and credit refill (b + f + 2 after the
+boundary strobe in cycle b, see `Window entries and the rollover engine`_) and ten
+cycles before its open time. The last mask-stage cycle that cannot grant it is
+x + 9. That cycle can grant a 1,518-byte frame that starts as late as x + 9 + G + D
+and holds the wire, with its gap, until
 
     wire_free = x + 9 + 32 + 1,145 + 9 = x + 1,195
 
 The class-1 frame is granted in the first grid cycle m with wire_free <= m + G + D
 and starts at wire_free. So its first preamble byte appears on TXD at most 1,195
-cycles (12.7 us) after its head report, and each decision that a drop or a host
-write takes in the last 16 cycles before m adds 8 cycles. A class-0 frame has no
-such bound, since every frame with an earlier deadline or a higher class goes first.
+cycles (12.7 us) after x, and 8 cycles later for each mask-stage cycle from m on
+that passes without a decision (see `Earliest deadline and tie-break`_). A host
+CREDIT or CLASS write takes up to three of them, since it cancels every mask-stage
+cycle from w - 2 to w + 16. A class-0 frame has no such bound, since every frame
+with an earlier deadline or a higher class goes first.
+
+For example, a class-1 flow 31 with O = 0 whose head is reported in cycle b + 1 is
+counted from b + 33, when its entry is written, and starts by b + 1,228. A window
+that must carry such a frame on a busy port therefore needs C >= max(f + 2, O - 10)
++ 1,195 + W(L). For 64-byte frames on flow 0 that is C >= 1,251, which fits at
+every numerology, while a 1,518-byte frame needs 2,342 and cannot be promised at
+numerology 3.
+
+Late drops do not look at the class. The scan drops late flows in round-robin
+order whatever their class, so a class-1 head that is late waits its turn behind
+late class-0 heads, and the class-1 frame behind it waits with it. One late class-0
+flow ahead in that order can let a 1,518-byte class-0 frame take the wire first,
+1,154 cycles. The head path drops most late frames as they reach the head, before
+any scan.
+
+The class may grow a port shaper by no more than a tenth. Synthesized alone with
+synth_ecp5 -nowidelut, the shaper took 3,297 LUTs before the class, so the limit is
+3,626 LUTs, and the image must meet every clock again as the first release did.
 
 The rollover engine writes flow 0's entry first and flow 31's last (see `Window
 entries and the rollover engine`_), so control-plane flows are best given the
@@ -1057,6 +1083,10 @@ Limits and known departures from the plan
   cycles, so a frame behind six or more of them can miss the 2 us latency limit.
   Such a run forms only behind a head that waited without being eligible, while
   late frames arriving at the link's rate cost nothing (see `Latency`_).
+* Earliest deadline first holds within a class. An eligible class-1 flow goes
+  before every class-0 flow whatever their deadlines, because control-plane
+  traffic is to go ahead of user-plane traffic (see `Priority class`_). With every
+  CLASS at 0, as after power-on, the order is that of the first release.
 * The shaper scans its flows four a cycle instead of testing all 32 in one mask
   stage and picking the earliest deadline with a 31-node compare tree. Built that
   way, one port shaper took about 9,100 logic cells after packing, and the eight of
