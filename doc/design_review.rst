@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it:
 rates, buffer depths, clock crossings, resources and pins. Each finding below was
 shown by a failing case, and the plan and the specification were fixed for it. A
 second reading of the plan against the requirements added the cases S1 to S3, and
-a review of the scanning shaper the cases T1 to T5. The last column names the test (tests/sim_tests.txt, run by ``make sim``) or run
+a review of the scanning shaper the cases T1 to T5, and a review of the
+strict-priority class the cases P1 to P6. The last column names the test (tests/sim_tests.txt, run by ``make sim``) or run
 (runs/) that covers the finding.
 
 =====  ==============================================  ========  ===============================================  =============================
@@ -91,6 +92,30 @@ T5     "A window can open up to 32 cycles late" is up  minor     The bound is st
        of eight, flow 0 in all.                                  strobe), and the specification gives the host
                                                                  the smallest usable window, C >= max(O, f +
                                                                  19) + G + W(L). The design is not changed.
+P1     "Grow the shaper by no more than a tenth" has   serious   The specification states the base, 3,297 LUTs    out-of-context run of
+       no base. A tenth of the estimate's 2,300 LUTs             of the shaper synthesized alone before the       port_shaper (runs/ooc) and
+       is already below the scan's size, a tenth of              class, so the limit is 3,626, and the image      the full-size run of the
+       its measured size is 50% more.                            must meet every clock again.                     class (runs/full)
+P2     A class-1 head of flow 31 (O = 0) reported at   minor     The wait counts from the latest of the head      test priority_wait
+       b + 1 waits until b + 1,228, not x + 1,195,               report, the entry and credit write (b + f + 2)
+       because its entry is written at b + 33.                   and open - 10, and the host rule for a window
+                                                                 that must carry the frame is given.
+P3     A CLASS write in m* + 1 takes m*, m* + 8 and    minor     Every mask-stage cycle that passes without a     test priority_class_write
+       m* + 16, so the frame starts at x + 1,217,                decision adds 8 cycles, and a host write
+       above the "8 per decision in the last 16                  cancels m from w - 2 to w + 16. The event
+       cycles" rule. The event queue's "nearly full"             queue's threshold is given (more than six of
+       has no number.                                            eight).
+P4     A late class-0 flow ahead in the round-robin    minor     Not changed: late drops stay round robin         none, stated in the
+       drop order lets a class-0 1,518-byte frame                whatever the class, and the specification        specification (Priority
+       take the wire before a class-1 frame queued               says so with the cost. The head path drops       class)
+       behind a late class-1 head, 1,154 cycles.                 most late frames when they are reported.
+P5     Earliest deadline first, an invariant of the    minor     Listed among the specification's limits:         test priority_class
+       requirements, now holds only within a class.              earliest deadline within a class, and the
+                                                                 first release's order with every CLASS at 0.
+P6     The cancel window names no reference cycle,     minor     The window counts in the cycle the write         test priority_class_write
+       and whether a write in m + 2 removes the scan             reaches the port, and the interface gives the
+       drop of m is not given.                                   drop's outcome (m - 16 to m + 1 no drop, m + 2
+                                                                 the drop stands).
 =====  ==============================================  ========  ===============================================  =============================
 
 Figures the review recomputed and found to hold: the PLL settings, the exact 3 to
@@ -101,4 +126,9 @@ counts, the A/B pairs of banks 2 and 3, a PCLK pin for every RXC, and the resour
 totals of the estimate. Not worked through: per-unit resource estimates, SPI MISO
 timing at 12.5 MHz and the uplink FIFO sizing under bursts aligned across all
 eight radio units (both since worked out, in the interface document and in the
-specification's Uplink sizing).
+specification's Uplink sizing). The review of the class also worked through the
+scan lag, the wire gate and back-to-back class-1 frames, the invariants of window,
+credit and target, which the class does not touch, the starvation of class-0
+frames, which are then dropped late and counted, the latency budget, holdover and
+power-on reset, and the CLASS address, and found them sound. It did not work
+through the timing of the extra class bit in the scan's compare.
