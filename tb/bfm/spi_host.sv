@@ -17,6 +17,17 @@ module spi_host (
   // write in the cycle after that.
   localparam int WRITE_EFFECT_CYCLES = 3;
 
+  // An SCK rise at the same time as a core edge may be taken at that edge or at
+  // the next, so its write is given the later cycle and marked unsure.
+  localparam real EDGE_TOLERANCE = 0.001;
+
+  function automatic longint effect_cycle(realtime rise_time, output bit unsure);
+    real    cycle = to_cycle(rise_time);
+    longint nearest = longint'($floor(cycle + 0.5));
+    unsure = (cycle - real'(nearest) < EDGE_TOLERANCE) && (real'(nearest) - cycle < EDGE_TOLERANCE);
+    return (unsure ? nearest + 1 : longint'($ceil(cycle))) + WRITE_EFFECT_CYCLES;
+  endfunction
+
   bit busy;
 
   initial begin
@@ -62,10 +73,10 @@ module spi_host (
     foreach (data[word]) begin
       logic    unused;
       realtime rise_time;
+      bit      unsure;
       for (int i = 31; i >= 0; i--) shift_bit(data[word][i], unused, rise_time);
       if (model != null && cycle_zero_known)
-        model.host_write(32'(address + 16'(word)), data[word],
-                         longint'($ceil(to_cycle(rise_time))) + WRITE_EFFECT_CYCLES);
+        model.host_write(32'(address + 16'(word)), data[word], effect_cycle(rise_time, unsure), unsure);
       if (receive_model != null)
         receive_model.host_write(32'(address + 16'(word)), data[word],
                                  rise_time + real'(WRITE_EFFECT_CYCLES + 1) * CORE_PERIOD_PS);
@@ -77,14 +88,14 @@ module spi_host (
   task automatic write_burst_cut(logic [15:0] address, logic [31:0] data[$], int bits);
     logic    unused;
     realtime rise_time;
+    bit      unsure;
     acquire();
     shift_header(COMMAND_WRITE, address);
     foreach (data[word]) begin
       int last_bit = (word == data.size() - 1) ? 32 - bits : 0;
       for (int i = 31; i >= last_bit; i--) shift_bit(data[word][i], unused, rise_time);
       if (word < data.size() - 1 && model != null && cycle_zero_known)
-        model.host_write(32'(address + 16'(word)), data[word],
-                         longint'($ceil(to_cycle(rise_time))) + WRITE_EFFECT_CYCLES);
+        model.host_write(32'(address + 16'(word)), data[word], effect_cycle(rise_time, unsure), unsure);
       if (word < data.size() - 1 && receive_model != null)
         receive_model.host_write(32'(address + 16'(word)), data[word],
                                  rise_time + real'(WRITE_EFFECT_CYCLES + 1) * CORE_PERIOD_PS);

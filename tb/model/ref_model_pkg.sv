@@ -125,6 +125,8 @@ package ref_model_pkg;
     localparam longint MASK_GRID         = 8;
     localparam longint MASK_FIRST        = 8;
     localparam longint DECISION_SPACING  = 16;
+    localparam longint SCAN_WRITE_FIRST  = 16;  // a CREDIT or CLASS write in m - 16 to m + 1 takes the decision of m
+    localparam longint SCAN_WRITE_LAST   = 1;   // and one in m + 2 its grant
     localparam longint HEAD_TEST_LAG     = 3;   // entries seen by the head-path test, before its now
     localparam int     TAG_AHEAD_LIMIT   = 80;  // a larger tag lead over the entry is a wrapped late frame
     localparam longint LATENCY_LIMIT     = 187;
@@ -179,6 +181,7 @@ package ref_model_pkg;
     longint rate[NUM_FLOWS];
     longint burst[NUM_FLOWS];
     longint share[NUM_FLOWS];
+    bit     flow_class[NUM_FLOWS];
     bit [8:0] classifier[4096];
 
     // timebase
@@ -224,6 +227,8 @@ package ref_model_pkg;
     value_version_t credit_log[NUM_FLOWS][$];
     longint credit[NUM_FLOWS];
     longint refill_due[NUM_FLOWS][$];
+    value_version_t class_log[NUM_FLOWS][$];
+    value_version_t scan_write_log[NUM_PORTS][$];
 
     // frames
     frame_record      parser_frames[$];
@@ -286,6 +291,7 @@ package ref_model_pkg;
       last_half_boundary = -NEVER;
       for (int g = 0; g < NUM_FLOWS; g++) begin
         credit_log[g].push_back('{0, 0});
+        class_log[g].push_back('{0, 0});
         last_command[g] = -NEVER;
         last_credit_write[g] = -NEVER;
         flushed_at[g] = -NEVER;
@@ -714,7 +720,8 @@ package ref_model_pkg;
     // ------------------------------------------------------------------
     // host writes
 
-    function void host_write(int unsigned address, bit [31:0] data, longint cycle);
+    // unsure: the write may have taken effect one cycle before the cycle given
+    function void host_write(int unsigned address, bit [31:0] data, longint cycle, bit unsure = 0);
       advance_to(cycle);
 
       if (address == 'h0001) begin
@@ -737,13 +744,13 @@ package ref_model_pkg;
       end else if (address == 'h0006) begin
         ecc_write(data, cycle);
       end else if (address >= 'h1000 && address < 'h1800) begin
-        flow_write((address - 'h1000) / 8, (address - 'h1000) % 8, data, cycle);
+        flow_write((address - 'h1000) / 8, (address - 'h1000) % 8, data, cycle, unsure);
       end else if (address >= 'h2000 && address < 'h3000) begin
         classifier[address - 'h2000] = data[8:0];
       end
     endfunction
 
-    function void flow_write(int g, int field, bit [31:0] data, longint cycle);
+    function void flow_write(int g, int field, bit [31:0] data, longint cycle, bit unsure);
       if ((field == 0 || field == 1) && cycle >= last_strobe &&
           cycle <= last_strobe + slot_of(g) + 1)
         note_ambiguous(cycle, $sformatf("flow %0d window written while its entry is rewritten", g));
@@ -764,10 +771,50 @@ package ref_model_pkg;
           credit[g] = burst[g];
           set_credit(g, cycle + PORT_WRITE);
           last_credit_write[g] = cycle + PORT_WRITE;
+          scan_write(g, cycle + PORT_WRITE, unsure);
         end
         3: share[g] = longint'(data[15:0]);
+        6: begin
+          flow_class[g] = data[0];
+          class_log[g].push_back('{cycle + PORT_WRITE, longint'(data[0])});
+          if (class_log[g].size() > 16) void'(class_log[g].pop_front());
+          scan_write(g, cycle + PORT_WRITE, unsure);
+        end
         default: ;
       endcase
+    endfunction
+
+    // CREDIT and CLASS writes of a port, in the cycle the port's registers take them
+    function void scan_write(int g, longint cycle, bit unsure);
+      int p = g / FLOWS_PER_PORT;
+      scan_write_log[p].push_back('{cycle, longint'(unsure)});
+      if (scan_write_log[p].size() > 64) void'(scan_write_log[p].pop_front());
+    endfunction
+
+    // 2: such a write to the port surely in first to last, 1: one in it only for
+    // one of its two possible cycles, 0: none. at is the write's later cycle.
+    function int scan_write_between(int p, longint first, longint last, output longint at);
+      int found = 0;
+      at = -NEVER;
+      foreach (scan_write_log[p][n]) begin
+        longint latest = scan_write_log[p][n].since;
+        longint earliest = latest - scan_write_log[p][n].value;
+        if (latest < first || earliest > last) continue;
+        if (earliest >= first && latest <= last) begin
+          found = 2;
+          at = latest;
+        end else if (found == 0) begin
+          found = 1;
+          at = latest;
+        end
+      end
+      return found;
+    endfunction
+
+    function int class_at(int g, longint cycle);
+      for (int n = class_log[g].size() - 1; n >= 0; n--)
+        if (class_log[g][n].since <= cycle) return int'(class_log[g][n].value);
+      return int'(class_log[g][0].value);
     endfunction
 
     function void reset_write(bit [31:0] data, longint cycle);
@@ -1351,6 +1398,8 @@ package ref_model_pkg;
     function void check_decision_cycle(int port, longint m, longint trace_cycle, bit grant);
       string kind = grant ? "grant" : "late drop";
       longint same_kind = grant ? last_grant_mask[port] : last_late_mask[port];
+      longint write_cycle;
+      int write_found;
 
       if (trace_cycle < 0)
         report_error(m, $sformatf("port %0d %s reported without its trace cycle", port, kind));
@@ -1373,6 +1422,14 @@ package ref_model_pkg;
       if (grant && !gate_open(port, m))
         report_error(m, $sformatf("port %0d %s with the wire busy until %0d", port, kind,
                                   wire_free_at(port, m - SCAN_LAG)));
+
+      write_found = scan_write_between(port, m - SCAN_WRITE_FIRST, m + SCAN_WRITE_LAST + (grant ? 1 : 0), write_cycle);
+      if (write_found == 2)
+        report_error(m, $sformatf("port %0d %s from mask-stage cycle %0d with a CREDIT or CLASS write in cycle m%0s%0d",
+                                  port, kind, m, write_cycle < m ? "" : "+", write_cycle - m));
+      else if (write_found == 1)
+        note_ambiguous(m, $sformatf("port %0d %s from mask-stage cycle %0d with a CREDIT or CLASS write at the edge of its cycles, m%0s%0d or a cycle before",
+                                    port, kind, m, write_cycle < m ? "" : "+", write_cycle - m));
 
       if (m > last_decision[port]) last_decision[port] = m;
       if (grant) last_grant_mask[port] = m;
@@ -1400,6 +1457,7 @@ package ref_model_pkg;
       longint expected_start;
       string why;
       int eligible;
+      int grant_class;
       frame_record frame;
       entry_version_t entry;
 
@@ -1433,20 +1491,24 @@ package ref_model_pkg;
       if (eligible == 0)
         report_error(m, $sformatf("grant to port %0d flow %0d not eligible: %s", port, flow, why));
 
-      // earliest deadline, then lowest flow
+      // highest class, then earliest deadline, then lowest flow
+      grant_class = class_at(g, state);
       for (int other = 0; other < FLOWS_PER_PORT && eligible != 0; other++) begin
         longint other_close;
         string other_why;
         int other_eligible;
+        int other_class;
         int difference;
         if (other == flow) continue;
         other_eligible = eligibility(port * FLOWS_PER_PORT + other, m, 0, other_close, other_why);
         if (other_eligible == 0) continue;
+        other_class = class_at(port * FLOWS_PER_PORT + other, state);
+        if (other_class < grant_class) continue;
         difference = signed16(other_close - close_time);
-        if (difference < 0 || (difference == 0 && other < flow)) begin
+        if (other_class > grant_class || difference < 0 || (difference == 0 && other < flow)) begin
           if (other_eligible == 2)
-            report_error(m, $sformatf("port %0d granted flow %0d (close %0d) over flow %0d (close %0d)",
-                                      port, flow, close_time, other, other_close));
+            report_error(m, $sformatf("port %0d granted flow %0d (class %0d, close %0d) over flow %0d (class %0d, close %0d)",
+                                      port, flow, grant_class, close_time, other, other_class, other_close));
           else
             note_ambiguous(m, $sformatf("port %0d order depends on when flow %0d's state was written", port, other));
         end
@@ -1729,6 +1791,10 @@ package ref_model_pkg;
         apply_refills(g, now);
         value = credit[g][31:0];
         return credit[g] == burst[g];
+      end
+      if (address >= 'h1000 && address < 'h1800 && (address - 'h1000) % 8 == 6) begin
+        value = 32'(flow_class[(address - 'h1000) / 8]);
+        return 1;
       end
       if (address >= 'h1000 && address < 'h1800 && (address - 'h1000) % 8 == 5) begin
         int g = (address - 'h1000) / 8;
