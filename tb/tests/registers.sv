@@ -9,6 +9,20 @@
                        expected[i] & masks[i]));
   endtask
 
+  // CLASS read back against the test's value and the model's
+  task automatic expect_class(int g, int expected, string what);
+    int address = ADDR_FLOW_CONFIG + 8 * g + FIELD_CLASS;
+    logic [31:0] value;
+    longint model_value;
+    read_register(address, value);
+    model.read_counter(address, value);
+    model_value = model.expected_counter(address);
+    if (value !== 32'(expected))
+      fail($sformatf("%s: flow %0d CLASS reads 0x%08h, expected 0x%08h", what, g, value, expected));
+    if (model_value != longint'(expected))
+      fail($sformatf("%s: the model predicts CLASS %0d for flow %0d, expected %0d", what, model_value, g, expected));
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] words[$];
@@ -32,6 +46,8 @@
     expect_register(ADDR_MDIO_COMMAND, 0);
     expect_register(ADDR_MDIO_DATA, 0);
     expect_register(ADDR_FLOW_CONFIG + 8 * 255 + FIELD_CREDIT, 0);
+    expect_class(0, 0, "after reset");
+    expect_class(255, 0, "after reset");
     expect_register(ADDR_CLASSIFIER + 16'hFFF, 0);
 
     // The frame number is loaded at the first valid pulse, before PPS locks.
@@ -112,11 +128,26 @@
                 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
       spi_write_burst(ADDR_FLOW_CONFIG + 8 * g, words);
       expected = '{(32'hFFFF_FF0A ^ g) & 32'h0000_3F0F, 32'h0600_0100 + g, 32'h05EE_0100 + g,
-                   32'h0000_1000 + g, 32'h0000_05EE, 0, 0, 0};
+                   32'h0000_1000 + g, 32'h0000_05EE, 0, 1, 0};
       masks = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
                 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
       expect_words(ADDR_FLOW_CONFIG + 8 * g, expected, masks, $sformatf("flow %0d", g));
     end
+
+    // CLASS keeps bit 0 alone, and a write of it leaves the credit as it was
+    expect_class(37, 1, "after the burst");
+    write_register(ADDR_FLOW_CONFIG + 8 * 37 + FIELD_CLASS, 32'hFFFF_FFFE);
+    expect_class(37, 0, "0xFFFFFFFE written");
+    write_register(ADDR_FLOW_CONFIG + 8 * 37 + FIELD_CLASS, 32'h8000_0001);
+    expect_class(37, 1, "0x80000001 written");
+    write_register(ADDR_FLOW_CONFIG + 8 * 37 + FIELD_CLASS, 32'h0000_0000);
+    expect_class(37, 0, "0 written");
+    write_register(ADDR_FLOW_CONFIG + 8 * 37 + FIELD_CLASS, 32'h0000_0001);
+    expect_class(37, 1, "1 written");
+    expect_register(ADDR_FLOW_CONFIG + 8 * 37 + FIELD_CREDIT_NOW, 32'h0000_05EE);
+    expect_class(36, 0, "neighbour never written");
+    expect_class(38, 0, "neighbour never written");
+    write_register(ADDR_FLOW_CONFIG + 8 * 37 + FIELD_CLASS, 0);
 
     // a burst read across two flows
     expected = '{0, 0, 0, 0, 32'h0000_3F0F & (32'hFFFF_FF0A ^ 37), 32'h0600_0125};
