@@ -702,6 +702,9 @@ module tb_top;
   `include "tests/t4_reset_grant.sv"
   `include "tests/t5_window_flow31.sv"
   `include "tests/credit_debit.sv"
+  `include "tests/priority_class.sv"
+  `include "tests/priority_class_write.sv"
+  `include "tests/priority_wait.sv"
   `include "tests/rx_common.sv"
   `include "tests/rx_uplink_basic.sv"
   `include "tests/rx_errors.sv"
@@ -763,6 +766,9 @@ module tb_top;
                         "t4_reset_grant",
                         "t5_window_flow31",
                         "credit_debit",
+                        "priority_class",
+                        "priority_class_write",
+                        "priority_wait",
                         "rx_uplink_basic",
                         "rx_errors",
                         "rx_clock_stop",
@@ -821,6 +827,9 @@ module tb_top;
   initial if (selected("t4_reset_grant")) begin test_t4_reset_grant(); test_done = 1; end
   initial if (selected("t5_window_flow31")) begin test_t5_window_flow31(); test_done = 1; end
   initial if (selected("credit_debit")) begin test_credit_debit(); test_done = 1; end
+  initial if (selected("priority_class")) begin test_priority_class(); test_done = 1; end
+  initial if (selected("priority_class_write")) begin test_priority_class_write(); test_done = 1; end
+  initial if (selected("priority_wait")) begin test_priority_wait(); test_done = 1; end
   initial if (selected("rx_uplink_basic")) begin test_rx_uplink_basic(); test_done = 1; end
   initial if (selected("rx_errors")) begin test_rx_errors(); test_done = 1; end
   initial if (selected("rx_clock_stop")) begin test_rx_clock_stop(); test_done = 1; end
