@@ -4,6 +4,14 @@
     write_register(ADDR_FLOW_CONFIG + 8 * global_flow(port, flow) + FIELD_CLASS, 32'(value));
   endtask
 
+  longint priority_drop_mask[int];
+
+  // scan drops of port 6, by flow
+  always @(posedge core_clk)
+    if (cycle_zero_known && dut.g_port[6].u_shaper.trace_late)
+      priority_drop_mask[int'(dut.g_port[6].u_shaper.trace_late_flow)] =
+        widen_past(now_cycle(), dut.g_port[6].u_shaper.trace_late_mask_cycle);
+
   function automatic int priority_eaxc(int port, int flow);
     return 16'h0400 | (port << 5) | flow;
   endfunction
@@ -53,6 +61,8 @@
     localparam int CREDIT_FLOW = 1;
     localparam int LATE_FLOW = 2;
     localparam real GATE = 32.0;
+    localparam int GRANT_LATENCY = 24;
+    localparam int SECOND_CREDIT_WIRE = 156;  // W(200)
 
     // Port 1: class 1 on flows 25, 28, 30 and 31, with later deadlines than every
     // class-0 flow. Flows 25 and 30, and 26 and 29, have equal deadlines. The
@@ -78,6 +88,8 @@
     int   s;
     int   seed = 0;
     longint boundary_cycle;
+    longint drop_mask;
+    longint landed;
     egress_record late_open_record;
 
     wait_core_ready();
@@ -130,7 +142,24 @@
     end
     @(boundary_event);
     boundary_cycle = boundary_log[boundary_log.size() - 1].cycle;
+
+    // Flow 1's second frame never has the credit, and the scan of the first
+    // mask-stage cycle m with m + G + W(200) past its close drops it. A CLASS
+    // write to the port in m - 1, even one that keeps flow 3 at class 0, takes
+    // that decision and the next, so the drop comes from m + 16.
+    drop_mask = next_mask_cycle(boundary_cycle + mixed_close[2] - GRANT_LATENCY - SECOND_CREDIT_WIRE + 1);
+    write_register_at(ADDR_FLOW_CONFIG + 8 * global_flow(MIXED_PORT, 3) + FIELD_CLASS, 0, drop_mask - 1, landed);
     wait_boundaries(2);
+    if (!priority_drop_mask.exists(CREDIT_FLOW))
+      fail("flow 1's second frame was not dropped by a scan");
+    else if (landed != drop_mask - 1)
+      fail($sformatf("CLASS write for m - 1 of the scan drop landed in m%0s%0d", landed < drop_mask ? "" : "+",
+                     landed - drop_mask));
+    else if (priority_drop_mask[CREDIT_FLOW] != drop_mask + 16)
+      fail($sformatf("scan drop of flow 1 from m%0s%0d, expected m + 16 after a CLASS write in m - 1",
+                     priority_drop_mask[CREDIT_FLOW] < drop_mask ? "" : "+", priority_drop_mask[CREDIT_FLOW] - drop_mask));
+    else
+      note($sformatf("CLASS write in m - 1 moved the scan drop of flow 1 from m %0d to m + 16", drop_mask));
 
     // port 1: class first, then deadline, then flow number
     expected.delete();
