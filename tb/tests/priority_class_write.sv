@@ -32,7 +32,7 @@
     for (int attempt = 0; attempt < 2 * $size(offsets) && placed.size() < $size(offsets); attempt++) begin
       int wanted = 0;
       int new_class = 1 - switched_class;
-      int old_winner = switched_class ? SWITCHED : OTHER;
+      int old_winner = (switched_class != 0) != corrupt_expectation() ? SWITCHED : OTHER;
       int new_winner = new_class ? SWITCHED : OTHER;
       int s;
       int offset;
