@@ -186,7 +186,7 @@
     // G + D of the opening. Every one that starts later must follow flow 2.
     late_open_record = egress_at(MIXED_PORT, find_egress(MIXED_PORT, late_open_frame));
     if (late_open_record != null) begin
-      real opening = real'(boundary_cycle + LATE_OPEN);
+      real opening = real'(boundary_cycle + (corrupt_expectation() ? OPEN : LATE_OPEN));
       int  opened_after = 0;
       foreach (mixed_class0[i]) begin
         int index = find_egress(MIXED_PORT, mixed_class0[i]);
