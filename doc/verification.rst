@@ -3,8 +3,8 @@ Fronthaul shaper card: verification
 
 The card is verified by a self-checking top-level testbench under Verilator. It
 drives the real top level, fh_top, through its pins, and a reference model written
-from the specification predicts every drop and counter and checks the three
-invariants on every frame that leaves a port.
+from the specification predicts every drop and counter and checks the
+invariants of the specification on every frame that leaves a port.
 
 Testbench structure
 -------------------
@@ -52,7 +52,8 @@ harness and the models of the pins call:
 =========================================  ============================================
 Call                                       When
 =========================================  ============================================
-model.host_write(address, data, cycle)     a register write takes effect
+model.host_write(address, data, cycle,     a register write takes effect, unsure when it
+unsure)                                    may have done so a cycle earlier
 model.ingress_frame(bytes, flag_lengths,   the last byte of a flag pulse leaves the LVDS
 last_byte_cycle)                           source (frames, runts, giants, fragments)
 model.egress_frame(port, bytes,            the last byte of a frame leaves TXD, with the
@@ -86,6 +87,16 @@ past it and put the model's boundaries a cycle behind the design's for the rest
 of the test. Short tests seldom end a frame on the pins next to a pulse, but at the
 full ingress rate it happened within the first millisecond of rates_ingress.
 
+The SPI host model gives each write the core cycle in which it takes effect,
+three cycles after the first core edge that follows the last SCK rise. A rise
+that falls on a core edge (within 0.001 cycles) can be taken at that edge or at
+the next, and the host's writes come on a 20 ns grid that meets the core edges
+every 160 ns. In the registers test 12 of 124 writes were such, and each took
+effect a cycle before the cycle the model had given it. Such writes are given
+the later cycle and marked unsure. The model's credit changes in the later
+cycle, as before, and the checks of the scan cancel window below treat an unsure
+write as landing in either cycle.
+
 Link port check
 ~~~~~~~~~~~~~~~
 
@@ -104,6 +115,176 @@ it fails when no dropped walker read met a write there, or when it saw no link
 read at all. With the walker's check made against the current tail instead of the
 tail of the read's own cycle, the unit testbench fails on this check first and on
 corrupted frames after it.
+
+Priority class
+--------------
+
+The model keeps each flow's class from the host's writes of CLASS (field 6, bit
+0), in the cycle that the port's registers take the write, and predicts the
+register's read value. The order check of every grant goes through each other
+flow that was eligible in the grant's mask-stage cycle m, with the classes as
+written by the end of m - 10. A flow of a higher class, of the same class and an
+earlier deadline, or of the same class, an equal deadline and a lower flow number
+makes the grant an error when that flow was surely eligible. When its
+eligibility depends on a cycle that the pins do not show, such as its head
+report, the grant is counted as ambiguous, as for deadlines before.
+
+A CREDIT or CLASS write to a port in cycles m - 16 to m + 2 stops the grant of
+the mask-stage cycle m, and one in m - 16 to m + 1 its scan drop as well. The
+model checks both on every grant and every scan drop, for CREDIT writes too,
+which it did not check before the class was added. A write that is unsure by a cycle and has only one
+of its two cycles in the window makes the decision ambiguous. Head-path drops are
+not affected by the writes. The model still does not check that a mask-stage
+cycle outside every such window makes the decision it could, so the cycle of the
+first decision after a write is checked only by priority_class_write and, for one
+scan drop, by priority_class.
+
+Priority tests
+~~~~~~~~~~~~~~
+
+=====================  ================================================================
+Test                   Stimulus and checks
+=====================  ================================================================
+priority_class         Port 1: one 64-byte frame on each of flows 25 to 31, all queued
+                       before their windows open at one boundary. Flows 25, 28, 30
+                       and 31 are class 1 with deadlines (close offsets 1,400, 1,200,
+                       1,400, 1,600) later than those of the class-0 flows 26, 27 and
+                       29 (800, 1,000, 800). The frames must leave the pins in the order
+                       28, 25, 30, 31, 26, 29, 27, and once every class is written back
+                       to 0, in the order of the deadlines alone, 26, 29, 27, 28, 25,
+                       30, 31. Port 6, in the same window: class 1 on flows 0, 31, 1
+                       (credit for the first of its two frames only, R = 0) and 2 (its
+                       window opens 500 cycles after the others'), class 0 on 3, 4 and
+                       5 with two frames each. The port must start with 31, 1, 0 and 3,
+                       never send flow 1's second frame (one late drop), send class-0
+                       frames while flow 2's window is closed, and start no class-0
+                       frame later than G + D after flow 2's opening ahead of flow 2.
+                       A CLASS write to port 6 in m - 1 of the scan drop of flow 1's
+                       second frame, leaving flow 3 at class 0, must move the drop
+                       from m to m + 16.
+priority_class_write   Port 5: flow 21 (later deadline) and flow 20, one 100-byte frame
+                       each per attempt, queued before their window. A CLASS write of
+                       flow 21, alternately to 0 and to 1, lands in m - 17, m - 16 or
+                       m - 2 to m + 3 of the mask-stage cycle m at the opening, placed
+                       like t3_credit_write's CREDIT writes and read back from the
+                       port's strobe. For a write in cycle c up to m + 2 the first grant
+                       must go to the flow that the new class puts first, from the first
+                       grid cycle after c + 16. For a write in m + 3 it must go from m to
+                       the flow of the old class. The frames must leave the pins in that
+                       order, CLASS must read the new value, and each CREDIT_NOW must be
+                       8,000 less 100 bytes for each frame of its flow sent.
+priority_wait          Port 2: the worst wait of a class-1 frame (see below).
+registers              CLASS of flows 0 and 255 reads 0 after reset, 1 after a burst of
+                       ones over all eight fields of flows 0, 37 and 255, and for flow
+                       37 reads 0, 1, 0 and 1 after writes of 0xFFFFFFFE, 0x80000001, 0
+                       and 1, with its CREDIT_NOW unchanged and flows 36 and 38 at 0.
+                       Each read is also checked against the model.
+r5_planes              The control-plane flow is class 1. Each control message shares
+                       its window and deadline with the user frames sent a symbol after
+                       it, and must leave ahead of the second of them. The first may go
+                       before it when the scan does not yet see flow 1's entry.
+=====================  ================================================================
+
+Worst wait of a class-1 frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+priority_wait builds the case of the specification (Priority class). A 65-byte
+frame of flow 0 is granted from m0 on an idle port and frees the wire in m0 + 88,
+so the 1,518-byte frame behind it is granted from m = m0 + 56 and starts in
+m + 32, as late as G + D allows. Flow 1 (class 0) has a 64-byte frame whose
+deadline lies between those of flows 0 and 2, and flow 2 is class 1.
+Flow 2's frame is timed on the LVDS link so that its head is reported in m - 9,
+the first cycle that the scan of m does not see. The test traces the head report
+at the shaper's input (head_valid, head_flow and head_present of the unit
+interfaces document) and moves the aim by the miss after each attempt. It
+measures from the head report to the frame's first preamble byte on TXD, so the
+figure starts inside the card and ends on the pins. Once it has measured, it aims
+one cycle earlier, where the scan of m sees the head and must grant flow 2 from m.
+
+=============================================  ==========================================
+Figure                                         Value
+=============================================  ==========================================
+Head report (x)                                cycle 55751, m - 9 of the long frame's
+                                               m = 55760
+Long frame                                     granted from m, planned start m + 32
+Class-1 frame, start planned by the shaper     x + 1,195
+Class-1 frame, first preamble byte on TXD      x + 1,185.5 (12.645 us)
+Bound of the specification                     x + 1,195
+Flow 1's frame                                 after the class-1 frame, as required
+Head reported in m - 10 (the first attempt)    class-1 frame granted from m
+=============================================  ==========================================
+
+The shaper plans exactly the bound, and the MAC starts the frame 9.5 cycles
+earlier because each frame starts as soon as its data and the gap allow (G is 24
+cycles in the plan, 14.0 to 14.5 measured).
+
+Priority checks seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change below was made by hand in a copy of the RTL in the build folder
+(port_shaper.sv only), built with make sim-build and run on priority_class,
+priority_class_write, priority_wait, registers and r5_planes, and the first six
+also on t3_credit_write. None is in the repository or in the planted-fault table.
+
+=========================  ===========================================  =======================================================
+Planted change             Tests that failed                            First failing check
+=========================  ===========================================  =======================================================
+Class ignored in the       priority_class, priority_class_write,        port 1 sent flows 26 29 27 28 25 30 31, expected 28 25
+pick (every lane read as   priority_wait, r5_planes                     30 31 26 29 27. priority_wait: the class-1 head in
+class 0)                                                                m - 10 not granted from m, flow 1 ahead of the class-1
+                                                                        frame, and a wait of 1,248.5 cycles above 1,195
+Lanes of a row ordered     priority_class, priority_class_write,        port 1 sent flows 26 29 28 30 31 27 25
+by deadline alone          priority_wait, r5_planes
+Rows ordered by deadline   priority_class                               port 1 sent flows 28 25 26 27 30 31 29, and two class-0
+alone                                                                   frames of port 6 never sent
+CLASS writes cancel no     priority_class, priority_class_write         scan drop of flow 1 from m + 0, expected m + 16. In
+scan                                                                    priority_class_write the first grant from m + 0 after a
+                                                                        write in m - 16 and the model's error on it
+A CLASS write in m + 2     priority_class_write                         model: port 5 grant from m with a CLASS write in m + 2,
+does not stop the grant                                                 and the first grant from m + 0, expected m + 24
+Field 6 decoded as CREDIT  all five                                     registers: 0x1002 reads 0xFFFFFFFF. priority_class_write:
+(bit 2 of the field                                                     flow 21 CREDIT_NOW reads 0, expected 8,000
+ignored)
+CLASS reads 0              registers, priority_class_write              flow 37 CLASS reads 0, expected 1, and the model's
+                                                                        prediction
+A write of 0 leaves        priority_class, priority_class_write,        every class 0: port 1 sent flows 28 25 30 31 26 29 27
+class 1                    registers
+Class 1 eligible without   priority_class                               flow 1's frame beyond its credit sent, no class-0 frame
+credit                                                                  while flow 2's window was closed
+Class 1 eligible before    priority_class, priority_class_write         model: grant not eligible, window opens later. Port 6
+its window opens                                                        sent flows 1 31 0 3
+=========================  ===========================================  =======================================================
+
+t3_credit_write passed on the six changes it was run on, since none touches a
+CREDIT write. Two checks could not be reached by a change of the design, so each
+was seen to fail with ``+CORRUPT_EXPECTATION`` on the design as it stands.
+priority_class then puts flow 2's opening at the other flows' and fails on three
+class-0 frames started after it ahead of flow 2. priority_class_write expects the
+other flow after a write in m + 3 and fails there, because a write after the grant
+cycle cannot undo a grant.
+
+Run time
+~~~~~~~~
+
+Each new test simulates 0.98 to 1.28 ms, of which about 580 us is the card's
+start up to synchronization and 200 to 300 us the counter reads at the end. At
+12 to 14 us of simulated time a second they take over the minute we aim at for a
+CI test. In ``make sim`` with six jobs at commit 2b46d1b they took 96 s
+(priority_class), 89 s (priority_class_write) and 76 s (priority_wait), and all
+53 tests of the list passed in 15.6 minutes, with 96.5% of the RTL lines covered
+(port_shaper 99.5%). No test of the list had a grant or drop inside a cancel
+window, nor one left ambiguous by an unsure write.
+
+Not covered
+~~~~~~~~~~~
+
+* The eight cycles that the specification adds to the worst wait for each
+  decision taken by a drop or host write are not run, nor is a class-1 frame in
+  holdover, around a tx_clk reset or behind a flush.
+* A CREDIT or CLASS write to another port, which must not cancel the port's
+  decisions, is not run next to a decision.
+* The cancel window's effect on drops is run once, for one scan drop after a
+  write in m - 1.
 
 Receive path and uplink
 -----------------------
@@ -1026,7 +1207,8 @@ u_clock_reset.up_rst                           the uplink monitor's training win
 =============================================  ================================================
 
 The watchers that other tests add to the harness (t1_late_heads, t3_credit_write,
-t4_reset_grant, reset_core) read more of the design, but take no part in smoke.
+t4_reset_grant, reset_core, priority_class and priority_wait) read more of the
+design, but take no part in smoke.
 
 Built with the define NETLIST (Verilator's ``-DNETLIST``), tb_top puts the netlist
 on the pins and a copy of the RTL, fed from the same input pins, in place of dut.
