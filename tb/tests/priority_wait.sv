@@ -32,7 +32,7 @@
     int   control_g = global_flow(WAIT_PORT, WAIT_CONTROL_FLOW);
     // send time to head report: the 64 bytes on the link and the first three
     // steps of the latency budget as measured, corrected after each miss
-    real  lead = 52.0;
+    real  report_delay = 52.0;
     bit   measured = 0;
     bit   edge_seen = 0;
     int   attempts = 0;
@@ -84,7 +84,7 @@
       first_mask = next_mask_cycle(boundary_cycle + OPEN);
       long_mask = first_mask + FIRST_TO_LONG;
       target = long_mask - SCAN_LAG + (measured ? 0 : 1);
-      send_time = cycle_zero_time + (real'(target) - lead) * CORE_PERIOD_PS;
+      send_time = cycle_zero_time + (real'(target) - report_delay) * CORE_PERIOD_PS;
       wait_head_cycle = -1;
       send_frame_at(control, send_time);
 
@@ -132,7 +132,7 @@
           fail($sformatf("class-1 frame waited %0.2f cycles from its head report, above %0d",
                          wait_cycles_measured, BOUND));
       end
-      lead = lead + real'(head - target);
+      report_delay = report_delay + real'(head - target);
     end
 
     if (!measured) fail($sformatf("the worst case was not placed in %0d attempts", ATTEMPTS));
