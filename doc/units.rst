@@ -79,12 +79,14 @@ read_data      32     from each unit, the value of the address of the last cfg_r
 =============  =====  ================================================================
 
 host_spi takes the OR three cycles after its own cfg_read. By then the ports have
-answered, two cycles after their registered strobe, and the units on the direct
-bus answered a cycle earlier and still hold their value.
+answered, two cycles after their registered strobe, and so have the receive
+counters, which take the read through a register of their own like the ports.
+The units on the direct bus answered a cycle earlier and still hold their value.
 
-The shaper takes no cfg_write. Its one write, a flow's CREDIT register, comes as
-cfg_credit_write, decoded from the host's bus into the same per-port register
-stage, so it has the timing of port_write without a decode in front of the grant.
+The shaper takes no cfg_write. Its two writes, a flow's CREDIT and CLASS
+registers, come as cfg_shaper_write, decoded from the host's bus into the same
+per-port register stage, so they have the timing of port_write without a decode
+in front of the grant. The shaper tells them apart by cfg_address bit 2.
 
 Counter events
 ~~~~~~~~~~~~~~
