@@ -130,3 +130,19 @@ counted as above, and 414 more TRELLIS_COMB after packing. The slowest seed
 leaves 9.5% over the 125 MHz target, against 10.1% before. As before, hold time,
 the paths through the unit's ports and the unit inside the full design are not
 checked here.
+
+## Strict-priority class
+
+`make ooc UNIT=port_shaper FREQ=125` at commit 4285c3e, which adds the per-flow
+class to the pick (a class bit per flow in flip-flops, one per lane read a cycle
+ahead like the head parity, folded into the six lane-pair orders and into the
+running pick) and keeps the clear and hold input flops:
+
+| Run | core_clk by seed (MHz) | LUTs alone | FF | TRELLIS_COMB (seed 1) |
+|---|---|---|---|---|
+| First release, fb261f4 | 138.48, 142.96, 137.04 | 3,297 | 1,257 | 3,854 |
+| With the class | 136.11, 140.61, 144.30 | 3,343 | 1,300 | 3,933 |
+
+The class takes 46 LUTs (1.4%) against the limit of a tenth, 3,626 LUTs, and
+79 TRELLIS_COMB (2.0%) after packing. The slowest seed keeps 8.9% over the
+125 MHz target. port_shaper.txt holds the tool's figures of this run.
