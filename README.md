@@ -4,7 +4,8 @@ FPGA image of an eight-port eCPRI fronthaul shaper on a Lattice LFE5U-85F-8BG381
 The card takes frames from the baseband device on a 4.8 Gb/s source-synchronous
 LVDS link, holds them in per-port buffers, and sends each on its gigabit RGMII port
 only inside its flow's window, within its byte credit and burst limit, earliest
-deadline first. The radio units' return traffic is merged onto a 4.8 Gb/s
+deadline first, with the flows that the host marks as control plane ahead of the
+others. The radio units' return traffic is merged onto a 4.8 Gb/s
 LVDS uplink. A host configures the card over SPI, and 1PPS disciplines the symbol
 timebase. All RTL is SystemVerilog and is built with open tools only.
 
@@ -82,19 +83,25 @@ result and may be a link to a folder elsewhere.
 
 ## Status
 
-The image is closed: in the release run the committed seed and two of the three
-other seeds meet every clock, hold included, on the frozen pinout, and every other
-part of the release passes.
+The image is closed with the strict-priority class: in the full-size run of the
+card with the class, every one of the four seeds meets every clock, hold
+included, on the frozen pinout, and every other part of the release passes on the
+same RTL.
 
-The figures come from one release run (make release) from a clean clone of
-commit fb261f4 with an empty build folder: the test suite, the rate runs, every
-out-of-context unit and the full-size run on four seeds, side by side
-(runs/full/2026-12-22-release). The netlist smoke test, which joined main after
-fb261f4, ran on the same design (runs/netlist/2026-12-22.md). The commits after
-fb261f4 change no logic: a specification change on the receive MAC, the netlist
-smoke test with its block RAM model (which writes the device's default values of
-four unset DP16KD parameters onto the 26 instantiated blocks, compared as the only
-difference in the synthesized netlist), and run records.
+The figures come from these runs, each from a clean clone with an empty build
+folder:
+
+| Part | Commit | Record |
+|---|---|---|
+| full-size run, four seeds side by side | f2d17df | runs/full/2026-12-22-priority-2 |
+| test suite, rate runs, netlist smoke test, every out-of-context unit (make release without full) | 50e8913 | runs/full/2026-12-22-priority-2/other_parts.md |
+| CI (.ci/run with an empty HOME) | 4d28c2c | the same |
+
+f2d17df, 4d28c2c and 50e8913 have the same RTL, constraints and flow scripts. The
+commits after them add documents and run records only. The first release without
+the class (fb261f4, runs/full/2026-12-22-release) was run again in full on a new
+machine at 2ed6c8c with identical full-size figures
+(runs/full/2026-12-22-release-2).
 
 ### Met
 
@@ -105,7 +112,9 @@ difference in the synthesized netlist), and run records.
 - Every unit of the card at full width and full count on the real top level:
   ingress link with DELAYF deskew and IDDRX2F, parser with classifier and
   admission, SECDED encoder and four-level distribution tree, eight queue managers
-  with 24 KB buffers and a registered link table port, eight scanning shapers,
+  with 24 KB buffers and a registered link table port, eight scanning shapers
+  with the strict-priority class (a CLASS register per flow, class 1 ahead of
+  class 0, earliest deadline within a class),
   symbol timebase with PPS discipline, holdover and relock, rollover engine with
   the range check of O and C, eight RGMII transmit ports, eight RGMII receive MACs
   with 4 KB receive FIFOs, the uplink merge (round robin by frame, training
@@ -115,11 +124,16 @@ difference in the synthesized netlist), and run records.
   and the flows' TIMING and WINDOW memories by writing zeros through them in its
   4,096 cycles. The TX and receive FIFOs read their block RAMs through the RAM's
   output register (DP16KD instantiated, REGMODE OUTREG).
-- Synthesis at fb261f4: 62,690 LUTs (75.0%), 37,039 flip-flops (44.3%), 149 block
-  RAMs (71.6%), no multipliers. After packing the design takes 71,378 of 83,640
-  logic cells (85.3%), 12 globals and 125 I/O.
-- Test suite of the release run: all 85 checks pass. All 47 top-level tests
-  pass, with line coverage 96.6% against the 90% gate, all nine unit
+- Synthesis at f2d17df: 63,148 LUTs (75.5%), 37,422 flip-flops (44.7%), 149 block
+  RAMs (71.6%), no multipliers. After packing the design takes 71,834 of 83,640
+  logic cells (85.9%), 12 globals and 125 I/O.
+- Strict-priority class: the port shaper synthesized alone takes 3,343 LUTs with
+  the class against 3,297 without, 1.4% more against the tenth allowed (3,626),
+  and meets 136 to 144 MHz alone (runs/ooc/port_shaper.md). Its review found six
+  cases (P1 to P6 of the review table), fixed in the specification, one left as a
+  stated limit (known issues).
+- Test suite of the release run: all 91 checks pass. All 50 top-level tests
+  pass, with line coverage 96.5% against the 90% gate, all nine unit
   testbenches, lint, the four-state run and its three planted faults, the
   primitive models, the pin check, the hold check's own test, synthesis and
   packing, and all nine planted faults are caught.
@@ -139,7 +153,11 @@ difference in the synthesized netlist), and run records.
   the in_clk, tx_clk, rx_clk and up_clk domains in mid-traffic, an access in the
   first cycle after the core_clk, in_clk, tx_clk, rx_clk and up_clk resets aimed
   at the release taken from the design, O and C out of range, drifting clocks
-  with receive and ingress traffic together, ECC injection and the register map.
+  with receive and ingress traffic together, ECC injection, the register map, and
+  the strict-priority class (the order of both classes seen on the pins, CLASS
+  writes around a grant and a scan drop, and the worst wait of a class-1 frame,
+  1,185.5 cycles from its head report to TXD against the 1,195 of the
+  specification).
 - Rate runs (make rates, in the release): the ingress link carried 18,000 frames
   of 64 and 65 bytes back to back over 2 ms at 4.691 Gb/s of frame bytes (4.689
   required) with every frame admitted and sent; every RGMII port sent at exactly
@@ -156,8 +174,8 @@ difference in the synthesized netlist), and run records.
   72.5 behind six late frames. The budget in the specification (Latency) is built
   from the measured steps, 91 cycles at worst.
 - Out-of-context timing of each unit, three seeds each, in the release run
-  (runs/ooc): port shaper 137 to 143 MHz, queue manager 137 to 141, timebase 130
-  to 136, rollover engine 165 to 169, parser 139 to 141, statistics 134 to 148,
+  (runs/ooc, with the class): port shaper 136 to 144 MHz, queue manager 137 to
+  141, timebase 130 to 136, rollover engine 165 to 169, parser 139 to 141, statistics 134 to 148,
   host SPI 189 to 190, distribution tree 327 to 341, receive counters 140 to 146,
   all against 125 MHz; transmit port tx_clk 200 to 221 against 167 MHz; receive
   port rx_clk 187 to 196 against 167 MHz and up_clk 205 to 217 against 200; uplink
@@ -181,41 +199,36 @@ difference in the synthesized netlist), and run records.
   the LPF, are each caught by their check in CI (runs/faults/2026-12-21.md). One of
   them, a wrong credit debit that smoke let through, led to the test credit_debit.
 - Lint: Verilator -Wall and Icarus Verilog 13 on all RTL.
-- CI: a clean-clone run of .ci/run at 3d59def with an empty HOME passed all 88
-  checks in 10.2 minutes on an otherwise idle machine, against the twenty-minute
-  aim. An earlier run at fb261f4 beside four full-size seeds took 19.5 minutes.
+- CI: a clean-clone run of .ci/run at 4d28c2c with an empty HOME passed all 91
+  checks in 11.7 minutes with one full-size seed routing beside it, against the
+  twenty-minute aim. At 3d59def, before the priority tests, it took 10.2 minutes
+  on an otherwise idle machine.
 
 ### Full-size runs
 
-Place and route of the release run with the LPF and no allow-fail or
-allow-unconstrained option, heap placer and router1, four seeds side by side.
-Clock figures in MHz:
+Place and route of the card with the class (runs/full/2026-12-22-priority-2), with
+the LPF and no allow-fail or allow-unconstrained option, heap placer and router1,
+four seeds side by side. Clock figures in MHz:
 
 | Seed | core_clk (93.75) | up_clk (150) | tx_clk (125) | in_clk (150) | rx_clk worst port (125) | Hold |
 |---|---|---|---|---|---|---|
-| 1, committed | 97.79 | 158.38 | 146.39 | 178.70 | 142.09 | met |
-| 2 | 96.76 | 165.70 | 147.04 | 191.50 | 140.96 | met |
-| 3 | 90.66 (missed) | 154.27 | 153.02 | 183.12 | 146.89 | met |
-| 4 | 94.98 | 163.48 | 163.72 | 174.55 | 154.85 | met |
+| 1, committed | 100.47 | 174.83 | 139.26 | 176.49 | 156.74 | met |
+| 2 | 103.44 | 163.77 | 149.54 | 181.23 | 150.97 | met |
+| 3 | 102.92 | 165.65 | 148.35 | 160.08 | 155.86 | met |
+| 4 | 100.40 | 162.02 | 158.40 | 173.64 | 152.86 | met |
 
-The committed seed and seeds 2 and 4 meet every clock, so the release target (the
-committed seed and at least one of three others) is met, and ecppack packs the
-committed seed's bitstream. Seed 3 misses core_clk by 3.3% on port 7's store
-path in the queue manager, fed from a distribution tree register 41 columns away
-(the record has the path). The earlier complete runs reached at best 91.95 MHz
-on core_clk; the registered link table port and the block RAM output registers
-took the committed seed to 97.79.
+Every seed meets every clock, so the release target (the committed seed and at
+least one of three others) is met, and ecppack packs the committed seed's
+bitstream. The first build of the class reached only 88.78 to 97.84 MHz on
+core_clk, because synthesis merged the eight shapers' copies of one input flop
+into one (runs/full/2026-12-22-priority). Kept per port, together with a
+register in front of the receive counters' read decode, the worst core_clk path
+of the committed seed moved out of the shapers and queue managers into the
+timebase. The first release without the class reached 90.66 to 97.79 MHz, with
+seed 3 below the target.
 
 ### Open
 
-- The strict-priority class for control-plane messages, which the requirements
-  place after the first release, is not on main. A first build of it (a CLASS
-  register per flow, 3.5% more LUTs per shaper) passed the test suite but did not
-  close: core_clk reached 88.78 to 97.84 MHz and no seed met every clock
-  (runs/full/2026-12-22-priority). Two seeds failed on one shaper input flop that
-  synthesis shared among all eight ports. That build is not in the repository; the
-  class is being built again with the fix (a keep attribute on the shaper's
-  registered broadcast inputs).
 - No region constraints: the placement picture of each run shows where each port
   lands (review finding R12).
 - The planted-fault table has no row in scripts/synth.tcl or scripts/full_run.sh
@@ -230,15 +243,16 @@ took the committed seed to 97.79.
 
 | Issue | Reason |
 |---|---|
-| core_clk on seed 3 | 90.66 MHz against 93.75 on one of the four release seeds (the others 94.98 to 97.79): port 7's store path, from the distribution tree's near_sop register over 3.59 ns of wire into eight LUT levels of the queue manager's store and append logic, 11.03 ns. Not needed for the release target, which the other seeds meet. |
+| Late drops ignore the class | The scan drops late flows in round-robin order whatever their class, so a late class-1 head waits its turn behind late class-0 heads, and a 1,518-byte class-0 frame can take the wire first, 1,154 cycles, before the class-1 frame behind that head (review case P4, the specification, Priority class). |
 | Ingress out-of-context margin | in_clk reaches 191.2 to 200.3 MHz alone against the 200 MHz target, met on one of three seeds in the release run, on the framer's lane flags into the packer's bank enables and on the lane trainer's offset load. The card's in_clk (150 MHz) is met on every full-size seed at 174.6 MHz or more. |
 | Eight ports at full line rate | r6_eight_ports runs its sustained part at 96% of the line rate (66-byte gaps). At the full rate about 4 of 112 overflow decisions fall inside the receive model's timing bounds, so the model cannot predict them exactly. |
 | Late frames queued in one flow | Late frames that are already queued behind each other are removed one every 16 to 18 core cycles, so a frame behind six or more of them can miss the 187-cycle latency limit. Late frames arriving at the link's rate cost nothing (the specification, Latency). |
-| Units over their estimates | About 2,400 logic cells a queue manager after packing against 1,400 estimated, and 3,854 a port shaper against 2,300. The card takes 62,690 LUTs against the 54,600 of the estimate, and 149 block RAMs against 144. |
+| Units over their estimates | About 2,400 logic cells a queue manager after packing against 1,400 estimated, and 3,933 a port shaper with the class against 2,300. The card takes 63,148 LUTs against the 54,600 of the estimate, and 149 block RAMs against 144. |
 | Block RAMs | The parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Transmit reset count | A frame that ends without an error in the few cycles before a tx_clk reset takes effect is counted as cut. |
 | Frame lost in the ingress FIFO | A frame whose first words became visible to the core side of the clock-crossing FIFO only about three core cycles before an in_clk reset, and which the parser has not started to read, is discarded with the FIFO and counted nowhere. Found by reading the FIFO and the frame reader, not simulated. |
 | Receive cases not simulated | A good frame within the timing bounds of an up_clk reset edge, and a frame that starts or ends within those of an rx_clk reset edge without the release cycle given, are not predicted: the receive model takes the first outcome from the uplink and checks only that exactly one counter moved. An up_clk reset that begins in a frame's last cycles, a receive clock stop inside a frame that an up_clk reset refused, and a second rx_clk reset fewer than three cycles after a first-cycle frame started (below what SPI can reach) are not run. |
 | Rate runs under overload | The two overload variants of rates_ingress (the link's frames on six and on four ports) send every frame inside its window and the model finds no error, but the loaded ports run 0.005% to 0.021% and about 0.4% below the shaper's plan, because late drops take decisions (a scan drop moves the next decision to m + 16, and a head-path drop in cycles m - 8 to m - 1 lets m pass). The specification does not promise a port's line rate while it drops late frames. Listed in tests/known_misses.txt; they are release runs, not part of make test. The ingress rate check has 0.03% of margin, which is the specification's 0.8% allowance for training blocks and not a property of the design. |
 | Missed grants not checked | The reference model checks that every grant is allowed and in deadline order, but not that a mask-stage cycle with the gate open and a flow eligible makes a grant. A shaper that skips grants is caught only by the line-rate checks of the rate runs and by frames dropped late. |
+| Priority cases not run | The 8 cycles that the specification adds to a class-1 frame's worst wait for each lost decision, a class-1 frame in holdover, around a tx_clk reset or after a flush, and a CLASS or CREDIT write to another port next to a decision are not simulated. priority_wait and priority_class_write watch signals inside the design, so they cannot run on the netlist. |
 | Timebase unit test is long | At the real one-second PPS period it runs for 6 to 10 minutes. |
