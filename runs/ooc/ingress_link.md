@@ -104,6 +104,32 @@ registered stages of runs 7 and 12 each add one in_clk cycle to the latency, so 
 1,518-byte frame now reaches rx_eop 11.8 to 12.8 core cycles after its last byte at
 the pins, measured in simulation with the ECP5 models of the repository.
 
+## A second register before the packer (not landed)
+
+After the release, seeds 1 and 3 of `make ooc UNIT=ingress_logic CLOCKS="in_clk=200
+core_clk=125"` missed 200 MHz, seed 1 on the framer's lane data through five LUT
+levels into a packer bank's clock enable (5.08 ns) and seed 3 on the lane
+trainer. We tried a second register stage between the framer and the packer,
+on all ten of the framer's pulse outputs, in the same make target at main
+50e8913 with that one change:
+
+| Run | in_clk, seeds 1 to 3 (MHz) | core_clk, seeds 1 to 3 (MHz) | LUTs alone | FF |
+|---|---|---|---|---|
+| release (50e8913) | 196.93, 200.28, 191.20 | 162.63, 165.37, 166.67 | 3,125 | 2,208 |
+| second register before the packer | 197.36, 202.55, 218.29 | 191.42, 165.29, 167.73 | 3,114 | 2,267 |
+
+Seed 3 gained 27 MHz, but seed 1 still misses by 1.3%, now on the lane trainer's
+training timer (5.07 ns, five LUT levels from its state decode into the timer's
+clear, 3.77 ns of it wire):
+
+    Info:      setup  0.00  5.07 Source u_trainer.timer_TRELLIS_FF_Q_3.DI
+    Info: 1.29 ns logic, 3.77 ns routing
+
+The change does not meet the target on every seed and would cost the card a new
+full-size run and a step of the latency budget, so it was not landed. The next
+step would be the trainer's timer compares registered a cycle ahead of its state
+machine; it was not tried.
+
 ## Not checked
 
 The I/O primitives were not placed, so the edge clock, the IDDRX2F capture and the
