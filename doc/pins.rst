@@ -133,6 +133,7 @@ flow        every nextpnr-ecp5 call in the Makefile, ``scripts/full_run.sh`` and
             none of ``--timing-allow-fail``, ``--lpf-allow-unconstrained`` and
             ``--force``, each call on the whole card gives ``--lpf``, and
             ``synth_ecp5`` in ``scripts/synth.tcl`` runs with ``-nowidelut``
+            after a ``hierarchy -check``
 ==========  ==========================================================================
 
 The complement side of a PCLK pair (PCLKC) is not accepted for RXC, because a

@@ -1333,7 +1333,8 @@ note        the reason for an equivalent fault
 
 ``python3 scripts/plant_faults.py draw --seed S --rtl N --flow M`` appends N rows
 drawn from the RTL and M from the LPF, scripts/synth.tcl and the nextpnr call of
-scripts/full_run.sh. It picks lines at random among those that an operator applies
+scripts/full_run.sh. ``--flow-from FILE`` draws the flow rows from that one file,
+because the LPF holds nearly every candidate line. It picks lines at random among those that an operator applies
 to, and for each line one of its operators:
 
 ======================  ============================================================

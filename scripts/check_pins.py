@@ -608,6 +608,15 @@ def check_flow(flow_paths):
             synth_calls += 1
             if " -nowidelut " not in " %s " % command:
                 problems.append("%s line %d: synth_ecp5 without -nowidelut" % (shown(path), line))
+        # A module missing from the file list must stop synthesis rather than
+        # leave an empty black box in the netlist.
+        if synths:
+            checked = [line for line, command in commands(path, "hierarchy") if " -check " in " %s " % command]
+            if not checked:
+                problems.append("%s line %d: synth_ecp5 without hierarchy -check before it"
+                                % (shown(path), synths[0][0]))
+            elif checked[0] > synths[0][0]:
+                problems.append("%s line %d: hierarchy -check after synth_ecp5" % (shown(path), checked[0]))
     if nextpnr_calls == 0:
         problems.append("no nextpnr-ecp5 call found in %s" % ", ".join(shown(path) for path in flow_paths))
     if synth_calls == 0:
@@ -770,7 +779,7 @@ def run_checks(lpf_path, db_path, doc_path=None, quiet=False, top_path=None, por
         report(key, title, problems)
     if flow_paths is not None:
         report("flow", "nextpnr on the LFE5U-85F-8BG381 with the LPF and no allow option, "
-               "synth_ecp5 -nowidelut", check_flow(flow_paths))
+               "synth_ecp5 -nowidelut after hierarchy -check", check_flow(flow_paths))
     if not quiet:
         print("overall: %s" % ("PASS" if all(results.values()) else "FAIL"))
     return results

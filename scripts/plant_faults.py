@@ -666,6 +666,13 @@ def draw(arguments):
     missing = [path for path in FLOW_FILES if path not in flow_paths]
     if missing:
         raise FaultError("flow files missing: " + ", ".join(missing))
+    # The LPF holds nearly every flow line, so a draw aimed at the flow scripts
+    # names them.
+    if arguments.flow_from:
+        unknown = [path for path in arguments.flow_from if path not in FLOW_FILES]
+        if unknown:
+            raise FaultError("not a flow file: " + ", ".join(unknown))
+        flow_paths = arguments.flow_from
 
     new_rows = []
     for pool_paths, count in ((read_rtl_list(ROOT), arguments.rtl), (flow_paths, arguments.flow)):
@@ -859,6 +866,8 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--rtl", type=int, default=0, help="rows to draw from the RTL of rtl/files.f")
     drawing.add_argument("--flow", type=int, default=0, help="rows to draw from the constraints and flow settings")
+    drawing.add_argument("--flow-from", action="append", default=[],
+                         help="draw the flow rows from this file only (repeatable)")
     drawing.set_defaults(function=draw)
 
     running = commands.add_parser("run", help="apply each row to a copy and run its check")

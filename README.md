@@ -107,7 +107,7 @@ machine at 2ed6c8c with identical full-size figures
 
 - Specification, interface, pin, clock and review documents as listed above. The
   pin plan is frozen and checked against the Trellis database by
-  scripts/check_pins.py, which is seen to fail on 27 bad plans, clock plans and
+  scripts/check_pins.py, which is seen to fail on 28 bad plans, clock plans and
   flow scripts.
 - Every unit of the card at full width and full count on the real top level:
   ingress link with DELAYF deskew and IDDRX2F, parser with classifier and
@@ -195,9 +195,11 @@ machine at 2ed6c8c with identical full-size figures
   violation that nextpnr passes, and it runs in the test suite. No seed of the
   release has a hold violation in any clock (worst slack 0.314 ns), and every
   bounded clock crossing is at most 1.88 ns against bounds of 6.67 and 8.00 ns.
-- Planted faults: nine rows drawn with seed 20261221, six in the RTL and three in
-  the LPF, are each caught by their check in CI (runs/faults/2026-12-21.md). One of
-  them, a wrong credit debit that smoke let through, led to the test credit_debit.
+- Planted faults: eleven rows, six in the RTL and three in the LPF drawn with seed
+  20261221 and one each in scripts/synth.tcl and scripts/full_run.sh drawn with
+  seed 20261222, are each caught by their check in CI (runs/faults). A wrong credit
+  debit that smoke let through led to the test credit_debit, and a dropped
+  hierarchy -check that no check saw led to a new rule of the pin check.
 - Lint: Verilator -Wall and Icarus Verilog 13 on all RTL.
 - CI: a clean-clone run of .ci/run at 4d28c2c with an empty HOME passed all 91
   checks in 11.7 minutes with one full-size seed routing beside it, against the
@@ -231,9 +233,6 @@ seed 3 below the target.
 
 - No region constraints: the placement picture of each run shows where each port
   lands (review finding R12).
-- The planted-fault table has no row in scripts/synth.tcl or scripts/full_run.sh
-  yet. The draw took its three flow rows from the LPF, which holds nearly all the
-  candidate lines.
 - The static placer never legalizes the block RAMs of this design
   (runs/full/2026-12-21-scan-static.md), so full runs use the heap placer. Router2
   routes five times faster than router1 but leaves core_clk at the placer's
