@@ -377,6 +377,13 @@ module tb_top;
         longint cycle;
         cycle = now_cycle();
 
+        // head reports, command port and event queue for the check of required grants
+        if (dut.g_port[p].u_shaper.head_valid)
+          model.head_seen(p, int'(dut.g_port[p].u_shaper.head_flow), dut.g_port[p].u_shaper.head_present,
+                          int'(dut.g_port[p].u_shaper.head_length), int'(dut.g_port[p].u_shaper.head_tag), cycle);
+        model.shaper_cycle(p, cycle, dut.g_port[p].u_shaper.cmd_valid, dut.g_port[p].u_shaper.ev_valid,
+                           dut.g_port[p].u_shaper.trace_grant);
+
         if (dut.g_port[p].u_shaper.trace_grant) begin
           grant_event_t entry;
           entry.port = p;

@@ -49,6 +49,13 @@ package ref_model_pkg;
     int     key_shift;
   } decision_report_t;
 
+  typedef struct {
+    longint cycle;
+    bit     present;
+    int     length;
+    int     tag;
+  } head_report_t;
+
   class frame_record;
     model_bytes_t bytes;
     longint length;
@@ -127,6 +134,8 @@ package ref_model_pkg;
     localparam longint DECISION_SPACING  = 16;
     localparam longint SCAN_WRITE_FIRST  = 16;  // a CREDIT or CLASS write in m - 16 to m + 1 takes the decision of m
     localparam longint SCAN_WRITE_LAST   = 1;   // and one in m + 2 its grant
+    localparam longint HEAD_DROP_FIRST   = 8;   // a head-path drop in m - 8 to m - 1 takes the decision of m
+    localparam int     EVENT_FILL_LIMIT  = 6;   // more queued counter events in m + 1 take it too
     localparam longint HEAD_TEST_LAG     = 3;   // entries seen by the head-path test, before its now
     localparam int     TAG_AHEAD_LIMIT   = 80;  // a larger tag lead over the entry is a wrapped late frame
     localparam longint LATENCY_LIMIT     = 187;
@@ -164,6 +173,10 @@ package ref_model_pkg;
     int boundaries_checked;
     int decisions_checked;
     int latencies_checked;
+    int required_checked;
+    int required_excused;
+    int required_skipped;
+    bit required_trace;
 
     // register copies
     bit     admission_enable;
@@ -246,6 +259,12 @@ package ref_model_pkg;
     longint last_late_mask[NUM_PORTS];
     int     next_late_flow[NUM_PORTS];
     longint last_credit_write[NUM_FLOWS];
+    longint decision_log[NUM_PORTS][$];
+    longint head_drop_log[NUM_PORTS][$];
+    longint command_log[NUM_PORTS][$];
+    longint event_idle[NUM_PORTS];
+    longint event_source_log[NUM_PORTS][$];
+    head_report_t head_reports[NUM_FLOWS][$];
     frame_record flushed_head[NUM_FLOWS];
     longint flushed_at[NUM_FLOWS];
     int     ecc_pending[NUM_PORTS];
@@ -304,8 +323,10 @@ package ref_model_pkg;
         wire_log[p].push_back('{0, 0});
         tx_reset_log[p].push_back('{0, 0});
         ecc_pending[p] = 0;
+        event_idle[p] = -NEVER;
       end
       build_crc_table();
+      required_trace = $test$plusargs("MODEL_REQUIRED_TRACE");
 
       if ($value$plusargs("MODEL_BAD_INPUT=%s", bad)) begin
         if (bad == "egress") bad_input(BAD_EGRESS_BYTE);
@@ -1299,7 +1320,8 @@ package ref_model_pkg;
     // 2: eligible for sure, 1: eligible only for some placement of an event the
     // pins do not show, 0: not eligible. Every condition reads the state written by
     // the end of m - SCAN_LAG, with now = m.
-    function int eligibility(int g, longint m, bit explain, output longint close_time, output string why);
+    function int eligibility(int g, longint m, bit explain, output longint close_time, output string why,
+                             input bit head_reported = 0);
       int p = g / FLOWS_PER_PORT;
       longint state = m - SCAN_LAG;
       frame_record head;
@@ -1321,6 +1343,7 @@ package ref_model_pkg;
         if (explain) why = "no head frame";
         return 0;
       end
+      if (head_reported && visible == 1) visible = 2;
       hold = level_state(hold_log, state, HOLD_SLACK);
       reset = level_state(tx_reset_log[p], state, TX_RESET_SLACK);
       entry = entry_at(g, head.tag % 2, state);
@@ -1432,6 +1455,8 @@ package ref_model_pkg;
                                     port, kind, m, write_cycle < m ? "" : "+", write_cycle - m));
 
       if (m > last_decision[port]) last_decision[port] = m;
+      decision_log[port].push_back(m);
+      if (decision_log[port].size() > 8) void'(decision_log[port].pop_front());
       if (grant) last_grant_mask[port] = m;
       else last_late_mask[port] = m;
     endfunction
@@ -1464,6 +1489,7 @@ package ref_model_pkg;
       advance_to((trace_cycle > grant_cycle) ? trace_cycle : grant_cycle);
       settle_started(m);
       grants_checked++;
+      event_source(port, (trace_cycle >= 0) ? trace_cycle : grant_cycle);
       check_decision_cycle(port, m, trace_cycle, 1);
 
       wire_time = wire_free_at(port, state);
@@ -1585,9 +1611,14 @@ package ref_model_pkg;
       string why;
       int late;
 
-      if (head_path) drop_cycle = trace_cycle;
+      if (head_path) begin
+        drop_cycle = trace_cycle;
+        head_drop_log[port].push_back(drop_cycle);
+        if (head_drop_log[port].size() > 8) void'(head_drop_log[port].pop_front());
+      end
       advance_to((trace_cycle > drop_cycle) ? trace_cycle : drop_cycle);
       settle_started(m);
+      event_source(port, (trace_cycle >= 0) ? trace_cycle : drop_cycle);
       if (!head_path) check_decision_cycle(port, m, trace_cycle, 0);
 
       if (decided_on_flushed(g, m, KIND_LATE)) return;
@@ -1624,6 +1655,153 @@ package ref_model_pkg;
       head.release_lo = drop_cycle;
       head.release_hi = drop_cycle + CELLS_RETURN;
       flow_counter[KIND_LATE][g]++;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // required decisions
+
+    function void event_source(int port, longint cycle);
+      event_source_log[port].push_back(cycle);
+      if (event_source_log[port].size() > 16) void'(event_source_log[port].pop_front());
+    endfunction
+
+    // head_valid of the port's queue manager, in its own cycle
+    function void head_seen(int port, int flow, bit present, int length, int tag, longint cycle);
+      int g = port * FLOWS_PER_PORT + flow;
+      head_reports[g].push_back('{cycle, present, length, tag});
+      if (head_reports[g].size() > 4) void'(head_reports[g].pop_front());
+    endfunction
+
+    // The design's last head report of the flow up to the end of state, after the
+    // flow's last command, named this head frame.
+    function bit head_reported(int g, frame_record head, longint state);
+      head_report_t report;
+      bit found = 0;
+      foreach (head_reports[g][n])
+        if (head_reports[g][n].cycle <= state && head_reports[g][n].cycle > last_command[g]) begin
+          report = head_reports[g][n];
+          found = 1;
+        end
+      return found && report.present && report.length == int'(head.length) && report.tag == head.tag;
+    endfunction
+
+    // Called every core cycle ahead of the port's grant and drop traces of that
+    // cycle, so that the queues still hold the heads that the scan saw. In m + 2 the
+    // check of mask-stage cycle m runs on the command port and event queue as seen
+    // up to m + 1, and a grant traced in m + 2 is the grant of m (grant_seen checks
+    // the cycle it carries).
+    function void shaper_cycle(int port, longint cycle, bit command_valid, bit event_valid, bit grant_traced);
+      longint m = cycle - MASK_TO_GRANT;
+      if (m >= MASK_FIRST && m % MASK_GRID == 0) check_required_grant(port, m, grant_traced);
+
+      if (command_valid) begin
+        command_log[port].push_back(cycle);
+        if (command_log[port].size() > 8) void'(command_log[port].pop_front());
+      end
+      if (!event_valid) event_idle[port] = cycle;
+    endfunction
+
+    // A mask-stage cycle with the gate open and a flow surely eligible must grant
+    // unless one of the specification's reasons to pass applies. A reason that holds
+    // for sure excuses the cycle, and one that may hold skips it.
+    function void check_required_grant(int port, longint m, bit granted);
+      longint state = m - SCAN_LAG;
+      int     sure_flow = -1;
+      frame_record sure_head;
+      bit     maybe_eligible = 0;
+      string  excuse = "";
+      string  doubt = "";
+      longint write_cycle;
+      int     write_found;
+      int     events;
+      longint close_time;
+      string  why;
+
+      if (!gate_open(port, m)) return;
+
+      // eligible flows
+      for (int f = 0; f < FLOWS_PER_PORT; f++) begin
+        int g = port * FLOWS_PER_PORT + f;
+        frame_record head;
+        bit reported;
+        int eligible;
+        void'(head_state(g, state, head));
+        if (head == null) continue;
+        reported = head_reported(g, head, state);
+        eligible = eligibility(g, m, required_trace, close_time, why, reported);
+        if (required_trace)
+          $display("MODEL REQUIRED port %0d m %0d flow %0d: eligible %0d, reported %0d %s", port, m, f, eligible, reported, why);
+        if (eligible == 0) continue;
+
+        // An entry written in the scan's last cycle or the one before is taken as
+        // unsure, since its cycle comes from the model's rollover, not a trace.
+        if (eligible == 2 && (!reported || entry_at(g, head.tag % 2, state).since >= state - 1)) eligible = 1;
+        if (eligible == 2) begin
+          sure_flow = f;
+          sure_head = head;
+          break;
+        end
+        maybe_eligible = 1;
+      end
+      if (sure_flow < 0) begin
+        if (maybe_eligible) required_skipped++;
+        return;
+      end
+
+      // holdover in m - 10, m, m + 1 and the port's reset up to m + 2
+      for (longint cycle = m; cycle <= m + 1; cycle++) begin
+        int hold = level_state(hold_log, cycle, HOLD_SLACK);
+        if (hold == 2) excuse = "holdover";
+        else if (hold == 1) doubt = "holdover near the scan";
+      end
+      for (longint cycle = m; cycle <= m + MASK_TO_GRANT; cycle++) begin
+        int reset = level_state(tx_reset_log[port], cycle, TX_RESET_SLACK);
+        if (reset == 2) excuse = "tx_port_reset";
+        else if (reset == 1) doubt = "tx_port_reset near the scan";
+      end
+
+      // reasons to pass
+      foreach (decision_log[port][n])
+        if (decision_log[port][n] < m && decision_log[port][n] > m - DECISION_SPACING)
+          excuse = $sformatf("decision at %0d", decision_log[port][n]);
+      write_found = scan_write_between(port, m - SCAN_WRITE_FIRST, m + SCAN_WRITE_LAST + 1, write_cycle);
+      if (write_found == 2) excuse = $sformatf("CREDIT or CLASS write in %0d", write_cycle);
+      else if (write_found == 1) doubt = $sformatf("CREDIT or CLASS write in %0d or the cycle before", write_cycle);
+      foreach (head_drop_log[port][n])
+        if (head_drop_log[port][n] >= m - HEAD_DROP_FIRST && head_drop_log[port][n] < m)
+          excuse = $sformatf("head-path drop in %0d", head_drop_log[port][n]);
+      foreach (command_log[port][n])
+        if (command_log[port][n] == m + 1) excuse = "command port busy in m + 1";
+
+      // The event queue's fill is not visible. It is taken as at most one event
+      // while the port's ev_valid is low, and as growing by two for each grant or
+      // drop traced since then.
+      events = 0;
+      foreach (event_source_log[port][n])
+        if (event_source_log[port][n] >= event_idle[port] - 4 && event_source_log[port][n] <= m + 1) events++;
+      if (event_idle[port] == -NEVER || 1 + 2 * events > EVENT_FILL_LIMIT)
+        doubt = "counter event queue may be full";
+
+      if (required_trace)
+        $display("MODEL REQUIRED port %0d m %0d flow %0d: excuse '%s', doubt '%s', granted %0d", port, m, sure_flow,
+                 excuse, doubt, granted);
+      if (excuse != "") begin
+        required_excused++;
+        return;
+      end
+      if (doubt != "") begin
+        required_skipped++;
+        return;
+      end
+
+      required_checked++;
+      if (!granted) begin
+        int g = port * FLOWS_PER_PORT + sure_flow;
+        report_error(m, $sformatf("port %0d mask-stage cycle %0d made no grant while flow %0d was eligible (%0d bytes, tag %0d, close %0d, credit %0d, wire free from %0d)",
+                                  port, m, sure_flow, sure_head.length, sure_head.tag,
+                                  entry_at(g, sure_head.tag % 2, state).close_time,
+                                  credit_at(g, state), wire_free_at(port, state)));
+      end
     endfunction
 
     // ------------------------------------------------------------------
@@ -1866,9 +2044,10 @@ package ref_model_pkg;
         else
           report_error(now, $sformatf("counter 0x%04x is %0d, model %0d", address, counter_read[address], value));
       end
-      $display("MODEL SUMMARY: %0d counters checked, %0d not predicted, %0d frames, %0d grants, %0d decisions, %0d boundaries, %0d latencies, %0d errors, %0d ambiguous",
+      $display("MODEL SUMMARY: %0d counters checked, %0d not predicted, %0d frames, %0d grants, %0d decisions, %0d boundaries, %0d latencies, %0d required grants checked, %0d excused, %0d skipped as unsure, %0d errors, %0d ambiguous",
                checked, unchecked, frames_checked, grants_checked, decisions_checked,
-               boundaries_checked, latencies_checked, errors, ambiguous);
+               boundaries_checked, latencies_checked, required_checked, required_excused,
+               required_skipped, errors, ambiguous);
     endfunction
 
     // ------------------------------------------------------------------
