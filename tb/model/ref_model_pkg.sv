@@ -1719,6 +1719,10 @@ package ref_model_pkg;
 
       if (!gate_open(port, m)) return;
 
+      // A frame whose commit may have begun by m - 10 is placed now, as grant_seen
+      // does, or a head reported soon after its commit would go unseen.
+      settle_started(state + 1);
+
       // eligible flows
       for (int f = 0; f < FLOWS_PER_PORT; f++) begin
         int g = port * FLOWS_PER_PORT + f;
