@@ -69,6 +69,11 @@ start, cycle)                              which it was seen
 model.late_seen(port, flow, mask_cycle,    a shaper late-drop trace, likewise
 cycle)
 model.link_seen(up, cycle)                 the ingress link went up or down
+model.head_seen(port, flow, present,       head_valid at a shaper's input, with its
+length, tag, cycle)                        fields (see Required grants)
+model.shaper_cycle(port, cycle,            every core cycle, ahead of the port's grant
+cmd_valid, ev_valid, grant)                and drop traces, with the shaper's cmd_valid
+                                           and ev_valid and whether it traced a grant
 model.check_counters()                     end of test, after the harness has read every
                                            counter over SPI into model.read_counter()
 model.errors                               number of mismatches so far
@@ -96,6 +101,107 @@ effect a cycle before the cycle the model had given it. Such writes are given
 the later cycle and marked unsure. The model's credit changes in the later
 cycle, as before, and the checks of the scan cancel window below treat an unsure
 write as landing in either cycle.
+
+Required grants
+~~~~~~~~~~~~~~~
+
+The order check of each grant catches a shaper that grants the wrong flow, but
+not one that lets a mask-stage cycle pass without a grant it had to make. So the
+model also checks every mask-stage cycle m of every port, in cycle m + 2, once
+the grant of m would have been traced. A grant is required when all of these
+hold:
+
+* the gate is open, wire_free <= m + G + D on the state of m - 10;
+* at least one flow is surely eligible on that state, as the order check judges
+  it, with its head frame reported by the design and its entry written before
+  m - 11;
+* the card is surely not in holdover in m - 10, m or m + 1, nor the port's
+  tx_clk domain in reset in m - 10 or m to m + 2;
+* none of the specification's reasons to pass applies, as listed below.
+
+A required grant that does not come is an error naming the port, m, the eligible
+flow, its length, tag and close, its credit and wire_free. A listed reason that
+surely applies excuses the cycle, and one that may apply skips it. A cycle with
+the gate open and no flow surely eligible, but one that may be, is skipped as
+well.
+
+======================================  ===============================================
+Reason to pass                          How the model knows it
+======================================  ===============================================
+Decision (grant or scan drop) in        the design's grant and drop traces, exact
+m - 8
+CREDIT or CLASS write in m - 16 to      the SPI host's write cycle. An unsure write
+m + 2                                   with one of its two cycles inside skips m
+Head-path drop in m - 8 to m - 1        the drop trace, whose cycle is the drop's
+Command port busy in m + 1              cmd_valid of the shaper high in m + 1
+Counter event queue above six of its    not visible. Taken as at most one event in the
+eight events in m + 1                   last cycle with the shaper's ev_valid low, plus
+                                        two for each grant or drop traced since four
+                                        cycles before it. Above six skips m
+======================================  ===============================================
+
+The head report matters because the model only bounds when the queue manager
+reports a head (after its commit or the command before it). A flow counts as
+surely eligible only when the design's last head_valid for it, after its last
+command and by the end of m - 10, named the model's head frame with its length
+and tag. Otherwise the scan might not have seen it. head_valid, cmd_valid and
+ev_valid are read on each port_shaper instance. They are ports of the unit
+interfaces document, not trace outputs, so the netlist run reads them on its RTL
+copy. The shaper's own trace outputs give only grants and drops.
+
+A scan drop from m does not excuse m, because a grant and a drop can come from
+the same mask-stage cycle. The check runs ahead of the port's traces of m + 2,
+so that the grant of m has not yet taken its head off the model's queue, and
+places first every frame whose commit may have begun by m - 10, as the grant
+check does.
+
+The counts go on the MODEL SUMMARY line, as required grants checked, excused
+and skipped as unsure. ``+MODEL_REQUIRED_TRACE`` prints each flow's verdict and
+each cycle's reasons.
+
+=====================  =========  ========  ========  ========
+Test                   Grants     Checked   Excused   Skipped
+=====================  =========  ========  ========  ========
+smoke                  10         10        0         0
+all_ports              144        133       0         29
+drift                  904        904       0         0
+latency                16         16        0         44
+t1_late_heads          146        146       19        0
+priority_class_write   16         16        22        0
+t4_reset_grant         16         5         0         88
+All 53 tests           3,061      3,027     116       199
+=====================  =========  ========  ========  ========
+
+A checked cycle with a grant is the usual case, since the shaper grants the
+first cycle it can. The skipped cycles of t4_reset_grant lie around its tx_clk
+resets, whose rise the model places only within 16 cycles of the register
+write, and those of latency before the design's head report.
+
+The check was seen to fail on a copy of port_shaper.sv in the build folder that
+skips every fourth grant it would make (its grant_commit held low on a count of
+the grants it wanted). Nothing else in it changed.
+
+=============  ========================================================================
+Test           First failing check
+=============  ========================================================================
+smoke          port 0 mask-stage cycle 54872 made no grant while flow 0 was eligible
+               (64 bytes, close 56266, credit 2,000, wire free from 54119), 3 errors
+credit_debit   port 3 mask-stage cycle 52456 made no grant while flow 0 was eligible
+               (64 bytes, close 53928, credit 808, wire free from 52485), 2 errors
+all_ports      port 0 mask-stage cycle 361952 made no grant while flow 0 was eligible
+               (1,074 bytes, close 363337, credit 3,036, wire free from 361477), 33
+               errors in 173 cycles checked
+=============  ========================================================================
+
+No other check of the three tests reported an error on this change, because a
+skipped grant only delays its frame, which still left in its window and in
+order.
+
+Not checked: that a mask-stage cycle must make a scan drop, a required grant
+whose flow becomes surely eligible only with a head report that the design
+makes late or never (the model's own bounds leave it unsure), the event queue's
+real fill, and which flow the required grant goes to (the order check covers
+that).
 
 Link port check
 ~~~~~~~~~~~~~~~
@@ -134,10 +240,9 @@ the mask-stage cycle m, and one in m - 16 to m + 1 its scan drop as well. The
 model checks both on every grant and every scan drop, for CREDIT writes too,
 which it did not check before the class was added. A write that is unsure by a cycle and has only one
 of its two cycles in the window makes the decision ambiguous. Head-path drops are
-not affected by the writes. The model still does not check that a mask-stage
-cycle outside every such window makes the decision it could, so the cycle of the
-first decision after a write is checked only by priority_class_write and, for one
-scan drop, by priority_class.
+not affected by the writes. That a mask-stage cycle outside every such window
+grants when it can is checked for grants by the model (see Required grants), and
+for scan drops only by priority_class_write and, for one drop, by priority_class.
 
 Priority tests
 ~~~~~~~~~~~~~~
