@@ -172,6 +172,8 @@ t4_reset_grant         16         5         0         88
 All 53 tests           3,061      3,027     116       199
 =====================  =========  ========  ========  ========
 
+These are from ``make sim`` with eight jobs at commit 3a39da9, in which all 53
+tests passed in 717 s with 96.5% of the RTL lines covered, as before the check.
 A checked cycle with a grant is the usual case, since the shaper grants the
 first cycle it can. The skipped cycles of t4_reset_grant lie around its tx_clk
 resets, whose rise the model places only within 16 cycles of the register
