@@ -1,0 +1,208 @@
+// priority_lost_decisions: priority_wait's worst case with decisions taken by a scan drop and by host writes
+
+  longint lost_drop_mask = -1;
+
+  // scan drops of the wait port's never-eligible flow
+  always @(posedge core_clk)
+    if (cycle_zero_known && dut.g_port[WAIT_PORT].u_shaper.trace_late &&
+        int'(dut.g_port[WAIT_PORT].u_shaper.trace_late_flow) == 3)
+      lost_drop_mask = widen_past(now_cycle(), dut.g_port[WAIT_PORT].u_shaper.trace_late_mask_cycle);
+
+  typedef struct {
+    string name;
+    int    write_port;
+    int    write_field;
+    int    write_offset;
+    bit    drop;
+    int    lost;
+  } lost_case_t;
+
+  task automatic test_priority_lost_decisions();
+    localparam int BUSY_FLOW = 0;
+    localparam int BEHIND_FLOW = 1;
+    localparam int DROP_FLOW = 3;
+    localparam int OTHER_PORT = 3;
+    localparam int OPEN = 100;
+    localparam int BUSY_CLOSE = 1400;
+    localparam int BEHIND_CLOSE = 1550;
+    localparam int CONTROL_CLOSE = 1650;
+    localparam int DROP_OPEN = 834;
+    localparam int DROP_CLOSE = 1385;
+    localparam int ATTEMPTS = 4;
+    localparam longint BOUND = 1195;
+    localparam longint SCAN_LAG = 10;
+    localparam longint FIRST_TO_LONG = 56;
+    localparam longint LONG_START = 32;
+    localparam longint LONG_WIRE = 1145 + 9;
+    localparam longint GATE = 32;
+    // The long frame frees the wire in m + 1,186, so the class-1 frame's first
+    // grid cycle that can grant is m + 1,160.
+    localparam longint LONG_TO_CONTROL = 1160;
+    lost_case_t cases[5] = '{
+      '{"scan drop in m - 8", -1, 0, 0, 1, 1},
+      '{"CLASS write in m + 2", WAIT_PORT, FIELD_CLASS, 2, 0, 3},
+      '{"CREDIT write in m - 8", WAIT_PORT, FIELD_CREDIT, -8, 0, 2},
+      '{"CLASS write to another port in m + 2", OTHER_PORT, FIELD_CLASS, 2, 0, 0},
+      '{"CREDIT write to another port in m - 8", OTHER_PORT, FIELD_CREDIT, -8, 0, 0}};
+    int   busy_g = global_flow(WAIT_PORT, BUSY_FLOW);
+    int   behind_g = global_flow(WAIT_PORT, BEHIND_FLOW);
+    int   control_g = global_flow(WAIT_PORT, WAIT_CONTROL_FLOW);
+    int   drop_g = global_flow(WAIT_PORT, DROP_FLOW);
+    real  report_delay = 52.0;
+    int   attempts = 0;
+    int   drops = 0;
+
+    // Flow 3's window opens while the long frame holds the wire and closes
+    // before that frame and a 64-byte frame could both pass, so its head is
+    // never eligible and the scan drops it in m - 8 of the class-1 frame's first
+    // grid cycle, whatever the boundary's phase.
+    wait_core_ready();
+    configure_flow(WAIT_PORT, BUSY_FLOW, 1, 4, OPEN, BUSY_CLOSE, 3000, 3000, 8000,
+                   priority_eaxc(WAIT_PORT, BUSY_FLOW), PLANE_USER);
+    configure_flow(WAIT_PORT, BEHIND_FLOW, 1, 4, OPEN, BEHIND_CLOSE, 3000, 3000, 8000,
+                   priority_eaxc(WAIT_PORT, BEHIND_FLOW), PLANE_USER);
+    configure_flow(WAIT_PORT, WAIT_CONTROL_FLOW, 1, 4, OPEN, CONTROL_CLOSE, 3000, 3000, 8000,
+                   priority_eaxc(WAIT_PORT, WAIT_CONTROL_FLOW), PLANE_CONTROL);
+    configure_flow(WAIT_PORT, DROP_FLOW, 1, 4, DROP_OPEN, DROP_CLOSE, 3000, 3000, 8000,
+                   priority_eaxc(WAIT_PORT, DROP_FLOW), PLANE_USER);
+    set_class(WAIT_PORT, WAIT_CONTROL_FLOW, 1);
+    start_card(3);
+
+    foreach (cases[c]) begin
+      bit done = 0;
+      for (int attempt = 0; attempt < ATTEMPTS && !done; attempt++) begin
+        int s;
+        longint boundary_cycle;
+        longint long_mask;
+        longint target;
+        longint head;
+        longint landed = -1;
+        longint write_cycle;
+        longint wire_free;
+        longint first_grid;
+        longint expected_mask;
+        longint expected_start;
+        longint control_mask = -1;
+        longint control_start = -1;
+        longint long_start = -1;
+        longint long_granted = -1;
+        int     lost;
+        realtime send_time;
+        int grants_before;
+        byte_queue_t first, long_frame, behind, control, dropped;
+        int control_index;
+        int behind_index;
+        string what = $sformatf("%s, attempt %0d", cases[c].name, attempt);
+
+        wait_boundaries(1);
+        s = current_symbol();
+        first = ecpri_frame(priority_eaxc(WAIT_PORT, BUSY_FLOW), PLANE_USER, s + 2, 65, 5 * attempts);
+        long_frame = ecpri_frame(priority_eaxc(WAIT_PORT, BUSY_FLOW), PLANE_USER, s + 2, 1518, 5 * attempts + 1);
+        behind = ecpri_frame(priority_eaxc(WAIT_PORT, BEHIND_FLOW), PLANE_USER, s + 2, 64, 5 * attempts + 2);
+        control = ecpri_frame(priority_eaxc(WAIT_PORT, WAIT_CONTROL_FLOW), PLANE_CONTROL, s + 2, 64,
+                              5 * attempts + 3);
+        dropped = ecpri_frame(priority_eaxc(WAIT_PORT, DROP_FLOW), PLANE_USER, s + 2, 64, 5 * attempts + 4);
+        send_frame(first);
+        send_frame(long_frame);
+        send_frame(behind);
+        if (cases[c].drop) begin
+          send_frame(dropped);
+          drops++;
+        end
+        attempts++;
+        @(boundary_event);
+        boundary_cycle = boundary_log[boundary_log.size() - 1].cycle;
+        grants_before = grant_log.size();
+
+        // class-1 head in m - 9 of the long frame's mask-stage cycle, as in priority_wait
+        long_mask = next_mask_cycle(boundary_cycle + OPEN) + FIRST_TO_LONG;
+        target = long_mask - SCAN_LAG + 1;
+        send_time = cycle_zero_time + (real'(target) - report_delay) * CORE_PERIOD_PS;
+        wait_head_cycle = -1;
+        lost_drop_mask = -1;
+        send_frame_at(control, send_time);
+
+        // the write lands at the port in the planned cycle of its offset
+        write_cycle = long_mask + LONG_TO_CONTROL + cases[c].write_offset;
+        if (cases[c].write_port >= 0) begin
+          int g = global_flow(cases[c].write_port, BEHIND_FLOW);
+          logic [31:0] value = cases[c].write_field == FIELD_CLASS ? 32'(cases[c].write_port != WAIT_PORT)
+                                                                   : 32'(3000) | (32'(3000) << 16);
+          write_register_at(ADDR_FLOW_CONFIG + 8 * g + cases[c].write_field, value, write_cycle, landed);
+        end
+
+        wait_cycles(int'(boundary_cycle + OPEN + 1500 - now_cycle()));
+        head = wait_head_cycle;
+        report_delay = report_delay + real'(head - target);
+        for (int i = grants_before; i < grant_log.size(); i++)
+          if (grant_log[i].port == WAIT_PORT) begin
+            if (grant_log[i].flow == WAIT_CONTROL_FLOW && control_mask < 0) begin
+              control_mask = grant_log[i].mask_cycle;
+              control_start = grant_log[i].start;
+            end
+            if (grant_log[i].flow == BUSY_FLOW && grant_log[i].length == 1518) begin
+              long_granted = grant_log[i].mask_cycle;
+              long_start = grant_log[i].start;
+            end
+          end
+        control_index = find_egress(WAIT_PORT, control);
+        behind_index = find_egress(WAIT_PORT, behind);
+        note($sformatf("%s: boundary %0d, long frame from %0d starting %0d, class-1 head in %0d, write in %0d, drop from %0d",
+                       what, boundary_cycle, long_granted, long_start, head, landed, lost_drop_mask));
+
+        if (head < 0 || control_index < 0 || control_mask < 0) begin
+          fail($sformatf("%s: the class-1 frame was not reported, granted or sent", what));
+          break;
+        end
+        if (behind_index >= 0 && behind_index < control_index)
+          fail($sformatf("%s: flow %0d (class 0) left before the class-1 frame", what, BEHIND_FLOW));
+        if (cases[c].write_port >= 0 && landed != write_cycle) continue;
+        if (head != long_mask - SCAN_LAG + 1 || long_granted != long_mask || long_start != long_mask + LONG_START)
+          continue;
+        done = 1;
+
+        // The first grid cycle that can grant, then each one that a write or
+        // the drop takes. A write in w takes every mask-stage cycle from w - 2
+        // to w + 16, and after a drop in m the next decision is m + 16.
+        wire_free = long_start + LONG_WIRE;
+        first_grid = next_mask_cycle(wire_free - GATE);
+        expected_mask = first_grid;
+        while ((cases[c].write_port == WAIT_PORT && expected_mask >= landed - 2 && expected_mask <= landed + 16) ||
+               (lost_drop_mask >= 0 && expected_mask == lost_drop_mask + 8))
+          expected_mask += 8;
+        lost = int'((expected_mask - first_grid) / 8);
+        expected_start = expected_mask + 24 > wire_free ? expected_mask + 24 : wire_free;
+        if (cases[c].drop && lost_drop_mask != first_grid - 8)
+          fail($sformatf("%s: flow %0d dropped from %0d, expected %0d", what, DROP_FLOW, lost_drop_mask,
+                         first_grid - 8));
+        if (lost != cases[c].lost)
+          fail($sformatf("%s: %0d decisions lost by the placement, planned %0d", what, lost, cases[c].lost));
+        if (corrupt_expectation()) expected_mask -= 8;
+        if (control_mask != expected_mask || control_start != expected_start)
+          fail($sformatf("%s: class-1 frame granted from m%0s%0d starting %0d, expected from m%0s%0d starting %0d",
+                         what, control_mask < first_grid ? "" : "+", control_mask - first_grid,
+                         control_start, expected_mask < first_grid ? "" : "+", expected_mask - first_grid,
+                         expected_start));
+
+        // the wait on the pins against the bound and its 8 cycles a lost decision
+        begin
+          egress_record record = egress_at(WAIT_PORT, control_index);
+          real waited = record.first_preamble_cycle - real'(head);
+          longint bound = BOUND + 8 * cases[c].lost;
+          note($sformatf("PRIORITY WAIT %s: %0.2f cycles from the head report in %0d to the first preamble byte, start planned %0d after it, %0d decisions lost, bound %0d",
+                         cases[c].name, waited, head, control_start - head, cases[c].lost, bound));
+          if (waited > real'(bound))
+            fail($sformatf("%s: class-1 frame waited %0.2f cycles, above %0d", what, waited, bound));
+        end
+      end
+      if (!done) fail($sformatf("%s: the case was not placed in %0d attempts", cases[c].name, ATTEMPTS));
+    end
+
+    expect_no_errored_frames();
+    expected_total[busy_g] = 2 * attempts;
+    expected_total[behind_g] = attempts;
+    expected_total[control_g] = attempts;
+    expected_total[drop_g] = drops;
+    expect_flow_counter(control_g, KIND_SENT, attempts);
+    expect_flow_counter(drop_g, KIND_LATE, drops);
+  endtask
