@@ -142,48 +142,72 @@ scan drop, by priority_class.
 Priority tests
 ~~~~~~~~~~~~~~
 
-=====================  ================================================================
-Test                   Stimulus and checks
-=====================  ================================================================
-priority_class         Port 1: one 64-byte frame on each of flows 25 to 31, all queued
-                       before their windows open at one boundary. Flows 25, 28, 30
-                       and 31 are class 1 with deadlines (close offsets 1,400, 1,200,
-                       1,400, 1,600) later than those of the class-0 flows 26, 27 and
-                       29 (800, 1,000, 800). The frames must leave the pins in the order
-                       28, 25, 30, 31, 26, 29, 27, and once every class is written back
-                       to 0, in the order of the deadlines alone, 26, 29, 27, 28, 25,
-                       30, 31. Port 6, in the same window: class 1 on flows 0, 31, 1
-                       (credit for the first of its two frames only, R = 0) and 2 (its
-                       window opens 500 cycles after the others'), class 0 on 3, 4 and
-                       5 with two frames each. The port must start with 31, 1, 0 and 3,
-                       never send flow 1's second frame (one late drop), send class-0
-                       frames while flow 2's window is closed, and start no class-0
-                       frame later than G + D after flow 2's opening ahead of flow 2.
-                       A CLASS write to port 6 in m - 1 of the scan drop of flow 1's
-                       second frame, leaving flow 3 at class 0, must move the drop
-                       from m to m + 16.
-priority_class_write   Port 5: flow 21 (later deadline) and flow 20, one 100-byte frame
-                       each per attempt, queued before their window. A CLASS write of
-                       flow 21, alternately to 0 and to 1, lands in m - 17, m - 16 or
-                       m - 2 to m + 3 of the mask-stage cycle m at the opening, placed
-                       like t3_credit_write's CREDIT writes and read back from the
-                       port's strobe. For a write in cycle c up to m + 2 the first grant
-                       must go to the flow that the new class puts first, from the first
-                       grid cycle after c + 16. For a write in m + 3 it must go from m to
-                       the flow of the old class. The frames must leave the pins in that
-                       order, CLASS must read the new value, and each CREDIT_NOW must be
-                       8,000 less 100 bytes for each frame of its flow sent.
-priority_wait          Port 2: the worst wait of a class-1 frame (see below).
-registers              CLASS of flows 0 and 255 reads 0 after reset, 1 after a burst of
-                       ones over all eight fields of flows 0, 37 and 255, and for flow
-                       37 reads 0, 1, 0 and 1 after writes of 0xFFFFFFFE, 0x80000001, 0
-                       and 1, with its CREDIT_NOW unchanged and flows 36 and 38 at 0.
-                       Each read is also checked against the model.
-r5_planes              The control-plane flow is class 1. Each control message shares
-                       its window and deadline with the user frames sent a symbol after
-                       it, and must leave ahead of the second of them. The first may go
-                       before it when the scan does not yet see flow 1's entry.
-=====================  ================================================================
+=========================  ================================================================
+Test                       Stimulus and checks
+=========================  ================================================================
+priority_class             Port 1: one 64-byte frame on each of flows 25 to 31, all queued
+                           before their windows open at one boundary. Flows 25, 28, 30
+                           and 31 are class 1 with deadlines (close offsets 1,400, 1,200,
+                           1,400, 1,600) later than those of the class-0 flows 26, 27 and
+                           29 (800, 1,000, 800). The frames must leave the pins in the order
+                           28, 25, 30, 31, 26, 29, 27, and once every class is written back
+                           to 0, in the order of the deadlines alone, 26, 29, 27, 28, 25,
+                           30, 31. Port 6, in the same window: class 1 on flows 0, 31, 1
+                           (credit for the first of its two frames only, R = 0) and 2 (its
+                           window opens 500 cycles after the others'), class 0 on 3, 4 and
+                           5 with two frames each. The port must start with 31, 1, 0 and 3,
+                           never send flow 1's second frame (one late drop), send class-0
+                           frames while flow 2's window is closed, and start no class-0
+                           frame later than G + D after flow 2's opening ahead of flow 2.
+                           A CLASS write to port 6 in m - 1 of the scan drop of flow 1's
+                           second frame, leaving flow 3 at class 0, must move the drop
+                           from m to m + 16.
+priority_class_write       Port 5: flow 21 (later deadline) and flow 20, one 100-byte frame
+                           each per attempt, queued before their window. A CLASS write of
+                           flow 21, alternately to 0 and to 1, lands in m - 17, m - 16 or
+                           m - 2 to m + 3 of the mask-stage cycle m at the opening, placed
+                           like t3_credit_write's CREDIT writes and read back from the
+                           port's strobe. For a write in cycle c up to m + 2 the first grant
+                           must go to the flow that the new class puts first, from the first
+                           grid cycle after c + 16. For a write in m + 3 it must go from m to
+                           the flow of the old class. The frames must leave the pins in that
+                           order, CLASS must read the new value, and each CREDIT_NOW must be
+                           8,000 less 100 bytes for each frame of its flow sent.
+priority_wait              Port 2: the worst wait of a class-1 frame (see below).
+priority_lost_decisions    Port 2: priority_wait's worst case, placed again on each attempt,
+                           with one, two or three of the class-1 frame's decisions taken
+                           and with writes to another port next to them (see below). The
+                           grant trace must name the first grid cycle that the rules leave
+                           and start at max(m + G, wire_free), and the first preamble byte
+                           on TXD must come within 1,195 cycles of the head report plus 8
+                           for each decision lost.
+priority_hold_reset        Port 4: flow 0 is class 1 with the latest deadline, flow 1 class
+                           0, both open 600 cycles after the boundary. An in_clk reset is
+                           aimed so that holdover (the shaper's hold input) rises in m + 1,
+                           then in m + 2, of the first mask-stage cycle m that sees both
+                           heads. In m + 1 nothing may be granted and both frames must be
+                           flushed. In m + 2 the class-1 frame must be granted from m and
+                           sent, and the class-0 frame flushed. After relock CLASS must
+                           read 1 and the class-1 frame go first from m. The port's tx_clk
+                           is then held in reset over an opening with a third, class-1 flow
+                           whose window closes in the reset: that head must be dropped as
+                           late during the reset, nothing granted, and the first grant
+                           after the release must go to flow 0 in the first mask-stage
+                           cycle that sees the port out of reset. Last, a 1,000-byte
+                           class-1 frame is cut by a tx_clk reset and must count as sent
+                           and as one uncorrectable frame, and the next class-1 frame
+                           leaves whole. No frame may start on the port later than 33
+                           cycles after holdover or the reset began, until it ended.
+registers                  CLASS of flows 0 and 255 reads 0 after reset, 1 after a burst of
+                           ones over all eight fields of flows 0, 37 and 255, and for flow
+                           37 reads 0, 1, 0 and 1 after writes of 0xFFFFFFFE, 0x80000001, 0
+                           and 1, with its CREDIT_NOW unchanged and flows 36 and 38 at 0.
+                           Each read is also checked against the model.
+r5_planes                  The control-plane flow is class 1. Each control message shares
+                           its window and deadline with the user frames sent a symbol after
+                           it, and must leave ahead of the second of them. The first may go
+                           before it when the scan does not yet see flow 1's entry.
+=========================  ================================================================
 
 Worst wait of a class-1 frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,6 +241,58 @@ Head reported in m - 10 (the first attempt)    class-1 frame granted from m
 The shaper plans exactly the bound, and the MAC starts the frame 9.5 cycles
 earlier because each frame starts as soon as its data and the gap allow (G is 24
 cycles in the plan, 14.0 to 14.5 measured).
+
+Decisions lost during the wait
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+priority_lost_decisions takes priority_wait's placement (class-1 head reported in
+m - 9 of the long frame's mask-stage cycle) and counts from the first grid cycle
+m1 that can grant the class-1 frame once the long frame holds the wire, which is
+1,160 cycles after the long frame's cycle. Each attempt is evaluated only when the
+head, the long frame's grant and start and the write all land where they were
+aimed, and otherwise tried again (four attempts at most per case).
+
+The scan drop comes from a class-0 flow whose window (O = 834, C = 1,385) opens
+while the long frame holds the wire and closes before a 64-byte frame could
+follow it, so it is never eligible. The late rule then drops it first in
+m1 - 8 whatever the phase of the boundary on the grid, and the next decision
+after a drop is m1 + 8. Writes are placed with t3_credit_write's helper and go to
+flow 1 of the port itself (CLASS rewritten to 0, CREDIT to its own value) or to
+flow 1 of port 3 (CLASS set to 1).
+
+=====================================  ========  ============  ============  ========
+Case                                   Lost      Start         First         Bound
+                                                 planned       preamble
+=====================================  ========  ============  ============  ========
+scan drop in m1 - 8                    1         x + 1,201     x + 1,192.5   1,203
+CLASS write to the port in m1 + 2      3         x + 1,217     x + 1,208.5   1,219
+CREDIT write to the port in m1 - 8     2         x + 1,209     x + 1,200.0   1,211
+CLASS write to port 3 in m1 + 2        0         x + 1,195     x + 1,185.25  1,195
+CREDIT write to port 3 in m1 - 8       0         x + 1,195     x + 1,185.75  1,195
+=====================================  ========  ============  ============  ========
+
+x is the head report. With one lost decision the grant comes from m1 + 8 and
+starts in m1 + 32, six cycles after the wire frees, so the shaper's plan is 6
+cycles over the 1,195 but inside the 8 that the specification adds. The drop was
+placed on the second attempt and every write on the first.
+
+Class-1 frames at holdover and at tx_clk resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+priority_hold_reset aims the in_clk reset with the lag from the RESET_CTRL strobe
+to the rise of hold, 3 cycles on this design, and both holdover rounds landed on
+the first try (hold in 52865 for m = 52864, and in 59554 for m = 59552). The port's
+tx_clk reset over the opening ran from cycle 67736 to 68926 against a boundary in
+68145, so the short class-1 window (close 700) ended in the reset. The
+specification leaves CLASS to power-on reset alone (RW registers and the tables
+are cleared only by it), so the test expects it kept across holdover and both
+tx_clk resets.
+
+The reference model counts the decision of m as ambiguous in both holdover rounds
+("decided on a head that holdover flushed"), because it takes holdover from the
+link trace and not from hold, so the grant or its absence at the edge is checked
+only by the test itself. With a grant let through in m + 1 (see the planted changes
+below) the model reported no error.
 
 Priority checks seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,6 +339,40 @@ class-0 frames started after it ahead of flow 2. priority_class_write expects th
 other flow after a write in m + 3 and fails there, because a write after the grant
 cycle cannot undo a grant.
 
+The two later tests were checked the same way. The first three changes below were
+run on both tests, the last two on priority_hold_reset alone (and the last also on
+t4_reset_grant):
+
+==========================  ========================  ====================================================
+Planted change              Test that failed          First failing check
+==========================  ========================  ====================================================
+CREDIT and CLASS writes     priority_lost_decisions   model: port 2 granted flow 1 (class 0) over flow 2
+taken by every port's                                 (class 1), then the class-1 frame granted from m1 +
+shaper (port match                                    80, not m1, and a wait of 1,271.5 cycles above
+dropped in fh_top)                                    1,195 after the CLASS write to port 3
+Grant not stopped by        priority_hold_reset       holdover from m + 1: class-1 frame granted from m
+holdover in m + 1                                     and sent
+Grant also stopped by       priority_hold_reset       holdover from m + 2: class-1 frame not granted from m
+holdover in m + 2                                     and not sent
+CLASS cleared by the        priority_hold_reset       model: port 4 granted flow 1 (class 0) over flow 0
+port's tx_clk reset                                   (class 1), the class-1 frame granted 56 cycles late,
+                                                      and CLASS reads 0
+Scan drops stopped while    priority_hold_reset       0 late drops on port 4 during its tx_clk reset,
+the tx_clk domain is in                               expected 1 (the model reported no error, and
+reset                                                 t4_reset_grant passed)
+==========================  ========================  ====================================================
+
+priority_lost_decisions passed on the holdover change in m + 1 and on the cleared
+CLASS, and priority_hold_reset on the decode change, which its single port does
+not see. With ``+CORRUPT_EXPECTATION`` priority_lost_decisions expects each class-1
+grant 8 cycles earlier and fails on all five cases, which shows the grant check
+of the cases that no change above reaches (the scan drop and the writes to the
+port itself). Not seen to fail: the check of the drop's own cycle and of the
+number of decisions the placement takes (both guard the stimulus), the wait bound
+on the pins for the cases with lost decisions, and in priority_hold_reset the
+check that no frame starts inside holdover or a tx_clk reset, the count of cut
+frames and the uncorrectable count.
+
 Run time
 ~~~~~~~~
 
@@ -278,11 +388,14 @@ window, nor one left ambiguous by an unsure write.
 Not covered
 ~~~~~~~~~~~
 
-* The eight cycles that the specification adds to the worst wait for each
-  decision taken by a drop or host write are not run, nor is a class-1 frame in
-  holdover, around a tx_clk reset or behind a flush.
-* A CREDIT or CLASS write to another port, which must not cancel the port's
-  decisions, is not run next to a decision.
+* A decision taken by a head-path drop (m - 8 to m - 1), by a busy command port
+  or by a full counter event queue is not run in the worst wait, and neither is
+  a scan drop together with a host write.
+* Holdover is entered only through an in_clk reset in priority_hold_reset, and
+  the model does not check the grant at the holdover edge (see above).
+* A class-1 frame cut by a tx_clk reset is run once, with the reset about 1.5 us
+  into a 1,000-byte frame, and no class-1 head is reported while its port is in
+  reset.
 * The cancel window's effect on drops is run once, for one scan drop after a
   write in m - 1.
 

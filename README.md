@@ -157,7 +157,10 @@ machine at 2ed6c8c with identical full-size figures
   the strict-priority class (the order of both classes seen on the pins, CLASS
   writes around a grant and a scan drop, and the worst wait of a class-1 frame,
   1,185.5 cycles from its head report to TXD against the 1,195 of the
-  specification).
+  specification, or 1,192.5 to 1,208.5 cycles when a scan drop or a CREDIT or
+  CLASS write took one to three of its decisions, inside the 8 cycles a
+  decision that the specification adds, and class-1 frames at a holdover edge,
+  after the flush and around tx_clk resets of their port).
 - Rate runs (make rates, in the release): the ingress link carried 18,000 frames
   of 64 and 65 bytes back to back over 2 ms at 4.691 Gb/s of frame bytes (4.689
   required) with every frame admitted and sent; every RGMII port sent at exactly
@@ -254,5 +257,5 @@ seed 3 below the target.
 | Receive cases not simulated | A good frame within the timing bounds of an up_clk reset edge, and a frame that starts or ends within those of an rx_clk reset edge without the release cycle given, are not predicted: the receive model takes the first outcome from the uplink and checks only that exactly one counter moved. An up_clk reset that begins in a frame's last cycles, a receive clock stop inside a frame that an up_clk reset refused, and a second rx_clk reset fewer than three cycles after a first-cycle frame started (below what SPI can reach) are not run. |
 | Rate runs under overload | The two overload variants of rates_ingress (the link's frames on six and on four ports) send every frame inside its window and the model finds no error, but the loaded ports run 0.005% to 0.021% and about 0.4% below the shaper's plan, because late drops take decisions (a scan drop moves the next decision to m + 16, and a head-path drop in cycles m - 8 to m - 1 lets m pass). The specification does not promise a port's line rate while it drops late frames. Listed in tests/known_misses.txt; they are release runs, not part of make test. The ingress rate check has 0.03% of margin, which is the specification's 0.8% allowance for training blocks and not a property of the design. |
 | Missed grants not checked | The reference model checks that every grant is allowed and in deadline order, but not that a mask-stage cycle with the gate open and a flow eligible makes a grant. A shaper that skips grants is caught only by the line-rate checks of the rate runs and by frames dropped late. |
-| Priority cases not run | The 8 cycles that the specification adds to a class-1 frame's worst wait for each lost decision, a class-1 frame in holdover, around a tx_clk reset or after a flush, and a CLASS or CREDIT write to another port next to a decision are not simulated. priority_wait and priority_class_write watch signals inside the design, so they cannot run on the netlist. |
+| Priority cases not run | A decision lost to a head-path drop, a busy command port or a full event queue is not simulated in the worst wait of a class-1 frame, and the reference model leaves the grant at a holdover edge ambiguous, so only priority_hold_reset's own check covers it. priority_wait, priority_class_write, priority_lost_decisions and priority_hold_reset watch signals inside the design, so they cannot run on the netlist. |
 | Timebase unit test is long | At the real one-second PPS period it runs for 6 to 10 minutes. |
