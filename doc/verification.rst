@@ -364,14 +364,17 @@ reset                                                 t4_reset_grant passed)
 
 priority_lost_decisions passed on the holdover change in m + 1 and on the cleared
 CLASS, and priority_hold_reset on the decode change, which its single port does
-not see. With ``+CORRUPT_EXPECTATION`` priority_lost_decisions expects each class-1
-grant 8 cycles earlier and fails on all five cases, which shows the grant check
-of the cases that no change above reaches (the scan drop and the writes to the
-port itself). Not seen to fail: the check of the drop's own cycle and of the
-number of decisions the placement takes (both guard the stimulus), the wait bound
-on the pins for the cases with lost decisions, and in priority_hold_reset the
-check that no frame starts inside holdover or a tx_clk reset, the count of cut
-frames and the uncorrectable count.
+not see. Checks that no change above reaches were seen to fail with
+``+CORRUPT_EXPECTATION`` on the design as it stands. priority_lost_decisions then
+expects each class-1 grant 8 cycles earlier and lowers each wait bound by 16
+cycles, and fails on every case on both (for example, the scan drop case granted
+from m1 + 8 against m1, and a wait of 1,192.5 cycles above 1,187).
+priority_hold_reset lets the quiet interval begin 33 cycles before holdover or
+the reset instead of 33 after, and fails on the class-1 frame granted before
+holdover in m + 2 (started in cycle 59567.5, holdover from 59554). Not seen to
+fail: the check of the drop's own cycle and of the number of decisions the
+placement takes (both guard the stimulus), and in priority_hold_reset the count
+of cut frames and the uncorrectable count.
 
 Run time
 ~~~~~~~~
@@ -384,6 +387,15 @@ CI test. In ``make sim`` with six jobs at commit 2b46d1b they took 96 s
 53 tests of the list passed in 15.6 minutes, with 96.5% of the RTL lines covered
 (port_shaper 99.5%). No test of the list had a grant or drop inside a cancel
 window, nor one left ambiguous by an unsure write.
+
+priority_lost_decisions and priority_hold_reset end their own steps at 0.76 and
+0.88 ms of simulated time, before the counter reads. Run with
+scripts/run_tests.py, seven jobs, beside the other priority tests and registers,
+they took 82 s and 97 s (priority_class 95 s, priority_class_write 90 s,
+priority_wait 74 s, r5_planes 79 s, registers 110 s), and 79 s and 88 s when run
+two at a time. priority_lost_decisions now has grants cancelled by writes in its
+cancel windows, and no grant inside one. The whole list was not run for these
+two tests.
 
 Not covered
 ~~~~~~~~~~~

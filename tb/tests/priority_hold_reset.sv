@@ -31,10 +31,11 @@
   // A frame granted just before the cut can start up to G + D after its
   // mask-stage cycle, so nothing may start later than that inside an interval.
   task automatic expect_quiet(longint rises[$], longint falls[$], string what);
+    longint margin = corrupt_expectation() ? -33 : 33;
     foreach (rises[k]) begin
       longint fall = k < falls.size() ? falls[k] : now_cycle();
       foreach (egress_all[i])
-        if (egress_all[i].port == HOLD_PORT && egress_all[i].first_preamble_cycle > real'(rises[k] + 33) &&
+        if (egress_all[i].port == HOLD_PORT && egress_all[i].first_preamble_cycle > real'(rises[k] + margin) &&
             egress_all[i].first_preamble_cycle < real'(fall))
           fail($sformatf("port %0d started a frame in cycle %0.1f, inside the %s from %0d to %0d", HOLD_PORT,
                          egress_all[i].first_preamble_cycle, what, rises[k], fall));

@@ -188,7 +188,7 @@
         begin
           egress_record record = egress_at(WAIT_PORT, control_index);
           real waited = record.first_preamble_cycle - real'(head);
-          longint bound = BOUND + 8 * cases[c].lost;
+          longint bound = BOUND + 8 * cases[c].lost - (corrupt_expectation() ? 16 : 0);
           note($sformatf("PRIORITY WAIT %s: %0.2f cycles from the head report in %0d to the first preamble byte, start planned %0d after it, %0d decisions lost, bound %0d",
                          cases[c].name, waited, head, control_start - head, cases[c].lost, bound));
           if (waited > real'(bound))
