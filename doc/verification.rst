@@ -1332,8 +1332,8 @@ u_clock_reset.up_rst                           the uplink monitor's training win
 =============================================  ================================================
 
 The watchers that other tests add to the harness (t1_late_heads, t3_credit_write,
-t4_reset_grant, reset_core, priority_class and priority_wait) read more of the
-design, but take no part in smoke.
+t4_reset_grant, reset_core, priority_class, priority_wait, priority_lost_decisions
+and priority_hold_reset) read more of the design, but take no part in smoke.
 
 Built with the define NETLIST (Verilator's ``-DNETLIST``), tb_top puts the netlist
 on the pins and a copy of the RTL, fed from the same input pins, in place of dut.
