@@ -95,10 +95,12 @@ folder:
 |---|---|---|
 | full-size run, four seeds side by side | f2d17df | runs/full/2026-12-22-priority-2 |
 | test suite, rate runs, netlist smoke test, every out-of-context unit (make release without full) | 50e8913 | runs/full/2026-12-22-priority-2/other_parts.md |
-| CI (.ci/run with an empty HOME) | 4d28c2c | the same |
+| CI (.ci/run with an empty HOME), the whole test suite | 4a3b7f0 | figures below |
 
-f2d17df, 4d28c2c and 50e8913 have the same RTL, constraints and flow scripts. The
-commits after them add documents and run records only. The first release without
+f2d17df, 50e8913 and 4a3b7f0 have the same RTL, constraints and flow scripts.
+Between 50e8913 and 4a3b7f0 come two more priority tests, the reference model's
+check of required grants, a rule of the pin check with its bad case, two planted
+faults in the flow scripts and the draw option that aimed them, and documents. The first release without
 the class (fb261f4, runs/full/2026-12-22-release) was run again in full on a new
 machine at 2ed6c8c with identical full-size figures
 (runs/full/2026-12-22-release-2).
@@ -132,11 +134,12 @@ machine at 2ed6c8c with identical full-size figures
   and meets 136 to 144 MHz alone (runs/ooc/port_shaper.md). Its review found six
   cases (P1 to P6 of the review table), fixed in the specification, one left as a
   stated limit (known issues).
-- Test suite of the release run: all 91 checks pass. All 50 top-level tests
-  pass, with line coverage 96.5% against the 90% gate, all nine unit
+- Test suite in CI at 4a3b7f0: all 95 checks pass (91 in the release parts at
+  50e8913, before the last two priority tests and the two flow faults). All 52
+  top-level tests pass, with line coverage 96.5% against the 90% gate, all nine unit
   testbenches, lint, the four-state run and its three planted faults, the
   primitive models, the pin check, the hold check's own test, synthesis and
-  packing, and all nine planted faults are caught.
+  packing, and all eleven planted faults are caught.
 - Netlist smoke test (make netlist-smoke): smoke passes on the synthesized
   netlist, with every output pin matching an RTL copy run beside it, and fails on
   each of its two planted netlist faults (a LUT of port 0's transmit MAC inverted,
@@ -206,10 +209,9 @@ machine at 2ed6c8c with identical full-size figures
   debit that smoke let through led to the test credit_debit, and a dropped
   hierarchy -check that no check saw led to a new rule of the pin check.
 - Lint: Verilator -Wall and Icarus Verilog 13 on all RTL.
-- CI: a clean-clone run of .ci/run at 4d28c2c with an empty HOME passed all 91
-  checks in 11.7 minutes with one full-size seed routing beside it, against the
-  twenty-minute aim. At 3d59def, before the priority tests, it took 10.2 minutes
-  on an otherwise idle machine.
+- CI: a clean-clone run of .ci/run at 4a3b7f0 with an empty HOME passed all 95
+  checks in 12.5 minutes on an otherwise idle machine, against the twenty-minute
+  aim. At 3d59def, before the priority tests, it took 10.2 minutes.
 
 ### Full-size runs
 
