@@ -100,8 +100,8 @@ P2     A class-1 head of flow 31 (O = 0) reported at   minor     The wait counts
        b + 1 waits until b + 1,228, not x + 1,195,               report, the entry and credit write (b + f + 2)
        because its entry is written at b + 33.                   and open - 10, and the host rule for a window
                                                                  that must carry the frame is given.
-P3     A CLASS write in m* + 1 takes m*, m* + 8 and    minor     Every mask-stage cycle that passes without a     test priority_class_write
-       m* + 16, so the frame starts at x + 1,217,                decision adds 8 cycles, and a host write
+P3     A CLASS write in m* + 1 takes m*, m* + 8 and    minor     Every mask-stage cycle that passes without a     tests priority_class_write,
+       m* + 16, so the frame starts at x + 1,217,                decision adds 8 cycles, and a host write         priority_lost_decisions
        above the "8 per decision in the last 16                  cancels m from w - 2 to w + 16. The event
        cycles" rule. The event queue's "nearly full"             queue's threshold is given (more than six of
        has no number.                                            eight).

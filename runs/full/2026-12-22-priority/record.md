@@ -47,3 +47,6 @@ rates 4 of 6, the two listed overload misses failing as on main.
 ## Not run
 
 The keep fix has not been made or placed and routed.
+
+The branch of this first build was not kept. The class was built again on main
+with the keep fix and closed (runs/full/2026-12-22-priority-2).
