@@ -18,21 +18,11 @@
   } lost_case_t;
 
   task automatic test_priority_lost_decisions();
-    localparam int BUSY_FLOW = 0;
-    localparam int BEHIND_FLOW = 1;
     localparam int DROP_FLOW = 3;
     localparam int OTHER_PORT = 3;
-    localparam int OPEN = 100;
-    localparam int BUSY_CLOSE = 1400;
-    localparam int BEHIND_CLOSE = 1550;
-    localparam int CONTROL_CLOSE = 1650;
     localparam int DROP_OPEN = 834;
     localparam int DROP_CLOSE = 1385;
     localparam int ATTEMPTS = 4;
-    localparam longint BOUND = 1195;
-    localparam longint SCAN_LAG = 10;
-    localparam longint FIRST_TO_LONG = 56;
-    localparam longint LONG_START = 32;
     localparam longint LONG_WIRE = 1145 + 9;
     localparam longint GATE = 32;
     // The long frame frees the wire in m + 1,186, so the class-1 frame's first
@@ -44,8 +34,8 @@
       '{"CREDIT write in m - 8", WAIT_PORT, FIELD_CREDIT, -8, 0, 2},
       '{"CLASS write to another port in m + 2", OTHER_PORT, FIELD_CLASS, 2, 0, 0},
       '{"CREDIT write to another port in m - 8", OTHER_PORT, FIELD_CREDIT, -8, 0, 0}};
-    int   busy_g = global_flow(WAIT_PORT, BUSY_FLOW);
-    int   behind_g = global_flow(WAIT_PORT, BEHIND_FLOW);
+    int   busy_g = global_flow(WAIT_PORT, WAIT_BUSY_FLOW);
+    int   behind_g = global_flow(WAIT_PORT, WAIT_BEHIND_FLOW);
     int   control_g = global_flow(WAIT_PORT, WAIT_CONTROL_FLOW);
     int   drop_g = global_flow(WAIT_PORT, DROP_FLOW);
     real  report_delay = 52.0;
@@ -57,12 +47,7 @@
     // never eligible and the scan drops it in m - 8 of the class-1 frame's first
     // grid cycle, whatever the boundary's phase.
     wait_core_ready();
-    configure_flow(WAIT_PORT, BUSY_FLOW, 1, 4, OPEN, BUSY_CLOSE, 3000, 3000, 8000,
-                   priority_eaxc(WAIT_PORT, BUSY_FLOW), PLANE_USER);
-    configure_flow(WAIT_PORT, BEHIND_FLOW, 1, 4, OPEN, BEHIND_CLOSE, 3000, 3000, 8000,
-                   priority_eaxc(WAIT_PORT, BEHIND_FLOW), PLANE_USER);
-    configure_flow(WAIT_PORT, WAIT_CONTROL_FLOW, 1, 4, OPEN, CONTROL_CLOSE, 3000, 3000, 8000,
-                   priority_eaxc(WAIT_PORT, WAIT_CONTROL_FLOW), PLANE_CONTROL);
+    configure_wait_flows();
     configure_flow(WAIT_PORT, DROP_FLOW, 1, 4, DROP_OPEN, DROP_CLOSE, 3000, 3000, 8000,
                    priority_eaxc(WAIT_PORT, DROP_FLOW), PLANE_USER);
     set_class(WAIT_PORT, WAIT_CONTROL_FLOW, 1);
@@ -96,9 +81,9 @@
 
         wait_boundaries(1);
         s = current_symbol();
-        first = ecpri_frame(priority_eaxc(WAIT_PORT, BUSY_FLOW), PLANE_USER, s + 2, 65, 5 * attempts);
-        long_frame = ecpri_frame(priority_eaxc(WAIT_PORT, BUSY_FLOW), PLANE_USER, s + 2, 1518, 5 * attempts + 1);
-        behind = ecpri_frame(priority_eaxc(WAIT_PORT, BEHIND_FLOW), PLANE_USER, s + 2, 64, 5 * attempts + 2);
+        first = ecpri_frame(priority_eaxc(WAIT_PORT, WAIT_BUSY_FLOW), PLANE_USER, s + 2, 65, 5 * attempts);
+        long_frame = ecpri_frame(priority_eaxc(WAIT_PORT, WAIT_BUSY_FLOW), PLANE_USER, s + 2, 1518, 5 * attempts + 1);
+        behind = ecpri_frame(priority_eaxc(WAIT_PORT, WAIT_BEHIND_FLOW), PLANE_USER, s + 2, 64, 5 * attempts + 2);
         control = ecpri_frame(priority_eaxc(WAIT_PORT, WAIT_CONTROL_FLOW), PLANE_CONTROL, s + 2, 64,
                               5 * attempts + 3);
         dropped = ecpri_frame(priority_eaxc(WAIT_PORT, DROP_FLOW), PLANE_USER, s + 2, 64, 5 * attempts + 4);
@@ -115,8 +100,8 @@
         grants_before = grant_log.size();
 
         // class-1 head in m - 9 of the long frame's mask-stage cycle, as in priority_wait
-        long_mask = next_mask_cycle(boundary_cycle + OPEN) + FIRST_TO_LONG;
-        target = long_mask - SCAN_LAG + 1;
+        long_mask = next_mask_cycle(boundary_cycle + WAIT_OPEN) + WAIT_FIRST_TO_LONG;
+        target = long_mask - WAIT_SCAN_LAG + 1;
         send_time = cycle_zero_time + (real'(target) - report_delay) * CORE_PERIOD_PS;
         wait_head_cycle = -1;
         lost_drop_mask = -1;
@@ -125,13 +110,13 @@
         // the write lands at the port in the planned cycle of its offset
         write_cycle = long_mask + LONG_TO_CONTROL + cases[c].write_offset;
         if (cases[c].write_port >= 0) begin
-          int g = global_flow(cases[c].write_port, BEHIND_FLOW);
+          int g = global_flow(cases[c].write_port, WAIT_BEHIND_FLOW);
           logic [31:0] value = cases[c].write_field == FIELD_CLASS ? 32'(cases[c].write_port != WAIT_PORT)
                                                                    : 32'(3000) | (32'(3000) << 16);
           write_register_at(ADDR_FLOW_CONFIG + 8 * g + cases[c].write_field, value, write_cycle, landed);
         end
 
-        wait_cycles(int'(boundary_cycle + OPEN + 1500 - now_cycle()));
+        wait_cycles(int'(boundary_cycle + WAIT_OPEN + 1500 - now_cycle()));
         head = wait_head_cycle;
         report_delay = report_delay + real'(head - target);
         for (int i = grants_before; i < grant_log.size(); i++)
@@ -140,7 +125,7 @@
               control_mask = grant_log[i].mask_cycle;
               control_start = grant_log[i].start;
             end
-            if (grant_log[i].flow == BUSY_FLOW && grant_log[i].length == 1518) begin
+            if (grant_log[i].flow == WAIT_BUSY_FLOW && grant_log[i].length == 1518) begin
               long_granted = grant_log[i].mask_cycle;
               long_start = grant_log[i].start;
             end
@@ -155,9 +140,9 @@
           break;
         end
         if (behind_index >= 0 && behind_index < control_index)
-          fail($sformatf("%s: flow %0d (class 0) left before the class-1 frame", what, BEHIND_FLOW));
+          fail($sformatf("%s: flow %0d (class 0) left before the class-1 frame", what, WAIT_BEHIND_FLOW));
         if (cases[c].write_port >= 0 && landed != write_cycle) continue;
-        if (head != long_mask - SCAN_LAG + 1 || long_granted != long_mask || long_start != long_mask + LONG_START)
+        if (head != long_mask - WAIT_SCAN_LAG + 1 || long_granted != long_mask || long_start != long_mask + WAIT_LONG_START)
           continue;
         done = 1;
 
@@ -188,7 +173,7 @@
         begin
           egress_record record = egress_at(WAIT_PORT, control_index);
           real waited = record.first_preamble_cycle - real'(head);
-          longint bound = BOUND + 8 * cases[c].lost - (corrupt_expectation() ? 16 : 0);
+          longint bound = WAIT_BOUND + 8 * cases[c].lost - (corrupt_expectation() ? 16 : 0);
           note($sformatf("PRIORITY WAIT %s: %0.2f cycles from the head report in %0d to the first preamble byte, start planned %0d after it, %0d decisions lost, bound %0d",
                          cases[c].name, waited, head, control_start - head, cases[c].lost, bound));
           if (waited > real'(bound))
