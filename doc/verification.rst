@@ -715,6 +715,8 @@ committed.
 Results
 ~~~~~~~
 
+Before the groups of late frames, when the head path removed one frame a command:
+
 =================  =============  ==============  ================  ===========
 Run                Late frames    One drop every  Latency (cycles)  187 cycles
                    ahead of F     (cycles)
@@ -734,8 +736,47 @@ this fit the first miss is behind eight. Runs of seven and eight were not
 simulated. In every credit run QUEUE read
 N frames and 64N bytes, and in every run each run frame was admitted, traced once as a late drop and
 counted once as late, no frame was dropped for cells, and the model found no
-error. The test fails on the design as it stands and is listed in
-tests/known_misses.txt.
+error.
+
+With groups of one tag (see the specification, Groups) the same runs gave:
+
+=================  =============  ==============  ================  ===========
+Run                Late frames    Drops traced    Latency (cycles)  187 cycles
+                   ahead of F     (by the scan)
+=================  =============  ==============  ================  ===========
+Credit, 6          6              2 (1)           99.3              met
+Credit, 12         12             2 (1)           101.2             met
+Credit, 48         48             2 (1)           96.2              met
+Credit, 383        383            2 (1)           97.6              met
+Wire, 383          381            2 (1)           77.3              met
+=================  =============  ==============  ================  ===========
+
+The scan drops the run's first frame and the head path drops the rest as one
+group. In the credit runs the run turns late about 25 cycles after F's last byte,
+so the latency from there is about 74 cycles. The late counter grew by each run's
+length, QUEUE read N frames and 64N bytes, and the model found no error. The test
+still fails, on its check that each run frame is traced as a drop of its own, and
+stays listed in tests/known_misses.txt.
+
+The model checks every group drop: each frame it takes must have the head's tag
+and be late by the rules for a head, and each is counted once. With
+``+MODEL_BAD_INPUT=group`` the model takes one frame more than the design on the
+first group drop, and t6_late_run then fails with "frame 5 has tag 14, the head
+13" and "frame 5 of 6 not late". A change planted in a scratch copy, which lets a
+commit join the last group whatever its tag, is not found by t1_late_heads,
+t2_late_latency, drops or t6_late_run, because none of them commits a frame of
+another tag behind a head group that a group drop then takes. The queue
+manager's unit testbench finds it at once, since it checks every head report's
+group against its queue ("head group of flow 3 (tag 19, shortest 65, 15
+frames): frame 36 has tag 35"). It checks that every frame of a reported head
+group has the head's tag and at least the group's shortest length, and takes a
+group drop off its own queue by the reported count. A directed part builds a
+head group of one frame, a second group of the same tag, a group of the next tag
+and a frame of the head's tag that must open a group behind the head, and checks
+each report's count and shortest length, including the stale shortest length
+after a drop. A random part sends runs of one tag on four flows to a slow shaper
+that drops groups; on the committed design it made 370 group drops of 642 frames,
+the largest of 17.
 
 With ``+CORRUPT_EXPECTATION`` the test expects one run frame more than it sends,
 and the admitted count, the late counter and the traced drops are each seen to
@@ -747,9 +788,12 @@ other jobs.
 Not covered
 ~~~~~~~~~~~
 
-* Runs of seven and eight frames, where the first miss is expected.
+* Runs of seven and eight frames, where the first miss was expected before the
+  groups.
 * Runs of other lengths than 64 bytes, of several targets, or committed out of
-  target order, and late heads of other flows of the port during the run.
+  target order, and late heads of other flows of the port during the run. These
+  are the four cases of the specification's Limits for queued runs, whose bounds
+  are derived and not simulated.
 * The wire run with F on an idle port and all 383 frames ahead, which cannot be
   built (see Stimulus).
 * In the wire run the model cannot tell whether the last 48 run frames find

@@ -11,11 +11,12 @@ package ref_model_pkg;
   localparam int DECISION_FLUSH        = 6;
   localparam int DECISION_UNCLASSIFIED = 8;
 
-  // bad-input switch, also +MODEL_BAD_INPUT=egress, counter or boundary
+  // bad-input switch, also +MODEL_BAD_INPUT=egress, counter, boundary or group
   localparam int BAD_NONE        = 0;
   localparam int BAD_EGRESS_BYTE = 1;
   localparam int BAD_COUNTER     = 2;
   localparam int BAD_BOUNDARY    = 3;
+  localparam int BAD_GROUP       = 4;
 
   typedef struct {
     longint since;
@@ -284,6 +285,7 @@ package ref_model_pkg;
     longint latest_read = -NEVER;
     bit     corrupt_counter;
     bit     corrupt_egress;
+    bit     corrupt_group;
 
     longint now;
     int     messages;
@@ -332,6 +334,7 @@ package ref_model_pkg;
         if (bad == "egress") bad_input(BAD_EGRESS_BYTE);
         else if (bad == "counter") bad_input(BAD_COUNTER);
         else if (bad == "boundary") bad_input(BAD_BOUNDARY);
+        else if (bad == "group") bad_input(BAD_GROUP);
         else report_error(0, {"unknown MODEL_BAD_INPUT ", bad});
       end
     endfunction
@@ -1651,7 +1654,12 @@ package ref_model_pkg;
       end
 
       // A group drop takes count frames of the head's tag, each of them late by
-      // the rules for a head, and counts them in one event.
+      // the rules for a head, and counts them in one event. The bad input takes
+      // one frame more on the first group drop.
+      if (corrupt_group && count > 1) begin
+        count++;
+        corrupt_group = 0;
+      end
       if (count != 1 && (!head_path || count < 1)) begin
         report_error(m, $sformatf("port %0d flow %0d: drop of %0d frames not from the head path", port, flow, count));
         count = 1;
@@ -2099,6 +2107,7 @@ package ref_model_pkg;
         BAD_EGRESS_BYTE: corrupt_egress = 1;
         BAD_COUNTER:     corrupt_counter = 1;
         BAD_BOUNDARY:    corrupt_boundary = 1;
+        BAD_GROUP:       corrupt_group = 1;
         default:         report_error(now, $sformatf("unknown bad-input kind %0d", what));
       endcase
     endfunction

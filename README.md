@@ -183,11 +183,12 @@ machine at 2ed6c8c with identical full-size figures
   (0.84 us) against the 187 (2 us) allowed, and t2_late_latency measures 71.5 to
   72.5 behind six late frames. The budget in the specification (Latency) is built
   from the measured steps, 91 cycles at worst. Behind late frames already queued
-  in its own flow the limit is not met (known issues).
+  in its own flow the run is removed in groups of one tag, and the limit is met
+  (known issues for the test's own failing check).
 
-  | Late frames queued ahead (64 bytes) | 6 | 12 | 48 | 383 (credit) | 379 (busy wire) |
+  | Late frames queued ahead (64 bytes) | 6 | 12 | 48 | 383 (credit) | 381 (busy wire) |
   |---|---|---|---|---|---|
-  | Latency, core cycles (t6_late_run) | 163.1 | 260.9 | 831.9 | 6,193.6 | 6,108.8 |
+  | Latency, core cycles (t6_late_run) | 99.3 | 101.2 | 96.2 | 97.6 | 77.3 |
 - Out-of-context timing of each unit, three seeds each, in the release run
   (runs/ooc, with the class): port shaper 136 to 144 MHz, queue manager 137 to
   141, timebase 130 to 136, rollover engine 165 to 169, parser 139 to 141, statistics 134 to 148,
@@ -259,8 +260,8 @@ seed 3 below the target.
 | Late drops ignore the class | The scan drops late flows in round-robin order whatever their class, so a late class-1 head waits its turn behind late class-0 heads, and a 1,518-byte class-0 frame can take the wire first, 1,154 cycles, before the class-1 frame behind that head (review case P4, the specification, Priority class). priority_late_drop builds the case and is listed in tests/known_misses.txt. |
 | Ingress out-of-context margin | in_clk reaches 191.2 to 200.3 MHz alone against the 200 MHz target, met on one of three seeds in the release run, on the framer's lane flags into the packer's bank enables and on the lane trainer's offset load. The card's in_clk (150 MHz) is met on every full-size seed at 160.1 MHz or more. A second register before the packer, tried after the release, met two seeds of three (197.4 to 218.3 MHz) with seed 1 then limited by the lane trainer's timer, and was not landed (runs/ooc/ingress_link.md). |
 | Eight ports at full line rate, decisions within the bounds | r6_eight_ports runs at the full line rate, and 4 of its 112 overflow decisions fall inside the receive model's timing bounds, so the model takes them from the uplink and checks only that every frame of the port is counted once and the forwarded counter matches the uplink. A receive FIFO 8 or 16 words too small changes only such decisions and passes the test (seen in a scratch copy); 32 words short fails it. rates_uplink and rx_up_reset_kinds still run at 96% of the line rate. |
-| Late frames queued in one flow | Late frames that are already queued behind each other are removed one at a time, one every 16 core cycles, so an on-time frame with N of them ahead leaves about 66 + 16 N cycles after its last byte, and 66 us behind the 383 that fill a port's cells (table under Latency above). By this fit the limit of 187 cycles is missed from eight on. Seven and eight were not run. t6_late_run is listed in tests/known_misses.txt. Late frames arriving at the link's rate cost nothing (the specification, Latency). A design that removes a run in groups, in a bounded number of commands, was reviewed before RTL and not built: as written it does not fit the device (about 1,770 LUTs a port by sized sketches) and five of its seven review cases are serious; the review proposes groups of one target with every record in block RAM, about 550 LUTs a port and 92% of the logic cells, to be sized out of context first (design review, Groups of late frames). |
-| Units over their estimates | About 2,400 logic cells a queue manager after packing against 1,400 estimated, and 3,933 a port shaper with the class against 2,300. The card takes 63,148 LUTs against the 54,600 of the estimate, and 149 block RAMs against 144. |
+| Late frames queued in one flow | Late frames already queued in a flow are removed in groups of one tag, a group in one command, and an on-time frame behind 6 to 383 of them left 77.3 to 101.2 core cycles after its last byte against 187 (table under Latency above). t6_late_run still fails on its count of one drop trace a frame and stays in tests/known_misses.txt. The specification's Limits give four cases that use up the margin: a group's stale shortest length after a send, late heads of other flows, frames of F's own target, and frames committed out of target order. The groups do not fit the device as built: the card takes 68,415 LUTs and packs to 77,677 of 83,640 logic cells (92.9%), against 63,148 and 85.9% before, with 173 block RAMs, and the queue manager meets 125 MHz alone on one seed of three (runs/ooc/late_groups.md). No full-size run was made. |
+| Units over their estimates | About 2,400 logic cells a queue manager after packing against 1,400 estimated, and 3,933 a port shaper with the class against 2,300. The card takes 63,148 LUTs against the 54,600 of the estimate, and 149 block RAMs against 144, before the groups of late frames, and 68,415 LUTs and 173 block RAMs with them. |
 | Block RAMs | The parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Transmit reset count | A frame that ends without an error in the few cycles before a tx_clk reset takes effect is counted as cut. |
 | Frame lost in the ingress FIFO | A frame whose first words became visible to the core side of the clock-crossing FIFO only about three core cycles before an in_clk reset, and which the parser has not started to read, is discarded with the FIFO and counted nowhere. Found by reading the FIFO and the frame reader, not simulated. |
