@@ -376,3 +376,10 @@ card run at full size with it, before the rest of the RTL is committed to.
 The change was therefore not built in this form. The queued-run miss stays in the
 specification's Limits with the figure of the current head path, and the next
 attempt is the changed design above, sized out of context first.
+
+The changed design was then built with every record in the group table and sized
+(runs/ooc/late_groups.md). It took 658 LUTs a port rather than 550, and the card
+packs to 77,677 logic cells (92.9%), so no full-size run was made. Its queue
+manager meets 125 MHz alone on one seed of three. The rows' tests marked
+"extended" or "new" above were not written, and the Limits state L1, L2 and the
+loss of F with the bounds of the built design.
