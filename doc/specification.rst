@@ -813,10 +813,10 @@ The records are kept in a group table of 1,024 words of 54 bits (three block RAM
 a port), each at the first cell of its group's first queued frame. Beside its
 count, bytes and tail, each flow keeps its number of groups and the first cell of
 its last group. Every engine operation reads the group table once when it issues
-and writes it once, in the cycle after it applies. An operation that issues in
-that cycle takes the word from the pending write when their addresses match, and
-an operation on the same flow waits that one cycle, because the flow's own state
-is written then too.
+and writes it once, in the cycle after it applies. An operation on the same flow
+waits that one cycle, because the flow's own state is written then too. The live
+records of other flows sit at other cells, so a read that meets the pending write
+is always of a stale cell whose record goes unused, and the table has no bypass.
 
 * A commit to an empty flow, or one that opens a group, writes a new record at
   its first cell. A commit that joins updates the last group's record.

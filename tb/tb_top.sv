@@ -418,6 +418,25 @@ module tb_top;
         fail($sformatf("port %0d: link %0d read in the cycle its write lands", p,
                        dut.g_port[p].u_queue.link_read_address));
     end
+
+    // Group table collision in the queue manager: a record that the apply
+    // stage uses must not be read in the cycle its write lands.
+    bit group_met = 0;
+
+    always @(posedge core_clk) begin
+      if (!dut.g_port[p].u_queue.core_rst && group_met && dut.g_port[p].u_queue.apply_valid
+          && ((dut.g_port[p].u_queue.apply_op == dut.g_port[p].u_queue.OP_COMMAND
+               && dut.g_port[p].u_queue.apply_has)
+              || (dut.g_port[p].u_queue.apply_op == dut.g_port[p].u_queue.OP_COMMIT
+                  && dut.g_port[p].u_queue.apply_has && !dut.g_port[p].u_queue.apply_hold
+                  && dut.g_port[p].u_queue.apply_share_ok && dut.g_port[p].u_queue.apply_groups >= 10'd2)
+              || (dut.g_port[p].u_queue.apply_op == dut.g_port[p].u_queue.OP_REFRESH
+                  && !dut.g_port[p].u_queue.refresh_carry)))
+        fail($sformatf("port %0d: group record %0d used after a read in the cycle its write landed", p,
+                       dut.g_port[p].u_queue.write_record_address));
+      group_met <= !dut.g_port[p].u_queue.core_rst && dut.g_port[p].u_queue.stage_record_write
+                   && dut.g_port[p].u_queue.write_record_address == dut.g_port[p].u_queue.group_read_address;
+    end
   end
 
   // test state

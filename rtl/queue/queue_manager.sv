@@ -605,12 +605,15 @@ module queue_manager
   logic        start_now;
 
   // group records {tag, shortest, count, bytes, last}
+  // A record that is used is never read in the cycle its write lands. The flow
+  // in the write stage does not issue then, and the live records of other flows
+  // sit at other cells, so only a read of a stale cell can meet a write and the
+  // table needs no bypass. The testbenches check this.
   localparam int RECORD_WIDTH = 54;
 
   (* no_rw_check *) logic [RECORD_WIDTH-1:0] group_table [0:1023];
   logic [9:0]              group_read_address;
   logic [RECORD_WIDTH-1:0] group_read_data;
-  logic                    group_bypass;
 
   // write stage, one cycle after the apply
   logic                    stage_valid;
@@ -801,7 +804,6 @@ module queue_manager
   end
 
   always_ff @(posedge core_clk) begin
-    group_bypass <= stage_record_write && write_record_address == group_read_address;
     if (take_any) begin
       apply_flow       <= engine_flow;
       apply_send       <= cmd_send;
@@ -831,12 +833,12 @@ module queue_manager
 
   assign apply_has = apply_count != 10'd0;
 
-  // record read at the issue, or the write that landed in that cycle
+  // record read at the issue
   logic [RECORD_WIDTH-1:0] record;
   logic [9:0]              record_count;
   logic [9:0]              record_last;
 
-  assign record       = group_bypass ? write_record_data : group_read_data;
+  assign record       = group_read_data;
   assign record_count = record[34:25];
   assign record_last  = record[9:0];
 
@@ -902,6 +904,7 @@ module queue_manager
     if (apply_valid) begin
       case (apply_op)
         OP_COMMAND: begin
+          front_write_data[30:20] = apply_length;
           update_valid = 1'b1;
           if (!apply_has) begin
             send_cancel = apply_start;
@@ -968,6 +971,9 @@ module queue_manager
   end
 
   // write stage registers
+  // A command's front data carries its head length, which it does not write.
+  // A refresh needs no copies, because its own registers hold still until the
+  // cycle after its write stage.
   logic [1:0]              stage_op;
   logic                    stage_group;
   logic                    stage_has;
@@ -976,14 +982,8 @@ module queue_manager
   logic [9:0]              stage_tail;
   logic [9:0]              stage_groups;
   logic [9:0]              stage_last_first;
-  logic [10:0]             stage_length;
   logic [7:0]              stage_commit_tag;
-  logic [10:0]             stage_commit_length;
-  logic [9:0]              stage_commit_first;
-  logic [9:0]              stage_commit_last;
-  logic [9:0]              stage_refresh_first;
   logic [53:10]            stage_record;
-  logic [RECORD_WIDTH-1:0] stage_carried;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -1010,15 +1010,9 @@ module queue_manager
       stage_tail          <= apply_tail;
       stage_groups        <= apply_groups;
       stage_last_first    <= apply_last_first;
-      stage_length        <= apply_length;
       stage_commit_tag    <= commit_tag;
-      stage_commit_length <= commit_length;
-      stage_commit_first  <= commit_first;
-      stage_commit_last   <= commit_last;
-      stage_refresh_first <= refresh_first;
       stage_front_data    <= front_write_data;
       stage_record        <= record[53:10];
-      stage_carried       <= carried_record;
     end
   end
 
@@ -1027,57 +1021,75 @@ module queue_manager
   logic [10:0] stage_record_shortest;
   logic [9:0]  stage_record_count;
   logic [14:0] stage_record_bytes;
+  logic [10:0] stage_length;
+  logic [9:0]  stage_last;
+  logic [9:0]  stage_first;
   logic        commit_joins;
   logic [10:0] joined_shortest;
-  logic [14:0] commit_bytes;
-  logic [9:0]  commit_count;
+  logic        subtract;
+  logic [9:0]  count_operand;
+  logic [14:0] bytes_operand;
+  logic [10:0] count_sum;
+  logic [15:0] bytes_sum;
+  logic        group_less;
+  logic        group_more;
+  logic [9:0]  next_groups;
 
   assign stage_record_tag      = stage_record[53:46];
   assign stage_record_shortest = stage_record[45:35];
   assign stage_record_count    = stage_record[34:25];
   assign stage_record_bytes    = stage_record[24:10];
+  assign {stage_length, stage_last, stage_first} = stage_front_data;
 
   // A frame joins the last group only when that group is not the head group,
   // since the shaper may be judging the head group from its report.
-  assign commit_joins    = stage_groups >= 10'd2 && stage_record_tag == stage_commit_tag;
-  assign joined_shortest = stage_commit_length < stage_record_shortest ? stage_commit_length
-                                                                       : stage_record_shortest;
-  assign commit_bytes    = stage_bytes + 15'(stage_commit_length);
-  assign commit_count    = stage_count + 10'd1;
+  assign commit_joins    = |stage_groups[9:1] && stage_record_tag == stage_commit_tag;
+  assign joined_shortest = stage_length < stage_record_shortest ? stage_length : stage_record_shortest;
+
+  // count and bytes
+  // The subtract flag also enters below the low bit as a carry, so that a send,
+  // a group drop and a commit share one carry chain for each sum.
+  assign subtract      = stage_op == OP_COMMAND;
+  assign count_operand = stage_group ? stage_record_count : 10'd1;
+  assign bytes_operand = stage_group ? stage_record_bytes : 15'(stage_length);
+  assign count_sum     = {stage_count, 1'b1} + {count_operand ^ {10{subtract}}, subtract};
+  assign bytes_sum     = {stage_bytes, 1'b1} + {bytes_operand ^ {15{subtract}}, subtract};
+
+  logic unused_bits;
+  assign unused_bits = count_sum[0] ^ bytes_sum[0];
+
+  // group count
+  assign group_less  = subtract && (stage_group || stage_record_count == 10'd1);
+  assign group_more  = !subtract && !commit_joins;
+  assign next_groups = stage_groups + {{9{group_less}}, group_less || group_more};
 
   always_comb begin
-    write_queue_data    = {stage_last_first, 10'd0, stage_tail, 15'd0, 10'd0};
-    write_record_address = stage_commit_first;
-    write_record_data   = {stage_commit_tag, stage_commit_length, 10'd1, 15'(stage_commit_length),
-                           stage_commit_last};
+    write_queue_data     = {stage_last_first, 10'd0, stage_tail, 15'd0, 10'd0};
+    write_record_address = stage_first;
+    write_record_data    = {stage_commit_tag, stage_length, 10'd1, 15'(stage_length), stage_last};
     case (stage_op)
       OP_COMMAND: begin
-        if (stage_group)
-          write_queue_data = {stage_last_first, stage_groups - 10'd1, stage_tail,
-                              stage_bytes - stage_record_bytes, stage_count - stage_record_count};
-        else
-          write_queue_data = {stage_last_first,
-                              stage_count == 10'd1 ? 10'd0 : stage_groups - 10'(stage_record_count == 10'd1),
-                              stage_tail, stage_bytes - 15'(stage_length), stage_count - 10'd1};
+        write_queue_data = {stage_last_first, !stage_group && stage_count == 10'd1 ? 10'd0 : next_groups,
+                            stage_tail, bytes_sum[15:1], count_sum[10:1]};
       end
 
       OP_COMMIT: begin
         if (!stage_has) begin
-          write_queue_data = {stage_commit_first, 10'd1, stage_commit_last, 15'(stage_commit_length), 10'd1};
-        end else if (commit_joins) begin
-          write_queue_data     = {stage_last_first, stage_groups, stage_commit_last, commit_bytes, commit_count};
-          write_record_address = stage_last_first;
-          write_record_data    = {stage_record_tag, joined_shortest, stage_record_count + 10'd1,
-                                  stage_record_bytes + 15'(stage_commit_length), stage_commit_last};
+          write_queue_data = {stage_first, 10'd1, stage_last, 15'(stage_length), 10'd1};
         end else begin
-          write_queue_data = {stage_commit_first, stage_groups + 10'd1, stage_commit_last, commit_bytes,
-                              commit_count};
+          write_queue_data = {commit_joins ? stage_last_first : stage_first, next_groups, stage_last,
+                              bytes_sum[15:1], count_sum[10:1]};
+          if (commit_joins) begin
+            write_record_address = stage_last_first;
+            write_record_data    = {stage_record_tag, joined_shortest, stage_record_count + 10'd1,
+                                    stage_record_bytes + 15'(stage_length), stage_last};
+          end
         end
       end
 
       OP_REFRESH: begin
-        write_record_address = stage_refresh_first;
-        write_record_data    = stage_carried;
+        write_record_address = refresh_first;
+        write_record_data    = carried_record;
       end
 
       default: ;

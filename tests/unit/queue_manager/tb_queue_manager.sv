@@ -186,6 +186,33 @@ module tb_queue_manager;
     end
   end
 
+  // Group table collision
+  // A record read in the cycle its write lands is the old one, which is only
+  // allowed where the apply stage then ignores the record.
+  bit group_met = 0;
+  int group_reads = 0;
+  int group_stale = 0;
+  bit record_used;
+
+  assign record_used = u_queue.apply_valid
+                       && ((u_queue.apply_op == u_queue.OP_COMMAND && u_queue.apply_has)
+                           || (u_queue.apply_op == u_queue.OP_COMMIT && u_queue.apply_has && !u_queue.apply_hold
+                               && u_queue.apply_share_ok && u_queue.apply_groups >= 10'd2)
+                           || (u_queue.apply_op == u_queue.OP_REFRESH && !u_queue.refresh_carry));
+
+  always @(posedge core_clk) begin
+    if (!core_rst && u_queue.apply_valid) begin
+      group_reads++;
+      if (group_met && record_used)
+        fail($sformatf("group record %0d used after a read in the cycle its write landed",
+                       u_queue.write_record_address));
+      if (group_met && !record_used)
+        group_stale++;
+    end
+    group_met <= !core_rst && u_queue.stage_record_write
+                 && u_queue.write_record_address == u_queue.group_read_address;
+  end
+
   // frames
   int     frame_count = 0;
   int     frame_flow [MAX_FRAMES];
@@ -942,8 +969,12 @@ module tb_queue_manager;
     for (int delay = 0; delay < 64; delay++)
       if (refresh_histogram[delay] != 0)
         $display("queue_manager: head reported %0d cycles after %0d commands", delay, refresh_histogram[delay]);
+    $display("queue_manager: %0d engine ops, %0d of them after a stale group record read met its write",
+             group_reads, group_stale);
     if (link_reads == 0)
       fail("no link read seen, so the collision check did not run");
+    if (group_reads == 0)
+      fail("no engine op seen, so the group table collision check did not run");
     if (errors == 0) begin
       $display("TEST unit_queue_manager PASS");
       $finish;
