@@ -996,8 +996,9 @@ module port_shaper
   logic [4:0]  probe_flow;
   logic        probe_older;
   logic        probe_match;
-  logic [15:0] probe_latest;
-  logic [15:0] probe_group_latest;
+  logic [15:0] probe_margin;
+  logic [11:0] probe_head_wire;
+  logic [11:0] probe_group_wire;
   logic [9:0]  probe_count;
   logic [15:0] grant_now;
   logic        probe_late;
@@ -1014,15 +1015,23 @@ module port_shaper
     probe_flow   <= new_head_flow;
     probe_older  <= probe_entry_valid && (probe_step[7] || probe_step > TAG_AHEAD_LIMIT);
     probe_match  <= probe_entry_valid && probe_step == 8'd0;
-    probe_latest <= probe_entry[15:0] - {4'd0, new_head_wire};
-    probe_group_latest <= probe_entry[15:0] - {4'd0, new_group_wire};
     probe_count  <= new_group_count;
+    probe_head_wire  <= new_head_wire;
+    probe_group_wire <= new_group_wire;
+  end
+
+  // grant_now is always now + GRANT_LATENCY and now counts every cycle, so next
+  // cycle's grant_now is this one's plus one, and the entry minus it is the entry
+  // plus the inverted grant_now. The head and the group then share that margin.
+  always_ff @(posedge core_clk) begin
+    probe_margin <= probe_entry[15:0] + ~grant_now;
   end
 
   // late with now = h+1 for a head that arrived in h. Every frame of the group
   // shares the head's tag and is no shorter than its shortest length.
-  assign probe_late       = probe_valid && (probe_older || (probe_match && $signed(probe_latest - grant_now) < 0));
-  assign probe_group_late = probe_older || (probe_match && $signed(probe_group_latest - grant_now) < 0);
+  assign probe_late       = probe_valid && (probe_older
+                                            || (probe_match && $signed(probe_margin - {4'd0, probe_head_wire}) < 0));
+  assign probe_group_late = probe_older || (probe_match && $signed(probe_margin - {4'd0, probe_group_wire}) < 0);
 
   // One late head waits here for its drop. A second one found meanwhile is
   // left to the scan, which keeps the flow pick off the drop path.
@@ -1085,13 +1094,18 @@ module port_shaper
     end
   end
 
-  // counter events {late, flow, amount}
-  logic [15:0] event_entry [8];
-  logic [15:0] event_head;
+  // counter events {late, flow, amount in the table}
+  // Only a drop from the head path can count more than one frame, so its amount
+  // goes to a small LUT RAM beside the queue, written at the drop's own slot,
+  // and every other event counts one.
+  logic [6:0]  event_entry [8];
+  logic [9:0]  amount_table [0:7];
+  logic [6:0]  event_head;
+  logic        amount_write;
   logic [2:0]  event_read;
   logic [2:0]  event_write;
   logic [3:0]  event_count;
-  logic [15:0] event_first;
+  logic [6:0]  event_first;
   logic [9:0]  drop_amount;
   logic        event_pop;
   logic [1:0]  event_push;
@@ -1100,7 +1114,13 @@ module port_shaper
   assign event_room  = event_count <= 4'd6;
   assign event_pop   = ev_valid && ev_ready;
   assign event_push  = {1'b0, grant_commit} + {1'b0, drop_commit};
-  assign event_first = grant_commit ? {1'b0, grant_flow, 10'd1} : {1'b1, dropped_flow, drop_amount};
+  assign event_first  = grant_commit ? {1'b0, grant_flow, 1'b0} : {1'b1, dropped_flow, 1'b1};
+  assign amount_write = drop_commit && !grant_commit;
+
+  always_ff @(posedge core_clk) begin
+    if (amount_write)
+      amount_table[event_write] <= drop_amount;
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -1112,7 +1132,7 @@ module port_shaper
         event_entry[event_write] <= event_first;
       end
       if (grant_commit && late_commit) begin
-        event_entry[event_write + 3'd1] <= {1'b1, late_flow, 10'd1};
+        event_entry[event_write + 3'd1] <= {1'b1, late_flow, 1'b0};
       end
       event_write <= event_write + {1'b0, event_push};
       event_read  <= event_read + {2'b0, event_pop};
@@ -1122,9 +1142,9 @@ module port_shaper
 
   assign event_head = event_entry[event_read];
   assign ev_valid   = event_count != 4'd0;
-  assign ev_kind    = event_head[15] ? KIND_LATE : KIND_SENT;
-  assign ev_flow    = {3'(PORT), event_head[14:10]};
-  assign ev_amount  = event_head[9:0];
+  assign ev_kind    = event_head[6] ? KIND_LATE : KIND_SENT;
+  assign ev_flow    = {3'(PORT), event_head[5:1]};
+  assign ev_amount  = event_head[0] ? amount_table[event_read] : 10'd1;
 
   // trace
   assign trace_grant            = grant_commit;
