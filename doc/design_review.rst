@@ -379,7 +379,13 @@ attempt is the changed design above, sized out of context first.
 
 The changed design was then built with every record in the group table and sized
 (runs/ooc/late_groups.md). It took 658 LUTs a port rather than 550, and the card
-packs to 77,677 logic cells (92.9%), so no full-size run was made. Its queue
-manager meets 125 MHz alone on one seed of three. The rows' tests marked
+packed to 77,677 logic cells (92.9%). Sharing the write stage's sums, dropping
+its operand copies and the group table's bypass, and moving the shaper's late
+amounts to a LUT RAM brought that to 425 LUTs a port and 75,603 cells (90.4%), with
+the queue manager and the shaper each meeting 125 MHz alone on all three seeds.
+The bypass that row L4 asks for is not needed any more, because an operation on
+the flow in the write stage now waits that cycle, and both testbenches check
+that no used record is read in the cycle its write lands. No full-size run was
+made. The rows' tests marked
 "extended" or "new" above were not written, and the Limits state L1, L2 and the
 loss of F with the bounds of the built design.

@@ -260,7 +260,7 @@ seed 3 below the target.
 | Late drops ignore the class | The scan drops late flows in round-robin order whatever their class, so a late class-1 head waits its turn behind late class-0 heads, and a 1,518-byte class-0 frame can take the wire first, 1,154 cycles, before the class-1 frame behind that head (review case P4, the specification, Priority class). priority_late_drop builds the case and is listed in tests/known_misses.txt. |
 | Ingress out-of-context margin | in_clk reaches 191.2 to 200.3 MHz alone against the 200 MHz target, met on one of three seeds in the release run, on the framer's lane flags into the packer's bank enables and on the lane trainer's offset load. The card's in_clk (150 MHz) is met on every full-size seed at 160.1 MHz or more. A second register before the packer, tried after the release, met two seeds of three (197.4 to 218.3 MHz) with seed 1 then limited by the lane trainer's timer, and was not landed (runs/ooc/ingress_link.md). |
 | Eight ports at full line rate, decisions within the bounds | r6_eight_ports runs at the full line rate, and 4 of its 112 overflow decisions fall inside the receive model's timing bounds, so the model takes them from the uplink and checks only that every frame of the port is counted once and the forwarded counter matches the uplink. A receive FIFO 8 or 16 words too small changes only such decisions and passes the test (seen in a scratch copy); 32 words short fails it. rates_uplink and rx_up_reset_kinds still run at 96% of the line rate. |
-| Late frames queued in one flow | Late frames already queued in a flow are removed in groups of one tag, a group in one command, and an on-time frame behind 6 to 383 of them left 77.3 to 101.2 core cycles after its last byte against 187 (table under Latency above). t6_late_run still fails on its count of one drop trace a frame and stays in tests/known_misses.txt. The specification's Limits give four cases that use up the margin: a group's stale shortest length after a send, late heads of other flows, frames of F's own target, and frames committed out of target order. The groups do not fit the device as built: the card takes 68,415 LUTs and packs to 77,677 of 83,640 logic cells (92.9%), against 63,148 and 85.9% before, with 173 block RAMs, and the queue manager meets 125 MHz alone on one seed of three (runs/ooc/late_groups.md). No full-size run was made. |
+| Late frames queued in one flow | Late frames already queued in a flow are removed in groups of one tag, a group in one command, and an on-time frame behind 6 to 383 of them left 77.3 to 101.2 core cycles after its last byte against 187 (table under Latency above). t6_late_run still fails on its count of one drop trace a frame and stays in tests/known_misses.txt. The specification's Limits give four cases that use up the margin: a group's stale shortest length after a send, late heads of other flows, frames of F's own target, and frames committed out of target order. With the groups the card takes 66,549 LUTs and packs to 75,603 of 83,640 logic cells (90.4%), against 63,148 and 85.9% without them, with 173 block RAMs. That is 327 cells above 90%. The queue manager and the shaper each meet 125 MHz alone on all three seeds (runs/ooc/late_groups.md). No full-size run was made. |
 | Units over their estimates | About 2,400 logic cells a queue manager after packing against 1,400 estimated, and 3,933 a port shaper with the class against 2,300. The card takes 63,148 LUTs against the 54,600 of the estimate, and 149 block RAMs against 144, before the groups of late frames, and 68,415 LUTs and 173 block RAMs with them. |
 | Block RAMs | The parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Transmit reset count | A frame that ends without an error in the few cycles before a tx_clk reset takes effect is counted as cut. |

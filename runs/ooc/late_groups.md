@@ -84,4 +84,106 @@ No full-size run was made, so whether the card places and meets core_clk at
 parallel shaper's 94% did not place. The ways of making the units smaller that we
 can see (one subtractor for the count and bytes of a send and of a group drop,
 one adder for the group count, narrower stage copies, the late events' amount kept
-outside the shaper's event queue) were not tried.
+outside the shaper's event queue) were not tried here. They were tried next, below.
+
+## Smaller write stage and event queue
+
+We first looked for the cost on the queue manager alone, with yosys's coarse cells
+grouped by source line and then by synthesizing it with one piece of logic taken
+out at a time. The write stage had 13 adders and compares with 151 bits of carry
+chain, because the send, the group drop and the commit each had their own
+count, bytes and group sums. Taking pieces out of the final unit gives what the
+groups still cost there, in LUTs as counted below:
+
+| Piece of the final queue manager | LUTs |
+|---|---|
+| Join of a commit to the last group (tag test, shortest, record sums) | 104 |
+| Record carried by a refresh (count and bytes less the sent frame) | 37 |
+| Head report's choice between carried record and table word | 34 |
+| Group table read address (head, last group or next head) | 19 |
+| Special case of a commit to an empty flow | 12 |
+
+The last one was kept, because it saves little and taking it out would rely on
+an empty flow's bytes and groups being zero. These changes were made, and none
+of them changes what either unit does at its ports (commits 4086c3f and 08b034c):
+
+* The count and the bytes each use one carry chain for a send, a group drop
+  and a commit. The subtract flag inverts the operand and enters as the carry
+  below the low bit. The group count uses one adder with a step of -1, 0 or +1.
+  This took the unit from 149 to 110 CCU2C.
+* The write stage keeps no copies of the commit's length, first and last cell,
+  since the front data register holds them already (a command puts its head
+  length there). A refresh's own registers hold still until the cycle after its
+  write stage, so its first cell and carried record are read from them directly.
+  This took 106 flip-flops off the unit.
+* The group table has no bypass. An operation on the flow in the write stage
+  waits that cycle, and live records of different flows sit at different cells,
+  so a read that meets the pending write is always of a stale cell. In the unit
+  testbench this happened in none of 11,863 engine operations. Both testbenches
+  now fail when a record that the apply stage uses was read in the cycle its
+  write landed, and the unit testbench does fail on a copy that reads the
+  pending write's address. Removing the bypass saved 79 LUT4 and shortened the
+  record's path.
+* The shaper keeps a late event's amount in an eight-word LUT RAM written at the
+  event's own slot, and its queue entries shrink from 16 to 7 bits. The head
+  test and the group test share one margin, the entry plus the inverted
+  grant_now, because grant_now always equals now + GRANT_LATENCY and now counts
+  every cycle.
+
+| Figure | Before (f816bc3) | After (08b034c) |
+|---|---|---|
+| queue_manager LUT4 | 1,992 | 1,913 |
+| queue_manager CCU2C | 149 | 110 |
+| queue_manager TRELLIS_DPR16X4 | 87 | 87 |
+| queue_manager TRELLIS_FF | 1,844 | 1,737 |
+| queue_manager LUTs, counted | 2,638 | 2,481 |
+| queue_manager logic cells after packing alone | 2,926 | 2,741 |
+| port_shaper LUTs, counted | 3,492 | 3,448 |
+| port_shaper TRELLIS_FF | 1,440 | 1,376 |
+| port_shaper logic cells after packing alone | 4,098 | 4,056 |
+| Card LUTs (make synth) | 68,415 (81.8%) | 66,549 (79.6%) |
+| Card TRELLIS_FF | 42,065 | 40,697 |
+| Card DP16KD | 173 | 173 |
+| Card TRELLIS_COMB after packing | 77,677 (92.9%) | 75,603 (90.4%) |
+
+| Unit at 125 MHz | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| queue_manager before | 118.96 | 115.29 | 125.53 |
+| queue_manager after | 141.18 | 140.21 | 134.07 |
+| port_shaper before | 141.68 | 123.03 | 140.45 |
+| port_shaper after | 137.59 | 139.49 | 137.63 |
+
+Both units now meet 125 MHz alone on all three seeds. The queue manager's worst
+paths run from a block RAM's output, through the group table's record into
+refresh_queued_carry on seed 1 and through the buffer's read word on seeds 2
+and 3:
+
+    Info:   clk-to-q  4.26  4.26 Source group_table.0.1.DOB11
+    Info:      setup  0.00  7.08 Source refresh_queued_carry_TRELLIS_FF_Q.DI
+    Info: 4.80 ns logic, 2.28 ns routing
+
+The shaper's worst paths end in logic that did not change (row_wire, row_length
+and the host read data), and its failing seed before was placement, in the
+credit unit.
+
+The card packs to 75,603 cells, 2,074 fewer than before but still 327 above
+90.0% of 83,640. What is left of the groups is mostly the join and the refresh's
+record, which the feature needs, and 10 more TRELLIS_DPR16X4 a port for the
+queue table's two new columns (60 cells a port). Note also that nextpnr counts
+the card's RAM LUTs at 10,012 of 10,455 (95%, 9,916 before), and each shaper's
+amount table adds three TRELLIS_DPR16X4 to them.
+
+Not run or not checked: the figures above are of this branch, not of main, which
+has moved on (class-first scan drops in the shaper, reset-count fixes in the
+ingress, transmit and receive ports). No full-size run was made. The top-level
+testbench's group table check was not seen to fail: with the planted read of the
+pending write's address, smoke, r4_commit_pop and t1_late_heads still pass,
+so those tests never issue an operation that uses a record while a record write
+is pending, and only the unit testbench covers this case.
+
+On the final RTL, t2_late_latency, t1_late_heads, latency, r4_commit_pop, drops,
+smoke and the queue manager's unit testbench pass with the figures of before
+(latency 78.6 cycles at worst, t2_late_latency 71.5 to 72.5). t6_late_run
+measures 77.3 to 101.2 cycles as before and still fails only on its count of
+drop traces, as listed in the known misses.
+
