@@ -379,13 +379,20 @@ The changed queue manager should be synthesized and run out of context, and the
 card run at full size with it, before the rest of the RTL is committed to.
 
 The change was therefore not built in this form. The changed design above was
-then built on a branch and sized (runs/ooc/late_groups.md): the card packed to
-92.9% of the logic cells (77,677), the queue manager alone met 125 MHz on one seed
-of three (115.3 to 125.5 MHz) and the shaper on two, so it was not merged and no
-full-size run was made. A third attempt on the branch shared the write stage's
+then built with every record in the group table and sized out of context (see
+the late-groups sizing record). It took 658 LUTs a port rather than 550, the card
+packed to 77,677 logic cells (92.9%), and the queue manager alone met 125 MHz on
+one seed of three (115.3 to 125.5 MHz). A third attempt shared the write stage's
 sums, dropped its operand copies and the group table's bypass, and kept the
-shaper's late amounts in LUT RAM: the card then packed to 90.4% (75,603 cells),
-and the queue manager (134.1 to 141.2 MHz) and the shaper (137.6 to 139.5 MHz)
-met 125 MHz alone on every seed. It is not merged and has had no full-size run.
-The queued-run miss stays in the specification's Limits with the figure of the
-current head path.
+shaper's late amounts in LUT RAM. That brought it to 425 LUTs a port and 75,603
+cells (90.4%), with the queue manager (134.1 to 141.2 MHz) and the shaper (137.6
+to 139.5 MHz) meeting 125 MHz alone on every seed. The bypass that row L4 asks
+for is not needed any more, because an operation on the flow in the write stage
+now waits that cycle, and both testbenches check that no used record is read in
+the cycle its write lands.
+
+The third attempt is merged here with the class-first scan drops of case P4.
+The scan still drops one frame at a time by class, and only the head path drops
+groups. The merged design has had no full-size run. The rows' tests marked
+"extended" or "new" above were not written, and the Limits state L1, L2 and the
+loss of F with the bounds of the built design.

@@ -9,7 +9,8 @@
 // tx_port_reset as written by the end of cycle m-10, and the grant or late drop
 // is made in cycle m+2. A scan that might have read a row newer than that is
 // dropped, and so is the scan in flight behind a grant or a drop. Each head the
-// queue manager reports is also tested at once and dropped if late.
+// queue manager reports is also tested at once, with its group's shortest
+// length too, and a late group is dropped whole, a late head alone.
 module port_shaper
   import fh_pkg::*;
 #(
@@ -36,6 +37,7 @@ module port_shaper
 
   output logic        cmd_valid,
   output logic        cmd_send,
+  output logic        cmd_group,
   output logic [4:0]  cmd_flow,
   input  logic        cmd_ready,
 
@@ -44,6 +46,8 @@ module port_shaper
   input  logic        head_present,
   input  logic [10:0] head_length,
   input  logic [7:0]  head_tag,
+  input  logic [10:0] head_shortest,
+  input  logic [9:0]  head_count,
 
   input  logic        tx_port_reset,
 
@@ -60,7 +64,8 @@ module port_shaper
   output logic [10:0] trace_grant_length,
   output logic        trace_late,
   output logic [4:0]  trace_late_flow,
-  output logic [15:0] trace_late_mask_cycle
+  output logic [15:0] trace_late_mask_cycle,
+  output logic [9:0]  trace_late_count
 );
 
   localparam int FLOWS = FLOWS_PER_PORT;
@@ -149,6 +154,8 @@ module port_shaper
   logic [10:0] new_head_length;
   logic [7:0]  new_head_tag;
   logic [11:0] new_head_wire;
+  logic [11:0] new_group_wire;
+  logic [9:0]  new_group_count;
 
   always_ff @(posedge core_clk) begin
     new_head_valid   <= !core_rst && head_valid;
@@ -157,6 +164,8 @@ module port_shaper
     new_head_length  <= head_length;
     new_head_tag     <= head_tag;
     new_head_wire    <= wire_cycles(head_length);
+    new_group_wire   <= wire_cycles(head_shortest);
+    new_group_count  <= head_count;
   end
 
   (* keep *) logic hold_delayed;
@@ -1040,9 +1049,13 @@ module port_shaper
   logic [4:0]  probe_flow;
   logic        probe_older;
   logic        probe_match;
-  logic [15:0] probe_latest;
+  logic [15:0] probe_margin;
+  logic [11:0] probe_head_wire;
+  logic [11:0] probe_group_wire;
+  logic [9:0]  probe_count;
   logic [15:0] grant_now;
   logic        probe_late;
+  logic        probe_group_late;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -1055,17 +1068,31 @@ module port_shaper
     probe_flow   <= new_head_flow;
     probe_older  <= probe_entry_valid && (probe_step[7] || probe_step > TAG_AHEAD_LIMIT);
     probe_match  <= probe_entry_valid && probe_step == 8'd0;
-    probe_latest <= probe_entry[15:0] - {4'd0, new_head_wire};
+    probe_count  <= new_group_count;
+    probe_head_wire  <= new_head_wire;
+    probe_group_wire <= new_group_wire;
   end
 
-  // late with now = h+1 for a head that arrived in h
-  assign probe_late = probe_valid && (probe_older || (probe_match && $signed(probe_latest - grant_now) < 0));
+  // grant_now is always now + GRANT_LATENCY and now counts every cycle, so next
+  // cycle's grant_now is this one's plus one, and the entry minus it is the entry
+  // plus the inverted grant_now. The head and the group then share that margin.
+  always_ff @(posedge core_clk) begin
+    probe_margin <= probe_entry[15:0] + ~grant_now;
+  end
+
+  // late with now = h+1 for a head that arrived in h. Every frame of the group
+  // shares the head's tag and is no shorter than its shortest length.
+  assign probe_late       = probe_valid && (probe_older
+                                            || (probe_match && $signed(probe_margin - {4'd0, probe_head_wire}) < 0));
+  assign probe_group_late = probe_older || (probe_match && $signed(probe_margin - {4'd0, probe_group_wire}) < 0);
 
   // One late head waits here for its drop. A second one found meanwhile is
   // left to the scan, which keeps the flow pick off the drop path.
-  logic head_drop_valid;
-  logic head_drop_leaving;
-  logic head_drop_taking;
+  logic       head_drop_valid;
+  logic       head_drop_leaving;
+  logic       head_drop_taking;
+  logic       head_drop_group;
+  logic [9:0] head_drop_amount;
 
   assign head_drop_leaving = head_drop_commit || (new_head_valid && new_head_flow == head_drop_flow)
                              || (grant_commit && grant_flow == head_drop_flow)
@@ -1081,7 +1108,9 @@ module port_shaper
       head_drop_valid <= 1'b0;
     end
     if (head_drop_taking) begin
-      head_drop_flow <= probe_flow;
+      head_drop_flow   <= probe_flow;
+      head_drop_group  <= probe_group_late;
+      head_drop_amount <= probe_group_late ? probe_count : 10'd1;
     end
   end
 
@@ -1098,37 +1127,53 @@ module port_shaper
     if (core_rst) begin
       cmd_valid      <= 1'b0;
       cmd_send       <= 1'b0;
+      cmd_group      <= 1'b0;
       cmd_flow       <= '0;
       cmd_spare      <= 1'b0;
       cmd_spare_flow <= '0;
     end else if (grant_commit || drop_commit) begin
       cmd_valid      <= 1'b1;
       cmd_send       <= grant_commit;
+      cmd_group      <= !grant_commit && !late_commit && head_drop_group;
       cmd_flow       <= grant_commit ? grant_flow : dropped_flow;
       cmd_spare      <= grant_commit && late_commit;
       cmd_spare_flow <= late_flow;
     end else if (cmd_valid && cmd_ready) begin
       cmd_valid <= cmd_spare;
       cmd_send  <= 1'b0;
+      cmd_group <= 1'b0;
       cmd_flow  <= cmd_spare_flow;
       cmd_spare <= 1'b0;
     end
   end
 
-  // counter events
-  logic [5:0] event_entry [8];
-  logic [5:0] event_head;
-  logic [2:0] event_read;
-  logic [2:0] event_write;
-  logic [3:0] event_count;
-  logic [5:0] event_first;
-  logic       event_pop;
-  logic [1:0] event_push;
+  // counter events {late, flow, amount in the table}
+  // Only a drop from the head path can count more than one frame, so its amount
+  // goes to a small LUT RAM beside the queue, written at the drop's own slot,
+  // and every other event counts one.
+  logic [6:0]  event_entry [8];
+  logic [9:0]  amount_table [0:7];
+  logic [6:0]  event_head;
+  logic        amount_write;
+  logic [2:0]  event_read;
+  logic [2:0]  event_write;
+  logic [3:0]  event_count;
+  logic [6:0]  event_first;
+  logic [9:0]  drop_amount;
+  logic        event_pop;
+  logic [1:0]  event_push;
 
+  assign drop_amount = late_commit ? 10'd1 : head_drop_amount;
   assign event_room  = event_count <= 4'd6;
   assign event_pop   = ev_valid && ev_ready;
   assign event_push  = {1'b0, grant_commit} + {1'b0, drop_commit};
-  assign event_first = grant_commit ? {1'b0, grant_flow} : {1'b1, dropped_flow};
+  assign event_first  = grant_commit ? {1'b0, grant_flow, 1'b0} : {1'b1, dropped_flow, 1'b1};
+  assign amount_write = drop_commit && !grant_commit;
+
+  always_ff @(posedge core_clk) begin
+    if (amount_write)
+      amount_table[event_write] <= drop_amount;
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -1140,7 +1185,7 @@ module port_shaper
         event_entry[event_write] <= event_first;
       end
       if (grant_commit && late_commit) begin
-        event_entry[event_write + 3'd1] <= {1'b1, late_flow};
+        event_entry[event_write + 3'd1] <= {1'b1, late_flow, 1'b0};
       end
       event_write <= event_write + {1'b0, event_push};
       event_read  <= event_read + {2'b0, event_pop};
@@ -1150,9 +1195,9 @@ module port_shaper
 
   assign event_head = event_entry[event_read];
   assign ev_valid   = event_count != 4'd0;
-  assign ev_kind    = event_head[5] ? KIND_LATE : KIND_SENT;
-  assign ev_flow    = {3'(PORT), event_head[4:0]};
-  assign ev_amount  = 10'd1;
+  assign ev_kind    = event_head[6] ? KIND_LATE : KIND_SENT;
+  assign ev_flow    = {3'(PORT), event_head[5:1]};
+  assign ev_amount  = event_head[0] ? amount_table[event_read] : 10'd1;
 
   // trace
   assign trace_grant            = grant_commit;
@@ -1165,6 +1210,7 @@ module port_shaper
   assign trace_late             = drop_commit;
   assign trace_late_flow        = dropped_flow;
   assign trace_late_mask_cycle  = late_commit ? decision_mask : now - 16'd1;
+  assign trace_late_count       = drop_amount;
 
   // ---------------------------------------------------------------------------
   // Host read data
