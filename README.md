@@ -278,6 +278,9 @@ floorplan run, runs/full/2026-12-22-floorplan).
   routes five times faster than router1 but leaves core_clk at the placer's
   estimate (runs/full/2026-12-22-router2.md), so full runs keep router1.
 - The receive ports' block RAMs are not bound to a region (seed 3 above).
+- This tree merges the third late-groups attempt with release 1.0's RTL. The
+  figures above are release 1.0's, and the merged design has not yet had CI,
+  out-of-context, rate or full-size runs.
 
 ## Known issues
 
