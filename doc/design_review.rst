@@ -394,8 +394,8 @@ the cycle its write lands.
 The third attempt is merged here with the class-first scan drops of case P4.
 The scan still drops one frame at a time by class, and only the head path drops
 groups. Merged, the card synthesizes to 67,115 LUTs and packs to 76,205 logic
-cells (91.1%), 602 more than the third attempt alone because of the drop streak
-and the reset counts. The merged design has had no out-of-context or full-size
-run. The rows' tests marked
-"extended" or "new" above were not written, and the Limits state L1, L2 and the
-loss of F with the bounds of the built design.
+cells (91.1%), 602 more than the third attempt, which was sized without the
+class-first scan drops and the reset-count fixes. The merged design has had no
+out-of-context or full-size run. The rows' tests marked "extended" or "new"
+above were not written, and the Limits state L1, L2 and the loss of F with the
+bounds of the built design.
