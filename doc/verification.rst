@@ -893,6 +893,17 @@ fail in every run. The latency check is seen both to pass (behind 6) and to fail
 t6_late_run simulates 2.29 ms. Run alone it took 202 s, on a machine shared with
 other jobs.
 
+Merged with the class-first scan drops and the reset-count fixes, the design gave
+the same five latencies (99.3, 101.2, 96.2, 97.6 and 77.3 cycles) and the same
+two traced drops a run, and the model found no error. With
+``+MODEL_BAD_INPUT=group`` the merged design fails with "frame 5 has tag 14, the
+head 13", as before. On the merged design t2_late_latency, t1_late_heads,
+latency (78.6 cycles at worst), r4_commit_pop, drops, smoke, priority_late_drop,
+priority_drop_streak, priority_class, priority_wait, priority_lost_decisions,
+priority_hold_reset, resets_in_visible, all_ports, reset_core and the queue
+manager's unit testbench pass. The rest of the test list, the rate runs and the
+planted faults were not run on it.
+
 Not covered
 ~~~~~~~~~~~
 
