@@ -7,18 +7,21 @@
   typedef struct {
     longint cycle;
     bit     scan;
+    int     count;
   } t6_drop_t;
 
   t6_drop_t t6_drops[$];
 
   // A scan drop carries its mask-stage cycle m and comes in m + 2. A head-path
-  // drop carries the cycle before its own.
+  // drop carries the cycle before its own. A trace removes trace_late_count
+  // frames: one for a scan drop, a whole group for a head-path drop.
   always @(posedge core_clk) begin
     if (cycle_zero_known && dut.g_port[T6_PORT].u_shaper.trace_late
         && dut.g_port[T6_PORT].u_shaper.trace_late_flow == T6_RUN_FLOW) begin
       t6_drop_t drop;
       drop.cycle = now_cycle();
       drop.scan = widen_past(drop.cycle, dut.g_port[T6_PORT].u_shaper.trace_late_mask_cycle) != drop.cycle - 1;
+      drop.count = int'(dut.g_port[T6_PORT].u_shaper.trace_late_count);
       t6_drops.push_back(drop);
     end
   end
@@ -89,7 +92,8 @@
     int admitted = 0;
     int dropped_before = 0;
     int scan_drops = 0;
-    int run_drops;
+    int run_drops = 0;
+    int run_traces;
     int run_admitted;
     int ahead;
     int late_after;
@@ -119,24 +123,23 @@
           && decision_log[i].result == PARSER_ADMITTED && decision_log[i].cycle < longint'(last_byte))
         admitted++;
     for (int i = drops_start; i < t6_drops.size(); i++) begin
-      if (real'(t6_drops[i].cycle) <= last_byte) dropped_before++;
+      if (real'(t6_drops[i].cycle) <= last_byte) dropped_before += t6_drops[i].count;
       if (t6_drops[i].scan) scan_drops++;
+      run_drops += t6_drops[i].count;
     end
-    run_drops = t6_drops.size() - drops_start;
+    run_traces = t6_drops.size() - drops_start;
     run_admitted = admitted - others;
     ahead = run_admitted - dropped_before;
 
     t6_read_counters(late_after, sent_after, cells_after);
     note($sformatf("%s: F's last byte at cycle %0.1f, %0.1f after its window opened, the run's window closes at +%0d",
                    what, last_byte, last_byte - real'(open_cycle), close_cycle - open_cycle));
-    note($sformatf("%s: %0d run frames admitted, %0d dropped before F's last byte, %0d ahead of F, %0d drops traced (%0d by the scan), late counter +%0d, sent +%0d, early_cells +%0d",
-                   what, run_admitted, dropped_before, ahead, run_drops, scan_drops, late_after - t6_late_before,
+    note($sformatf("%s: %0d run frames admitted, %0d dropped before F's last byte, %0d ahead of F, %0d frames in %0d drops traced (%0d by the scan), late counter +%0d, sent +%0d, early_cells +%0d",
+                   what, run_admitted, dropped_before, ahead, run_drops, run_traces, scan_drops, late_after - t6_late_before,
                    sent_after - t6_sent_before, cells_after - t6_cells_before));
-    if (run_drops >= run_length && run_length > 1)
-      note($sformatf("%s: run removed from cycle %0d to %0d, one every %0.2f cycles", what,
-                     t6_drops[drops_start].cycle, t6_drops[drops_start + run_length - 1].cycle,
-                     real'(t6_drops[drops_start + run_length - 1].cycle - t6_drops[drops_start].cycle)
-                     / real'(run_length - 1)));
+    if (run_traces > 1)
+      note($sformatf("%s: run removed from cycle %0d to %0d in %0d traced drops", what,
+                     t6_drops[drops_start].cycle, t6_drops[drops_start + run_traces - 1].cycle, run_traces));
 
     // every run frame is counted once, as late
     if (run_admitted != expected)
@@ -163,7 +166,7 @@
       if (sent_after - t6_sent_before != others + 1)
         fail($sformatf("%s: sent counter +%0d, expected %0d", what, sent_after - t6_sent_before, others + 1));
       if (run_drops != expected)
-        fail($sformatf("%s: %0d late drops traced, expected %0d", what, run_drops, expected));
+        fail($sformatf("%s: %0d frames in late drops traced, expected %0d", what, run_drops, expected));
     end
 
     t6_late_before = late_after;
