@@ -399,3 +399,42 @@ class-first scan drops and the reset-count fixes. The merged design has had no
 out-of-context or full-size run. The rows' tests marked "extended" or "new"
 above were not written, and the Limits state L1, L2 and the loss of F with the
 bounds of the built design.
+
+Groups of one tag as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This review was made after the RTL was written, on the merged design. We read the
+queue manager, the port shaper and the statistics unit against the specification
+(Groups, Late drops at the head, Latency, Limits) and the interface's rules for
+requests that meet, and worked the cases below through the RTL cycle by cycle. To
+confirm the latency figures and the counts, we also simulated one port's queue
+manager and shaper together in a scratch testbench that is not kept in the
+repository. It feeds frames through the SECDED encoder, writes window entries and
+flow registers directly, and has no MAC, rollover engine or statistics unit. Its
+figures are F's mask-stage cycle plus G and the preamble, counted from t0 as in the
+Latency budget. The top-level testbench and the reference model were not run.
+
+=====  ==============================================  ========  ===============================================  =============================
+Id     Failing case                                    Severity  Proposed fix                                     Test that would cover it
+=====  ==============================================  ========  ===============================================  =============================
+G1     Late runs behind F's flow in the drop order.    serious   State in the Limits that every other flow with   test t1_late_heads extended
+       The Limits count only the flows whose late                a late run counts, ahead of F's flow in the      (late runs on flows 0 to 6
+       head the scan drops before F's, at 16 to 24               drop order or behind it, at 16 to 32 cycles      turning late together, F
+       cycles each, and allow three. Flows 0 to 6 of             each. With that count the limit of three stands  behind flow 3's run)
+       a port each hold a head group of three 64-byte            (the bench gives at most 165 cycles with three
+       frames, reported before t0, and a second group            such flows anywhere, 197 with four). To win the
+       of three, all of one tag that turns late at               margin back, a head-path drop could veto only a
+       t0, and F waits behind flow 3's run. F's                  decision that names its own flow instead of
+       mask-stage cycle is t0 + 191, so its first                cancelling the scan it falls in.
+       byte may leave at t0 + 221. The queue manager
+       has one refresh, and a command waits for a
+       queued refresh and for the last release, so
+       flow 0's second group drop, found at t0 + 53,
+       is taken at t0 + 62, and flow 3's heads are
+       reported 14 and 16 cycles after its commands.
+       F is reported at t0 + 128, and the head-path
+       and scan drops of flows 4 to 6 then cancel
+       every mask-stage cycle from t0 + 143 to t0 +
+       183. With flows ahead only, the four flows
+       cost 16, 24, 24 and 32 cycles.
+=====  ==============================================  ========  ===============================================  =============================
