@@ -437,4 +437,102 @@ G1     Late runs behind F's flow in the drop order.    serious   State in the Li
        every mask-stage cycle from t0 + 143 to t0 +
        183. With flows ahead only, the four flows
        cost 16, 24, 24 and 32 cycles.
+G2     A TIMING write that lowers A rewrites an entry  minor     Have the rollover engine leave an entry alone    test t2_late_latency extended
+       already written. With A lowered from 3 to 2,              when it already holds the tag it would write or  (TIMING write lowering A by
+       the boundary after the write writes target B +            a newer one, so that an entry already written    one while a late group of the
+       2 again, with its own tag and bounds one                  keeps its bounds, as the Windows section says    rewritten target waits at the
+       period later. A group judged late at its                  of host writes. Otherwise state under Late       head)
+       report x, on the entries written up to x - 1,             drops at the head that a write lowering A can
+       is dropped whole in x + 3 or later even when              drop frames that the rewritten window would
+       the rewrite came in between and every frame of            take.
+       it fits the new window. In the bench an entry
+       of the same tag rewritten with a later close
+       in cycle x still lets the group of two go at x
+       + 4. The scan and a single head-path drop
+       already do this to one frame, and groups make
+       it a whole group. The reason given under Late
+       drops at the head (later state only makes a
+       frame later) does not hold across such a
+       write, and the reference model, which judges a
+       head-path drop on the entries of the drop
+       cycle less four, would report this drop as not
+       late.
 =====  ==============================================  ========  ===============================================  =============================
+
+These cases were worked and hold:
+
+* One flow whose head group of three was reported before t0, with a second group
+  of three behind it and F behind that. The scan drops the head, the head path
+  drops the two groups, and F's figure is t0 + 94 to t0 + 101 over the eight
+  phases of t0 on the grid, inside the budget's 105. A head report comes 13 cycles
+  after a command made at step s of the grid, which puts x + 3 back at step s, so
+  a lone chain's head-path drops come 3 cycles after their report, or 4 after a
+  scan drop.
+* 384 frames of 64 bytes, the whole buffer, in one flow (P sent, a head group of
+  ten, a second group of 372 and F). The late counter takes 382 frames in three events, the last one
+  of 372, and F's figure is t0 + 99. The 10-bit count of the record, the head
+  report, the event queues and the statistics unit's adder carry it, since a flow
+  never holds more than 384 frames.
+* Stale shortest length. The Limits' bounds are safe with room to spare. With a
+  second group behind, F stays within 187 up to W(L) - W(L_s) = 96 cycles (181)
+  and with up to seven frames left when the group turns late, and goes over from
+  102 cycles (193) or eight frames (197). The example of a sent 64-byte frame and
+  eight 256-byte frames gives t0 + 181 without a second group, under the 195
+  stated.
+* F of its own target. Behind the eight 256-byte frames, a 64-byte F is reported
+  at t0 + 128, stops fitting at t0 + 144 and is dropped as late by the scan of
+  t0 + 144, as the Limits say. Out-of-order tags give a group of one frame per
+  change of tag and cost 18 cycles a frame, also as stated.
+* Every removed frame counted once. In every bench run the frames sent, the late
+  amounts, the flush amounts and the frames left add up to the frames committed.
+  The runs raised hold in every cycle from t0 - 4 to t0 + 70, held tx_port_reset
+  for 60 cycles from every cycle in that range and across P's read-out, committed
+  one or two more frames of the group's tag in every cycle from t0 - 30 to t0 + 80,
+  and wrote CREDIT or CLASS of another flow in every cycle from t0 - 4 to t0 + 70.
+  No group record was used after a read in the cycle its write landed.
+* The head group's count. The shaper's amount for a group drop is the count of the
+  last head report, and the queue manager removes the count of the record it reads
+  at the command. They agree because the head group is never joined and every send
+  or single drop is followed by a head report that carries the record less that
+  frame.
+* Scan drop, head-path drop and grant of one flow. The head path never commits in
+  m to m + 2, its commit masks the flow and cancels the scan in flight, and a grant
+  or scan drop of the flow clears a pending head-path drop, so no head gets two
+  commands. A CREDIT or CLASS write cancels scans but never a head-path drop, and
+  costs F at most 24 cycles in the bench.
+* Commits and commands on one flow in successive cycles. The second waits one
+  cycle for the first one's write stage, and a commit still issues well within the
+  eight cycles before the next frame end could overwrite its slot.
+* A grant's send command. A decision needs the command port idle in m + 1, so at
+  most one refresh is in flight at a grant, and the send command can wait only for
+  that refresh's first link read, about three cycles of the G budget's margin. In
+  the bench with 6 and 12 flows of late runs beside eight flows of on-time frames,
+  every send command was taken in m + 3.
+* Holdover and relock. hold and entry_clear rise together. A head found late on
+  entries read just before the clear waits behind hold and is cleared by its flow's
+  flush report, and a group drop made in the cycle hold rises is applied before the
+  flush, since the flush waits for cmd_valid. After relock every group is of one
+  parity, so the case L6 is gone.
+* Tag wrap. A group shares its head's tag and entry, so the group test uses the
+  head's tag rules. A group cannot hold frames of S and S + 256, because a frame of
+  S + 256 is admitted at least 178 symbols after S, long after the scan has dropped
+  a late head ahead of that group.
+* Core reset clears the pending drop, the event queues and the engine, and the
+  group table needs no clearing because each record is written at its group's
+  commit before any read uses it.
+* Class-first scan drops. Head-path drops leave the class pointers and the streak
+  alone, so the bounds of 33 and 991 scan drops stand, though each head-path drop
+  can still take a decision (G1).
+* Late frames at the link rate to other flows of F's port can cancel four of F's
+  mask-stage cycles in a row (32 cycles, worked by hand), which the plain budget's
+  96 cycles of margin absorb. The Latency table does not list it.
+
+The groups work as the specification describes them. Each group drop removes
+exactly the frames that the shaper counts, the write-stage hold and the record at
+the first cell keep the table consistent with no bypass, and holdover, port resets
+and host writes leave every frame counted once. What fails is the latency
+derivation around other flows (G1), which the Limits should state before the
+release, and a minor gap in the reasoning for stale drops after a TIMING write
+(G2). We did not examine the timing and size of the merged design, the top-level
+testbench or reference model, full-length rate runs, or the statistics unit under
+the load of all eight ports.
