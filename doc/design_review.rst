@@ -469,10 +469,10 @@ These cases were worked and hold:
   a lone chain's head-path drops come 3 cycles after their report, or 4 after a
   scan drop.
 * 384 frames of 64 bytes, the whole buffer, in one flow (P sent, a head group of
-  ten, a second group of 372 and F). The late counter takes 382 frames in three events, the last one
-  of 372, and F's figure is t0 + 99. The 10-bit count of the record, the head
-  report, the event queues and the statistics unit's adder carry it, since a flow
-  never holds more than 384 frames.
+  ten, a second group of 372 and F). The late counter takes 382 frames in three
+  events, the last one of 372, and F's figure is t0 + 99. The 10-bit count of the
+  record, the head report, the event queues and the statistics unit's adder carry
+  it, since a flow never holds more than 384 frames.
 * Stale shortest length. The Limits' bounds are safe with room to spare. With a
   second group behind, F stays within 187 up to W(L) - W(L_s) = 96 cycles (181)
   and with up to seven frames left when the group turns late, and goes over from
@@ -508,15 +508,16 @@ These cases were worked and hold:
   that refresh's first link read, about three cycles of the G budget's margin. In
   the bench with 6 and 12 flows of late runs beside eight flows of on-time frames,
   every send command was taken in m + 3.
-* Holdover and relock. hold and entry_clear rise together. A head found late on
+* Holdover and relock. The hold and entry_clear signals rise together. A head found late on
   entries read just before the clear waits behind hold and is cleared by its flow's
   flush report, and a group drop made in the cycle hold rises is applied before the
   flush, since the flush waits for cmd_valid. After relock every group is of one
   parity, so the case L6 is gone.
 * Tag wrap. A group shares its head's tag and entry, so the group test uses the
-  head's tag rules. A group cannot hold frames of S and S + 256, because a frame of
-  S + 256 is admitted at least 178 symbols after S, long after the scan has dropped
-  a late head ahead of that group.
+  head's tag rules. A group cannot hold frames of S and S + 256. A frame of S + 256
+  is admitted at least 178 symbols after S, and a group is joined only while a head
+  waits ahead of it, which is sent, or turns late within 80 symbols and is then
+  dropped within the scan-drop bound of Late drops at the head.
 * Core reset clears the pending drop, the event queues and the engine, and the
   group table needs no clearing because each record is written at its group's
   commit before any read uses it.
