@@ -408,6 +408,15 @@ module tb_top;
       end
     end
 
+    // Commit slot in the queue manager: a frame end must never find the
+    // previous commit still waiting for the engine.
+    always @(posedge core_clk) begin
+      if (!dut.g_port[p].u_queue.core_rst && dut.g_port[p].u_queue.commit_post
+          && dut.g_port[p].u_queue.commit_pending && !dut.g_port[p].u_queue.commit_done)
+        fail($sformatf("port %0d: commit of flow %0d overwritten by the next frame end", p,
+                       dut.g_port[p].u_queue.commit_flow));
+    end
+
     // Link port collision in the queue manager: a read whose link is used
     // must not sample the address whose write lands in the same cycle.
     always @(posedge core_clk) begin
@@ -900,6 +909,7 @@ module tb_top;
   initial if (selected("config_range_mu3")) begin test_config_range(3); test_done = 1; end
   initial if (selected("config_range_mu2")) begin test_config_range(2); test_done = 1; end
   initial if (selected("rates_ingress")) begin test_rates_ingress(); test_done = 1; end
+
   initial if (selected("rates_tx")) begin test_rates_tx(); test_done = 1; end
   initial if (selected("rates_uplink")) begin test_rates_uplink(); test_done = 1; end
   initial if (selected("rates_uplink_short")) begin test_rates_uplink_short(); test_done = 1; end

@@ -34,6 +34,8 @@ module queue_manager
   input  logic        cmd_group,
   input  logic [4:0]  cmd_flow,
   output logic        cmd_ready,
+  input  logic        grant_near,
+  input  logic [4:0]  grant_near_flow,
   output logic        head_valid,
   output logic [4:0]  head_flow,
   output logic        head_present,
@@ -597,6 +599,7 @@ module queue_manager
   logic        take_any;
   logic [4:0]  engine_flow;
   logic        command_turn;
+  logic        send_step;
   logic [4:0]  other_flow;
   logic [QUEUE_WIDTH-1:0] queue_read;
   logic [30:0] front_read;
@@ -735,7 +738,10 @@ module queue_manager
   // state tables are read early in the cycle. A present command has the
   // engine unless the other ops were ready in an earlier free cycle, so a
   // commit waits for at most one command and is never overwritten by the
-  // next frame end. The other op and its flow are picked a cycle ahead and
+  // next frame end. A commit of the flow that the shaper may grant waits out
+  // the grant cycle, and the send that follows has the turn in the next
+  // cycle, because a commit of its flow just ahead would hold it for two
+  // cycles and the wire would lose a byte. The other op and its flow are picked a cycle ahead and
   // go ahead only if both still hold. A send waits while the previous frame
   // is still being read. A send that arrives while the transmit port is in
   // reset is completed as a discard. The holdover flush waits for a command
@@ -748,7 +754,7 @@ module queue_manager
   assign flush_ok         = flush_active && !cmd_valid && !refresh_busy && !refresh_queued
                             && !engine_release_valid && !engine_event_valid && event_count < 5'd12;
   assign other_ready      = commit_ok || refresh_ok || flush_ok;
-  assign command_turn     = cmd_valid && !other_turn;
+  assign command_turn     = cmd_valid && (!other_turn || (send_step && cmd_send));
   assign stage_holds_command = stage_valid && stage_flow == cmd_flow;
 
   always_comb begin
@@ -764,6 +770,9 @@ module queue_manager
     end
   end
 
+  // the cycle in which a grant's send command arrives
+  always_ff @(posedge core_clk) send_step <= grant_near;
+
   // other_flow is picked a cycle ahead, so its match with the write stage is too
   always_ff @(posedge core_clk) begin
     other_op          <= next_other_op;
@@ -775,7 +784,8 @@ module queue_manager
                         && !engine_release_valid && !(refresh_busy && refresh_flow == cmd_flow)
                         && (!cmd_send || tx_port_reset || !send_active);
   assign take_commit  = !command_turn && engine_free && !stage_holds_other && other_op == OP_COMMIT
-                        && commit_ok && other_flow == commit_flow;
+                        && commit_ok && other_flow == commit_flow
+                        && !(grant_near && commit_flow == grant_near_flow);
   assign take_refresh = !command_turn && engine_free && !stage_holds_other && other_op == OP_REFRESH
                         && refresh_ok && other_flow == refresh_flow;
   assign take_flush   = !command_turn && engine_free && !stage_holds_other && other_op == OP_FLUSH

@@ -40,6 +40,8 @@ module port_shaper
   output logic        cmd_group,
   output logic [4:0]  cmd_flow,
   input  logic        cmd_ready,
+  output logic        grant_near,
+  output logic [4:0]  grant_near_flow,
 
   input  logic        head_valid,
   input  logic [4:0]  head_flow,
@@ -996,6 +998,10 @@ module port_shaper
 
   assign grant_commit = decision_open && grant_open && best_valid && !hold_delayed && !reset_delayed
                         && !tx_port_reset && !host_write;
+
+  // the flow that may be granted in this cycle, from registers only
+  assign grant_near      = step == 3'd2 && best_valid;
+  assign grant_near_flow = {best_row, best_lane};
   assign late_commit  = decision_open && drop_valid;
   assign grant_flow   = {best_row, best_lane};
   assign grant_length = best_length;

@@ -386,6 +386,8 @@ module fh_top
     logic        cmd_group;
     logic [4:0]  cmd_flow;
     logic        cmd_ready;
+    logic        grant_near;
+    logic [4:0]  grant_near_flow;
     logic        head_valid;
     logic [4:0]  head_flow;
     logic        head_present;
@@ -475,6 +477,8 @@ module fh_top
       .cmd_group           (cmd_group),
       .cmd_flow            (cmd_flow),
       .cmd_ready           (cmd_ready),
+      .grant_near          (grant_near),
+      .grant_near_flow     (grant_near_flow),
       .head_valid          (head_valid),
       .head_flow           (head_flow),
       .head_present        (head_present),
@@ -531,6 +535,8 @@ module fh_top
       .cmd_group              (cmd_group),
       .cmd_flow               (cmd_flow),
       .cmd_ready              (cmd_ready),
+      .grant_near             (grant_near),
+      .grant_near_flow        (grant_near_flow),
       .head_valid             (head_valid),
       .head_flow              (head_flow),
       .head_present           (head_present),

@@ -139,7 +139,12 @@
       gap = int'((frames[n + 1].first_preamble_cycle - frames[n].end_cycle) * CORE_PERIOD_PS / LINE_BYTE_PS);
       if (gap < gap_low) gap_low = gap;
       if (gap > gap_high) gap_high = gap;
-      if (gap > 12) gaps_long++;
+      if (gap > 12) begin
+        gaps_long++;
+        if (gaps_long <= 4)
+          note($sformatf("port %0d: gap of %0d bytes after frame %0d, which ended in cycle %0.1f", port, gap, n,
+                         frames[n].end_cycle));
+      end
     end
     seconds = (frames[last + 1].first_preamble_cycle - frames[first].first_preamble_cycle) * CORE_PERIOD_PS * 1.0e-12;
     required = real'(line_bytes) * 8.0 / (real'(planned_cycles) * CORE_PERIOD_PS * 1.0e-3) * (1.0 - 1.0e-9);

@@ -77,6 +77,16 @@ module tb_queue_manager;
   logic        cmd_group = 1'b0;
   logic [4:0]  cmd_flow = '0;
   logic        cmd_ready;
+  logic [2:0]  grant_step = '0;
+  logic        grant_near;
+  logic [4:0]  grant_near_flow = '0;
+
+  // the shaper's eight-cycle decision grid, with a flow that may be granted
+  always @(posedge core_clk) begin
+    grant_step <= grant_step + 3'd1;
+    if (grant_step == 3'd1) grant_near_flow <= 5'($urandom_range(FLOWS - 1));
+  end
+  assign grant_near = grant_step == 3'd2;
   logic        head_valid;
   logic [4:0]  head_flow;
   logic        head_present;
@@ -119,6 +129,8 @@ module tb_queue_manager;
     .cmd_group          (cmd_group),
     .cmd_flow           (cmd_flow),
     .cmd_ready          (cmd_ready),
+    .grant_near         (grant_near),
+    .grant_near_flow    (grant_near_flow),
     .head_valid         (head_valid),
     .head_flow          (head_flow),
     .head_present       (head_present),
@@ -162,6 +174,12 @@ module tb_queue_manager;
       $display("ERROR cycle %0d: %s", cycle, text);
     errors++;
   endfunction
+
+  // Commit slot
+  always @(posedge core_clk) begin
+    if (!core_rst && u_queue.commit_post && u_queue.commit_pending && !u_queue.commit_done)
+      fail($sformatf("commit of flow %0d overwritten by the next frame end", u_queue.commit_flow));
+  end
 
   // Link port collision
   // A write lands at the end of the cycle in which its register holds it, so
