@@ -909,16 +909,156 @@ Not covered
 
 * Runs of seven and eight frames, where the first miss was expected before the
   groups.
-* Runs of other lengths than 64 bytes, of several targets, or committed out of
-  target order, and late heads of other flows of the port during the run. These
-  are the four cases of the specification's Limits for queued runs, whose bounds
-  are derived and not simulated.
+* Runs committed out of target order, the fourth case of the specification's
+  Limits for queued runs. The other three are run by the late group tests (see
+  Groups of late frames).
 * The wire run with F on an idle port and all 383 frames ahead, which cannot be
   built (see Stimulus).
 * In the wire run the model cannot tell whether the last 48 run frames find
   their cells, because it does not know when the chain's last frame leaves the
   buffer. It notes 23 such commits as ambiguous, and the early_cells counter and
   the admitted count show that none was dropped.
+
+Groups of late frames
+---------------------
+
+Five tests run the cases of the design review's table of late groups (rows L1
+to L3) on the groups of one tag. Each puts runs of late frames ahead of an
+on-time 64-byte frame F on port 3 at numerology 0, with A = 1 and O = 0, and
+measures F from t0 to its first destination byte on TXD. As in the
+specification's Latency section, t0 is the later of F's last byte on the LVDS
+frame lane and the first cycle in which the run no longer fits (close - G - W(L)
++ 1). Unless F is queued with the run, the test sends it so that its last byte
+comes one to three cycles before that cycle.
+
+Stimulus
+~~~~~~~~
+
+late_group_shortest (L1). Flow 4 has C = 6,942, a credit rate of 32 bytes and a
+burst limit of 256. In the period before the opening it gets two 64-byte frames
+and eight 256-byte frames of one target. The first frame is the head group
+alone, so the other nine form one group whose shortest length is 64. Both
+64-byte frames are granted at the opening, and the 128 bytes of credit left (160
+after the next refill) never cover a 256-byte frame. The record still gives 64
+bytes after the second one has gone, so the group stops fitting 144 cycles after
+its frames do, which happens about 31 cycles after the next boundary. F, for
+the next target, arrives then.
+
+late_group_own_target (the Limits item, frames of F's own target). The same
+flow gets one 64-byte frame, eight 256-byte frames and F, all of one target. In
+the first case F is sent with them before the opening and joins their group. In
+the second it arrives as the run stops fitting, when that group is already the
+head group, so F opens a group of its own.
+
+late_group_four_flows and late_group_six_flows (L2). Flows 0 to 3, or 0 to 5,
+have C = 6,850, a credit rate of 64 bytes and a burst limit of 128. Each gets
+seven 128-byte frames of one target before the opening. The first is granted at
+the opening and the rest wait for credit, while F of the last flow has its 64
+bytes after the next refill. Three frames of the last flow are held back until
+its first frame has been granted, so they open a second group, and that flow
+needs a scan drop and two group drops. All runs stop fitting in the same cycle,
+about 36 cycles after the next boundary. The round robin starts at flow 0, so
+F's flow comes last.
+
+late_group_window_write (L3). Flow 31 is set up as in t6_late_run (R = B_max =
+64 bytes, C = 6,804). For three periods it gets one 64-byte frame a period, sent
+two symbols ahead of its target, so it always holds a frame whose window opens
+a period later. In the first of these periods the host writes WINDOW (C from
+6,804 to 6,800) while QUEUE reads one frame. Two periods later the frame then
+queued is followed by 48 frames of its own target. It is granted at the
+opening, they wait for credit, and F for the next target is sent at the
+following boundary, so the flow is never empty from the write to F. A second
+round does the same after a TIMING write (H from 4 to 5).
+
+Checks
+~~~~~~
+
+In every case the test counts the frames that its flows admitted (the parser's
+decision trace). The late and sent counters must grow by that number together,
+the traced late drops of the flows, each counted with its trace_late_count, must
+add up to the late counter's growth, and QUEUE must read zero at the end. The
+frames granted at the opening must be sent. F must be sent, and the test fails
+when its latency from t0 is above 187 cycles. late_group_window_write also fails
+when a run goes in more than three traced drops, the scan drop and two group
+drops of the specification's Latency table. The reference model checks every
+grant and every drop, each group drop frame by frame, and each test ends with
+no model error.
+
+Results
+~~~~~~~
+
+The drops ahead of F are given from t0, by the scan (s) or the head path (h),
+with the frames each one removed:
+
+=========================  ==================================  ==============  =================
+Test and case              Drops ahead of F                    F from t0       Limits
+=========================  ==================================  ==============  =================
+shortest                   8 single, +5 s to +120 h            168.3           up to 195
+own_target, F queued       8 single, +5 s to +118 h            dropped +149    often dropped
+own_target, F at t0        1 at +7 s, 7 at +24 h               74.3
+four_flows                 3 runs of 6, then 1 s, 2 h, 3 h     140.3           153 to 177
+six_flows                  5 runs of 6, then 1 s, 2 h, 3 h     172.5           185 to 225
+window_write, WINDOW       1 at +6 s, 47 at +25 h              73.5            87 (no hold-off)
+window_write, TIMING       1 at +3 s, 47 at +20 h              70.5            87 (no hold-off)
+=========================  ==================================  ==============  =================
+
+From F's last byte the latency is 0.8 to 2.3 cycles longer, except in
+late_group_window_write, where F came 21.6 and 22.7 cycles before t0 (95.1 and
+93.2 cycles from its last byte). The Limits column for L2 is the Latency table's
+105 cycles plus 16 to 24 for each other flow. The counts held in every case and
+the model found no error.
+
+In late_group_shortest the eight 256-byte frames went one at a time, 16 to 18
+cycles apart, as the Limits item on the stale shortest length says. The last
+left at t0 + 120, where the design review's row L1 has t0 + 135, and F's first
+byte followed 48.3 cycles later, where the Limits count 60 (13 + 17 + 24 + 6).
+Most of that difference is G, which the Latency section's budget measured at
+14.0 to 14.5 cycles against the 24 the shaper plans with. So the limit held,
+with 18.7 cycles to spare.
+
+With F queued among the frames of its own target, the eight 256-byte frames were
+again dropped alone. The last went at t0 + 118, F's head report follows about
+13 cycles later, and F fits only until t0 + 143, so no grant came in time and
+the scan dropped F as late at t0 + 149. This is the Limits item on frames of F's own target, and
+late_group_own_target stays in tests/known_misses.txt. An F that arrives at t0
+opens its own group and is sent 74.3 cycles later.
+
+Behind other flows each late flow cost 16 cycles. The scan drops came exactly 16
+apart (t0 + 9, 25, 41, 57, 73 and 89 with six flows), and each flow's group drop
+fell two cycles after the next scan drop, outside every cancel window, so no
+decision was lost. F's own flow then took group drops at t0 + 106 and 122. The
+limit held with five other flows, where the Limits item promises it only up to
+three, because these runs never reached the 24-cycle spacing.
+
+After the WINDOW and TIMING writes each run of 48 went in one scan drop and one
+group drop, the same as without a write, so the groups of one tag have no
+hold-off.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+With ``+CORRUPT_EXPECTATION`` every test expects one admitted frame more, one
+frame left in QUEUE at the end and a limit of 60 cycles instead of 187, and
+late_group_window_write expects two frames in QUEUE at the write and at most one
+traced drop a run. Each of these checks failed in every case of the five tests
+(for example "6 flows: 36 frames in the traced late drops, expected 37" and
+"WINDOW write: the run of 48 went in 2 traced drops, expected at most 1"). The
+check that F is sent failed on the design itself. The check that the first
+frames are sent is the harness's expect_sent and was not made to fail here.
+
+Each test simulates 1.0 to 1.7 ms and took 96 to 150 s, run two at a time on a
+shared machine. With the five tests in the testbench, smoke, t2_late_latency and
+t6_late_run still pass. The rest of the test list was not run.
+
+Not covered
+~~~~~~~~~~~
+
+* Runs committed out of target order.
+* A head-path drop that cancels a decision during the chain of L2, which gives
+  the Limits' 24 cycles a flow. These runs never produced one, and more than six
+  late flows were not run.
+* In L3, a write to another flow of the port, and a run of more than 48 frames.
+* F arriving later than t0. Each case has one phase of F against the run.
 
 Receive path and uplink
 -----------------------
