@@ -730,6 +730,7 @@ module tb_top;
   `include "tests/t5_window_flow31.sv"
   `include "tests/t6_late_run.sv"
   `include "tests/late_groups_common.sv"
+  `include "tests/late_group_refresh.sv"
   `include "tests/late_group_wrap.sv"
   `include "tests/late_group_relock.sv"
   `include "tests/late_group_tags.sv"
@@ -807,6 +808,7 @@ module tb_top;
                         "t4_reset_grant",
                         "t5_window_flow31",
                         "t6_late_run",
+                        "late_group_refresh",
                         "late_group_wrap",
                         "late_group_relock",
                         "late_group_tags",
@@ -880,6 +882,7 @@ module tb_top;
   initial if (selected("t4_reset_grant")) begin test_t4_reset_grant(); test_done = 1; end
   initial if (selected("t5_window_flow31")) begin test_t5_window_flow31(); test_done = 1; end
   initial if (selected("t6_late_run")) begin test_t6_late_run(); test_done = 1; end
+  initial if (selected("late_group_refresh")) begin test_late_group_refresh(); test_done = 1; end
   initial if (selected("late_group_wrap")) begin test_late_group_wrap(); test_done = 1; end
   initial if (selected("late_group_relock")) begin test_late_group_relock(); test_done = 1; end
   initial if (selected("late_group_tags")) begin test_late_group_tags(); test_done = 1; end
