@@ -873,8 +873,8 @@ first group drop, and t6_late_run then fails with "frame 5 has tag 14, the head
 13" and "frame 5 of 6 not late". A change planted in a scratch copy, which lets a
 commit join the last group whatever its tag, is not found by t1_late_heads,
 t2_late_latency, drops or t6_late_run, because none of them commits a frame of
-another tag behind a head group that a group drop then takes. The queue
-manager's unit testbench finds it at once, since it checks every head report's
+another tag behind a head group that a group drop then takes. The group tests
+below do, and so does the queue manager's unit testbench, since it checks every head report's
 group against its queue ("head group of flow 3 (tag 19, shortest 65, 15
 frames): frame 36 has tag 35"). It checks that every frame of a reported head
 group has the head's tag and at least the group's shortest length, and takes a
@@ -904,6 +904,124 @@ priority_hold_reset, resets_in_visible, all_ports, reset_core and the queue
 manager's unit testbench pass. The rest of the test list, the rate runs and the
 planted faults were not run on it.
 
+Groups of one tag
+~~~~~~~~~~~~~~~~~
+
+Four tests build the groups of the specification (Groups) at the top level, on
+the cases of the design review's Groups of late frames. They share a monitor
+(tb/tests/late_groups_common.sv) that follows each watched flow on the queue
+manager's ports. It builds the flow's groups by the specification's rules from
+the frames on the write port (tag and stored length at the last word), the
+grants and the traced late drops, and takes a frame back when the queue manager
+counts it short of cells. Every head report of the flow must then give the head
+frame's tag and length and the head group's count and shortest length, the
+shortest being stale after a send as the specification says. A traced drop must
+take either one frame or the whole head group.
+
+At the end each test checks that every frame admitted to the flow since its
+start was counted exactly once: the late counter grew by the late frames that
+the test expects, the traced drops summed with trace_late_count carry the same
+number, and the admitted frames equal the late, sent and early_cells counts.
+The reference model must find no error, and it checks every frame of every group
+drop for the head's tag and the late rules.
+
+==================  ======  ==============================================================
+Test                Case    Stimulus
+==================  ======  ==============================================================
+late_group_tags     join    Port 2 flow 7, A = 1, C = 700, credit 100 bytes a period. A
+                            head frame and a run of five frames of S (64, 96, 80, 72 and
+                            64 bytes), then one frame each of S + 1 to S + 3, all stored
+                            before the head frame is granted, so each newer frame finds
+                            the run's group last and not the head group.
+late_group_refresh  L4      Ports 0 and 1, flow 4, A = 1, C = 600 and 760, credit 100
+                            bytes a period. Each of 30 iterations queues a head frame, a
+                            run of four frames of S and a tail group of two frames of S +
+                            1. The run's first frame goes by the scan and the rest by a
+                            group drop, and frames of S + 2 reach the queue manager around
+                            that drop, one frame on port 0 moved by one cycle each
+                            iteration, two back to back (10 cycles apart) on port 1 moved
+                            by two. Every cell of both ports is used once beforehand, and
+                            port 1 is filled to 16 free cells by 376 frames held for 62
+                            symbols, so that the spare queue runs short.
+late_group_wrap     L5      Port 3 flow 2, A = 0, H = 63, C = 1,671, R = 0 and B_max = 64,
+                            so credit comes only from host writes. A first frame takes
+                            the credit, then X (s + 63) and Y (s - 1, d = -1) are queued
+                            at s and Z (s + 127) at s + 64. X turns late without credit,
+                            Y goes after it, and a CREDIT write at s + 67 lets Z go.
+late_group_relock   L6      Port 5 flow 3, A = 1, O = 300, C = 500, one 64-byte frame of
+                            credit a period. After a 20 us link loss, at the first
+                            boundary B after relock, R and Q1 to Q3 of B + 1 and P of B
+                            (d = -1) are queued. R is sent, the Q frames turn late, and
+                            P's entry stays invalid until B + 1.
+==================  ======  ==============================================================
+
+Beyond the counts, late_group_tags checks that the run goes in one group drop
+of four and that the newer frames are sent in order. late_group_refresh checks
+that at least 8 iterations a port stored a frame of S + 2 between six cycles
+before the group drop command and the next head report, and that on port 1 the
+walker took the link port ahead of the refresh (walk_urgent) in at least three of
+them. late_group_wrap checks that X and Y are not sent, that Z is sent and that
+its grant falls after the boundary of its symbol. late_group_relock checks that
+the Q frames go before the entry of P's parity is written at B + 1 and P alone
+after it.
+
+On the design all four pass, with these figures:
+
+==================  ============================================================================
+Test                Result
+==================  ============================================================================
+late_group_tags     Scan drop of the run's first frame, group drop of 4, the three newer frames
+                    sent. 9 frames admitted, late +5, sent +4, 6 head groups checked.
+late_group_refresh  Group drop command at +543 to +550 (port 0) and +703 to +710 (port 1)
+                    cycles after the window opened, next head report 12 to 15 cycles after
+                    it. A frame of S + 2 stored inside the refresh in 16 (port 0) and 27 (port
+                    1) of 30 iterations, urgent walker reads in the refresh in 7 of the port 1
+                    iterations, which took 12 to 13 cycles. 180 and 210 head groups checked, late
+                    +150 and +180, sent +90 each.
+late_group_wrap     Z stored in symbol s + 64 and queued in its own group, X taken by the scan
+                    718 cycles later and Y by a head-path drop of one frame. Z granted 19
+                    cycles after the boundary of s + 127. Late +2, sent +2.
+late_group_relock   First boundary 593 cycles after relock. Q1 taken by the scan 432 cycles
+                    after B, Q2 and Q3 by a group drop of 2 at 449, and P by the scan at 856,
+                    after its entry was written. Late +4, sent +1.
+==================  ============================================================================
+
+Every head report after a group drop gave the group that the monitor expected,
+with one or two commits closing the tail group anywhere in the refresh. The
+refresh took 12 cycles from the command alone and up to 15 with a commit or an
+urgent walker read in it. The specification's Latency budget counts 13 cycles
+from a command to the next head report, so such a refresh takes up to two
+cycles of the 82-cycle margin that the budget leaves.
+
+With ``+CORRUPT_EXPECTATION`` each test expects one late frame more, the
+monitor one frame more in the first head group it checks, and each of the
+tests' own checks asks for one more frame or iteration (late_group_wrap for a
+grant 100,000 cycles later). All four then fail on the head group check, the
+late counter, the traced drops and the admitted count, late_group_tags on the
+size of the group drop, late_group_relock on the drops before and after P's
+entry, late_group_wrap on Z's grant and late_group_refresh on the iterations
+stored in the refresh and those with urgent walker reads. With the join that ignores the tag planted in a scratch
+copy, all four fail on the model's group drop check and on the monitor:
+
+* late_group_tags: "group drop on port 2 flow 7: frame 4 has tag 65, the head
+  64", a head group of 8 frames where 5 were expected, a group drop of 7 and the
+  three newer frames not sent (late +8, sent +1).
+* late_group_relock: P taken by the group drop of Q2 and Q3 ("frame 2 of 3 not
+  late: ... entry invalid"), the review's case L6.
+* late_group_wrap: Z taken by the group drop of Y ("frame 1 has tag 192, the
+  head 64") and not sent, the review's case L5.
+* late_group_refresh: the tail group of S + 1 taken with the run ("frame 3 has
+  tag 85, the head 84"), 240 model errors.
+
+The plant is not in tests/faults/table.csv, whose rows are drawn by
+plant_faults.py from its fixed operators, none of which removes one term of a
+condition. The sent counter check was seen to fail only there, and the refresh
+test's check that each iteration has a group drop followed by a head report was
+not seen to fail.
+
+The four tests simulate 0.7 to 1.9 ms each and took 83 to 209 s each, run two to
+four at a time on a shared machine.
+
 Not covered
 ~~~~~~~~~~~
 
@@ -915,6 +1033,14 @@ Not covered
   are derived and not simulated.
 * The wire run with F on an idle port and all 383 frames ahead, which cannot be
   built (see Stimulus).
+* In late_group_refresh the walker took the link port ahead of the refresh only
+  while port 1 had 16 free cells. No frame of S + 2 was dropped for cells in
+  the final run, so the monitor's handling of such a frame has not run. An
+  earlier version, which placed the pair 4 cycles earlier, lost the second
+  frame of S + 2 for cells in two iterations, both counted under early_cells
+  with no model error, and the monitor was extended for it.
+* The group tests keep to one flow per port and frames committed in target
+  order, apart from Y, P and the frames of the join test.
 * In the wire run the model cannot tell whether the last 48 run frames find
   their cells, because it does not know when the chain's last frame leaves the
   buffer. It notes 23 such commits as ambiguous, and the early_cells counter and

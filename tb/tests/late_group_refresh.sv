@@ -85,10 +85,10 @@
     wait_source_idle();
     wait_boundaries(2);
 
-    // Port 1 is then filled up to 16 cells with frames held for 62 symbols.
-    // An iteration's frames fit in those, and the spare queue runs short when
-    // the frames of S + 2 are stored, so the walker takes the link port ahead
-    // of the refresh until the held frames leave.
+    // Port 1 is then filled until 16 cells are free, with frames held for 62
+    // symbols. An iteration's frames fit in those, and the spare queue runs
+    // short when the frames of S + 2 are stored, so the walker takes the link
+    // port ahead of the refresh until the held frames leave.
     s = current_symbol();
     for (int i = 0; i < BLOCK_FRAMES; i++) send_frame(ecpri_frame(BLOCK_EAXC, PLANE_USER, s + 62, 64, 30000 + i));
     wait_source_idle();
@@ -212,7 +212,7 @@
       if (hits < 8 + (corrupt_expectation() ? ITERATIONS : 0))
         fail($sformatf("port %0d: %0d iterations stored a frame in the refresh, expected at least 8", lanes[k].port,
                        hits));
-      if (lanes[k].commits == 2 && urgent < 3)
+      if (lanes[k].commits == 2 && urgent < 3 + (corrupt_expectation() ? ITERATIONS : 0))
         fail($sformatf("port %0d: urgent walker reads in the refresh of %0d iterations, expected at least 3",
                        lanes[k].port, urgent));
     end

@@ -303,9 +303,3 @@
       fail($sformatf("flow %0d: %0d head groups checked, expected at least %0d", g, watch_reports_checked[g],
                      minimum));
   endtask
-
-  // last byte of a frame placed at a core cycle
-  task automatic send_frame_ending(byte_queue_t bytes, real last_byte_cycle);
-    send_frame_at(bytes, cycle_zero_time + last_byte_cycle * CORE_PERIOD_PS
-                         - real'(bytes.size() - 1) * u_lvds_source.bit_period);
-  endtask
