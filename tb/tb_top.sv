@@ -742,6 +742,11 @@ module tb_top;
   `include "tests/late_group_shortest.sv"
   `include "tests/late_group_other_flows.sv"
   `include "tests/late_group_window_write.sv"
+  `include "tests/late_group_monitor.sv"
+  `include "tests/late_group_refresh.sv"
+  `include "tests/late_group_wrap.sv"
+  `include "tests/late_group_relock.sv"
+  `include "tests/late_group_tags.sv"
   `include "tests/credit_debit.sv"
   `include "tests/priority_class.sv"
   `include "tests/priority_class_write.sv"
@@ -821,6 +826,10 @@ module tb_top;
                         "late_group_four_flows",
                         "late_group_six_flows",
                         "late_group_window_write",
+                        "late_group_refresh",
+                        "late_group_wrap",
+                        "late_group_relock",
+                        "late_group_tags",
                         "credit_debit",
                         "priority_class",
                         "priority_class_write",
@@ -896,6 +905,10 @@ module tb_top;
   initial if (selected("late_group_four_flows")) begin test_late_group_four_flows(); test_done = 1; end
   initial if (selected("late_group_six_flows")) begin test_late_group_six_flows(); test_done = 1; end
   initial if (selected("late_group_window_write")) begin test_late_group_window_write(); test_done = 1; end
+  initial if (selected("late_group_refresh")) begin test_late_group_refresh(); test_done = 1; end
+  initial if (selected("late_group_wrap")) begin test_late_group_wrap(); test_done = 1; end
+  initial if (selected("late_group_relock")) begin test_late_group_relock(); test_done = 1; end
+  initial if (selected("late_group_tags")) begin test_late_group_tags(); test_done = 1; end
   initial if (selected("credit_debit")) begin test_credit_debit(); test_done = 1; end
   initial if (selected("priority_class")) begin test_priority_class(); test_done = 1; end
   initial if (selected("priority_class_write")) begin test_priority_class_write(); test_done = 1; end
