@@ -729,6 +729,7 @@ module tb_top;
   `include "tests/t4_reset_grant.sv"
   `include "tests/t5_window_flow31.sv"
   `include "tests/t6_late_run.sv"
+  `include "tests/late_groups_other_flows.sv"
   `include "tests/credit_debit.sv"
   `include "tests/priority_class.sv"
   `include "tests/priority_class_write.sv"
@@ -803,6 +804,7 @@ module tb_top;
                         "t4_reset_grant",
                         "t5_window_flow31",
                         "t6_late_run",
+                        "late_groups_other_flows",
                         "credit_debit",
                         "priority_class",
                         "priority_class_write",
@@ -873,6 +875,7 @@ module tb_top;
   initial if (selected("t4_reset_grant")) begin test_t4_reset_grant(); test_done = 1; end
   initial if (selected("t5_window_flow31")) begin test_t5_window_flow31(); test_done = 1; end
   initial if (selected("t6_late_run")) begin test_t6_late_run(); test_done = 1; end
+  initial if (selected("late_groups_other_flows")) begin test_late_groups_other_flows(); test_done = 1; end
   initial if (selected("credit_debit")) begin test_credit_debit(); test_done = 1; end
   initial if (selected("priority_class")) begin test_priority_class(); test_done = 1; end
   initial if (selected("priority_class_write")) begin test_priority_class_write(); test_done = 1; end
