@@ -730,6 +730,7 @@ module tb_top;
   `include "tests/t5_window_flow31.sv"
   `include "tests/t6_late_run.sv"
   `include "tests/late_groups_other_flows.sv"
+  `include "tests/late_group_advance_write.sv"
   `include "tests/credit_debit.sv"
   `include "tests/priority_class.sv"
   `include "tests/priority_class_write.sv"
@@ -805,6 +806,7 @@ module tb_top;
                         "t5_window_flow31",
                         "t6_late_run",
                         "late_groups_other_flows",
+                        "late_group_advance_write",
                         "credit_debit",
                         "priority_class",
                         "priority_class_write",
@@ -876,6 +878,7 @@ module tb_top;
   initial if (selected("t5_window_flow31")) begin test_t5_window_flow31(); test_done = 1; end
   initial if (selected("t6_late_run")) begin test_t6_late_run(); test_done = 1; end
   initial if (selected("late_groups_other_flows")) begin test_late_groups_other_flows(); test_done = 1; end
+  initial if (selected("late_group_advance_write")) begin test_late_group_advance_write(); test_done = 1; end
   initial if (selected("credit_debit")) begin test_credit_debit(); test_done = 1; end
   initial if (selected("priority_class")) begin test_priority_class(); test_done = 1; end
   initial if (selected("priority_class_write")) begin test_priority_class_write(); test_done = 1; end
