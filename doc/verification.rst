@@ -904,15 +904,110 @@ priority_hold_reset, resets_in_visible, all_ports, reset_core and the queue
 manager's unit testbench pass. The rest of the test list, the rate runs and the
 planted faults were not run on it.
 
+Late runs on other flows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+late_groups_other_flows puts late runs on several flows of port 5 at numerology 1
+(A = 1, O = 0, C = 3,432 and one 64-byte frame of credit a period). Before the
+window opens, every run flow gets a primer and three frames of one target. The
+primer goes at the opening, and three more frames of the target follow once it
+has gone, so each flow holds a head group of three, reported before t0, and a
+second group of three. F, the next target's frame on flow 3, is sent as its
+window opens. The runs' window closes 87 or 88 cycles after that boundary, so
+they can no longer fit from 10 or 11 cycles after it, before any scan sees the
+refill written there. F's last byte came 11.5 to 13.3 cycles after the boundary,
+so t0 is F's last byte in every case.
+
+The test fails when F's first TXD byte comes more than 187 cycles after its last
+LVDS byte. For every run flow it checks that the six run frames were admitted and
+each counted once by the late counter and once in the traced drops (summed with
+trace_late_count), and that only the primer and F were sent. The scan's round
+robin carries over from case to case, so the test notes which flows the scan
+reached before flow 3:
+
+==========  ========  ========  ===========  ================  ===========  ==========
+Late flows  Ahead of  After     F reported   F's mask-stage    F's first    187 cycles
+            flow 3    flow 3    (from t0)    cycle (from t0)   byte
+==========  ========  ========  ===========  ================  ===========  ==========
+0 to 6      3         3         115.2        178.2             199.5        missed
+3 to 6      0         3         86.7         121.7             142.7        met
+1, 3, 5, 6  2         1         103.5        119.5             140.5        met
+0 to 3      3         0         114.8        130.8             152.3        met
+==========  ========  ========  ===========  ================  ===========  ==========
+
+In the first case, the head-path drops of flows 4 to 6 after F's report cancel
+every decision until t0 + 178, as the design review found for row G1. The card
+reports F 13 cycles earlier than the review's bench (t0 + 128) and grants it
+from t0 + 178.2 rather than t0 + 191, and the MAC adds 21.3 cycles where the
+bench's t0 + 221 counts the worst case of 30. The head path also left flow 2's
+second group to the scan there, which dropped it only in F's own mask-stage
+cycle. Every run frame was counted once and the model found no error. The
+case fails the limit and is listed in tests/known_misses.txt. The Limits allow
+three other flows dropped ahead of F's flow and say nothing of those after it.
+
+A lowered advance
+~~~~~~~~~~~~~~~~~
+
+late_group_advance_write uses flow p of each port p at numerology 0 (A = 3, O = 0
+and one 64-byte frame of credit a period). In each of two rounds every flow gets
+a primer and three frames of target T before the window opens at boundary B - 1.
+The primer goes at once and the other three wait for credit. After B - 1 the test
+writes TIMING with A = 2, so at B the rollover engine writes the entry of T again,
+with a close one period later. C is written in each round so that the group can
+no longer fit on the old entry just before B. The scan then drops the head, and
+the rest of the group (two frames) is reported at x, 13 cycles after that drop.
+Port p's entry is rewritten p cycles after port 0's, so the eight ports place
+the rewrite over eight successive cycles around x. The symbol lengths repeat with
+the testbench's PPS period of one half subframe, so the test predicts B - 1 and B
+exactly from the previous half subframe.
+
+The test fails when a head-path group drop comes after the rewrite of its entry
+while every frame of the group fits the rewritten window, and when no port had
+its rewrite between x and x + 3. On every port it checks that the four frames
+of each round were admitted and counted once as sent or late, and that the
+traced drops add up to the late counter. The model judges each head-path drop on
+the entries of its cycle less four. The results of the two rounds:
+
+===============  =====  ==============================  ===========================
+Rewrite          Ports  Head path                       Model
+===============  =====  ==============================  ===========================
+x - 1            1      group kept, one frame sent in   no error
+                        the new window
+x                1      group dropped in x + 4          drop not late (2 errors)
+x + 1 to x + 3   5      group dropped in x + 4          no error
+x + 4 to x + 9   9      group dropped in x + 4, before  no error
+                        or with the rewrite
+===============  =====  ==============================  ===========================
+
+So six groups of two frames that fit their rewritten window were dropped whole,
+as the design review's row G2 predicts, and the test is listed in
+tests/known_misses.txt.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+With ``+CORRUPT_EXPECTATION``, late_groups_other_flows checks F against 67 cycles
+instead of 187 and expects one run frame more on every flow. Each of the four
+cases then fails its latency check, and every flow fails its admitted count,
+late counter and traced drops. late_group_advance_write expects one frame more on
+every port, which fails the admitted count, the sent and late total and the
+traced-drop sum on all sixteen ports and rounds. It also takes each rewrite as
+eight cycles earlier, so the group check fails on the nine ports whose drop came
+before or with the rewrite as well as on the six above.
+
+late_groups_other_flows simulates 1.63 ms and late_group_advance_write 2.36 ms.
+Run two at a time on the shared machine, they took 163 to 185 s and 222 to 249 s.
+
 Not covered
 ~~~~~~~~~~~
 
 * Runs of seven and eight frames, where the first miss was expected before the
   groups.
 * Runs of other lengths than 64 bytes, of several targets, or committed out of
-  target order, and late heads of other flows of the port during the run. These
-  are the four cases of the specification's Limits for queued runs, whose bounds
-  are derived and not simulated.
+  target order. These are three of the four cases of the specification's Limits
+  for queued runs, whose bounds are derived and not simulated. Late heads of other
+  flows, the fourth, are simulated only with 64-byte runs of one target on port 5
+  (see Late runs on other flows).
 * The wire run with F on an idle port and all 383 frames ahead, which cannot be
   built (see Stimulus).
 * In the wire run the model cannot tell whether the last 48 run frames find
