@@ -747,6 +747,8 @@ module tb_top;
   `include "tests/late_group_wrap.sv"
   `include "tests/late_group_relock.sv"
   `include "tests/late_group_tags.sv"
+  `include "tests/late_group_drop_order.sv"
+  `include "tests/late_group_advance_write.sv"
   `include "tests/credit_debit.sv"
   `include "tests/priority_class.sv"
   `include "tests/priority_class_write.sv"
@@ -830,6 +832,8 @@ module tb_top;
                         "late_group_wrap",
                         "late_group_relock",
                         "late_group_tags",
+                        "late_group_drop_order",
+                        "late_group_advance_write",
                         "credit_debit",
                         "priority_class",
                         "priority_class_write",
@@ -909,6 +913,8 @@ module tb_top;
   initial if (selected("late_group_wrap")) begin test_late_group_wrap(); test_done = 1; end
   initial if (selected("late_group_relock")) begin test_late_group_relock(); test_done = 1; end
   initial if (selected("late_group_tags")) begin test_late_group_tags(); test_done = 1; end
+  initial if (selected("late_group_drop_order")) begin test_late_group_drop_order(); test_done = 1; end
+  initial if (selected("late_group_advance_write")) begin test_late_group_advance_write(); test_done = 1; end
   initial if (selected("credit_debit")) begin test_credit_debit(); test_done = 1; end
   initial if (selected("priority_class")) begin test_priority_class(); test_done = 1; end
   initial if (selected("priority_class_write")) begin test_priority_class_write(); test_done = 1; end
