@@ -277,7 +277,7 @@ Receive counter read while an event of it is    Returns the value before or afte
 being applied                                   (order free). The event is never lost.
 Host write of O or C out of range while the     The rewrite uses the old or the new value
 rollover engine reads the flow                  (order free). The check applies to what it uses.
-MDIO_COMMAND written while bit 31 reads 1      The write is ignored whole. The transaction in
+MDIO_COMMAND written while bit 31 reads 1       The write is ignored whole. The transaction in
 (the master is busy)                            progress goes on with its own fields, no second
                                                 one starts, and the register keeps reading the
                                                 first command. The host polls bit 31 first.

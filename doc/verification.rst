@@ -925,7 +925,8 @@ number, and the admitted frames equal the late, sent and early_cells counts.
 The reference model must find no error, and it checks every frame of every group
 drop for the head's tag and the late rules.
 
-==================  ======  =======================================================Test                Case    Stimulus
+==================  ======  ==============================================================
+Test                Case    Stimulus
 ==================  ======  ==============================================================
 late_group_tags     join    Port 2 flow 7, A = 1, C = 700, credit 100 bytes a period. A
                             head frame and a run of five frames of S (64, 96, 80, 72 and

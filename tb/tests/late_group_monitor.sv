@@ -6,7 +6,7 @@
     longint cycle;
     bit     scan;
     int     count;
-  } group_drop_t;
+  } watched_drop_t;
 
   typedef struct {
     int     port;
@@ -32,7 +32,7 @@
     int     length;
   } group_store_t;
 
-  group_drop_t    group_drops[$];
+  watched_drop_t    watched_drops[$];
   group_command_t group_commands[$];
   group_report_t  group_reports[$];
   group_store_t   group_stores[$];
@@ -201,14 +201,14 @@
           if (group_watched[g]) watch_removed(g, 1, cycle, "grant");
         end
         if (dut.g_port[p].u_shaper.trace_late) begin
-          group_drop_t drop;
+          watched_drop_t drop;
           int g;
           drop.port = p;
           drop.flow = int'(dut.g_port[p].u_shaper.trace_late_flow);
           drop.cycle = cycle;
           drop.scan = widen_past(cycle, dut.g_port[p].u_shaper.trace_late_mask_cycle) != cycle - 1;
           drop.count = int'(dut.g_port[p].u_shaper.trace_late_count);
-          group_drops.push_back(drop);
+          watched_drops.push_back(drop);
           g = global_flow(p, drop.flow);
           if (group_watched[g]) watch_removed(g, drop.count, cycle, drop.scan ? "scan drop" : "head-path drop");
         end
@@ -244,9 +244,9 @@
 
   function automatic int traced_since(int g, longint from);
     int frames = 0;
-    foreach (group_drops[i])
-      if (group_drops[i].cycle >= from && global_flow(group_drops[i].port, group_drops[i].flow) == g)
-        frames += group_drops[i].count;
+    foreach (watched_drops[i])
+      if (watched_drops[i].cycle >= from && global_flow(watched_drops[i].port, watched_drops[i].flow) == g)
+        frames += watched_drops[i].count;
     return frames;
   endfunction
 

@@ -57,10 +57,10 @@
     while (current_symbol() != s + 128) wait_boundaries(1);
     wait_boundaries(1);
 
-    foreach (group_drops[i])
-      if (global_flow(group_drops[i].port, group_drops[i].flow) == g)
-        note($sformatf("%s drop of %0d frames at cycle %0d", group_drops[i].scan ? "scan" : "head-path",
-                       group_drops[i].count, group_drops[i].cycle));
+    foreach (watched_drops[i])
+      if (global_flow(watched_drops[i].port, watched_drops[i].flow) == g)
+        note($sformatf("%s drop of %0d frames at cycle %0d", watched_drops[i].scan ? "scan" : "head-path",
+                       watched_drops[i].count, watched_drops[i].cycle));
     foreach (boundary_log[i])
       if (boundary_log[i].symbol == s + 127) z_open = boundary_log[i].cycle;
 
