@@ -678,7 +678,11 @@ has been taken off the group, which only delays a group drop. A group drop is
 counted once, as one late event that carries the group's frame count.
 
 Later state only makes a frame later, so a drop made on older entries or after
-the cycle it was judged in is never wrong.
+the cycle it was judged in is never wrong. The one exception is a TIMING write
+that lowers A. The next boundary then writes an entry again that was written
+already, with the same tag and bounds one period later, and a head or a group
+judged late on the old entry in the four cycles before the rewrite is still
+dropped (see the Limits).
 
 We bound the wait of a late head in scan drops, while no CLASS write changes a
 class of its port. Once a head is late it stays late in every scan until it is
@@ -860,6 +864,17 @@ applies commits, shaper commands, head refreshes and flush steps one at a time,
 each on the state that the one before left, so a commit and a command on the same
 flow that arrive together are applied one after the other and neither is lost. The
 share check uses the queued bytes of frames committed and not yet sent or dropped.
+
+Two operations on one flow are at least three cycles apart (see `Groups`_), so a
+commit of a flow just ahead of its send command would hold the send for two
+cycles. On a busy port that costs the wire a byte, because the next frame's data
+then reach the MAC after the gap has run out. The shaper therefore tells the
+queue manager in cycle m + 2 which flow it may grant, a commit of that flow waits
+out that cycle, and in m + 3 a send command goes ahead of any operation that was
+waiting. A commit that has already waited for another command is not held, so it
+is still taken before the next frame end of the port, at least eight cycles
+later, could take its slot. Both testbenches check that no commit slot is
+overwritten.
 
 Groups
 ~~~~~~

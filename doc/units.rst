@@ -206,6 +206,8 @@ cmd_send           1      to queue    1 send, 0 drop as late
 cmd_group          1      to queue    with cmd_send low, drop the whole head group
 cmd_flow           5      to queue
 cmd_ready          1      to shaper   command taken in this cycle
+grant_near         1      to queue    a grant of grant_near_flow may come in this cycle
+grant_near_flow    5      to queue
 head_valid         1      to shaper   strobe, head_flow's head has changed
 head_flow          5      to shaper
 head_present       1      to shaper   the flow has a head frame
@@ -219,6 +221,8 @@ After a command the queue manager always sends exactly one head update for that
 flow, after the frame or group has been taken off the queue. A commit to an empty
 flow sends one too. A flush sends head_present low for every flow that had frames.
 The shaper counts a group drop as late with head_count as the event's amount.
+grant_near is high in the grid cycle m + 2 of every scan that found an eligible
+flow, and grant_near_flow is that flow, both taken from registers.
 
 Queue manager to transmit port
 ------------------------------

@@ -741,7 +741,8 @@ module queue_manager
   // next frame end. A commit of the flow that the shaper may grant waits out
   // the grant cycle, and the send that follows has the turn in the next
   // cycle, because a commit of its flow just ahead would hold it for two
-  // cycles and the wire would lose a byte. The other op and its flow are picked a cycle ahead and
+  // cycles and the wire would lose a byte. A commit that has already waited
+  // for a command is not held, so that it still comes in time. The other op and its flow are picked a cycle ahead and
   // go ahead only if both still hold. A send waits while the previous frame
   // is still being read. A send that arrives while the transmit port is in
   // reset is completed as a discard. The holdover flush waits for a command
@@ -785,7 +786,7 @@ module queue_manager
                         && (!cmd_send || tx_port_reset || !send_active);
   assign take_commit  = !command_turn && engine_free && !stage_holds_other && other_op == OP_COMMIT
                         && commit_ok && other_flow == commit_flow
-                        && !(grant_near && commit_flow == grant_near_flow);
+                        && !(grant_near && commit_flow == grant_near_flow && !other_turn);
   assign take_refresh = !command_turn && engine_free && !stage_holds_other && other_op == OP_REFRESH
                         && refresh_ok && other_flow == refresh_flow;
   assign take_flush   = !command_turn && engine_free && !stage_holds_other && other_op == OP_FLUSH
