@@ -681,8 +681,8 @@ Later state only makes a frame later, so a drop made on older entries or after
 the cycle it was judged in is never wrong. The one exception is a TIMING write
 that lowers A. The next boundary then writes an entry again that was written
 already, with the same tag and bounds one period later, and a head or a group
-judged late on the old entry in the four cycles before the rewrite is still
-dropped (see the Limits).
+judged late on the old entry just before the rewrite is still dropped (see the
+Limits).
 
 We bound the wait of a late head in scan drops, while no CLASS write changes a
 class of its port. Once a head is late it stays late in every scan until it is
@@ -760,7 +760,10 @@ Total                                               91          72.3 to 78.6
 ==================================================  ==========  ==============
 
 which leaves 96 cycles of margin. The testbench measures the latency on every
-frame that meets the conditions and fails above 187.
+frame that meets the conditions and fails above 187. Late frames that arrive at
+the link's rate for other flows of the port are dropped from the head path, and
+each such drop can take one of F's mask-stage cycles. Four in a row cost 32
+cycles by our count (not simulated), which the margin absorbs.
 
 The first step is longest for the shortest frames. A frame's first eight words are
 held back in the FIFO until it has reached 64 bytes, so a frame of 64 to 71 bytes
@@ -1312,11 +1315,15 @@ Limits and known departures from the plan
     example, when a 64-byte frame of a group is sent and eight 256-byte frames of
     its target stay, the gap is 144 cycles, all eight go alone, and F leaves up to
     t0 + 195.
-  * Late heads of other flows. Each other flow of the port whose late head the
-    scan drops first delays the chain by 16 to 24 cycles (the next deciding
-    mask-stage cycle after a drop is m + 16, and a head-path drop cancels the one
-    it falls before), so the limit holds with up to three of them. Several flows
-    turn late together when a port is overloaded.
+  * Late heads of other flows. Every other flow of the port with a late run
+    delays the chain, whether the scan reaches it before F's flow or after. The
+    next deciding mask-stage cycle after a drop is m + 16, a head-path drop
+    cancels the scan it falls in, and the queue manager has one refresh, so a
+    command can wait for another flow's refresh. Each such flow costs 16 to 32
+    cycles, and the limit holds with up to three of them wherever they fall in
+    the drop order. With three late flows on each side of F's flow in the drop
+    order, F's first byte left at t0 + 199.5 (late_group_drop_order). Several
+    flows turn late together when a port is overloaded.
   * Frames of F's own target. F joins the group of the frames of its symbol ahead
     of it, whose shortest length is then at most F's, so the longer ones are
     dropped alone once they no longer fit, one every 18 cycles, and F itself stops
@@ -1328,6 +1335,13 @@ Limits and known departures from the plan
     cycles, as without groups.
 
   Late frames arriving at the link's rate cost nothing.
+* A TIMING write that lowers A makes the next boundary write an entry again that
+  was written already, with the same tag and a window one period later. When the
+  rewrite falls in the four cycles between a head report and its head-path drop,
+  the head, or with groups the whole head group, is dropped as late on the old
+  entry although it would fit the new window (late_group_advance_write drops
+  groups of two this way). The reference model reports such a drop when the
+  rewrite comes in the report cycle itself.
 * Late class-1 heads do not always go first. After 31 class-1 scan drops in a
   row that each passed over a late class-0 flow, the next scan drops a late
   class-0 flow even when class-1 flows are late. Without that a late class-0
