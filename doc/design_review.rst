@@ -396,9 +396,34 @@ The scan still drops one frame at a time by class, and only the head path drops
 groups. Merged, the card synthesizes to 67,115 LUTs and packs to 76,205 logic
 cells (91.1%), 602 more than the third attempt, which was sized without the
 class-first scan drops and the reset-count fixes. The merged design has had no
-out-of-context or full-size run. The rows' tests marked "extended" or "new"
-above were not written, and the Limits state L1, L2 and the loss of F with the
-bounds of the built design.
+out-of-context or full-size run at that point. The Limits state L1, L2 and the
+loss of F with the bounds of the built design.
+
+The rows' cases were then written as top-level tests of their own rather than as
+extensions of the tests that the table names:
+
+======  ===============================================  =========================================
+Row     Test                                             Result on the built design
+======  ===============================================  =========================================
+L1      late_group_shortest                              F at t0 + 168.3, within 187
+L1      late_group_own_target                            F queued with its own target's frames is
+                                                         dropped late at t0 + 149 (known miss), F
+                                                         arriving at t0 leaves at t0 + 74.3
+L2      late_group_four_flows, late_group_six_flows      F at t0 + 140.3 and 172.5 behind three and
+                                                         five other late flows
+L3      late_group_window_write                          runs of 48 after a WINDOW or TIMING write
+                                                         go in two drops, F at 73.5 and 70.5
+L4      late_group_refresh                               390 head reports match the groups
+                                                         stored, with commits inside the refresh
+L5      late_group_wrap                                  Z is not dropped with Y's group and is
+                                                         sent in its own window
+L6      late_group_relock                                P, whose entry is not yet written, goes
+                                                         alone after its boundary
+L7      out-of-context and full-size runs                see the release record
+======  ===============================================  =========================================
+
+late_group_tags also shows frames of newer tags staying queued behind a late
+group, and fails, with the three tests of L4 to L6, when the join ignores the tag.
 
 Groups of one tag as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -534,6 +559,26 @@ the first cell keep the table consistent with no bypass, and holdover, port rese
 and host writes leave every frame counted once. What fails is the latency
 derivation around other flows (G1), which the Limits should state before the
 release, and a minor gap in the reasoning for stale drops after a TIMING write
-(G2). We did not examine the timing and size of the merged design, the top-level
+(G2).
+
+Both rows were then run on the pins. late_group_drop_order puts late runs on
+flows 0 to 6 of port 5 with F behind flow 3. F left at t0 + 199.5, against the
+bench's t0 + 221, and by t0 + 152.3 with three late flows ahead, after or on both
+sides. late_group_advance_write lowers A by one on every port with the rewrite
+placed from x - 1 to x + 9 of the group's report x, and groups of two that fit
+the rewritten window were dropped whole after rewrites in x to x + 3. Both tests
+are listed known misses, and the Limits now count every other late flow (G1)
+and state the drop after a write that lowers A (G2). Neither proposed RTL fix
+was made.
+
+The first release run of the merged design found one more case, which the
+review had passed as holding (a grant's send command): in rates_tx a commit of
+the granted flow, taken in the grant cycle m + 2, held the send command until
+m + 5 through the engine and its write stage, and four ports each showed one
+13-byte gap in 1,188 back-to-back frames. The shaper now names the flow it may
+grant in m + 2, a commit of that flow waits out the cycle unless it has already
+waited for a command, and the send goes first in m + 3. rates_tx then showed
+12-byte gaps only, and both testbenches check that no commit slot is
+overwritten (Specification, Port buffer and queues). We did not examine the timing and size of the merged design, the top-level
 testbench or reference model, full-length rate runs, or the statistics unit under
 the load of all eight ports.
