@@ -828,7 +828,8 @@ So F's first destination byte leaves by t0 + 105, 82 cycles inside the limit. In
 the common case the run is one group behind the head frame and the total is 87.
 The test t6_late_run measured 96.2 to 101.2 cycles from F's last byte behind runs
 of 6 to 383 frames made late by credit, which turn late about 25 cycles after F's
-last byte, and 77.3 cycles behind 381 frames made late by a busy wire.
+last byte, and 77.3 cycles after a run of 383 made late by a busy wire, which was
+gone before F's last byte.
 F's own commit comes at most 44 cycles after its last byte (the first three steps
 of the budget above), before its head report in this chain. When the run turns
 late after F has arrived, the frames ahead of F are still its flow's to send until

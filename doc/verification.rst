@@ -856,15 +856,18 @@ Credit, 6          6              2 (1)           99.3              met
 Credit, 12         12             2 (1)           101.2             met
 Credit, 48         48             2 (1)           96.2              met
 Credit, 383        383            2 (1)           97.6              met
-Wire, 383          381            2 (1)           77.3              met
+Wire, 383          0              2 (1)           77.3              met
 =================  =============  ==============  ================  ===========
 
 The scan drops the run's first frame and the head path drops the rest as one
 group. In the credit runs the run turns late about 25 cycles after F's last byte,
-so the latency from there is about 74 cycles. The late counter grew by each run's
-length, QUEUE read N frames and 64N bytes, and the model found no error. The test
-still fails, on its check that each run frame is traced as a drop of its own, and
-stays listed in tests/known_misses.txt.
+so the latency from there is about 74 cycles. In the wire run both drops came
+before F's last byte, so no late frame was left ahead of F. The late counter grew
+by each run's length, the traced drops summed with trace_late_count carry the
+same frames, QUEUE read N frames and 64N bytes, and the model found no error.
+Until the test counted each trace's frames it failed on its check that each run
+frame is traced as a drop of its own, and it counted the wire run's two traces as
+two frames gone, so it reported 381 frames ahead of F where none was.
 
 The model checks every group drop: each frame it takes must have the head's tag
 and be late by the rules for a head, and each is counted once. With
