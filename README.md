@@ -288,7 +288,9 @@ floorplan run, runs/full/2026-12-22-floorplan).
 |---|---|
 | Late class-1 heads not always dropped first | The scan drops late class-1 heads ahead of late class-0 heads, except that after 31 class-1 drops in a row that passed over a late class-0 flow the next scan drops a class-0 flow. A late class-1 head therefore waits for up to 33 scan drops, and a late class-0 head for up to 991, far short of the tag wrap (the specification, Late drops at the head). Only priority_drop_streak runs the streak, once. |
 | Eight ports at full line rate, decisions within the bounds | r6_eight_ports runs at the full line rate, and 4 of its 112 overflow decisions fall inside the receive model's timing bounds, so the model takes them from the uplink and checks only that every frame of the port is counted once and the forwarded counter matches the uplink. A receive FIFO 8 or 16 words too small changes only such decisions and passes the test (seen in a scratch copy); 32 words short fails it. rates_uplink and rx_up_reset_kinds still run at 96% of the line rate. |
-| Late frames queued in one flow | The requirement of at most 2 us (187 core cycles) from a frame's last ingress byte to its first byte on TXD is not met behind late frames already queued in its own flow. The head path removes them one at a time, one every 16 core cycles, so an on-time frame with N of them ahead leaves about 66 + 16 N cycles after its last byte: 163.1, 260.9, 831.9 and 6,193.6 cycles behind 6, 12, 48 and 383 (t6_late_run, listed in tests/known_misses.txt). By this fit the limit is missed from eight on; seven and eight were not run. The worst run is 383 frames of 64 bytes, limited by the port's cells (the specification, Latency). Late frames arriving at the link's rate cost nothing. Two attempts removed a run in a bounded number of commands. Groups whose newest tag increases were reviewed before RTL and not built, because they did not fit the device and five of seven review cases were serious (design review, Groups of late frames). Groups of one target with their records in block RAM were built on a branch and met the limit in simulation, 77.3 to 101.2 cycles behind every run, but the card packed to 92.9% of the logic cells and the queue manager met 125 MHz alone on one seed of three (115.3 to 125.5), so they were not merged (runs/ooc/late_groups.md). A third attempt made them smaller: the card packed to 90.4% of the logic cells and the queue manager and shaper met 125 MHz alone on every seed, with the same latency figures, but it is not merged with release 1.0's RTL and has had no full-size run. |
+| Latency behind late runs, remaining cases | Behind a run of late frames queued in its own flow an on-time frame now leaves within 187 cycles of its last byte, because the head path drops a late run in groups of one tag: 99.3, 101.2, 96.2 and 97.6 cycles behind runs of 6, 12, 48 and 383 made late by credit (t6_late_run). Four cases of the specification's Limits still use up the margin. F queued behind frames of its own target is dropped as late once they no longer fit (late_group_own_target, dropped at t0 + 149, known miss). Late runs on other flows of the port cost 16 to 32 cycles each wherever they fall in the drop order, so the limit holds with three (140.3 to 172.5 cycles behind three and five in late_group_four_flows, late_group_six_flows and late_group_drop_order) but not with six around F's flow (t0 + 199.5, late_group_drop_order, known miss). A group whose shortest frame was sent is dropped one frame at a time (late_group_shortest, t0 + 168.3, within the limit). Runs committed out of target order go one frame every 18 cycles and are not simulated. The proposed fix for other flows, a head-path drop that cancels only its own flow's decision, was not made. |
+| Group dropped after a write that lowers A | A TIMING write that lowers A makes the next boundary rewrite entries already written, with the same tag and a window one period later. A head group reported in the four cycles before that rewrite is dropped as late on the old entry although its frames fit the new window (late_group_advance_write, groups of two on six of eight ports, known miss; the reference model reports it when the rewrite falls in the report cycle). The proposed fix, a rollover engine that leaves an entry with the same or a newer tag alone, was not made. |
+| Group tests share little | The late group tests have two helper files, tb/tests/late_group_common.sv (drop trace and counts) and tb/tests/late_group_monitor.sv (head groups rebuilt from the stored frames), written side by side, with overlapping drop logs. |
 | Units over their estimates | The card takes 63,653 LUTs at release 1.0 against the 54,600 of the estimate, and 149 block RAMs against 144. After packing, about 2,400 logic cells a queue manager against 1,400 estimated, and about 3,900 a port shaper with the class against 2,300 (measured at f2d17df). |
 | Block RAMs | The parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Frame cut before it reaches the core | A frame cut by an in_clk reset before its 64th byte, so before the ingress FIFO hands it to the core, is counted nowhere, because it cannot be told from a runt. Every frame handed to the core is counted once: under its admission decision, as a flush drop, or as an ingress reset drop (0x0018) when it is cut before its fourth word (resets_in_visible). |
