@@ -224,6 +224,19 @@ read at all. With the walker's check made against the current tail instead of th
 tail of the read's own cycle, the unit testbench fails on this check first and on
 corrupted frames after it.
 
+Commit slot check
+~~~~~~~~~~~~~~~~~
+
+A frame end posts its commit to a one-entry slot, and the engine must take it
+before the next frame end of the port posts another. tb_top, for every port, and
+the queue manager's unit testbench fail when a commit is posted while the slot
+still holds one that the engine has not applied. The unit testbench drives
+grant_near in step 2 of a free-running eight-cycle grid with a random flow as
+grant_near_flow, under its random commands. Its check was seen to fail, with 262
+slots overwritten, on a design that kept every commit off the engine in steps 1
+and 2 and let a command go first there. The top-level copy has not been seen to
+fail.
+
 Priority class
 --------------
 
