@@ -37,6 +37,6 @@ cells (91%). Clock figures in MHz after routing:
 | 1, committed | 96.40 | 159.21 | 163.53 | 163.51 | 145.39 | 2,621 |
 | 4 | 100.14 | 164.64 | 158.60 | 181.85 | 151.58 | 3,282 |
 
-Seeds 2 and 3 were stopped after about 95 minutes, when the queue manager's fix
+Seeds 2 and 3 were stopped after about 77 minutes, when the queue manager's fix
 had changed the RTL, with router1 at 27,693 and 83,419 overused wires. The hold
 and crossing check did not run, and no placement picture was kept.
