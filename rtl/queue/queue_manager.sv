@@ -599,8 +599,7 @@ module queue_manager
   logic        take_any;
   logic [4:0]  engine_flow;
   logic        command_turn;
-  logic        other_first;
-  logic        other_turn_next;
+  logic        send_step;
   logic [4:0]  other_flow;
   logic [QUEUE_WIDTH-1:0] queue_read;
   logic [30:0] front_read;
@@ -742,8 +741,7 @@ module queue_manager
   // next frame end. A commit of the flow that the shaper may grant waits out
   // the grant cycle, and the send that follows has the turn in the next
   // cycle, because a commit of its flow just ahead would hold it for two
-  // cycles and the wire would lose a byte. Any command present then goes
-  // first, and it is a send unless a command was waiting anyway. A commit that has already waited
+  // cycles and the wire would lose a byte. A commit that has already waited
   // for a command is not held, so that it still comes in time. The other op and its flow are picked a cycle ahead and
   // go ahead only if both still hold. A send waits while the previous frame
   // is still being read. A send that arrives while the transmit port is in
@@ -757,7 +755,7 @@ module queue_manager
   assign flush_ok         = flush_active && !cmd_valid && !refresh_busy && !refresh_queued
                             && !engine_release_valid && !engine_event_valid && event_count < 5'd12;
   assign other_ready      = commit_ok || refresh_ok || flush_ok;
-  assign command_turn     = cmd_valid && !other_first;
+  assign command_turn     = cmd_valid && (!other_turn || (send_step && cmd_send));
   assign stage_holds_command = stage_valid && stage_flow == cmd_flow;
 
   always_comb begin
@@ -772,6 +770,9 @@ module queue_manager
       next_other_flow = flush_flow;
     end
   end
+
+  // the cycle in which a grant's send command arrives
+  always_ff @(posedge core_clk) send_step <= grant_near;
 
   // other_flow is picked a cycle ahead, so its match with the write stage is too
   always_ff @(posedge core_clk) begin
@@ -802,21 +803,14 @@ module queue_manager
   assign group_read_address = command_turn ? front_read[9:0]
                             : other_op == OP_COMMIT ? queue_read[54:45] : refresh_first;
 
-  // The turn is kept twice: other_turn as it stands, and other_first without the
-  // cycle after grant_near, in which a command goes first. The command's turn
-  // then comes from one register, because it picks the state tables' address.
-  assign other_turn_next = engine_free ? other_ready && (command_turn || (other_turn && !take_any))
-                                       : other_turn;
-
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       apply_valid <= 1'b0;
       other_turn  <= 1'b0;
-      other_first <= 1'b0;
     end else begin
       apply_valid <= take_any;
-      other_turn  <= other_turn_next;
-      other_first <= other_turn_next && !grant_near;
+      if (engine_free)
+        other_turn <= other_ready && (command_turn || (other_turn && !take_any));
     end
   end
 
