@@ -141,18 +141,29 @@ daf8b88 (Met, below).
   resets_tx_visible and resets_rx_visible place the reset on every cycle of each
   boundary from the design's own signals; the first two failed on the design
   before the fixes.
-- Synthesis at 6be06aa: 63,653 LUTs (76.1%), 37,525 flip-flops (44.9%), 149
-  block RAMs (71.6%), no multipliers. After packing the design takes 72,375 of
-  83,640 logic cells (86.5%), 12 globals and 125 I/O.
-- Strict-priority class: the port shaper alone takes 3,357 LUTs against the
-  3,297 of the first release, 1.8% more against the tenth allowed (3,626), and
-  meets 131.9 to 137.0 MHz alone against 125. Late class-1 heads are dropped
+- Late runs in groups: each flow's queue is kept in groups of consecutive frames
+  of one tag, with their records in a group table of three block RAMs a port, and
+  the head path drops a late head group in one command, counted as one late event
+  with its frame count (specification, Groups). An on-time frame behind a run of
+  late frames already queued in its own flow leaves 99.3, 101.2, 96.2 and 97.6
+  cycles after its last byte behind runs of 6, 12, 48 and 383 made late by credit,
+  against 187 (t6_late_run), and every run frame is counted once in the late
+  counter and the traced drops. The design review holds the review of the
+  proposal before its RTL (rows L1 to L7) and a second review of the design as
+  built (rows G1 and G2), and every row has a top-level test of its own
+  (late_group_*, listed with their results in the review).
+- Synthesis at a926bb0: 67,182 LUTs (80.3%), 40,808 flip-flops (48.8%), 173
+  block RAMs (83.2%), no multipliers. After packing the design takes 76,239 of
+  83,640 logic cells (91.1%), 12 globals and 125 I/O.
+- Strict-priority class: the port shaper alone took 3,357 LUTs at release 1.0
+  against the 3,297 before the class, inside the tenth allowed (3,626), and with
+  the late groups it takes 3,498. Late class-1 heads are dropped
   first, round robin within each class, with one class-0 drop forced after 31
   class-1 drops in a row, so no late head waits near its tag wrap (review cases
   P1 to P6; priority_late_drop puts case P4 on the pins and priority_drop_streak
   runs the streak).
-- Test suite in the release: 104 checks pass, with line coverage 96.7% against
-  the 90% gate. All 62 top-level tests pass but t6_late_run (known miss), and so
+- Test suite in the release: 113 checks pass, with line coverage 96.9% against
+  the 90% gate. All 73 top-level tests pass but the three listed misses, and so
   do all twelve unit testbenches, lint, the four-state run and its three planted
   faults, the primitive models, the pin check, the hold and crossing check's own
   test, synthesis and packing, and all eleven planted faults are caught.
@@ -188,7 +199,12 @@ daf8b88 (Met, below).
   required) with every frame admitted and sent; every RGMII port sent at exactly
   1 Gb/s with 12-byte gaps over 1,188 frames; the uplink carried 4.289 Gb/s of
   4.326 offered with no loss, and 4.769 Gb/s (392.7 kframes/s) of 7.632 offered,
-  with each of the 230 overflows predicted by the receive model.
+  with each of the 230 overflows predicted by the receive model. Once the groups
+  were merged, rates_tx showed one 13-byte gap on four ports, because a commit of
+  the granted flow held its send command for two cycles. A commit of the flow
+  that the shaper may grant now waits out the grant cycle and the send goes first
+  in the next (specification, Port buffer and queues), and the release shows
+  12-byte gaps only.
 - Resume after relock, measured: the first frame is admitted 1.00 symbol after
   the link relocks (link_loss_relock) and 1.10 symbols after PPS relocks
   (pps_loss_relock), against four allowed.
@@ -198,15 +214,14 @@ daf8b88 (Met, below).
   (0.84 us) against the 187 (2 us) allowed, and t2_late_latency measures 71.5 to
   72.5 behind six late frames that arrive at the link's rate. The budget in the
   specification (Latency) is built from the measured steps, 91 cycles at worst.
-  Behind late frames already queued in its own flow the limit is not met (Open).
+  Behind late frames already queued in its own flow it is met as well (Late runs
+  in groups, above), except in the cases listed in the Known issues.
 - Out-of-context timing of each unit, three seeds each, in the release
-  (runs/full/2026-12-22-release-1.0/record.md): every unit meets every clock on
-  every seed, the port shaper at 131.9 to 137.0 MHz, the queue manager 137.1 to
-  141.0 and the timebase 130.3 to 136.3 against 125 MHz, and the ingress in_clk
-  at 205.6 to 209.5 MHz against 200, where the earlier release met one seed of
-  three. The reset-count change between added two flops to the reader side and
-  did not touch the framer or trainer paths that limited it, so we count the
-  gain as placement.
+  (runs/full/2026-12-23-release-2.0/record.md): every unit meets every clock on
+  every seed, the port shaper at 131.3 to 139.7 MHz (3,498 LUTs against the
+  3,626 allowed), the queue manager at 130.8 to 137.5 and the timebase at 130.3
+  to 136.3 against 125 MHz, and the ingress in_clk at 205.6 to 209.5 MHz against
+  200.
 - Unit testbenches written from the specification for the queue manager, SECDED,
   the timebase at the real one-second PPS period, the parser, the rollover engine,
   the clock-crossing FIFO, the SPI host interface, the receive port, the uplink
@@ -262,25 +277,21 @@ floorplan run, runs/full/2026-12-22-floorplan).
 
 ### Open
 
-- Latency behind queued late frames: an on-time frame behind a run of late
-  frames queued in its own flow leaves about 66 + 16 N cycles after its last
-  byte, up to 6,193.6 cycles behind the worst run of 383 (t6_late_run, known
-  miss). Three attempts at removing a run in a bounded number of commands were
-  made. The first was reviewed before RTL and not built (review table, Groups of
-  late frames). The second, groups of one target, met the limit in simulation at
-  77 to 101 cycles behind every run, but the card packed to 92.9% of the logic
-  cells and its queue manager met 125 MHz alone on one seed of three, so it was
-  not merged. A third, smaller version packs to 90.4% with both units meeting
-  125 MHz alone on every seed; it still has to be merged with release 1.0's RTL
-  and run at full size (runs/ooc/late_groups.md).
+- Latency in two cases of the specification's Limits (Known issues): an on-time
+  frame queued behind frames of its own target that are dropped as late, and
+  late runs on more than three other flows of the port.
+- A TIMING write that lowers A can drop a head group that fits the rewritten
+  window (Known issues).
 - The static placer never legalizes the block RAMs of this design
   (runs/full/2026-12-21-scan-static.md), so full runs use the heap placer. Router2
   routes five times faster than router1 but leaves core_clk at the placer's
   estimate (runs/full/2026-12-22-router2.md), so full runs keep router1.
-- The receive ports' block RAMs are not bound to a region (seed 3 above).
-- This tree merges the third late-groups attempt with release 1.0's RTL. The
-  figures above are release 1.0's, and the merged design has not yet had CI,
-  out-of-context, rate or full-size runs.
+- The receive ports' block RAMs are not bound to a region, which cost seed 3 of
+  release 1.0 its up_clk (runs/full/2026-12-22-release-1.0).
+- The crossing figures of the clock and reset plan and the routed figures of the
+  I/O timing budgets come from release 1.0's committed seed. Release 2.0's record
+  holds the same reports for its own image (hold_seed*.txt, io_delays.txt), and
+  the documents have not been brought over to them.
 
 ## Known issues
 
@@ -291,7 +302,7 @@ floorplan run, runs/full/2026-12-22-floorplan).
 | Latency behind late runs, remaining cases | Behind a run of late frames queued in its own flow an on-time frame now leaves within 187 cycles of its last byte, because the head path drops a late run in groups of one tag: 99.3, 101.2, 96.2 and 97.6 cycles behind runs of 6, 12, 48 and 383 made late by credit (t6_late_run). Four cases of the specification's Limits still use up the margin. F queued behind frames of its own target is dropped as late once they no longer fit (late_group_own_target, dropped at t0 + 149, known miss). Late runs on other flows of the port cost 16 to 32 cycles each wherever they fall in the drop order, so the limit holds with three (140.3 to 172.5 cycles behind three and five in late_group_four_flows, late_group_six_flows and late_group_drop_order) but not with six around F's flow (t0 + 199.5, late_group_drop_order, known miss). A group whose shortest frame was sent is dropped one frame at a time (late_group_shortest, t0 + 168.3, within the limit). Runs committed out of target order go one frame every 18 cycles and are not simulated. The proposed fix for other flows, a head-path drop that cancels only its own flow's decision, was not made. |
 | Group dropped after a write that lowers A | A TIMING write that lowers A makes the next boundary rewrite entries already written, with the same tag and a window one period later. A head group reported in the four cycles before that rewrite is dropped as late on the old entry although its frames fit the new window (late_group_advance_write, groups of two on six of eight ports, known miss; the reference model reports it when the rewrite falls in the report cycle). The proposed fix, a rollover engine that leaves an entry with the same or a newer tag alone, was not made. |
 | Group tests share little | The late group tests have two helper files, tb/tests/late_group_common.sv (drop trace and counts) and tb/tests/late_group_monitor.sv (head groups rebuilt from the stored frames), written side by side, with overlapping drop logs. |
-| Units over their estimates | The card takes 63,653 LUTs at release 1.0 against the 54,600 of the estimate, and 149 block RAMs against 144. After packing, about 2,400 logic cells a queue manager against 1,400 estimated, and about 3,900 a port shaper with the class against 2,300 (measured at f2d17df). |
+| Units over their estimates | The card takes 67,182 LUTs at release 2.0 against the 54,600 of the estimate, and 173 block RAMs against 144, 24 of them the queue managers' group tables. After packing, about 2,400 logic cells a queue manager against 1,400 estimated, and about 3,900 a port shaper with the class against 2,300 (measured at f2d17df, before the groups). |
 | Block RAMs | The parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Frame cut before it reaches the core | A frame cut by an in_clk reset before its 64th byte, so before the ingress FIFO hands it to the core, is counted nowhere, because it cannot be told from a runt. Every frame handed to the core is counted once: under its admission decision, as a flush drop, or as an ingress reset drop (0x0018) when it is cut before its fourth word (resets_in_visible). |
 | Receive cases not simulated | A good frame within the timing bounds of an up_clk reset edge is not predicted: the receive model takes its outcome from the uplink and checks only that exactly one counter moved. A frame that starts or ends within those of an rx_clk reset edge without the release cycle given is not predicted either, except a good frame ending at the start of the reset in a test that sets rx_edges_either (resets_rx_visible), which is treated like one at an up_clk edge. An up_clk reset that begins in a frame's last cycles is run only in the unit testbench uplink_cut, not at the top level. A receive clock stop inside a frame that an up_clk reset refused, and a second rx_clk reset fewer than three cycles after a first-cycle frame started (below what SPI can reach), are not run. |
