@@ -874,8 +874,8 @@ commit of a flow just ahead of its send command would hold the send for two
 cycles. On a busy port that costs the wire a byte, because the next frame's data
 then reach the MAC after the gap has run out. The shaper therefore tells the
 queue manager in cycle m + 2 which flow it may grant, a commit of that flow waits
-out that cycle, and in m + 3 the command present, the grant's send when there
-was a grant, goes ahead of any operation that was waiting. A commit that has already waited for another command is not held, so it
+out that cycle, and in m + 3 a send command goes ahead of any operation that was
+waiting. A commit that has already waited for another command is not held, so it
 is still taken before the next frame end of the port, at least eight cycles
 later, could take its slot. Both testbenches check that no commit slot is
 overwritten.
