@@ -88,29 +88,35 @@ result and may be a link to a folder elsewhere.
 
 ## Status
 
-Release 1.0 is commit 6be06aa. One `make release` from a clean clone of it with
+Release 2.0 is commit 7378d63. One `make release` from a clean clone of it with
 an empty build folder ran every part side by side, so every figure below comes
-from that one commit (runs/full/2026-12-22-release-1.0):
+from that one commit unless it says otherwise (runs/full/2026-12-23-release-2.0):
 
 | Part | Result |
 |---|---|
-| test | 104 checks passed; the one failure, t6_late_run, is a listed known miss |
+| test | 113 checks passed; the three failures (late_group_own_target, late_group_drop_order, late_group_advance_write) are listed known misses |
 | rates | 4 passed; the two overload variants of rates_ingress are listed known misses |
 | netlist-smoke | passed, every output pin matching the RTL |
-| ooc-all | every unit meets every clock with a third of margin on all three seeds |
-| full | the committed seed and seeds 2 and 4 meet every clock with hold; seed 3 misses up_clk by 0.26 MHz |
+| ooc-all | every unit meets every clock with a third of margin on all three seeds, except the queue manager on seed 2 (119.50 MHz against 125) |
+| full | the committed seed and seed 4 meet every clock with hold; seeds 2 and 3 were stopped while routing |
 
-The ID register of release 1.0 reads 0x46480100 (version 1.0). The image is
-closed: the committed seed and two others meet every clock, hold included, on
-the frozen pinout with the floorplan's region constraints. One item of the
-requirements is not met, the latency behind a run of late frames queued in one
-flow (Open below and Known issues).
+The ID register of release 2.0 reads 0x46480200 (version 2.0). The major version
+goes up because the head path now drops a queued run of late frames in groups of
+one tag, which changes what the card drops and sends (interface document, ID).
+The image is closed: the committed seed and one other meet every clock, hold
+included, on the frozen pinout with the floorplan's region constraints, and
+ecppack packs the committed seed's bitstream. The latency requirement now holds
+behind the worst run of late frames queued in an on-time frame's own flow, and
+it still fails in two cases of the specification's Limits (Known issues).
 
-Commits after 6be06aa change tests, documents and run records only: the priority
-test's nearest case to a busy command port, this README, the run record, the
-crossing and I/O figures taken from it, and the records of the late-run
-attempts. No RTL, constraint or flow script changed. CI ran the whole suite at
-daf8b88 (Met, below).
+Two release runs of the late groups came before this one, and one after it. The
+first (78c09f3) found one 13-byte gap in rates_tx, fixed in 7378d63. The one
+after (a926bb0) made the queue manager meet 125 MHz alone on every seed but
+missed core_clk on three seeds at full size, so that change was taken back
+(ce4200a). Each has its record in runs/full (2026-12-23-release-2.0-first and
+-third). Commits after 7378d63 change documents, run records and the known
+misses' text, and take back a926bb0. No RTL, test, constraint or flow script of
+the release differs. CI ran the whole suite at ce4200a (Met, below).
 
 ### Met
 
@@ -152,9 +158,9 @@ daf8b88 (Met, below).
   proposal before its RTL (rows L1 to L7) and a second review of the design as
   built (rows G1 and G2), and every row has a top-level test of its own
   (late_group_*, listed with their results in the review).
-- Synthesis at a926bb0: 67,182 LUTs (80.3%), 40,808 flip-flops (48.8%), 173
-  block RAMs (83.2%), no multipliers. After packing the design takes 76,239 of
-  83,640 logic cells (91.1%), 12 globals and 125 I/O.
+- Synthesis at 7378d63: 67,182 LUTs (80.3%), 40,808 flip-flops (48.8%), 173
+  block RAMs (83.2%), no multipliers. After packing the design takes 76,276 of
+  83,640 logic cells (91.2%), 12 globals and 125 I/O.
 - Strict-priority class: the port shaper alone took 3,357 LUTs at release 1.0
   against the 3,297 before the class, inside the tenth allowed (3,626), and with
   the late groups it takes 3,498. Late class-1 heads are dropped
@@ -218,10 +224,10 @@ daf8b88 (Met, below).
   in groups, above), except in the cases listed in the Known issues.
 - Out-of-context timing of each unit, three seeds each, in the release
   (runs/full/2026-12-23-release-2.0/record.md): every unit meets every clock on
-  every seed, the port shaper at 131.3 to 139.7 MHz (3,498 LUTs against the
-  3,626 allowed), the queue manager at 130.8 to 137.5 and the timebase at 130.3
-  to 136.3 against 125 MHz, and the ingress in_clk at 205.6 to 209.5 MHz against
-  200.
+  every seed but the queue manager on one, the port shaper at 131.3 to 139.7 MHz
+  (3,498 LUTs against the 3,626 allowed), the queue manager at 132.6 and 125.6
+  (119.5 on seed 2, Known issues) and the timebase at 130.3 to 136.3 against
+  125 MHz, and the ingress in_clk at 205.6 to 209.5 MHz against 200.
 - Unit testbenches written from the specification for the queue manager, SECDED,
   the timebase at the real one-second PPS period, the parser, the rollover engine,
   the clock-crossing FIFO, the SPI host interface, the receive port, the uplink
@@ -235,8 +241,9 @@ daf8b88 (Met, below).
   related through logic. tests/hold shows both of its errors, the check catching
   a planted violation that nextpnr passes, and the crossing check failing on a
   crossing above its bound, on one with no path and on an endpoint that matches
-  no row. No seed of the release has a hold violation (worst slack 0.317 ns), and
-  every bounded crossing of the committed seed is at most 1.872 ns against bounds
+  no row. No routed seed of the release has a hold violation (worst slack
+  0.314 ns), and every bounded crossing of the committed seed is at most 2.045 ns
+  against bounds
   of 6.67 and 8.00 ns (the clock and reset plan gives each one's figure).
 - I/O timing budgets for every external interface, each figure marked as routed,
   derived, required or assumed (doc/io_timing.rst). Every margin is positive but
@@ -248,32 +255,35 @@ daf8b88 (Met, below).
   20261221 and one each in scripts/synth.tcl and scripts/full_run.sh drawn with
   seed 20261222, are each caught by their check in CI (runs/faults).
 - Lint: Verilator -Wall and Icarus Verilog 13 on all RTL.
-- CI: a clean-clone run of .ci/run at daf8b88, the release's README commit, with
-  an empty HOME passed (104 passed, one listed known miss) in 13.3 minutes while
-  out-of-context sizing runs shared the machine, against the twenty-minute aim.
+- CI: a clean-clone run of .ci/run at ce4200a, whose RTL, tests and flow are the
+  release's, with an empty HOME passed (113 passed, three listed known misses) in
+  15.6 minutes, against the twenty-minute aim.
 
-### Full-size run of release 1.0
+### Full-size run of release 2.0
 
-Place and route of the card at 6be06aa (runs/full/2026-12-22-release-1.0), with
+Place and route of the card at 7378d63 (runs/full/2026-12-23-release-2.0), with
 the LPF, the floorplan's region constraints and no allow-fail or
 allow-unconstrained option, heap placer and router1, four seeds side by side.
 Clock figures in MHz:
 
 | Seed | core_clk (93.75) | up_clk (150) | tx_clk (125) | in_clk (150) | rx_clk worst port (125) | Hold |
 |---|---|---|---|---|---|---|
-| 1, committed | 97.94 | 171.82 | 136.46 | 159.13 | 150.17 | met |
-| 2 | 100.57 | 159.34 | 150.24 | 164.23 | 162.13 | met |
-| 3 | 97.56 | **149.75** | 160.62 | 167.11 | 144.65 | met |
-| 4 | 100.48 | 157.88 | 158.00 | 176.18 | 155.13 | met |
+| 1, committed | 96.40 | 159.21 | 163.53 | 163.51 | 145.39 | met |
+| 2 | stopped | | | | | |
+| 3 | stopped | | | | | |
+| 4 | 100.14 | 164.64 | 158.60 | 181.85 | 151.58 | met |
 
-The committed seed and seeds 2 and 4 meet every clock, so the release target
-(the committed seed and at least one of three others) is met, and ecppack packs
-the committed seed's bitstream. Seed 3 misses up_clk by 0.26 MHz on port 3's
-receive FIFO, whose fetch enable crosses the die to one of its block RAMs,
-because the receive ports share one region and their block RAMs are not bound.
-With the regions, core_clk is 2.5 and 2.9 MHz below the free placement of the
-previous build on seeds 1 and 2 (runs/full/2026-12-22-priority-2 and the
-floorplan run, runs/full/2026-12-22-floorplan).
+The committed seed and seed 4 meet every clock, so the release target (the
+committed seed and at least one of three others) is met, and ecppack packs the
+committed seed's bitstream. Seeds 2 and 3 were stopped after about 77 minutes of
+place and route, with router1 still at 27,693 and 83,419 overused wires, when the
+next run was started, so only two seeds have figures. The hold check, the
+summary and the picture were made afterwards from the run's build folder. At
+91.2% of the logic cells router1 takes 45 to 80 minutes a seed and stalls on
+some: in the run that followed (a926bb0, runs/full/2026-12-23-release-2.0-third)
+seeds 1, 2 and 4 missed core_clk at 89.72, 91.65 and 92.70 MHz on paths between
+units, and seed 3 stalled. Release 1.0, at 86.5%, met three seeds of four
+(runs/full/2026-12-22-release-1.0).
 
 ### Open
 
@@ -299,9 +309,11 @@ floorplan run, runs/full/2026-12-22-floorplan).
 |---|---|
 | Late class-1 heads not always dropped first | The scan drops late class-1 heads ahead of late class-0 heads, except that after 31 class-1 drops in a row that passed over a late class-0 flow the next scan drops a class-0 flow. A late class-1 head therefore waits for up to 33 scan drops, and a late class-0 head for up to 991, far short of the tag wrap (the specification, Late drops at the head). Only priority_drop_streak runs the streak, once. |
 | Eight ports at full line rate, decisions within the bounds | r6_eight_ports runs at the full line rate, and 4 of its 112 overflow decisions fall inside the receive model's timing bounds, so the model takes them from the uplink and checks only that every frame of the port is counted once and the forwarded counter matches the uplink. A receive FIFO 8 or 16 words too small changes only such decisions and passes the test (seen in a scratch copy); 32 words short fails it. rates_uplink and rx_up_reset_kinds still run at 96% of the line rate. |
-| Latency behind late runs, remaining cases | Behind a run of late frames queued in its own flow an on-time frame now leaves within 187 cycles of its last byte, because the head path drops a late run in groups of one tag: 99.3, 101.2, 96.2 and 97.6 cycles behind runs of 6, 12, 48 and 383 made late by credit (t6_late_run). Four cases of the specification's Limits still use up the margin. F queued behind frames of its own target is dropped as late once they no longer fit (late_group_own_target, dropped at t0 + 149, known miss). Late runs on other flows of the port cost 16 to 32 cycles each wherever they fall in the drop order, so the limit holds with three (140.3 to 172.5 cycles behind three and five in late_group_four_flows, late_group_six_flows and late_group_drop_order) but not with six around F's flow (t0 + 199.5, late_group_drop_order, known miss). A group whose shortest frame was sent is dropped one frame at a time (late_group_shortest, t0 + 168.3, within the limit). Runs committed out of target order go one frame every 18 cycles and are not simulated. The proposed fix for other flows, a head-path drop that cancels only its own flow's decision, was not made. |
+| Latency behind late runs, remaining cases | Behind a run of late frames queued in its own flow an on-time frame now leaves within 187 cycles of its last byte, because the head path drops a late run in groups of one tag: 99.3, 101.2, 96.2 and 97.6 cycles behind runs of 6, 12, 48 and 383 made late by credit (t6_late_run). Four cases of the specification's Limits still use up the margin. F queued behind frames of its own target is dropped as late once they no longer fit (late_group_own_target, dropped at t0 + 149, known miss). Late runs on other flows of the port cost 16 to 32 cycles each wherever they fall in the drop order. Behind three to five of them F left 140.3 to 172.5 cycles after t0 (late_group_four_flows, late_group_six_flows, late_group_drop_order), but behind six, three on each side of F's flow, at t0 + 199.5 (late_group_drop_order, known miss). A group whose shortest frame was sent is dropped one frame at a time (late_group_shortest, t0 + 168.3, within the limit). Runs committed out of target order go one frame every 18 cycles and are not simulated. The proposed fix for other flows, a head-path drop that cancels only its own flow's decision, was not made. |
 | Group dropped after a write that lowers A | A TIMING write that lowers A makes the next boundary rewrite entries already written, with the same tag and a window one period later. A head group reported in the four cycles before that rewrite is dropped as late on the old entry although its frames fit the new window (late_group_advance_write, groups of two on six of eight ports, known miss; the reference model reports it when the rewrite falls in the report cycle). The proposed fix, a rollover engine that leaves an entry with the same or a newer tag alone, was not made. |
 | Group tests share little | The late group tests have two helper files, tb/tests/late_group_common.sv (drop trace and counts) and tb/tests/late_group_monitor.sv (head groups rebuilt from the stored frames), written side by side, with overlapping drop logs. |
+| Queue manager alone on one seed | In the release the queue manager met 132.63 and 125.64 MHz alone but 119.50 on seed 2, against the 125 that leaves a third of margin over core_clk. The path runs from the other operations' turn through the send's priority of the rates_tx fix into the engine's flow address and the share compare. Keeping the turn in one register (a926bb0) gave 130.77 to 137.51 MHz alone, but that image missed core_clk at full size on three seeds (runs/full/2026-12-23-release-2.0-third), so it was taken back. The card met core_clk at full size with the release's queue manager. |
+| Full-size runs at 91% | At 91.2% of the logic cells router1 takes 45 to 80 minutes a seed and stalls on some, and core_clk varies from 89.7 to 100.1 MHz between seeds and between netlists that differ in a few LUTs. The release reports two seeds with figures; its seeds 2 and 3 were stopped. The limiting paths cross between units: the distribution tree's start of frame into a queue manager's write side, and the shaper's cmd_valid into the queue manager's engine. |
 | Units over their estimates | The card takes 67,182 LUTs at release 2.0 against the 54,600 of the estimate, and 173 block RAMs against 144, 24 of them the queue managers' group tables. After packing, about 2,400 logic cells a queue manager against 1,400 estimated, and about 3,900 a port shaper with the class against 2,300 (measured at f2d17df, before the groups). |
 | Block RAMs | The parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Frame cut before it reaches the core | A frame cut by an in_clk reset before its 64th byte, so before the ingress FIFO hands it to the core, is counted nowhere, because it cannot be told from a runt. Every frame handed to the core is counted once: under its admission decision, as a flush drop, or as an ingress reset drop (0x0018) when it is cut before its fourth word (resets_in_visible). |
