@@ -311,7 +311,7 @@ units, and seed 3 stalled. Release 1.0, at 86.5%, met three seeds of four
 | Eight ports at full line rate, decisions within the bounds | r6_eight_ports runs at the full line rate, and 4 of its 112 overflow decisions fall inside the receive model's timing bounds, so the model takes them from the uplink and checks only that every frame of the port is counted once and the forwarded counter matches the uplink. A receive FIFO 8 or 16 words too small changes only such decisions and passes the test (seen in a scratch copy); 32 words short fails it. rates_uplink and rx_up_reset_kinds still run at 96% of the line rate. |
 | Latency behind late runs, remaining cases | Behind a run of late frames queued in its own flow an on-time frame now leaves within 187 cycles of its last byte, because the head path drops a late run in groups of one tag: 99.3, 101.2, 96.2 and 97.6 cycles behind runs of 6, 12, 48 and 383 made late by credit (t6_late_run). Four cases of the specification's Limits still use up the margin. F queued behind frames of its own target is dropped as late once they no longer fit (late_group_own_target, dropped at t0 + 149, known miss). Late runs on other flows of the port cost 16 to 32 cycles each wherever they fall in the drop order. Behind three to five of them F left 140.3 to 172.5 cycles after t0 (late_group_four_flows, late_group_six_flows, late_group_drop_order), but behind six, three on each side of F's flow, at t0 + 199.5 (late_group_drop_order, known miss). A group whose shortest frame was sent is dropped one frame at a time (late_group_shortest, t0 + 168.3, within the limit). Runs committed out of target order go one frame every 18 cycles and are not simulated. The proposed fix for other flows, a head-path drop that cancels only its own flow's decision, was not made. |
 | Group dropped after a write that lowers A | A TIMING write that lowers A makes the next boundary rewrite entries already written, with the same tag and a window one period later. A head group reported in the four cycles before that rewrite is dropped as late on the old entry although its frames fit the new window (late_group_advance_write, groups of two on six of eight ports, known miss; the reference model reports it when the rewrite falls in the report cycle). The proposed fix, a rollover engine that leaves an entry with the same or a newer tag alone, was not made. |
-| Group tests share little | The late group tests have two helper files, tb/tests/late_group_common.sv (drop trace and counts) and tb/tests/late_group_monitor.sv (head groups rebuilt from the stored frames), written side by side, with overlapping drop logs. |
+| Group tests share little | The late group tests have two shared files, tb/tests/late_group_common.sv (drop trace and counts) and tb/tests/late_group_monitor.sv (head groups rebuilt from the stored frames), whose drop logs overlap. |
 | Queue manager alone on one seed | In the release the queue manager met 132.63 and 125.64 MHz alone but 119.50 on seed 2, against the 125 that leaves a third of margin over core_clk. The path runs from the other operations' turn through the send's priority of the rates_tx fix into the engine's flow address and the share compare. Keeping the turn in one register (a926bb0) gave 130.77 to 137.51 MHz alone, but that image missed core_clk at full size on three seeds (runs/full/2026-12-23-release-2.0-third), so it was taken back. The card met core_clk at full size with the release's queue manager. |
 | Full-size runs at 91% | At 91.2% of the logic cells router1 takes 45 to 80 minutes a seed and stalls on some, and core_clk varies from 89.7 to 100.1 MHz between seeds and between netlists that differ in a few LUTs. The release reports two seeds with figures; its seeds 2 and 3 were stopped. The limiting paths cross between units: the distribution tree's start of frame into a queue manager's write side, and the shaper's cmd_valid into the queue manager's engine. |
 | Units over their estimates | The card takes 67,182 LUTs at release 2.0 against the 54,600 of the estimate, and 173 block RAMs against 144, 24 of them the queue managers' group tables. After packing, about 2,400 logic cells a queue manager against 1,400 estimated, and about 3,900 a port shaper with the class against 2,300 (measured at f2d17df, before the groups). |
