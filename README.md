@@ -109,7 +109,7 @@ ecppack packs the committed seed's bitstream. The latency requirement now holds
 behind the worst run of late frames queued in an on-time frame's own flow, and
 it still fails in two cases of the specification's Limits (Known issues).
 
-Two release runs of the late groups came before this one, and one after it. The
+One release run of the late groups came before this one, and one after it. The
 first (78c09f3) found one 13-byte gap in rates_tx, fixed in 7378d63. The one
 after (a926bb0) made the queue manager meet 125 MHz alone on every seed but
 missed core_clk on three seeds at full size, so that change was taken back
