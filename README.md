@@ -110,7 +110,7 @@ behind the worst run of late frames queued in an on-time frame's own flow, and
 it still fails in two cases of the specification's Limits (Known issues).
 
 One release run of the late groups came before this one, and one after it. The
-first (78c09f3) found one 13-byte gap in rates_tx, fixed in 7378d63. The one
+earlier one (78c09f3) found one 13-byte gap in rates_tx, fixed in 7378d63. The one
 after (a926bb0) made the queue manager meet 125 MHz alone on every seed but
 missed core_clk on three seeds at full size, so that change was taken back
 (ce4200a). Each has its record in runs/full (2026-12-23-release-2.0-first and
