@@ -6,6 +6,41 @@
     wait_us(1.0);
   endtask
 
+  task automatic wait_until_cycle(longint cycle);
+    while (now_cycle() < cycle) wait_cycles(1);
+  endtask
+
+  // A boundary whose next period has the ordinary length (6,689 or 6,690
+  // cycles at numerology 0), so that a close offset lands a known distance
+  // after the boundary that follows.
+  task automatic wait_plain_boundary(output int s);
+    do begin
+      wait_boundaries(1);
+      s = current_symbol();
+    end while ((s + 1) % 7 == 0);
+  endtask
+
+  // the count-th grant to a flow of a port after a cycle, waiting for it
+  task automatic wait_grant(int port, int flow, longint after, int count, output grant_event_t grant);
+    forever begin
+      int seen = 0;
+      foreach (grant_log[i]) begin
+        if (grant_log[i].port != port || grant_log[i].flow != flow || grant_log[i].cycle <= after) continue;
+        seen++;
+        if (seen == count) begin
+          grant = grant_log[i];
+          return;
+        end
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  // W(L), the core cycles of preamble, SFD and frame on the wire
+  function automatic int wire_cycles(int length);
+    return (3 * (length + 8) + 3) / 4;
+  endfunction
+
   task automatic start_card(int mu, int shift = 0);
     set_control(1, mu, shift);
     wait_synchronized();

@@ -26,13 +26,9 @@
     end
   end
 
-  function automatic int group_wire_cycles(int length);
-    return (3 * (length + 8) + 3) / 4;
-  endfunction
-
   // first cycle in which a frame of this length no longer fits before the close
   function automatic longint group_late_from(longint close, int length);
-    return close - GROUP_GRANT_LATENCY - group_wire_cycles(length) + 1;
+    return close - GROUP_GRANT_LATENCY - wire_cycles(length) + 1;
   endfunction
 
   function automatic string signed_text(real value);
@@ -42,31 +38,6 @@
   function automatic longint last_boundary();
     return boundary_log[boundary_log.size() - 1].cycle;
   endfunction
-
-  task automatic group_wait_until(longint cycle);
-    while (now_cycle() < cycle) wait_cycles(1);
-  endtask
-
-  // A boundary whose next period has the ordinary length (6,689 or 6,690
-  // cycles at numerology 0), so that a close offset lands a known distance
-  // after the boundary that follows.
-  task automatic group_wait_plain_boundary(output int s);
-    do begin
-      wait_boundaries(1);
-      s = current_symbol();
-    end while ((s + 1) % 7 == 0);
-  endtask
-
-  task automatic group_wait_grant(int flow, longint after, output grant_event_t grant);
-    forever begin
-      foreach (grant_log[i])
-        if (grant_log[i].port == GROUP_PORT && grant_log[i].flow == flow && grant_log[i].cycle > after) begin
-          grant = grant_log[i];
-          return;
-        end
-      wait_cycles(1);
-    end
-  endtask
 
   // Counter marks
   int     group_late_before[32];

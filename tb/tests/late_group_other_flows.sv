@@ -39,7 +39,7 @@
     start_card(0);
     watch_ingress_ends();
 
-    group_wait_plain_boundary(s);
+    wait_plain_boundary(s);
     group_mark(flows);
 
     // first frames and runs for target s + 2, half of the last flow's run held back
@@ -54,14 +54,14 @@
     // group, so it opens a second group of the same tag.
     wait_boundaries(1);
     opening = last_boundary();
-    group_wait_grant(last, opening, grant);
+    wait_grant(GROUP_PORT, last, opening, 1, grant);
     wait_cycles(200);
     for (int k = OTHERS_RUN / 2; k < OTHERS_RUN; k++)
       send_frame(ecpri_frame(OTHERS_EAXC + last, PLANE_USER, s + 2, OTHERS_LENGTH, 1000 * last + 1 + k));
 
     // F's last byte comes a few cycles before the runs stop fitting
     late_from = group_late_from(opening + OTHERS_CLOSE, OTHERS_LENGTH);
-    group_wait_until(late_from - 14);
+    wait_until_cycle(late_from - 14);
     on_time = ecpri_frame(OTHERS_EAXC + last, PLANE_USER, s + 3, 64, 1000 * last + 99);
     send_frame(on_time);
     wait_source_idle();

@@ -36,7 +36,7 @@
     byte_queue_t first[$];
     byte_queue_t on_time;
 
-    group_wait_plain_boundary(s);
+    wait_plain_boundary(s);
     group_mark(flows);
 
     // run for target s + 2, whose window opens at the next boundary
@@ -57,7 +57,7 @@
 
     // F's last byte comes a few cycles before the run stops fitting
     if (!early) begin
-      group_wait_until(late_from - 14);
+      wait_until_cycle(late_from - 14);
       send_frame(on_time);
     end
     wait_source_idle();

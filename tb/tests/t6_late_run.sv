@@ -26,10 +26,6 @@
     end
   end
 
-  function automatic int t6_wire_cycles(int length);
-    return (3 * (length + 8) + 3) / 4;
-  endfunction
-
   // longest frame whose wire time is at most the given number of cycles
   function automatic int t6_length_for(int cycles);
     int length = (4 * cycles) / 3 - 8;
@@ -37,35 +33,6 @@
     if (length < 64) length = 64;
     return length;
   endfunction
-
-  // the count-th grant to a flow of the port after a cycle, waiting for it
-  task automatic t6_wait_grant(int flow, longint after, int count, output grant_event_t grant);
-    forever begin
-      int seen = 0;
-      foreach (grant_log[i]) begin
-        if (grant_log[i].port != T6_PORT || grant_log[i].flow != flow || grant_log[i].cycle <= after) continue;
-        seen++;
-        if (seen == count) begin
-          grant = grant_log[i];
-          return;
-        end
-      end
-      wait_cycles(1);
-    end
-  endtask
-
-  task automatic t6_wait_until(longint cycle);
-    while (now_cycle() < cycle) wait_cycles(1);
-  endtask
-
-  // A boundary whose next period has the ordinary length, so that the run's
-  // window closes a fixed distance after the next boundary.
-  task automatic t6_wait_plain_boundary(output int s);
-    do begin
-      wait_boundaries(1);
-      s = current_symbol();
-    end while ((s + 1) % 7 == 0);
-  endtask
 
   int t6_close_offset;
   int t6_late_before;
@@ -187,7 +154,7 @@
     logic [31:0] queue_state;
     byte_queue_t primer;
 
-    t6_wait_plain_boundary(s);
+    wait_plain_boundary(s);
     primer = ecpri_frame(eaxc, PLANE_USER, s + 1 + advance, 64, seed);
     send_frame(primer);
     for (int i = 0; i < run_length; i++)
@@ -231,7 +198,7 @@
     // Two long frames and the run hold 766 cells before the opening. The rest
     // of the run comes once the chain's last frame has left the buffer.
     first_part = (768 - 2 - 2 * 48) / 2;
-    t6_wait_plain_boundary(s);
+    wait_plain_boundary(s);
     for (int k = 0; k < 2; k++) begin
       busy.push_back(ecpri_frame(eaxc_busy, PLANE_USER, s + 1 + advance, LONG, 5000 + k));
       send_frame(busy[$]);
@@ -245,28 +212,28 @@
 
     // The third frame is sized from the second's start, so that the chain
     // frees the wire 30 cycles before the run's close.
-    t6_wait_grant(T6_BUSY_FLOW, boundary, 2, grant);
-    t6_wait_until(grant.cycle + READ_OUT);
-    tuned = t6_length_for(int'(close_cycle - 30 - 9 - grant.start - 4 * (t6_wire_cycles(LONG) + 9)));
+    wait_grant(T6_PORT, T6_BUSY_FLOW, boundary, 2, grant);
+    wait_until_cycle(grant.cycle + READ_OUT);
+    tuned = t6_length_for(int'(close_cycle - 30 - 9 - grant.start - 4 * (wire_cycles(LONG) + 9)));
     busy.push_back(ecpri_frame(eaxc_busy, PLANE_USER, s + 1 + advance, tuned, 5002));
     send_frame(busy[$]);
     for (int k = 3; k < 6; k++) begin
-      t6_wait_grant(T6_BUSY_FLOW, boundary, k, grant);
-      t6_wait_until(grant.cycle + READ_OUT);
+      wait_grant(T6_PORT, T6_BUSY_FLOW, boundary, k, grant);
+      wait_until_cycle(grant.cycle + READ_OUT);
       busy.push_back(ecpri_frame(eaxc_busy, PLANE_USER, s + 1 + advance, LONG, 5000 + k));
       send_frame(busy[$]);
     end
 
-    t6_wait_grant(T6_BUSY_FLOW, boundary, 6, grant);
-    chain_end = grant.start + t6_wire_cycles(LONG) + 9;
+    wait_grant(T6_PORT, T6_BUSY_FLOW, boundary, 6, grant);
+    chain_end = grant.start + wire_cycles(LONG) + 9;
     note($sformatf("%s: chain of %0d frames (third %0d bytes) frees the wire at +%0d, the run's close is +%0d",
                    what, busy.size(), tuned, chain_end - boundary, close_cycle - boundary));
-    t6_wait_until(grant.cycle + READ_OUT);
+    wait_until_cycle(grant.cycle + READ_OUT);
     for (int i = first_part; i < run_length; i++)
       send_frame(ecpri_frame(eaxc_run, PLANE_USER, s + 1 + advance, 64, 6000 + i));
 
     // F's last byte comes once the wire is free
-    t6_wait_until(chain_end - 2);
+    wait_until_cycle(chain_end - 2);
     t6_measure(what, ecpri_frame(eaxc_run, PLANE_USER, s + 2 + advance, 64, 6999), run_length, 0, drops_start,
                boundary_log[boundary_log.size() - 1].cycle, close_cycle, decisions_from, latency);
     note($sformatf("%s: F's last byte %0.1f cycles after the wire was free", what,
