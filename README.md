@@ -115,8 +115,10 @@ after (a926bb0) made the queue manager meet 125 MHz alone on every seed but
 missed core_clk on three seeds at full size, so that change was taken back
 (ce4200a). Each has its record in runs/full (2026-12-23-release-2.0-first and
 -third). Commits after 7378d63 change documents, run records and the known
-misses' text, and take back a926bb0. No RTL, test, constraint or flow script of
-the release differs. CI ran the whole suite at ce4200a (Met, below).
+misses' text, and take back a926bb0. No RTL, constraint or flow script of the
+release differs, and the only test change after it moves four waits and W(L)
+that two tests had copied into common_setup.sv, with no check changed. CI ran
+the whole suite at ce4200a (Met, below).
 
 ### Met
 
