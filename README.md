@@ -118,7 +118,7 @@ missed core_clk on three seeds at full size, so that change was taken back
 misses' text, and take back a926bb0. No RTL, constraint or flow script of the
 release differs, and the only test change after it moves four waits and W(L)
 that two tests had copied into common_setup.sv, with no check changed. CI ran
-the whole suite at ce4200a (Met, below).
+the whole suite at 9208d79 (Met, below).
 
 ### Met
 
@@ -257,9 +257,9 @@ the whole suite at ce4200a (Met, below).
   20261221 and one each in scripts/synth.tcl and scripts/full_run.sh drawn with
   seed 20261222, are each caught by their check in CI (runs/faults).
 - Lint: Verilator -Wall and Icarus Verilog 13 on all RTL.
-- CI: a clean-clone run of .ci/run at ce4200a, whose RTL, tests and flow are the
+- CI: a clean-clone run of .ci/run at 9208d79, whose RTL and flow are the
   release's, with an empty HOME passed (113 passed, three listed known misses) in
-  15.6 minutes, against the twenty-minute aim.
+  15.3 minutes, against the twenty-minute aim.
 
 ### Full-size run of release 2.0
 
