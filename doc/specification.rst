@@ -631,7 +631,8 @@ not in holdover.
   It also judges the head group (see `Groups`_) by the same three rules, with the
   group's shortest length in place of L. When the group is late the shaper asks
   for a group drop, which removes the whole group, and otherwise a late head is
-  dropped alone. The drop is made in cycle x + 3 or later, in the first cycle in
+  dropped alone. Since the head report gives the head frame's length as the
+  group's shortest, a late head always brings a group drop. The drop is made in cycle x + 3 or later, in the first cycle in
   which the command port is free, the card is not in holdover and the cycle is
   not a mask-stage cycle m or one of m + 1 and m + 2. So a frame or group that is
   already late when it reaches the head costs only the queue manager's
@@ -671,11 +672,10 @@ send a waiting class-0 head to the back of a new round of class-0 flows. With it
 own pointer, class 0 keeps its place in its round while class-1 drops come in
 between.
 
-Every frame of a group has the group's tag and is at least as long as the
-group's shortest length, so when the group is late by these rules each of its
-frames is late by them too. The shortest length can be too small after a frame
-has been taken off the group, which only delays a group drop. A group drop is
-counted once, as one late event that carries the group's frame count.
+Every frame of a group has the group's tag and is at least as long as its head
+frame, so when the group is late by these rules each of its frames is late by
+them too, and a late head is always dropped with its whole group. A group drop
+is counted once, as one late event that carries the group's frame count.
 
 Later state only makes a frame later, so a drop made on older entries or after
 the cycle it was judged in is never wrong. The one exception is a TIMING write
@@ -883,14 +883,26 @@ overwritten.
 Groups
 ~~~~~~
 
-Each flow's queue is divided into groups of consecutive frames of one tag. A
-committed frame joins the flow's last group when its tag equals that group's tag
-and the last group is not the head group. Otherwise it opens a new group. The head
-group is never joined because the shaper may be judging it from its head report,
-and a frame added later could be shorter than the length the shaper judged, or
-missing from the count that its late event carries. So frames of one tag that
-are committed one after the other form at most two groups, and in the common case
-one.
+Each flow's queue is divided into groups of consecutive frames of one tag, kept in
+order of length. A committed frame joins the flow's last group when its tag equals
+that group's tag, it is not shorter than the group's last frame, and the last
+group is not the head group. Otherwise it opens a new group. The head group is
+never joined because the shaper may be judging it from its head report, and a
+frame added later could be missing from the count that its late event carries.
+So frames of one tag and one length that are committed one after the other form
+at most two groups, and in the common case one.
+
+Because a group's lengths never fall from its first frame to its last, its head
+frame is always its shortest. The head report therefore gives the head frame's
+length as the group's shortest, and it stays exact after the head has been sent
+or dropped. When a group's head no longer fits, no frame of the group fits, and
+the whole group is late at once.
+
+For example, a flow that holds frames of 64, 256 and 256 bytes for symbol S,
+followed by a 64-byte frame for S, keeps them as [64] (the head group), [256,
+256] and [64]. Once the 64-byte head has been sent, the head report gives 256 as
+the shortest length, and the two 256-byte frames are dropped in one command as
+soon as 256 bytes no longer fit, while the last 64-byte frame keeps its place.
 
 Each group has a record:
 
@@ -898,7 +910,7 @@ Each group has a record:
 Field      Bits  Meaning
 =========  ====  ===============================================================
 tag        8     tag of every frame of the group
-shortest   11    shortest length of the frames committed to the group
+longest    11    length of the group's last frame, the longest
 count      10    frames in the group
 bytes      15    sum of their stored lengths
 last       10    last cell of the group's last frame
@@ -914,12 +926,12 @@ records of other flows sit at other cells, so a read that meets the pending writ
 is always of a stale cell whose record goes unused, and the table has no bypass.
 
 * A commit to an empty flow, or one that opens a group, writes a new record at
-  its first cell. A commit that joins updates the last group's record.
+  its first cell. A commit that joins updates the last group's record, whose
+  longest length becomes the frame's own.
 * A send, or a drop of the head frame alone, takes one frame and its bytes off
   the head group. The record goes with the head refresh, which writes it at the
-  first cell of the next frame. The shortest length stays as it was, since the
-  lengths of the other frames are not kept. When that frame was the group's only
-  one, the refresh uses the next group's record from the table.
+  first cell of the next frame. When that frame was the group's only one, the
+  refresh uses the next group's record from the table.
 * A group drop unlinks the whole head group, from the head frame's first cell to
   the record's last cell, in one step, and takes its count and bytes off the flow.
   The refresh then reads the next group's record from the table.
@@ -927,8 +939,8 @@ is always of a stale cell whose record goes unused, and the table has no bypass.
 
 The refresh chooses between the record it carries and the table word in the cycle
 in which it issues, so a commit that changed the next group's record just before
-is seen. The head report gives the head frame's length and tag and the head
-group's shortest length and count.
+is seen. The head report gives the head frame's length and tag, the same length
+as the head group's shortest, and the head group's count.
 
 Returned cells are chained in the link table, and a walker moves them one at a
 time into a four-entry spare queue, from which the store side takes its cells. The
@@ -1304,18 +1316,9 @@ Limits and known departures from the plan
 * C_max at numerology 3 is 1,671 cycles rather than 1,672, because two periods can
   be up to 244 ppm short under PPS discipline.
 * A queued run of late frames is removed in groups (see `Latency`_), and the
-  latency limit holds behind it from t0 with 82 cycles to spare. Four cases use up
-  that margin, each by 18 cycles for every frame or flow that the head path or the
-  scan has to take alone:
+  latency limit holds behind it from t0 with 82 cycles to spare. Two cases use up
+  that margin:
 
-  * Stale shortest length. When a group's shortest frame has been sent, its record
-    still gives that length, and the rest of the group is dropped one frame at a
-    time until even that length no longer fits, W(L) - W(L_s) cycles after the
-    frames turned late. The limit holds when W(L) - W(L_s) is at most 64 cycles
-    (about 85 bytes), or when at most five frames are left in the group. For
-    example, when a 64-byte frame of a group is sent and eight 256-byte frames of
-    its target stay, the gap is 144 cycles, all eight go alone, and F leaves up to
-    t0 + 195.
   * Late heads of other flows. Every other flow of the port with a late run
     delays the chain, whether the scan reaches it before F's flow or after. The
     next deciding mask-stage cycle after a drop is m + 16, a head-path drop
@@ -1325,15 +1328,11 @@ Limits and known departures from the plan
     the drop order. With three late flows on each side of F's flow in the drop
     order, F's first byte left at t0 + 199.5 (late_group_drop_order). Several
     flows turn late together when a port is overloaded.
-  * Frames of F's own target. F joins the group of the frames of its symbol ahead
-    of it, whose shortest length is then at most F's, so the longer ones are
-    dropped alone once they no longer fit, one every 18 cycles, and F itself stops
-    fitting W(L) - W(L_F) cycles after them. Behind eight 256-byte frames of its
-    symbol a 64-byte F is reached after up to 144 cycles of single drops and stops
-    fitting 144 cycles after them, so it is often dropped as late.
-  * Frames committed out of target order. Every change of tag opens a group, so a
+  * Frames committed out of order. Every change of tag opens a group, and so
+    does every frame that is shorter than the one before it of the same tag. A
     run whose tags alternate has a group per frame and goes at one frame every 18
-    cycles, as without groups.
+    cycles, as without groups, and a run of one tag whose lengths alternate (65
+    and 64 bytes, say) has a group for every two frames.
 
   Late frames arriving at the link's rate cost nothing.
 * A TIMING write that lowers A makes the next boundary write an entry again that
