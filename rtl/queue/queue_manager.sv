@@ -34,6 +34,7 @@ module queue_manager
   input  logic        cmd_group,
   input  logic [4:0]  cmd_flow,
   output logic        cmd_ready,
+  output logic        cmd_held,
   input  logic        grant_near,
   input  logic [4:0]  grant_near_flow,
   output logic        head_valid,
@@ -599,7 +600,14 @@ module queue_manager
   logic        take_any;
   logic [4:0]  engine_flow;
   logic        command_turn;
-  logic        send_step;
+  logic        other_first;
+  logic        other_turn_next;
+  logic        near_step;
+  logic [4:0]  near_flow;
+  logic        command_valid;
+  logic        command_send;
+  logic        command_group;
+  logic [4:0]  command_flow;
   logic [4:0]  other_flow;
   logic [QUEUE_WIDTH-1:0] queue_read;
   logic [30:0] front_read;
@@ -687,7 +695,7 @@ module queue_manager
 
   assign queue_read = queue_table[engine_flow];
   assign front_read = front_table[engine_flow];
-  assign set_now    = command_turn ? flow_set[cmd_flow] : flow_set[other_flow];
+  assign set_now    = command_turn ? flow_set[command_flow] : flow_set[other_flow];
 
   // bytes + L <= share, with share - L worked out at the frame end. The
   // compare runs on the raw table output beside the set lookup.
@@ -752,11 +760,11 @@ module queue_manager
   assign engine_free      = !apply_valid;
   assign commit_ok        = commit_pending && !commit_release_valid && !commit_event_valid;
   assign refresh_ok       = refresh_busy && refresh_step == STEP_DONE;
-  assign flush_ok         = flush_active && !cmd_valid && !refresh_busy && !refresh_queued
+  assign flush_ok         = flush_active && !cmd_valid && !command_valid && !refresh_busy && !refresh_queued
                             && !engine_release_valid && !engine_event_valid && event_count < 5'd12;
   assign other_ready      = commit_ok || refresh_ok || flush_ok;
-  assign command_turn     = cmd_valid && (!other_turn || (send_step && cmd_send));
-  assign stage_holds_command = stage_valid && stage_flow == cmd_flow;
+  assign command_turn     = command_valid && !other_first;
+  assign stage_holds_command = stage_valid && stage_flow == command_flow;
 
   always_comb begin
     if (commit_ok) begin
@@ -771,8 +779,31 @@ module queue_manager
     end
   end
 
-  // the cycle in which a grant's send command arrives
-  always_ff @(posedge core_clk) send_step <= grant_near;
+  // Shaper commands are registered here, so that no path between the two
+  // units runs through the engine. The shaper waits while one is held.
+  assign cmd_ready = !command_valid;
+  assign cmd_held  = command_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      command_valid <= 1'b0;
+    end else if (cmd_valid && !command_valid) begin
+      command_valid <= 1'b1;
+    end else if (take_command) begin
+      command_valid <= 1'b0;
+    end
+    if (cmd_valid && !command_valid) begin
+      command_send  <= cmd_send;
+      command_group <= cmd_group;
+      command_flow  <= cmd_flow;
+    end
+  end
+
+  // the cycle after grant_near, before a grant's send is held here
+  always_ff @(posedge core_clk) begin
+    near_step <= grant_near;
+    near_flow <= grant_near_flow;
+  end
 
   // other_flow is picked a cycle ahead, so its match with the write stage is too
   always_ff @(posedge core_clk) begin
@@ -782,43 +813,51 @@ module queue_manager
   end
 
   assign take_command = command_turn && engine_free && !stage_holds_command && !refresh_queued
-                        && !engine_release_valid && !(refresh_busy && refresh_flow == cmd_flow)
-                        && (!cmd_send || tx_port_reset || !send_active);
+                        && !engine_release_valid && !(refresh_busy && refresh_flow == command_flow)
+                        && (!command_send || tx_port_reset || !send_active);
   assign take_commit  = !command_turn && engine_free && !stage_holds_other && other_op == OP_COMMIT
                         && commit_ok && other_flow == commit_flow
-                        && !(grant_near && commit_flow == grant_near_flow && !other_turn);
+                        && !(grant_near && commit_flow == grant_near_flow && !other_turn)
+                        && !(near_step && commit_flow == near_flow && !other_turn);
   assign take_refresh = !command_turn && engine_free && !stage_holds_other && other_op == OP_REFRESH
                         && refresh_ok && other_flow == refresh_flow;
   assign take_flush   = !command_turn && engine_free && !stage_holds_other && other_op == OP_FLUSH
                         && flush_ok && other_flow == flush_flow;
   assign take_any     = take_command || take_commit || take_refresh || take_flush;
 
-  assign engine_flow = command_turn ? cmd_flow : other_flow;
+  assign engine_flow = command_turn ? command_flow : other_flow;
 
-  assign cmd_ready = take_command;
-  assign start_now = take_command && cmd_send && !tx_port_reset;
+  assign start_now = take_command && command_send && !tx_port_reset;
 
   // The group table is read for whatever op may issue: the head group for a
   // command, the last group for a commit, the next head for a refresh.
   assign group_read_address = command_turn ? front_read[9:0]
                             : other_op == OP_COMMIT ? queue_read[54:45] : refresh_first;
 
+  // The turn is kept twice: other_turn as it stands, and other_first without
+  // the cycle in which a grant's send is first held, when a command goes first.
+  // The command's turn then comes from one register, because it picks the state
+  // tables' address.
+  assign other_turn_next = engine_free ? other_ready && (command_turn || (other_turn && !take_any))
+                                       : other_turn;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       apply_valid <= 1'b0;
       other_turn  <= 1'b0;
+      other_first <= 1'b0;
     end else begin
       apply_valid <= take_any;
-      if (engine_free)
-        other_turn <= other_ready && (command_turn || (other_turn && !take_any));
+      other_turn  <= other_turn_next;
+      other_first <= other_turn_next && !near_step;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (take_any) begin
       apply_flow       <= engine_flow;
-      apply_send       <= cmd_send;
-      apply_group      <= take_command && cmd_group && !cmd_send;
+      apply_send       <= command_send;
+      apply_group      <= take_command && command_group && !command_send;
       apply_other_last <= take_flush ? queue_read[34:25] : front_read[19:10];
       apply_start      <= start_now;
       apply_share_ok   <= share_ok_now;

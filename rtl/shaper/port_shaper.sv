@@ -40,6 +40,7 @@ module port_shaper
   output logic        cmd_group,
   output logic [4:0]  cmd_flow,
   input  logic        cmd_ready,
+  input  logic        cmd_held,
   output logic        grant_near,
   output logic [4:0]  grant_near_flow,
 
@@ -585,8 +586,30 @@ module port_shaper
       sample_gate  <= $signed(scan_lookahead - wire_free) >= 0;
       sample_hold  <= hold_sampled;
       sample_reset <= reset_sampled;
-      sample_ready <= ready;
     end
+  end
+
+  // A head-path drop leaves the scan running. Its flow is taken out of the
+  // snapshot for the rows still to come, and the stages below strike it from
+  // rows already read, so the scan can only lose a decision that names it.
+  logic       head_dropped;
+  logic [4:0] head_dropped_flow;
+
+  always_ff @(posedge core_clk) begin
+    if (scan_first) begin
+      sample_ready <= ready;
+    end else if (head_drop_commit) begin
+      sample_ready[head_drop_flow] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      head_dropped <= 1'b0;
+    end else begin
+      head_dropped <= head_drop_commit;
+    end
+    head_dropped_flow <= head_drop_flow;
   end
 
   logic [2:0] entry_position;
@@ -605,7 +628,7 @@ module port_shaper
 
   always_comb begin
     late_landing   = (new_entry_write && entry_position > step) || (refill_landing && refill_position > step);
-    scan_spoiled   = late_landing || (new_entry_clear && !scan_last) || host_write || grant_commit || drop_commit;
+    scan_spoiled   = late_landing || (new_entry_clear && !scan_last) || host_write || grant_commit || late_commit;
   end
 
   always_ff @(posedge core_clk) begin
@@ -750,8 +773,11 @@ module port_shaper
 
     assign fits_grant  = $signed(lane_latest[b] - sample_grant) >= 0;
     assign fits_start  = $signed(lane_latest[b] - sample_start) >= 0;
-    assign eligible[b] = lane_fit_ready[b] && fits_start;
-    assign late[b]     = lane_older_ready[b] || (lane_late_ready[b] && !fits_grant);
+    logic struck;
+
+    assign struck      = head_dropped && head_dropped_flow == {lane_row, 2'(b)};
+    assign eligible[b] = lane_fit_ready[b] && fits_start && !struck;
+    assign late[b]     = (lane_older_ready[b] || (lane_late_ready[b] && !fits_grant)) && !struck;
   end
 
   assign wins[0] = eligible[0] && (!eligible[1] || close_order[0]) && (!eligible[2] || close_order[1])
@@ -867,6 +893,8 @@ module port_shaper
   logic [4:0]  row_late_key;
   logic        row_better;
   logic        row_drops_first;
+  logic        best_struck;
+  logic        drop_struck;
 
   assign row_late_key = {row_index, row_late_lane} - drop_next[row_late_class];
 
@@ -902,6 +930,18 @@ module port_shaper
       end else if (row_late_user) begin
         drop_user_seen <= 1'b1;
       end
+    end
+
+    // a head-path drop of the flow already picked
+    if (row_better) begin
+      best_struck <= head_dropped && head_dropped_flow == {row_index, row_lane};
+    end else if (head_dropped && head_dropped_flow == {best_row, best_lane}) begin
+      best_struck <= 1'b1;
+    end
+    if (row_drops_first) begin
+      drop_struck <= head_dropped && head_dropped_flow == {row_index, row_late_lane};
+    end else if (head_dropped && head_dropped_flow == {drop_row, drop_lane}) begin
+      drop_struck <= 1'b1;
     end
 
     if (row_better) begin
@@ -990,19 +1030,19 @@ module port_shaper
       host_write_delayed <= 1'b0;
     end else begin
       decision_open      <= step == 3'd1 && !decision_cancel && !decision_hold && !hold_delayed
-                            && !host_write && !host_write_delayed && cmd_idle && event_room;
+                            && !host_write && !host_write_delayed && cmd_idle && !cmd_held && event_room;
       grant_open         <= decision_gate && !decision_reset && !reset_delayed;
       host_write_delayed <= host_write;
     end
   end
 
-  assign grant_commit = decision_open && grant_open && best_valid && !hold_delayed && !reset_delayed
-                        && !tx_port_reset && !host_write;
+  assign grant_commit = decision_open && grant_open && best_valid && !best_struck && !hold_delayed
+                        && !reset_delayed && !tx_port_reset && !host_write;
 
   // the flow that may be granted in this cycle, from registers only
-  assign grant_near      = step == 3'd2 && best_valid;
+  assign grant_near      = step == 3'd2 && best_valid && !best_struck;
   assign grant_near_flow = {best_row, best_lane};
-  assign late_commit  = decision_open && drop_valid;
+  assign late_commit  = decision_open && drop_valid && !drop_struck;
   assign grant_flow   = {best_row, best_lane};
   assign grant_length = best_length;
   assign late_flow    = {drop_row, drop_lane};
@@ -1030,8 +1070,8 @@ module port_shaper
   // run of late frames in one flow costs only the queue manager's turn-around
   // for each. The entries read are up to two cycles old, which is safe because
   // a newer entry only makes a frame later. These drops keep out of steps 0
-  // to 2, where the decision for m can still name the same flow, and each one
-  // cancels the scan it falls in, like any decision.
+  // to 2, where the decision for m can still name the same flow. The scan in
+  // flight goes on without the dropped flow.
 
   // Kept in LUT RAM. Left alone, yosys takes the head registers in as the read
   // address of a block RAM, whose clock-to-output delay the test cannot afford.

@@ -386,6 +386,7 @@ module fh_top
     logic        cmd_group;
     logic [4:0]  cmd_flow;
     logic        cmd_ready;
+    logic        cmd_held;
     logic        grant_near;
     logic [4:0]  grant_near_flow;
     logic        head_valid;
@@ -477,6 +478,7 @@ module fh_top
       .cmd_group           (cmd_group),
       .cmd_flow            (cmd_flow),
       .cmd_ready           (cmd_ready),
+      .cmd_held            (cmd_held),
       .grant_near          (grant_near),
       .grant_near_flow     (grant_near_flow),
       .head_valid          (head_valid),
@@ -535,6 +537,7 @@ module fh_top
       .cmd_group              (cmd_group),
       .cmd_flow               (cmd_flow),
       .cmd_ready              (cmd_ready),
+      .cmd_held               (cmd_held),
       .grant_near             (grant_near),
       .grant_near_flow        (grant_near_flow),
       .head_valid             (head_valid),

@@ -77,6 +77,7 @@ module tb_queue_manager;
   logic        cmd_group = 1'b0;
   logic [4:0]  cmd_flow = '0;
   logic        cmd_ready;
+  logic        cmd_held;
   logic [2:0]  grant_step = '0;
   logic        grant_near;
   logic [4:0]  grant_near_flow = '0;
@@ -129,6 +130,7 @@ module tb_queue_manager;
     .cmd_group          (cmd_group),
     .cmd_flow           (cmd_flow),
     .cmd_ready          (cmd_ready),
+    .cmd_held           (cmd_held),
     .grant_near         (grant_near),
     .grant_near_flow    (grant_near_flow),
     .head_valid         (head_valid),
@@ -940,8 +942,8 @@ module tb_queue_manager;
     settle("traffic after hold");
     drain();
 
-    // A send that waits for the read of the previous frame when holdover starts
-    // is applied before the flush, because the shaper has already counted it
+    // A send held for the read of the previous frame when holdover starts is
+    // applied before the flush, because the shaper has already counted it
     write_frame(new_frame(20, 4, 1500), 1);
     write_frame(new_frame(21, 5, 200), 1);
     write_frame(new_frame(22, 6, 100), 1);
@@ -955,17 +957,15 @@ module tb_queue_manager;
     directed_flow = 21;
     directed_send = 1'b1;
     directed      = 1'b1;
-    while (!cmd_valid)
+    while (accepted == waiting)
       next_cycle();
     repeat (3) next_cycle();
-    if (accepted != waiting)
-      fail("send of flow 21 taken before holdover, so the case is not exercised");
+    if (!cmd_held)
+      fail("send of flow 21 applied before holdover, so the case is not exercised");
     hold = 1'b1;
     for (int index = 0; index < FLOWS; index++) begin
-      automatic int kept = (index == 21) ? 1 : 0;
-      expect_count[KIND_FLUSH][index] += queue[index].size() - kept;
-      while (queue[index].size() > kept)
-        void'(queue[index].pop_back());
+      expect_count[KIND_FLUSH][index] += queue[index].size();
+      queue[index].delete();
     end
     repeat (6000) next_cycle();
     hold = 1'b0;
