@@ -582,3 +582,171 @@ waited for a command, and the send goes first in m + 3. rates_tx then showed
 overwritten (Specification, Port buffer and queues). We did not examine the timing and size of the merged design, the top-level
 testbench or reference model, full-length rate runs, or the statistics unit under
 the load of all eight ports.
+
+Groups kept in order of length
+------------------------------
+
+A revision of the specification keeps each group's frames in order of length. A
+committed frame joins the flow's last group only when its tag equals the group's
+tag, it is not shorter than the group's last frame, and the last group is not the
+head group. The record keeps the length of the group's last frame, its longest,
+in place of the shortest, and the head report gives the head frame's own length
+as the group's shortest, so a group is late exactly when its head is. The change
+aims at two cases of the Limits that the release misses. One is F queued behind
+longer frames of its own target, which late_group_own_target drops as late at
+t0 + 149 behind eight 256-byte frames. The other is a stale shortest length, where a
+group's 64-byte frame is sent, eight 256-byte frames stay, and F can leave as late
+as t0 + 195.
+
+This review was made on the specification before any of its RTL was written. We
+read the revised sections Late drops at the head, Latency, Port buffer and queues,
+Groups and the Limits, the two reviews of groups above, the queue manager and the
+port shaper as they stand (the join test and record sums of the write stage, the
+refresh's carried record, the head report, the head path's group test and the
+late amount), the testbench's group monitor and the late_group tests that depend
+on the join rule. The cases were worked by hand with the figures of the Latency
+budget: at most 9 cycles from t0 to the first scan drop, 18 for each further
+group (13 to the head report and 5 to its drop), and 60 from F's head report to
+its first destination byte (13 + 17 + 24 + 6), against 187 from t0. A short
+script, kept outside the repository, formed the groups of each frame sequence
+under the release's rule, the proposed rule and the fix of row J1 and added up
+those steps. Nothing was simulated, and no test of the repository was run.
+
+=====  ==============================================  ========  ===============================================  =============================
+Id     Failing case                                    Severity  Proposed fix                                     Test that would cover it
+=====  ==============================================  ========  ===============================================  =============================
+J1     A run of one tag whose lengths fall often.      serious   Let a fall open at most one group in a run of    new test
+       Every frame shorter than the one before it                one tag. A frame shorter than the last group's   late_group_falling_lengths (a
+       opens a group, and each group costs a head                last frame opens a new group, marked unordered,  head frame, S - 1 frames of
+       report and a head-path drop, 18 cycles. Take F            only when the last group is ordered, and every   65 and 64 bytes alternating
+       (64 bytes, target S) behind 306 frames of                 later frame of the tag joins an unordered last   until the buffer is full,
+       S - 1 that alternate 65 and 64 bytes, fill the            group whatever its length. The record's length   then a 64-byte F of S, F
+       buffer beside F and wait for credit until the             field holds the last length of an ordered group  within 187 cycles of t0 and
+       64-byte frames stop fitting at t0 (the 65-byte            and the shortest of an unordered one, and the    the run gone in at most four
+       ones a cycle earlier). The proposal keeps them            flag takes the top bit of the count, since nine  drops)
+       as [65] and 153 groups of [64, 65] or [64], so            bits carry the 384 frames that a port can hold.
+       after the scan drop of the head, F's first                The head report gives the head length for an
+       byte leaves up to t0 + 2,823                              ordered group and the record's shortest for an
+       (9 + 153 x 18 + 60). The release's rule keeps             unordered one. A run of one tag is then at most
+       them in two groups, inside the Latency table's            three groups (t0 + 123), both target cases stay
+       105. Lengths falling from 96 to 64 bytes over             fixed for runs with one fall, and the stale
+       and over give about 250 groups in the same                length and the single drops of the own target
+       cells and about t0 + 4,550. The Limits name               stay in the Limits for unordered groups only.
+       the case without a bound, and the latency
+       limit holds only with at most four falls in
+       the run ahead of F.
+J2     The Latency section still says that frames      minor     Give the order that the budget assumes as        test t6_late_run extended
+       committed in target order leave at most two               target order with lengths that do not fall       (each run of S - 1 ending in
+       groups of S - 1 ahead of F, and its table has             within a target, and add one group drop to the   one shorter frame, F within
+       two group drops. A symbol that the baseband               table for each fall in the run ahead of F. With  187 cycles of t0 and the run
+       splits into full frames and a shorter last one            the fix of J1 the table has three group drops    gone in at most four drops)
+       (three of 1,518 bytes and one of 600, say) is             and a worst case of 123 cycles.
+       in target order, but behind a head group of
+       several frames it now forms three groups: the
+       rest of the head group, the group opened
+       behind it and the group that the 600-byte
+       frame opens. F then leaves up to t0 + 123
+       rather than 105, and each further fall in the
+       run adds 18 cycles (177 with four falls, 195
+       with five).
+J3     The example in the Groups section does not      minor     Correct the example. Better, let the scan drop   test late_group_shortest with
+       hold in its usual case. After the 64-byte head            the head group as well. An ordered group is      its traced drops checked (a
+       is sent, the head report of [256, 256] comes              late exactly when its head is, so the scan       scan drop of one 256-byte
+       about 13 cycles later, while 256 bytes still              needs only the head group's count beside each    frame and a head-path drop of
+       fit. When they stop fitting, the scan drops               flow's head (32 x 10 bits of LUT RAM a port)     seven, or one scan drop of
+       the first 256-byte frame alone and the head               and the scan drop's amount in the event table.   eight with the change)
+       path drops the other one at its report 16 to              That takes 18 cycles off every chain that
+       18 cycles later, so the group goes in two                 starts with a scan drop, 105 to 87 in the
+       commands, not one. A late head takes its whole            Latency table.
+       group only on the head path, and every chain
+       whose head was reported before t0 starts with
+       this single scan drop.
+J4     The late_group tests and their monitor are      minor     Change the monitor with the rule: join on the    tests late_group_tags,
+       written for the release's join.                           last frame's length, expect the head length as   late_group_refresh and
+       late_group_tags commits 64, 96, 80, 72 and 64             the shortest, restore the last length when a     late_group_shortest with the
+       bytes of one tag behind a head frame and                  frame runs out of cells, and fail a head-path    changed monitor
+       expects one group drop of four. Under the                 drop whose count is not the head group's.
+       proposal these form [64, 96], [80], [72] and              late_group_tags keeps its run and expects the
+       [64], every drop takes one frame, and the test            drops that the new rule gives, and adds a run
+       fails. Port 0 of late_group_refresh commits               of rising lengths that must go in one group
+       64, 96, 80 and 72 bytes, so the refresh after             drop. Port 0 of late_group_refresh gets rising
+       its first group drop reads another group of               lengths (64, 72, 80, 96). Each check must be
+       the run instead of the tail group that the                seen to fail once on a join that ignores the
+       later commits close, and the case of row L4 is            length.
+       left to port 1. The monitor joins without
+       looking at the length, expects the minimum as
+       the shortest, restores that minimum when a
+       frame runs out of cells, and accepts a
+       head-path drop of one frame from a group of
+       several, which the proposal never makes.
+=====  ==============================================  ========  ===============================================  =============================
+
+These cases were worked and hold:
+
+* The two target cases. With a 64-byte frame granted ahead of them, the eight
+  256-byte frames of F's own target form a group of their own and F, being
+  shorter, opens another. When 256 bytes stop fitting, the scan drops one frame
+  by t0 + 9, the head path drops the other seven by t0 + 27, F is reported by
+  t0 + 40 and reaches its mask-stage cycle by t0 + 57, well before t0 + 143, when it
+  would stop fitting. Its first byte leaves by t0 + 87, whether F was queued with
+  the run or arrived at t0. With two 64-byte frames granted ahead, the second one
+  heads the group [64, 256 x 8], and the report after its send gives 256 bytes
+  and a count of eight, which is exact. F leaves by t0 + 87 there too, against
+  168.3 measured and 195 allowed in the release.
+* F of one length behind a run of the same length. Equal lengths join, so a run
+  of one tag and one length is still the head group and at most one group behind
+  it, and the Latency table's 105 cycles and the runs of t6_late_run are as
+  before. 383 frames of 64 bytes form two groups, and the one behind the head goes
+  in one event.
+* Counting. The head group is never joined, so the count of the last head report
+  is the count of the record that the queue manager reads at the group drop, and
+  each frame is counted once, as sent, as late in one event or as a flush drop.
+  A flow's group count (10 bits) and the group table (1,024 words, one record at
+  a group's first cell) have room for a group per frame, at most 384 a port. The
+  frame count needs nine of its ten bits.
+* A commit that joins while the refresh carries the record. The carried record is
+  always the head group's, which no commit joins, and the head group's longest
+  length is never read. A commit that joins the next group before the refresh
+  issues is seen, because the refresh reads the table when it issues. A commit
+  that comes after the send's write stage finds one group left and opens a new
+  one, which costs at most the second group of a run.
+* The join test reads nothing new. The last group's record is already read when
+  the commit issues, and the length compare takes the place of the minimum in the
+  write stage.
+* Holdover, flush, relock and resets. A commit in holdover is dropped before the
+  join test, a flush takes every group, a group drop made as hold rises is applied
+  before the flush, and after relock every group is of one parity. A group drop
+  during a tx_clk reset does not wait for the frame being read. Core reset needs
+  no clearing of the table, since a new group's record is written at its commit
+  with its own length as the longest.
+* Tag wrap. The join still needs equal tags, so a group cannot hold frames of S
+  and S + 256, for the reasons given in the review of groups as built.
+* A TIMING write that lowers A (row G2). A head judged late on the old entry is
+  now always dropped with its group, but every frame behind it is at least as long
+  and so late on the same entry. The Limits item, which names the whole head
+  group, stands as written.
+* Late heads of other flows (row G1) cost the same as before, since the change
+  touches neither the scan nor the m + 16 rule.
+
+The ordered groups fix both target cases, and the arguments for counting, the
+refresh, holdover and the tag wrap carry over unchanged. But the proposal moves
+the cost of frame lengths into the number of groups. Every fall in length opens a
+group, and the order of lengths within a symbol is the baseband's choice, so a run
+that the release removes in two commands can take hundreds (J1), while an ordinary
+split symbol already adds a group that the Latency section does not count (J2).
+We would not build it as written. With the bounded fall of J1 a run of one tag is
+at most three groups and F leaves by t0 + 123, and the stale length and the own
+target's single drops are left only in runs with two or more falls. The Latency
+section, the Groups example and the tests should follow (J2 to J4). If the rule is
+built as written, the head path's second fit test, head_shortest and the choice
+between a group's count and one frame no longer change any outcome, so they should
+be removed rather than kept. The units document (head_shortest) and the
+verification document (the monitor's stale shortest) describe the release's rule
+and need the same change.
+
+Not examined: the timing of the length compare in the queue manager's write stage,
+where it now feeds the group count and the table's write address (the unit alone
+already missed 125 MHz on one seed of the release run), the size of the change,
+the interface document's version register, and the reference model, which judges
+each group drop frame by frame and was not read. No RTL, top-level testbench or
+reference model was run.
