@@ -631,8 +631,8 @@ not in holdover.
   It also judges the head group (see `Groups`_) by the same three rules, with the
   group's shortest length in place of L. When the group is late the shaper asks
   for a group drop, which removes the whole group, and otherwise a late head is
-  dropped alone. Since the head report gives the head frame's length as the
-  group's shortest, a late head always brings a group drop. The drop is made in cycle x + 3 or later, in the first cycle in
+  dropped alone. For an ordered group the head report gives the head frame's
+  length as the group's shortest, so a late head brings a group drop. The drop is made in cycle x + 3 or later, in the first cycle in
   which the command port is free, the card is not in holdover and the cycle is
   not a mask-stage cycle m or one of m + 1 and m + 2. So a frame or group that is
   already late when it reaches the head costs only the queue manager's
@@ -672,10 +672,13 @@ send a waiting class-0 head to the back of a new round of class-0 flows. With it
 own pointer, class 0 keeps its place in its round while class-1 drops come in
 between.
 
-Every frame of a group has the group's tag and is at least as long as its head
-frame, so when the group is late by these rules each of its frames is late by
-them too, and a late head is always dropped with its whole group. A group drop
-is counted once, as one late event that carries the group's frame count.
+Every frame of a group has the group's tag and is at least as long as the
+group's shortest length, so when the group is late by these rules each of its
+frames is late by them too. In an ordered group the shortest length is the head
+frame's own, so a late head reported late takes its whole group. In an unordered
+group the shortest length can be too small after a frame has been taken off,
+which only delays a group drop. A group drop is counted once, as one late event
+that carries the group's frame count.
 
 Later state only makes a frame later, so a drop made on older entries or after
 the cycle it was judged in is never wrong. The one exception is a TIMING write
@@ -826,6 +829,8 @@ Total                                               105
 
 So F's first destination byte leaves by t0 + 105, 82 cycles inside the limit. In
 the common case the run is one group behind the head frame and the total is 87.
+When the lengths of S - 1 fall somewhere in the run, its unordered group adds a
+third head report and group drop, and the total is 123.
 The test t6_late_run measured 96.2 to 101.2 cycles from F's last byte behind runs
 of 6 to 383 frames made late by credit, which turn late about 25 cycles after F's
 last byte, and 77.3 cycles after a run of 383 made late by a busy wire, which was
@@ -883,26 +888,34 @@ overwritten.
 Groups
 ~~~~~~
 
-Each flow's queue is divided into groups of consecutive frames of one tag, kept in
-order of length. A committed frame joins the flow's last group when its tag equals
-that group's tag, it is not shorter than the group's last frame, and the last
-group is not the head group. Otherwise it opens a new group. The head group is
-never joined because the shaper may be judging it from its head report, and a
-frame added later could be missing from the count that its late event carries.
-So frames of one tag and one length that are committed one after the other form
-at most two groups, and in the common case one.
+Each flow's queue is divided into groups of consecutive frames of one tag. A
+group is ordered when its lengths never fall from its first frame to its last,
+and unordered otherwise. A committed frame of the same tag as the flow's last
+group joins that group when the last group is not the head group and
 
-Because a group's lengths never fall from its first frame to its last, its head
-frame is always its shortest. The head report therefore gives the head frame's
-length as the group's shortest, and it stays exact after the head has been sent
-or dropped. When a group's head no longer fits, no frame of the group fits, and
-the whole group is late at once.
+* the group is ordered and the frame is not shorter than its last frame, or
+* the group is unordered.
 
-For example, a flow that holds frames of 64, 256 and 256 bytes for symbol S,
-followed by a 64-byte frame for S, keeps them as [64] (the head group), [256,
-256] and [64]. Once the 64-byte head has been sent, the head report gives 256 as
-the shortest length, and the two 256-byte frames are dropped in one command as
-soon as 256 bytes no longer fit, while the last 64-byte frame keeps its place.
+A frame of the same tag that is shorter than the last frame of an ordered group
+opens an unordered group, which then takes every later frame of that tag. Any
+other frame opens a new ordered group. The head group is never joined because
+the shaper may be judging it from its head report, and a frame added later could
+be missing from the count that its late event carries. So the frames of one tag
+that are committed one after the other form at most three groups: the head
+group, one ordered group and one unordered group. When their lengths never fall
+there is no unordered group, and in the common case there is one group.
+
+The head frame of an ordered group is its shortest frame, so the head report
+gives the head frame's length as the group's shortest, which stays exact after
+the head has been sent or dropped. An unordered group keeps the shortest length
+of the frames committed to it, which can be too small after a frame has been
+taken off the group.
+
+For example, a flow that holds frames of 64, 256, 256 and 64 bytes for symbol S
+keeps them as [64] (the head group), [256, 256] (ordered) and [64] (unordered).
+Once the 64-byte head has been sent, the head report gives 256 as the shortest
+length of [256, 256], and as soon as 256 bytes no longer fit both frames are
+late, while the last 64-byte frame, in a group of its own, can still be sent.
 
 Each group has a record:
 
@@ -910,8 +923,9 @@ Each group has a record:
 Field      Bits  Meaning
 =========  ====  ===============================================================
 tag        8     tag of every frame of the group
-longest    11    length of the group's last frame, the longest
-count      10    frames in the group
+length     11    ordered: length of the last frame; unordered: shortest length
+unordered  1     the group's lengths have fallen
+count      9     frames in the group
 bytes      15    sum of their stored lengths
 last       10    last cell of the group's last frame
 =========  ====  ===============================================================
@@ -927,7 +941,8 @@ is always of a stale cell whose record goes unused, and the table has no bypass.
 
 * A commit to an empty flow, or one that opens a group, writes a new record at
   its first cell. A commit that joins updates the last group's record, whose
-  longest length becomes the frame's own.
+  length becomes the frame's own in an ordered group and the smaller of the two
+  in an unordered one.
 * A send, or a drop of the head frame alone, takes one frame and its bytes off
   the head group. The record goes with the head refresh, which writes it at the
   first cell of the next frame. When that frame was the group's only one, the
@@ -939,8 +954,9 @@ is always of a stale cell whose record goes unused, and the table has no bypass.
 
 The refresh chooses between the record it carries and the table word in the cycle
 in which it issues, so a commit that changed the next group's record just before
-is seen. The head report gives the head frame's length and tag, the same length
-as the head group's shortest, and the head group's count.
+is seen. The head report gives the head frame's length and tag, the head group's
+count, and its shortest length: the head frame's length for an ordered group and
+the record's length for an unordered one.
 
 Returned cells are chained in the link table, and a walker moves them one at a
 time into a four-entry spare queue, from which the store side takes its cells. The
@@ -1328,11 +1344,16 @@ Limits and known departures from the plan
     the drop order. With three late flows on each side of F's flow in the drop
     order, F's first byte left at t0 + 199.5 (late_group_drop_order). Several
     flows turn late together when a port is overloaded.
-  * Frames committed out of order. Every change of tag opens a group, and so
-    does every frame that is shorter than the one before it of the same tag. A
-    run whose tags alternate has a group per frame and goes at one frame every 18
-    cycles, as without groups, and a run of one tag whose lengths alternate (65
-    and 64 bytes, say) has a group for every two frames.
+  * Frames committed out of target order. Every change of tag opens a group, so
+    a run whose tags alternate has a group per frame and goes at one frame every
+    18 cycles, as without groups.
+  * Stale shortest length in an unordered group. Once the shortest frame of an
+    unordered group has been sent, its record still gives that length, and the
+    rest of the group is dropped one frame at a time until even that length no
+    longer fits. Only the frames that follow a fall in length within their tag
+    are kept this way. For example, when a 64-byte frame that followed longer
+    frames of its tag is sent and eight 256-byte frames of that tag follow it,
+    the eight go alone and the frame behind them waits up to 144 cycles more.
 
   Late frames arriving at the link's rate cost nothing.
 * A TIMING write that lowers A makes the next boundary write an entry again that
