@@ -159,6 +159,7 @@ module port_shaper
   logic [11:0] new_head_wire;
   logic [11:0] new_group_wire;
   logic [9:0]  new_group_count;
+  logic        new_group_whole;
 
   always_ff @(posedge core_clk) begin
     new_head_valid   <= !core_rst && head_valid;
@@ -169,6 +170,7 @@ module port_shaper
     new_head_wire    <= wire_cycles(head_length);
     new_group_wire   <= wire_cycles(head_shortest);
     new_group_count  <= head_count;
+    new_group_whole  <= head_shortest == head_length;
   end
 
   (* keep *) logic hold_delayed;
@@ -1163,8 +1165,27 @@ module port_shaper
   assign head_drop_commit = head_drop_valid && step >= 3'd3 && cmd_idle && event_room && !hold_delayed
                             && !new_entry_clear;
 
+  // Head group of each flow, for the scan. When the group's shortest length is
+  // the head's own, a late head means a late group, and the scan drops it whole.
+  (* ram_style = "distributed" *)
+  logic [10:0] group_mem [FLOWS];
+  logic [10:0] late_group;
+  logic        late_group_whole;
+  logic [9:0]  late_amount;
+
+  always_ff @(posedge core_clk) begin
+    if (new_head_valid && new_head_present) begin
+      group_mem[new_head_flow] <= {new_group_whole, new_group_count};
+    end
+  end
+
+  assign late_group       = group_mem[late_flow];
+  assign late_group_whole = late_group[10];
+  assign late_amount      = late_group_whole ? late_group[9:0] : 10'd1;
+
   // command port, the drop waits behind the grant of the same scan
   logic       cmd_spare;
+  logic       cmd_spare_group;
   logic [4:0] cmd_spare_flow;
 
   assign cmd_idle = !cmd_valid && !cmd_spare;
@@ -1178,25 +1199,26 @@ module port_shaper
       cmd_spare      <= 1'b0;
       cmd_spare_flow <= '0;
     end else if (grant_commit || drop_commit) begin
-      cmd_valid      <= 1'b1;
-      cmd_send       <= grant_commit;
-      cmd_group      <= !grant_commit && !late_commit && head_drop_group;
-      cmd_flow       <= grant_commit ? grant_flow : dropped_flow;
-      cmd_spare      <= grant_commit && late_commit;
-      cmd_spare_flow <= late_flow;
+      cmd_valid       <= 1'b1;
+      cmd_send        <= grant_commit;
+      cmd_group       <= !grant_commit && (late_commit ? late_group_whole : head_drop_group);
+      cmd_flow        <= grant_commit ? grant_flow : dropped_flow;
+      cmd_spare       <= grant_commit && late_commit;
+      cmd_spare_group <= late_group_whole;
+      cmd_spare_flow  <= late_flow;
     end else if (cmd_valid && cmd_ready) begin
       cmd_valid <= cmd_spare;
       cmd_send  <= 1'b0;
-      cmd_group <= 1'b0;
+      cmd_group <= cmd_spare && cmd_spare_group;
       cmd_flow  <= cmd_spare_flow;
       cmd_spare <= 1'b0;
     end
   end
 
   // counter events {late, flow, amount in the table}
-  // Only a drop from the head path can count more than one frame, so its amount
-  // goes to a small LUT RAM beside the queue, written at the drop's own slot,
-  // and every other event counts one.
+  // Only a drop can count more than one frame, so its amount goes to a small
+  // LUT RAM beside the queue, written at the drop's own slot, and a grant
+  // counts one.
   logic [6:0]  event_entry [8];
   logic [9:0]  amount_table [0:7];
   logic [6:0]  event_head;
@@ -1209,16 +1231,16 @@ module port_shaper
   logic        event_pop;
   logic [1:0]  event_push;
 
-  assign drop_amount = late_commit ? 10'd1 : head_drop_amount;
+  assign drop_amount = late_commit ? late_amount : head_drop_amount;
   assign event_room  = event_count <= 4'd6;
   assign event_pop   = ev_valid && ev_ready;
   assign event_push  = {1'b0, grant_commit} + {1'b0, drop_commit};
   assign event_first  = grant_commit ? {1'b0, grant_flow, 1'b0} : {1'b1, dropped_flow, 1'b1};
-  assign amount_write = drop_commit && !grant_commit;
+  assign amount_write = drop_commit;
 
   always_ff @(posedge core_clk) begin
     if (amount_write)
-      amount_table[event_write] <= drop_amount;
+      amount_table[grant_commit ? event_write + 3'd1 : event_write] <= drop_amount;
   end
 
   always_ff @(posedge core_clk) begin
@@ -1231,7 +1253,7 @@ module port_shaper
         event_entry[event_write] <= event_first;
       end
       if (grant_commit && late_commit) begin
-        event_entry[event_write + 3'd1] <= {1'b1, late_flow, 1'b0};
+        event_entry[event_write + 3'd1] <= {1'b1, late_flow, 1'b1};
       end
       event_write <= event_write + {1'b0, event_push};
       event_read  <= event_read + {2'b0, event_pop};

@@ -1700,15 +1700,15 @@ package ref_model_pkg;
         update_streak(port, drop_class, passed_late);
       end
 
-      // A group drop takes count frames of the head's tag, each of them late by
-      // the rules for a head, and counts them in one event. The bad input takes
-      // one frame more on the first group drop.
+      // A group drop, from either path, takes count frames of the head's tag,
+      // each of them late by the rules for a head, and counts them in one event.
+      // The bad input takes one frame more on the first group drop.
       if (corrupt_group && count > 1) begin
         count++;
         corrupt_group = 0;
       end
-      if (count != 1 && (!head_path || count < 1)) begin
-        report_error(m, $sformatf("port %0d flow %0d: drop of %0d frames not from the head path", port, flow, count));
+      if (count < 1) begin
+        report_error(m, $sformatf("port %0d flow %0d: drop of %0d frames", port, flow, count));
         count = 1;
       end
       if (count > flow_queue[g].size()) begin
@@ -1721,7 +1721,7 @@ package ref_model_pkg;
         if (member.tag != flow_queue[g][0].tag)
           report_error(m, $sformatf("group drop on port %0d flow %0d: frame %0d has tag %0d, the head %0d", port,
                                     flow, k, member.tag, flow_queue[g][0].tag));
-        if (!frame_late(g, member, m, m - HEAD_TEST_LAG, why))
+        if (!frame_late(g, member, m, head_path ? m - HEAD_TEST_LAG : m - SCAN_LAG, why))
           report_error(m, $sformatf("group drop on port %0d flow %0d: frame %0d of %0d not late: %s", port, flow,
                                     k, count, why));
       end
