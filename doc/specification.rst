@@ -534,12 +534,14 @@ in cycle m + 2 and carries m. It sets
 asks the queue manager to send the head frame. The flow stays masked until the
 queue manager reports its next head frame (or that the queue is empty).
 
-After a mask-stage cycle that made a grant or a drop, the next one that can decide
-is m + 16. A mask-stage cycle can also pass without a decision when the command
-port to the queue manager is busy in cycle m + 1, the counter event queue holds
-more than six of its eight events in cycle m + 1, a host write of CREDIT or CLASS to the port falls in cycles m - 16 to m + 1 (in
-m + 2 it stops only the grant), or a drop from the head path (see below) falls in cycles
-m - 8 to m - 1. These only delay a decision.
+After a mask-stage cycle that made a grant or a scan drop, the next one that can
+decide is m + 16. A mask-stage cycle can also pass without a decision when the
+command port to the queue manager is busy in cycle m + 1 (a command in the
+shaper's register or held in the queue manager's), the counter event queue holds
+more than six of its eight events in cycle m + 1, a host write of CREDIT or CLASS
+to the port falls in cycles m - 16 to m + 1 (in m + 2 it stops only the grant),
+or a drop from the head path (see below) in cycles m - 8 to m - 1 named the flow
+that m picked. These only delay a decision.
 
 Priority class
 ~~~~~~~~~~~~~~
@@ -637,9 +639,15 @@ not in holdover.
   not a mask-stage cycle m or one of m + 1 and m + 2. So a frame or group that is
   already late when it reaches the head costs only the queue manager's
   turn-around. One late head waits for this drop at a time, and another found
-  late meanwhile is left to the scan.
+  late meanwhile is left to the scan. A head-path drop does not stop the scan it
+  falls in. The scan leaves the dropped flow out of the rows it has still to
+  read, and a decision that names the flow as its grant or its drop is given
+  up, so only a scan that picked that very flow loses its decision.
 * Scan. A mask-stage cycle m, judged on the state of m - 10 like eligibility,
-  drops the head frame of one late flow alone in cycle m + 2. It takes the
+  drops the head of one late flow in cycle m + 2. When the flow's last head
+  report gave the head's own length as the group's shortest, every frame of the
+  head group is late with the head and the scan drops the whole group, with the
+  count of that report. Otherwise it drops the head frame alone. It takes the
   first late flow of the preferred class in round-robin order if there is one,
   and otherwise the first late flow of the other class. Class 1 is preferred, except after a streak of
   31 (see below), when class 0 is. Each class has its own round-robin pointer,
@@ -658,7 +666,7 @@ a class-0 flow late adds one, and any other scan drop (of class 0, or of class 1
 with no class-0 flow late) sets it back to 0. While the streak is 31, class 0 is
 preferred, so the next scan that finds a class-0 flow late drops one and the
 streak starts again. Head-path drops leave the streak alone. The preference is
-a register that changes only at a scan drop, and a drop cancels the scan in
+a register that changes only at a scan drop, and a scan drop cancels the scan in
 flight, so a scan that decides uses one preference from its first row on.
 
 The class is the one that the scan read. A CLASS write to the port in m - 16 to
@@ -874,12 +882,15 @@ each on the state that the one before left, so a commit and a command on the sam
 flow that arrive together are applied one after the other and neither is lost. The
 share check uses the queued bytes of frames committed and not yet sent or dropped.
 
-Two operations on one flow are at least three cycles apart (see `Groups`_), so a
+The queue manager takes each command of the shaper into a register of its own
+and issues it from there, so the path from the shaper into the update engine is
+register to register, and a grant's send command is held there in m + 4. Two
+operations on one flow are at least three cycles apart (see `Groups`_), so a
 commit of a flow just ahead of its send command would hold the send for two
 cycles. On a busy port that costs the wire a byte, because the next frame's data
 then reach the MAC after the gap has run out. The shaper therefore tells the
 queue manager in cycle m + 2 which flow it may grant, a commit of that flow waits
-out that cycle, and in m + 3 a send command goes ahead of any operation that was
+out m + 2 and m + 3, and in m + 4 a command goes ahead of any operation that was
 waiting. A commit that has already waited for another command is not held, so it
 is still taken before the next frame end of the port, at least eight cycles
 later, could take its slot. Both testbenches check that no commit slot is

@@ -205,7 +205,8 @@ cmd_valid          1      to queue    send or drop the head frame of cmd_flow
 cmd_send           1      to queue    1 send, 0 drop as late
 cmd_group          1      to queue    with cmd_send low, drop the whole head group
 cmd_flow           5      to queue
-cmd_ready          1      to shaper   command taken in this cycle
+cmd_ready          1      to shaper   command taken into the queue manager's register
+cmd_held           1      to shaper   a command waits in that register
 grant_near         1      to queue    a grant of grant_near_flow may come in this cycle
 grant_near_flow    5      to queue
 head_valid         1      to shaper   strobe, head_flow's head has changed
@@ -222,7 +223,11 @@ flow, after the frame or group has been taken off the queue. A commit to an empt
 flow sends one too. A flush sends head_present low for every flow that had frames.
 The shaper counts a group drop as late with head_count as the event's amount.
 grant_near is high in the grid cycle m + 2 of every scan that found an eligible
-flow, and grant_near_flow is that flow, both taken from registers.
+flow that no head-path drop has struck, and grant_near_flow is that flow, both
+taken from registers. The queue manager takes a command into a register of its
+own whenever that register is empty, so cmd_ready is cmd_held inverted, and the
+engine issues the command from there. The shaper makes a decision only when its
+own command register and cmd_held are both clear in m + 1.
 
 Queue manager to transmit port
 ------------------------------
