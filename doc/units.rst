@@ -213,14 +213,22 @@ head_flow          5      to shaper
 head_present       1      to shaper   the flow has a head frame
 head_length        11     to shaper   its length L in bytes
 head_tag           8      to shaper   its tag
-head_shortest      11     to shaper   shortest length in the head group
-head_count         10     to shaper   frames in the head group
+head_shortest      11     to shaper   shortest length in the head group, see below
+head_count         10     to shaper   frames in the head group (bit 9 always zero)
 =================  =====  ==========  ===============================================
 
 After a command the queue manager always sends exactly one head update for that
 flow, after the frame or group has been taken off the queue. A commit to an empty
 flow sends one too. A flush sends head_present low for every flow that had frames.
 The shaper counts a group drop as late with head_count as the event's amount.
+
+For an ordered head group, head_shortest is the head frame's length, the same as
+head_length. For an unordered one it is the record's length, the shortest frame
+committed to the group, which can be below every frame still queued once that
+frame has gone. A flow with frames of 100, 300, 280 and 260 bytes of one tag, all
+committed while the 100-byte frame is the head, holds [100], [300] and the
+unordered [280, 260]. Its reports give a shortest of 100, 300 and then 260 for
+both of the last two frames, while their head_length reads 280 and then 260.
 grant_near is high in the grid cycle m + 2 of every scan that found an eligible
 flow, and grant_near_flow is that flow, both taken from registers.
 
@@ -520,9 +528,10 @@ probe copy                                     64 x 24
 head frames                port_shaper         32 x 31     present flags, cleared by core_rst
 B_max and share            queue_manager       32 x 16,    a set flag per flow and table, cleared by core_rst.
                                                three       Reads and checks give zero until written
-queue and head state       queue_manager       32 x 55,    a set flag per flow, cleared by core_rst
-                                               32 x 31,
-                                               32 x 25
+queue and head state       queue_manager       32 x 55,    a set flag per flow, cleared by core_rst.
+                                               32 x 31,    The last group's copy (32 x 20) is read
+                                               32 x 25,    only when the flow holds a group
+                                               32 x 20
 group records              queue_manager       1,024 x 54  a record is written when its group opens and
                                                            read only while the group is queued
 buffer and cell links      queue_manager       per port    cells are handed out from a counter after the

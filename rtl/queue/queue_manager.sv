@@ -7,8 +7,10 @@
 // tail and groups and applies commits, shaper commands, head refreshes and
 // flush steps one at a time. Consecutive frames of one tag form a group whose
 // record sits in the group table at the group's first cell, so that a late
-// group can be unlinked in one step. A send reads the head frame's cells in
-// order through the SECDED decoder and returns each cell once it is read.
+// group can be unlinked in one step. A group stays ordered while its lengths
+// do not fall, and the first fall opens an unordered group that takes the rest
+// of the tag. A send reads the head frame's cells in order through the SECDED
+// decoder and returns each cell once it is read.
 module queue_manager
   import fh_pkg::*;
 #(
@@ -589,6 +591,7 @@ module queue_manager
 
   logic [QUEUE_WIDTH-1:0] queue_table [0:31];
   logic [30:0] front_table [0:31];
+  logic [19:0] last_group_table [0:31];
   logic [24:0] queue_host_table [0:31];
   logic [31:0] flow_set;
 
@@ -615,7 +618,9 @@ module queue_manager
   logic        share_ok_now;
   logic        start_now;
 
-  // group records {tag, shortest, count, bytes, last}
+  // group records {tag, length, unordered, count, bytes, last}
+  // The length is the last frame's in an ordered group and the shortest in an
+  // unordered one.
   // A record that is used is never read in the cycle its write lands. The flow
   // in the write stage does not issue then, and the live records of other flows
   // sit at other cells, so only a read of a stale cell can meet a write and the
@@ -633,6 +638,8 @@ module queue_manager
   logic                    stage_front_write;
   logic [30:0]             stage_front_data;
   logic                    stage_record_write;
+  logic                    stage_last_group_write;
+  logic [19:0]             stage_last_group;
   logic [QUEUE_WIDTH-1:0]  write_queue_data;
   logic [9:0]              write_record_address;
   logic [RECORD_WIDTH-1:0] write_record_data;
@@ -675,6 +682,14 @@ module queue_manager
   always_ff @(posedge core_clk) begin
     if (stage_front_write)
       front_table[stage_flow] <= stage_front_data;
+  end
+
+  // The last group's {tag, length, unordered} is kept per flow as well, because
+  // the join test needs it when the last group is the head group, whose record
+  // moves with every refresh and can be in flight.
+  always_ff @(posedge core_clk) begin
+    if (stage_last_group_write)
+      last_group_table[stage_flow] <= stage_last_group;
   end
 
   always_ff @(posedge core_clk) begin
@@ -883,24 +898,55 @@ module queue_manager
 
   assign apply_has = apply_count != 10'd0;
 
+  // join test
+  // A frame never joins the head group. Of one tag, a frame joins an ordered
+  // last group when it is not shorter than the group's last frame and joins an
+  // unordered one whatever its length. A fall below an ordered last group opens
+  // an unordered group, head group or not. The test runs on the flow's own copy
+  // of the last group, a cycle ahead of the write stage that uses it.
+  logic [19:0] last_group;
+  logic [7:0]  last_tag;
+  logic [10:0] last_length;
+  logic        last_unordered;
+  logic        same_tag;
+  logic        shorter;
+  logic        joins;
+  logic [19:0] next_last_group;
+
+  assign last_group = last_group_table[apply_flow];
+  assign {last_tag, last_length, last_unordered} = last_group;
+
+  assign same_tag = apply_groups != 10'd0 && last_tag == commit_tag;
+  assign shorter  = commit_length < last_length;
+  assign joins    = |apply_groups[9:1] && same_tag && (last_unordered || !shorter);
+
+  assign next_last_group = {commit_tag,
+                            joins && last_unordered && !shorter ? last_length : commit_length,
+                            same_tag && (last_unordered ? |apply_groups[9:1] : shorter)};
+
   // record read at the issue
   logic [RECORD_WIDTH-1:0] record;
-  logic [9:0]              record_count;
+  logic [8:0]              record_count;
   logic [9:0]              record_last;
 
   assign record       = group_read_data;
-  assign record_count = record[34:25];
+  assign record_count = record[33:25];
   assign record_last  = record[9:0];
 
-  // The record carried by a refresh loses the frame that its command took.
+  // The record carried by a refresh loses the frame that its command took and
+  // keeps its length.
   logic [RECORD_WIDTH-1:0] carried_record;
+  logic [10:0]             head_record_length;
+  logic                    head_record_unordered;
+  logic [8:0]              head_record_count;
   logic [10:0]             head_record_shortest;
-  logic [9:0]              head_record_count;
 
-  assign carried_record = {refresh_record[53:35], refresh_record[34:25] - 10'd1,
+  assign carried_record = {refresh_record[53:34], refresh_record[33:25] - 9'd1,
                            refresh_record[24:10] - 15'(refresh_taken), refresh_record[9:0]};
-  assign head_record_shortest = refresh_carry ? carried_record[45:35] : record[45:35];
-  assign head_record_count    = refresh_carry ? carried_record[34:25] : record_count;
+  assign head_record_length    = refresh_carry ? carried_record[45:35] : record[45:35];
+  assign head_record_unordered = refresh_carry ? carried_record[34] : record[34];
+  assign head_record_count     = refresh_carry ? carried_record[33:25] : record_count;
+  assign head_record_shortest  = head_record_unordered ? head_record_length : refresh_length;
 
   // engine update
   // The group table's output arrives late in the cycle, so the apply only
@@ -1004,7 +1050,7 @@ module queue_manager
           update_length    = refresh_length;
           update_tag       = refresh_tag;
           update_shortest  = head_record_shortest;
-          update_count     = head_record_count;
+          update_count     = {1'b0, head_record_count};
         end
 
         default: begin
@@ -1032,20 +1078,22 @@ module queue_manager
   logic [9:0]              stage_tail;
   logic [9:0]              stage_groups;
   logic [9:0]              stage_last_first;
-  logic [7:0]              stage_commit_tag;
-  logic [53:10]            stage_record;
+  logic                    commit_joins;
+  logic [33:10]            stage_record;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      stage_valid        <= 1'b0;
-      stage_queue_write  <= 1'b0;
-      stage_front_write  <= 1'b0;
-      stage_record_write <= 1'b0;
+      stage_valid            <= 1'b0;
+      stage_queue_write      <= 1'b0;
+      stage_front_write      <= 1'b0;
+      stage_record_write     <= 1'b0;
+      stage_last_group_write <= 1'b0;
     end else begin
-      stage_valid        <= apply_valid;
-      stage_queue_write  <= queue_write;
-      stage_front_write  <= front_write;
-      stage_record_write <= record_write;
+      stage_valid            <= apply_valid;
+      stage_queue_write      <= queue_write;
+      stage_front_write      <= front_write;
+      stage_record_write     <= record_write;
+      stage_last_group_write <= queue_write && apply_op == OP_COMMIT;
     end
   end
 
@@ -1060,22 +1108,19 @@ module queue_manager
       stage_tail          <= apply_tail;
       stage_groups        <= apply_groups;
       stage_last_first    <= apply_last_first;
-      stage_commit_tag    <= commit_tag;
+      commit_joins        <= joins;
+      stage_last_group    <= next_last_group;
       stage_front_data    <= front_write_data;
-      stage_record        <= record[53:10];
+      stage_record        <= record[33:10];
     end
   end
 
   // write stage sums
-  logic [7:0]  stage_record_tag;
-  logic [10:0] stage_record_shortest;
-  logic [9:0]  stage_record_count;
+  logic [8:0]  stage_record_count;
   logic [14:0] stage_record_bytes;
   logic [10:0] stage_length;
   logic [9:0]  stage_last;
   logic [9:0]  stage_first;
-  logic        commit_joins;
-  logic [10:0] joined_shortest;
   logic        subtract;
   logic [9:0]  count_operand;
   logic [14:0] bytes_operand;
@@ -1085,22 +1130,15 @@ module queue_manager
   logic        group_more;
   logic [9:0]  next_groups;
 
-  assign stage_record_tag      = stage_record[53:46];
-  assign stage_record_shortest = stage_record[45:35];
-  assign stage_record_count    = stage_record[34:25];
-  assign stage_record_bytes    = stage_record[24:10];
+  assign stage_record_count = stage_record[33:25];
+  assign stage_record_bytes = stage_record[24:10];
   assign {stage_length, stage_last, stage_first} = stage_front_data;
-
-  // A frame joins the last group only when that group is not the head group,
-  // since the shaper may be judging the head group from its report.
-  assign commit_joins    = |stage_groups[9:1] && stage_record_tag == stage_commit_tag;
-  assign joined_shortest = stage_length < stage_record_shortest ? stage_length : stage_record_shortest;
 
   // count and bytes
   // The subtract flag also enters below the low bit as a carry, so that a send,
   // a group drop and a commit share one carry chain for each sum.
   assign subtract      = stage_op == OP_COMMAND;
-  assign count_operand = stage_group ? stage_record_count : 10'd1;
+  assign count_operand = stage_group ? {1'b0, stage_record_count} : 10'd1;
   assign bytes_operand = stage_group ? stage_record_bytes : 15'(stage_length);
   assign count_sum     = {stage_count, 1'b1} + {count_operand ^ {10{subtract}}, subtract};
   assign bytes_sum     = {stage_bytes, 1'b1} + {bytes_operand ^ {15{subtract}}, subtract};
@@ -1109,14 +1147,14 @@ module queue_manager
   assign unused_bits = count_sum[0] ^ bytes_sum[0];
 
   // group count
-  assign group_less  = subtract && (stage_group || stage_record_count == 10'd1);
+  assign group_less  = subtract && (stage_group || stage_record_count == 9'd1);
   assign group_more  = !subtract && !commit_joins;
   assign next_groups = stage_groups + {{9{group_less}}, group_less || group_more};
 
   always_comb begin
     write_queue_data     = {stage_last_first, 10'd0, stage_tail, 15'd0, 10'd0};
     write_record_address = stage_first;
-    write_record_data    = {stage_commit_tag, stage_length, 10'd1, 15'(stage_length), stage_last};
+    write_record_data    = {stage_last_group, 9'd1, 15'(stage_length), stage_last};
     case (stage_op)
       OP_COMMAND: begin
         write_queue_data = {stage_last_first, !stage_group && stage_count == 10'd1 ? 10'd0 : next_groups,
@@ -1131,7 +1169,7 @@ module queue_manager
                               bytes_sum[15:1], count_sum[10:1]};
           if (commit_joins) begin
             write_record_address = stage_last_first;
-            write_record_data    = {stage_record_tag, joined_shortest, stage_record_count + 10'd1,
+            write_record_data    = {stage_last_group, stage_record_count + 9'd1,
                                     stage_record_bytes + 15'(stage_length), stage_last};
           end
         end
@@ -1292,7 +1330,7 @@ module queue_manager
     if (refresh_post) begin
       refresh_queued_flow   <= apply_flow;
       refresh_queued_last   <= refresh_last_post;
-      refresh_queued_carry  <= !apply_group && record_count != 10'd1;
+      refresh_queued_carry  <= !apply_group && record_count != 9'd1;
       refresh_queued_record <= record;
       refresh_queued_taken  <= apply_length;
     end
