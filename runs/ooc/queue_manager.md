@@ -117,3 +117,49 @@ placer, as are the full-size runs.
 Hold time, and the placement of the twelve buffer blocks against the distribution
 tree's port registers, are only seen in the full design. Whether the shared decode
 path is gone from the routed card is only known after the next full-size run.
+
+## Groups kept in order of length
+
+The unit was run before and after the ordered and unordered groups went in. The
+before figures are those of the branch the change started from. Seed 1 of it was
+run again here and gave the same 127.24 MHz, and seeds 2 and 3 were not repeated.
+
+| Figure | Before (109780e) | After |
+|---|---|---|
+| LUT4 | 1,932 | 1,954 |
+| CCU2C | 110 | 110 |
+| TRELLIS_DPR16X4 | 87 | 97 |
+| TRELLIS_FF | 1,752 | 1,750 |
+| DP16KD | 17 | 17 |
+| LUTs in all (LUT4, 2 per CCU2C, 4 per DPR16X4) | 2,500 | 2,562 |
+| TRELLIS_COMB after packing | 2,760 | 2,842 |
+| Seed 1 | 127.24 MHz | 133.00 MHz |
+| Seed 2 | 131.61 MHz | 136.04 MHz |
+| Seed 3 | 135.98 MHz | 136.48 MHz |
+
+### What changed
+
+The join test now needs the last group's length and flag even when the last
+group is the head group, whose record is rewritten at a new cell by every refresh
+and may be in flight. So we keep a copy of the last group's tag, length and flag
+per flow (32 x 20 in LUT RAM, the ten extra DPR16X4) and run the test in the
+apply stage, where it reads only registers and that copy. The write stage takes a
+registered join bit in place of its old tag compare and minimum.
+
+Every seed meets 125 MHz, and none reaches 166 MHz, a third above it. The worst
+paths are the ones the branch already had: the issue stage's share check from
+command_flow through the queue table (seeds 1 and 2), and the group table's
+clock-to-out into the refresh's carry flag (seed 3, and seed 1 before the change):
+
+    Info:   clk-to-q  4.26  4.26 Source group_table.0.1.DOB11
+    Info:      setup  0.00  7.33 Source refresh_queued_carry_TRELLIS_FF_Q.DI
+    Info: 4.80 ns logic, 2.52 ns routing
+
+The block RAM's 4.26 ns clock-to-out leaves about 1.7 ns for anything behind it
+at 166 MHz, so this path alone rules out that aim unless the output register is
+used.
+
+### Not checked
+
+Hold time, and the unit's timing in the full card, are only seen in a full-size
+run, which was not made for this change.
