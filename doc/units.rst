@@ -221,16 +221,17 @@ After a command the queue manager always sends exactly one head update for that
 flow, after the frame or group has been taken off the queue. A commit to an empty
 flow sends one too. A flush sends head_present low for every flow that had frames.
 The shaper counts a group drop as late with head_count as the event's amount.
+grant_near is high in the grid cycle m + 2 of every scan that found an eligible
+flow, and grant_near_flow is that flow, both taken from registers.
 
 For an ordered head group, head_shortest is the head frame's length, the same as
 head_length. For an unordered one it is the record's length, the shortest frame
-committed to the group, which can be below every frame still queued once that
-frame has gone. A flow with frames of 100, 300, 280 and 260 bytes of one tag, all
-committed while the 100-byte frame is the head, holds [100], [300] and the
-unordered [280, 260]. Its reports give a shortest of 100, 300 and then 260 for
-both of the last two frames, while their head_length reads 280 and then 260.
-grant_near is high in the grid cycle m + 2 of every scan that found an eligible
-flow, and grant_near_flow is that flow, both taken from registers.
+committed to the group. It is kept when that frame has been sent or dropped, so
+it can then be below every frame left in the group. A flow with frames of 100,
+300, 280 and 260 bytes of one tag, all committed while the 100-byte frame is the
+head, holds [100], [300] and the unordered [280, 260]. The head reports give a
+shortest of 100, 300 and then 260 for both of the last two frames, while their
+head_length reads 280 and then 260.
 
 Queue manager to transmit port
 ------------------------------
