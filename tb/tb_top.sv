@@ -317,9 +317,19 @@ module tb_top;
     int     length;
   } grant_event_t;
 
+  // A scan drop carries its mask-stage cycle m and is traced in m + 2. A
+  // head-path drop carries the cycle before its own, which is how scan is told.
+  typedef struct {
+    longint cycle;
+    int     flow;
+    bit     scan;
+    int     count;
+  } drop_record_t;
+
   boundary_event_t boundary_log[$];
   decision_event_t decision_log[$];
   grant_event_t    grant_log[$];
+  drop_record_t    drop_log[NUM_PORTS][$];
   longint          link_change_log[$];
   bit              link_up_seen;
   event            boundary_event;
@@ -404,6 +414,8 @@ module tb_top;
           entry.mask_cycle = widen_past(cycle, dut.g_port[p].u_shaper.trace_late_mask_cycle);
           model.late_seen(p, entry.flow, entry.mask_cycle, cycle,
                           int'(dut.g_port[p].u_shaper.trace_late_count));
+          drop_log[p].push_back('{cycle: cycle, flow: entry.flow, scan: entry.mask_cycle != cycle - 1,
+                                  count: int'(dut.g_port[p].u_shaper.trace_late_count)});
         end
       end
     end
@@ -447,6 +459,16 @@ module tb_top;
                    && dut.g_port[p].u_queue.write_record_address == dut.g_port[p].u_queue.group_read_address;
     end
   end
+
+  // frames that a port's late drops of one flow removed within a span of cycles
+  function automatic int drop_log_frames(int port, int flow, longint from_cycle, longint to_cycle);
+    int frames = 0;
+    foreach (drop_log[port][i])
+      if (drop_log[port][i].flow == flow && drop_log[port][i].cycle >= from_cycle
+          && drop_log[port][i].cycle <= to_cycle)
+        frames += drop_log[port][i].count;
+    return frames;
+  endfunction
 
   // test state
   string test_name;
