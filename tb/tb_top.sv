@@ -317,8 +317,9 @@ module tb_top;
     int     length;
   } grant_event_t;
 
-  // A scan drop carries its mask-stage cycle m and is traced in m + 2. A
-  // head-path drop carries the cycle before its own, which is how scan is told.
+  // A scan drop carries its mask-stage cycle m and is traced in m + 2, and a
+  // head-path drop carries the cycle before its trace, which is how scan is
+  // told. count is trace_late_count, above one for a group drop.
   typedef struct {
     longint cycle;
     int     flow;

@@ -4,28 +4,6 @@
   localparam int T6_RUN_FLOW = 31;
   localparam int T6_BUSY_FLOW = 0;
 
-  typedef struct {
-    longint cycle;
-    bit     scan;
-    int     count;
-  } t6_drop_t;
-
-  t6_drop_t t6_drops[$];
-
-  // A scan drop carries its mask-stage cycle m and comes in m + 2. A head-path
-  // drop carries the cycle before its own. A trace removes trace_late_count
-  // frames: one for a scan drop, a whole group for a head-path drop.
-  always @(posedge core_clk) begin
-    if (cycle_zero_known && dut.g_port[T6_PORT].u_shaper.trace_late
-        && dut.g_port[T6_PORT].u_shaper.trace_late_flow == T6_RUN_FLOW) begin
-      t6_drop_t drop;
-      drop.cycle = now_cycle();
-      drop.scan = widen_past(drop.cycle, dut.g_port[T6_PORT].u_shaper.trace_late_mask_cycle) != drop.cycle - 1;
-      drop.count = int'(dut.g_port[T6_PORT].u_shaper.trace_late_count);
-      t6_drops.push_back(drop);
-    end
-  end
-
   // longest frame whose wire time is at most the given number of cycles
   function automatic int t6_length_for(int cycles);
     int length = (4 * cycles) / 3 - 8;
@@ -60,7 +38,9 @@
     int dropped_before = 0;
     int scan_drops = 0;
     int run_drops = 0;
-    int run_traces;
+    int run_traces = 0;
+    longint first_drop;
+    longint last_drop;
     int run_admitted;
     int ahead;
     int late_after;
@@ -89,12 +69,16 @@
       if (decision_log[i].cycle >= decisions_from && decision_log[i].flow == g
           && decision_log[i].result == PARSER_ADMITTED && decision_log[i].cycle < longint'(last_byte))
         admitted++;
-    for (int i = drops_start; i < t6_drops.size(); i++) begin
-      if (real'(t6_drops[i].cycle) <= last_byte) dropped_before += t6_drops[i].count;
-      if (t6_drops[i].scan) scan_drops++;
-      run_drops += t6_drops[i].count;
+    for (int i = drops_start; i < drop_log[T6_PORT].size(); i++) begin
+      drop_record_t drop = drop_log[T6_PORT][i];
+      if (drop.flow != T6_RUN_FLOW) continue;
+      if (real'(drop.cycle) <= last_byte) dropped_before += drop.count;
+      if (drop.scan) scan_drops++;
+      run_drops += drop.count;
+      if (run_traces == 0) first_drop = drop.cycle;
+      last_drop = drop.cycle;
+      run_traces++;
     end
-    run_traces = t6_drops.size() - drops_start;
     run_admitted = admitted - others;
     ahead = run_admitted - dropped_before;
 
@@ -106,7 +90,7 @@
                    sent_after - t6_sent_before, cells_after - t6_cells_before));
     if (run_traces > 1)
       note($sformatf("%s: run removed from cycle %0d to %0d in %0d traced drops", what,
-                     t6_drops[drops_start].cycle, t6_drops[drops_start + run_traces - 1].cycle, run_traces));
+                     first_drop, last_drop, run_traces));
 
     // every run frame is counted once, as late
     if (run_admitted != expected)
@@ -147,7 +131,7 @@
   task automatic t6_credit_run(int run_length, int eaxc, int advance, int seed, output real latency);
     string what = $sformatf("credit run of %0d", run_length);
     int s;
-    int drops_start = t6_drops.size();
+    int drops_start = drop_log[T6_PORT].size();
     longint decisions_from = now_cycle();
     longint open_cycle;
     longint close_cycle;
@@ -185,7 +169,7 @@
     localparam int READ_OUT = 450;
     string what = $sformatf("wire run of %0d", run_length);
     int s;
-    int drops_start = t6_drops.size();
+    int drops_start = drop_log[T6_PORT].size();
     int first_part;
     int tuned;
     longint decisions_from = now_cycle();
