@@ -1,30 +1,8 @@
-// Drop trace, timing helpers and frame counts shared by the late group tests
+// Timing helpers and frame counts shared by the late group tests
 
   localparam int GROUP_PORT = 3;
   localparam int GROUP_LIMIT = 187;
   localparam int GROUP_GRANT_LATENCY = 24;
-
-  typedef struct {
-    longint cycle;
-    int     flow;
-    bit     scan;
-    int     count;
-  } group_drop_t;
-
-  group_drop_t group_drops[$];
-
-  // A scan drop carries its mask-stage cycle m and comes in m + 2, a head-path
-  // drop carries the cycle before its own.
-  always @(posedge core_clk) begin
-    if (cycle_zero_known && dut.g_port[GROUP_PORT].u_shaper.trace_late) begin
-      group_drop_t drop;
-      drop.cycle = now_cycle();
-      drop.flow = int'(dut.g_port[GROUP_PORT].u_shaper.trace_late_flow);
-      drop.scan = widen_past(drop.cycle, dut.g_port[GROUP_PORT].u_shaper.trace_late_mask_cycle) != drop.cycle - 1;
-      drop.count = int'(dut.g_port[GROUP_PORT].u_shaper.trace_late_count);
-      group_drops.push_back(drop);
-    end
-  end
 
   // first cycle in which a frame of this length no longer fits before the close
   function automatic longint group_late_from(longint close, int length);
@@ -53,7 +31,7 @@
       read_flow_counter(global_flow(GROUP_PORT, flows[i]), KIND_SENT, value);
       group_sent_before[flows[i]] = int'(value);
     end
-    group_drops_start = group_drops.size();
+    group_drops_start = drop_log[GROUP_PORT].size();
     group_decisions_from = now_cycle();
   endtask
 
@@ -75,11 +53,11 @@
         if (decision_log[k].cycle >= group_decisions_from && decision_log[k].flow == g
             && decision_log[k].result == PARSER_ADMITTED)
           admitted++;
-      for (int k = group_drops_start; k < group_drops.size(); k++)
-        if (group_drops[k].flow == flows[i]) begin
-          traced += group_drops[k].count;
+      for (int k = group_drops_start; k < drop_log[GROUP_PORT].size(); k++)
+        if (drop_log[GROUP_PORT][k].flow == flows[i]) begin
+          traced += drop_log[GROUP_PORT][k].count;
           traces++;
-          if (group_drops[k].scan) scans++;
+          if (drop_log[GROUP_PORT][k].scan) scans++;
         end
       read_flow_counter(g, KIND_LATE, value);
       late += int'(value) - group_late_before[flows[i]];
@@ -104,9 +82,11 @@
   // The traced drops since the mark, relative to t0
   task automatic group_list_drops(string what, longint t0);
     string text = "";
-    for (int k = group_drops_start; k < group_drops.size(); k++)
-      text = {text, $sformatf(" %0d:%s%s%0d", group_drops[k].flow, signed_text(real'(group_drops[k].cycle - t0)),
-                              group_drops[k].scan ? "s" : "h", group_drops[k].count)};
+    for (int k = group_drops_start; k < drop_log[GROUP_PORT].size(); k++) begin
+      drop_record_t drop = drop_log[GROUP_PORT][k];
+      text = {text, $sformatf(" %0d:%s%s%0d", drop.flow, signed_text(real'(drop.cycle - t0)), drop.scan ? "s" : "h",
+                              drop.count)};
+    end
     note($sformatf("%s: drops (flow:cycle from t0, scan or head path, frames)%s", what, text));
   endtask
 

@@ -81,7 +81,7 @@
 
     // Groups of one tag need no hold-off after the write, so the run goes in
     // one scan drop and at most two group drops.
-    traces = group_drops.size() - group_drops_start;
+    traces = drop_log[GROUP_PORT].size() - group_drops_start;
     if (traces > max_traces)
       fail($sformatf("%s: the run of %0d went in %0d traced drops, expected at most %0d", what, WRITE_RUN,
                      traces, max_traces));
