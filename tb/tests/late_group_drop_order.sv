@@ -16,42 +16,23 @@
   typedef struct {
     longint cycle;
     int     flow;
-    bit     scan;
-    int     count;
-  } other_flows_drop_t;
-
-  typedef struct {
-    longint cycle;
-    int     flow;
     int     tag;
     int     count;
   } other_flows_head_t;
 
   bit                other_flows_active;
-  other_flows_drop_t other_flows_drops[$];
   other_flows_head_t other_flows_heads[$];
 
-  // A head-path drop carries the cycle before its own as its mask-stage cycle,
-  // a scan drop the cycle two before.
+  // head reports of the port
   always @(posedge core_clk) begin
-    if (other_flows_active) begin
-      if (dut.g_port[OTHER_FLOWS_PORT].u_shaper.trace_late) begin
-        other_flows_drop_t drop;
-        drop.cycle = now_cycle();
-        drop.flow = int'(dut.g_port[OTHER_FLOWS_PORT].u_shaper.trace_late_flow);
-        drop.scan = widen_past(drop.cycle, dut.g_port[OTHER_FLOWS_PORT].u_shaper.trace_late_mask_cycle)
-                    != drop.cycle - 1;
-        drop.count = int'(dut.g_port[OTHER_FLOWS_PORT].u_shaper.trace_late_count);
-        other_flows_drops.push_back(drop);
-      end
-      if (dut.g_port[OTHER_FLOWS_PORT].u_shaper.head_valid && dut.g_port[OTHER_FLOWS_PORT].u_shaper.head_present) begin
-        other_flows_head_t head;
-        head.cycle = now_cycle();
-        head.flow = int'(dut.g_port[OTHER_FLOWS_PORT].u_shaper.head_flow);
-        head.tag = int'(dut.g_port[OTHER_FLOWS_PORT].u_shaper.head_tag);
-        head.count = int'(dut.g_port[OTHER_FLOWS_PORT].u_shaper.head_count);
-        other_flows_heads.push_back(head);
-      end
+    if (other_flows_active && dut.g_port[OTHER_FLOWS_PORT].u_shaper.head_valid
+        && dut.g_port[OTHER_FLOWS_PORT].u_shaper.head_present) begin
+      other_flows_head_t head;
+      head.cycle = now_cycle();
+      head.flow = int'(dut.g_port[OTHER_FLOWS_PORT].u_shaper.head_flow);
+      head.tag = int'(dut.g_port[OTHER_FLOWS_PORT].u_shaper.head_tag);
+      head.count = int'(dut.g_port[OTHER_FLOWS_PORT].u_shaper.head_count);
+      other_flows_heads.push_back(head);
     end
   end
 
@@ -101,7 +82,7 @@
       s = current_symbol();
     end while ((s + 1) % (7 << numerology) == 0);
     round_start = now_cycle();
-    drops_start = other_flows_drops.size();
+    drops_start = drop_log[OTHER_FLOWS_PORT].size();
     heads_start = other_flows_heads.size();
 
     // primer and head group, before the run's window opens
@@ -148,8 +129,8 @@
     wait_cycles(400);
 
     // drop order and timeline
-    for (int i = drops_start; i < other_flows_drops.size(); i++) begin
-      other_flows_drop_t drop = other_flows_drops[i];
+    for (int i = drops_start; i < drop_log[OTHER_FLOWS_PORT].size(); i++) begin
+      drop_record_t drop = drop_log[OTHER_FLOWS_PORT][i];
       if (drop.scan && first_scan[drop.flow] < 0) first_scan[drop.flow] = drop.cycle;
       timeline = {timeline, $sformatf(" %0d:%0s%0d@%0.0f", drop.flow, drop.scan ? "s" : "g", drop.count,
                                       real'(drop.cycle) - t0)};
@@ -207,8 +188,8 @@
         if (decision_log[i].cycle >= round_start && decision_log[i].flow == g
             && decision_log[i].result == PARSER_ADMITTED)
           admitted++;
-      for (int i = drops_start; i < other_flows_drops.size(); i++)
-        if (other_flows_drops[i].flow == flow) traced += other_flows_drops[i].count;
+      for (int i = drops_start; i < drop_log[OTHER_FLOWS_PORT].size(); i++)
+        if (drop_log[OTHER_FLOWS_PORT][i].flow == flow) traced += drop_log[OTHER_FLOWS_PORT][i].count;
       read_flow_counter(g, KIND_LATE, value);
       late_after = int'(value);
       read_flow_counter(g, KIND_SENT, value);
