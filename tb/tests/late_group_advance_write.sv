@@ -14,12 +14,10 @@
     longint cycle;
     int     tag;
     int     count;
-    bit     scan;
     longint close;
   } advance_write_event_t;
 
   bit                   advance_write_active;
-  advance_write_event_t advance_write_drops[$];
   advance_write_event_t advance_write_heads[$];
   advance_write_event_t advance_write_entries[$];
 
@@ -31,11 +29,6 @@
         advance_write_event_t entry;
         entry.port = p;
         entry.cycle = now_cycle();
-        if (dut.g_port[p].u_shaper.trace_late && dut.g_port[p].u_shaper.trace_late_flow == p) begin
-          entry.count = int'(dut.g_port[p].u_shaper.trace_late_count);
-          entry.scan = widen_past(entry.cycle, dut.g_port[p].u_shaper.trace_late_mask_cycle) != entry.cycle - 1;
-          advance_write_drops.push_back(entry);
-        end
         if (dut.g_port[p].u_shaper.head_valid && dut.g_port[p].u_shaper.head_flow == p
             && dut.g_port[p].u_shaper.head_present) begin
           entry.tag = int'(dut.g_port[p].u_shaper.head_tag);
@@ -166,14 +159,14 @@
           rewrite_close = entry.close;
         end
       end
-      foreach (advance_write_drops[i]) begin
-        advance_write_event_t entry = advance_write_drops[i];
-        if (entry.port != p || entry.cycle < round_start) continue;
-        traced += entry.count;
-        if (entry.scan && scan < 0) scan = entry.cycle;
-        if (!entry.scan && entry.count > 1 && drop < 0) begin
-          drop = entry.cycle;
-          dropped = entry.count;
+      foreach (drop_log[p][i]) begin
+        drop_record_t record = drop_log[p][i];
+        if (record.flow != p || record.cycle < round_start) continue;
+        traced += record.count;
+        if (record.scan && scan < 0) scan = record.cycle;
+        if (!record.scan && record.count > 1 && drop < 0) begin
+          drop = record.cycle;
+          dropped = record.count;
         end
       end
       foreach (advance_write_heads[i])
