@@ -4,14 +4,6 @@
     int     port;
     int     flow;
     longint cycle;
-    bit     scan;
-    int     count;
-  } watched_drop_t;
-
-  typedef struct {
-    int     port;
-    int     flow;
-    longint cycle;
     bit     group;
   } group_command_t;
 
@@ -32,7 +24,6 @@
     int     length;
   } group_store_t;
 
-  watched_drop_t    watched_drops[$];
   group_command_t group_commands[$];
   group_report_t  group_reports[$];
   group_store_t   group_stores[$];
@@ -201,16 +192,13 @@
           if (group_watched[g]) watch_removed(g, 1, cycle, "grant");
         end
         if (dut.g_port[p].u_shaper.trace_late) begin
-          watched_drop_t drop;
           int g;
-          drop.port = p;
-          drop.flow = int'(dut.g_port[p].u_shaper.trace_late_flow);
-          drop.cycle = cycle;
-          drop.scan = widen_past(cycle, dut.g_port[p].u_shaper.trace_late_mask_cycle) != cycle - 1;
-          drop.count = int'(dut.g_port[p].u_shaper.trace_late_count);
-          watched_drops.push_back(drop);
-          g = global_flow(p, drop.flow);
-          if (group_watched[g]) watch_removed(g, drop.count, cycle, drop.scan ? "scan drop" : "head-path drop");
+          bit scan;
+          g = global_flow(p, int'(dut.g_port[p].u_shaper.trace_late_flow));
+          scan = widen_past(cycle, dut.g_port[p].u_shaper.trace_late_mask_cycle) != cycle - 1;
+          if (group_watched[g])
+            watch_removed(g, int'(dut.g_port[p].u_shaper.trace_late_count), cycle,
+                          scan ? "scan drop" : "head-path drop");
         end
 
         // head reports
@@ -242,14 +230,6 @@
     return admitted;
   endfunction
 
-  function automatic int traced_since(int g, longint from);
-    int frames = 0;
-    foreach (watched_drops[i])
-      if (watched_drops[i].cycle >= from && global_flow(watched_drops[i].port, watched_drops[i].flow) == g)
-        frames += watched_drops[i].count;
-    return frames;
-  endfunction
-
   typedef struct {
     longint from;
     int     late;
@@ -277,7 +257,7 @@
     int sent_counted;
     int cells_counted;
     int admitted = admitted_since(g, start.from);
-    int traced = traced_since(g, start.from);
+    int traced = drop_log_frames(g / FLOWS_PER_PORT, g % FLOWS_PER_PORT, start.from, now_cycle());
 
     read_flow_counter(g, KIND_LATE, value);
     late_counted = int'(value) - start.late;

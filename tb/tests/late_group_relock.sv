@@ -62,12 +62,13 @@
 
     // Only the Q frames go before the entry of P's parity is written at
     // B + 1, and P goes alone after it.
-    foreach (watched_drops[i])
-      if (global_flow(watched_drops[i].port, watched_drops[i].flow) == g) begin
-        note($sformatf("%s drop of %0d frames %0d cycles after B", watched_drops[i].scan ? "scan" : "head-path",
-                       watched_drops[i].count, watched_drops[i].cycle - resume_cycle));
-        if (watched_drops[i].cycle > rewrite_cycle) after_rewrite += watched_drops[i].count;
-        else before_rewrite += watched_drops[i].count;
+    foreach (drop_log[PORT][i])
+      if (drop_log[PORT][i].flow == FLOW) begin
+        drop_record_t drop = drop_log[PORT][i];
+        note($sformatf("%s drop of %0d frames %0d cycles after B", drop.scan ? "scan" : "head-path", drop.count,
+                       drop.cycle - resume_cycle));
+        if (drop.cycle > rewrite_cycle) after_rewrite += drop.count;
+        else before_rewrite += drop.count;
       end
     if (before_rewrite != q_frames || after_rewrite != 1)
       fail($sformatf("%0d frames dropped before P's entry was written and %0d after, expected %0d and 1",

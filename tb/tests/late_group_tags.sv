@@ -36,10 +36,10 @@
     end
     wait_boundaries(6);
 
-    foreach (watched_drops[i])
-      if (global_flow(watched_drops[i].port, watched_drops[i].flow) == g && watched_drops[i].count > 1) begin
-        group_frames = watched_drops[i].count;
-        note($sformatf("group drop of %0d frames at cycle %0d", watched_drops[i].count, watched_drops[i].cycle));
+    foreach (drop_log[PORT][i])
+      if (drop_log[PORT][i].flow == FLOW && drop_log[PORT][i].count > 1) begin
+        group_frames = drop_log[PORT][i].count;
+        note($sformatf("group drop of %0d frames at cycle %0d", drop_log[PORT][i].count, drop_log[PORT][i].cycle));
       end
     if (group_frames != RUN - 1 + int'(corrupt_expectation()))
       fail($sformatf("run removed with a group drop of %0d frames, expected %0d", group_frames,

@@ -57,10 +57,10 @@
     while (current_symbol() != s + 128) wait_boundaries(1);
     wait_boundaries(1);
 
-    foreach (watched_drops[i])
-      if (global_flow(watched_drops[i].port, watched_drops[i].flow) == g)
-        note($sformatf("%s drop of %0d frames at cycle %0d", watched_drops[i].scan ? "scan" : "head-path",
-                       watched_drops[i].count, watched_drops[i].cycle));
+    foreach (drop_log[PORT][i])
+      if (drop_log[PORT][i].flow == FLOW)
+        note($sformatf("%s drop of %0d frames at cycle %0d", drop_log[PORT][i].scan ? "scan" : "head-path",
+                       drop_log[PORT][i].count, drop_log[PORT][i].cycle));
     foreach (boundary_log[i])
       if (boundary_log[i].symbol == s + 127) z_open = boundary_log[i].cycle;
 
