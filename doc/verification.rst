@@ -43,6 +43,41 @@ edge at which it was zero. A pin event at time t is then at (t - t0) / 10,666.67
 core cycles, as a real number. A byte on TXD occupies one tx_clk period from the
 rising edge that carries its low nibble.
 
+Late-drop log
+~~~~~~~~~~~~~
+
+The harness keeps every late drop of every port in ``drop_log[port]``, in trace
+order. It samples the shaper's trace_late at each core_clk edge, from the edge at
+which the cycle count is known, in the same process that reports the drop to the
+model. Each record (drop_record_t) contains:
+
+=====  ======================================================================
+Field  Meaning
+=====  ======================================================================
+cycle  core cycle of the trace, on the time base above
+flow   the flow within the port (trace_late_flow)
+scan   1 for a scan drop, 0 for a head-path drop
+count  frames removed (trace_late_count), more than one for a group drop
+=====  ======================================================================
+
+A scan drop carries its mask-stage cycle m and is traced in m + 2, while a
+head-path drop carries the cycle before its trace, so scan is set when the widened
+trace_late_mask_cycle is not the cycle before. ``drop_log_frames(port, flow,
+from_cycle, to_cycle)`` sums count over one flow's records with from_cycle <=
+cycle <= to_cycle. The log is never cleared. A test notes the size of
+``drop_log[port]`` or the cycle at which a case starts and reads only the records
+after it.
+
+t6_late_run and every late_group test, with the group monitor that several of
+them share, take their drops from this log. When they moved to it from their own
+copies of the trace, each of the twelve gave the same log as before, apart from
+run times, with the same three listed failures. The group monitor still
+reads trace_late itself to take dropped frames off the groups it builds, in step
+with the grants and head reports of the same cycle. t1_late_heads,
+priority_class, priority_late_drop and priority_lost_decisions read the trace
+themselves because they need the mask-stage cycle, which the log does not keep,
+and priority_hold_reset checks trace_late against the port's reset in each cycle.
+
 Reference model interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -820,8 +855,8 @@ For every run the test counts:
 
 * the run frames that the parser admitted before F's last byte (its decision
   trace), without the first frame of a credit run;
-* the shaper's late-drop traces of flow 31, those before F's last byte, and those
-  made by the scan rather than the head path;
+* the records of flow 31 in the harness's late-drop log, those before F's last
+  byte, and those made by the scan rather than the head path;
 * the flow's QUEUE register, read after the first frame's grant in a credit run;
 * the flow's late, sent and early_cells counters before and after.
 
