@@ -771,6 +771,10 @@ module tb_top;
   `include "tests/late_group_tags.sv"
   `include "tests/late_group_drop_order.sv"
   `include "tests/late_group_advance_write.sv"
+  `include "tests/late_group_chain.sv"
+  `include "tests/late_group_all_flows.sv"
+  `include "tests/late_group_stale_shortest.sv"
+  `include "tests/late_group_out_of_order.sv"
   `include "tests/credit_debit.sv"
   `include "tests/priority_class.sv"
   `include "tests/priority_class_write.sv"
@@ -856,6 +860,9 @@ module tb_top;
                         "late_group_tags",
                         "late_group_drop_order",
                         "late_group_advance_write",
+                        "late_group_all_flows",
+                        "late_group_stale_shortest",
+                        "late_group_out_of_order",
                         "credit_debit",
                         "priority_class",
                         "priority_class_write",
@@ -937,6 +944,9 @@ module tb_top;
   initial if (selected("late_group_tags")) begin test_late_group_tags(); test_done = 1; end
   initial if (selected("late_group_drop_order")) begin test_late_group_drop_order(); test_done = 1; end
   initial if (selected("late_group_advance_write")) begin test_late_group_advance_write(); test_done = 1; end
+  initial if (selected("late_group_all_flows")) begin test_late_group_all_flows(); test_done = 1; end
+  initial if (selected("late_group_stale_shortest")) begin test_late_group_stale_shortest(); test_done = 1; end
+  initial if (selected("late_group_out_of_order")) begin test_late_group_out_of_order(); test_done = 1; end
   initial if (selected("credit_debit")) begin test_credit_debit(); test_done = 1; end
   initial if (selected("priority_class")) begin test_priority_class(); test_done = 1; end
   initial if (selected("priority_class_write")) begin test_priority_class_write(); test_done = 1; end
