@@ -1137,11 +1137,8 @@ Not covered
 
 * Runs of seven and eight frames, where the first miss was expected before the
   groups.
-* Runs committed out of target order, the fourth case of the specification's
-  Limits for queued runs. The other three (stale shortest length, late heads of
-  other flows and F's own target) are run by the late group tests with 64-byte
-  and 256-byte frames of one target (see Groups of late frames and Late runs on
-  other flows).
+* Runs committed out of target order are run only as a whole buffer of
+  alternating targets (late_group_out_of_order, see Groups of late frames).
 * The wire run with F on an idle port and all 383 frames ahead, which cannot be
   built (see Stimulus).
 * In late_group_refresh the walker took the link port ahead of the refresh only
@@ -1288,15 +1285,115 @@ Each test simulates 1.0 to 1.7 ms and took 96 to 150 s, run two at a time on a
 shared machine. With the five tests in the testbench, smoke, t2_late_latency and
 t6_late_run still pass. The rest of the test list was not run.
 
+Every flow, stale lengths and alternating targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three more tests take the worst cases of the Limits item on queued runs of late
+frames to the pins. They are written for two changes to the late path. A
+head-path drop takes only a decision of the scan in flight that names its own
+flow, so late runs of other flows cost F only the scan drops made before its
+flow in the drop order, about 16 cycles each. A committed frame joins a group
+only when it is at least as long as the group's last frame, so the head frame is
+always the shortest of its group and the head report's shortest length is the
+head frame's. They share late_group_chain.sv, which records the head reports of
+one port, reads a span of flow counters in one SPI burst, and takes the drops
+from the testbench's drop log. t0 is defined as in the tests above.
+
+late_group_all_flows puts a late run on every flow of port 6 at numerology 0
+(A = 1, O = 0, C = 6,777, R = B_max = 64 bytes). The odd flows 1 to 29 are class
+1. Every flow gets a primer and three 64-byte frames of one target before the
+opening, and three more once all 32 primers have gone (the last was granted at
+opening + 1,969), so each flow holds a head group of three and a second group of
+three. The scan drops class 1 first and each class in round-robin order from
+flow 0, so F's flow 31, of class 0, comes last. F is sent as its window opens,
+and the runs stop fitting 11 cycles after that boundary, before any scan sees
+the refill there. The test also fails when any other flow is first reached by
+the scan after flow 31.
+
+late_group_stale_shortest runs the Limits' example eight times on flow 5 of port
+4 at numerology 1 (C of about 3,597, R = 32 and B_max = 256 bytes). Two 64-byte
+frames and eight 256-byte frames of one target go in before the opening. The
+first 64-byte frame is the head group alone, so the other nine form one group,
+and both 64-byte frames are granted at the opening. In the last four rounds
+three more 256-byte frames follow once that group is the head group, and open a
+second group. Each round writes C a few cycles longer so that t0 falls at a
+different place on the decision grid. The test also checks every head report of
+the flow, which must give the head frame's length as the group's shortest.
+
+late_group_out_of_order fills port 1's buffer from flow 9 at numerology 0 (C =
+6,777, R = B_max = 64 bytes, share 65,535). A primer and 383 frames of 64 bytes
+go in before the opening, the primer and the even frames for the target whose
+window opens there and the odd frames for the target before it. Every change of
+tag opens a group, so each run frame is a group of its own. The primer goes at
+the opening, F takes its two cells at the next boundary, and the run stops
+fitting 11 cycles after that boundary.
+
+In each test every run flow must have admitted its frames, its late counter and
+the frames of its drops in the drop log must both grow by exactly the run, and
+its sent counter by the frames granted and F. F must leave within 187 cycles of
+t0. The model found no error in any run. On the design as it stands:
+
+===========================  =====================================  ==================  ==============
+Test and case                Drops ahead of F                       F from t0           Limits
+===========================  =====================================  ==================  ==============
+all_flows                    flow 31 first reached at +764, after   847.2               601 to 1,097
+                             32 scan and 61 head-path drops
+stale_shortest, alone        8 single, the first at +4 to +9 s,     167.3 to 172.3      up to 195
+                             the last at +117 to +125 h
+stale_shortest, second       8 single, then the group of 3 at       183.0 to 188.3      up to 195
+group                        +133 to +140 h
+out_of_order                 383 single, one by the scan, 16.0      6,164.1             about 6,900
+                             cycles apart, the last at +6,114.9
+===========================  =====================================  ==================  ==============
+
+The Limits column is the Latency table's 105 cycles plus 16 to 32 for each other
+late flow, or 18 cycles for each frame taken alone. In late_group_all_flows the
+scan reached the class-1 flows from t0 + 4 to t0 + 316 and the class-0 flows
+from t0 + 380, 16 to 64 cycles apart, so each other flow cost about 24 cycles.
+F was reported at t0 + 810 and granted from t0 + 826. With one scan drop of 16
+cycles for each flow ahead, F would leave near t0 + 600 by our count, still far
+above 187, so we expect this test to stay a known miss after the change to the
+head path.
+
+In late_group_stale_shortest the first scan decision came 2 to 7 cycles after
+t0, and F's figure grew with it, the worst being the second group behind and the
+decision 7 cycles after t0 (188.3). The group of eight kept the shortest length
+64 of the frame already sent, so every round also failed the check of the head
+report (the first was "head group alone, round 1: head report at t0 -3282.0
+gives a group of 8 with shortest 64, head frame 256 bytes"). Once the head
+frame is the shortest of its group, the eight should go in one group drop at
+t0, and F should follow within the Latency table's 105 cycles.
+
+In late_group_out_of_order the run took 383 commands, as the Limits item says,
+and F still left about 600 cycles before its own window closed at t0 + 6,765.
+Neither change to the late path shortens this chain.
+
+All three are listed in tests/known_misses.txt. Their last checks of F come at
+1.4, 1.7 and 1.1 ms of simulated time, and the runs took 213 s, 193 s and 124 s
+on a shared machine (late_group_stale_shortest alone, the others three at a
+time).
+
+With ``+CORRUPT_EXPECTATION`` each test checks F against 60 cycles, expects one
+frame more admitted, one more late, one more in the drop log and one more sent
+on its last flow, and late_group_all_flows expects one other flow after flow 31.
+late_group_stale_shortest adds one byte to the first head report's expected
+shortest length. Each of these checks failed, for example "32 flows: 0 other
+flows first reached by the scan after flow 31 or never, expected 1", "alternating
+targets: flow 9 lost 383 frames in traced late drops, expected 384" and "head
+group alone, round 1: head report at t0 -5802.0 gives a group of 1 with
+shortest 64, head frame 64 bytes".
+
 Not covered
 ~~~~~~~~~~~
 
-* Runs committed out of target order.
-* A head-path drop that cancels a decision during the chain of L2, which gives
-  the Limits' 24 cycles a flow. These runs never produced one, and more than six
-  late flows were not run.
+* A head-path drop that cancels a decision during the chain of L2 with up to six
+  flows. These runs never produced one. late_group_all_flows has such drops,
+  but with 32 flows.
 * In L3, a write to another flow of the port, and a run of more than 48 frames.
-* F arriving later than t0. Each case has one phase of F against the run.
+* F arriving later than t0. Each case has one phase of F against the run, and
+  only late_group_stale_shortest moves t0 on the decision grid.
+* Runs of alternating targets shorter than the whole buffer, and late runs of
+  other flows mixed with a stale shortest length.
 
 Receive path and uplink
 -----------------------
