@@ -1,4 +1,4 @@
-// Four-level register tree that carries encoded words to the eight port buffers
+// Five-level register tree that carries encoded words to the eight port buffers
 module distribution_tree (
   input  logic           core_clk,
   input  logic           core_rst,
@@ -147,9 +147,41 @@ module distribution_tree (
       end
     end
 
-    // A last copy at the buffer itself, because the port register sits between
-    // its region and the buffer, and the queue manager's store path behind it is
-    // several LUT levels deep.
+    // The port register sits with its region, and the buffer can be half the die
+    // away. The relay copy lets the placer split that wire into two register to
+    // register hops, so that no logic shares a cycle with the long route.
+    (* keep *) logic        relay_valid;
+    (* keep *) logic [71:0] relay_data;
+    (* keep *) logic        relay_sop;
+    (* keep *) logic        relay_eop;
+    (* keep *) logic [2:0]  relay_bytes;
+    (* keep *) logic        relay_good;
+    (* keep *) logic        relay_abort;
+    (* keep *) logic [4:0]  relay_flow;
+    (* keep *) logic [7:0]  relay_tag;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst)
+        relay_valid <= 1'b0;
+      else
+        relay_valid <= valid;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (valid) begin
+        relay_data  <= data;
+        relay_sop   <= sop;
+        relay_eop   <= eop;
+        relay_bytes <= bytes;
+        relay_good  <= good;
+        relay_abort <= abort;
+        relay_flow  <= flow;
+        relay_tag   <= tag;
+      end
+    end
+
+    // A last copy at the buffer itself, because the queue manager's store path
+    // behind it is several LUT levels deep.
     (* keep *) logic        near_valid;
     (* keep *) logic [71:0] near_data;
     (* keep *) logic        near_sop;
@@ -164,19 +196,19 @@ module distribution_tree (
       if (core_rst)
         near_valid <= 1'b0;
       else
-        near_valid <= valid;
+        near_valid <= relay_valid;
     end
 
     always_ff @(posedge core_clk) begin
-      if (valid) begin
-        near_data  <= data;
-        near_sop   <= sop;
-        near_eop   <= eop;
-        near_bytes <= bytes;
-        near_good  <= good;
-        near_abort <= abort;
-        near_flow  <= flow;
-        near_tag   <= tag;
+      if (relay_valid) begin
+        near_data  <= relay_data;
+        near_sop   <= relay_sop;
+        near_eop   <= relay_eop;
+        near_bytes <= relay_bytes;
+        near_good  <= relay_good;
+        near_abort <= relay_abort;
+        near_flow  <= relay_flow;
+        near_tag   <= relay_tag;
       end
     end
 
