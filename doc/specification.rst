@@ -749,17 +749,17 @@ Step                                                Worst case  Measured
 ==================================================  ==========  ==============
 Lane alignment, packing and CDC FIFO, to the last   21          18.5 to 20.4
 word read in core_clk
-Parser, SECDED encoder and distribution tree, to    17          17
+Parser, SECDED encoder and distribution tree, to    18          18
 the last word at the queue manager
 Queue commit and head report (head_valid)           6           6
 Scan lag and mask-stage grid, to the mask-stage     17          11 to 17
 cycle m
 Mask stage to first preamble byte (G)               24          14.0 to 14.5
 Preamble and SFD                                    6           6
-Total                                               91          72.3 to 78.6
+Total                                               92          73.9 to 80.5
 ==================================================  ==========  ==============
 
-which leaves 96 cycles of margin. The testbench measures the latency on every
+which leaves 95 cycles of margin. The testbench measures the latency on every
 frame that meets the conditions and fails above 187. Late frames that arrive at
 the link's rate for other flows of the port are dropped from the head path, and
 each such drop can take one of F's mask-stage cycles. Four in a row cost 32
@@ -769,22 +769,22 @@ The first step is longest for the shortest frames. A frame's first eight words a
 held back in the FIFO until it has reached 64 bytes, so a frame of 64 to 71 bytes
 becomes visible to the core almost at once, about 12 cycles after its last byte,
 and its words are then read one a cycle. A 512 or 1,518-byte frame's last word is
-read 12 to 13 cycles after its last byte, and its head is reported after 26 to 28
-cycles rather than 41 to 43. The scan sees a head ten cycles after its report, and
+read 12 to 13 cycles after its last byte, and its head is reported after 27.5 to 29.3
+cycles rather than 42.5 to 44.4. The scan sees a head ten cycles after its report, and
 the grid adds at most seven more. G is the bound that the shaper plans with, and
 the MAC starts earlier whenever the TX FIFO fills sooner.
 
 The window entry adds no step. When the window is open at the frame's last byte,
 its boundary came before that byte, and the entry is written at most 33 cycles
 after the boundary, which is before a short frame's head is reported. For a long
-frame the entry of flow 31 can come up to six cycles after the head, but still 11
-cycles before the 43 that the first three steps allow.
+frame the entry of flow 31 can come up to six cycles after the head, but still 12
+cycles before the 45 that the first three steps allow.
 
 Late frames ahead of the frame in its own flow are removed by the head path (see
 `Late drops at the head`_). Late frames that arrive back to back, one every 10
 cycles at the link's rate, each reach an empty flow and are dropped before the
 next one commits, so they add nothing. Behind six late 64-byte frames the test
-t2_late_latency measured 71.5 to 72.5 cycles, with each late frame dropped 3 to 5
+t2_late_latency measured 79.8 to 80.8 cycles, with each late frame dropped 3 to 5
 cycles after its head report.
 
 A run of late frames can also be queued already when its first frame reaches the
@@ -830,7 +830,7 @@ The test t6_late_run measured 96.2 to 101.2 cycles from F's last byte behind run
 of 6 to 383 frames made late by credit, which turn late about 25 cycles after F's
 last byte, and 77.3 cycles after a run of 383 made late by a busy wire, which was
 gone before F's last byte.
-F's own commit comes at most 44 cycles after its last byte (the first three steps
+F's own commit comes at most 45 cycles after its last byte (the first three steps
 of the budget above), before its head report in this chain. When the run turns
 late after F has arrived, the frames ahead of F are still its flow's to send until
 t0, so the limit is counted from there. The cases that this does not cover are

@@ -179,8 +179,10 @@ Parser to encoder, tree and queue managers
 The parser forwards only admitted frames, with their port, flow and tag on every
 word. The encoder adds one cycle and turns the 64 data bits into a 72-bit
 codeword (bits 63:0 data, 70:64 Hamming check bits, 71 overall parity). The tree
-adds four cycles (root, region, port, and a copy at the buffer) and drives each
-port's wr_valid only for its own frames.
+adds five cycles (root, region, port, a relay copy and a copy at the buffer) and
+drives each port's wr_valid only for its own frames. The relay copy exists only to
+give the placer a free register on the long wire from a port's region register to a
+far buffer.
 
 =================  =====  ===========================================================
 Signal             Width  Meaning
