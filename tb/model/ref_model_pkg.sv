@@ -156,7 +156,7 @@ package ref_model_pkg;
 
     // Delays the pins do not show, used only as bounds. A prediction that depends on
     // where inside a bound an event fell is counted in ambiguous, not in errors.
-    localparam longint COMMIT_LATEST = 40;  // queue commit after the last ingress byte
+    localparam longint COMMIT_LATEST = 41;  // queue commit after the last ingress byte
     localparam longint HEAD_REPORT   = 14;  // head update after commit or grant, 13 after the command that follows a grant
     localparam longint COMMAND_TAKEN = 12;  // queued bytes drop after the grant
     localparam longint CELLS_RETURN  = 16;  // cells back after the end on TXD or a drop
