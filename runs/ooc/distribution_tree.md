@@ -35,7 +35,10 @@ they are raised.
 | Seed 2 | 340.95 MHz | 302.39 MHz |
 | Seed 3 | 334.45 MHz | 321.13 MHz |
 
-The 744 new flip-flops are 93 for each of the eight ports. Every seed keeps more
+The 744 new flip-flops are 93 for each of the eight ports. Synthesis of the whole
+card (make synth) gives the same difference, 40,808 to 41,552 flip-flops (48.8% to
+49.7%), with 67,182 and 67,124 LUTs before and after, so the 58 fewer LUTs come
+from a different mapping elsewhere and not from the tree. Every seed keeps more
 than a third of margin over 125 MHz (166.7 MHz). The worst path of each seed is
 still a region or port load decode, one LUT with a long wire behind it:
 
