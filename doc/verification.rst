@@ -1072,7 +1072,7 @@ not seen to fail.
 
 The four tests simulate 0.7 to 1.9 ms each and took 83 to 209 s each, run two to
 four at a time on a shared machine.
-=======
+
 Late runs on other flows
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
