@@ -431,7 +431,23 @@ same window always does. The host must keep to this rule, since the design gives
 the flows no common delay.
 
 Host writes of A, O and C take effect at the next rewrite of the flow's entry.
-The entry already written keeps its old bounds.
+The entry already written keeps its old bounds. To hold to that when A is
+lowered, the engine keeps for each flow the newest target that it has written, and
+skips the write of a target that is not newer (a tag difference of zero or less as
+a signed 8-bit value, as the shaper compares tags). For example, when A is lowered
+from 3 to 2 after boundary B, which wrote target B + 3, boundary B + 1 would write
+B + 3 again with bounds one period later. The engine skips it, so the frames of
+B + 3 keep the window that opened at B, and the next write is that of B + 4 at
+B + 2. A flow whose A is lowered by k gets no write at the next k boundaries, and
+every target still gets one window. A write that raises A by k skips k
+targets instead, whose frames find no window and are dropped as late. Lowering A
+again does not bring them back.
+
+The record is ignored, and every flow's entry is written, at the first boundary
+after power-on reset or holdover, because holdover invalidates every entry, and at
+a boundary whose tag is not the last boundary's tag plus one. The tags jump in that
+way after a numerology change or a step of the timebase, and a comparison with
+the targets written before the jump would mean nothing.
 
 The shaper
 ----------
@@ -678,11 +694,12 @@ has been taken off the group, which only delays a group drop. A group drop is
 counted once, as one late event that carries the group's frame count.
 
 Later state only makes a frame later, so a drop made on older entries or after
-the cycle it was judged in is never wrong. The one exception is a TIMING write
-that lowers A. The next boundary then writes an entry again that was written
-already, with the same tag and bounds one period later, and a head or a group
-judged late on the old entry just before the rewrite is still dropped (see the
-Limits).
+the cycle it was judged in is never wrong. That holds across TIMING writes as well,
+because the rollover engine never writes an entry with a target that is not newer
+than the flow's newest (see `Window entries and the rollover engine`_). The
+exceptions are a numerology change and a frame-number load while the card is
+synchronized, after which every entry is written with tags that bear no relation
+to the ones before (see the Limits).
 
 We bound the wait of a late head in scan drops, while no CLASS write changes a
 class of its port. Once a head is late it stays late in every scan until it is
@@ -1336,13 +1353,14 @@ Limits and known departures from the plan
     cycles, as without groups.
 
   Late frames arriving at the link's rate cost nothing.
-* A TIMING write that lowers A makes the next boundary write an entry again that
-  was written already, with the same tag and a window one period later. When the
-  rewrite falls in the four cycles between a head report and its head-path drop,
-  the head, or with groups the whole head group, is dropped as late on the old
-  entry although it would fit the new window (late_group_advance_write drops
-  groups of two this way). The reference model reports such a drop when the
-  rewrite comes in the report cycle itself.
+* A TIMING write takes effect only for targets that the rollover engine has not
+  written yet. Lowering A by k leaves the flow without a rewrite for k boundaries,
+  and raising it by k drops the frames of the k targets skipped as late (see
+  `Window entries and the rollover engine`_). A numerology change or a
+  frame-number load while the card is synchronized makes the engine write every
+  entry with the new tags, so a head or group judged late on an entry just before
+  such a rewrite is still dropped, and queued frames are judged against tags
+  numbered differently from their own.
 * Late class-1 heads do not always go first. After 31 class-1 scan drops in a
   row that each passed over a late class-0 flow, the next scan drops a late
   class-0 flow even when class-1 flows are late. Without that a late class-0

@@ -508,6 +508,9 @@ A and H of each flow       parser              256 x 10    memory_clear sweep (a
 A, O and C of each flow    rollover_engine     32 x 36     memory_clear sweep (bits 4:0), registered again in
                                                per port    each port
 TIMING and WINDOW copy     rollover_engine     512 x 32    memory_clear sweep (bits 8:0)
+newest target of each      rollover_engine     32 x 4      a trusted flag per port, cleared by core_rst and
+flow                                           per port    by hold. The walk after it writes every flow and
+                                                           the whole record
 flow counters              statistics          2,048 x 32  written with zeros in the 2,048 cycles after the
                                                            reset, events refused and reads answered with zero
                                                            meanwhile

@@ -5,6 +5,8 @@
 // strobe with tag = s + A, open = t_B + O and close = t_B + C. A port keeps A, O and
 // C in its own small LUT memory, written from its own copy of the configuration bus
 // and read one flow ahead, and a block RAM copy of all 256 flows answers host reads.
+// A port also keeps the newest target it has written for each flow and skips a
+// write whose target is not newer, so that lowering A never moves a written window.
 module rollover_engine
   import fh_pkg::*;
 (
@@ -83,13 +85,18 @@ module rollover_engine
       // walk because it falls in a boundary cycle.
       logic        active;
       logic        walking;
+      logic        walk_last;
       logic [4:0]  walk_flow;
       logic [4:0]  read_flow;
       logic [7:0]  symbol_base;
+      logic [7:0]  previous_base;
+      logic        base_follows;
       logic [15:0] time_base;
       logic        write_pending;
+      logic        write_taken;
 
       assign walking   = port_boundary[port] || active;
+      assign walk_last = walking && walk_flow == 5'd31;
       assign read_flow = walk_flow + 5'(walking);
 
       always_ff @(posedge core_clk) begin
@@ -98,8 +105,8 @@ module rollover_engine
           walk_flow     <= '0;
           write_pending <= 1'b0;
         end else begin
-          active        <= walking && walk_flow != 5'd31;
-          write_pending <= walking;
+          active        <= walking && !walk_last;
+          write_pending <= write_taken;
           if (walking) walk_flow <= walk_flow + 5'd1;
         end
       end
@@ -108,9 +115,11 @@ module rollover_engine
       // held through the walk, since they are stable from the boundary cycle on.
       always_ff @(posedge core_clk) begin
         if (!walking) begin
-          symbol_base <= symbol[7:0];
-          time_base   <= boundary_time;
+          symbol_base  <= symbol[7:0];
+          time_base    <= boundary_time;
+          base_follows <= symbol[7:0] == previous_base + 8'd1;
         end
+        if (walk_last) previous_base <= symbol_base;
       end
 
       // configuration memories
@@ -191,6 +200,39 @@ module rollover_engine
             pass_first[port] <= seen_bad ? first_bad : 5'd31;
           end
         end
+      end
+
+      // newest target written
+      // A write whose target is not newer than the newest one written for the flow
+      // is skipped, so a TIMING write that lowers A never moves a window that is
+      // already written. The memory keeps how far the newest target lies ahead of
+      // the boundary, 0 to 15 symbols, which turns the tag comparison into a 4-bit
+      // one. It is trusted only after a whole walk with hold low and while each
+      // boundary's tag follows the last one, because holdover clears the shaper's
+      // entries and a numerology change or a timebase step makes the tags jump.
+      logic [3:0] lead_memory [0:FLOWS_PER_PORT-1];
+      logic [3:0] lead;
+      logic [3:0] lead_next;
+      logic       trusted;
+
+      initial begin
+        for (int flow = 0; flow < FLOWS_PER_PORT; flow++) lead_memory[flow] = '0;
+      end
+
+      always_ff @(posedge core_clk) begin
+        lead <= lead_memory[read_flow];
+      end
+
+      assign write_taken = walking && !(trusted && base_follows && lead > advance);
+      assign lead_next   = write_taken ? advance : lead - 4'd1;
+
+      always_ff @(posedge core_clk) begin
+        if (walking) lead_memory[walk_flow] <= lead_next;
+      end
+
+      always_ff @(posedge core_clk) begin
+        if (core_rst || hold) trusted <= 1'b0;
+        else if (walk_last)   trusted <= 1'b1;
       end
 
       // entry outputs

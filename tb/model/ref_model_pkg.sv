@@ -238,6 +238,9 @@ package ref_model_pkg;
 
     // windows and credits
     entry_version_t entries[NUM_FLOWS][2][$];
+    int     newest_tag[NUM_FLOWS];
+    bit     newest_trusted;
+    int     last_boundary_tag;
     value_version_t credit_log[NUM_FLOWS][$];
     longint credit[NUM_FLOWS];
     longint refill_due[NUM_FLOWS][$];
@@ -311,6 +314,7 @@ package ref_model_pkg;
       last_step = -NEVER;
       last_strobe = -NEVER;
       last_half_boundary = -NEVER;
+      last_boundary_tag = -1;
       for (int g = 0; g < NUM_FLOWS; g++) begin
         credit_log[g].push_back('{0, 0});
         class_log[g].push_back('{0, 0});
@@ -525,21 +529,33 @@ package ref_model_pkg;
              close_offset <= close_limit[numerology];
     endfunction
 
+    // The engine skips a target that is not newer than the newest one it wrote
+    // for the flow. It trusts that record from the boundary after a whole walk out
+    // of holdover, and only while each boundary's tag follows the last one.
     function void boundary_actions(longint strobe, int s);
+      bit trusted = newest_trusted && last_boundary_tag >= 0 && s % 256 == (last_boundary_tag + 1) % 256;
+
+      last_boundary_tag = s % 256;
       for (int g = 0; g < NUM_FLOWS; g++) begin
         apply_refills(g, strobe - 1);
         refill_due[g].push_back(strobe + slot_of(g) + ENTRY_WRITE);
       end
-      if (!synchronized) return;
+      if (!synchronized) begin
+        newest_trusted = 0;
+        return;
+      end
       if (resume_pending) begin
         resume_pending = 0;
         resumed = 1;
         update_admit(strobe);
       end
+      newest_trusted = 1;
       for (int g = 0; g < NUM_FLOWS; g++) begin
         longint target = (longint'(s) + advance[g]) % symbols_per_wrap(mu);
         int tag = int'(target % 256);
         entry_version_t version;
+        if (trusted && tag_difference(tag, newest_tag[g]) <= 0) continue;
+        newest_tag[g] = tag;
         version.since      = strobe + slot_of(g) + ENTRY_WRITE;
         version.valid      = 1;
         version.tag        = tag;
@@ -607,6 +623,8 @@ package ref_model_pkg;
     endfunction
 
     function void enter_hold(longint cycle);
+      newest_trusted = 0;
+
       // invalidate every entry, dropping rewrites not yet made
       for (int g = 0; g < NUM_FLOWS; g++)
         for (int parity = 0; parity < 2; parity++) begin
