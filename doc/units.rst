@@ -73,15 +73,17 @@ cfg_address    16     register word address of the interface document
 cfg_data       32     write data, zero while core_rst is asserted (the power-on
                       memory clear relies on it)
 read_data      32     from each unit, the value of the address of the last cfg_read
-                      that the unit saw, exactly two cycles after that strobe and held
-                      until the next one. Zero when the address is not the unit's.
-                      host_spi ORs all of them
+                      that the unit saw, two cycles after that strobe (three for the
+                      rollover engine) and held until the next one. Zero when the
+                      address is not the unit's. host_spi ORs all of them
 =============  =====  ================================================================
 
 host_spi takes the OR three cycles after its own cfg_read. By then the ports have
 answered, two cycles after their registered strobe, and so have the receive
 counters, which take the read through a register of their own like the ports.
 The units on the direct bus answered a cycle earlier and still hold their value.
+The rollover engine registers its block RAM output once more before the answer,
+so its host copy answers in the same cycle as the ports, still in time.
 
 The shaper takes no cfg_write. Its two writes, a flow's CREDIT and CLASS
 registers, come as cfg_shaper_write, decoded from the host's bus into the same

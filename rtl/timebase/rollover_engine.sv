@@ -176,10 +176,19 @@ module rollover_engine
       assign out_of_range = window[15:0] >= open_limit || window[31:16] <= window[15:0] ||
                             window[31:16] > close_limit;
 
-      // The power-on value O = C = 0 means no window and is not reported.
-      logic reported;
+      // The power-on value O = C = 0 means no window and is not reported. The
+      // report is kept a cycle behind the walk, which keeps the range compare off
+      // the enables of first_bad.
+      logic       reported;
+      logic       checking;
+      logic [4:0] checked_flow;
 
-      assign reported = out_of_range && window != '0;
+      always_ff @(posedge core_clk) begin
+        if (core_rst) checking <= 1'b0;
+        else          checking <= walking;
+        reported     <= out_of_range && window != '0;
+        checked_flow <= walk_flow;
+      end
 
       always_ff @(posedge core_clk) begin
         if (core_rst) begin
@@ -187,15 +196,15 @@ module rollover_engine
           first_bad            <= '0;
           pass_bad[port]       <= 1'b0;
           pass_first[port]     <= '0;
-        end else if (walking) begin
-          if (walk_flow == 5'd0) begin
+        end else if (checking) begin
+          if (checked_flow == 5'd0) begin
             seen_bad  <= reported;
             first_bad <= '0;
           end else if (reported && !seen_bad) begin
             seen_bad  <= 1'b1;
-            first_bad <= walk_flow;
+            first_bad <= checked_flow;
           end
-          if (walk_flow == 5'd31) begin
+          if (checked_flow == 5'd31) begin
             pass_bad[port]   <= seen_bad || reported;
             pass_first[port] <= seen_bad ? first_bad : 5'd31;
           end
@@ -293,23 +302,32 @@ module rollover_engine
     else if (window_write || shadow_clearing) shadow_memory[shadow_index] <= cfg_data;
   end
 
+  // The block RAM output goes through one more register before the answer mux,
+  // because its clock-to-out took most of the cycle. The answer then comes three
+  // cycles after cfg_read, as the port units' do, which host_spi still takes.
+  logic [31:0] shadow_held;
+  logic        read_settled;
+
   always_ff @(posedge core_clk) begin
-    shadow <= shadow_memory[shadow_index];
+    shadow      <= shadow_memory[shadow_index];
+    shadow_held <= shadow;
   end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       read_pending <= 1'b0;
+      read_settled <= 1'b0;
       read_hit     <= 1'b0;
       error_read   <= 1'b0;
       read_data    <= '0;
     end else begin
       read_pending <= cfg_read;
+      read_settled <= read_pending;
       if (cfg_read) begin
         read_hit   <= flow_config && cfg_address[2:1] == 2'b00;
         error_read <= cfg_address == ADDR_CONFIG_ERROR;
       end
-      if (read_pending) read_data <= read_hit ? shadow : error_read ? {23'd0, error_value} : '0;
+      if (read_settled) read_data <= read_hit ? shadow_held : error_read ? {23'd0, error_value} : '0;
     end
   end
 

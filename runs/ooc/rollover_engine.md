@@ -95,3 +95,58 @@ bus data being zero in reset instead.
 The full design was not placed and routed with this change. In it, the address
 mux sits between the ports' registered copies of the bus and their LUT memories,
 and between host_spi's cfg_address and the host copy, one LUT in each case.
+
+## Newest target per flow
+
+The engine now skips a write whose target is not newer than the newest one it
+has written for the flow, so that a TIMING write that lowers A no longer writes an
+entry again with bounds one period later. All runs used the out-of-context target
+with the heap placer on three seeds, pinned to three cores:
+
+    make ooc UNIT=rollover_engine FREQ=125
+
+The first version kept the newest 8-bit tag of each flow in a 32 x 8 LUT memory
+per port and compared it with s + A in the walk cycle. It met 125 MHz but fell to
+156.67, 153.59 and 152.91 MHz (2,841 LUTs, 1,315 flip-flops), with the add, the
+subtract and the sign test in series into the memory's write enable:
+
+    Info:   clk-to-q  0.40  0.40 Source g_port[4].advance_TRELLIS_FF_Q.Q
+    Info:      setup  0.27  6.38 Source g_port[4].newest_memory.0.1$DPRAM_COMB3.WRE
+    Info: 2.55 ns logic, 3.83 ns routing
+
+We then kept how far the newest target lies ahead of the boundary instead. While
+each boundary's tag follows the last, that lead is between 0 and 15, and the skip
+test becomes lead > A, a 4-bit compare. The memory shrinks to 32 x 4 per port and
+is written in every walk cycle, with A or the old lead less one. With that, the
+worst paths went back to the ones the unit already had, and seeds 2 and 3 were
+below the 166 MHz that a third of margin over 125 MHz asks for, as they had been
+before the change. Two of those paths were cut with a register each:
+
+* The range check's report is registered before it sets seen_bad and first_bad,
+  so CONFIG_ERROR is updated one cycle later than before (it came from close_limit
+  or window through the compare to first_bad's enable, 5.99 and 6.14 ns).
+* The host copy's block RAM output is registered again before the answer mux
+  (shadow_memory to read_data, 6.26 ns). The engine's answer now comes three cycles
+  after cfg_read, like the port units', and host_spi still takes it.
+
+| Figure | Before (3a5be37) | Lead only (98d0ce8) | With both registers |
+|---|---|---|---|
+| LUTs (yosys, LUT RAM counted as LUTs) | 2,429 | 2,724 | 2,775 |
+| TRELLIS_COMB (nextpnr) | 2,975 | 3,334 | 3,385 |
+| Flip-flops | 1,171 | 1,283 | 1,332 |
+| Block RAM | 1 DP16KD | 1 DP16KD | 1 DP16KD |
+| Seed 1 | 169.29 MHz | 166.86 MHz | 179.34 MHz |
+| Seed 2 | 165.95 MHz | 159.69 MHz | 179.53 MHz |
+| Seed 3 | 164.61 MHz | 162.97 MHz | 180.57 MHz |
+
+Every seed passes 125 MHz in every column, and with both registers every seed is
+above 166 MHz. The worst paths of the last run are the block RAM's clock-to-output
+into its new register, the lead back into its LUT memory's write data across the
+port, and the close limit into entry_close:
+
+    Info:   clk-to-q  4.26  4.26 Source shadow_memory.0.0.DOB2
+    Info:      setup  0.00  5.58 Source shadow_held_TRELLIS_FF_Q_20.DI
+    Info: 4.44 ns logic, 1.13 ns routing
+
+The full design was not placed and routed with these changes, so the routes from
+the timebase and the configuration bus across the die are not checked here.
