@@ -5,6 +5,8 @@
 // strobe with tag = s + A, open = t_B + O and close = t_B + C. A port keeps A, O and
 // C in its own small LUT memory, written from its own copy of the configuration bus
 // and read one flow ahead, and a block RAM copy of all 256 flows answers host reads.
+// A port also keeps the newest target it has written for each flow and skips a
+// write whose target is not newer, so that lowering A never moves a written window.
 module rollover_engine
   import fh_pkg::*;
 (
@@ -83,13 +85,18 @@ module rollover_engine
       // walk because it falls in a boundary cycle.
       logic        active;
       logic        walking;
+      logic        walk_last;
       logic [4:0]  walk_flow;
       logic [4:0]  read_flow;
       logic [7:0]  symbol_base;
+      logic [7:0]  previous_base;
+      logic        base_follows;
       logic [15:0] time_base;
       logic        write_pending;
+      logic        write_taken;
 
       assign walking   = port_boundary[port] || active;
+      assign walk_last = walking && walk_flow == 5'd31;
       assign read_flow = walk_flow + 5'(walking);
 
       always_ff @(posedge core_clk) begin
@@ -98,8 +105,8 @@ module rollover_engine
           walk_flow     <= '0;
           write_pending <= 1'b0;
         end else begin
-          active        <= walking && walk_flow != 5'd31;
-          write_pending <= walking;
+          active        <= walking && !walk_last;
+          write_pending <= write_taken;
           if (walking) walk_flow <= walk_flow + 5'd1;
         end
       end
@@ -108,9 +115,11 @@ module rollover_engine
       // held through the walk, since they are stable from the boundary cycle on.
       always_ff @(posedge core_clk) begin
         if (!walking) begin
-          symbol_base <= symbol[7:0];
-          time_base   <= boundary_time;
+          symbol_base  <= symbol[7:0];
+          time_base    <= boundary_time;
+          base_follows <= symbol[7:0] == previous_base + 8'd1;
         end
+        if (walk_last) previous_base <= symbol_base;
       end
 
       // configuration memories
@@ -167,10 +176,19 @@ module rollover_engine
       assign out_of_range = window[15:0] >= open_limit || window[31:16] <= window[15:0] ||
                             window[31:16] > close_limit;
 
-      // The power-on value O = C = 0 means no window and is not reported.
-      logic reported;
+      // The power-on value O = C = 0 means no window and is not reported. The
+      // report is kept a cycle behind the walk, which keeps the range compare off
+      // the enables of first_bad.
+      logic       reported;
+      logic       checking;
+      logic [4:0] checked_flow;
 
-      assign reported = out_of_range && window != '0;
+      always_ff @(posedge core_clk) begin
+        if (core_rst) checking <= 1'b0;
+        else          checking <= walking;
+        reported     <= out_of_range && window != '0;
+        checked_flow <= walk_flow;
+      end
 
       always_ff @(posedge core_clk) begin
         if (core_rst) begin
@@ -178,19 +196,52 @@ module rollover_engine
           first_bad            <= '0;
           pass_bad[port]       <= 1'b0;
           pass_first[port]     <= '0;
-        end else if (walking) begin
-          if (walk_flow == 5'd0) begin
+        end else if (checking) begin
+          if (checked_flow == 5'd0) begin
             seen_bad  <= reported;
             first_bad <= '0;
           end else if (reported && !seen_bad) begin
             seen_bad  <= 1'b1;
-            first_bad <= walk_flow;
+            first_bad <= checked_flow;
           end
-          if (walk_flow == 5'd31) begin
+          if (checked_flow == 5'd31) begin
             pass_bad[port]   <= seen_bad || reported;
             pass_first[port] <= seen_bad ? first_bad : 5'd31;
           end
         end
+      end
+
+      // newest target written
+      // A write whose target is not newer than the newest one written for the flow
+      // is skipped, so a TIMING write that lowers A never moves a window that is
+      // already written. The memory keeps how far the newest target lies ahead of
+      // the boundary, 0 to 15 symbols, which turns the tag comparison into a 4-bit
+      // one. It is trusted only after a whole walk with hold low and while each
+      // boundary's tag follows the last one, because holdover clears the shaper's
+      // entries and a numerology change or a timebase step makes the tags jump.
+      logic [3:0] lead_memory [0:FLOWS_PER_PORT-1];
+      logic [3:0] lead;
+      logic [3:0] lead_next;
+      logic       trusted;
+
+      initial begin
+        for (int flow = 0; flow < FLOWS_PER_PORT; flow++) lead_memory[flow] = '0;
+      end
+
+      always_ff @(posedge core_clk) begin
+        lead <= lead_memory[read_flow];
+      end
+
+      assign write_taken = walking && !(trusted && base_follows && lead > advance);
+      assign lead_next   = write_taken ? advance : lead - 4'd1;
+
+      always_ff @(posedge core_clk) begin
+        if (walking) lead_memory[walk_flow] <= lead_next;
+      end
+
+      always_ff @(posedge core_clk) begin
+        if (core_rst || hold) trusted <= 1'b0;
+        else if (walk_last)   trusted <= 1'b1;
       end
 
       // entry outputs
@@ -251,23 +302,32 @@ module rollover_engine
     else if (window_write || shadow_clearing) shadow_memory[shadow_index] <= cfg_data;
   end
 
+  // The block RAM output goes through one more register before the answer mux,
+  // because its clock-to-out took most of the cycle. The answer then comes three
+  // cycles after cfg_read, as the port units' do, which host_spi still takes.
+  logic [31:0] shadow_held;
+  logic        read_settled;
+
   always_ff @(posedge core_clk) begin
-    shadow <= shadow_memory[shadow_index];
+    shadow      <= shadow_memory[shadow_index];
+    shadow_held <= shadow;
   end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       read_pending <= 1'b0;
+      read_settled <= 1'b0;
       read_hit     <= 1'b0;
       error_read   <= 1'b0;
       read_data    <= '0;
     end else begin
       read_pending <= cfg_read;
+      read_settled <= read_pending;
       if (cfg_read) begin
         read_hit   <= flow_config && cfg_address[2:1] == 2'b00;
         error_read <= cfg_address == ADDR_CONFIG_ERROR;
       end
-      if (read_pending) read_data <= read_hit ? shadow : error_read ? {23'd0, error_value} : '0;
+      if (read_settled) read_data <= read_hit ? shadow_held : error_read ? {23'd0, error_value} : '0;
     end
   end
 
