@@ -39,38 +39,49 @@
 
   // Expected groups of each watched flow, built by the rules of the
   // specification from the frames the queue manager stores and the grants
-  // and drops the shaper traces.
+  // and drops the shaper traces. A group's length is its last frame's while
+  // it is ordered and the shortest committed to it once it is unordered.
   bit group_watched[NUM_FLOWS];
   int watch_frame_tag[NUM_FLOWS][$];
   int watch_frame_length[NUM_FLOWS][$];
   int watch_group_tag[NUM_FLOWS][$];
-  int watch_group_shortest[NUM_FLOWS][$];
+  int watch_group_length[NUM_FLOWS][$];
+  bit watch_group_unordered[NUM_FLOWS][$];
   int watch_group_count[NUM_FLOWS][$];
   int watch_reports_checked[NUM_FLOWS];
   bit watch_last_opened[NUM_FLOWS];
-  int watch_last_shortest[NUM_FLOWS];
+  int watch_last_length[NUM_FLOWS];
   bit watch_corrupted;
 
   function automatic void watch_clear(int g);
     watch_frame_tag[g].delete();
     watch_frame_length[g].delete();
     watch_group_tag[g].delete();
-    watch_group_shortest[g].delete();
+    watch_group_length[g].delete();
+    watch_group_unordered[g].delete();
     watch_group_count[g].delete();
   endfunction
 
+  // The head group (index 0) is never joined. A frame shorter than the last
+  // frame of an ordered group of its tag opens an unordered group, also when
+  // that group is the head group.
   function automatic void watch_commit(int g, int tag, int length);
     int last = watch_group_tag[g].size() - 1;
+    bit same_tag = last >= 0 && watch_group_tag[g][last] == tag;
+    bit falls = same_tag && !watch_group_unordered[g][last] && length < watch_group_length[g][last];
+
     watch_frame_tag[g].push_back(tag);
     watch_frame_length[g].push_back(length);
-    watch_last_opened[g] = !(last >= 1 && watch_group_tag[g][last] == tag);
+    watch_last_opened[g] = !(last >= 1 && same_tag && (watch_group_unordered[g][last] || !falls));
     if (!watch_last_opened[g]) begin
-      watch_last_shortest[g] = watch_group_shortest[g][last];
+      watch_last_length[g] = watch_group_length[g][last];
       watch_group_count[g][last]++;
-      if (length < watch_group_shortest[g][last]) watch_group_shortest[g][last] = length;
+      if (!watch_group_unordered[g][last] || length < watch_group_length[g][last])
+        watch_group_length[g][last] = length;
     end else begin
       watch_group_tag[g].push_back(tag);
-      watch_group_shortest[g].push_back(length);
+      watch_group_length[g].push_back(length);
+      watch_group_unordered[g].push_back(falls);
       watch_group_count[g].push_back(1);
     end
   endfunction
@@ -84,11 +95,12 @@
     void'(watch_frame_length[g].pop_back());
     if (watch_last_opened[g]) begin
       void'(watch_group_tag[g].pop_back());
-      void'(watch_group_shortest[g].pop_back());
+      void'(watch_group_length[g].pop_back());
+      void'(watch_group_unordered[g].pop_back());
       void'(watch_group_count[g].pop_back());
     end else begin
       watch_group_count[g][last]--;
-      watch_group_shortest[g][last] = watch_last_shortest[g];
+      watch_group_length[g][last] = watch_last_length[g];
     end
   endfunction
 
@@ -98,23 +110,29 @@
     watch_group_count[g][0]--;
     if (watch_group_count[g][0] == 0) begin
       void'(watch_group_tag[g].pop_front());
-      void'(watch_group_shortest[g].pop_front());
+      void'(watch_group_length[g].pop_front());
+      void'(watch_group_unordered[g].pop_front());
       void'(watch_group_count[g].pop_front());
     end
   endfunction
 
-  function automatic void watch_removed(int g, int count, longint cycle, string how);
+  // A scan drop takes the head frame alone. A head-path drop takes the whole
+  // head group, or the head frame alone when the group is unordered and its
+  // shortest length still fits.
+  function automatic void watch_removed(int g, int count, longint cycle, string how, bit head_path);
+    int group_count;
+    bit single_allowed;
     if (watch_frame_tag[g].size() == 0) begin
       fail($sformatf("flow %0d: %s at cycle %0d with no frame stored", g, how, cycle));
       return;
     end
-    if (count == watch_group_count[g][0]) begin
+    group_count = watch_group_count[g][0];
+    single_allowed = !head_path || watch_group_unordered[g][0];
+    if (head_path ? (count == group_count || (count == 1 && single_allowed)) : count == 1) begin
       repeat (count) watch_take_frame(g);
-    end else if (count == 1) begin
-      watch_take_frame(g);
     end else begin
-      fail($sformatf("flow %0d: %s of %0d frames at cycle %0d, the head group holds %0d", g, how, count, cycle,
-                     watch_group_count[g][0]));
+      fail($sformatf("flow %0d: %s of %0d frames at cycle %0d, the head group holds %0d and is %s", g, how, count,
+                     cycle, group_count, watch_group_unordered[g][0] ? "unordered" : "ordered"));
       while (count > 0 && watch_frame_tag[g].size() > 0) begin
         watch_take_frame(g);
         count--;
@@ -125,12 +143,14 @@
   // The bad input adds one frame to the first head group checked.
   function automatic void watch_report(int g, longint cycle, int tag, int count, int shortest, int length);
     int expected_count;
+    int expected_shortest;
     if (watch_frame_tag[g].size() == 0) begin
       fail($sformatf("flow %0d: head reported at cycle %0d (tag %0d, %0d frames) with no frame stored", g, cycle,
                      tag, count));
       return;
     end
     expected_count = watch_group_count[g][0];
+    expected_shortest = watch_group_unordered[g][0] ? watch_group_length[g][0] : watch_frame_length[g][0];
     if (corrupt_expectation() && !watch_corrupted) begin
       expected_count++;
       watch_corrupted = 1;
@@ -138,9 +158,10 @@
     if (tag != watch_frame_tag[g][0] || length != watch_frame_length[g][0])
       fail($sformatf("flow %0d: head at cycle %0d has tag %0d and %0d bytes, expected tag %0d and %0d bytes", g,
                      cycle, tag, length, watch_frame_tag[g][0], watch_frame_length[g][0]));
-    if (count != expected_count || shortest != watch_group_shortest[g][0])
-      fail($sformatf("flow %0d: head group at cycle %0d has %0d frames, shortest %0d, expected %0d and %0d", g,
-                     cycle, count, shortest, expected_count, watch_group_shortest[g][0]));
+    if (count != expected_count || shortest != expected_shortest)
+      fail($sformatf("flow %0d: head group at cycle %0d has %0d frames, shortest %0d, expected %0d and %0d (%s)", g,
+                     cycle, count, shortest, expected_count, expected_shortest,
+                     watch_group_unordered[g][0] ? "unordered" : "ordered"));
     watch_reports_checked[g]++;
   endfunction
 
@@ -198,7 +219,7 @@
         if (dut.g_port[p].u_shaper.trace_grant) begin
           int g;
           g = global_flow(p, int'(dut.g_port[p].u_shaper.trace_grant_flow));
-          if (group_watched[g]) watch_removed(g, 1, cycle, "grant");
+          if (group_watched[g]) watch_removed(g, 1, cycle, "grant", 0);
         end
         if (dut.g_port[p].u_shaper.trace_late) begin
           watched_drop_t drop;
@@ -210,7 +231,7 @@
           drop.count = int'(dut.g_port[p].u_shaper.trace_late_count);
           watched_drops.push_back(drop);
           g = global_flow(p, drop.flow);
-          if (group_watched[g]) watch_removed(g, drop.count, cycle, drop.scan ? "scan drop" : "head-path drop");
+          if (group_watched[g]) watch_removed(g, drop.count, cycle, drop.scan ? "scan drop" : "head-path drop", !drop.scan);
         end
 
         // head reports

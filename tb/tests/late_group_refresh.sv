@@ -54,7 +54,9 @@
     int sent = 0;
     int s;
 
-    lanes[0] = '{port: 0, flow: 4, close: 600, commits: 1, eaxc: 16'h0E04, run_lengths: '{64, 96, 80, 72},
+    // Both runs rise or stay level, so each is one ordered group behind its
+    // head frame and the refresh after its group drop reaches the tail group.
+    lanes[0] = '{port: 0, flow: 4, close: 600, commits: 1, eaxc: 16'h0E04, run_lengths: '{64, 72, 80, 96},
                  tail_lengths: '{64, 100}, new_lengths: '{64, 0}};
     lanes[1] = '{port: 1, flow: 4, close: 760, commits: 2, eaxc: 16'h0E24, run_lengths: '{64, 64, 64, 64},
                  tail_lengths: '{64, 64}, new_lengths: '{72, 72}};

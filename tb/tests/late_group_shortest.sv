@@ -1,4 +1,4 @@
-// late_group_shortest, late_group_own_target: groups whose shortest length is too small, checked against 187 cycles
+// late_group_shortest, late_group_own_target: eight 256-byte frames turning late ahead of F, checked against 187 cycles
 
   localparam int SHORTEST_FLOW = 4;
   localparam int SHORTEST_EAXC = 16'h0E04;
@@ -21,10 +21,10 @@
     watch_ingress_ends();
   endtask
 
-  // Leading 64-byte frames, eight 256-byte frames and F, all for one flow. The
-  // first leading frame is the head group alone, so the frames behind it form
-  // a group of their own while they arrive.
-  task automatic shortest_case(string what, int leading, bit own_target, bit early, int seed,
+  // Leading frames, eight 256-byte frames and F, all for one flow. The first
+  // leading frame is the head group alone, so the frames behind it form
+  // groups of their own while they arrive.
+  task automatic shortest_case(string what, int leading[$], bit own_target, bit early, int seed,
                                output real latency, output bit sent);
     int flows[$] = '{SHORTEST_FLOW};
     int s;
@@ -40,8 +40,8 @@
     group_mark(flows);
 
     // run for target s + 2, whose window opens at the next boundary
-    for (int i = 0; i < leading; i++) begin
-      first.push_back(ecpri_frame(SHORTEST_EAXC, PLANE_USER, s + 2, 64, seed + i));
+    foreach (leading[i]) begin
+      first.push_back(ecpri_frame(SHORTEST_EAXC, PLANE_USER, s + 2, leading[i], seed + i));
       send_frame(first[i]);
     end
     for (int i = 0; i < SHORTEST_RUN; i++)
@@ -68,21 +68,63 @@
 
     group_follow(what, on_time, last_byte, late_from, on_time_close, latency, sent);
     expect_all_sent(GROUP_PORT, first, $sformatf("%s: leading frame", what));
-    group_check_counts(what, flows, leading + SHORTEST_RUN + 1);
+    group_check_counts(what, flows, leading.size() + SHORTEST_RUN + 1);
 
     // a CREDIT write restores the full credit for the next case
     write_register(ADDR_FLOW_CONFIG + 8 * global_flow(GROUP_PORT, SHORTEST_FLOW) + FIELD_CREDIT,
                    32'(32) | (32'(256) << 16));
   endtask
 
-  // The second leading frame is granted, and the head group behind it keeps
-  // its 64-byte shortest length while eight 256-byte frames wait in it.
+  // Late drops of the watched flow since the mark, as frame counts in order
+  function automatic string shortest_drops(output int counts[$], output int scans);
+    string text = "";
+    scans = 0;
+    for (int k = group_drops_start; k < group_drops.size(); k++)
+      if (group_drops[k].flow == SHORTEST_FLOW) begin
+        counts.push_back(group_drops[k].count);
+        if (group_drops[k].scan) scans++;
+        text = {text, $sformatf(" %0d%s", group_drops[k].count, group_drops[k].scan ? "s" : "h")};
+      end
+    return text;
+  endfunction
+
+  // In the ordered run the second leading frame is granted, and the eight
+  // 256-byte frames behind it are one group reported with 256 bytes as its
+  // shortest. The scan drops the first of them alone and the head path the
+  // other seven together. In the unordered run the leading 64 and 65-byte
+  // frames are followed by a 64-byte frame that opens an unordered group with
+  // the eight, and its 64-byte shortest stays after that frame is sent.
   task automatic test_late_group_shortest();
-    real latency;
-    bit sent;
+    int counts[$];
+    int scans;
+    int expected_first;
+    real latency[2];
+    bit sent[2];
+    string text;
+
     shortest_setup();
-    shortest_case("stale shortest length", 2, 0, 0, 100, latency, sent);
-    expected_total[global_flow(GROUP_PORT, SHORTEST_FLOW)] = 2 + SHORTEST_RUN + 1;
+    group_watched[global_flow(GROUP_PORT, SHORTEST_FLOW)] = 1;
+
+    shortest_case("ordered run", '{64, 64}, 0, 0, 100, latency[0], sent[0]);
+    text = shortest_drops(counts, scans);
+    note($sformatf("ordered run: drops (frames, scan or head path)%s", text));
+    expected_first = corrupt_expectation() ? 2 : 1;
+    if (counts.size() != 2 || counts[0] != expected_first || counts[1] != SHORTEST_RUN - 1 || scans != 1)
+      fail($sformatf("ordered run: drops%s, expected a scan drop of %0d and a head-path drop of %0d", text,
+                     expected_first, SHORTEST_RUN - 1));
+
+    wait_boundaries(1);
+    counts.delete();
+    shortest_case("unordered run", '{64, 65, 64}, 0, 0, 200, latency[1], sent[1]);
+    text = shortest_drops(counts, scans);
+    note($sformatf("unordered run: drops (frames, scan or head path)%s", text));
+    if (counts.size() != SHORTEST_RUN + int'(corrupt_expectation()) || counts.sum() != SHORTEST_RUN)
+      fail($sformatf("unordered run: drops%s, expected %0d of one frame each", text, SHORTEST_RUN));
+
+    note($sformatf("F's first byte at t0 + %0.1f behind the ordered run and t0 + %0.1f behind the unordered run",
+                   latency[0], latency[1]));
+    expect_reports_checked(global_flow(GROUP_PORT, SHORTEST_FLOW), 8);
+    expected_total[global_flow(GROUP_PORT, SHORTEST_FLOW)] = 2 + 3 + 2 * (SHORTEST_RUN + 1);
     expect_no_errored_frames();
   endtask
 
@@ -93,9 +135,10 @@
     real latency[2];
     bit sent[2];
     shortest_setup();
-    shortest_case("F queued with the run", 1, 1, 1, 200, latency[0], sent[0]);
+    group_watched[global_flow(GROUP_PORT, SHORTEST_FLOW)] = 1;
+    shortest_case("F queued with the run", '{64}, 1, 1, 200, latency[0], sent[0]);
     wait_boundaries(1);
-    shortest_case("F arriving at t0", 1, 1, 0, 300, latency[1], sent[1]);
+    shortest_case("F arriving at t0", '{64}, 1, 0, 300, latency[1], sent[1]);
     note($sformatf("F queued with the run %0s after %0.1f cycles, F arriving at t0 %0s after %0.1f cycles",
                    sent[0] ? "sent" : "dropped late", latency[0], sent[1] ? "sent" : "dropped late", latency[1]));
     expected_total[global_flow(GROUP_PORT, SHORTEST_FLOW)] = 2 * (1 + SHORTEST_RUN + 1);
