@@ -65,6 +65,11 @@
   // The head group (index 0) is never joined. A frame shorter than the last
   // frame of an ordered group of its tag opens an unordered group, also when
   // that group is the head group.
+  function automatic string watch_order(int g);
+    if (watch_group_unordered[g][0]) return "unordered";
+    return "ordered";
+  endfunction
+
   function automatic void watch_commit(int g, int tag, int length);
     int last = watch_group_tag[g].size() - 1;
     bit same_tag = last >= 0 && watch_group_tag[g][last] == tag;
@@ -132,7 +137,7 @@
       repeat (count) watch_take_frame(g);
     end else begin
       fail($sformatf("flow %0d: %s of %0d frames at cycle %0d, the head group holds %0d and is %s", g, how, count,
-                     cycle, group_count, watch_group_unordered[g][0] ? "unordered" : "ordered"));
+                     cycle, group_count, watch_order(g)));
       while (count > 0 && watch_frame_tag[g].size() > 0) begin
         watch_take_frame(g);
         count--;
@@ -160,8 +165,7 @@
                      cycle, tag, length, watch_frame_tag[g][0], watch_frame_length[g][0]));
     if (count != expected_count || shortest != expected_shortest)
       fail($sformatf("flow %0d: head group at cycle %0d has %0d frames, shortest %0d, expected %0d and %0d (%s)", g,
-                     cycle, count, shortest, expected_count, expected_shortest,
-                     watch_group_unordered[g][0] ? "unordered" : "ordered"));
+                     cycle, count, shortest, expected_count, expected_shortest, watch_order(g)));
     watch_reports_checked[g]++;
   endfunction
 

@@ -30,9 +30,9 @@
       if (global_flow(watched_drops[i].port, watched_drops[i].flow) == g && watched_drops[i].cycle >= start.from)
         begin
           drops.push_back(watched_drops[i].count);
-          text = {text, $sformatf(" %0d (%s)", watched_drops[i].count, watched_drops[i].scan ? "scan" : "head path")};
+          text = {text, $sformatf(" %0d%s", watched_drops[i].count, watched_drops[i].scan ? "s" : "h")};
         end
-    note($sformatf("%s: run removed in drops of%s frames", what, text));
+    note($sformatf("%s: run removed in drops of%s frames (s scan, h head path)", what, text));
     if (corrupt_expectation()) expected_drops[0]++;
     if (drops.size() != expected_drops.size() || !drops_match(drops, expected_drops))
       fail($sformatf("%s: run removed in %0d drops, expected %0d", what, drops.size(), expected_drops.size()));

@@ -525,6 +525,15 @@ module tb_queue_manager;
       fail($sformatf("no head reported for flow %0d within %0d cycles", flow, limit));
   endtask
 
+  task automatic expect_head(input int flow, input int tag, input int count, input int shortest, input int length,
+                             input string what);
+    if (!view_present[flow] || view_tag[flow] != tag || view_count[flow] != count || view_shortest[flow] != shortest
+        || view_length[flow] != length)
+      fail($sformatf("%s: flow %0d reports tag %0d, %0d frames, shortest %0d, length %0d, expected %0d, %0d, %0d, %0d",
+                     what, flow, view_tag[flow], view_count[flow], view_shortest[flow], view_length[flow], tag, count,
+                     shortest, length));
+  endtask
+
   // transmit side
   int  ready_percent = 80;
   int  stall_cycles = 0;
@@ -721,6 +730,7 @@ module tb_queue_manager;
     int id;
     int flow;
     int length;
+    int ordered_run[8] = '{100, 200, 200, 250, 120, 300, 90, 400};
     logic [31:0] value;
 
     if (!$value$plusargs("seed=%d", seed))
@@ -800,43 +810,55 @@ module tb_queue_manager;
     end
     settle("commit against send and drop");
 
-    // Groups of one tag: the head group alone, a second group of the same tag,
-    // a group of the next tag, and a frame of the head's tag that opens a group
-    // behind the head instead of joining it
+    // Groups of one tag kept in order of length. Behind the head frame, 200,
+    // 200 and 250 bytes form an ordered group, and the fall to 120 opens an
+    // unordered group that takes 300, 90 and 400 whatever their lengths.
     set_limits(24, MAX_FRAME_BYTES, 16'hFFFF);
-    write_frame(new_frame(24, 7, 100), 1);
-    for (int k = 0; k < 6; k++)
-      write_frame(new_frame(24, 7, 300 - 20 * k), 1);
-    write_frame(new_frame(24, 8, 64), 1);
+    foreach (ordered_run[k])
+      write_frame(new_frame(24, 7, ordered_run[k]), 1);
     repeat (100) next_cycle();
-    if (view_count[24] != 1 || view_shortest[24] != 100)
-      fail($sformatf("head group of flow 24 has %0d frames, shortest %0d, expected 1 and 100", view_count[24],
-                     view_shortest[24]));
+    expect_head(24, 7, 1, 100, 100, "head group alone");
     command(24, 1'b1);
     wait_head(24);
-    if (view_count[24] != 6 || view_shortest[24] != 200)
-      fail($sformatf("second group of flow 24 has %0d frames, shortest %0d, expected 6 and 200", view_count[24],
-                     view_shortest[24]));
+    expect_head(24, 7, 3, 200, 200, "ordered group");
     command(24, 1'b0);
     wait_head(24);
-    if (view_count[24] != 5 || view_shortest[24] != 200 || view_length[24] != 280)
-      fail($sformatf("after a drop flow 24 reports %0d frames, shortest %0d, length %0d, expected 5, 200, 280",
-                     view_count[24], view_shortest[24], view_length[24]));
-    command(24, 1'b0, 1'b1);
-    wait_head(24);
-    if (view_count[24] != 1 || view_tag[24] != 8)
-      fail($sformatf("after the group drop flow 24 reports %0d frames of tag %0d, expected 1 of tag 8",
-                     view_count[24], view_tag[24]));
-    write_frame(new_frame(24, 8, 90), 1);
-    write_frame(new_frame(24, 8, 70), 1);
-    repeat (100) next_cycle();
-    if (view_count[24] != 1)
-      fail($sformatf("a frame joined the reported head group of flow 24 (%0d frames)", view_count[24]));
+    expect_head(24, 7, 2, 200, 200, "ordered group after a single drop");
     command(24, 1'b1);
     wait_head(24);
-    if (view_count[24] != 2 || view_shortest[24] != 70)
-      fail($sformatf("group behind the head of flow 24 has %0d frames, shortest %0d, expected 2 and 70",
-                     view_count[24], view_shortest[24]));
+    expect_head(24, 7, 1, 250, 250, "ordered group after a send");
+    command(24, 1'b0, 1'b1);
+    wait_head(24);
+    expect_head(24, 7, 4, 90, 120, "unordered group");
+    command(24, 1'b1);
+    wait_head(24);
+    expect_head(24, 7, 3, 90, 300, "unordered group after a send");
+    command(24, 1'b0);
+    wait_head(24);
+    expect_head(24, 7, 2, 90, 90, "unordered group after a single drop");
+
+    // The unordered group keeps the 90-byte shortest after that frame is sent
+    command(24, 1'b1);
+    wait_head(24);
+    expect_head(24, 7, 1, 90, 400, "unordered group after its shortest frame");
+
+    // The unordered head group is not joined. Later frames of its tag open an
+    // ordered group (50, 60) and, at the fall to 55, another unordered one.
+    write_frame(new_frame(24, 7, 50), 1);
+    write_frame(new_frame(24, 7, 60), 1);
+    write_frame(new_frame(24, 7, 55), 1);
+    write_frame(new_frame(24, 8, 64), 1);
+    repeat (100) next_cycle();
+    expect_head(24, 7, 1, 90, 400, "head group after commits of its tag");
+    command(24, 1'b1);
+    wait_head(24);
+    expect_head(24, 7, 2, 50, 50, "ordered group behind an unordered head");
+    command(24, 1'b0, 1'b1);
+    wait_head(24);
+    expect_head(24, 7, 1, 55, 55, "unordered group of one frame");
+    command(24, 1'b0, 1'b1);
+    wait_head(24);
+    expect_head(24, 8, 1, 64, 64, "group of the next tag");
     command(24, 1'b0, 1'b1);
     repeat (100) next_cycle();
     settle("groups of one tag");
