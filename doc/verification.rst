@@ -894,13 +894,20 @@ below do, and so does the queue manager's unit testbench, since it checks every 
 group against its queue ("head group of flow 3 (tag 19, shortest 65, 15
 frames): frame 36 has tag 35"). It checks that every frame of a reported head
 group has the head's tag and at least the group's shortest length, and takes a
-group drop off its own queue by the reported count. A directed part builds a
-head group of one frame, a second group of the same tag, a group of the next tag
-and a frame of the head's tag that must open a group behind the head, and checks
-each report's count and shortest length, including the stale shortest length
-after a drop. A random part sends runs of one tag on four flows to a slow shaper
-that drops groups; on the committed design it made 370 group drops of 642 frames,
-the largest of 17.
+group drop off its own queue by the reported count. A directed part
+commits frames of one tag (100, 200, 200, 250, 120, 300, 90 and 400 bytes) and
+checks each report's tag, count, shortest and head length while the head is sent,
+dropped alone or dropped with its group. The frames behind the head form an
+ordered group of three, whose shortest follows the head, and an unordered group
+of four opened by the fall to 120 bytes, whose 90-byte shortest stays after that
+frame is sent. Frames of the tag committed behind the unordered head group then
+open an ordered group (50, 60) and, at the fall to 55 bytes, another unordered
+one. A random part sends runs of one tag on four flows to a slow shaper
+that drops groups. With ordered and unordered groups it made 392 group drops of
+548 frames, the largest of 14, and on the release's join 378 of 645, the largest
+of 19. On the release's join the directed part fails at its first report of the
+ordered group ("flow 24 reports tag 7, 7 frames, shortest 90, length 200,
+expected 7, 3, 200, 200").
 
 With ``+CORRUPT_EXPECTATION`` the test expects one run frame more than it sends,
 and the admitted count, the late counter and the traced drops are each seen to
@@ -929,10 +936,18 @@ the cases of the design review's Groups of late frames. They share a monitor
 manager's ports. It builds the flow's groups by the specification's rules from
 the frames on the write port (tag and stored length at the last word), the
 grants and the traced late drops, and takes a frame back when the queue manager
-counts it short of cells. Every head report of the flow must then give the head
-frame's tag and length and the head group's count and shortest length, the
-shortest being stale after a send as the specification says. A traced drop must
-take either one frame or the whole head group.
+counts it short of cells. A frame joins the flow's last group when it has the group's tag, the group is not
+the head group, and the group is unordered or the frame is not shorter than its
+last frame. A frame of the tag that is shorter than the last frame of an ordered
+group opens an unordered group, and the monitor does so also when that group is
+the head group, since the specification's rule names no exception. Every head
+report of the flow must then give the head frame's tag and length and the head
+group's count and shortest length. The shortest is the head frame's length for
+an ordered group, and for an unordered one the shortest length committed to it,
+which stays after that frame has gone. A scan drop must take one frame. A
+head-path drop must take the whole head group, or one frame when the group is
+unordered. When a frame is counted short of cells the monitor takes it back and
+restores the group's last length.
 
 At the end each test checks that every frame admitted to the flow since its
 start was counted exactly once: the late counter grew by the late frames that
@@ -945,13 +960,16 @@ drop for the head's tag and the late rules.
 Test                Case    Stimulus
 ==================  ======  ==============================================================
 late_group_tags     join    Port 2 flow 7, A = 1, C = 700, credit 100 bytes a period. A
-                            head frame and a run of five frames of S (64, 96, 80, 72 and
-                            64 bytes), then one frame each of S + 1 to S + 3, all stored
-                            before the head frame is granted, so each newer frame finds
-                            the run's group last and not the head group.
+                            head frame and a run of five frames of S, then one frame each
+                            of S + 1 to S + 3, all stored before the head frame is
+                            granted, so each newer frame finds the run's last group
+                            behind the head. The run falls (64, 96, 80, 72 and 64 bytes)
+                            in the first pass and rises (64, 72, 80, 96 and 96) in the
+                            second.
 late_group_refresh  L4      Ports 0 and 1, flow 4, A = 1, C = 600 and 760, credit 100
                             bytes a period. Each of 30 iterations queues a head frame, a
-                            run of four frames of S and a tail group of two frames of S +
+                            run of four frames of S (64, 72, 80 and 96 bytes on port 0,
+                            64 on port 1) and a tail group of two frames of S +
                             1. The run's first frame goes by the scan and the rest by a
                             group drop, and frames of S + 2 reach the queue manager around
                             that drop, one frame on port 0 moved by one cycle each
@@ -971,8 +989,9 @@ late_group_relock   L6      Port 5 flow 3, A = 1, O = 300, C = 500, one 64-byte 
                             P's entry stays invalid until B + 1.
 ==================  ======  ==============================================================
 
-Beyond the counts, late_group_tags checks that the run goes in one group drop
-of four and that the newer frames are sent in order. late_group_refresh checks
+Beyond the counts, late_group_tags checks the frames of each late drop of the
+run in order (1, 1 and 3 for the falling pass, 1 and 4 for the rising one) and
+that the newer frames are sent in order. late_group_refresh checks
 that at least 8 iterations a port stored a frame of S + 2 between six cycles
 before the group drop command and the next head report, and that on port 1 the
 walker took the link port ahead of the refresh (walk_urgent) in at least three of
@@ -981,40 +1000,63 @@ its grant falls after the boundary of its symbol. late_group_relock checks that
 the Q frames go before the entry of P's parity is written at B + 1 and P alone
 after it.
 
-On the design all four pass, with these figures:
+Port 0 of late_group_refresh had a falling run (64, 96, 80 and 72 bytes) until
+groups were kept in order of length. Under that rule the run would form [64, 96]
+and the unordered [80, 72], so the refresh after the first group drop would read
+another group of the run rather than the tail group, and case L4 would be left
+to port 1. The rising run keeps it one group on both ports.
+
+On the design with ordered and unordered groups all four pass, with these
+figures:
 
 ==================  ============================================================================
 Test                Result
 ==================  ============================================================================
-late_group_tags     Scan drop of the run's first frame, group drop of 4, the three newer frames
-                    sent. 9 frames admitted, late +5, sent +4, 6 head groups checked.
-late_group_refresh  Group drop command at +543 to +550 (port 0) and +703 to +710 (port 1)
-                    cycles after the window opened, next head report 12 to 15 cycles after
-                    it. A frame of S + 2 stored inside the refresh in 16 (port 0) and 27 (port
-                    1) of 30 iterations, urgent walker reads in the refresh in 7 of the port 1
-                    iterations, which took 12 to 13 cycles. 180 and 210 head groups checked, late
-                    +150 and +180, sent +90 each.
+late_group_tags     Falling pass: a scan drop of 1, then head-path drops of 1 ([96]) and 3 (the
+                    unordered [80, 72, 64]). Rising pass: a scan drop of 1 and a head-path drop
+                    of 4. The three newer frames sent in each pass. 9 frames admitted a pass,
+                    late +5, sent +4, 13 head groups checked.
+late_group_refresh  Group drop command at +543 to +550 (port 0) and +703 to +711 (port 1)
+                    cycles after the window opened, next head report 13 to 17 cycles after
+                    it. A frame of S + 2 stored inside the refresh in 18 (port 0) and 27 (port
+                    1) of 30 iterations, urgent walker reads in the refresh in 6 of the port 1
+                    iterations. 180 and 210 head groups checked, late +150 and +180, sent +90
+                    each.
 late_group_wrap     Z stored in symbol s + 64 and queued in its own group, X taken by the scan
                     718 cycles later and Y by a head-path drop of one frame. Z granted 19
                     cycles after the boundary of s + 127. Late +2, sent +2.
-late_group_relock   First boundary 593 cycles after relock. Q1 taken by the scan 432 cycles
-                    after B, Q2 and Q3 by a group drop of 2 at 449, and P by the scan at 856,
-                    after its entry was written. Late +4, sent +1.
+late_group_relock   Q1 taken by the scan 432 cycles after B, Q2 and Q3 by a group drop of 2
+                    at 449, and P by the scan at 856, after its entry was written. Late +4,
+                    sent +1.
 ==================  ============================================================================
 
 Every head report after a group drop gave the group that the monitor expected,
 with one or two commits closing the tail group anywhere in the refresh. The
-refresh took 12 cycles from the command alone and up to 15 with a commit or an
-urgent walker read in it. The specification's Latency budget counts 13 cycles
-from a command to the next head report, so such a refresh takes up to two
-cycles of the 82-cycle margin that the budget leaves.
+refresh took 13 cycles from the command alone and up to 17 with a commit or an
+urgent walker read in it, the same on the release's queue manager with the
+shaper's command register. The specification's Latency budget counts 13 cycles
+from a command to the next head report, so such a refresh takes up to four
+cycles of the margin that the budget leaves.
+
+On the release's join (groups of one tag whatever their lengths) late_group_tags
+and late_group_refresh fail, and late_group_wrap and late_group_relock pass,
+since their frames are all 64 bytes long:
+
+* late_group_tags: "head group at cycle 53968 has 5 frames, shortest 64,
+  expected 2 and 64", then a head-path drop of 4 where the monitor holds [96]
+  alone, and "falling lengths: run removed in 2 drops, expected 3". The rising
+  pass fails only on the shortest ("has 4 frames, shortest 64, expected 4 and
+  72"), because the release's record keeps the sent frame's length.
+* late_group_refresh: 60 head reports with a stale shortest of 64 bytes, where
+  the ordered group's head gives 72 (the run after its scan drop) or 100 (the
+  tail group after its 64-byte frame was sent).
 
 With ``+CORRUPT_EXPECTATION`` each test expects one late frame more, the
 monitor one frame more in the first head group it checks, and each of the
 tests' own checks asks for one more frame or iteration (late_group_wrap for a
 grant 100,000 cycles later). All four then fail on the head group check, the
 late counter, the traced drops and the admitted count, late_group_tags on the
-size of the group drop, late_group_relock on the drops before and after P's
+frames of its first drop, late_group_relock on the drops before and after P's
 entry, late_group_wrap on Z's grant and late_group_refresh on the iterations
 stored in the refresh and those with urgent walker reads. With the join that ignores the tag planted in a scratch
 copy, all four fail on the model's group drop check and on the monitor:
@@ -1037,7 +1079,7 @@ not seen to fail.
 
 The four tests simulate 0.7 to 1.9 ms each and took 83 to 209 s each, run two to
 four at a time on a shared machine.
-=======
+
 Late runs on other flows
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1160,8 +1202,8 @@ Not covered
 Groups of late frames
 ---------------------
 
-Five tests run the cases of the design review's table of late groups (rows L1
-to L3) on the groups of one tag. Each puts runs of late frames ahead of an
+Six tests run the cases of the design review's tables of late groups (rows L1
+to L3, J1 and J3) on the groups of one tag. Each puts runs of late frames ahead of an
 on-time 64-byte frame F on port 3 at numerology 0, with A = 1 and O = 0, and
 measures F from t0 to its first destination byte on TXD. As in the
 specification's Latency section, t0 is the later of F's last byte on the LVDS
@@ -1172,15 +1214,19 @@ comes one to three cycles before that cycle.
 Stimulus
 ~~~~~~~~
 
-late_group_shortest (L1). Flow 4 has C = 6,942, a credit rate of 32 bytes and a
-burst limit of 256. In the period before the opening it gets two 64-byte frames
-and eight 256-byte frames of one target. The first frame is the head group
-alone, so the other nine form one group whose shortest length is 64. Both
-64-byte frames are granted at the opening, and the 128 bytes of credit left (160
-after the next refill) never cover a 256-byte frame. The record still gives 64
-bytes after the second one has gone, so the group stops fitting 144 cycles after
-its frames do, which happens about 31 cycles after the next boundary. F, for
-the next target, arrives then.
+late_group_shortest (L1, J3). Flow 4 has C = 6,942, a credit rate of 32 bytes
+and a burst limit of 256. In the period before the opening it gets leading frames
+and eight 256-byte frames of one target, and the leading frames are granted at
+the opening. The credit left (at most 128 bytes, 160 after the next refill) never
+covers a 256-byte frame, and the eight stop fitting about 31 cycles after the
+next boundary, when F, for the next target, arrives. In the ordered run the
+leading frames are two of 64 bytes. The first is the head group alone, and the
+second heads the ordered group [64, 256 x 8], so after its grant the head report
+gives eight frames and 256 bytes. In the unordered run the leading frames are 64,
+65 and 64 bytes. The fall to 64 opens an unordered group with the eight, whose
+record keeps 64 bytes after that frame has gone, so the eight stop fitting 144
+cycles before their group does. This is the Limits item on a stale shortest
+length in an unordered group.
 
 late_group_own_target (the Limits item, frames of F's own target). The same
 flow gets one 64-byte frame, eight 256-byte frames and F, all of one target. In
@@ -1197,6 +1243,20 @@ its first frame has been granted, so they open a second group, and that flow
 needs a scan drop and two group drops. All runs stop fitting in the same cycle,
 about 36 cycles after the next boundary. The round robin starts at flow 0, so
 F's flow comes last.
+
+late_group_falling_lengths (J1, J2). Flow 31 has C = 6,804 as in t6_late_run,
+with a credit rate and burst limit of 65 bytes. Before the opening it gets a
+64-byte primer and 306 frames of one target whose lengths alternate between 65
+and 64 bytes, which with the primer take 767 of the 768 cells. The primer is
+granted at the opening and leaves one byte of credit, so the run waits until it
+no longer fits, about 36 and 37 cycles after the next boundary. F, 64 bytes for
+the next target, is sent at that boundary into the primer's cells. A run that
+starts with 65 bytes forms [65] and an unordered group of 305, and one that
+starts with 64 bytes forms [64, 65] and an unordered group of 304. In a third
+run the primer is followed by 150 frames of 64 bytes, and 186 alternating frames
+from 65 bytes come 200 cycles after the opening, once the 64-byte frames are the
+head group. They form [65] and an unordered group of 185, so the run is three
+groups, the case that the Latency section budgets at t0 + 123.
 
 late_group_window_write (L3). Flow 31 is set up as in t6_late_run (R = B_max =
 64 bytes, C = 6,804). For three periods it gets one 64-byte frame a period, sent
@@ -1218,9 +1278,15 @@ add up to the late counter's growth, and QUEUE must read zero at the end. The
 frames granted at the opening must be sent. F must be sent, and the test fails
 when its latency from t0 is above 187 cycles. late_group_window_write also fails
 when a run goes in more than three traced drops, the scan drop and two group
-drops of the specification's Latency table. The reference model checks every
-grant and every drop, each group drop frame by frame, and each test ends with
-no model error.
+drops of the specification's Latency table. late_group_falling_lengths fails
+when a run goes in more than one scan drop and three head-path drops, which
+would mean more than three groups. late_group_shortest fails when the ordered
+run goes in anything but a scan drop of one frame and a head-path drop of seven,
+and when the unordered run goes in anything but eight drops of one frame.
+late_group_shortest, late_group_own_target and late_group_falling_lengths also
+watch their flow with the group monitor (see Groups of one tag). The reference
+model checks every grant and every drop, each group drop frame by frame, and
+each test ends with no model error.
 
 Results
 ~~~~~~~
@@ -1231,9 +1297,13 @@ with the frames each one removed:
 =========================  ==================================  ==============  =================
 Test and case              Drops ahead of F                    F from t0       Limits
 =========================  ==================================  ==============  =================
-shortest                   8 single, +5 s to +120 h            168.3           up to 195
-own_target, F queued       8 single, +5 s to +118 h            dropped +149    often dropped
-own_target, F at t0        1 at +7 s, 7 at +24 h               74.3
+shortest, ordered          1 at +5 s, 7 at +22 h               73.0            87
+shortest, unordered        8 single, +7 s to +129 h            179.3           up to 195
+own_target, F queued       1 at +5 s, 7 at +22 h               73.0            87
+own_target, F at t0        1 at +7 s, 7 at +24 h               75.0            87
+falling_lengths, from 65   1 at +7 s, 305 at +25 h             75.3            87
+falling_lengths, from 64   1 at +9 s, 1 and 304 from +28 h     93.0            105
+falling_lengths, level     1 at +3 s, 149, 1, 185 from +21 h   103.3           123
 four_flows                 3 runs of 6, then 1 s, 2 h, 3 h     140.3           153 to 177
 six_flows                  5 runs of 6, then 1 s, 2 h, 3 h     172.5           185 to 225
 window_write, WINDOW       1 at +6 s, 47 at +25 h              73.5            87 (no hold-off)
@@ -1246,20 +1316,34 @@ late_group_window_write, where F came 21.6 and 22.7 cycles before t0 (95.1 and
 105 cycles plus 16 to 24 for each other flow. The counts held in every case and
 the model found no error.
 
-In late_group_shortest the eight 256-byte frames went one at a time, 16 to 18
-cycles apart, as the Limits item on the stale shortest length says. The last
-left at t0 + 120, where the design review's row L1 has t0 + 135, and F's first
-byte followed 48.3 cycles later, where the Limits count 60 (13 + 17 + 24 + 6).
-Most of that difference is G, which the Latency section's budget measured at
-14.0 to 14.5 cycles against the 24 the shaper plans with. So the limit held,
-with 18.7 cycles to spare.
+The rows for late_group_shortest, late_group_own_target and
+late_group_falling_lengths are from the design with ordered and unordered
+groups, and the others from the release. In the ordered run of
+late_group_shortest the scan dropped the first 256-byte frame alone and the head
+path the other seven together 17 cycles later, as row J3 of the design review
+says, and F left at t0 + 73.0. In the unordered run the eight went one at a time,
+16 to 20 cycles apart, as the Limits item on a stale shortest length in an
+unordered group says. The last left at t0 + 129 and F's first byte followed
+50.3 cycles later, so the limit held with 7.7 cycles to spare.
 
-With F queued among the frames of its own target, the eight 256-byte frames were
-again dropped alone. The last went at t0 + 118, F's head report follows about
-13 cycles later, and F fits only until t0 + 143, so no grant came in time and
-the scan dropped F as late at t0 + 149. This is the Limits item on frames of F's own target, and
-late_group_own_target stays in tests/known_misses.txt. An F that arrives at t0
-opens its own group and is sent 74.3 cycles later.
+With F queued among the frames of its own target, the eight 256-byte frames now
+form an ordered group and F, being shorter, opens an unordered group of its own.
+The eight went in a scan drop and a group drop, and F was sent at t0 + 73.0, so
+late_group_own_target passes and has left tests/known_misses.txt. On the
+release's join it was dropped as late at t0 + 149 after eight single drops.
+
+Behind 306 alternating frames, late_group_falling_lengths took two drops from
+65 bytes and three from 64 bytes, and behind the level frames a scan drop and
+three head-path drops (at +21, +38 and +55), one for each group. F left at t0 +
+75.3, 93.0 and 103.3, inside the Latency section's 87, 105 and 123. Every frame
+was admitted, the late counter grew by 306, 306 and 336, the traced drops
+carried the same frames, and the monitor checked 15 head groups with no error.
+On the release's join, whose record keeps the shortest of one group, the first
+two runs also took two and three drops (F at t0 + 75.3 and 77.3), and only the
+monitor failed ("head group at cycle 81585 has 306 frames, shortest 64, expected
+1 and 65"). So the test tells the release's join from the bounded fall through
+the monitor, while its drop count would fail the proposal without the bound,
+which was never built.
 
 Behind other flows each late flow cost 16 cycles. The scan drops came exactly 16
 apart (t0 + 9, 25, 41, 57, 73 and 89 with six flows), and each flow's group drop
@@ -1284,9 +1368,38 @@ traced drop a run. Each of these checks failed in every case of the five tests
 check that F is sent failed on the design itself. The check that the first
 frames are sent is the harness's expect_sent and was not made to fail here.
 
-Each test simulates 1.0 to 1.7 ms and took 96 to 150 s, run two at a time on a
-shared machine. With the five tests in the testbench, smoke, t2_late_latency and
-t6_late_run still pass. The rest of the test list was not run.
+late_group_shortest and late_group_falling_lengths were run the same way with
+ordered and unordered groups. late_group_shortest then also asks for a scan drop
+of two frames in the ordered run and nine drops in the unordered one, and
+late_group_falling_lengths for no head-path drop at all. Every check failed in
+each run of both tests, for example "ordered run: drops 1s 7h, expected a scan
+drop of 2 and a head-path drop of 7" and "unordered run: drops 1s 1h 1h 1h 1h 1h
+1h 1h, expected 8 of one frame each". The monitor failed on its first head group
+("has 1 frames, shortest 64, expected 2 and 64").
+
+On the release's join, where a commit of the tag joins the last group whatever
+its length and the record keeps the shortest, the tests that use differing
+lengths fail and the others pass:
+
+==========================  ============================  ===========================
+Test                        Release's join                Ordered and unordered
+==========================  ============================  ===========================
+late_group_tags             fails (drops 1, 4)            passes (drops 1, 1, 3)
+late_group_refresh          fails (60 stale shortests)    passes
+late_group_shortest         fails (8 single drops)        passes (F at t0 + 73.0)
+late_group_own_target       fails (F dropped late)        passes (F at t0 + 73.0)
+late_group_falling_lengths  fails (monitor only)          passes (F by t0 + 103.3)
+late_group_wrap             passes                        passes
+late_group_relock           passes                        passes
+==========================  ============================  ===========================
+
+In late_group_shortest on the release's join the ordered run went in eight
+single drops, the head-path drops of one frame from what the monitor holds as an
+ordered group each failed ("head-path drop of 1 frames at cycle 88267, the head
+group holds 7 and is ordered"), and F left at t0 + 177.3.
+
+The seven tests took 88 to 228 s each, run three at a time on a shared machine.
+late_group_falling_lengths simulates its three runs in about 1.6 ms.
 
 Not covered
 ~~~~~~~~~~~
@@ -1297,6 +1410,12 @@ Not covered
   late flows were not run.
 * In L3, a write to another flow of the port, and a run of more than 48 frames.
 * F arriving later than t0. Each case has one phase of F against the run.
+* A frame shorter than the last frame of an ordered head group. The Groups
+  section lets it open an unordered group, and the monitor expects that, but no
+  test commits one, so that reading has not been compared with the queue
+  manager.
+* The monitor's check that a scan drop takes one frame was never seen to fail,
+  and t6_late_run has no run whose lengths fall.
 
 Receive path and uplink
 -----------------------

@@ -11,13 +11,18 @@
   localparam int FALLING_CLOSE = 6804;
 
   // A 64-byte primer goes at the opening and leaves a byte of credit, so
-  // every frame of the run waits until it is late. Primer and run take 767 of
-  // the 768 cells, and F takes the primer's two.
-  task automatic falling_case(string what, int first_length, int expected_groups, int seed, output real latency);
+  // every frame of the run waits until it is late. With no level frames the
+  // primer and run take 767 of the 768 cells, and F takes the primer's two.
+  // Level frames of 64 bytes come first, and the alternating frames then wait
+  // until the primer has gone, so that they cannot join the level frames'
+  // group once it is the head group.
+  task automatic falling_case(string what, int level, int first_length, int alternating, int expected_drops,
+                              int seed, output real latency);
     int flows[$] = '{FALLING_FLOW};
     int s;
-    int traces = 0;
-    int limit = corrupt_expectation() ? 1 : 3;
+    int scans = 0;
+    int head_path = 0;
+    int limit = corrupt_expectation() ? 0 : 3;
     longint close;
     longint late_from;
     real last_byte;
@@ -29,11 +34,16 @@
     group_mark(flows);
     primer = ecpri_frame(FALLING_EAXC, PLANE_USER, s + 2, 64, seed);
     send_frame(primer);
-    for (int i = 0; i < FALLING_RUN; i++)
+    for (int i = 0; i < level; i++) send_frame(ecpri_frame(FALLING_EAXC, PLANE_USER, s + 2, 64, seed + 1 + i));
+    if (level > 0) begin
+      wait_boundaries(1);
+      wait_cycles(200);
+    end
+    for (int i = 0; i < alternating; i++)
       send_frame(ecpri_frame(FALLING_EAXC, PLANE_USER, s + 2, i % 2 == 0 ? first_length : 129 - first_length,
-                             seed + 1 + i));
+                             seed + 1 + level + i));
 
-    wait_boundaries(1);
+    if (level == 0) wait_boundaries(1);
     close = last_boundary() + FALLING_CLOSE;
     late_from = group_late_from(close, 64);
 
@@ -47,20 +57,29 @@
 
     group_follow(what, on_time, last_byte, late_from, last_boundary() + FALLING_CLOSE, latency, sent);
     expect_sent(GROUP_PORT, primer, $sformatf("%s: primer", what));
-    group_check_counts(what, flows, FALLING_RUN + 2);
+    group_check_counts(what, flows, level + alternating + 2);
 
+    // The scan takes the head frame alone, and each group or the rest of the
+    // head group goes in one head-path drop.
     for (int k = group_drops_start; k < group_drops.size(); k++)
-      if (group_drops[k].flow == FALLING_FLOW) traces++;
-    note($sformatf("%s: run removed in %0d drops, %0d expected by the rules", what, traces, expected_groups));
-    if (traces > limit) fail($sformatf("%s: run removed in %0d drops, more than %0d", what, traces, limit));
+      if (group_drops[k].flow == FALLING_FLOW) begin
+        if (group_drops[k].scan) scans++;
+        else head_path++;
+      end
+    note($sformatf("%s: run removed in %0d scan and %0d head-path drops, %0d drops expected by the rules", what,
+                   scans, head_path, expected_drops));
+    if (head_path > limit || scans > 1)
+      fail($sformatf("%s: run removed in %0d scan and %0d head-path drops, expected at most 1 and %0d", what, scans,
+                     head_path, limit));
   endtask
 
-  // Starting with 65 bytes the run is [65] and one unordered group of 305.
-  // Starting with 64 bytes it is [64, 65] and one unordered group of 304, and
-  // the scan takes the first 64-byte frame alone, so three drops.
+  // From 65 bytes the run forms [65] and one unordered group of 305, and from
+  // 64 bytes [64, 65] and one of 304. Behind 150 level frames, 186 alternating
+  // frames from 65 bytes form [65] and an unordered group of 185, so the run
+  // is three groups, the worst case of the specification's Latency section.
   task automatic test_late_group_falling_lengths();
     int g = global_flow(GROUP_PORT, FALLING_FLOW);
-    real latency[2];
+    real latency[3];
 
     wait_core_ready();
     set_control(1, 0);
@@ -69,13 +88,15 @@
     watch_ingress_ends();
     group_watched[g] = 1;
 
-    falling_case("run from 65 bytes", 65, 2, 1000, latency[0]);
+    falling_case("run from 65 bytes", 0, 65, FALLING_RUN, 2, 1000, latency[0]);
     wait_boundaries(1);
-    falling_case("run from 64 bytes", 64, 3, 2000, latency[1]);
+    falling_case("run from 64 bytes", 0, 64, FALLING_RUN, 3, 2000, latency[1]);
+    wait_boundaries(1);
+    falling_case("run behind level frames", 150, 65, 186, 4, 3000, latency[2]);
 
-    note($sformatf("F's first byte at t0 + %0.1f behind the run from 65 bytes and t0 + %0.1f from 64 bytes",
-                   latency[0], latency[1]));
-    expect_reports_checked(g, 8);
-    expected_total[g] = 2 * (FALLING_RUN + 2);
+    note($sformatf("F's first byte at t0 + %0.1f behind the run from 65 bytes, t0 + %0.1f from 64 bytes and t0 + %0.1f behind level frames",
+                   latency[0], latency[1], latency[2]));
+    expect_reports_checked(g, 12);
+    expected_total[g] = 3 * 2 + 2 * FALLING_RUN + 150 + 186;
     expect_no_errored_frames();
   endtask

@@ -34,8 +34,11 @@
         end
     note($sformatf("%s: run removed in drops of%s frames (s scan, h head path)", what, text));
     if (corrupt_expectation()) expected_drops[0]++;
-    if (drops.size() != expected_drops.size() || !drops_match(drops, expected_drops))
-      fail($sformatf("%s: run removed in %0d drops, expected %0d", what, drops.size(), expected_drops.size()));
+    if (drops.size() != expected_drops.size() || !drops_match(drops, expected_drops)) begin
+      string wanted = "";
+      foreach (expected_drops[i]) wanted = {wanted, $sformatf(" %0d", expected_drops[i])};
+      fail($sformatf("%s: run removed in drops of%s frames, expected%s", what, text, wanted));
+    end
 
     expect_sent(port, head, $sformatf("%s: head frame", what));
     foreach (newer[i]) expect_sent(port, newer[i], $sformatf("%s: frame of S + %0d", what, i + 1));
