@@ -761,11 +761,11 @@ module tb_top;
   `include "tests/t4_reset_grant.sv"
   `include "tests/t5_window_flow31.sv"
   `include "tests/t6_late_run.sv"
+  `include "tests/late_group_monitor.sv"
   `include "tests/late_group_common.sv"
   `include "tests/late_group_shortest.sv"
   `include "tests/late_group_other_flows.sv"
   `include "tests/late_group_window_write.sv"
-  `include "tests/late_group_monitor.sv"
   `include "tests/late_group_refresh.sv"
   `include "tests/late_group_wrap.sv"
   `include "tests/late_group_relock.sv"
@@ -776,6 +776,7 @@ module tb_top;
   `include "tests/late_group_all_flows.sv"
   `include "tests/late_group_stale_shortest.sv"
   `include "tests/late_group_out_of_order.sv"
+  `include "tests/late_group_falling_lengths.sv"
   `include "tests/credit_debit.sv"
   `include "tests/priority_class.sv"
   `include "tests/priority_class_write.sv"
@@ -864,6 +865,7 @@ module tb_top;
                         "late_group_all_flows",
                         "late_group_stale_shortest",
                         "late_group_out_of_order",
+                        "late_group_falling_lengths",
                         "credit_debit",
                         "priority_class",
                         "priority_class_write",
@@ -948,6 +950,7 @@ module tb_top;
   initial if (selected("late_group_all_flows")) begin test_late_group_all_flows(); test_done = 1; end
   initial if (selected("late_group_stale_shortest")) begin test_late_group_stale_shortest(); test_done = 1; end
   initial if (selected("late_group_out_of_order")) begin test_late_group_out_of_order(); test_done = 1; end
+  initial if (selected("late_group_falling_lengths")) begin test_late_group_falling_lengths(); test_done = 1; end
   initial if (selected("credit_debit")) begin test_credit_debit(); test_done = 1; end
   initial if (selected("priority_class")) begin test_priority_class(); test_done = 1; end
   initial if (selected("priority_class_write")) begin test_priority_class_write(); test_done = 1; end
