@@ -186,38 +186,66 @@ block RAM of a unit is constrained to its region, and the heap placer keeps them
 inside. The timebase, rollover engine, distribution tree, host, statistics and
 uplink are left free, because they serve all ports.
 
-==========  ==============  =========================  ================
-Region      Box             Units                      LUTs of sites
-==========  ==============  =========================  ================
-ports01     X2-70 Y2-50     ports 0 and 1              13,416 of 24,840
-ports23     X54-124 Y2-50   ports 2 and 3              13,616 of 25,560
-port6       X64-124 Y8-74   port 6                     6,717 of 29,768
-ports45     X2-70 Y40-93    ports 4 and 5              13,438 of 27,600
-port7       X52-124 Y40-93  port 7                     6,698 of 29,200
-receive     X60-124 Y30-93  receive ports 0 to 7       5,925 of 30,680
-ingress     X2-44 Y16-93    ingress link               3,439 of 24,768
-parser      X2-74 Y16-64    parser                     1,232 of 26,280
-==========  ==============  =========================  ================
+==========  ==============  ==============================  ==================
+Region      Box             Units                           LUTs of sites
+==========  ==============  ==============================  ==================
+ports01     X2-70 Y2-50     ports 0 and 1                   14,524 of 24,840
+ports23     X54-124 Y2-50   ports 2 and 3                   14,569 of 25,560
+buffers2    X54-124 Y40-50  port 2's 17 buffer blocks       17 of 29 RAM sites
+port6       X64-124 Y8-74   port 6                          7,262 of 29,768
+ports45     X2-70 Y40-93    ports 4 and 5                   14,536 of 27,600
+port7       X52-124 Y40-93  port 7                          7,253 of 29,200
+receive     X88-124 Y46-93  receive ports 0 to 7            5,939 of 13,024
+sampling    X60-124 Y30-93  sampling flops of the receive   152 flip-flops
+                            inputs
+ingress     X2-44 Y16-93    ingress link                    3,426 of 24,768
+parser      X2-74 Y16-64    parser                          1,444 of 26,280
+==========  ==============  ==============================  ==================
 
-Here a port means its queue manager, shaper and transmit port. Each region
-reaches the edge where its bank is, covers the central boxes of its units on all
-four seeds of the free placement, and takes in the block RAM rows that its blocks
-need (ports01, for example, has 58 sites on rows 22 and 46 for 30 blocks). The
-two ports of a bank share one region, because the placer interleaves them
-anyway. The receive ports share one region around the merge, where the placer
-puts them, and not one near their banks. Port 6 is held to the right side from
-Y 8 to 74, which contains bank 2 (Y 11 to 44) but reaches 30 rows below it,
-because ports 2 and 3 fill the upper right. Port 7 is held to the lower half.
+Here a port means its queue manager, shaper and transmit port, together with the
+last copy of the distribution tree for that port (``u_tree.g_port[N].near_*``).
+The figures are those of the release 2.0 netlist. Each region reaches the edge
+where its bank is, covers the central boxes of its units on all four seeds of
+the free placement, and takes in the block RAM rows that its blocks need
+(ports01, for example, has 58 sites on rows 22 and 46 for 36 blocks). The two
+ports of a bank share one region, because the placer interleaves them anyway.
+Port 6 is held to the right side from Y 8 to 74, which contains bank 2 (Y 11 to
+44) but reaches 30 rows below it, because ports 2 and 3 fill the upper right.
+Port 7 is held to the lower half.
 
-The fill leaves little room. The card takes 85.9% of the logic cells, so a region
+The receive ports share one region beside the merge, where the placer puts
+them, and not one near their banks. It covers rows 46, 70 and 82 from X 89 to
+120 (45 sites for their 16 blocks), so a FIFO's blocks cannot land far from its
+logic. The wider region that the receive ports had until release 2.0 let port
+3's second FIFO block sit at (64,70) with its logic at (122,56) on seed 3 of
+release 1.0, which cost that seed its up_clk. The sampling flops behind the DDR
+cells keep that wider region, because the placer strings them out between the
+pins and the MAC to cover the distance. We also tried a box of 12 columns for
+each receive port, but the heap placer did not finish its first iteration in
+about eight minutes with them, where an iteration took under a minute on the same
+machine, so they were dropped.
+
+Port 2's buffer blocks are held to row 46 by a region of their own. Row 22 has
+52 sites and the four upper ports would take 72 there (17 for each queue manager
+and one transmit FIFO each), so on the release's seeds the queue managers of ports
+2 and 3 string their blocks along it, and the band of rows around it where the two meet
+is the most congested place on the die. With port 2 on row 46, row 22 is left to
+ports 1 and 3, the transmit FIFOs and a little of port 0, which mostly uses row 46
+already. The near copies of the tree go with their port because the limiting
+core_clk path starts there on most seeds and once ran from a near copy placed
+12 columns outside its port's region. The run record
+runs/full/2026-12-23-routing-cause.md gives the congestion maps and the paths.
+
+The fill leaves little room. The card took 85.9% of the logic cells when the
+regions were drawn, and takes 91.2% at release 2.0, so a region
 sized exactly for its own units would be as full as the die and would leave
 nothing for the free units. We therefore drew each region so that its own units
 take at most 55% of its LUT sites and overlap the regions of its neighbours, and
 ``place_regions.py`` stops with an error when the units of a region would take
-more than 75% of any kind of site in it. For example ports01 holds 2 times 6,708
-LUTs on 3,105 tiles (24,840 sites), which is 54%, and shares the rest of the
-upper left with the parser, the timebase, the host and part of the rollover
-engine.
+more than 75% of any kind of site in it. For example ports01 held 2 times 6,708
+LUTs on 3,105 tiles (24,840 sites) when it was drawn, which is 54% (58% at release
+2.0), and shares the rest of the upper left with the parser, the timebase, the
+host and part of the rollover engine.
 
 Two details of nextpnr shaped the script. Packing names carry cells
 ``$nextpnr_CCU2C_<n>`` and drops their hierarchy, so they take the unit of the

@@ -3,31 +3,47 @@ import collections
 import re
 
 # Regions in tile coordinates, inclusive: name, (X0, Y0, X1, Y1), units bound to it.
-# The receive ports share one region around the uplink merge rather than their banks,
-# because their MAC and FIFO face the merge and only the DDR cells stay at the pins.
+# The receive ports share one region beside the uplink merge rather than their banks,
+# because their MAC and FIFO face the merge. It spans rows 46, 70 and 82 there, so a
+# FIFO's two block RAMs stay within its reach. Only the sampling flops behind the DDR
+# cells keep the wide region, where the placer strings them out towards the pins.
+# Port 2's buffer blocks are held to row 46, because row 22 cannot take the blocks of
+# all four upper ports, and ports 2 and 3 sharing it was the most congested place on
+# the die.
 REGIONS = [
     ("ports01", (2, 2, 70, 50), ["port0", "port1"]),
     ("ports23", (54, 2, 124, 50), ["port2", "port3"]),
     ("port6", (64, 8, 124, 74), ["port6"]),
     ("ports45", (2, 40, 70, 93), ["port4", "port5"]),
     ("port7", (52, 40, 124, 93), ["port7"]),
-    ("receive", (60, 30, 124, 93), ["rx%d" % port for port in range(8)]),
+    ("sampling", (60, 30, 124, 93), ["sampling"]),
+    ("receive", (88, 46, 124, 93), ["rx%d" % port for port in range(8)]),
+    ("buffers2", (54, 40, 124, 50), ["buffers2"]),
     ("ingress", (2, 16, 44, 93), ["ingress"]),
     ("parser", (2, 16, 74, 64), ["parser"]),
 ]
 CONSTRAINED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 # A region's own units may take at most this share of each kind of site in it
 MAX_SHARE = 0.75
-UNIT_NAME = re.compile(r"^(?:g_port\[(\d)\]\.(u_rx\.)?|u_(ingress|parser)\.)")
+
+# Units by cell name, first match wins. The last copy of the distribution tree for a
+# port (near_*) goes with that port, because the store path behind it runs through the
+# queue manager's write side.
+UNIT_PATTERNS = [
+    (re.compile(r"^g_port\[\d\]\.u_rx\.(rising|falling)_(near|far)_"), lambda match: "sampling"),
+    (re.compile(r"^g_port\[(\d)\]\.u_rx\."), lambda match: "rx" + match.group(1)),
+    (re.compile(r"^g_port\[(\d)\]\."), lambda match: "port" + match.group(1)),
+    (re.compile(r"^u_tree\.g_port\[(\d)\]\.near_"), lambda match: "port" + match.group(1)),
+    (re.compile(r"^u_(ingress|parser)\."), lambda match: match.group(1)),
+]
 
 
 def unit_of(name):
-    match = UNIT_NAME.match(name)
-    if not match:
-        return None
-    if match.group(3):
-        return match.group(3)
-    return ("rx" if match.group(2) else "port") + match.group(1)
+    for pattern, unit in UNIT_PATTERNS:
+        match = pattern.match(name)
+        if match:
+            return unit(match)
+    return None
 
 
 # Named cells first
@@ -35,6 +51,8 @@ units = {}
 for name, cell in ctx.cells:
     if cell.type in CONSTRAINED_TYPES:
         unit = unit_of(name)
+        if unit == "port2" and cell.type == "DP16KD" and ".u_queue." in name:
+            unit = "buffers2"
         if unit is not None:
             units[name] = unit
 
