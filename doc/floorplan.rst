@@ -191,7 +191,6 @@ Region      Box             Units                           LUTs of sites
 ==========  ==============  ==============================  ==================
 ports01     X2-70 Y2-50     ports 0 and 1                   14,524 of 24,840
 ports23     X54-124 Y2-50   ports 2 and 3                   14,569 of 25,560
-buffers2    X54-124 Y40-50  port 2's 17 buffer blocks       17 of 29 RAM sites
 port6       X64-124 Y8-74   port 6                          7,262 of 29,768
 ports45     X2-70 Y40-93    ports 4 and 5                   14,536 of 27,600
 port7       X52-124 Y40-93  port 7                          7,253 of 29,200
@@ -225,16 +224,19 @@ each receive port, but the heap placer did not finish its first iteration in
 about eight minutes with them, where an iteration took under a minute on the same
 machine, so they were dropped.
 
-Port 2's buffer blocks are held to row 46 by a region of their own. Row 22 has
-52 sites and the four upper ports would take 72 there (17 for each queue manager
-and one transmit FIFO each), so on the release's seeds the queue managers of ports
-2 and 3 string their blocks along it, and the band of rows around it where the two meet
-is the most congested place on the die. With port 2 on row 46, row 22 is left to
-ports 1 and 3, the transmit FIFOs and a little of port 0, which mostly uses row 46
-already. The near copies of the tree go with their port because the limiting
-core_clk path starts there on most seeds and once ran from a near copy placed
-12 columns outside its port's region. The run record
-runs/full/2026-12-23-routing-cause.md gives the congestion maps and the paths.
+The near copies of the tree go with their port because the limiting core_clk
+path starts there on most seeds and once ran from a near copy placed 12 columns
+outside its port's region.
+
+Row 22 has 52 block RAM sites and the four upper ports would take 72 there (17
+for each queue manager and one transmit FIFO each). Where two ports' queue
+managers share a stretch of it, their logic packs the rows around it to 90 to 96%
+of the LUT sites, and that is the most congested place on the die, on all four seeds
+of the release between X 80 and 103 (ports 2 and 3). Holding port 2's buffer
+blocks to row 46 cleared that corner on seed 3 but moved port 0's blocks onto row
+22 on seed 1, where ports 0 and 1 then took its place, so it is not part of the
+regions. The run record runs/full/2026-12-23-routing-cause.md gives the congestion
+maps, the trial and the paths.
 
 The fill leaves little room. The card took 85.9% of the logic cells when the
 regions were drawn, and takes 91.2% at release 2.0, so a region

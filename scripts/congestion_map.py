@@ -17,8 +17,6 @@ WINDOW = 8
 
 def unit_of(net):
     """Unit of a net by its name prefix, with the port for the units of a port."""
-    if net.startswith("u_tree."):
-        return "u_tree"
     match = UNIT.match(net)
     if not match:
         return "top"

@@ -7,9 +7,6 @@ import re
 # because their MAC and FIFO face the merge. It spans rows 46, 70 and 82 there, so a
 # FIFO's two block RAMs stay within its reach. Only the sampling flops behind the DDR
 # cells keep the wide region, where the placer strings them out towards the pins.
-# Port 2's buffer blocks are held to row 46, because row 22 cannot take the blocks of
-# all four upper ports, and ports 2 and 3 sharing it was the most congested place on
-# the die.
 REGIONS = [
     ("ports01", (2, 2, 70, 50), ["port0", "port1"]),
     ("ports23", (54, 2, 124, 50), ["port2", "port3"]),
@@ -18,7 +15,6 @@ REGIONS = [
     ("port7", (52, 40, 124, 93), ["port7"]),
     ("sampling", (60, 30, 124, 93), ["sampling"]),
     ("receive", (88, 46, 124, 93), ["rx%d" % port for port in range(8)]),
-    ("buffers2", (54, 40, 124, 50), ["buffers2"]),
     ("ingress", (2, 16, 44, 93), ["ingress"]),
     ("parser", (2, 16, 74, 64), ["parser"]),
 ]
@@ -51,8 +47,6 @@ units = {}
 for name, cell in ctx.cells:
     if cell.type in CONSTRAINED_TYPES:
         unit = unit_of(name)
-        if unit == "port2" and cell.type == "DP16KD" and ".u_queue." in name:
-            unit = "buffers2"
         if unit is not None:
             units[name] = unit
 
