@@ -61,9 +61,9 @@
 
     // The scan takes the head frame alone, and each group or the rest of the
     // head group goes in one head-path drop.
-    for (int k = group_drops_start; k < group_drops.size(); k++)
-      if (group_drops[k].flow == FALLING_FLOW) begin
-        if (group_drops[k].scan) scans++;
+    for (int k = group_drops_start; k < drop_log[GROUP_PORT].size(); k++)
+      if (drop_log[GROUP_PORT][k].flow == FALLING_FLOW) begin
+        if (drop_log[GROUP_PORT][k].scan) scans++;
         else head_path++;
       end
     note($sformatf("%s: run removed in %0d scan and %0d head-path drops, %0d drops expected by the rules", what,

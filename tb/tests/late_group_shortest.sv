@@ -79,11 +79,11 @@
   function automatic string shortest_drops(output int counts[$], output int scans);
     string text = "";
     scans = 0;
-    for (int k = group_drops_start; k < group_drops.size(); k++)
-      if (group_drops[k].flow == SHORTEST_FLOW) begin
-        counts.push_back(group_drops[k].count);
-        if (group_drops[k].scan) scans++;
-        text = {text, $sformatf(" %0d%s", group_drops[k].count, group_drops[k].scan ? "s" : "h")};
+    for (int k = group_drops_start; k < drop_log[GROUP_PORT].size(); k++)
+      if (drop_log[GROUP_PORT][k].flow == SHORTEST_FLOW) begin
+        counts.push_back(drop_log[GROUP_PORT][k].count);
+        if (drop_log[GROUP_PORT][k].scan) scans++;
+        text = {text, $sformatf(" %0d%s", drop_log[GROUP_PORT][k].count, drop_log[GROUP_PORT][k].scan ? "s" : "h")};
       end
     return text;
   endfunction
