@@ -430,18 +430,18 @@ on any flow, that is C >= max(O, 50) + 78. For example, flow 31 with O = 0 and C
 same window always does. The host must keep to this rule, since the design gives
 the flows no common delay.
 
-Host writes of A, O and C take effect at the next rewrite of the flow's entry.
-The entry already written keeps its old bounds. To hold to that when A is
-lowered, the engine keeps for each flow the newest target that it has written, and
-skips the write of a target that is not newer (a tag difference of zero or less as
-a signed 8-bit value, as the shaper compares tags). For example, when A is lowered
-from 3 to 2 after boundary B, which wrote target B + 3, boundary B + 1 would write
-B + 3 again with bounds one period later. The engine skips it, so the frames of
-B + 3 keep the window that opened at B, and the next write is that of B + 4 at
-B + 2. A flow whose A is lowered by k gets no write at the next k boundaries, and
-every target still gets one window. A write that raises A by k skips k
-targets instead, whose frames find no window and are dropped as late. Lowering A
-again does not bring them back.
+Host writes of A, O and C take effect at the next rewrite of the flow's entry. The
+entry already written keeps its old bounds. To hold to that when A is lowered, the
+engine keeps for each flow the newest target that it has written, and skips the
+write of a target that is not newer (a tag difference of zero or less as a signed
+8-bit value, as the shaper compares tags). For example, when A is lowered from 3
+to 2 after boundary B, which wrote target B + 3, boundary B + 1 would write B + 3
+again with bounds one period later. The engine skips it, so the frames of B + 3
+keep the window that opened at B, and the next write is that of B + 4 at B + 2. A
+flow whose A is lowered by k gets no write at the next k boundaries, and every
+target still gets one window. A write that raises A by k skips k targets instead,
+whose frames find no window and are dropped as late. Lowering A again does not
+bring them back.
 
 The record is ignored, and every flow's entry is written, at the first boundary
 after power-on reset or holdover, because holdover invalidates every entry, and at

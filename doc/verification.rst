@@ -1117,6 +1117,25 @@ So six groups of two frames that fit their rewritten window were dropped whole,
 as the design review's row G2 predicts, and the test is listed in
 tests/known_misses.txt.
 
+The rollover engine now skips a target that is not newer than the flow's newest
+(Specification, Window entries and the rollover engine), so the rewrite at B is
+no longer made. The test then fails on every port and round at its first check,
+which looks for that rewrite, and stays listed. The model reports no error, and
+the final count finds the eight frames of every flow counted once.
+
+late_group_advance_kept checks the rule itself on the same flows (A = 3, O = 0,
+C = 6,750 and 6,000 bytes of credit). Four 64-byte frames of target T are sent
+before their window opens at boundary B, TIMING is written with A = 2 after B,
+and one frame of T + 1 follows. The test fails when the entry of T is written
+again within 40 cycles of B + 1, when T + 1 is not written within 40 cycles of
+B + 2, or when any of the five frames is not sent or is counted late. Every port
+p wrote T 2 + p cycles after B, left it alone at B + 1 and wrote T + 1 2 + p
+cycles after B + 2, and all 40 frames were sent with no model error. Built with
+the rollover engine and model from before the change, the same test failed on
+every port, with T written again 2 + p cycles after B + 1. With
+``+CORRUPT_EXPECTATION`` it expects that rewrite, and on the current design it
+fails on every port.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 

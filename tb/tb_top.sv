@@ -749,6 +749,7 @@ module tb_top;
   `include "tests/late_group_tags.sv"
   `include "tests/late_group_drop_order.sv"
   `include "tests/late_group_advance_write.sv"
+  `include "tests/late_group_advance_kept.sv"
   `include "tests/credit_debit.sv"
   `include "tests/priority_class.sv"
   `include "tests/priority_class_write.sv"
@@ -834,6 +835,7 @@ module tb_top;
                         "late_group_tags",
                         "late_group_drop_order",
                         "late_group_advance_write",
+                        "late_group_advance_kept",
                         "credit_debit",
                         "priority_class",
                         "priority_class_write",
@@ -915,6 +917,7 @@ module tb_top;
   initial if (selected("late_group_tags")) begin test_late_group_tags(); test_done = 1; end
   initial if (selected("late_group_drop_order")) begin test_late_group_drop_order(); test_done = 1; end
   initial if (selected("late_group_advance_write")) begin test_late_group_advance_write(); test_done = 1; end
+  initial if (selected("late_group_advance_kept")) begin test_late_group_advance_kept(); test_done = 1; end
   initial if (selected("credit_debit")) begin test_credit_debit(); test_done = 1; end
   initial if (selected("priority_class")) begin test_priority_class(); test_done = 1; end
   initial if (selected("priority_class_write")) begin test_priority_class_write(); test_done = 1; end
