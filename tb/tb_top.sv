@@ -777,6 +777,7 @@ module tb_top;
   `include "tests/late_group_stale_shortest.sv"
   `include "tests/late_group_out_of_order.sv"
   `include "tests/late_group_falling_lengths.sv"
+  `include "tests/late_group_advance_kept.sv"
   `include "tests/credit_debit.sv"
   `include "tests/priority_class.sv"
   `include "tests/priority_class_write.sv"
@@ -866,6 +867,7 @@ module tb_top;
                         "late_group_stale_shortest",
                         "late_group_out_of_order",
                         "late_group_falling_lengths",
+                        "late_group_advance_kept",
                         "credit_debit",
                         "priority_class",
                         "priority_class_write",
@@ -951,6 +953,7 @@ module tb_top;
   initial if (selected("late_group_stale_shortest")) begin test_late_group_stale_shortest(); test_done = 1; end
   initial if (selected("late_group_out_of_order")) begin test_late_group_out_of_order(); test_done = 1; end
   initial if (selected("late_group_falling_lengths")) begin test_late_group_falling_lengths(); test_done = 1; end
+  initial if (selected("late_group_advance_kept")) begin test_late_group_advance_kept(); test_done = 1; end
   initial if (selected("credit_debit")) begin test_credit_debit(); test_done = 1; end
   initial if (selected("priority_class")) begin test_priority_class(); test_done = 1; end
   initial if (selected("priority_class_write")) begin test_priority_class_write(); test_done = 1; end
