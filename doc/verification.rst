@@ -1398,7 +1398,14 @@ single drops, the head-path drops of one frame from what the monitor holds as an
 ordered group each failed ("head-path drop of 1 frames at cycle 88267, the head
 group holds 7 and is ordered"), and F left at t0 + 177.3.
 
-The seven tests took 88 to 228 s each, run three at a time on a shared machine.
+With the monitor's join planted in a scratch copy to ignore the length, as in
+the release, late_group_tags, late_group_shortest and late_group_falling_lengths
+fail on the merged queue manager at the first group that a fall opens (for
+example "head group at cycle 81585 has 1 frames, shortest 65, expected 306 and
+65" and "head-path drop of 1 frames at cycle 54579, the head group holds 4 and
+is ordered"), with 4, 15 and 6 errors.
+
+The seven tests took 87 to 228 s each, run three at a time on a shared machine.
 late_group_falling_lengths simulates its three runs in about 1.6 ms.
 
 Not covered

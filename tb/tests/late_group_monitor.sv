@@ -62,14 +62,14 @@
     watch_group_count[g].delete();
   endfunction
 
-  // The head group (index 0) is never joined. A frame shorter than the last
-  // frame of an ordered group of its tag opens an unordered group, also when
-  // that group is the head group.
   function automatic string watch_order(int g);
     if (watch_group_unordered[g][0]) return "unordered";
     return "ordered";
   endfunction
 
+  // The head group (index 0) is never joined. A frame shorter than the last
+  // frame of an ordered group of its tag opens an unordered group, also when
+  // that group is the head group.
   function automatic void watch_commit(int g, int tag, int length);
     int last = watch_group_tag[g].size() - 1;
     bit same_tag = last >= 0 && watch_group_tag[g][last] == tag;
