@@ -109,7 +109,7 @@ module tb_rollover_engine;
     cfg_address = address;
     next_cycle();
     cfg_read = 1'b0;
-    next_cycle();
+    repeat (2) next_cycle();
     data = read_data;
   endtask
 
