@@ -782,16 +782,19 @@ the last word at the queue manager
 Queue commit and head report (head_valid)           6           6
 Scan lag and mask-stage grid, to the mask-stage     17          11 to 17
 cycle m
-Mask stage to first preamble byte (G)               24          14.0 to 14.5
+Mask stage to first preamble byte (G)               24          14.0 to 15.5
 Preamble and SFD                                    6           6
-Total                                               92          73.9 to 80.5
+Total                                               92          75.4 to 81.3
 ==================================================  ==========  ==============
 
 which leaves 95 cycles of margin. The testbench measures the latency on every
-frame that meets the conditions and fails above 187. Late frames that arrive at
-the link's rate for other flows of the port are dropped from the head path, and
-each such drop can take one of F's mask-stage cycles. Four in a row cost 32
-cycles by our count (not simulated), which the margin absorbs.
+frame that meets the conditions and fails above 187. The measured figures are
+those of 64 and 65-byte frames after the queue manager began to hold each command
+in its own register, which adds a cycle to G. Late frames that arrive at the
+link's rate for other flows of the port are dropped from the head path. Such a
+drop takes F's decision only when it holds the command port in the decision's m
++ 1, so four in a row cost at most 32 cycles (not simulated), which the margin
+absorbs.
 
 The first step is longest for the shortest frames. A frame's first eight words are
 held back in the FIFO until it has reached 64 bytes, so a frame of 64 to 71 bytes
@@ -812,8 +815,8 @@ Late frames ahead of the frame in its own flow are removed by the head path (see
 `Late drops at the head`_). Late frames that arrive back to back, one every 10
 cycles at the link's rate, each reach an empty flow and are dropped before the
 next one commits, so they add nothing. Behind six late 64-byte frames the test
-t2_late_latency measured 79.8 to 80.8 cycles, with each late frame dropped 3 to 5
-cycles after its head report.
+t2_late_latency measured 81.0 and 97.0 cycles in its two phases, with each late
+frame dropped 3 to 5 cycles after its head report.
 
 A run of late frames can also be queued already when its first frame reaches the
 head. A flow whose frames for symbol S - 1 wait for credit or for the wire until
@@ -826,40 +829,56 @@ frames, so the cells are the limit: 383 frames of 64 bytes (two cells each) and 
 longer fit" in the same cycle, so all 383 can turn late together.
 
 Such a run is removed in groups (see `Groups`_), a fixed number of commands
-whatever its length. Each command costs 18 cycles: the queue manager reports the
-next head 13 cycles after the command, and the head path drops it 3 to 5 cycles
-later. We count from t0, the later of F's last ingress byte and the first cycle in
-which the run can no longer fit. Frames of S - 2 and older are late a period
-before t0, so with frames committed in target order the run ahead of F is at most
-two groups of S - 1: the head group, reported before t0 and not late then, and
-the group opened behind it while the head group was also the last. The scan finds
-the head late, and the rest goes in two group drops:
+whatever its length. Each command costs 19 cycles: the queue manager reports the
+next head 14 cycles after the shaper's command, and the head path drops it 3 to 5
+cycles later. We count from t0, the later of F's last ingress byte and the first
+cycle in which the run can no longer fit. Frames of S - 2 and older are late a
+period before t0, so with frames committed in target order the run ahead of F is
+at most two groups of S - 1: the head group, reported before t0 and not late
+then, and the group opened behind it while the head group was also the last. The
+scan finds the head late and, since the head report gave the head's length as
+the shortest, drops the whole head group. The second group goes in one head-path
+drop:
 
 ==================================================  ==========
 Step                                                Worst case
 ==================================================  ==========
 First mask-stage cycle m1 at or after t0, scan      9
-drop of the head frame in m1 + 2
-Head report of the rest of the head group           13
+drop of the head group in m1 + 2
+Head report of the second group                     14
 Its group drop                                      5
-Head report of the second group                     13
-Its group drop                                      5
-Head report of F                                    13
+Head report of F                                    14
 Scan lag and mask-stage grid, to F's mask-stage     17
 cycle
 Mask stage to first preamble byte (G)               24
 Preamble and SFD                                    6
-Total                                               105
+Total                                               89
 ==================================================  ==========
 
-So F's first destination byte leaves by t0 + 105, 82 cycles inside the limit. In
-the common case the run is one group behind the head frame and the total is 87.
-When the lengths of S - 1 fall somewhere in the run, its unordered group adds a
-third head report and group drop, and the total is 123.
-The test t6_late_run measured 96.2 to 101.2 cycles from F's last byte behind runs
-of 6 to 383 frames made late by credit, which turn late about 25 cycles after F's
-last byte, and 77.3 cycles after a run of 383 made late by a busy wire, which was
-gone before F's last byte.
+So F's first destination byte leaves by t0 + 89, 98 cycles inside the limit. When
+the run is the head group alone the total is 70. When the lengths of S - 1 fall
+somewhere in the run, its unordered group adds a third head report and group
+drop, and the total is 108. The test t6_late_run measured 74.4 to 81.2 cycles
+from F's last byte behind runs of 6 to 383 frames made late by credit, which turn
+late about 25 cycles after F's last byte, and 78.1 cycles after a run of 383
+made late by a busy wire, which was gone before F's last byte.
+
+Late runs on other flows of the port cost F one scan decision for every flow
+that the scan reaches before F's flow in the drop order (see `Late drops at the
+head`_). Scan drops are at least 16 cycles apart, so with n such flows F's flow
+has its scan drop by m1 + 2 + 16 n, and F leaves by t0 + 89 + 16 n while no
+decision is lost. The other flows' second groups go by the head path, and a
+head-path drop costs a decision of the scan only when it names the flow that the
+scan picked or holds the command port in m + 1, which adds at most 8 cycles for
+each such drop. A flow behind F's flow in the drop order costs F only such lost
+decisions and the queue manager's turns. The worst case is every other flow of
+the port with a late run that turns late with F's run, and F's flow last in the
+drop order, which happens when F's flow is of class 0 and comes last in its
+class's round from the pointer, or when the others are of class 1. Then n = 31,
+and F leaves by t0 + 585 with no lost decision and by t0 + 833 if each of the 31
+head-path drops took a decision. late_group_all_flows measured t0 + 568.2. The
+limit holds with up to six flows ahead of F's flow (t0 + 185).
+
 F's own commit comes at most 45 cycles after its last byte (the first three steps
 of the budget above), before its head report in this chain. When the run turns
 late after F has arrived, the frames ahead of F are still its flow's to send until
@@ -1360,21 +1379,23 @@ Limits and known departures from the plan
 * C_max at numerology 3 is 1,671 cycles rather than 1,672, because two periods can
   be up to 244 ppm short under PPS discipline.
 * A queued run of late frames is removed in groups (see `Latency`_), and the
-  latency limit holds behind it from t0 with 82 cycles to spare. Two cases use up
-  that margin:
+  latency limit holds behind it from t0 with 98 cycles to spare. Three cases use
+  up that margin:
 
-  * Late heads of other flows. Every other flow of the port with a late run
-    delays the chain, whether the scan reaches it before F's flow or after. The
-    next deciding mask-stage cycle after a drop is m + 16, a head-path drop
-    cancels the scan it falls in, and the queue manager has one refresh, so a
-    command can wait for another flow's refresh. Each such flow costs 16 to 32
-    cycles, and the limit holds with up to three of them wherever they fall in
-    the drop order. With three late flows on each side of F's flow in the drop
-    order, F's first byte left at t0 + 199.5 (late_group_drop_order). Several
-    flows turn late together when a port is overloaded.
+  * Late heads of other flows. Every flow that the scan reaches before F's flow
+    in the drop order costs F a scan decision of 16 cycles (see `Latency`_), so
+    the limit holds with up to six of them and is missed with more. With every
+    other flow of the port ahead of F's flow, F left at t0 + 568.2
+    (late_group_all_flows), against a bound of t0 + 585 with no lost decision.
+    Flows behind F's flow cost it only decisions that their head-path drops
+    take. With three late flows on each side of F's flow in the drop order, F
+    left at t0 + 136.5 (late_group_drop_order). Several flows turn late together
+    when a port is overloaded.
   * Frames committed out of target order. Every change of tag opens a group, so
     a run whose tags alternate has a group per frame and goes at one frame every
-    18 cycles, as without groups.
+    18 cycles, as without groups. Behind the 383 frames that fill the buffer
+    this way the run took 17.6 cycles a frame, and F was itself dropped as late
+    at t0 + 6,764.9 (late_group_out_of_order).
   * Stale shortest length in an unordered group. Once the shortest frame of an
     unordered group has been sent, its record still gives that length, and the
     rest of the group is dropped one frame at a time until even that length no
@@ -1382,6 +1403,7 @@ Limits and known departures from the plan
     are kept this way. For example, when a 64-byte frame that followed longer
     frames of its tag is sent and eight 256-byte frames of that tag follow it,
     the eight go alone and the frame behind them waits up to 144 cycles more.
+    late_group_shortest measured F at t0 + 179.3 behind such a group.
 
   Late frames arriving at the link's rate cost nothing.
 * A TIMING write takes effect only for targets that the rollover engine has not
