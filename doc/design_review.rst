@@ -750,3 +750,42 @@ already missed 125 MHz on one seed of the release run), the size of the change,
 the interface document's version register, and the reference model, which judges
 each group drop frame by frame and was not read. No RTL, top-level testbench or
 reference model was run.
+
+What was built
+~~~~~~~~~~~~~~
+
+The groups were built with the bounded fall of J1: a fall in length within a tag
+opens one unordered group, which keeps the shortest length and takes every later
+frame of the tag, so a run of one tag is at most three groups. The queue manager
+keeps each flow's last group (tag, length, kind) in a small table of its own,
+because the head group's record moves with each refresh. The fix of J3 was built
+too: the shaper keeps each flow's head group count and whether its shortest is
+the head's own, and the scan then drops the whole head group, which takes one
+command off every chain (t0 + 89 in the Latency budget, 108 with an unordered
+group). The proposed fixes of G1 and G2 were built as well. A head-path drop
+strikes its own flow from the scan in flight and leaves the rest of the scan
+standing, and the rollover engine skips a write whose target is not newer than
+the newest it has written for the flow.
+
+=====  =============================================================  =========================================
+Row    Status                                                         Test
+=====  =============================================================  =========================================
+G1     Fixed for flows behind F's flow in the drop order. Each flow   late_group_drop_order passes (t0 +
+       ahead still costs a scan decision of 16 cycles, so every       136.5). late_group_all_flows fails at t0
+       other flow of the port late ahead of F gives t0 + 568.2        + 568.2, a listed known miss
+G2     Fixed. The entry already written keeps its bounds              late_group_advance_kept passes.
+                                                                      late_group_advance_write waits for the
+                                                                      rewrite that the fix removes and stays a
+                                                                      listed known miss
+J1     Fixed by the unordered group                                   late_group_falling_lengths passes (F at
+                                                                      t0 + 75.3 to 103.3)
+J2     The Latency section counts the third group (108)               late_group_falling_lengths, third run
+J3     Fixed by the scan's group drop                                 late_group_shortest, ordered run
+J4     The monitor and the group tests follow the new rules           late_group_tags, late_group_refresh,
+                                                                      late_group_shortest
+=====  =============================================================  =========================================
+
+late_group_own_target now passes (F at t0 + 73.0 and 75.0), and
+late_group_stale_shortest passes (F at t0 + 75.3 to 80.3 over four phases of
+t0). The stale shortest length stays only in unordered groups, where
+late_group_shortest measured F at t0 + 179.3.
