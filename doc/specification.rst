@@ -29,7 +29,7 @@ A frame passes these units in order:
    into 64-bit words and writes them into the clock-crossing FIFO.
 2. The parser (core_clk) reads the first four words of each frame, looks up the
    flow, and decides admission before the first word moves on.
-3. The words are SECDED encoded once, pass the four-level distribution tree and
+3. The words are SECDED encoded once, pass the five-level distribution tree and
    are written into the buffer of the frame's port.
 4. The port's queue manager stores the frame in 32-byte cells, counts its bytes,
    and at the end of the frame either commits it to its flow's queue or returns
