@@ -194,7 +194,7 @@ ports23     X54-124 Y2-50   ports 2 and 3                   14,569 of 25,560
 port6       X64-124 Y8-74   port 6                          7,262 of 29,768
 ports45     X2-70 Y40-93    ports 4 and 5                   14,536 of 27,600
 port7       X52-124 Y40-93  port 7                          7,253 of 29,200
-receive     X88-124 Y46-93  receive ports 0 to 7            5,939 of 13,024
+receive     X80-124 Y40-93  receive ports 0 to 7            5,939 of 18,000
 sampling    X60-124 Y30-93  sampling flops of the receive   152 flip-flops
                             inputs
 ingress     X2-44 Y16-93    ingress link                    3,426 of 24,768
@@ -213,9 +213,13 @@ Port 6 is held to the right side from Y 8 to 74, which contains bank 2 (Y 11 to
 Port 7 is held to the lower half.
 
 The receive ports share one region beside the merge, where the placer puts
-them, and not one near their banks. It covers rows 46, 70 and 82 from X 89 to
-120 (45 sites for their 16 blocks), so a FIFO's blocks cannot land far from its
-logic. The wider region that the receive ports had until release 2.0 let port
+them, and not one near their banks. It covers rows 46, 70 and 82 from X 80 to
+124 (57 sites for their 16 blocks), so a FIFO's blocks cannot land far from its
+logic. A box of X 88 to 124 and Y 46 to 93 was tried first, in the release 3.0
+run: seeds 2 and 3 could not legalize a receive MAC flop in it, because the port 7
+region and the unconstrained uplink units share that corner, and the placer
+stopped. The box was then widened to its present size, with which seeds 2 and 3
+of the same netlist legalized. The wider region that the receive ports had until release 2.0 let port
 3's second FIFO block sit at (64,70) with its logic at (122,56) on seed 3 of
 release 1.0, which cost that seed its up_clk. The sampling flops behind the DDR
 cells keep that wider region, because the placer strings them out between the

@@ -14,7 +14,7 @@ REGIONS = [
     ("ports45", (2, 40, 70, 93), ["port4", "port5"]),
     ("port7", (52, 40, 124, 93), ["port7"]),
     ("sampling", (60, 30, 124, 93), ["sampling"]),
-    ("receive", (88, 46, 124, 93), ["rx%d" % port for port in range(8)]),
+    ("receive", (80, 40, 124, 93), ["rx%d" % port for port in range(8)]),
     ("ingress", (2, 16, 44, 93), ["ingress"]),
     ("parser", (2, 16, 74, 64), ["parser"]),
 ]
