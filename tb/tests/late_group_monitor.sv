@@ -43,6 +43,7 @@
   bit watch_last_opened[NUM_FLOWS];
   int watch_last_length[NUM_FLOWS];
   bit watch_corrupted;
+  bit watch_scan_corrupted;
 
   function automatic void watch_clear(int g);
     watch_frame_tag[g].delete();
@@ -112,23 +113,39 @@
     end
   endfunction
 
-  // A scan drop takes the head frame alone. A head-path drop takes the whole
-  // head group, or the head frame alone when the group is unordered and its
-  // shortest length still fits.
+  // shortest length of the head group as its head report gives it
+  function automatic int watch_shortest(int g);
+    return watch_group_unordered[g][0] ? watch_group_length[g][0] : watch_frame_length[g][0];
+  endfunction
+
+  // When the head report gave the head frame's own length as the shortest, a
+  // late head makes the whole group late. The scan then drops the group, and
+  // otherwise the head frame alone. A head-path drop takes the group when it
+  // is late and the head alone only when the shortest still fits. The bad
+  // input expects one frame more in the first scan drop.
   function automatic void watch_removed(int g, int count, longint cycle, string how, bit head_path);
     int group_count;
-    bit single_allowed;
+    int shortest;
+    bit whole;
+    int expected;
     if (watch_frame_tag[g].size() == 0) begin
       fail($sformatf("flow %0d: %s at cycle %0d with no frame stored", g, how, cycle));
       return;
     end
     group_count = watch_group_count[g][0];
-    single_allowed = !head_path || watch_group_unordered[g][0];
-    if (head_path ? (count == group_count || (count == 1 && single_allowed)) : count == 1) begin
+    shortest = watch_shortest(g);
+    whole = shortest == watch_frame_length[g][0];
+    expected = whole ? group_count : 1;
+    if (!head_path && corrupt_expectation() && !watch_scan_corrupted) begin
+      expected++;
+      watch_scan_corrupted = 1;
+    end
+    if (head_path ? (count == group_count || (count == 1 && !whole)) : count == expected) begin
       repeat (count) watch_take_frame(g);
     end else begin
-      fail($sformatf("flow %0d: %s of %0d frames at cycle %0d, the head group holds %0d and is %s", g, how, count,
-                     cycle, group_count, watch_order(g)));
+      fail($sformatf("flow %0d: %s of %0d frames at cycle %0d, expected %s%0d (head group of %0d, %s, shortest %0d, head %0d bytes)",
+                     g, how, count, cycle, head_path && !whole ? "1 or " : "", head_path ? group_count : expected,
+                     group_count, watch_order(g), shortest, watch_frame_length[g][0]));
       while (count > 0 && watch_frame_tag[g].size() > 0) begin
         watch_take_frame(g);
         count--;
@@ -146,7 +163,7 @@
       return;
     end
     expected_count = watch_group_count[g][0];
-    expected_shortest = watch_group_unordered[g][0] ? watch_group_length[g][0] : watch_frame_length[g][0];
+    expected_shortest = watch_shortest(g);
     if (corrupt_expectation() && !watch_corrupted) begin
       expected_count++;
       watch_corrupted = 1;

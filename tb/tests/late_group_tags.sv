@@ -65,12 +65,12 @@
     group_watched[g] = 1;
 
     // The falling run forms [64, 96] and the unordered [80, 72, 64] behind the
-    // head. The scan drops the first 64-byte frame alone, and the head path
-    // drops the rest of each group.
-    tags_pass("falling lengths", PORT, EAXC, g, '{64, 96, 80, 72, 64}, '{1, 1, 3}, 1);
+    // head. The scan drops the ordered group whole, and the head path drops
+    // the unordered one, whose 64-byte shortest is late by then.
+    tags_pass("falling lengths", PORT, EAXC, g, '{64, 96, 80, 72, 64}, '{2, 3}, 1);
 
-    // The rising run is one ordered group, gone in a scan drop and one group drop
-    tags_pass("rising lengths", PORT, EAXC, g, '{64, 72, 80, 96, 96}, '{1, 4}, 101);
+    // The rising run is one ordered group, gone in one scan drop
+    tags_pass("rising lengths", PORT, EAXC, g, '{64, 72, 80, 96, 96}, '{5}, 101);
 
     expect_reports_checked(g, 10);
     expected_total[g] = 2 * (1 + 5 + 3);
