@@ -54,6 +54,7 @@
     localparam int FIRST = -3;
     localparam int LAST = 8;
     localparam realtime TX_PERIOD_PS = 8000.0;
+    localparam int SEND_HELD = 4;
     int g = global_flow(EDGE_PORT, FLOW);
     int sent_before;
     int uncorrectable_before;
@@ -62,7 +63,8 @@
     int value;
     bit placed[int];
     string wrong = "";
-    real visible_delay = 20.0;
+    real visible_delay = 0.0;
+    int read_delay = 8;
     longint reset_lag = 2;
 
     wait_core_ready();
@@ -76,7 +78,7 @@
     monitored_uncorrectable_before = counted_uncorrectable[EDGE_PORT];
 
     for (int attempt = -1; attempt < 3 * (LAST - FIRST + 1) && placed.size() < LAST - FIRST + 1; attempt++) begin
-      int wanted = FIRST;
+      int wanted = FIRST - 1;
       int offset;
       int flow_counted;
       int uncorrectable_counted;
@@ -88,12 +90,12 @@
       longint reset_edge;
       longint landed = -1;
       longint predicted;
+      longint reset_edge_try;
+      realtime publish_time;
       realtime visible_time;
       byte_queue_t bytes;
       string what;
       string shown;
-
-      while (placed.exists(wanted)) wanted++;
 
       // the head is queued before its window opens at the next boundary
       wait_boundaries(1);
@@ -108,14 +110,35 @@
       tx_reset_rise = -1;
       txf_watch_start();
 
-      // The first round has no reset and measures when the frame becomes
-      // visible. The others aim the rise at the first core edge inside tx_clk
-      // cycle V + wanted.
-      visible_time = cycle_zero_time + (real'(m) + visible_delay) * CORE_PERIOD_PS;
+      // The send is held in m + 4 and its first word is published a fixed
+      // number of cycles later, which the first round measures. V starts at
+      // the first tx_clk edge after that core edge, so its phase changes from
+      // round to round.
+      publish_time = cycle_zero_time + real'(m + SEND_HELD + read_delay) * CORE_PERIOD_PS;
+      visible_time = tx_cycle_time + TX_PERIOD_PS * ($floor((publish_time + 100.0 - tx_cycle_time) / TX_PERIOD_PS) + 1.0);
       predicted = tx_cycle + longint'($floor((visible_time - tx_cycle_time) / TX_PERIOD_PS + 0.5));
+
+      // The first round has no reset. The others aim the rise at a core edge
+      // at least 0.5 ns inside tx_clk cycle V + wanted. One tx_clk cycle in
+      // four holds no such edge, so a round takes the first offset still
+      // missing that has one.
       if (attempt >= 0) begin
-        reset_edge = longint'($ceil((visible_time + real'(wanted) * TX_PERIOD_PS + 500.0 - cycle_zero_time)
-                                    / CORE_PERIOD_PS));
+        for (int candidate = FIRST; candidate <= LAST && wanted < FIRST; candidate++) begin
+          if (placed.exists(candidate)) continue;
+          reset_edge_try = longint'($ceil((visible_time + real'(candidate) * TX_PERIOD_PS + 500.0 - cycle_zero_time)
+                                          / CORE_PERIOD_PS));
+          if (cycle_zero_time + real'(reset_edge_try) * CORE_PERIOD_PS
+              < visible_time + real'(candidate + 1) * TX_PERIOD_PS - 500.0) begin
+            wanted = candidate;
+            reset_edge = reset_edge_try;
+          end
+        end
+        if (wanted < FIRST) begin
+          wanted = FIRST;
+          while (placed.exists(wanted)) wanted++;
+          reset_edge = longint'($ceil((visible_time + real'(wanted) * TX_PERIOD_PS + 500.0 - cycle_zero_time)
+                                      / CORE_PERIOD_PS));
+        end
         write_register_at(ADDR_RESET_CTRL, 32'(1 << (8 + EDGE_PORT)), reset_edge - reset_lag, landed);
         wait_us(1.0);
         write_register(ADDR_RESET_CTRL, 0);
@@ -124,6 +147,7 @@
       txf_watch = 0;
 
       if (txf_visible >= 0) visible_delay = to_cycle(txf_visible_time) - real'(m);
+      if (attempt < 0 && txf_published >= 0.0) read_delay = int'(txf_published) - int'(m) - SEND_HELD;
       flow_counted = counted_flow[g] - flow_counted;
       uncorrectable_counted = counted_uncorrectable[EDGE_PORT] - uncorrectable_counted;
       index = find_egress(EDGE_PORT, bytes);
@@ -133,10 +157,10 @@
         if (flow_counted != 1 || uncorrectable_counted != 0)
           fail($sformatf("the frame without a reset counted %0d in its flow and %0d uncorrectable",
                          flow_counted, uncorrectable_counted));
-        note($sformatf("without a reset: m %0d, published at core cycle %0.2f, visible V in tx_clk cycle %0d (%0.2f core cycles after m), first read in V%0s%0d, first line byte in V%0s%0d",
-                       m, txf_published, txf_visible, visible_delay, txf_first_read < txf_visible ? "" : "+",
-                       txf_first_read - txf_visible, tx_line_first < txf_visible ? "" : "+",
-                       tx_line_first - txf_visible));
+        note($sformatf("without a reset: m %0d, published at core cycle %0.2f (m + %0d + %0d), visible V in tx_clk cycle %0d (%0.2f core cycles after m, predicted %0d), first read in V%0s%0d, first line byte in V%0s%0d",
+                       m, txf_published, SEND_HELD, read_delay, txf_visible, visible_delay, predicted,
+                       txf_first_read < txf_visible ? "" : "+", txf_first_read - txf_visible,
+                       tx_line_first < txf_visible ? "" : "+", tx_line_first - txf_visible));
         continue;
       end
       if (landed < 0 || tx_reset_rise < 0) continue;
