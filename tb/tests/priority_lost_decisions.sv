@@ -20,13 +20,15 @@
   int     lost_most_events = 0;
   int     lost_command_run = 0;
   int     lost_longest_command = 0;
+  longint lost_head_accepted = -1;
   longint lost_head_taken = -1;
   bit     lost_busy[longint];
   bit     lost_full[longint];
 
   // The late flow's head report and head-path drop, every scan drop of the
   // port, and the command port and event queue that the decision of m reads in
-  // m + 1.
+  // m + 1. The command port counts as busy while the queue manager still holds
+  // a command in its own register, as well as while the shaper has one.
   always @(posedge core_clk)
     if (cycle_zero_known) begin
       if (dut.g_port[WAIT_PORT].u_shaper.head_valid && dut.g_port[WAIT_PORT].u_shaper.head_present &&
@@ -39,7 +41,8 @@
           lost_head_drop = now_cycle();
       end
       if (now_cycle() == lost_watch_cycle) begin
-        lost_watch_command = dut.g_port[WAIT_PORT].u_shaper.cmd_valid || dut.g_port[WAIT_PORT].u_shaper.cmd_spare;
+        lost_watch_command = dut.g_port[WAIT_PORT].u_shaper.cmd_valid || dut.g_port[WAIT_PORT].u_shaper.cmd_spare
+                             || dut.g_port[WAIT_PORT].u_shaper.cmd_held;
         lost_watch_events = int'(dut.g_port[WAIT_PORT].u_shaper.event_count);
       end
       if (int'(dut.g_port[WAIT_PORT].u_shaper.event_count) > lost_most_events)
@@ -47,13 +50,20 @@
       lost_command_run = dut.g_port[WAIT_PORT].u_shaper.cmd_valid ? lost_command_run + 1 : 0;
 
       // command port and event queue as each decision reads them in m + 1
-      if (dut.g_port[WAIT_PORT].u_shaper.cmd_valid || dut.g_port[WAIT_PORT].u_shaper.cmd_spare)
+      if (dut.g_port[WAIT_PORT].u_shaper.cmd_valid || dut.g_port[WAIT_PORT].u_shaper.cmd_spare
+          || dut.g_port[WAIT_PORT].u_shaper.cmd_held)
         lost_busy[now_cycle()] = 1;
       if (int'(dut.g_port[WAIT_PORT].u_shaper.event_count) > 6)
         lost_full[now_cycle()] = 1;
-      if (lost_head_drop >= 0 && lost_head_taken < 0 && dut.g_port[WAIT_PORT].u_shaper.cmd_valid &&
+
+      // flow 4's drop command into the queue manager's register and out to its engine
+      if (lost_head_drop >= 0 && lost_head_accepted < 0 && dut.g_port[WAIT_PORT].u_shaper.cmd_valid &&
           dut.g_port[WAIT_PORT].u_shaper.cmd_ready && !dut.g_port[WAIT_PORT].u_shaper.cmd_send &&
           int'(dut.g_port[WAIT_PORT].u_shaper.cmd_flow) == LOST_LATE_FLOW)
+        lost_head_accepted = now_cycle();
+      if (lost_head_accepted >= 0 && lost_head_taken < 0 && dut.g_port[WAIT_PORT].u_queue.take_command &&
+          !dut.g_port[WAIT_PORT].u_queue.command_send &&
+          int'(dut.g_port[WAIT_PORT].u_queue.command_flow) == LOST_LATE_FLOW)
         lost_head_taken = now_cycle();
       if (lost_command_run > lost_longest_command) lost_longest_command = lost_command_run;
     end
@@ -90,8 +100,11 @@
     // The second case is as near as the pins get to a busy command port in m1 + 1.
     // A scan drop in m1 - 16 of a flow with a second frame queued makes the
     // queue manager refresh that flow's head, and the head-path drop of flow 4
-    // right after it must wait until the old head's cells are returned. The
-    // release alone holds it one cycle, so the case asks for three.
+    // right after it waits in the queue manager's command register until the
+    // refresh is done. The register alone holds it one cycle, so the case asks
+    // for three more. A head-path drop of flow 4 takes no decision that picked
+    // another flow, so the class-1 frame loses nothing to the drops of m1 - 8
+    // to m1 - 2. A drop in m1 - 1 has its command held in m1 + 1, which takes m1.
     lost_case_t cases[8] = '{
       '{"scan drop in m - 8", -1, 0, 0, DROP_FLOW, 0, 0, 0, 1},
       '{"head-path drop held behind a refresh", -1, 0, 0, QUEUED_FLOW, -13, -9, 3, 0},
@@ -99,7 +112,7 @@
       '{"CREDIT write in m - 8", WAIT_PORT, FIELD_CREDIT, -8, -1, 0, 0, 0, 2},
       '{"CLASS write to another port in m + 2", OTHER_PORT, FIELD_CLASS, 2, -1, 0, 0, 0, 0},
       '{"CREDIT write to another port in m - 8", OTHER_PORT, FIELD_CREDIT, -8, -1, 0, 0, 0, 0},
-      '{"head-path drop in m - 8 to m - 1", -1, 0, 0, -1, -8, -1, 0, 1},
+      '{"head-path drop in m - 8 to m - 1", -1, 0, 0, -1, -8, -1, 0, 0},
       '{"head-path drop in m - 1", -1, 0, 0, -1, -1, -1, 0, 1}};
     int   busy_g = global_flow(WAIT_PORT, WAIT_BUSY_FLOW);
     int   behind_g = global_flow(WAIT_PORT, WAIT_BEHIND_FLOW);
@@ -203,6 +216,7 @@
 
         // a late frame of flow 4 whose head-path drop falls in the planned cycles of m1
         lost_head_drop = -1;
+        lost_head_accepted = -1;
         lost_head_taken = -1;
         lost_scan_masks.delete();
         lost_busy.delete();
@@ -246,8 +260,9 @@
         note($sformatf("%s: boundary %0d, long frame from %0d starting %0d, class-1 head in %0d, write in %0d, drop from %0d",
                        what, boundary_cycle, long_granted, long_start, head, landed, lost_drop_mask));
         if (cases[c].head_first != 0)
-          note($sformatf("%s: flow %0d head reported in %0d (aimed at %0d), dropped by the head path in %0d, command taken in %0d",
-                         what, LOST_LATE_FLOW, lost_late_report, late_target, lost_head_drop, lost_head_taken));
+          note($sformatf("%s: flow %0d head reported in %0d (aimed at %0d), dropped by the head path in %0d, command in the queue manager's register from %0d, taken by its engine in %0d",
+                         what, LOST_LATE_FLOW, lost_late_report, late_target, lost_head_drop, lost_head_accepted + 1,
+                         lost_head_taken));
         note($sformatf("%s: command port %0s and %0d events queued in %0d", what, lost_watch_command ? "busy" : "idle",
                        lost_watch_events, lost_watch_cycle));
 
@@ -262,22 +277,22 @@
             (lost_head_drop < long_mask + LONG_TO_CONTROL + cases[c].head_first ||
              lost_head_drop > long_mask + LONG_TO_CONTROL + cases[c].head_last))
           continue;
-        if (cases[c].held > 0 && (lost_head_taken < 0 || lost_head_taken - (lost_head_drop + 1) < cases[c].held))
+        if (cases[c].held > 0 && (lost_head_taken < 0 || lost_head_taken - (lost_head_accepted + 1) < cases[c].held))
           continue;
         if (head != long_mask - WAIT_SCAN_LAG + 1 || long_granted != long_mask || long_start != long_mask + WAIT_LONG_START)
           continue;
         done = 1;
 
         // The first grid cycle that can grant, then each one that a write, a
-        // drop, the command port or the event queue takes. A write in w takes
-        // every mask-stage cycle from w - 2 to w + 16, and after a drop in m
-        // the next decision is m + 16.
+        // scan drop, the command port or the event queue takes. A write in w
+        // takes every mask-stage cycle from w - 2 to w + 16, and after a drop in
+        // m the next decision is m + 16. Flow 4's head-path drop takes only a
+        // decision that names flow 4, which none of these can.
         wire_free = long_start + LONG_WIRE;
         first_grid = next_mask_cycle(wire_free - GATE);
         expected_mask = first_grid;
         while ((cases[c].write_port == WAIT_PORT && expected_mask >= landed - 2 && expected_mask <= landed + 16) ||
                (lost_drop_mask >= 0 && expected_mask == lost_drop_mask + 8) ||
-               (lost_head_drop >= expected_mask - 8 && lost_head_drop <= expected_mask - 1) ||
                lost_busy.exists(expected_mask + 1) || lost_full.exists(expected_mask + 1))
           expected_mask += 8;
         lost = int'((expected_mask - first_grid) / 8);
@@ -291,8 +306,8 @@
         if (lost != cases[c].lost)
           fail($sformatf("%s: %0d decisions lost by the placement, planned %0d", what, lost, cases[c].lost));
 
-        // The head-path drop must be the only reason for m1 to pass: no decision
-        // from m1 - 8, the command port idle and room in the event queue in m1 + 1.
+        // m1 must be free of every other reason to pass: no decision from
+        // m1 - 8 and room in the event queue in m1 + 1.
         if (cases[c].head_first != 0) begin
           bit decided = 0;
           foreach (lost_scan_masks[i]) if (lost_scan_masks[i] == first_grid - 8) decided = 1;
@@ -304,19 +319,16 @@
           else if (lost_watch_events > 6)
             fail($sformatf("%s: %0d events queued in m1 + 1 also took m1", what, lost_watch_events));
           else if (lost_watch_command && cases[c].held == 0)
-            note($sformatf("%s: the command port was still busy in m1 + 1, a second reason for m1 to pass", what));
+            note($sformatf("%s: flow %0d's drop command still held in m1 + 1, which takes m1", what,
+                           LOST_LATE_FLOW));
         end
 
-        // The held command must have been offered before m1 - 8 and waited
-        // for the queue manager, and m1 is then lost only if it is still
-        // waiting in m1 + 1.
+        // The held command waited in the queue manager's register, and m1 is
+        // lost only if it is still there in m1 + 1.
         if (cases[c].held > 0) begin
-          note($sformatf("%s: flow %0d's drop command offered in m1%0d, taken in m1%0d after %0d cycles, port %0s in m1 + 1",
-                         what, LOST_LATE_FLOW, lost_head_drop + 1 - first_grid, lost_head_taken - first_grid,
-                         lost_head_taken - (lost_head_drop + 1), lost_watch_command ? "busy" : "idle"));
-          if (lost_head_drop + 1 > first_grid - 8)
-            fail($sformatf("%s: the held command was offered in m1%0d, inside the head-path span of m1", what,
-                           lost_head_drop + 1 - first_grid));
+          note($sformatf("%s: flow %0d's drop command held from m1%0d, taken in m1%0d after %0d cycles, port %0s in m1 + 1",
+                         what, LOST_LATE_FLOW, lost_head_accepted + 1 - first_grid, lost_head_taken - first_grid,
+                         lost_head_taken - (lost_head_accepted + 1), lost_watch_command ? "busy" : "idle"));
           if (lost_watch_command != (lost_head_taken > first_grid))
             fail($sformatf("%s: command port %0s in m1 + 1 with flow %0d's command taken in m1%0s%0d", what,
                            lost_watch_command ? "busy" : "idle", LOST_LATE_FLOW,
