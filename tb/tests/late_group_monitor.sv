@@ -113,20 +113,24 @@
     end
   endfunction
 
+  typedef enum {REMOVED_BY_GRANT, REMOVED_BY_SCAN, REMOVED_BY_HEAD_PATH} removal_t;
+
   // shortest length of the head group as its head report gives it
   function automatic int watch_shortest(int g);
     return watch_group_unordered[g][0] ? watch_group_length[g][0] : watch_frame_length[g][0];
   endfunction
 
-  // When the head report gave the head frame's own length as the shortest, a
-  // late head makes the whole group late. The scan then drops the group, and
-  // otherwise the head frame alone. A head-path drop takes the group when it
-  // is late and the head alone only when the shortest still fits. The bad
-  // input expects one frame more in the first scan drop.
-  function automatic void watch_removed(int g, int count, longint cycle, string how, bit head_path);
+  // A grant takes the head frame. When the head report gave the head frame's
+  // own length as the shortest, a late head makes the whole group late. The
+  // scan then drops the group, and otherwise the head frame alone. A
+  // head-path drop takes the group when it is late and the head alone only
+  // when the shortest still fits. The bad input expects one frame more in the
+  // first scan drop.
+  function automatic void watch_removed(int g, int count, longint cycle, string how, removal_t removal);
     int group_count;
     int shortest;
     bit whole;
+    bit head_path;
     int expected;
     if (watch_frame_tag[g].size() == 0) begin
       fail($sformatf("flow %0d: %s at cycle %0d with no frame stored", g, how, cycle));
@@ -135,8 +139,9 @@
     group_count = watch_group_count[g][0];
     shortest = watch_shortest(g);
     whole = shortest == watch_frame_length[g][0];
-    expected = whole ? group_count : 1;
-    if (!head_path && corrupt_expectation() && !watch_scan_corrupted) begin
+    head_path = removal == REMOVED_BY_HEAD_PATH;
+    expected = removal == REMOVED_BY_SCAN && whole ? group_count : 1;
+    if (removal == REMOVED_BY_SCAN && corrupt_expectation() && !watch_scan_corrupted) begin
       expected++;
       watch_scan_corrupted = 1;
     end
@@ -231,7 +236,7 @@
         if (dut.g_port[p].u_shaper.trace_grant) begin
           int g;
           g = global_flow(p, int'(dut.g_port[p].u_shaper.trace_grant_flow));
-          if (group_watched[g]) watch_removed(g, 1, cycle, "grant", 0);
+          if (group_watched[g]) watch_removed(g, 1, cycle, "grant", REMOVED_BY_GRANT);
         end
         if (dut.g_port[p].u_shaper.trace_late) begin
           int g;
@@ -240,7 +245,7 @@
           scan = widen_past(cycle, dut.g_port[p].u_shaper.trace_late_mask_cycle) != cycle - 1;
           if (group_watched[g])
             watch_removed(g, int'(dut.g_port[p].u_shaper.trace_late_count), cycle,
-                          scan ? "scan drop" : "head-path drop", !scan);
+                          scan ? "scan drop" : "head-path drop", scan ? REMOVED_BY_SCAN : REMOVED_BY_HEAD_PATH);
         end
 
         // head reports
