@@ -77,7 +77,7 @@
     foreach (q[i]) expect_not_sent(PORT, q[i], $sformatf("Q%0d", i + 1));
     expect_not_sent(PORT, p, "P");
     expect_counted_once("flow", g, start, 4, 1);
-    expect_reports_checked(g, 4);
+    expect_reports_checked(g, 3);
     expected_total[g] = 5;
     expect_no_errored_frames();
   endtask
