@@ -90,8 +90,7 @@
 
   // In the ordered run the second leading frame is granted, and the eight
   // 256-byte frames behind it are one group reported with 256 bytes as its
-  // shortest. The scan drops the first of them alone and the head path the
-  // other seven together. In the unordered run the leading 64 and 65-byte
+  // shortest, which the scan drops whole. In the unordered run the leading 64 and 65-byte
   // frames are followed by a 64-byte frame that opens an unordered group with
   // the eight, and its 64-byte shortest stays after that frame is sent.
   task automatic test_late_group_shortest();
@@ -108,10 +107,9 @@
     shortest_case("ordered run", '{64, 64}, 0, 0, 100, latency[0], sent[0]);
     text = shortest_drops(counts, scans);
     note($sformatf("ordered run: drops (frames, scan or head path)%s", text));
-    expected_first = corrupt_expectation() ? 2 : 1;
-    if (counts.size() != 2 || counts[0] != expected_first || counts[1] != SHORTEST_RUN - 1 || scans != 1)
-      fail($sformatf("ordered run: drops%s, expected a scan drop of %0d and a head-path drop of %0d", text,
-                     expected_first, SHORTEST_RUN - 1));
+    expected_first = SHORTEST_RUN + int'(corrupt_expectation());
+    if (counts.size() != 1 || counts[0] != expected_first || scans != 1)
+      fail($sformatf("ordered run: drops%s, expected one scan drop of %0d", text, expected_first));
 
     wait_boundaries(1);
     counts.delete();
