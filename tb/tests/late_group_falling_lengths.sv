@@ -22,7 +22,7 @@
     int s;
     int scans = 0;
     int head_path = 0;
-    int limit = corrupt_expectation() ? 0 : 3;
+    int expected = expected_drops + int'(corrupt_expectation());
     longint close;
     longint late_from;
     real last_byte;
@@ -59,8 +59,8 @@
     expect_sent(GROUP_PORT, primer, $sformatf("%s: primer", what));
     group_check_counts(what, flows, level + alternating + 2);
 
-    // The scan takes the head frame alone, and each group or the rest of the
-    // head group goes in one head-path drop.
+    // The scan takes the ordered head group whole, and each group behind it
+    // goes in one head-path drop.
     for (int k = group_drops_start; k < drop_log[GROUP_PORT].size(); k++)
       if (drop_log[GROUP_PORT][k].flow == FALLING_FLOW) begin
         if (drop_log[GROUP_PORT][k].scan) scans++;
@@ -68,15 +68,16 @@
       end
     note($sformatf("%s: run removed in %0d scan and %0d head-path drops, %0d drops expected by the rules", what,
                    scans, head_path, expected_drops));
-    if (head_path > limit || scans > 1)
-      fail($sformatf("%s: run removed in %0d scan and %0d head-path drops, expected at most 1 and %0d", what, scans,
-                     head_path, limit));
+    if (scans != 1 || scans + head_path != expected)
+      fail($sformatf("%s: run removed in %0d scan and %0d head-path drops, expected 1 and %0d", what, scans,
+                     head_path, expected - 1));
   endtask
 
   // From 65 bytes the run forms [65] and one unordered group of 305, and from
   // 64 bytes [64, 65] and one of 304. Behind 150 level frames, 186 alternating
   // frames from 65 bytes form [65] and an unordered group of 185, so the run
   // is three groups, the worst case of the specification's Latency section.
+  // The scan takes the first group whole in each case.
   task automatic test_late_group_falling_lengths();
     int g = global_flow(GROUP_PORT, FALLING_FLOW);
     real latency[3];
@@ -90,9 +91,9 @@
 
     falling_case("run from 65 bytes", 0, 65, FALLING_RUN, 2, 1000, latency[0]);
     wait_boundaries(1);
-    falling_case("run from 64 bytes", 0, 64, FALLING_RUN, 3, 2000, latency[1]);
+    falling_case("run from 64 bytes", 0, 64, FALLING_RUN, 2, 2000, latency[1]);
     wait_boundaries(1);
-    falling_case("run behind level frames", 150, 65, 186, 4, 3000, latency[2]);
+    falling_case("run behind level frames", 150, 65, 186, 3, 3000, latency[2]);
 
     note($sformatf("F's first byte at t0 + %0.1f behind the run from 65 bytes, t0 + %0.1f from 64 bytes and t0 + %0.1f behind level frames",
                    latency[0], latency[1], latency[2]));
