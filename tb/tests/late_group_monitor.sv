@@ -148,8 +148,10 @@
     if (head_path ? (count == group_count || (count == 1 && !whole)) : count == expected) begin
       repeat (count) watch_take_frame(g);
     end else begin
-      fail($sformatf("flow %0d: %s of %0d frames at cycle %0d, expected %s%0d (head group of %0d, %s, shortest %0d, head %0d bytes)",
-                     g, how, count, cycle, head_path && !whole ? "1 or " : "", head_path ? group_count : expected,
+      fail($sformatf("flow %0d: %s of %0d frames at cycle %0d, expected %s (head group of %0d, %s, shortest %0d, head %0d bytes)",
+                     g, how, count, cycle,
+                     head_path && !whole ? $sformatf("1 or %0d", group_count)
+                                         : $sformatf("%0d", head_path ? group_count : expected),
                      group_count, watch_order(g), shortest, watch_frame_length[g][0]));
       while (count > 0 && watch_frame_tag[g].size() > 0) begin
         watch_take_frame(g);
