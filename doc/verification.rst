@@ -373,7 +373,8 @@ priority_class_write       Port 5: flow 21 (later deadline) and flow 20, one 100
 priority_wait              Port 2: the worst wait of a class-1 frame (see below).
 priority_lost_decisions    Port 2: priority_wait's worst case, placed again on each attempt,
                            with one, two or three of the class-1 frame's decisions taken
-                           by a scan drop, a head-path drop or host writes, and with
+                           by a scan drop, a drop command held in m1 + 1 or host writes,
+                           none by a head-path drop of another flow in m1 - 4, and with
                            writes to another port next to them (see below). One more
                            case holds a head-path drop's command behind a refresh of
                            the queue manager. The
@@ -490,75 +491,65 @@ boundary. A 64-byte frame of flow 4 for the symbol in progress at m1 is admitted
 cycles after the report, or at the first cycle after that which is not m, m + 1
 or m + 2 of the grid. The frame is timed on the LVDS link like the class-1 frame,
 with its own delay to the head report corrected after each attempt. It is aimed
-at a report in m1 - 7 for a drop anywhere in m1 - 8 to m1 - 1, and at m1 - 4 for a
-drop in m1 - 1, the latest cycle that still takes m1. The test reads the head
-report (head_valid, head_flow) and the drop (trace_late with late_commit low) on
-port 2's shaper. For these cases it also checks that nothing else took m1: no grant
-or scan drop from m1 - 8, and no more than six events in the shaper's event queue
-(event_count) in m1 + 1. It notes whether the command port (cmd_valid or cmd_spare)
-was busy in m1 + 1.
+at a report in m1 - 7 for a drop in m1 - 4, and at m1 - 4 for a drop in m1 - 1.
+Such a drop no longer takes the decision of the scan it falls in, because that
+scan cannot name flow 4 (its head was not yet reported in m1 - 10). So a drop in
+m1 - 4 must leave m1 to the class-1 frame. A drop in m1 - 1 still takes m1, for
+another reason: the queue manager takes the command into its own register in m1
+and holds it there in m1 + 1, so the command port is busy when m1 reads it. The
+test reads the head report (head_valid, head_flow) and the drop (trace_late with
+late_commit low) on port 2's shaper. For these cases it also checks that nothing
+else took m1: no grant or scan drop from m1 - 8, and no more than six events in
+the shaper's event queue (event_count) in m1 + 1.
 
-In every case the expected grant cycle also skips a grid cycle m whose m + 1 finds
+In every case the expected grant cycle skips a grid cycle m whose m + 1 finds
 the command port busy or more than six events in port 2's event queue, as read
 from the shaper in that cycle, so these two reasons are checked wherever they
-occur. Neither occurred in m1 + 1 of any case.
+occur. The command port counts as busy while the shaper has a command (cmd_valid
+or cmd_spare) and while the queue manager holds one in its register (cmd_held).
 
 =====================================  ========  ============  ============  ========
 Case                                   Lost      Start         First         Bound
                                                  planned       preamble
 =====================================  ========  ============  ============  ========
-scan drop in m1 - 8                    1         x + 1,201     x + 1,192.5   1,203
-head-path drop held behind a refresh   0         x + 1,195     x + 1,185.25  1,195
-CLASS write to the port in m1 + 2      3         x + 1,217     x + 1,208.25  1,219
-CREDIT write to the port in m1 - 8     2         x + 1,209     x + 1,200.25  1,211
-CLASS write to port 3 in m1 + 2        0         x + 1,195     x + 1,185.75  1,195
-CREDIT write to port 3 in m1 - 8       0         x + 1,195     x + 1,185.5   1,195
-head-path drop in m1 - 4               1         x + 1,201     x + 1,192.5   1,203
-head-path drop in m1 - 1               1         x + 1,201     x + 1,192.25  1,203
+scan drop in m1 - 8                    1         x + 1,201     x + 1,193.5   1,203
+head-path drop held behind a refresh   0         x + 1,195     x + 1,186.5   1,195
+CLASS write to the port in m1 + 2      3         x + 1,217     x + 1,209.25  1,219
+CREDIT write to the port in m1 - 8     2         x + 1,209     x + 1,201.5   1,211
+CLASS write to port 3 in m1 + 2        0         x + 1,195     x + 1,186.75  1,195
+CREDIT write to port 3 in m1 - 8       0         x + 1,195     x + 1,186.5   1,195
+head-path drop in m1 - 4               0         x + 1,195     x + 1,186.25  1,195
+head-path drop in m1 - 1               1         x + 1,201     x + 1,193.25  1,203
 =====================================  ========  ============  ============  ========
 
 x is the head report. With one lost decision the grant comes from m1 + 8 and
 starts in m1 + 32, six cycles after the wire frees, so the shaper's plan is 6
-cycles over the 1,195 but inside the 8 that the specification adds. The scan drop
-was placed on the second attempt, every write and both head-path drops on the
-first. Flow 4's head was reported on its aim in both head-path cases (dropped in
-m1 - 4 and m1 - 1).
+cycles over the 1,195 but inside the 8 that the specification adds. Every case
+was placed on its first attempt. In the m1 - 1 case flow 4's command was in the
+queue manager's register in m1 + 1 and taken by its engine in that cycle, the
+only reason for m1 to pass, and the class-1 frame was granted from m1 + 8.
 
-Two reasons to pass of the specification are not produced in m1 + 1.
+When a head-path drop still took every scan it fell in, the m1 - 4 case lost one
+decision (granted from m1 + 8). On the current design the test's expectation of
+that time fails it ("class-1 frame granted from m+0 starting 76178, expected from
+m+8 starting 76184"). A decision named by both a head-path drop and its own scan
+is not produced here, since the class-1 flow is never late.
 
-A busy command port in m1 + 1 needs a command still waiting then. Between the
-long frame's grant and m1 the gate is shut, so every command is a drop, and a
-drop in m1 - 8 to m1 - 1 already takes m1 by itself. A scan drop is made in m + 2
-and the head path keeps out of m, m + 1 and m + 2, so the command must come from
-a drop in m1 - 9 or earlier and the queue manager must leave it waiting for at
-least ten cycles, from m1 - 8 through m1 + 1. A drop command (cmd_send low) is held
-only by the engine itself (one cycle per operation), by a commit's turn (one
-command at most), by a refresh that is queued, by a refresh of its own flow
-(which cannot run while the shaper keeps that flow masked), and by a release of
-the engine that is not yet returned to the free chain. The release waits until
-the refresh of the same flow has read the old head's last link, and then behind
-the store side's releases for a free cycle of the link write port.
-
-The closest case is the second one in the table. Flow 5 is flow 3 with a close 8
-cycles sooner (C = 1,377), so the scan drops its first frame from m1 - 16. Its
-second frame is for the next symbol, so the drop makes the queue manager refresh
-flow 5's head. Flow 4's late frame is aimed at a head report in m1 - 14. It was
-reported in m1 - 15, and the head path dropped it in m1 - 12, the first cycle after
-the queue manager took the scan drop's command (m1 - 13). Flow 4's command was
-offered in m1 - 11 and waited 4 cycles for flow 5's release (taken in m1 - 7). The
-test checks that the command was held at least three cycles, that it was offered
-before m1 - 8, and that the port in m1 + 1 was busy exactly when the command was
-taken after m1. The port was idle in m1 + 1, no decision came from m1 - 8, and the
-class-1 frame was granted from m1 with the wait of priority_wait. The case was
-placed on its first attempt.
-
-We did not add a commit storm into port 2. Frames reach one port at most one
-every 10 cycles, and a commit holds the refresh's reads only while its link patch
-waits for the write port, so we expect a storm to add a cycle or two to the 4,
-not the 6 more that are needed. A second refresh in front of flow 5's would need
-another drop just before the scan drop. A head-path drop in m1 - 24 to m1 - 17
-cancels the scan of m1 - 16, and the head path keeps out of m1 - 16 to m1 - 14, so
-we found no order of drops that chains two refreshes ahead of flow 4's command.
+The queue manager now holds each shaper command in its own register, so a drop
+command no longer waits at the shaper. In the second case of the table it waits
+in that register instead. Flow 5 is flow 3 with a close 8 cycles sooner (C =
+1,377), so the scan drops its first frame from m1 - 16. Its second frame is for
+the next symbol, so the drop makes the queue manager refresh flow 5's head. Flow
+4's late frame is reported in m1 - 14 and dropped by the head path in m1 - 11.
+Its command was in the queue manager's register from m1 - 9 and waited there 3
+cycles beyond the register's own one for flow 5's refresh (taken in m1 - 6). The
+test checks that the command waited at least three cycles and that the port in
+m1 + 1 was busy exactly when the command was taken after m1. The port was idle
+in m1 + 1, no decision came from m1 - 8, and the class-1 frame was granted from
+m1 with the wait of priority_wait. Measured at the shaper, as the test did before
+the register, the command was taken the cycle after the drop in all four
+attempts and the case was never placed ("the case was not placed in 4
+attempts").
 
 The event queue above six in m1 + 1 is not produced either. The shaper's drops and
 its decisions both wait for room (six events or fewer), so the queue can hold
@@ -740,6 +731,19 @@ scratch copy was not run again with the new demand. Not seen to fail: the check 
 offered before m1 - 8, the check that the port in m1 + 1 matches the cycle the
 command was taken, flow 5's drop cycle, and the skip of a grid cycle for a busy
 port or a full event queue, which no case reached.
+
+The test now follows the rule that a head-path drop takes only a decision that
+names its flow, and it counts the queue manager's command register as part of a
+busy command port. On the current design the m1 - 4 case loses nothing, and the
+m1 - 1 case loses m1 to the busy port, so the skip of a grid cycle for a busy
+port is now reached. With ``+CORRUPT_EXPECTATION`` all eight cases fail on the grant cycle
+and the bound, 16 errors in all (for example "head-path drop in m - 1, attempt
+0: class-1 frame granted from m+8 starting 71168, expected from m+0" and "class-1
+frame waited 1193.25 cycles, above 1187"). The expectations of the previous
+design failed the m1 - 4 case (granted from m+0, expected from m+8), and the old
+measure of the held command, taken at the shaper, never placed its case. The
+check that the port in m1 + 1 matches the cycle the held command was taken was
+still not seen to fail.
 
 priority_lost_decisions passed on the holdover change in m + 1 and on the cleared
 CLASS, and priority_hold_reset on the decode change, which its single port does
@@ -979,9 +983,12 @@ the head group, since the specification's rule names no exception. Every head
 report of the flow must then give the head frame's tag and length and the head
 group's count and shortest length. The shortest is the head frame's length for
 an ordered group, and for an unordered one the shortest length committed to it,
-which stays after that frame has gone. A scan drop must take one frame. A
-head-path drop must take the whole head group, or one frame when the group is
-unordered. When a frame is counted short of cells the monitor takes it back and
+which stays after that frame has gone. When that shortest is the head frame's
+own length, as it always is for an ordered group, a late head makes the whole
+group late, so a scan drop must then take the whole head group with the count
+of the head report, and otherwise exactly one frame. A head-path drop must take
+the whole head group, or one frame only when the shortest is below the head
+frame's length. When a frame is counted short of cells the monitor takes it back and
 restores the group's last length.
 
 At the end each test checks that every frame admitted to the flow since its
@@ -1005,9 +1012,8 @@ late_group_refresh  L4      Ports 0 and 1, flow 4, A = 1, C = 600 and 760, credi
                             bytes a period. Each of 30 iterations queues a head frame, a
                             run of four frames of S (64, 72, 80 and 96 bytes on port 0,
                             64 on port 1) and a tail group of two frames of S +
-                            1. The run's first frame goes by the scan and the rest by a
-                            group drop, and frames of S + 2 reach the queue manager around
-                            that drop, one frame on port 0 moved by one cycle each
+                            1. The run goes in one scan drop of its whole group, and
+                            frames of S + 2 reach the queue manager around that drop, one frame on port 0 moved by one cycle each
                             iteration, two back to back (10 cycles apart) on port 1 moved
                             by two. Every cell of both ports is used once beforehand, and
                             port 1 is filled to 16 free cells by 376 frames held for 62
@@ -1025,7 +1031,7 @@ late_group_relock   L6      Port 5 flow 3, A = 1, O = 300, C = 500, one 64-byte 
 ==================  ======  ==============================================================
 
 Beyond the counts, late_group_tags checks the frames of each late drop of the
-run in order (1, 1 and 3 for the falling pass, 1 and 4 for the rising one) and
+run in order (2 and 3 for the falling pass, 5 for the rising one) and
 that the newer frames are sent in order. late_group_refresh checks
 that at least 8 iterations a port stored a frame of S + 2 between six cycles
 before the group drop command and the next head report, and that on port 1 the
@@ -1041,29 +1047,44 @@ and the unordered [80, 72], so the refresh after the first group drop would read
 another group of the run rather than the tail group, and case L4 would be left
 to port 1. The rising run keeps it one group on both ports.
 
-On the design with ordered and unordered groups all four pass, with these
-figures:
+Since the scan drops a whole head group when the head report gave the head's own
+length as the shortest, all four pass with these figures:
 
 ==================  ============================================================================
 Test                Result
 ==================  ============================================================================
-late_group_tags     Falling pass: a scan drop of 1, then head-path drops of 1 ([96]) and 3 (the
-                    unordered [80, 72, 64]). Rising pass: a scan drop of 1 and a head-path drop
-                    of 4. The three newer frames sent in each pass. 9 frames admitted a pass,
-                    late +5, sent +4, 13 head groups checked.
-late_group_refresh  Group drop command at +543 to +550 (port 0) and +703 to +711 (port 1)
-                    cycles after the window opened, next head report 13 to 17 cycles after
-                    it. A frame of S + 2 stored inside the refresh in 18 (port 0) and 27 (port
-                    1) of 30 iterations, urgent walker reads in the refresh in 6 of the port 1
-                    iterations. 180 and 210 head groups checked, late +150 and +180, sent +90
-                    each.
+late_group_tags     Falling pass: a scan drop of 2 (the ordered [64, 96]), then a head-path drop
+                    of 3 (the unordered [80, 72, 64]). Rising pass: one scan drop of 5. The
+                    three newer frames sent in each pass. 9 frames admitted a pass, late +5,
+                    sent +4.
+late_group_refresh  Group drop command (the scan's) at +526 to +532 (port 0) and +686 to +692
+                    (port 1) cycles after the window opened, next head report 13 to 16 cycles
+                    after it. A frame of S + 2 stored inside the refresh in 20 (port 0) and 28
+                    (port 1) of 30 iterations, urgent walker reads in the refresh in 10 of the
+                    port 1 iterations. 150 and 173 head groups checked, late +150 and +173,
+                    sent +90 each, and 7 frames of port 1 short of cells (early_cells).
 late_group_wrap     Z stored in symbol s + 64 and queued in its own group, X taken by the scan
                     718 cycles later and Y by a head-path drop of one frame. Z granted 19
                     cycles after the boundary of s + 127. Late +2, sent +2.
-late_group_relock   Q1 taken by the scan 432 cycles after B, Q2 and Q3 by a group drop of 2
-                    at 449, and P by the scan at 856, after its entry was written. Late +4,
-                    sent +1.
+late_group_relock   Q1 to Q3 taken by one scan drop of 3 at 432 cycles after B, and P by the
+                    scan at 856, after its entry was written. Late +4, sent +1, 3 head groups
+                    checked.
 ==================  ============================================================================
+
+Before the scan took whole groups, late_group_tags removed its passes in 1, 1
+and 3 and in 1 and 4 frames, late_group_relock took Q2 and Q3 by a head-path
+group drop of 2 at 449 and checked four head groups, and late_group_refresh had
+its group drop from the head path 17 cycles after the scan drop of the run's
+first frame. With the monitor of that time all four failed on the first scan
+drop of more than one frame ("scan drop of 2 frames at cycle 54562, the head
+group holds 2 and is ordered").
+
+For the frames of port 1 that late_group_refresh loses for want of cells the
+reference model's cell count is ambiguous (cells are free only if sent frames
+have returned theirs), and the model then takes the frame as admitted. A wrong
+guess would show as a grant of a frame that the model holds behind the dropped
+one. The run ended with no model error, so neither the stimulus nor the model
+was changed, but the model still decides such a frame by assumption.
 
 Every head report after a group drop gave the group that the monitor expected,
 with one or two commits closing the tail group anywhere in the refresh. The
@@ -1087,13 +1108,23 @@ since their frames are all 64 bytes long:
   tail group after its 64-byte frame was sent).
 
 With ``+CORRUPT_EXPECTATION`` each test expects one late frame more, the
-monitor one frame more in the first head group it checks, and each of the
+monitor one frame more in the first head group it checks and in the first scan
+drop, and each of the
 tests' own checks asks for one more frame or iteration (late_group_wrap for a
 grant 100,000 cycles later). All four then fail on the head group check, the
 late counter, the traced drops and the admitted count, late_group_tags on the
 frames of its first drop, late_group_relock on the drops before and after P's
 entry, late_group_wrap on Z's grant and late_group_refresh on the iterations
-stored in the refresh and those with urgent walker reads. With the join that ignores the tag planted in a scratch
+stored in the refresh and those with urgent walker reads. On the current design
+late_group_tags and late_group_relock were run again this way and failed on
+every one of these checks, the monitor's scan drop included ("scan drop of 2
+frames at cycle 54562, expected 3" and "scan drop of 3 frames at cycle 57706,
+expected 4"), with 10 and 6 errors. The check of late_group_relock for three
+head groups is not part of the bad input. It failed on the current design while
+it still asked for four ("3 head groups checked, expected at least 4"). The
+monitor's rule that a head-path drop of one frame needs a shortest below the
+head's length was not seen to fail, because the design took the whole group in
+every such head-path drop, and no bad input was planted for it. With the join that ignores the tag planted in a scratch
 copy, all four fail on the model's group drop check and on the monitor:
 
 * late_group_tags: "group drop on port 2 flow 7: frame 4 has tag 65, the head
@@ -1238,11 +1269,9 @@ Not covered
 * The wire run with F on an idle port and all 383 frames ahead, which cannot be
   built (see Stimulus).
 * In late_group_refresh the walker took the link port ahead of the refresh only
-  while port 1 had 16 free cells. No frame of S + 2 was dropped for cells in
-  the final run, so the monitor's handling of such a frame has not run. An
-  earlier version, which placed the pair 4 cycles earlier, lost the second
-  frame of S + 2 for cells in two iterations, both counted under early_cells
-  with no model error, and the monitor was extended for it.
+  while port 1 had 16 free cells. Since the scan drops the run whole, 7 frames
+  of port 1 are counted under early_cells in the run, so the monitor's handling
+  of such a frame now runs, with no model error.
 * The group tests keep to one flow per port and frames committed in target
   order, apart from Y, P and the frames of the join test.
 * In the wire run the model cannot tell whether the last 48 run frames find
@@ -1330,10 +1359,12 @@ frames granted at the opening must be sent. F must be sent, and the test fails
 when its latency from t0 is above 187 cycles. late_group_window_write also fails
 when a run goes in more than three traced drops, the scan drop and two group
 drops of the specification's Latency table. late_group_falling_lengths fails
-when a run goes in more than one scan drop and three head-path drops, which
-would mean more than three groups. late_group_shortest fails when the ordered
-run goes in anything but a scan drop of one frame and a head-path drop of seven,
-and when the unordered run goes in anything but eight drops of one frame.
+unless each run goes in exactly one scan drop, which takes the ordered head
+group whole, and one head-path drop for each group behind it (two drops in
+all from 65 and from 64 bytes, three behind the level frames).
+late_group_shortest fails when the ordered run goes in anything but one scan
+drop of eight frames, and when the unordered run goes in anything but eight
+drops of one frame.
 late_group_shortest, late_group_own_target and late_group_falling_lengths also
 watch their flow with the group monitor (see Groups of one tag). The reference
 model checks every grant and every drop, each group drop frame by frame, and
@@ -1348,13 +1379,13 @@ with the frames each one removed:
 =========================  ==================================  ==============  =================
 Test and case              Drops ahead of F                    F from t0       Limits
 =========================  ==================================  ==============  =================
-shortest, ordered          1 at +5 s, 7 at +22 h               73.0            87
+shortest, ordered          8 at +5 s                           73.0            87
 shortest, unordered        8 single, +7 s to +129 h            179.3           up to 195
-own_target, F queued       1 at +5 s, 7 at +22 h               73.0            87
-own_target, F at t0        1 at +7 s, 7 at +24 h               75.0            87
-falling_lengths, from 65   1 at +7 s, 305 at +25 h             75.3            87
-falling_lengths, from 64   1 at +9 s, 1 and 304 from +28 h     93.0            105
-falling_lengths, level     1 at +3 s, 149, 1, 185 from +21 h   103.3           123
+own_target, F queued       8 at +5 s                           57.3            87
+own_target, F at t0        8 at +7 s                           75.0            87
+falling_lengths, from 65   1 at +7 s, 305 at +26 h             75.3            87
+falling_lengths, from 64   2 at +9 s, 304 at +28 h             77.3            105
+falling_lengths, level     150 at +3 s, 1 and 185 from +22 h   87.5            123
 four_flows                 3 runs of 6, then 1 s, 2 h, 3 h     140.3           153 to 177
 six_flows                  5 runs of 6, then 1 s, 2 h, 3 h     172.5           185 to 225
 window_write, WINDOW       1 at +6 s, 47 at +25 h              73.5            87 (no hold-off)
@@ -1368,33 +1399,36 @@ late_group_window_write, where F came 21.6 and 22.7 cycles before t0 (95.1 and
 the model found no error.
 
 The rows for late_group_shortest, late_group_own_target and
-late_group_falling_lengths are from the design with ordered and unordered
-groups, and the others from the release. In the ordered run of
-late_group_shortest the scan dropped the first 256-byte frame alone and the head
-path the other seven together 17 cycles later, as row J3 of the design review
-says, and F left at t0 + 73.0. In the unordered run the eight went one at a time,
-16 to 20 cycles apart, as the Limits item on a stale shortest length in an
-unordered group says. The last left at t0 + 129 and F's first byte followed
-50.3 cycles later, so the limit held with 7.7 cycles to spare.
+late_group_falling_lengths are from the design in which the scan drops a whole
+head group when its head report gave the head's own length as the shortest, and
+the others from the release. In the ordered run of late_group_shortest the scan
+dropped all eight 256-byte frames in one group drop, and F left at t0 + 73.0. The
+Latency table's 87 cycles count a scan drop of the head frame and a head-path
+group drop, so the figure now has one command in hand. In the unordered run the
+head report gives 64 bytes as the shortest, below the head's 256, so the scan
+dropped the first frame alone and the eight went one at a time, 17 to 20 cycles
+apart, as the Limits item on a stale shortest length in an unordered group says.
+The last left at t0 + 129 and F's first byte followed 50.3 cycles later, so the
+limit held with 7.7 cycles to spare.
 
-With F queued among the frames of its own target, the eight 256-byte frames now
-form an ordered group and F, being shorter, opens an unordered group of its own.
-The eight went in a scan drop and a group drop, and F was sent at t0 + 73.0, so
-late_group_own_target passes and has left tests/known_misses.txt. On the
-release's join it was dropped as late at t0 + 149 after eight single drops.
+With F queued among the frames of its own target, the eight 256-byte frames form
+an ordered group and F, being shorter, opens an unordered group of its own. The
+scan dropped the eight whole and F was sent at t0 + 57.3 (t0 + 73.0 when the
+head path took seven of them). On the release's join F was dropped as late at
+t0 + 149 after eight single drops.
 
 Behind 306 alternating frames, late_group_falling_lengths took two drops from
-65 bytes and three from 64 bytes, and behind the level frames a scan drop and
-three head-path drops (at +21, +38 and +55), one for each group. F left at t0 +
-75.3, 93.0 and 103.3, inside the Latency section's 87, 105 and 123. Every frame
-was admitted, the late counter grew by 306, 306 and 336, the traced drops
-carried the same frames, and the monitor checked 15 head groups with no error.
-On the release's join, whose record keeps the shortest of one group, the first
-two runs also took two and three drops (F at t0 + 75.3 and 77.3), and only the
+either length, a scan drop of the ordered head group ([65], or [64, 65]) and a
+head-path drop of the unordered group behind it. Behind the level frames the
+scan dropped all 150 of them, and the head path took [65] and the unordered
+group of 185 at +22 and +39. F left at t0 + 75.3, 77.3 and 87.5, inside the
+Latency section's 87, 105 and 123, and 16 cycles sooner than with a scan drop of
+one frame wherever the head group held more than one. Every frame was admitted,
+the late counter grew by 306, 306 and 336, and the traced drops carried the same
+frames. On the release's join, whose record keeps the shortest of one group, the
+first two runs took two and three drops (F at t0 + 75.3 and 77.3), and only the
 monitor failed ("head group at cycle 81585 has 306 frames, shortest 64, expected
-1 and 65"). So the test tells the release's join from the bounded fall through
-the monitor, while its drop count would fail the proposal without the bound,
-which was never built.
+1 and 65").
 
 Behind other flows each late flow cost 16 cycles. The scan drops came exactly 16
 apart (t0 + 9, 25, 41, 57, 73 and 89 with six flows), and each flow's group drop
@@ -1419,27 +1453,30 @@ traced drop a run. Each of these checks failed in every case of the five tests
 check that F is sent failed on the design itself. The check that the first
 frames are sent is the harness's expect_sent and was not made to fail here.
 
-late_group_shortest and late_group_falling_lengths were run the same way with
-ordered and unordered groups. late_group_shortest then also asks for a scan drop
-of two frames in the ordered run and nine drops in the unordered one, and
-late_group_falling_lengths for no head-path drop at all. Every check failed in
-each run of both tests, for example "ordered run: drops 1s 7h, expected a scan
-drop of 2 and a head-path drop of 7" and "unordered run: drops 1s 1h 1h 1h 1h 1h
-1h 1h, expected 8 of one frame each". The monitor failed on its first head group
-("has 1 frames, shortest 64, expected 2 and 64").
+late_group_shortest and late_group_falling_lengths were run the same way on the
+current design. late_group_shortest then also asks for a scan drop of nine
+frames in the ordered run and nine drops in the unordered one, and
+late_group_falling_lengths for one head-path drop more in each run. Every check
+failed in each run of both tests, for example "ordered run: drops 8s, expected
+one scan drop of 9", "unordered run: drops 1s 1h 1h 1h 1h 1h 1h 1h, expected 8
+of one frame each" and "run behind level frames: run removed in 1 scan and 2
+head-path drops, expected 1 and 3". The monitor failed on its first head group
+("has 1 frames, shortest 64, expected 2 and 64") and on its first scan drop,
+where it asks for one frame more ("scan drop of 8 frames at cycle 88250,
+expected 9").
 
 On the release's join, where a commit of the tag joins the last group whatever
 its length and the record keeps the shortest, the tests that use differing
 lengths fail and the others pass:
 
 ==========================  ============================  ===========================
-Test                        Release's join                Ordered and unordered
+Test                        Release's join                Current design
 ==========================  ============================  ===========================
-late_group_tags             fails (drops 1, 4)            passes (drops 1, 1, 3)
+late_group_tags             fails (drops 1, 4)            passes (drops 2, 3 and 5)
 late_group_refresh          fails (60 stale shortests)    passes
 late_group_shortest         fails (8 single drops)        passes (F at t0 + 73.0)
-late_group_own_target       fails (F dropped late)        passes (F at t0 + 73.0)
-late_group_falling_lengths  fails (monitor only)          passes (F by t0 + 103.3)
+late_group_own_target       fails (F dropped late)        passes (F at t0 + 57.3)
+late_group_falling_lengths  fails (monitor only)          passes (F by t0 + 87.5)
 late_group_wrap             passes                        passes
 late_group_relock           passes                        passes
 ==========================  ============================  ===========================
@@ -3013,15 +3050,27 @@ test fails with "frames counted against what TXD showed, reset in L+1 (whole, 1
 sent, 1 uncorrectable) L+2 (whole, 1 sent, 1 uncorrectable) L+0 (whole, 1 sent, 1
 uncorrectable)" and is listed in tests/known_misses.txt.
 
-resets_tx_visible measured, without a reset, the first word published at m + 11
-and V at 11.75 core cycles after the frame's mask-stage cycle m, the first read in
-V + 1 and the first preamble byte in the MAC's line register in V + 4. Its 14
-rounds hit V - 3 to V + 9. From V - 3 to V + 4 nothing of the frame reached TXD,
-and from V + 5 to V + 9 a stub of one to five preamble bytes did. Every frame was
-counted once as sent and once as an uncorrectable abort, so the test passes. In
-the V - 3 round the core side still published the word, because the FIFO's write
-side sees the reset a few cycles late, and the frame was counted once all the
-same.
+resets_tx_visible measured, without a reset, the first word published at m + 12
+(the send is held in m + 4 and the word is published 8 cycles later) and V at
+12.50 core cycles after the frame's mask-stage cycle m, the first read in V + 1
+and the first preamble byte in the MAC's line register in V + 4. Its 12 rounds
+hit V - 3 to V + 8, one offset each. From V - 3 to V + 4 nothing of the frame
+reached TXD, and from V + 5 to V + 8 a stub of preamble bytes did. Every frame
+was counted once as sent and once as an uncorrectable abort, so the test passes.
+
+The reset is asserted from a core_clk flop, so it can only rise at a core edge,
+and of every four tx_clk cycles one holds no core edge clear of its ends. The
+test used to take V from the first round's delay (11.75 core cycles) for every
+round. When the send moved from m + 3 to m + 4 that delay became 12.50, and the
+aim at V - 2 fell on the publishing edge itself, which lies in V - 1, in all 34
+rounds ("no tx_clk reset could be placed in V -2"). The test now predicts V in
+each round as the first tx_clk edge after the core edge m + 4 + 8, and aims at
+the first missing offset whose tx_clk cycle holds a core edge at least 0.5 ns
+from both ends. The predicted V matched the measured one in the first round.
+With ``+CORRUPT_EXPECTATION`` the test takes the V - 3 round's frame as the
+opposite of what TXD showed and fails on its count ("reset in V -3 (absent,
+taken as the opposite, 1 sent, 1 uncorrectable)") and on the shared sent-counter
+check ("flow 192 sent counter rose by 14, the counter monitor saw 13").
 
 Results at rx_clk and up_clk resets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
