@@ -88,37 +88,41 @@ result and may be a link to a folder elsewhere.
 
 ## Status
 
-Release 2.0 is commit 7378d63. One `make release` from a clean clone of it with
+Release 3.0 is commit 998e364. One `make release` from a clean clone of it with
 an empty build folder ran every part side by side, so every figure below comes
-from that one commit unless it says otherwise (runs/full/2026-12-23-release-2.0):
+from that one commit unless it says otherwise (runs/full/2026-12-23-release-3.0):
 
 | Part | Result |
 |---|---|
-| test | 113 checks passed; the three failures (late_group_own_target, late_group_drop_order, late_group_advance_write) are listed known misses |
+| test | 110 checks passed, 12 failed: three are listed known misses, and nine tests still expected the rules of release 2.0 (below) |
 | rates | 4 passed; the two overload variants of rates_ingress are listed known misses |
 | netlist-smoke | passed, every output pin matching the RTL |
-| ooc-all | every unit meets every clock with a third of margin on all three seeds, except the queue manager on seed 2 (119.50 MHz against 125) |
-| full | the committed seed and seed 4 meet every clock with hold; seeds 2 and 3 were stopped while routing |
+| ooc-all | every unit meets every clock with a third of margin on all three seeds, the queue manager included |
+| full | not closed: the committed seed misses core_clk at 91.77 MHz against 93.75, seeds 2 and 3 did not place, seed 4 was still routing when this landed |
 
-The ID register of release 2.0 reads 0x46480200 (version 2.0). The major version
-goes up because the head path now drops a queued run of late frames in groups of
-one tag, which changes what the card drops and sends (interface document, ID).
-The image is closed: the committed seed and one other meet every clock, hold
-included, on the frozen pinout with the floorplan's region constraints, and
-ecppack packs the committed seed's bitstream. The latency requirement now holds
-behind the worst run of late frames queued in an on-time frame's own flow, and
-it still fails in two cases of the specification's Limits (Known issues).
+The ID register of release 3.0 reads 0x46480300 (version 3.0). The major version
+goes up because the card now drops and sends differently (interface document,
+ID): groups are kept in order of length, a scan drop takes a whole head group, a
+head-path drop no longer stops the scan it falls in, and a TIMING write that
+lowers A leaves an entry already written alone.
 
-One release run of the late groups came before this one, and one after it. The
-earlier one (78c09f3) found one 13-byte gap in rates_tx, fixed in 7378d63. The one
-after (a926bb0) made the queue manager meet 125 MHz alone on every seed but
-missed core_clk on three seeds at full size, so that change was taken back
-(ce4200a). Each has its record in runs/full (2026-12-23-release-2.0-first and
--third). Commits after 7378d63 change documents, run records and the known
-misses' text, and take back a926bb0. No RTL, constraint or flow script of the
-release differs, and the only test change after it moves four waits and W(L)
-that two tests had copied into common_setup.sv, with no check changed. CI ran
-the whole suite at 9208d79 (Met, below).
+The image of release 3.0 is not closed. At 94.2% of the logic cells the committed
+seed routed in about an hour but missed core_clk on the queue manager's store
+path, seeds 2 and 3 stopped in placement because the new receive region was too
+small for them, and seed 4 was still in router1 after 6,282 s. The last closed image is that of
+release 2.0 (7378d63), whose record and figures stay in
+runs/full/2026-12-23-release-2.0.
+
+Nine tests of the release's suite failed because they still expected the rules
+of release 2.0: six group tests whose monitor did not accept the scan's group
+drop (late_group_tags, _shortest, _own_target, _falling_lengths, _refresh and
+_relock), and resets_tx_visible and priority_lost_decisions, whose placement of
+their case no longer succeeded once the send moved to m + 4. None of them found
+a wrong frame, count or drop, and all nine pass from 445e9d9 on, with no RTL
+change. 689b13f widens the receive region, with which seeds 2 and 3 of the
+release's netlist place (Full-size run, below). After 998e364 no RTL or
+synthesis script changes; the commits change tests, documents, run records and
+the receive region.
 
 ### Met
 
@@ -150,29 +154,37 @@ the whole suite at 9208d79 (Met, below).
   boundary from the design's own signals; the first two failed on the design
   before the fixes.
 - Late runs in groups: each flow's queue is kept in groups of consecutive frames
-  of one tag, with their records in a group table of three block RAMs a port, and
-  the head path drops a late head group in one command, counted as one late event
-  with its frame count (specification, Groups). An on-time frame behind a run of
-  late frames already queued in its own flow leaves 99.3, 101.2, 96.2 and 97.6
-  cycles after its last byte behind runs of 6, 12, 48 and 383 made late by credit,
-  against 187 (t6_late_run), and every run frame is counted once in the late
-  counter and the traced drops. The design review holds the review of the
-  proposal before its RTL (rows L1 to L7) and a second review of the design as
-  built (rows G1 and G2), and every row has a top-level test of its own
-  (late_group_*, listed with their results in the review).
-- Synthesis at 7378d63: 67,182 LUTs (80.3%), 40,808 flip-flops (48.8%), 173
-  block RAMs (83.2%), no multipliers. After packing the design takes 76,276 of
-  83,640 logic cells (91.2%), 12 globals and 125 I/O.
+  of one tag, ordered while their lengths never fall and with one unordered group
+  after a fall, with their records in a group table of three block RAMs a port
+  (specification, Groups). The scan drops a late flow's whole head group when its
+  shortest is the head's own, and the head path drops a late head group in one
+  command, each counted as one late event with its frame count. An on-time frame
+  behind a run of late frames already queued in its own flow leaves 74.4 to 81.2
+  cycles after its last byte behind runs of 6 to 383 made late by credit, against
+  187 (t6_late_run), 73.0 behind frames of its own target
+  (late_group_own_target) and 75.3 to 80.3 behind a stale shortest length
+  (late_group_stale_shortest). Late runs on three other flows on each side of F's
+  flow cost it t0 + 136.5 (late_group_drop_order), and every run frame is counted
+  once in the late counter and the traced drops. The design review holds the
+  reviews before the RTL (rows L1 to L7, and J1 to J4 for the ordered groups)
+  and after it (G1 and G2), what was built of each, and the tests that run them.
+- A TIMING write that lowers A no longer rewrites an entry already written: the
+  rollover engine skips a target that is not newer than the newest it wrote for
+  the flow (late_group_advance_kept).
+- Synthesis at 998e364: 69,356 LUTs (82.9%), 41,841 flip-flops (50.0%), 173
+  block RAMs (83.2%), no multipliers. After packing the design takes 78,770 of
+  83,640 logic cells (94.2%), against 76,276 (91.2%) at release 2.0.
 - Strict-priority class: the port shaper alone took 3,357 LUTs at release 1.0
-  against the 3,297 before the class, inside the tenth allowed (3,626), and with
-  the late groups it takes 3,498. Late class-1 heads are dropped
+  against the 3,297 before the class, inside the tenth allowed (3,626), and at
+  release 3.0 it takes 3,617. Late class-1 heads are dropped
   first, round robin within each class, with one class-0 drop forced after 31
   class-1 drops in a row, so no late head waits near its tag wrap (review cases
   P1 to P6; priority_late_drop puts case P4 on the pins and priority_drop_streak
   runs the streak).
-- Test suite in the release: 113 checks pass, with line coverage 96.9% against
-  the 90% gate. All 73 top-level tests pass but the three listed misses, and so
-  do all twelve unit testbenches, lint, the four-state run and its three planted
+- Test suite: in the release 110 checks passed, with line coverage 97.0% against
+  the 90% gate, and the nine tests that still expected release 2.0's rules pass
+  from 445e9d9 on (Status). All 78 top-level tests pass but the three listed
+  misses, and so do all thirteen unit testbenches, lint, the four-state run and its three planted
   faults, the primitive models, the pin check, the hold and crossing check's own
   test, synthesis and packing, and all eleven planted faults are caught.
 - Netlist smoke test (make netlist-smoke): smoke passes on the synthesized
@@ -210,31 +222,34 @@ the whole suite at 9208d79 (Met, below).
   with each of the 230 overflows predicted by the receive model. Once the groups
   were merged, rates_tx showed one 13-byte gap on four ports, because a commit of
   the granted flow held its send command for two cycles. A commit of the flow
-  that the shaper may grant now waits out the grant cycle and the send goes first
-  in the next (specification, Port buffer and queues), and the release shows
-  12-byte gaps only.
+  that the shaper may grant now waits out the grant cycle and the cycle after it,
+  and the send, held in the queue manager's command register, goes first in m +
+  4 (specification, Port buffer and queues). Release 3.0 shows 12-byte gaps only
+  on every port.
 - Resume after relock, measured: the first frame is admitted 1.00 symbol after
   the link relocks (link_loss_relock) and 1.10 symbols after PPS relocks
   (pps_loss_relock), against four allowed.
 - Latency: the test latency sends frames of 64 to 1,518 bytes into open windows on
   idle ports. The longest of its 16 measurements, from the last byte on the LVDS
-  pins to the first destination-address byte on TXD, is 78.6 core cycles
-  (0.84 us) against the 187 (2 us) allowed, and t2_late_latency measures 71.5 to
-  72.5 behind six late frames that arrive at the link's rate. The budget in the
-  specification (Latency) is built from the measured steps, 91 cycles at worst.
+  pins to the first destination-address byte on TXD, is 81.3 core cycles
+  (0.87 us) against the 187 (2 us) allowed, and t2_late_latency measures 81.0 and
+  97.0 behind six late frames that arrive at the link's rate. The budget in the
+  specification (Latency) is built from the measured steps, 92 cycles at worst.
   Behind late frames already queued in its own flow it is met as well (Late runs
   in groups, above), except in the cases listed in the Known issues.
 - Out-of-context timing of each unit, three seeds each, in the release
-  (runs/full/2026-12-23-release-2.0/record.md): every unit meets every clock on
-  every seed but the queue manager on one, the port shaper at 131.3 to 139.7 MHz
-  (3,498 LUTs against the 3,626 allowed), the queue manager at 132.6 and 125.6
-  (119.5 on seed 2, Known issues) and the timebase at 130.3 to 136.3 against
-  125 MHz, and the ingress in_clk at 205.6 to 209.5 MHz against 200.
+  (runs/full/2026-12-23-release-3.0/record.md, runs/ooc): every unit meets every
+  clock on every seed, the port shaper at 129.3 to 133.3 MHz (3,617 LUTs against
+  the 3,626 allowed), the queue manager at 133.0 to 136.5, the timebase at 130.3
+  to 136.3 and the rollover engine at 179.3 to 180.6 against 125 MHz, and the
+  ingress in_clk at 205.6 to 209.5 MHz against 200. The queue manager's send
+  path now starts from its own command register, so its turn and flow address
+  come from registers.
 - Unit testbenches written from the specification for the queue manager, SECDED,
   the timebase at the real one-second PPS period, the parser, the rollover engine,
   the clock-crossing FIFO, the SPI host interface, the receive port, the uplink
-  merge, the ingress FIFO at an in_clk reset, the transmit port at a tx_clk reset
-  and the uplink cut at an up_clk reset.
+  merge, the ingress FIFO at an in_clk reset, the transmit port at a tx_clk reset,
+  the uplink cut at an up_clk reset and the distribution tree.
 - Four-state run (make fourstate, in the test): the top level in Icarus from
   power-on, no unknown value on any output pin or domain reset after release,
   seen failing on three planted faults.
@@ -243,10 +258,10 @@ the whole suite at 9208d79 (Met, below).
   related through logic. tests/hold shows both of its errors, the check catching
   a planted violation that nextpnr passes, and the crossing check failing on a
   crossing above its bound, on one with no path and on an endpoint that matches
-  no row. No routed seed of the release has a hold violation (worst slack
-  0.314 ns), and every bounded crossing of the committed seed is at most 2.045 ns
-  against bounds
-  of 6.67 and 8.00 ns (the clock and reset plan gives each one's figure).
+  no row. The committed seed of release 3.0 has no hold violation (worst slack
+  0.394 ns), and every bounded crossing is at most 1.866 ns against bounds of
+  6.67 and 8.00 ns. The clock and reset plan still gives release 1.0's figure for
+  each crossing (Open).
 - I/O timing budgets for every external interface, each figure marked as routed,
   derived, required or assumed (doc/io_timing.rst). Every margin is positive but
   that of the uplink lanes in bank 3 (Known issues).
@@ -257,9 +272,32 @@ the whole suite at 9208d79 (Met, below).
   20261221 and one each in scripts/synth.tcl and scripts/full_run.sh drawn with
   seed 20261222, are each caught by their check in CI (runs/faults).
 - Lint: Verilator -Wall and Icarus Verilog 13 on all RTL.
-- CI: a clean-clone run of .ci/run at 9208d79, whose RTL and flow are the
-  release's, with an empty HOME passed (113 passed, three listed known misses) in
-  15.3 minutes, against the twenty-minute aim.
+- CI: a clean-clone run of .ci/run at 445e9d9, whose RTL and synthesis are the
+  release's, with an empty HOME passed (119 passed, three listed known misses) in
+  21.2 minutes, against the twenty-minute aim, while three place-and-route runs
+  shared the machine.
+
+### Full-size run of release 3.0
+
+Place and route of the card at 998e364 (runs/full/2026-12-23-release-3.0), with
+the LPF, the floorplan's region constraints and no allow-fail or
+allow-unconstrained option, heap placer and router1, four seeds side by side and
+a limit of 9,000 s. Clock figures in MHz:
+
+| Seed | core_clk (93.75) | up_clk (150) | tx_clk (125) | in_clk (150) | rx_clk worst port (125) | Hold | Time (s) |
+|---|---|---|---|---|---|---|---|
+| 1, committed | 91.77 | 158.45 | 156.32 | 154.89 | 154.77 | met | 3,873 |
+| 2 | placement failed | | | | | | |
+| 3 | placement failed | | | | | | |
+| 4 | still in router1 after 6,282 s (312,023 arcs left) when the session landed | | | | | | |
+
+The committed seed routed in 1,828 s of router1, far quicker than the stalled
+seeds of release 2.0, but missed core_clk on the queue manager's store path, from
+the tree's near copy of port 1's start of frame through ten LUTs of the write
+side (2.19 ns of logic, 8.70 ns of routing). Seeds 2 and 3 could not legalize a
+receive MAC flop in the new receive region. 689b13f widens that region, and
+seeds 2 and 3 of the same netlist, placed and routed with it beside the release,
+gave seed 3 every clock met with hold (core_clk 97.27 MHz, hold worst slack 0.394 ns, crossings at most 1.998 ns) and seed 2 core_clk 96.23 MHz but up_clk 139.63 against 150. The card packs 94.2% of the logic cells against 91.2% at release 2.0.
 
 ### Full-size run of release 2.0
 
@@ -289,21 +327,22 @@ units, and seed 3 stalled. Release 1.0, at 86.5%, met three seeds of four
 
 ### Open
 
-- Latency in two cases of the specification's Limits (Known issues): an on-time
-  frame queued behind frames of its own target that are dropped as late, and
-  late runs on more than three other flows of the port.
-- A TIMING write that lowers A can drop a head group that fits the rewritten
-  window (Known issues).
+- Closure of release 3.0 at full size: the committed seed misses core_clk on the
+  queue manager's store path (91.77 MHz against 93.75) and the card packs 94.2%
+  of the logic cells (Known issues). A register in the store path and the removal
+  of the host-only table copies (about 2,600 LUT sites) are the next changes the
+  reports justify. The last closed image is release 2.0's.
+- Latency behind late runs on more than six other flows ahead in the drop order,
+  and behind runs committed out of target order (Known issues).
 - The static placer never legalizes the block RAMs of this design
   (runs/full/2026-12-21-scan-static.md), so full runs use the heap placer. Router2
   routes five times faster than router1 but leaves core_clk at the placer's
   estimate (runs/full/2026-12-22-router2.md), so full runs keep router1.
-- The receive ports' block RAMs are not bound to a region, which cost seed 3 of
-  release 1.0 its up_clk (runs/full/2026-12-22-release-1.0).
-- The crossing figures of the clock and reset plan and the routed figures of the
-  I/O timing budgets come from release 1.0's committed seed. Release 2.0's record
-  holds the same reports for its own image (hold_seed*.txt, io_delays.txt), and
-  the documents have not been brought over to them.
+- The crossing figures of the clock and reset plan, the routed figures of the I/O
+  timing budgets and the floorplan's unit positions come from release 1.0's
+  committed seed. Release 3.0's record holds the same reports for its committed
+  seed (hold_seed1.txt, io_delays.txt), which did not close, and the documents
+  have not been brought over to them.
 
 ## Known issues
 
@@ -311,16 +350,16 @@ units, and seed 3 stalled. Release 1.0, at 86.5%, met three seeds of four
 |---|---|
 | Late class-1 heads not always dropped first | The scan drops late class-1 heads ahead of late class-0 heads, except that after 31 class-1 drops in a row that passed over a late class-0 flow the next scan drops a class-0 flow. A late class-1 head therefore waits for up to 33 scan drops, and a late class-0 head for up to 991, far short of the tag wrap (the specification, Late drops at the head). Only priority_drop_streak runs the streak, once. |
 | Eight ports at full line rate, decisions within the bounds | r6_eight_ports runs at the full line rate, and 4 of its 112 overflow decisions fall inside the receive model's timing bounds, so the model takes them from the uplink and checks only that every frame of the port is counted once and the forwarded counter matches the uplink. A receive FIFO 8 or 16 words too small changes only such decisions and passes the test (seen in a scratch copy); 32 words short fails it. rates_uplink and rx_up_reset_kinds still run at 96% of the line rate. |
-| Latency behind late runs, remaining cases | Behind a run of late frames queued in its own flow an on-time frame now leaves within 187 cycles of its last byte, because the head path drops a late run in groups of one tag: 99.3, 101.2, 96.2 and 97.6 cycles behind runs of 6, 12, 48 and 383 made late by credit (t6_late_run). Four cases of the specification's Limits still use up the margin. F queued behind frames of its own target is dropped as late once they no longer fit (late_group_own_target, dropped at t0 + 149, known miss). Late runs on other flows of the port cost 16 to 32 cycles each wherever they fall in the drop order. Behind three to five of them F left 140.3 to 172.5 cycles after t0 (late_group_four_flows, late_group_six_flows, late_group_drop_order), but behind six, three on each side of F's flow, at t0 + 199.5 (late_group_drop_order, known miss). A group whose shortest frame was sent is dropped one frame at a time (late_group_shortest, t0 + 168.3, within the limit). Runs committed out of target order go one frame every 18 cycles and are not simulated. The proposed fix for other flows, a head-path drop that cancels only its own flow's decision, was not made. |
-| Group dropped after a write that lowers A | A TIMING write that lowers A makes the next boundary rewrite entries already written, with the same tag and a window one period later. A head group reported in the four cycles before that rewrite is dropped as late on the old entry although its frames fit the new window (late_group_advance_write, groups of two on six of eight ports, known miss; the reference model reports it when the rewrite falls in the report cycle). The proposed fix, a rollover engine that leaves an entry with the same or a newer tag alone, was not made. |
-| Group tests share little | The late group tests have two shared files, tb/tests/late_group_common.sv (drop trace and counts) and tb/tests/late_group_monitor.sv (head groups rebuilt from the stored frames), whose drop logs overlap. |
-| Queue manager alone on one seed | In the release the queue manager met 132.63 and 125.64 MHz alone but 119.50 on seed 2, against the 125 that leaves a third of margin over core_clk. The path runs from the other operations' turn through the send's priority of the rates_tx fix into the engine's flow address and the share compare. Keeping the turn in one register (a926bb0) gave 130.77 to 137.51 MHz alone, but that image missed core_clk at full size on three seeds (runs/full/2026-12-23-release-2.0-third), so it was taken back. The card met core_clk at full size with the release's queue manager. |
-| Full-size runs at 91% | At 91.2% of the logic cells router1 takes 45 to 80 minutes a seed and stalls on some, and core_clk varies from 89.7 to 100.1 MHz between seeds and between netlists that differ in a few LUTs. The release reports two seeds with figures; its seeds 2 and 3 were stopped. The limiting paths cross between units: the distribution tree's start of frame into a queue manager's write side, and the shaper's cmd_valid into the queue manager's engine. |
-| Units over their estimates | The card takes 67,182 LUTs at release 2.0 against the 54,600 of the estimate, and 173 block RAMs against 144, 24 of them the queue managers' group tables. After packing, about 2,400 logic cells a queue manager against 1,400 estimated, and about 3,900 a port shaper with the class against 2,300 (measured at f2d17df, before the groups). |
+| Latency behind late runs, remaining cases | Behind a run of late frames queued in its own flow an on-time frame leaves within 187 cycles of its last byte (74.4 to 81.2 behind runs of 6 to 383, t6_late_run), also behind frames of its own target (late_group_own_target) and after a group's shortest frame was sent (late_group_stale_shortest). Three cases of the specification's Limits still use up the margin. Every other flow of the port with a late run that the scan reaches before F's flow costs F a scan decision of 16 cycles, so the limit holds with up to six of them: behind every other flow of the port F left at t0 + 568.2 (late_group_all_flows, known miss), against a derived bound of t0 + 585 with no lost decision. Flows behind F's flow in the drop order no longer cost it their head-path drops (late_group_drop_order, t0 + 136.5). A run whose tags alternate goes one frame every 17.6 cycles, and behind 383 such frames F is itself dropped as late (late_group_out_of_order, known miss). An unordered group keeps a stale shortest length (late_group_shortest, t0 + 179.3, within the limit). Removing the scan's 16 cycles a flow would need a scan that drops every late flow in one pass and a queue manager with more than one refresh; neither was attempted. |
+| late_group_advance_write cannot pass | The test waits for the rewrite of an entry already written after a TIMING write that lowers A, to check that a group judged on the old entry is not dropped. The rollover engine no longer makes that rewrite, so the test fails on its own precondition (listed known miss) while its model reports no drop as not late. late_group_advance_kept checks the new rule on every port. A TIMING write that raises A now skips targets, and their frames are dropped as late (specification, Limits). |
+| Reference model guesses admission | Where the cells free at a commit depend on when a drop's cells came back, the model takes the frame as admitted. late_group_refresh meets this on port 1 (7 frames short of cells, 7 ambiguous) and passed, but with scan group drops on an earlier build the guess was wrong once and the model reported errors on a later grant. |
+| Monitor checks not seen to fail | The group monitor's check that a head-path drop of one frame comes only from a group whose shortest is below its head, and priority_lost_decisions' check of the port's state in m + 1 when a held command was taken, were not seen to fail. |
+| Full-size runs at 94% | Release 3.0 packs 78,770 of 83,640 logic cells (94.2%). Its committed seed routed in 1,828 s but missed core_clk at 91.77 MHz on the queue manager's store path (ten LUTs from the tree's near copy of the start of frame to send_release_valid, 8.70 ns of routing), seeds 2 and 3 did not place in the receive region of the release (widened in 689b13f), and seed 4 was still in router1 after 6,282 s with 312,023 arcs left. The routing cause record (runs/full/2026-12-23-routing-cause.md) finds the stalls where ports 2 and 3 share block RAM row 22 and their logic fills past 93% of the sites. |
+| Units over their estimates | The card takes 69,356 LUTs at release 3.0 against the 54,600 of the estimate, and 173 block RAMs against 144, 24 of them the queue managers' group tables. The queue manager and the shaper keep host-only copies of four tables in distributed RAM (54 TRELLIS_DPR16X4 a port, about 2,600 LUT sites on the card), which host reads through the existing read ports would remove; this was not done. |
 | Block RAMs | The parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Frame cut before it reaches the core | A frame cut by an in_clk reset before its 64th byte, so before the ingress FIFO hands it to the core, is counted nowhere, because it cannot be told from a runt. Every frame handed to the core is counted once: under its admission decision, as a flush drop, or as an ingress reset drop (0x0018) when it is cut before its fourth word (resets_in_visible). |
 | Receive cases not simulated | A good frame within the timing bounds of an up_clk reset edge is not predicted: the receive model takes its outcome from the uplink and checks only that exactly one counter moved. A frame that starts or ends within those of an rx_clk reset edge without the release cycle given is not predicted either, except a good frame ending at the start of the reset in a test that sets rx_edges_either (resets_rx_visible), which is treated like one at an up_clk edge. An up_clk reset that begins in a frame's last cycles is run only in the unit testbench uplink_cut, not at the top level. A receive clock stop inside a frame that an up_clk reset refused, and a second rx_clk reset fewer than three cycles after a first-cycle frame started (below what SPI can reach), are not run. |
-| Rate runs under overload | The two overload variants of rates_ingress (the link's frames on six and on four ports) send every frame inside its window and the model finds no error, but the loaded ports run 0.005% to 0.021% and about 0.4% below the shaper's plan, because late drops take decisions (a scan drop moves the next decision to m + 16, and a head-path drop in cycles m - 8 to m - 1 lets m pass). The specification does not promise a port's line rate while it drops late frames. Listed in tests/known_misses.txt; they are release runs, not part of make test. The ingress rate check has 0.03% of margin, which is the specification's 0.8% allowance for training blocks and not a property of the design. |
+| Rate runs under overload | The two overload variants of rates_ingress (the link's frames on six and on four ports) send every frame inside its window and the model finds no error, but the loaded ports run up to 0.014% and 0.065% below the shaper's plan (port 0 at 0.996868 and 0.99642 Gb/s, against 0.993365 for the four-port run at release 2.0), because a scan drop moves the next decision to m + 16 and a held command can let m pass. The specification does not promise a port's line rate while it drops late frames. Listed in tests/known_misses.txt; they are release runs, not part of make test. The ingress rate check has 0.03% of margin, which is the specification's 0.8% allowance for training blocks and not a property of the design. |
 | Required grants checked in part | The reference model requires a grant from every mask-stage cycle with the gate open, a flow surely eligible and no reason to pass, and it is seen to catch a shaper that skips every fourth grant. It skips a cycle where a reason may apply (199 of 3,342 judged cycles over the test list, with 3,027 checked and 116 excused), it does not require scan drops, it takes the event queue's fill from an assumption (at most one event when ev_valid was last low, two per grant or drop since), and it relies on the design's own head reports, so a head reported late makes cycles unsure rather than failing them. |
 | Priority cases not run | A decision lost to a busy command port or a full event queue is not simulated in the worst wait of a class-1 frame: from the pins the nearest case held a head-path drop's command four cycles behind a refresh, where about ten are needed, and a full event queue needs most of the statistics unit's groups saturated at once (the verification document says why), and the reference model leaves the grant at a holdover edge ambiguous, so only priority_hold_reset's own check covers it. priority_wait, priority_class_write, priority_lost_decisions, priority_hold_reset and priority_late_drop watch signals inside the design, so they cannot run on the netlist. |
 | Uplink bank 3 eye margin | The I/O timing budgets give the uplink lanes in bank 3 (data 4 to 7 and the frame lane) -0.009 ns of setup and hold at a receiver built like the card's, because they rest on an assumed ±0.10 ns drift between the two banks' edge clocks after training, for which no figure was found. The bank 2 lanes keep 0.090 ns. The budget proposes tracking each lane on the training blocks while the link is up. The ingress margin of 0.090 ns is thin too, and no figure of either budget comes from a board. |
