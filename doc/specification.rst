@@ -447,7 +447,10 @@ The record is ignored, and every flow's entry is written, at the first boundary
 after power-on reset or holdover, because holdover invalidates every entry, and at
 a boundary whose tag is not the last boundary's tag plus one. The tags jump in that
 way after a numerology change or a step of the timebase, and a comparison with
-the targets written before the jump would mean nothing.
+the targets written before the jump would mean nothing. At such a jump each write
+also invalidates the flow's entry of the other parity, which still holds a tag of
+the old numbering. A frame numbered after the jump then waits for its own entry,
+written at the next boundary, instead of being judged against the old tag.
 
 The shaper
 ----------
@@ -495,9 +498,9 @@ host_spi raises it), a refill of flow f in cycle b + f + 2 after the boundary
 strobe in cycle b, and the shaper's own grants and drops in their trace cycle.
 Each check uses now = m.
 
-With wire_free the first cycle in which the port's wire is free, G the grant
-latency and W(L) the wire time, flow f is eligible in cycle m when all of these
-hold:
+With wire_free the first whole cycle in which the port's wire is free, G the
+grant latency and W(L) the wire time, flow f is eligible in cycle m when all of
+these hold:
 
 * the flow has a head frame and is not masked;
 * the entry for the head frame's tag parity is valid and its tag equals the head
@@ -542,13 +545,26 @@ as signed 16-bit differences of close times, which is exact because every eligib
 close lies within C_max of m. The scan keeps the eligible flow of the highest class
 (see `Priority class`_), within that class the smallest deadline, and on equal
 deadlines the flow scanned first, which is the lowest flow number. The grant comes
-in cycle m + 2 and carries m. It sets
+in cycle m + 2 and carries m. It debits the credit, masks the flow, asks the queue
+manager to send the head frame and books the frame's wire time. The flow stays
+masked until the queue manager reports its next head frame (or that the queue is
+empty).
 
-    start = max(m + G, wire_free),  wire_free = start + W(L) + 9
+A byte takes exactly three quarters of a core cycle, so the shaper keeps the end
+of the booked wire time in quarter cycles, as the whole cycle wire_free and the
+quarters early (0 to 3) by which the exact end comes before it. A frame of L bytes
+takes 3 (L + 8) / 4 cycles, which is W(L) less (L mod 4) quarters. The grant sets
 
-(9 cycles are the 12-byte interframe gap), debits the credit, masks the flow and
-asks the queue manager to send the head frame. The flow stays masked until the
-queue manager reports its next head frame (or that the queue is empty).
+    start = max(m + G, wire_free)
+    e     = early when wire_free > m + G, else 0
+    s     = (L mod 4) + e
+    wire_free = start + W(L) + 9 - (1 when s >= 4, else 0),  early = s mod 4
+
+(9 cycles are the 12-byte interframe gap). A backlog is therefore booked at the
+wire's own rate, and a 67-byte frame takes 65.25 cycles with its gap, booked as
+66, 65, 65 and 65. The gate and the fit check above use the whole cycle wire_free
+and W(L), rounded up, so a frame still ends inside its window. A tx_clk reset or a
+wire that has fallen behind now sets wire_free to now and early to 0.
 
 After a mask-stage cycle that made a grant or a scan drop, the next one that can
 decide is m + 16. A mask-stage cycle can also pass without a decision when the
@@ -1411,9 +1427,12 @@ Limits and known departures from the plan
   and raising it by k drops the frames of the k targets skipped as late (see
   `Window entries and the rollover engine`_). A numerology change or a
   frame-number load while the card is synchronized makes the engine write every
-  entry with the new tags, so a head or group judged late on an entry just before
-  such a rewrite is still dropped, and queued frames are judged against tags
-  numbered differently from their own.
+  entry with the new tags and invalidate the other parity's entries. A head or
+  group judged late on an entry just before such a rewrite is still dropped.
+  Frames queued before the jump are judged against tags numbered differently from
+  their own, so they can be dropped as late or wait until the tag difference makes
+  them late. The window of the old numbering that was open at the jump is closed
+  by it.
 * Late class-1 heads do not always go first. After 31 class-1 scan drops in a
   row that each passed over a late class-0 flow, the next scan drops a late
   class-0 flow even when class-1 flows are late. Without that a late class-0
