@@ -38,6 +38,13 @@ package ref_model_pkg;
     int     mu;
   } symbol_version_t;
 
+  // booked end of the wire, whole cycle and the quarters it lies early
+  typedef struct {
+    longint since;
+    longint value;
+    int     early;
+  } wire_version_t;
+
   typedef struct {
     longint cycle;
     int     symbol;
@@ -257,7 +264,7 @@ package ref_model_pkg;
     frame_record      storing[NUM_PORTS];
     longint last_command[NUM_FLOWS];
     longint wire_free[NUM_PORTS];
-    value_version_t wire_log[NUM_PORTS][$];
+    wire_version_t  wire_log[NUM_PORTS][$];
     longint last_decision[NUM_PORTS];
     longint last_grant_mask[NUM_PORTS];
     longint last_late_mask[NUM_PORTS];
@@ -328,7 +335,7 @@ package ref_model_pkg;
         last_late_mask[p] = -NEVER;
         next_late_flow[p] = '{0, 0};
         streak_values[p] = 32'd1;
-        wire_log[p].push_back('{0, 0});
+        wire_log[p].push_back('{0, 0, 0});
         tx_reset_log[p].push_back('{0, 0});
         ecc_pending[p] = 0;
         event_idle[p] = -NEVER;
@@ -716,16 +723,31 @@ package ref_model_pkg;
       end
     endfunction
 
-    function void set_wire_free(int p, longint value, longint since);
+    function void set_wire_free(int p, longint value, longint since, int early = 0);
       wire_free[p] = value;
-      wire_log[p].push_back('{since, value});
+      wire_log[p].push_back('{since, value, early});
       if (wire_log[p].size() > 8) void'(wire_log[p].pop_front());
     endfunction
 
-    function longint wire_free_at(int p, longint cycle);
+    function wire_version_t wire_at(int p, longint cycle);
       for (int n = wire_log[p].size() - 1; n >= 0; n--)
-        if (wire_log[p][n].since <= cycle) return wire_log[p][n].value;
-      return wire_log[p][0].value;
+        if (wire_log[p][n].since <= cycle) return wire_log[p][n];
+      return wire_log[p][0];
+    endfunction
+
+    function longint wire_free_at(int p, longint cycle);
+      wire_version_t version = wire_at(p, cycle);
+      return version.value;
+    endfunction
+
+    // A grant books its frame in quarter cycles. The quarters carry over only
+    // from a frame still on the wire at m + G, since an idle wire starts whole.
+    function void book_wire(int p, longint m, longint length, longint grant_cycle);
+      wire_version_t version = wire_at(p, m - SCAN_LAG);
+      longint start = (m + GRANT_LATENCY > version.value) ? m + GRANT_LATENCY : version.value;
+      int quarters = int'(length % 4) + ((version.value > m + GRANT_LATENCY) ? version.early : 0);
+      set_wire_free(p, start + wire_cycles(length) + GAP_CYCLES - ((quarters >= 4) ? 1 : 0), grant_cycle,
+                    quarters % 4);
     endfunction
 
     function void set_credit(int g, longint since);
@@ -1526,7 +1548,7 @@ package ref_model_pkg;
         frame.open_time = entry.open_time;
         frame.close_time = entry.close_time;
         frame.window_target = entry.target;
-        set_wire_free(port, expected_start + wire_cycles(frame.length) + GAP_CYCLES, grant_cycle);
+        book_wire(port, m, frame.length, grant_cycle);
         granted[port].push_back(frame);
         return;
       end
@@ -1609,7 +1631,7 @@ package ref_model_pkg;
 
       take_head(g, grant_cycle, grant_cycle, grant_cycle + COMMAND_TAKEN);
       frame.release_lo = grant_cycle;
-      set_wire_free(port, expected_start + wire_cycles(frame.length) + GAP_CYCLES, grant_cycle);
+      book_wire(port, m, frame.length, grant_cycle);
       flow_counter[KIND_SENT][g]++;
       if (frame.ecc_single) count_global(ADDR_CORRECTED + port);
       if (frame.ecc_double) count_global(ADDR_UNCORRECTED + port);

@@ -7,7 +7,7 @@ module model_selftest;
   localparam longint STEP        = FIRST_PULSE + PERIOD;
   localparam int     LOAD_FRAME  = 5;
   localparam int     LAST_HALF   = 10;
-  localparam int     VARIANTS    = 45;
+  localparam int     VARIANTS    = 46;
   localparam int     RESET_LAST  = 42;
   localparam int     RESET_CLEAN = 37;
   localparam int     RESET_ECC   = 41;
@@ -173,7 +173,7 @@ module model_selftest;
       3, 22:   return "admission result";
       4, 29:   return "over flow";
       5:       return "window opens";
-      6:       return "grant start";
+      6, 45:   return "grant start";
       7, 12:   return "frame differs";
       8:       return "after predicted start";
       9:       return "after close";
@@ -225,7 +225,8 @@ module model_selftest;
 
   task automatic run_scenario();
     model_bytes_t f1, f2, f9, f10, f11, fx, fy, fz, fw;
-    longint b2, b3, b4, b5, b6, m1, m2, m3, m4, m5, resume, base;
+    model_bytes_t backlog[4];
+    longint b2, b3, b4, b5, b6, b7, m1, m2, m3, m4, m5, m6, resume, base;
     int x_flow, y_flow, z_flow, w_flow;
     int store_flows[3] = '{39, 40, 64};
     int s;
@@ -284,6 +285,13 @@ module model_selftest;
       model.host_write(32'(base + 2), {16'd2000, 16'd1000}, 163);
       model.host_write(32'(base + 3), 32'd4000, 164);
     end
+
+    // port 4 flow 0, open 0 and close 1000
+    model.host_write('h2090, 32'h180, 165);
+    model.host_write('h1000 + 8 * 128, 32'h0000_0401, 166);
+    model.host_write('h1000 + 8 * 128 + 1, {16'd1000, 16'd0}, 167);
+    model.host_write('h1000 + 8 * 128 + 2, {16'd2000, 16'd1000}, 168);
+    model.host_write('h1000 + 8 * 128 + 3, 32'd4000, 169);
 
     // lock: restart, then step onto frame 5
     at(FIRST_PULSE);
@@ -386,6 +394,26 @@ module model_selftest;
     egress(3, (variant == 28) ? fy : (variant == 35) ? fw : fx, real'(m5) + 84.5, real'(m5) + 90.5,
            real'(m5) + 138.5);
     egress(3, (variant == 35) ? fx : fw, real'(m5) + 147.5, real'(m5) + 153.5, real'(m5) + 201.5);
+
+    // Port 4: a backlog of 67-byte frames takes 65.25 cycles a frame with its gap,
+    // booked as 66, 65, 65 and 65. The whole-cycle booking starts the third a
+    // cycle late.
+    at(b6 + 250);
+    s = symbol_at(b6 + 250);
+    foreach (backlog[n]) begin
+      backlog[n] = build_frame(67, 0, 'h90, s + 2, 0, 0);
+      send(backlog[n], real'(b6) + 260.2 + 20.0 * n, b6 + 265 + 20 * n, 128, DECISION_ADMITTED);
+    end
+    b7 = boundary_cycle(0, 7);
+    m6 = grid_after(b7 + 12);
+    grant(4, 0, m6, m6 + 24);
+    grant(4, 0, m6 + 64, m6 + 90);
+    egress(4, backlog[0], real'(m6) + 20.25, real'(m6) + 26.25, real'(m6) + 76.5);
+    grant(4, 0, m6 + 128, m6 + ((variant == 45) ? 156 : 155));
+    egress(4, backlog[1], real'(m6) + 85.5, real'(m6) + 91.5, real'(m6) + 141.75);
+    grant(4, 0, m6 + 192, m6 + 220);
+    egress(4, backlog[2], real'(m6) + 150.75, real'(m6) + 156.75, real'(m6) + 207.0);
+    egress(4, backlog[3], real'(m6) + 216.0, real'(m6) + 222.0, real'(m6) + 272.25);
 
     // numerology 2, 1 and 0 in the next half subframes
     for (int half = 1; half <= 3; half++) begin
