@@ -804,6 +804,7 @@ module tb_top;
   `include "tests/rates_ingress.sv"
   `include "tests/rates_tx.sv"
   `include "tests/rates_uplink.sv"
+  `include "tests/backlog_line_rate.sv"
   `include "tests/reset_counts.sv"
   `include "tests/resets_in_visible.sv"
   `include "tests/resets_tx_last_byte.sv"
@@ -898,6 +899,7 @@ module tb_top;
                         "rates_tx",
                         "rates_uplink",
                         "rates_uplink_short",
+                        "backlog_line_rate",
                         "resets_in_visible",
                         "resets_tx_last_byte",
                         "resets_tx_visible",
@@ -985,6 +987,7 @@ module tb_top;
   initial if (selected("rates_tx")) begin test_rates_tx(); test_done = 1; end
   initial if (selected("rates_uplink")) begin test_rates_uplink(); test_done = 1; end
   initial if (selected("rates_uplink_short")) begin test_rates_uplink_short(); test_done = 1; end
+  initial if (selected("backlog_line_rate")) begin test_backlog_line_rate(); test_done = 1; end
   initial if (selected("resets_in_visible")) begin test_resets_in_visible(); test_done = 1; end
   initial if (selected("resets_tx_last_byte")) begin test_resets_tx_last_byte(); test_done = 1; end
   initial if (selected("resets_tx_visible")) begin test_resets_tx_visible(); test_done = 1; end
