@@ -41,6 +41,24 @@
     return (3 * (length + 8) + 3) / 4;
   endfunction
 
+  // The port's wire_free after one of its grants, booked in quarter cycles from
+  // the port's grant log. A start later than m + G took over the quarters left by
+  // the frame before.
+  function automatic longint booked_wire_free(int port, longint grant_cycle);
+    longint wire_free = 0;
+    int     early = 0;
+    foreach (grant_log[i]) begin
+      int quarters;
+      if (grant_log[i].port != port || grant_log[i].cycle > grant_cycle) continue;
+      quarters = grant_log[i].length % 4;
+      if (grant_log[i].start > grant_log[i].mask_cycle + ref_model::GRANT_LATENCY) quarters += early;
+      wire_free = grant_log[i].start + wire_cycles(grant_log[i].length) + ref_model::GAP_CYCLES
+                  - ((quarters >= 4) ? 1 : 0);
+      early = quarters % 4;
+    end
+    return wire_free;
+  endfunction
+
   task automatic start_card(int mu, int shift = 0);
     set_control(1, mu, shift);
     wait_synchronized();

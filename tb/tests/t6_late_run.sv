@@ -209,7 +209,7 @@
     end
 
     wait_grant(T6_PORT, T6_BUSY_FLOW, boundary, 6, grant);
-    chain_end = grant.start + wire_cycles(LONG) + 9;
+    chain_end = booked_wire_free(T6_PORT, grant.cycle);
     note($sformatf("%s: chain of %0d frames (third %0d bytes) frees the wire at +%0d, the run's close is +%0d",
                    what, busy.size(), tuned, chain_end - boundary, close_cycle - boundary));
     wait_until_cycle(grant.cycle + READ_OUT);
