@@ -447,10 +447,12 @@ The record is ignored, and every flow's entry is written, at the first boundary
 after power-on reset or holdover, because holdover invalidates every entry, and at
 a boundary whose tag is not the last boundary's tag plus one. The tags jump in that
 way after a numerology change or a step of the timebase, and a comparison with
-the targets written before the jump would mean nothing. At such a jump each write
-also invalidates the flow's entry of the other parity, which still holds a tag of
-the old numbering. A frame numbered after the jump then waits for its own entry,
-written at the next boundary, instead of being judged against the old tag.
+the targets written before the jump would mean nothing. At such a jump the engine
+also invalidates every entry of the port, as holdover does, in the cycle before
+the walk's first write, so that no entry keeps a tag of the old numbering. A frame
+numbered after the jump then waits for its own entry instead of being judged
+against an old tag, and a head-path drop found on the old entries and not yet
+made is given up, leaving the head to the scan.
 
 The shaper
 ----------
@@ -1426,9 +1428,9 @@ Limits and known departures from the plan
   written yet. Lowering A by k leaves the flow without a rewrite for k boundaries,
   and raising it by k drops the frames of the k targets skipped as late (see
   `Window entries and the rollover engine`_). A numerology change or a
-  frame-number load while the card is synchronized makes the engine write every
-  entry with the new tags and invalidate the other parity's entries. A head or
-  group judged late on an entry just before such a rewrite is still dropped.
+  frame-number load while the card is synchronized makes the engine invalidate
+  every entry and write them again with the new tags. A head or group that a scan
+  judged late on an entry just before the jump is still dropped.
   Frames queued before the jump are judged against tags numbered differently from
   their own, so they can be dropped as late or wait until the tag difference makes
   them late. The window of the old numbering that was open at the jump is closed

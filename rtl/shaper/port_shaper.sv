@@ -34,6 +34,7 @@ module port_shaper
   input  logic [15:0] entry_open,
   input  logic [15:0] entry_close,
   input  logic        entry_clear,
+  input  logic        jump_clear,
 
   output logic        cmd_valid,
   output logic        cmd_send,
@@ -137,14 +138,15 @@ module port_shaper
   logic [15:0] new_entry_open;
   logic [15:0] new_entry_close;
 
-  // The clear and hold inputs are the same in every port. Kept, so that
-  // synthesis does not merge the eight ports' copies into one flop driving
+  // Holdover clears every entry, and so does the rollover engine in the cycle
+  // before its walk after a jump of the tags. Kept, so that synthesis does not
+  // merge the eight ports' copies of the holdover clear into one flop driving
   // all of them across the die.
   (* keep *) logic new_entry_clear;
 
   always_ff @(posedge core_clk) begin
     new_entry_write <= !core_rst && entry_write;
-    new_entry_clear <= !core_rst && entry_clear;
+    new_entry_clear <= !core_rst && (entry_clear || jump_clear);
     new_entry_flow  <= entry_flow;
     new_entry_tag   <= entry_tag;
     new_entry_open  <= entry_open;
@@ -567,6 +569,8 @@ module port_shaper
   logic             sample_reset;
   logic [FLOWS-1:0] sample_ready;
   logic [15:0]      wire_free;
+  logic [1:0]       wire_early;
+  logic [1:0]       sample_early;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -585,6 +589,7 @@ module port_shaper
       sample_mask  <= scan_mask;
       sample_grant <= scan_grant;
       sample_start <= $signed(wire_free - scan_grant) > 0 ? wire_free : scan_grant;
+      sample_early <= $signed(wire_free - scan_grant) > 0 ? wire_early : 2'd0;
       sample_gate  <= $signed(scan_lookahead - wire_free) >= 0;
       sample_hold  <= hold_sampled;
       sample_reset <= reset_sampled;
@@ -1002,7 +1007,8 @@ module port_shaper
 
   logic [15:0] decision_mask;
   logic [15:0] decision_start;
-  logic [15:0] decision_start_gap;
+  logic [15:0] decision_start_short;
+  logic [1:0]  decision_early;
   logic        decision_gate;
   logic        decision_hold;
   logic        decision_reset;
@@ -1017,12 +1023,13 @@ module port_shaper
     if (scan_first) begin
       decision_mask   <= sample_mask;
       decision_start  <= sample_start;
+      decision_early  <= sample_early;
       decision_gate   <= sample_gate;
       decision_hold   <= sample_hold;
       decision_reset  <= sample_reset;
       decision_cancel <= cancel_done;
     end
-    decision_start_gap <= decision_start + GAP;
+    decision_start_short <= decision_start + GAP - 16'd1;
   end
 
   always_ff @(posedge core_clk) begin
@@ -1054,13 +1061,26 @@ module port_shaper
 
   assign free_behind = $signed(wire_free - now) < 0;
 
+  // A byte takes three quarters of a cycle, so the wire's end is kept in quarter
+  // cycles: wire_free rounded up and the quarters early by which the exact end
+  // comes before it. Booking whole cycles a frame would let a backlog fall behind
+  // the MAC by up to a byte a frame. The frame's spare quarters and the start's
+  // early ones can make a whole cycle, which the booking then gives back, so the
+  // carry into the sum is the whole cycle not given back.
+  logic [2:0] wire_spare;
+
+  assign wire_spare = {1'b0, best_length[1:0]} + {1'b0, decision_early};
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      wire_free <= '0;
+      wire_free  <= '0;
+      wire_early <= '0;
     end else if (grant_commit) begin
-      wire_free <= decision_start_gap + {4'd0, best_wire};
+      wire_free  <= decision_start_short + {4'd0, best_wire} + {15'd0, !wire_spare[2]};
+      wire_early <= wire_spare[1:0];
     end else if (reset_delayed || free_behind) begin
-      wire_free <= now;
+      wire_free  <= now;
+      wire_early <= '0;
     end
   end
 
@@ -1114,8 +1134,8 @@ module port_shaper
       grant_now   <= now + 16'(GRANT_LATENCY + 1);
     end
     probe_flow   <= new_head_flow;
-    probe_older  <= probe_entry_valid && (probe_step[7] || probe_step > TAG_AHEAD_LIMIT);
-    probe_match  <= probe_entry_valid && probe_step == 8'd0;
+    probe_older  <= probe_entry_valid && !new_entry_clear && (probe_step[7] || probe_step > TAG_AHEAD_LIMIT);
+    probe_match  <= probe_entry_valid && !new_entry_clear && probe_step == 8'd0;
     probe_count  <= new_group_count;
     probe_head_wire  <= new_head_wire;
     probe_group_wire <= new_group_wire;

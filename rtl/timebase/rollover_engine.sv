@@ -36,6 +36,7 @@ module rollover_engine
   output logic [8*8-1:0]   entry_tag,
   output logic [8*16-1:0]  entry_open,
   output logic [8*16-1:0]  entry_close,
+  output logic [7:0]       jump_clear,
 
   output logic             config_error
 );
@@ -255,6 +256,11 @@ module rollover_engine
       // A write still in flight when hold rises is dropped, so that no entry
       // becomes valid again after entry_clear.
       assign entry_write[port] = write_pending && !hold;
+
+      // After a jump of the tags the port's entries are cleared in the cycle
+      // before the walk's first write reaches the shaper, because the entry of
+      // the other parity would keep a tag of the old numbering.
+      assign jump_clear[port] = port_boundary[port] && !base_follows;
     end
   endgenerate
 

@@ -188,6 +188,7 @@ module fh_top
   logic [8*8-1:0]  entry_tag;
   logic [8*16-1:0] entry_open;
   logic [8*16-1:0] entry_close;
+  logic [7:0]      jump_clear;
   logic [31:0]     rollover_read_data;
   logic            config_error;
 
@@ -214,6 +215,7 @@ module fh_top
     .entry_tag            (entry_tag),
     .entry_open           (entry_open),
     .entry_close          (entry_close),
+    .jump_clear           (jump_clear),
     .config_error         (config_error)
   );
 
@@ -532,6 +534,7 @@ module fh_top
       .entry_open             (entry_open[16*p +: 16]),
       .entry_close            (entry_close[16*p +: 16]),
       .entry_clear            (entry_clear),
+      .jump_clear             (jump_clear[p]),
       .cmd_valid              (cmd_valid),
       .cmd_send               (cmd_send),
       .cmd_group              (cmd_group),

@@ -45,6 +45,7 @@ module tb_rollover_engine;
   logic [8*8-1:0]  entry_tag;
   logic [8*16-1:0] entry_open;
   logic [8*16-1:0] entry_close;
+  logic [7:0]      jump_clear;
   logic            config_error;
 
   // the ports' copies of the bus, a cycle late and with zero data in reset, as in fh_top
@@ -77,6 +78,7 @@ module tb_rollover_engine;
     .entry_tag            (entry_tag),
     .entry_open           (entry_open),
     .entry_close          (entry_close),
+    .jump_clear           (jump_clear),
     .config_error         (config_error)
   );
 
