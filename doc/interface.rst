@@ -118,7 +118,10 @@ Address    Name             Access  Reset         Fields
 0x0002     STATUS           RO      0x00000000    [0] link up, [1] PPS locked, [2] synchronized,
                                                   [3] holdover, [4] PLL A locked, [5] PLL B
                                                   locked, [6] configuration error, [15:8]
-                                                  receive clock present per port
+                                                  receive clock present per port. Bit 3 stays
+                                                  set after relock until admission resumes at
+                                                  the first boundary, so bits 2 and 3 are both
+                                                  set in between
 0x0003     PPS_POSITION     RW      0x00000000    [18:0] position of a pulse within a 10 ms
                                                   frame in Ts (0 to 307,199)
 0x0004     FRAME_LOAD       RW      0x00000000    [7:0] frame number, [8] arm, cleared by the
@@ -127,9 +130,13 @@ Address    Name             Access  Reset         Fields
                                                   [15:8] tx_clk of port p, [23:16] rx_clk of
                                                   port p
 0x0006     ECC_INJECT       RW      0x00000000    [7:0] port mask, [8] single error (bit 0),
-                                                  [9] double error (bits 0 and 1). Applied to
-                                                  the next word written to each selected port,
-                                                  then cleared
+                                                  [9] double error (bits 0 and 1), which wins
+                                                  when both are set. A write with bit 8 or 9 set
+                                                  hands the error to the selected ports at once
+                                                  and reads back zero, and each selected port
+                                                  applies it to its next word written. A write
+                                                  with neither bit set keeps the port mask and
+                                                  injects nothing
 0x0007     TIMEBASE         RO      0x00000000    [18:0] current symbol number s
 0x0008     PHY_CONTROL      RW      0x00000001    [0] hold the PHYs in reset (phy_reset_n low)
 0x0009     MDIO_COMMAND     RW      0x00000000    [31] start (write 1, reads 1 while busy),

@@ -1091,8 +1091,9 @@ it is in holdover:
 
 Register contents are kept, because only power-on reset clears them. Relock is the
 moment both conditions hold again. The engine rewrites the entries at the first
-boundary after relock, and admission resumes at that boundary. The timeline, at
-numerology 3:
+boundary after relock, and admission resumes at that boundary. STATUS keeps its
+holdover bit set until then, so from relock to that boundary it shows the card
+both synchronized and in holdover. The timeline, at numerology 3:
 
 =================================================  ==========================
 Event                                              Symbols after relock
@@ -1127,7 +1128,8 @@ The MAC takes one byte per rx_clk cycle from the IDDRX1F pair of each lane (low
 nibble on the rising edge), with RX_DV on the rising edge of RX_CTL and RX_ER as
 RX_DV xor the falling edge. A frame begins when RX_DV rises and ends when it
 falls. Its first bytes are bytes of 0x55, seven from a standard PHY but any number
-including none, followed by the SFD 0xD5.
+including none, followed by the SFD 0xD5. Frames may follow each other with any
+gap of one idle byte (RX_DV low) or more.
 The frame is every byte after the SFD, destination address through FCS, and L is
 their number. The MAC decides at the end of the frame, in this order:
 
@@ -1189,6 +1191,17 @@ because until its last word is taken it cannot show whether a second frame waits
 behind it. When no other port has a frame, a block is sent and that port is
 served after the block. For example, with frames waiting only on port 2, the
 uplink carries frame, block, frame, block.
+
+On a port that is not being read, a good frame counts for rule 3 from a decision
+cycle that begins more than 100 ns and at most 107 ns after the first rx_clk edge
+at which its falling RX_DV is sampled on the pins. The MAC takes that RX_DV four
+rx_clk edges after the sample, and the FIFO publishes the frame at the fifth. The
+first up_clk edge after that samples the published write pointer, and the port
+counts from the tenth up_clk edge, that one included: two edges for the
+synchronizer, three to agree on two samples and decode the pointer, three to fetch
+the first word and show the frame whole, and the two of rule 3. That makes five
+rx_clk cycles and nine to ten up_clk cycles. On the card a first sample taken while
+the pointer changes can add one up_clk cycle, to about 113 ns.
 
 So the blocks obey the transmitter rules of the link format: back to back while
 idle, and one at the latest right after the frame in progress once 2,048 byte
@@ -1325,8 +1338,9 @@ Domain         Effect of its reset alone
 =============  ===================================================================
 core_clk       Power-on reset of the whole card. Every other domain is held in
                reset with it.
-in_clk         The ingress link retrains and the link is down, so the card enters
-               holdover. The clock-crossing FIFO resets as a unit. Every frame
+in_clk         The ingress link retrains and the link is down, counted as a link
+               loss when it was up, so the card enters holdover. The
+               clock-crossing FIFO resets as a unit. Every frame
                already handed to the core and not yet read whole is counted once,
                by its admission decision or as an ingress reset drop (see `Frames
                cut by an in_clk reset`_).
