@@ -111,7 +111,7 @@ Global registers
 =========  ===============  ======  ============  ===============================================
 Address    Name             Access  Reset         Fields
 =========  ===============  ======  ============  ===============================================
-0x0000     ID               RO      0x46480300    [31:16] card 0x4648 ("FH"), [15:8] major
+0x0000     ID               RO      0x46480400    [31:16] card 0x4648 ("FH"), [15:8] major
                                                   version, [7:0] minor version
 0x0001     CONTROL          RW      0x00000000    [0] admission enable, [2:1] numerology μ,
                                                   [6:4] KEY_SHIFT (0 to 5)
@@ -153,9 +153,11 @@ The version field of ID names the release of the image. Release 1.0 read
 (Specification, section Groups), reads 0x46480200. Release 3.0 reads 0x46480300:
 its groups are kept in order of length, the scan drops a whole head group, a
 head-path drop no longer stops the scan it falls in, and a write that lowers A
-leaves an entry already written alone, so it drops and sends differently. The
-major version goes up
-with any change that a host can see: a register, field or reset value, or a
+leaves an entry already written alone, so it drops and sends differently.
+Release 4.0 reads 0x46480400: it books wire time in quarter cycles, so a backlog
+runs at the line rate with frames of any length, it clears the window entries at
+a jump of the tags, and a tx_clk or in_clk reset never makes or tears a
+count step. The major version goes up with any change that a host can see: a register, field or reset value, or a
 rule of the specification that changes what the card sends, drops or counts. The minor version goes up with any other change
 to the image, for example a fix of timing or placement, and returns to zero with
 a new major version. The value is CARD_ID in the RTL package.
