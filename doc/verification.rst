@@ -2014,6 +2014,76 @@ top-level test rx_second_reset shows it, with the frame reaching the MAC in the
 first cycle and the second reset about 4.6 us later. It is counted once as a
 reset drop.
 
+Back-to-back frames of any length
+---------------------------------
+
+A port with a backlog must send at its full line rate, with 12-byte gaps, whatever
+the lengths of its frames. The shaper gets there by booking each grant's wire time
+in quarter cycles (specification, Earliest deadline and tie-break), and the
+reference model books wire_free the same way, with the quarters early beside it,
+and checks every grant's start against that booking. The fit check and the gate
+keep the whole cycle. The model's unit checks book four 67-byte frames as 66, 65,
+65 and 65 cycles, and a planted whole-cycle start of the third raises "grant
+start".
+
+backlog_line_rate runs two backlogs at numerology 1, each on a port of its own
+with one flow (A = 2, H = 8, O = 0, C = 6,687, a rate and burst limit of 60,000
+bytes and a share of 65,535). All frames are committed in the period before the
+window of their target S opens, and the test fails when that boundary comes first.
+
+=======  ==================================================================
+Port     Backlog
+=======  ==================================================================
+1        80 frames of 67 bytes for S
+6        22 frames for S and 13 for S + 1, 64 to 1,518 bytes, in an order in
+         which every L mod 4 follows every other
+=======  ==================================================================
+
+The 22 frames for S take 4,309 cycles of wire, more than a period, so port 6
+reaches its frames for S + 1 after their window has opened and goes on without a
+pause. Both runs end about 2,000 cycles before their close. A 67-byte frame takes
+87 byte times with its preamble and gap, 696 ns.
+
+The test measures each gap on the pins, from the end of a frame on TXD to the
+first preamble byte of the next, and requires every gap of both backlogs to be 12
+byte times, the first one included. It also requires every frame to be sent whole
+and in order, the last frame for each target to end by its close, and the flows'
+sent counters to match. The model checks each frame's window as usual.
+
+========================  =====================================  =============================
+Shaper                    67-byte backlog, port 1                Mixed backlog, port 6
+========================  =====================================  =============================
+Whole-cycle booking       19 of 79 gaps not 12: 14 bytes once,   4 of 34 gaps of 13 to 15
+(before b7929d0)          then 16 after every fourth frame.      bytes, 0.999038 Gb/s
+                          703.49 ns a frame, 0.989348 Gb/s
+Quarter-cycle booking     every gap 12 bytes, 696.00 ns a        every gap 12 bytes,
+                          frame, 1.000000 Gb/s                   1.000000 Gb/s
+========================  =====================================  =============================
+
+On the whole-cycle shaper the test failed with these lines:
+
+.. code-block:: text
+
+   67-byte backlog: gap of 14 bytes after frame 4 (67 bytes), which ended in cycle 65149.75
+   67-byte backlog: gap of 16 bytes after frame 8 (67 bytes), which ended in cycle 65412.25
+   ERROR 67-byte backlog: 19 of 79 gaps on port 1 are not 12 bytes (12 to 16)
+   mixed backlog: gap of 13 bytes after frame 16 (169 bytes), which ended in cycle 67694.50
+   mixed backlog: gap of 15 bytes after frame 21 (1518 bytes), which ended in cycle 69133.00
+   ERROR mixed backlog: 4 of 34 gaps on port 6 are not 12 bytes (12 to 15)
+   TEST backlog_line_rate FAIL model: grant start 64972, model 64971 (129 errors)
+
+The verdict names the model first, because the model already books in quarter
+cycles. It reported 105 grant starts one to four cycles later than its booking and
+24 mask-stage cycles that made no grant while the flow was eligible. With the
+quarter-cycle shaper the test passes with no model error in 115 grants. It
+simulates 1.16 ms, of which 611 us is the card's start up to synchronization, and
+took 104 s of CPU time, so it is among the longer tests of the list rather than
+under the minute we aim at.
+
+The rate runs still require a port's line rate only against the plan of W(L) + 9
+cycles a frame (Rate runs), which the quarter-cycle shaper exceeds for lengths that
+are not multiples of four.
+
 Rate runs
 ---------
 
