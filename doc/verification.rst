@@ -2077,8 +2077,12 @@ cycles. It reported 105 grant starts one to four cycles later than its booking a
 24 mask-stage cycles that made no grant while the flow was eligible. With the
 quarter-cycle shaper the test passes with no model error in 115 grants. It
 simulates 1.16 ms, of which 611 us is the card's start up to synchronization, and
-took 104 s of CPU time, so it is among the longer tests of the list rather than
-under the minute we aim at.
+took 104 s run alone and 90 s in the list, so it is among the longer tests of the
+list rather than under the minute we aim at. The whole list of 79 tests ran on the
+build of 67afcbf with four jobs in 48 minutes: 76 passed, and the three that failed
+are the listed misses late_group_all_flows (t0 + 568.2), late_group_advance_write
+and late_group_out_of_order (t0 + 6,764.9), with no model error in any test but
+the one that scoreboard_selfcheck plants.
 
 The rate runs still require a port's line rate only against the plan of W(L) + 9
 cycles a frame (Rate runs), which the quarter-cycle shaper exceeds for lengths that
