@@ -533,7 +533,8 @@ package ref_model_pkg;
     // for the flow. It trusts that record from the boundary after a whole walk out
     // of holdover, and only while each boundary's tag follows the last one.
     function void boundary_actions(longint strobe, int s);
-      bit trusted = newest_trusted && last_boundary_tag >= 0 && s % 256 == (last_boundary_tag + 1) % 256;
+      bit follows = last_boundary_tag >= 0 && s % 256 == (last_boundary_tag + 1) % 256;
+      bit trusted = newest_trusted && follows;
 
       last_boundary_tag = s % 256;
       for (int g = 0; g < NUM_FLOWS; g++) begin
@@ -563,9 +564,18 @@ package ref_model_pkg;
         version.close_time = window_in_range(open_offset[g], close_offset[g], mu) ?
                              strobe + close_offset[g] : strobe + open_offset[g];
         version.target     = target;
-        entries[g][tag % 2].push_back(version);
-        if (entries[g][tag % 2].size() > 4) void'(entries[g][tag % 2].pop_front());
+        // After a jump the entries hold tags of the old numbering, so the port
+        // clears them all in the cycle before the walk's first write.
+        if (!follows)
+          for (int parity = 0; parity < 2; parity++)
+            add_entry(g, parity, '{strobe + ENTRY_WRITE - 1, 0, 0, 0, 0, -1});
+        add_entry(g, tag % 2, version);
       end
+    endfunction
+
+    function void add_entry(int g, int parity, entry_version_t version);
+      entries[g][parity].push_back(version);
+      if (entries[g][parity].size() > 4) void'(entries[g][parity].pop_front());
     endfunction
 
     function void align_to_boundary(longint cycle, int symbol);
