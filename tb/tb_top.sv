@@ -809,6 +809,7 @@ module tb_top;
   `include "tests/resets_tx_last_byte.sv"
   `include "tests/resets_tx_visible.sv"
   `include "tests/resets_rx_visible.sv"
+  `include "tests/tag_jumps.sv"
 
   // One initial block per test, so that each test's code is its own
   // coroutine and the generated C++ compiles in parallel.
@@ -901,7 +902,8 @@ module tb_top;
                         "resets_in_visible",
                         "resets_tx_last_byte",
                         "resets_tx_visible",
-                        "resets_rx_visible"};
+                        "resets_rx_visible",
+                        "tag_jumps"};
     foreach (names[i]) if (names[i] == name) return 1;
     return 0;
   endfunction
@@ -989,6 +991,7 @@ module tb_top;
   initial if (selected("resets_tx_last_byte")) begin test_resets_tx_last_byte(); test_done = 1; end
   initial if (selected("resets_tx_visible")) begin test_resets_tx_visible(); test_done = 1; end
   initial if (selected("resets_rx_visible")) begin test_resets_rx_visible(); test_done = 1; end
+  initial if (selected("tag_jumps")) begin test_tag_jumps(); test_done = 1; end
 
   // Every classified frame of a flow is counted exactly once, as sent or as
   // one of the seven drop kinds.
