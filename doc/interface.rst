@@ -111,14 +111,17 @@ Global registers
 =========  ===============  ======  ============  ===============================================
 Address    Name             Access  Reset         Fields
 =========  ===============  ======  ============  ===============================================
-0x0000     ID               RO      0x46480300    [31:16] card 0x4648 ("FH"), [15:8] major
+0x0000     ID               RO      0x46480400    [31:16] card 0x4648 ("FH"), [15:8] major
                                                   version, [7:0] minor version
 0x0001     CONTROL          RW      0x00000000    [0] admission enable, [2:1] numerology μ,
                                                   [6:4] KEY_SHIFT (0 to 5)
 0x0002     STATUS           RO      0x00000000    [0] link up, [1] PPS locked, [2] synchronized,
                                                   [3] holdover, [4] PLL A locked, [5] PLL B
                                                   locked, [6] configuration error, [15:8]
-                                                  receive clock present per port
+                                                  receive clock present per port. Bit 3 stays
+                                                  set after relock until admission resumes at
+                                                  the first boundary, so bits 2 and 3 are both
+                                                  set in between
 0x0003     PPS_POSITION     RW      0x00000000    [18:0] position of a pulse within a 10 ms
                                                   frame in Ts (0 to 307,199)
 0x0004     FRAME_LOAD       RW      0x00000000    [7:0] frame number, [8] arm, cleared by the
@@ -127,9 +130,13 @@ Address    Name             Access  Reset         Fields
                                                   [15:8] tx_clk of port p, [23:16] rx_clk of
                                                   port p
 0x0006     ECC_INJECT       RW      0x00000000    [7:0] port mask, [8] single error (bit 0),
-                                                  [9] double error (bits 0 and 1). Applied to
-                                                  the next word written to each selected port,
-                                                  then cleared
+                                                  [9] double error (bits 0 and 1), which wins
+                                                  when both are set. A write with bit 8 or 9 set
+                                                  hands the error to the selected ports at once
+                                                  and reads back zero, and each selected port
+                                                  applies it to its next word written. A write
+                                                  with neither bit set keeps the port mask and
+                                                  injects nothing
 0x0007     TIMEBASE         RO      0x00000000    [18:0] current symbol number s
 0x0008     PHY_CONTROL      RW      0x00000001    [0] hold the PHYs in reset (phy_reset_n low)
 0x0009     MDIO_COMMAND     RW      0x00000000    [31] start (write 1, reads 1 while busy),
@@ -146,9 +153,11 @@ The version field of ID names the release of the image. Release 1.0 read
 (Specification, section Groups), reads 0x46480200. Release 3.0 reads 0x46480300:
 its groups are kept in order of length, the scan drops a whole head group, a
 head-path drop no longer stops the scan it falls in, and a write that lowers A
-leaves an entry already written alone, so it drops and sends differently. The
-major version goes up
-with any change that a host can see: a register, field or reset value, or a
+leaves an entry already written alone, so it drops and sends differently.
+Release 4.0 reads 0x46480400: it books wire time in quarter cycles, so a backlog
+runs at the line rate with frames of any length, it clears the window entries at
+a jump of the tags, and a tx_clk or in_clk reset never makes or tears a
+count step. The major version goes up with any change that a host can see: a register, field or reset value, or a
 rule of the specification that changes what the card sends, drops or counts. The minor version goes up with any other change
 to the image, for example a fix of timing or placement, and returns to zero with
 a new major version. The value is CARD_ID in the RTL package.
