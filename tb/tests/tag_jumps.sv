@@ -113,6 +113,9 @@
                             jump_frame queued[$]);
     longint jump_cycle = boundary_log[jump].cycle;
 
+    // +CORRUPT_EXPECTATION checks a window closing at B + 300
+    int close = corrupt_expectation() ? 300 : JUMP_CLOSE;
+
     foreach (fresh[i]) begin
       jump_frame frame = fresh[i];
       longint opens = -1;
@@ -133,7 +136,7 @@
         real last = record.end_cycle - real'(opens);
         note($sformatf("%s: port %0d flow %0d sent from B+%0.1f to B+%0.1f, B the boundary of symbol %0d", what,
                        frame.port, frame.flow, first, last, frame.opens));
-        if (first < real'(JUMP_OPEN) || last > real'(JUMP_CLOSE))
+        if (first < real'(JUMP_OPEN) || last > real'(close))
           fail($sformatf("%s: port %0d flow %0d sent from B+%0.1f to B+%0.1f, outside its window", what,
                          frame.port, frame.flow, first, last));
       end
@@ -170,6 +173,9 @@
       for (int i = 0; i < jump; i++)
         if (boundary_log[i].cycle > queued_cycle && boundary_log[i].symbol == frames[n].opens)
           frames[n].opened_before = 1;
+
+    // and expects the first queued frame to be dropped
+    if (corrupt_expectation()) frames[0].opened_before = 0;
   endfunction
 
   task automatic test_tag_jumps();
