@@ -3132,3 +3132,127 @@ Not covered
 * The outcome of a receive frame at a reset edge is taken from the uplink, so the
   test checks that it was counted once and consistently with its publication, not
   which outcome the specification would choose.
+
+Jumps of the boundary tags
+--------------------------
+
+A numerology change or a frame-number load while the card is synchronized makes
+the boundary tags jump, and the rollover engine then clears every entry of the
+port before its walk (the specification, Window entries and the rollover engine).
+tag_jumps checks that a frame numbered after such a jump waits for its own entry
+and is sent in its window, and that every frame queued before the jump is counted
+once. The reference model clears the entries of every flow in the cycle before
+the walk's first write (b + 1) at a boundary whose tag is not the last one plus
+one, so it reports a late drop judged on an old tag as an error.
+
+Stimulus
+~~~~~~~~
+
+Before lock the test writes PPS_POSITION with 42,929 Ts and arms a load of frame
+1. The lock step then puts the card 12,209 Ts into half subframe 22, and the
+pulses fall 137 Ts after a boundary at both numerologies the test uses, far from
+the 64 cycles in which a step suppresses boundaries. Every symbol number below
+follows from that, and the test fails when the design's numbers differ. All
+flows have H = 4, O = 0, C = 1,600, a credit rate and burst limit of 2,000 bytes
+and 448-byte frames:
+
+=====  ====  ===  ============================================================
+Port   Flow  A    Frames
+=====  ====  ===  ============================================================
+0      31    0    one after each jump, window one boundary after it
+1      0     1    one after each jump, window one boundary after it
+2      31    0    one after each jump, window three boundaries after it
+3      0     1    one after each jump, window three boundaries after it
+1      1     1    four before each jump, windows at the next four boundaries
+3      1     0    four before each jump, windows at the next four boundaries
+=====  ====  ===  ============================================================
+
+The first jump is a change from numerology 3 to 2 at the half-subframe boundary
+after lock, where symbol 1287 is followed by 644. The queued frames go three
+symbols ahead of it, and CONTROL is written once the parser has decided them.
+The parser takes a written numerology at once, while the timebase waits for the
+next half-subframe boundary, so a frame decided in between is classified in the
+new numerology. An earlier version of the test wrote CONTROL first, and the card
+counted two of its queued frames as unclassified where the model admitted them.
+The second jump is a load of frame 15, armed after the first jump and applied at
+the next pulse, inside symbol 666. The first boundary after it is 8479. Each
+fresh frame is sent right after the jump boundary, so it reaches the head before
+the entry of its own window is written.
+
+Each fresh frame has the parity of the entry that the jump did not write, which
+still held a tag of the old count. Without the clear, every difference below
+drops the frame as late, as older (below zero) or as more than 80 ahead:
+
+=====================  ===========  ========  ================  ==========
+Jump                   Flows        Tags      Old entry's tags  Difference
+=====================  ===========  ========  ================  ==========
+Numerology 3 to 2      0/31, 1/0    133, 134  7, 8              126
+Numerology 3 to 2      2/31, 3/0    135, 136  7, 8              -128
+Frame-number load      0/31, 1/0    32, 33    154, 155          -122
+Frame-number load      2/31, 3/0    34, 35    154, 155          -120
+=====================  ===========  ========  ================  ==========
+
+Checks
+~~~~~~
+
+After each jump the test waits for the fourth boundary and requires:
+
+* every fresh frame sent, with its first preamble byte at or after B + O and its
+  last byte by B + C, B being the boundary at which its own window opens;
+* no late drop of a fresh flow in the drop log after the jump, and the late
+  counters of the fresh flows at 0 at the end;
+* each queued frame whose window opened before the jump sent, each other one not
+  sent, and the frames sent and dropped as late adding up to the four queued.
+
+The counters of all six flows must add up to the frames sent to them (2 and 8),
+and the model checks every grant, drop and counter as in the other tests.
++CORRUPT_EXPECTATION checks the fresh frames against a window that closes at B +
+300 and expects the first queued frame of each jump to be dropped.
+
+Results
+~~~~~~~
+
+On the design before the jump clear (9f29487) the test fails. Every fresh frame
+is dropped as late 103 to 314 cycles after the jump boundary, as it reaches the
+head, and the model reports 8 errors, the first of them "late drop on port 0 flow 31 not
+late: tag 133, entry invalid tag 0 close 0". The test itself reports each fresh
+flow as "dropped 1 frames as late" and "frame not sent" and its late counter as
+2. The queued frames behave as on the design with the clear.
+
+With the jump clear (merged at 3a39883) the test passes with no model error. The
+fresh frames left at these times after the boundary of their window:
+
+=====================  ==========  =================  =================
+Jump                   Port/flow   First preamble     Last byte
+=====================  ==========  =================  =================
+Numerology 3 to 2      0/31        B + 59.3           B + 401.3
+Numerology 3 to 2      1/0         B + 35.3           B + 377.3
+Numerology 3 to 2      2/31        B + 66.0           B + 408.0
+Numerology 3 to 2      3/0         B + 34.5           B + 376.5
+Frame-number load      0/31        B + 59.0           B + 401.0
+Frame-number load      1/0         B + 35.0           B + 377.0
+Frame-number load      2/31        B + 66.5           B + 408.5
+Frame-number load      3/0         B + 34.3           B + 376.3
+=====================  ==========  =================  =================
+
+Of each jump's queued frames, the two whose windows opened before it were sent
+and the other two were dropped as late, on both flows. Under
++CORRUPT_EXPECTATION the test fails with "numerology change: port 0 flow 31 sent
+from B+59.3 to B+401.3, outside its window" and "port 1 flow 1 frame for the
+window of symbol 1286 sent".
+
+The test simulates about 1.65 ms and took 132 to 135 s. Lock comes at 0.56 ms,
+the load needs the pulse after it at 1.06 ms, and the counter reads at the end
+take about 0.4 ms, so it cannot be made much shorter with the shortened PPS
+period of the testbench.
+
+Not covered
+~~~~~~~~~~~
+
+* A frame numbered after a load that reaches the head between the step and the
+  first boundary after it. It meets only entries of the old count, and the
+  specification lets a drop found then stand.
+* A fresh frame left to the scan. Every fresh frame here is judged first by the
+  head path, on a port where no other head waits for a drop.
+* Other numerology changes, and a load at numerology 0, whose odd tag step
+  reverses the parities.
