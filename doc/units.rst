@@ -262,10 +262,13 @@ tx_port counts in count_cut every frame whose sop it took and that was neither
 finished nor already counted for an uncorrectable word when the port went into
 reset. fh_top adds count_cut to the queue manager's count_uncorrectable. tx_mac
 raises line_last in the cycle whose byte is a frame's last, or its TX_ER byte,
-and the ODDRX1F cells take that byte at the tx_clk edge that ends the cycle. A
-4-bit Gray count of those edges, cleared by power-on reset only, crosses into
-core_clk through two flops, and tx_port compares it with the frames taken when
-fifo_ready falls.
+and the ODDRX1F cells take that byte at the tx_clk edge that ends the cycle.
+line_last is the AND of line_enable and line_final, two flops that reset to 0.
+tx_port samples it at that edge in frame_finished, a flop on power-on reset only,
+and a 4-bit Gray count of those frames, also cleared by power-on reset only, steps
+at the next edge from that one flop. The count crosses into core_clk through two
+flops, and tx_port compares it with the frames taken when tx_port_reset rises, a
+core cycle after fifo_ready falls.
 
 A test places the reset with two signals of port p: the tx_clk edge that ends a
 cycle with g_port[p].u_tx.u_mac.line_last high, and the core edge at which

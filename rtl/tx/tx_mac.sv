@@ -80,9 +80,13 @@ module tx_mac (
     if (fetched_take) word <= fetched_word;
   end
 
-  // The last byte of a frame, or its TX_ER byte, is the only one sent while the
-  // sequencer is already idle or skipping.
-  assign line_last = line_enable && (state == MAC_IDLE || state == MAC_SKIP);
+  // line_final marks the last byte of a frame, or its TX_ER byte. line_last is an
+  // AND of two flops that both reset to 0, so an asserting tx_rst can only clear it,
+  // whatever the skew between the flops. Decoding the state instead would not do,
+  // because MAC_IDLE is the state's reset value.
+  logic line_final;
+
+  assign line_last = line_enable && line_final;
 
   // The gap counts idle bytes from the first one after a frame, so a frame can
   // start on the thirteenth edge after its predecessor's last byte.
@@ -94,7 +98,10 @@ module tx_mac (
       line_byte   <= '0;
       line_enable <= 1'b0;
       line_error  <= 1'b0;
+      line_final  <= 1'b0;
     end else begin
+      line_final <= 1'b0;
+
       case (state)
         MAC_IDLE: begin
           line_byte   <= '0;
@@ -126,12 +133,14 @@ module tx_mac (
             gap        <= '0;
             line_byte  <= '0;
             line_error <= 1'b1;
+            line_final <= 1'b1;
           end else begin
             line_byte <= word[8*count[1:0] +: 8];
             count     <= word_end ? '0 : count + 1'b1;
             if (word_end && word_last) begin
-              state <= MAC_IDLE;
-              gap   <= '0;
+              state      <= MAC_IDLE;
+              gap        <= '0;
+              line_final <= 1'b1;
             end else if (word_end && !fetched_valid) begin
               state <= MAC_ABORT;
             end
@@ -143,6 +152,7 @@ module tx_mac (
           gap        <= '0;
           line_byte  <= '0;
           line_error <= 1'b1;
+          line_final <= 1'b1;
         end
 
         default: begin

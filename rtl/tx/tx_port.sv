@@ -159,11 +159,14 @@ module tx_port (
 
   // cut frames
   // A frame is finished at the tx_clk edge at which the output cells take its last
-  // byte. Power-on reset alone clears the count, so after a tx_clk reset it still
-  // holds every frame that left the pins whole. We compare it when fifo_ready
-  // falls, at least two core edges after the reset reached the MAC, so the
-  // synchronized copy has settled by then. Each comparison moves the base, and
-  // frames_taken starts again from zero.
+  // byte. frame_finished samples line_last at that edge and the count follows one
+  // edge later, so every count bit loads from that one flop. tx_rst clears neither
+  // of them, and it can only clear line_last, so a reset asserting near the edge
+  // loses the step of the frame it cuts and never makes or tears one. If
+  // frame_finished goes metastable there, it has a whole cycle to settle. Power-on
+  // reset alone clears the count, so after a tx_clk reset it still holds every
+  // frame that left the pins whole.
+  logic        frame_finished;
   logic [3:0]  finished_count;
   logic [3:0]  finished_next;
   logic [3:0]  finished_gray;
@@ -174,6 +177,7 @@ module tx_port (
   logic [3:0]  finished_late;
   logic [3:0]  frames_taken;
   logic        ready_before;
+  logic        compare;
 
   // errored frames between the last one finished and the last one taken
   logic [15:0] frame_errored;
@@ -187,13 +191,24 @@ module tx_port (
 
   always_ff @(posedge tx_clk or posedge core_rst) begin
     if (core_rst) begin
+      frame_finished <= 1'b0;
       finished_count <= '0;
       finished_gray  <= '0;
-    end else if (line_last) begin
-      finished_count <= finished_next;
-      finished_gray  <= finished_next ^ (finished_next >> 1);
+    end else begin
+      frame_finished <= line_last;
+      if (frame_finished) begin
+        finished_count <= finished_next;
+        finished_gray  <= finished_next ^ (finished_next >> 1);
+      end
     end
   end
+
+  // We compare when tx_port_reset rises, at the fourth core edge after the reset
+  // reached the MAC at the earliest. The count's last step came at most one tx_clk
+  // cycle after the reset, so its synchronized copy is settled by then with more
+  // than 5 ns to spare at the bound of the crossing. Each comparison moves the
+  // base, and frames_taken starts again from zero.
+  assign compare = ready_before && tx_port_reset;
 
   assign finished_total = {finished_seen[3], finished_seen[3] ^ finished_seen[2],
                            ^finished_seen[3:1], ^finished_seen[3:0]};
@@ -217,21 +232,21 @@ module tx_port (
     end else begin
       finished_meta    <= finished_gray;
       finished_seen    <= finished_meta;
-      ready_before     <= fifo_ready;
+      ready_before     <= !tx_port_reset;
       finished_tracked <= finished_late;
 
-      if (!fifo_ready)
+      if (tx_port_reset)
         frames_taken <= '0;
       else if (take && keep_word && tx_sop)
         frames_taken <= frames_taken + 4'd1;
 
-      if (!fifo_ready)
+      if (tx_port_reset)
         errored_open <= '0;
       else
         errored_open <= errored_open_now + 4'(errored_take);
 
-      count_cut <= (ready_before && !fifo_ready) ? frames_taken - finished_late - errored_open_now : 4'd0;
-      if (ready_before && !fifo_ready) finished_base <= finished_total;
+      count_cut <= compare ? frames_taken - finished_late - errored_open_now : 4'd0;
+      if (compare) finished_base <= finished_total;
     end
   end
 
