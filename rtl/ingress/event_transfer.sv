@@ -10,7 +10,8 @@ module event_transfer (
   input  logic [1:0] runt_events,
   input  logic       giant_event,
   input  logic       overflow_event,
-  input  logic       bad_block_event,
+  input  logic       bad_block,
+  input  logic       link_up_in,
   output logic [3:0] count_runt,
   output logic [3:0] count_giant,
   output logic [3:0] count_overflow,
@@ -18,6 +19,33 @@ module event_transfer (
 );
 
   localparam int KINDS = 4;
+
+  // events taken
+  // The inputs are flops that the in_clk reset clears asynchronously, so they can
+  // clear just before an edge. Each is sampled by one flop of its own on power-on
+  // reset, which may lose the event that the reset cuts, and the totals add the
+  // sampled copies a cycle later. Adding the inputs straight away could load some
+  // bits of a total with the event and others without, and tear it by up to 255.
+  // The bad block term is an AND of two flops that both reset to 0, so a reset can
+  // only clear it, and runt_events can only fall as its bits clear.
+  logic [1:0] runts_taken;
+  logic       giant_taken;
+  logic       overflow_taken;
+  logic       bad_block_taken;
+
+  always_ff @(posedge in_clk or posedge core_rst) begin
+    if (core_rst) begin
+      runts_taken     <= '0;
+      giant_taken     <= 1'b0;
+      overflow_taken  <= 1'b0;
+      bad_block_taken <= 1'b0;
+    end else begin
+      runts_taken     <= runt_events;
+      giant_taken     <= giant_event;
+      overflow_taken  <= overflow_event;
+      bad_block_taken <= bad_block && link_up_in;
+    end
+  end
 
   // in_clk totals and snapshot
   logic [7:0] total    [KINDS];
@@ -36,10 +64,10 @@ module event_transfer (
         snapshot[kind] <= '0;
       end
     end else begin
-      total[0] <= total[0] + {6'd0, runt_events};
-      total[1] <= total[1] + {7'd0, giant_event};
-      total[2] <= total[2] + {7'd0, overflow_event};
-      total[3] <= total[3] + {7'd0, bad_block_event};
+      total[0] <= total[0] + {6'd0, runts_taken};
+      total[1] <= total[1] + {7'd0, giant_taken};
+      total[2] <= total[2] + {7'd0, overflow_taken};
+      total[3] <= total[3] + {7'd0, bad_block_taken};
       if (ack_in == request) begin
         for (int kind = 0; kind < KINDS; kind++) snapshot[kind] <= total[kind];
         request <= !request;
