@@ -394,6 +394,15 @@ often placed far from the pads, near the merge. The MAC sees the pins two cycles
 late, and since its RX_DV history runs through the domain reset, a frame whose
 RX_DV rises in the first cycle after that reset is still received.
 
+The rx_clk reset clears only the MAC's sequencer. The frame record that the end
+decision reads (SFD seen, RX_ER seen, length, CRC and the word being packed) is
+on power-on reset, and each strobe to the FIFO is a single flop on power-on
+reset. An end strobe reads the sequencer only through end_frame, which the reset
+can only drop, so a reset asserting at the decision edge leaves the frame's own
+kind or nothing, never another kind. The last word is written with frame_pass
+and frame_drop is the OR of the four drop kinds, so the FIFO never sees them
+apart.
+
 The FIFO's read side runs in up_clk and shows whole frames only, first word
 falling through: while up_word_valid is high the word is on up_data, and up_read
 takes it. The merge may take a word every cycle for the whole frame.
@@ -474,11 +483,12 @@ Event   Clock       Counted as kind
 ======  ==========  ==========================================================
 
 The merge takes a frame's last word at up_clk edge c, which rx_frame_fifo
-registers in took_by_merge and took_last. The word then passes the merge's word
-and lane registers and u_uplink.data_word, all cleared by up_rst, and the ODDRX2F
-cells take it at edge c + 3. The FIFO sends a marker down two flops on up_rst
-beside it and counts the frame at c + 3, as forwarded if the marker got through
-and as cut otherwise. A test places u_clock_reset.up_request against edge c of
+registers in took and took_last (took_by_merge is took without a skip). The word
+then passes the merge's word and lane registers and u_uplink.data_word, all
+cleared by up_rst, and the ODDRX2F cells take it at edge c + 3. The FIFO sends a
+marker down two flops on up_rst beside it, samples it at c + 3 in marker_through,
+a single flop on the base reset, and counts the frame from that flop, as
+forwarded if the marker got through and as cut otherwise. A test places u_clock_reset.up_request against edge c of
 port p (g_port[p].u_rx.u_fifo.took_by_merge and took_last both high after it).
 The unit testbench tests/unit/uplink_cut, with uplink_tx's lane register copied
 into it, raised up_rst 0.5 ns after edges c - 2 to c + 5, 40 times each:

@@ -322,9 +322,13 @@ module rx_frame_fifo (
   // up_read comes from logic on the asynchronous up_clk reset, and so does
   // rd_running, so either can change just before an edge as that reset asserts.
   // The queue pointers, the counts and the skip logic therefore move on the single
-  // flop took, a cycle after the take.
+  // flop took, a cycle after the take. A skip is decided on base flops alone, so
+  // took_skip may sample it beside took, and a take by the merge is told from
+  // those two rather than by a second flop on merge_take, which could disagree
+  // with took at that edge.
   logic       took;
   logic       took_last;
+  logic       took_skip;
   logic       took_by_merge;
   logic       merge_take;
   logic       skip_take;
@@ -347,7 +351,7 @@ module rx_frame_fifo (
       queue_count   <= '0;
       took          <= 1'b0;
       took_last     <= 1'b0;
-      took_by_merge <= 1'b0;
+      took_skip     <= 1'b0;
     end else begin
       fetched <= fetch;
       held    <= fetched;
@@ -366,9 +370,11 @@ module rx_frame_fifo (
 
       took          <= take;
       took_last     <= up_last;
-      took_by_merge <= merge_take;
+      took_skip     <= skip_take;
     end
   end
+
+  assign took_by_merge = took && !took_skip;
 
   // Output register
   // Every output that the merge uses comes straight from a flop. The register
@@ -450,13 +456,22 @@ module rx_frame_fifo (
   // and lane registers and uplink_tx's lane register, all cleared by the up_clk
   // reset, and the ODDRX2F cells take it three edges after the take. The frame is
   // counted there: forwarded if a marker with the same reset and the same depth
-  // got through, and cut otherwise.
-  logic [1:0] last_pending;
+  // got through, and cut otherwise. marker_through is the one flop that samples
+  // the marker at that edge, and both counts are taken from it, so a reset there
+  // counts the frame once either way.
+  logic [2:0] last_pending;
   logic [1:0] last_marker;
+  logic       marker_through;
+  logic       skip_cut;
 
   always_ff @(posedge rd_clk or posedge rd_base_rst) begin
-    if (rd_base_rst) last_pending <= '0;
-    else             last_pending <= {last_pending[0], took_by_merge && took_last};
+    if (rd_base_rst) begin
+      last_pending   <= '0;
+      marker_through <= 1'b0;
+    end else begin
+      last_pending   <= {last_pending[1:0], took_by_merge && took_last};
+      marker_through <= last_marker[1];
+    end
   end
 
   always_ff @(posedge rd_clk or posedge rd_domain_rst) begin
@@ -473,8 +488,7 @@ module rx_frame_fifo (
       reading         <= 1'b0;
       skipping        <= 1'b0;
       skip_counted    <= 1'b0;
-      count_forwarded <= 1'b0;
-      count_cut       <= 1'b0;
+      skip_cut        <= 1'b0;
     end else begin
       if (took_by_merge) reading <= !took_last;
       skipping <= skipping_next;
@@ -484,9 +498,11 @@ module rx_frame_fifo (
         reading      <= 1'b0;
       end
 
-      count_forwarded <= last_pending[1] && last_marker[1];
-      count_cut       <= (skipping && !uplink_reset_rd && !skip_counted) || (last_pending[1] && !last_marker[1]);
+      skip_cut <= skipping && !uplink_reset_rd && !skip_counted;
     end
   end
+
+  assign count_forwarded = last_pending[2] && marker_through;
+  assign count_cut       = skip_cut || (last_pending[2] && !marker_through);
 
 endmodule

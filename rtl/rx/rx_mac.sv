@@ -1,8 +1,9 @@
 // RGMII receive MAC. It finds the preamble and SFD after RX_DV rises, packs the
 // frame bytes four to a word, runs the CRC-32 a byte a cycle and decides the frame
 // when RX_DV falls: error, runt, giant, bad FCS, or passed on to the FIFO, which
-// still decides overflow. The receive state is cleared by the rx_clk domain reset,
-// while every output is a flop on power-on reset only (see the note at the outputs).
+// still decides overflow. Only the sequencer is cleared by the rx_clk domain reset.
+// What the decision reads and every output are flops on power-on reset only (see
+// the note at the outputs).
 module rx_mac (
   input  logic        clk,
   input  logic        rst,
@@ -62,6 +63,7 @@ module rx_mac (
   } state_t;
 
   state_t      state;
+  logic        sfd_found;
   logic        error_seen;
   logic [10:0] length;
   logic [31:0] crc;
@@ -80,30 +82,46 @@ module rx_mac (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      running    <= 1'b0;
-      state      <= IDLE;
+      running <= 1'b0;
+      state   <= IDLE;
+    end else begin
+      running <= 1'b1;
+
+      if (begin_frame) begin
+        if (rx_byte == SFD)           state <= FRAME_BYTES;
+        else if (rx_byte == PREAMBLE) state <= PREAMBLE_BYTES;
+        else                          state <= BAD;
+      end else if (end_frame) begin
+        state <= IDLE;
+      end else if (state == PREAMBLE_BYTES && rx_byte == SFD) begin
+        state <= FRAME_BYTES;
+      end else if (state == PREAMBLE_BYTES && rx_byte != PREAMBLE) begin
+        state <= BAD;
+      end
+    end
+  end
+
+  // frame record
+  // The domain reset leaves these alone. A frame that the reset cuts never
+  // reaches its decision, and the next frame starts them again.
+  always_ff @(posedge clk or posedge base_rst) begin
+    if (base_rst) begin
+      sfd_found  <= 1'b0;
       error_seen <= 1'b0;
       length     <= '0;
       crc        <= '1;
       word       <= '0;
       word_fill  <= '0;
     end else begin
-      running <= 1'b1;
-
       if (begin_frame) begin
+        sfd_found  <= rx_byte == SFD;
         error_seen <= rx_er;
         length     <= '0;
         crc        <= '1;
         word_fill  <= '0;
-        if (rx_byte == SFD)           state <= FRAME_BYTES;
-        else if (rx_byte == PREAMBLE) state <= PREAMBLE_BYTES;
-        else                          state <= BAD;
-      end else if (end_frame) begin
-        state <= IDLE;
-      end else if (state != IDLE) begin
+      end else if (!end_frame && state != IDLE) begin
         if (rx_er) error_seen <= 1'b1;
-        if (state == PREAMBLE_BYTES && rx_byte == SFD)           state <= FRAME_BYTES;
-        else if (state == PREAMBLE_BYTES && rx_byte != PREAMBLE) state <= BAD;
+        if (state == PREAMBLE_BYTES && rx_byte == SFD) sfd_found <= 1'b1;
       end
 
       // frame bytes
@@ -129,41 +147,47 @@ module rx_mac (
   logic giant_end;
   logic bad_fcs_end;
   logic pass_end;
+  logic checked;
+  logic length_ok;
 
-  assign error_end   = end_frame && (state != FRAME_BYTES || error_seen);
-  assign runt_end    = end_frame && !error_end && length < 11'(MIN_BYTES);
-  assign giant_end   = end_frame && !error_end && length > 11'(MAX_BYTES);
-  assign bad_fcs_end = end_frame && !error_end && !runt_end && !giant_end && crc != RESIDUE;
-  assign pass_end    = end_frame && !error_end && !runt_end && !giant_end && !bad_fcs_end;
+  assign checked     = sfd_found && !error_seen;
+  assign length_ok   = length >= 11'(MIN_BYTES) && length <= 11'(MAX_BYTES);
+  assign error_end   = end_frame && (!sfd_found || error_seen);
+  assign runt_end    = end_frame && checked && length < 11'(MIN_BYTES);
+  assign giant_end   = end_frame && checked && length > 11'(MAX_BYTES);
+  assign bad_fcs_end = end_frame && checked && length_ok && crc != RESIDUE;
+  assign pass_end    = end_frame && checked && length_ok && crc == RESIDUE;
 
   // Outputs
-  // The domain reset is asserted asynchronously, so the receive state can clear
-  // just before a clock edge. Each strobe is therefore a single flop on power-on
-  // reset, gated by the domain reset itself: at that edge it either fires or does
-  // not, and the FIFO pointers and the Gray counts behind it never see a partial
-  // update. A frame whose end strobe is lost that way is counted as cut by the
-  // reset. The gate is the reset and not the flop running, because running is
-  // still low in the first cycle after the release, where the receive state
-  // already takes a frame that begins there.
+  // The domain reset is asserted asynchronously, so the sequencer can clear just
+  // before a clock edge, one state bit before another. Each strobe is therefore a
+  // single flop on power-on reset, gated by the domain reset itself, and the end
+  // strobes read the sequencer only through end_frame, which any clearing of the
+  // state can only drop. The kind of the frame comes from the frame record, which
+  // holds still at that edge. So at most the one strobe of the frame's own kind
+  // fires, or none, and then the FIFO counts the frame as cut by the reset. The
+  // last word is written with frame_pass and frame_drop is the OR of the kinds, so
+  // the FIFO never sees them apart. The gate is the reset and not the flop
+  // running, because running is still low in the first cycle after the release,
+  // where the sequencer already takes a frame that begins there.
   logic word_full;
+  logic word_strobe;
 
   assign word_full = word_fill == 3'd4;
 
   always_ff @(posedge clk or posedge base_rst) begin
     if (base_rst) begin
       frame_start   <= 1'b0;
-      word_valid    <= 1'b0;
+      word_strobe   <= 1'b0;
       frame_pass    <= 1'b0;
-      frame_drop    <= 1'b0;
       count_error   <= 1'b0;
       count_runt    <= 1'b0;
       count_giant   <= 1'b0;
       count_bad_fcs <= 1'b0;
     end else begin
       frame_start   <= !rst && begin_frame;
-      word_valid    <= !rst && ((store_byte && word_full) || (pass_end && word_fill != 3'd0));
+      word_strobe   <= !rst && store_byte && word_full;
       frame_pass    <= !rst && pass_end;
-      frame_drop    <= !rst && end_frame && !pass_end;
       count_error   <= !rst && error_end;
       count_runt    <= !rst && runt_end;
       count_giant   <= !rst && giant_end;
@@ -171,9 +195,13 @@ module rx_mac (
     end
   end
 
+  // A passed frame has at least 64 bytes, so its last word always holds some.
+  assign word_valid = word_strobe || frame_pass;
+  assign word_last  = frame_pass;
+  assign frame_drop = count_error || count_runt || count_giant || count_bad_fcs;
+
   always_ff @(posedge clk) begin
     word_data  <= word;
-    word_last  <= end_frame;
     word_bytes <= word_fill[1:0];
   end
 
