@@ -216,7 +216,10 @@ at a time in plain Gray code.
 
 A frame abort travels in the transmit FIFO as a word of its own (bit 35), so it
 needs no crossing of its own. The finished frame count (X7) tells core_clk how
-many frames the MAC has finished, so that a reset can count the cut ones.
+many frames the MAC has finished, so that a reset can count the cut ones. It
+steps one tx_clk edge after the output cells took a frame's last byte, and
+tx_port compares it a core cycle after fifo_ready falls, so at the 8.00 ns bound
+the last step is still settled more than 5 ns before the synchronizer samples it.
 
 The count of handed frames (X16) is cleared by power-on reset only and moves at
 most once per frame, so the core side can compare it with the frames it started

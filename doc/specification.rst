@@ -1348,6 +1348,11 @@ up_clk         The uplink stops, a frame being sent is cut and counted, and no
                the reset.
 =============  ===================================================================
 
+A count that crosses out of a domain the host can reset alone moves on a single
+flop that the domain's own reset does not clear, and that flop samples only
+signals which the reset can clear but never raise. So a reset can lose the step of
+a frame that it cuts, but it never makes a step or tears a count.
+
 Power-on reset is held while either PLL is unlocked and for 4,096 core cycles
 (43.7 us) after both have locked. In those cycles the memories that hold
 configuration are written with zeros, one entry a cycle: the classifier table

@@ -363,4 +363,5 @@ units, and seed 3 stalled. Release 1.0, at 86.5%, met three seeds of four
 | Required grants checked in part | The reference model requires a grant from every mask-stage cycle with the gate open, a flow surely eligible and no reason to pass, and it is seen to catch a shaper that skips every fourth grant. It skips a cycle where a reason may apply (199 of 3,342 judged cycles over the test list, with 3,027 checked and 116 excused), it does not require scan drops, it takes the event queue's fill from an assumption (at most one event when ev_valid was last low, two per grant or drop since), and it relies on the design's own head reports, so a head reported late makes cycles unsure rather than failing them. |
 | Priority cases not run | A decision lost to a busy command port or a full event queue is not simulated in the worst wait of a class-1 frame: from the pins the nearest case held a head-path drop's command four cycles behind a refresh, where about ten are needed, and a full event queue needs most of the statistics unit's groups saturated at once (the verification document says why), and the reference model leaves the grant at a holdover edge ambiguous, so only priority_hold_reset's own check covers it. priority_wait, priority_class_write, priority_lost_decisions, priority_hold_reset and priority_late_drop watch signals inside the design, so they cannot run on the netlist. |
 | Uplink bank 3 eye margin | The I/O timing budgets give the uplink lanes in bank 3 (data 4 to 7 and the frame lane) -0.009 ns of setup and hold at a receiver built like the card's, because they rest on an assumed ±0.10 ns drift between the two banks' edge clocks after training, for which no figure was found. The bank 2 lanes keep 0.090 ns. The budget proposes tracking each lane on the training blocks while the link is up. The ingress margin of 0.090 ns is thin too, and no figure of either budget comes from a board. |
+| Ingress FIFO pointer at an in_clk reset | The in_clk reset clears the write side's visible pointer asynchronously. If the reset's request flag reaches core_clk slower than the pointer bits by more than their skew, the read side can sample the cleared or torn pointer one core edge before it sees the request and read one word past the last commit. That word can join the frame being closed, or with a stale start flag make the handed-frame comparison send extra markers. Keeping the pointer through the reset needs a step enable that the reset can only lower, a compare of next-cycle pointers in in_clk, where ingress_logic has about 4% of margin out of context, so it was not done. Zero-delay simulation cannot show it. |
 | Timebase unit test is long | At the real one-second PPS period it runs for 6 to 10 minutes. |
