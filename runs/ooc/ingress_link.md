@@ -154,3 +154,27 @@ their increment in in_clk, far from the framer, packer and lane trainer paths
 that limited the earlier runs, so we put the gain down to placement and do not
 count the known in_clk margin issue as fixed. The worst paths of this run were
 not read.
+
+## Drop counts sampled before the totals (4e785a9)
+
+event_transfer now samples each in_clk event in a flop on power-on reset before
+its total adds it, so an in_clk reset can no longer tear a total. That adds five
+flops in in_clk and leaves the framer, packer and lane trainer alone. Same make
+target on three seeds:
+
+| Run | in_clk, seeds 1 to 3 (MHz) | core_clk, seeds 1 to 3 (MHz) | LUTs alone | FF |
+|---|---|---|---|---|
+| 799e019 | 208.38, 205.63, 209.47 | 156.54, 163.53, 174.13 | 3,105 | 2,220 |
+| 4e785a9 | 197.86, 201.13, 204.21 | 168.78, 163.59, 180.80 | 3,128 | 2,225 |
+
+Seed 1 misses 200 MHz by 1.1% on the path that limited seed 1 after the
+release, the framer's lane data through five LUT levels into a packer bank's
+clock enable, most of it wire:
+
+    Info:      setup  0.00  5.05 Source u_packer.bank[0]_TRELLIS_FF_Q_53.CE
+    Info: 1.29 ns logic, 3.76 ns routing
+
+None of that path changed, so we count it as the known in_clk margin issue
+coming back with the placement, not as a cost of the change. The real in_clk is
+150 MHz, which seed 1 still clears by 32%. The worst paths of seeds 2 and 3 were
+not read.
