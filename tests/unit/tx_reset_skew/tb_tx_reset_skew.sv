@@ -41,6 +41,7 @@ module tb_tx_reset_skew;
   localparam int PLACES         = 5;
 
   string order_name [ORDERS] = '{"state first", "line_enable first"};
+  string outcome_name [2] = '{"whole", "cut"};
   string place_name [PLACES] = '{"preamble", "data", "loads last byte", "takes last byte", "after last byte"};
 
   logic core_clk = 1'b0;
@@ -393,8 +394,7 @@ module tb_tx_reset_skew;
           expect_cut = place < AT_LAST || (place == AT_LAST && order == ENABLE_FIRST);
           if (cut != expect_cut)
             fail($sformatf("%s, %s: the aimed frame left TXD %s, the aim expects it %s",
-                           order_name[order], place_name[place], cut ? "cut" : "whole",
-                           expect_cut ? "cut" : "whole"));
+                           order_name[order], place_name[place], outcome_name[cut], outcome_name[expect_cut]));
 
           tally_trials[order][place]++;
           if (cut) tally_cut[order][place]++;
