@@ -3132,3 +3132,146 @@ Not covered
 * The outcome of a receive frame at a reset edge is taken from the uplink, so the
   test checks that it was counted once and consistently with its publication, not
   which outcome the specification would choose.
+
+Clears that straddle a clock edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A domain reset is asserted asynchronously, so it reaches the domain's flops at any
+phase of its clock, and not all of them at the same instant. In a zero-delay
+simulation they all clear together, which hides a register outside the reset
+that loads from flops inside it. Two such registers cross into core_clk: the
+transmit port's finished-frame count (X7 in the clock and reset plan), which
+power-on reset alone clears and which loads on tx_mac's line_last, and the in_clk
+totals of event_transfer (X2), which add the runt count and the bad block flag of
+the framer and the trainer. Two unit testbenches therefore clear chosen source
+flops 0.2 ns before one clock edge and the rest 0.2 ns after it.
+
+Transmit port
+^^^^^^^^^^^^^
+
+tests/unit/tx_reset_skew builds tx_port with its MAC and sends frames of 64 to
+120 bytes. Each frame starts a little sooner than the wire time of the one before,
+so the MAC runs back to back and the TX FIFO holds about two frames, as it does
+behind the shaper. count_cut counts modulo 16, so a FIFO full of frames would
+overflow it. In each trial the bench forces u_mac.state to MAC_IDLE or
+u_mac.line_enable to 0 just before the aimed tx_clk edge, raises the reset
+request just after it, and lifts the force once the reset holds the flop. The
+aimed edges are counted from S, the edge that loads the frame's first preamble
+byte, for a frame of L bytes:
+
+=================  =============  =====================================================
+Aimed edge         Edge           Outcome on TXD
+=================  =============  =====================================================
+preamble           S + 1 to S + 7 cut
+data               S + 10 to      cut
+                   S + L + 6
+loads last byte    S + L + 7      cut
+takes last byte    S + L + 8      whole when state clears first, cut when line_enable
+                                  clears first
+after last byte    S + L + 9      whole
+=================  =============  =====================================================
+
+Every pair of order and edge gets 32 trials. The trial waits for a frame that
+starts while the finished count has a chosen value, and the values go round
+twice, so the count at the aimed edge takes all 16 values in every row, the steps
+from 7 to 8 and from 15 to 0 included. The bench checks:
+
+* count_cut over the trial equals the frames that the port took and TXD did not
+  show whole;
+* finished_gray changes at most one bit at any tx_clk edge;
+* finished_gray moves exactly once for each frame that TXD showed whole, at the
+  edge that takes its last byte or within two edges after it, and never for a
+  cut frame or outside a frame;
+* the aimed frame leaves TXD as the table above predicts, so a trial that missed
+  its edge fails.
+
+finished_gray is read by its hierarchical name, which is set once at the top of
+the bench. Everything else is taken from the pins and count_cut.
+
+On the RTL as it stands the bench fails in every trial in which state clears
+first at a preamble, data or loads-last-byte edge. line_last is then high between
+the two clears, so the edge counts the cut frame as finished, and count_cut comes
+one short:
+
+=================  ===============  ======  ===  ==========  =========
+Clears             Aimed edge       Trials  Cut  Miscounted  Bad moves
+=================  ===============  ======  ===  ==========  =========
+state first        preamble         32      32   32          32
+state first        data             32      32   32          32
+state first        loads last byte  32      32   32          32
+state first        takes last byte  32      0    0           0
+state first        after last byte  32      0    0           0
+line_enable first  preamble         32      32   0           0
+line_enable first  data             32      32   0           0
+line_enable first  loads last byte  32      32   0           0
+line_enable first  takes last byte  32      32   0           0
+line_enable first  after last byte  32      0    0           0
+=================  ===============  ======  ===  ==========  =========
+
+.. code-block:: text
+
+   ERROR 14421600: finished_gray moved 1 times for a frame that the reset cut
+   ERROR 14831073: state first, preamble, count 0: count_cut added 1, TXD expects 2
+   TEST unit_tx_reset_skew FAIL 193 errors, first at 14421600: finished_gray moved 1 times for a frame that the reset cut
+
+A torn load of the binary count, with some bits at 7 and others at 8, cannot
+happen in this simulation, because a register always loads whole. The bench
+catches the condition for it instead, a move of the count at the edge that the
+reset straddles.
+
+In-clk drop counts
+^^^^^^^^^^^^^^^^^^
+
+tests/unit/event_reset_skew builds four copies of event_transfer on the same
+stimulus. Each copy has its own source flops, as ingress_logic has them: the two
+bits of the framer's runt count, its bad block flag and the trainer's link_up,
+with bad_block_event formed as bad_block && link_up_in. The in_clk reset clears
+them in a different placement for each copy: all after the aimed edge, all
+before it, runt bit 0 and bad_block first, or runt bit 1 and link_up first.
+
+Each of the 12 cases starts from power-on reset, brings the runt and bad block
+totals to chosen values (0x0F, 0x7F, 0xFF, 0x0E, 0xFE, 0x3E, 0x01, 0x02, 0x10 and
+others), and loads one or two runts and a bad block into the source flops at the
+edge before the aimed one. Two cases have no event pending. A register that
+loads different values depending on which side of the edge the clears land can
+take each bit from either value in the device, so 0x0F or 0x10 can become 0x1F or
+0x00, and the core side would release the false difference. The bench therefore
+fails when a copy's total after the aimed edge is more than one bit away from
+that of the all-after copy. It also fails when the core side of a copy counts
+other than the events that its inputs presented at the in_clk edges.
+
+On the RTL as it stands 16 of the 24 totals differ by more than one bit between
+the all-before and all-after copies, and 12 of 24 for each skewed copy. The
+runt total of 0x0E with one runt pending differs by one bit and passes, as do
+the cases with nothing pending. The core side counted exactly the presented
+events in every copy.
+
+.. code-block:: text
+
+   ERROR 290271: runt total 0f + 1: all before loads 0f, all after loads 10, 5 bits apart
+   ERROR 2650035: bad block total ff + 1: all before loads ff, all after loads 00, 8 bits apart
+   TEST unit_event_reset_skew FAIL 40 errors, first at 290271: runt total 0f + 1: all before loads 0f, all after loads 10, 5 bits apart
+
+The totals are read as u_events.total, a name set once at the top of the bench.
+The bench models the sources and the AND in the testbench, not ingress_logic
+itself, and event_transfer has no in_clk reset of its own to model.
+
+Checks seen to fail
+^^^^^^^^^^^^^^^^^^^
+
+The checks that the RTL as it stands passes were each run once on a bad input,
+with a copy of the design or the bench outside the repository:
+
+=============================  ==========================================  =====================================================================
+Check                          Bad input                                   Result
+=============================  ==========================================  =====================================================================
+finished_gray one bit an edge  finished_count and finished_gray also       ``finished_gray stepped from 0111 to 0000 at one tx_clk edge``
+                               cleared by tx_rst
+no move outside a frame        the same                                    ``finished_gray moved from 0010 to 0000 with no frame ending``
+landing of the aimed frame     the takes-last-byte aim one edge early      ``state first, takes last byte: the aimed frame left TXD cut, the aim
+                                                                           expects it whole``
+core-side event count          count_runt one higher at the first release  ``runt total 0f + 1, all after: core side counted 17 runts, the
+                               after power-on reset                        inputs presented 16``
+=============================  ==========================================  =====================================================================
+
+Each bench builds in about 12 s and runs in about a second.

@@ -382,7 +382,7 @@ module tb_tx_reset_skew;
           repeat (HOLD_CYCLES) @(posedge core_clk);
           wrong = cut_counted - cut_expected();
           if (wrong != wrong_before)
-            fail($sformatf("%s, %s, count %0d: count_cut added %0d, the pins show %0d frames cut",
+            fail($sformatf("%s, %s, count %0d: count_cut added %0d, TXD expects %0d",
                            order_name[order], place_name[place], count_seen, cut_counted - counted_before,
                            cut_expected() - expected_before));
           counted_before  = cut_counted;
