@@ -3159,17 +3159,17 @@ request just after it, and lifts the force once the reset holds the flop. The
 aimed edges are counted from S, the edge that loads the frame's first preamble
 byte, for a frame of L bytes:
 
-=================  =============  =====================================================
-Aimed edge         Edge           Outcome on TXD
-=================  =============  =====================================================
-preamble           S + 1 to S + 7 cut
-data               S + 10 to      cut
+=================  ===============  ===================================================
+Aimed edge         Edge             Outcome on TXD
+=================  ===============  ===================================================
+preamble           S + 1 to S + 7   cut
+data               S + 10 to        cut
                    S + L + 6
-loads last byte    S + L + 7      cut
-takes last byte    S + L + 8      whole when state clears first, cut when line_enable
-                                  clears first
-after last byte    S + L + 9      whole
-=================  =============  =====================================================
+loads last byte    S + L + 7        cut
+takes last byte    S + L + 8        whole when state clears first, cut when
+                                    line_enable clears first
+after last byte    S + L + 9        whole
+=================  ===============  ===================================================
 
 Every pair of order and edge gets 32 trials. The trial waits for a frame that
 starts while the finished count has a chosen value, and the values go round
