@@ -19,7 +19,7 @@ module tb_event_reset_skew;
   localparam int HOLD_CYCLES = 40;
 
   // Source flops as ingress_logic has them: the framer's 2-bit runt count, its
-  // bad block flag and the trainer's link_up, ANDed with the flag.
+  // bad block flag and the trainer's link_up.
   localparam int RUNT_LOW  = 0;
   localparam int RUNT_HIGH = 1;
   localparam int BAD_BLOCK = 2;
@@ -93,7 +93,8 @@ module tb_event_reset_skew;
       .runt_events     (runt_events),
       .giant_event     (1'b0),
       .overflow_event  (1'b0),
-      .bad_block_event (bad_block_event),
+      .bad_block       (source[unit][BAD_BLOCK]),
+      .link_up_in      (source[unit][LINK_UP]),
       .count_runt      (count_runt),
       .count_giant     (),
       .count_overflow  (),
