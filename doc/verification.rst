@@ -3141,7 +3141,7 @@ phase of its clock, and not all of them at the same instant. In a zero-delay
 simulation they all clear together, which hides a register outside the reset
 that loads from flops inside it. Two such registers cross into core_clk: the
 transmit port's finished-frame count (X7 in the clock and reset plan), which
-power-on reset alone clears and which loads on tx_mac's line_last, and the in_clk
+power-on reset alone clears and which steps on tx_mac's line_last, and the in_clk
 totals of event_transfer (X2), which add the runt count and the bad block flag of
 the framer and the trainer. Two unit testbenches therefore clear chosen source
 flops 0.2 ns before one clock edge and the rest 0.2 ns after it.
@@ -3188,10 +3188,11 @@ from 7 to 8 and from 15 to 0 included. The bench checks:
 finished_gray is read by its hierarchical name, which is set once at the top of
 the bench. Everything else is taken from the pins and count_cut.
 
-On the RTL as it stands the bench fails in every trial in which state clears
-first at a preamble, data or loads-last-byte edge. line_last is then high between
-the two clears, so the edge counts the cut frame as finished, and count_cut comes
-one short:
+When line_last was decoded as line_enable with state MAC_IDLE or MAC_SKIP and
+the count loaded on it directly, the bench failed in every trial in which state
+clears first at a preamble, data or loads-last-byte edge. line_last was then high
+between the two clears, so the edge counted the cut frame as finished, and
+count_cut came one short:
 
 =================  ===============  ======  ===  ==========  =========
 Clears             Aimed edge       Trials  Cut  Miscounted  Bad moves
@@ -3214,6 +3215,16 @@ line_enable first  after last byte  32      0    0           0
    ERROR 14831073: state first, preamble, count 0: count_cut added 1, TXD expects 2
    TEST unit_tx_reset_skew FAIL 193 errors, first at 14421600: finished_gray moved 1 times for a frame that the reset cut
 
+line_last is now the AND of line_enable and line_final, two flops that reset to
+0, so a skewed clear can only lower it, and frame_finished samples it so that the
+count steps from that one flop an edge later. The bench then passes with no
+miscounted trial and no bad move in any row (2,546 frames taken, 2,088 whole on
+TXD, 458 counted cut against 458 expected):
+
+.. code-block:: text
+
+   TEST unit_tx_reset_skew PASS
+
 A torn load of the binary count, with some bits at 7 and others at 8, cannot
 happen in this simulation, because a register always loads whole. The bench
 catches the condition for it instead, a move of the count at the edge that the
@@ -3225,9 +3236,9 @@ In-clk drop counts
 tests/unit/event_reset_skew builds four copies of event_transfer on the same
 stimulus. Each copy has its own source flops, as ingress_logic has them: the two
 bits of the framer's runt count, its bad block flag and the trainer's link_up,
-with bad_block_event formed as bad_block && link_up_in. The in_clk reset clears
-them in a different placement for each copy: all after the aimed edge, all
-before it, runt bit 0 and bad_block first, or runt bit 1 and link_up first.
+which drive runt_events, bad_block and link_up_in. The in_clk reset clears them in
+a different placement for each copy: all after the aimed edge, all before it, runt
+bit 0 and bad_block first, or runt bit 1 and link_up first.
 
 Each of the 12 cases starts from power-on reset, brings the runt and bad block
 totals to chosen values (0x0F, 0x7F, 0xFF, 0x0E, 0xFE, 0x3E, 0x01, 0x02, 0x10 and
@@ -3240,11 +3251,12 @@ fails when a copy's total after the aimed edge is more than one bit away from
 that of the all-after copy. It also fails when the core side of a copy counts
 other than the events that its inputs presented at the in_clk edges.
 
-On the RTL as it stands 16 of the 24 totals differ by more than one bit between
-the all-before and all-after copies, and 12 of 24 for each skewed copy. The
-runt total of 0x0E with one runt pending differs by one bit and passes, as do
-the cases with nothing pending. The core side counted exactly the presented
-events in every copy.
+When the totals added the inputs directly (with the AND of bad_block and
+link_up_in formed in ingress_logic and in the bench), 16 of the 24 totals
+differed by more than one bit between the all-before and all-after copies, and
+12 of 24 for each skewed copy. The runt total of 0x0E with one runt pending
+differed by one bit and passed, as did the cases with nothing pending. The core
+side counted exactly the presented events in every copy.
 
 .. code-block:: text
 
@@ -3252,26 +3264,40 @@ events in every copy.
    ERROR 2650035: bad block total ff + 1: all before loads ff, all after loads 00, 8 bits apart
    TEST unit_event_reset_skew FAIL 40 errors, first at 290271: runt total 0f + 1: all before loads 0f, all after loads 10, 5 bits apart
 
+Each input is now sampled by a flop of its own that power-on reset alone clears,
+and the totals add the sampled copies a cycle later. Every copy's totals then
+hold their old values at the aimed edge, the event reaches them an edge later in
+the copies whose flops it reached, and the bench passes with no total that could
+tear and the core side equal to the presented events:
+
+.. code-block:: text
+
+   runts 0f + 1, bad blocks 07 + 1: totals after the edge 0f 0f 0f 0f and 07 07 07 07
+   all before: 0 totals of 24 could tear
+   TEST unit_event_reset_skew PASS
+
 The totals are read as u_events.total, a name set once at the top of the bench.
-The bench models the sources and the AND in the testbench, not ingress_logic
-itself, and event_transfer has no in_clk reset of its own to model.
+The bench models the source flops, not ingress_logic itself, and event_transfer
+has no in_clk reset of its own to model.
 
 Checks seen to fail
 ^^^^^^^^^^^^^^^^^^^
 
-The checks that the RTL as it stands passes were each run once on a bad input,
-with a copy of the design or the bench outside the repository:
+Besides the failures above, each check was run once on a bad input, with a copy
+of the current design or bench outside the repository:
 
 =============================  ==========================================  =====================================================================
 Check                          Bad input                                   Result
 =============================  ==========================================  =====================================================================
-finished_gray one bit an edge  finished_count and finished_gray also       ``finished_gray stepped from 0111 to 0000 at one tx_clk edge``
-                               cleared by tx_rst
+finished_gray one bit an edge  frame_finished, finished_count and          ``finished_gray stepped from 0111 to 0000 at one tx_clk edge``
+                               finished_gray also cleared by tx_rst
 no move outside a frame        the same                                    ``finished_gray moved from 0010 to 0000 with no frame ending``
 landing of the aimed frame     the takes-last-byte aim one edge early      ``state first, takes last byte: the aimed frame left TXD cut, the aim
                                                                            expects it whole``
 core-side event count          count_runt one higher at the first release  ``runt total 0f + 1, all after: core side counted 17 runts, the
                                after power-on reset                        inputs presented 16``
+total loads apart              the runt total adding runt_events instead   ``runt total 0f + 1: all before loads 0f, all after loads 10, 5 bits
+                               of its sampled copy                         apart``
 =============================  ==========================================  =====================================================================
 
 Each bench builds in about 12 s and runs in about a second.
