@@ -249,7 +249,8 @@ the receive region.
   the timebase at the real one-second PPS period, the parser, the rollover engine,
   the clock-crossing FIFO, the SPI host interface, the receive port, the uplink
   merge, the ingress FIFO at an in_clk reset, the transmit port at a tx_clk reset,
-  the uplink cut at an up_clk reset and the distribution tree.
+  the uplink cut at an up_clk reset, the distribution tree, and the transmit
+  port and the in_clk drop counts with reset clears that straddle a clock edge.
 - Four-state run (make fourstate, in the test): the top level in Icarus from
   power-on, no unknown value on any output pin or domain reset after release,
   seen failing on three planted faults.
