@@ -88,41 +88,51 @@ result and may be a link to a folder elsewhere.
 
 ## Status
 
-Release 3.0 is commit 998e364. One `make release` from a clean clone of it with
-an empty build folder ran every part side by side, so every figure below comes
-from that one commit unless it says otherwise (runs/full/2026-12-23-release-3.0):
+The RTL at this commit is release 4.0 (ID 0x46480400). It mends three faults of
+release 3.0 (998e364):
 
-| Part | Result |
-|---|---|
-| test | 110 checks passed, 12 failed: three are listed known misses, and nine tests still expected the rules of release 2.0 (below) |
-| rates | 4 passed; the two overload variants of rates_ingress are listed known misses |
-| netlist-smoke | passed, every output pin matching the RTL |
-| ooc-all | every unit meets every clock with a third of margin on all three seeds, the queue manager included |
-| full | not closed: the committed seed misses core_clk at 91.77 MHz against 93.75, seeds 2 and 3 did not place, seed 4 was still routing when this landed |
+- A port with a backlog now sends at the line rate with frames of any length.
+  The shaper books each frame's wire time in quarter cycles (specification,
+  Earliest deadline and tie-break), where it booked whole cycles and lost up to a
+  byte time a frame. backlog_line_rate sends 80 frames of 67 bytes at 696.00 ns a
+  frame and a mixed backlog of 64 to 1,518 bytes, every gap 12 bytes, and failed
+  on release 3.0's shaper with gaps of 12 to 16 bytes (0.989 Gb/s).
+- A frame numbered after a numerology change or a frame-number load while
+  synchronized waits for its own window entry. At a jump of the boundary tags the
+  rollover engine clears the port's entries before its walk, as holdover does
+  (specification, Window entries and the rollover engine). tag_jumps runs both
+  jumps and failed before with all eight fresh frames dropped as late.
+- A tx_clk or in_clk reset never makes or tears a count step. The transmit
+  port's finished-frame count, the ingress drop totals and the receive MAC's and
+  receive FIFO's end-of-frame counts step from one flop that the domain reset does
+  not clear, fed by logic that an asserting reset can only pull low
+  (specification, Resets). The unit testbenches tx_reset_skew and event_reset_skew
+  clear the source flops 0.2 ns either side of a clock edge and failed before (96
+  miscounted trials, totals torn by up to 8 bits).
 
-The ID register of release 3.0 reads 0x46480300 (version 3.0). The major version
-goes up because the card now drops and sends differently (interface document,
-ID): groups are kept in order of length, a scan drop takes a whole head group, a
-head-path drop no longer stops the scan it falls in, and a TIMING write that
-lowers A leaves an entry already written alone.
+The full-size layout of this RTL was not run. The last full-size run is of
+8b286ed, which has the first two mends and not the reset-count changes or the new
+ID (runs/full/2026-12-24-preview). Its committed seed meets every clock with hold
+and the crossing bounds, seed 3 meets every clock, and seeds 2 and 4 miss core_clk
+on the queue manager's store path:
 
-The image of release 3.0 is not closed. At 94.2% of the logic cells the committed
-seed routed in about an hour but missed core_clk on the queue manager's store
-path, seeds 2 and 3 stopped in placement because the new receive region was too
-small for them, and seed 4 was still in router1 after 6,282 s. The last closed image is that of
-release 2.0 (7378d63), whose record and figures stay in
-runs/full/2026-12-23-release-2.0.
+| Seed | core_clk (93.75) | up_clk (150) | tx_clk (125) | in_clk (150) | rx_clk worst port (125) | Hold | Time (s) |
+|---|---|---|---|---|---|---|---|
+| 1, committed | 97.43 | 157.28 | 159.95 | 158.88 | 143.49 | met, worst 0.314 ns | 4,515 |
+| 2 | 91.07 | | | | 142.80 | met | 6,700 |
+| 3 | 95.21 | 162.73 | 146.35 | 167.48 | 138.73 | met | 4,743 |
+| 4 | 92.35 | 128.09 | 151.08 | 180.67 | 142.61 | met | 4,365 |
 
-Nine tests of the release's suite failed because they still expected the rules
-of release 2.0: six group tests whose monitor did not accept the scan's group
-drop (late_group_tags, _shortest, _own_target, _falling_lengths, _refresh and
-_relock), and resets_tx_visible and priority_lost_decisions, whose placement of
-their case no longer succeeded once the send moved to m + 4. None of them found
-a wrong frame, count or drop, and all nine pass from 445e9d9 on, with no RTL
-change. 689b13f widens the receive region, with which seeds 2 and 3 of the
-release's netlist place (Full-size run, below). After 998e364 no RTL or
-synthesis script changes; the commits change tests, documents, run records and
-the receive region.
+Units timed alone after the changes (runs/ooc): port shaper 127.05, 128.70 and
+137.21 MHz against 125 at 3,737 LUTs, rollover engine 177 to 185, tx_port and
+rx_port every clock on every seed, ingress_logic in_clk 197.86, 201.13 and 204.21
+against 200, so seed 1 misses by 1% on the unchanged framer-to-packer path. The
+other units were not rerun and keep release 3.0's figures. make test at this
+commit: see the test line below; rates, netlist-smoke and ooc-all were not run.
+
+The last closed release image is release 2.0 (7378d63, runs/full/2026-12-23-release-2.0).
+Release 3.0's record stays in runs/full/2026-12-23-release-3.0: its committed seed
+missed core_clk at 91.77 MHz on the same store path.
 
 ### Met
 
@@ -328,11 +338,16 @@ units, and seed 3 stalled. Release 1.0, at 86.5%, met three seeds of four
 
 ### Open
 
-- Closure of release 3.0 at full size: the committed seed misses core_clk on the
-  queue manager's store path (91.77 MHz against 93.75) and the card packs 94.2%
-  of the logic cells (Known issues). A register in the store path and the removal
-  of the host-only table copies (about 2,600 LUT sites) are the next changes the
-  reports justify. The last closed image is release 2.0's.
+- The full-size layout of release 4.0's RTL: no place and route of this commit was
+  run, so no image of it is closed and no release run (all four seeds, rates,
+  netlist-smoke, ooc-all) exists for it. The nearest is the run of 8b286ed above.
+- core_clk on the queue manager's store path: it limited seeds 2 and 4 at 8b286ed
+  and the committed seed of release 3.0 (ten LUTs from the tree's near copy of the
+  start of frame to a release register's enable, 8.6 to 8.8 ns of routing). A
+  register in the store path and the removal of the host-only table copies (about
+  2,600 LUT sites) are the next changes the reports justify; neither was made.
+- ingress_logic alone misses in_clk on seed 1 (197.86 MHz against 200) on the
+  unchanged framer-to-packer path.
 - Latency behind late runs on more than six other flows ahead in the drop order,
   and behind runs committed out of target order (Known issues).
 - The static placer never legalizes the block RAMs of this design
@@ -341,9 +356,9 @@ units, and seed 3 stalled. Release 1.0, at 86.5%, met three seeds of four
   estimate (runs/full/2026-12-22-router2.md), so full runs keep router1.
 - The crossing figures of the clock and reset plan, the routed figures of the I/O
   timing budgets and the floorplan's unit positions come from release 1.0's
-  committed seed. Release 3.0's record holds the same reports for its committed
-  seed (hold_seed1.txt, io_delays.txt), which did not close, and the documents
-  have not been brought over to them.
+  committed seed. The run of 8b286ed holds the same reports for its committed seed
+  (hold_seed1.txt, io_delays.txt, summary.txt), and the documents have not been
+  brought over to them.
 
 ## Known issues
 
@@ -365,4 +380,10 @@ units, and seed 3 stalled. Release 1.0, at 86.5%, met three seeds of four
 | Priority cases not run | A decision lost to a busy command port or a full event queue is not simulated in the worst wait of a class-1 frame: from the pins the nearest case held a head-path drop's command four cycles behind a refresh, where about ten are needed, and a full event queue needs most of the statistics unit's groups saturated at once (the verification document says why), and the reference model leaves the grant at a holdover edge ambiguous, so only priority_hold_reset's own check covers it. priority_wait, priority_class_write, priority_lost_decisions, priority_hold_reset and priority_late_drop watch signals inside the design, so they cannot run on the netlist. |
 | Uplink bank 3 eye margin | The I/O timing budgets give the uplink lanes in bank 3 (data 4 to 7 and the frame lane) -0.009 ns of setup and hold at a receiver built like the card's, because they rest on an assumed ±0.10 ns drift between the two banks' edge clocks after training, for which no figure was found. The bank 2 lanes keep 0.090 ns. The budget proposes tracking each lane on the training blocks while the link is up. The ingress margin of 0.090 ns is thin too, and no figure of either budget comes from a board. |
 | Ingress FIFO pointer at an in_clk reset | The in_clk reset clears the write side's visible pointer asynchronously. If the reset's request flag reaches core_clk slower than the pointer bits by more than their skew, the read side can sample the cleared or torn pointer one core edge before it sees the request and read one word past the last commit. That word can join the frame being closed, or with a stale start flag make the handed-frame comparison send extra markers. Keeping the pointer through the reset needs a step enable that the reset can only lower, a compare of next-cycle pointers in in_clk, where ingress_logic has about 4% of margin out of context, so it was not done. Zero-delay simulation cannot show it. |
+| Frames queued across a jump of the tags | After a numerology change or a frame-number load while synchronized, a frame queued before the jump is judged against tags of the new numbering. With a tag difference of 1 to 80 it waits until an entry's tag equals its own and can then be granted in the window of another symbol. tag_jumps keeps its queued frames at differences of 120 or more, so this case is not run, nor a fresh frame left to the scan, nor a load at numerology 0. |
+| Numerology taken at once by the parser | The parser and the rollover engine's range check use a written numerology at once, while the timebase takes it at the next half-subframe boundary, so a frame classified in between is numbered in the new numerology. Seen in an early version of tag_jumps; not changed. |
+| Transmit port counts modulo 16 | count_cut, frames_taken and the finished count are 4 bits, so more than 15 frames taken and not finished at a tx_clk reset would wrap the cut count. The shaper keeps about two frames in flight; the specification does not state the limit. |
+| Reset-count changes proved by reasoning in part | tx_reset_skew and event_reset_skew clear chosen flops 0.2 ns either side of one edge only. The receive MAC's and receive FIFO's changes for the same cause rest on reasoning and the existing receive tests, with no forced-skew bench. |
+| Rate runs on the old plan | rates_common.sv's line-rate check still asks for the whole-cycle plan, weaker than the quarter-cycle booking for lengths not a multiple of four, rates_tx still runs 64-byte frames only, and make rates was not run at this commit. backlog_line_rate, in make test, checks the backlog rate. |
+| Receive timing of the merge's rule 3 | The specification's delay from the pins to the point where a received frame counts for the merge (five rx_clk and nine to ten up_clk cycles) is traced from the RTL and not measured in simulation. |
 | Timebase unit test is long | At the real one-second PPS period it runs for 6 to 10 minutes. |
