@@ -127,8 +127,10 @@ Units timed alone after the changes (runs/ooc): port shaper 127.05, 128.70 and
 137.21 MHz against 125 at 3,737 LUTs, rollover engine 177 to 185, tx_port and
 rx_port every clock on every seed, ingress_logic in_clk 197.86, 201.13 and 204.21
 against 200, so seed 1 misses by 1% on the unchanged framer-to-packer path. The
-other units were not rerun and keep release 3.0's figures. make test at this
-commit: see the test line below; rates, netlist-smoke and ooc-all were not run.
+other units were not rerun and keep release 3.0's figures. make test on the RTL
+of this commit (5a9e6fa, documents changed since): 123 passed and 3 failed, the
+three listed known misses with their figures. rates, netlist-smoke and ooc-all
+were not run.
 
 The last closed release image is release 2.0 (7378d63, runs/full/2026-12-23-release-2.0).
 Release 3.0's record stays in runs/full/2026-12-23-release-3.0: its committed seed
@@ -191,10 +193,9 @@ missed core_clk at 91.77 MHz on the same store path.
   class-1 drops in a row, so no late head waits near its tag wrap (review cases
   P1 to P6; priority_late_drop puts case P4 on the pins and priority_drop_streak
   runs the streak).
-- Test suite: in the release 110 checks passed, with line coverage 97.0% against
-  the 90% gate, and the nine tests that still expected release 2.0's rules pass
-  from 445e9d9 on (Status). All 78 top-level tests pass but the three listed
-  misses, and so do all thirteen unit testbenches, lint, the four-state run and its three planted
+- Test suite: at 5a9e6fa 123 checks passed, with line coverage 97.1% against
+  the 90% gate. All 81 top-level tests pass but the three listed
+  misses, and so do all fifteen unit testbenches, lint, the four-state run and its three planted
   faults, the primitive models, the pin check, the hold and crossing check's own
   test, synthesis and packing, and all eleven planted faults are caught.
 - Netlist smoke test (make netlist-smoke): smoke passes on the synthesized

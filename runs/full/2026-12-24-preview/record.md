@@ -25,7 +25,7 @@ Seeds 2 and 4 miss core_clk on the same path as the committed seed of release
 the queue manager's store side (write_word, allocate, the link table's port) to
 the enable of a release register, ten LUTs with 8.6 to 8.8 ns of routing
 (seed 2 port 2, seed 4 port 5). Seed 4 also misses up_clk. That path has now
-limited three of the last eight seeds, so a register in the queue manager's store
+limited three of the last seven routed seeds, so a register in the queue manager's store
 path is the change the reports justify; it was not made in this run.
 
 Not done: the bitstream was not packed, and the rates, netlist-smoke and ooc-all
