@@ -194,7 +194,7 @@ missed core_clk at 91.77 MHz on the same store path.
   P1 to P6; priority_late_drop puts case P4 on the pins and priority_drop_streak
   runs the streak).
 - Test suite: at 5a9e6fa 123 checks passed, with line coverage 97.1% against
-  the 90% gate. All 81 top-level tests pass but the three listed
+  the 90% gate. All 80 top-level tests pass but the three listed
   misses, and so do all fifteen unit testbenches, lint, the four-state run and its three planted
   faults, the primitive models, the pin check, the hold and crossing check's own
   test, synthesis and packing, and all eleven planted faults are caught.
