@@ -176,7 +176,7 @@ module tx_port (
   logic [3:0]  finished_base;
   logic [3:0]  finished_late;
   logic [3:0]  frames_taken;
-  logic        ready_before;
+  logic        running_before;
   logic        compare;
 
   // errored frames between the last one finished and the last one taken
@@ -208,7 +208,7 @@ module tx_port (
   // cycle after the reset, so its synchronized copy is settled by then with more
   // than 5 ns to spare at the bound of the crossing. Each comparison moves the
   // base, and frames_taken starts again from zero.
-  assign compare = ready_before && tx_port_reset;
+  assign compare = running_before && tx_port_reset;
 
   assign finished_total = {finished_seen[3], finished_seen[3] ^ finished_seen[2],
                            ^finished_seen[3:1], ^finished_seen[3:0]};
@@ -225,14 +225,14 @@ module tx_port (
       finished_seen <= '0;
       finished_base <= '0;
       frames_taken  <= '0;
-      ready_before  <= 1'b0;
+      running_before <= 1'b0;
       count_cut     <= '0;
       finished_tracked <= '0;
       errored_open     <= '0;
     end else begin
       finished_meta    <= finished_gray;
       finished_seen    <= finished_meta;
-      ready_before     <= !tx_port_reset;
+      running_before   <= !tx_port_reset;
       finished_tracked <= finished_late;
 
       if (tx_port_reset)
