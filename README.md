@@ -128,8 +128,10 @@ Units timed alone after the changes (runs/ooc): port shaper 127.05, 128.70 and
 rx_port every clock on every seed, ingress_logic in_clk 197.86, 201.13 and 204.21
 against 200, so seed 1 misses by 1% on the unchanged framer-to-packer path. The
 other units were not rerun and keep release 3.0's figures. make test on the RTL
-of this commit (5a9e6fa, documents changed since): 123 passed and 3 failed, the
-three listed known misses with their figures. rates, netlist-smoke and ooc-all
+at 5a9e6fa: 123 passed and 3 failed, the three listed known misses with their
+figures. Since then only documents changed and one flop of the transmit port was
+renamed (d9005ed), after which lint, the tx_port and tx_reset_skew unit tests and
+smoke, resets_tx, resets_tx_visible and resets_tx_last_byte passed. rates, netlist-smoke and ooc-all
 were not run.
 
 The last closed release image is release 2.0 (7378d63, runs/full/2026-12-23-release-2.0).
