@@ -1031,6 +1031,13 @@ cells. The store needs at most three cells in 10.3 cycles, for 65-byte frames at
 link's rate (66 byte times each), which is 0.29 cells a cycle against the walker's
 0.5.
 
+The link table's write port serves, in this order, the store side's link from a
+full cell to its next, the two frame-end entries, a pending link patch, and the
+returns to the free chain. The store side never waits: a return or a patch
+yields in every cycle in which the next word of a kept frame would take a new
+cell, whether or not that word arrives, so that its choice depends on registers
+only.
+
 The link table's write and read ports are both driven from registers, so every
 link write lands one cycle after it is chosen and every read takes its address one
 cycle after its grant. Because both are delayed alike, a read granted in a later

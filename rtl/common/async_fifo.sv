@@ -39,10 +39,12 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is the parity of the Gray bits at and above it, written as its own
+  // reduction so that synthesis builds a tree per bit rather than a ripple chain
+  // through all the bits.
   function automatic pointer_t from_gray(input pointer_t gray);
     pointer_t value;
-    value[ADDR_BITS] = gray[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--) value[i] = value[i + 1] ^ gray[i];
+    for (int i = 0; i <= ADDR_BITS; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 

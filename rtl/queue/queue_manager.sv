@@ -1559,9 +1559,17 @@ module queue_manager
   logic [9:0]            next_link_write_address;
   logic [LINK_WIDTH-1:0] next_link_write_data;
 
-  assign first_entry  = finish_valid && finish_candidate;
-  assign second_entry = done_valid && done_commit && done_length > 11'd64;
-  assign port_taken   = store_link || first_entry || second_entry;
+  // store_reserved is high whenever the next word of a kept frame would take a
+  // new cell, whether or not that word arrives, so it holds in every cycle of
+  // store_link. It is built from registers only: appends and link patches yield
+  // to it rather than to store_link, which would put the distribution tree's
+  // word strobe, hold and the spare count in front of every release register.
+  logic                  store_reserved;
+
+  assign first_entry    = finish_valid && finish_candidate;
+  assign second_entry   = done_valid && done_commit && done_length > 11'd64;
+  assign store_reserved = store_active && store_keep && store_word == 2'd0;
+  assign port_taken     = store_reserved || first_entry || second_entry;
 
   assign link_patch_take = link_patch_valid && !port_taken;
 
