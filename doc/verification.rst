@@ -259,6 +259,21 @@ read at all. With the walker's check made against the current tail instead of th
 tail of the read's own cycle, the unit testbench fails on this check first and on
 corrupted frames after it.
 
+Link write port check
+~~~~~~~~~~~~~~~~~~~~~
+
+The link table's write port takes one link a cycle, and a claim that loses the
+priority choice in the same cycle as another would be lost (see the specification,
+Port buffer and queues). tb_top, for every port, and the queue manager's unit
+testbench fail on any cycle in which more than one of the store side's link, the
+two frame-end entries, a link patch taken, or a return appended to a non-empty
+chain is high. The unit testbench counts store links made while a return waited
+and fails when there were none; in its run 3,992 of 37,864 store links met one.
+With the store side's reservation taken out of the returns' and patches' wait (on
+a copy of queue_manager.sv in the build folder), the unit testbench fails on this
+check at cycle 13,356, a store link and a patch in one cycle. The top-level copy
+has not been seen to fail.
+
 Commit slot check
 ~~~~~~~~~~~~~~~~~
 

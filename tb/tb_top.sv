@@ -441,6 +441,16 @@ module tb_top;
                        dut.g_port[p].u_queue.link_read_address));
     end
 
+    // Link write port in the queue manager: one claim a cycle, since a second
+    // would be lost.
+    always @(posedge core_clk) begin
+      if (!dut.g_port[p].u_queue.core_rst
+          && int'(dut.g_port[p].u_queue.store_link) + int'(dut.g_port[p].u_queue.first_entry)
+             + int'(dut.g_port[p].u_queue.second_entry) + int'(dut.g_port[p].u_queue.link_patch_take)
+             + int'(dut.g_port[p].u_queue.append && dut.g_port[p].u_queue.chain_valid) > 1)
+        fail($sformatf("port %0d: link write port claimed twice", p));
+    end
+
     // Group table collision in the queue manager: a record that the apply
     // stage uses must not be read in the cycle its write lands.
     bit group_met = 0;

@@ -206,6 +206,29 @@ module tb_queue_manager;
     end
   end
 
+  // Link write port claims
+  // The write port takes one link a cycle, chosen by priority; a second claim in
+  // the same cycle would be lost. The store side's link must have the port to
+  // itself, so a return (append onto the chain) or a patch must never be taken
+  // in its cycle.
+  int store_links = 0;
+  int store_links_with_return = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst) begin
+      if (int'(u_queue.store_link) + int'(u_queue.first_entry) + int'(u_queue.second_entry)
+          + int'(u_queue.link_patch_take) + int'(u_queue.append && u_queue.chain_valid) > 1)
+        fail($sformatf("link write port claimed twice: store %0d first %0d second %0d patch %0d return %0d",
+                       u_queue.store_link, u_queue.first_entry, u_queue.second_entry,
+                       u_queue.link_patch_take, u_queue.append && u_queue.chain_valid));
+      if (u_queue.store_link) begin
+        store_links++;
+        if (u_queue.append_request && u_queue.chain_valid)
+          store_links_with_return++;
+      end
+    end
+  end
+
   // Group table collision
   // A record read in the cycle its write lands is the old one, which is only
   // allowed where the apply stage then ignores the record.
@@ -1011,8 +1034,12 @@ module tb_queue_manager;
         $display("queue_manager: head reported %0d cycles after %0d commands", delay, refresh_histogram[delay]);
     $display("queue_manager: %0d engine ops, %0d of them after a stale group record read met its write",
              group_reads, group_stale);
+    $display("queue_manager: %0d store links, %0d of them while a return waited",
+             store_links, store_links_with_return);
     if (link_reads == 0)
       fail("no link read seen, so the collision check did not run");
+    if (store_links_with_return == 0)
+      fail("no store link met a waiting return, so the write port check did not meet its case");
     if (group_reads == 0)
       fail("no engine op seen, so the group table collision check did not run");
     if (errors == 0) begin
