@@ -168,7 +168,8 @@ m - 8
 CREDIT or CLASS write in m - 16 to      the SPI host's write cycle. An unsure write
 m + 2                                   with one of its two cycles inside skips m
 Head-path drop in m - 8 to m - 1        the drop trace, whose cycle is the drop's
-Command port busy in m + 1              cmd_valid of the shaper high in m + 1
+Command port busy in m + 1              the shaper's cmd_valid or the queue manager's
+                                        cmd_held high in m + 1
 Counter event queue above six of its    not visible. Taken as at most one event in the
 eight events in m + 1                   last cycle with the shaper's ev_valid low, plus
                                         two for each grant or drop traced since four

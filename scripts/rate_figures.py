@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from run_tests import read_known_misses, read_test_list  # noqa: E402
+from run_tests import is_known_miss, read_known_misses, read_test_list  # noqa: E402
 
 FIGURE = re.compile(r"^RATE (?P<test>\S+) (?P<figure>\S+) (?P<value>[-+0-9.eE]+|inf|nan) (?P<unit>\S+)"
                     r"(?: (?P<bound>min|max) (?P<limit>[-+0-9.eE]+) (?P<verdict>PASS|FAIL))?$")
@@ -94,9 +94,10 @@ def main():
             handle.write(f"{label:16} {figure:{width}} {value:>12} {unit:10} {limit:16} {verdict}\n")
 
     failed = [check for check, passed, _ in verdicts if not passed]
-    unexpected = [check for check in failed if check not in misses]
+    unexpected = [check for check, passed, reason in verdicts
+                  if not passed and not is_known_miss(misses, check, reason)]
     for check, passed, reason in verdicts:
-        listed = " (known miss)" if not passed and check in misses else ""
+        listed = " (known miss)" if not passed and is_known_miss(misses, check, reason) else ""
         print(f"{'PASS' if passed else 'FAIL'} {check}{listed}{' ' + reason if reason and not passed else ''}")
     print(f"{len(verdicts) - len(failed)} passed, {len(failed)} failed, figures in {arguments.out}")
     return 1 if unexpected else 0

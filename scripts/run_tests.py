@@ -142,7 +142,7 @@ def run_check(arguments):
 # CI suite
 
 def read_known_misses(path):
-    """Check names that are listed as known misses, with the reason for each."""
+    """Checks listed as known misses: name -> (the text their failure must contain, reason)."""
     misses = {}
     if not os.path.isfile(path):
         return misses
@@ -151,11 +151,17 @@ def read_known_misses(path):
             line = raw.split("#")[0].strip()
             if not line:
                 continue
-            name, _, reason = line.partition(" ")
-            if not reason.strip():
-                raise SystemExit(f"run_tests.py: {path}: '{name}' has no reason")
-            misses[name] = reason.strip()
+            name, _, rest = line.partition(" ")
+            match = re.match(r'"([^"]+)"\s+(\S.*)$', rest.strip())
+            if not match:
+                raise SystemExit(f"run_tests.py: {path}: '{name}' needs its expected failure text in quotes, then a reason")
+            misses[name] = (match.group(1), match.group(2))
     return misses
+
+
+def is_known_miss(misses, name, detail):
+    """A failure counts as the listed miss only when it fails for the listed reason."""
+    return name in misses and misses[name][0] in detail
 
 
 class Suite:
@@ -172,7 +178,7 @@ class Suite:
     # but only unlisted failures make the suite fail.
     def record(self, name, passed, detail=""):
         with self.lock:
-            listed = name in self.known_misses
+            listed = is_known_miss(self.known_misses, name, detail)
             if passed:
                 self.passed += 1
             else:
@@ -181,8 +187,11 @@ class Suite:
                     self.unlisted += 1
             verdict = "PASS" if passed else ("FAIL (known miss)" if listed else "FAIL")
             print(f"{verdict} {name}{' ' + detail if detail else ''}", flush=True)
-            if passed and listed:
+            if passed and name in self.known_misses:
                 print(f"note: {name} is listed as a known miss but passed", flush=True)
+            elif not passed and not listed and name in self.known_misses:
+                print(f"note: {name} is listed as a known miss failing with "
+                      f"'{self.known_misses[name][0]}', and failed otherwise", flush=True)
 
     def stage(self, name, command, needs=(), timeout=3600):
         for other in needs:
@@ -261,11 +270,13 @@ def run_suite(arguments):
             for line in open(results, encoding="utf-8"):
                 verdict, _, rest = line.strip().partition(" ")
                 if verdict != "PASS":
-                    failing.append(f"sim:{rest.partition(' ')[0]}")
+                    label, _, reason = rest.partition(" ")
+                    failing.append((f"sim:{label}", reason))
             gate = next((line.strip() for line in open(coverage, encoding="utf-8") if line.startswith("Gate:")), "")
         gate_passed = gate.endswith(": PASS")
         suite.record("sim:coverage", gate_passed, gate or "no coverage gate verdict")
-        only_known = fresh and gate_passed and all(name in suite.known_misses for name in failing)
+        only_known = fresh and gate_passed and all(is_known_miss(suite.known_misses, name, reason)
+                                                           for name, reason in failing)
         passed = not timed_out and (code == 0 or only_known)
         detail = f"({seconds:.0f} s)"
         if not passed:
@@ -353,7 +364,16 @@ def selftest(_arguments):
     ]
     wrong += [label for label, output, code, timed_out, expected in planted
               if judge_planted("smoke", output, code, timed_out, "tx_ctl")[0] != expected]
-    total = len(cases) + len(planted)
+    # known misses match on their expected failure text
+    misses = {"sim:late": ("F dropped late", "reason")}
+    listed = [
+        ("known miss, listed failure", "sim:late", "run: F dropped late at t0 + 12", True),
+        ("known miss, other failure", "sim:late", "model: no grant while flow 2 was eligible", False),
+        ("unlisted check", "sim:other", "run: F dropped late at t0 + 12", False),
+    ]
+    wrong += [label for label, name, detail, expected in listed
+              if is_known_miss(misses, name, detail) != expected]
+    total = len(cases) + len(planted) + len(listed)
     for label in wrong:
         print(f"run_tests selftest: case '{label}' judged wrongly")
     print(f"run_tests selftest: {total - len(wrong)} of {total} cases judged right")

@@ -392,8 +392,8 @@ module tb_top;
         if (dut.g_port[p].u_shaper.head_valid)
           model.head_seen(p, int'(dut.g_port[p].u_shaper.head_flow), dut.g_port[p].u_shaper.head_present,
                           int'(dut.g_port[p].u_shaper.head_length), int'(dut.g_port[p].u_shaper.head_tag), cycle);
-        model.shaper_cycle(p, cycle, dut.g_port[p].u_shaper.cmd_valid, dut.g_port[p].u_shaper.ev_valid,
-                           dut.g_port[p].u_shaper.trace_grant);
+        model.shaper_cycle(p, cycle, dut.g_port[p].u_shaper.cmd_valid || dut.g_port[p].u_shaper.cmd_held,
+                           dut.g_port[p].u_shaper.ev_valid, dut.g_port[p].u_shaper.trace_grant);
 
         if (dut.g_port[p].u_shaper.trace_grant) begin
           grant_event_t entry;
