@@ -108,14 +108,14 @@
 
   // Line rate of one port over a run of frames, from the preamble and end times
   // that the PHY model took on TXD. Frames first to last are counted, and the run
-  // ends at the start of the frame after the last one. The required rate is that
-  // of the shaper's plan, W(L) + 9 core cycles a frame, which for 64 bytes is
-  // exactly 84 byte times.
+  // ends at the start of the frame after the last one. The shaper books a frame's
+  // exact wire time, 3 (L + 8) / 4 cycles, and the 9-cycle gap in quarter cycles,
+  // so the required rate is that of 12-byte gaps throughout, whatever the lengths.
   task automatic port_line_rate(int port, int first, int last);
     egress_record frames[$];
     longint line_bytes = 0;
     longint frame_bytes = 0;
-    longint planned_cycles = 0;
+    longint planned_quarters = 0;
     int     gap_low = 1 << 30;
     int     gap_high = 0;
     int     gaps_long = 0;
@@ -135,7 +135,7 @@
       if (frames[n].tx_error) fail($sformatf("port %0d frame %0d sent with TX_ER", port, n));
       frame_bytes += longint'(length);
       line_bytes += longint'(8 + length + 12);
-      planned_cycles += longint'((3 * (length + 8) + 3) / 4 + 9);
+      planned_quarters += longint'(3 * (length + 8) + 4 * 9);
       gap = int'((frames[n + 1].first_preamble_cycle - frames[n].end_cycle) * CORE_PERIOD_PS / LINE_BYTE_PS);
       if (gap < gap_low) gap_low = gap;
       if (gap > gap_high) gap_high = gap;
@@ -147,7 +147,7 @@
       end
     end
     seconds = (frames[last + 1].first_preamble_cycle - frames[first].first_preamble_cycle) * CORE_PERIOD_PS * 1.0e-12;
-    required = real'(line_bytes) * 8.0 / (real'(planned_cycles) * CORE_PERIOD_PS * 1.0e-3) * (1.0 - 1.0e-9);
+    required = real'(line_bytes) * 8.0 / (real'(planned_quarters) * CORE_PERIOD_PS / 4.0 * 1.0e-3) * (1.0 - 1.0e-9);
 
     rate_count($sformatf("port%0d_frames", port), longint'(last - first + 1));
     rate_figure($sformatf("port%0d_span", port), seconds * 1.0e6, "us");
