@@ -2099,9 +2099,8 @@ are the listed misses late_group_all_flows (t0 + 568.2), late_group_advance_writ
 and late_group_out_of_order (t0 + 6,764.9), with no model error in any test but
 the one that scoreboard_selfcheck plants.
 
-The rate runs still require a port's line rate only against the plan of W(L) + 9
-cycles a frame (Rate runs), which the quarter-cycle shaper exceeds for lengths that
-are not multiples of four.
+The rate runs ask the same of all eight ports at once, over backlogs of 64-byte,
+67-byte and mixed frames measured over up to 0.8 ms (Rate runs).
 
 Rate runs
 ---------
@@ -2142,6 +2141,17 @@ rates_tx
     each batch waits for its own window. The link first fills every port with
     3.25 batches (702 of 768 cells) and then goes on at its full rate.
 
+rates_tx +RATE_FRAMES=67 and +RATE_FRAMES=mixed
+    The same with batches of 104 frames of 67 bytes, or of 16 frames of 64 to
+    1,518 bytes. The mixed batch is 64, 700, 65, 300, 1,518, 128, 67, 613, 1,517,
+    66, 201, 1,023, 94, 742, 75 and 1,515 bytes, which is the order in which a
+    port sends a batch that is queued whole, because the four flows of a port
+    share each close and the lowest flow goes first. Every L mod 4 follows every
+    other once in it, counting the step from the last frame back to the first,
+    and each port starts five places further on than the one before. The prefill
+    stops at 702 cells on any port, which is 234 frames of 67 bytes a port and
+    295 mixed frames in all.
+
 rates_uplink
     All eight receive PHYs sending 1,518-byte frames from a common start, first
     44 frames each with a 1,311-byte gap (90% of what the uplink carries), then
@@ -2170,13 +2180,17 @@ training blocks take at most 0.8% of it. A 65-byte frame therefore comes every
 tightest case for the parser. A 64-byte frame comes every 10.2 cycles with eight
 words. The link carries 9.2 million 64-byte frames a second.
 
-On a port a 64-byte frame takes 84 byte times with its preamble and the 12-byte
-gap (672 ns), and the shaper plans W(64) + 9 = 63 cycles for it, which is the
-same time. A 65-byte frame takes 85 byte times and the shaper plans 64 cycles
-(682.7 ns), so back-to-back 65-byte frames leave the port at 99.6% of its line
-rate. Eight ports take 11.9 million 64-byte frames a second, 29% more than the
-link can bring, so with the frames spread evenly every port runs at 77% and the
-specification drops nothing. Only when the link's frames go to fewer ports
+On a port a frame of L bytes takes 8 + L + 12 byte times with its preamble and
+the 12-byte gap, which is 3 (L + 20) / 4 core cycles, and the shaper books
+exactly that (specification, Earliest deadline and tie-break). A 64-byte frame
+takes 84 byte times (63 cycles, 672 ns) and a 67-byte frame 87 (65.25 cycles,
+696 ns), so a port with a backlog sends at its full line rate of 1 Gb/s,
+preamble and gap included, whatever the lengths. The whole-cycle plan that the
+shaper used before, W(L) + 9 cycles, gives 66 cycles for 67 bytes, 98.86% of the
+line rate, and 6,762 cycles for the mixed batch against its 6,756. Eight ports
+take 11.9 million 64-byte frames a second, 29% more than the link can bring, so
+with the frames spread evenly every port runs at 77% and the specification drops
+nothing. Only when the link's frames go to fewer ports
 (``+RATE_PORTS=n`` with n of six or less) do the ports fall behind, and the
 frames then wait until they are late at the head or find no cells. The test
 then leaves those drops to the model and requires each loaded port to keep its
@@ -2193,7 +2207,13 @@ second and the link brings each port 1.15 million, so a backlog of 351 frames
 lasts about 1 ms. A batch of 108 frames takes 6,804 cycles of wire, more than
 the longest symbol at numerology 0 (6,738.28 cycles), so the next batch's
 window has always opened when a port reaches it, and the lag of 115 cycles a
-symbol stays far inside the window of 13,375 cycles.
+symbol stays far inside the window of 13,375 cycles. A batch of 104 frames of
+67 bytes takes 6,786 cycles and the mixed batch 6,756. The link brings a port
+0.76 of its line rate with 67-byte frames and 0.62 with the mix, and the prefill
+is smaller in frames, so the backlog lasts about 0.7 ms and 0.4 ms. Those runs
+therefore have nine and six batches instead of twelve, and a backlog that
+outlasts the batches measured by about 140 frames of 67 bytes and about
+4,000 cycles with the mix, by a count of the link's and the ports' times.
 
 The uplink sends a 1,518-byte frame in 380 words and a block of four words at
 least every 512, which the specification rounds to 383 words, 391,600 frames or
@@ -2224,9 +2244,11 @@ rates_ingress       the frame bytes on the link pins come short of
                     With +RATE_PORTS below eight, the late, no-cells and share drops
                     are left to the model, and each loaded port must meet the line
                     rate below.
-rates_tx            a port's line rate (preamble, frame and 12-byte gap) over its
-                    first 1,188 frames is short of the shaper's plan of W(L) + 9
-                    cycles a frame, exactly 1 Gb/s for 64 bytes; a frame is not
+rates_tx            a port's line rate (preamble, frame and 12-byte gap) over all
+                    its frames but the last batch's (1,188 of 64 bytes, 832 of 67
+                    bytes or 80 mixed) is short of their exact wire time with
+                    12-byte gaps, 3 (L + 8) / 4 + 9 cycles a frame, which is
+                    1 Gb/s, so a single gap of 13 bytes fails it; a frame is not
                     sent; any drop counter is above zero.
 rates_uplink        below: the uplink's payload rate is under 98% of the rate offered
                     on the receive pins, or any frame overflows. Above: the uplink's
@@ -2334,6 +2356,72 @@ grant, made the four-port run fail with 184 model errors on scan drops, in which
 the design rightly did not see a head reported 14 cycles after its grant (13
 after the command, as the specification measures it). The bound is 14 since.
 
+The line-rate check has asked for the exact wire time since the quarter-cycle
+booking. We ran the eight entries of the list with it on the RTL of fffdf83,
+each from a list of its own, three at a time on a machine at a load of about 25.
+rates_ingress, rates_tx, rates_tx +RATE_FRAMES=mixed, rates_uplink and
+rates_uplink_short passed, with the same figures as above for the runs that were
+there before. The other three failed and are listed in tests/known_misses.txt:
+
+=============================  ==========  =======================  =====================  =========================
+Run                            Frames a    Line rate (Gb/s)         Gaps over 12 bytes     Result
+                               port
+=============================  ==========  =======================  =====================  =========================
+rates_tx                       1,188       1.000000 on every port   none                   pass, 798.3 us a port
+rates_tx +RATE_FRAMES=67       832         0.999986 on port 0,      one of 13 bytes on     FAIL, 579.1 us a port
+                                           1.000000 on the others   port 0
+rates_tx +RATE_FRAMES=mixed    80          1.000000 on every port   none                   pass, 360.3 us a port
+rates_ingress +RATE_PORTS=6    2,919       0.999741 to 0.999891     8 to 13 a port, up     FAIL, 364 late drops
+                                                                    to 23 bytes
+rates_ingress +RATE_PORTS=4    2,916       0.998703 to 0.998852     50 to 60 a port, up    FAIL, 6,242 late drops,
+                                                                    to 38 bytes            one model error
+=============================  ==========  =======================  =====================  =========================
+
+The 67-byte run lost one byte in 6,656 gaps. On port 0 the frame after frame
+102 was granted from mask-stage cycle 121752 with wire_free 121777, which is
+m + 25, the least lead that the gate leaves after a grid cycle that could not
+grant. The queue manager took a commit of flow 0 in m + 3 while the grant was
+for flow 24, so its engine was busy in m + 4 and the send went in m + 5. The
+frame's data then reached the MAC after the 12-byte gap had run out:
+
+.. code-block:: text
+
+   port 0: gap of 13 bytes after frame 102, which ended in cycle 121759.8
+   RATE rates_tx port0_line_rate 0.999986 Gb/s min 1 FAIL
+
+We found this by printing port 0's grant, command and queue manager signals in
+cycles 121550 to 121800 from a scratch copy of the testbench. The grant of
+121680 before it shows the usual timing, with its send taken in m + 4. Only a
+commit of the flow that may be granted waits out m + 2 and m + 3 (specification,
+Port buffer and queues), so a commit of another flow can still take the engine
+in m + 3. The specification does not name this among the ways a port loses wire
+time, so the run is a miss of the design rather than of the check. Holding every
+commit in m + 3 would avoid it, as long as each commit still comes before the
+next frame end, and it was not tried. The model finds no error in this run,
+because it only requires the first preamble byte by the booked start, which is
+rounded up to a whole cycle.
+
+The overload runs now reach 0.9987 to 0.9999 Gb/s, above the 0.9970 or so that
+the whole-cycle plan asked of their mix of 64 and 65-byte frames, so the check
+as it was would have passed them on this RTL (worked out from the required
+figures of the earlier runs, not run). Against the exact wire time they fail.
+Their longest gaps (up to 23 and 38 bytes) are about the size of one or more
+grid steps of 8 cycles (10.7 byte times), as where a late drop takes a decision,
+which the specification allows while a port drops late frames. That loss was
+traced at e42b13c (above) and not traced again. The only gap that was traced
+here is port 0's 13-byte gap after frame 878 of the six-port run, and it has the
+cause of the 67-byte run: the grant of 109200 has wire_free 109225, a commit of
+flow 24 took the engine in 109203 and the send of flow 0 went in 109205. The
+four-port run also gave one model error that the earlier runs did not give, that
+port 2's mask-stage cycle 95696 made no grant while flow 2 was eligible with the
+wire free from 95715. It was not examined.
+
+The runs took 301 to 430 s each: rates_ingress 402 s, +RATE_PORTS=6 384 s,
++RATE_PORTS=4 430 s, rates_tx 350 s, +RATE_FRAMES=67 337 s,
++RATE_FRAMES=mixed 301 s, rates_uplink 259 s and rates_uplink_short 217 s.
+They were not run through ``make rates``, so build/rates/figures.txt was made
+afterwards by scripts/rate_figures.py from their logs and results.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -2363,6 +2451,32 @@ rates_uplink_short +RATE_SCALE=0.5            uplink frame rate 8,755.12 k/s aga
 rates_uplink_short +RATE_SCALE=0.25           every traced pointer outside the read delay
 +UPLINK_BAD_INPUT=trace                       bounds (57,632 errors): FAIL
 ============================================  ============================================
+
+Each line-rate check against the exact wire time was also run on a scratch
+copy of the RTL in which port_shaper books whole cycles again, as before the
+quarter-cycle booking (wire_free set to start + W(L) + 9 and the quarters early
+kept at zero). Both runs failed on every port, and on the model as well, which
+books quarter cycles:
+
+=============================  ===========================  ====================  =============================
+Run on the whole-cycle copy    Line rate (Gb/s)             Gaps over 12 bytes    Old requirement, W(L) + 9
+=============================  ===========================  ====================  =============================
+rates_tx +RATE_FRAMES=67       0.988704 to 0.988717         207 a port, up to     0.988636, which they meet
+                               against 1: FAIL              18 bytes
+rates_tx +RATE_FRAMES=mixed    0.999157 to 0.999179         17 to 21 a port, up   0.999113, which they meet
+                               against 1: FAIL              to 17 bytes
+=============================  ===========================  ====================  =============================
+
+.. code-block:: text
+
+   port 0: gap of 15 bytes after frame 4, which ended in cycle 115365.3
+   RATE rates_tx port0_line_rate 0.988704 Gb/s min 1 FAIL
+   TEST rates_tx FAIL model: grant start 49652, model 49651 (9336 errors)
+
+The old requirement in the last column was worked out from the lengths, not
+run, and shows that the check as it was would have let the whole-cycle shaper
+pass. The 64-byte run was not repeated on the copy, since W(64) + 9 is the exact
+wire time of a 64-byte frame.
 
 The first four runs used the build of the first results above, which read
 +RATE_SCALE too late (fixed since). They therefore ran at full length despite the
