@@ -2414,7 +2414,14 @@ cause of the 67-byte run: the grant of 109200 has wire_free 109225, a commit of
 flow 24 took the engine in 109203 and the send of flow 0 went in 109205. The
 four-port run also gave one model error that the earlier runs did not give, that
 port 2's mask-stage cycle 95696 made no grant while flow 2 was eligible with the
-wire free from 95715. It was not examined.
+wire free from 95715. Printed the same way on port 2, a drop command for flow
+26, handed over in 95685, was held in the queue manager's command register from
+95686 to 95698, behind a release, a commit of flow 26 and a head refresh. The
+command port was therefore busy in m + 1, which is one of the specification's
+reasons for m to pass. The model takes a busy command port only from the
+shaper's cmd_valid in m + 1 and not from the queue manager's cmd_held, so the
+error is the model's. Giving the model cmd_held would excuse such cycles, and
+was not done.
 
 The runs took 301 to 430 s each: rates_ingress 402 s, +RATE_PORTS=6 384 s,
 +RATE_PORTS=4 430 s, rates_tx 350 s, +RATE_FRAMES=67 337 s,
