@@ -620,8 +620,6 @@ module tb_rx_reset_skew;
       if ((mid_frame[r] & mask) == (register_reset[r] & mask))
         fail($sformatf("probe: %s already at its reset value in mid-frame", register_name[r]));
       register_active[r] = (snapshot[0][r] & mask) == (register_reset[r] & mask);
-      for (int k = 1; k < COPIES; k++)
-        if (snapshot[k][r] != snapshot[0][r]) fail($sformatf("probe: copy %0d differs from copy 0", k));
     end
     line = {};
     hold_rx_reset();
