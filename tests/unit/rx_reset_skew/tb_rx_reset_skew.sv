@@ -80,7 +80,12 @@ module tb_rx_reset_skew;
                             "uplink cut"};
 
   // aimed frames of the rx_clk trials and the kind each counts as without a reset
-  localparam int KINDS = 8;
+  localparam int KINDS      = 8;
+  localparam int K_RX_ER    = 1;
+  localparam int K_NO_SFD   = 2;
+  localparam int K_RUNT     = 3;
+  localparam int K_GIANT    = 4;
+  localparam int K_BAD_FCS  = 5;
   localparam int K_OVERFLOW = 6;
   localparam int K_REFUSED  = 7;
 
@@ -507,8 +512,24 @@ module tb_rx_reset_skew;
   function automatic string placement(input int k);
     string text = "";
     for (int r = 0; r < REGISTERS; r++)
-      if (early_mask[k][r] != 0) text = {text, $sformatf(" %s %0h", register_name[r], early_mask[k][r])};
-    return text == "" ? " none early" : text;
+      if (early_mask[k][r] != 0) begin
+        if (text != "") text = {text, ", "};
+        text = {text, $sformatf("%s %0h", register_name[r], early_mask[k][r])};
+      end
+    if (text == "") text = "none early";
+    return text;
+  endfunction
+
+  // A string literal chosen by ?: is padded to the longer one in this simulator,
+  // so words chosen at run time go through these.
+  function automatic string move_word(input bit moved);
+    string word = "held";
+    if (moved) word = "moved";
+    return word;
+  endfunction
+
+  function automatic string offset_text(input int offset);
+    return offset < 0 ? $sformatf("%0d", offset) : $sformatf("+%0d", offset);
   endfunction
 
   // moves at the aimed edge
@@ -537,8 +558,7 @@ module tb_rx_reset_skew;
         if (moved_here != moved_zero) begin
           tear_conditions++;
           fail($sformatf("%s: %s count %s at the aimed edge in copy %0d (%s) but %s in copy 0", where,
-                         event_name[e], moved_here ? "moved" : "held", k, placement(k),
-                         moved_zero ? "moved" : "held"));
+                         event_name[e], move_word(moved_here), k, placement(k), move_word(moved_zero)));
         end
       end
       if ((publish_gray[k] != publish_pre[k]) != (publish_gray[0] != publish_pre[0])
@@ -581,7 +601,7 @@ module tb_rx_reset_skew;
     repeat (12) @(posedge rgmii_rxc);
     if (drain) begin
       int quiet = 0;
-      for (int i = 0; i < 20000 && quiet < 12; i++) begin
+      for (int i = 0; i < 5000 && quiet < 12; i++) begin
         bit busy = 1'b0;
         foreach (frame_ready[k]) if (frame_ready[k] || merge_busy[k] || merge_waiting[k] > GAP) busy = 1'b1;
         quiet = busy ? 0 : quiet + 1;
@@ -643,17 +663,17 @@ module tb_rx_reset_skew;
     string  where;
     logic   dv_at_mac;
     int     own;
-    where = $sformatf("%s at D%s%0d", kind_name[kind], offset < 0 ? "" : "+", offset);
+    where = $sformatf("%s at D%s", kind_name[kind], offset_text(offset));
     own   = kind_event[kind];
 
     case (kind)
-      1: frame = make_frame(80);
-      2: frame = make_frame(80);
-      3: frame = make_frame($urandom_range(63, 40));
-      4: frame = make_frame(1600);
-      5: frame = make_frame($urandom_range(100, 64), 1'b0);
+      K_RX_ER:    frame = make_frame(80);
+      K_NO_SFD:   frame = make_frame(80);
+      K_RUNT:     frame = make_frame($urandom_range(63, 40));
+      K_GIANT:    frame = make_frame(1600);
+      K_BAD_FCS:  frame = make_frame($urandom_range(100, 64), 1'b0);
       K_OVERFLOW: frame = make_frame(300);
-      default: frame = make_frame($urandom_range(100, 64));
+      default:    frame = make_frame($urandom_range(100, 64));
     endcase
 
     if (kind == K_REFUSED) begin
@@ -665,7 +685,7 @@ module tb_rx_reset_skew;
     draw_masks(1'b0);
     foreach (words_taken[k]) words_taken[k] = 0;
     falls_before = falls;
-    queue_frame(frame, kind == 2 ? 8'h57 : 8'hD5, kind == 1 ? $urandom_range(70, 10) : -1);
+    queue_frame(frame, kind == K_NO_SFD ? 8'h57 : 8'hD5, kind == K_RX_ER ? $urandom_range(70, 10) : -1);
     wait (falls != falls_before);
     repeat (PIN_TO_MAC - 1 + offset) @(posedge rgmii_rxc);
     #(RX_PERIOD - SKEW - 0.1);
@@ -746,8 +766,7 @@ module tb_rx_reset_skew;
     bit     cut_expected;
     words = (length + 3) / 4;
     place = up_place(offset, words);
-    where = $sformatf("take of %0d words at f%s%0d (%s)", words, offset < 0 ? "" : "+", offset,
-                      up_place_name[place]);
+    where = $sformatf("take of %0d words at f%s (%s)", words, offset_text(offset), up_place_name[place]);
 
     merge_stall = 1'b1;
     frame_a = make_frame(length);
@@ -809,9 +828,11 @@ module tb_rx_reset_skew;
           fail($sformatf("%s: copy 0 counted %0d forwarded, %0d frames reached the serializers whole", where,
                          count_delta(k, FORWARDED), link_frames[k] - links_before[k]));
       end
-      if (k == 0 && count_delta(k, UPLINK_CUT) != int'(cut_expected))
-        fail($sformatf("%s: copy 0 counted%s, expected %s", where, count_text(k),
-                       cut_expected ? "one cut and one forwarded" : "two forwarded"));
+      if (k == 0 && count_delta(k, UPLINK_CUT) != int'(cut_expected)) begin
+        string expected = "two forwarded";
+        if (cut_expected) expected = "one cut and one forwarded";
+        fail($sformatf("%s: copy 0 counted%s, expected %s", where, count_text(k), expected));
+      end
     end
   endtask
 
@@ -873,9 +894,8 @@ module tb_rx_reset_skew;
     $display("rx_clk reset, aimed frame and edge   copies  own kind  reset drop  wrong");
     for (int kind = 0; kind < KINDS; kind++)
       for (int offset = FIRST_RX_OFFSET; offset <= LAST_RX_OFFSET; offset++)
-        $display("%-9s D%s%0d                          %6d  %8d  %10d  %5d", kind_name[kind], offset < 0 ? "" : "+",
-                 offset, rx_trials[kind][offset], rx_own[kind][offset], rx_reset[kind][offset],
-                 rx_wrong[kind][offset]);
+        $display("%-9s D%-3s                          %6d  %8d  %10d  %5d", kind_name[kind], offset_text(offset),
+                 rx_trials[kind][offset], rx_own[kind][offset], rx_reset[kind][offset], rx_wrong[kind][offset]);
     $display("up_clk reset, aimed edge   copies  forwarded  cut  wrong  cut, whole on link  forwarded, cut on link");
     for (int place = 0; place < UP_PLACES; place++)
       $display("%-24s  %6d  %9d  %3d  %5d  %18d  %22d", up_place_name[place], up_trials[place], up_sent[place],
@@ -890,7 +910,7 @@ module tb_rx_reset_skew;
   end
 
   initial begin
-    #100ms;
+    #5ms;
     $display("TEST unit_rx_reset_skew FAIL time-out");
     $finish;
   end
