@@ -3359,6 +3359,12 @@ totals of event_transfer (X2), which add the runt count and the bad block flag o
 the framer and the trainer. Two unit testbenches therefore clear chosen source
 flops 0.2 ns before one clock edge and the rest 0.2 ns after it.
 
+The receive port's counts and FIFO pointers load only from flops on power-on
+reset, but the decisions behind them read flops that the rx_clk and up_clk resets
+clear: the MAC's end decision and the FIFO's forwarded and cut counts. A skewed
+clear there cannot tear a count, but it could count a frame under another kind. A
+third testbench, rx_reset_skew, aims skewed clears at those decisions.
+
 Transmit port
 ^^^^^^^^^^^^^
 
@@ -3493,6 +3499,170 @@ The totals are read as u_events.total, a name set once at the top of the bench.
 The bench models the source flops, not ingress_logic itself, and event_transfer
 has no in_clk reset of its own to model.
 
+Receive port
+^^^^^^^^^^^^
+
+tests/unit/rx_reset_skew builds eight copies of rx_port on the same RGMII pins,
+clocks and resets. Each copy is read by its own model of the merge, which takes a
+whole frame a word a cycle once its read flop rises and waits four cycles (a
+training block) before the next. The model passes each frame's last word through
+three link stages on up_rst, standing for the merge's word and lane registers and
+uplink_tx's lane register, and the serializers take it from the third. In each
+trial the bench forces chosen flops of every copy to their reset values 0.2 ns
+before the aimed edge, raises the domain reset 0.2 ns after it, and lifts the
+forces once the reset holds the flops. Copy 0 takes every clear after the edge
+and copy 1 every clear before it. The other six draw theirs afresh for each
+trial, and each flop is then left alone, cleared whole, or cleared in a random
+choice of its bits.
+
+On the up_clk side the flops are the FIFO's flops on rd_domain_rst (rd_running,
+up_word_valid, up_frame_ready and both last_marker flops) and the model's read
+flop and link stages. On the rx_clk side the bench does not assume which flops
+the reset clears. It raises the reset between two edges in mid-frame and keeps
+those of the MAC's running, state, error_seen, length, crc, word and word_fill
+that take their reset value at once. On the current RTL these are running and
+state, and on the RTL before 9df94f9 all seven.
+
+The rx_clk trials aim at edges D - 2 to D + 3, where D is the edge at which the
+MAC first takes RX_DV low after the frame, four edges after the pins show it.
+Eight kinds of frame get four rounds each:
+
+=========  ===================================================  =============
+Kind       Frame                                                Counted as
+=========  ===================================================  =============
+good       64 to 100 bytes                                      forwarded
+RX_ER      80 bytes, RX_ER on one byte                          error
+no SFD     80 bytes, 0x57 in place of the SFD                   error
+runt       40 to 63 bytes, good FCS                             runt
+giant      1,600 bytes, good FCS over all of them               giant
+bad FCS    64 to 100 bytes                                      bad FCS
+overflow   300 bytes, FIFO holding 1,010 words, merges stalled  overflow
+refused    64 to 100 bytes while up_clk is in reset             reset drop
+=========  ===================================================  =============
+
+The up_clk trials let two frames, A and B, wait whole in every FIFO and start
+the merge models together, so A's first word is taken at edge f. They aim at
+every edge from f - 1 to four edges after A's last take, with A of 64 to 67
+bytes (16 or 17 words).
+
+The bench checks that:
+
+* every copy counts the aimed frame once, under its own kind or as a reset drop,
+  and nothing else, and in an up_clk trial counts A and B as two forwarded, or as
+  one forwarded and one cut;
+* copy 0 counts what the specification gives for a reset at that edge, which is a
+  reset drop before D and the frame's own kind from D on, and in an up_clk trial
+  a cut when the reset falls between A's first take and two edges after its last;
+* every frame that a merge model reads whole was sent with exactly those bytes,
+  and is read once;
+* each count of count_gray steps only to its successor at an edge of its own
+  clock, and read_gray changes at most one bit an up_clk edge;
+* no count of count_gray and neither FIFO pointer (publish_gray, read_gray) moves
+  at the aimed edge in one copy while it holds in copy 0, since its bits could
+  then load apart in the device;
+* the forwarded count of copy 0 equals the frames whose last word reached its
+  serializers;
+* the aim landed, from RX_DV at copy 0's MAC just before the aimed edge and from
+  the words that copy 0's merge model had taken, and every copy agrees with copy
+  0 before the clears.
+
+On the current RTL the bench passes. Every edge but D gives one outcome in every
+copy. At D the copies split between the frame's own kind and a reset drop,
+depending on whether the clears before the edge took the state to IDLE:
+
+===============  ======  ========  ==========  =====
+Aimed edge       Copies  Own kind  Reset drop  Wrong
+===============  ======  ========  ==========  =====
+D - 2, D - 1     448     0         448         0
+D                224     113       111         0
+D + 1 to D + 3   672     672       0           0
+===============  ======  ========  ==========  =====
+
+The refused frame is left out of this table, because its own kind is the reset
+drop. It counted one reset drop in all 192 of its copies.
+
+=================  ======  =========  ===  ==================  ======================
+up_clk aimed edge  Copies  Forwarded  Cut  Cut, whole on link  Forwarded, cut on link
+=================  ======  =========  ===  ==================  ======================
+f - 1              32      32         0    0                   0
+first word         32      18         14   0                   0
+middle words       448     0          448  0                   0
+last word          32      0          32   0                   0
+last + 1           32      0          32   0                   0
+last + 2           32      0          32   0                   0
+last + 3           32      15         17   11                  5
+last + 4           32      32         0    0                   0
+=================  ======  =========  ===  ==================  ======================
+
+.. code-block:: text
+
+   rx_clk reset clears in the MAC: running state
+   364 frames made, 0 tear conditions
+   TEST unit_rx_reset_skew PASS
+
+Every frame is counted once, but not always under the kind that the link shows.
+At last + 3, the edge at which the serializers take A's last word, marker_through
+samples last_marker[1] while the link's own lane register may already be cleared,
+or may not yet be. A copy whose last_marker cleared first counted A as cut although
+the model's serializers took it whole (11 copies), and a copy whose link stage
+cleared first counted it forwarded with the word lost on the link (5 copies). The
+specification counts a frame as forwarded once the serializers take its last
+word, and a skew of the up_clk reset across that edge can move the count to the
+other side of the wire. The bench reports this and does not fail on it.
+
+On the receive port as it was before 9df94f9 (rx_mac, rx_frame_fifo and rx_port
+of 9df94f9^ in a copy outside the repository) the bench fails with 61 errors. The
+probe finds all seven MAC flops cleared by the rx_clk reset. Every edge but D
+passes, and at D 59 of the 256 copies counted the frame under another kind. With
+length, crc or error_seen cleared before the state, a good frame became a runt or
+a bad FCS. A frame without an SFD became a runt when only bit 0 of state cleared
+first, because BAD then reads as FRAME_BYTES. A giant passed once, when a few bits
+of its saturated length cleared and left a length in range, and its first 1,518
+bytes were forwarded:
+
+=========  ======  ==========================================
+Kind       Wrong   Counted as
+=========  ======  ==========================================
+good       13      7 runt, 6 bad FCS
+RX_ER      5       3 runt, 2 bad FCS
+no SFD     3       3 runt
+runt       0
+giant      9       4 runt, 4 bad FCS, 1 forwarded
+bad FCS    5       5 runt
+overflow   14      8 runt, 6 bad FCS
+refused    10      6 runt, 4 bad FCS
+=========  ======  ==========================================
+
+.. code-block:: text
+
+   ERROR 21882445: good at D+0: copy 3 (running 1, length 7ff) counted runt 1, expected one forwarded or one reset drop
+   ERROR 38967403: copy 7: the merge read 89 bytes that are no frame sent (first bytes 16)
+   ERROR 440320597: copy 5: the merge read 1518 bytes that are no frame sent (first bytes 118)
+   ERROR 440673895: giant at D+0: copy 5 (running 1, error_seen 1, length 99) counted forwarded 1, expected one giant or one reset drop
+   TEST unit_rx_reset_skew FAIL 61 errors, first at 21882445: good at D+0: copy 3 (running 1, length 7ff) counted runt 1, expected one forwarded or one reset drop
+
+The second line is a good frame of 89 bytes that was counted as forwarded and
+read with its last byte changed, so its last word was written wrong. The copy's
+clears were not printed, because the count itself was allowed, and we take it
+that bits of the MAC's word register cleared before the edge. The third line is
+the giant, read as the first 1,518 of its 1,600 bytes. The up_clk trials passed
+on that RTL too, with 6 and 7 copies apart from the link at last + 3. Its fault on
+that side was two flops (took and took_by_merge, then count_forwarded and
+count_cut) that sampled one signal which the reset changes. In a zero-delay
+simulation two flops always sample one signal alike, so no bench of this kind can
+show it.
+
+The flop names are set once at the top of the bench (u_port.u_mac and
+u_port.u_fifo of each copy). Not covered here:
+
+* an rx_clk reset aimed at the start of a frame, or a frame in the first cycle
+  after a release (tests/unit/rx_port runs that without skew);
+* an up_clk reset aimed at a frame arriving at the write side, whose view of
+  rd_running crosses into rx_clk (the refused frame has its up_clk reset without
+  skew);
+* a flop that the rx_clk reset clears in the MAC but that is not among the
+  probe's candidates.
+
 Checks seen to fail
 ^^^^^^^^^^^^^^^^^^^
 
@@ -3511,6 +3681,34 @@ core-side event count          count_runt one higher at the first release  ``run
                                after power-on reset                        inputs presented 16``
 total loads apart              the runt total adding runt_events instead   ``runt total 0f + 1: all before loads 0f, all after loads 10, 5 bits
                                of its sampled copy                         apart``
+receive copy 0 as specified    the bench's pin-to-MAC depth set to 3, and  ``good at D+0: copy 0 counted reset drop 1, expected one forwarded``
+                               the up_clk aim one edge late
+landing of the rx_clk aim      the same                                    ``good at D+0: RX_DV at the MAC before the aimed edge was 1, the aim
+                                                                           expects 0``
+landing of the up_clk aim      the same                                    ``take of 16 words at f+0 (first word): copy 0 had taken 2 words at
+                                                                           the aimed edge, the aim expects 1``
+copies in step                 words_taken not cleared before an rx_clk    ``good at D+1: copy 1 out of step with copy 0 before the aimed edge``
+                               trial
+receive Gray counts            rx_port's gray loaded with the binary       ``copy 4: forwarded count stepped from Gray 0001 to 0010 at one edge``
+                               count
+read_gray one bit an edge      read_gray loaded with the binary pointer    ``copy 4: read_gray stepped from 00000000001 to 00000000010 at one
+                                                                           up_clk edge``
+equal moves at the aimed edge  the rx_clk counts of rx_port enabled only   ``RX_ER at D+1: error count held at the aimed edge in copy 2 (running
+                               while the MAC's running is high             1) but moved in copy 0``
+copy 0's count and the link    marker_through and the count one stage      ``take of 16 words at f+17 (last + 2): copy 0 counted 2 forwarded, 1
+                               early, at c + 2                             frames reached the serializers whole``
+probe away from reset values   the probe frame without RX_ER               ``probe: error_seen already at its reset value in mid-frame``
+probe finds a cleared flop     the MAC's sequencer on power-on reset only  ``probe: the rx_clk reset clears none of the MAC's candidates``
+probe frame counted            count_reset only for refused frames         ``probe: copy 0 counted nothing for the frame cut in mid-frame``
+FIFOs read empty               up_frame_ready held high                    ``probe: copy 0 still holds a frame``, then ``TEST unit_rx_reset_skew
+                                                                           FAIL time-out`` at 5 ms
+FIFOs ready for a trial        up_frame_ready held low                     ``take of 16 words at f-1 (before first take): copy 0 not ready to
+                                                                           read``
+overflow fill and drain        the FIFO full at 1,000 words                ``overflow fill: copy 0 counted overflow 1`` and ``overflow drain: copy
+                                                                           0 counted forwarded 5 for the three waiting frames``
+start-up                       rx_request held high                        ``copy 0: rx_clk domain still in reset after start-up``
 =============================  ==========================================  =====================================================================
 
-Each bench builds in about 12 s and runs in about a second.
+tx_reset_skew and event_reset_skew each build in about 12 s and run in about a
+second. rx_reset_skew built in about 90 s on a loaded machine and runs in about
+10 s for 0.94 ms of simulated time.
