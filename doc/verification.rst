@@ -3362,8 +3362,9 @@ flops 0.2 ns before one clock edge and the rest 0.2 ns after it.
 The receive port's counts and FIFO pointers load only from flops on power-on
 reset, but the decisions behind them read flops that the rx_clk and up_clk resets
 clear: the MAC's end decision and the FIFO's forwarded and cut counts. A skewed
-clear there cannot tear a count, but it could count a frame under another kind. A
-third testbench, rx_reset_skew, aims skewed clears at those decisions.
+clear there leaves the counts whole, because they load from the power-on flops,
+but it could count a frame under another kind. A third testbench, rx_reset_skew,
+aims skewed clears at those decisions.
 
 Transmit port
 ^^^^^^^^^^^^^
@@ -3558,10 +3559,10 @@ The bench checks that:
 * each count of count_gray steps only to its successor at an edge of its own
   clock, and read_gray changes at most one bit an up_clk edge;
 * no count of count_gray and neither FIFO pointer (publish_gray, read_gray) moves
-  at the aimed edge in one copy while it holds in copy 0, since its bits could
-  then load apart in the device;
-* the forwarded count of copy 0 equals the frames whose last word reached its
-  serializers;
+  at the aimed edge in one copy while it holds in copy 0, or the reverse, since
+  its bits could then load apart in the device;
+* in an up_clk trial the forwarded count of copy 0 equals the frames whose last
+  word reached its serializers;
 * the aim landed, from RX_DV at copy 0's MAC just before the aimed edge and from
   the words that copy 0's merge model had taken, and every copy agrees with copy
   0 before the clears.
