@@ -942,13 +942,14 @@ register to register, and a grant's send command is held there in m + 4. Two
 operations on one flow are at least three cycles apart (see `Groups`_), so a
 commit of a flow just ahead of its send command would hold the send for two
 cycles. On a busy port that costs the wire a byte, because the next frame's data
-then reach the MAC after the gap has run out. The shaper therefore tells the
-queue manager in cycle m + 2 which flow it may grant, a commit of that flow waits
-out m + 2 and m + 3, and in m + 4 a command goes ahead of any operation that was
-waiting. A commit that has already waited for another command is not held, so it
-is still taken before the next frame end of the port, at least eight cycles
-later, could take its slot. Both testbenches check that no commit slot is
-overwritten.
+then reach the MAC after the gap has run out. An operation of any flow taken in
+m + 3 holds the send for one cycle, with the same result. The shaper therefore
+tells the queue manager in cycle m + 2 which flow it may grant. A commit of that
+flow waits out m + 2, no commit, refresh or flush step is taken in m + 3, and in
+m + 4 a command goes ahead of any operation that was waiting. An operation that
+has already waited for another command is not held, so a commit is still taken
+before the next frame end of the port, at least eight cycles later, could take
+its slot. Both testbenches check that no commit slot is overwritten.
 
 Groups
 ~~~~~~

@@ -2357,78 +2357,52 @@ grant, made the four-port run fail with 184 model errors on scan drops, in which
 the design rightly did not see a head reported 14 cycles after its grant (13
 after the command, as the specification measures it). The bound is 14 since.
 
-The line-rate check has asked for the exact wire time since the quarter-cycle
-booking. We ran the eight entries of the list with it on the RTL of fffdf83,
-each from a list of its own, three at a time on a machine at a load of about 25.
-rates_ingress, rates_tx, rates_tx +RATE_FRAMES=mixed, rates_uplink and
-rates_uplink_short passed, with the same figures as above for the runs that were
-there before. The other three failed and are listed in tests/known_misses.txt:
+The line-rate check asks for the exact wire time. We ran the six rates_ingress
+and rates_tx entries of the list with it on the RTL of the queue manager's m + 3
+hold (below), each from a list of its own, six at a time on a loaded machine, in
+319 to 404 s each. rates_uplink and rates_uplink_short were not run on that RTL
+here. The release run's make rates gives the figures of the whole list.
 
 =============================  ==========  =======================  =====================  =========================
 Run                            Frames a    Line rate (Gb/s)         Gaps over 12 bytes     Result
                                port
 =============================  ==========  =======================  =====================  =========================
 rates_tx                       1,188       1.000000 on every port   none                   pass, 798.3 us a port
-rates_tx +RATE_FRAMES=67       832         0.999986 on port 0,      one of 13 bytes on     FAIL, 579.1 us a port
-                                           1.000000 on the others   port 0
+rates_tx +RATE_FRAMES=67       832         1.000000 on every port   none                   pass, 579.1 us a port
 rates_tx +RATE_FRAMES=mixed    80          1.000000 on every port   none                   pass, 360.3 us a port
-rates_ingress +RATE_PORTS=6    2,919       0.999741 to 0.999891     8 to 13 a port, up     FAIL, 364 late drops
-                                                                    to 23 bytes
-rates_ingress +RATE_PORTS=4    2,916       0.998703 to 0.998852     50 to 60 a port, up    FAIL, 6,242 late drops,
-                                                                    to 38 bytes            one model error
+rates_ingress +RATE_PORTS=6    2,919       0.999741 to 0.999891     8 to 10 a port, up     FAIL (listed), 364 late
+                                                                    to 23 bytes            drops
+rates_ingress +RATE_PORTS=4    2,916       0.998703 to 0.998852     50 to 59 a port, up    FAIL (listed), 6,242 late
+                                                                    to 38 bytes            drops
 =============================  ==========  =======================  =====================  =========================
 
-The 67-byte run lost one byte in 6,656 gaps. On port 0 the frame after frame
-102 was granted from mask-stage cycle 121752 with wire_free 121777, which is
-m + 25, the least lead that the gate leaves after a grid cycle that could not
-grant. The queue manager took a commit of flow 0 in m + 3 while the grant was
-for flow 24, so its engine was busy in m + 4 and the send went in m + 5. The
-frame's data then reached the MAC after the 12-byte gap had run out:
+The 67-byte run first lost one byte in 6,656 gaps. On port 0 a frame was granted
+with wire_free at m + 25, the least lead that the gate leaves after a grid cycle
+that could not grant, and the queue manager took a commit of another flow in
+m + 3. Its engine was then busy in m + 4, the send went in m + 5, and the frame's
+data reached the MAC after the 12-byte gap had run out (0.999986 Gb/s on port 0).
+No commit, refresh or flush step is taken in m + 3 now (specification, Port
+buffer and queues), and the run keeps 12-byte gaps on every port. The model did
+not see this loss, because it only requires the first preamble byte by the booked
+start, which is rounded up to a whole cycle.
 
-.. code-block:: text
-
-   port 0: gap of 13 bytes after frame 102, which ended in cycle 121759.8
-   RATE rates_tx port0_line_rate 0.999986 Gb/s min 1 FAIL
-
-We found this by printing port 0's grant, command and queue manager signals in
-cycles 121550 to 121800 from a scratch copy of the testbench. The grant of
-121680 before it shows the usual timing, with its send taken in m + 4. Only a
-commit of the flow that may be granted waits out m + 2 and m + 3 (specification,
-Port buffer and queues), so a commit of another flow can still take the engine
-in m + 3. The specification does not name this among the ways a port loses wire
-time, so the run is a miss of the design rather than of the check. Holding every
-commit in m + 3 would avoid it, as long as each commit still comes before the
-next frame end, and it was not tried. The model finds no error in this run,
-because it only requires the first preamble byte by the booked start, which is
-rounded up to a whole cycle.
-
-The overload runs now reach 0.9987 to 0.9999 Gb/s, above the 0.9970 or so that
-the whole-cycle plan asked of their mix of 64 and 65-byte frames, so the check
-as it was would have passed them on this RTL (worked out from the required
-figures of the earlier runs, not run). Against the exact wire time they fail.
-Their longest gaps (up to 23 and 38 bytes) are about the size of one or more
+The overload runs reach 0.9987 to 0.9999 Gb/s and fail against the exact wire
+time. Their longest gaps (up to 23 and 38 bytes) are about the size of one or more
 grid steps of 8 cycles (10.7 byte times), as where a late drop takes a decision,
 which the specification allows while a port drops late frames. That loss was
-traced at e42b13c (above) and not traced again. The only gap that was traced
-here is port 0's 13-byte gap after frame 878 of the six-port run, and it has the
-cause of the 67-byte run: the grant of 109200 has wire_free 109225, a commit of
-flow 24 took the engine in 109203 and the send of flow 0 went in 109205. The
-four-port run also gave one model error that the earlier runs did not give, that
-port 2's mask-stage cycle 95696 made no grant while flow 2 was eligible with the
-wire free from 95715. Printed the same way on port 2, a drop command for flow
-26, handed over in 95685, was held in the queue manager's command register from
-95686 to 95698, behind a release, a commit of flow 26 and a head refresh. The
-command port was therefore busy in m + 1, which is one of the specification's
-reasons for m to pass. The model takes a busy command port only from the
-shaper's cmd_valid in m + 1 and not from the queue manager's cmd_held, so the
-error is the model's. Giving the model cmd_held would excuse such cycles, and
-was not done.
+traced at e42b13c (above) and not traced again. The whole-cycle plan would have
+asked about 0.9970 of their mix of 64 and 65-byte frames, which they meet (worked
+out from the required figures of the earlier runs, not run).
 
-The runs took 301 to 430 s each: rates_ingress 402 s, +RATE_PORTS=6 384 s,
-+RATE_PORTS=4 430 s, rates_tx 350 s, +RATE_FRAMES=67 337 s,
-+RATE_FRAMES=mixed 301 s, rates_uplink 259 s and rates_uplink_short 217 s.
-They were not run through ``make rates``, so build/rates/figures.txt was made
-afterwards by scripts/rate_figures.py from their logs and results.
+The four-port run gave one model error on the RTL before the m + 3 hold: port 2's
+mask-stage cycle 95696 made no grant while flow 2 was eligible. A drop command
+was held in the queue manager's command register from 95686 to 95698, so the
+command port was busy in m + 1, which is one of the specification's reasons for
+m to pass. The model took a busy command port only from the shaper's cmd_valid
+and now takes the queue manager's cmd_held too, and the run gives no model error.
+Each known miss names the text its failure must contain, so that a listed run
+failing for another reason, as this one did under its line-rate entry, fails the
+suite.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~

@@ -606,7 +606,7 @@ module queue_manager
   logic        other_first;
   logic        other_turn_next;
   logic        near_step;
-  logic [4:0]  near_flow;
+  logic        near_hold;
   logic        command_valid;
   logic        command_send;
   logic        command_group;
@@ -762,10 +762,11 @@ module queue_manager
   // engine unless the other ops were ready in an earlier free cycle, so a
   // commit waits for at most one command and is never overwritten by the
   // next frame end. A commit of the flow that the shaper may grant waits out
-  // the grant cycle, and the send that follows has the turn in the next
-  // cycle, because a commit of its flow just ahead would hold it for two
-  // cycles and the wire would lose a byte. A commit that has already waited
-  // for a command is not held, so that it still comes in time. The other op and its flow are picked a cycle ahead and
+  // the grant cycle, because a commit of its flow just ahead would hold the
+  // send for two cycles and the wire would lose a byte. No op is taken in the
+  // cycle after, so that the engine is free for the send in the next one. An
+  // op that has already waited for a command is not held, so that a commit
+  // still comes in time. The other op and its flow are picked a cycle ahead and
   // go ahead only if both still hold. A send waits while the previous frame
   // is still being read. A send that arrives while the transmit port is in
   // reset is completed as a discard. The holdover flush waits for a command
@@ -817,7 +818,6 @@ module queue_manager
   // the cycle after grant_near, before a grant's send is held here
   always_ff @(posedge core_clk) begin
     near_step <= grant_near;
-    near_flow <= grant_near_flow;
   end
 
   // other_flow is picked a cycle ahead, so its match with the write stage is too
@@ -830,14 +830,14 @@ module queue_manager
   assign take_command = command_turn && engine_free && !stage_holds_command && !refresh_queued
                         && !engine_release_valid && !(refresh_busy && refresh_flow == command_flow)
                         && (!command_send || tx_port_reset || !send_active);
+  assign near_hold    = near_step && !other_turn;
   assign take_commit  = !command_turn && engine_free && !stage_holds_other && other_op == OP_COMMIT
-                        && commit_ok && other_flow == commit_flow
-                        && !(grant_near && commit_flow == grant_near_flow && !other_turn)
-                        && !(near_step && commit_flow == near_flow && !other_turn);
+                        && commit_ok && other_flow == commit_flow && !near_hold
+                        && !(grant_near && commit_flow == grant_near_flow && !other_turn);
   assign take_refresh = !command_turn && engine_free && !stage_holds_other && other_op == OP_REFRESH
-                        && refresh_ok && other_flow == refresh_flow;
+                        && refresh_ok && other_flow == refresh_flow && !near_hold;
   assign take_flush   = !command_turn && engine_free && !stage_holds_other && other_op == OP_FLUSH
-                        && flush_ok && other_flow == flush_flow;
+                        && flush_ok && other_flow == flush_flow && !near_hold;
   assign take_any     = take_command || take_commit || take_refresh || take_flush;
 
   assign engine_flow = command_turn ? command_flow : other_flow;
