@@ -250,31 +250,33 @@ figure below is the larger of the two directions where a structure has pointers
 or acknowledges going back. The same check also finds hold in every clock (see
 the verification plan, Hold and clock crossings).
 
-These figures are from seed 1 of the release 1.0 run at commit 6be06aa (heap
-placer with the floorplan's regions, routed with ``--sdf``), which met every
-clock (runs/full/2026-12-22-release-1.0, hold_seed1.txt). Where a structure
+These figures are from seed 4, the committed seed, of the release 4.0 run
+(runs/full/2026-12-24-release-4.0, commit 0108168, heap placer with the
+floorplan's regions, routed with ``--sdf``), which met every clock and hold. Seed
+3 of the same run gives at most 1.974 ns on a bounded crossing. Where a structure
 crosses both ways, the note gives the other direction.
 
 ========  =======  ==============  =======================================================
 Crossing  Bound    Routed maximum  Note
 ========  =======  ==============  =======================================================
-X1        6.67 ns  1.738 ns        core_clk to in_clk, 1.546 ns back
-X2        6.67 ns  1.336 ns        snapshot and request to core_clk, 1.264 ns acknowledge
-X3        none     1.565 ns        level
-X4        none     1.438 ns        toggle
-X5        none     1.203 ns        toggle, worst of the eight ports
-X6        8.00 ns  1.872 ns        core_clk to tx_clk, 1.560 ns back, all eight ports
-X7        8.00 ns  1.163 ns        all eight ports
-X8        6.67 ns  1.404 ns        read pointer to rx_clk, 1.388 ns publish to up_clk,
+X1        6.67 ns  1.806 ns        core_clk to in_clk, 1.457 ns back
+X2        6.67 ns  1.173 ns        snapshot and request to core_clk, 0.908 ns acknowledge
+X3        none     1.153 ns        level
+X4        none     0.922 ns        toggle
+X5        none     1.576 ns        toggle, worst of the eight ports
+X6        8.00 ns  2.352 ns        core_clk to tx_clk, 1.559 ns back, all eight ports
+X7        8.00 ns  1.390 ns        all eight ports
+X8        6.67 ns  1.401 ns        publish to up_clk, 1.359 ns read pointer to rx_clk,
                                    worst of the eight ports
-X9        8.00 ns  1.494 ns        all eight ports
-X10       6.67 ns  1.596 ns        all eight ports
-X11       none     1.636 ns        level, worst of the eight ports
-X12       none     0.918 ns        toggle
+X9        8.00 ns  1.426 ns        all eight ports
+X10       6.67 ns  1.369 ns        all eight ports
+X11       none     1.634 ns        level, worst of the eight ports
+X12       none     0.936 ns        toggle
 X13       none     no path         launched by no clock, so the SDF has no crossing
 X14       none     no path         launched by no clock, so the SDF has no crossing
-X15       none     5.878 ns        asynchronous assertion (core_clk into up_clk)
-X16       6.67 ns  1.214 ns        handed frame count
+X15       none     6.251 ns        asynchronous assertion (core_clk into up_clk; 6.148 ns
+                                   into tx_clk)
+X16       6.67 ns  1.111 ns        handed frame count
 ========  =======  ==============  =======================================================
 
 The reset handshake flags of X1 and X6 are single bits through two-flop

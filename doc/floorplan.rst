@@ -5,16 +5,15 @@ The floorplan follows the pin plan. The two ports of bank 0 fill the upper left
 of the die, the two of bank 1 the upper right, the two of bank 6 the lower left,
 port 6 the right side below ports 2 and 3, and port 7 the lower middle and right.
 The receive ports are the exception: all eight sit in the lower right next to the
-uplink merge, whatever bank their pins are in. Full runs hold the ports, the
-ingress link and the parser to this arrangement with region constraints, which
-`Region constraints`_ gives with their results.
+uplink merge, whatever bank their pins are in. Every full-size run holds the
+ports, the receive ports, the ingress link and the parser to the regions of
+`Region constraints`_, and leaves the units that serve all ports free to go
+where the placer puts them.
 
-The regions were drawn from the placement that nextpnr's heap placer finds on
-its own, and the first sections describe that placement. Its figures are from
-seed 1 of the full-size run of the release RTL (commit f2d17df,
-runs/full/2026-12-22-priority-2), read from the routed netlist by
-``scripts/unit_extent.py``. Seeds 2 to 4 of that run give the same arrangement,
-as `Variation between seeds`_ shows.
+The figures below are from seed 4, the committed seed, of the release 4.0 run
+(runs/full/2026-12-24-release-4.0, commit 0108168), read from its routed netlist
+by ``scripts/unit_extent.py``. `Variation between seeds`_ compares it with the
+other seeds of that run.
 
 Device grid
 -----------
@@ -51,46 +50,47 @@ Ports
 Each port is its queue manager, shaper, transmit port and receive port. The
 table gives the central box of each part, which holds the 5th to 95th percentile
 of its logic cells on each axis. A full box also covering the few stragglers
-spans most of the die for most units and says little, so it is left out here
+spans much of its region for most units and says little, so it is left out here
 (``scripts/unit_extent.py`` prints it).
 
 ====  ====  ==============  ==============  ===============  ===============  ===========
 Port  Bank  Queue manager   Shaper          Transmit port    Receive port     Port centre
 ====  ====  ==============  ==============  ===============  ===============  ===========
-0     0     X9-35 Y14-36    X35-59 Y8-45    X2-9 Y14-29      X99-114 Y48-79   34, 25
-1     0     X9-35 Y3-26     X37-62 Y2-35    X2-9 Y2-26       X107-122 Y49-76  38, 15
-2     1     X57-113 Y2-42   X67-108 Y12-36  X114-124 Y2-20   X112-124 Y48-80  86, 17
-3     1     X66-116 Y3-31   X78-114 Y24-39  X112-124 Y9-21   X114-124 Y48-77  97, 23
-4     6     X18-36 Y51-80   X33-60 Y51-73   X9-21 Y59-87     X95-105 Y61-91   36, 64
-5     6     X16-46 Y57-92   X34-61 Y73-92   X10-16 Y76-93    X95-108 Y61-93   39, 82
-6     2     X73-123 Y32-57  X79-99 Y40-68   X118-124 Y19-32  X103-124 Y61-91  96, 48
-7     3     X65-99 Y56-92   X64-92 Y61-89   X95-110 Y55-67   X66-121 Y47-93   80, 76
+0     0     X6-48 Y23-43    X29-55 Y5-40    X2-7 Y15-33      X96-121 Y48-79   30, 27
+1     0     X6-49 Y3-33     X18-60 Y2-25    X2-8 Y3-41       X95-119 Y48-79   29, 14
+2     1     X63-114 Y2-25   X66-114 Y11-36  X115-124 Y2-23   X115-124 Y48-80  85, 16
+3     1     X71-119 Y3-37   X82-106 Y20-44  X118-124 Y3-25   X84-124 Y47-76   98, 24
+4     6     X15-58 Y55-79   X31-59 Y49-79   X9-16 Y65-87     X94-114 Y56-92   34, 67
+5     6     X11-56 Y63-93   X35-62 Y65-92   X3-11 Y73-93     X94-116 Y59-93   38, 82
+6     2     X78-122 Y30-56  X80-112 Y47-66  X112-124 Y26-33  X108-120 Y53-93  103, 48
+7     3     X64-92 Y66-93   X65-89 Y60-85   X91-118 Y63-71   X109-124 Y61-92  79, 77
 ====  ====  ==============  ==============  ===============  ===============  ===========
 
-The port centre is the mean position of the queue manager, shaper and transmit
-port together. A port takes about 6,700 LUTs and 3,100 flip-flops without its
-receive port, which is about 840 logic tiles at full density, a box of 29 by 29
-tiles.
+The port centre is the mean position of the queue manager, shaper, transmit
+port and the port's few glue flops together. A port takes about 7,550 LUTs and
+3,550 flip-flops without its receive port, which is about 940 logic tiles at
+full density, a box of 31 by 31 tiles.
 
-The transmit ports sit at the end of their bank where the TXC and TXD pins are.
-The queue manager and the shaper of a port share a box next to it, and the shaper
-is mostly on the side nearer the middle of the die and the rollover engine. The
-two ports of one bank are interleaved rather than side by side. For example ports
-0 and 1 both spread over X 5 to 62, with port 1 above port 0.
+The queue manager and the shaper of a port share a box, and the shaper is
+mostly on the side nearer the middle of the die and the rollover engine. The two
+ports of one bank are interleaved rather than side by side. For example ports 0
+and 1 both spread over X 4 to 59, with port 1 above port 0, and ports 2 and 3
+over X 65 to 121, with port 3 lower. The transmit ports of the top and left
+banks sit at the end of their bank, in the corners of the die. Port 6's
+transmit port is at its pins (Y 26 to 33), and its queue manager and shaper lie
+below ports 2 and 3 between Y 30 and 66. Port 7's transmit port is the one that
+does not reach its pins: it sits at X 91 to 118, some 8 tiles in from the
+right edge, between its queue manager and the receive ports.
 
-Every receive port sits in the lower right, mostly between X 95 and 124 and Y 47
-and 93, around the uplink merge. Only the IDDRX1F cells stay at the pins. The ten
+Every receive port sits in the lower right, between X 84 and 124 and Y 47 and
+93, around the uplink merge. Only the IDDRX1F cells stay at the pins. The ten
 sampled bits then pass the two plain rx_clk flops of the input pipeline, which
-the placer strings out across the die (for port 0 the first pair at about X 72 to
-91, Y 13 to 30, and the second at X 97 to 103, Y 28 to 45), and the MAC and the
-FIFO sit near the merge. The receive port's wide side faces the merge (32-bit
-up_data with the FIFO's read side in up_clk), and its narrow side the pins, so
-this is where the placer's wire length is shortest. It costs little at rx_clk,
-which reached at least 150.97 MHz on every seed against 125.
-
-Port 6 lands below ports 2 and 3, which fill the upper right, rather than next
-to the upper part of bank 2. Its transmit port is at its pins (Y 19 to 32), and
-its queue manager and shaper lie between Y 32 and 68.
+are bound to a wider region (X 60 to 124, Y 30 to 93) so that the placer can
+string them out towards the pins, and the MAC and the FIFO sit near the merge.
+The receive port's wide side faces the merge (32-bit up_data with the FIFO's read
+side in up_clk), and its narrow side the pins, so this is where the wire length
+is shortest. It costs little at rx_clk, which reached at least 159.41 MHz on every
+port against 125.
 
 Shared units
 ------------
@@ -98,83 +98,89 @@ Shared units
 =========================  =====  =====  ===  ===============  ======
 Unit                       LUTs   FFs    EBR  Central box      Centre
 =========================  =====  =====  ===  ===============  ======
-Ingress link (u_ingress)   3,439  2,193  2    X2-17 Y47-90     8, 66
-Parser (u_parser)          1,201  860    6    X3-66 Y31-52     24, 42
-SECDED encoder             71     96     0    X13-22 Y39-48    16, 42
-Distribution tree          123    1,872  0    X13-110 Y3-74    51, 35
-Timebase                   1,474  616    0    X5-32 Y26-44     20, 36
-Rollover engine            2,982  1,151  1    X37-75 Y24-69    56, 45
-Host SPI                   588    322    0    X14-64 Y4-48     37, 40
-Statistics                 417    457    4    X33-70 Y17-68    58, 46
-Uplink merge               313    385    0    X101-123 Y69-84  112, 78
-Uplink counters            952    872    0    X94-120 Y49-69   108, 58
-Uplink transmit            36     58     0    X119-124 Y47-93  123, 77
+Ingress link (u_ingress)   3,447  2,210  2    X2-24 Y45-85     10, 61
+Parser (u_parser)          1,476  926    6    X8-69 Y39-49     34, 45
+SECDED encoder             72     96     0    X14-36 Y43-49    18, 45
+Distribution tree          129    2,616  0    X10-111 Y4-65    53, 37
+Timebase                   1,473  672    0    X11-62 Y26-42    53, 34
+Rollover engine            3,387  1,310  1    X41-78 Y20-62    58, 43
+Host SPI                   619    341    0    X4-78 Y3-52      46, 42
+Statistics                 648    615    4    X59-78 Y12-73    66, 40
+Uplink merge               328    393    0    X100-124 Y69-86  112, 78
+Uplink counters            918    856    0    X80-123 Y53-75   102, 64
+Uplink transmit            37     58     0    X117-124 Y45-86  123, 73
 =========================  =====  =====  ===  ===============  ======
 
-The ingress link runs along the left edge below its own bank, from Y 47 to 90,
-while the die next to bank 7 (Y 20 to 44) holds port 0 and the timebase. Its
-in_clk logic still reached 160.08 MHz or more against 150. The parser and the
-SECDED encoder sit between the ingress link and the ports, around Y 40 in the
-left half. The distribution tree spreads its 1,872 pipeline flops over nearly the
-whole die, as it should, since its four stages carry the one 72-bit encoded word
-to all eight queue managers. The rollover engine sits in the middle, among the
-eight shapers whose window bounds it rewrites.
+The ingress link runs along the left edge below its own bank, from Y 45 to 85,
+while the die next to bank 7 (Y 20 to 44) holds port 0 and the parser. Its
+in_clk logic still reached 173.79 MHz against 150. The parser and the SECDED
+encoder sit between the ingress link and the ports, around Y 39 to 49 in the
+left half, with the timebase beside them. The distribution tree spreads its
+2,616 pipeline flops over nearly the whole die, as it should, since its four
+stages carry the one 72-bit encoded word to all eight queue managers. The
+rollover engine and the statistics sit in the middle, among the eight shapers
+whose window bounds the engine rewrites, and the uplink merge, its counters and
+its transmit cells in the lower right next to bank 3.
 
 Block RAMs
 ----------
 
-A queue manager takes 14 block RAMs: 12 for its 24 KB buffer and 2 for its link
-memory. The transmit port takes 1 for its FIFO, and the receive port 2. The queue
-managers' blocks lie in these runs of the block RAM rows (the number of blocks
-in parentheses):
+A queue manager takes 17 block RAMs: 12 for its 24 KB buffer, 2 for its link
+memory and 3 for its group table. The transmit port takes 1 for its FIFO, and
+the receive port 2. The queue managers' blocks lie in these runs of the block RAM
+rows (the number of blocks in parentheses):
 
-====  ===============================================================
+====  ==============================================================
 Port  Queue manager blocks, by row
-====  ===============================================================
-0     Y 22: X 4 to 22 (4), X 84 (1). Y 46: X 8 to 26 (9)
-1     Y 22: X 6 to 31 (9), X 71 to 80 (5)
-2     Y 22: X 55 to 60 (3), X 87 to 91 (3), X 107 to 111 (3). Y 46: X 62 to 64 (2), X 100 to 109 (3)
-3     Y 22: X 35 to 53 (6), X 93 to 118 (8)
-4     Y 70: X 4 to 42 (11), X 69 (1). Y 82: X 22 to 28 (2)
-5     Y 70: X 8 to 26 (4), X 44 to 49 (3), X 71 to 73 (2). Y 82: X 24 to 35 (5)
-6     Y 22: X 37 to 42 (3), X 100 (1). Y 46: X 105 to 114 (4). Y 70: X 62 (1), X 105 to 116 (5)
-7     Y 70: X 58 to 60 (2), X 78 to 98 (10). Y 82: X 62 to 64 (2)
-====  ===============================================================
+====  ==============================================================
+0     Y 22: X 19 to 37 (6). Y 46: X 13 to 37 (11)
+1     Y 22: X 8 to 26 (8), X 40 to 49 (5). Y 46: X 6 to 15 (4)
+2     Y 22: X 55 to 114 (13). Y 46: X 87 to 89 (2), X 105 to 114 (2)
+3     Y 22: X 58 to 116 (13). Y 46: X 107 to 116 (4)
+4     Y 70: X 10 to 53 (15). Y 82: X 19 (1), X 33 (1)
+5     Y 70: X 4 to 31 (5), X 55 to 62 (4). Y 82: X 13 to 35 (8)
+6     Y 22: X 107 (1). Y 46: X 91 to 102 (5). Y 70: X 91 to 118 (11)
+7     Y 70: X 64 to 89 (11). Y 82: X 60 to 64 (3), X 80 to 84 (3)
+====  ==============================================================
 
-Row 22 is full. The four top ports would need 56 of its 52 sites for their queue
-managers alone, and it also holds two parser blocks, four transmit FIFOs and four
-of port 6's blocks. So ports 0 and 2 take part of row 46, and port 6's blocks
-are spread over three rows. Three of them sit at X 37 to 42 on row 22, more than
-60 tiles to the left of its queue manager. The ports of the lower half share rows
-70 and 82 with the ingress FIFO, the statistics and the receive FIFOs, and keep
-their blocks within about 35 tiles of the port centre.
+Row 22 is full. The four top ports would need 72 of its 52 sites for their queue
+managers and transmit FIFOs, and it also holds two blocks of the statistics and one of port 6. So all four
+take part of row 46, and port 0 keeps 11 of its 17 blocks there. Port 6 has the
+right-hand ends of rows 46 and 70 for 16 of its blocks, within about 15 tiles of
+its centre. The ports of the lower half share rows 70
+and 82 with the ingress FIFO, the statistics and the receive FIFOs.
 
-The receive FIFOs take row 82 between X 96 and 120, under the merge, except
-port 1's, port 3's and one of port 4's, which are on row 70 (one of port 1's at
-X 64). The ingress FIFO is on row 70 at X 10 to 13, next to the ingress link.
+The receive FIFOs take row 82 between X 89 and 120, under the merge, except one
+of port 0's (row 46 at X 100) and one of port 3's (row 70 at X 109). The ingress
+FIFO is on row 70 at X 8 to 15, next to the ingress link.
+
+The busiest routing is in the logic rows around row 22. ``scripts/congestion_map.py
+--routed`` on the routed netlist finds the windows of 8 by 8 tiles with the most
+span wires in use at X 16 to 39, Y 16 to 39 (82 to 87%, the queue managers and
+shapers of ports 0 and 1), at X 24 to 31, Y 64 to 71 (85%, port 4's queue manager)
+and at X 80 to 111, Y 8 to 23 (81 to 83%, ports 2 and 3), against 65.1% over the
+whole die.
 
 Variation between seeds
 -----------------------
 
-The placer lands every port in the same part of the die on all four seeds of
-the run. The port centres (queue manager, shaper and transmit port) differ by at
-most 12 tiles, and by 6 or fewer for every port but port 3:
+Seeds 3 and 4 of the release run routed, and seeds 1 and 2 were stopped in
+router1 at the 9,000 s limit, so only the first two can be compared. The placer
+lands every port in the same part of the die on both, and the port centres
+(queue manager, shaper and transmit port) differ by at most 4 tiles:
 
-====  =======  =======  =======  =======
-Port  Seed 1   Seed 2   Seed 3   Seed 4
-====  =======  =======  =======  =======
-0     34, 25   31, 24   31, 24   31, 25
-1     38, 15   40, 16   40, 15   39, 15
-2     86, 17   84, 15   90, 20   90, 19
-3     97, 23   101, 25  92, 20   89, 23
-4     36, 64   35, 65   35, 64   36, 65
-5     39, 82   38, 82   39, 82   39, 81
-6     96, 48   94, 48   98, 47   100, 46
-7     80, 76   81, 77   80, 76   81, 76
-====  =======  =======  =======  =======
-
-The buffer blocks move more, within their rows. Port 6's blocks are split over
-three rows on seeds 1 to 3 and four on seed 4.
+====  ==============================================================
+Port  Queue manager blocks, by row
+====  ==============================================================
+0     Y 22: X 19 to 37 (6). Y 46: X 13 to 37 (11)
+1     Y 22: X 8 to 26 (8), X 40 to 49 (5). Y 46: X 6 to 15 (4)
+2     Y 22: X 55 to 114 (13). Y 46: X 87 to 89 (2), X 105 to 114 (2)
+3     Y 22: X 58 to 116 (13). Y 46: X 107 to 116 (4)
+4     Y 70: X 10 to 53 (15). Y 82: X 19 (1), X 33 (1)
+5     Y 70: X 4 to 31 (5), X 55 to 62 (4). Y 82: X 13 to 35 (8)
+6     Y 22: X 107 (1). Y 46: X 91 to 102 (5). Y 70: X 91 to 118 (11)
+7     Y 70: X 64 to 89 (11). Y 82: X 60 to 64 (3), X 80 to 84 (3)
+====  ==============================================================
 
 Region constraints
 ------------------
@@ -189,111 +195,86 @@ uplink are left free, because they serve all ports.
 ==========  ==============  ==============================  ==================
 Region      Box             Units                           LUTs of sites
 ==========  ==============  ==============================  ==================
-ports01     X2-70 Y2-50     ports 0 and 1                   14,524 of 24,840
-ports23     X54-124 Y2-50   ports 2 and 3                   14,569 of 25,560
-port6       X64-124 Y8-74   port 6                          7,262 of 29,768
-ports45     X2-70 Y40-93    ports 4 and 5                   14,536 of 27,600
-port7       X52-124 Y40-93  port 7                          7,253 of 29,200
-receive     X80-124 Y40-93  receive ports 0 to 7            5,939 of 18,000
+ports01     X2-70 Y2-50     ports 0 and 1                   15,125 of 24,840
+ports23     X54-124 Y2-50   ports 2 and 3                   15,154 of 25,560
+port6       X64-124 Y8-74   port 6                          7,538 of 29,768
+ports45     X2-70 Y40-93    ports 4 and 5                   15,107 of 27,600
+port7       X52-124 Y40-93  port 7                          7,550 of 29,200
+receive     X80-124 Y40-93  receive ports 0 to 7            5,991 of 18,000
 sampling    X60-124 Y30-93  sampling flops of the receive   152 flip-flops
                             inputs
-ingress     X2-44 Y16-93    ingress link                    3,426 of 24,768
-parser      X2-74 Y16-64    parser                          1,444 of 26,280
+ingress     X2-44 Y16-93    ingress link                    3,447 of 24,768
+parser      X2-74 Y16-64    parser                          1,476 of 26,280
 ==========  ==============  ==============================  ==================
 
 Here a port means its queue manager, shaper and transmit port, together with the
 last copy of the distribution tree for that port (``u_tree.g_port[N].near_*``).
-The figures are those of the release 2.0 netlist. Each region reaches the edge
-where its bank is, covers the central boxes of its units on all four seeds of
-the free placement, and takes in the block RAM rows that its blocks need
-(ports01, for example, has 58 sites on rows 22 and 46 for 36 blocks). The two
-ports of a bank share one region, because the placer interleaves them anyway.
-Port 6 is held to the right side from Y 8 to 74, which contains bank 2 (Y 11 to
-44) but reaches 30 rows below it, because ports 2 and 3 fill the upper right.
-Port 7 is held to the lower half.
+The demand is that of the release 4.0 netlist, as ``place_regions.py`` prints it
+when nextpnr starts. Each region reaches the edge where its bank is, covers the
+central boxes that its units took when the placer placed them freely, and takes in
+the block RAM rows that its blocks need (ports01, for example, has 58 sites on
+rows 22 and 46 for 36 blocks). The two ports of a bank share one region, because
+the placer interleaves them anyway. Port 6 is held to the right side from Y 8 to
+74, which contains bank 2 (Y 11 to 44) but reaches 30 rows below it, because ports
+2 and 3 fill the upper right, and port 7 is held to the lower half. These two
+regions answer review finding R12, which found port 6 planned in the lower right,
+away from bank 2.
 
-The receive ports share one region beside the merge, where the placer puts
-them, and not one near their banks. It covers rows 46, 70 and 82 from X 80 to
-124 (57 sites for their 16 blocks), so a FIFO's blocks cannot land far from its
-logic. A box of X 88 to 124 and Y 46 to 93 was tried first, in the release 3.0
-run: seeds 2 and 3 could not legalize a receive MAC flop in it, because the port 7
-region and the unconstrained uplink units share that corner, and the placer
-stopped. The box was then widened to its present size, with which seeds 2 and 3
-of the same netlist legalized. The wider region that the receive ports had until release 2.0 let port
-3's second FIFO block sit at (64,70) with its logic at (122,56) on seed 3 of
-release 1.0, which cost that seed its up_clk. The sampling flops behind the DDR
-cells keep that wider region, because the placer strings them out between the
-pins and the MAC to cover the distance. We also tried a box of 12 columns for
-each receive port, but the heap placer did not finish its first iteration in
-about eight minutes with them, where an iteration took under a minute on the same
-machine, so they were dropped.
+The receive ports share one region beside the merge, where the placer puts them
+on its own, and not one near their banks. It covers rows 46, 70 and 82 from X 80
+to 124 (57 sites for their 16 blocks), so a FIFO's blocks cannot land far from
+its logic. A wider region let port 3's second FIFO block sit at (64,70) with its
+logic at (122,56), which cost seed 3 of runs/full/2026-12-22-release-1.0 its
+up_clk. A narrower one (X 88 to 124, Y 46 to 93) is too tight: on seeds 2 and 3
+of the release 3.0 netlist the placer could not legalize a receive MAC flop in
+it, because the port 7 region and the free uplink units share that corner. The
+sampling flops behind the DDR cells keep a wide region of their own, because the
+placer strings them out between the pins and the MAC to cover the distance. A box
+of 12 columns for each receive port would keep each FIFO beside its own MAC, but
+with such boxes the heap placer did not finish its first iteration in about
+eight minutes, where an iteration otherwise takes under a minute.
 
 The near copies of the tree go with their port because the limiting core_clk
-path starts there on most seeds and once ran from a near copy placed 12 columns
+path starts there on most seeds, and once ran from a near copy placed 12 columns
 outside its port's region.
 
 Row 22 has 52 block RAM sites and the four upper ports would take 72 there (17
-for each queue manager and one transmit FIFO each). Where two ports' queue
-managers share a stretch of it, their logic packs the rows around it to 90 to 96%
-of the LUT sites, and that is the most congested place on the die, on all four seeds
-of the release between X 80 and 103 (ports 2 and 3). Holding port 2's buffer
-blocks to row 46 cleared that corner on seed 3 but moved port 0's blocks onto row
-22 on seed 1, where ports 0 and 1 then took its place, so it is not part of the
-regions. The run record runs/full/2026-12-23-routing-cause.md gives the congestion
-maps, the trial and the paths.
+for each queue manager and one transmit FIFO each), so the rows around it are the
+most congested place on the die (see `Block RAMs`_). Holding port 2's buffer blocks to row 46 cleared the corner of
+ports 2 and 3 on one seed but moved port 0's blocks onto row 22 on another, where
+ports 0 and 1 then took its place, so it is not part of the regions. The run
+record runs/full/2026-12-23-routing-cause.md gives the congestion maps, that
+trial and the paths.
 
 The fill leaves little room. The card took 85.9% of the logic cells when the
-regions were drawn, and takes 91.2% at release 2.0, so a region
-sized exactly for its own units would be as full as the die and would leave
-nothing for the free units. We therefore drew each region so that its own units
-take at most 55% of its LUT sites and overlap the regions of its neighbours, and
+regions were drawn, and takes 94.4% at release 4.0, so a region sized exactly
+for its own units would be as full as the die and would leave nothing for the
+free units. We therefore drew each region so that its own units took at most 55%
+of its LUT sites and overlapped the regions of its neighbours. At release 4.0 the
+ports fill up to 61% of their regions' LUT sites (ports01), and
 ``place_regions.py`` stops with an error when the units of a region would take
-more than 75% of any kind of site in it. For example ports01 held 2 times 6,708
-LUTs on 3,105 tiles (24,840 sites) when it was drawn, which is 54% (58% at release
-2.0), and shares the rest of the upper left with the parser, the timebase, the
-host and part of the rollover engine.
+more than 75% of any kind of site in it. Around its own ports, ports01 holds the
+parser and shares the rest of the upper left with the timebase, the host and part
+of the rollover engine.
+
+The regions cost some core_clk against a free placement of the same netlist
+(runs/full/2026-12-22-floorplan), 2.5 to 3.7 MHz on the three seeds that routed
+both ways, while they cut the wire length by about 10% and the router's rip-ups
+on two of those seeds. The worst paths move into the free units, because the
+regions fill the corners that the timebase and the host had and leave them the
+band around Y 26 to 48 between the upper and lower regions. A region of their own
+for the timebase and the host in that band would be the next thing to try.
 
 Two details of nextpnr shaped the script. Packing names carry cells
 ``$nextpnr_CCU2C_<n>`` and drops their hierarchy, so they take the unit of the
 cells on their small nets. And the heap placer's legalizer places a group of
 cells that packing keeps in one slice (a LUT with the flop on its DI input, the
 links of a carry chain, a wide mux, a distributed RAM and its write port) as one,
-and it never places a group whose members are bound to two regions. The first
-attempt stopped on every seed with "Unable to find legal placement" for a
-host-read LUT, named after receive port 7, that drives a parser flop on DI. The
-script now gives every member of such a group the region most of the group is in
-(62 cells move).
-
-Results
-~~~~~~~
-
-The regions were tried on the four seeds against the free placement of the same
-netlist (runs/full/2026-12-22-floorplan):
-
-====  ==============  ==================  ==================  =====================
-Seed  core_clk, free  core_clk, regions   Hold with regions   Rip-ups, free/regions
-====  ==============  ==================  ==================  =====================
-1     100.47          96.74               met                 119,481 / 96,486
-2     103.44          100.85              met                 87,127 / 92,124
-3     102.92          stopped             not checked         142,889 / stopped
-4     100.40          97.87               met                 117,748 / 91,139
-====  ==============  ==================  ==================  =====================
-
-Every clock is met with hold on the committed seed and seeds 2 and 4, so the
-regions are on. Seed 3 stalled in router1 with about 200,000 arcs left after
-6,400 s and was stopped, worse than the free placement's seed 3, which was
-already the slowest and took 5,829 s to route. The regions cut the wire length
-by about 10% and the router's rip-ups on seeds 1 and 4, and port 6's blocks move
-next to it, to rows 46 and 70 between X 84 and 116 (one on row 22 at X 102 on
-seed 4). But core_clk loses 2.5 to 3.7 MHz. The worst paths move into the free
-units, because the regions fill the corners that the timebase and the host had
-and leave them the band around Y 26 to 48 between the upper and lower regions.
-On seed 1 the timebase's accumulator to admit path grows from 9.95 ns to 10.34
-ns as the timebase spreads from X 5 to 32 to X 9 to 57. A region of their own
-for the timebase and the host in that band would be the next thing to try.
-
-Review finding R12 (port 6 placed toward bank 2 rather than in the lower right)
-is covered by the port6 and port7 regions.
+and it never places a group whose members are bound to two regions. nextpnr then
+stops with "Unable to find legal placement", for example for a host-read LUT
+named after receive port 7 that drives a parser flop on DI. The script therefore
+gives every member of such a group the region most of the group is in (98 cells
+move at release 4.0).
 
 Reproducing the figures
 -----------------------
@@ -301,10 +282,10 @@ Reproducing the figures
 The tables come from the routed netlist of a full-size run::
 
     make full RUN=full/<date>-<name>
-    python3 scripts/unit_extent.py build/full/seed1/routed.json
+    python3 scripts/unit_extent.py build/full/seed4/routed.json
 
 The script assigns every logic cell to its unit by its hierarchical name. Packed
 carry cells take the unit of the cells on their small nets, as in
-``place_regions.py``. About 350 LUTs and 110 flip-flops of top-level glue belong
-to no unit and are left out. ``make full FULL_REGIONS=0`` gives the free
-placement again.
+``place_regions.py``. About 48 LUTs and 36 flip-flops of top-level glue belong to
+no unit and are left out. The region demand is in each seed's stage.out, and
+``make full FULL_REGIONS=0`` gives the free placement again.

@@ -11,8 +11,8 @@ routed design below.
 
 Every figure carries one of four sources:
 
-* Routed figures are read from the routed SDF of seed 1 of the release 1.0 run
-  at commit 6be06aa (see `Routed figures`_).
+* Routed figures are read from the routed SDF of seed 4, the committed seed, of
+  the release 4.0 run at commit 0108168 (see `Routed figures`_).
 * Derived figures are computed here from the figures they name.
 * Required figures are set by a standard or by the far end, cited by title and
   clause or table.
@@ -36,12 +36,10 @@ Routed figures
 interface, the delay from each pad to the element that captures it and from
 each launching element to its pad, in the fastest and slowest SDF column. Every
 full-size run writes this report of its committed seed to the run record
-(io_delays.txt). The table below is that of the release 1.0 run at 6be06aa
-(runs/full/2026-12-22-release-1.0). It matches the earlier run of f2d17df on
-every LVDS and RGMII path. The slow pins moved by up to 0.38 ns, and the MDIO,
-SPI and pps_in margins further down were worked with the f2d17df figures, so each
-of them may differ by that much, against margins of tens of nanoseconds or
-more.
+(io_delays.txt). The table below is that of seed 4, the committed seed, of the
+release 4.0 run
+(runs/full/2026-12-24-release-4.0, commit 0108168), and every margin further
+down that rests on a routed figure is worked from it.
 
 The SDF that nextpnr writes is a coarse model at the pins. It gives the DCCA and
 the whole global network zero delay, has no arc through the pad buffers, the
@@ -50,7 +48,7 @@ against 0.1 ns setup and zero hold. What it does resolve is the route into the
 clock network, and that is where port 2 differs from the others:
 
 ================================================  =============  =============
-Path (seed 1)                                     Fastest (ns)   Slowest (ns)
+Path (seed 4)                                     Fastest (ns)   Slowest (ns)
 ================================================  =============  =============
 rgmii_rxc[p] pad to DCCA, ports 0, 1 and 3 to 7   0.250          0.250
 rgmii_rxc[2] pad to DCCA (general routing)        0.550          0.574
@@ -60,14 +58,15 @@ ingress data pad to IOLOGIC, every lane           0.050          0.050
 PLL B CLKOP to ECLK of every uplink lane          0.400          0.400
 ODDRX2F or ODDRX1F to its pad, every output       0.100          0.100
 tx_clk (PLL A CLKOP) to every ODDRX1F             0.150          0.150
-ref_clk_25 pad to PLL A CLKI (general routing)    4.471          5.088
+ref_clk_25 pad to PLL A CLKI (general routing)    4.465          5.045
 ref_clk_25 pad to PLL B CLKI                      0.250          0.250
-pps_in pad to its first flop                      0.858          0.995
-mdio pad to its first flop                        1.193          1.419
-mdc flop to pad                                   1.339          1.647
-mdio flop to pad                                  1.199          1.482
-phy_reset_n flop to pad                           1.123          1.382
-spi_miso flop to pad                              3.179          3.668
+pps_in pad to its first flop                      0.680          0.822
+mdio pad to its first flop                        0.623          0.747
+spi_sck, spi_cs_n, spi_mosi pad to first flop     0.347          1.152
+mdc flop to pad                                   1.042          1.300
+mdio flop to pad                                  1.193          1.471
+phy_reset_n flop to pad                           1.096          1.333
+spi_miso flop to pad                              3.364          3.940
 ================================================  =============  =============
 
 The routed netlist confirms the receive delays: DEL_VALUE is 59 on the RX_CTL
@@ -334,14 +333,14 @@ Figure                                                      Value (ns)  Margin (
 ==========================================================  ==========  ===========  ==============================
 MDC period (40 x 10.667)                                    426.7       26.7         derived
 MDC high and low time                                       213.3       53.3         derived
-MDIO change after MDC falling at our pins                   0.09 to     none         routed, mdio and mdc flop to
-                                                            0.62                     pad
-Write: MDIO setup before MDC rising at the PHY              >= 210.7    200.7        derived, 213.3 - 0.62 - 2
-Write: MDIO hold after MDC rising at the PHY                >= 211.4    201.4        derived, 213.3 + 0.09 - 2
-Read: sample point before MDC rising at our pins            23.8 to     none         derived, two core cycles plus
-                                                            24.3                     routed pad delays
-Read: setup, sample at 402.4 ns against 300 + 4 ns          98.4        98.4         derived
-Read: hold, PHY change at 0 ns or later after MDC rising    23.8        23.8         derived
+MDIO change after MDC falling at our pins                   -0.11 to    none         routed, mdio and mdc flop to
+                                                            0.43                     pad
+Write: MDIO setup before MDC rising at the PHY              >= 210.9    200.9        derived, 213.3 - 0.43 - 2
+Write: MDIO hold after MDC rising at the PHY                >= 211.2    201.2        derived, 213.3 - 0.11 - 2
+Read: sample point before MDC rising at our pins            23.0 to     none         derived, two core cycles plus
+                                                            23.4                     routed pad delays
+Read: setup, sample at 403.3 ns against 300 + 4 ns          99.3        99.3         derived
+Read: hold, PHY change at 0 ns or later after MDC rising    23.0        23.0         derived
 ==========================================================  ==========  ===========  ==============================
 
 Since MDIO is stable around every sample point, the synchronizer never sees a
@@ -350,7 +349,7 @@ changing level during a read.
 PHY reset
 ---------
 
-phy_reset_n is driven by a core_clk flop (routed 1.305 to 1.600 ns to its pad),
+phy_reset_n is driven by a core_clk flop (routed 1.096 to 1.333 ns to its pad),
 so it never glitches. It is low from power-on, through the 4,096-cycle power-on
 count (43.7 us), until the host clears PHY_CONTROL bit 0. The length of the pulse
 is therefore set by the host, which must wait at least the PHY's own minimum
@@ -370,13 +369,13 @@ Figure                                                 Value        Source
 Shortest high time that is always seen                 10.9 ns      derived, one core period (10.667 ns) plus
                                                                     the first flop's 0.231 ns hold window
 Shortest low time before a pulse                       10.9 ns      derived, as above
-Pad to first flop                                      1.572 to     routed
-                                                       1.824 ns
-Delay from the pin edge to the detected pulse          22.9 to      derived, pad delay, then zero to one core
-                                                       33.8 ns      period to the next edge, then two more
+Pad to first flop                                      0.680 to     routed
+                                                       0.822 ns
+Delay from the pin edge to the detected pulse          22.0 to      derived, pad delay, then zero to one core
+                                                       32.8 ns      period to the next edge, then two more
                                                                     cycles
-Time error added, mean and spread                      28.4 ns      derived
-                                                       +/-5.5 ns
+Time error added, mean and spread                      27.4 ns      derived
+                                                       +/-5.4 ns
 =====================================================  ===========  ==========================================
 
 The mean is a fixed lateness that the PPS position register cannot take out,
@@ -391,7 +390,7 @@ Reference clock
 ---------------
 
 ref_clk_25 feeds PLL B over its dedicated path (0.250 ns routed) and PLL A over
-general routing (4.471 to 5.088 ns routed). Both PLLs use internal feedback and
+general routing (4.465 to 5.045 ns routed). Both PLLs use internal feedback and
 no path depends on the phase of either output to the reference, so the routing
 delay does not matter. The general routing to PLL A does add whatever jitter the
 fabric couples into the reference.
@@ -416,9 +415,9 @@ SPI
 ---
 
 The interface document's SPI budget assumes 12 ns from the core_clk edge to a
-MISO change at the pin. The routed design gives 3.324 to 3.802 ns from the MISO
+MISO change at the pin. The routed design gives 3.364 to 3.940 ns from the MISO
 flop to its pad, so the buffer and board have about 8 ns of that left. The SCK,
-CS and MOSI pads reach their synchronizers in 0.524 to 1.120 ns, which is small
+CS and MOSI pads reach their synchronizers in 0.347 to 1.152 ns, which is small
 against the 40 ns SCK level.
 
 Summary
@@ -433,8 +432,8 @@ Uplink LVDS, bank 3 lanes, either edge  -0.009          -0.009          finding,
 RGMII transmit, each port, either edge  0.15            0.15            at the PHY, against TskewT
 RGMII receive, ports 0, 1, 3 to 7       0.36 and 0.31   1.00 and 0.95   rising and falling edge
 RGMII receive, port 2                   0.27 and 0.22   0.94 and 0.89   rising and falling edge, 72 taps kept
-MDIO write                              200.7           201.4           at the PHY
-MDIO read                               98.4            23.8            at the card's sample point
+MDIO write                              200.9           201.2           at the PHY
+MDIO read                               99.3            23.0            at the card's sample point
 ======================================  ==============  ==============  =====================================
 
 What was not done: no figure here was measured on a board, the data sheet's own
