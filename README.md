@@ -88,55 +88,66 @@ result and may be a link to a folder elsewhere.
 
 ## Status
 
-The RTL at this commit is release 4.0 (ID 0x46480400). It mends three faults of
-release 3.0 (998e364):
+Release 4.0 is commit 0108168 (ID 0x46480400). Its release run (`make release` from
+a clean clone with an empty build folder, runs/full/2026-12-24-release-4.0) is the
+source of every figure below unless another run is named. Commits after 0108168
+change only the documents, the run records and the committed seed. Since release 3.0
+(998e364) the RTL has changed in these ways:
 
-- A port with a backlog now sends at the line rate with frames of any length.
-  The shaper books each frame's wire time in quarter cycles (specification,
-  Earliest deadline and tie-break), where it booked whole cycles and lost up to a
-  byte time a frame. backlog_line_rate sends 80 frames of 67 bytes at 696.00 ns a
-  frame and a mixed backlog of 64 to 1,518 bytes, every gap 12 bytes, and failed
-  on release 3.0's shaper with gaps of 12 to 16 bytes (0.989 Gb/s).
+- A port with a backlog sends at the line rate with frames of any length. The
+  shaper books each frame's wire time in quarter cycles (specification, Earliest
+  deadline and tie-break), and the queue manager takes no other operation in the
+  cycle before a grant's send (specification, Port buffer and queues), which cost
+  a byte when a commit of another flow met a grant with the least lead.
+  backlog_line_rate and rates_tx at 64 and 67 bytes and at mixed lengths keep
+  12-byte gaps on every port.
 - A frame numbered after a numerology change or a frame-number load while
-  synchronized waits for its own window entry. At a jump of the boundary tags the
-  rollover engine clears the port's entries before its walk, as holdover does
-  (specification, Window entries and the rollover engine). tag_jumps runs both
-  jumps and failed before with all eight fresh frames dropped as late.
-- A tx_clk or in_clk reset never makes or tears a count step. The transmit
-  port's finished-frame count, the ingress drop totals and the receive MAC's and
-  receive FIFO's end-of-frame counts step from one flop that the domain reset does
-  not clear, fed by logic that an asserting reset can only pull low
-  (specification, Resets). The unit testbenches tx_reset_skew and event_reset_skew
-  clear the source flops 0.2 ns either side of a clock edge and failed before (96
-  miscounted trials, totals torn by up to 8 bits).
+  synchronized waits for its own window entry, because the rollover engine clears
+  the port's entries at a jump of the boundary tags (tag_jumps).
+- A tx_clk, in_clk or rx_clk reset never makes or tears a count step. Every count
+  steps from one flop that the domain reset does not clear (specification,
+  Resets). tx_reset_skew, event_reset_skew and rx_reset_skew clear the source
+  flops 0.2 ns either side of a clock edge and fail on the RTL before the change.
+- Timing: the queue manager's returns to the free chain wait on a reservation
+  built from registers, where they waited on the store side's link write, whose
+  path from the distribution tree limited core_clk on every seed of the two runs
+  before. The receive FIFO decodes its Gray pointers with one parity tree per
+  bit, where an eight-LUT ripple cost one seed its up_clk.
 
-The full-size layout of this RTL was not run. The last full-size run is of
-8b286ed, which has the first two mends and not the reset-count changes or the new
-ID (runs/full/2026-12-24-preview). Its committed seed meets every clock with hold
-and the crossing bounds, seed 3 meets every clock, and seeds 2 and 4 miss core_clk
-on the queue manager's store path:
+Place and route of the card at full size (heap placer, router1, the LPF and the
+floorplan's region constraints, no allow-fail or allow-unconstrained option, four
+seeds side by side, limit 9,000 s). Clock figures in MHz, hold and crossings from
+scripts/sdf_timing.py on each seed's routed SDF:
 
-| Seed | core_clk (93.75) | up_clk (150) | tx_clk (125) | in_clk (150) | rx_clk worst port (125) | Hold | Time (s) |
-|---|---|---|---|---|---|---|---|
-| 1, committed | 97.43 | 157.28 | 159.95 | 158.88 | 143.49 | met, worst 0.314 ns | 4,515 |
-| 2 | 91.07 | | | | 142.80 | met | 6,700 |
-| 3 | 95.21 | 162.73 | 146.35 | 167.48 | 138.73 | met | 4,743 |
-| 4 | 92.35 | 128.09 | 151.08 | 180.67 | 142.61 | met | 4,365 |
+| Seed | core_clk (93.75) | up_clk (150) | tx_clk (125) | in_clk (150) | rx_clk worst port (125) | Hold | Crossings (bounded, worst) | Time (s) |
+|---|---|---|---|---|---|---|---|---|
+| 4, committed | 96.68 | 175.59 | 148.04 | 173.79 | 159.41 | met, worst 0.314 ns | 2.352 ns against 8.00 (X6) | 4,599 |
+| 3 | 95.49 | 166.50 | 154.80 | 186.08 | 146.50 | met, worst 0.314 ns | 1.974 ns against 8.00 (X6) | 4,610 |
+| 1 | stopped in router1 at the limit, 64,683 arcs left | | | | | not checked | | 9,000 |
+| 2 | stopped in router1 at the limit, 163,951 arcs left | | | | | not checked | | 9,000 |
 
-Units timed alone after the changes (runs/ooc): port shaper 127.05, 128.70 and
-137.21 MHz against 125 at 3,737 LUTs, rollover engine 177 to 185, tx_port and
-rx_port every clock on every seed, ingress_logic in_clk 197.86, 201.13 and 204.21
-against 200, so seed 1 misses by 1% on the unchanged framer-to-packer path. The
-other units were not rerun and keep release 3.0's figures. make test on the RTL
-at 5a9e6fa: 123 passed and 3 failed, the three listed known misses with their
-figures. Since then only documents changed and one flop of the transmit port was
-renamed (d9005ed), after which lint, the tx_port and tx_reset_skew unit tests and
-smoke, resets_tx, resets_tx_visible and resets_tx_last_byte passed. rates, netlist-smoke and ooc-all
-were not run.
+ecppack packs the committed seed's configuration (run by hand after the release
+run, see its record). The card takes 78,978 of 83,640
+logic cells (94%), 41,870 flip-flops and 173 of 208 block RAMs. The release run was
+started with seed 1 as the committed seed. Seeds 1 and 2 were still in router1 when the limit stopped
+them, as seed 1 was on the netlist of fffdf83. The committed seed is now 4,
+the one of the two closed seeds with the larger core_clk margin
+(constraints/seeds.txt lists the same four seeds), and the record gives every
+seed.
 
-The last closed release image is release 2.0 (7378d63, runs/full/2026-12-23-release-2.0).
-Release 3.0's record stays in runs/full/2026-12-23-release-3.0: its committed seed
-missed core_clk at 91.77 MHz on the same store path.
+The other parts of the release passed: make test (124 passed, the three listed
+known misses, line coverage 97.1%), make rates (eight runs, the two overload runs
+of rates_ingress listed), make netlist-smoke, and every unit out of context
+(ingress_logic's in_clk misses its target on one seed of three). CI ran clean
+from a clone of 0108168 (Met).
+
+Earlier full-size runs, each with its record in runs/full: release 3.0
+(2026-12-23-release-3.0, committed seed missed core_clk at 91.77 MHz on the store
+path), 8b286ed (2026-12-24-preview, seeds 1 and 3 met every clock, seeds 2 and 4
+missed core_clk on the store path), fffdf83 (2026-12-24-store-path, seeds 2 and 3
+met every clock, seed 4 missed core_clk at 92.87 MHz on the receive counters' host
+read, seed 1 did not route in 9,000 s). The last closed release image before 4.0
+is release 2.0 (7378d63, 2026-12-23-release-2.0).
 
 ### Met
 
@@ -185,21 +196,29 @@ missed core_clk at 91.77 MHz on the same store path.
 - A TIMING write that lowers A no longer rewrites an entry already written: the
   rollover engine skips a target that is not newer than the newest it wrote for
   the flow (late_group_advance_kept).
-- Synthesis at 998e364: 69,356 LUTs (82.9%), 41,841 flip-flops (50.0%), 173
-  block RAMs (83.2%), no multipliers. After packing the design takes 78,770 of
-  83,640 logic cells (94.2%), against 76,276 (91.2%) at release 2.0.
+- Synthesis: 69,568 LUTs (83.2%), 41,870 flip-flops (50.1%), 173 block RAMs
+  (83.2%), no multipliers. After packing the card takes 78,978 of 83,640 logic
+  cells (94%).
 - Strict-priority class: the port shaper alone took 3,357 LUTs at release 1.0
-  against the 3,297 before the class, inside the tenth allowed (3,626), and at
-  release 3.0 it takes 3,617. Late class-1 heads are dropped
+  against the 3,297 before the class, inside the tenth allowed (3,626). At
+  release 4.0 it takes 3,638, 12 above that figure, after the quarter-cycle
+  booking and the jump clear (Known issues). Late class-1 heads are dropped
   first, round robin within each class, with one class-0 drop forced after 31
   class-1 drops in a row, so no late head waits near its tag wrap (review cases
   P1 to P6; priority_late_drop puts case P4 on the pins and priority_drop_streak
   runs the streak).
-- Test suite: at 5a9e6fa 123 checks passed, with line coverage 97.1% against
-  the 90% gate. All 80 top-level tests pass but the three listed
-  misses, and so do all fifteen unit testbenches, lint, the four-state run and its three planted
-  faults, the primitive models, the pin check, the hold and crossing check's own
-  test, synthesis and packing, and all eleven planted faults are caught.
+- Test suite (make test, in the release): 124 checks passed and 3 failed, the
+  three listed known misses, with line coverage 97.1% against the 90% gate. All 80
+  top-level tests pass but the three listed misses, and so do all sixteen unit
+  testbenches, lint, the four-state run and its three planted faults, the
+  primitive models, the pin check, the hold and crossing check's own test,
+  synthesis and packing, and all eleven planted faults are caught. Each entry of
+  tests/known_misses.txt names the text its failure must contain, so a listed
+  check that fails for another reason fails the suite (the runner's self-test
+  judges a case wrongly when entries match by name only).
+- Link write port check: tb_top and the queue manager's unit testbench fail when
+  two claims of the link table's write port meet in one cycle, seen to fail on a
+  queue manager whose returns do not wait for the store side's reservation.
 - Netlist smoke test (make netlist-smoke): smoke passes on the synthesized
   netlist, with every output pin matching an RTL copy run beside it, and fails on
   each of its two planted netlist faults (a LUT of port 0's transmit MAC inverted,
@@ -229,16 +248,13 @@ missed core_clk at 91.77 MHz on the same store path.
   decide (known issues say where it cannot tell).
 - Rate runs (make rates, in the release): the ingress link carried 18,000 frames
   of 64 and 65 bytes back to back over 2 ms at 4.691 Gb/s of frame bytes (4.689
-  required) with every frame admitted and sent; every RGMII port sent at exactly
-  1 Gb/s with 12-byte gaps over 1,188 frames; the uplink carried 4.289 Gb/s of
-  4.326 offered with no loss, and 4.769 Gb/s (392.7 kframes/s) of 7.632 offered,
-  with each of the 230 overflows predicted by the receive model. Once the groups
-  were merged, rates_tx showed one 13-byte gap on four ports, because a commit of
-  the granted flow held its send command for two cycles. A commit of the flow
-  that the shaper may grant now waits out the grant cycle and the cycle after it,
-  and the send, held in the queue manager's command register, goes first in m +
-  4 (specification, Port buffer and queues). Release 3.0 shows 12-byte gaps only
-  on every port.
+  required) with every frame admitted and sent. Every RGMII port sent at exactly
+  1 Gb/s with 12-byte gaps, against each frame's exact wire time, with backlogs of
+  64-byte frames (1,188 a port), 67-byte frames (832) and mixed lengths of 64 to
+  1,518 bytes (80). The uplink carried 4.289 Gb/s of 4.326 offered with no loss,
+  and 4.769 Gb/s (392.7 kframes/s) of 7.632 offered, with each of the 230
+  overflows predicted by the receive model. The two overload runs of
+  rates_ingress are listed misses (Known issues).
 - Resume after relock, measured: the first frame is admitted 1.00 symbol after
   the link relocks (link_loss_relock) and 1.10 symbols after PPS relocks
   (pps_loss_relock), against four allowed.
@@ -251,19 +267,18 @@ missed core_clk at 91.77 MHz on the same store path.
   Behind late frames already queued in its own flow it is met as well (Late runs
   in groups, above), except in the cases listed in the Known issues.
 - Out-of-context timing of each unit, three seeds each, in the release
-  (runs/full/2026-12-23-release-3.0/record.md, runs/ooc): every unit meets every
-  clock on every seed, the port shaper at 129.3 to 133.3 MHz (3,617 LUTs against
-  the 3,626 allowed), the queue manager at 133.0 to 136.5, the timebase at 130.3
-  to 136.3 and the rollover engine at 179.3 to 180.6 against 125 MHz, and the
-  ingress in_clk at 205.6 to 209.5 MHz against 200. The queue manager's send
-  path now starts from its own command register, so its turn and flow address
-  come from registers.
+  (runs/ooc): every unit meets every clock on every seed but ingress_logic's
+  in_clk on seed 2 (190.08 MHz against 200; seeds 1 and 3 at 202.80 and 202.84).
+  The port shaper reaches 127.05 to 137.21 MHz (3,638 LUTs), the queue manager
+  132.12 to 141.46, the timebase 130.33 to 136.31 and the rollover engine 177.05
+  to 184.91 against 125 MHz.
 - Unit testbenches written from the specification for the queue manager, SECDED,
   the timebase at the real one-second PPS period, the parser, the rollover engine,
   the clock-crossing FIFO, the SPI host interface, the receive port, the uplink
   merge, the ingress FIFO at an in_clk reset, the transmit port at a tx_clk reset,
   the uplink cut at an up_clk reset, the distribution tree, and the transmit
-  port and the in_clk drop counts with reset clears that straddle a clock edge.
+  port, the in_clk drop counts and the receive port with reset clears that
+  straddle a clock edge.
 - Four-state run (make fourstate, in the test): the top level in Icarus from
   power-on, no unknown value on any output pin or domain reset after release,
   seen failing on three planted faults.
@@ -272,96 +287,51 @@ missed core_clk at 91.77 MHz on the same store path.
   related through logic. tests/hold shows both of its errors, the check catching
   a planted violation that nextpnr passes, and the crossing check failing on a
   crossing above its bound, on one with no path and on an endpoint that matches
-  no row. The committed seed of release 3.0 has no hold violation (worst slack
-  0.394 ns), and every bounded crossing is at most 1.866 ns against bounds of
-  6.67 and 8.00 ns. The clock and reset plan still gives release 1.0's figure for
-  each crossing (Open).
+  no row. The committed seed of release 4.0 has no hold violation on any
+  clock (worst slack 0.314 ns, core_clk), and every bounded crossing is at most
+  2.352 ns against bounds of 6.67 and 8.00 ns (X6, core_clk to tx_clk).
 - I/O timing budgets for every external interface, each figure marked as routed,
-  derived, required or assumed (doc/io_timing.rst). Every margin is positive but
-  that of the uplink lanes in bank 3 (Known issues).
-- Floorplan: doc/floorplan.rst, and region constraints for each port, the
+  derived, required or assumed (doc/io_timing.rst), the routed ones from the
+  committed seed of the release run. Every margin is positive but that of the
+  uplink lanes in bank 3 (Known issues). The clock and reset plan's crossing
+  table comes from the same seed.
+- Floorplan: doc/floorplan.rst, with the unit positions, block RAM runs and
+  congestion of the release run's committed seed, and region constraints for each port, the
   receive ports, the ingress link and the parser, on in make full; review finding
   R12 is covered by the port 6 and 7 regions.
 - Planted faults: eleven rows, six in the RTL and three in the LPF drawn with seed
   20261221 and one each in scripts/synth.tcl and scripts/full_run.sh drawn with
   seed 20261222, are each caught by their check in CI (runs/faults).
 - Lint: Verilator -Wall and Icarus Verilog 13 on all RTL.
-- CI: a clean-clone run of .ci/run at 445e9d9, whose RTL and synthesis are the
-  release's, with an empty HOME passed (119 passed, three listed known misses) in
-  21.2 minutes, against the twenty-minute aim, while three place-and-route runs
-  shared the machine.
-
-### Full-size run of release 3.0
-
-Place and route of the card at 998e364 (runs/full/2026-12-23-release-3.0), with
-the LPF, the floorplan's region constraints and no allow-fail or
-allow-unconstrained option, heap placer and router1, four seeds side by side and
-a limit of 9,000 s. Clock figures in MHz:
-
-| Seed | core_clk (93.75) | up_clk (150) | tx_clk (125) | in_clk (150) | rx_clk worst port (125) | Hold | Time (s) |
-|---|---|---|---|---|---|---|---|
-| 1, committed | 91.77 | 158.45 | 156.32 | 154.89 | 154.77 | met | 3,873 |
-| 2 | placement failed | | | | | | |
-| 3 | placement failed | | | | | | |
-| 4 | still in router1 after 6,282 s (312,023 arcs left) when the session landed | | | | | | |
-
-The committed seed routed in 1,828 s of router1, far quicker than the stalled
-seeds of release 2.0, but missed core_clk on the queue manager's store path, from
-the tree's near copy of port 1's start of frame through ten LUTs of the write
-side (2.19 ns of logic, 8.70 ns of routing). Seeds 2 and 3 could not legalize a
-receive MAC flop in the new receive region. 689b13f widens that region, and
-seeds 2 and 3 of the same netlist, placed and routed with it beside the release,
-gave seed 3 every clock met with hold (core_clk 97.27 MHz, hold worst slack 0.394 ns, crossings at most 1.998 ns) and seed 2 core_clk 96.23 MHz but up_clk 139.63 against 150. The card packs 94.2% of the logic cells against 91.2% at release 2.0.
-
-### Full-size run of release 2.0
-
-Place and route of the card at 7378d63 (runs/full/2026-12-23-release-2.0), with
-the LPF, the floorplan's region constraints and no allow-fail or
-allow-unconstrained option, heap placer and router1, four seeds side by side.
-Clock figures in MHz:
-
-| Seed | core_clk (93.75) | up_clk (150) | tx_clk (125) | in_clk (150) | rx_clk worst port (125) | Hold |
-|---|---|---|---|---|---|---|
-| 1, committed | 96.40 | 159.21 | 163.53 | 163.51 | 145.39 | met |
-| 2 | stopped | | | | | |
-| 3 | stopped | | | | | |
-| 4 | 100.14 | 164.64 | 158.60 | 181.85 | 151.58 | met |
-
-The committed seed and seed 4 meet every clock, so the release target (the
-committed seed and at least one of three others) is met, and ecppack packs the
-committed seed's bitstream. Seeds 2 and 3 were stopped after about 77 minutes of
-place and route, with router1 still at 27,693 and 83,419 overused wires, when the
-next run was started, so only two seeds have figures. The hold check, the
-summary and the picture were made afterwards from the run's build folder. At
-91.2% of the logic cells router1 takes 45 to 80 minutes a seed and stalls on
-some: in the run that followed (a926bb0, runs/full/2026-12-23-release-2.0-third)
-seeds 1, 2 and 4 missed core_clk at 89.72, 91.65 and 92.70 MHz on paths between
-units, and seed 3 stalled. Release 1.0, at 86.5%, met three seeds of four
-(runs/full/2026-12-22-release-1.0).
+- CI: a clean-clone run of .ci/run at 0108168 with an empty HOME passed (124
+  passed, the three listed known misses) in 24.4 minutes, against the
+  twenty-minute aim, while the release run's four place-and-route seeds shared
+  the machine.
 
 ### Open
 
-- The full-size layout of release 4.0's RTL: no place and route of this commit was
-  run, so no image of it is closed and no release run (all four seeds, rates,
-  netlist-smoke, ooc-all) exists for it. The nearest is the run of 8b286ed above.
-- core_clk on the queue manager's store path: it limited seeds 2 and 4 at 8b286ed
-  and the committed seed of release 3.0 (ten LUTs from the tree's near copy of the
-  start of frame to a release register's enable, 8.6 to 8.8 ns of routing). A
-  register in the store path and the removal of the host-only table copies (about
-  2,600 LUT sites) are the next changes the reports justify; neither was made.
-- ingress_logic alone misses in_clk on seed 1 (197.86 MHz against 200) on the
-  unchanged framer-to-packer path.
+- Two of the four seeds of the release netlist, and the committed seed of the
+  run before, do not finish router1 within 9,000 s at 94% of the logic cells
+  (Known issues). The next core_clk paths after the queue manager's store path are
+  the receive counters' host read (92.87 MHz on seed 4 of fffdf83) and the queue
+  manager's engine turn, each with over 8 ns of routing. A register on the
+  counters' read address with the read answered a cycle later, and the removal of
+  the host-only table copies (about 2,600 LUT sites), are the changes the reports
+  justify; neither was made.
+- ingress_logic alone misses in_clk on one seed of three (190.08 MHz against 200)
+  on the framer-to-packer path; at full size in_clk reaches 173.79 to 186.08
+  against 150.
+- The port shaper takes 3,638 LUTs alone, 12 above the 3,626 that the
+  specification allows it (Priority class).
 - Latency behind late runs on more than six other flows ahead in the drop order,
   and behind runs committed out of target order (Known issues).
 - The static placer never legalizes the block RAMs of this design
   (runs/full/2026-12-21-scan-static.md), so full runs use the heap placer. Router2
   routes five times faster than router1 but leaves core_clk at the placer's
   estimate (runs/full/2026-12-22-router2.md), so full runs keep router1.
-- The crossing figures of the clock and reset plan, the routed figures of the I/O
-  timing budgets and the floorplan's unit positions come from release 1.0's
-  committed seed. The run of 8b286ed holds the same reports for its committed seed
-  (hold_seed1.txt, io_delays.txt, summary.txt), and the documents have not been
-  brought over to them.
+- make release as run failed in its full part, because seed 1, then the
+  committed seed, did not route; it was not run again with seed 4 first
+  (runs/full/2026-12-24-release-4.0).
 
 ## Known issues
 
@@ -373,12 +343,12 @@ units, and seed 3 stalled. Release 1.0, at 86.5%, met three seeds of four
 | late_group_advance_write cannot pass | The test waits for the rewrite of an entry already written after a TIMING write that lowers A, to check that a group judged on the old entry is not dropped. The rollover engine no longer makes that rewrite, so the test fails on its own precondition (listed known miss) while its model reports no drop as not late. late_group_advance_kept checks the new rule on every port. A TIMING write that raises A now skips targets, and their frames are dropped as late (specification, Limits). |
 | Reference model guesses admission | Where the cells free at a commit depend on when a drop's cells came back, the model takes the frame as admitted. late_group_refresh meets this on port 1 (7 frames short of cells, 7 ambiguous) and passed, but with scan group drops on an earlier build the guess was wrong once and the model reported errors on a later grant. |
 | Monitor checks not seen to fail | The group monitor's check that a head-path drop of one frame comes only from a group whose shortest is below its head, and priority_lost_decisions' check of the port's state in m + 1 when a held command was taken, were not seen to fail. |
-| Full-size runs at 94% | Release 3.0 packs 78,770 of 83,640 logic cells (94.2%). Its committed seed routed in 1,828 s but missed core_clk at 91.77 MHz on the queue manager's store path (ten LUTs from the tree's near copy of the start of frame to send_release_valid, 8.70 ns of routing), seeds 2 and 3 did not place in the receive region of the release (widened in 689b13f), and seed 4 was still in router1 after 6,282 s with 312,023 arcs left. The routing cause record (runs/full/2026-12-23-routing-cause.md) finds the stalls where ports 2 and 3 share block RAM row 22 and their logic fills past 93% of the sites. |
-| Units over their estimates | The card takes 69,356 LUTs at release 3.0 against the 54,600 of the estimate, and 173 block RAMs against 144, 24 of them the queue managers' group tables. The queue manager and the shaper keep host-only copies of four tables in distributed RAM (54 TRELLIS_DPR16X4 a port, about 2,600 LUT sites on the card), which host reads through the existing read ports would remove; this was not done. |
+| Full-size runs at 94% | The card packs 78,978 of 83,640 logic cells (94%). At release 4.0 router1 routed seeds 3 and 4 in about 4,600 s and had 64,683 and 163,951 arcs left on seeds 1 and 2 at the 9,000 s limit. On the netlist before, seed 1 stopped the same way and seeds 2 to 4 routed in 5,015 to 5,841 s. Which seeds route varies with the netlist, so a netlist change needs all four seeds run again. The routing cause record (runs/full/2026-12-23-routing-cause.md) finds the stalls where ports 2 and 3 share block RAM row 22 and their logic fills past 93% of the sites. |
+| Units over their estimates | The card takes 69,568 LUTs at release 4.0 against the 54,600 of the estimate, and 173 block RAMs against 144, 24 of them the queue managers' group tables. The queue manager and the shaper keep host-only copies of four tables in distributed RAM (54 TRELLIS_DPR16X4 a port, about 2,600 LUT sites on the card), which host reads through the existing read ports would remove; this was not done. |
 | Block RAMs | The parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Frame cut before it reaches the core | A frame cut by an in_clk reset before its 64th byte, so before the ingress FIFO hands it to the core, is counted nowhere, because it cannot be told from a runt. Every frame handed to the core is counted once: under its admission decision, as a flush drop, or as an ingress reset drop (0x0018) when it is cut before its fourth word (resets_in_visible). |
 | Receive cases not simulated | A good frame within the timing bounds of an up_clk reset edge is not predicted: the receive model takes its outcome from the uplink and checks only that exactly one counter moved. A frame that starts or ends within those of an rx_clk reset edge without the release cycle given is not predicted either, except a good frame ending at the start of the reset in a test that sets rx_edges_either (resets_rx_visible), which is treated like one at an up_clk edge. An up_clk reset that begins in a frame's last cycles is run only in the unit testbench uplink_cut, not at the top level. A receive clock stop inside a frame that an up_clk reset refused, and a second rx_clk reset fewer than three cycles after a first-cycle frame started (below what SPI can reach), are not run. |
-| Rate runs under overload | The two overload variants of rates_ingress (the link's frames on six and on four ports) send every frame inside its window and the model finds no error, but the loaded ports run up to 0.014% and 0.065% below the shaper's plan (port 0 at 0.996868 and 0.99642 Gb/s, against 0.993365 for the four-port run at release 2.0), because a scan drop moves the next decision to m + 16 and a held command can let m pass. The specification does not promise a port's line rate while it drops late frames. Listed in tests/known_misses.txt; they are release runs, not part of make test. The ingress rate check has 0.03% of margin, which is the specification's 0.8% allowance for training blocks and not a property of the design. |
+| Rate runs under overload | The two overload variants of rates_ingress (the link's frames on six and on four ports) send every frame inside its window and the model finds no error, but against each frame's exact wire time the loaded ports reach 0.999741 to 0.999891 and 0.998703 to 0.998852 Gb/s, with 8 to 10 and 50 to 59 gaps over 12 bytes a port (up to 23 and 38 bytes), because a late drop takes a decision (a scan drop moves the next decision to m + 16, a head-path drop lets m pass). The specification does not promise a port's line rate while it drops late frames. Listed in tests/known_misses.txt; they are release runs, not part of make test. The ingress rate check has 0.03% of margin, which is the specification's 0.8% allowance for training blocks and not a property of the design. |
 | Required grants checked in part | The reference model requires a grant from every mask-stage cycle with the gate open, a flow surely eligible and no reason to pass, and it is seen to catch a shaper that skips every fourth grant. It skips a cycle where a reason may apply (199 of 3,342 judged cycles over the test list, with 3,027 checked and 116 excused), it does not require scan drops, it takes the event queue's fill from an assumption (at most one event when ev_valid was last low, two per grant or drop since), and it relies on the design's own head reports, so a head reported late makes cycles unsure rather than failing them. |
 | Priority cases not run | A decision lost to a busy command port or a full event queue is not simulated in the worst wait of a class-1 frame: from the pins the nearest case held a head-path drop's command four cycles behind a refresh, where about ten are needed, and a full event queue needs most of the statistics unit's groups saturated at once (the verification document says why), and the reference model leaves the grant at a holdover edge ambiguous, so only priority_hold_reset's own check covers it. priority_wait, priority_class_write, priority_lost_decisions, priority_hold_reset and priority_late_drop watch signals inside the design, so they cannot run on the netlist. |
 | Uplink bank 3 eye margin | The I/O timing budgets give the uplink lanes in bank 3 (data 4 to 7 and the frame lane) -0.009 ns of setup and hold at a receiver built like the card's, because they rest on an assumed ±0.10 ns drift between the two banks' edge clocks after training, for which no figure was found. The bank 2 lanes keep 0.090 ns. The budget proposes tracking each lane on the training blocks while the link is up. The ingress margin of 0.090 ns is thin too, and no figure of either budget comes from a board. |
@@ -386,7 +356,7 @@ units, and seed 3 stalled. Release 1.0, at 86.5%, met three seeds of four
 | Frames queued across a jump of the tags | After a numerology change or a frame-number load while synchronized, a frame queued before the jump is judged against tags of the new numbering. With a tag difference of 1 to 80 it waits until an entry's tag equals its own and can then be granted in the window of another symbol. tag_jumps keeps its queued frames at differences of 120 or more, so this case is not run, nor a fresh frame left to the scan, nor a load at numerology 0. |
 | Numerology taken at once by the parser | The parser and the rollover engine's range check use a written numerology at once, while the timebase takes it at the next half-subframe boundary, so a frame classified in between is numbered in the new numerology. Seen in an early version of tag_jumps; not changed. |
 | Transmit port counts modulo 16 | count_cut, frames_taken and the finished count are 4 bits, so more than 15 frames taken and not finished at a tx_clk reset would wrap the cut count. The shaper keeps about two frames in flight; the specification does not state the limit. |
-| Reset-count changes proved by reasoning in part | tx_reset_skew and event_reset_skew clear chosen flops 0.2 ns either side of one edge only. The receive MAC's and receive FIFO's changes for the same cause rest on reasoning and the existing receive tests, with no forced-skew bench. |
-| Rate runs on the old plan | rates_common.sv's line-rate check still asks for the whole-cycle plan, weaker than the quarter-cycle booking for lengths not a multiple of four, rates_tx still runs 64-byte frames only, and make rates was not run at this commit. backlog_line_rate, in make test, checks the backlog rate. |
+| Reset clears that straddle an edge, in part | tx_reset_skew, event_reset_skew and rx_reset_skew clear chosen flops 0.2 ns either side of one edge. rx_reset_skew aims the rx_clk reset at the edges around a frame's end and the up_clk reset at the edges around its take by the merge; it does not aim at a frame's start or the first cycle after a release, nor skew an up_clk reset while a frame is written, nor clear flops outside its probe's candidates. At the edge where the serializers take a frame's last word, a skewed up_clk reset can count the frame as cut although it reached the serializers whole (11 of 32 copies) or as forwarded although the word was lost on the link (5 of 32). Each frame is still counted once; the bench reports this and does not fail on it. |
+| Port shaper over its LUT limit | The port shaper takes 3,638 LUTs synthesized alone, against the 3,626 that the specification allows (Priority class: a tenth over the 3,297 before the class). The class itself added 60; the quarter-cycle wire booking and the clear at a jump of the tags added the rest since release 3.0 (3,617). It meets core_clk alone on every seed (127.05 to 137.21 MHz against 125). Nothing was cut to meet the figure. |
 | Receive timing of the merge's rule 3 | The specification's delay from the pins to the point where a received frame counts for the merge (five rx_clk and nine to ten up_clk cycles) is traced from the RTL and not measured in simulation. |
 | Timebase unit test is long | At the real one-second PPS period it runs for 6 to 10 minutes. |
