@@ -352,7 +352,7 @@ is release 2.0 (7378d63, 2026-12-23-release-2.0).
 | Required grants checked in part | The reference model requires a grant from every mask-stage cycle with the gate open, a flow surely eligible and no reason to pass, and it is seen to catch a shaper that skips every fourth grant. It skips a cycle where a reason may apply (199 of 3,342 judged cycles over the test list, with 3,027 checked and 116 excused), it does not require scan drops, it takes the event queue's fill from an assumption (at most one event when ev_valid was last low, two per grant or drop since), and it relies on the design's own head reports, so a head reported late makes cycles unsure rather than failing them. |
 | Priority cases not run | A decision lost to a busy command port or a full event queue is not simulated in the worst wait of a class-1 frame: from the pins the nearest case held a head-path drop's command four cycles behind a refresh, where about ten are needed, and a full event queue needs most of the statistics unit's groups saturated at once (the verification document says why), and the reference model leaves the grant at a holdover edge ambiguous, so only priority_hold_reset's own check covers it. priority_wait, priority_class_write, priority_lost_decisions, priority_hold_reset and priority_late_drop watch signals inside the design, so they cannot run on the netlist. |
 | Uplink bank 3 eye margin | The I/O timing budgets give the uplink lanes in bank 3 (data 4 to 7 and the frame lane) -0.009 ns of setup and hold at a receiver built like the card's, because they rest on an assumed ±0.10 ns drift between the two banks' edge clocks after training, for which no figure was found. The bank 2 lanes keep 0.090 ns. The budget proposes tracking each lane on the training blocks while the link is up. The ingress margin of 0.090 ns is thin too, and no figure of either budget comes from a board. |
-| Ingress FIFO pointer at an in_clk reset | The in_clk reset clears the write side's visible pointer asynchronously. If the reset's request flag reaches core_clk slower than the pointer bits by more than their skew, the read side can sample the cleared or torn pointer one core edge before it sees the request and read one word past the last commit. That word can join the frame being closed, or with a stale start flag make the handed-frame comparison send extra markers. Keeping the pointer through the reset needs a step enable that the reset can only lower, a compare of next-cycle pointers in in_clk, where ingress_logic has about 4% of margin out of context, so it was not done. Zero-delay simulation cannot show it. |
+| Ingress FIFO pointer at an in_clk reset | The in_clk reset clears the write side's visible pointer asynchronously. If the reset's request flag reaches core_clk slower than the pointer bits by more than their skew, the read side can sample the cleared or torn pointer one core edge before it sees the request and read one word past the last commit. That word can join the frame being closed, or with a stale start flag make the handed-frame comparison send extra markers. Keeping the pointer through the reset needs a step enable that the reset can only lower, a compare of next-cycle pointers in in_clk, where ingress_logic alone misses its 200 MHz target on one seed of three, so it was not done. Zero-delay simulation cannot show it. |
 | Frames queued across a jump of the tags | After a numerology change or a frame-number load while synchronized, a frame queued before the jump is judged against tags of the new numbering. With a tag difference of 1 to 80 it waits until an entry's tag equals its own and can then be granted in the window of another symbol. tag_jumps keeps its queued frames at differences of 120 or more, so this case is not run, nor a fresh frame left to the scan, nor a load at numerology 0. |
 | Numerology taken at once by the parser | The parser and the rollover engine's range check use a written numerology at once, while the timebase takes it at the next half-subframe boundary, so a frame classified in between is numbered in the new numerology. Seen in an early version of tag_jumps; not changed. |
 | Transmit port counts modulo 16 | count_cut, frames_taken and the finished count are 4 bits, so more than 15 frames taken and not finished at a tx_clk reset would wrap the cut count. The shaper keeps about two frames in flight; the specification does not state the limit. |
