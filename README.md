@@ -303,10 +303,10 @@ is release 2.0 (7378d63, 2026-12-23-release-2.0).
   20261221 and one each in scripts/synth.tcl and scripts/full_run.sh drawn with
   seed 20261222, are each caught by their check in CI (runs/faults).
 - Lint: Verilator -Wall and Icarus Verilog 13 on all RTL.
-- CI: a clean-clone run of .ci/run at 0108168 with an empty HOME passed (124
+- CI: a clean-clone run of .ci/run with an empty HOME passed at 0108168 (124
   passed, the three listed known misses) in 24.4 minutes, against the
   twenty-minute aim, while the release run's four place-and-route seeds shared
-  the machine.
+  the machine, and at 6de8786 in 19.4 minutes on an idle machine.
 
 ### Open
 
