@@ -27,6 +27,7 @@ module timebase
 
   output logic        boundary,
   output logic [18:0] symbol,
+  output logic [1:0]  numerology_active,
   output logic [15:0] boundary_time,
   output logic        hold,
   output logic        admit,
@@ -528,6 +529,8 @@ module timebase
       end
     end
   end
+
+  assign numerology_active = mu_active;
 
   // boundary strobe
   assign boundary_next = tick_symbol && symbol_left == 12'd1 && !suppress;

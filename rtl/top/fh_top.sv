@@ -138,6 +138,7 @@ module fh_top
   // timebase
   logic        boundary;
   logic [18:0] symbol;
+  logic [1:0]  numerology_active;
   logic [15:0] boundary_time;
   logic        hold;
   logic        admit;
@@ -151,30 +152,31 @@ module fh_top
   timebase #(
     .PPS_PERIOD_TS (PPS_PERIOD_TS)
   ) u_timebase (
-    .core_clk         (core_clk),
-    .core_rst         (core_rst),
-    .pps_in           (pps_in),
-    .cfg_write        (cfg_write),
-    .cfg_read         (cfg_read),
-    .cfg_address      (cfg_address),
-    .cfg_data         (cfg_data),
-    .read_data        (timebase_read_data),
-    .numerology       (numerology),
-    .admit_enable     (admit_enable),
-    .link_up          (link_up),
-    .boundary         (boundary),
-    .symbol           (symbol),
-    .boundary_time    (boundary_time),
-    .hold             (hold),
-    .admit            (admit),
-    .entry_clear      (entry_clear),
-    .pps_locked       (pps_locked),
-    .cycle_count      (),
-    .count_pps_glitch (count_pps_glitch),
-    .count_holdover   (count_holdover),
-    .trace_pps        (),
-    .trace_pps_valid  (),
-    .trace_step       ()
+    .core_clk          (core_clk),
+    .core_rst          (core_rst),
+    .pps_in            (pps_in),
+    .cfg_write         (cfg_write),
+    .cfg_read          (cfg_read),
+    .cfg_address       (cfg_address),
+    .cfg_data          (cfg_data),
+    .read_data         (timebase_read_data),
+    .numerology        (numerology),
+    .admit_enable      (admit_enable),
+    .link_up           (link_up),
+    .boundary          (boundary),
+    .symbol            (symbol),
+    .numerology_active (numerology_active),
+    .boundary_time     (boundary_time),
+    .hold              (hold),
+    .admit             (admit),
+    .entry_clear       (entry_clear),
+    .pps_locked        (pps_locked),
+    .cycle_count       (),
+    .count_pps_glitch  (count_pps_glitch),
+    .count_holdover    (count_holdover),
+    .trace_pps         (),
+    .trace_pps_valid   (),
+    .trace_step        ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -209,7 +211,7 @@ module fh_top
     .symbol               (symbol),
     .boundary_time        (boundary_time),
     .hold                 (hold),
-    .numerology           (numerology),
+    .numerology           (numerology_active),
     .entry_write          (entry_write),
     .entry_flow           (entry_flow),
     .entry_tag            (entry_tag),
@@ -254,7 +256,7 @@ module fh_top
     .rx_abort              (ingress_abort),
     .rx_cut                (ingress_cut),
     .key_shift             (key_shift),
-    .numerology            (numerology),
+    .numerology            (numerology_active),
     .symbol                (symbol),
     .admit                 (admit),
     .cfg_write             (cfg_write),

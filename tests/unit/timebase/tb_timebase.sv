@@ -53,6 +53,7 @@ module tb_timebase;
   logic [31:0] cycle_count;
   logic [3:0]  count_pps_glitch, count_holdover;
   logic        trace_pps, trace_pps_valid, trace_step;
+  logic [1:0]  numerology_active;
 
   timebase #(.PPS_PERIOD_TS(30_720_000)) u_timebase (
     .core_clk        (core_clk),
@@ -68,6 +69,7 @@ module tb_timebase;
     .link_up         (1'b1),
     .boundary        (boundary),
     .symbol          (symbol),
+    .numerology_active(numerology_active),
     .boundary_time   (boundary_time),
     .hold            (hold),
     .admit           (admit),
