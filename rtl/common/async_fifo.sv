@@ -5,6 +5,9 @@
 // the commit, so its Gray code never changes by more than one bit. wr_free is
 // registered and does not yet count a word written in the cycle before. A reset on
 // either side holds both sides, and neither side moves until the other has seen it.
+// The pointers are cleared by the base resets (power-on) and otherwise only once
+// the other side is known to hold, so neither side ever sees the other's pointer
+// jump.
 // The words are kept in 512 x 36 block RAMs. With REGMODE "OUTREG" the RAM's own
 // output register is used, and rd_data then follows rd_en by two read cycles
 // instead of one. Either way rd_data holds until the next read's word arrives.
@@ -14,6 +17,7 @@ module async_fifo #(
   parameter     REGMODE   = "NOREG"
 ) (
   input  logic                 wr_clk,
+  input  logic                 wr_base_rst,
   input  logic                 wr_rst,
   input  logic                 wr_en,
   input  logic [WIDTH-1:0]     wr_data,
@@ -23,6 +27,7 @@ module async_fifo #(
   output logic [ADDR_BITS:0]   wr_free,
 
   input  logic                 rd_clk,
+  input  logic                 rd_base_rst,
   input  logic                 rd_rst,
   input  logic                 rd_en,
   output logic [WIDTH-1:0]     rd_data,
@@ -104,8 +109,6 @@ module async_fifo #(
     if (wr_rst) begin
       write_ptr      <= '0;
       commit_ptr     <= '0;
-      visible_ptr    <= '0;
-      visible_gray   <= '0;
       read_gray_meta <= '0;
       read_gray_wr   <= '0;
       read_ptr_wr    <= '0;
@@ -113,8 +116,6 @@ module async_fifo #(
     end else if (!wr_ready) begin
       write_ptr      <= '0;
       commit_ptr     <= '0;
-      visible_ptr    <= '0;
-      visible_gray   <= '0;
       read_gray_meta <= '0;
       read_gray_wr   <= '0;
       read_ptr_wr    <= '0;
@@ -122,12 +123,27 @@ module async_fifo #(
     end else begin
       write_ptr      <= write_next;
       commit_ptr     <= commit_next;
-      visible_ptr    <= visible_next;
-      visible_gray   <= to_gray(visible_next);
       read_gray_meta <= read_gray;
       read_gray_wr   <= read_gray_meta;
       read_ptr_wr    <= from_gray(read_gray_wr);
       wr_free        <= pointer_t'(DEPTH) - (write_ptr - read_ptr_wr);
+    end
+  end
+
+  // A writer reset leaves the visible pointer as it is until the reader holds,
+  // because the reader may still be reading up to it until it sees the request.
+  always_ff @(posedge wr_clk or posedge wr_base_rst) begin
+    if (wr_base_rst) begin
+      visible_ptr  <= '0;
+      visible_gray <= '0;
+    end else if (!wr_ready) begin
+      if (hold_seen_wr) begin
+        visible_ptr  <= '0;
+        visible_gray <= '0;
+      end
+    end else begin
+      visible_ptr  <= visible_next;
+      visible_gray <= to_gray(visible_next);
     end
   end
 
@@ -194,21 +210,28 @@ module async_fifo #(
   always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
       read_ptr          <= '0;
-      read_gray         <= '0;
       visible_gray_meta <= '0;
       visible_gray_rd   <= '0;
     end else if (!read_active) begin
       read_ptr          <= '0;
-      read_gray         <= '0;
       visible_gray_meta <= '0;
       visible_gray_rd   <= '0;
     end else begin
       visible_gray_meta <= visible_gray;
       visible_gray_rd   <= visible_gray_meta;
-      if (rd_en && !rd_empty) begin
-        read_ptr  <= read_next;
-        read_gray <= to_gray(read_next);
-      end
+      if (rd_en && !rd_empty) read_ptr <= read_next;
+    end
+  end
+
+  // A reader reset leaves read_gray as it is until the writer has acknowledged
+  // the hold and stopped sampling it.
+  always_ff @(posedge rd_clk or posedge rd_base_rst) begin
+    if (rd_base_rst) begin
+      read_gray <= '0;
+    end else if (!read_active) begin
+      if (ack_seen_rd) read_gray <= '0;
+    end else if (rd_en && !rd_empty) begin
+      read_gray <= to_gray(read_next);
     end
   end
 

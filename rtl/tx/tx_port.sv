@@ -112,6 +112,8 @@ module tx_port (
   end
 
   // TX FIFO
+  // core_rst clears the read pointers without a synchronizer, since tx_rst
+  // still holds them when it falls.
   logic [35:0] fifo_word;
   logic        fifo_empty;
   logic        fifo_read;
@@ -122,20 +124,22 @@ module tx_port (
     .ADDR_BITS (9),
     .REGMODE   ("OUTREG")
   ) u_fifo (
-    .wr_clk    (core_clk),
-    .wr_rst    (core_rst),
-    .wr_en     (write_enable),
-    .wr_data   (first_word),
-    .wr_commit (write_enable),
-    .wr_rewind (1'b0),
-    .wr_ready  (fifo_ready),
-    .wr_free   (fifo_free),
-    .rd_clk    (tx_clk),
-    .rd_rst    (tx_rst),
-    .rd_en     (fifo_read),
-    .rd_data   (fifo_word),
-    .rd_empty  (fifo_empty),
-    .rd_hold   ()
+    .wr_clk      (core_clk),
+    .wr_base_rst (core_rst),
+    .wr_rst      (core_rst),
+    .wr_en       (write_enable),
+    .wr_data     (first_word),
+    .wr_commit   (write_enable),
+    .wr_rewind   (1'b0),
+    .wr_ready    (fifo_ready),
+    .wr_free     (fifo_free),
+    .rd_clk      (tx_clk),
+    .rd_base_rst (core_rst),
+    .rd_rst      (tx_rst),
+    .rd_en       (fifo_read),
+    .rd_data     (fifo_word),
+    .rd_empty    (fifo_empty),
+    .rd_hold     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

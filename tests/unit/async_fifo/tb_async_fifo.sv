@@ -29,6 +29,7 @@ module tb_async_fifo;
   always @(posedge rd_clk) rd_cycle <= rd_cycle + 1;
 
   // design under test
+  logic                 base_rst = 1'b1;
   logic                 wr_rst = 1'b1;
   logic                 wr_en = 1'b0;
   logic [WIDTH-1:0]     wr_data = '0;
@@ -43,20 +44,22 @@ module tb_async_fifo;
   logic                 rd_hold;
 
   async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS)) u_fifo (
-    .wr_clk   (wr_clk),
-    .wr_rst   (wr_rst),
-    .wr_en    (wr_en),
-    .wr_data  (wr_data),
-    .wr_commit(wr_commit),
-    .wr_rewind(wr_rewind),
-    .wr_ready (wr_ready),
-    .wr_free  (wr_free),
-    .rd_clk   (rd_clk),
-    .rd_rst   (rd_rst),
-    .rd_en    (rd_en),
-    .rd_data  (rd_data),
-    .rd_empty (rd_empty),
-    .rd_hold  (rd_hold)
+    .wr_clk      (wr_clk),
+    .wr_base_rst (base_rst),
+    .wr_rst      (wr_rst),
+    .wr_en       (wr_en),
+    .wr_data     (wr_data),
+    .wr_commit   (wr_commit),
+    .wr_rewind   (wr_rewind),
+    .wr_ready    (wr_ready),
+    .wr_free     (wr_free),
+    .rd_clk      (rd_clk),
+    .rd_base_rst (base_rst),
+    .rd_rst      (rd_rst),
+    .rd_en       (rd_en),
+    .rd_data     (rd_data),
+    .rd_empty    (rd_empty),
+    .rd_hold     (rd_hold)
   );
 
   // Copy with the output register. Its flags must equal those of the first FIFO,
@@ -68,20 +71,22 @@ module tb_async_fifo;
   logic                 rd_hold_outreg;
 
   async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS), .REGMODE("OUTREG")) u_fifo_outreg (
-    .wr_clk   (wr_clk),
-    .wr_rst   (wr_rst),
-    .wr_en    (wr_en),
-    .wr_data  (wr_data),
-    .wr_commit(wr_commit),
-    .wr_rewind(wr_rewind),
-    .wr_ready (wr_ready_outreg),
-    .wr_free  (wr_free_outreg),
-    .rd_clk   (rd_clk),
-    .rd_rst   (rd_rst),
-    .rd_en    (rd_en),
-    .rd_data  (rd_data_outreg),
-    .rd_empty (rd_empty_outreg),
-    .rd_hold  (rd_hold_outreg)
+    .wr_clk      (wr_clk),
+    .wr_base_rst (base_rst),
+    .wr_rst      (wr_rst),
+    .wr_en       (wr_en),
+    .wr_data     (wr_data),
+    .wr_commit   (wr_commit),
+    .wr_rewind   (wr_rewind),
+    .wr_ready    (wr_ready_outreg),
+    .wr_free     (wr_free_outreg),
+    .rd_clk      (rd_clk),
+    .rd_base_rst (base_rst),
+    .rd_rst      (rd_rst),
+    .rd_en       (rd_en),
+    .rd_data     (rd_data_outreg),
+    .rd_empty    (rd_empty_outreg),
+    .rd_hold     (rd_hold_outreg)
   );
 
   int    errors = 0;
@@ -376,7 +381,9 @@ module tb_async_fifo;
     void'($urandom(seed));
 
     // power-on reset of both sides
-    repeat (5) @(posedge rd_clk);
+    repeat (3) @(posedge rd_clk);
+    #0.1 base_rst = 1'b0;
+    repeat (2) @(posedge rd_clk);
     #0.1 rd_rst = 1'b0;
     @(posedge wr_clk);
     #0.1 wr_rst = 1'b0;
