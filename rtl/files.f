@@ -1,5 +1,6 @@
 rtl/fh_pkg.sv
 rtl/common/sync_bit.sv
+rtl/common/domain_reset.sv
 rtl/common/async_fifo.sv
 rtl/ingress/crc32.sv
 rtl/ingress/event_transfer.sv

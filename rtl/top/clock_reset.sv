@@ -162,18 +162,10 @@ module clock_reset (
 
   // transmit domains
   for (genvar p = 0; p < 8; p++) begin : g_tx
-    logic tx_run;
-
-    sync_bit u_release (.clk(tx_clk), .rst(tx_request[p]), .d(1'b1), .q(tx_run));
-
-    assign tx_rst[p] = !tx_run;
+    domain_reset u_reset (.clk(tx_clk), .base_rst(core_rst), .request(tx_request[p]), .rst(tx_rst[p]));
   end
 
   // uplink domain
-  logic up_run;
-
-  sync_bit u_up_release (.clk(up_clk), .rst(up_request), .d(1'b1), .q(up_run));
-
-  assign up_rst = !up_run;
+  domain_reset u_up_reset (.clk(up_clk), .base_rst(core_rst), .request(up_request), .rst(up_rst));
 
 endmodule
