@@ -1,17 +1,15 @@
-// Reset of a clock domain that the host can hold, released two edges after the request falls
+// Reset of a clock domain that the host can hold
 module domain_reset (
   input  logic clk,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic base_rst,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic request,
   output logic rst
 );
 
-  logic run;
-
-  sync_bit u_release (.clk(clk), .rst(request), .d(1'b1), .q(run));
-
-  assign rst = !run;
+  // The request is synchronized, so the reset asserts just after an edge of the
+  // domain's own clock and every flop it clears sees the clear between the same
+  // two edges. A word or count that crosses to another clock is then never
+  // cleared in part. base_rst asserts it at once, since the clock may not run yet.
+  sync_bit #(.RESET_VALUE(1'b1)) u_sync (.clk(clk), .rst(base_rst), .d(request), .q(rst));
 
 endmodule
