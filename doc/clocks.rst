@@ -136,8 +136,13 @@ and LUT RAM have no reset, and without this clear a power-on reset after a loss 
 lock would leave the previous configuration in them. If lock is lost again during
 the count, the count and the clear start over.
 
-Every domain has its own reset, asserted asynchronously and released through a
-two-flop synchronizer in its own clock. Each is also asserted by power-on reset.
+Every domain has its own reset, released through a two-flop synchronizer in its
+own clock. The in_clk and rx_clk resets are asserted asynchronously, since their
+clocks can stop. The tx_clk and up_clk resets are asserted through the same
+synchronizer (domain_reset), so each asserts just after an edge of its clock and
+every flop it clears clears between the same two edges. The reset net is then
+timed in its own clock like any other register output. Each reset is also
+asserted at once by power-on reset.
 
 ==============  ==================================================================
 Domain          Also held in reset while
@@ -196,8 +201,11 @@ X12       up_clk      core_clk      activity of up_clk              toggle synch
 X13       pins        core_clk      pps_in, spi_sck, spi_cs_n,      two-flop synchronizer of a level
                                     spi_mosi, mdio
 X14       PLL LOCK    core_clk      lock of PLL A and PLL B         asynchronous assertion, two-flop release
-X15       core_clk    every domain  domain resets                   asynchronous assertion, two-flop release in
-                                                                    the domain's clock
+X15       core_clk    every domain  domain resets                   in_clk and rx_clk: asynchronous assertion,
+                                                                    two-flop release in the domain's clock.
+                                                                    tx_clk and up_clk: request through a two-flop
+                                                                    synchronizer, both edges. Power-on reset
+                                                                    asserts all at once
 X16       in_clk      core_clk      frames handed to the core       2-bit Gray count, two-flop synchronizer
 ========  ==========  ============  ==============================  ==============================================
 

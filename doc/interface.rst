@@ -111,7 +111,7 @@ Global registers
 =========  ===============  ======  ============  ===============================================
 Address    Name             Access  Reset         Fields
 =========  ===============  ======  ============  ===============================================
-0x0000     ID               RO      0x46480400    [31:16] card 0x4648 ("FH"), [15:8] major
+0x0000     ID               RO      0x46480500    [31:16] card 0x4648 ("FH"), [15:8] major
                                                   version, [7:0] minor version
 0x0001     CONTROL          RW      0x00000000    [0] admission enable, [2:1] numerology μ,
                                                   [6:4] KEY_SHIFT (0 to 5)
@@ -157,7 +157,11 @@ leaves an entry already written alone, so it drops and sends differently.
 Release 4.0 reads 0x46480400: it books wire time in quarter cycles, so a backlog
 runs at the line rate with frames of any length, it clears the window entries at
 a jump of the tags, and a tx_clk or in_clk reset never makes or tears a
-count step. The major version goes up with any change that a host can see: a register, field or reset value, or a
+count step. Release 5.0 reads 0x46480500: the parser and the rollover engine keep
+the old numerology until the half-subframe boundary at which the timebase takes
+the new one, an in_clk reset never lets the core read a word past the last
+commit, and the tx_clk and up_clk resets assert at an edge of their own clock, so
+a frame's count follows what left on the link or the pins. The major version goes up with any change that a host can see: a register, field or reset value, or a
 rule of the specification that changes what the card sends, drops or counts. The minor version goes up with any other change
 to the image, for example a fix of timing or placement, and returns to zero with
 a new major version. The value is CARD_ID in the RTL package.

@@ -315,7 +315,10 @@ first Ts of a symbol. The timebase then raises its boundary strobe for one cycle
 and gives the new symbol number s and the boundary time t_B, the low 16 bits of
 the free-running core-cycle counter in that cycle.
 
-The numerology register takes effect at the next half-subframe boundary.
+The numerology register takes effect at the next half-subframe boundary. Until
+then the timebase, the parser's header check and slot number, and the rollover
+engine's window limits all keep the old numerology, so a frame numbered in it
+whose window closes before that boundary is on time.
 
 PPS discipline
 ~~~~~~~~~~~~~~
@@ -1336,9 +1339,14 @@ the 128 that an 8-bit tag difference resolves.
 Resets
 ------
 
-Each clock domain has its own reset, asserted asynchronously and released through
-a synchronizer in its own clock. Power-on reset clears everything, registers
-included. The host can also hold each domain but core_clk in reset through the
+Each clock domain has its own reset, released through a synchronizer in its own
+clock. The in_clk and rx_clk resets are asserted asynchronously, because their
+clocks come from outside and can stop. The tx_clk and up_clk clocks run from the
+card's PLLs, so their resets are asserted through the same two-flop synchronizer,
+two edges after the request. Every flop that one of them clears then clears
+between the same two edges of its clock, and no word on the link or the pins is
+cleared in part. Power-on reset asserts every domain's reset at once and clears
+everything, registers included. The host can also hold each domain but core_clk in reset through the
 reset register. No port of a clock-crossing FIFO or handshake accepts a transfer
 while the logic on either side of it is in reset. What a reset of each domain alone
 does:
@@ -1375,7 +1383,10 @@ up_clk         The uplink stops, a frame being sent is cut and counted, and no
 A count that crosses out of a domain the host can reset alone moves on a single
 flop that the domain's own reset does not clear, and that flop samples only
 signals which the reset can clear but never raise. So a reset can lose the step of
-a frame that it cuts, but it never makes a step or tears a count.
+a frame that it cuts, but it never makes a step or tears a count. The pointers of
+a clock-crossing FIFO that the other side reads are not cleared by the domain
+reset itself. They keep their value until the other side holds and are cleared
+then, so the other side never sees one jump.
 
 Power-on reset is held while either PLL is unlocked and for 4,096 core cycles
 (43.7 us) after both have locked. In those cycles the memories that hold

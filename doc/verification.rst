@@ -2578,7 +2578,7 @@ reset, the testbench clears PHY_CONTROL over SPI and starts an MDIO write (PHY 1
 register 0, data 0x1140). Once the ingress link is up, the source sends one 64-byte
 eCPRI frame, which the card counts as unclassified because the
 classifier table is empty after power-on. The testbench then reads ID and the
-unclassified frame counter over SPI and expects 0x46480400 and 1. The PPS period
+unclassified frame counter over SPI and expects 0x46480500 and 1. The PPS period
 and the uplink training time are shortened as in the Verilator testbench (15,360 Ts
 and 1,500 up_clk cycles).
 
@@ -3355,10 +3355,6 @@ Port   Flow  A    Frames
 The first jump is a change from numerology 3 to 2 at the half-subframe boundary
 after lock, where symbol 1287 is followed by 644. The queued frames go three
 symbols ahead of it, and CONTROL is written once the parser has decided them.
-The parser takes a written numerology at once, while the timebase waits for the
-next half-subframe boundary, so a frame decided in between is classified in the
-new numerology. An earlier version of the test wrote CONTROL first, and the card
-counted two of its queued frames as unclassified where the model admitted them.
 The second jump is a load of frame 15, armed after the first jump and applied at
 the next pulse, inside symbol 666. The first boundary after it is 8479. Each
 fresh frame is sent right after the jump boundary, so it reaches the head before
