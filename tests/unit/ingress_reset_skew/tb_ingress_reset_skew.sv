@@ -1,0 +1,539 @@
+`timescale 1ns/1ps
+
+// Unit testbench of the ingress crossing: in_clk resets whose request and pointer
+// reach core_clk at different edges
+
+// The write side's visible pointer, the first flop that samples it in core_clk
+// and the first flop of the request synchronizer
+`define VISIBLE_GRAY u_fifo.visible_gray
+`define VISIBLE_META u_fifo.visible_gray_meta
+`define REQUEST_FIRST u_fifo.u_request_to_rd.stages[0]
+
+// verilator coverage_off
+module tb_ingress_reset_skew;
+
+  localparam realtime CORE_HALF = 16.0 / 3.0;
+  localparam realtime IN_HALF   = 10.0 / 3.0;
+
+  localparam int TRAFFIC_TRIALS = 48;
+  localparam int IDLE_TRIALS    = 16;
+
+  // skew of a trial
+  localparam int SKEW_NONE         = 0;
+  localparam int SKEW_REQUEST_LATE = 1;
+  localparam int SKEW_BOTH         = 2;
+  localparam int SKEW_POINTER_LATE = 3;
+  localparam int SKEWS             = 4;
+
+  string skew_name [SKEWS] = '{"none", "request late", "request and bits late", "bits late"};
+
+  // clocks
+  // in_clk stops for part of each reset, like ECLKSYNCB at start-up, and comes
+  // back at a random phase, so every trial sees a new phase against core_clk.
+  logic core_clk = 1'b0;
+  logic in_clk = 1'b0;
+  bit   in_clk_run = 1'b1;
+
+  initial forever #(CORE_HALF) core_clk = ~core_clk;
+
+  initial begin
+    #($urandom_range(6666) / 1000.0);
+    forever begin
+      if (in_clk_run) begin
+        in_clk = 1'b1;
+        #(IN_HALF);
+        in_clk = 1'b0;
+        #(IN_HALF);
+      end else begin
+        wait (in_clk_run);
+        #($urandom_range(6666) / 1000.0);
+      end
+    end
+  end
+
+  // resets
+  logic core_rst = 1'b1;
+  logic in_hold  = 1'b1;
+  logic in_rst;
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_in_reset (.clk(in_clk), .rst(in_hold), .d(1'b0), .q(in_rst));
+
+  // design under test
+  logic        word_valid = 1'b0;
+  logic [63:0] word_data = '0;
+  logic        word_sop = 1'b0;
+  logic        word_eop = 1'b0;
+  logic [2:0]  word_bytes = '0;
+  logic        word_abort = 1'b0;
+  logic        word_crc_ok = 1'b0;
+
+  logic        fifo_write;
+  logic [70:0] fifo_write_data;
+  logic        fifo_commit;
+  logic        fifo_rewind;
+  logic        fifo_ready;
+  logic [9:0]  fifo_free;
+  logic        fifo_read;
+  logic [70:0] fifo_read_data;
+  logic        fifo_empty;
+  logic        fifo_hold;
+  logic [1:0]  handed_gray;
+
+  logic        rx_valid;
+  logic [63:0] rx_data;
+  logic        rx_sop;
+  logic        rx_eop;
+  logic [2:0]  rx_bytes;
+  logic        rx_crc_ok;
+  logic        rx_abort;
+  logic        rx_cut;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  frame_writer u_writer (
+    .clk            (in_clk),
+    .rst            (in_rst),
+    .core_rst       (core_rst),
+    .link_up        (1'b1),
+    .in_valid       (word_valid),
+    .in_data        (word_data),
+    .in_sop         (word_sop),
+    .in_eop         (word_eop),
+    .in_bytes       (word_bytes),
+    .in_abort       (word_abort),
+    .in_crc_ok      (word_crc_ok),
+    .fifo_ready     (fifo_ready),
+    .fifo_free      (fifo_free),
+    .fifo_write     (fifo_write),
+    .fifo_data      (fifo_write_data),
+    .fifo_commit    (fifo_commit),
+    .fifo_rewind    (fifo_rewind),
+    .giant_event    (),
+    .overflow_event (),
+    .handed_gray    (handed_gray)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  async_fifo #(.WIDTH(71), .ADDR_BITS(9), .REGMODE("NOREG")) u_fifo (
+    .wr_clk      (in_clk),
+    .wr_base_rst (core_rst),
+    .wr_rst      (in_rst),
+    .wr_en       (fifo_write),
+    .wr_data     (fifo_write_data),
+    .wr_commit   (fifo_commit),
+    .wr_rewind   (fifo_rewind),
+    .wr_ready    (fifo_ready),
+    .wr_free     (fifo_free),
+    .rd_clk      (core_clk),
+    .rd_base_rst (core_rst),
+    .rd_rst      (core_rst),
+    .rd_en       (fifo_read),
+    .rd_data     (fifo_read_data),
+    .rd_empty    (fifo_empty),
+    .rd_hold     (fifo_hold)
+  );
+
+  frame_reader u_reader (
+    .clk        (core_clk),
+    .rst        (core_rst),
+    .fifo_empty (fifo_empty),
+    .fifo_hold  (fifo_hold),
+    .fifo_data  (fifo_read_data),
+    .handed_gray(handed_gray),
+    .fifo_read  (fifo_read),
+    .rx_valid   (rx_valid),
+    .rx_data    (rx_data),
+    .rx_sop     (rx_sop),
+    .rx_eop     (rx_eop),
+    .rx_bytes   (rx_bytes),
+    .rx_crc_ok  (rx_crc_ok),
+    .rx_abort   (rx_abort),
+    .rx_cut     (rx_cut)
+  );
+
+  int    errors = 0;
+  string first_failure = "";
+
+  function automatic void fail(input string text);
+    if (errors == 0) first_failure = $sformatf("%0t: %s", $realtime, text);
+    if (errors < 20) $display("ERROR %0t: %s", $realtime, text);
+    errors++;
+  endfunction
+
+  function automatic string word_name(input logic [63:0] data);
+    return $sformatf("frame %0d word %0d", data[63:32], data[31:0]);
+  endfunction
+
+  // frame source
+  // One word every second in_clk cycle, as the link delivers them. About a fifth
+  // of the frames are runts, which the writer rewinds, and some legal frames end
+  // with the abort flag of a cut giant.
+  int next_id = 1;
+  int frame_length [int];
+  bit source_paused = 1'b0;
+  bit source_busy = 1'b0;
+
+  initial begin
+    int length;
+    int last_bytes;
+    bit runt;
+    bit abort;
+    @(negedge core_rst);
+    forever begin
+      while (in_rst || !fifo_ready || source_paused) @(posedge in_clk);
+      source_busy = 1'b1;
+      runt = $urandom_range(99) < 20;
+      if (runt) begin
+        length     = $urandom_range(8, 1);
+        last_bytes = (length == 8) ? $urandom_range(7, 1) : $urandom_range(8, 1);
+      end else begin
+        length     = ($urandom_range(9) == 0) ? $urandom_range(180, 41) : $urandom_range(40, 8);
+        last_bytes = (length == 8) ? 8 : $urandom_range(8, 1);
+        frame_length[next_id] = length;
+      end
+      abort = !runt && $urandom_range(9) == 0;
+      for (int index = 0; index < length; index++) begin
+        @(posedge in_clk);
+        if (in_rst) break;
+        word_valid  <= 1'b1;
+        word_data   <= {32'(next_id), 32'(index)};
+        word_sop    <= index == 0;
+        word_eop    <= index == length - 1;
+        word_bytes  <= (index == length - 1) ? 3'(last_bytes) : 3'd0;
+        word_abort  <= abort && index == length - 1;
+        word_crc_ok <= 1'($urandom_range(1));
+        @(posedge in_clk);
+        word_valid <= 1'b0;
+      end
+      next_id++;
+      repeat (2 * $urandom_range(4, 1) - 1) @(posedge in_clk);
+      source_busy = 1'b0;
+    end
+  end
+
+  // FIFO record
+  // Words are tracked by their {frame, index} tag. A word becomes readable at its
+  // commit and stays so until the core side holds after a reset.
+  localparam int WRITTEN   = 0;
+  localparam int COMMITTED = 1;
+  localparam int READ      = 2;
+  localparam int REWOUND   = 3;
+  localparam int RESET_UNCOMMITTED = 4;
+  localparam int RESET_UNREAD      = 5;
+
+  string status_name [6] = '{"written but not committed", "committed and not yet read",
+                             "already read", "rewound", "lost uncommitted in a reset",
+                             "discarded unread in a reset"};
+
+  logic [70:0] pending [$];
+  logic [70:0] readable [$];
+  int          word_status [logic [63:0]];
+  int          handed [$];
+  bit          handed_set [int];
+  int          words_written = 0;
+  int          words_rewound = 0;
+  int          words_discarded = 0;
+
+  always @(posedge in_clk) begin
+    if (!in_rst && fifo_ready) begin
+      if (fifo_rewind) begin
+        foreach (pending[i]) word_status[pending[i][63:0]] = REWOUND;
+        words_rewound += pending.size();
+        pending.delete();
+      end else if (fifo_write) begin
+        pending.push_back(fifo_write_data);
+        word_status[fifo_write_data[63:0]] = WRITTEN;
+        words_written++;
+        if (fifo_commit) begin
+          foreach (pending[i]) begin
+            word_status[pending[i][63:0]] = COMMITTED;
+            readable.push_back(pending[i]);
+          end
+          pending.delete();
+          if (fifo_write_data[31:0] == 7) begin
+            handed.push_back(int'(fifo_write_data[63:32]));
+            handed_set[int'(fifo_write_data[63:32])] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  bit hold_due = 1'b0;
+  int resets = 0;
+
+  always @(posedge in_rst) begin
+    if (!core_rst) begin
+      foreach (pending[i]) word_status[pending[i][63:0]] = RESET_UNCOMMITTED;
+      pending.delete();
+      hold_due = 1'b1;
+      resets++;
+    end
+  end
+
+  // FIFO reads
+  bit          read_landing = 1'b0;
+  bit          read_known;
+  logic [70:0] read_expected;
+  int          words_read = 0;
+  int          window_reads = 0;
+
+  always @(posedge core_clk) begin
+    if (read_landing) begin
+      if (!read_known)
+        fail($sformatf("read past the last commit took %s, a word %s", word_name(fifo_read_data[63:0]),
+                       word_status.exists(fifo_read_data[63:0]) ? status_name[word_status[fifo_read_data[63:0]]]
+                                                                 : "never written"));
+      else if (fifo_read_data !== read_expected)
+        fail($sformatf("read %s (%s) where %s was next", word_name(fifo_read_data[63:0]),
+                       word_status.exists(fifo_read_data[63:0]) ? status_name[word_status[fifo_read_data[63:0]]]
+                                                                 : "never written",
+                       word_name(read_expected[63:0])));
+      if (read_known) word_status[read_expected[63:0]] = READ;
+    end
+    read_landing = 1'b0;
+
+    if (!core_rst && hold_due && fifo_hold) begin
+      foreach (readable[i]) word_status[readable[i][63:0]] = RESET_UNREAD;
+      words_discarded += readable.size();
+      readable.delete();
+      hold_due = 1'b0;
+    end
+
+    if (!core_rst && fifo_read && !fifo_empty) begin
+      read_landing = 1'b1;
+      read_known   = readable.size() != 0;
+      if (read_known) read_expected = readable.pop_front();
+      words_read++;
+      if (hold_due) window_reads++;
+    end
+  end
+
+  // reader output
+  // A cut frame closed in its first three words has no admission decision and
+  // counts as an ingress reset drop.
+  localparam int WHOLE  = 0;
+  localparam int CUT    = 1;
+  localparam int MARKED = 2;
+
+  int outcome [int];
+  bit started [int];
+  int current_id = -1;
+  int current_words = 0;
+  int rx_cut_count = 0;
+  int markers = 0;
+  int cut_short = 0;
+  int cut_decided = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst && rx_valid) begin
+      if (rx_cut) rx_cut_count++;
+
+      if (rx_cut && rx_sop) begin
+        automatic int found = -1;
+        if (!rx_eop || !rx_abort) fail("cut marker without eop and abort");
+        if (current_id >= 0) fail($sformatf("cut marker inside frame %0d", current_id));
+        foreach (handed[i])
+          if (found < 0 && !started.exists(handed[i]) && !outcome.exists(handed[i])) found = handed[i];
+        markers++;
+        if (found < 0) fail("cut marker, but every handed frame is started or already counted");
+        else outcome[found] = MARKED;
+
+      end else if (rx_cut) begin
+        if (current_id < 0) fail("cut close outside a frame");
+        else begin
+          outcome[current_id]   = CUT;
+          if (current_words < 4) cut_short++;
+          else                   cut_decided++;
+          current_id = -1;
+        end
+
+      end else if (rx_sop) begin
+        automatic int id = int'(rx_data[63:32]);
+        if (current_id >= 0) fail($sformatf("frame %0d starts inside frame %0d", id, current_id));
+        if (!handed_set.exists(id)) fail($sformatf("frame %0d starts but was never handed", id));
+        if (started.exists(id) || outcome.exists(id)) fail($sformatf("frame %0d starts a second time", id));
+        if (rx_data[31:0] != 0) fail($sformatf("frame %0d starts at word %0d", id, rx_data[31:0]));
+        started[id]   = 1'b1;
+        current_id    = id;
+        current_words = 1;
+        if (rx_eop) fail($sformatf("frame %0d ends in its first word", id));
+
+      end else if (current_id < 0) begin
+        fail($sformatf("%s outside a frame", word_name(rx_data)));
+
+      end else begin
+        if (rx_data != {32'(current_id), 32'(current_words)})
+          fail($sformatf("%s where frame %0d word %0d was next", word_name(rx_data), current_id, current_words));
+        current_words++;
+        if (rx_eop) begin
+          if (current_words != frame_length[current_id])
+            fail($sformatf("frame %0d ends after %0d of its %0d words", current_id, current_words,
+                           frame_length[current_id]));
+          outcome[current_id] = WHOLE;
+          current_id = -1;
+        end
+      end
+    end
+  end
+
+  // outcome of the frames handed before a reset
+  int settled = 0;
+
+  function automatic void check_settled(input int trial, input int handed_before);
+    for (int i = settled; i < handed_before; i++)
+      if (!outcome.exists(handed[i]))
+        fail($sformatf("reset %0d: frame %0d was handed before it but is neither whole nor counted cut",
+                       trial, handed[i]));
+    settled = handed_before;
+  endfunction
+
+  // in_clk reset
+  // in_hold rises at a random instant, and the skew is put at E1, the first core
+  // edge after it. A signal that reaches core_clk late is modelled by writing its
+  // old value back into the first synchronizer flop just after E1. Only bits that
+  // the reset actually changed are treated so, and a pointer that the reset
+  // leaves alone is never torn.
+  int trials [SKEWS];
+  int torn_trials [SKEWS];
+  int cleared_trials [SKEWS];
+  int reads_in_window [SKEWS];
+  int failed_trials [SKEWS];
+  int failed_idle = 0;
+
+  task automatic in_clk_reset(input int trial, input int skew, input bit after_hand_off);
+    logic [9:0] gray_before;
+    logic [9:0] gray_after;
+    logic [9:0] cleared;
+    logic [9:0] early;
+    logic       request_before;
+    int         handed_before;
+    int         reads_before;
+    int         errors_before;
+
+    // Half the traffic resets come within 8 ns of a hand-off, so that frames are
+    // handed but not yet started when they come.
+    if (after_hand_off) begin
+      automatic int handed_now = handed.size();
+      while (handed.size() == handed_now) @(posedge in_clk);
+      #(0.1 + $urandom_range(8000) / 1000.0);
+    end else begin
+      @(posedge core_clk);
+      #(0.2 + $urandom_range(10200) / 1000.0);
+    end
+    reads_before   = window_reads;
+    errors_before  = errors;
+    gray_before    = `VISIBLE_GRAY;
+    request_before = `REQUEST_FIRST;
+    in_hold = 1'b1;
+    handed_before = handed.size();
+    #0.01;
+    gray_after = `VISIBLE_GRAY;
+    cleared    = gray_before ^ gray_after;
+    trials[skew]++;
+    if (cleared != 0) cleared_trials[skew]++;
+
+    @(posedge core_clk);
+    #0.05;
+    // skewed arrival at E1
+    if ((skew == SKEW_REQUEST_LATE || skew == SKEW_BOTH) && !request_before)
+      `REQUEST_FIRST = 1'b0;
+    if ((skew == SKEW_BOTH || skew == SKEW_POINTER_LATE) && cleared != 0) begin
+      // Some of the cleared bits arrive before E1 and the rest after it.
+      early = cleared & 10'($urandom);
+      if ($countones(cleared) > 1)
+        while (early == 0 || early == cleared) early = cleared & 10'($urandom);
+      `VISIBLE_META = gray_before ^ early;
+      torn_trials[skew]++;
+    end
+
+    repeat ($urandom_range(12, 4)) @(posedge core_clk);
+    in_clk_run = 1'b0;
+    repeat ($urandom_range(30, 10)) @(posedge core_clk);
+    in_clk_run = 1'b1;
+    repeat ($urandom_range(10, 4)) @(posedge core_clk);
+    #($urandom_range(10000) / 1000.0);
+    in_hold = 1'b0;
+
+    // wait for the handshake, then for the markers to leave
+    for (int cycle = 0; cycle < 400 && !fifo_ready; cycle++) @(posedge core_clk);
+    if (!fifo_ready) fail($sformatf("reset %0d: writer not ready 400 core cycles after the release", trial));
+    repeat (4) @(posedge core_clk);
+    check_settled(trial, handed_before);
+    reads_in_window[skew] += window_reads - reads_before;
+    if (errors != errors_before) failed_trials[skew]++;
+    if (errors != errors_before && trial >= TRAFFIC_TRIALS) failed_idle++;
+  endtask
+
+  task automatic drain();
+    source_paused = 1'b1;
+    while (source_busy) @(posedge core_clk);
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      @(posedge core_clk);
+      if (readable.size() == 0 && pending.size() == 0 && fifo_empty && current_id < 0) break;
+    end
+    if (readable.size() != 0 || current_id >= 0) fail("FIFO not drained before an idle reset");
+    repeat ($urandom_range(60, 20)) @(posedge core_clk);
+  endtask
+
+  // trials
+  initial begin
+    int seed;
+    int skew;
+    if ($value$plusargs("SEED=%d", seed)) void'($urandom(seed));
+
+    repeat (8) @(posedge core_clk);
+    core_rst <= 1'b0;
+    repeat (4) @(posedge core_clk);
+    in_hold <= 1'b0;
+    wait (fifo_ready);
+
+    for (int trial = 0; trial < TRAFFIC_TRIALS + IDLE_TRIALS; trial++) begin
+      skew = (trial % 8 == 7) ? SKEW_NONE : 1 + (trial % 3);
+      source_paused = 1'b0;
+      repeat ($urandom_range(600, 40)) @(posedge core_clk);
+      if (trial >= TRAFFIC_TRIALS) begin
+        drain();
+      end
+      in_clk_reset(trial, skew, trial < TRAFFIC_TRIALS && trial % 2 == 1);
+    end
+
+    drain();
+    repeat (20) @(posedge core_clk);
+    check_settled(resets, handed.size());
+    begin
+      automatic int whole = 0;
+      automatic int lost = 0;
+      foreach (handed[i]) begin
+        if (outcome.exists(handed[i]) && outcome[handed[i]] == WHOLE) whole++;
+        else lost++;
+      end
+      if (rx_cut_count != lost)
+        fail($sformatf("rx_cut came %0d times for %0d frames lost to resets", rx_cut_count, lost));
+      $display("skew                   trials  pointer cleared  torn  reads before the hold  failed");
+      for (int index = 0; index < SKEWS; index++)
+        $display("%-21s  %6d  %15d  %4d  %21d  %6d", skew_name[index], trials[index], cleared_trials[index],
+                 torn_trials[index], reads_in_window[index], failed_trials[index]);
+      $display("%0d resets, %0d of them idle (%0d failed), %0d frames handed, %0d whole, %0d lost", resets,
+               IDLE_TRIALS, failed_idle, handed.size(), whole, lost);
+      $display("rx_cut %0d: %0d closes after fewer than four words, %0d after four or more, %0d markers",
+               rx_cut_count, cut_short, cut_decided, markers);
+      $display("%0d words written, %0d rewound, %0d read, %0d discarded unread", words_written, words_rewound,
+               words_read, words_discarded);
+    end
+
+    if (resets != TRAFFIC_TRIALS + IDLE_TRIALS)
+      fail($sformatf("%0d in_clk resets seen, %0d made", resets, TRAFFIC_TRIALS + IDLE_TRIALS));
+    if (errors == 0)
+      $display("TEST unit_ingress_reset_skew PASS");
+    else
+      $display("TEST unit_ingress_reset_skew FAIL %0d errors, first at %s", errors, first_failure);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("TEST unit_ingress_reset_skew FAIL time-out");
+    $finish;
+  end
+
+endmodule
