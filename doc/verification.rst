@@ -3760,6 +3760,115 @@ u_port.u_fifo of each copy). Not covered here:
 * a flop that the rx_clk reset clears in the MAC but that is not among the
   probe's candidates.
 
+Ingress FIFO
+^^^^^^^^^^^^
+
+An in_clk reset reaches the ingress FIFO's write side at any instant, and the
+read side learns of it through the request synchronizer (request_seen_rd) while
+it keeps sampling the write side's visible Gray pointer through its own two
+flops. Nothing in the routed design makes the two arrive at the same core_clk
+edge. If the pointer changes at the reset and the request comes an edge later,
+the read side is still active while it compares against the changed pointer, and
+it reads a word that was never committed.
+
+tests/unit/ingress_reset_skew builds frame_writer, async_fifo and frame_reader
+as ingress_logic wires them, with core_clk at 93.75 MHz and in_clk at 150 MHz.
+in_clk stops in the middle of each reset and comes back at a random phase. The
+source sends a word every second in_clk cycle in frames of 8 to 180 words. A
+fifth of the frames are runts that the writer rewinds, and a tenth of the rest
+carry the abort flag on their last word. Each run makes 64 resets at random
+instants. Of the 48 in mid-traffic, every other one comes within 8 ns of a
+hand-off, so that some frames are handed but not yet started, and 16 come with
+the FIFO drained and idle after frames. The skew is put at E1, the first core
+edge after the reset rises. A late signal is modelled by writing its old value
+back into its first synchronizer flop just after E1:
+
+=====================  ========================================================
+Skew                   At E1
+=====================  ========================================================
+none                   nothing changed
+request late           the request synchronizer's first flop back to 0
+request and bits late  the request as above, and a random part of the pointer
+                       bits that the reset changed back to their old values in
+                       visible_gray_meta
+bits late              the pointer bits as above, with the request on time
+=====================  ========================================================
+
+Only bits that the reset actually changed are put back, so a pointer that the
+reset leaves alone is never torn. The bench keeps its own record of the FIFO
+from the writer's port. A word becomes readable at its commit, in write order,
+and what is still unread is dropped at the first core edge at which the read
+side holds. It checks that:
+
+* every word read is the next readable word, so nothing rewound, uncommitted,
+  lost in a reset or already read is ever read;
+* every frame that frame_reader starts was handed, and starts once;
+* every word of a started frame follows in order, and a frame that ends with
+  its last word has its full length;
+* every cut marker (a one-word frame with rx_sop and rx_cut) belongs to a
+  handed frame that was neither started nor counted;
+* once the writer is ready again after a reset, every frame handed before it is
+  whole, closed as cut or marked;
+* rx_cut comes exactly as often as handed frames were lost.
+
+On the current RTL the bench passes with the default seed and with seeds 1 to 6
+(+SEED=n). With the default seed:
+
+=====================  ======  ===============  ====  =====================  ======
+Skew                   Trials  Pointer cleared  Torn  Reads before the hold  Failed
+=====================  ======  ===============  ====  =====================  ======
+none                   8       0                0     2                      0
+request late           19      0                0     26                     0
+request and bits late  18      0                0     20                     0
+bits late              19      0                0     12                     0
+=====================  ======  ===============  ====  =====================  ======
+
+.. code-block:: text
+
+   64 resets, 16 of them idle (0 failed), 546 frames handed, 504 whole, 42 lost
+   rx_cut 42: 17 closes after fewer than four words, 16 after four or more, 9 markers
+   TEST unit_ingress_reset_skew PASS
+
+The reads before the hold are reads of committed words between the reset and
+the read side's hold, which the specification allows.
+
+Before 38c9824 the in_clk reset cleared visible_ptr and visible_gray at once.
+We ran the bench on async_fifo, ingress_logic and tx_port of ef204cf in a copy
+outside the repository, with the two base reset ports left out of the bench's
+instance because that FIFO has none. It fails in 13 of the 37 trials with a
+late request and in 9 of the 16 idle ones. It passes in every trial without
+skew and with only the pointer bits late, since the request then holds the read
+side at the same edge at which the changed pointer arrives. When the stale word
+is a start of frame, frame_reader opens a frame with it, closes it as cut, and
+sends three markers because handed - started has wrapped to three, so one reset
+counts four frames that never arrived. A stale word from the middle of a frame
+is read outside any frame and then closed as cut. The checks on reads,
+unhanded frames, markers, words outside a frame and the rx_cut count all fired:
+
+=====================  ======  ===============  ====  =====================  ======
+Skew                   Trials  Pointer cleared  Torn  Reads before the hold  Failed
+=====================  ======  ===============  ====  =====================  ======
+none                   8       8                0     3                      0
+request late           19      19               0     34                     7
+request and bits late  18      18               18    33                     6
+bits late              19      19               19    14                     0
+=====================  ======  ===============  ====  =====================  ======
+
+.. code-block:: text
+
+   ERROR 46978397: read past the last commit took frame 110 word 0, a word lost uncommitted in a reset
+   ERROR 46989063: frame 110 starts but was never handed
+   ERROR 47021061: cut marker, but every handed frame is started or already counted
+   ERROR 47031727: cut marker, but every handed frame is started or already counted
+   ERROR 47042393: cut marker, but every handed frame is started or already counted
+   64 resets, 16 of them idle (9 failed), 479 frames handed, 439 whole, 40 lost
+   rx_cut 65: 21 closes after fewer than four words, 15 after four or more, 20 markers
+   TEST unit_ingress_reset_skew FAIL 48 errors, first at 46978397: read past the last commit took frame 110 word 0, a word lost uncommitted in a reset
+
+The three flop names are set once at the top of the bench. The bench models a
+skew of one core edge at E1 only. A request later than that, skew at the
+release of the reset, and core_clk resets are not covered here.
+
 Checks seen to fail
 ^^^^^^^^^^^^^^^^^^^
 
@@ -3804,8 +3913,13 @@ FIFOs ready for a trial        up_frame_ready held low                     ``tak
 overflow fill and drain        the FIFO full at 1,000 words                ``overflow fill: copy 0 counted overflow 1`` and ``overflow drain: copy
                                                                            0 counted forwarded 5 for the three waiting frames``
 start-up                       rx_request held high                        ``copy 0: rx_clk domain still in reset after start-up``
+ingress reads against commits  visible_next following write_ptr rather     ``read past the last commit took frame 1 word 0, a word written but not
+                               than commit_ptr                             committed``
+ingress frames settled         frame_reader's send_unstarted tied to 0     ``reset 5: frame 65 was handed before it but is neither whole nor
+                                                                           counted cut``
 =============================  ==========================================  =====================================================================
 
 tx_reset_skew and event_reset_skew each build in about 12 s and run in about a
-second. rx_reset_skew built in about 90 s on a loaded machine and runs in about
-10 s for 0.94 ms of simulated time.
+second. ingress_reset_skew builds and runs in about 11 s for 0.26 ms of
+simulated time. rx_reset_skew built in about 90 s on a loaded machine and runs
+in about 10 s for 0.94 ms of simulated time.
