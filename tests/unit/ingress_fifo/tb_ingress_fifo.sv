@@ -95,20 +95,22 @@ module tb_ingress_fifo;
   /* verilator lint_on PINCONNECTEMPTY */
 
   async_fifo #(.WIDTH(71), .ADDR_BITS(9), .REGMODE("NOREG")) u_fifo (
-    .wr_clk    (in_clk),
-    .wr_rst    (in_rst),
-    .wr_en     (fifo_write),
-    .wr_data   (fifo_write_data),
-    .wr_commit (fifo_commit),
-    .wr_rewind (fifo_rewind),
-    .wr_ready  (fifo_ready),
-    .wr_free   (fifo_free),
-    .rd_clk    (core_clk),
-    .rd_rst    (core_rst),
-    .rd_en     (fifo_read),
-    .rd_data   (fifo_read_data),
-    .rd_empty  (fifo_empty),
-    .rd_hold   (fifo_hold)
+    .wr_clk      (in_clk),
+    .wr_base_rst (core_rst),
+    .wr_rst      (in_rst),
+    .wr_en       (fifo_write),
+    .wr_data     (fifo_write_data),
+    .wr_commit   (fifo_commit),
+    .wr_rewind   (fifo_rewind),
+    .wr_ready    (fifo_ready),
+    .wr_free     (fifo_free),
+    .rd_clk      (core_clk),
+    .rd_base_rst (core_rst),
+    .rd_rst      (core_rst),
+    .rd_en       (fifo_read),
+    .rd_data     (fifo_read_data),
+    .rd_empty    (fifo_empty),
+    .rd_hold     (fifo_hold)
   );
 
   frame_reader u_reader (
