@@ -3442,6 +3442,90 @@ Not covered
 * Other numerology changes, and a load at numerology 0, whose odd tag step
   reverses the parities.
 
+Frames of the running numerology after a CONTROL write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A numerology written to CONTROL takes effect at the next half-subframe boundary
+(the specification, Counting Ts). Until then the card runs the old numerology, so
+the parser must number each frame in it and the rollover engine must check O and C
+against its limits. numerology_change writes CONTROL while the card is
+synchronized, about 190 us before a half-subframe boundary, and sends frames of the
+old numbering whose windows open and close before that boundary.
+
+Flow 3 of port 1 (global flow 35) has H = 4, O = 0, C = 1,600, and a credit and
+share well above its load. Eight frames of 64 to 300 bytes go 1,172 cycles
+(12.5 us) apart from the write on, each numbered in the old numerology for target
+s + A + 1, so its window opens at the next boundary. Two boundaries after the jump
+four more frames go the same way, numbered in the new numerology. The runs are:
+
+========================  ===========  ===  ================================================
+Plusargs                  Numerology   A    Other flow
+========================  ===========  ===  ================================================
++START_MU=3 +ADVANCE=1    3 to 2       1    none
++START_MU=3 +ADVANCE=2    3 to 2       2    none
++START_MU=2 +ADVANCE=1    2 to 3       1    port 2 flow 5 (global 69) with O = 0, C = 3,000
+========================  ===========  ===  ================================================
+
+C = 3,000 lies inside C_max of numerology 2 (3,343) and outside that of
+numerology 3 (1,671). The test requires:
+
+* the boundary that ends the half subframe to carry the first symbol of the next
+  half subframe in the new numerology, and every window of the old numbering to
+  close before it;
+* all twelve frames sent, each with its first preamble byte at or after B + O and
+  its last byte by B + C, B being the boundary at which its window opens;
+* no late drop of flow 35 in the drop log, its sent counter at 12 and its seven
+  drop counters at 0, and no unclassified frame;
+* STATUS bit 6 clear when read before the boundary, and the design's config_error
+  low from two boundaries after synchronization until the boundary. With the other
+  flow it must rise within 40 cycles after the boundary strobe, because the walk
+  ends in cycle b + 33 and the error register adds a cycle, and STATUS bit 6 and
+  CONFIG_ERROR (0x145) must then show it. Without that flow config_error must stay
+  low.
+
++CORRUPT_EXPECTATION checks every window as closing at B + 300, and the run from
+numerology 2 then fails with "numerology 2 frame 2 sent from B+274.0 to B+376.0,
+outside its window".
+
+On the design before the parser and the rollover engine took the timebase's
+numerology (ef204cf) all three runs fail, with 25 model errors each and all eight
+frames of the old numbering not sent. In the runs from numerology 3 the parser
+drops them as late, and from numerology 2 as early beyond the horizon, because it
+numbers them in the written numerology. In the run from numerology 2 the
+configuration error is set at the first pass after the write, 16,688 cycles before
+the boundary. The first three lines below come from the run from numerology 3 with
+A = 1, the others from the run from numerology 2:
+
+.. code-block:: text
+
+   ERROR numerology 3 frame 0 (64 bytes, symbol 148 at numerology 3) not sent
+   ERROR flow 35 counter kind 1 is 8, expected 0
+   TEST numerology_change FAIL model: admission result 1, model 0 (target 148, symbol 146, flow 35) (25 errors)
+   ERROR STATUS 0x0000ff77 shows a configuration error before numerology 3 applies
+   ERROR configuration error set at cycle 125089, 16688 cycles before the half-subframe boundary
+   TEST numerology_change FAIL model: admission result 2, model 0 (target 75, symbol 73, flow 35) (25 errors)
+
+On the current RTL (edd08c1) all three runs pass with no model error. The frames
+left at these times after the boundary of their window:
+
+===========  ======================  ======================  ====================
+Run          Old numbering           New numbering           config_error
+===========  ======================  ======================  ====================
+3 to 2, A 1  B + 33.0 to B + 269.3   B + 36.0 to B + 331.3   never set
+3 to 2, A 2  B + 33.0 to B + 269.3   B + 36.0 to B + 331.3   never set
+2 to 3, A 1  B + 32.5 to B + 376.0   B + 33.3 to B + 264.3   set in b + 35
+===========  ======================  ======================  ====================
+
+The latest starts (B + 100.3 and B + 274.0) are second frames of one window at
+numerology 2, where two frames 1,172 cycles apart can fall into one symbol. Each
+run simulates about 2.06 ms and took 191 to 206 s, three or four at a time.
+
+The checks that config_error rises by b + 40 and stays low without the other flow,
+and the two stimulus checks, were not seen to fail. Not run are changes to or from
+numerologies 0 and 1, a write less than a symbol before the boundary, the run from
+numerology 2 with A = 2, and frames of the other flow. Frames queued across the
+jump are the subject of tag_jumps.
+
 Clears that straddle a clock edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -821,6 +821,7 @@ module tb_top;
   `include "tests/resets_tx_visible.sv"
   `include "tests/resets_rx_visible.sv"
   `include "tests/tag_jumps.sv"
+  `include "tests/numerology_change.sv"
 
   // One initial block per test, so that each test's code is its own
   // coroutine and the generated C++ compiles in parallel.
@@ -915,7 +916,8 @@ module tb_top;
                         "resets_tx_last_byte",
                         "resets_tx_visible",
                         "resets_rx_visible",
-                        "tag_jumps"};
+                        "tag_jumps",
+                        "numerology_change"};
     foreach (names[i]) if (names[i] == name) return 1;
     return 0;
   endfunction
@@ -1005,6 +1007,7 @@ module tb_top;
   initial if (selected("resets_tx_visible")) begin test_resets_tx_visible(); test_done = 1; end
   initial if (selected("resets_rx_visible")) begin test_resets_rx_visible(); test_done = 1; end
   initial if (selected("tag_jumps")) begin test_tag_jumps(); test_done = 1; end
+  initial if (selected("numerology_change")) begin test_numerology_change(); test_done = 1; end
 
   // Every classified frame of a flow is counted exactly once, as sent or as
   // one of the seven drop kinds.
