@@ -71,8 +71,7 @@
         frames.push_back(frame);
       end
 
-    // The parser takes a written numerology at once, ahead of the timebase, so
-    // every queued frame is decided before CONTROL is written.
+    // every queued frame decided before the write
     while (decision_log.size() < decided + 4 * $size(jump_queued_flow)) wait_cycles(8);
   endtask
 
