@@ -13,8 +13,9 @@ module tb_tx_port;
   localparam realtime TX_PHASE    = 1.1;
 
   // Reset placement: the core edge at which the reset request rises, counted from
-  // the last core edge before the tx_clk edge that takes the aimed frame's last byte
-  localparam int FIRST_OFFSET = -4;
+  // the last core edge before the tx_clk edge that takes the aimed frame's last
+  // byte. The reset asserts at the second tx_clk edge after the request.
+  localparam int FIRST_OFFSET = -6;
   localparam int LAST_OFFSET  = 8;
   localparam int ROUNDS       = 60;
   localparam int HOLD_CYCLES  = 40;
@@ -31,11 +32,9 @@ module tb_tx_port;
   // resets as clock_reset makes them
   logic core_rst = 1'b1;
   logic tx_request = 1'b1;
-  logic tx_run;
   logic tx_rst;
 
-  sync_bit u_release (.clk(tx_clk), .rst(tx_request), .d(1'b1), .q(tx_run));
-  assign tx_rst = !tx_run;
+  domain_reset u_reset (.clk(tx_clk), .base_rst(core_rst), .request(tx_request), .rst(tx_rst));
 
   // design under test
   logic        tx_valid = 1'b0;

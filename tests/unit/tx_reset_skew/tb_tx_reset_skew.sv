@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
-// Unit testbench of tx_port: a tx_clk reset whose clears of the MAC's state and
-// line_enable straddle one tx_clk edge
+// Unit testbench of tx_port: a tx_clk reset whose clears of the MAC's flops do not
+// land at the same instant
 
 // The register that carries the finished count into core_clk
 `define FINISHED_GRAY u_port.finished_gray
@@ -13,9 +13,11 @@ module tb_tx_reset_skew;
   localparam realtime TX_PERIOD   = 7.9992;
   localparam realtime TX_PHASE    = 1.1;
 
-  // The first clear lands this long before the aimed tx_clk edge and the second
-  // this long after it.
+  // The reset request rises this long before the aimed tx_clk edge. The first
+  // clear lands when domain_reset's output rises and the rest ROUTE_SKEW later,
+  // so an output that rises with the request straddles the aimed edge.
   localparam realtime SKEW = 0.2;
+  localparam int      ROUTE_SKEW_PS = 400;
 
   localparam int ROUNDS      = 32;
   localparam int HOLD_CYCLES = 40;
@@ -27,7 +29,8 @@ module tb_tx_reset_skew;
   // clear orders
   localparam int STATE_FIRST  = 0;
   localparam int ENABLE_FIRST = 1;
-  localparam int ORDERS       = 2;
+  localparam int FINAL_FIRST  = 2;
+  localparam int ORDERS       = 3;
 
   // aimed edges, counted from S, the edge that loads the first preamble byte
   // (frame of L bytes): a preamble byte (S + 1 to S + 7), a data byte (S + 10 to
@@ -40,7 +43,7 @@ module tb_tx_reset_skew;
   localparam int AT_AFTER       = 4;
   localparam int PLACES         = 5;
 
-  string order_name [ORDERS] = '{"state first", "line_enable first"};
+  string order_name [ORDERS] = '{"state first", "line_enable first", "line_final first"};
   string outcome_name [2] = '{"whole", "cut"};
   string place_name [PLACES] = '{"preamble", "data", "loads last byte", "takes last byte", "after last byte"};
 
@@ -53,14 +56,18 @@ module tb_tx_reset_skew;
     forever #(TX_PERIOD / 2) tx_clk = ~tx_clk;
   end
 
-  // resets as clock_reset makes them
+  // resets as clock_reset makes them, with the routed skew after domain_reset
   logic core_rst = 1'b1;
   logic tx_request = 1'b1;
-  logic tx_run;
+  logic tx_reset;
   logic tx_rst;
 
-  sync_bit u_release (.clk(tx_clk), .rst(tx_request), .d(1'b1), .q(tx_run));
-  assign tx_rst = !tx_run;
+  domain_reset u_reset (.clk(tx_clk), .base_rst(core_rst), .request(tx_request), .rst(tx_reset));
+  ecp5_transport_delay u_route (.A(tx_reset), .delay_ps(ROUTE_SKEW_PS), .Z(tx_rst));
+
+  longint tx_edges = 0;
+
+  always @(posedge tx_clk) tx_edges++;
 
   // design under test
   logic        tx_valid = 1'b0;
@@ -285,21 +292,39 @@ module tb_tx_reset_skew;
     return count;
   endfunction
 
-  // skewed clears around one tx_clk edge
-  // The clear that comes first is a force on the MAC's flop, the second is the
-  // real reset, and the force is lifted once the reset holds the flop.
-  task automatic first_clear(input int order);
-    if (order == STATE_FIRST) force u_port.u_mac.state = u_port.u_mac.MAC_IDLE;
-    else                      force u_port.u_mac.line_enable = 1'b0;
-  endtask
+  // skewed clears
+  // The clear that comes first is a force on the MAC's flop, the rest come with
+  // the DUT's tx_rst, and the force is lifted once the reset holds the flop. The
+  // edges recorded are the last tx_clk edge before each of the two clears.
+  int     clear_order = -1;
+  longint early_edges;
+  longint late_edges;
 
-  task automatic lift_clear(input int order);
-    if (order == STATE_FIRST) release u_port.u_mac.state;
-    else                      release u_port.u_mac.line_enable;
-  endtask
+  always @(posedge tx_reset) begin
+    if (clear_order >= 0) begin
+      early_edges = tx_edges;
+      case (clear_order)
+        STATE_FIRST:  force u_port.u_mac.state = u_port.u_mac.MAC_IDLE;
+        ENABLE_FIRST: force u_port.u_mac.line_enable = 1'b0;
+        default:      force u_port.u_mac.line_final = 1'b0;
+      endcase
+    end
+  end
+
+  always @(posedge tx_rst) begin
+    if (clear_order >= 0) begin
+      late_edges = tx_edges;
+      #0.1;
+      release u_port.u_mac.state;
+      release u_port.u_mac.line_enable;
+      release u_port.u_mac.line_final;
+    end
+  end
 
   // Wait for a frame that starts while the count holds target and return just
   // after its edge S with the frame's id, or -1 for a preamble aim.
+  longint start_edges;
+
   task automatic find_start(input int target, output int id, input bit need_id);
     bit found = 1'b0;
     while (!found) begin
@@ -313,6 +338,7 @@ module tb_tx_reset_skew;
       end while (!u_port.u_mac.line_enable);
       found = gray_value(`FINISHED_GRAY) == target;
     end
+    start_edges = tx_edges;
     id = -1;
     if (need_id) begin
       repeat (8) @(posedge tx_clk);
@@ -339,6 +365,8 @@ module tb_tx_reset_skew;
     int moves_before;
     bit cut;
     bit expect_cut;
+    bit aim_enable;
+    bit aim_final;
     longint wrong;
     longint wrong_before = 0;
     longint counted_before = 0;
@@ -369,14 +397,16 @@ module tb_tx_reset_skew;
           steps = edges - (place == AT_PREAMBLE ? 1 : 10);
           repeat (steps) @(posedge tx_clk);
           #(TX_PERIOD - SKEW - (steps == 0 ? 0.1 : 0.0));
-          count_seen      = gray_value(`FINISHED_GRAY);
-          moves_before    = move_errors;
-          first_clear(order);
-          @(posedge tx_clk);
-          #(SKEW);
-          tx_request = 1'b1;
-          #0.1;
-          lift_clear(order);
+          count_seen   = gray_value(`FINISHED_GRAY);
+          moves_before = move_errors;
+          aim_enable   = u_port.u_mac.line_enable;
+          aim_final    = u_port.u_mac.line_final;
+          clear_order  = order;
+          tx_request   = 1'b1;
+          if (aim_enable != (place != AT_AFTER) || aim_final != (place == AT_LAST))
+            fail($sformatf("%s, %s: line_enable %0d and line_final %0d before the aimed edge, the aim expects %0d and %0d",
+                           order_name[order], place_name[place], aim_enable, aim_final, place != AT_AFTER,
+                           place == AT_LAST));
 
           // Nothing is taken while the port is in reset, so every count has settled.
           repeat (HOLD_CYCLES) @(posedge core_clk);
@@ -388,12 +418,23 @@ module tb_tx_reset_skew;
           counted_before  = cut_counted;
           expected_before = cut_expected();
           tx_request <= 1'b0;
+          clear_order = -1;
           repeat (60) @(posedge core_clk);
 
+          // The edge S + L + 8 takes the last byte. Clears on both sides of it
+          // leave the frame whole unless line_enable was among the early ones.
           cut = !whole.exists(id);
-          expect_cut = place < AT_LAST || (place == AT_LAST && order == ENABLE_FIRST);
+          if (id < 0) begin
+            expect_cut = 1'b1;
+          end else begin
+            longint take_edges;
+            take_edges = start_edges + longint'(frame_length[id]) + 8;
+            if (late_edges < take_edges)        expect_cut = 1'b1;
+            else if (early_edges >= take_edges) expect_cut = 1'b0;
+            else                                expect_cut = order == ENABLE_FIRST;
+          end
           if (cut != expect_cut)
-            fail($sformatf("%s, %s: the aimed frame left TXD %s, the aim expects it %s",
+            fail($sformatf("%s, %s: the aimed frame left TXD %s, the edges of the clears make it %s",
                            order_name[order], place_name[place], outcome_name[cut], outcome_name[expect_cut]));
 
           tally_trials[order][place]++;
