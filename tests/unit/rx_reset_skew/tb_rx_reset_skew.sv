@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
-// Unit testbench of rx_port: rx_clk and up_clk resets whose clears straddle one
-// clock edge, aimed at every edge of a frame's end and of its take by the merge
+// Unit testbench of rx_port: rx_clk and up_clk resets whose clears land apart,
+// aimed at every edge of a frame's end and of its take by the merge
 
 // The MAC and the FIFO of one copy, as seen from its generate block
 `define MAC  u_port.u_mac
@@ -15,9 +15,12 @@ module tb_rx_reset_skew;
   localparam realtime UP_PERIOD = 2.0 * UP_HALF;
   localparam realtime RX_PERIOD = 8.0;
 
-  // The early clears land this long before the aimed edge and the reset this
-  // long after it.
+  // An rx_clk trial clears the early flops this long before the aimed edge and
+  // raises the reset this long after it. An up_clk trial raises the request this
+  // long before the aimed edge, the early flops clear when domain_reset's output
+  // rises, and up_rst and the other flops ROUTE_SKEW_PS later.
   localparam realtime SKEW = 0.2;
+  localparam int      ROUTE_SKEW_PS = 400;
 
   // Copy 0 takes every clear after the edge and copy 1 every clear before it.
   // The others draw their early clears afresh for each trial.
@@ -106,11 +109,11 @@ module tb_rx_reset_skew;
   logic core_rst = 1'b1;
   logic rx_soft_reset = 1'b0;
   logic up_request = 1'b1;
-  logic up_run;
+  logic up_reset;
   logic up_rst;
 
-  sync_bit u_up_release (.clk(up_clk), .rst(up_request), .d(1'b1), .q(up_run));
-  assign up_rst = !up_run;
+  domain_reset u_up_reset (.clk(up_clk), .base_rst(core_rst), .request(up_request), .rst(up_reset));
+  ecp5_transport_delay u_up_route (.A(up_reset), .delay_ps(ROUTE_SKEW_PS), .Z(up_rst));
 
   int    errors = 0;
   string first_failure = "";
@@ -222,6 +225,39 @@ module tb_rx_reset_skew;
   event lift_clears;
   event raise_rx_reset;
   event lift_rx_request;
+
+  // up_clk clears
+  // The edges recorded are the last up_clk edge before the early clears and
+  // before up_rst.
+  bit up_aimed    = 1'b0;
+  bit whole_clear = 1'b0;
+  int up_edges = 0;
+  int early_up_edges;
+  int late_up_edges;
+
+  always @(posedge up_clk) up_edges++;
+
+  always @(posedge up_reset)
+    if (up_aimed) begin
+      early_up_edges = up_edges;
+      ->clear_early;
+    end
+
+  // A force would keep the bits that the early clear missed past up_rst, until
+  // the next edge, so up_rst forces every such flop whole to its reset value.
+  always @(posedge up_rst)
+    if (up_aimed) begin
+      late_up_edges = up_edges;
+      whole_clear   = 1'b1;
+      ->clear_early;
+      #0.1;
+      whole_clear = 1'b0;
+      ->lift_clears;
+    end
+
+  function automatic logic [31:0] clear_mask(input int k, input int index);
+    return whole_clear ? width_mask(index) : early_mask[k][index];
+  endfunction
 
   function automatic logic [31:0] early_value(input logic [31:0] value, input logic [31:0] mask, input int index);
     return (value & ~mask) | (register_reset[index] & mask);
@@ -357,57 +393,57 @@ module tb_rx_reset_skew;
 
     always @(clear_early) begin
       if (early_mask[k][R_RUNNING] != 0) begin
-        held_running = 1'(early_value(32'(`MAC.running), early_mask[k][R_RUNNING], R_RUNNING));
+        held_running = 1'(early_value(32'(`MAC.running), clear_mask(k, R_RUNNING), R_RUNNING));
         force `MAC.running = held_running;
       end
       if (early_mask[k][R_STATE] != 0) begin
-        held_state = 2'(early_value(32'(`MAC.state), early_mask[k][R_STATE], R_STATE));
+        held_state = 2'(early_value(32'(`MAC.state), clear_mask(k, R_STATE), R_STATE));
         /* verilator lint_off ENUMVALUE */
         force `MAC.state = held_state;
         /* verilator lint_on ENUMVALUE */
       end
       if (early_mask[k][R_ERROR_SEEN] != 0) begin
-        held_error_seen = 1'(early_value(32'(`MAC.error_seen), early_mask[k][R_ERROR_SEEN], R_ERROR_SEEN));
+        held_error_seen = 1'(early_value(32'(`MAC.error_seen), clear_mask(k, R_ERROR_SEEN), R_ERROR_SEEN));
         force `MAC.error_seen = held_error_seen;
       end
       if (early_mask[k][R_LENGTH] != 0) begin
-        held_length = 11'(early_value(32'(`MAC.length), early_mask[k][R_LENGTH], R_LENGTH));
+        held_length = 11'(early_value(32'(`MAC.length), clear_mask(k, R_LENGTH), R_LENGTH));
         force `MAC.length = held_length;
       end
       if (early_mask[k][R_CRC] != 0) begin
-        held_crc = early_value(`MAC.crc, early_mask[k][R_CRC], R_CRC);
+        held_crc = early_value(`MAC.crc, clear_mask(k, R_CRC), R_CRC);
         force `MAC.crc = held_crc;
       end
       if (early_mask[k][R_WORD] != 0) begin
-        held_word = early_value(`MAC.word, early_mask[k][R_WORD], R_WORD);
+        held_word = early_value(`MAC.word, clear_mask(k, R_WORD), R_WORD);
         force `MAC.word = held_word;
       end
       if (early_mask[k][R_WORD_FILL] != 0) begin
-        held_word_fill = 3'(early_value(32'(`MAC.word_fill), early_mask[k][R_WORD_FILL], R_WORD_FILL));
+        held_word_fill = 3'(early_value(32'(`MAC.word_fill), clear_mask(k, R_WORD_FILL), R_WORD_FILL));
         force `MAC.word_fill = held_word_fill;
       end
       if (early_mask[k][R_RD_RUNNING] != 0) begin
-        held_rd_running = 1'(early_value(32'(`FIFO.rd_running), early_mask[k][R_RD_RUNNING], R_RD_RUNNING));
+        held_rd_running = 1'(early_value(32'(`FIFO.rd_running), clear_mask(k, R_RD_RUNNING), R_RD_RUNNING));
         force `FIFO.rd_running = held_rd_running;
       end
       if (early_mask[k][R_WORD_VALID] != 0) begin
-        held_word_valid = 1'(early_value(32'(`FIFO.up_word_valid), early_mask[k][R_WORD_VALID], R_WORD_VALID));
+        held_word_valid = 1'(early_value(32'(`FIFO.up_word_valid), clear_mask(k, R_WORD_VALID), R_WORD_VALID));
         force `FIFO.up_word_valid = held_word_valid;
       end
       if (early_mask[k][R_FRAME_READY] != 0) begin
-        held_frame_ready = 1'(early_value(32'(`FIFO.up_frame_ready), early_mask[k][R_FRAME_READY], R_FRAME_READY));
+        held_frame_ready = 1'(early_value(32'(`FIFO.up_frame_ready), clear_mask(k, R_FRAME_READY), R_FRAME_READY));
         force `FIFO.up_frame_ready = held_frame_ready;
       end
       if (early_mask[k][R_LAST_MARKER] != 0) begin
-        held_last_marker = 2'(early_value(32'(`FIFO.last_marker), early_mask[k][R_LAST_MARKER], R_LAST_MARKER));
+        held_last_marker = 2'(early_value(32'(`FIFO.last_marker), clear_mask(k, R_LAST_MARKER), R_LAST_MARKER));
         force `FIFO.last_marker = held_last_marker;
       end
       if (early_mask[k][R_MERGE_READ] != 0) begin
-        held_merge_read = 1'(early_value(32'(merge_read), early_mask[k][R_MERGE_READ], R_MERGE_READ));
+        held_merge_read = 1'(early_value(32'(merge_read), clear_mask(k, R_MERGE_READ), R_MERGE_READ));
         force merge_read = held_merge_read;
       end
       if (early_mask[k][R_LINK_STAGE] != 0) begin
-        held_link_stage = 3'(early_value(32'(link_stage), early_mask[k][R_LINK_STAGE], R_LINK_STAGE));
+        held_link_stage = 3'(early_value(32'(link_stage), clear_mask(k, R_LINK_STAGE), R_LINK_STAGE));
         force link_stage = held_link_stage;
       end
     end
@@ -763,6 +799,7 @@ module tb_rx_reset_skew;
     int     place;
     string  where;
     int     taken_expected;
+    int     first_take;
     bit     cut_expected;
     words = (length + 3) / 4;
     place = up_place(offset, words);
@@ -784,13 +821,15 @@ module tb_rx_reset_skew;
 
     @(posedge up_clk);
     #0.5;
+    first_take = up_edges + 2;
     merge_stall = 1'b0;
     repeat (1 + offset) @(posedge up_clk);
     #(UP_PERIOD - SKEW - 0.1 - (offset < 0 ? 0.5 : 0.0));
     check_step_with_zero(where);
     sample_pre();
     #0.1;
-    ->clear_early;
+    up_aimed   = 1'b1;
+    up_request = 1'b1;
     @(posedge up_clk);
     #0.1;
     check_moves(where);
@@ -798,17 +837,15 @@ module tb_rx_reset_skew;
     if (words_taken[0] != taken_expected)
       fail($sformatf("%s: copy 0 had taken %0d words at the aimed edge, the aim expects %0d", where,
                      words_taken[0], taken_expected));
-    #(SKEW - 0.1);
-    up_request = 1'b1;
-    #0.1;
-    ->lift_clears;
     repeat (20) @(posedge up_clk);
     up_request = 1'b0;
+    up_aimed   = 1'b0;
     settle(where);
 
     // A reset that asserts before the serializers take the last word, three
-    // edges after its take, cuts a frame whose first word was taken.
-    cut_expected = offset >= 0 && offset <= words + 1;
+    // edges after its take, cuts a frame whose first word was taken. Copy 0
+    // has every clear with up_rst.
+    cut_expected = late_up_edges >= first_take && late_up_edges < first_take + words + 2;
     up_trials[place] += COPIES;
     for (int k = 0; k < COPIES; k++) begin
       int others = 0;
@@ -824,9 +861,8 @@ module tb_rx_reset_skew;
       if (link_frames[k] - links_before[k] != count_delta(k, FORWARDED)) begin
         if (link_frames[k] - links_before[k] > count_delta(k, FORWARDED)) up_late[place]++;
         else                                                              up_early[place]++;
-        if (k == 0)
-          fail($sformatf("%s: copy 0 counted %0d forwarded, %0d frames reached the serializers whole", where,
-                         count_delta(k, FORWARDED), link_frames[k] - links_before[k]));
+        fail($sformatf("%s: copy %0d (%s) counted %0d forwarded, %0d frames reached the serializers whole", where,
+                       k, placement(k), count_delta(k, FORWARDED), link_frames[k] - links_before[k]));
       end
       if (k == 0 && count_delta(k, UPLINK_CUT) != int'(cut_expected)) begin
         string expected = "two forwarded";

@@ -9,9 +9,10 @@
 module tb_uplink_cut;
   import fh_pkg::*;
 
-  // Reset placement: the up_clk reset rises 0.5 ns after this edge, counted from
-  // the edge at which the FIFO registers the merge's take of the last word
-  localparam int FIRST_OFFSET = -2;
+  // Reset placement: the request rises 0.5 ns after this edge, counted from the
+  // edge at which the FIFO registers the merge's take of the last word. The
+  // reset itself asserts two edges later.
+  localparam int FIRST_OFFSET = -4;
   localparam int LAST_OFFSET  = 5;
   localparam int ROUNDS       = 40;
   localparam int TRAINING     = 40;
@@ -29,7 +30,6 @@ module tb_uplink_cut;
   logic base_rst = 1'b1;
   logic up_base_rst;
   logic up_request = 1'b1;
-  logic up_run;
   logic up_rst;
 
   logic up_base_run;
@@ -37,8 +37,7 @@ module tb_uplink_cut;
   sync_bit u_base (.clk(up_clk), .rst(base_rst), .d(1'b1), .q(up_base_run));
   assign up_base_rst = !up_base_run;
 
-  sync_bit u_release (.clk(up_clk), .rst(up_request), .d(1'b1), .q(up_run));
-  assign up_rst = !up_run;
+  domain_reset u_up_reset (.clk(up_clk), .base_rst(base_rst), .request(up_request), .rst(up_rst));
 
   // write side stimulus, rx_clk
   logic        frame_start = 1'b0;
