@@ -272,18 +272,24 @@ core cycle after fifo_ready falls.
 
 A test places the reset with two signals of port p: the tx_clk edge that ends a
 cycle with g_port[p].u_tx.u_mac.line_last high, and the core edge at which
-u_clock_reset.tx_request[p] rises. The unit testbench tests/unit/tx_port raises
-the request at the core edges around that tx_clk edge, with tx_clk 100 ppm off
-its nominal ratio so that every phase occurs, and compares count_cut with the
-frames that TXD showed whole:
+u_clock_reset.tx_request[p] rises. The unit testbench tests/unit/tx_port makes
+tx_rst with domain_reset, as clock_reset does, raises the request at the core
+edges around that tx_clk edge, with tx_clk 100 ppm off its nominal ratio so that
+every phase occurs, and compares count_cut with the frames that TXD showed whole.
+domain_reset asserts tx_rst just after the second tx_clk edge after the
+request, so the frame is cut only when the request rises more than two tx_clk
+periods (16 ns) before the edge that takes the last byte:
 
 =======================================  ===============  =====================
 Request rises at                         Frame on TXD     count_cut
 =======================================  ===============  =====================
-the last core edge before the tx_clk     cut (278 of      one for it
-edge, or earlier                         278)
-the first core edge after it, or later   whole (434 of    none for it
-                                         434)
+the third core edge before the tx_clk    cut (267 of      one for it
+edge, or earlier                         267)
+the second core edge before it           cut or whole     one for each cut
+                                         with the phase
+                                         (25 and 32)
+the last core edge before it, or later   whole (487 of    none for it
+                                         487)
 =======================================  ===============  =====================
 
 Before this count, tx_mac counted a frame at the edge after its last byte (TX_EN
@@ -491,7 +497,8 @@ a single flop on the base reset, and counts the frame from that flop, as
 forwarded if the marker got through and as cut otherwise. A test places u_clock_reset.up_request against edge c of
 port p (g_port[p].u_rx.u_fifo.took_by_merge and took_last both high after it).
 The unit testbench tests/unit/uplink_cut, with uplink_tx's lane register copied
-into it, raised up_rst 0.5 ns after edges c - 2 to c + 5, 40 times each:
+into it and up_rst made by domain_reset, raises the request 0.5 ns after edges
+c - 4 to c + 5, 40 times each, so up_rst rises just after edges c - 2 to c + 7:
 
 ================  ===================================  ==========================
 up_rst rises      Frame on the serializers             Counted

@@ -3445,15 +3445,29 @@ Not covered
 Clears that straddle a clock edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A domain reset is asserted asynchronously, so it reaches the domain's flops at any
-phase of its clock, and not all of them at the same instant. In a zero-delay
-simulation they all clear together, which hides a register outside the reset
+The flops that one domain reset clears do not all clear at the same instant. The
+in_clk and rx_clk resets are asserted asynchronously, so their clears can land on
+both sides of a clock edge. The tx_clk and up_clk resets come from domain_reset,
+which takes the host's request through a two-flop synchronizer, so they assert
+just after an edge of their own clock and all their clears land before the next
+edge, as long as the reset net meets its timing in that clock. In a zero-delay
+simulation every clear lands at once, which hides a register outside the reset
 that loads from flops inside it. Two such registers cross into core_clk: the
 transmit port's finished-frame count (X7 in the clock and reset plan), which
 power-on reset alone clears and which steps on tx_mac's line_last, and the in_clk
 totals of event_transfer (X2), which add the runt count and the bad block flag of
-the framer and the trainer. Two unit testbenches therefore clear chosen source
-flops 0.2 ns before one clock edge and the rest 0.2 ns after it.
+the framer and the trainer.
+
+The benches therefore clear chosen flops apart in time. event_reset_skew and the
+rx_clk trials of rx_reset_skew clear some flops 0.2 ns before one clock edge and
+the rest 0.2 ns after it. tx_reset_skew and the up_clk trials of
+rx_reset_skew take the reset from domain_reset itself and model the routed skew
+behind it. The request rises 0.2 ns before the aimed edge, the early flops clear
+when domain_reset's output rises, and the reset input of the design and every
+other flop clear 0.4 ns later, through a transport delay (ecp5_transport_delay).
+A reset that the request asserts at once, as domain_reset did at 766e172, then
+straddles the aimed edge. The synchronized reset asserts just after the second
+edge after the request, and all its clears land before the third.
 
 The receive port's counts and FIFO pointers load only from flops on power-on
 reset, but the decisions behind them read flops that the rx_clk and up_clk resets
@@ -3469,23 +3483,31 @@ tests/unit/tx_reset_skew builds tx_port with its MAC and sends frames of 64 to
 120 bytes. Each frame starts a little sooner than the wire time of the one before,
 so the MAC runs back to back and the TX FIFO holds about two frames, as it does
 behind the shaper. count_cut counts modulo 16, so a FIFO full of frames would
-overflow it. In each trial the bench forces u_mac.state to MAC_IDLE or
-u_mac.line_enable to 0 just before the aimed tx_clk edge, raises the reset
-request just after it, and lifts the force once the reset holds the flop. The
-aimed edges are counted from S, the edge that loads the frame's first preamble
-byte, for a frame of L bytes:
+overflow it. tx_rst comes from domain_reset on tx_clk with core_rst as its base
+reset. In each trial the bench raises the request 0.2 ns before the aimed tx_clk
+edge. When domain_reset's output rises, the bench forces one of the MAC's flops
+to its reset value, and the flop chosen gives the clear order: u_mac.state
+(MAC_IDLE), u_mac.line_enable or u_mac.line_final. The port's tx_rst follows
+0.4 ns later, and the force is lifted once the reset holds the flop. The aimed
+edges are counted from S, the edge that loads the frame's first preamble byte,
+for a frame of L bytes:
 
-=================  ===============  ===================================================
-Aimed edge         Edge             Outcome on TXD
-=================  ===============  ===================================================
-preamble           S + 1 to S + 7   cut
-data               S + 10 to        cut
+=================  ===============  ==================================
+Aimed edge         Edge             line_enable, line_final before it
+=================  ===============  ==================================
+preamble           S + 1 to S + 7   1, 0
+data               S + 10 to        1, 0
                    S + L + 6
-loads last byte    S + L + 7        cut
-takes last byte    S + L + 8        whole when state clears first, cut when
-                                    line_enable clears first
-after last byte    S + L + 9        whole
-=================  ===============  ===================================================
+loads last byte    S + L + 7        1, 0
+takes last byte    S + L + 8        1, 1
+after last byte    S + L + 9        0, 0
+=================  ===============  ==================================
+
+The frame is cut on TXD when every clear lands before S + L + 8, the edge at
+which the output cells take its last byte, and whole when every clear lands after
+it. When the clears straddle that edge, the frame is cut only if line_enable
+cleared first. With the synchronized reset the clears land after S + L + 8 from
+the loads-last-byte aim on, so only the preamble and data aims cut the frame.
 
 Every pair of order and edge gets 32 trials. The trial waits for a frame that
 starts while the finished count has a chosen value, and the values go round
@@ -3498,17 +3520,65 @@ from 7 to 8 and from 15 to 0 included. The bench checks:
 * finished_gray moves exactly once for each frame that TXD showed whole, at the
   edge that takes its last byte or within two edges after it, and never for a
   cut frame or outside a frame;
-* the aimed frame leaves TXD as the table above predicts, so a trial that missed
-  its edge fails.
+* line_enable and line_final just before the aimed edge are as in the table
+  above, so a trial that missed its edge fails;
+* the aimed frame leaves TXD cut or whole as the edges at which its clears landed
+  predict.
 
-finished_gray is read by its hierarchical name, which is set once at the top of
-the bench. Everything else is taken from the pins and count_cut.
+finished_gray, line_enable and line_final are read by their hierarchical names.
+Everything else is taken from the pins and count_cut.
+
+On the current RTL the bench passes with no miscounted trial and no bad move in
+any row (3,652 frames taken, 3,115 whole on TXD, 537 counted cut against 537
+expected):
+
+=================  ===============  ======  ===  ==========  =========
+Clears             Aimed edge       Trials  Cut  Miscounted  Bad moves
+=================  ===============  ======  ===  ==========  =========
+every order        preamble         96      96   0           0
+every order        data             96      96   0           0
+every order        loads last byte  96      0    0           0
+every order        takes last byte  96      0    0           0
+every order        after last byte  96      0    0           0
+=================  ===============  ======  ===  ==========  =========
+
+.. code-block:: text
+
+   TEST unit_tx_reset_skew PASS
+
+With domain_reset of 766e172, whose request cleared the synchronizer at once, the
+bench fails with 65 errors. When line_final clears 0.2 ns before the edge that
+takes the last byte and line_enable 0.2 ns after it, the output cells take the
+last byte with TX_EN high while frame_finished samples line_last low. The frame
+leaves TXD whole and is counted cut, in all 32 trials:
+
+=================  ===============  ======  ===  ==========  =========
+Clears             Aimed edge       Trials  Cut  Miscounted  Bad moves
+=================  ===============  ======  ===  ==========  =========
+every order        preamble, data,  288     288  0           0
+                   loads last byte
+state first        takes last byte  32      0    0           0
+line_enable first  takes last byte  32      32   0           0
+line_final first   takes last byte  32      0    32          32
+every order        after last byte  96      0    0           0
+=================  ===============  ======  ===  ==========  =========
+
+.. code-block:: text
+
+   ERROR 102781600: finished_gray moved 0 times for a frame that left TXD whole
+   ERROR 103188217: line_final first, takes last byte, count 5: count_cut added 2, TXD expects 1
+   TEST unit_tx_reset_skew FAIL 65 errors, first at 102781600: finished_gray moved 0 times for a frame that left TXD whole
+
+The trial's count_cut also holds the next frame, which was waiting in the TX FIFO
+and was cut as it should be. Run the same way, 3,823 frames were taken, 3,147
+left TXD whole and 708 were counted cut against 676 expected.
 
 When line_last was decoded as line_enable with state MAC_IDLE or MAC_SKIP and
-the count loaded on it directly, the bench failed in every trial in which state
-clears first at a preamble, data or loads-last-byte edge. line_last was then high
-between the two clears, so the edge counted the cut frame as finished, and
-count_cut came one short:
+the count loaded on it directly, the bench of the two orders state first and
+line_enable first failed, with a reset that the request asserted at once, in
+every trial in which state clears first at a preamble, data or loads-last-byte
+edge. line_last was then high between the two clears, so the edge counted the cut
+frame as finished, and count_cut came one short:
 
 =================  ===============  ======  ===  ==========  =========
 Clears             Aimed edge       Trials  Cut  Miscounted  Bad moves
@@ -3533,13 +3603,9 @@ line_enable first  after last byte  32      0    0           0
 
 line_last is now the AND of line_enable and line_final, two flops that reset to
 0, so a skewed clear can only lower it, and frame_finished samples it so that the
-count steps from that one flop an edge later. The bench then passes with no
-miscounted trial and no bad move in any row (2,546 frames taken, 2,088 whole on
-TXD, 458 counted cut against 458 expected):
-
-.. code-block:: text
-
-   TEST unit_tx_reset_skew PASS
+count steps from that one flop an edge later. Lowering it is still wrong when
+line_enable clears after the edge, which is the line_final-first case above, and
+only a reset whose clears all land between the same two edges avoids that.
 
 A torn load of the binary count, with some bits at 7 and others at 8, cannot
 happen in this simulation, because a register always loads whole. The bench
@@ -3605,12 +3671,20 @@ whole frame a word a cycle once its read flop rises and waits four cycles (a
 training block) before the next. The model passes each frame's last word through
 three link stages on up_rst, standing for the merge's word and lane registers and
 uplink_tx's lane register, and the serializers take it from the third. In each
-trial the bench forces chosen flops of every copy to their reset values 0.2 ns
-before the aimed edge, raises the domain reset 0.2 ns after it, and lifts the
-forces once the reset holds the flops. Copy 0 takes every clear after the edge
-and copy 1 every clear before it. The other six draw theirs afresh for each
-trial, and each flop is then left alone, cleared whole, or cleared in a random
-choice of its bits.
+trial the bench forces chosen flops of every copy to their reset values early and
+lifts the forces once the reset holds the flops. Copy 0 takes no early clear and
+copy 1 every clear early. The other six draw theirs afresh for each trial, and
+each flop is then left alone, cleared whole, or cleared in a random choice of its
+bits.
+
+In an rx_clk trial the early clears land 0.2 ns before the aimed edge and the
+bench raises the rx_clk reset 0.2 ns after it. In an up_clk trial up_rst comes
+from domain_reset on up_clk with core_rst as its base reset, and the bench raises
+the request 0.2 ns before the aimed edge. The early clears land when
+domain_reset's output rises, and up_rst, which clears the copies and the models'
+other flops, follows 0.4 ns later. At that moment the bench also forces every
+flop that it cleared in part to its whole reset value, because the force would
+otherwise keep the bits that the early clear missed until the next edge.
 
 On the up_clk side the flops are the FIFO's flops on rd_domain_rst (rd_running,
 up_word_valid, up_frame_ready and both last_marker flops) and the model's read
@@ -3649,7 +3723,8 @@ The bench checks that:
   one forwarded and one cut;
 * copy 0 counts what the specification gives for a reset at that edge, which is a
   reset drop before D and the frame's own kind from D on, and in an up_clk trial
-  a cut when the reset falls between A's first take and two edges after its last;
+  a cut when up_rst rose after the edge of A's first take and before the edge at
+  which the serializers take its last word, three edges after its take;
 * every frame that a merge model reads whole was sent with exactly those bytes,
   and is read once;
 * each count of count_gray steps only to its successor at an edge of its own
@@ -3657,8 +3732,8 @@ The bench checks that:
 * no count of count_gray and neither FIFO pointer (publish_gray, read_gray) moves
   at the aimed edge in one copy while it holds in copy 0, or the reverse, since
   its bits could then load apart in the device;
-* in an up_clk trial the forwarded count of copy 0 equals the frames whose last
-  word reached its serializers;
+* in an up_clk trial the forwarded count of every copy equals the frames whose
+  last word reached its serializers whole;
 * the aim landed, from RX_DV at copy 0's MAC just before the aimed edge and from
   the words that copy 0's merge model had taken, and every copy agrees with copy
   0 before the clears.
@@ -3678,6 +3753,39 @@ D + 1 to D + 3   672     672       0           0
 The refused frame is left out of this table, because its own kind is the reset
 drop. It counted one reset drop in all 192 of its copies.
 
+In the up_clk trials the reset asserts just after the second edge after the
+request, so A is cut from the f - 1 aim on, and it is forwarded from the last + 2
+aim on, because up_rst then rises after the serializers took its last word. Every
+copy's counts agree with its link:
+
+=================  ======  =========  ===  ==================  ======================
+up_clk aimed edge  Copies  Forwarded  Cut  Cut, whole on link  Forwarded, cut on link
+=================  ======  =========  ===  ==================  ======================
+f - 1              32      0          32   0                   0
+first word         32      0          32   0                   0
+middle words       448     0          448  0                   0
+last word          32      0          32   0                   0
+last + 1           32      0          32   0                   0
+last + 2           32      32         0    0                   0
+last + 3           32      32         0    0                   0
+last + 4           32      32         0    0                   0
+=================  ======  =========  ===  ==================  ======================
+
+.. code-block:: text
+
+   rx_clk reset clears in the MAC: running state
+   364 frames made, 0 tear conditions
+   TEST unit_rx_reset_skew PASS
+
+With domain_reset of 766e172, whose request cleared the synchronizer at once, the
+up_clk clears straddle the aimed edge and the bench fails with 16 errors, all at
+last + 3. That is the edge at which the serializers take A's last word and
+marker_through samples last_marker[1], while the link's own lane register may
+already be cleared, or may not yet be. A copy whose last_marker cleared first
+counted A as cut although its serializers took it whole (11 copies), and a copy
+whose link stage cleared first counted it forwarded with the word lost on the link
+(5 copies). The rx_clk rows are the same as on the current RTL.
+
 =================  ======  =========  ===  ==================  ======================
 up_clk aimed edge  Copies  Forwarded  Cut  Cut, whole on link  Forwarded, cut on link
 =================  ======  =========  ===  ==================  ======================
@@ -3693,19 +3801,9 @@ last + 4           32      32         0    0                   0
 
 .. code-block:: text
 
-   rx_clk reset clears in the MAC: running state
-   364 frames made, 0 tear conditions
-   TEST unit_rx_reset_skew PASS
-
-Every frame is counted once, but not always under the kind that the link shows.
-At last + 3, the edge at which the serializers take A's last word, marker_through
-samples last_marker[1] while the link's own lane register may already be cleared,
-or may not yet be. A copy whose last_marker cleared first counted A as cut although
-the model's serializers took it whole (11 copies), and a copy whose link stage
-cleared first counted it forwarded with the word lost on the link (5 copies). The
-specification counts a frame as forwarded once the serializers take its last
-word, and a skew of the up_clk reset across that edge can move the count to the
-other side of the wire. The bench reports this and does not fail on it.
+   ERROR 735031123: take of 16 words at f+18 (last + 3): copy 2 (up_word_valid 1, up_frame_ready 1, last_marker 2) counted 1 forwarded, 2 frames reached the serializers whole
+   ERROR 735031123: take of 16 words at f+18 (last + 3): copy 5 (up_frame_ready 1, merge read 1, link stages 5) counted 2 forwarded, 1 frames reached the serializers whole
+   TEST unit_rx_reset_skew FAIL 16 errors, first at 735031123: take of 16 words at f+18 (last + 3): copy 2 (up_word_valid 1, up_frame_ready 1, last_marker 2) counted 1 forwarded, 2 frames reached the serializers whole
 
 On the receive port as it was before 9df94f9 (rx_mac, rx_frame_fifo and rx_port
 of 9df94f9^ in a copy outside the repository) the bench fails with 61 errors. The
@@ -3743,11 +3841,12 @@ read with its last byte changed, so its last word was written wrong. The copy's
 clears were not printed, because the count itself was allowed, and we take it
 that bits of the MAC's word register cleared before the edge. The third line is
 the giant, read as the first 1,518 of its 1,600 bytes. The up_clk trials passed
-on that RTL too, with 6 and 7 copies apart from the link at last + 3. Its fault on
-that side was two flops (took and took_by_merge, then count_forwarded and
-count_cut) that sampled one signal which the reset changes. In a zero-delay
-simulation two flops always sample one signal alike, so no bench of this kind can
-show it.
+on that RTL too, with a reset that the request asserted at once and only copy 0
+checked against the link, and 6 and 7 copies were apart from the link at last + 3.
+Its fault on that side was two flops (took and took_by_merge, then
+count_forwarded and count_cut) that sampled one signal which the reset changes.
+In a zero-delay simulation two flops always sample one signal alike, so no bench
+of this kind can show it.
 
 The flop names are set once at the top of the bench (u_port.u_mac and
 u_port.u_fifo of each copy). Not covered here:
@@ -3764,7 +3863,10 @@ Checks seen to fail
 ^^^^^^^^^^^^^^^^^^^
 
 Besides the failures above, each check was run once on a bad input, with a copy
-of the current design or bench outside the repository:
+of the design or bench outside the repository. The rows of the tx_clk aim, the
+TXD outcome and the two up_clk checks against the link were run on the benches
+with their resets from domain_reset, and the others on the benches as they were
+with a reset that the request asserted at once:
 
 =============================  ==========================================  =====================================================================
 Check                          Bad input                                   Result
@@ -3772,8 +3874,10 @@ Check                          Bad input                                   Resul
 finished_gray one bit an edge  frame_finished, finished_count and          ``finished_gray stepped from 0111 to 0000 at one tx_clk edge``
                                finished_gray also cleared by tx_rst
 no move outside a frame        the same                                    ``finished_gray moved from 0010 to 0000 with no frame ending``
-landing of the aimed frame     the takes-last-byte aim one edge early      ``state first, takes last byte: the aimed frame left TXD cut, the aim
-                                                                           expects it whole``
+landing of the tx_clk aim      the takes-last-byte aim one edge early      ``state first, takes last byte: line_enable 1 and line_final 0 before
+                                                                           the aimed edge, the aim expects 1 and 1``
+TXD outcome from the clears    the take edge predicted at S + L + 7        ``line_final first, data: the aimed frame left TXD cut, the edges of
+                                                                           the clears make it whole``
 core-side event count          count_runt one higher at the first release  ``runt total 0f + 1, all after: core side counted 17 runts, the
                                after power-on reset                        inputs presented 16``
 total loads apart              the runt total adding runt_events instead   ``runt total 0f + 1: all before loads 0f, all after loads 10, 5 bits
@@ -3792,8 +3896,11 @@ read_gray one bit an edge      read_gray loaded with the binary pointer    ``cop
                                                                            up_clk edge``
 equal moves at the aimed edge  the rx_clk counts of rx_port enabled only   ``RX_ER at D+1: error count held at the aimed edge in copy 2 (running
                                while the MAC's running is high             1) but moved in copy 0``
-copy 0's count and the link    marker_through and the count one stage      ``take of 16 words at f+17 (last + 2): copy 0 counted 2 forwarded, 1
-                               early, at c + 2                             frames reached the serializers whole``
+every copy's count and link    marker_through and the count one stage      ``take of 16 words at f+16 (last + 1): copy 0 (none early) counted 2
+                               early, at c + 2                             forwarded, 1 frames reached the serializers whole``, and the same in
+                                                                           copies 1 to 7
+copy 0's cut from its clears   A's first take predicted one edge early     ``take of 16 words at f+16 (last + 1): copy 0 counted forwarded 1
+                                                                           uplink cut 1, expected two forwarded``
 probe away from reset values   the probe frame without RX_ER               ``probe: error_seen already at its reset value in mid-frame``
 probe finds a cleared flop     the MAC's sequencer on power-on reset only  ``probe: the rx_clk reset clears none of the MAC's candidates``
 probe frame counted            count_reset only for refused frames         ``probe: copy 0 counted nothing for the frame cut in mid-frame``
@@ -3807,5 +3914,5 @@ start-up                       rx_request held high                        ``cop
 =============================  ==========================================  =====================================================================
 
 tx_reset_skew and event_reset_skew each build in about 12 s and run in about a
-second. rx_reset_skew built in about 90 s on a loaded machine and runs in about
-10 s for 0.94 ms of simulated time.
+second. rx_reset_skew builds in about 100 s with two build jobs and runs in about
+11 s for 0.94 ms of simulated time.
