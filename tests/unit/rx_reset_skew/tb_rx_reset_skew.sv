@@ -22,7 +22,7 @@ module tb_rx_reset_skew;
   localparam realtime SKEW = 0.2;
   localparam int      ROUTE_SKEW_PS = 400;
 
-  // Copy 0 takes every clear after the edge and copy 1 every clear before it.
+  // Copy 0 takes no early clear and copy 1 every clear early.
   // The others draw their early clears afresh for each trial.
   localparam int COPIES = 8;
 
@@ -227,21 +227,16 @@ module tb_rx_reset_skew;
   event lift_rx_request;
 
   // up_clk clears
-  // The edges recorded are the last up_clk edge before the early clears and
-  // before up_rst.
+  // late_up_edges counts the up_clk edges before up_rst rose.
   bit up_aimed    = 1'b0;
   bit whole_clear = 1'b0;
   int up_edges = 0;
-  int early_up_edges;
   int late_up_edges;
 
   always @(posedge up_clk) up_edges++;
 
   always @(posedge up_reset)
-    if (up_aimed) begin
-      early_up_edges = up_edges;
-      ->clear_early;
-    end
+    if (up_aimed) ->clear_early;
 
   // A force would keep the bits that the early clear missed past up_rst, until
   // the next edge, so up_rst forces every such flop whole to its reset value.
@@ -571,8 +566,8 @@ module tb_rx_reset_skew;
   // moves at the aimed edge
   // A crossing register whose load at the aimed edge differs between copies
   // loads from a flop that the reset clears, so in the device its bits could
-  // take the two values apart. Copies are compared with copy 0, which has every
-  // clear after the edge.
+  // take the two values apart. Copies are compared with copy 0, which has no
+  // early clear.
   logic [31:0] gray_pre    [COPIES];
   logic [10:0] publish_pre [COPIES];
   logic [10:0] read_pre    [COPIES];

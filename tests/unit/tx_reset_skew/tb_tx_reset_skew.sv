@@ -14,7 +14,7 @@ module tb_tx_reset_skew;
   localparam realtime TX_PHASE    = 1.1;
 
   // The reset request rises this long before the aimed tx_clk edge. The first
-  // clear lands when domain_reset's output rises and the rest ROUTE_SKEW later,
+  // clear lands when domain_reset's output rises and the rest ROUTE_SKEW_PS later,
   // so an output that rises with the request straddles the aimed edge.
   localparam realtime SKEW = 0.2;
   localparam int      ROUTE_SKEW_PS = 400;
