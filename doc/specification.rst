@@ -1077,12 +1077,13 @@ the pins show it. The frame is cut when the reset reaches the port before the
 RGMII output cells have taken its last byte, including a frame still waiting in
 the TX FIFO. A frame whose last byte was taken first left TXD whole and adds
 nothing, even when it ended only a cycle before the reset. The output cells take
-the last byte at a tx_clk edge, and the reset is requested at a core_clk edge. When
-the request rises at a core edge before that tx_clk edge, the frame is cut, and
+the last byte at a tx_clk edge E, and the reset is requested at a core_clk edge
+and asserts just after the second tx_clk edge that sees the request (Resets).
+When the request rises at a core edge before edge E - 2, the frame is cut, and
 when it rises at a later one, the frame is whole. A request at a core edge that
-falls together with that tx_clk edge (every third core edge can, since both clocks
-come from one VCO) depends on the routed delay of the reset, so verification must
-not aim there.
+falls together with edge E - 2 (every third core edge can, since both clocks
+come from one VCO) depends on the routed delay of the request, so verification
+must not aim there.
 
 The host can inject a single or double error into the next word written to a
 chosen port (the error-injection register), to test this on the card.
