@@ -3483,25 +3483,10 @@ numerology 3 (1,671). The test requires:
 numerology 2 then fails with "numerology 2 frame 2 sent from B+274.0 to B+376.0,
 outside its window".
 
-On the design before the parser and the rollover engine took the timebase's
-numerology (ef204cf) all three runs fail, with 25 model errors each and all eight
-frames of the old numbering not sent. In the runs from numerology 3 the parser
-drops them as late, and from numerology 2 as early beyond the horizon, because it
-numbers them in the written numerology. In the run from numerology 2 the
-configuration error is set at the first pass after the write, 16,688 cycles before
-the boundary. The first three lines below come from the run from numerology 3 with
-A = 1, the others from the run from numerology 2:
+The three runs fail when the parser and the rollover engine take the written
+numerology at once (runs/faults/2026-12-24-numerology-resets.md).
 
-.. code-block:: text
-
-   ERROR numerology 3 frame 0 (64 bytes, symbol 148 at numerology 3) not sent
-   ERROR flow 35 counter kind 1 is 8, expected 0
-   TEST numerology_change FAIL model: admission result 1, model 0 (target 148, symbol 146, flow 35) (25 errors)
-   ERROR STATUS 0x0000ff77 shows a configuration error before numerology 3 applies
-   ERROR configuration error set at cycle 125089, 16688 cycles before the half-subframe boundary
-   TEST numerology_change FAIL model: admission result 2, model 0 (target 75, symbol 73, flow 35) (25 errors)
-
-On the current RTL (edd08c1) all three runs pass with no model error. The frames
+On the current RTL all three runs pass with no model error. The frames
 left at these times after the boundary of their window:
 
 ===========  ======================  ======================  ====================
@@ -3545,9 +3530,9 @@ rx_reset_skew take the reset from domain_reset itself and model the routed skew
 behind it. The request rises 0.2 ns before the aimed edge, the early flops clear
 when domain_reset's output rises, and the reset input of the design and every
 other flop clear 0.4 ns later, through a transport delay (ecp5_transport_delay).
-A reset that the request asserts at once, as domain_reset did at 766e172, then
-straddles the aimed edge. The synchronized reset asserts just after the second
-edge after the request, and all its clears land before the third.
+A reset that the request asserts at once then straddles the aimed edge. The
+synchronized reset asserts just after the second edge after the request, and all
+its clears land before the third.
 
 The receive port's counts and FIFO pointers load only from flops on power-on
 reset, but the decisions behind them read flops that the rx_clk and up_clk resets
@@ -3626,32 +3611,9 @@ every order        after last byte  96      0    0           0
 
    TEST unit_tx_reset_skew PASS
 
-With domain_reset of 766e172, whose request cleared the synchronizer at once, the
-bench fails with 65 errors. When line_final clears 0.2 ns before the edge that
-takes the last byte and line_enable 0.2 ns after it, the output cells take the
-last byte with TX_EN high while frame_finished samples line_last low. The frame
-leaves TXD whole and is counted cut, in all 32 trials:
-
-=================  ===============  ======  ===  ==========  =========
-Clears             Aimed edge       Trials  Cut  Miscounted  Bad moves
-=================  ===============  ======  ===  ==========  =========
-every order        preamble, data,  288     288  0           0
-                   loads last byte
-state first        takes last byte  32      0    0           0
-line_enable first  takes last byte  32      32   0           0
-line_final first   takes last byte  32      0    32          32
-every order        after last byte  96      0    0           0
-=================  ===============  ======  ===  ==========  =========
-
-.. code-block:: text
-
-   ERROR 102781600: finished_gray moved 0 times for a frame that left TXD whole
-   ERROR 103188217: line_final first, takes last byte, count 5: count_cut added 2, TXD expects 1
-   TEST unit_tx_reset_skew FAIL 65 errors, first at 102781600: finished_gray moved 0 times for a frame that left TXD whole
-
-The trial's count_cut also holds the next frame, which was waiting in the TX FIFO
-and was cut as it should be. Run the same way, 3,823 frames were taken, 3,147
-left TXD whole and 708 were counted cut against 676 expected.
+The bench fails when the reset asserts at the request, with the line_final-first
+clears at the edge that takes the last byte counted cut although the frame left
+TXD whole (runs/faults/2026-12-24-numerology-resets.md).
 
 When line_last was decoded as line_enable with state MAC_IDLE or MAC_SKIP and
 the count loaded on it directly, the bench of the two orders state first and
@@ -3857,33 +3819,8 @@ last + 4           32      32         0    0                   0
    364 frames made, 0 tear conditions
    TEST unit_rx_reset_skew PASS
 
-With domain_reset of 766e172, whose request cleared the synchronizer at once, the
-up_clk clears straddle the aimed edge and the bench fails with 16 errors, all at
-last + 3. That is the edge at which the serializers take A's last word and
-marker_through samples last_marker[1], while the link's own lane register may
-already be cleared, or may not yet be. A copy whose last_marker cleared first
-counted A as cut although its serializers took it whole (11 copies), and a copy
-whose link stage cleared first counted it forwarded with the word lost on the link
-(5 copies). The rx_clk rows are the same as on the current RTL.
-
-=================  ======  =========  ===  ==================  ======================
-up_clk aimed edge  Copies  Forwarded  Cut  Cut, whole on link  Forwarded, cut on link
-=================  ======  =========  ===  ==================  ======================
-f - 1              32      32         0    0                   0
-first word         32      18         14   0                   0
-middle words       448     0          448  0                   0
-last word          32      0          32   0                   0
-last + 1           32      0          32   0                   0
-last + 2           32      0          32   0                   0
-last + 3           32      15         17   11                  5
-last + 4           32      32         0    0                   0
-=================  ======  =========  ===  ==================  ======================
-
-.. code-block:: text
-
-   ERROR 735031123: take of 16 words at f+18 (last + 3): copy 2 (up_word_valid 1, up_frame_ready 1, last_marker 2) counted 1 forwarded, 2 frames reached the serializers whole
-   ERROR 735031123: take of 16 words at f+18 (last + 3): copy 5 (up_frame_ready 1, merge read 1, link stages 5) counted 2 forwarded, 1 frames reached the serializers whole
-   TEST unit_rx_reset_skew FAIL 16 errors, first at 735031123: take of 16 words at f+18 (last + 3): copy 2 (up_word_valid 1, up_frame_ready 1, last_marker 2) counted 1 forwarded, 2 frames reached the serializers whole
+The bench fails when the up_clk reset asserts at the request, at last + 3, where
+the serializers take A's last word (runs/faults/2026-12-24-numerology-resets.md).
 
 On the receive port as it was before 9df94f9 (rx_mac, rx_frame_fifo and rx_port
 of 9df94f9^ in a copy outside the repository) the bench fails with 61 errors. The
@@ -4011,38 +3948,9 @@ bits late              19      0                0     12                     0
 The reads before the hold are reads of committed words between the reset and
 the read side's hold, which the specification allows.
 
-Before 38c9824 the in_clk reset cleared visible_ptr and visible_gray at once.
-We ran the bench on async_fifo, ingress_logic and tx_port of ef204cf in a copy
-outside the repository, with the two base reset ports left out of the bench's
-instance because that FIFO has none. It fails in 13 of the 37 trials with a
-late request and in 9 of the 16 idle ones. It passes in every trial without
-skew and with only the pointer bits late, since the request then holds the read
-side at the same edge at which the changed pointer arrives. When the stale word
-is a start of frame, frame_reader opens a frame with it, closes it as cut, and
-sends three markers because handed - started has wrapped to three, so one reset
-counts four frames that never arrived. A stale word from the middle of a frame
-is read outside any frame and then closed as cut. The checks on reads,
-unhanded frames, markers, words outside a frame and the rx_cut count all fired:
-
-=====================  ======  ===============  ====  =====================  ======
-Skew                   Trials  Pointer cleared  Torn  Reads before the hold  Failed
-=====================  ======  ===============  ====  =====================  ======
-none                   8       8                0     3                      0
-request late           19      19               0     34                     7
-request and bits late  18      18               18    33                     6
-bits late              19      19               19    14                     0
-=====================  ======  ===============  ====  =====================  ======
-
-.. code-block:: text
-
-   ERROR 46978397: read past the last commit took frame 110 word 0, a word lost uncommitted in a reset
-   ERROR 46989063: frame 110 starts but was never handed
-   ERROR 47021061: cut marker, but every handed frame is started or already counted
-   ERROR 47031727: cut marker, but every handed frame is started or already counted
-   ERROR 47042393: cut marker, but every handed frame is started or already counted
-   64 resets, 16 of them idle (9 failed), 479 frames handed, 439 whole, 40 lost
-   rx_cut 65: 21 closes after fewer than four words, 15 after four or more, 20 markers
-   TEST unit_ingress_reset_skew FAIL 48 errors, first at 46978397: read past the last commit took frame 110 word 0, a word lost uncommitted in a reset
+The bench fails on a FIFO whose in_clk reset clears visible_ptr and visible_gray
+at once, in trials with a late request and at idle resets
+(runs/faults/2026-12-24-numerology-resets.md).
 
 The three flop names are set once at the top of the bench. The bench models a
 skew of one core edge at E1 only. A request later than that, skew at the
