@@ -346,6 +346,8 @@ boundary           1      strobe at each symbol boundary
 port_boundary      8      per port, boundary one cycle later, to the shaper and the
                           port's walk in the rollover engine
 symbol             19     current symbol number s, valid from the boundary cycle
+numerology_active  2      numerology in effect, changed with s at a half-subframe
+                          boundary, to the parser and the rollover engine
 boundary_time      16     t_B, equal to now in the boundary cycle
 hold               1      holdover: no grants, entries invalid, queues flushed
 admit              1      admission open (synchronized, resumed, enabled)
