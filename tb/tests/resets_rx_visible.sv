@@ -85,6 +85,8 @@
 
         // The reset is aimed at core edge target, and publication half an
         // rx_clk cycle into the cycle wanted cycles before the one holding it.
+        // An up_clk reset rises at an up_clk edge, within about a core cycle of
+        // target.
         target = now_cycle() + LEAD;
         rise_time = cycle_zero_time + real'(target) * CORE_PERIOD_PS;
         start = rise_time - (real'(wanted) + 0.5 + publish_delay) * RX_PERIOD_PS;

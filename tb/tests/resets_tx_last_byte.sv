@@ -33,6 +33,23 @@
     tx_reset_phase = $realtime - tx_cycle_time;
   end
 
+  // The request flop rises at a core edge and tx_rst two tx_clk edges later.
+  realtime tx_request_time;
+
+  always @(posedge dut.u_clock_reset.tx_request[EDGE_PORT]) tx_request_time = $realtime;
+
+  // Finds the core edge at which the request must rise for tx_rst to rise at
+  // the tx_clk edge at rise_time. It returns 0 when that edge is not 0.5 ns
+  // clear of the tx_clk edges on either side, because a request that meets a
+  // tx_clk edge can be taken at that edge or the next.
+  function automatic bit tx_request_edge(realtime rise_time, output longint cycle);
+    localparam realtime TX_PERIOD_PS = 8000.0;
+    localparam realtime CLEAR_PS = 500.0;
+
+    cycle = longint'($ceil((rise_time - 2.0 * TX_PERIOD_PS + CLEAR_PS - cycle_zero_time) / CORE_PERIOD_PS));
+    return cycle_zero_time + real'(cycle) * CORE_PERIOD_PS <= rise_time - TX_PERIOD_PS - CLEAR_PS;
+  endfunction
+
   task automatic test_resets_tx_last_byte();
     localparam int FLOW = 0;
     localparam int EAXC = 16'h0E60;
@@ -49,9 +66,9 @@
     int value;
     bit placed[int];
     string wrong = "";
-    real end_delay = 70.0;
-    int  end_length = 64;
-    longint reset_lag = 2;
+    realtime end_delay[int];
+    realtime end_delay_latest;
+    longint request_lag = 2;
 
     wait_core_ready();
     configure_flow(EDGE_PORT, FLOW, 1, 4, OPEN, CLOSE, 2000, 2000, 4000, EAXC, PLANE_USER);
@@ -63,7 +80,7 @@
     monitored_uncorrectable_before = counted_uncorrectable[EDGE_PORT];
 
     for (int attempt = -1; attempt < 3 * (LAST - FIRST + 1) && placed.size() < LAST - FIRST + 1; attempt++) begin
-      int wanted = FIRST;
+      int wanted = FIRST - 1;
       int length = 64 + (attempt < 0 ? 0 : attempt % 4);
       int offset;
       int flow_counted;
@@ -73,15 +90,15 @@
       bit whole;
       longint boundary_cycle;
       longint m;
-      longint reset_edge;
+      longint request_edge;
+      longint request_edge_try;
       longint landed = -1;
       longint last_byte;
       realtime end_time;
+      realtime last_byte_time;
       byte_queue_t bytes;
       string what;
       string shown;
-
-      while (placed.exists(wanted)) wanted++;
 
       // the head is queued before its window opens at the next boundary
       wait_boundaries(1);
@@ -95,17 +112,32 @@
       uncorrectable_counted = counted_uncorrectable[EDGE_PORT];
       tx_reset_rise = -1;
 
-      // The first round has no reset and measures where the last byte falls.
-      // The others aim the rise at the first core edge inside tx_clk cycle
-      // L + wanted, and a length that moves L by one cycle a round changes
-      // which cycles the core edges can reach.
+      // The first round has no reset. L is kept for each phase of m against
+      // tx_clk (m mod 3, as three core cycles take four tx_clk cycles), and a
+      // phase not yet seen takes the latest. A round aims at the first offset
+      // still missing that has a clear request edge, and the length moves L by
+      // one cycle a round.
       if (attempt >= 0) begin
-        end_time = cycle_zero_time + (real'(m) + end_delay) * CORE_PERIOD_PS
-                   + real'(length - end_length) * TX_PERIOD_PS;
-        reset_edge = longint'($ceil((end_time + real'(wanted) * TX_PERIOD_PS + 500.0 - cycle_zero_time) / CORE_PERIOD_PS));
-        write_register_at(ADDR_RESET_CTRL, 32'(1 << (8 + EDGE_PORT)), reset_edge - reset_lag, landed);
+        end_time = cycle_zero_time + real'(m) * CORE_PERIOD_PS + real'(length) * TX_PERIOD_PS
+                   + (end_delay.exists(int'(m % 3)) ? end_delay[int'(m % 3)] : end_delay_latest);
+        for (int candidate = FIRST; candidate <= LAST && wanted < FIRST; candidate++)
+          if (!placed.exists(candidate)
+              && tx_request_edge(end_time + real'(candidate) * TX_PERIOD_PS, request_edge_try)) begin
+            wanted = candidate;
+            request_edge = request_edge_try;
+          end
+        if (wanted < FIRST) begin
+          wanted = FIRST;
+          while (placed.exists(wanted)) wanted++;
+          void'(tx_request_edge(end_time + real'(wanted) * TX_PERIOD_PS, request_edge));
+        end
+
+        tx_request_time = -1.0;
+        write_register_at(ADDR_RESET_CTRL, 32'(1 << (8 + EDGE_PORT)), request_edge - request_lag, landed);
         wait_us(1.0);
         write_register(ADDR_RESET_CTRL, 0);
+        if (landed >= 0 && tx_request_time >= 0.0)
+          request_lag = longint'($floor(to_cycle(tx_request_time) + 0.5)) - landed;
       end
       wait_cycles(int'(boundary_cycle + CLOSE + 100 - now_cycle()));
 
@@ -114,8 +146,9 @@
       if (attempt < 0 && tx_line_last + 1 != last_byte)
         fail($sformatf("last line byte of a whole frame in tx_clk cycle %0d, expected %0d", tx_line_last,
                        last_byte - 1));
-      end_delay = to_cycle(tx_cycle_time - real'(tx_cycle - last_byte) * TX_PERIOD_PS) - real'(m);
-      end_length = length;
+      last_byte_time = tx_cycle_time - real'(tx_cycle - last_byte) * TX_PERIOD_PS;
+      end_delay_latest = last_byte_time - cycle_zero_time - real'(m) * CORE_PERIOD_PS - real'(length) * TX_PERIOD_PS;
+      end_delay[int'(m % 3)] = end_delay_latest;
       flow_counted = counted_flow[g] - flow_counted;
       uncorrectable_counted = counted_uncorrectable[EDGE_PORT] - uncorrectable_counted;
       index = find_egress(EDGE_PORT, bytes);
@@ -129,17 +162,16 @@
           fail($sformatf("the frame without a reset counted %0d in its flow and %0d uncorrectable",
                          flow_counted, uncorrectable_counted));
         note($sformatf("without a reset: m %0d, last byte on TXD in tx_clk cycle %0d, %0.2f core cycles after m",
-                       m, last_byte, end_delay));
+                       m, last_byte, to_cycle(last_byte_time) - real'(m)));
         continue;
       end
       if (landed < 0 || tx_reset_rise < 0) continue;
-      reset_lag = longint'($floor(to_cycle(tx_reset_time) + 0.5)) - landed;
       offset = int'(tx_reset_rise - last_byte);
       what = $sformatf("tx_clk reset rising in L%0s%0d", offset < 0 ? "" : "+", offset);
       shown = whole ? "whole" : "cut";
-      note($sformatf("%s (%0d bytes, m %0d, strobe %0d, rise at core cycle %0.2f, %0.0f ps into its tx_clk cycle): %s on TXD, counted %0d in its flow, %0d uncorrectable",
-                     what, length, m, landed, to_cycle(tx_reset_time), tx_reset_phase, shown, flow_counted,
-                     uncorrectable_counted));
+      note($sformatf("%s, aimed at L%0s%0d (%0d bytes, m %0d, strobe %0d, request at core cycle %0.2f, rise at %0.2f, %0.0f ps into its tx_clk cycle): %s on TXD, counted %0d in its flow, %0d uncorrectable",
+                     what, wanted < 0 ? "" : "+", wanted, length, m, landed, to_cycle(tx_request_time),
+                     to_cycle(tx_reset_time), tx_reset_phase, shown, flow_counted, uncorrectable_counted));
 
       // sent once either way, and an abort only when TXD showed the cut
       if (flow_counted != 1 || uncorrectable_counted != (whole ? 0 : 1))

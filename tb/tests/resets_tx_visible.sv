@@ -10,12 +10,14 @@
   realtime txf_visible_time;
   longint  txf_first_read;
   realtime txf_core_edge_time;
+  bit      txf_active_before;
 
   task automatic txf_watch_start();
     txf_first_pointer = -1;
     txf_published = -1.0;
     txf_visible = -1;
     txf_first_read = -1;
+    txf_active_before = dut.g_port[EDGE_PORT].u_tx.u_fifo.read_active;
     txf_watch = 1;
   endtask
 
@@ -30,14 +32,27 @@
     end
   end
 
-  // tx_cycle is counted at the same edge by the monitor of resets_tx_last_byte
+  // tx_cycle is counted at the same edge by the monitor of resets_tx_last_byte.
+  // The stage's input is sampled at the edge itself, because a reset that rises
+  // at that edge clears the stage at once and the frame was still taken in V.
+  // Without such a reset the stage must agree with the sample.
   always @(posedge dut.tx_clk) if (txf_watch) begin
+    bit taken;
+    bit stage_past;
+
+    taken = txf_active_before
+            && pointer_past(gray_to_binary(dut.g_port[EDGE_PORT].u_tx.u_fifo.visible_gray), txf_first_pointer);
     #1;
+    txf_active_before = dut.g_port[EDGE_PORT].u_tx.u_fifo.read_active;
+    stage_past = pointer_past(gray_to_binary(dut.g_port[EDGE_PORT].u_tx.u_fifo.visible_gray_meta), txf_first_pointer);
+    if (txf_visible < 0 && !dut.g_port[EDGE_PORT].u_tx.tx_rst && taken != stage_past)
+      fail($sformatf("TX FIFO monitor of port %0d: sampled %0d at tx_clk cycle %0d, first stage %0d", EDGE_PORT,
+                     taken, tx_cycle, stage_past));
+    if (txf_visible < 0 && taken && (!dut.g_port[EDGE_PORT].u_tx.tx_rst || tx_reset_rise == tx_cycle)) begin
+      txf_visible = tx_cycle;
+      txf_visible_time = tx_cycle_time;
+    end
     if (!dut.g_port[EDGE_PORT].u_tx.tx_rst) begin
-      if (txf_visible < 0 && pointer_past(gray_to_binary(dut.g_port[EDGE_PORT].u_tx.u_fifo.visible_gray_meta), txf_first_pointer)) begin
-        txf_visible = tx_cycle;
-        txf_visible_time = tx_cycle_time;
-      end
       if (txf_first_read < 0 && txf_first_pointer >= 0 && dut.g_port[EDGE_PORT].u_tx.fifo_read
           && !dut.g_port[EDGE_PORT].u_tx.fifo_empty
           && dut.g_port[EDGE_PORT].u_tx.u_fifo.read_ptr == 10'(txf_first_pointer))
@@ -63,9 +78,9 @@
     int value;
     bit placed[int];
     string wrong = "";
-    real visible_delay = 0.0;
+    realtime visible_delay[int];
     int read_delay = 8;
-    longint reset_lag = 2;
+    longint request_lag = 2;
 
     wait_core_ready();
     configure_flow(EDGE_PORT, FLOW, 1, 4, OPEN, CLOSE, 2000, 2000, 4000, EAXC, PLANE_USER);
@@ -87,10 +102,10 @@
       bit whole;
       longint boundary_cycle;
       longint m;
-      longint reset_edge;
+      longint request_edge;
+      longint request_edge_try;
       longint landed = -1;
       longint predicted;
-      longint reset_edge_try;
       realtime publish_time;
       realtime visible_time;
       byte_queue_t bytes;
@@ -113,40 +128,43 @@
       // The send is held in m + 4 and its first word is published a fixed
       // number of cycles later, which the first round measures. V starts at
       // the first tx_clk edge after that core edge, so its phase changes from
-      // round to round.
+      // round to round. Once a phase of m against tx_clk (m mod 3) has shown
+      // V, that delay is used instead.
       publish_time = cycle_zero_time + real'(m + SEND_HELD + read_delay) * CORE_PERIOD_PS;
       visible_time = tx_cycle_time + TX_PERIOD_PS * ($floor((publish_time + 100.0 - tx_cycle_time) / TX_PERIOD_PS) + 1.0);
+      if (visible_delay.exists(int'(m % 3)))
+        visible_time = cycle_zero_time + real'(m) * CORE_PERIOD_PS + visible_delay[int'(m % 3)];
       predicted = tx_cycle + longint'($floor((visible_time - tx_cycle_time) / TX_PERIOD_PS + 0.5));
 
-      // The first round has no reset. The others aim the rise at a core edge
-      // at least 0.5 ns inside tx_clk cycle V + wanted. One tx_clk cycle in
-      // four holds no such edge, so a round takes the first offset still
-      // missing that has one.
+      // The first round has no reset. The others aim the rise at the tx_clk
+      // edge that starts V + wanted. One tx_clk edge in four has no core edge
+      // clear of the two edges before it, so a round takes the first offset
+      // still missing that has one.
       if (attempt >= 0) begin
-        for (int candidate = FIRST; candidate <= LAST && wanted < FIRST; candidate++) begin
-          if (placed.exists(candidate)) continue;
-          reset_edge_try = longint'($ceil((visible_time + real'(candidate) * TX_PERIOD_PS + 500.0 - cycle_zero_time)
-                                          / CORE_PERIOD_PS));
-          if (cycle_zero_time + real'(reset_edge_try) * CORE_PERIOD_PS
-              < visible_time + real'(candidate + 1) * TX_PERIOD_PS - 500.0) begin
+        for (int candidate = FIRST; candidate <= LAST && wanted < FIRST; candidate++)
+          if (!placed.exists(candidate)
+              && tx_request_edge(visible_time + real'(candidate) * TX_PERIOD_PS, request_edge_try)) begin
             wanted = candidate;
-            reset_edge = reset_edge_try;
+            request_edge = request_edge_try;
           end
-        end
         if (wanted < FIRST) begin
           wanted = FIRST;
           while (placed.exists(wanted)) wanted++;
-          reset_edge = longint'($ceil((visible_time + real'(wanted) * TX_PERIOD_PS + 500.0 - cycle_zero_time)
-                                      / CORE_PERIOD_PS));
+          void'(tx_request_edge(visible_time + real'(wanted) * TX_PERIOD_PS, request_edge));
         end
-        write_register_at(ADDR_RESET_CTRL, 32'(1 << (8 + EDGE_PORT)), reset_edge - reset_lag, landed);
+
+        tx_request_time = -1.0;
+        write_register_at(ADDR_RESET_CTRL, 32'(1 << (8 + EDGE_PORT)), request_edge - request_lag, landed);
         wait_us(1.0);
         write_register(ADDR_RESET_CTRL, 0);
+        if (landed >= 0 && tx_request_time >= 0.0)
+          request_lag = longint'($floor(to_cycle(tx_request_time) + 0.5)) - landed;
       end
       wait_cycles(int'(boundary_cycle + CLOSE + 100 - now_cycle()));
       txf_watch = 0;
 
-      if (txf_visible >= 0) visible_delay = to_cycle(txf_visible_time) - real'(m);
+      if (txf_visible >= 0)
+        visible_delay[int'(m % 3)] = txf_visible_time - cycle_zero_time - real'(m) * CORE_PERIOD_PS;
       if (attempt < 0 && txf_published >= 0.0) read_delay = int'(txf_published) - int'(m) - SEND_HELD;
       flow_counted = counted_flow[g] - flow_counted;
       uncorrectable_counted = counted_uncorrectable[EDGE_PORT] - uncorrectable_counted;
@@ -158,13 +176,13 @@
           fail($sformatf("the frame without a reset counted %0d in its flow and %0d uncorrectable",
                          flow_counted, uncorrectable_counted));
         note($sformatf("without a reset: m %0d, published at core cycle %0.2f (m + %0d + %0d), visible V in tx_clk cycle %0d (%0.2f core cycles after m, predicted %0d), first read in V%0s%0d, first line byte in V%0s%0d",
-                       m, txf_published, SEND_HELD, read_delay, txf_visible, visible_delay, predicted,
+                       m, txf_published, SEND_HELD, read_delay, txf_visible, to_cycle(txf_visible_time) - real'(m),
+                       predicted,
                        txf_first_read < txf_visible ? "" : "+", txf_first_read - txf_visible,
                        tx_line_first < txf_visible ? "" : "+", tx_line_first - txf_visible));
         continue;
       end
       if (landed < 0 || tx_reset_rise < 0) continue;
-      reset_lag = longint'($floor(to_cycle(tx_reset_time) + 0.5)) - landed;
 
       // A frame never visible is placed by the delay of the rounds before.
       if (txf_visible >= 0) offset = int'(tx_reset_rise - txf_visible);
@@ -174,9 +192,10 @@
       else if (index >= 0) shown = "cut";
       else if (g_phy[EDGE_PORT].u_phy.cut_starts != stubs_before) shown = "a preamble stub";
       else shown = "absent";
-      note($sformatf("%s (m %0d, published at core cycle %0.2f, V %0d, first read %0d, rise %0d, %0.0f ps into its tx_clk cycle): %s on TXD, counted %0d in its flow, %0d uncorrectable",
-                     what, m, txf_published, txf_visible, txf_first_read, tx_reset_rise, tx_reset_phase, shown,
-                     flow_counted, uncorrectable_counted));
+      note($sformatf("%s, aimed at V%0s%0d (m %0d, published at core cycle %0.2f, V %0d, predicted %0d, first read %0d, request at core cycle %0.2f, rise %0d, %0.0f ps into its tx_clk cycle): %s on TXD, counted %0d in its flow, %0d uncorrectable",
+                     what, wanted < 0 ? "" : "+", wanted, m, txf_published, txf_visible, predicted, txf_first_read,
+                     to_cycle(tx_request_time), tx_reset_rise, tx_reset_phase, shown, flow_counted,
+                     uncorrectable_counted));
 
       if (corrupt_expectation() && attempt == 0) begin
         whole = !whole;
