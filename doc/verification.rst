@@ -3152,10 +3152,12 @@ resets_in_visible    u_ingress.u_logic.in_clk, in_rst, fifo_read, fifo_empty,
                      u_clocking.in_hold, u_fifo.write_enable, wr_data, write_ptr,
                      visible_ptr, visible_gray_meta, read_ptr, and
                      u_ingress.rx_valid, rx_sop, rx_eop, rx_cut
-resets_tx_last_byte  tx_clk, g_port[6].u_tx.tx_rst and u_tx.u_mac.line_enable
+resets_tx_last_byte  tx_clk, g_port[6].u_tx.tx_rst, u_tx.u_mac.line_enable and
+                     u_clock_reset.tx_request
 resets_tx_visible    those of resets_tx_last_byte, and u_tx.fifo_ready,
                      fifo_read, fifo_empty, u_fifo.write_enable, write_ptr,
-                     visible_ptr, visible_gray_meta, read_ptr
+                     visible_ptr, visible_gray, visible_gray_meta, read_active,
+                     read_ptr
 resets_rx_visible    g_port[3].u_rx.rx_rst, u_rx.u_fifo.publish_ptr and
                      u_clock_reset.up_rst
 all four             parser_ev_valid, parser_ev_ready, queue_ev_* and
@@ -3212,12 +3214,18 @@ this, and the README lists it as a gap of the specification.
 Results at a tx_clk reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The reset rises at a core edge. The simulation's PLL model puts every third core
-edge on a tx_clk edge, so the rises fell 0, 2.67 or 5.33 ns into their tx_clk
-cycle. A rise on an edge belongs to the cycle that the edge starts, since the MAC's
-flops take that edge before the reset reaches them. The frame length went from 64
+The RESET_CTRL strobe sets the request flop two core cycles later, and the reset
+rises at the second tx_clk edge after the request. A rise on an edge belongs to the
+cycle that the edge starts, since the MAC's flops take that edge before the reset
+reaches them. The simulation's PLL model puts every third core edge on a tx_clk
+edge, and a request on such an edge can be taken there or at the next one, so each
+round puts the request on a core edge at least 0.5 ns inside the two tx_clk edges
+before the wanted rise. L is kept for each phase of m against tx_clk (m mod 3),
+because three core cycles take four tx_clk cycles. The frame length went from 64
 to 67 bytes over the rounds, which moves L by one cycle against the core edges, and
-16 rounds hit all 13 cycles from L - 2 to L + 10.
+16 rounds hit all 13 cycles from L - 2 to L + 10. Twelve landed where they were
+aimed. One aimed at a phase not yet measured landed a cycle late, and three aimed
+at L + 10 from phases without a clear core edge landed in L + 11.
 
 =================  ==========  ======  ==============  =======
 Rise in            TXD showed  Sent    Uncorrectable   Verdict
@@ -3243,17 +3251,16 @@ hit V - 3 to V + 8, one offset each. From V - 3 to V + 4 nothing of the frame
 reached TXD, and from V + 5 to V + 8 a stub of preamble bytes did. Every frame
 was counted once as sent and once as an uncorrectable abort, so the test passes.
 
-The reset is asserted from a core_clk flop, so it can only rise at a core edge,
-and of every four tx_clk cycles one holds no core edge clear of its ends. The
-test used to take V from the first round's delay (11.75 core cycles) for every
-round. When the send moved from m + 3 to m + 4 that delay became 12.50, and the
-aim at V - 2 fell on the publishing edge itself, which lies in V - 1, in all 34
-rounds ("no tx_clk reset could be placed in V -2"). The test now predicts V in
-each round as the first tx_clk edge after the core edge m + 4 + 8, and aims at
-the first missing offset whose tx_clk cycle holds a core edge at least 0.5 ns
-from both ends. The predicted V matched the measured one in the first round.
-With ``+CORRUPT_EXPECTATION`` the test takes the V - 3 round's frame as the
-opposite of what TXD showed and fails on its count ("reset in V -3 (absent,
+For one tx_clk edge in four no core edge lies 0.5 ns clear of the two edges
+before it, so a round aims at the first missing offset that has one. V is
+predicted as the first tx_clk edge after the core edge m + 4 + 8, or from the V
+already measured at the same phase of m, and every round landed where it was
+aimed. A reset that rises at V itself clears the first synchronizer stage in the
+same time step, so the test samples the stage's input at the edge and takes the
+frame as visible in V. Where no reset rises, that sample must agree with the
+stage one picosecond later, or the test fails.
+With ``+CORRUPT_EXPECTATION`` the test takes the first reset round's frame as
+the opposite of what TXD showed and fails on its count ("reset in V -2 (absent,
 taken as the opposite, 1 sent, 1 uncorrectable)") and on the shared sent-counter
 check ("flow 192 sent counter rose by 14, the counter monitor saw 13").
 
