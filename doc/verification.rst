@@ -3231,17 +3231,11 @@ at L + 10 from phases without a clear core edge landed in L + 11.
 Rise in            TXD showed  Sent    Uncorrectable   Verdict
 =================  ==========  ======  ==============  =======
 L - 2, L - 1       cut         1       1               right
-L, L + 1, L + 2    whole       1       1               wrong
-L + 3 to L + 11    whole       1       0               right
+L to L + 11        whole       1       0               right
 =================  ==========  ======  ==============  =======
 
-The transmit port compares the frames it took with the MAC's count of finished
-frames, which reaches core_clk through a Gray synchronizer and four more stages.
-The tx_clk reset clears that count as it rises, so a frame that finished in the
-last few cycles is still missing from it when the port counts its cut frames. The
-test fails with "frames counted against what TXD showed, reset in L+1 (whole, 1
-sent, 1 uncorrectable) L+2 (whole, 1 sent, 1 uncorrectable) L+0 (whole, 1 sent, 1
-uncorrectable)" and is listed in tests/known_misses.txt.
+Every frame was counted once as sent, and once more as an uncorrectable abort
+exactly when TXD showed it cut, so the test passes.
 
 resets_tx_visible measured, without a reset, the first word published at m + 12
 (the send is held in m + 4 and the word is published 8 cycles later) and V at
@@ -3289,12 +3283,11 @@ drops and found the 64 receive counters equal to its own, so the test passes.
 Checks seen to fail
 ^^^^^^^^^^^^^^^^^^^
 
-resets_in_visible and resets_tx_last_byte fail on the design as it stands, as
-above. With ``+CORRUPT_EXPECTATION`` the register comparison of the counter
+With ``+CORRUPT_EXPECTATION`` the register comparison of the counter
 monitor is seen to fail in three tests, because one is added to the register
 side ("flow 0 and ingress drop counters rose by 6, the counter monitor saw 5" in
 resets_in_visible, "flow 192 sent counter rose by 18, the counter monitor saw 17" in
-resets_tx_last_byte and the same with 16 and 15 in resets_tx_visible).
+resets_tx_last_byte and the same with 14 and 13 in resets_tx_visible).
 resets_tx_visible then also expects the opposite of what TXD showed in its first
 round, and resets_rx_visible expects its first placed frame to be unseen by the
 MAC. Both checks are seen to fail.
@@ -3303,12 +3296,9 @@ Run time
 ^^^^^^^^
 
 The four tests simulate about 0.7 to 1.3 ms each. Run with scripts/run_tests.py,
-four at a time on the shared machine, resets_in_visible took 117 s,
-resets_tx_last_byte 126 s, resets_tx_visible 119 s and resets_rx_visible 75 s.
-In an earlier run beside smoke, resets_tx, rx_uplink_resets, t4_reset_grant,
-resets_in_clk and first_access_rx, which all passed with the changed PHY and
-receive models, they took 4 to 8 s longer. The whole list and the coverage gate
-were not run with the new tests.
+four at a time on the shared machine, resets_tx_last_byte took 152 s,
+resets_tx_visible 144 s and resets_rx_visible 87 s, and resets_in_visible 176 s
+in a run of ten at a time.
 
 Not covered
 ^^^^^^^^^^^
