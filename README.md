@@ -176,8 +176,17 @@ is release 2.0 (7378d63, 2026-12-23-release-2.0).
   receive frame cut on the uplink by an up_clk reset in its last three up_clk
   edges counts as a reset drop. resets_in_visible, resets_tx_last_byte,
   resets_tx_visible and resets_rx_visible place the reset on every cycle of each
-  boundary from the design's own signals; the first two failed on the design
-  before the fixes.
+  boundary from the design's own signals. A frame's count follows what left on
+  TXD or the uplink whatever the skew of the tx_clk or up_clk reset's clears
+  (tx_reset_skew, rx_reset_skew), and the ingress FIFO's read side never takes a
+  word past the last commit at an in_clk reset, however late the request reaches
+  core_clk (ingress_reset_skew). Each of these benches fails on the RTL before
+  its mend (runs/faults/2026-12-24-numerology-resets.md).
+- A numerology written while synchronized takes effect at the next half-subframe
+  boundary in the parser and the rollover engine as in the timebase: frames of the
+  running numerology whose windows close before it are sent, and the
+  configuration error follows the numerology in effect (numerology_change, three
+  runs, each failing on the RTL before the change).
 - Late runs in groups: each flow's queue is kept in groups of consecutive frames
   of one tag, ordered while their lengths never fall and with one unordered group
   after a fall, with their records in a group table of three block RAMs a port
@@ -277,8 +286,8 @@ is release 2.0 (7378d63, 2026-12-23-release-2.0).
   the clock-crossing FIFO, the SPI host interface, the receive port, the uplink
   merge, the ingress FIFO at an in_clk reset, the transmit port at a tx_clk reset,
   the uplink cut at an up_clk reset, the distribution tree, and the transmit
-  port, the in_clk drop counts and the receive port with reset clears that
-  straddle a clock edge.
+  port, the in_clk drop counts, the ingress FIFO and the receive port with reset
+  clears that straddle a clock edge.
 - Four-state run (make fourstate, in the test): the top level in Icarus from
   power-on, no unknown value on any output pin or domain reset after release,
   seen failing on three planted faults.
@@ -352,11 +361,9 @@ is release 2.0 (7378d63, 2026-12-23-release-2.0).
 | Required grants checked in part | The reference model requires a grant from every mask-stage cycle with the gate open, a flow surely eligible and no reason to pass, and it is seen to catch a shaper that skips every fourth grant. It skips a cycle where a reason may apply (199 of 3,342 judged cycles over the test list, with 3,027 checked and 116 excused), it does not require scan drops, it takes the event queue's fill from an assumption (at most one event when ev_valid was last low, two per grant or drop since), and it relies on the design's own head reports, so a head reported late makes cycles unsure rather than failing them. |
 | Priority cases not run | A decision lost to a busy command port or a full event queue is not simulated in the worst wait of a class-1 frame: from the pins the nearest case held a head-path drop's command four cycles behind a refresh, where about ten are needed, and a full event queue needs most of the statistics unit's groups saturated at once (the verification document says why), and the reference model leaves the grant at a holdover edge ambiguous, so only priority_hold_reset's own check covers it. priority_wait, priority_class_write, priority_lost_decisions, priority_hold_reset and priority_late_drop watch signals inside the design, so they cannot run on the netlist. |
 | Uplink bank 3 eye margin | The I/O timing budgets give the uplink lanes in bank 3 (data 4 to 7 and the frame lane) -0.009 ns of setup and hold at a receiver built like the card's, because they rest on an assumed ±0.10 ns drift between the two banks' edge clocks after training, for which no figure was found. The bank 2 lanes keep 0.090 ns. The budget proposes tracking each lane on the training blocks while the link is up. The ingress margin of 0.090 ns is thin too, and no figure of either budget comes from a board. |
-| Ingress FIFO pointer at an in_clk reset | The in_clk reset clears the write side's visible pointer asynchronously. If the reset's request flag reaches core_clk slower than the pointer bits by more than their skew, the read side can sample the cleared or torn pointer one core edge before it sees the request and read one word past the last commit. That word can join the frame being closed, or with a stale start flag make the handed-frame comparison send extra markers. Keeping the pointer through the reset needs a step enable that the reset can only lower, a compare of next-cycle pointers in in_clk, where ingress_logic alone misses its 200 MHz target on one seed of three, so it was not done. Zero-delay simulation cannot show it. |
 | Frames queued across a jump of the tags | After a numerology change or a frame-number load while synchronized, a frame queued before the jump is judged against tags of the new numbering. With a tag difference of 1 to 80 it waits until an entry's tag equals its own and can then be granted in the window of another symbol. tag_jumps keeps its queued frames at differences of 120 or more, so this case is not run, nor a fresh frame left to the scan, nor a load at numerology 0. |
-| Numerology taken at once by the parser | The parser and the rollover engine's range check use a written numerology at once, while the timebase takes it at the next half-subframe boundary, so a frame classified in between is numbered in the new numerology. Seen in an early version of tag_jumps; not changed. |
 | Transmit port counts modulo 16 | count_cut, frames_taken and the finished count are 4 bits, so more than 15 frames taken and not finished at a tx_clk reset would wrap the cut count. The shaper keeps about two frames in flight; the specification does not state the limit. |
-| Reset clears that straddle an edge, in part | tx_reset_skew, event_reset_skew and rx_reset_skew clear chosen flops 0.2 ns either side of one edge. rx_reset_skew aims the rx_clk reset at the edges around a frame's end and the up_clk reset at the edges around its take by the merge; it does not aim at a frame's start or the first cycle after a release, nor skew an up_clk reset while a frame is written, nor clear flops outside its probe's candidates. At the edge where the serializers take a frame's last word, a skewed up_clk reset can count the frame as cut although it reached the serializers whole (11 of 32 copies) or as forwarded although the word was lost on the link (5 of 32). Each frame is still counted once; the bench reports this and does not fail on it. |
+| Reset clears that straddle an edge, in part | The in_clk and rx_clk resets still assert asynchronously, because their clocks can stop. event_reset_skew, ingress_reset_skew and the rx_clk half of rx_reset_skew clear chosen flops on both sides of one edge. rx_reset_skew aims the rx_clk reset at the edges around a frame's end, not at a frame's start or the first cycle after a release, and clears no flop outside its probe's candidates; a flop that it clears only in part keeps its other bits until the next edge after the reset rather than losing them with it. ingress_reset_skew models a request one core edge late, not later, and no skew at the release. The tx_clk and up_clk resets assert just after an edge of their own clock, so every flop they clear clears before the next edge only while each reset net meets its clock's period. nextpnr times the nets against LSR setup as up_clk and tx_clk paths, inside the clock figures above; no separate report lists their slack. |
 | Port shaper over its LUT limit | The port shaper takes 3,638 LUTs synthesized alone, against the 3,626 that the specification allows (Priority class: a tenth over the 3,297 before the class). The class itself added 60; the quarter-cycle wire booking and the clear at a jump of the tags added the rest since release 3.0 (3,617). It meets core_clk alone on every seed (127.05 to 137.21 MHz against 125). Nothing was cut to meet the figure. |
 | Receive timing of the merge's rule 3 | The specification's delay from the pins to the point where a received frame counts for the merge (five rx_clk and nine to ten up_clk cycles) is traced from the RTL and not measured in simulation. |
 | Timebase unit test is long | At the real one-second PPS period it runs for 6 to 10 minutes. |
