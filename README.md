@@ -88,31 +88,24 @@ result and may be a link to a folder elsewhere.
 
 ## Status
 
-Release 4.0 is commit 0108168 (ID 0x46480400). Its release run (`make release` from
-a clean clone with an empty build folder, runs/full/2026-12-24-release-4.0) is the
-source of every figure below unless another run is named. Commits after 0108168
-change only the documents, the run records and the committed seed. Since release 3.0
-(998e364) the RTL has changed in these ways:
+Release 5.0 is commit 7dd72da (ID 0x46480500). Its release run (`make release` from
+a clean clone with an empty build folder, runs/full/2026-12-24-release-5.0) is the
+source of every figure below unless another run is named. Commits after 7dd72da
+change only tests, documents and run records. Since release 4.0 (0108168) the RTL
+has changed in these ways:
 
-- A port with a backlog sends at the line rate with frames of any length. The
-  shaper books each frame's wire time in quarter cycles (specification, Earliest
-  deadline and tie-break), and the queue manager takes no other operation in the
-  cycle before a grant's send (specification, Port buffer and queues), which cost
-  a byte when a commit of another flow met a grant with the least lead.
-  backlog_line_rate and rates_tx at 64 and 67 bytes and at mixed lengths keep
-  12-byte gaps on every port.
-- A frame numbered after a numerology change or a frame-number load while
-  synchronized waits for its own window entry, because the rollover engine clears
-  the port's entries at a jump of the boundary tags (tag_jumps).
-- A tx_clk, in_clk or rx_clk reset never makes or tears a count step. Every count
-  steps from one flop that the domain reset does not clear (specification,
-  Resets). tx_reset_skew, event_reset_skew and rx_reset_skew clear the source
-  flops 0.2 ns either side of a clock edge and fail on the RTL before the change.
-- Timing: the queue manager's returns to the free chain wait on a reservation
-  built from registers, where they waited on the store side's link write, whose
-  path from the distribution tree limited core_clk on every seed of the two runs
-  before. The receive FIFO decodes its Gray pointers with one parity tree per
-  bit, where an eight-LUT ripple cost one seed its up_clk.
+- A numerology written while synchronized takes effect at the next half-subframe
+  boundary in the parser and the rollover engine, as it already did in the
+  timebase (specification, Counting Ts). Before, a frame of the running numerology
+  was numbered in the new one and dropped, and the range check used the new limits
+  at once.
+- The clock-crossing FIFO keeps the pointer that the other side reads through a
+  domain reset and clears it only once that side holds (specification, Resets),
+  so an in_clk reset never lets the core read a word past the last commit.
+- The tx_clk and up_clk resets are asserted through their two-flop synchronizer
+  (domain_reset), just after an edge of their own clock, so all their clears land
+  between the same two edges and a frame's count follows what left on TXD or the
+  uplink.
 
 Place and route of the card at full size (heap placer, router1, the LPF and the
 floorplan's region constraints, no allow-fail or allow-unconstrained option, four
@@ -121,33 +114,29 @@ scripts/sdf_timing.py on each seed's routed SDF:
 
 | Seed | core_clk (93.75) | up_clk (150) | tx_clk (125) | in_clk (150) | rx_clk worst port (125) | Hold | Crossings (bounded, worst) | Time (s) |
 |---|---|---|---|---|---|---|---|---|
-| 4, committed | 96.68 | 175.59 | 148.04 | 173.79 | 159.41 | met, worst 0.314 ns | 2.352 ns against 8.00 (X6) | 4,599 |
-| 3 | 95.49 | 166.50 | 154.80 | 186.08 | 146.50 | met, worst 0.314 ns | 1.974 ns against 8.00 (X6) | 4,610 |
-| 1 | stopped in router1 at the limit, 64,683 arcs left | | | | | not checked | | 9,000 |
-| 2 | stopped in router1 at the limit, 163,951 arcs left | | | | | not checked | | 9,000 |
+| 4, committed | 99.02 | 176.58 | 129.94 | 160.82 | 159.18 | met, worst 0.314 ns | 1.803 ns against 8.00 (X6) | 6,445 |
+| 1 | 96.50 | 175.93 | 148.59 | 169.55 | 156.13 | met, worst 0.314 ns | 2.054 ns against 8.00 (X6) | 5,699 |
+| 2 | 97.65 | 174.34 | 177.87 | 169.15 | 156.59 | met, worst 0.394 ns | 2.118 ns against 6.67 (X1) | 6,225 |
+| 3 | 94.53 | 174.55 | 149.12 | 170.33 | 148.85 | met, worst 0.314 ns | 1.786 ns against 8.00 (X6) | 5,040 |
 
-ecppack packs the committed seed's configuration (run by hand after the release
-run, see its record). The card takes 78,978 of 83,640
-logic cells (94%), 41,870 flip-flops and 173 of 208 block RAMs. The release run was
-started with seed 1 as the committed seed. Seeds 1 and 2 were still in router1 when the limit stopped
-them, as seed 1 was on the netlist of fffdf83. The committed seed is now 4,
-the one of the two closed seeds with the larger core_clk margin
-(constraints/seeds.txt lists the same four seeds), and the record gives every
-seed.
+The full part of the release passed: every seed is a closed image, and the
+committed seed's configuration was packed by the run (not committed). The card
+takes 78,953 of 83,640 logic cells (94%), 41,879 flip-flops and 173 of 208 block
+RAMs. No ECO or hand edit was made to any layout, so there are no ECO scripts or
+patches.
 
-The other parts of the release passed: make test (124 passed, the three listed
-known misses, line coverage 97.1%), make rates (eight runs, the two overload runs
-of rates_ingress listed), make netlist-smoke, and every unit out of context
-(ingress_logic's in_clk misses its target on one seed of three). CI ran clean
-from a clone of 0108168 (Met).
+The other parts: make rates, make netlist-smoke and every unit out of context
+passed (ingress_logic's in_clk misses its target on two seeds of three). make
+test failed in the release on two tests, resets_tx_last_byte and
+resets_tx_visible, whose aim of a RESET_CTRL write still assumed a tx_clk reset
+that asserts at the request; every reset that landed was counted as TXD showed
+it. Their aim was changed after the run, and a clean-clone CI run of 3946a0b
+passed the whole test (Met). make release was not run again.
 
-Earlier full-size runs, each with its record in runs/full: release 3.0
-(2026-12-23-release-3.0, committed seed missed core_clk at 91.77 MHz on the store
-path), 8b286ed (2026-12-24-preview, seeds 1 and 3 met every clock, seeds 2 and 4
-missed core_clk on the store path), fffdf83 (2026-12-24-store-path, seeds 2 and 3
-met every clock, seed 4 missed core_clk at 92.87 MHz on the receive counters' host
-read, seed 1 did not route in 9,000 s). The last closed release image before 4.0
-is release 2.0 (7378d63, 2026-12-23-release-2.0).
+Earlier full-size runs, each with its record in runs/full: release 4.0
+(2026-12-24-release-4.0, seeds 3 and 4 met every clock, seeds 1 and 2 did not
+route in 9,000 s), fffdf83 (2026-12-24-store-path), 8b286ed (2026-12-24-preview)
+and release 3.0 (2026-12-23-release-3.0).
 
 ### Met
 
@@ -205,21 +194,21 @@ is release 2.0 (7378d63, 2026-12-23-release-2.0).
 - A TIMING write that lowers A no longer rewrites an entry already written: the
   rollover engine skips a target that is not newer than the newest it wrote for
   the flow (late_group_advance_kept).
-- Synthesis: 69,568 LUTs (83.2%), 41,870 flip-flops (50.1%), 173 block RAMs
-  (83.2%), no multipliers. After packing the card takes 78,978 of 83,640 logic
+- Synthesis: 69,539 LUTs (83.1%), 41,879 flip-flops (50.1%), 173 block RAMs
+  (83.2%), no multipliers. After packing the card takes 78,953 of 83,640 logic
   cells (94%).
 - Strict-priority class: the port shaper alone took 3,357 LUTs at release 1.0
-  against the 3,297 before the class, inside the tenth allowed (3,626). At
+  against the 3,297 before the class, inside the tenth allowed (3,626). Since
   release 4.0 it takes 3,638, 12 above that figure, after the quarter-cycle
   booking and the jump clear (Known issues). Late class-1 heads are dropped
   first, round robin within each class, with one class-0 drop forced after 31
   class-1 drops in a row, so no late head waits near its tag wrap (review cases
   P1 to P6; priority_late_drop puts case P4 on the pins and priority_drop_streak
   runs the streak).
-- Test suite (make test, in the release): 124 checks passed and 3 failed, the
-  three listed known misses, with line coverage 97.1% against the 90% gate. All 80
-  top-level tests pass but the three listed misses, and so do all sixteen unit
-  testbenches, lint, the four-state run and its three planted faults, the
+- Test suite (make test, in the clean-clone CI run of 3946a0b): 128 checks passed
+  and 3 failed, the three listed known misses, with line coverage 97.1% against
+  the 90% gate. All 83 top-level tests pass but the three listed misses, and so
+  do all seventeen unit testbenches, lint, the four-state run and its three planted faults, the
   primitive models, the pin check, the hold and crossing check's own test,
   synthesis and packing, and all eleven planted faults are caught. Each entry of
   tests/known_misses.txt names the text its failure must contain, so a listed
@@ -277,9 +266,9 @@ is release 2.0 (7378d63, 2026-12-23-release-2.0).
   in groups, above), except in the cases listed in the Known issues.
 - Out-of-context timing of each unit, three seeds each, in the release
   (runs/ooc): every unit meets every clock on every seed but ingress_logic's
-  in_clk on seed 2 (190.08 MHz against 200; seeds 1 and 3 at 202.80 and 202.84).
+  in_clk on seeds 1 and 3 (194.29 and 197.67 MHz against 200; seed 2 at 211.55).
   The port shaper reaches 127.05 to 137.21 MHz (3,638 LUTs), the queue manager
-  132.12 to 141.46, the timebase 130.33 to 136.31 and the rollover engine 177.05
+  132.12 to 141.46, the timebase 137.53 to 139.06 and the rollover engine 177.05
   to 184.91 against 125 MHz.
 - Unit testbenches written from the specification for the queue manager, SECDED,
   the timebase at the real one-second PPS period, the parser, the rollover engine,
@@ -296,9 +285,9 @@ is release 2.0 (7378d63, 2026-12-23-release-2.0).
   related through logic. tests/hold shows both of its errors, the check catching
   a planted violation that nextpnr passes, and the crossing check failing on a
   crossing above its bound, on one with no path and on an endpoint that matches
-  no row. The committed seed of release 4.0 has no hold violation on any
-  clock (worst slack 0.314 ns, core_clk), and every bounded crossing is at most
-  2.352 ns against bounds of 6.67 and 8.00 ns (X6, core_clk to tx_clk).
+  no row. No seed of release 5.0 has a hold violation on any clock (worst slack
+  0.314 ns), and on the committed seed every bounded crossing is at most 1.803 ns
+  against bounds of 6.67 and 8.00 ns (X6, core_clk to tx_clk).
 - I/O timing budgets for every external interface, each figure marked as routed,
   derived, required or assumed (doc/io_timing.rst), the routed ones from the
   committed seed of the release run. Every margin is positive but that of the
@@ -312,23 +301,24 @@ is release 2.0 (7378d63, 2026-12-23-release-2.0).
   20261221 and one each in scripts/synth.tcl and scripts/full_run.sh drawn with
   seed 20261222, are each caught by their check in CI (runs/faults).
 - Lint: Verilator -Wall and Icarus Verilog 13 on all RTL.
-- CI: a clean-clone run of .ci/run with an empty HOME passed at 0108168 (124
-  passed, the three listed known misses) in 24.4 minutes, against the
-  twenty-minute aim, while the release run's four place-and-route seeds shared
-  the machine, and at 6de8786 in 19.4 minutes on an idle machine.
+- CI: a clean-clone run of .ci/run with an empty HOME passed at 3946a0b (128
+  passed, the three listed known misses) in 28.8 minutes, against the
+  twenty-minute aim, while the release run's four place-and-route seeds routed
+  on the same machine. It was not repeated on an idle machine; release 4.0's
+  list took 19.4 minutes there, and the list has grown by three top-level runs of
+  about 200 s each and one unit testbench.
 
 ### Open
 
-- Two of the four seeds of the release netlist, and the committed seed of the
-  run before, do not finish router1 within 9,000 s at 94% of the logic cells
-  (Known issues). The next core_clk paths after the queue manager's store path are
-  the receive counters' host read (92.87 MHz on seed 4 of fffdf83) and the queue
-  manager's engine turn, each with over 8 ns of routing. A register on the
-  counters' read address with the read answered a cycle later, and the removal of
-  the host-only table copies (about 2,600 LUT sites), are the changes the reports
-  justify; neither was made.
-- ingress_logic alone misses in_clk on one seed of three (190.08 MHz against 200)
-  on the framer-to-packer path; at full size in_clk reaches 173.79 to 186.08
+- core_clk has 0.8% to 5.6% of margin at full size (94.53 to 99.02 MHz against
+  93.75). Its paths are the receive counters' host read on seeds 1 to 3 and the
+  queue manager's command path on seed 4, each with about 8 ns of routing. A
+  register on the counters' read address with the read answered a cycle later,
+  and the removal of the host-only table copies (about 2,600 LUT sites), are the
+  changes the reports justify; neither was made.
+- ingress_logic alone misses in_clk on two seeds of three (194.29 and 197.67 MHz
+  against 200) on the trainer's and the framer-to-packer paths; its in_clk logic
+  did not change in this release. At full size in_clk reaches 160.82 to 170.33
   against 150.
 - The port shaper takes 3,638 LUTs alone, 12 above the 3,626 that the
   specification allows it (Priority class).
@@ -338,9 +328,9 @@ is release 2.0 (7378d63, 2026-12-23-release-2.0).
   (runs/full/2026-12-21-scan-static.md), so full runs use the heap placer. Router2
   routes five times faster than router1 but leaves core_clk at the placer's
   estimate (runs/full/2026-12-22-router2.md), so full runs keep router1.
-- make release as run failed in its full part, because seed 1, then the
-  committed seed, did not route; it was not run again with seed 4 first
-  (runs/full/2026-12-24-release-4.0).
+- make release as run failed in its test part on the two tx_clk reset tests whose
+  aim was changed after the run; it was not run again
+  (runs/full/2026-12-24-release-5.0).
 
 ## Known issues
 
@@ -352,8 +342,8 @@ is release 2.0 (7378d63, 2026-12-23-release-2.0).
 | late_group_advance_write cannot pass | The test waits for the rewrite of an entry already written after a TIMING write that lowers A, to check that a group judged on the old entry is not dropped. The rollover engine no longer makes that rewrite, so the test fails on its own precondition (listed known miss) while its model reports no drop as not late. late_group_advance_kept checks the new rule on every port. A TIMING write that raises A now skips targets, and their frames are dropped as late (specification, Limits). |
 | Reference model guesses admission | Where the cells free at a commit depend on when a drop's cells came back, the model takes the frame as admitted. late_group_refresh meets this on port 1 (7 frames short of cells, 7 ambiguous) and passed, but with scan group drops on an earlier build the guess was wrong once and the model reported errors on a later grant. |
 | Monitor checks not seen to fail | The group monitor's check that a head-path drop of one frame comes only from a group whose shortest is below its head, and priority_lost_decisions' check of the port's state in m + 1 when a held command was taken, were not seen to fail. |
-| Full-size runs at 94% | The card packs 78,978 of 83,640 logic cells (94%). At release 4.0 router1 routed seeds 3 and 4 in about 4,600 s and had 64,683 and 163,951 arcs left on seeds 1 and 2 at the 9,000 s limit. On the netlist before, seed 1 stopped the same way and seeds 2 to 4 routed in 5,015 to 5,841 s. Which seeds route varies with the netlist, so a netlist change needs all four seeds run again. The routing cause record (runs/full/2026-12-23-routing-cause.md) finds the stalls where ports 2 and 3 share block RAM row 22 and their logic fills past 93% of the sites. |
-| Units over their estimates | The card takes 69,568 LUTs at release 4.0 against the 54,600 of the estimate, and 173 block RAMs against 144, 24 of them the queue managers' group tables. The queue manager and the shaper keep host-only copies of four tables in distributed RAM (54 TRELLIS_DPR16X4 a port, about 2,600 LUT sites on the card), which host reads through the existing read ports would remove; this was not done. |
+| Full-size runs at 94% | The card packs 78,953 of 83,640 logic cells (94%). At release 5.0 router1 routed all four seeds in 5,040 to 6,445 s, but at release 4.0, on a netlist of nearly the same size, seeds 1 and 2 stopped in router1 at the 9,000 s limit with 64,683 and 163,951 arcs left. Which seeds route varies with the netlist, so a netlist change needs all four seeds run again. The routing cause record (runs/full/2026-12-23-routing-cause.md) finds the stalls where ports 2 and 3 share block RAM row 22 and their logic fills past 93% of the sites. |
+| Units over their estimates | The card takes 69,539 LUTs at release 5.0 against the 54,600 of the estimate, and 173 block RAMs against 144, 24 of them the queue managers' group tables. The queue manager and the shaper keep host-only copies of four tables in distributed RAM (54 TRELLIS_DPR16X4 a port, about 2,600 LUT sites on the card), which host reads through the existing read ports would remove; this was not done. |
 | Block RAMs | The parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Frame cut before it reaches the core | A frame cut by an in_clk reset before its 64th byte, so before the ingress FIFO hands it to the core, is counted nowhere, because it cannot be told from a runt. Every frame handed to the core is counted once: under its admission decision, as a flush drop, or as an ingress reset drop (0x0018) when it is cut before its fourth word (resets_in_visible). |
 | Receive cases not simulated | A good frame within the timing bounds of an up_clk reset edge is not predicted: the receive model takes its outcome from the uplink and checks only that exactly one counter moved. A frame that starts or ends within those of an rx_clk reset edge without the release cycle given is not predicted either, except a good frame ending at the start of the reset in a test that sets rx_edges_either (resets_rx_visible), which is treated like one at an up_clk edge. An up_clk reset that begins in a frame's last cycles is run only in the unit testbench uplink_cut, not at the top level. A receive clock stop inside a frame that an up_clk reset refused, and a second rx_clk reset fewer than three cycles after a first-cycle frame started (below what SPI can reach), are not run. |
