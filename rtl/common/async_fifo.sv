@@ -5,9 +5,9 @@
 // the commit, so its Gray code never changes by more than one bit. wr_free is
 // registered and does not yet count a word written in the cycle before. A reset on
 // either side holds both sides, and neither side moves until the other has seen it.
-// The pointers are cleared by the base resets (power-on) and otherwise only once
-// the other side is known to hold, so neither side ever sees the other's pointer
-// jump.
+// The two pointers that cross (visible_gray and read_gray) are cleared by the base
+// resets (power-on) and otherwise only once the other side is known to hold, so
+// neither side ever sees the other's pointer jump.
 // The words are kept in 512 x 36 block RAMs. With REGMODE "OUTREG" the RAM's own
 // output register is used, and rd_data then follows rd_en by two read cycles
 // instead of one. Either way rd_data holds until the next read's word arrives.
