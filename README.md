@@ -91,8 +91,8 @@ result and may be a link to a folder elsewhere.
 Release 5.0 is commit 7dd72da (ID 0x46480500). Its release run (`make release` from
 a clean clone with an empty build folder, runs/full/2026-12-24-release-5.0) is the
 source of every figure below unless another run is named. Commits after 7dd72da
-change only tests, documents and run records. Since release 4.0 (0108168) the RTL
-has changed in these ways:
+change only tests, documents, run records and one comment in the RTL. Since
+release 4.0 (0108168) the RTL has changed in these ways:
 
 - A numerology written while synchronized takes effect at the next half-subframe
   boundary in the parser and the rollover engine, as it already did in the
