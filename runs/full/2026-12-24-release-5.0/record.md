@@ -6,8 +6,8 @@ then test, rates, netlist-smoke, ooc-all and full side by side. The full part
 placed and routed the four seeds of constraints/seeds.txt (committed seed 4 first)
 with the heap placer, router1, the LPF and the floorplan's regions, no allow-fail
 or allow-unconstrained option. Commits after 7dd72da change only tests,
-documents and run records, so this layout is the layout of the RTL at the head of
-main.
+documents, run records and one RTL comment, so this layout is the layout of the
+RTL at the head of main.
 
 | Part | Result |
 |---|---|
