@@ -235,10 +235,14 @@ after an in_clk reset has cleared the ingress FIFO.
 
 The ingress and transmit FIFOs reset as one unit. A reset on either side reaches
 the other side through its handshake, and neither side accepts a transfer until
-both have left reset. The receive FIFOs keep their pointers through a reset of
-either side and are cleared by power-on reset only, so their pointers never get
-out of step. Their write side refuses frames while up_clk is in reset (X11), and
-their read side skips the rest of a frame cut by an up_clk reset.
+both have left reset. The pointer that the other side samples (the write side's
+visible pointer and the read side's Gray pointer) keeps its value through the
+domain reset until the handshake shows that the other side holds, because that
+side may still be reading it. Only power-on reset clears it at once. The receive
+FIFOs keep their pointers through a reset of either side and are cleared by
+power-on reset only, so their pointers never get out of step. Their write side
+refuses frames while up_clk is in reset (X11), and their read side skips the rest
+of a frame cut by an up_clk reset.
 
 Routed delay bounds
 -------------------
@@ -258,34 +262,46 @@ figure below is the larger of the two directions where a structure has pointers
 or acknowledges going back. The same check also finds hold in every clock (see
 the verification plan, Hold and clock crossings).
 
-These figures are from seed 4, the committed seed, of the release 4.0 run
-(runs/full/2026-12-24-release-4.0, commit 0108168, heap placer with the
-floorplan's regions, routed with ``--sdf``), which met every clock and hold. Seed
-3 of the same run gives at most 1.974 ns on a bounded crossing. Where a structure
-crosses both ways, the note gives the other direction.
+These figures are from seed 4, the committed seed, of the release 5.0 run
+(runs/full/2026-12-24-release-5.0, commit 7dd72da, heap placer with the
+floorplan's regions, routed with ``--sdf``), which met every clock and hold. Seeds
+1, 2 and 3 of the same run met them too and give at most 2.054, 2.118 and
+1.786 ns on a bounded crossing. Where a structure crosses both ways, the note
+gives the other direction.
 
 ========  =======  ==============  =======================================================
 Crossing  Bound    Routed maximum  Note
 ========  =======  ==============  =======================================================
-X1        6.67 ns  1.806 ns        core_clk to in_clk, 1.457 ns back
-X2        6.67 ns  1.173 ns        snapshot and request to core_clk, 0.908 ns acknowledge
-X3        none     1.153 ns        level
-X4        none     0.922 ns        toggle
-X5        none     1.576 ns        toggle, worst of the eight ports
-X6        8.00 ns  2.352 ns        core_clk to tx_clk, 1.559 ns back, all eight ports
-X7        8.00 ns  1.390 ns        all eight ports
-X8        6.67 ns  1.401 ns        publish to up_clk, 1.359 ns read pointer to rx_clk,
+X1        6.67 ns  1.772 ns        core_clk to in_clk, 1.430 ns back
+X2        6.67 ns  1.363 ns        snapshot and request to core_clk, 1.232 ns acknowledge
+X3        none     2.242 ns        level
+X4        none     0.967 ns        toggle
+X5        none     1.140 ns        toggle, worst of the eight ports
+X6        8.00 ns  1.803 ns        core_clk to tx_clk, 1.697 ns back, all eight ports
+X7        8.00 ns  1.262 ns        all eight ports
+X8        6.67 ns  1.634 ns        read pointer to rx_clk, 1.387 ns publish to up_clk,
                                    worst of the eight ports
-X9        8.00 ns  1.426 ns        all eight ports
-X10       6.67 ns  1.369 ns        all eight ports
-X11       none     1.634 ns        level, worst of the eight ports
-X12       none     0.936 ns        toggle
+X9        8.00 ns  1.623 ns        all eight ports
+X10       6.67 ns  1.420 ns        all eight ports
+X11       none     1.490 ns        level, worst of the eight ports
+X12       none     1.130 ns        toggle
 X13       none     no path         launched by no clock, so the SDF has no crossing
 X14       none     no path         launched by no clock, so the SDF has no crossing
-X15       none     6.251 ns        asynchronous assertion (core_clk into up_clk; 6.148 ns
-                                   into tx_clk)
-X16       6.67 ns  1.111 ns        handed frame count
+X15       none     6.659 ns        asynchronous assertion, power-on reset into tx_clk
+                                   (5.886 ns into in_clk, 5.805 ns into up_clk, 5.689 ns
+                                   into rx_clk, worst port)
+X15       none     1.891 ns        tx_clk request to the D pin of its synchronizer, worst
+                                   of the eight ports (1.163 ns for up_clk)
+X16       6.67 ns  0.973 ns        handed frame count
 ========  =======  ==============  =======================================================
+
+X15 has two rows because its paths end on two kinds of pin. The first row takes
+every path into a reset pin (LSR). These are power-on reset into every domain,
+including the tx_clk flops that only power-on reset clears, and the in_clk and
+rx_clk requests. The second row is the tx_clk and up_clk request, which ends on
+the data pin of the first synchronizer flop like any level synchronizer. The
+reset nets behind those synchronizers are tx_clk and up_clk paths, and they are
+inside nextpnr's clock figures.
 
 The reset handshake flags of X1 and X6 are single bits through two-flop
 synchronizers and would need no bound. They are matched with the pointers anyway,
