@@ -287,9 +287,9 @@ X11       none     1.490 ns        level, worst of the eight ports
 X12       none     1.130 ns        toggle
 X13       none     no path         launched by no clock, so the SDF has no crossing
 X14       none     no path         launched by no clock, so the SDF has no crossing
-X15       none     6.659 ns        asynchronous assertion, power-on reset into tx_clk
-                                   (5.886 ns into in_clk, 5.805 ns into up_clk, 5.689 ns
-                                   into rx_clk, worst port)
+X15       none     6.659 ns        asynchronous assertion into tx_clk (5.886 ns into
+                                   in_clk, 5.805 ns into up_clk, 5.689 ns into rx_clk,
+                                   worst port)
 X15       none     1.891 ns        tx_clk request to the D pin of its synchronizer, worst
                                    of the eight ports (1.163 ns for up_clk)
 X16       6.67 ns  0.973 ns        handed frame count
