@@ -352,6 +352,7 @@ and release 3.0 (2026-12-23-release-3.0).
 | Priority cases not run | A decision lost to a busy command port or a full event queue is not simulated in the worst wait of a class-1 frame: from the pins the nearest case held a head-path drop's command four cycles behind a refresh, where about ten are needed, and a full event queue needs most of the statistics unit's groups saturated at once (the verification document says why), and the reference model leaves the grant at a holdover edge ambiguous, so only priority_hold_reset's own check covers it. priority_wait, priority_class_write, priority_lost_decisions, priority_hold_reset and priority_late_drop watch signals inside the design, so they cannot run on the netlist. |
 | Uplink bank 3 eye margin | The I/O timing budgets give the uplink lanes in bank 3 (data 4 to 7 and the frame lane) -0.009 ns of setup and hold at a receiver built like the card's, because they rest on an assumed ±0.10 ns drift between the two banks' edge clocks after training, for which no figure was found. The bank 2 lanes keep 0.090 ns. The budget proposes tracking each lane on the training blocks while the link is up. The ingress margin of 0.090 ns is thin too, and no figure of either budget comes from a board. |
 | Frames queued across a jump of the tags | After a numerology change or a frame-number load while synchronized, a frame queued before the jump is judged against tags of the new numbering. With a tag difference of 1 to 80 it waits until an entry's tag equals its own and can then be granted in the window of another symbol. tag_jumps keeps its queued frames at differences of 120 or more, so this case is not run, nor a fresh frame left to the scan, nor a load at numerology 0. |
+| Numerology change, cases not run | numerology_change runs changes from 3 to 2 (A = 1 and 2) and from 2 to 3 with the CONTROL write about 190 us before the boundary. Changes to or from numerologies 0 and 1, a write less than a symbol before the boundary and frames of the second flow are not run. Its checks that the configuration error rises within 40 cycles of the boundary, and stays low without the out-of-range flow, were not seen to fail. |
 | Transmit port counts modulo 16 | count_cut, frames_taken and the finished count are 4 bits, so more than 15 frames taken and not finished at a tx_clk reset would wrap the cut count. The shaper keeps about two frames in flight; the specification does not state the limit. |
 | Reset clears that straddle an edge, in part | The in_clk and rx_clk resets still assert asynchronously, because their clocks can stop. event_reset_skew, ingress_reset_skew and the rx_clk half of rx_reset_skew clear chosen flops on both sides of one edge. rx_reset_skew aims the rx_clk reset at the edges around a frame's end, not at a frame's start or the first cycle after a release, and clears no flop outside its probe's candidates; a flop that it clears only in part keeps its other bits until the next edge after the reset rather than losing them with it. ingress_reset_skew models a request one core edge late, not later, and no skew at the release. The tx_clk and up_clk resets assert just after an edge of their own clock, so every flop they clear clears before the next edge only while each reset net meets its clock's period. nextpnr times the nets against LSR setup as up_clk and tx_clk paths, inside the clock figures above; no separate report lists their slack. |
 | Port shaper over its LUT limit | The port shaper takes 3,638 LUTs synthesized alone, against the 3,626 that the specification allows (Priority class: a tenth over the 3,297 before the class). The class itself added 60; the quarter-cycle wire booking and the clear at a jump of the tags added the rest since release 3.0 (3,617). It meets core_clk alone on every seed (127.05 to 137.21 MHz against 125). Nothing was cut to meet the figure. |
