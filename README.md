@@ -301,12 +301,12 @@ and release 3.0 (2026-12-23-release-3.0).
   20261221 and one each in scripts/synth.tcl and scripts/full_run.sh drawn with
   seed 20261222, are each caught by their check in CI (runs/faults).
 - Lint: Verilator -Wall and Icarus Verilog 13 on all RTL.
-- CI: a clean-clone run of .ci/run with an empty HOME passed at 3946a0b (128
-  passed, the three listed known misses) in 28.8 minutes, against the
-  twenty-minute aim, while the release run's four place-and-route seeds routed
-  on the same machine. It was not repeated on an idle machine; release 4.0's
-  list took 19.4 minutes there, and the list has grown by three top-level runs of
-  about 200 s each and one unit testbench.
+- CI: a clean-clone run of .ci/run with an empty HOME passed at e08a2c2 (128
+  passed, the three listed known misses) in 24.0 minutes on an idle machine, and
+  at 3946a0b in 28.8 minutes while the release run's four place-and-route seeds
+  routed on the same machine. Both are over the twenty-minute aim (release 4.0's
+  list took 19.4 minutes idle); the list has grown by three top-level runs of
+  about 200 s each and one unit testbench, and the test was not shortened.
 
 ### Open
 
