@@ -328,6 +328,8 @@ and release 3.0 (2026-12-23-release-3.0).
   (runs/full/2026-12-21-scan-static.md), so full runs use the heap placer. Router2
   routes five times faster than router1 but leaves core_clk at the placer's
   estimate (runs/full/2026-12-22-router2.md), so full runs keep router1.
+- CI takes 24.0 minutes on an idle machine, over the twenty-minute aim. The
+  top-level list, run in parallel, sets the time; it was not shortened.
 - make release as run failed in its test part on the two tx_clk reset tests whose
   aim was changed after the run; it was not run again
   (runs/full/2026-12-24-release-5.0).
