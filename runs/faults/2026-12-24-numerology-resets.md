@@ -1,7 +1,7 @@
 # Numerology taken at the boundary, FIFO pointers kept, tx_clk and up_clk resets at an edge
 
 Three faults of the RTL at ef204cf, each with a check that failed on it and passes
-after the mend. The old RTL was put back in a helper worktree or a copy outside the
+after the mend. The old RTL was put back in a separate worktree or a copy outside the
 repository for these runs and was not committed.
 
 ## Numerology written while synchronized
