@@ -50,6 +50,36 @@
     return cycle_zero_time + real'(cycle) * CORE_PERIOD_PS <= rise_time - TX_PERIOD_PS - CLEAR_PS;
   endfunction
 
+  // Aims a tx_clk reset of EDGE_PORT at offset wanted from the tx_clk edge at
+  // base_time: the first offset still missing that has a clear request edge, or
+  // the first missing one. The strobe-to-request lag is learned from each write.
+  task automatic tx_aim_reset(realtime base_time, int first, int last, ref bit placed[int],
+                              ref longint request_lag, output int wanted, output longint landed);
+    localparam realtime TX_PERIOD_PS = 8000.0;
+    longint request_edge;
+    longint request_edge_try;
+
+    wanted = first - 1;
+    for (int candidate = first; candidate <= last && wanted < first; candidate++)
+      if (!placed.exists(candidate)
+          && tx_request_edge(base_time + real'(candidate) * TX_PERIOD_PS, request_edge_try)) begin
+        wanted = candidate;
+        request_edge = request_edge_try;
+      end
+    if (wanted < first) begin
+      wanted = first;
+      while (placed.exists(wanted)) wanted++;
+      void'(tx_request_edge(base_time + real'(wanted) * TX_PERIOD_PS, request_edge));
+    end
+
+    tx_request_time = -1.0;
+    write_register_at(ADDR_RESET_CTRL, 32'(1 << (8 + EDGE_PORT)), request_edge - request_lag, landed);
+    wait_us(1.0);
+    write_register(ADDR_RESET_CTRL, 0);
+    if (landed >= 0 && tx_request_time >= 0.0)
+      request_lag = longint'($floor(to_cycle(tx_request_time) + 0.5)) - landed;
+  endtask
+
   task automatic test_resets_tx_last_byte();
     localparam int FLOW = 0;
     localparam int EAXC = 16'h0E60;
@@ -90,8 +120,6 @@
       bit whole;
       longint boundary_cycle;
       longint m;
-      longint request_edge;
-      longint request_edge_try;
       longint landed = -1;
       longint last_byte;
       realtime end_time;
@@ -120,24 +148,7 @@
       if (attempt >= 0) begin
         end_time = cycle_zero_time + real'(m) * CORE_PERIOD_PS + real'(length) * TX_PERIOD_PS
                    + (end_delay.exists(int'(m % 3)) ? end_delay[int'(m % 3)] : end_delay_latest);
-        for (int candidate = FIRST; candidate <= LAST && wanted < FIRST; candidate++)
-          if (!placed.exists(candidate)
-              && tx_request_edge(end_time + real'(candidate) * TX_PERIOD_PS, request_edge_try)) begin
-            wanted = candidate;
-            request_edge = request_edge_try;
-          end
-        if (wanted < FIRST) begin
-          wanted = FIRST;
-          while (placed.exists(wanted)) wanted++;
-          void'(tx_request_edge(end_time + real'(wanted) * TX_PERIOD_PS, request_edge));
-        end
-
-        tx_request_time = -1.0;
-        write_register_at(ADDR_RESET_CTRL, 32'(1 << (8 + EDGE_PORT)), request_edge - request_lag, landed);
-        wait_us(1.0);
-        write_register(ADDR_RESET_CTRL, 0);
-        if (landed >= 0 && tx_request_time >= 0.0)
-          request_lag = longint'($floor(to_cycle(tx_request_time) + 0.5)) - landed;
+        tx_aim_reset(end_time, FIRST, LAST, placed, request_lag, wanted, landed);
       end
       wait_cycles(int'(boundary_cycle + CLOSE + 100 - now_cycle()));
 

@@ -102,8 +102,6 @@
       bit whole;
       longint boundary_cycle;
       longint m;
-      longint request_edge;
-      longint request_edge_try;
       longint landed = -1;
       longint predicted;
       realtime publish_time;
@@ -140,26 +138,7 @@
       // edge that starts V + wanted. One tx_clk edge in four has no core edge
       // clear of the two edges before it, so a round takes the first offset
       // still missing that has one.
-      if (attempt >= 0) begin
-        for (int candidate = FIRST; candidate <= LAST && wanted < FIRST; candidate++)
-          if (!placed.exists(candidate)
-              && tx_request_edge(visible_time + real'(candidate) * TX_PERIOD_PS, request_edge_try)) begin
-            wanted = candidate;
-            request_edge = request_edge_try;
-          end
-        if (wanted < FIRST) begin
-          wanted = FIRST;
-          while (placed.exists(wanted)) wanted++;
-          void'(tx_request_edge(visible_time + real'(wanted) * TX_PERIOD_PS, request_edge));
-        end
-
-        tx_request_time = -1.0;
-        write_register_at(ADDR_RESET_CTRL, 32'(1 << (8 + EDGE_PORT)), request_edge - request_lag, landed);
-        wait_us(1.0);
-        write_register(ADDR_RESET_CTRL, 0);
-        if (landed >= 0 && tx_request_time >= 0.0)
-          request_lag = longint'($floor(to_cycle(tx_request_time) + 0.5)) - landed;
-      end
+      if (attempt >= 0) tx_aim_reset(visible_time, FIRST, LAST, placed, request_lag, wanted, landed);
       wait_cycles(int'(boundary_cycle + CLOSE + 100 - now_cycle()));
       txf_watch = 0;
 
