@@ -796,7 +796,7 @@ gives each step's worst case, with what the latency test measured on 64 and
 ==================================================  ==========  ==============
 Step                                                Worst case  Measured
 ==================================================  ==========  ==============
-Lane alignment, packing and CDC FIFO, to the last   21          18.5 to 20.4
+Lane alignment, packing and CDC FIFO, to the last   22          19.1 to 21.0
 word read in core_clk
 Parser, SECDED encoder and distribution tree, to    18          18
 the last word at the queue manager
@@ -805,13 +805,16 @@ Scan lag and mask-stage grid, to the mask-stage     17          11 to 17
 cycle m
 Mask stage to first preamble byte (G)               24          14.0 to 15.5
 Preamble and SFD                                    6           6
-Total                                               92          75.4 to 81.3
+Total                                               93          76.2 to 82.8
 ==================================================  ==========  ==============
 
-which leaves 95 cycles of margin. The testbench measures the latency on every
+which leaves 94 cycles of margin. The testbench measures the latency on every
 frame that meets the conditions and fails above 187. The measured figures are
 those of 64 and 65-byte frames after the queue manager began to hold each command
-in its own register, which adds a cycle to G. Late frames that arrive at the
+in its own register, which adds a cycle to G. The ingress FIFO's visible pointer
+follows the commit by one more in_clk cycle since release 6.0 (see `Resets`_). The
+total was measured again then, and the first step is its earlier measurement plus
+that cycle (0.625 core cycles). Late frames that arrive at the
 link's rate for other flows of the port are dropped from the head path. Such a
 drop takes F's decision only when it holds the command port in the decision's m
 + 1, so four in a row cost at most 32 cycles (not simulated), which the margin
@@ -819,10 +822,10 @@ absorbs.
 
 The first step is longest for the shortest frames. A frame's first eight words are
 held back in the FIFO until it has reached 64 bytes, so a frame of 64 to 71 bytes
-becomes visible to the core almost at once, about 12 cycles after its last byte,
+becomes visible to the core almost at once, about 13 cycles after its last byte,
 and its words are then read one a cycle. A 512 or 1,518-byte frame's last word is
-read 12 to 13 cycles after its last byte, and its head is reported after 27.5 to 29.3
-cycles rather than 42.5 to 44.4. The scan sees a head ten cycles after its report, and
+read 13 to 14 cycles after its last byte, and its head is reported after about 28
+to 30 cycles rather than 43 to 45. The scan sees a head ten cycles after its report, and
 the grid adds at most seven more. G is the bound that the shaper plans with, and
 the MAC starts earlier whenever the TX FIFO fills sooner.
 
@@ -836,8 +839,9 @@ Late frames ahead of the frame in its own flow are removed by the head path (see
 `Late drops at the head`_). Late frames that arrive back to back, one every 10
 cycles at the link's rate, each reach an empty flow and are dropped before the
 next one commits, so they add nothing. Behind six late 64-byte frames the test
-t2_late_latency measured 81.0 and 97.0 cycles in its two phases, with each late
-frame dropped 3 to 5 cycles after its head report.
+t2_late_latency measured 97.8 to 98.8 cycles in its three phases at release 6.0
+(81.0 to 97.0 before, the difference being one step of the scan grid), with each
+late frame dropped 3 to 5 cycles after its head report at release 5.0.
 
 A run of late frames can also be queued already when its first frame reaches the
 head. A flow whose frames for symbol S - 1 wait for credit or for the wire until
@@ -1387,7 +1391,13 @@ signals which the reset can clear but never raise. So a reset can lose the step 
 a frame that it cuts, but it never makes a step or tears a count. The pointers of
 a clock-crossing FIFO that the other side reads are not cleared by the domain
 reset itself. They keep their value until the other side holds and are cleared
-then, so the other side never sees one jump.
+then, so the other side never sees one jump. Their next value is decided only
+from flops that the reset does not clear and from a ready flag that it can only
+lower, because an asynchronous reset can land just before an edge with some of
+its clears seen at that edge and others not. That edge then either holds the
+pointer or steps it over a word written and committed before the reset. In the
+ingress FIFO the visible pointer steps towards a copy of the commit pointer taken
+a cycle earlier, so a word is in the memory an edge before the pointer covers it.
 
 Power-on reset is held while either PLL is unlocked and for 4,096 core cycles
 (43.7 us) after both have locked. In those cycles the memories that hold

@@ -85,6 +85,7 @@ module async_fifo #(
   // write pointers
   pointer_t write_ptr;
   pointer_t commit_ptr;
+  pointer_t commit_seen;
   pointer_t visible_ptr;
   pointer_t visible_gray;
   pointer_t read_gray_meta;
@@ -102,7 +103,7 @@ module async_fifo #(
     if (wr_rewind)    write_next = commit_ptr;
     else if (wr_en)   write_next = write_ptr + 1'b1;
     commit_next  = wr_commit ? write_next : commit_ptr;
-    visible_next = (visible_ptr != commit_ptr) ? visible_ptr + 1'b1 : visible_ptr;
+    visible_next = (visible_ptr != commit_seen) ? visible_ptr + 1'b1 : visible_ptr;
   end
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
@@ -132,31 +133,44 @@ module async_fifo #(
 
   // A writer reset leaves the visible pointer as it is until the reader holds,
   // because the reader may still be reading up to it until it sees the request.
+  // The reset asserts asynchronously and may land just before an edge, with some
+  // of its clears seen at that edge and others not. So the step is decided only
+  // from flops that the reset leaves alone (commit_seen, a copy of the commit
+  // pointer a cycle old) and from wr_ready, which can only stop it. The landing
+  // edge then either holds or steps over a word committed and written before it.
   always_ff @(posedge wr_clk or posedge wr_base_rst) begin
     if (wr_base_rst) begin
+      commit_seen  <= '0;
       visible_ptr  <= '0;
       visible_gray <= '0;
     end else if (!wr_ready) begin
       if (hold_seen_wr) begin
+        commit_seen  <= '0;
         visible_ptr  <= '0;
         visible_gray <= '0;
       end
     end else begin
+      commit_seen  <= commit_ptr;
       visible_ptr  <= visible_next;
       visible_gray <= to_gray(visible_next);
     end
   end
 
   // The memory write is registered once, so the writer's logic and the block RAM
-  // can sit apart on the die. The word is still in the memory by the edge at which
-  // the visible pointer first covers it, because that pointer moves only in the
-  // cycle after the commit.
+  // can sit apart on the die. A word is in the memory an edge before the visible
+  // pointer first covers it. memory_write is cleared by the reset, because at the
+  // edge where the reset lands it may take a write at a torn address, which would
+  // land in the next cycle on a word the reader has yet to read.
   logic                 memory_write;
   logic [ADDR_BITS-1:0] memory_address;
   logic [WIDTH-1:0]     memory_data;
 
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) memory_write <= 1'b0;
+    else        memory_write <= write_enable;
+  end
+
   always_ff @(posedge wr_clk) begin
-    memory_write   <= write_enable;
     memory_address <= write_ptr[ADDR_BITS-1:0];
     memory_data    <= wr_data;
   end
