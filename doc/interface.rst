@@ -111,7 +111,7 @@ Global registers
 =========  ===============  ======  ============  ===============================================
 Address    Name             Access  Reset         Fields
 =========  ===============  ======  ============  ===============================================
-0x0000     ID               RO      0x46480500    [31:16] card 0x4648 ("FH"), [15:8] major
+0x0000     ID               RO      0x46480600    [31:16] card 0x4648 ("FH"), [15:8] major
                                                   version, [7:0] minor version
 0x0001     CONTROL          RW      0x00000000    [0] admission enable, [2:1] numerology μ,
                                                   [6:4] KEY_SHIFT (0 to 5)
@@ -156,15 +156,21 @@ head-path drop no longer stops the scan it falls in, and a write that lowers A
 leaves an entry already written alone, so it drops and sends differently.
 Release 4.0 reads 0x46480400: it books wire time in quarter cycles, so a backlog
 runs at the line rate with frames of any length, it clears the window entries at
-a jump of the tags, and a tx_clk or in_clk reset never makes or tears a
-count step. Release 5.0 reads 0x46480500: the parser and the rollover engine keep
-the old numerology until the half-subframe boundary at which the timebase takes
-the new one, an in_clk reset never lets the core read a word past the last
-commit, and the tx_clk and up_clk resets assert at an edge of their own clock, so
-a frame's count follows what left on the link or the pins. The major version goes up with any change that a host can see: a register, field or reset value, or a
-rule of the specification that changes what the card sends, drops or counts. The minor version goes up with any other change
-to the image, for example a fix of timing or placement, and returns to zero with
-a new major version. The value is CARD_ID in the RTL package.
+a jump of the tags, and a tx_clk or in_clk reset never makes or tears a count
+step. Release 5.0 reads 0x46480500: the parser and the rollover engine keep the
+old numerology until the half-subframe boundary at which the timebase takes the
+new one, the ingress FIFO keeps its visible pointer through an in_clk reset
+until the core side holds, and the tx_clk and up_clk resets assert at an edge of
+their own clock, so a frame's count follows what left on the link or the pins.
+Release 6.0 reads 0x46480600: the ingress FIFO's visible pointer steps from a
+copy of the commit pointer a cycle old, so an in_clk reset, wherever it lands,
+never lets the core read a word past the last commit, and a word reaches the
+core one in_clk cycle later than in release 5.0. The major version goes up with
+any change that a host can see: a register, field or reset value, or a rule of
+the specification that changes what the card sends, drops or counts. The minor
+version goes up with any other change to the image, for example a fix of timing
+or placement, and returns to zero with a new major version. The value is CARD_ID
+in the RTL package.
 
 Global counters
 ~~~~~~~~~~~~~~~
@@ -301,15 +307,17 @@ MDIO_COMMAND written while bit 31 reads 1       The write is ignored whole. The 
 MDIO_DATA read while a read transaction is in   Returns the data of the last completed read. The
 progress                                        new data appears in the cycle in which bit 31 of
                                                 MDIO_COMMAND falls.
-RESET_CTRL write that puts a domain in reset    The domain's reset is asserted, asynchronously,
-while its port is in mid-frame                  within two core cycles of the write, from core_clk
-                                                flops. The frame is handled as the
-                                                specification's table of resets gives for that
-                                                domain (Reset and clock domains): cut on the
-                                                pins where it was being sent, and counted once.
+RESET_CTRL write that puts a domain in reset    The request is set within two core cycles of the
+while its port is in mid-frame                  write. The in_clk and rx_clk resets assert at
+                                                once, the tx_clk and up_clk resets just after the
+                                                second edge of their own clock that sees the
+                                                request (Specification, Resets). The frame is
+                                                handled as the specification's table of resets
+                                                gives for that domain: cut on the pins where it
+                                                was being sent, and counted once.
 RESET_CTRL write that releases a domain         The domain leaves reset through its synchronizer.
                                                 An access in its first cycle is served as the
-                                                specification gives (Reset and clock domains).
+                                                specification gives (Resets).
 SHARE written below the bytes a flow has        Frames already queued stay and are sent. The
 queued                                          new share applies from the next frame's commit
                                                 decision.

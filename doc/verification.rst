@@ -2578,7 +2578,7 @@ reset, the testbench clears PHY_CONTROL over SPI and starts an MDIO write (PHY 1
 register 0, data 0x1140). Once the ingress link is up, the source sends one 64-byte
 eCPRI frame, which the card counts as unclassified because the
 classifier table is empty after power-on. The testbench then reads ID and the
-unclassified frame counter over SPI and expects 0x46480500 and 1. The PPS period
+unclassified frame counter over SPI and expects 0x46480600 and 1. The PPS period
 and the uplink training time are shortened as in the Verilator testbench (15,360 Ts
 and 1,500 up_clk cycles).
 

@@ -52,7 +52,7 @@ package fh_pkg;
   localparam logic [15:0] ADDR_FLOW_CONFIG  = 16'h1000;
   localparam logic [15:0] ADDR_CLASSIFIER   = 16'h2000;
   localparam logic [15:0] ADDR_FLOW_COUNT   = 16'h4000;
-  localparam logic [31:0] CARD_ID           = 32'h4648_0500;
+  localparam logic [31:0] CARD_ID           = 32'h4648_0600;
 
   // flow configuration fields
   localparam logic [2:0] FIELD_TIMING     = 3'd0;

@@ -530,8 +530,8 @@ module tb_fourstate;
     #5000000;
 
     spi_read(16'h0000, read_value);
-    if (read_value !== 32'h4648_0500)
-      fail($sformatf("ID reads %h, expected 46480500", read_value));
+    if (read_value !== 32'h4648_0600)
+      fail($sformatf("ID reads %h, expected 46480600", read_value));
     spi_read(16'h0013, read_value);
     if (read_value !== 32'd1)
       fail($sformatf("unclassified frame counter reads %h, expected 00000001", read_value));
