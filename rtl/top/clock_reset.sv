@@ -1,9 +1,9 @@
 // PLLs, power-on reset and the resets of the core, transmit and uplink domains.
 // Power-on reset holds until both PLLs report lock, then for 4,096 more core
 // cycles, in which the count is also handed out as an address so that every unit
-// can write zeros through the memories that hold configuration. Every domain
-// reset is asserted asynchronously from a core_clk register and released through
-// a two-flop synchronizer in its own clock.
+// can write zeros through the memories that hold configuration. The tx_clk and
+// up_clk resets are asserted and released through a two-flop synchronizer in
+// their own clock, and power-on reset asserts them at once.
 module clock_reset (
   input  logic        ref_clk_25,
 
