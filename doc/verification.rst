@@ -3889,32 +3889,85 @@ as ingress_logic wires them, with core_clk at 93.75 MHz and in_clk at 150 MHz.
 in_clk stops in the middle of each reset and comes back at a random phase. The
 source sends a word every second in_clk cycle in frames of 8 to 180 words. A
 fifth of the frames are runts that the writer rewinds, and a tenth of the rest
-carry the abort flag on their last word. Each run makes 64 resets at random
-instants. Of the 48 in mid-traffic, every other one comes within 8 ns of a
-hand-off, so that some frames are handed but not yet started, and 16 come with
-the FIFO drained and idle after frames. The skew is put at E1, the first core
-edge after the reset rises. A late signal is modelled by writing its old value
-back into its first synchronizer flop just after E1:
+carry the abort flag on their last word. Each run makes 128 resets.
+Of the 96 in mid-traffic, half come within 8 ns of a hand-off, so that some
+frames are handed but not yet started, and 32 come with the FIFO drained and
+idle after frames. In every idle reset of the runs below the visible pointer
+stood at the commit pointer and was not zero. The eight skew kinds take turns,
+so each has 16 trials, four of them idle.
 
-=====================  ========================================================
-Skew                   At E1
-=====================  ========================================================
-none                   nothing changed
-request late           the request synchronizer's first flop back to 0
-request and bits late  the request as above, and a random part of the pointer
-                       bits that the reset changed back to their old values in
-                       visible_gray_meta
-bits late              the pointer bits as above, with the request on time
-=====================  ========================================================
+In the first four kinds in_hold rises at a random instant, and the skew is put at
+E1, the first core edge after it. A late signal is modelled by writing its old
+value back into its first synchronizer flop just after E1. Only bits that the
+reset actually changed are put back, so a pointer that the reset leaves alone is
+never torn.
 
-Only bits that the reset actually changed are put back, so a pointer that the
-reset leaves alone is never torn. The bench keeps its own record of the FIFO
-from the writer's port. A word becomes readable at its commit, in write order,
-and what is still unread is dropped at the first core edge at which the read
-side holds. It checks that:
+In the four edge kinds in_hold rises 0.02 to 0.18 ns (random) before an in_clk
+edge, the landing edge, and the request is late at E1 as above. A chosen part of
+the flops that in_rst clears on the write side keep their old value past the
+landing edge, so the flops that sample at that edge see old and cleared values
+mixed. A late flop is written with its old value in its late bits and its reset
+value in the rest 1 ps after in_hold rises and again 1 ps after the landing edge,
+and with its reset value 0.2 ns after that edge. We write the flops rather than
+force them because with force statements on the pointers or on frame_writer's
+flops the bench failed under Verilator 5.046 from the first frame, before any
+reset. The source still presents a word at an edge less than 1 ns after in_hold
+rises, as from a link flop that the reset reaches late, so the landing edge can
+carry a write and a commit.
+
+=======================  ============================================================
+Skew                     At E1, or at the landing edge
+=======================  ============================================================
+none                     nothing changed
+request late             the request synchronizer's first flop back to 0
+request and bits late    the request as above, and a random part of the pointer
+                         bits that the reset changed back to their old values in
+                         visible_gray_meta
+bits late                the pointer bits as above, with the request on time
+edge, ready late         wr_ready late, every other flop cleared before the edge
+edge, FIFO flops late    each FIFO flop late with even odds, a random part of the
+                         bits of each late register
+edge, writer flops late  the same over frame_writer's flops
+edge, all flops late     the same over both lists
+=======================  ============================================================
+
+The flops are listed once at the top of the bench with their width and reset
+value. A path that no longer exists stops the build:
+
+==========================  =====  =====  ======
+Flop                        Width  Reset  List
+==========================  =====  =====  ======
+u_fifo.write_request        1      1      FIFO
+u_fifo.write_ack            1      0      FIFO
+u_fifo.wr_ready             1      0      FIFO
+u_fifo.u_hold_to_wr.stages  2      0      FIFO
+u_fifo.write_ptr            10     0      FIFO
+u_fifo.commit_ptr           10     0      FIFO
+u_fifo.read_gray_meta       10     0      FIFO
+u_fifo.read_gray_wr         10     0      FIFO
+u_fifo.read_ptr_wr          10     0      FIFO
+u_fifo.wr_free              10     512    FIFO
+u_writer.open               1      0      writer
+u_writer.writing            1      0      writer
+u_writer.word_index         4      0      writer
+u_writer.wrote              2      0      writer
+u_writer.free_at_least      3      0      writer
+==========================  =====  =====  ======
+
+The writer flops are those that feed fifo_write, fifo_commit and fifo_rewind.
+fifo_data comes from the source and not from a flop that in_rst clears.
+visible_ptr, visible_gray, the registered memory write and handed_gray are not
+cleared by in_rst and are never written by the bench.
+
+The bench keeps its own record of the FIFO from the writer's port. A word becomes
+readable at its commit, in write order, and what is still unread is dropped at
+the first core edge at which the read side holds. It checks that:
 
 * every word read is the next readable word, so nothing rewound, uncommitted,
   lost in a reset or already read is ever read;
+* every word read has all 71 bits that were written for it, so a RAM word
+  overwritten by a stray write is caught;
+* handed_gray never steps at an in_clk edge at which in_rst is high;
 * every frame that frame_reader starts was handed, and starts once;
 * every word of a started frame follows in order, and a frame that ends with
   its last word has its full length;
@@ -3922,36 +3975,53 @@ side holds. It checks that:
   handed frame that was neither started nor counted;
 * once the writer is ready again after a reset, every frame handed before it is
   whole, closed as cut or marked;
-* rx_cut comes exactly as often as handed frames were lost.
+* rx_cut comes exactly as often as handed frames were lost;
+* in_hold rose between 0.019 and 0.181 ns before the landing edge.
 
-On the current RTL the bench passes with the default seed and with seeds 1 to 6
-(+SEED=n). With the default seed:
+On the RTL of this revision the bench fails in the edge trials with the request
+late. At the landing edge commit_ptr is already cleared while wr_ready still
+selects visible_next, so visible_gray steps over the word at the old commit
+pointer, and the read side reads it before it sees the request. With the default
+seed:
 
-=====================  ======  ===============  ====  =====================  ======
-Skew                   Trials  Pointer cleared  Torn  Reads before the hold  Failed
-=====================  ======  ===============  ====  =====================  ======
-none                   8       0                0     2                      0
-request late           19      0                0     26                     0
-request and bits late  18      0                0     20                     0
-bits late              19      0                0     12                     0
-=====================  ======  ===============  ====  =====================  ======
+=======================  ======  ===============  ====  ===================  =====================  ======
+Skew                     Trials  Pointer cleared  Torn  Stepped at the edge  Reads before the hold  Failed
+=======================  ======  ===============  ====  ===================  =====================  ======
+none                     16      0                0     0                    14                     0
+request late             16      0                0     0                    19                     0
+request and bits late    16      0                0     0                    14                     0
+bits late                16      0                0     0                    7                      0
+edge, ready late         16      0                16    16                   31                     6
+edge, FIFO flops late    16      0                16    8                    23                     3
+edge, writer flops late  16      0                16    0                    23                     0
+edge, all flops late     16      0                16    6                    28                     3
+=======================  ======  ===============  ====  ===================  =====================  ======
 
 .. code-block:: text
 
-   64 resets, 16 of them idle (0 failed), 546 frames handed, 504 whole, 42 lost
-   rx_cut 42: 17 closes after fewer than four words, 16 after four or more, 9 markers
-   TEST unit_ingress_reset_skew PASS
+   ERROR 16164323: read past the last commit took frame 29 word 0, a word lost uncommitted in a reset
+   ERROR 542403431: rx_cut came 98 times for 83 frames lost to resets
+   128 resets, 32 of them idle (8 failed, 32 with the visible pointer at a nonzero commit), 987 frames handed, 904 whole, 83 lost
+   TEST unit_ingress_reset_skew FAIL 38 errors, first at 16164323: read past the last commit took frame 29 word 0, a word lost uncommitted in a reset
 
-The reads before the hold are reads of committed words between the reset and
-the read side's hold, which the specification allows.
+Torn counts the trials in which some late bit differed from its reset value.
+Stepped at the edge counts the trials in which visible_gray changed at the
+landing edge. The reads before the hold are reads of committed words between
+the reset and the read side's hold, which the specification allows. Seeds 1 to
+3 (+SEED=n) failed the same way, on 11, 10 and 12 of the 128 resets, with rx_cut
+at 109, 94 and 103 for 86, 82 and 84 frames lost. Every failed trial had
+wr_ready late, and the four kinds without the landing edge passed in all four
+runs. The checks on the 71 bits and on handed_gray did not fire on this RTL.
 
-The bench fails on a FIFO whose in_clk reset clears visible_ptr and visible_gray
-at once, in trials with a late request and at idle resets
-(runs/faults/2026-12-24-numerology-resets.md).
+The bench also fails on a FIFO whose in_clk reset clears visible_ptr and
+visible_gray at once, in trials with a late request and at idle resets
+(runs/faults/2026-12-24-numerology-resets.md). That run was made before the edge
+kinds were added.
 
-The three flop names are set once at the top of the bench. The bench models a
-skew of one core edge at E1 only. A request later than that, skew at the
-release of the reset, and core_clk resets are not covered here.
+The bench models a skew of one core edge at E1 only, and a late flop keeps its
+old value until 0.2 ns after the landing edge rather than loading at it. A
+request later than one edge, skew at the release of the reset, and core_clk
+resets are not covered here.
 
 Checks seen to fail
 ^^^^^^^^^^^^^^^^^^^
@@ -4009,9 +4079,15 @@ ingress reads against commits  visible_next following write_ptr rather     ``rea
                                than commit_ptr                             committed``
 ingress frames settled         frame_reader's send_unstarted tied to 0     ``reset 5: frame 65 was handed before it but is neither whole nor
                                                                            counted cut``
+ingress words as written       async_fifo inverting bit 69 of every word   ``read frame 1 word 5 with flags 0000000, written with 0100000``
+                               with index 5 on its way into the RAM
+ingress handed count in reset  frame_writer also stepping handed_gray at   ``handed count stepped from 00 to 01 at an in_clk edge in reset,
+                               every edge with rst and in_valid high       frame 29 word 3 at the port``
+landing of the in_clk reset    the aim 0.3 ns earlier                      ``reset 4: in_hold rose 0.424 ns before the landing edge, aimed at
+                                                                           0.124 ns``
 =============================  ==========================================  =====================================================================
 
 tx_reset_skew and event_reset_skew each build in about 12 s and run in about a
-second. ingress_reset_skew builds and runs in about 11 s for 0.26 ms of
-simulated time. rx_reset_skew builds in about 100 s with two build jobs and runs
+second. ingress_reset_skew builds in about 14 s and runs in
+under a second for about 0.55 ms of simulated time. rx_reset_skew builds in about 100 s with two build jobs and runs
 in about 11 s for 0.94 ms of simulated time.

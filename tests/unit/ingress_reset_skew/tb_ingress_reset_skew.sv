@@ -9,44 +9,76 @@
 `define VISIBLE_META u_fifo.visible_gray_meta
 `define REQUEST_FIRST u_fifo.u_request_to_rd.stages[0]
 
+// Flops that the in_clk reset clears and that the write side samples, each as
+// index, path, width, reset value and group (0 FIFO, 1 writer). Only flops that
+// in_rst or wr_rst clear belong here. The edge trials hold a chosen part of them
+// at their old value until just after the landing edge.
+`define SKEWED_FLOPS \
+  `SKEWED_FLOP(0,  u_fifo.write_request,       1,  1'b1,    0) \
+  `SKEWED_FLOP(1,  u_fifo.write_ack,           1,  1'b0,    0) \
+  `SKEWED_FLOP(2,  u_fifo.wr_ready,            1,  1'b0,    0) \
+  `SKEWED_FLOP(3,  u_fifo.u_hold_to_wr.stages, 2,  2'b00,   0) \
+  `SKEWED_FLOP(4,  u_fifo.write_ptr,           10, 10'd0,   0) \
+  `SKEWED_FLOP(5,  u_fifo.commit_ptr,          10, 10'd0,   0) \
+  `SKEWED_FLOP(6,  u_fifo.read_gray_meta,      10, 10'd0,   0) \
+  `SKEWED_FLOP(7,  u_fifo.read_gray_wr,        10, 10'd0,   0) \
+  `SKEWED_FLOP(8,  u_fifo.read_ptr_wr,         10, 10'd0,   0) \
+  `SKEWED_FLOP(9,  u_fifo.wr_free,             10, 10'd512, 0) \
+  `SKEWED_FLOP(10, u_writer.open,              1,  1'b0,    1) \
+  `SKEWED_FLOP(11, u_writer.writing,           1,  1'b0,    1) \
+  `SKEWED_FLOP(12, u_writer.word_index,        4,  4'd0,    1) \
+  `SKEWED_FLOP(13, u_writer.wrote,             2,  2'b00,   1) \
+  `SKEWED_FLOP(14, u_writer.free_at_least,     3,  3'b000,  1)
+`define SKEWED_FLOP_COUNT 15
+`define READY_FLOP 2
+`define COMMIT_FLOP 5
+
 // verilator coverage_off
 module tb_ingress_reset_skew;
 
   localparam realtime CORE_HALF = 16.0 / 3.0;
   localparam realtime IN_HALF   = 10.0 / 3.0;
 
-  localparam int TRAFFIC_TRIALS = 48;
-  localparam int IDLE_TRIALS    = 16;
+  localparam int TRAFFIC_TRIALS = 96;
+  localparam int IDLE_TRIALS    = 32;
 
   // skew of a trial
   localparam int SKEW_NONE         = 0;
   localparam int SKEW_REQUEST_LATE = 1;
   localparam int SKEW_BOTH         = 2;
   localparam int SKEW_POINTER_LATE = 3;
-  localparam int SKEWS             = 4;
+  localparam int SKEW_EDGE_READY   = 4;
+  localparam int SKEW_EDGE_FIFO    = 5;
+  localparam int SKEW_EDGE_WRITER  = 6;
+  localparam int SKEW_EDGE_ALL     = 7;
+  localparam int SKEWS             = 8;
 
-  string skew_name [SKEWS] = '{"none", "request late", "request and bits late", "bits late"};
+  string skew_name [SKEWS] = '{"none", "request late", "request and bits late", "bits late",
+                               "edge, ready late", "edge, FIFO flops late", "edge, writer flops late",
+                               "edge, all flops late"};
 
   // clocks
   // in_clk stops for part of each reset, like ECLKSYNCB at start-up, and comes
   // back at a random phase, so every trial sees a new phase against core_clk.
-  logic core_clk = 1'b0;
-  logic in_clk = 1'b0;
-  bit   in_clk_run = 1'b1;
+  logic    core_clk = 1'b0;
+  logic    in_clk = 1'b0;
+  bit      in_clk_run = 1'b1;
+  realtime next_in_rise;
 
   initial forever #(CORE_HALF) core_clk = ~core_clk;
 
   initial begin
-    #($urandom_range(6666) / 1000.0);
+    #($urandom_range(6666, 1) / 1000.0);
     forever begin
       if (in_clk_run) begin
         in_clk = 1'b1;
         #(IN_HALF);
         in_clk = 1'b0;
+        next_in_rise = $realtime + IN_HALF;
         #(IN_HALF);
       end else begin
         wait (in_clk_run);
-        #($urandom_range(6666) / 1000.0);
+        #($urandom_range(6666, 1) / 1000.0);
       end
     end
   end
@@ -167,10 +199,11 @@ module tb_ingress_reset_skew;
   // One word every second in_clk cycle, as the link delivers them. About a fifth
   // of the frames are runts, which the writer rewinds, and some legal frames end
   // with the abort flag of a cut giant.
-  int next_id = 1;
-  int frame_length [int];
-  bit source_paused = 1'b0;
-  bit source_busy = 1'b0;
+  int      next_id = 1;
+  int      frame_length [int];
+  bit      source_paused = 1'b0;
+  bit      source_busy = 1'b0;
+  realtime hold_rise = 0.0;
 
   initial begin
     int length;
@@ -191,9 +224,12 @@ module tb_ingress_reset_skew;
         frame_length[next_id] = length;
       end
       abort = !runt && $urandom_range(9) == 0;
+      // A word is still presented at an edge less than 1 ns after in_hold rises,
+      // as from a link flop that the reset reaches late, so that the landing edge
+      // of an edge trial can carry a write.
       for (int index = 0; index < length; index++) begin
         @(posedge in_clk);
-        if (in_rst) break;
+        if (in_rst && $realtime - hold_rise > 1.0) break;
         word_valid  <= 1'b1;
         word_data   <= {32'(next_id), 32'(index)};
         word_sop    <= index == 0;
@@ -258,6 +294,20 @@ module tb_ingress_reset_skew;
     end
   end
 
+  // The handed count must not step at an edge that the reset has reached, since
+  // no commit is made there.
+  logic [1:0] handed_before_edge;
+  logic       reset_at_edge;
+
+  always @(posedge in_clk) begin
+    handed_before_edge = handed_gray;
+    reset_at_edge      = in_rst;
+    #0.5;
+    if (reset_at_edge && handed_gray != handed_before_edge)
+      fail($sformatf("handed count stepped from %b to %b at an in_clk edge in reset, frame %0d word %0d at the port",
+                     handed_before_edge, handed_gray, fifo_write_data[63:32], fifo_write_data[31:0]));
+  end
+
   bit hold_due = 1'b0;
   int resets = 0;
 
@@ -283,11 +333,14 @@ module tb_ingress_reset_skew;
         fail($sformatf("read past the last commit took %s, a word %s", word_name(fifo_read_data[63:0]),
                        word_status.exists(fifo_read_data[63:0]) ? status_name[word_status[fifo_read_data[63:0]]]
                                                                  : "never written"));
-      else if (fifo_read_data !== read_expected)
+      else if (fifo_read_data[63:0] !== read_expected[63:0])
         fail($sformatf("read %s (%s) where %s was next", word_name(fifo_read_data[63:0]),
                        word_status.exists(fifo_read_data[63:0]) ? status_name[word_status[fifo_read_data[63:0]]]
                                                                  : "never written",
                        word_name(read_expected[63:0])));
+      else if (fifo_read_data !== read_expected)
+        fail($sformatf("read %s with flags %b, written with %b", word_name(read_expected[63:0]),
+                       fifo_read_data[70:64], read_expected[70:64]));
       if (read_known) word_status[read_expected[63:0]] = READ;
     end
     read_landing = 1'b0;
@@ -387,25 +440,101 @@ module tb_ingress_reset_skew;
     settled = handed_before;
   endfunction
 
+  // clears skewed at the landing edge
+  // A late flop is written with its old value in its late bits and its reset
+  // value in the rest 1 ps after in_hold rises, once the reset has cleared it,
+  // and again 1 ps after the landing edge. 0.2 ns after that edge it is written
+  // with its reset value, which the reset then holds. We write the flops rather
+  // than force them because with force statements on the pointers or the writer's
+  // flops Verilator 5.046 ran the FIFO wrong from the first frame, before any reset.
+  localparam int FLOPS = `SKEWED_FLOP_COUNT;
+
+  event        hold_late;
+  event        clear_late;
+  string       flop_name [FLOPS];
+  int          flop_width [FLOPS];
+  int          flop_group [FLOPS];
+  logic [31:0] flop_reset [FLOPS];
+  logic [31:0] flop_old [FLOPS];
+  logic [31:0] flop_held [FLOPS];
+  logic [31:0] late_mask [FLOPS] = '{default: '0};
+
+`define SKEWED_FLOP(index, path, width, reset, group) \
+  initial begin \
+    if (index >= FLOPS) fail($sformatf("%s has index %0d, beyond the %0d flops counted", `"path`", index, FLOPS)); \
+    flop_name[index]  = `"path`"; \
+    flop_width[index] = width; \
+    flop_group[index] = group; \
+    flop_reset[index] = 32'(reset); \
+  end \
+  always @(path) if (!in_rst) flop_old[index] = 32'(path); \
+  always @(hold_late) if (late_mask[index] != 0) path = width'(flop_held[index]); \
+  always @(clear_late) if (late_mask[index] != 0) path = reset;
+
+  `SKEWED_FLOPS
+
+  function automatic logic [31:0] width_mask(input int index);
+    return (flop_width[index] >= 32) ? '1 : (32'd1 << flop_width[index]) - 32'd1;
+  endfunction
+
+  function automatic logic [31:0] random_bits(input int index);
+    logic [31:0] bits;
+    do bits = $urandom & width_mask(index); while (bits == 0);
+    return bits;
+  endfunction
+
+  // The late flops of an edge trial. A flop of the chosen groups is late with
+  // even odds, and a late register keeps a random part of its bits.
+  function automatic void choose_late(input int skew);
+    foreach (late_mask[index]) begin
+      late_mask[index] = '0;
+      if (skew == SKEW_EDGE_READY && index == `READY_FLOP)
+        late_mask[index] = width_mask(index);
+      else if ((skew == SKEW_EDGE_FIFO && flop_group[index] == 0) ||
+               (skew == SKEW_EDGE_WRITER && flop_group[index] == 1) || skew == SKEW_EDGE_ALL)
+        if ($urandom_range(1)) late_mask[index] = random_bits(index);
+      flop_held[index] = (flop_old[index] & late_mask[index]) | (flop_reset[index] & ~late_mask[index]);
+    end
+  endfunction
+
+  function automatic string late_list();
+    string text = "";
+    foreach (late_mask[index])
+      if ((late_mask[index] & (flop_old[index] ^ flop_reset[index])) != 0)
+        text = {text, (text == "") ? "" : ", ", $sformatf("%s %0h of %0h", flop_name[index],
+                late_mask[index] & (flop_old[index] ^ flop_reset[index]), flop_old[index])};
+    return (text == "") ? "none" : text;
+  endfunction
+
   // in_clk reset
-  // in_hold rises at a random instant, and the skew is put at E1, the first core
-  // edge after it. A signal that reaches core_clk late is modelled by writing its
-  // old value back into the first synchronizer flop just after E1. Only bits that
-  // the reset actually changed are treated so, and a pointer that the reset
-  // leaves alone is never torn.
+  // in_hold rises at a random instant, or in the edge trials 0.02 to 0.18 ns
+  // before an in_clk edge, the landing edge. The core side skew is put at E1,
+  // the first core edge after in_hold. A signal that reaches core_clk late is
+  // modelled by writing its old value back into the first synchronizer flop just
+  // after E1. Only bits that the reset actually changed are treated so, and a
+  // pointer that the reset leaves alone is never torn.
   int trials [SKEWS];
   int torn_trials [SKEWS];
   int cleared_trials [SKEWS];
+  int stepped_trials [SKEWS];
   int reads_in_window [SKEWS];
   int failed_trials [SKEWS];
   int failed_idle = 0;
+  int idle_at_commit = 0;
 
   task automatic in_clk_reset(input int trial, input int skew, input bit after_hand_off);
     logic [9:0] gray_before;
     logic [9:0] gray_after;
+    logic [9:0] gray_landed;
     logic [9:0] cleared;
     logic [9:0] early;
+    logic [9:0] commit_before;
     logic       request_before;
+    bit         edge_trial;
+    bit         torn_flops;
+    realtime    lead;
+    realtime    hold_time;
+    realtime    landed_lead;
     int         handed_before;
     int         reads_before;
     int         errors_before;
@@ -420,38 +549,75 @@ module tb_ingress_reset_skew;
       @(posedge core_clk);
       #(0.2 + $urandom_range(10200) / 1000.0);
     end
+
+    edge_trial = skew >= SKEW_EDGE_READY;
+    if (edge_trial) begin
+      lead = $urandom_range(180, 20) / 1000.0;
+      @(negedge in_clk);
+      #(next_in_rise - lead - $realtime);
+    end
+
     reads_before   = window_reads;
     errors_before  = errors;
     gray_before    = `VISIBLE_GRAY;
     request_before = `REQUEST_FIRST;
-    in_hold = 1'b1;
+    commit_before  = 10'(flop_old[`COMMIT_FLOP]);
+    if (trial >= TRAFFIC_TRIALS && commit_before != 0 && gray_before == (commit_before ^ (commit_before >> 1)))
+      idle_at_commit++;
+    choose_late(edge_trial ? skew : SKEW_NONE);
+    torn_flops = late_list() != "none";
+    if (torn_flops && $test$plusargs("SHOW_LATE")) $display("reset %0d late: %s", trial, late_list());
+    in_hold   = 1'b1;
+    hold_time = $realtime;
+    hold_rise = hold_time;
     handed_before = handed.size();
-    #0.01;
+    #0.001;
+    ->hold_late;
+    #0.009;
     gray_after = `VISIBLE_GRAY;
     cleared    = gray_before ^ gray_after;
     trials[skew]++;
     if (cleared != 0) cleared_trials[skew]++;
+    if (torn_flops) torn_trials[skew]++;
 
-    @(posedge core_clk);
-    #0.05;
-    // skewed arrival at E1
-    if ((skew == SKEW_REQUEST_LATE || skew == SKEW_BOTH) && !request_before)
-      `REQUEST_FIRST = 1'b0;
-    if ((skew == SKEW_BOTH || skew == SKEW_POINTER_LATE) && cleared != 0) begin
-      // Some of the cleared bits arrive before E1 and the rest after it.
-      early = cleared & 10'($urandom);
-      if ($countones(cleared) > 1)
-        while (early == 0 || early == cleared) early = cleared & 10'($urandom);
-      `VISIBLE_META = gray_before ^ early;
-      torn_trials[skew]++;
-    end
+    fork
+      begin
+        @(posedge in_clk);
+        landed_lead = $realtime - hold_time;
+        if (edge_trial && (landed_lead < 0.019 || landed_lead > 0.181))
+          fail($sformatf("reset %0d: in_hold rose %0.3f ns before the landing edge, aimed at %0.3f ns",
+                         trial, landed_lead, lead));
+        #0.001;
+        ->hold_late;
+        #0.189;
+        gray_landed = `VISIBLE_GRAY;
+        if (gray_landed != gray_after) stepped_trials[skew]++;
+        #0.01;
+        ->clear_late;
+      end
+      begin
+        @(posedge core_clk);
+        #0.05;
+        // skewed arrival at E1
+        if ((skew == SKEW_REQUEST_LATE || skew == SKEW_BOTH || edge_trial) && !request_before)
+          `REQUEST_FIRST = 1'b0;
+        if ((skew == SKEW_BOTH || skew == SKEW_POINTER_LATE) && cleared != 0) begin
+          // Some of the cleared bits arrive before E1 and the rest after it.
+          early = cleared & 10'($urandom);
+          if ($countones(cleared) > 1)
+            while (early == 0 || early == cleared) early = cleared & 10'($urandom);
+          `VISIBLE_META = gray_before ^ early;
+          torn_trials[skew]++;
+        end
+      end
+    join
 
     repeat ($urandom_range(12, 4)) @(posedge core_clk);
     in_clk_run = 1'b0;
     repeat ($urandom_range(30, 10)) @(posedge core_clk);
     in_clk_run = 1'b1;
     repeat ($urandom_range(10, 4)) @(posedge core_clk);
-    #($urandom_range(10000) / 1000.0);
+    #($urandom_range(10000, 1) / 1000.0);
     in_hold = 1'b0;
 
     // wait for the handshake, then for the markers to leave
@@ -460,7 +626,10 @@ module tb_ingress_reset_skew;
     repeat (4) @(posedge core_clk);
     check_settled(trial, handed_before);
     reads_in_window[skew] += window_reads - reads_before;
-    if (errors != errors_before) failed_trials[skew]++;
+    if (errors != errors_before) begin
+      failed_trials[skew]++;
+      $display("reset %0d (%s) failed, late flops: %s", trial, skew_name[skew], late_list());
+    end
     if (errors != errors_before && trial >= TRAFFIC_TRIALS) failed_idle++;
   endtask
 
@@ -486,15 +655,17 @@ module tb_ingress_reset_skew;
     repeat (4) @(posedge core_clk);
     in_hold <= 1'b0;
     wait (fifo_ready);
+    foreach (flop_width[index])
+      if (flop_width[index] == 0) fail($sformatf("no flop listed at index %0d of the skewed flops", index));
 
     for (int trial = 0; trial < TRAFFIC_TRIALS + IDLE_TRIALS; trial++) begin
-      skew = (trial % 8 == 7) ? SKEW_NONE : 1 + (trial % 3);
+      skew = trial % SKEWS;
       source_paused = 1'b0;
       repeat ($urandom_range(600, 40)) @(posedge core_clk);
       if (trial >= TRAFFIC_TRIALS) begin
         drain();
       end
-      in_clk_reset(trial, skew, trial < TRAFFIC_TRIALS && trial % 2 == 1);
+      in_clk_reset(trial, skew, trial < TRAFFIC_TRIALS && (trial / SKEWS) % 2 == 1);
     end
 
     drain();
@@ -509,12 +680,12 @@ module tb_ingress_reset_skew;
       end
       if (rx_cut_count != lost)
         fail($sformatf("rx_cut came %0d times for %0d frames lost to resets", rx_cut_count, lost));
-      $display("skew                   trials  pointer cleared  torn  reads before the hold  failed");
+      $display("skew                     trials  pointer cleared  torn  stepped at the edge  reads before the hold  failed");
       for (int index = 0; index < SKEWS; index++)
-        $display("%-21s  %6d  %15d  %4d  %21d  %6d", skew_name[index], trials[index], cleared_trials[index],
-                 torn_trials[index], reads_in_window[index], failed_trials[index]);
-      $display("%0d resets, %0d of them idle (%0d failed), %0d frames handed, %0d whole, %0d lost", resets,
-               IDLE_TRIALS, failed_idle, handed.size(), whole, lost);
+        $display("%-23s  %6d  %15d  %4d  %19d  %21d  %6d", skew_name[index], trials[index], cleared_trials[index],
+                 torn_trials[index], stepped_trials[index], reads_in_window[index], failed_trials[index]);
+      $display("%0d resets, %0d of them idle (%0d failed, %0d with the visible pointer at a nonzero commit), %0d frames handed, %0d whole, %0d lost",
+               resets, IDLE_TRIALS, failed_idle, idle_at_commit, handed.size(), whole, lost);
       $display("rx_cut %0d: %0d closes after fewer than four words, %0d after four or more, %0d markers",
                rx_cut_count, cut_short, cut_decided, markers);
       $display("%0d words written, %0d rewound, %0d read, %0d discarded unread", words_written, words_rewound,
