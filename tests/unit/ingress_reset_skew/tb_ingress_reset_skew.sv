@@ -492,7 +492,7 @@ module tb_ingress_reset_skew;
         late_mask[index] = width_mask(index);
       else if ((skew == SKEW_EDGE_FIFO && flop_group[index] == 0) ||
                (skew == SKEW_EDGE_WRITER && flop_group[index] == 1) || skew == SKEW_EDGE_ALL)
-        if ($urandom_range(1)) late_mask[index] = random_bits(index);
+        if ($urandom_range(1) == 1) late_mask[index] = random_bits(index);
       flop_held[index] = (flop_old[index] & late_mask[index]) | (flop_reset[index] & ~late_mask[index]);
     end
   endfunction
