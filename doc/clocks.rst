@@ -238,15 +238,15 @@ the other side through its handshake, and neither side accepts a transfer until
 both have left reset. The pointer that the other side samples (the write side's
 visible pointer and the read side's Gray pointer) keeps its value through the
 domain reset until the handshake shows that the other side holds, because that
-side may still be reading it. Only power-on reset clears it at once. Its next
-value is decided from a copy of the commit pointer a cycle old and from the ready
-flag, never from flops that the domain reset clears, so an in_clk reset that lands
-just before an edge either holds the visible pointer or steps it over a word
-already in the memory. The receive
-FIFOs keep their pointers through a reset of either side and are cleared by
-power-on reset only, so their pointers never get out of step. Their write side
-refuses frames while up_clk is in reset (X11), and their read side skips the rest
-of a frame cut by an up_clk reset.
+side may still be reading it. Only power-on reset clears it at once. The visible
+pointer's next value is decided from a copy of the commit pointer a cycle old
+and from the ready flag, never from flops that the domain reset clears, so an
+in_clk reset that lands just before an edge either holds the visible pointer or
+steps it over a word already in the memory. The receive FIFOs keep their
+pointers through a reset of either side and are cleared by power-on reset only,
+so their pointers never get out of step. Their write side refuses frames while
+up_clk is in reset (X11), and their read side skips the rest of a frame cut by
+an up_clk reset.
 
 Routed delay bounds
 -------------------
