@@ -3889,12 +3889,14 @@ as ingress_logic wires them, with core_clk at 93.75 MHz and in_clk at 150 MHz.
 in_clk stops in the middle of each reset and comes back at a random phase. The
 source sends a word every second in_clk cycle in frames of 8 to 180 words. A
 fifth of the frames are runts that the writer rewinds, and a tenth of the rest
-carry the abort flag on their last word. Each run makes 128 resets.
-Of the 96 in mid-traffic, half come within 8 ns of a hand-off, so that some
+carry the abort flag on their last word. Each run makes 140 resets.
+Of the 108 in mid-traffic, half come within 8 ns of a hand-off, so that some
 frames are handed but not yet started, and 32 come with the FIFO drained and
 idle after frames. In every idle reset of the runs below the visible pointer
-stood at the commit pointer and was not zero. The eight skew kinds take turns,
-so each has 16 trials, four of them idle.
+stood at the commit pointer and was not zero. The nine skew kinds take turns in
+the traffic resets, 12 trials each, and the first eight also in the idle ones,
+which gives them 16 trials each. A stray write needs a frame in flight, so that
+kind has no idle trials.
 
 In the first four kinds in_hold rises at a random instant, and the skew is put at
 E1, the first core edge after it. A late signal is modelled by writing its old
@@ -3902,7 +3904,7 @@ value back into its first synchronizer flop just after E1. Only bits that the
 reset actually changed are put back, so a pointer that the reset leaves alone is
 never torn.
 
-In the four edge kinds in_hold rises 0.02 to 0.18 ns (random) before an in_clk
+In the five edge kinds in_hold rises 0.02 to 0.18 ns (random) before an in_clk
 edge, the landing edge, and the request is late at E1 as above. A chosen part of
 the flops that in_rst clears on the write side keep their old value past the
 landing edge, so the flops that sample at that edge see old and cleared values
@@ -3914,6 +3916,27 @@ flops the bench failed under Verilator 5.046 from the first frame, before any
 reset. The source still presents a word at an edge less than 1 ns after in_hold
 rises, as from a link flop that the reset reaches late, so the landing edge can
 carry a write and a commit.
+
+The stray-write kind aims at the registered block RAM write. The RAM takes a
+write one edge after async_fifo registers it (memory_write, memory_address and
+memory_data), and write_ptr can be torn at the landing edge while wr_ready and
+the writer still accept a word. The registered address is then any value whose
+set bits are a subset of those of the old write_ptr. If no reset stopped
+memory_write, the RAM would write the word presented at the landing edge at that
+address an edge later. With the request one core edge late, the core reads at
+E1, E2 and E3, and the reads at E2 and E3 always come after that write. The
+bench therefore waits for a landing edge at which the source presents a word
+from the ninth on of a frame (so it neither rewinds nor steps handed_gray) and
+the address of the word that the core will read at E2 or E3 is such a subset.
+For example, with write_ptr at 194 (binary 11000010) and the core due to read
+190, 191 and 192 at E1 to E3, the bit of value 2 clears before the edge and the
+registered write goes to 192. wr_ready, the other write_ptr bits and all the
+writer's flops are late, every other flop clears before the edge, and the
+request is late at E1.
+
+The source's nonblocking assignments run as blocking ones under Verilator (its
+INITIALDLY warning), so the writer takes each word at the edge that presents it.
+The aim relies on that order, and the bench is only run under Verilator.
 
 =======================  ============================================================
 Skew                     At E1, or at the landing edge
@@ -3929,6 +3952,8 @@ edge, FIFO flops late    each FIFO flop late with even odds, a random part of th
                          bits of each late register
 edge, writer flops late  the same over frame_writer's flops
 edge, all flops late     the same over both lists
+edge, stray write        wr_ready, frame_writer's flops and part of write_ptr late,
+                         at an edge chosen as above
 =======================  ============================================================
 
 The flops are listed once at the top of the bench with their width and reset
@@ -3956,8 +3981,10 @@ u_writer.free_at_least      3      0      writer
 
 The writer flops are those that feed fifo_write, fifo_commit and fifo_rewind.
 fifo_data comes from the source and not from a flop that in_rst clears.
-visible_ptr, visible_gray, the registered memory write and handed_gray are not
-cleared by in_rst and are never written by the bench.
+visible_ptr, visible_gray, commit_seen and handed_gray are not cleared by in_rst.
+memory_write is, but it is not in the list, because a clear that comes late at
+the landing edge still comes long before the next edge. The bench never writes
+any of them.
 
 The bench keeps its own record of the FIFO from the writer's port. A word becomes
 readable at its commit, in write order, and what is still unread is dropped at
@@ -3976,42 +4003,63 @@ the first core edge at which the read side holds. It checks that:
 * once the writer is ready again after a reset, every frame handed before it is
   whole, closed as cut or marked;
 * rx_cut comes exactly as often as handed frames were lost;
-* in_hold rose between 0.019 and 0.181 ns before the landing edge.
+* in_hold rose between 0.019 and 0.181 ns before the landing edge;
+* in every stray-write trial, the word aimed at was read after the edge at
+  which the RAM would take the stray write.
 
-On the RTL of this revision the bench fails in the edge trials with the request
-late. At the landing edge commit_ptr is already cleared while wr_ready still
-selects visible_next, so visible_gray steps over the word at the old commit
-pointer, and the read side reads it before it sees the request. With the default
-seed:
+The bench passes on the RTL of this revision with the default seed and seeds 1
+to 6 (+SEED=n). No reset failed in those seven runs, and in each of them the
+word aimed at was read after the stray write's edge in all 12 stray-write trials.
+With the default seed:
 
 =======================  ======  ===============  ====  ===================  =====================  ======
 Skew                     Trials  Pointer cleared  Torn  Stepped at the edge  Reads before the hold  Failed
 =======================  ======  ===============  ====  ===================  =====================  ======
-none                     16      0                0     0                    14                     0
-request late             16      0                0     0                    19                     0
-request and bits late    16      0                0     0                    14                     0
-bits late                16      0                0     0                    7                      0
-edge, ready late         16      0                16    16                   31                     6
-edge, FIFO flops late    16      0                16    8                    23                     3
-edge, writer flops late  16      0                16    0                    23                     0
-edge, all flops late     16      0                16    6                    28                     3
+none                     16      0                0     0                    8                      0
+request late             16      0                0     0                    16                     0
+request and bits late    16      0                0     0                    17                     0
+bits late                16      0                0     0                    8                      0
+edge, ready late         16      0                16    7                    17                     0
+edge, FIFO flops late    16      0                16    5                    18                     0
+edge, writer flops late  16      0                15    0                    15                     0
+edge, all flops late     16      0                16    3                    22                     0
+edge, stray write        12      0                12    12                   36                     0
 =======================  ======  ===============  ====  ===================  =====================  ======
-
-.. code-block:: text
-
-   ERROR 16164323: read past the last commit took frame 29 word 0, a word lost uncommitted in a reset
-   ERROR 542403431: rx_cut came 98 times for 83 frames lost to resets
-   128 resets, 32 of them idle (8 failed, 32 with the visible pointer at a nonzero commit), 987 frames handed, 904 whole, 83 lost
-   TEST unit_ingress_reset_skew FAIL 38 errors, first at 16164323: read past the last commit took frame 29 word 0, a word lost uncommitted in a reset
 
 Torn counts the trials in which some late bit differed from its reset value.
 Stepped at the edge counts the trials in which visible_gray changed at the
 landing edge. The reads before the hold are reads of committed words between
-the reset and the read side's hold, which the specification allows. Seeds 1 to
-3 (+SEED=n) failed the same way, on 11, 10 and 12 of the 128 resets, with rx_cut
-at 109, 94 and 103 for 86, 82 and 84 frames lost. Every failed trial had
-wr_ready late, and the four kinds without the landing edge passed in all four
-runs. The checks on the 71 bits and on handed_gray did not fire on this RTL.
+the reset and the read side's hold, which the specification allows.
+
+The bench was run on two older forms of async_fifo, each built from a copy
+outside the repository. With memory_write registered without a reset, the
+stray-write trials fail and no other trial does, on all seven seeds:
+
+=======  ===============  ======  ===================================================================
+Seed     Resets failed    Errors  First error
+=======  ===============  ======  ===================================================================
+default  12 of 140        24      ``read frame 52 word 29 (never written) where frame 52 word 27 was next``
+1        12 of 140        24      ``read frame 100 word 12 (never written) where frame 100 word 4 was next``
+2        12 of 140        28      ``read frame 72 word 32 (never written) where frame 72 word 28 was next``
+3        12 of 140        28      ``read frame 94 word 28 (never written) where frame 94 word 24 was next``
+4        12 of 140        24      ``read frame 103 word 36 (never written) where frame 103 word 34 was next``
+5        12 of 140        25      ``read frame 100 word 12 (never written) where frame 100 word 5 was next``
+6        12 of 140        24      ``read frame 125 word 11 (never written) where frame 125 word 4 was next``
+=======  ===============  ======  ===================================================================
+
+The errors printed (the first 20 of each run) come from the FIFO read check and
+from the checks on frame_reader's output, which see the frame out of order or cut
+short. The word read is the one presented at the landing edge, which the bench
+does not count as written because in_rst was already high.
+
+On the FIFO of 9132eda, where the visible pointer stepped towards commit_ptr
+itself, the bench without the stray-write kind failed 8 to 12 of its 128 resets
+per seed (default and 1 to 6). Every failed trial was an edge trial with
+wr_ready late, where visible_gray stepped over the word at the cleared commit
+pointer, and the first errors read like ``read past the last commit took frame
+91 word 0, a word lost uncommitted in a reset`` (seed 1). The bench as it is now
+fails there on 20 to 25 of 140 resets, 12 of them the stray-write trials, since
+that FIFO has no reset on memory_write either.
 
 The bench also fails on a FIFO whose in_clk reset clears visible_ptr and
 visible_gray at once, in trials with a late request and at idle resets
@@ -4085,9 +4133,11 @@ ingress handed count in reset  frame_writer also stepping handed_gray at   ``han
                                every edge with rst and in_valid high       frame 29 word 3 at the port``
 landing of the in_clk reset    the aim 0.3 ns earlier                      ``reset 4: in_hold rose 0.424 ns before the landing edge, aimed at
                                                                            0.124 ns``
+ingress stray-write aim        the aim three and four words past the       ``reset 8: frame 52 word 27, aimed at by the stray write, was not read
+                               core's read pointer, not one and two        after the edge that writes it``
 =============================  ==========================================  =====================================================================
 
 tx_reset_skew and event_reset_skew each build in about 12 s and run in about a
 second. ingress_reset_skew builds in about 14 s and runs in
-under a second for about 0.55 ms of simulated time. rx_reset_skew builds in about 100 s with two build jobs and runs
+under a second for about 0.58 ms of simulated time. rx_reset_skew builds in about 100 s with two build jobs and runs
 in about 11 s for 0.94 ms of simulated time.

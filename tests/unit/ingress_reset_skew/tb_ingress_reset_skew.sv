@@ -9,6 +9,14 @@
 `define VISIBLE_META u_fifo.visible_gray_meta
 `define REQUEST_FIRST u_fifo.u_request_to_rd.stages[0]
 
+// Signals that aim the stray-write trials
+`define WRITE_POINTER u_fifo.write_ptr
+`define READ_POINTER u_fifo.read_ptr
+`define VISIBLE_RD u_fifo.visible_gray_rd
+`define WRITER_OPEN u_writer.open
+`define WRITER_WRITING u_writer.writing
+`define WRITER_WORD_INDEX u_writer.word_index
+
 // Flops that the in_clk reset clears and that the write side samples, each as
 // index, path, width, reset value and group (0 FIFO, 1 writer). Only flops that
 // in_rst or wr_rst clear belong here. The edge trials hold a chosen part of them
@@ -31,6 +39,7 @@
   `SKEWED_FLOP(14, u_writer.free_at_least,     3,  3'b000,  1)
 `define SKEWED_FLOP_COUNT 15
 `define READY_FLOP 2
+`define WRITE_POINTER_FLOP 4
 `define COMMIT_FLOP 5
 
 // verilator coverage_off
@@ -39,7 +48,7 @@ module tb_ingress_reset_skew;
   localparam realtime CORE_HALF = 16.0 / 3.0;
   localparam realtime IN_HALF   = 10.0 / 3.0;
 
-  localparam int TRAFFIC_TRIALS = 96;
+  localparam int TRAFFIC_TRIALS = 108;
   localparam int IDLE_TRIALS    = 32;
 
   // skew of a trial
@@ -51,11 +60,12 @@ module tb_ingress_reset_skew;
   localparam int SKEW_EDGE_FIFO    = 5;
   localparam int SKEW_EDGE_WRITER  = 6;
   localparam int SKEW_EDGE_ALL     = 7;
-  localparam int SKEWS             = 8;
+  localparam int SKEW_EDGE_STRAY   = 8;
+  localparam int SKEWS             = 9;
 
   string skew_name [SKEWS] = '{"none", "request late", "request and bits late", "bits late",
                                "edge, ready late", "edge, FIFO flops late", "edge, writer flops late",
-                               "edge, all flops late"};
+                               "edge, all flops late", "edge, stray write"};
 
   // clocks
   // in_clk stops for part of each reset, like ECLKSYNCB at start-up, and comes
@@ -327,6 +337,13 @@ module tb_ingress_reset_skew;
   int          words_read = 0;
   int          window_reads = 0;
 
+  // aimed word of a stray-write trial
+  bit          stray_armed = 1'b0;
+  bit          stray_hit;
+  logic [63:0] stray_tag;
+  realtime     stray_write_time;
+  int          stray_hits = 0;
+
   always @(posedge core_clk) begin
     if (read_landing) begin
       if (!read_known)
@@ -356,6 +373,10 @@ module tb_ingress_reset_skew;
       read_landing = 1'b1;
       read_known   = readable.size() != 0;
       if (read_known) read_expected = readable.pop_front();
+      if (read_known && stray_armed && read_expected[63:0] == stray_tag) begin
+        stray_hit   = $realtime > stray_write_time;
+        stray_armed = 1'b0;
+      end
       words_read++;
       if (hold_due) window_reads++;
     end
@@ -490,6 +511,10 @@ module tb_ingress_reset_skew;
       late_mask[index] = '0;
       if (skew == SKEW_EDGE_READY && index == `READY_FLOP)
         late_mask[index] = width_mask(index);
+      else if (skew == SKEW_EDGE_STRAY && (index == `READY_FLOP || flop_group[index] == 1))
+        late_mask[index] = width_mask(index);
+      else if (skew == SKEW_EDGE_STRAY && index == `WRITE_POINTER_FLOP)
+        late_mask[index] = width_mask(index) & ~32'(stray_early_bits);
       else if ((skew == SKEW_EDGE_FIFO && flop_group[index] == 0) ||
                (skew == SKEW_EDGE_WRITER && flop_group[index] == 1) || skew == SKEW_EDGE_ALL)
         if ($urandom_range(1) == 1) late_mask[index] = random_bits(index);
@@ -504,6 +529,57 @@ module tb_ingress_reset_skew;
         text = {text, (text == "") ? "" : ", ", $sformatf("%s %0h of %0h", flop_name[index],
                 late_mask[index] & (flop_old[index] ^ flop_reset[index]), flop_old[index])};
     return (text == "") ? "none" : text;
+  endfunction
+
+  // stray-write aim
+  // The core reads at E1, E2 and E3 before it sees the late request, and the
+  // reads at E2 and E3 come after the RAM takes a write registered at the landing
+  // edge. So a stray-write trial waits for a landing edge at which the source
+  // presents the next word of a frame already eight words long, while the word
+  // that the core will read at E2 or E3 has an address A whose set bits are a
+  // subset of those of write_ptr (P). The bits of P that A lacks clear before the
+  // edge, and the rest of write_ptr, wr_ready and the writer's flops after it, so
+  // the registered write takes address A. From its ninth word on a frame neither
+  // rewinds nor steps handed_gray, so the other checks stay quiet.
+  // The source's nonblocking assignments run as blocking ones under Verilator
+  // (its INITIALDLY warning), so the writer takes a word at the edge that
+  // presents it, and word_valid is low just before such an edge.
+  logic [9:0] stray_early_bits;
+
+  function automatic logic [9:0] from_gray(input logic [9:0] gray);
+    logic [9:0] value;
+    for (int i = 0; i < 10; i++) value[i] = ^(gray >> i);
+    return value;
+  endfunction
+
+  function automatic bit stray_edge_found();
+    logic [9:0] write_pointer;
+    logic [9:0] read_pointer;
+    logic [9:0] covered [3];
+    logic [9:0] address;
+
+    write_pointer = `WRITE_POINTER;
+    read_pointer  = `READ_POINTER;
+    if (word_valid || word_eop || `WRITER_WORD_INDEX != 4'd8 || !`WRITER_OPEN || !`WRITER_WRITING || !fifo_ready)
+      return 1'b0;
+
+    // words the core can read at E1, E2 and E3
+    covered[0] = from_gray(`VISIBLE_RD) - read_pointer;
+    covered[1] = from_gray(`VISIBLE_META) - read_pointer;
+    covered[2] = from_gray(`VISIBLE_GRAY) - read_pointer;
+    if (covered[0] == 0 || covered[0] >= 512 || covered[1] < 2 || covered[1] >= 512) return 1'b0;
+
+    for (int offset = 1; offset <= 2; offset++) begin
+      if (offset == 2 && (covered[2] < 3 || covered[2] >= 512)) break;
+      if (offset >= readable.size()) break;
+      address = read_pointer + 10'(offset);
+      if (address[8:0] != write_pointer[8:0] && (address[8:0] & ~write_pointer[8:0]) == 0) begin
+        stray_early_bits = {1'b0, write_pointer[8:0] & ~address[8:0]};
+        stray_tag        = readable[offset][63:0];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // in_clk reset
@@ -532,6 +608,7 @@ module tb_ingress_reset_skew;
     logic       request_before;
     bit         edge_trial;
     bit         torn_flops;
+    string      late_text;
     realtime    lead;
     realtime    hold_time;
     realtime    landed_lead;
@@ -555,6 +632,20 @@ module tb_ingress_reset_skew;
       lead = $urandom_range(180, 20) / 1000.0;
       @(negedge in_clk);
       #(next_in_rise - lead - $realtime);
+
+      if (skew == SKEW_EDGE_STRAY) begin
+        for (int cycle = 0; cycle < 4000 && !stray_edge_found(); cycle++) begin
+          @(negedge in_clk);
+          #(next_in_rise - lead - $realtime);
+        end
+        if (stray_edge_found()) begin
+          stray_armed      = 1'b1;
+          stray_hit        = 1'b0;
+          stray_write_time = next_in_rise + 2 * IN_HALF;
+        end else begin
+          fail($sformatf("reset %0d: no in_clk edge to aim a stray write at in 4000 cycles", trial));
+        end
+      end
     end
 
     reads_before   = window_reads;
@@ -565,8 +656,9 @@ module tb_ingress_reset_skew;
     if (trial >= TRAFFIC_TRIALS && commit_before != 0 && gray_before == (commit_before ^ (commit_before >> 1)))
       idle_at_commit++;
     choose_late(edge_trial ? skew : SKEW_NONE);
-    torn_flops = late_list() != "none";
-    if (torn_flops && $test$plusargs("SHOW_LATE")) $display("reset %0d late: %s", trial, late_list());
+    late_text  = late_list();
+    torn_flops = late_text != "none";
+    if (torn_flops && $test$plusargs("SHOW_LATE")) $display("reset %0d late: %s", trial, late_text);
     in_hold   = 1'b1;
     hold_time = $realtime;
     hold_rise = hold_time;
@@ -625,10 +717,16 @@ module tb_ingress_reset_skew;
     if (!fifo_ready) fail($sformatf("reset %0d: writer not ready 400 core cycles after the release", trial));
     repeat (4) @(posedge core_clk);
     check_settled(trial, handed_before);
+    if (skew == SKEW_EDGE_STRAY) begin
+      if (stray_hit) stray_hits++;
+      else fail($sformatf("reset %0d: %s, aimed at by the stray write, was not read after the edge that writes it",
+                          trial, word_name(stray_tag)));
+    end
+    stray_armed = 1'b0;
     reads_in_window[skew] += window_reads - reads_before;
     if (errors != errors_before) begin
       failed_trials[skew]++;
-      $display("reset %0d (%s) failed, late flops: %s", trial, skew_name[skew], late_list());
+      $display("reset %0d (%s) failed, late flops: %s", trial, skew_name[skew], late_text);
     end
     if (errors != errors_before && trial >= TRAFFIC_TRIALS) failed_idle++;
   endtask
@@ -659,7 +757,7 @@ module tb_ingress_reset_skew;
       if (flop_width[index] == 0) fail($sformatf("no flop listed at index %0d of the skewed flops", index));
 
     for (int trial = 0; trial < TRAFFIC_TRIALS + IDLE_TRIALS; trial++) begin
-      skew = trial % SKEWS;
+      skew = (trial < TRAFFIC_TRIALS) ? trial % SKEWS : trial % SKEW_EDGE_STRAY;
       source_paused = 1'b0;
       repeat ($urandom_range(600, 40)) @(posedge core_clk);
       if (trial >= TRAFFIC_TRIALS) begin
@@ -684,6 +782,8 @@ module tb_ingress_reset_skew;
       for (int index = 0; index < SKEWS; index++)
         $display("%-23s  %6d  %15d  %4d  %19d  %21d  %6d", skew_name[index], trials[index], cleared_trials[index],
                  torn_trials[index], stepped_trials[index], reads_in_window[index], failed_trials[index]);
+      $display("stray write: the aimed word was read after the edge that writes it in %0d of %0d trials",
+               stray_hits, trials[SKEW_EDGE_STRAY]);
       $display("%0d resets, %0d of them idle (%0d failed, %0d with the visible pointer at a nonzero commit), %0d frames handed, %0d whole, %0d lost",
                resets, IDLE_TRIALS, failed_idle, idle_at_commit, handed.size(), whole, lost);
       $display("rx_cut %0d: %0d closes after fewer than four words, %0d after four or more, %0d markers",
