@@ -28,15 +28,15 @@ by bit. Every word read is compared with all 71 bits written for it.
 We put the async_fifo.sv of 9132eda back in a separate worktree (not committed)
 and ran the bench with the same seeds as after the mend:
 
-| Seed | Failed resets before (of 128) | First error before | After |
+| Seed | Failed resets before (of 128, idle ones in brackets) | First error before | After |
 |---|---|---|---|
-| default | 9 | read past the last commit took frame 65 word 0, a word lost uncommitted in a reset | pass |
-| 1 | 7 | read past the last commit took frame 91 word 0, a word lost uncommitted in a reset | pass |
-| 2 | 8 | read past the last commit took frame 38 word 1, a word already read | pass |
-| 3 | 7 | read past the last commit took frame 202 word 105, a word already read | pass |
-| 4 | 6 | read past the last commit took frame 690 word 0, a word lost uncommitted in a reset | pass |
-| 5 | 8 | read past the last commit took frame 245 word 0, a word lost uncommitted in a reset | pass |
-| 6 | 6 | read past the last commit took frame 447 word 60, a word already read | pass |
+| default | 12 (9) | read past the last commit took frame 65 word 0, a word lost uncommitted in a reset | pass |
+| 1 | 11 (7) | read past the last commit took frame 91 word 0, a word lost uncommitted in a reset | pass |
+| 2 | 10 (8) | read past the last commit took frame 38 word 1, a word already read | pass |
+| 3 | 12 (7) | read past the last commit took frame 202 word 105, a word already read | pass |
+| 4 | 8 (6) | read past the last commit took frame 690 word 0, a word lost uncommitted in a reset | pass |
+| 5 | 12 (8) | read past the last commit took frame 245 word 0, a word lost uncommitted in a reset | pass |
+| 6 | 10 (6) | read past the last commit took frame 447 word 60, a word already read | pass |
 
 Seed 1 before the mend, by kind:
 
@@ -75,7 +75,36 @@ asynchronously, for a next value that depends on flops the reset clears:
 
 None needed a change.
 
+## Stray block RAM write
+
+The random kinds did not reproduce the stray write that the memory_write clear
+removes. A directed kind, "edge, stray write", was then added: it waits for a
+landing edge at which the source presents the ninth or a later word of a frame
+and the address of a word that the core will read one or two core edges later
+uses only bits set in write_ptr. Those missing bits clear before the edge, the
+rest of write_ptr, wr_ready and the writer's flops clear after it, and the
+request is late. With the async_fifo of the mend but memory_write left without a
+reset (a local copy, not committed), the 12 trials of that kind fail on every
+seed and no other kind fails:
+
+| Seed | Errors | First error |
+|---|---|---|
+| default | 24 | read frame 52 word 29 (never written) where frame 52 word 27 was next |
+| 1 | 24 | read frame 100 word 12 (never written) where frame 100 word 4 was next |
+| 2 | 28 | read frame 72 word 32 (never written) where frame 72 word 28 was next |
+| 3 | 28 | read frame 94 word 28 (never written) where frame 94 word 24 was next |
+| 4 | 24 | read frame 103 word 36 (never written) where frame 103 word 34 was next |
+| 5 | 25 | read frame 100 word 12 (never written) where frame 100 word 5 was next |
+| 6 | 24 | read frame 125 word 11 (never written) where frame 125 word 4 was next |
+
+With the mend the kind passes on all seven seeds, and in each run the aimed word
+was read after the edge at which the stray write would have landed in 12 of 12
+trials. On the async_fifo of 9132eda the bench with this kind fails 20 to 25 of
+140 resets.
+
 ## Not checked
 
-The random kinds did not reproduce the stray RAM write that the memory_write
-clear removes; the 71-bit data check never fired on the RTL before the mend.
+The bench holds a late flop at its old value for every load, so a clear that
+reaches one load of a flop before another is not modelled. The source in the
+bench relies on Verilator's ordering of its initial block, in which the writer
+takes a word at the edge that presents it.
