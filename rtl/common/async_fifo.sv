@@ -12,9 +12,10 @@
 // output register is used, and rd_data then follows rd_en by two read cycles
 // instead of one. Either way rd_data holds until the next read's word arrives.
 module async_fifo #(
-  parameter int WIDTH     = 72,
-  parameter int ADDR_BITS = 9,
-  parameter     REGMODE   = "NOREG"
+  parameter int WIDTH             = 72,
+  parameter int ADDR_BITS         = 9,
+  parameter     REGMODE           = "NOREG",
+  parameter bit ASYNC_WRITE_RESET = 1'b1
 ) (
   input  logic                 wr_clk,
   input  logic                 wr_base_rst,
@@ -86,6 +87,7 @@ module async_fifo #(
   pointer_t write_ptr;
   pointer_t commit_ptr;
   pointer_t commit_seen;
+  pointer_t commit_limit;
   pointer_t visible_ptr;
   pointer_t visible_gray;
   pointer_t read_gray_meta;
@@ -97,13 +99,14 @@ module async_fifo #(
   logic     write_enable;
 
   assign write_enable = wr_en && wr_ready && !wr_rewind;
+  assign commit_limit = ASYNC_WRITE_RESET ? commit_seen : commit_ptr;
 
   always_comb begin
     write_next = write_ptr;
     if (wr_rewind)    write_next = commit_ptr;
     else if (wr_en)   write_next = write_ptr + 1'b1;
     commit_next  = wr_commit ? write_next : commit_ptr;
-    visible_next = (visible_ptr != commit_seen) ? visible_ptr + 1'b1 : visible_ptr;
+    visible_next = (visible_ptr != commit_limit) ? visible_ptr + 1'b1 : visible_ptr;
   end
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
@@ -133,11 +136,12 @@ module async_fifo #(
 
   // A writer reset leaves the visible pointer as it is until the reader holds,
   // because the reader may still be reading up to it until it sees the request.
-  // The reset asserts asynchronously and may land just before an edge, with some
-  // of its clears seen at that edge and others not. So the step is decided only
+  // With ASYNC_WRITE_RESET the reset can land just before an edge, with some of
+  // its clears seen at that edge and others not. The step is then decided only
   // from flops that the reset leaves alone (commit_seen, a copy of the commit
-  // pointer a cycle old) and from wr_ready, which can only stop it. The landing
-  // edge then either holds or steps over a word committed and written before it.
+  // pointer a cycle old) and from wr_ready, which can only stop it, so the landing
+  // edge either holds or steps over a word committed and written before it. A
+  // write side on power-on reset alone steps towards commit_ptr and saves a cycle.
   always_ff @(posedge wr_clk or posedge wr_base_rst) begin
     if (wr_base_rst) begin
       commit_seen  <= '0;
@@ -157,10 +161,10 @@ module async_fifo #(
   end
 
   // The memory write is registered once, so the writer's logic and the block RAM
-  // can sit apart on the die. A word is in the memory an edge before the visible
-  // pointer first covers it. memory_write is cleared by the reset, because at the
-  // edge where the reset lands it may take a write at a torn address, which would
-  // land in the next cycle on a word the reader has yet to read.
+  // can sit apart on the die. A word is in the memory by the edge at which the
+  // visible pointer first covers it. memory_write is cleared by the reset, because
+  // at the edge where the reset lands it may take a write at a torn address, which
+  // would land in the next cycle on a word the reader has yet to read.
   logic                 memory_write;
   logic [ADDR_BITS-1:0] memory_address;
   logic [WIDTH-1:0]     memory_data;

@@ -120,9 +120,10 @@ module tx_port (
 
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(
-    .WIDTH     (36),
-    .ADDR_BITS (9),
-    .REGMODE   ("OUTREG")
+    .WIDTH             (36),
+    .ADDR_BITS         (9),
+    .REGMODE           ("OUTREG"),
+    .ASYNC_WRITE_RESET (1'b0)
   ) u_fifo (
     .wr_clk      (core_clk),
     .wr_base_rst (core_rst),
