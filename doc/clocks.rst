@@ -238,7 +238,8 @@ the other side through its handshake, and neither side accepts a transfer until
 both have left reset. The pointer that the other side samples (the write side's
 visible pointer and the read side's Gray pointer) keeps its value through the
 domain reset until the handshake shows that the other side holds, because that
-side may still be reading it. Only power-on reset clears it at once. The visible
+side may still be reading it. Only power-on reset clears it at once. In the
+ingress FIFO, whose write side has the asynchronous in_clk reset, the visible
 pointer's next value is decided from a copy of the commit pointer a cycle old
 and from the ready flag, never from flops that the domain reset clears, so an
 in_clk reset that lands just before an edge either holds the visible pointer or

@@ -162,16 +162,15 @@ old numerology until the half-subframe boundary at which the timebase takes the
 new one, the ingress FIFO keeps its visible pointer through an in_clk reset
 until the core side holds, and the tx_clk and up_clk resets assert at an edge of
 their own clock, so a frame's count follows what left on the link or the pins.
-Release 6.0 reads 0x46480600: the visible pointer of the ingress and TX FIFOs
-steps from a copy of the commit pointer a cycle old, so an in_clk reset,
-wherever it lands, never lets the core read a word past the last commit. A word
-reaches the core one in_clk cycle later, and a frame reaches TXD about one core
-cycle later, than in release 5.0. The major version goes up with any change that
-a host can see: a register, field or reset value, or a rule of the specification
-that changes what the card sends, drops or counts. The minor version goes up
-with any other change to the image, for example a fix of timing or placement,
-and returns to zero with a new major version. The value is CARD_ID in the RTL
-package.
+Release 6.0 reads 0x46480600: the ingress FIFO's visible pointer steps from a
+copy of the commit pointer a cycle old, so an in_clk reset, wherever it lands,
+never lets the core read a word past the last commit. A word reaches the core
+one in_clk cycle later than in release 5.0. The major version goes up with any
+change that a host can see: a register, field or reset value, or a rule of the
+specification that changes what the card sends, drops or counts. The minor
+version goes up with any other change to the image, for example a fix of timing
+or placement, and returns to zero with a new major version. The value is CARD_ID
+in the RTL package.
 
 Global counters
 ~~~~~~~~~~~~~~~

@@ -803,19 +803,18 @@ the last word at the queue manager
 Queue commit and head report (head_valid)           6           6
 Scan lag and mask-stage grid, to the mask-stage     17          11 to 17
 cycle m
-Mask stage to first preamble byte (G)               24          15.0 to 16.5
+Mask stage to first preamble byte (G)               24          14.0 to 15.5
 Preamble and SFD                                    6           6
-Total                                               93          76.2 to 82.8
+Total                                               93          75.4 to 81.3
 ==================================================  ==========  ==============
 
 which leaves 94 cycles of margin. The testbench measures the latency on every
 frame that meets the conditions and fails above 187. The measured figures are
 those of 64 and 65-byte frames after the queue manager began to hold each command
-in its own register, which adds a cycle to G. Since release 6.0 the visible
-pointer of the ingress and TX FIFOs follows the commit by one more write cycle (see
-`Resets`_), one in_clk cycle (0.625 core cycles) in the first step and one core
-cycle in G. The total was measured again then, and those two steps are their
-earlier measurements plus that cycle. Late frames that arrive at the
+in its own register, which adds a cycle to G. Since release 6.0 the ingress
+FIFO's visible pointer follows the commit by one more in_clk cycle (see
+`Resets`_), 0.625 core cycles. The total was measured again then and did not
+change, and the first step is its earlier measurement plus that cycle. Late frames that arrive at the
 link's rate for other flows of the port are dropped from the head path. Such a
 drop takes F's decision only when it holds the command port in the decision's m
 + 1, so four in a row cost at most 32 cycles (not simulated), which the margin
@@ -840,7 +839,7 @@ Late frames ahead of the frame in its own flow are removed by the head path (see
 `Late drops at the head`_). Late frames that arrive back to back, one every 10
 cycles at the link's rate, each reach an empty flow and are dropped before the
 next one commits, so they add nothing. Behind six late 64-byte frames the test
-t2_late_latency measured 97.8 to 98.8 cycles in its three phases at release 6.0
+t2_late_latency measured 97.0 to 98.0 cycles in its three phases at release 6.0
 (81.0 to 97.0 before, the difference being one step of the scan grid), with each
 late frame dropped 3 to 5 cycles after its head report at release 5.0.
 
@@ -1392,14 +1391,14 @@ signals which the reset can clear but never raise. So a reset can lose the step 
 a frame that it cuts, but it never makes a step or tears a count. The pointers of
 a clock-crossing FIFO that the other side reads are not cleared by the domain
 reset itself. They keep their value until the other side holds and are cleared
-then, so the other side never sees one jump. Their next value is decided only
-from flops that the reset does not clear and from a ready flag that it can only
-lower, because an asynchronous reset can land just before an edge with some of
-its clears seen at that edge and others not. That edge then either holds the
-pointer or steps it over a word written and committed before the reset. In the
-ingress and TX FIFOs the visible pointer steps towards a copy of the commit
-pointer taken a cycle earlier, so a word is in the memory an edge before the
-pointer covers it.
+then, so the other side never sees one jump. Where the domain reset asserts
+asynchronously, their next value is decided only from flops that the reset does
+not clear and from a ready flag that it can only lower, because the reset can
+land just before an edge with some of its clears seen at that edge and others
+not. That edge then either holds the pointer or steps it over a word written and
+committed before the reset. In the ingress FIFO the visible pointer steps
+towards a copy of the commit pointer taken a cycle earlier, so a word is in the
+memory an edge before the pointer covers it.
 
 Power-on reset is held while either PLL is unlocked and for 4,096 core cycles
 (43.7 us) after both have locked. In those cycles the memories that hold

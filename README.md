@@ -261,9 +261,9 @@ and release 3.0 (2026-12-23-release-3.0).
   (pps_loss_relock), against four allowed.
 - Latency: the test latency sends frames of 64 to 1,518 bytes into open windows on
   idle ports. The longest of its 16 measurements, from the last byte on the LVDS
-  pins to the first destination-address byte on TXD, is 82.8 core cycles
-  (0.88 us) against the 187 (2 us) allowed, and t2_late_latency measures 97.8 to
-  98.8 behind six late frames that arrive at the link's rate. The budget in the
+  pins to the first destination-address byte on TXD, is 81.3 core cycles
+  (0.87 us) against the 187 (2 us) allowed, and t2_late_latency measures 97.0 to
+  98.0 behind six late frames that arrive at the link's rate. The budget in the
   specification (Latency) is built from the measured steps, 93 cycles at worst.
   Behind late frames already queued in its own flow it is met as well (Late runs
   in groups, above), except in the cases listed in the Known issues.
