@@ -15,7 +15,10 @@ word is in the block RAM an edge before the pointer covers it. memory_write is
 now cleared by the write reset, because at the landing edge it can take a write
 whose address comes from a torn write_ptr, which would land one edge later on a
 word the reader has yet to read. The ingress FIFO hands words to the core one
-in_clk cycle later (0.625 core cycles).
+in_clk cycle later (0.625 core cycles). The TX FIFOs, written in core_clk on
+power-on reset alone, step towards commit_ptr as before (21c49a4, parameter
+ASYNC_WRITE_RESET), because their extra cycle made a port start after its
+predicted start in rates_ingress.3 (runs/full/2026-12-25-release-6.0-stopped.md).
 
 ## Check
 
