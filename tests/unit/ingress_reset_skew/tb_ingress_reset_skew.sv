@@ -50,6 +50,9 @@ module tb_ingress_reset_skew;
 
   localparam int TRAFFIC_TRIALS = 108;
   localparam int IDLE_TRIALS    = 32;
+  localparam int HANDED_TRIALS  = 8;
+  localparam int HANDED_FIRST   = TRAFFIC_TRIALS + IDLE_TRIALS;
+  localparam int ALL_TRIALS     = HANDED_FIRST + HANDED_TRIALS;
 
   // skew of a trial
   localparam int SKEW_NONE         = 0;
@@ -61,11 +64,13 @@ module tb_ingress_reset_skew;
   localparam int SKEW_EDGE_WRITER  = 6;
   localparam int SKEW_EDGE_ALL     = 7;
   localparam int SKEW_EDGE_STRAY   = 8;
-  localparam int SKEWS             = 9;
+  localparam int SKEW_EDGE_HANDED  = 9;
+  localparam int SKEWS             = 10;
+  localparam int TRAFFIC_SKEWS     = 9;
 
   string skew_name [SKEWS] = '{"none", "request late", "request and bits late", "bits late",
                                "edge, ready late", "edge, FIFO flops late", "edge, writer flops late",
-                               "edge, all flops late", "edge, stray write"};
+                               "edge, all flops late", "edge, stray write", "edge, hand-off"};
 
   // clocks
   // in_clk stops for part of each reset, like ECLKSYNCB at start-up, and comes
@@ -304,18 +309,42 @@ module tb_ingress_reset_skew;
     end
   end
 
-  // The handed count must not step at an edge that the reset has reached, since
-  // no commit is made there.
+  // handed count in reset
+  // The landing edge is the first in_clk edge that sees in_rst high. Flops that
+  // the reset reaches late can still commit a frame's eighth word there, and
+  // handed_gray then steps. We record that frame as handed, with its words lost
+  // uncommitted, so the reader must close it with a cut marker. At every later
+  // edge in reset the count must hold.
   logic [1:0] handed_before_edge;
   logic       reset_at_edge;
+  logic       reset_at_last_edge = 1'b1;
+  bit         landing_edge;
+  int         current_skew = 0;
+  int         landing_hand_offs = 0;
+  int         landing_handed [SKEWS];
 
   always @(posedge in_clk) begin
     handed_before_edge = handed_gray;
     reset_at_edge      = in_rst;
+    landing_edge       = in_rst && !reset_at_last_edge;
+    reset_at_last_edge = in_rst;
     #0.5;
-    if (reset_at_edge && handed_gray != handed_before_edge)
-      fail($sformatf("handed count stepped from %b to %b at an in_clk edge in reset, frame %0d word %0d at the port",
+    if (handed_gray != handed_before_edge && landing_edge) begin
+      automatic int id = int'(fifo_write_data[63:32]);
+      if (!word_valid || fifo_write_data[31:0] != 7)
+        fail($sformatf("handed count stepped from %b to %b at the landing edge without an eighth word at the port (%s, valid %b)",
+                       handed_before_edge, handed_gray, word_name(fifo_write_data[63:0]), word_valid));
+      landing_hand_offs++;
+      landing_handed[current_skew]++;
+      if (!handed_set.exists(id)) begin
+        handed.push_back(id);
+        handed_set[id] = 1'b1;
+      end
+      word_status[fifo_write_data[63:0]] = RESET_UNCOMMITTED;
+    end else if (reset_at_edge && handed_gray != handed_before_edge) begin
+      fail($sformatf("handed count stepped from %b to %b at an in_clk edge after the landing edge, frame %0d word %0d at the port",
                      handed_before_edge, handed_gray, fifo_write_data[63:32], fifo_write_data[31:0]));
+    end
   end
 
   bit hold_due = 1'b0;
@@ -511,7 +540,7 @@ module tb_ingress_reset_skew;
       late_mask[index] = '0;
       if (skew == SKEW_EDGE_READY && index == `READY_FLOP)
         late_mask[index] = width_mask(index);
-      else if (skew == SKEW_EDGE_STRAY && (index == `READY_FLOP || flop_group[index] == 1))
+      else if ((skew == SKEW_EDGE_STRAY || skew == SKEW_EDGE_HANDED) && (index == `READY_FLOP || flop_group[index] == 1))
         late_mask[index] = width_mask(index);
       else if (skew == SKEW_EDGE_STRAY && index == `WRITE_POINTER_FLOP)
         late_mask[index] = width_mask(index) & ~32'(stray_early_bits);
@@ -582,6 +611,15 @@ module tb_ingress_reset_skew;
     return 1'b0;
   endfunction
 
+  // hand-off aim
+  // A hand-off trial waits for a landing edge at which the source presents the
+  // eighth word of a frame that the writer is taking. Just before that edge the
+  // writer holds word_index 7 and the port is idle between words 6 and 7.
+  function automatic bit handed_edge_found();
+    return !word_valid && !word_eop && word_data[63:32] == 32'(next_id) && frame_length.exists(next_id) &&
+           `WRITER_WORD_INDEX == 4'd7 && `WRITER_OPEN && `WRITER_WRITING && fifo_ready;
+  endfunction
+
   // in_clk reset
   // in_hold rises at a random instant, or in the edge trials 0.02 to 0.18 ns
   // before an in_clk edge, the landing edge. The core side skew is put at E1,
@@ -615,6 +653,8 @@ module tb_ingress_reset_skew;
     int         handed_before;
     int         reads_before;
     int         errors_before;
+    int         hand_offs_before;
+    bit         idle_trial;
 
     // Half the traffic resets come within 8 ns of a hand-off, so that frames are
     // handed but not yet started when they come.
@@ -633,6 +673,15 @@ module tb_ingress_reset_skew;
       @(negedge in_clk);
       #(next_in_rise - lead - $realtime);
 
+      if (skew == SKEW_EDGE_HANDED) begin
+        for (int cycle = 0; cycle < 4000 && !handed_edge_found(); cycle++) begin
+          @(negedge in_clk);
+          #(next_in_rise - lead - $realtime);
+        end
+        if (!handed_edge_found())
+          fail($sformatf("reset %0d: no eighth word to aim a hand-off at in 4000 cycles", trial));
+      end
+
       if (skew == SKEW_EDGE_STRAY) begin
         for (int cycle = 0; cycle < 4000 && !stray_edge_found(); cycle++) begin
           @(negedge in_clk);
@@ -648,12 +697,15 @@ module tb_ingress_reset_skew;
       end
     end
 
-    reads_before   = window_reads;
-    errors_before  = errors;
-    gray_before    = `VISIBLE_GRAY;
-    request_before = `REQUEST_FIRST;
-    commit_before  = 10'(flop_old[`COMMIT_FLOP]);
-    if (trial >= TRAFFIC_TRIALS && commit_before != 0 && gray_before == (commit_before ^ (commit_before >> 1)))
+    reads_before     = window_reads;
+    errors_before    = errors;
+    hand_offs_before = landing_hand_offs;
+    current_skew     = skew;
+    gray_before      = `VISIBLE_GRAY;
+    request_before   = `REQUEST_FIRST;
+    commit_before    = 10'(flop_old[`COMMIT_FLOP]);
+    idle_trial       = trial >= TRAFFIC_TRIALS && trial < HANDED_FIRST;
+    if (idle_trial && commit_before != 0 && gray_before == (commit_before ^ (commit_before >> 1)))
       idle_at_commit++;
     choose_late(edge_trial ? skew : SKEW_NONE);
     late_text  = late_list();
@@ -662,7 +714,6 @@ module tb_ingress_reset_skew;
     in_hold   = 1'b1;
     hold_time = $realtime;
     hold_rise = hold_time;
-    handed_before = handed.size();
     #0.001;
     ->hold_late;
     #0.009;
@@ -710,6 +761,9 @@ module tb_ingress_reset_skew;
     in_clk_run = 1'b1;
     repeat ($urandom_range(10, 4)) @(posedge core_clk);
     #($urandom_range(10000, 1) / 1000.0);
+
+    // A frame handed at the landing edge is settled with those before the reset.
+    handed_before = handed.size();
     in_hold = 1'b0;
 
     // wait for the handshake, then for the markers to leave
@@ -723,12 +777,14 @@ module tb_ingress_reset_skew;
                           trial, word_name(stray_tag)));
     end
     stray_armed = 1'b0;
+    if (skew == SKEW_EDGE_HANDED && landing_hand_offs == hand_offs_before)
+      fail($sformatf("reset %0d: handed_gray held at the landing edge aimed at an eighth word", trial));
     reads_in_window[skew] += window_reads - reads_before;
     if (errors != errors_before) begin
       failed_trials[skew]++;
       $display("reset %0d (%s) failed, late flops: %s", trial, skew_name[skew], late_text);
     end
-    if (errors != errors_before && trial >= TRAFFIC_TRIALS) failed_idle++;
+    if (errors != errors_before && idle_trial) failed_idle++;
   endtask
 
   task automatic drain();
@@ -756,14 +812,16 @@ module tb_ingress_reset_skew;
     foreach (flop_width[index])
       if (flop_width[index] == 0) fail($sformatf("no flop listed at index %0d of the skewed flops", index));
 
-    for (int trial = 0; trial < TRAFFIC_TRIALS + IDLE_TRIALS; trial++) begin
-      skew = (trial < TRAFFIC_TRIALS) ? trial % SKEWS : trial % SKEW_EDGE_STRAY;
+    for (int trial = 0; trial < ALL_TRIALS; trial++) begin
+      if (trial < TRAFFIC_TRIALS)    skew = trial % TRAFFIC_SKEWS;
+      else if (trial < HANDED_FIRST) skew = trial % SKEW_EDGE_STRAY;
+      else                           skew = SKEW_EDGE_HANDED;
       source_paused = 1'b0;
       repeat ($urandom_range(600, 40)) @(posedge core_clk);
-      if (trial >= TRAFFIC_TRIALS) begin
+      if (trial >= TRAFFIC_TRIALS && trial < HANDED_FIRST) begin
         drain();
       end
-      in_clk_reset(trial, skew, trial < TRAFFIC_TRIALS && (trial / SKEWS) % 2 == 1);
+      in_clk_reset(trial, skew, trial < TRAFFIC_TRIALS && (trial / TRAFFIC_SKEWS) % 2 == 1);
     end
 
     drain();
@@ -778,12 +836,15 @@ module tb_ingress_reset_skew;
       end
       if (rx_cut_count != lost)
         fail($sformatf("rx_cut came %0d times for %0d frames lost to resets", rx_cut_count, lost));
-      $display("skew                     trials  pointer cleared  torn  stepped at the edge  reads before the hold  failed");
+      $display("skew                     trials  pointer cleared  torn  stepped at the edge  handed at the edge  reads before the hold  failed");
       for (int index = 0; index < SKEWS; index++)
-        $display("%-23s  %6d  %15d  %4d  %19d  %21d  %6d", skew_name[index], trials[index], cleared_trials[index],
-                 torn_trials[index], stepped_trials[index], reads_in_window[index], failed_trials[index]);
+        $display("%-23s  %6d  %15d  %4d  %19d  %18d  %21d  %6d", skew_name[index], trials[index], cleared_trials[index],
+                 torn_trials[index], stepped_trials[index], landing_handed[index], reads_in_window[index],
+                 failed_trials[index]);
       $display("stray write: the aimed word was read after the edge that writes it in %0d of %0d trials",
                stray_hits, trials[SKEW_EDGE_STRAY]);
+      $display("handed_gray stepped at the landing edge in %0d resets, %0d of them hand-off trials",
+               landing_hand_offs, landing_handed[SKEW_EDGE_HANDED]);
       $display("%0d resets, %0d of them idle (%0d failed, %0d with the visible pointer at a nonzero commit), %0d frames handed, %0d whole, %0d lost",
                resets, IDLE_TRIALS, failed_idle, idle_at_commit, handed.size(), whole, lost);
       $display("rx_cut %0d: %0d closes after fewer than four words, %0d after four or more, %0d markers",
@@ -792,8 +853,8 @@ module tb_ingress_reset_skew;
                words_read, words_discarded);
     end
 
-    if (resets != TRAFFIC_TRIALS + IDLE_TRIALS)
-      fail($sformatf("%0d in_clk resets seen, %0d made", resets, TRAFFIC_TRIALS + IDLE_TRIALS));
+    if (resets != ALL_TRIALS)
+      fail($sformatf("%0d in_clk resets seen, %0d made", resets, ALL_TRIALS));
     if (errors == 0)
       $display("TEST unit_ingress_reset_skew PASS");
     else
