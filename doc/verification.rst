@@ -3889,14 +3889,16 @@ as ingress_logic wires them, with core_clk at 93.75 MHz and in_clk at 150 MHz.
 in_clk stops in the middle of each reset and comes back at a random phase. The
 source sends a word every second in_clk cycle in frames of 8 to 180 words. A
 fifth of the frames are runts that the writer rewinds, and a tenth of the rest
-carry the abort flag on their last word. Each run makes 140 resets.
-Of the 108 in mid-traffic, half come within 8 ns of a hand-off, so that some
-frames are handed but not yet started, and 32 come with the FIFO drained and
-idle after frames. In every idle reset of the runs below the visible pointer
-stood at the commit pointer and was not zero. The nine skew kinds take turns in
-the traffic resets, 12 trials each, and the first eight also in the idle ones,
-which gives them 16 trials each. A stray write needs a frame in flight, so that
-kind has no idle trials.
+carry the abort flag on their last word. Each run makes 148 resets.
+Of the first 108, in mid-traffic, half come within 8 ns of a hand-off, so that
+some frames are handed but not yet started. The next 32 come with the FIFO
+drained and idle after frames, and the last 8 are hand-off trials in traffic.
+In every idle reset of the runs below the visible pointer stood at the commit
+pointer and was not zero. The first nine skew kinds take turns in the traffic
+resets, 12 trials each, and the first eight also in the idle ones, which gives
+them 16 trials each. A stray write needs a frame in flight, so that kind has no
+idle trials. The hand-off trials come last so that the earlier trials draw the
+same random numbers as before they were added.
 
 In the first four kinds in_hold rises at a random instant, and the skew is put at
 E1, the first core edge after it. A late signal is modelled by writing its old
@@ -3904,7 +3906,7 @@ value back into its first synchronizer flop just after E1. Only bits that the
 reset actually changed are put back, so a pointer that the reset leaves alone is
 never torn.
 
-In the five edge kinds in_hold rises 0.02 to 0.18 ns (random) before an in_clk
+In the six edge kinds in_hold rises 0.02 to 0.18 ns (random) before an in_clk
 edge, the landing edge, and the request is late at E1 as above. A chosen part of
 the flops that in_rst clears on the write side keep their old value past the
 landing edge, so the flops that sample at that edge see old and cleared values
@@ -3934,9 +3936,23 @@ registered write goes to 192. wr_ready, the other write_ptr bits and all the
 writer's flops are late, every other flop clears before the edge, and the
 request is late at E1.
 
+The hand-off kind aims at the commit of a frame's eighth word. A frame is
+handed in the in_clk cycle in which that word commits, and frame_writer steps
+handed_gray there. The landing edge is the first in_clk edge that sees in_rst
+high. If wr_ready and the writer's flops are still at their old values there,
+the eighth word commits and handed_gray steps, and the specification then counts
+the frame once as a cut marker, since its words never become visible. A
+hand-off trial waits for a landing edge at which the source presents word 7 of a
+legal frame that the writer is taking (word_index 7, open and writing high, the
+port idle between words 6 and 7). wr_ready and all the writer's flops are late,
+every other flop clears before the edge, and the request is late at E1. In the
+other edge kinds the same step can happen when the writer's flops happen to be
+late on an eighth word, but none was drawn on the seeds below.
+
 The source's nonblocking assignments run as blocking ones under Verilator (its
 INITIALDLY warning), so the writer takes each word at the edge that presents it.
-The aim relies on that order, and the bench is only run under Verilator.
+The stray-write and hand-off aims rely on that order, and the bench is only run
+under Verilator.
 
 =======================  ============================================================
 Skew                     At E1, or at the landing edge
@@ -3954,6 +3970,8 @@ edge, writer flops late  the same over frame_writer's flops
 edge, all flops late     the same over both lists
 edge, stray write        wr_ready, frame_writer's flops and part of write_ptr late,
                          at an edge chosen as above
+edge, hand-off           wr_ready and frame_writer's flops late, at an edge that
+                         presents a frame's eighth word
 =======================  ============================================================
 
 The flops are listed once at the top of the bench with their width and reset
@@ -3994,57 +4012,71 @@ the first core edge at which the read side holds. It checks that:
   lost in a reset or already read is ever read;
 * every word read has all 71 bits that were written for it, so a RAM word
   overwritten by a stray write is caught;
-* handed_gray never steps at an in_clk edge at which in_rst is high;
+* handed_gray never steps at an in_clk edge after the landing edge while in_rst
+  is high;
+* a step of handed_gray at the landing edge comes with word 7 of a frame at the
+  port, and that frame is then recorded as handed, with all its words lost
+  uncommitted, so the checks below require exactly one cut marker for it;
 * every frame that frame_reader starts was handed, and starts once;
 * every word of a started frame follows in order, and a frame that ends with
   its last word has its full length;
 * every cut marker (a one-word frame with rx_sop and rx_cut) belongs to a
   handed frame that was neither started nor counted;
-* once the writer is ready again after a reset, every frame handed before it is
-  whole, closed as cut or marked;
+* once the writer is ready again after a reset, every frame handed before it or
+  at its landing edge is whole, closed as cut or marked;
 * rx_cut comes exactly as often as handed frames were lost;
 * in_hold rose between 0.019 and 0.181 ns before the landing edge;
 * in every stray-write trial, the word aimed at was read after the edge at
-  which the RAM would take the stray write.
+  which the RAM would take the stray write;
+* in every hand-off trial, handed_gray stepped at the landing edge.
 
 The bench passes on the RTL of this revision with the default seed and seeds 1
-to 6 (+SEED=n). No reset failed in those seven runs, and in each of them the
-word aimed at was read after the stray write's edge in all 12 stray-write trials.
+to 6 (+SEED=n). No reset failed in those seven runs. In each of them the word
+aimed at was read after the stray write's edge in all 12 stray-write trials, and
+handed_gray stepped at the landing edge in all 8 hand-off trials and in no other
+reset. On every seed the rows of the first nine kinds are the same as with the
+bench before the hand-off trials were added, and the run has 8 more cut markers.
 With the default seed:
 
-=======================  ======  ===============  ====  ===================  =====================  ======
-Skew                     Trials  Pointer cleared  Torn  Stepped at the edge  Reads before the hold  Failed
-=======================  ======  ===============  ====  ===================  =====================  ======
-none                     16      0                0     0                    8                      0
-request late             16      0                0     0                    16                     0
-request and bits late    16      0                0     0                    17                     0
-bits late                16      0                0     0                    8                      0
-edge, ready late         16      0                16    7                    17                     0
-edge, FIFO flops late    16      0                16    5                    18                     0
-edge, writer flops late  16      0                15    0                    15                     0
-edge, all flops late     16      0                16    3                    22                     0
-edge, stray write        12      0                12    12                   36                     0
-=======================  ======  ===============  ====  ===================  =====================  ======
+=======================  ======  ===============  ====  =======  ======  =====================  ======
+Skew                     Trials  Pointer cleared  Torn  Stepped  Handed  Reads before the hold  Failed
+=======================  ======  ===============  ====  =======  ======  =====================  ======
+none                     16      0                0     0        0       8                      0
+request late             16      0                0     0        0       16                     0
+request and bits late    16      0                0     0        0       17                     0
+bits late                16      0                0     0        0       8                      0
+edge, ready late         16      0                16    7        0       17                     0
+edge, FIFO flops late    16      0                16    5        0       18                     0
+edge, writer flops late  16      0                15    0        0       15                     0
+edge, all flops late     16      0                16    3        0       22                     0
+edge, stray write        12      0                12    12       0       36                     0
+edge, hand-off           8       0                8     0        8       0                      0
+=======================  ======  ===============  ====  =======  ======  =====================  ======
 
 Torn counts the trials in which some late bit differed from its reset value.
-Stepped at the edge counts the trials in which visible_gray changed at the
-landing edge. The reads before the hold are reads of committed words between
-the reset and the read side's hold, which the specification allows.
+Stepped counts the trials in which visible_gray changed at the landing edge, and
+Handed those in which handed_gray did. The reads before the hold are reads of
+committed words between the reset and the read side's hold, which the
+specification allows. The hand-off trials read nothing in that window on any of
+the seven seeds. With the default seed the run handed 1,152 frames, 1,048 of
+which arrived whole, and sent 36 cut markers.
 
 The bench was run on two older forms of async_fifo, each built from a copy
 outside the repository. With memory_write registered without a reset, the
-stray-write trials fail and no other trial does, on all seven seeds:
+stray-write trials fail and no other trial does, on all seven seeds. The
+hand-off trials pass there, and as at this RTL they read no word between the
+reset and the hold:
 
 =======  ===============  ======  ===================================================================
 Seed     Resets failed    Errors  First error
 =======  ===============  ======  ===================================================================
-default  12 of 140        24      ``read frame 52 word 29 (never written) where frame 52 word 27 was next``
-1        12 of 140        24      ``read frame 100 word 12 (never written) where frame 100 word 4 was next``
-2        12 of 140        28      ``read frame 72 word 32 (never written) where frame 72 word 28 was next``
-3        12 of 140        28      ``read frame 94 word 28 (never written) where frame 94 word 24 was next``
-4        12 of 140        24      ``read frame 103 word 36 (never written) where frame 103 word 34 was next``
-5        12 of 140        25      ``read frame 100 word 12 (never written) where frame 100 word 5 was next``
-6        12 of 140        24      ``read frame 125 word 11 (never written) where frame 125 word 4 was next``
+default  12 of 148        24      ``read frame 52 word 29 (never written) where frame 52 word 27 was next``
+1        12 of 148        24      ``read frame 100 word 12 (never written) where frame 100 word 4 was next``
+2        12 of 148        28      ``read frame 72 word 32 (never written) where frame 72 word 28 was next``
+3        12 of 148        28      ``read frame 94 word 28 (never written) where frame 94 word 24 was next``
+4        12 of 148        24      ``read frame 103 word 36 (never written) where frame 103 word 34 was next``
+5        12 of 148        25      ``read frame 100 word 12 (never written) where frame 100 word 5 was next``
+6        12 of 148        24      ``read frame 125 word 11 (never written) where frame 125 word 4 was next``
 =======  ===============  ======  ===================================================================
 
 The errors printed (the first 20 of each run) come from the FIFO read check and
@@ -4058,8 +4090,11 @@ per seed (default and 1 to 6). Every failed trial was an edge trial with
 wr_ready late, where visible_gray stepped over the word at the cleared commit
 pointer, and the first errors read like ``read past the last commit took frame
 91 word 0, a word lost uncommitted in a reset`` (seed 1). The bench as it is now
-fails there on 20 to 25 of 140 resets, 12 of them the stray-write trials, since
-that FIFO has no reset on memory_write either.
+fails there on 28 to 33 of 148 resets per seed. Of these, 12 are the stray-write
+trials, since that FIFO has no reset on memory_write either, and 8 are the
+hand-off trials, in which the visible pointer steps over the words of the frame
+handed at the landing edge (``read past the last commit took frame 1327 word 0,
+a word lost uncommitted in a reset``, default seed).
 
 The bench also fails on a FIFO whose in_clk reset clears visible_ptr and
 visible_gray at once, in trials with a late request and at idle resets
@@ -4129,8 +4164,14 @@ ingress frames settled         frame_reader's send_unstarted tied to 0     ``res
                                                                            counted cut``
 ingress words as written       async_fifo inverting bit 69 of every word   ``read frame 1 word 5 with flags 0000000, written with 0100000``
                                with index 5 on its way into the RAM
-ingress handed count in reset  frame_writer also stepping handed_gray at   ``handed count stepped from 00 to 01 at an in_clk edge in reset,
-                               every edge with rst and in_valid high       frame 29 word 3 at the port``
+ingress handed count in reset  frame_writer also stepping handed_gray at   ``handed count stepped from 00 to 01 at the landing edge without an
+                               every edge with rst and in_valid high       eighth word at the port (frame 29 word 3, valid 1)``
+handed count after landing     frame_writer stepping handed_gray one edge  ``handed count stepped from 01 to 11 at an in_clk edge after the
+                               after the eighth word commits, from a flop  landing edge, frame 1352 word 7 at the port``, and in every hand-off
+                               that in_rst does not clear                  trial ``reset 140: handed_gray held at the landing edge aimed at an
+                                                                           eighth word``
+landing hand-off marked        frame_reader's send_unstarted tied to 0,    all 8 hand-off trials fail, the first with ``reset 140: frame 1352
+                               with the bench printing up to 100 errors    was handed before it but is neither whole nor counted cut``
 landing of the in_clk reset    the aim 0.3 ns earlier                      ``reset 4: in_hold rose 0.424 ns before the landing edge, aimed at
                                                                            0.124 ns``
 ingress stray-write aim        the aim three and four words past the       ``reset 8: frame 52 word 27, aimed at by the stray write, was not read
@@ -4139,5 +4180,5 @@ ingress stray-write aim        the aim three and four words past the       ``res
 
 tx_reset_skew and event_reset_skew each build in about 12 s and run in about a
 second. ingress_reset_skew builds in about 14 s and runs in
-under a second for about 0.58 ms of simulated time. rx_reset_skew builds in about 100 s with two build jobs and runs
+under a second for about 0.62 ms of simulated time. rx_reset_skew builds in about 100 s with two build jobs and runs
 in about 11 s for 0.94 ms of simulated time.
