@@ -359,7 +359,7 @@ and release 3.0 (2026-12-23-release-3.0).
 | Frames queued across a jump of the tags | After a numerology change or a frame-number load while synchronized, a frame queued before the jump is judged against tags of the new numbering. With a tag difference of 1 to 80 it waits until an entry's tag equals its own and can then be granted in the window of another symbol. tag_jumps keeps its queued frames at differences of 120 or more, so this case is not run, nor a fresh frame left to the scan, nor a load at numerology 0. |
 | Numerology change, cases not run | numerology_change runs changes from 3 to 2 (A = 1 and 2) and from 2 to 3 with the CONTROL write about 190 us before the boundary. Changes to or from numerologies 0 and 1, a write less than a symbol before the boundary and frames of the second flow are not run. Its checks that the configuration error rises within 40 cycles of the boundary, and stays low without the out-of-range flow, were not seen to fail. |
 | Transmit port counts modulo 16 | count_cut, frames_taken and the finished count are 4 bits, so more than 15 frames taken and not finished at a tx_clk reset would wrap the cut count. The shaper keeps about two frames in flight; the specification does not state the limit. |
-| Reset clears that straddle an edge, in part | The in_clk and rx_clk resets still assert asynchronously, because their clocks can stop. event_reset_skew, ingress_reset_skew and the rx_clk half of rx_reset_skew clear chosen flops on both sides of one edge. rx_reset_skew aims the rx_clk reset at the edges around a frame's end, not at a frame's start or the first cycle after a release, and clears no flop outside its probe's candidates; a flop that it clears only in part keeps its other bits until the next edge after the reset rather than losing them with it. ingress_reset_skew models a request one core edge late, not later, and no skew at the release. Its late flops keep their old value for every load, so a clear that reaches one load of a flop before another is not modelled; the visible pointer's step depends only on flops that the reset does not clear and on wr_ready and hold_seen_wr, and we found no other load of concern by reading the RTL. The tx_clk and up_clk resets assert just after an edge of their own clock, so every flop they clear clears before the next edge only while each reset net meets its clock's period. nextpnr times the nets against LSR setup as up_clk and tx_clk paths, inside the clock figures above; no separate report lists their slack. |
+| Reset clears that straddle an edge, in part | The in_clk and rx_clk resets still assert asynchronously, because their clocks can stop. event_reset_skew, ingress_reset_skew and the rx_clk half of rx_reset_skew clear chosen flops on both sides of one edge. rx_reset_skew aims the rx_clk reset at the edges around a frame's end, not at a frame's start or the first cycle after a release, and clears no flop outside its probe's candidates; a flop that it clears only in part keeps its other bits until the next edge after the reset rather than losing them with it. ingress_reset_skew models a request one core edge late, not later, and no skew at the release. Its "bits late" kinds tear the visible pointer only where the reset changes it, which it no longer does, so they run as the kinds without that skew. Its late flops keep their old value for every load, so a clear that reaches one load of a flop before another is not modelled; the visible pointer's step depends only on flops that the reset does not clear and on wr_ready and hold_seen_wr, and we found no other load of concern by reading the RTL. The tx_clk and up_clk resets assert just after an edge of their own clock, so every flop they clear clears before the next edge only while each reset net meets its clock's period. nextpnr times the nets against LSR setup as up_clk and tx_clk paths, inside the clock figures above; no separate report lists their slack. |
 | Port shaper over its LUT limit | The port shaper takes 3,638 LUTs synthesized alone, against the 3,626 that the specification allows (Priority class: a tenth over the 3,297 before the class). The class itself added 60; the quarter-cycle wire booking and the clear at a jump of the tags added the rest since release 3.0 (3,617). It meets core_clk alone on every seed (127.05 to 137.21 MHz against 125). Nothing was cut to meet the figure. |
 | Receive timing of the merge's rule 3 | The specification's delay from the pins to the point where a received frame counts for the merge (five rx_clk and nine to ten up_clk cycles) is traced from the RTL and not measured in simulation. |
 | Timebase unit test is long | At the real one-second PPS period it runs for 6 to 10 minutes. |
