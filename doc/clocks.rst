@@ -262,37 +262,37 @@ figure below is the larger of the two directions where a structure has pointers
 or acknowledges going back. The same check also finds hold in every clock (see
 the verification plan, Hold and clock crossings).
 
-These figures are from seed 4, the committed seed, of the release 5.0 run
-(runs/full/2026-12-24-release-5.0, commit 7dd72da, heap placer with the
-floorplan's regions, routed with ``--sdf``), which met every clock and hold. Seeds
-1, 2 and 3 of the same run met them too and give at most 2.054, 2.118 and
-1.786 ns on a bounded crossing. Where a structure crosses both ways, the note
-gives the other direction.
+These figures are from seed 1 of the release 6.0 run
+(runs/full/2026-12-25-release-6.0, commit 21c49a4, heap placer with the
+floorplan's regions, routed with ``--sdf``), which met every clock and hold. Seed
+4, the committed seed, had not finished routing when they were taken, and seed 1
+is the next in the seed list. Where a structure crosses both ways, the note gives
+the other direction.
 
 ========  =======  ==============  =======================================================
 Crossing  Bound    Routed maximum  Note
 ========  =======  ==============  =======================================================
-X1        6.67 ns  1.772 ns        core_clk to in_clk, 1.430 ns back
-X2        6.67 ns  1.363 ns        snapshot and request to core_clk, 1.232 ns acknowledge
-X3        none     2.242 ns        level
-X4        none     0.967 ns        toggle
-X5        none     1.140 ns        toggle, worst of the eight ports
-X6        8.00 ns  1.803 ns        core_clk to tx_clk, 1.697 ns back, all eight ports
-X7        8.00 ns  1.262 ns        all eight ports
-X8        6.67 ns  1.634 ns        read pointer to rx_clk, 1.387 ns publish to up_clk,
+X1        6.67 ns  1.629 ns        core_clk to in_clk, 1.467 ns back
+X2        6.67 ns  1.334 ns        snapshot and request to core_clk, 1.189 ns acknowledge
+X3        none     1.711 ns        level
+X4        none     0.937 ns        toggle
+X5        none     1.406 ns        toggle, worst of the eight ports
+X6        8.00 ns  1.844 ns        core_clk to tx_clk, 1.654 ns back, all eight ports
+X7        8.00 ns  1.178 ns        all eight ports
+X8        6.67 ns  1.417 ns        read pointer to rx_clk, 1.190 ns publish to up_clk,
                                    worst of the eight ports
 X9        8.00 ns  1.623 ns        all eight ports
-X10       6.67 ns  1.420 ns        all eight ports
-X11       none     1.490 ns        level, worst of the eight ports
-X12       none     1.130 ns        toggle
+X10       6.67 ns  1.407 ns        all eight ports
+X11       none     1.880 ns        level, worst of the eight ports
+X12       none     0.785 ns        toggle
 X13       none     no path         launched by no clock, so the SDF has no crossing
 X14       none     no path         launched by no clock, so the SDF has no crossing
-X15       none     6.659 ns        asynchronous assertion into tx_clk (5.886 ns into
-                                   in_clk, 5.805 ns into up_clk, 5.689 ns into rx_clk,
-                                   worst port)
-X15       none     1.891 ns        tx_clk request to the D pin of its synchronizer, worst
-                                   of the eight ports (1.163 ns for up_clk)
-X16       6.67 ns  0.973 ns        handed frame count
+X15       none     6.534 ns        asynchronous assertion into tx_clk (6.098 ns into
+                                   up_clk, 6.002 ns into the worst rx_clk port, 5.305 ns
+                                   into in_clk)
+X15       none     1.658 ns        tx_clk request to the D pin of its synchronizer, worst
+                                   of the eight ports (1.393 ns for up_clk)
+X16       6.67 ns  1.060 ns        handed frame count
 ========  =======  ==============  =======================================================
 
 X15 has two rows because its paths end on two kinds of pin. The first row takes
