@@ -11,8 +11,8 @@ routed design below.
 
 Every figure carries one of four sources:
 
-* Routed figures are read from the routed SDF of seed 4, the committed seed, of
-  the release 5.0 run at commit 7dd72da (see `Routed figures`_).
+* Routed figures are read from the routed SDF of seed 1 of the release 6.0 run
+  at commit 21c49a4 (see `Routed figures`_).
 * Derived figures are computed here from the figures they name.
 * Required figures are set by a standard or by the far end, cited by title and
   clause or table.
@@ -36,9 +36,11 @@ Routed figures
 interface, the delay from each pad to the element that captures it and from
 each launching element to its pad, in the fastest and slowest SDF column. Every
 full-size run writes this report of its committed seed to the run record
-(io_delays.txt). The table below is that of seed 4, the committed seed, of the
-release 5.0 run (runs/full/2026-12-24-release-5.0, commit 7dd72da), and every
-margin further down that rests on a routed figure is worked from it.
+(io_delays.txt). The table below is that of seed 1 of the release 6.0 run
+(runs/full/2026-12-25-release-6.0, commit 21c49a4), and every margin further down
+that rests on a routed figure is worked from it. Seed 4, the committed seed, had
+not finished routing when the table was taken, so we ran the same script on
+seed 1, the next in the seed list.
 
 The SDF that nextpnr writes is a coarse model at the pins. It gives the DCCA and
 the whole global network zero delay, has no arc through the pad buffers, the
@@ -47,7 +49,7 @@ against 0.1 ns setup and zero hold. What it does resolve is the route into the
 clock network, and that is where port 2 differs from the others:
 
 ================================================  =============  =============
-Path (seed 4)                                     Fastest (ns)   Slowest (ns)
+Path (seed 1)                                     Fastest (ns)   Slowest (ns)
 ================================================  =============  =============
 rgmii_rxc[p] pad to DCCA, ports 0, 1 and 3 to 7   0.250          0.250
 rgmii_rxc[2] pad to DCCA (general routing)        0.550          0.574
@@ -57,15 +59,15 @@ ingress data pad to IOLOGIC, every lane           0.050          0.050
 PLL B CLKOP to ECLK of every uplink lane          0.400          0.400
 ODDRX2F or ODDRX1F to its pad, every output       0.100          0.100
 tx_clk (PLL A CLKOP) to every ODDRX1F             0.150          0.150
-ref_clk_25 pad to PLL A CLKI (general routing)    4.478          5.078
+ref_clk_25 pad to PLL A CLKI (general routing)    4.463          5.077
 ref_clk_25 pad to PLL B CLKI                      0.250          0.250
-pps_in pad to its first flop                      1.905          2.186
-mdio pad to its first flop                        1.068          1.252
-spi_sck, spi_cs_n, spi_mosi pad to first flop     0.534          0.906
-mdc flop to pad                                   1.126          1.391
-mdio flop to pad                                  1.212          1.513
-phy_reset_n flop to pad                           1.320          1.626
-spi_miso flop to pad                              3.549          4.089
+pps_in pad to its first flop                      0.851          1.026
+mdio pad to its first flop                        0.805          0.960
+spi_sck, spi_cs_n, spi_mosi pad to first flop     0.531          1.124
+mdc flop to pad                                   1.144          1.421
+mdio flop to pad                                  0.962          1.204
+phy_reset_n flop to pad                           0.927          1.197
+spi_miso flop to pad                              3.714          4.286
 ================================================  =============  =============
 
 The routed netlist confirms the receive delays: DEL_VALUE is 59 on the RX_CTL
@@ -332,14 +334,14 @@ Figure                                                      Value (ns)  Margin (
 ==========================================================  ==========  ===========  ==============================
 MDC period (40 x 10.667)                                    426.7       26.7         derived
 MDC high and low time                                       213.3       53.3         derived
-MDIO change after MDC falling at our pins                   -0.18 to    none         routed, mdio and mdc flop to
-                                                            0.39                     pad
-Write: MDIO setup before MDC rising at the PHY              >= 210.9    200.9        derived, 213.3 - 0.39 - 2
-Write: MDIO hold after MDC rising at the PHY                >= 211.2    201.2        derived, 213.3 - 0.18 - 2
-Read: sample point before MDC rising at our pins            23.5 to     none         derived, two core cycles plus
-                                                            24.0                     routed pad delays
-Read: setup, sample at 402.7 ns against 300 + 4 ns          98.7        98.7         derived
-Read: hold, PHY change at 0 ns or later after MDC rising    23.5        23.5         derived
+MDIO change after MDC falling at our pins                   -0.46 to    none         routed, mdio and mdc flop to
+                                                            0.06                     pad
+Write: MDIO setup before MDC rising at the PHY              >= 211.3    201.3        derived, 213.3 - 0.06 - 2
+Write: MDIO hold after MDC rising at the PHY                >= 210.9    200.9        derived, 213.3 - 0.46 - 2
+Read: sample point before MDC rising at our pins            23.3 to     none         derived, two core cycles plus
+                                                            23.7                     routed pad delays
+Read: setup, sample at 403.0 ns against 300 + 4 ns          99.0        99.0         derived
+Read: hold, PHY change at 0 ns or later after MDC rising    23.3        23.3         derived
 ==========================================================  ==========  ===========  ==============================
 
 Since MDIO is stable around every sample point, the synchronizer never sees a
@@ -348,7 +350,7 @@ changing level during a read.
 PHY reset
 ---------
 
-phy_reset_n is driven by a core_clk flop (routed 1.320 to 1.626 ns to its pad),
+phy_reset_n is driven by a core_clk flop (routed 0.927 to 1.197 ns to its pad),
 so it never glitches. It is low from power-on, through the 4,096-cycle power-on
 count (43.7 us), until the host clears PHY_CONTROL bit 0. The length of the pulse
 is therefore set by the host, which must wait at least the PHY's own minimum
@@ -368,13 +370,13 @@ Figure                                                 Value        Source
 Shortest high time that is always seen                 10.9 ns      derived, one core period (10.667 ns) plus
                                                                     the first flop's 0.231 ns hold window
 Shortest low time before a pulse                       10.9 ns      derived, as above
-Pad to first flop                                      1.905 to     routed
-                                                       2.186 ns
-Delay from the pin edge to the detected pulse          23.2 to      derived, pad delay, then zero to one core
-                                                       34.2 ns      period to the next edge, then two more
+Pad to first flop                                      0.851 to     routed
+                                                       1.026 ns
+Delay from the pin edge to the detected pulse          22.2 to      derived, pad delay, then zero to one core
+                                                       33.0 ns      period to the next edge, then two more
                                                                     cycles
-Time error added, mean and spread                      28.7 ns      derived
-                                                       +/-5.5 ns
+Time error added, mean and spread                      27.6 ns      derived
+                                                       +/-5.4 ns
 =====================================================  ===========  ==========================================
 
 The mean is a fixed lateness that the PPS position register cannot take out,
@@ -389,7 +391,7 @@ Reference clock
 ---------------
 
 ref_clk_25 feeds PLL B over its dedicated path (0.250 ns routed) and PLL A over
-general routing (4.478 to 5.078 ns routed). Both PLLs use internal feedback and
+general routing (4.463 to 5.077 ns routed). Both PLLs use internal feedback and
 no path depends on the phase of either output to the reference, so the routing
 delay does not matter. The general routing to PLL A does add whatever jitter the
 fabric couples into the reference.
@@ -414,9 +416,9 @@ SPI
 ---
 
 The interface document's SPI budget assumes 12 ns from the core_clk edge to a
-MISO change at the pin. The routed design gives 3.549 to 4.089 ns from the MISO
-flop to its pad, so the buffer and board have about 7.9 ns of that left. The SCK,
-CS and MOSI pads reach their synchronizers in 0.534 to 0.906 ns, which is small
+MISO change at the pin. The routed design gives 3.714 to 4.286 ns from the MISO
+flop to its pad, so the buffer and board have about 7.7 ns of that left. The SCK,
+CS and MOSI pads reach their synchronizers in 0.531 to 1.124 ns, which is small
 against the 40 ns SCK level.
 
 Summary
@@ -431,12 +433,13 @@ Uplink LVDS, bank 3 lanes, either edge  -0.009          -0.009          finding,
 RGMII transmit, each port, either edge  0.15            0.15            at the PHY, against TskewT
 RGMII receive, ports 0, 1, 3 to 7       0.36 and 0.31   1.00 and 0.95   rising and falling edge
 RGMII receive, port 2                   0.27 and 0.22   0.94 and 0.89   rising and falling edge, 72 taps kept
-MDIO write                              200.9           201.2           at the PHY
-MDIO read                               98.7            23.5            at the card's sample point
+MDIO write                              201.3           200.9           at the PHY
+MDIO read                               99.0            23.3            at the card's sample point
 ======================================  ==============  ==============  =====================================
 
 What was not done: no figure here was measured on a board, the data sheet's own
-tables were not read, and the routed figures come from one seed. The assumed
+tables were not read, and the routed figures come from one seed, which is not
+the committed one. The assumed
 figures with the most weight are the DELAYF step, the skew across the
 ECLKBRIDGECS, the GDDRX1 capture window and the drift allowance of the trained
 links.
