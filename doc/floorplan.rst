@@ -10,10 +10,11 @@ ports, the receive ports, the ingress link and the parser to the regions of
 `Region constraints`_, and leaves the units that serve all ports free to go
 where the placer puts them.
 
-The figures below are from seed 4, the committed seed, of the release 5.0 run
-(runs/full/2026-12-24-release-5.0, commit 7dd72da), read from its routed netlist
-by ``scripts/unit_extent.py``. `Variation between seeds`_ compares it with the
-other three seeds of that run.
+The figures below are from seed 1 of the release 6.0 run
+(runs/full/2026-12-25-release-6.0, commit 21c49a4), read from its routed netlist
+by ``scripts/unit_extent.py``. Seed 4, the committed seed, had not finished
+routing when they were taken, and seed 1 is the next in the seed list.
+`Variation between seeds`_ compares it with the other seeds of that run.
 
 Device grid
 -----------
@@ -56,18 +57,18 @@ spans much of its region for most units and says little, so it is left out here
 ====  ====  ==============  ==============  ===============  ===============  ===========
 Port  Bank  Queue manager   Shaper          Transmit port    Receive port     Port centre
 ====  ====  ==============  ==============  ===============  ===============  ===========
-0     0     X3-47 Y20-39    X21-54 Y4-40    X2-8 Y11-47      X94-118 Y49-79   26, 25
-1     0     X9-48 Y3-35     X39-62 Y2-35    X2-9 Y2-43       X104-119 Y47-78  37, 16
-2     1     X64-106 Y2-37   X65-89 Y9-36    X111-124 Y2-26   X115-124 Y48-80  82, 16
-3     1     X76-115 Y4-35   X81-110 Y21-44  X115-124 Y4-20   X109-124 Y49-79  100, 25
-4     6     X12-50 Y50-71   X30-60 Y49-74   X10-21 Y71-86    X91-114 Y52-90   35, 62
-5     6     X20-57 Y68-92   X34-61 Y69-93   X13-20 Y76-93    X94-111 Y56-93   40, 82
-6     2     X77-123 Y27-52  X80-113 Y48-67  X113-124 Y15-29  X113-124 Y59-91  104, 47
-7     3     X64-92 Y66-93   X65-90 Y60-85   X91-121 Y62-74   X106-123 Y63-93  79, 77
+0     0     X3-49 Y19-40    X19-49 Y4-43    X2-9 Y11-44      X93-119 Y53-80   24, 29
+1     0     X11-55 Y2-27    X31-61 Y3-24    X2-12 Y2-25      X100-121 Y45-80  35, 12
+2     1     X63-112 Y2-29   X66-114 Y8-38   X114-124 Y2-24   X109-124 Y48-79  86, 16
+3     1     X65-120 Y3-37   X78-106 Y23-43  X118-124 Y7-25   X109-124 Y48-75  95, 24
+4     6     X17-54 Y53-80   X28-59 Y49-78   X13-18 Y72-92    X94-116 Y61-92   34, 65
+5     6     X12-56 Y64-92   X38-62 Y63-92   X9-19 Y74-92     X94-117 Y53-93   41, 81
+6     2     X83-122 Y28-54  X82-115 Y44-65  X114-124 Y25-33  X102-121 Y54-93  104, 47
+7     3     X63-91 Y65-93   X67-92 Y60-85   X91-116 Y62-71   X110-124 Y59-92  79, 76
 ====  ====  ==============  ==============  ===============  ===============  ===========
 
 The port centre is the mean position of the queue manager, shaper, transmit
-port and the port's few glue flops together. A port takes about 7,540 LUTs and
+port and the port's few glue flops together. A port takes about 7,550 LUTs and
 3,550 flip-flops without its receive port, which is about 940 logic tiles at
 full density, a box of 31 by 31 tiles.
 
@@ -75,21 +76,21 @@ The queue manager and the shaper of a port share a box, and the shaper is
 mostly on the side nearer the middle of the die and the rollover engine. The two
 ports of one bank are interleaved rather than side by side. For example ports 0
 and 1 both spread over X 3 to 61, with port 1 above port 0, and ports 2 and 3
-over X 65 to 118, with port 3 lower. The transmit ports of the top and left
+over X 63 to 120, with port 3 lower. The transmit ports of the top and left
 banks sit at the ends of their banks, near the corners of the die. Port 6's
-transmit port is at its pins (Y 15 to 29), and its queue manager and shaper lie
-below ports 2 and 3 between Y 27 and 67. Port 7's transmit port is the one that
-does not reach its pins. Its centre is at X 108, some 18 tiles in from the right
+transmit port is at its pins (Y 25 to 33), and its queue manager and shaper lie
+below ports 2 and 3 between Y 28 and 65. Port 7's transmit port is the one that
+does not reach its pins. Its centre is at X 104, some 22 tiles in from the right
 edge, between its queue manager and the receive ports.
 
-Every receive port sits in the lower right, between X 91 and 124 and Y 47 and
+Every receive port sits in the lower right, between X 93 and 124 and Y 45 and
 93, around the uplink merge. Only the IDDRX1F cells stay at the pins. The ten
 sampled bits then pass the two plain rx_clk flops of the input pipeline, which
 are bound to a wider region (X 60 to 124, Y 30 to 93) so that the placer can
 string them out towards the pins, and the MAC and the FIFO sit near the merge.
 The receive port's wide side faces the merge (32-bit up_data with the FIFO's read
 side in up_clk), and its narrow side the pins, so this is where the wire length
-is shortest. It costs little at rx_clk, which reached at least 159.18 MHz on every
+is shortest. It costs little at rx_clk, which reached at least 142.67 MHz on every
 port against 125.
 
 Shared units
@@ -98,24 +99,24 @@ Shared units
 =========================  =====  =====  ===  ===============  ======
 Unit                       LUTs   FFs    EBR  Central box      Centre
 =========================  =====  =====  ===  ===============  ======
-Ingress link (u_ingress)   3,453  2,216  2    X2-14 Y47-91     8, 69
-Parser (u_parser)          1,503  934    6    X9-68 Y38-49     30, 44
-SECDED encoder             73     96     0    X13-28 Y42-47    18, 45
-Distribution tree          127    2,616  0    X10-99 Y4-69     49, 36
-Timebase                   1,374  644    0    X24-48 Y31-48    36, 41
-Rollover engine            3,464  1,310  1    X32-84 Y25-67    57, 44
-Host SPI                   521    246    0    X12-64 Y4-51     42, 43
-Statistics                 674    618    4    X58-79 Y18-72    66, 42
-Uplink merge               323    391    0    X101-124 Y71-86  112, 79
-Uplink counters            917    856    0    X88-122 Y52-79   103, 64
-Uplink transmit            36     58     0    X122-124 Y43-93  123, 77
+Ingress link (u_ingress)   3,481  2,220  2    X2-16 Y47-90     8, 67
+Parser (u_parser)          1,444  939    6    X8-69 Y38-53     31, 45
+SECDED encoder             68     96     0    X14-28 Y42-49    19, 46
+Distribution tree          127    2,616  0    X12-112 Y4-63    52, 35
+Timebase                   1,418  658    0    X19-62 Y26-45    51, 37
+Rollover engine            3,491  1,311  1    X40-77 Y23-65    58, 43
+Host SPI                   602    324    0    X4-77 Y7-51      52, 43
+Statistics                 645    615    4    X57-84 Y16-76    66, 44
+Uplink merge               330    391    0    X102-124 Y64-87  112, 78
+Uplink counters            946    872    0    X87-122 Y55-76   104, 65
+Uplink transmit            36     58     0    X122-124 Y45-93  123, 77
 =========================  =====  =====  ===  ===============  ======
 
-The ingress link runs along the left edge below its own bank, from Y 47 to 91,
+The ingress link runs along the left edge below its own bank, from Y 47 to 90,
 while the die next to bank 7 (Y 20 to 44) holds port 0 and the parser. Its
-in_clk logic still reached 160.82 MHz against 150. The parser and the SECDED
-encoder sit between the ingress link and the ports, around Y 38 to 49 in the
-left half, with the timebase beside them. The distribution tree spreads its
+in_clk logic still reached 176.37 MHz against 150. The parser and the SECDED
+encoder sit between the ingress link and the ports, around Y 38 to 53 in the
+left half, with the timebase just above and to the right of them. The distribution tree spreads its
 2,616 pipeline flops over nearly the whole die, as it should, since its four
 stages carry the one 72-bit encoded word to all eight queue managers. The
 rollover engine and the statistics sit in the middle, among the eight shapers
@@ -133,64 +134,64 @@ rows (the number of blocks in parentheses):
 ====  ==============================================================
 Port  Queue manager blocks, by row
 ====  ==============================================================
-0     Y 22: X 15 to 24 (2). Y 46: X 4 to 35 (15)
-1     Y 22: X 8 to 49 (17)
-2     Y 22: X 55 to 91 (11). Y 46: X 64 (1), X 84 to 93 (5)
-3     Y 22: X 60 to 62 (2), X 75 to 80 (3), X 93 to 116 (8). Y 46: X 100 to 107 (4)
-4     Y 70: X 8 to 49 (15). Y 82: X 26 to 37 (2)
-5     Y 70: X 19 to 31 (4), X 51 to 62 (6). Y 82: X 22 to 40 (7)
-6     Y 22: X 105 to 109 (2). Y 46: X 96 to 118 (4). Y 70: X 89 to 120 (11)
-7     Y 70: X 64 to 87 (10). Y 82: X 58 to 64 (4), X 84 to 89 (3)
+0     Y 22: X 19 to 22 (2). Y 46: X 4 to 35 (15)
+1     Y 22: X 8 to 46 (16). Y 46: X 37 (1)
+2     Y 22: X 60 to 62 (2), X 75 to 93 (9), X 107 (1). Y 46: X 96 to 107 (5)
+3     Y 22: X 55 to 73 (5), X 96 to 120 (9). Y 46: X 111 to 118 (3)
+4     Y 70: X 15 to 49 (14). Y 82: X 19 to 28 (3)
+5     Y 70: X 4 to 13 (3), X 26 to 33 (2), X 51 to 58 (4). Y 82: X 4 to 37 (8)
+6     Y 22: X 109 (1). Y 46: X 89 to 109 (5). Y 70: X 91 to 120 (11)
+7     Y 70: X 62 to 89 (10). Y 82: X 60 to 64 (3), X 78 to 84 (4)
 ====  ==============================================================
 
 Row 22 is full. The four top ports would need 72 of its 52 sites for their queue
-managers and transmit FIFOs, and it also holds two blocks of the statistics and
-three of port 6 (two of its queue manager and its transmit FIFO). Port 1 keeps
-all 17 of its queue manager's blocks there, so ports 0, 2 and 3 take part of row
-46, port 0 15 of its 17. Port 6 has the right-hand ends of rows 46 and 70 for 15
-of its blocks. The ports of the lower half share rows 70 and 82 with port 6, the
-ingress FIFO and the receive FIFOs.
+managers and transmit FIFOs, and it also holds two blocks of the parser, one of
+the rollover engine and one of port 6's queue manager. Port 1 keeps 16 of its
+queue manager's 17 blocks there, so ports 0, 2 and 3 take part of row 46 (port 0
+15 of its 17), and so does port 1's last block. Port 6 has the right-hand ends of rows 46 and 70 for 16 of its
+queue manager's blocks and its transmit FIFO. The ports of the lower half share
+rows 70 and 82 with port 6, the statistics, the ingress FIFO and the receive
+FIFOs.
 
-The receive FIFOs take row 82 between X 93 and 120, under the merge, except both
-of port 3's (row 70 at X 109 to 111) and one of port 4's (row 70 at X 98). The
-ingress FIFO is on row 70 at X 4 to 6, next to the ingress link.
+The receive FIFOs take row 82 between X 89 and 120, under the merge, except both
+of port 3's (row 70 at X 111 to 118). The ingress FIFO is on row 70 at X 8 to 10,
+next to the ingress link.
 
 The busiest routing is in the logic rows around row 22. ``scripts/congestion_map.py
 --routed`` on the routed netlist finds the windows of 8 by 8 tiles with the most
-span wires in use at X 16 to 47, Y 16 to 31 (81 to 87%, mostly port 1's queue
-manager, with port 0's queue manager and shaper), at X 72 to 95, Y 8 to 23 (81 to
-84%, the queue managers and shapers of ports 2 and 3), at X 56 to 63, Y 40 to 55
-(84%, where the host, the parser, port 4's shaper and top-level logic meet) and at
-X 24 to 31, Y 64 to 71 (81%, port 4's queue manager), against 64.8% over the
-whole die.
+span wires in use at X 72 to 103, Y 8 to 23 (80 to 86%, the queue managers and
+shapers of ports 2 and 3), at X 16 to 31, Y 16 to 23 (82%, mostly port 1's queue
+manager, with port 0's), at X 24 to 39, Y 64 to 71 (80 to 82%, port 4's queue
+manager and shaper) and at X 112 to 119, Y 40 to 47 (81%, port 6's queue
+manager), against 64.0% over the whole die.
 
 Variation between seeds
 -----------------------
 
-All four seeds of the release run routed and met every clock, so all four can be
-compared. The placer lands every port in the same part of the die on each. The
-port centres (queue manager, shaper and transmit port) move by at most 9 tiles,
-which port 2 does along X, and by at most 5 for every port but 2 and 3:
+Seeds 1 and 2 of the release run routed and met every clock, so those two can be
+compared. Seeds 3 and 4 had not finished routing when the figures were taken. The
+placer lands every port in the same part of the die on both seeds. The port
+centres (queue manager, shaper and transmit port) move by at most 3 tiles, which
+port 0 does along X:
 
-====  ==========  ==========  ==========  ==========
-Port  Seed 4      Seed 1      Seed 2      Seed 3
-====  ==========  ==========  ==========  ==========
-0     26, 25      24, 28      28, 26      27, 29
-1     37, 16      34, 13      36, 15      34, 11
-2     82, 16      86, 14      91, 19      85, 14
-3     100, 25     97, 26      93, 21      99, 26
-4     35, 62      33, 65      34, 63      35, 62
-5     40, 82      41, 80      41, 81      39, 82
-6     104, 47     103, 48     102, 48     102, 48
-7     79, 77      80, 76      79, 77      79, 76
-====  ==========  ==========  ==========  ==========
+====  ==========  ==========
+Port  Seed 1      Seed 2
+====  ==========  ==========
+0     24, 29      27, 29
+1     35, 12      33, 13
+2     86, 16      85, 16
+3     95, 24      96, 24
+4     34, 65      35, 63
+5     41, 81      39, 82
+6     104, 47     104, 47
+7     79, 76      79, 77
+====  ==========  ==========
 
-The block RAM runs move more than the logic. On every seed port 0 puts 13 to 16
-of its queue manager's 17 blocks on row 46, and port 1 keeps all 17 on row 22
-except on seed 2, where 3 go to row 46. Ports 2 and 3 share the rest of row 22
-differently on each seed (port 2 takes 10 to 15 blocks there and port 3 takes 12
-to 16), and port 6 takes 10 or 11 at the right-hand end of row 70 on every seed.
-Of the free units the timebase moves most, with its centre between X 33 and 50.
+The block RAM runs move more than the logic. Port 0 puts 15 or 16 of its queue
+manager's 17 blocks on row 46, and port 1 keeps 16 or 17 on row 22. Ports 2 and 3
+share the rest of row 22 differently on the two seeds (port 2 takes 12 or 13
+blocks there and port 3 takes 14 or 12), and port 6 takes 11 at the right-hand
+end of row 70 on both. The centres of the free units also move by at most 3 tiles.
 
 Region constraints
 ------------------
@@ -205,21 +206,21 @@ uplink are left free, because they serve all ports.
 ==========  ==============  ==============================  ==================
 Region      Box             Units                           LUTs of sites
 ==========  ==============  ==============================  ==================
-ports01     X2-70 Y2-50     ports 0 and 1                   15,105 of 24,840
-ports23     X54-124 Y2-50   ports 2 and 3                   15,137 of 25,560
-port6       X64-124 Y8-74   port 6                          7,553 of 29,768
-ports45     X2-70 Y40-93    ports 4 and 5                   15,119 of 27,600
-port7       X52-124 Y40-93  port 7                          7,546 of 29,200
-receive     X80-124 Y40-93  receive ports 0 to 7            5,906 of 18,000
+ports01     X2-70 Y2-50     ports 0 and 1                   15,188 of 24,840
+ports23     X54-124 Y2-50   ports 2 and 3                   15,099 of 25,560
+port6       X64-124 Y8-74   port 6                          7,560 of 29,768
+ports45     X2-70 Y40-93    ports 4 and 5                   15,096 of 27,600
+port7       X52-124 Y40-93  port 7                          7,549 of 29,200
+receive     X80-124 Y40-93  receive ports 0 to 7            5,919 of 18,000
 sampling    X60-124 Y30-93  sampling flops of the receive   152 flip-flops
                             inputs
-ingress     X2-44 Y16-93    ingress link                    3,453 of 24,768
-parser      X2-74 Y16-64    parser                          1,503 of 26,280
+ingress     X2-44 Y16-93    ingress link                    3,481 of 24,768
+parser      X2-74 Y16-64    parser                          1,444 of 26,280
 ==========  ==============  ==============================  ==================
 
 Here a port means its queue manager, shaper and transmit port, together with the
 last copy of the distribution tree for that port (``u_tree.g_port[N].near_*``).
-The demand is that of the release 5.0 netlist, as ``place_regions.py`` prints it
+The demand is that of the release 6.0 netlist, as ``place_regions.py`` prints it
 when nextpnr starts. Each region reaches the edge where its bank is, covers the
 central boxes that its units took when the placer placed them freely, and takes in
 the block RAM rows that its blocks need (ports01, for example, has 58 sites on
@@ -257,10 +258,10 @@ record runs/full/2026-12-23-routing-cause.md gives the congestion maps, that
 trial and the paths.
 
 The fill leaves little room. The card took 85.9% of the logic cells when the
-regions were drawn, and takes 94.4% at release 5.0, so a region sized exactly
+regions were drawn, and takes 94.4% at release 6.0, so a region sized exactly
 for its own units would be as full as the die and would leave nothing for the
 free units. We therefore drew each region so that its own units took at most 55%
-of its LUT sites and overlapped the regions of its neighbours. At release 5.0 the
+of its LUT sites and overlapped the regions of its neighbours. At release 6.0 the
 ports fill up to 61% of their regions' LUT sites (ports01), and
 ``place_regions.py`` stops with an error when the units of a region would take
 more than 75% of any kind of site in it. Around its own ports, ports01 holds the
@@ -283,8 +284,8 @@ links of a carry chain, a wide mux, a distributed RAM and its write port) as one
 and it never places a group whose members are bound to two regions. nextpnr then
 stops with "Unable to find legal placement", for example for a host-read LUT
 named after receive port 7 that drives a parser flop on DI. The script therefore
-gives every member of such a group the region most of the group is in (64 cells
-move at release 5.0).
+gives every member of such a group the region most of the group is in (101 cells
+move at release 6.0).
 
 Reproducing the figures
 -----------------------
@@ -296,7 +297,7 @@ The tables come from the routed netlist of a full-size run::
 
 The script assigns every logic cell to its unit by its hierarchical name. Packed
 carry cells take the unit of the cells on their small nets, as in
-``place_regions.py``. About 200 LUTs and 140 flip-flops carry top-level names and
-belong to no unit, most of them cells that synthesis names after the net
-config_error. They are left out. The region demand is in each seed's stage.out, and
+``place_regions.py``. About 70 LUTs and 40 flip-flops carry top-level names and
+belong to no unit, most of the LUTs named by synthesis after the nets
+config_error and mdc. They are left out. The region demand is in each seed's stage.out, and
 ``make full FULL_REGIONS=0`` gives the free placement again.
