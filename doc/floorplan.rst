@@ -147,11 +147,11 @@ Port  Queue manager blocks, by row
 Row 22 is full. The four top ports would need 72 of its 52 sites for their queue
 managers and transmit FIFOs, and it also holds two blocks of the parser, one of
 the rollover engine and one of port 6's queue manager. Port 1 keeps 16 of its
-queue manager's 17 blocks there, so ports 0, 2 and 3 take part of row 46 (port 0
-15 of its 17), and so does port 1's last block. Port 6 has the right-hand ends of rows 46 and 70 for 16 of its
-queue manager's blocks and its transmit FIFO. The ports of the lower half share
-rows 70 and 82 with port 6, the statistics, the ingress FIFO and the receive
-FIFOs.
+queue manager's 17 blocks there and its last on row 46, where ports 0, 2 and 3
+also take part of the row (port 0 15 of its 17). Port 6 has the right-hand ends
+of rows 46 and 70 for 16 of its queue manager's blocks and its transmit FIFO. The
+ports of the lower half share rows 70 and 82 with port 6, the statistics, the
+ingress FIFO and the receive FIFOs.
 
 The receive FIFOs take row 82 between X 89 and 120, under the merge, except both
 of port 3's (row 70 at X 111 to 118). The ingress FIFO is on row 70 at X 8 to 10,
@@ -190,7 +190,7 @@ Port  Seed 1      Seed 2
 The block RAM runs move more than the logic. Port 0 puts 15 or 16 of its queue
 manager's 17 blocks on row 46, and port 1 keeps 16 or 17 on row 22. Ports 2 and 3
 share the rest of row 22 differently on the two seeds (port 2 takes 12 or 13
-blocks there and port 3 takes 14 or 12), and port 6 takes 11 at the right-hand
+blocks there and port 3 takes 12 or 14), and port 6 takes 11 at the right-hand
 end of row 70 on both. The centres of the free units also move by at most 3 tiles.
 
 Region constraints
