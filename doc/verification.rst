@@ -505,9 +505,8 @@ The head-path drops come from flow 4, whose window closes 100 cycles after the
 boundary. A 64-byte frame of flow 4 for the symbol in progress at m1 is admitted
 (d = -1) and is late when it reaches its head, so the head path drops it three
 cycles after the report, or at the first cycle after that which is not m, m + 1
-or m + 2 of the grid. The frame is timed on the LVDS link like the class-1 frame,
-with its own delay to the head report corrected after each attempt. It is aimed
-at a report in m1 - 7 for a drop in m1 - 4, and at m1 - 4 for a drop in m1 - 1.
+or m + 2 of the grid. It is aimed at a report in m1 - 7 for a drop in m1 - 4, and
+at m1 - 4 for a drop in m1 - 1.
 Such a drop no longer takes the decision of the scan it falls in, because that
 scan cannot name flow 4 (its head was not yet reported in m1 - 10). So a drop in
 m1 - 4 must leave m1 to the class-1 frame. A drop in m1 - 1 still takes m1, for
@@ -566,6 +565,27 @@ m1 with the wait of priority_wait. Measured at the shaper, as the test did befor
 the register, the command was taken the cycle after the drop in all four
 attempts and the case was never placed ("the case was not placed in 4
 attempts").
+
+Both 64-byte frames are aimed by their last byte on the LVDS link. in_clk takes
+the link four bytes at a time, so the test puts the last byte of every aimed frame
+in the same place of a four-byte group. The head report then follows that byte by
+a fixed delay, which only the core clock's edge rounds. Each report bounds the
+delay to a cycle's width, the reports of both frames narrow the bounds together
+(from 41.9 to 42.9 cycles at the start), and each frame is aimed at the middle of
+its cycle. The test used to aim a frame by its first byte and move the aim by a
+whole cycle after each miss. Since release 6.0 the ingress FIFO hands words to the
+core 0.625 cycles later, and the report then moved by a cycle with the phase of
+in_clk. The held case was not placed in four attempts: the first had flow 4
+reported in m1 - 13 and dropped in m1 - 10, so its command waited only 2 cycles,
+and the class-1 head of the other three came in m - 10 or m - 8. With the aim by
+the last byte, every case was placed on its first attempt at the default link
+settings. Over seven runs, the default one and six with other lane skews and link
+rates from -80 to +70 ppm, two of the 56 cases took a second attempt.
+
+An attempt that misses can leave flow 3 or flow 5 room to be sent, for example
+when a class-1 head in m - 10 takes the long frame's cycle and the long frame
+then misses its window. The counters of those flows are therefore checked against
+the drops that the shaper's trace showed.
 
 The event queue above six in m1 + 1 is not produced either. The shaper's drops and
 its decisions both wait for room (six events or fewer), so the queue can hold

@@ -68,6 +68,52 @@
       if (lost_command_run > lost_longest_command) lost_longest_command = lost_command_run;
     end
 
+  // The class-1 frame and flow 4's late frame are aimed by their last byte on
+  // the link, always in the same place of a four-byte group that in_clk takes
+  // together. The head report then follows that byte by a fixed delay, rounded
+  // only by the core clock's edge, and every report narrows the bounds on it.
+  // Aimed by its first byte, a frame's report moved a cycle with the phase of
+  // in_clk. The start bounds held every report at link rates of -80 to +70 ppm,
+  // and a report outside the bounds starts them again.
+  real lost_delay_low = 41.9;
+  real lost_delay_high = 42.9;
+
+  function automatic realtime lost_byte_time(longint index);
+    return u_lvds_source.anchor_time + real'(index) * u_lvds_source.bit_period;
+  endfunction
+
+  function automatic real lost_byte_cycle(longint index);
+    return (lost_byte_time(index) - cycle_zero_time) / CORE_PERIOD_PS;
+  endfunction
+
+  // Start time for a head report in cycle report, with the last byte on the
+  // group boundary nearest the middle of that cycle.
+  function automatic realtime lost_aim(longint report, int length, output longint last_index);
+    real delay = (lost_delay_low + lost_delay_high) / 2.0;
+    real last = real'(report) - 0.5 - delay;
+    last_index = 4 * longint'((last * CORE_PERIOD_PS + cycle_zero_time - u_lvds_source.anchor_time) /
+                              u_lvds_source.bit_period / 4.0);
+
+    // The source starts a frame on the first byte time at or after its start
+    // time, so we ask 1 ps early to keep rounding from moving it a byte on.
+    return lost_byte_time(last_index - longint'(length) + 1) - 1.0;
+  endfunction
+
+  function automatic void lost_learn(longint last_index, longint report);
+    real low = real'(report) - 1.0 - lost_byte_cycle(last_index);
+    real high = real'(report) - lost_byte_cycle(last_index);
+    if (report < 0) return;
+    if (low >= lost_delay_high || high <= lost_delay_low) begin
+      note($sformatf("head report in %0d outside the delay bounds %0.3f to %0.3f, bounds set again",
+                     report, lost_delay_low, lost_delay_high));
+      lost_delay_low = low;
+      lost_delay_high = high;
+    end else begin
+      if (low > lost_delay_low) lost_delay_low = low;
+      if (high < lost_delay_high) lost_delay_high = high;
+    end
+  endfunction
+
   typedef struct {
     string name;
     int    write_port;
@@ -120,10 +166,10 @@
     int   drop_g = global_flow(WAIT_PORT, DROP_FLOW);
     int   queued_g = global_flow(WAIT_PORT, QUEUED_FLOW);
     int   late_g = global_flow(WAIT_PORT, LOST_LATE_FLOW);
-    real  report_delay = 52.0;
-    real  late_delay = 52.0;
     int   attempts = 0;
+    int   drop_frames = 0;
     int   drops = 0;
+    int   queued_attempts = 0;
     int   queued_drops = 0;
     int   head_drops = 0;
 
@@ -166,6 +212,8 @@
         longint long_start = -1;
         longint long_granted = -1;
         longint late_target = -1;
+        longint control_last;
+        longint late_last;
         int     lost;
         realtime send_time;
         int grants_before;
@@ -189,7 +237,7 @@
         lost_drop_flow = cases[c].drop_flow;
         if (cases[c].drop_flow == DROP_FLOW) begin
           send_frame(dropped);
-          drops++;
+          drop_frames++;
         end
 
         // The second frame of flow 5 is for the next symbol, so it is neither
@@ -199,7 +247,7 @@
           queued = ecpri_frame(priority_eaxc(WAIT_PORT, QUEUED_FLOW), PLANE_USER, s + 3, 64, 2000 + attempts);
           send_frame(dropped);
           send_frame(queued);
-          queued_drops++;
+          queued_attempts++;
         end
         attempts++;
         @(boundary_event);
@@ -209,7 +257,7 @@
         // class-1 head in m - 9 of the long frame's mask-stage cycle, as in priority_wait
         long_mask = next_mask_cycle(boundary_cycle + WAIT_OPEN) + WAIT_FIRST_TO_LONG;
         target = long_mask - WAIT_SCAN_LAG + 1;
-        send_time = cycle_zero_time + (real'(target) - report_delay) * CORE_PERIOD_PS;
+        send_time = lost_aim(target, control.size(), control_last);
         wait_head_cycle = -1;
         lost_drop_mask = -1;
         send_frame_at(control, send_time);
@@ -226,7 +274,7 @@
           late_target = long_mask + LONG_TO_CONTROL + (cases[c].head_first + cases[c].head_last) / 2 - REPORT_TO_DROP;
           late = ecpri_frame(priority_eaxc(WAIT_PORT, LOST_LATE_FLOW), PLANE_USER, s + 2, 64, 1000 + attempts);
           lost_late_report = -1;
-          send_frame_at(late, cycle_zero_time + (real'(late_target) - late_delay) * CORE_PERIOD_PS);
+          send_frame_at(late, lost_aim(late_target, late.size(), late_last));
           head_drops++;
         end
 
@@ -241,9 +289,10 @@
 
         wait_cycles(int'(boundary_cycle + WAIT_OPEN + 1500 - now_cycle()));
         head = wait_head_cycle;
-        report_delay = report_delay + real'(head - target);
-        if (cases[c].head_first != 0 && lost_late_report >= 0)
-          late_delay = late_delay + real'(lost_late_report - late_target);
+        lost_learn(control_last, head);
+        if (cases[c].head_first != 0) lost_learn(late_last, lost_late_report);
+        note($sformatf("%s: head reports %0.3f to %0.3f cycles after the last byte", what, lost_delay_low,
+                       lost_delay_high));
         for (int i = grants_before; i < grant_log.size(); i++)
           if (grant_log[i].port == WAIT_PORT) begin
             if (grant_log[i].flow == WAIT_CONTROL_FLOW && control_mask < 0) begin
@@ -265,6 +314,11 @@
                          lost_head_taken));
         note($sformatf("%s: command port %0s and %0d events queued in %0d", what, lost_watch_command ? "busy" : "idle",
                        lost_watch_events, lost_watch_cycle));
+
+        // An attempt that missed its aim can leave flow 3 or 5 room to be sent,
+        // so the counters are checked against the drops that the trace showed.
+        if (cases[c].drop_flow == DROP_FLOW && lost_drop_mask >= 0) drops++;
+        if (cases[c].drop_flow == QUEUED_FLOW && lost_drop_mask >= 0) queued_drops++;
 
         if (head < 0 || control_index < 0 || control_mask < 0) begin
           fail($sformatf("%s: the class-1 frame was not reported, granted or sent", what));
@@ -359,14 +413,14 @@
     expected_total[busy_g] = 2 * attempts;
     expected_total[behind_g] = attempts;
     expected_total[control_g] = attempts;
-    expected_total[drop_g] = drops;
-    expected_total[queued_g] = 2 * queued_drops;
+    expected_total[drop_g] = drop_frames;
+    expected_total[queued_g] = 2 * queued_attempts;
     expected_total[late_g] = head_drops;
     note($sformatf("port %0d: at most %0d events queued, command port busy for at most %0d cycles in a row",
                    WAIT_PORT, lost_most_events, lost_longest_command));
     expect_flow_counter(control_g, KIND_SENT, attempts);
     expect_flow_counter(drop_g, KIND_LATE, drops);
     expect_flow_counter(queued_g, KIND_LATE, queued_drops);
-    expect_flow_counter(queued_g, KIND_SENT, queued_drops);
+    expect_flow_counter(queued_g, KIND_SENT, 2 * queued_attempts - queued_drops);
     expect_flow_counter(late_g, KIND_LATE, head_drops);
   endtask
