@@ -269,12 +269,11 @@ the verification plan, Hold and clock crossings).
 
 These figures are from seed 1 of the release 6.0 run
 (runs/full/2026-12-25-release-6.0, commit 21c49a4, heap placer with the
-floorplan's regions, routed with ``--sdf``), which met every clock and hold. Seed
-4, the committed seed, had not finished routing when they were taken, and seed 1
-is the next in the seed list. Seed 2 of the same run met every clock and hold too
-and gives at most 1.949 ns on a bounded crossing (X1, core_clk to in_clk). Seed 3
-had not finished either. Where a structure crosses both ways, the note gives the
-other direction.
+floorplan's regions, routed with ``--sdf``), the committed seed, which met every
+clock and hold. Seed 2 of the same run met every clock and hold too and gives at
+most 1.949 ns on a bounded crossing (X1, core_clk to in_clk). Seed 3 missed
+core_clk and seed 4 did not route within the limit (see the run record). Where a
+structure crosses both ways, the note gives the other direction.
 
 ========  =======  ==============  =======================================================
 Crossing  Bound    Routed maximum  Note

@@ -12,8 +12,7 @@ where the placer puts them.
 
 The figures below are from seed 1 of the release 6.0 run
 (runs/full/2026-12-25-release-6.0, commit 21c49a4), read from its routed netlist
-by ``scripts/unit_extent.py``. Seed 4, the committed seed, had not finished
-routing when they were taken, and seed 1 is the next in the seed list.
+by ``scripts/unit_extent.py``. Seed 1 is the committed seed.
 `Variation between seeds`_ compares it with the other seeds of that run.
 
 Device grid
@@ -168,9 +167,9 @@ manager), against 64.0% over the whole die.
 Variation between seeds
 -----------------------
 
-Seeds 1 and 2 of the release run routed and met every clock, so those two can be
-compared. Seeds 3 and 4 had not finished routing when the figures were taken. The
-placer lands every port in the same part of the die on both seeds. The port
+Seeds 1 and 2 of the release run routed and met every clock, so those two are
+compared here. Seed 3 routed but missed core_clk, and seed 4 did not finish
+routing within the limit (see the run record). The placer lands every port in the same part of the die on both seeds. The port
 centres (queue manager, shaper and transmit port) move by at most 3 tiles, which
 port 0 does along X:
 

@@ -37,10 +37,8 @@ interface, the delay from each pad to the element that captures it and from
 each launching element to its pad, in the fastest and slowest SDF column. Every
 full-size run writes this report of its committed seed to the run record
 (io_delays.txt). The table below is that of seed 1 of the release 6.0 run
-(runs/full/2026-12-25-release-6.0, commit 21c49a4), and every margin further down
-that rests on a routed figure is worked from it. Seed 4, the committed seed, had
-not finished routing when the table was taken, so we ran the same script on
-seed 1, the next in the seed list.
+(runs/full/2026-12-25-release-6.0, commit 21c49a4), the committed seed, and every
+margin further down that rests on a routed figure is worked from it.
 
 The SDF that nextpnr writes is a coarse model at the pins. It gives the DCCA and
 the whole global network zero delay, has no arc through the pad buffers, the
