@@ -331,6 +331,12 @@ so neither latency changed. The ingress FIFO keeps NOREG, since core_clk leaves
 room for the array's clock-to-out, and the register would add a core cycle to
 every frame's latency.
 
+The parameter ASYNC_WRITE_RESET (default 1) is left at 1 in the ingress FIFO,
+whose write side has the asynchronous in_clk reset. Its visible pointer then
+steps towards a copy of the commit pointer a cycle old, so each word reaches the
+reader one write cycle later (specification, Resets). The TX FIFOs are written
+in core_clk on power-on reset alone and set it to 0.
+
 Timebase, rollover engine and shapers
 -------------------------------------
 

@@ -88,24 +88,20 @@ result and may be a link to a folder elsewhere.
 
 ## Status
 
-Release 5.0 is commit 7dd72da (ID 0x46480500). Its release run (`make release` from
-a clean clone with an empty build folder, runs/full/2026-12-24-release-5.0) is the
-source of every figure below unless another run is named. Commits after 7dd72da
-change only tests, documents, run records and one comment in the RTL. Since
-release 4.0 (0108168) the RTL has changed in these ways:
+Release 6.0 is commit 21c49a4 (ID 0x46480600). Its release run (`make release` from
+a clean clone with an empty build folder, runs/full/2026-12-25-release-6.0) is the
+source of every figure below unless another run is named. Commits after 21c49a4
+change only tests, documents, run records and the seed list. Since release 5.0
+(7dd72da) the RTL has changed in one way:
 
-- A numerology written while synchronized takes effect at the next half-subframe
-  boundary in the parser and the rollover engine, as it already did in the
-  timebase (specification, Counting Ts). Before, a frame of the running numerology
-  was numbered in the new one and dropped, and the range check used the new limits
-  at once.
-- The clock-crossing FIFO keeps the pointer that the other side reads through a
-  domain reset and clears it only once that side holds (specification, Resets),
-  so an in_clk reset never lets the core read a word past the last commit.
-- The tx_clk and up_clk resets are asserted through their two-flop synchronizer
-  (domain_reset), just after an edge of their own clock, so all their clears land
-  between the same two edges and a frame's count follows what left on TXD or the
-  uplink.
+- The ingress FIFO's visible pointer steps towards commit_seen, a copy of the
+  commit pointer a cycle old that the in_clk reset does not clear, and
+  memory_write is cleared by that reset (specification, Resets). An in_clk reset
+  that lands just before an in_clk edge, with some of its clears seen at that
+  edge and others not, therefore never lets the core read a word past the last
+  commit or a word overwritten in the next cycle. Words reach the core one in_clk
+  cycle later. The TX FIFOs, written in core_clk on power-on reset alone, keep
+  the step of release 5.0 (parameter ASYNC_WRITE_RESET).
 
 Place and route of the card at full size (heap placer, router1, the LPF and the
 floorplan's region constraints, no allow-fail or allow-unconstrained option, four
@@ -114,26 +110,31 @@ scripts/sdf_timing.py on each seed's routed SDF:
 
 | Seed | core_clk (93.75) | up_clk (150) | tx_clk (125) | in_clk (150) | rx_clk worst port (125) | Hold | Crossings (bounded, worst) | Time (s) |
 |---|---|---|---|---|---|---|---|---|
-| 4, committed | 99.02 | 176.58 | 129.94 | 160.82 | 159.18 | met, worst 0.314 ns | 1.803 ns against 8.00 (X6) | 6,445 |
-| 1 | 96.50 | 175.93 | 148.59 | 169.55 | 156.13 | met, worst 0.314 ns | 2.054 ns against 8.00 (X6) | 5,699 |
-| 2 | 97.65 | 174.34 | 177.87 | 169.15 | 156.59 | met, worst 0.394 ns | 2.118 ns against 6.67 (X1) | 6,225 |
-| 3 | 94.53 | 174.55 | 149.12 | 170.33 | 148.85 | met, worst 0.314 ns | 1.786 ns against 8.00 (X6) | 5,040 |
+| 1, committed | 98.41 | 166.44 | 148.50 | 176.37 | 142.67 | met, worst 0.394 ns | 1.844 ns against 8.00 (X6) | 4,198 |
+| 2 | 96.87 | 181.13 | 151.72 | 167.08 | 152.09 | met, worst 0.314 ns | 1.949 ns against 6.67 (X1) | 4,518 |
+| 3 | 93.21, missed | 170.18 | 166.67 | 171.00 | 147.58 | met, worst 0.314 ns | 2.031 ns against 8.00 (X6) | 7,691 |
+| 4 | not routed in the limit | | | | | not checked | not checked | 9,001 |
 
-The full part of the release passed: every seed is a closed image, and the
-committed seed's configuration was packed by the run (not committed). The card
-takes 78,953 of 83,640 logic cells (94%), 41,879 flip-flops and 173 of 208 block
-RAMs. No ECO or hand edit was made to any layout, so there are no ECO scripts or
-patches.
+The committed seed is a closed image: it meets every clock, hold and every
+crossing bound, and its configuration was packed (not committed). The run began
+with seed 4 as the committed seed. Seed 4 stalled in router1 (161,449 arcs left
+at the limit), so the seed list now puts seed 1 first, and the record's parts
+that follow the committed seed were made again from seed 1 with the same
+commands; no seed was placed or routed again (record.md of the run). Seed 3
+missed core_clk by 0.6% on the queue manager's command path. The card takes
+78,997 of 83,640 logic cells (94.4%), 41,889 flip-flops and 173 of 208 block
+RAMs. No ECO or hand edit was made to any layout, so there are no ECO scripts
+or patches.
 
 The other parts: make rates, make netlist-smoke and every unit out of context
 passed (ingress_logic's in_clk misses its target on two seeds of three). make
-test failed in the release on two tests, resets_tx_last_byte and
-resets_tx_visible, whose aim of a RESET_CTRL write still assumed a tx_clk reset
-that asserts at the request; every reset that landed was counted as TXD showed
-it. Their aim was changed after the run, and a clean-clone CI run of 3946a0b
+test failed in the release on one test besides the listed misses,
+priority_lost_decisions, whose aim did not place one case at the new ingress
+timing. Its aim was changed after the run, and a clean-clone CI run of e9f7f0a
 passed the whole test (Met). make release was not run again.
 
-Earlier full-size runs, each with its record in runs/full: release 4.0
+Earlier full-size runs, each with its record in runs/full: release 5.0
+(2026-12-24-release-5.0, all four seeds met every clock), release 4.0
 (2026-12-24-release-4.0, seeds 3 and 4 met every clock, seeds 1 and 2 did not
 route in 9,000 s), fffdf83 (2026-12-24-store-path), 8b286ed (2026-12-24-preview)
 and release 3.0 (2026-12-23-release-3.0).
@@ -197,9 +198,9 @@ and release 3.0 (2026-12-23-release-3.0).
 - A TIMING write that lowers A no longer rewrites an entry already written: the
   rollover engine skips a target that is not newer than the newest it wrote for
   the flow (late_group_advance_kept).
-- Synthesis: 69,539 LUTs (83.1%), 41,879 flip-flops (50.1%), 173 block RAMs
-  (83.2%), no multipliers. After packing the card takes 78,953 of 83,640 logic
-  cells (94%).
+- Synthesis: 69,579 LUTs (83.2%), 41,889 flip-flops (50.1%), 173 block RAMs
+  (83.2%), no multipliers. After packing the card takes 78,997 of 83,640 logic
+  cells (94.4%).
 - Strict-priority class: the port shaper alone took 3,357 LUTs at release 1.0
   against the 3,297 before the class, inside the tenth allowed (3,626). Since
   release 4.0 it takes 3,638, 12 above that figure, after the quarter-cycle
@@ -208,7 +209,7 @@ and release 3.0 (2026-12-23-release-3.0).
   class-1 drops in a row, so no late head waits near its tag wrap (review cases
   P1 to P6; priority_late_drop puts case P4 on the pins and priority_drop_streak
   runs the streak).
-- Test suite (make test, in the clean-clone CI run of 3946a0b): 128 checks passed
+- Test suite (make test, in the clean-clone CI run of e9f7f0a): 128 checks passed
   and 3 failed, the three listed known misses, with line coverage 97.1% against
   the 90% gate. All 83 top-level tests pass but the three listed misses, and so
   do all seventeen unit testbenches, lint, the four-state run and its three planted faults, the
@@ -269,7 +270,7 @@ and release 3.0 (2026-12-23-release-3.0).
   in groups, above), except in the cases listed in the Known issues.
 - Out-of-context timing of each unit, three seeds each, in the release
   (runs/ooc): every unit meets every clock on every seed but ingress_logic's
-  in_clk on seeds 1 and 3 (194.29 and 197.67 MHz against 200; seed 2 at 211.55).
+  in_clk on seeds 1 and 3 (190.55 and 176.77 MHz against 200; seed 2 at 205.80).
   The port shaper reaches 127.05 to 137.21 MHz (3,638 LUTs), the queue manager
   132.12 to 141.46, the timebase 137.53 to 139.06 and the rollover engine 177.05
   to 184.91 against 125 MHz.
@@ -288,9 +289,10 @@ and release 3.0 (2026-12-23-release-3.0).
   related through logic. tests/hold shows both of its errors, the check catching
   a planted violation that nextpnr passes, and the crossing check failing on a
   crossing above its bound, on one with no path and on an endpoint that matches
-  no row. No seed of release 5.0 has a hold violation on any clock (worst slack
-  0.314 ns), and on the committed seed every bounded crossing is at most 1.803 ns
-  against bounds of 6.67 and 8.00 ns (X6, core_clk to tx_clk).
+  no row. No routed seed of release 6.0 has a hold violation on any clock (worst
+  slack 0.314 ns, seeds 1 to 3; seed 4 did not route), and on the committed seed
+  every bounded crossing is at most 1.844 ns against bounds of 6.67 and 8.00 ns
+  (X6, core_clk to tx_clk).
 - I/O timing budgets for every external interface, each figure marked as routed,
   derived, required or assumed (doc/io_timing.rst), the routed ones from the
   committed seed of the release run. Every margin is positive but that of the
@@ -304,25 +306,28 @@ and release 3.0 (2026-12-23-release-3.0).
   20261221 and one each in scripts/synth.tcl and scripts/full_run.sh drawn with
   seed 20261222, are each caught by their check in CI (runs/faults).
 - Lint: Verilator -Wall and Icarus Verilog 13 on all RTL.
-- CI: a clean-clone run of .ci/run with an empty HOME passed at e08a2c2 (128
-  passed, the three listed known misses) in 24.0 minutes on an idle machine, and
-  at 3946a0b in 28.8 minutes while the release run's four place-and-route seeds
-  routed on the same machine. Both are over the twenty-minute aim (release 4.0's
-  list took 19.4 minutes idle); the list has grown by three top-level runs of
-  about 200 s each and one unit testbench, and the test was not shortened.
+- CI: a clean-clone run of .ci/run with an empty HOME passed at e9f7f0a (128
+  passed, the three listed known misses) in 22.0 minutes while two place-and-route
+  seeds routed on the same machine. The last run on an idle machine, at e08a2c2,
+  took 24.0 minutes. Both are over the twenty-minute aim (release 4.0's list took
+  19.4 minutes idle); the list has grown by three top-level runs of about 200 s
+  each and one unit testbench, and the test was not shortened.
 
 ### Open
 
-- core_clk has 0.8% to 5.6% of margin at full size (94.53 to 99.02 MHz against
-  93.75). Its paths are the receive counters' host read on seeds 1 to 3 and the
-  queue manager's command path on seed 4, each with about 8 ns of routing. A
-  register on the counters' read address with the read answered a cycle later,
-  and the removal of the host-only table copies (about 2,600 LUT sites), are the
-  changes the reports justify; neither was made.
-- ingress_logic alone misses in_clk on two seeds of three (194.29 and 197.67 MHz
-  against 200) on the trainer's and the framer-to-packer paths; its in_clk logic
-  did not change in this release. At full size in_clk reaches 160.82 to 170.33
-  against 150.
+- core_clk has 3.3% and 5.0% of margin on the two seeds of release 6.0 that met
+  it (96.87 and 98.41 MHz against 93.75), and seed 3 missed it by 0.6% (93.21).
+  Its paths are the queue manager's command path (command_valid to
+  apply_share_ok, seeds 2 and 3) and its other_first flop (seed 1), each with
+  about 8 ns of routing; at release 5.0 the receive counters' host read limited
+  three seeds. A register on the counters' read address with the read answered a
+  cycle later, a register in the queue manager's command path, and the removal
+  of the host-only table copies (about 2,600 LUT sites) are the changes the
+  reports justify; none was made.
+- ingress_logic alone misses in_clk on two seeds of three (190.55 and 176.77 MHz
+  against 200) on the trainer's paths (candidate_fits to the lane offsets); only
+  the FIFO's write side changed in this release, and it is not on those paths.
+  At full size in_clk reaches 167.08 to 176.37 against 150.
 - The port shaper takes 3,638 LUTs alone, 12 above the 3,626 that the
   specification allows it (Priority class).
 - Latency behind late runs on more than six other flows ahead in the drop order,
@@ -333,9 +338,11 @@ and release 3.0 (2026-12-23-release-3.0).
   estimate (runs/full/2026-12-22-router2.md), so full runs keep router1.
 - CI takes 24.0 minutes on an idle machine, over the twenty-minute aim. The
   top-level list, run in parallel, sets the time; it was not shortened.
-- make release as run failed in its test part on the two tx_clk reset tests whose
-  aim was changed after the run; it was not run again
-  (runs/full/2026-12-24-release-5.0).
+- make release as run failed in its full part, because seed 4, then the
+  committed seed, did not route within 9,000 s, and in its test part on
+  priority_lost_decisions, whose aim was changed after the run. The committed
+  seed is now seed 1, which met every clock in that run. make release was not
+  run again (runs/full/2026-12-25-release-6.0).
 
 ## Known issues
 
@@ -347,8 +354,8 @@ and release 3.0 (2026-12-23-release-3.0).
 | late_group_advance_write cannot pass | The test waits for the rewrite of an entry already written after a TIMING write that lowers A, to check that a group judged on the old entry is not dropped. The rollover engine no longer makes that rewrite, so the test fails on its own precondition (listed known miss) while its model reports no drop as not late. late_group_advance_kept checks the new rule on every port. A TIMING write that raises A now skips targets, and their frames are dropped as late (specification, Limits). |
 | Reference model guesses admission | Where the cells free at a commit depend on when a drop's cells came back, the model takes the frame as admitted. late_group_refresh meets this on port 1 (7 frames short of cells, 7 ambiguous) and passed, but with scan group drops on an earlier build the guess was wrong once and the model reported errors on a later grant. |
 | Monitor checks not seen to fail | The group monitor's check that a head-path drop of one frame comes only from a group whose shortest is below its head, and priority_lost_decisions' check of the port's state in m + 1 when a held command was taken, were not seen to fail. |
-| Full-size runs at 94% | The card packs 78,953 of 83,640 logic cells (94%). At release 5.0 router1 routed all four seeds in 5,040 to 6,445 s, but at release 4.0, on a netlist of nearly the same size, seeds 1 and 2 stopped in router1 at the 9,000 s limit with 64,683 and 163,951 arcs left. Which seeds route varies with the netlist, so a netlist change needs all four seeds run again. The routing cause record (runs/full/2026-12-23-routing-cause.md) finds the stalls where ports 2 and 3 share block RAM row 22 and their logic fills past 93% of the sites. |
-| Units over their estimates | The card takes 69,539 LUTs at release 5.0 against the 54,600 of the estimate, and 173 block RAMs against 144, 24 of them the queue managers' group tables. The queue manager and the shaper keep host-only copies of four tables in distributed RAM (54 TRELLIS_DPR16X4 a port, about 2,600 LUT sites on the card), which host reads through the existing read ports would remove; this was not done. |
+| Full-size runs at 94% | The card packs 78,997 of 83,640 logic cells (94.4%). At release 6.0 seed 4 stopped in router1 at the 9,000 s limit with 161,449 arcs left, and seed 3 took 7,691 s, where at release 5.0 router1 routed all four seeds in 5,040 to 6,445 s; at release 4.0, on a netlist of nearly the same size, seeds 1 and 2 stopped at the limit with 64,683 and 163,951 arcs left. Which seeds route varies with the netlist, so a netlist change needs all four seeds run again. The routing cause record (runs/full/2026-12-23-routing-cause.md) finds the stalls where ports 2 and 3 share block RAM row 22 and their logic fills past 93% of the sites. |
+| Units over their estimates | The card takes 69,579 LUTs at release 6.0 against the 54,600 of the estimate, and 173 block RAMs against 144, 24 of them the queue managers' group tables. The queue manager and the shaper keep host-only copies of four tables in distributed RAM (54 TRELLIS_DPR16X4 a port, about 2,600 LUT sites on the card), which host reads through the existing read ports would remove; this was not done. |
 | Block RAMs | The parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Frame cut before it reaches the core | A frame cut by an in_clk reset before its 64th byte, so before the ingress FIFO hands it to the core, is counted nowhere, because it cannot be told from a runt. Every frame handed to the core is counted once: under its admission decision, as a flush drop, or as an ingress reset drop (0x0018) when it is cut before its fourth word (resets_in_visible). |
 | Receive cases not simulated | A good frame within the timing bounds of an up_clk reset edge is not predicted: the receive model takes its outcome from the uplink and checks only that exactly one counter moved. A frame that starts or ends within those of an rx_clk reset edge without the release cycle given is not predicted either, except a good frame ending at the start of the reset in a test that sets rx_edges_either (resets_rx_visible), which is treated like one at an up_clk edge. An up_clk reset that begins in a frame's last cycles is run only in the unit testbench uplink_cut, not at the top level. A receive clock stop inside a frame that an up_clk reset refused, and a second rx_clk reset fewer than three cycles after a first-cycle frame started (below what SPI can reach), are not run. |
