@@ -355,6 +355,7 @@ and release 3.0 (2026-12-23-release-3.0).
 | Reference model guesses admission | Where the cells free at a commit depend on when a drop's cells came back, the model takes the frame as admitted. late_group_refresh meets this on port 1 (7 frames short of cells, 7 ambiguous) and passed, but with scan group drops on an earlier build the guess was wrong once and the model reported errors on a later grant. |
 | Monitor checks not seen to fail | The group monitor's check that a head-path drop of one frame comes only from a group whose shortest is below its head, and priority_lost_decisions' check of the port's state in m + 1 when a held command was taken, were not seen to fail. |
 | Full-size runs at 94% | The card packs 78,997 of 83,640 logic cells (94.4%). At release 6.0 seed 4 stopped in router1 at the 9,000 s limit with 161,449 arcs left, and seed 3 took 7,691 s, where at release 5.0 router1 routed all four seeds in 5,040 to 6,445 s; at release 4.0, on a netlist of nearly the same size, seeds 1 and 2 stopped at the limit with 64,683 and 163,951 arcs left. Which seeds route varies with the netlist, so a netlist change needs all four seeds run again. The routing cause record (runs/full/2026-12-23-routing-cause.md) finds the stalls where ports 2 and 3 share block RAM row 22 and their logic fills past 93% of the sites. |
+| priority_lost_decisions counters follow the trace | The late-drop and sent counts of flows 3 and 5 are checked against the drops that the shaper's trace showed, so that an attempt that did not place its case no longer fails them. A placed attempt still fails when those drops are missing or mistimed. This expectation was seen to pass but not seen to fail on a bad count. |
 | Units over their estimates | The card takes 69,579 LUTs at release 6.0 against the 54,600 of the estimate, and 173 block RAMs against 144, 24 of them the queue managers' group tables. The queue manager and the shaper keep host-only copies of four tables in distributed RAM (54 TRELLIS_DPR16X4 a port, about 2,600 LUT sites on the card), which host reads through the existing read ports would remove; this was not done. |
 | Block RAMs | The parser takes six and the rollover engine one, because yosys maps a true dual-port memory to twice the blocks of a simple dual-port one. |
 | Frame cut before it reaches the core | A frame cut by an in_clk reset before its 64th byte, so before the ingress FIFO hands it to the core, is counted nowhere, because it cannot be told from a runt. Every frame handed to the core is counted once: under its admission decision, as a flush drop, or as an ingress reset drop (0x0018) when it is cut before its fourth word (resets_in_visible). |
