@@ -620,6 +620,10 @@ module tb_ingress_reset_skew;
            `WRITER_WORD_INDEX == 4'd7 && `WRITER_OPEN && `WRITER_WRITING && fifo_ready;
   endfunction
 
+  function automatic bit aimed_edge_found(input int skew);
+    return (skew == SKEW_EDGE_HANDED) ? handed_edge_found() : stray_edge_found();
+  endfunction
+
   // in_clk reset
   // in_hold rises at a random instant, or in the edge trials 0.02 to 0.18 ns
   // before an in_clk edge, the landing edge. The core side skew is put at E1,
@@ -673,26 +677,18 @@ module tb_ingress_reset_skew;
       @(negedge in_clk);
       #(next_in_rise - lead - $realtime);
 
-      if (skew == SKEW_EDGE_HANDED) begin
-        for (int cycle = 0; cycle < 4000 && !handed_edge_found(); cycle++) begin
+      if (skew == SKEW_EDGE_HANDED || skew == SKEW_EDGE_STRAY) begin
+        for (int cycle = 0; cycle < 4000 && !aimed_edge_found(skew); cycle++) begin
           @(negedge in_clk);
           #(next_in_rise - lead - $realtime);
         end
-        if (!handed_edge_found())
-          fail($sformatf("reset %0d: no eighth word to aim a hand-off at in 4000 cycles", trial));
-      end
-
-      if (skew == SKEW_EDGE_STRAY) begin
-        for (int cycle = 0; cycle < 4000 && !stray_edge_found(); cycle++) begin
-          @(negedge in_clk);
-          #(next_in_rise - lead - $realtime);
-        end
-        if (stray_edge_found()) begin
+        if (!aimed_edge_found(skew))
+          fail($sformatf("reset %0d: no in_clk edge to aim %s at in 4000 cycles", trial,
+                         skew == SKEW_EDGE_HANDED ? "a hand-off" : "a stray write"));
+        else if (skew == SKEW_EDGE_STRAY) begin
           stray_armed      = 1'b1;
           stray_hit        = 1'b0;
           stray_write_time = next_in_rise + 2 * IN_HALF;
-        end else begin
-          fail($sformatf("reset %0d: no in_clk edge to aim a stray write at in 4000 cycles", trial));
         end
       end
     end
