@@ -96,8 +96,12 @@ module lvds_source (
     training_until = $realtime + training_time;
   endtask
 
+  function automatic realtime byte_time(longint index);
+    return anchor_time + real'(index) * bit_period;
+  endfunction
+
   function automatic realtime next_byte_time();
-    return anchor_time + real'(bit_index) * bit_period;
+    return byte_time(bit_index);
   endfunction
 
   // Lane changes wait in a time-ordered list, so a lane may lag the others by

@@ -78,12 +78,8 @@
   real lost_delay_low = 41.9;
   real lost_delay_high = 42.9;
 
-  function automatic realtime lost_byte_time(longint index);
-    return u_lvds_source.anchor_time + real'(index) * u_lvds_source.bit_period;
-  endfunction
-
   function automatic real lost_byte_cycle(longint index);
-    return (lost_byte_time(index) - cycle_zero_time) / CORE_PERIOD_PS;
+    return (u_lvds_source.byte_time(index) - cycle_zero_time) / CORE_PERIOD_PS;
   endfunction
 
   // Start time for a head report in cycle report, with the last byte on the
@@ -96,7 +92,7 @@
 
     // The source starts a frame on the first byte time at or after its start
     // time, so we ask 1 ps early to keep rounding from moving it a byte on.
-    return lost_byte_time(last_index - longint'(length) + 1) - 1.0;
+    return u_lvds_source.byte_time(last_index - longint'(length) + 1) - 1.0;
   endfunction
 
   function automatic void lost_learn(longint last_index, longint report);
