@@ -209,7 +209,7 @@ and release 3.0 (2026-12-23-release-3.0).
   class-1 drops in a row, so no late head waits near its tag wrap (review cases
   P1 to P6; priority_late_drop puts case P4 on the pins and priority_drop_streak
   runs the streak).
-- Test suite (make test, in the clean-clone CI run of 7ef2724): 128 checks passed
+- Test suite (make test, in the clean-clone CI run of 5d39027): 128 checks passed
   and 3 failed, the three listed known misses, with line coverage 97.1% against
   the 90% gate. All 83 top-level tests pass but the three listed misses, and so
   do all seventeen unit testbenches, lint, the four-state run and its three planted faults, the
@@ -306,12 +306,10 @@ and release 3.0 (2026-12-23-release-3.0).
   20261221 and one each in scripts/synth.tcl and scripts/full_run.sh drawn with
   seed 20261222, are each caught by their check in CI (runs/faults).
 - Lint: Verilator -Wall and Icarus Verilog 13 on all RTL.
-- CI: a clean-clone run of .ci/run with an empty HOME passed at 7ef2724 (128
-  passed, the three listed known misses) in 20.3 minutes on an idle machine, and
-  at e9f7f0a in 22.0 minutes while two place-and-route seeds routed on the same
-  machine. Both are over the twenty-minute aim (release 4.0's list took 19.4
-  minutes idle); the list has grown by three top-level runs of about 200 s each
-  and one unit testbench, and the test was not shortened.
+- CI: a clean-clone run of .ci/run with an empty HOME passed at 5d39027 (128
+  passed, the three listed known misses) in 18.1 minutes on an idle machine. On
+  the same idle machine 7ef2724 took 20.3 minutes, and e9f7f0a took 22.0 minutes
+  while two place-and-route seeds routed beside it.
 
 ### Open
 
@@ -336,8 +334,9 @@ and release 3.0 (2026-12-23-release-3.0).
   (runs/full/2026-12-21-scan-static.md), so full runs use the heap placer. Router2
   routes five times faster than router1 but leaves core_clk at the placer's
   estimate (runs/full/2026-12-22-router2.md), so full runs keep router1.
-- CI takes 20.3 minutes on an idle machine (7ef2724), over the twenty-minute aim.
-  The top-level list, run in parallel, sets the time; it was not shortened.
+- CI took 18.1 and 20.3 minutes in two idle runs (5d39027, 7ef2724), so it sits at
+  the twenty-minute aim and goes over it on a loaded machine. The top-level list,
+  run in parallel, sets the time; it was not shortened.
 - make release as run failed in its full part, because seed 4, then the
   committed seed, did not route within 9,000 s, and in its test part on
   priority_lost_decisions, whose aim was changed after the run. The committed
